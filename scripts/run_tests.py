@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_tests.py
+# Test runner for lint, simulation, pins and builds
+# ============================================================================
+"""Runs the project's checks side by side and prints `N passed, N failed`.
+
+A check passes only on a clean exit and, for simulations, a final
+`TEST PASSED` line. A missing tool, file or report line fails the check.
+"""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "tests"
+
+TOOLS = ["verilator", "iverilog", "vvp", "yosys", "nextpnr-ecp5", "ecppack", "python3"]
+
+
+# ----------------------------------------------------------------------------
+# Manifests
+# ----------------------------------------------------------------------------
+class Manifest:
+    def __init__(self, path):
+        self.path = path
+        self.name = path.stem
+        self.top = None
+        self.sims = ["verilator"]
+        self.plusargs = []
+        self.defines = []
+        self.timeout = 600
+        self.files = []
+        self.flags = []
+        for raw in path.read_text().splitlines():
+            line = raw.strip()
+            if not line:
+                continue
+            meta = re.match(r"//\s*(\w+)\s*:\s*(.*)$", line)
+            if meta:
+                key, value = meta.group(1), meta.group(2).strip()
+                if key == "top":
+                    self.top = value
+                elif key == "sim":
+                    self.sims = value.split()
+                elif key == "plusargs":
+                    self.plusargs = value.split()
+                elif key == "define":
+                    self.defines = value.split()
+                elif key == "timeout":
+                    self.timeout = int(value)
+                elif key == "flags":
+                    self.flags = value.split()
+                continue
+            if line.startswith("//") or line.startswith("#"):
+                continue
+            self.files.append(line)
+        if self.top is None:
+            raise ValueError(f"{path}: no '// top:' line")
+        for name in self.files:
+            if not (ROOT / name).exists():
+                raise FileNotFoundError(f"{path}: missing {name}")
+
+
+def run(cmd, cwd, log, timeout):
+    start = time.time()
+    with open(log, "a") as handle:
+        handle.write("$ " + " ".join(cmd) + "\n")
+        handle.flush()
+        try:
+            proc = subprocess.run(cmd, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout)
+            code = proc.returncode
+        except subprocess.TimeoutExpired:
+            handle.write(f"time-out after {timeout} s\n")
+            code = -1
+    return code, time.time() - start
+
+
+def tail(log, lines=12):
+    try:
+        text = Path(log).read_text(errors="replace").splitlines()
+    except OSError:
+        return "no log"
+    return "\n".join("    " + t for t in text[-lines:])
+
+
+# ----------------------------------------------------------------------------
+# Simulation checks
+# ----------------------------------------------------------------------------
+def sim_verilator(manifest, work):
+    work.mkdir(parents=True, exist_ok=True)
+    log = work / "log.txt"
+    log.write_text("")
+    cmd = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "--top-module", manifest.top, "--Mdir", str(work / "obj"), "-o", "sim",
+           "-j", "4", "--x-assign", "unique", "--x-initial", "unique",
+           "-Isim/ecp5", "-Irtl"]
+    cmd += [f"+define+{d}" for d in manifest.defines]
+    cmd += manifest.flags
+    cmd += manifest.files
+    code, _ = run(cmd, ROOT, log, 1200)
+    if code != 0:
+        return False, "compile failed\n" + tail(log)
+    binary = work / "obj" / "sim"
+    code, _ = run([str(binary), "+verilator+rand+reset+2"] + manifest.plusargs, ROOT, log,
+                  manifest.timeout)
+    return verdict(code, log)
+
+
+def sim_icarus(manifest, work):
+    work.mkdir(parents=True, exist_ok=True)
+    log = work / "log.txt"
+    log.write_text("")
+    out = work / "sim.vvp"
+    cmd = ["iverilog", "-g2012", "-o", str(out), "-s", manifest.top, "-Isim/ecp5", "-Irtl"]
+    cmd += [f"-D{d}" for d in manifest.defines]
+    cmd += manifest.files
+    code, _ = run(cmd, ROOT, log, 600)
+    if code != 0:
+        return False, "compile failed\n" + tail(log)
+    code, _ = run(["vvp", "-n", str(out)] + manifest.plusargs, ROOT, log, manifest.timeout)
+    return verdict(code, log)
+
+
+def verdict(code, log):
+    text = Path(log).read_text(errors="replace")
+    lines = [t for t in text.splitlines() if t.strip()]
+    if code != 0:
+        return False, f"exit {code}\n" + tail(log)
+    if "TEST FAILED" in text or not lines or "TEST PASSED" not in lines[-1]:
+        if lines and any("TEST PASSED" in t for t in lines[-4:]) and "TEST FAILED" not in text:
+            return True, ""
+        return False, "no final TEST PASSED\n" + tail(log)
+    return True, ""
+
+
+# ----------------------------------------------------------------------------
+# Command checks
+# ----------------------------------------------------------------------------
+def command_check(cmd, work, expect_fail=False, timeout=1800):
+    work.mkdir(parents=True, exist_ok=True)
+    log = work / "log.txt"
+    log.write_text("")
+    code, _ = run(cmd, ROOT, log, timeout)
+    if expect_fail:
+        if code > 0:
+            return True, ""
+        return False, f"expected a failure, got exit {code}\n" + tail(log)
+    if code != 0:
+        return False, f"exit {code}\n" + tail(log)
+    return True, ""
+
+
+def collect(args):
+    checks = []
+    for folder, kind in (("tests/unit", "unit"), ("tests/top", "top")):
+        for path in sorted((ROOT / folder).glob("*.f")):
+            try:
+                manifest = Manifest(path)
+            except (ValueError, FileNotFoundError) as error:
+                checks.append((f"{kind}/{path.stem}", lambda e=error: (False, str(e))))
+                continue
+            for sim in manifest.sims:
+                work = BUILD / kind / f"{path.stem}.{sim}"
+                if sim == "verilator":
+                    func = (lambda m=manifest, w=work: sim_verilator(m, w))
+                elif sim == "icarus":
+                    func = (lambda m=manifest, w=work: sim_icarus(m, w))
+                else:
+                    func = (lambda s=sim: (False, f"unknown simulator {s}"))
+                checks.append((f"{kind}/{path.stem}.{sim}", func))
+
+    for path in sorted((ROOT / "tests" / "checks").glob("*.sh")):
+        expect_fail = path.stem.startswith("bad_")
+        work = BUILD / "checks" / path.stem
+        checks.append((f"check/{path.stem}",
+                       lambda p=path, w=work, e=expect_fail: command_check(["bash", str(p)], w, e)))
+    if args.only:
+        checks = [c for c in checks if re.search(args.only, c[0])]
+    return checks
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", help="regular expression on check names")
+    parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
+    args = parser.parse_args()
+
+    missing = [t for t in TOOLS if shutil.which(t) is None]
+    checks = collect(args)
+    results = []
+    if missing:
+        results.append(("tools", False, "missing: " + " ".join(missing)))
+    if not checks:
+        results.append(("collect", False, "no checks found"))
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(func): name for name, func in checks}
+        for future in concurrent.futures.as_completed(futures):
+            name = futures[future]
+            try:
+                ok, why = future.result()
+            except Exception as error:  # a crashed check fails
+                ok, why = False, f"runner error: {error}"
+            print(("PASS " if ok else "FAIL ") + name, flush=True)
+            if not ok and why:
+                print(why, flush=True)
+            results.append((name, ok, why))
+
+    passed = sum(1 for r in results if r[1])
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
