@@ -12,7 +12,12 @@ shift 2
 out=build/ooc/$top
 mkdir -p "$out"
 
-yosys -q -l "$out/synth.log" -p "read_slang -I rtl $*; hierarchy -top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/stat.txt stat"
+blackbox=""
+for name in ${BLACKBOX:-}; do
+    blackbox="$blackbox --blackboxed-module $name"
+done
+
+yosys -q -l "$out/synth.log" -p "read_slang -I rtl $* --top $top $blackbox; hierarchy -top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
     --json "$out/$top.json" --freq "$freq" --placer static --seed 1 \

@@ -15,9 +15,9 @@ package gte_pkg;
   localparam int ENG_WORD_BITS    = 64;
   localparam int BURST_ENG_WORDS  = 4;          // BL16 x16 = 256 bits
   localparam int BURST_LINK_WORDS = 8;
-  localparam int TAG_BITS         = 6;          // wire tag, {generation, index}
-  localparam int TAG_INDEX_BITS   = 5;
-  localparam int INFLIGHT_DEPTH   = 32;
+  localparam int TAG_BITS         = 7;          // wire tag, {generation, index}
+  localparam int TAG_INDEX_BITS   = 6;
+  localparam int INFLIGHT_DEPTH   = 64;
   localparam int SLOT_BITS        = 16;
   localparam int SLOTS_PER_FRAME  = 25;         // 200 ns at 125 MHz
   localparam int CYCLES_PER_FRAME = 18;         // 200 ns at 90 MHz
@@ -50,7 +50,7 @@ package gte_pkg;
   // --------------------------------------------------------------------------
   // Command word
   //   [31:28] KIND_CMD   [27:24] op   [23:20] tCK offset   [19:16] bank
-  //   [15:2]  ACT: row   RD/WR: tag[15:10] col[9:3] ap[2]
+  //   [15:2]  ACT: row   RD/WR: tag[15:9] col[8:2]
   //           MRS: op[15:4] (bank field holds MR number)
   //           LINK: code[15:12]
   //   [1:0]   check
@@ -90,9 +90,8 @@ package gte_pkg;
     return row;
   endfunction
 
-  function automatic logic [15:2] args_rdwr(input tag_t tag, input logic [COL_BITS-1:0] col,
-                                            input logic ap);
-    return {tag, col, ap};
+  function automatic logic [15:2] args_rdwr(input tag_t tag, input logic [COL_BITS-1:0] col);
+    return {tag, col};
   endfunction
 
   function automatic logic cmd_word_ok(input word_t w);
@@ -101,7 +100,7 @@ package gte_pkg;
 
   // --------------------------------------------------------------------------
   // Return frame headers
-  //   [31:28] KIND_HDR_READ or KIND_HDR_WEDC   [27:22] tag   [21:8] status
+  //   [31:28] KIND_HDR_READ or KIND_HDR_WEDC   [27:21] tag   [20:8] status
   //   [7:0]   check = [31:24] ^ [23:16] ^ [15:8] ^ 8'h5A
   // A read frame is the header, 8 data words, the DBI word and the EDC word
   // (11 slots). A write-EDC frame is the header and the EDC word (2 slots).
@@ -114,7 +113,7 @@ package gte_pkg;
   endfunction
 
   function automatic word_t hdr_word(input logic [3:0] kind, input tag_t tag,
-                                     input logic [13:0] status);
+                                     input logic [12:0] status);
     word_t w;
     w = {kind, tag, status, 8'h00};
     w[7:0] = hdr_check(w);
@@ -207,7 +206,7 @@ package gte_pkg;
   //   w12     DBI received ^ expected
   //   w13     EDC received
   //   w14     EDC computed on chip
-  //   w15     [31:16] failing bit count  [15:10] tag  [9:0] zero
+  //   w15     [31:16] failing bit count  [15:9] tag  [8:0] zero
   typedef logic [15:0][31:0] fail_record_t;
 
   localparam int FLAG_DATA      = 0;

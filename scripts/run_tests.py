@@ -10,6 +10,8 @@ A check passes only on a clean exit and, for simulations, a final
 """
 
 import argparse
+import hashlib
+import threading
 import concurrent.futures
 import os
 import re
@@ -95,21 +97,51 @@ def tail(log, lines=12):
 # ----------------------------------------------------------------------------
 # Simulation checks
 # ----------------------------------------------------------------------------
+COMPILE_LOCKS = {}
+COMPILE_RESULTS = {}
+COMPILE_GUARD = threading.Lock()
+
+
+def compile_key(manifest, sim):
+    text = "\n".join([sim, manifest.top] + manifest.files + manifest.defines + manifest.flags)
+    return hashlib.sha1(text.encode()).hexdigest()[:12]
+
+
+def compile_once(key, func):
+    """Runs func once per key; manifests with equal sources share a binary."""
+    with COMPILE_GUARD:
+        lock = COMPILE_LOCKS.setdefault(key, threading.Lock())
+    with lock:
+        if key not in COMPILE_RESULTS:
+            COMPILE_RESULTS[key] = func()
+        return COMPILE_RESULTS[key]
+
+
 def sim_verilator(manifest, work):
     work.mkdir(parents=True, exist_ok=True)
     log = work / "log.txt"
     log.write_text("")
-    cmd = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--top-module", manifest.top, "--Mdir", str(work / "obj"), "-o", "sim",
-           "-j", "4", "--x-assign", "unique", "--x-initial", "unique",
-           "-Isim/ecp5", "-Irtl"]
-    cmd += [f"+define+{d}" for d in manifest.defines]
-    cmd += manifest.flags
-    cmd += manifest.files
-    code, _ = run(cmd, ROOT, log, 1200)
+    key = compile_key(manifest, "verilator")
+    objdir = BUILD / "obj" / key
+
+    def build():
+        objdir.mkdir(parents=True, exist_ok=True)
+        clog = objdir / "compile.txt"
+        clog.write_text("")
+        cmd = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", manifest.top, "--Mdir", str(objdir), "-o", "sim",
+               "-j", "4", "--x-assign", "unique", "--x-initial", "unique",
+               "-Isim/ecp5", "-Irtl"]
+        cmd += [f"+define+{d}" for d in manifest.defines]
+        cmd += manifest.flags
+        cmd += manifest.files
+        code, _ = run(cmd, ROOT, clog, 1500)
+        return code, clog
+
+    code, clog = compile_once(key, build)
     if code != 0:
-        return False, "compile failed\n" + tail(log)
-    binary = work / "obj" / "sim"
+        return False, "compile failed\n" + tail(clog)
+    binary = objdir / "sim"
     code, _ = run([str(binary), "+verilator+rand+reset+2"] + manifest.plusargs, ROOT, log,
                   manifest.timeout)
     return verdict(code, log)
@@ -151,9 +183,11 @@ def command_check(cmd, work, expect_fail=False, timeout=1800):
     log.write_text("")
     code, _ = run(cmd, ROOT, log, timeout)
     if expect_fail:
-        if code > 0:
+        # Checkers exit 3 on a violation they found. Any other code means the
+        # check did not run, which must not count as a caught fault.
+        if code == 3:
             return True, ""
-        return False, f"expected a failure, got exit {code}\n" + tail(log)
+        return False, f"expected a violation (exit 3), got exit {code}\n" + tail(log)
     if code != 0:
         return False, f"exit {code}\n" + tail(log)
     return True, ""
@@ -183,6 +217,16 @@ def collect(args):
         work = BUILD / "checks" / path.stem
         checks.append((f"check/{path.stem}",
                        lambda p=path, w=work, e=expect_fail: command_check(["bash", str(p)], w, e)))
+    table = ROOT / "tests" / "mutations.tsv"
+    if table.exists():
+        for raw in table.read_text().splitlines():
+            cells = raw.split("\t")
+            if not raw.strip() or raw.startswith("#") or cells[0] == "id":
+                continue
+            work = BUILD / "mutants" / cells[0]
+            checks.append((f"mutant/{cells[0]}",
+                           lambda i=cells[0], w=work: command_check(
+                               [sys.executable, "scripts/mutate.py", "check", i], w, False, 3000)))
     if args.only:
         checks = [c for c in checks if re.search(args.only, c[0])]
     return checks
