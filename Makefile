@@ -7,7 +7,6 @@ SHELL      := /bin/bash
 TOP        := gte_top
 DEVICE     := --85k --package CABGA554 --speed 8
 LPF        := constraints/gte_top.lpf
-SOURCES    := $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/design.f)
 SEEDS      := 1 2 3 4
 SEED       := 1
 BUILD      := build
@@ -35,25 +34,18 @@ model:
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
-$(BUILD)/synth/$(TOP).json: $(SOURCES) rtl/design.f
-	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/synth.log -p "read_slang -I rtl -f rtl/design.f --top $(TOP); \
-	    synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat"
+synth:
+	bash flow/synth.sh
 
-synth: $(BUILD)/synth/$(TOP).json
+pack: synth
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --pack-only \
+	    -l $(BUILD)/synth/pack.log > /dev/null
 
-pack: $(BUILD)/synth/$(TOP).json $(LPF)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/synth/pack.log
+pnr-seed%: synth
+	bash flow/pnr.sh $*
 
-$(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(LPF)
-	mkdir -p $(dir $@)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-	    --textcfg $(dir $@)/$(TOP).config --report $@ --detailed-timing-report \
-	    -l $(dir $@)/pnr.log
-	ecppack --compress $(dir $@)/$(TOP).config $(dir $@)/$(TOP).bit
-
-pnr: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
-	python3 scripts/pnr_summary.py $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+pnr: $(foreach s,$(SEEDS),pnr-seed$(s))
+	python3 scripts/pnr_summary.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
 ooc:
 	bash flow/ooc_all.sh

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr.sh
+# Place, route and pack one seed
+# ============================================================================
+# usage: flow/pnr.sh SEED
+set -uo pipefail
+cd "$(dirname "$0")/.."
+seed=$1
+out=build/pnr/seed$seed
+mkdir -p "$out"
+
+stamp=$(cat build/synth/gte_top.json constraints/gte_top.lpf flow/pnr.sh | sha1sum | cut -c1-16)-$seed
+if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
+    echo "seed $seed up to date ($stamp)"
+    exit 0
+fi
+rm -f "$out"/*
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json build/synth/gte_top.json --lpf constraints/gte_top.lpf \
+    --placer static --seed "$seed" \
+    --report "$out/report.json" --detailed-timing-report \
+    --write "$out/routed.json" --textcfg "$out/gte_top.config" \
+    -l "$out/pnr.log" > /dev/null 2>&1
+echo $? > "$out/nextpnr.rc"
+
+# A run that misses timing writes no configuration, so there is nothing to pack
+if [ -f "$out/gte_top.config" ]; then
+    ecppack --compress "$out/gte_top.config" "$out/gte_top.bit"
+    echo $? > "$out/ecppack.rc"
+fi
+echo "$stamp" > "$out/stamp"
+exit 0

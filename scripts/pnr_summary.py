@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# ============================================================================
+# pnr_summary.py
+# Figures of every place-and-route seed
+# ============================================================================
+"""Prints the clock, hold and utilization figures of the seed folders.
+
+Exit 0 when the committed seed and at least one other meet every clock and
+hold, 3 when they do not, 1 when a report or section is missing.
+"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# Clocks of the image and the frequency each must reach (MHz)
+CLOCK_TARGETS = {
+    "clk_eng": 90.0,
+    "clk_tx": 125.0,
+    "clk_rx_a": 125.0,
+    "clk_rx_b": 125.0,
+    "clk_sdr": 100.0,
+    "clk_usb": 60.0,
+}
+
+
+def clock_name(net):
+    for name in CLOCK_TARGETS:
+        if name in net:
+            return name
+    return None
+
+
+def seed_figures(folder):
+    figures = {"folder": str(folder), "errors": []}
+    report_path = folder / "report.json"
+    if not report_path.exists():
+        figures["errors"].append("no report.json")
+        return figures
+    report = json.loads(report_path.read_text())
+    if "fmax" not in report or "utilization" not in report:
+        figures["errors"].append("report lacks fmax or utilization")
+        return figures
+    figures["rc"] = int((folder / "nextpnr.rc").read_text().strip()) \
+        if (folder / "nextpnr.rc").exists() else None
+    figures["packed"] = (folder / "gte_top.bit").exists() and \
+        (folder / "ecppack.rc").exists() and (folder / "ecppack.rc").read_text().strip() == "0"
+    clocks = {}
+    for net, values in report["fmax"].items():
+        clocks[net] = (values["achieved"], values["constraint"])
+    figures["clocks"] = clocks
+    figures["utilization"] = {k: (v["used"], v["available"]) for k, v in report["utilization"].items()}
+    hold_path = folder / "hold.json"
+    if hold_path.exists():
+        figures["hold"] = json.loads(hold_path.read_text())
+    else:
+        figures["errors"].append("no hold.json (hold not checked)")
+    return figures
+
+
+def seed_passes(figures):
+    if figures["errors"]:
+        return False
+    setup_ok = all(a >= c for a, c in figures["clocks"].values())
+    named = {clock_name(n) for n in figures["clocks"]}
+    every_clock = all(name in named for name in CLOCK_TARGETS)
+    hold_ok = figures.get("hold", {}).get("worst_slack_ns", -1) >= 0
+    return setup_ok and every_clock and hold_ok and figures.get("rc") == 0 and figures["packed"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--committed", type=int, required=True)
+    parser.add_argument("folders", nargs="+")
+    args = parser.parse_args()
+
+    results = []
+    for folder in map(Path, args.folders):
+        match = re.search(r"seed(\d+)", folder.name)
+        seed = int(match.group(1)) if match else -1
+        results.append((seed, seed_figures(folder)))
+
+    print("| Seed | Clock | Achieved (MHz) | Target (MHz) | Met |")
+    print("|---|---|---|---|---|")
+    missing = False
+    for seed, figures in results:
+        if figures["errors"] and "clocks" not in figures:
+            print(f"| {seed} | - | - | - | {'; '.join(figures['errors'])} |")
+            missing = True
+            continue
+        for net, (achieved, constraint) in sorted(figures["clocks"].items()):
+            met = "yes" if achieved >= constraint else "no"
+            print(f"| {seed} | {net} | {achieved:.1f} | {constraint:.1f} | {met} |")
+    print()
+    print("| Seed | nextpnr exit | Packed | Worst hold slack (ns) | LUT4 | FF | EBR | Passes |")
+    print("|---|---|---|---|---|---|---|---|")
+    passing = []
+    for seed, figures in results:
+        if "clocks" not in figures:
+            continue
+        hold = figures.get("hold", {}).get("worst_slack_ns")
+        hold_text = f"{hold:.3f}" if hold is not None else "not checked"
+        util = figures["utilization"]
+        lut = util.get("TRELLIS_COMB", (0, 0))[0]
+        ff = util.get("TRELLIS_FF", (0, 0))[0]
+        ebr = util.get("DP16KD", (0, 0))[0]
+        ok = seed_passes(figures)
+        if ok:
+            passing.append(seed)
+        print(f"| {seed} | {figures['rc']} | {'yes' if figures['packed'] else 'no'} | {hold_text} "
+              f"| {lut} | {ff} | {ebr} | {'yes' if ok else 'no'} |")
+        for error in figures["errors"]:
+            print(f"  seed {seed}: {error}")
+    if missing:
+        return 1
+    committed_ok = args.committed in passing
+    others = [s for s in passing if s != args.committed]
+    print()
+    print(f"committed seed {args.committed}: {'met' if committed_ok else 'not met'}; "
+          f"other seeds met: {others if others else 'none'}")
+    return 0 if committed_ok and others else 3
+
+
+if __name__ == "__main__":
+    sys.exit(main())
