@@ -25,6 +25,15 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     -l "$out/pnr.log" > /dev/null 2>&1
 echo $? > "$out/nextpnr.rc"
 
+# Hold, crossings and a placement picture from the routed netlist
+if [ -f "$out/routed.json" ]; then
+    python3 scripts/hold_check.py "$out/routed.json" "$out/report.json" "$out/hold.json" > "$out/hold.txt" 2>&1
+    echo $? > "$out/hold.rc"
+    python3 scripts/cdc_check.py "$out/routed.json" "$out/report.json" "$out/cdc.md" > "$out/cdc.txt" 2>&1
+    echo $? > "$out/cdc.rc"
+    python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" > /dev/null
+fi
+
 # A run that misses timing writes no configuration, so there is nothing to pack
 if [ -f "$out/gte_top.config" ]; then
     ecppack --compress "$out/gte_top.config" "$out/gte_top.bit"
