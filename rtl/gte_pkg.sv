@@ -3,6 +3,9 @@
 // Shared types, link word formats and constants
 // ============================================================================
 
+// Not every unit uses every constant and field
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
 package gte_pkg;
 
   // --------------------------------------------------------------------------
@@ -261,3 +264,5 @@ package gte_pkg;
   localparam logic [15:0] REG_OFS_THREAD  = 16'h8000;   // + thread * 16'h0800
 
 endpackage
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,80 @@
+<!-- ========================================================================
+     host.md
+     Out-of-context timing of the host and fail-log block
+     ======================================================================== -->
+
+# Host and Fail Log, Out-of-Context Timing
+
+host_top was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`.
+Each clock was constrained a third above its frequency by a pre-pack script holding
+`ctx.addClock("clk_usb", 80)`, `ctx.addClock("clk_eng", 120)` and `ctx.addClock("clk_sdr", 133)`.
+
+Out of context the ports are not pads, so three changes were made to the netlist after
+synthesis and before nextpnr. The `syn_useioff` attribute was removed from the I/O-cell
+flip-flops, which then sit in the fabric. The ODDRX1F of the SDRAM clock was deleted,
+because it may only drive a pad. The tristate buffers of usb_d and sdr_dq were turned
+into logic with `tribuf -formal; chformal -remove` before synthesis. The figures
+therefore cover the fabric logic and not the pad paths, which are budgeted in the Host
+and Fail Log chapter, section 8.
+
+The commands were:
+
+```
+yosys -p "read_slang -I rtl rtl/gte_pkg.sv rtl/host/host_pkg.sv rtl/cdc/reset_sync.sv \
+    rtl/cdc/cdc_sync2.sv rtl/cdc/cdc_handshake.sv rtl/cdc/cdc_async_fifo.sv tb/unit/tb_host_cells.sv \
+    rtl/host/host_bridge.sv rtl/host/reg_master.sv rtl/host/global_regs.sv rtl/sdram/sdram_ctrl.sv \
+    rtl/sdram/sdram_log_engine.sv rtl/sdram/fail_log.sv rtl/host/host_top.sv --top host_top \
+    --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3BX --blackboxed-module IFS1P3DX \
+    --blackboxed-module IFS1P3BX --blackboxed-module ODDRX1F; hierarchy -top host_top; proc; \
+    tribuf -formal; chformal -remove; synth_ecp5 -top host_top -nowidelut; stat; \
+    setattr -unset syn_useioff t:TRELLIS_FF; delete t:ODDRX1F; write_json build/host/ooc/host_top.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json build/host/ooc/host_top.json \
+    --pre-pack build/host/ooc/clocks.py --placer static --seed 1 --report build/host/ooc/report.json
+```
+
+## First run
+
+The first routed run failed two of the three targets.
+
+```
+ERROR: Max frequency for clock 'clk_sdr': 85.89 MHz (FAIL at 133.01 MHz)
+ERROR: Max frequency for clock 'clk_eng': 82.55 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk_usb': 102.03 MHz (PASS at 80.00 MHz)
+```
+
+In clk_eng the critical path ran through the per-channel record accounting of fail_log,
+where the pending count was updated with a 33-bit add and subtract, a clamp and a second
+32-bit add into the lost counter, all in one cycle. In clk_sdr it ran from the room and
+read-request arithmetic of sdram_log_engine through the command valid into the clock
+enables of the controller's access registers.
+
+## Fix
+
+The accounting now counts kept and settled records separately and registers their
+difference, and it moves the pending count to lost two cycles after clk_sdr is seen in
+reset, when no further counts can arrive. The log engine decides its next SDRAM command
+a cycle ahead into a register, keeps an incremental count of occupied records for the
+room check, and registers the count of unfetched records. The unit tests were run again
+after the change and pass.
+
+## Result
+
+The following table compares the two runs.
+
+| Clock | Target | First run | After the fix |
+|---|---|---|---|
+| clk_usb | 80 MHz | 102.0 MHz | 156.6 MHz |
+| clk_eng | 120 MHz | 82.5 MHz | 153.1 MHz |
+| clk_sdr | 133 MHz | 85.9 MHz | 139.7 MHz |
+
+```
+Info: Max frequency for clock 'clk_sdr': 139.66 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_eng': 153.05 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk_usb': 156.64 MHz (PASS at 80.00 MHz)
+```
+
+The block uses 4,104 LUT4 and carry cells, 2,735 flip-flops, 21 distributed RAMs of
+16 x 4 and 3 DP16KD, one for each of the three 512 x 32 crossing FIFOs. Only seed 1 was
+run. Hold, the cross-domain paths (which the crossing cells bound) and the pad paths
+were not examined here.
