@@ -44,7 +44,9 @@ package gte_pkg;
   localparam logic [3:0] KIND_HDR_WEDC = 4'h6;
   localparam logic [3:0] KIND_IDLE     = 4'hC;
 
-  localparam word_t IDLE_WORD    = 32'hC05A_A50F;
+  // Every nibble of the idle word differs from its own rotations, so a slip
+  // of any lane by 1 to 3 UI changes the word and is seen at once.
+  localparam word_t IDLE_WORD    = 32'hC139_E7B2;
   // Training words alternate A, B. Every lane sees 1000 1110 over 8 UI
   // (UI0 first), which has one alignment only.
   localparam word_t TRAIN_WORD_A = 32'h8888_8888;
