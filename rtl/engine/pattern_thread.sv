@@ -1,0 +1,391 @@
+// ============================================================================
+// pattern_thread.sv
+// Pattern thread, microcode burst and data source
+// ============================================================================
+
+module pattern_thread
+  import gte_pkg::*;
+#(
+  parameter logic [REG_ADDR_BITS-1:0] BASE = REG_BASE_CH0 + {4'h0, REG_OFS_THREAD}
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  reg_req_t   reg_req,
+  output reg_rsp_t   reg_rsp,
+
+  input  logic       start,
+  input  logic       flush,
+  output logic       busy,
+  output logic       done,
+
+  output logic       req_valid,
+  output burst_req_t req,
+  input  logic       req_ready,
+  output logic       data_valid,
+  output eword_t     data
+);
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  localparam logic [10:0] OFS_CONTROL = 11'h000;
+  localparam logic [10:0] OFS_STATUS  = 11'h001;
+  localparam logic [10:0] OFS_ENTRY   = 11'h002;
+  localparam logic [10:0] OFS_MODE    = 11'h003;
+  localparam logic [10:0] OFS_SEED    = 11'h004;
+  localparam logic [10:0] OFS_FILL    = 11'h005;
+  localparam logic [10:0] OFS_WRAP    = 11'h006;
+  localparam logic [10:0] OFS_STRIDE0 = 11'h008;
+  localparam logic [10:0] OFS_BURSTS  = 11'h010;
+  localparam logic [10:0] OFS_INDEX01 = 11'h011;
+  localparam logic [10:0] OFS_INDEX23 = 11'h012;
+  localparam logic [10:0] OFS_REPEAT  = 11'h013;
+  localparam logic [10:0] OFS_ORIGIN  = 11'h014;
+  localparam logic [10:0] OFS_POINTER = 11'h015;
+
+  localparam logic [1:0]  AREA_MICROCODE = 2'b10;
+  localparam logic [1:0]  AREA_PATTERN   = 2'b11;
+
+  localparam logic [30:0] SEED_RESET = 31'h7FFF_FFFF;
+  localparam logic [24:0] WRAP_RESET = 25'h1FF_FFFF;
+
+  // --------------------------------------------------------------------------
+  // Register request pipeline
+  // --------------------------------------------------------------------------
+  // The bus is registered on entry, writes land one cycle later, and the
+  // response leaves three cycles after the request.
+  logic        access;
+  logic        access_write;
+  logic [10:0] access_offset;
+  logic [31:0] access_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access        <= 1'b0;
+      access_write  <= 1'b0;
+      access_offset <= '0;
+      access_data   <= '0;
+    end else begin
+      access        <= reg_req.req && (reg_req.addr[REG_ADDR_BITS-1:11] == BASE[REG_ADDR_BITS-1:11]);
+      access_write  <= reg_req.write;
+      access_offset <= reg_req.addr[10:0];
+      access_data   <= reg_req.wdata;
+    end
+  end
+
+  logic write_any;
+  logic write_setup;
+  logic read_any;
+  logic ram_area;
+
+  assign write_any   = access && access_write;
+  assign write_setup = write_any && !busy;
+  assign read_any    = access && !access_write;
+  assign ram_area    = access_offset[10];
+
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+  logic [8:0]       entry;
+  logic             group_first;
+  logic [30:0]      seed;
+  logic [31:0]      fill;
+  logic [24:0]      wrap;
+  logic [3:0][24:0] stride;
+  logic [3:0][15:0] last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry       <= '0;
+      group_first <= 1'b0;
+      seed        <= SEED_RESET;
+      fill        <= '0;
+      wrap        <= WRAP_RESET;
+      stride      <= '0;
+      last        <= '0;
+    end else if (write_setup) begin
+      case (access_offset)
+        OFS_ENTRY: entry       <= access_data[8:0];
+        OFS_MODE:  group_first <= access_data[0];
+        OFS_SEED:  seed        <= access_data[30:0];
+        OFS_FILL:  fill        <= access_data;
+        OFS_WRAP:  wrap        <= access_data[24:0];
+        default: begin
+          if (access_offset[10:3] == OFS_STRIDE0[10:3]) begin
+            if (access_offset[0])
+              last[access_offset[2:1]] <= access_data[15:0];
+            else
+              stride[access_offset[2:1]] <= access_data[24:0];
+          end
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Start and flush
+  // --------------------------------------------------------------------------
+  logic flush_event;
+  logic start_event;
+
+  assign flush_event = flush || (write_any && access_offset == OFS_CONTROL && access_data[1]);
+  assign start_event = !busy && !flush_event
+                       && (start || (write_any && access_offset == OFS_CONTROL && access_data[0]));
+
+  // --------------------------------------------------------------------------
+  // Microcode RAM and pattern bank
+  // --------------------------------------------------------------------------
+  logic [31:0] microcode [512];
+  logic [31:0] pattern   [512];
+  logic [31:0] microcode_data;
+  logic [31:0] pattern_data;
+
+  logic        fetch;
+  logic [8:0]  pc;
+  logic        pattern_read;
+  logic [8:0]  pattern_address;
+  logic        ram_read_granted;
+  logic [8:0]  microcode_read_address;
+  logic [8:0]  pattern_read_address;
+
+  // The host shares each read port only while the thread is idle, when
+  // neither the sequencer nor the former uses it.
+  assign ram_read_granted       = read_any && ram_area && !busy;
+  assign microcode_read_address = fetch        ? pc              : access_offset[8:0];
+  assign pattern_read_address   = pattern_read ? pattern_address : access_offset[8:0];
+
+  always_ff @(posedge clk) begin
+    if (write_setup && access_offset[10:9] == AREA_MICROCODE)
+      microcode[access_offset[8:0]] <= access_data;
+    microcode_data <= microcode[microcode_read_address];
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_setup && access_offset[10:9] == AREA_PATTERN)
+      pattern[access_offset[8:0]] <= access_data;
+    pattern_data <= pattern[pattern_read_address];
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+  logic                nest_init;
+  logic                nest_load;
+  logic                nest_step;
+  logic                nest_descending;
+  logic [24:0]         nest_base;
+  logic                nest_complete;
+  logic                push;
+  logic                push_write;
+  logic                push_invert;
+  logic [3:0]          push_background;
+  logic [8:0]          pointer;
+  logic                former_ready;
+  logic                queue_idle;
+  logic                running;
+  logic                fault;
+  logic [1:0][15:0]    repeat_count;
+
+  thread_sequencer sequencer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (start_event),
+    .flush            (flush_event),
+    .entry            (entry),
+    .fetch            (fetch),
+    .pc               (pc),
+    .instruction_word (microcode_data),
+    .nest_init        (nest_init),
+    .nest_load        (nest_load),
+    .nest_step        (nest_step),
+    .nest_descending  (nest_descending),
+    .nest_base        (nest_base),
+    .nest_complete    (nest_complete),
+    .push             (push),
+    .push_write       (push_write),
+    .push_invert      (push_invert),
+    .push_background  (push_background),
+    .pointer          (pointer),
+    .former_ready     (former_ready),
+    .queue_idle       (queue_idle),
+    .running          (running),
+    .done             (done),
+    .fault            (fault),
+    .repeat_count     (repeat_count)
+  );
+
+  assign busy = running || !queue_idle;
+
+  // --------------------------------------------------------------------------
+  // Address sequencer
+  // --------------------------------------------------------------------------
+  logic [24:0]      address;
+  logic [3:0][15:0] index;
+  logic [24:0]      base;
+  logic             descending;
+
+  thread_address address_sequencer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .init          (nest_init),
+    .load          (nest_load),
+    .descending_in (nest_descending),
+    .base_in       (nest_base),
+    .step          (nest_step),
+    .stride        (stride),
+    .last          (last),
+    .wrap          (wrap),
+    .group_first   (group_first),
+    .complete      (nest_complete),
+    .address       (address),
+    .index         (index),
+    .base          (base),
+    .descending    (descending)
+  );
+
+  // --------------------------------------------------------------------------
+  // Data former and queue
+  // --------------------------------------------------------------------------
+  logic        slot_free;
+  logic [1:0]  slot;
+  logic        word_write;
+  logic [3:0]  word_address;
+  logic [63:0] word_data;
+  logic        word_last;
+  logic        accept;
+
+  thread_former former (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .flush           (flush_event),
+    .push            (push),
+    .job_invert      (push_invert),
+    .job_background  (push_background),
+    .job_address     (address),
+    .job_pointer     (pointer),
+    .job_slot        (slot),
+    .slot_free       (slot_free),
+    .ready           (former_ready),
+    .seed            (seed),
+    .fill            (fill),
+    .pattern_read    (pattern_read),
+    .pattern_address (pattern_address),
+    .pattern_data    (pattern_data),
+    .word_write      (word_write),
+    .word_address    (word_address),
+    .word_data       (word_data),
+    .word_last       (word_last)
+  );
+
+  thread_queue queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (flush_event),
+    .claim         (push),
+    .claim_write   (push_write),
+    .claim_address (address),
+    .slot_free     (slot_free),
+    .slot          (slot),
+    .word_write    (word_write),
+    .word_address  (word_address),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .req_valid     (req_valid),
+    .req           (req),
+    .req_ready     (req_ready),
+    .accept        (accept),
+    .data_valid    (data_valid),
+    .data          (data),
+    .idle          (queue_idle)
+  );
+
+  // --------------------------------------------------------------------------
+  // Burst counter
+  // --------------------------------------------------------------------------
+  logic [31:0] bursts;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bursts <= '0;
+    else if (start_event)
+      bursts <= '0;
+    else if (accept)
+      bursts <= bursts + 32'd1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read response
+  // --------------------------------------------------------------------------
+  // Register values are selected a cycle ahead, so the slow EBR output meets
+  // a single multiplexer on its way to the response.
+  logic [31:0] register_data;
+  logic [31:0] register_held;
+  logic        respond;
+  logic        respond_microcode;
+  logic        respond_pattern;
+
+  always_comb begin
+    register_data = '0;
+    case (access_offset)
+      OFS_STATUS:  register_data = {7'd0, pc, 13'd0, fault, done, busy};
+      OFS_ENTRY:   register_data = {23'd0, entry};
+      OFS_MODE:    register_data = {31'd0, group_first};
+      OFS_SEED:    register_data = {1'b0, seed};
+      OFS_FILL:    register_data = fill;
+      OFS_WRAP:    register_data = {7'd0, wrap};
+      OFS_BURSTS:  register_data = bursts;
+      OFS_INDEX01: register_data = {index[1], index[0]};
+      OFS_INDEX23: register_data = {index[3], index[2]};
+      OFS_REPEAT:  register_data = {repeat_count[1], repeat_count[0]};
+      OFS_ORIGIN:  register_data = {descending, 6'd0, base};
+      OFS_POINTER: register_data = {23'd0, pointer};
+      default: begin
+        if (access_offset[10:3] == OFS_STRIDE0[10:3]) begin
+          if (access_offset[0])
+            register_data = {16'd0, last[access_offset[2:1]]};
+          else
+            register_data = {7'd0, stride[access_offset[2:1]]};
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      respond           <= 1'b0;
+      respond_microcode <= 1'b0;
+      respond_pattern   <= 1'b0;
+      register_held     <= '0;
+    end else begin
+      respond           <= access;
+      respond_microcode <= ram_read_granted && access_offset[10:9] == AREA_MICROCODE;
+      respond_pattern   <= ram_read_granted && access_offset[10:9] == AREA_PATTERN;
+      register_held     <= (read_any && !ram_area) ? register_data : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reg_rsp <= '0;
+    else begin
+      reg_rsp.ack   <= respond;
+      reg_rsp.rdata <= respond_pattern   ? pattern_data
+                     : respond_microcode ? microcode_data
+                     :                     register_held;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+  // synthesis translate_off
+  always @(posedge clk) begin
+    assert (!(fetch && ram_read_granted))
+      else $error("pattern_thread: microcode read port claimed twice");
+    assert (!(pattern_read && ram_read_granted))
+      else $error("pattern_thread: pattern read port claimed twice");
+  end
+  // synthesis translate_on
+
+endmodule

@@ -1,0 +1,125 @@
+// ============================================================================
+// thread_queue.sv
+// Pattern thread burst queue and data output
+// ============================================================================
+
+module thread_queue
+  import gte_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+
+  input  logic        claim,
+  input  logic        claim_write,
+  input  logic [24:0] claim_address,
+  output logic        slot_free,
+  output logic [1:0]  slot,
+
+  input  logic        word_write,
+  input  logic [3:0]  word_address,
+  input  logic [63:0] word_data,
+  input  logic        word_last,
+
+  output logic        req_valid,
+  output burst_req_t  req,
+  input  logic        req_ready,
+  output logic        accept,
+  output logic        data_valid,
+  output eword_t      data,
+
+  output logic        idle
+);
+
+  // --------------------------------------------------------------------------
+  // Slot storage
+  // --------------------------------------------------------------------------
+  logic [3:0][25:0] request;
+
+  (* ram_style = "distributed" *)
+  logic [63:0] words [16];
+
+  always_ff @(posedge clk) begin
+    if (word_write)
+      words[word_address] <= word_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      request <= '0;
+    else if (claim)
+      request[slot] <= {claim_write, claim_address};
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointers and counts
+  // --------------------------------------------------------------------------
+  // used counts slots from claim until their last word is driven, ready
+  // counts finished slots not yet accepted.
+  logic [1:0] head;
+  logic [2:0] used;
+  logic [2:0] ready;
+  logic       draining;
+  logic [1:0] drain_slot;
+  logic [1:0] drain_word;
+  logic       release_slot;
+
+  assign slot_free    = (used != 3'd4);
+  assign idle         = (used == 3'd0);
+  assign req_valid    = (ready != 3'd0) && !draining;
+  assign req          = burst_req_t'(request[head]);
+  assign accept       = req_valid && req_ready;
+  assign release_slot = draining && (drain_word == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot  <= '0;
+      head  <= '0;
+      used  <= '0;
+      ready <= '0;
+    end else if (flush) begin
+      slot  <= head + {1'b0, accept};
+      head  <= head + {1'b0, accept};
+      used  <= {2'b00, accept || (draining && !release_slot)};
+      ready <= '0;
+    end else begin
+      slot  <= slot + {1'b0, claim};
+      head  <= head + {1'b0, accept};
+      used  <= used + {2'b00, claim} - {2'b00, release_slot};
+      ready <= ready + {2'b00, word_write && word_last} - {2'b00, accept};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drain
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining   <= 1'b0;
+      drain_slot <= '0;
+      drain_word <= '0;
+    end else if (accept) begin
+      draining   <= 1'b1;
+      drain_slot <= head;
+      drain_word <= 2'd1;
+    end else if (draining) begin
+      draining   <= !release_slot;
+      drain_word <= drain_word + 2'd1;
+    end
+  end
+
+  logic [3:0] read_address;
+
+  assign read_address = draining ? {drain_slot, drain_word} : {head, 2'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+      data       <= '0;
+    end else begin
+      data_valid <= accept || draining;
+      data       <= (accept || draining) ? words[read_address] : '0;
+    end
+  end
+
+endmodule
