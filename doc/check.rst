@@ -1,0 +1,646 @@
+.. ============================================================================
+.. check.rst
+.. Check path datasheet
+.. ============================================================================
+
+Check Path
+==========
+
+1. Design
+---------
+
+The check path of a channel computes the pin-level form of every burst, its DBI word and
+its four EDC checksums, and it compares every return frame with what was sent or
+expected. It reports one check result per frame to retry control within 3 cycles of the
+frame's last entry, keeps the detail of failing frames, and turns every final
+disposition that retry control hands over into a 64-byte fail record. Each channel has
+one check path, in clk_eng.
+
+The path is built from the modules in the following table. The channel engine
+instantiates check_path, which holds the other modules and ORs their register responses.
+
+.. list-table:: Modules
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - check_path
+     - one channel's check path, with the ports of section 9
+   * - edc_unit
+     - DBI encoding of write and expected data, write EDC, replay buffer writes, CRC of
+       return frames and the EDC compare, EDC registers
+   * - crc8_lane
+     - CRC-8 of one byte lane over 8 UI as balanced XOR trees
+   * - dbi_codec
+     - DBI-DC encoder or decoder for a row of bytes
+   * - read_compare
+     - expected-data store, data and DBI compare, check result, fail detail, compare
+       registers
+   * - fail_capture
+     - detail store, record builder, capture FIFO and record stream
+   * - check_counter
+     - saturating event counter cleared by a register write
+
+Bursts are kept by tag index. A replay carries the tag of the burst it repeats and no
+data, so the expected data, the expected EDC and the replay buffer contents written at
+the first issue serve every attempt until the burst is final.
+
+2. Burst Data and DBI
+---------------------
+
+The engine moves a burst as four 64-bit engine words. Engine word k holds UIs 4k to
+4k + 3, 16 bits each, with DQ d of a UI in bit d of its 16 bits. Byte lane b is DQ8b to
+DQ8b + 7 with DBI b and EDC b. In the DBI and EDC words, bit 2u + b is pin b at UI u, as
+the Interface chapter, section 2.6, gives.
+
+DBI is of the DC kind. A byte lane at one UI that holds more than four 0 bits is
+inverted on the pins and its DBI bit is 1. A byte with exactly four 0 bits is sent as it
+is. Write DBI and read DBI have separate enables (DBI register, section 7.1). With an
+enable off, the engine sends or expects DBI bits of 0 in that direction and does not
+decode. The CRC of a return always takes the DBI bits as received.
+
+3. CRC-8
+--------
+
+3.1 Definition
+~~~~~~~~~~~~~~
+
+The EDC of byte lane b over UIs 8h to 8h + 7 (half h) is the CRC-8 with polynomial
+x^8 + x^2 + x + 1 and initial value 0 over the 72 pin-level bits of that lane and half,
+with no final inversion. A burst has four checksums. The bits enter a shift register
+first bit first. Each step forms the feedback as bit 7 of the register XOR the input
+bit, shifts the register left by one, and XORs 0x07 into it when the feedback is 1. CRC
+bit n is bit n of the register after the 72nd step.
+
+The input order is set by INPUT_MSB_FIRST. With it at 0, the default, UI 8h comes first
+as DQ8b, DQ8b + 1, up to DQ8b + 7 and then DBI b, followed by UI 8h + 1 in the same way.
+With it at 1, each UI gives DQ8b + 7 down to DQ8b, and DBI b still comes last.
+
+The output order is set by OUTPUT_MSB_FIRST and EDC_LANE_SWAP. EDC pin p at UI 8h + i
+carries the checksum of lane p, or of lane 1 - p when EDC_LANE_SWAP is 1. With
+OUTPUT_MSB_FIRST at 1, the default, it carries CRC bit 7 - i, so bit 7 goes out first.
+With OUTPUT_MSB_FIRST at 0 it carries CRC bit i. The ASIC model of the testbench must be
+built with the same three settings.
+
+3.2 Worked Example
+~~~~~~~~~~~~~~~~~~
+
+Lane 0 of half 0 carries the logical bytes in the following table, with write DBI
+enabled and the default orders. Bytes 0x01 and 0x00 have more than four 0 bits and are
+inverted, while 0xF0, 0x0F and 0x3C have exactly four and are not.
+
+.. list-table:: Lane 0, UIs 0 to 7
+   :header-rows: 1
+   :widths: 10 18 18 10 44
+
+   * - UI
+     - Logical
+     - Pins
+     - DBI
+     - Bits fed, DQ0 first, DBI last
+   * - 0
+     - 0xFF
+     - 0xFF
+     - 0
+     - 1111 1111 0
+   * - 1
+     - 0xFE
+     - 0xFE
+     - 0
+     - 0111 1111 0
+   * - 2
+     - 0x7F
+     - 0x7F
+     - 0
+     - 1111 1110 0
+   * - 3
+     - 0xF0
+     - 0xF0
+     - 0
+     - 0000 1111 0
+   * - 4
+     - 0x0F
+     - 0x0F
+     - 0
+     - 1111 0000 0
+   * - 5
+     - 0x01
+     - 0xFE
+     - 1
+     - 0111 1111 1
+   * - 6
+     - 0x3C
+     - 0x3C
+     - 0
+     - 0011 1100 0
+   * - 7
+     - 0x00
+     - 0xFF
+     - 1
+     - 1111 1111 1
+
+The 72 bits give the checksum 0x26 (0010 0110). EDC0 therefore carries 0, 0, 1, 0, 0,
+1, 1, 0 at UIs 0 to 7, which are bits 0, 2, 4 up to 14 of the EDC word. With
+INPUT_MSB_FIRST at 1 the same pins give 0xA8. This burst, with every other byte 0xFF,
+is one of the known-answer vectors, and ``python3 scripts/crc8_vectors.py --example``
+prints it.
+
+3.3 Parallel Form
+~~~~~~~~~~~~~~~~~
+
+The CRC with initial value 0 is linear, so each CRC bit is the XOR of the input bits
+whose single-bit message sets it. crc8_lane builds these 8 masks at elaboration by
+running the shift register on each single-bit message, and every output bit is one XOR
+tree of at most 72 inputs, three LUT levels deep. The sum of two blocks' CRCs is the CRC
+of their XOR, so partial blocks are summed as they arrive. An engine word fills half of
+a block (four UIs), and the DBI bits of a read frame are added when its last entry
+arrives.
+
+3.4 Known-Answer Vectors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/crc8_vectors.py computes DBI and the CRC bit by bit from the definitions above,
+checks its CRC against the catalogue value 0xF4 of this polynomial for the ASCII message
+"123456789", and writes two files into tests/cases, marked as generated. The files are
+given in the following table. ``python3 scripts/crc8_vectors.py --verify`` regenerates
+them in memory and exits with 3 when a committed file differs.
+
+.. list-table:: Vector files
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - check_crc8_blocks.txt
+     - 56 single blocks (64 DQ bits, 8 DBI bits), each with its CRC in both input orders
+   * - check_crc8_bursts.txt
+     - 33 bursts, each with DBI on and off and all eight order settings, giving the
+       logical words, pin-level words, DBI word and EDC word
+
+4. Write and Expected Data
+--------------------------
+
+A burst accepted in cycle c has its four data words on the write-data bus (writes) or
+the expected-data bus (reads) in cycles c + 1 to c + 4. edc_unit registers each word,
+applies DBI with the enable of the burst's direction, registers the pin-level word and
+adds its partial CRCs. The events that follow are given in the following table.
+
+.. list-table:: Issue-side timing, acceptance in cycle c
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Event
+     - Cycle
+     - Port
+   * - Pin-level words 0 to 3
+     - c + 3 to c + 6
+     - wb (writes) or exp (reads), word k in cycle c + 3 + k
+   * - DBI word and EDC word
+     - c + 7
+     - wb word 4 (writes), chk (every burst)
+   * - Expected EDC stored
+     - c + 7
+     - edc_unit store at the tag index
+
+Replay buffer word 4 carries the DBI word in bits 31 to 0 and the expected write EDC in
+bits 63 to 32, the layout of the last entry of a read frame. Replays (issue_evt.replay)
+write nothing. A write occupies the replay buffer port for five cycles. Writes reserve
+nine data slots each, so they are accepted at least six cycles apart, and a simulation
+assertion reports two writes closer than five cycles. The exp and chk ports take
+bursts at the minimum spacing of four cycles.
+
+5. Return Check
+---------------
+
+5.1 Pipeline
+~~~~~~~~~~~~
+
+Both edc_unit and read_compare register each receive entry and read their stores with
+the entry's tag index in the same cycle. A read frame is five entries (D0 and D1 up to
+D6 and D7, then DBI and EDC), a write-EDC frame one entry and a frame whose header
+failed one RXK_ERROR entry. Entries of one frame may have gaps, and a new frame may
+start in the cycle after the last one ended. The stages are given in the following
+table, with the frame's last entry presented in cycle n.
+
+.. list-table:: Receive stages
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - edc_unit
+     - read_compare
+   * - n + 1
+     - data entries add their partial CRCs, the last entry adds its DBI bits and
+       registers the received and computed EDC
+     - data entries register their pin-level XOR with the expected word, the last entry
+       registers the DBI XOR
+   * - n + 2
+     - compares the EDC words
+     - folds the DBI XOR into the data XOR, applies the mask, sets the fail flags
+   * - n + 3
+     - EDC result valid
+     - check result valid, detail written for a failing frame
+
+The check result is therefore valid 3 cycles after the last entry, one cycle inside the
+4 cycles that the specification gives the check path in D_EDC. Its fields are all
+registered except edc_fail, which passes one gate.
+
+5.2 Read Frames
+~~~~~~~~~~~~~~~
+
+The expected-data store holds the pin-level expected words and the expected DBI word of
+every read, written by edc_unit at the first issue. The data compare runs on logical
+values. Its XOR is the pin-level XOR of received and expected words, with every byte
+inverted whose received and expected DBI bits differ, when read DBI is enabled. The XOR
+is then masked with DQ_MASK on every UI. A frame is intact when its entries arrive with
+indexes 0 to 4 in order, one tag and no other frame in between.
+
+The fields of the check result for a read frame are given in the following table.
+
+.. list-table:: Check result of a read frame
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - Set when
+   * - data_fail
+     - the frame is intact, the data compare is enabled and a masked logical bit differs
+   * - dbi_fail
+     - the frame is intact, the DBI compare is enabled and the received DBI word differs
+       from the expected one
+   * - edc_fail
+     - the frame is intact, the EDC compare is enabled and the received EDC differs from
+       the CRC of the received data and DBI
+   * - frame_fail
+     - the frame is not intact
+   * - write
+     - never, it marks write-EDC frames
+
+The received EDC is also compared with the EDC of the expected data. That compare feeds
+only the READ_EXPECT_ERRORS counter. The check result does not need it, because
+edc_fail already tells a link error from a data failure that the device sent with a
+matching EDC.
+
+5.3 Write-EDC and Error Frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write-EDC frame sets write and, with the EDC compare enabled, sets edc_fail when the
+returned EDC differs from the expected write EDC stored at its tag index. An RXK_ERROR
+entry gives a result with only frame_fail set and the tag field of the entry, which may
+be corrupt. Retry control attributes it to the oldest attempt on the link. A frame whose
+tag index has not been issued since reset is a stray and gives only frame_fail, and the
+EDC counters skip a write-EDC frame whose index holds no expected EDC yet.
+
+6. Fail Detail and Records
+--------------------------
+
+6.1 Detail
+~~~~~~~~~~
+
+A frame that fails leaves its detail at its tag index when its tag equals the tag of
+the latest issue at that index. Older generations and RXK_ERROR frames leave none. The
+detail of a read frame is the masked logical data XOR, the DBI XOR, the received and
+computed EDC and the number of failing data bits. A write-EDC frame leaves the received
+and expected EDC. A passing frame leaves nothing, so a burst that passes on a retry is
+logged with the detail of its last failing attempt. A new issue at an index, and a
+flush, mark its detail as absent.
+
+6.2 Record Layout
+~~~~~~~~~~~~~~~~~
+
+Retry control hands each final disposition over as a log_req_t. The record words are
+given in the following table, w0 first, as gte_pkg defines them.
+
+.. list-table:: Fail record
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - w0
+     - bits 31:24 0xF7, bit 23 channel, bits 22:20 thread, bits 19:16 attempts, bits 15:12
+       kind, bits 11:0 flags, all but the first two from the request
+   * - w1
+     - time stamp bits 31:0
+   * - w2
+     - bits 31:16 sequence number, bits 15:0 time stamp bits 47:32
+   * - w3
+     - bits 31:28 bank, bits 27:12 row, bits 11:4 column, bits 3:0 op
+   * - w4 to w11
+     - logical data XOR of the failing read, w4 holding link data word 0 (UIs 0 and 1)
+   * - w12
+     - received DBI word XOR expected DBI word
+   * - w13
+     - EDC word received
+   * - w14
+     - EDC computed on chip, the CRC of the received data for a read and the expected
+       write EDC for a write
+   * - w15
+     - bits 31:16 failing data bits, bits 15:9 tag, bits 8:0 zero
+
+The time stamp is the count of engine cycles from the end of the clk_eng reset to the
+cycle in which the request was taken. Both channels share that reset, so their stamps
+can be compared. The sequence number counts every request taken since reset, including
+those dropped later, so a drop shows as a gap. A record carries the detail of section
+6.1 only when its tag still owns the detail at its index. A write record (op OP_WR or
+flag FLAG_WRITE) carries only w13 and w14 of it, and a REC_ABORT record carries none.
+Words without detail are 0.
+
+6.3 Capture FIFO and Drops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+log_ready is high whenever the check path is out of reset. A request enters a queue of
+four. The builder takes one request every 9 cycles and writes its record into the
+capture FIFO, 64 bits a cycle. The FIFO holds 64 records (1,024 words, two EBRs), one for
+every in-flight entry, so a whole in-flight table that fails at once is kept while the
+log drains. The stream sends the 16 words of each record in order at up to one word a
+cycle, with rec_last on w15.
+
+A record is dropped whole and counted in DROPPED when its request finds the queue full,
+or when the FIFO has no room for all 16 words when its build starts. A dropped record
+still takes its sequence number.
+
+6.4 Timing Rules
+~~~~~~~~~~~~~~~~
+
+A log request must come at least one cycle after the check result that made the burst
+final, so that the detail is marked present before the request samples it. The builder
+reads the detail at most 45 cycles after the request. A failing frame of a newer burst
+at the same index could replace the detail before then. Each index therefore counts its
+detail writes, the request keeps the count, and a record whose count has moved, or whose
+index is written while it is built, is written again without detail. The newer burst
+can only be issued after the older one is final, so the case needs a round trip under
+45 cycles.
+
+7. Registers
+------------
+
+7.1 EDC
+~~~~~~~
+
+The EDC registers at channel base + 0x400 are given in the following table. Writes take
+effect in the next cycle. A counter saturates at 0xFFFFFFFF and is cleared by a write of
+any value. A clear in the cycle of a counted event wins. Unmapped offsets in the window
+read 0.
+
+.. list-table:: EDC registers
+   :header-rows: 1
+   :widths: 9 22 14 9 46
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - DBI
+     - RW
+     - 0x3
+     - bit 0 write DBI, bit 1 read DBI
+   * - 0x01
+     - CRC_ORDER
+     - R
+     - 0x0702
+     - bits 15:8 polynomial 0x07, bit 2 EDC_LANE_SWAP, bit 1 OUTPUT_MSB_FIRST, bit 0
+       INPUT_MSB_FIRST, reset value for the default parameters
+   * - 0x02
+     - READ_FRAMES
+     - R, write clears
+     - 0
+     - read frames checked
+   * - 0x03
+     - READ_EDC_ERRORS
+     - R, write clears
+     - 0
+     - read frames whose EDC differs from the CRC of the received data
+   * - 0x04
+     - READ_EXPECT_ERRORS
+     - R, write clears
+     - 0
+     - read frames whose EDC differs from the EDC of the expected data
+   * - 0x05
+     - WRITE_FRAMES
+     - R, write clears
+     - 0
+     - write-EDC frames checked
+   * - 0x06
+     - WRITE_EDC_ERRORS
+     - R, write clears
+     - 0
+     - write-EDC frames whose EDC differs from the expected write EDC
+
+The EDC counters count every read or write-EDC frame that reaches the path, intact or
+not, and do not depend on the enables of section 7.2.
+
+7.2 Compare and Fail Capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare registers at channel base + 0x500 are given in the following table. They
+behave as in section 7.1.
+
+.. list-table:: Compare registers
+   :header-rows: 1
+   :widths: 9 18 14 9 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ENABLE
+     - RW
+     - 0x7
+     - bit 0 data compare, bit 1 DBI compare, bit 2 EDC compare
+   * - 0x01
+     - DQ_MASK
+     - RW
+     - 0
+     - bits 15:0, a 1 leaves that DQ out of the data compare and the record
+   * - 0x02
+     - READ_FRAMES
+     - R, write clears
+     - 0
+     - intact read frames compared
+   * - 0x03
+     - DATA_FAILS
+     - R, write clears
+     - 0
+     - results with data_fail
+   * - 0x04
+     - DBI_FAILS
+     - R, write clears
+     - 0
+     - results with dbi_fail
+   * - 0x05
+     - FRAME_ERRORS
+     - R, write clears
+     - 0
+     - results with frame_fail
+   * - 0x06
+     - RECORDS
+     - R, write clears
+     - 0
+     - records written to the capture FIFO
+   * - 0x07
+     - DROPPED
+     - R, write clears
+     - 0
+     - records dropped at the queue or the FIFO
+   * - 0x08
+     - CAPTURE_LEVEL
+     - R
+     - 0
+     - bits 15:0, records in the FIFO, a partly sent one included
+   * - 0x09
+     - SEQUENCE
+     - R
+     - 0
+     - bits 15:0, sequence number of the next request
+
+Every register answers one cycle after the request. A read in the cycle of an update
+returns the value before it.
+
+8. Flush and Reset
+------------------
+
+flush (the channel's abort) clears the receive and issue pipelines, the frame in
+progress and the detail presence of every index. Results of frames still in the
+pipeline are lost, which is what an abort needs. The request queue, the capture FIFO,
+the counters and the registers are kept, so records already handed over still reach the
+log. The reset of clk_eng clears everything, the capture FIFO and the time stamp
+included. While it is asserted, log_ready, rec_valid, result_valid, wb_valid and the
+register acknowledge are low. The first cycle after its release accepts a request on
+every port.
+
+9. Ports
+--------
+
+The ports of check_path are given in the following table. All are in clk_eng.
+
+.. list-table:: check_path ports
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Dir
+     - Function
+   * - clk, rst_n
+     - in
+     - clk_eng and its reset
+   * - flush
+     - in
+     - channel abort, section 8
+   * - reg_req, reg_rsp
+     - in, out
+     - register bus, windows at CHANNEL_BASE + 0x400 and + 0x500
+   * - issue_valid, issue_evt
+     - in
+     - burst accepted in this cycle
+   * - wd_valid, wd_data
+     - in
+     - write data, words 0 to 3 in cycles c + 1 to c + 4
+   * - ex_valid, ex_data
+     - in
+     - expected read data, same timing
+   * - rx_valid, rx_entry
+     - in
+     - receive entries, one a cycle at most
+   * - wb_valid, wb_index, wb_word, wb_data
+     - out
+     - replay buffer write port, section 4
+   * - result_valid, result
+     - out
+     - check_result_t, 3 cycles after the frame's last entry
+   * - log_valid, log_req, log_ready
+     - in, in, out
+     - final dispositions, section 6.3
+   * - rec_valid, rec_data, rec_last, rec_ready
+     - out, out, out, in
+     - record stream, w0 first
+
+The parameters of check_path are CHANNEL_BASE, CHANNEL (record bit 23),
+INPUT_MSB_FIRST, OUTPUT_MSB_FIRST, EDC_LANE_SWAP and CAPTURE_WORDS (1,024). edc_unit
+passes read_compare the pin-level expected words (exp), the DBI word of each burst
+(chk), the read DBI enable and its EDC result, which arrives in the same cycle as the
+compare's own.
+
+10. Resources and Timing
+------------------------
+
+Each module was timed alone out of context at 120 MHz on three seeds. The figures of
+the check path's out-of-context run record are summarized in the following table, with
+the lowest frequency of the three.
+
+.. list-table:: Out-of-context results, one channel
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Module
+     - Logic cells
+     - Flip-flops
+     - EBRs
+     - Achieved
+   * - edc_unit
+     - 1,852
+     - 863
+     - 1
+     - 164.9 MHz
+   * - read_compare
+     - 3,768
+     - 2,469
+     - 9
+     - 139.4 MHz
+
+Together that is about 5,600 logic cells (LUTs, carry and LUT RAM) and 10 EBRs a
+channel, against the estimates of 4,000 LUTs and 14 EBRs for the two units. The EBRs
+are the expected-data store (2), the detail store (2), the summary store (2), the
+capture FIFO (2), the expected EDC store (1) and the expected DBI store (1). The
+issued tags, the owner of each index's detail and the request queue are LUT RAM.
+
+11. Verification
+----------------
+
+The unit tests are given in the following table. Each prints TEST PASSED when every
+check has held and stops with an error otherwise.
+
+.. list-table:: Unit tests
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Test
+     - Simulators
+     - Coverage
+   * - check_crc8
+     - Verilator, Icarus
+     - crc8_lane in both input orders against the block vectors
+   * - check_dbi
+     - Verilator, Icarus
+     - every byte value through encoder and decoder with the enable on and off
+   * - check_edc
+     - Verilator
+     - eight edc_unit instances, one per order setting, against the burst vectors on
+       the write, expected and receive sides, single-bit errors in data, DBI and EDC,
+       frames back to back with and without gaps, error frames, flush in mid-frame and
+       mid-burst, the closest burst spacings, counters, a reset in mid-frame and a frame
+       in the first cycle after it
+   * - check_xprop
+     - Icarus, Verilator
+     - check_path in four states, with no unknown control output, result or record word
+       after reset, including a stray frame at an index never issued
+   * - check_path
+     - Verilator
+     - check_path with non-default orders against a reference model written from this
+       document, which is first checked against the vectors. It covers every kind of
+       error, broken frames, stale generations, pass on retry, write and abort records,
+       masks and enables, flush, the detail replaced before or during a build, the FIFO
+       full with the stream stalled, queue overrun, and a reset in mid-record with a
+       request and a register access in the first cycle after release
+
+The commands ``python3 scripts/run_tests.py --only check_`` and
+``python3 scripts/crc8_vectors.py --verify`` run them. Together check_edc and check_path
+reach every line of the RTL, apart from the functions that crc8_lane runs at
+elaboration. The check_edc and check_path testbenches do not run in Icarus, whose
+support of queues and unpacked task arguments they exceed, although the RTL compiles in
+Icarus. The expected EDC of a read (READ_EXPECT_ERRORS) is checked by counter only.
