@@ -164,12 +164,13 @@ def sim_icarus(manifest, work):
 
 def verdict(code, log):
     text = Path(log).read_text(errors="replace")
-    lines = [t for t in text.splitlines() if t.strip()]
+    # Simulator closing lines (Verilator's "- ..." report, $finish notes) are
+    # not the testbench's; the last line before them must be TEST PASSED.
+    lines = [t for t in text.splitlines()
+             if t.strip() and not t.startswith("- ") and "$finish" not in t]
     if code != 0:
         return False, f"exit {code}\n" + tail(log)
     if "TEST FAILED" in text or not lines or "TEST PASSED" not in lines[-1]:
-        if lines and any("TEST PASSED" in t for t in lines[-4:]) and "TEST FAILED" not in text:
-            return True, ""
         return False, "no final TEST PASSED\n" + tail(log)
     return True, ""
 
