@@ -1,12 +1,37 @@
+`timescale 1ns / 1ps
 // ============================================================================
 // OFS1P3DX.sv
-// Output register, clear, simulation model
+// Behavioral model of the ECP5 output register with clear
 // ============================================================================
 
-`timescale 1ns/1ps
+// The waivers below cover parameters of the cell library that the model
+// ignores, as a behavioral model needs.
+/* verilator lint_off UNUSEDPARAM */
 
-// Power-up value follows the set or reset variant, as GSR gives it.
-module OFS1P3DX #(parameter GSR = "ENABLED") (input logic CD, D, SP, SCLK, output logic Q);
-  initial Q = 1'b0;
-  always @(posedge SCLK or posedge CD) if (CD) Q <= 1'b0; else if (SP) Q <= D;
+module OFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  CD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
+);
+
+  // Power-up value as the global set or reset leaves it
+  logic state;
+
+  initial state = 1'b0;
+
+  always @(posedge SCLK or posedge CD) begin
+    if (CD === 1'b1)
+      state <= 1'b0;
+    else if (SP !== 1'b0)
+      state <= D;
+  end
+
+  assign Q = state;
+
 endmodule
+
+/* verilator lint_on UNUSEDPARAM */
