@@ -285,19 +285,24 @@ def main():
                         help="check that every tests/cases/pins_bad_*.tsv is rejected by its rule")
     args = parser.parse_args()
 
+    # Exit 1 when the check cannot run, 3 when the table breaks a rule
     try:
         pins = load_package()
         ports = port_bits_from_json(args.ports_json) if args.ports_json else port_bits_from_rtl(args.top)
-        if args.bad_cases:
-            return 0 if run_bad_cases(pins, ports) else 1
-        errors = check(load_table(args.table), pins, ports)
     except PinError as error:
         print(f"FAIL {error}")
         return 1
+    if args.bad_cases:
+        return 0 if run_bad_cases(pins, ports) else 3
+    try:
+        errors = check(load_table(args.table), pins, ports)
+    except PinError as error:
+        print(f"FAIL {error}")
+        return 3
     for error in errors:
         print(f"FAIL {error}")
     if errors:
-        return 1
+        return 3
     print(f"PASS {args.table}: {len(ports)} port bits, every rule holds")
     return 0
 
