@@ -22,5 +22,7 @@ if [ -f "$out/gte_top.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" 
 fi
 rm -f "$out/stamp"
 
-yosys -l "$out/synth.log" -p "read_slang -I rtl -f rtl/design.f sim/ecp5/*.sv --top gte_top $blackbox; synth_ecp5 -top gte_top -nowidelut -json $out/gte_top.json; tee -o $out/stat.txt stat" > /dev/null
+# Hierarchy is kept, so ABC maps one module at a time. The flattened design
+# sat in a single ABC9 call for over 50 minutes; kept, the run takes about 11.
+yosys -l "$out/synth.log" -p "read_slang -I rtl -f rtl/design.f $(echo sim/ecp5/*.sv) --top gte_top --keep-hierarchy $blackbox; synth_ecp5 -top gte_top -nowidelut -noflatten -json $out/gte_top.json; tee -q -o $out/stat.txt stat" > /dev/null
 echo "$stamp" > "$out/stamp"

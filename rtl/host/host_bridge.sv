@@ -103,11 +103,15 @@ module host_bridge
   logic       rxf_n_q;
   logic       txe_n_q;
 
+  // The pad buffer is instantiated so that the release flop drives its
+  // tristate input directly and packs into the I/O register.
+  logic [7:0] d_in_pad;
+
   for (genvar i = 0; i < 8; i++) begin : g_data_pad
-    OFS1P3DX data_out (.SCLK(clk_usb), .SP(1'b1), .CD(1'b0), .D(d_out_next[i]), .Q(d_out_pad[i]));
-    OFS1P3BX data_release (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(release_next), .Q(release_pad[i]));
-    IFS1P3DX data_in (.SCLK(clk_usb), .SP(1'b1), .CD(1'b0), .D(usb_d[i]), .Q(d_in_q[i]));
-    assign usb_d[i] = release_pad[i] ? 1'bz : d_out_pad[i];
+    OFS1P3DX data_out     (.SCLK(clk_usb), .SP(1'b1), .CD(1'b0), .D(d_out_next[i]), .Q(d_out_pad[i]));
+    OFS1P3BX data_release (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(release_next),  .Q(release_pad[i]));
+    IFS1P3DX data_in      (.SCLK(clk_usb), .SP(1'b1), .CD(1'b0), .D(d_in_pad[i]),   .Q(d_in_q[i]));
+    BB       data_buffer  (.I(d_out_pad[i]), .T(release_pad[i]), .O(d_in_pad[i]), .B(usb_d[i]));
   end
 
   OFS1P3BX oe_pad   (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(oe_n_next),   .Q(usb_oe_n));

@@ -295,11 +295,15 @@ module sdram_ctrl #(
     OFS1P3DX a_pad (.SCLK(clk_sdr), .SP(1'b1), .CD(1'b0), .D(a_next[i]), .Q(sdr_a[i]));
   end
 
+  // The pad buffer is instantiated so that the release flop drives its
+  // tristate input directly and packs into the I/O register.
+  logic [15:0] dq_in_pad;
+
   for (genvar i = 0; i < 16; i++) begin : g_data_pad
     OFS1P3DX data_out     (.SCLK(clk_sdr), .SP(1'b1), .CD(1'b0), .D(write_beat[i]), .Q(dq_out_pad[i]));
     OFS1P3BX data_release (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(release_next),  .Q(dq_release_pad[i]));
-    IFS1P3DX data_in      (.SCLK(clk_sdr), .SP(1'b1), .CD(1'b0), .D(sdr_dq[i]),     .Q(dq_in_q[i]));
-    assign sdr_dq[i] = dq_release_pad[i] ? 1'bz : dq_out_pad[i];
+    IFS1P3DX data_in      (.SCLK(clk_sdr), .SP(1'b1), .CD(1'b0), .D(dq_in_pad[i]),   .Q(dq_in_q[i]));
+    BB       data_buffer  (.I(dq_out_pad[i]), .T(dq_release_pad[i]), .O(dq_in_pad[i]), .B(sdr_dq[i]));
   end
 
 endmodule

@@ -12,6 +12,7 @@ sim/ecp5/OFS1P3BX.sv
 sim/ecp5/IFS1P3DX.sv
 sim/ecp5/IFS1P3BX.sv
 sim/ecp5/ODDRX1F.sv
+sim/ecp5/BB.sv
 rtl/host/host_bridge.sv
 rtl/host/reg_master.sv
 rtl/host/global_regs.sv
