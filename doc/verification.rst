@@ -1,0 +1,348 @@
+.. ============================================================================
+.. verification.rst
+.. Top-level testbench, models and test list
+.. ============================================================================
+
+Verification
+============
+
+1. Design
+---------
+
+The top-level testbench (tb_top) places gte_top on a simulated board and checks it
+only at its pins. Each channel's link pins connect to an ASIC model, which holds a
+GDDR6 device model with a timing-rule checker. The SDRAM pins connect to an SDR SDRAM
+model and the USB FIFO pins to the host side of an FT232H-class bridge. One 25 MHz
+oscillator drives all three reference clock inputs. The testbench programs the image
+only through the bridge byte protocol of the Host and Fail Log chapter, section 2, and
+judges the results against a reference model of the pattern threads.
+
+The image is built with lane maps that differ per channel and direction and with the
+LSB-first bit order, so every test runs the link on a non-default lane order. The
+parameters are given in the following table.
+
+.. list-table:: Top-level parameters under test
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - LANE_MAP_A_TX
+     - pairs 4, 6, 1, 3, 5, 7, 0, 2 for logical lanes 0 to 7
+   * - LANE_MAP_A_RX
+     - pairs 2, 3, 0, 1, 5, 4, 7, 6
+   * - LANE_MAP_B_TX
+     - pairs 7, 6, 5, 4, 3, 2, 1, 0
+   * - LANE_MAP_B_RX
+     - pairs 0, 5, 2, 7, 4, 1, 6, 3
+   * - LANE_MSB_FIRST
+     - 0
+   * - CRC_INPUT_MSB, CRC_OUTPUT_MSB, EDC_LANE_SWAP
+     - 0, 1, 0 (defaults)
+   * - SDRAM_INIT_WAIT
+     - 2,000 cycles (20 us), so that tests reach the log within their time
+
+The testbench runs under Verilator with ``--binary --timing --assert``, so the immediate
+assertions of the RTL, the D_EDC bound among them, stop a test that breaks them. A
+four-state run of gte_top under Icarus (tb_xcheck) checks that no control output is
+unknown after reset.
+
+2. Models
+---------
+
+2.1 ASIC
+~~~~~~~~
+
+The ASIC model samples the transmit pairs on both edges of the forwarded clock. It
+aligns when all eight pairs show the A and B training pattern at one bit phase four
+times in a row, and it realigns when training appears at another phase. It then forms
+one word every four UIs and numbers the slots from the arrival time, so a stopped
+transmit clock leaves a gap in the slot count and a realignment never moves device
+time backwards.
+
+A write in slot s reserves slots s + K to s + K + 8 for its data and DBI word, where K
+mirrors the WRITE_OFFSET register (16 by default). Every other slot is a control word.
+A second reservation of one slot is counted as an overlap. Every command is played to
+the device K + 9 slots after its slot at tCK slot x TCK_PER_SLOT + offset, so the
+spacing of the commands is kept exactly and a write has its data when it plays. Read
+frames and write-EDC frames are queued in command order and leave no earlier than the
+programmed round trip after their command arrived. The model records every command with
+its slot and arrival time, and the largest round trip seen.
+
+The return link carries an edge-aligned forwarded clock with UI0 on a rising edge.
+LINK_RX_TRAIN_START and LINK_RX_TRAIN_STOP start and stop the training words, and the
+model finishes a frame before it starts them. The knobs of the model are given in the
+following table.
+
+.. list-table:: ASIC model settings
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Effect
+   * - write_offset
+     - 16
+     - K in slots
+   * - tck_per_slot
+     - 8
+     - device clocks in one slot
+   * - round_trip_ns
+     - 1,000
+     - command arrival to the first UI of its return frame, at least
+   * - return_ppm
+     - 0
+     - return clock slow by this many ppm, settable during a test
+   * - clock_offset_ps
+     - 0
+     - return clock later than its data edges
+   * - lane_skew_ps
+     - 0
+     - per-pair delay of the return data
+   * - inject()
+     -
+     - corrupts read data, DBI or EDC, write EDC, write data as received, or the header
+       check, for one burst address or any, a given number of times
+   * - slip_transmit_link()
+     -
+     - the ASIC loses its transmit alignment and ignores everything until training
+   * - slip_return_link()
+     -
+     - the return data are delayed by one UI against the clock from the next word on
+   * - stop_return_clock()
+     -
+     - the return clock holds its level for the given time, queued frames are lost
+
+2.2 GDDR6 Device
+~~~~~~~~~~~~~~~~
+
+The device model has 16 banks in four groups, with bank bits 3:2 naming the group as
+in the Pattern Thread chapter, section 6.3. It keeps the open row of every bank and a
+sparse memory of 256-bit bursts. Write data are stored as decoded from DBI, and read
+data are encoded again, so the DBI and EDC words of a read are those of the pins. The
+EDC is computed by the testbench's own CRC-8, which gives the check value 0xF4 for the
+ASCII string 123456789.
+
+Every command is checked against the rules in the following table. The defaults are the
+reset values of the scheduler's timing registers (Interface, section 3.4), in tCK. The
+write-to-read and write-recovery rules count from the end of the write burst, write
+latency plus 2 tCK after the WR, as device data sheets state them. A refresh lapse is
+flagged when a bank has not been refreshed for nine times tREFI, the interval plus eight
+postponed refreshes.
+
+.. list-table:: Device rules
+   :header-rows: 1
+
+   * - Rule
+     - Default
+     - Between
+   * - tRCD for reads, for writes
+     - 18, 12
+     - ACT and RD or WR of the bank
+   * - tRP
+     - 18
+     - PRE or PREA and ACT, REFAB, REFPB or MRS
+   * - tRAS
+     - 32
+     - ACT and PRE of the bank
+   * - tRC
+     - 50
+     - ACT and ACT of the bank
+   * - tRRD_L, tRRD_S
+     - 6, 4
+     - ACT and ACT in the same or another group
+   * - tFAW
+     - 28
+     - the first and fifth of five ACTs
+   * - tCCD_L, tCCD_S
+     - 3, 2
+     - RD and RD, or WR and WR, in the same or another group
+   * - tWTR_L, tWTR_S
+     - 8, 4
+     - end of a write burst and RD in the same or another group
+   * - read to write
+     - 10
+     - RD and WR in any bank
+   * - tRTP
+     - 4
+     - RD and PRE of the bank
+   * - tWR
+     - 18
+     - end of a write burst and PRE of the bank
+   * - tRFC all-bank, per-bank
+     - 120, 60
+     - REFAB and any command, REFPB and ACT of the bank
+   * - tMRD
+     - 16
+     - MRS and any command
+   * - tREFI
+     - 1,900
+     - refreshes of a bank, nine intervals at most
+
+The model also flags an ACT to an open bank, a RD or WR to a closed bank, a REFAB or MRS
+with a bank open, and two commands on one tCK.
+
+2.3 SDR SDRAM
+~~~~~~~~~~~~~
+
+The SDRAM model is a 512 Mb x16 part with 4 banks, 8,192 rows and 1,024 columns at CAS
+latency 3. It checks the power-up wait, the precharge, two refreshes and the mode
+register load before the first ACT, and the rules tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC,
+tMRD and the refresh interval (8,192 refreshes in 64 ms, eight postponed at most). Read
+data are valid from 5.4 ns after a clock edge until 2.7 ns after the next, and DQM masks
+write bytes at once and read bytes two cycles later. The testbench delays the SDRAM
+clock by 4 ns on its way to the part, inside the 3.0 to 5.5 ns that the SDRAM budget
+of the Host and Fail Log chapter, section 8, assumes.
+
+2.4 USB Bridge
+~~~~~~~~~~~~~~
+
+The bridge model drives CLKOUT at 60 MHz, RXF#, TXE# and the data bus 7.15 ns after
+each rising edge, and checks that RD#, WR#, OE# and the FPGA's data meet a setup time
+of 7.5 ns. It holds at most 1,024 bytes that the host has not drained, and the host
+drains them at 40 MB/s, or not at all while host reading is off. The testbench's host
+tasks send the register write, register read, log read and reset commands of the Host
+and Fail Log chapter, section 2, and wait for their replies.
+
+2.5 Reference Model
+~~~~~~~~~~~~~~~~~~~
+
+The reference model runs a thread's microcode as the Pattern Thread chapter, sections 5
+to 7, defines it, and gives the thread's bursts in order with their address and 256 data
+bits. The testbench loads the same program into the image through the bridge. After a
+test the device contents are compared bit for bit with the image that the threads'
+writes leave, and the channel counters with the number of bursts.
+
+3. Test Manifests
+-----------------
+
+A top-level test is a manifest tests/top/NAME.f, which scripts/run_tests.py runs as it
+runs the unit tests. The header lines are given in the following table, followed by one
+source file a line.
+
+.. list-table:: Manifest header
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``// top: tb_top``
+     - top module
+   * - ``// sim: verilator``
+     - simulators, verilator or icarus or both
+   * - ``// plusargs: +test=NAME``
+     - run-time arguments, the test name first
+   * - ``// flags: --assert``
+     - extra Verilator options
+   * - ``// timeout: 900``
+     - seconds for the run
+
+Manifests with the same sources, top and flags share one build, so the tb_top tests are
+compiled once. The plusarg +threads_first starts every thread of a test through its own
+CONTROL register before the channel start, which the Interface chapter, section 5.3,
+allows. The smoke test starts the channel alone. A test prints TEST PASSED as its last
+line only when every check held.
+
+4. Tests
+--------
+
+The top-level tests are given in the following table. Every test ends by checking that
+neither device model flagged a timing rule, that no data slot was reserved twice, and
+that the SDRAM and bridge models saw no violation.
+
+.. list-table:: Top-level tests
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checks
+   * - smoke
+     - bring-up, ID and scratch registers, one march thread per channel, channel start
+       alone
+     - issued count, no retry or abort, device contents bit-exact, empty log
+   * - all_threads
+     - eight threads on each channel, eight backgrounds, bank-group-first order on one
+     - as smoke, for 16 threads
+   * - read_retry
+     - one read EDC error on channel A, a stuck bit on channel B
+     - REC_PASS_RETRY with 2 attempts, REC_FAIL_HARD with 4 attempts and one failing bit
+   * - dr1_read_write
+     - (r0, w1) on one address with an EDC error on the read (DR-1)
+     - the read passes on its retry, no failure is logged, the device ends with w1
+   * - dr1_write_write_read
+     - (w, w, r) with a write-data error on the first write (DR-1)
+     - the first write passes on its retry, the device ends with the second write
+   * - clock_stop_a
+     - return clock of channel A stopped for 3 us in mid-traffic
+     - channel B completes clean, channel A logs one abort with flag 8, recovers and
+       runs a clean test
+   * - receive_slip_b
+     - one-UI slip of channel B's return link
+     - abort with flag 9 on B only, recovery, clean test
+   * - transmit_slip_a
+     - the ASIC of channel A loses its transmit alignment (second review, case 3)
+     - abort with flag 10 on A only, recovery through transmit training, clean test
+   * - reset_eng, reset_tx, reset_sdr
+     - reset request through the bridge in mid-traffic
+     - a register read at once after the reply, both channels back in IDLE, flag 11 on
+       both channels after a transmit reset, no abort after an SDRAM reset, clean tests
+       afterwards
+   * - reset_usb
+     - clk_usb reset through RESET_REQUEST in mid-traffic
+     - as reset_sdr
+   * - reset_rx_a, reset_rx_b
+     - retrain of one link in mid-traffic, which resets its receive domain
+     - that channel alone aborts, clean tests afterwards
+   * - ppm_slow
+     - both return clocks 200 ppm slow, round trip 1.5 us, 1,024 reads
+     - all reads clean, round trip below 1.7 us (DR-7)
+   * - latency
+     - retries on both channels, then a receive recovery of channel A and a second run
+     - one issue-to-pin latency on each channel, equal on both (DR-3)
+   * - log_drops
+     - 256 hard failures while the host does not read
+     - logged plus dropped equals the dispositions that write a record (DR-6)
+   * - write_verify_rate
+     - eight threads loop W(X), R(X)
+     - rate printed, above the 9.5 M bursts/s of a held read (DR-2)
+
+The latency test takes the stamp of every command from the push port of each link_tx,
+which the team's interface fixes, and the start of the stamped slot from the slot timer's
+frame_start and slot_base. It then matches each command to its arrival at the ASIC.
+
+The model tests in the following table check the testbench's own models. Each was seen
+to fail on a deliberately broken copy (a tFAW check that allows five ACTs, a reversed UI
+order, a missing tRP check).
+
+.. list-table:: Model tests
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - model_gddr6_rules
+     - every device rule flags at one tCK short and not at its spacing, the CRC-8 check
+       value, DBI encoding, write and read back
+   * - model_asic_link
+     - the ASIC model against a behavioural link end with non-default lane order in both
+       directions: training, write and read frames bit-exact, EDC injection, timing
+       violation, slips in both directions, clock stop, 200 ppm
+   * - model_host
+     - bridge echo, TXE# with the host not reading, SDRAM initialization, write and
+       read bursts at CAS latency 3, tRP flagged
+
+5. Not Covered
+--------------
+
+The following cases are not yet covered by a top-level test, for the reasons given.
+
+* The scenarios of the protocol models (tests/cases/model_*.txt) are not run. Their
+  events are single engine cycles after an issue or a return, which the pins do not
+  give, and no scenario runner has been written. The DR-1 tests cover two of them in
+  spirit.
+* A full log is not reached. The log holds 1,048,576 records, which takes seconds of
+  traffic. log_drops checks the accounting with the host not reading, but not refusal.
+* The D_EDC bound is checked only by the RTL's own assertion.
+* Line coverage is not measured, and the smoke test has not been run on the synthesized
+  netlist.
+* The write-then-verify rate is measured over a short run only, and the full-length
+  rate runs of the release are not part of these tests.
+* The device model takes the write data of a WR when its data slots arrive and plays the
+  command later, so a scheduler that reserves the wrong slots is caught by the data
+  check and the overlap count, not by a device rule.

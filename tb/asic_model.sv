@@ -1,0 +1,511 @@
+// ============================================================================
+// asic_model.sv
+// Pin-electronics ASIC model on one channel's link
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module asic_model #(
+  parameter string       NAME           = "asic",
+  parameter logic [23:0] TX_LANE_MAP    = 24'hFAC688,
+  parameter logic [23:0] RX_LANE_MAP    = 24'hFAC688,
+  parameter logic        LANE_MSB_FIRST = 1'b1
+) (
+  input  logic       tx_clk,
+  input  logic [7:0] tx_data,
+  output logic       rx_clk,
+  output logic [7:0] rx_data
+);
+
+  import gte_pkg::*;
+  import tb_pkg::*;
+
+  gddr6_model #(.NAME({NAME, ".device"})) device ();
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+  int  write_offset     = 16;       // K, slots from WR to its first data word
+  int  tck_per_slot     = 8;
+  int  round_trip_ns    = 1000;     // link input of a command to link output of its header
+  real return_ppm       = 0.0;      // positive is slow
+  int  clock_offset_ps  = 0;        // return clock after its data edge
+  int  lane_skew_ps [8] = '{default: 0};
+  bit  verbose          = 1'b0;
+  bit  log_commands     = 1'b1;
+  bit  drop_on_stop     = 1'b1;     // a stopped return clock loses queued frames
+
+  localparam int  SLOT_PS       = 8000;
+  localparam real UI_PS_NOMINAL = 2000.0;
+
+  // --------------------------------------------------------------------------
+  // Error injection
+  // --------------------------------------------------------------------------
+  typedef struct {
+    inject_kind_t        kind;
+    logic                any_address;
+    logic [3:0]          bank;
+    logic [ROW_BITS-1:0] row;
+    logic [COL_BITS-1:0] col;
+    int                  bit_index;
+    int                  count;
+  } inject_t;
+
+  inject_t injections [$];
+  int      injected;
+
+  function automatic void inject(input inject_kind_t kind, input logic any_address,
+                                 input logic [3:0] bank, input logic [ROW_BITS-1:0] row,
+                                 input logic [COL_BITS-1:0] col, input int bit_index,
+                                 input int count);
+    inject_t item;
+    item.kind        = kind;
+    item.any_address = any_address;
+    item.bank        = bank;
+    item.row         = row;
+    item.col         = col;
+    item.bit_index   = bit_index;
+    item.count       = count;
+    injections.push_back(item);
+  endfunction
+
+  // Returns the bit to flip for this burst, or -1, and uses up one count.
+  function automatic int take_injection(input inject_kind_t kind, input logic [3:0] bank,
+                                        input logic [ROW_BITS-1:0] row,
+                                        input logic [COL_BITS-1:0] col);
+    foreach (injections[i]) begin
+      if (injections[i].kind == kind && injections[i].count != 0 &&
+          (injections[i].any_address ||
+           (injections[i].bank == bank && injections[i].row == row && injections[i].col == col))) begin
+        if (injections[i].count > 0) injections[i].count--;
+        injected++;
+        return injections[i].bit_index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One-off flips of the next words on the return link
+  int return_bit_flips [$];
+
+  // --------------------------------------------------------------------------
+  // Statistics and logs
+  // --------------------------------------------------------------------------
+  typedef struct {
+    longint slot;
+    realtime arrival;
+    word_t  word;
+  } command_log_t;
+
+  command_log_t command_log [$];
+  int     commands;
+  int     bad_words;
+  int     idle_words;
+  int     train_words;
+  int     reservation_overlaps;
+  int     realigns;
+  int     tx_train_next;
+  int     frames_sent;
+  int     frames_dropped;
+  int     commands_dropped;
+  realtime max_round_trip;
+  realtime last_round_trip;
+
+  // --------------------------------------------------------------------------
+  // Transmit link deserializer
+  // --------------------------------------------------------------------------
+  logic [7:0]  history [8];     // per pair, newest UI in bit 0
+  logic [7:0]  train_pattern [8];
+  longint      ui_count;
+  int          word_phase;
+  int          train_phase;
+  int          train_hits;
+  logic        aligned;
+  realtime     slot_origin;
+
+  initial begin
+    for (int p = 0; p < 8; p++) begin
+      history[p] = '0;
+      for (int ui = 0; ui < 4; ui++) begin
+        train_pattern[p][7-ui] = TRAIN_WORD_A[word_bit(TX_LANE_MAP, LANE_MSB_FIRST, p, ui)];
+        train_pattern[p][3-ui] = TRAIN_WORD_B[word_bit(TX_LANE_MAP, LANE_MSB_FIRST, p, ui)];
+      end
+    end
+    ui_count    = 0;
+    word_phase  = 0;
+    train_phase = -1;
+    train_hits  = 0;
+    aligned     = 1'b0;
+    slot_origin = 0;
+    if (!lane_map_ok(TX_LANE_MAP) || !lane_map_ok(RX_LANE_MAP))
+      $fatal(1, "%s: lane map is not a permutation", NAME);
+  end
+
+  function automatic logic training_seen();
+    for (int p = 0; p < 8; p++) if (history[p] != train_pattern[p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic word_t assemble_word();
+    word_t w = '0;
+    for (int p = 0; p < 8; p++)
+      for (int ui = 0; ui < 4; ui++)
+        w[word_bit(TX_LANE_MAP, LANE_MSB_FIRST, p, ui)] = history[p][3-ui];
+    return w;
+  endfunction
+
+  always @(posedge tx_clk or negedge tx_clk) begin
+    for (int p = 0; p < 8; p++) history[p] = {history[p][6:0], tx_data[p]};
+    ui_count++;
+
+    // alignment on A, B training pairs
+    if (training_seen()) begin
+      automatic int phase = int'(ui_count % 4);
+      if (phase == train_phase) train_hits++;
+      else begin
+        train_phase = phase;
+        train_hits  = 1;
+      end
+      if (train_hits >= 4 && (!aligned || phase != word_phase)) begin
+        if (aligned) realigns++;
+        aligned    = 1'b1;
+        word_phase = phase;
+        set_origin($realtime);
+        if (verbose) $display("%t %s: transmit link aligned", $time, NAME);
+      end
+    end
+
+    if (aligned && int'(ui_count % 4) == word_phase) receive_word(assemble_word(), $realtime);
+  end
+
+  // --------------------------------------------------------------------------
+  // Commands and write data
+  // --------------------------------------------------------------------------
+  typedef struct {
+    word_t      word;
+    longint     slot;
+    longint     tck;
+    realtime    arrival;
+    logic       data_done;
+    pin_burst_t pins;
+  } pending_t;
+
+  pending_t pending [$];
+  longint   pending_base;        // sequence number of pending[0]
+  longint   sequence_next;
+
+  typedef struct {
+    longint order;
+    int     index;
+  } reservation_t;
+
+  reservation_t reserved [longint];
+
+  initial begin
+    pending_base  = 0;
+    sequence_next = 0;
+  end
+
+  // The ASIC loses alignment and decodes nothing until training finds the
+  // new boundary. A WR whose data slots are lost is dropped when it is due.
+  function automatic void slip_transmit_link();
+    aligned    = 1'b0;
+    word_phase = (word_phase + 1) % 4;
+    train_hits = 0;
+    reserved.delete();
+  endfunction
+
+  // Slot numbers keep counting across a realignment, so device time never
+  // runs backwards, and a stopped transmit clock leaves a gap.
+  longint last_slot = -1;
+
+  function automatic void set_origin(input realtime arrival);
+    longint slot = last_slot + 1;
+    if (last_slot >= 0 && longint'((arrival - slot_origin) / SLOT_PS) > slot)
+      slot = longint'((arrival - slot_origin) / SLOT_PS);
+    slot_origin = arrival - realtime'(slot) * SLOT_PS;
+    last_slot   = slot - 1;
+  endfunction
+
+  function automatic longint slot_of(input realtime arrival);
+    return longint'((arrival - slot_origin) / SLOT_PS);
+  endfunction
+
+  function automatic void receive_word(input word_t w, input realtime arrival);
+    longint slot = slot_of(arrival);
+    last_slot = slot;
+
+    if (reserved.exists(slot)) begin
+      reservation_t r = reserved[slot];
+      int position = int'(r.order - pending_base);
+      reserved.delete(slot);
+      if (position >= 0 && position < pending.size()) begin
+        if (r.index < 8) pending[position].pins.data[32*r.index +: 32] = w;
+        else begin
+          pending[position].pins.dbi = w;
+          pending[position].data_done = 1'b1;
+        end
+      end
+    end else if (cmd_word_ok(w)) begin
+      receive_command(w, slot, arrival);
+    end else if (w == IDLE_WORD) begin
+      idle_words++;
+    end else if (w == TRAIN_WORD_A || w == TRAIN_WORD_B) begin
+      train_words++;
+    end else begin
+      bad_words++;
+      if (verbose) $display("%t %s: bad control word %h in slot %0d", $time, NAME, w, slot);
+    end
+
+    play_ready(slot);
+  endfunction
+
+  function automatic void receive_command(input word_t w, input longint slot, input realtime arrival);
+    op_t op = cmd_op(w);
+    pending_t entry;
+
+    if (op == OP_LINK) begin
+      case (w[15:12])
+        LINK_RX_TRAIN_START: return_training = 1'b1;
+        LINK_RX_TRAIN_STOP:  return_training = 1'b0;
+        LINK_TX_TRAIN_NEXT:  tx_train_next++;
+        default:             bad_words++;
+      endcase
+      if (verbose) $display("%t %s: LINK %0h", $time, NAME, w[15:12]);
+      return;
+    end
+
+    commands++;
+    if (verbose) $display("%t %s: %s %h in slot %0d", $time, NAME, op_name(op), w, slot);
+    if (log_commands) command_log.push_back('{slot: slot, arrival: arrival, word: w});
+    if (op == OP_NOP) return;
+
+    entry.word      = w;
+    entry.slot      = slot;
+    entry.tck       = slot * tck_per_slot + longint'(w[23:20]);
+    entry.arrival   = arrival;
+    entry.data_done = (op != OP_WR);
+    entry.pins      = '0;
+
+    if (op == OP_WR)
+      for (int i = 0; i <= 8; i++) begin
+        longint data_slot = slot + write_offset + i;
+        if (reserved.exists(data_slot)) begin
+          reservation_overlaps++;
+          $display("%t %s: WR in slot %0d reserves slot %0d twice", $time, NAME, slot, data_slot);
+        end
+        reserved[data_slot] = '{order: sequence_next, index: i};
+      end
+    pending.push_back(entry);
+    sequence_next++;
+  endfunction
+
+  // Every command plays a fixed delay of K + 9 slots after its slot, so a WR
+  // has all of its data when it reaches the device.
+  function automatic void play_ready(input longint slot);
+    while (pending.size() > 0 && pending[0].slot + write_offset + 9 <= slot) begin
+      pending_t entry = pending.pop_front();
+      pending_base++;
+      if (entry.data_done) play(entry);
+      else begin
+        commands_dropped++;
+        $display("%t %s: WR in slot %0d lost its data", $time, NAME, entry.slot);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Device playback and return frames
+  // --------------------------------------------------------------------------
+  typedef struct {
+    word_t   words [READ_FRAME_WORDS];
+    int      length;
+    realtime ready;
+    realtime arrival;
+  } frame_t;
+
+  frame_t returns [$];
+
+  function automatic void play(input pending_t entry);
+    op_t                 op   = cmd_op(entry.word);
+    logic [3:0]          bank = entry.word[19:16];
+    logic [COL_BITS-1:0] col  = cmd_col(entry.word);
+    logic [ROW_BITS-1:0] row;
+    pin_burst_t          pins;
+    burst_pins2_t        edc;
+    frame_t              frame;
+    int                  flip;
+
+    frame.words  = '{default: '0};
+    frame.length = 0;
+    device.command(op, bank, entry.word, entry.tck);
+    if (op != OP_RD && op != OP_WR) return;
+    row = device.banks[bank].row;
+
+    if (op == OP_RD) begin
+      device.read_burst(bank, col, pins, edc);
+      frame.length   = READ_FRAME_WORDS;
+      frame.words[0] = hdr_word(KIND_HDR_READ, cmd_tag(entry.word), '0);
+      for (int w = 0; w < 8; w++) frame.words[1 + w] = link_data_word(pins.data, w);
+      frame.words[9]  = pins.dbi;
+      frame.words[10] = edc;
+
+      flip = take_injection(INJECT_READ_DATA, bank, row, col);
+      if (flip >= 0) frame.words[1 + flip / 32][flip % 32] ^= 1'b1;
+      flip = take_injection(INJECT_READ_DBI, bank, row, col);
+      if (flip >= 0) frame.words[9][flip % 32] ^= 1'b1;
+      flip = take_injection(INJECT_READ_EDC, bank, row, col);
+      if (flip >= 0) frame.words[10][flip % 32] ^= 1'b1;
+    end else begin
+      pins = entry.pins;
+      flip = take_injection(INJECT_WRITE_DATA, bank, row, col);
+      if (flip >= 0) pins.data[flip % 256] ^= 1'b1;
+      edc = device.write_burst(bank, col, pins);
+      frame.length   = WEDC_FRAME_WORDS;
+      frame.words[0] = hdr_word(KIND_HDR_WEDC, cmd_tag(entry.word), '0);
+      frame.words[1] = edc;
+
+      flip = take_injection(INJECT_WRITE_EDC, bank, row, col);
+      if (flip >= 0) frame.words[1][flip % 32] ^= 1'b1;
+    end
+
+    flip = take_injection(INJECT_HEADER, bank, row, col);
+    if (flip >= 0) frame.words[0][flip % 8] ^= 1'b1;
+
+    frame.arrival = entry.arrival;
+    frame.ready   = entry.arrival + realtime'(round_trip_ns) * 1000.0;
+    returns.push_back(frame);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Return link serializer
+  // --------------------------------------------------------------------------
+  logic    return_training;
+  logic    return_stopped;
+  int      return_slips;
+  word_t   frame_words [$];
+  logic    train_toggle;
+  word_t   last_word;
+
+  function automatic word_t next_return_word();
+    word_t w;
+    if (frame_words.size() > 0) w = frame_words.pop_front();
+    else if (return_training) begin
+      w = train_toggle ? TRAIN_WORD_B : TRAIN_WORD_A;
+      train_toggle = !train_toggle;
+    end else if (returns.size() > 0 && returns[0].ready <= $realtime) begin
+      frame_t frame = returns.pop_front();
+      last_round_trip = $realtime - frame.arrival;
+      if (last_round_trip > max_round_trip) max_round_trip = last_round_trip;
+      for (int i = 0; i < frame.length; i++) frame_words.push_back(frame.words[i]);
+      frames_sent++;
+      w = frame_words.pop_front();
+    end else w = IDLE_WORD;
+    if (!return_training) train_toggle = 1'b0;
+    if (return_bit_flips.size() > 0) begin
+      int flip = return_bit_flips.pop_front();
+      w[flip % 32] ^= 1'b1;
+    end
+    last_word = w;
+    return w;
+  endfunction
+
+  function automatic void flush_returns();
+    frames_dropped += returns.size();
+    if (frame_words.size() > 0) frames_dropped++;
+    returns.delete();
+    frame_words.delete();
+  endfunction
+
+  // Delays the return data by one UI against the clock from the next word on.
+  function automatic void slip_return_link();
+    return_slips++;
+  endfunction
+
+  task automatic stop_return_clock(input int duration_ns);
+    return_stopped = 1'b1;
+    if (drop_on_stop) flush_returns();
+    #(longint'(duration_ns) * 1000);
+    return_stopped = 1'b0;
+  endtask
+
+  // Delayed pin updates run in their own processes. Verilator 5.046 holds the
+  // calling process for the delay of an intra-assignment nonblocking delay.
+  task automatic drive_lane(input int pair, input logic value);
+    if (lane_skew_ps[pair] == 0) rx_data[pair] = value;
+    else fork
+      begin
+        #(lane_skew_ps[pair]);
+        rx_data[pair] = value;
+      end
+    join_none
+  endtask
+
+  task automatic drive_clock(input logic level);
+    if (clock_offset_ps == 0) rx_clk = level;
+    else fork
+      begin
+        #(clock_offset_ps);
+        rx_clk = level;
+      end
+    join_none
+  endtask
+
+  initial begin
+    real     next_edge;
+    real     wait_ps;
+    logic    clock_level;
+    word_t   w;
+    int      extra;
+
+    rx_clk          = 1'b0;
+    rx_data         = '0;
+    return_training = 1'b0;
+    return_stopped  = 1'b0;
+    return_slips    = 0;
+    train_toggle    = 1'b0;
+    max_round_trip  = 0;
+    last_round_trip = 0;
+    clock_level     = 1'b0;
+    extra           = 0;
+    next_edge       = 0.0;
+
+    forever begin
+      // a stopped clock holds its level, so no edge is lost or added
+      if (return_stopped) begin
+        while (return_stopped) #1000;
+        next_edge = $realtime;
+      end
+
+      w = next_return_word();
+      for (int ui = 0; ui < 4; ui++) begin
+        while (return_slips > extra) begin
+          next_edge  += UI_PS_NOMINAL * (1.0 + return_ppm * 1.0e-6);
+          wait_ps     = next_edge - $realtime;
+          if (wait_ps > 0.0) #(wait_ps);
+          clock_level = !clock_level;
+          drive_clock(clock_level);
+          extra++;
+        end
+
+        next_edge += UI_PS_NOMINAL * (1.0 + return_ppm * 1.0e-6);
+        wait_ps    = next_edge - $realtime;
+        if (wait_ps > 0.0) #(wait_ps);
+        for (int p = 0; p < 8; p++) drive_lane(p, w[word_bit(RX_LANE_MAP, LANE_MSB_FIRST, p, ui)]);
+        clock_level = !clock_level;
+        drive_clock(clock_level);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reports
+  // --------------------------------------------------------------------------
+  function automatic void report();
+    $display("%s: %0d commands, %0d frames sent, %0d dropped, %0d bad words, %0d overlaps, %0d realigns",
+             NAME, commands, frames_sent, frames_dropped, bad_words, reservation_overlaps, realigns);
+    $display("%s: max round trip %0.1f ns, %0d injections used", NAME, max_round_trip / 1000.0, injected);
+    device.report();
+  endfunction
+
+endmodule
