@@ -261,7 +261,10 @@ with the default bit order, reversed per nibble otherwise), which matches
 itself in one rotation only. All eight delay lines are swept together from
 tap 0 to tap 127. At each tap the trainer waits 6 cycles and watches 16. A
 pair passes at that tap when every 8-UI window it sees is a rotation of the
-pattern and the rotation is the same in every even cycle.
+pattern and the rotation is the same in every even cycle. The trainer tests
+this as two simpler conditions that are equivalent to it. The UIs of the pair
+must repeat every 8 UIs throughout the 16 cycles, and its window of one even
+cycle must be a rotation of the pattern.
 
 Consecutive passing taps with the same rotation form a run. A change of
 rotation means that the sampling point has crossed a data transition, so it
@@ -274,21 +277,54 @@ Each pair takes the centre of its best run. Training fails when a pair's best
 score is below 4 taps (100 ps). The sweep of 3.2 ns covers more than one UI,
 so every pair sees at least one transition.
 
+One scorer serves all eight pairs. After each tap it takes the pairs in turn,
+one a cycle, through five pipeline stages (select, classify, run update,
+candidate and best) while the next tap settles and is measured. The open run
+and the best run of every pair are held in distributed RAM. A pass over the
+pairs takes 13 cycles, and the next tap's measurement ends 23 cycles after
+the last one, so the scoring adds no time to the sweep. After the last tap a
+closing pass scores the runs that are still open.
+
 The delay lines are then loaded to tap 0 and stepped up to their chosen taps
 with one MOVE pulse every two cycles. A tap override written through the
 registers replaces the sweep.
+
+The time from the training request to done is made up as given in the
+following table, in cycles of clk_rx.
+
+.. list-table:: Eye training time
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - request and first load
+     - 2
+   * - sweep, 128 taps of 6 + 16 cycles and 127 steps
+     - 2,943
+   * - scoring of the last tap and the closing pass
+     - 26
+   * - placement, 128 steps of 2 cycles and the load
+     - 257
+   * - word alignment, 8 pairs of 23 cycles
+     - 184
+   * - total
+     - 3,412 (27.3 us at 125 MHz)
+
+A training that includes the crossings of the request and of done to clk_eng
+must end within 27.5 us.
 
 5.3 Word Alignment
 ------------------
 
 The last 11 UIs of every pair are kept, and four consecutive ones starting at
-offset o (0 to 7) form the pair's nibble. For 16 cycles the trainer keeps, per
-pair, the offsets whose nibble shows the A pattern in even cycles and the B
-pattern in odd cycles. Exactly one offset must remain for every pair, or
-training fails. The chosen offsets correct any skew up to 7 UIs between pairs
-and put UI0 of every pair in the same slot, so the assembled word is the
-transmitted word. The lane map and bit order are then applied to form the
-logical word.
+offset o (0 to 7) form the pair's nibble. The pairs are aligned one after
+another. The UIs of the pair being aligned are copied into an 11-UI history
+of its own, and after 6 cycles the trainer keeps, for 16 cycles, the offsets
+whose nibble shows the A pattern in even cycles and the B pattern in odd
+cycles. Exactly one offset must remain for every pair, or training fails.
+The chosen offsets correct any skew up to 7 UIs between pairs and put UI0 of
+every pair in the same slot, so the assembled word is the transmitted word.
+The lane map and bit order are then applied to form the logical word.
 
 5.4 Frame Parser
 ----------------
@@ -296,8 +332,11 @@ logical word.
 After training, link_ctrl asks the ASIC to stop training and enables the
 parser. The parser waits for 8 consecutive idle words and then reports
 alignment. From then on it parses frames as in section 2.3 and writes entries
-into a 16-entry gray-pointer FIFO to clk_eng. The engine takes one entry every
-cycle, so the FIFO never fills while both ends run.
+into a 16-entry gray-pointer FIFO to clk_eng. A read entry is written in the
+slot after its odd word. Write-EDC and error entries are written one slot
+later than that, in the second slot after their last word or damaged header.
+The engine takes one entry every cycle, so the FIFO never fills while both
+ends run.
 
 5.5 Clock Presence and Restart
 ------------------------------
@@ -444,8 +483,14 @@ the step number.
 From step 4 on, a lost clock or a transmit domain that is not ready returns
 to step 0. In step 10 an alignment loss, an underrun, a recovery request from
 the channel engine, a retrain request or a cleared enable bit also return to
-step 0. The recovery takes about 40 us in simulation, most of it the sweep
-(128 taps of 26 cycles).
+step 0. The recovery takes about 34 us in simulation with a CLOCK_WAIT of 64
+cycles, and 27.3 us of it is the eye training of section 5.2.
+
+Step 7 has no timeout of its own. It ends on the trainer's done or failed
+flag, and a lost clock or transmit domain still ends it at once. The limits
+of steps 1 (4096 cycles) and 9 (1024 cycles) and the wait of step 6 (256
+cycles) are counted within their own steps, so the length of the training
+enters none of them and they are kept as they are.
 
 8.2 Abort Causes
 ----------------
@@ -643,12 +688,19 @@ same name, and link_ctrl's remaining ports are given in the following table.
 
 Out of context, with the I/O primitives cut out and their nets made ports
 because nextpnr cannot place them without pads, link_tx reaches 175 MHz on
-clk_tx and link_rx 173 MHz on clk_rx on the committed seed, against 167 MHz,
+clk_tx and link_rx 203 MHz on clk_rx on the committed seed, against 167 MHz,
 and both meet it on three further seeds. The engine sides are timed at
 120 MHz. After packing, link_tx takes 456 logic cells and 308 flops, and
-link_rx 3,007 logic cells and 1,619 flops, most of them the per-pair training
-state. Both crossings are 16 entries deep in distributed RAM, so the link uses
-no EBR. The figures are in the out-of-context run record.
+link_rx 1,162 logic cells and 1,161 flops. The two together take 1,618 logic
+cells against the requirements' estimate of 1,500 LUTs for a whole link, and
+link_ctrl adds about 525 LUT4. Both crossings are 16 entries deep in
+distributed RAM, and the trainer keeps its run and best records in seven more
+RAM blocks, so the link uses no EBR. The figures are in the out-of-context run
+record.
+
+Each pair keeps only a 4-bit period check for the sweep, its alignment mux
+and an equality compare for the placement. The run bookkeeping and the word
+alignment search are shared by the pairs.
 
 13. Verification
 ================
@@ -672,6 +724,21 @@ engine reset, each in mid-traffic with an access in the first cycle after
 release. It was seen to fail on copies with a wrong bit order, a gap limit of
 31, a shortened failure window, a misaligned slot counter, a reload of the
 counter, a wrong receive lane map and a disabled clock or underrun drop.
+
+After bring-up and again at the end, every trained tap must place the
+sampling point within 50 ps of the middle of the modelled eye, and the longest
+eye training of each channel must end within the 27.5 us of section 5.2.
+Alongside the loopback, a second trainer is fed eyes drawn at random through
+a delay line model. Seven trials of eight pairs draw failing and passing
+segments of 1 to 60 taps with a new rotation in each passing segment, and the
+trained taps must equal the centres that the rules of section 5.2 give. An
+eighth trial draws only short segments and must fail for an eye below
+4 taps. The loopback eyes alone never give a run bounded by two edges or one
+that reaches the last tap, because in simulation the delay line model passes
+no UI once its own delay exceeds one UI (80 taps). The drawn eyes cover both. The test was seen to fail on a
+copy whose scorer skips the last pair, on one that centres a bounded run at
+its far end, on one that ignores the eye margin, and on the previous trainer,
+which took 28.9 us.
 
 The test does not cover real silicon delays, jitter, or the ASIC's own
 transmit alignment, which it models. It runs in Verilator only.

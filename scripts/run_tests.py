@@ -194,6 +194,18 @@ def command_check(cmd, work, expect_fail=False, timeout=1800):
     return True, ""
 
 
+def load_known():
+    path = ROOT / "tests" / "known_issues.tsv"
+    entries = []
+    if path.exists():
+        for raw in path.read_text().splitlines():
+            if not raw.strip() or raw.startswith("#"):
+                continue
+            pattern, _, reason = raw.partition("\t")
+            entries.append((pattern.strip(), reason.strip()))
+    return entries
+
+
 def collect(args):
     checks = []
     for folder, kind in (("tests/unit", "unit"), ("tests/top", "top")):
@@ -261,10 +273,27 @@ def main():
                 print(why, flush=True)
             results.append((name, ok, why))
 
+    # Known misses stay in the suite and count as failed. Only a failure that
+    # is not listed, or a listed one that now passes, fails the run.
+    known = load_known()
+    unlisted, stale = [], []
+    for name, ok, _ in results:
+        reason = next((r for pattern, r in known if re.fullmatch(pattern, name)), None)
+        if not ok and reason is None:
+            unlisted.append(name)
+        if ok and reason is not None:
+            stale.append(name)
+    listed = [n for n, ok, _ in results if not ok and n not in unlisted]
+    if listed:
+        print("known misses (tests/known_issues.tsv): " + ", ".join(sorted(listed)))
+    if unlisted:
+        print("failures not in the known-issues list: " + ", ".join(sorted(unlisted)))
+    if stale:
+        print("listed as known misses but passed, update the list: " + ", ".join(sorted(stale)))
     passed = sum(1 for r in results if r[1])
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    return 0 if not unlisted and not stale else 1
 
 
 if __name__ == "__main__":

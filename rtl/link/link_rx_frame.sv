@@ -35,7 +35,18 @@ module link_rx_frame
   tag_t         frame_tag;
   logic [3:0]   word_index;
   logic [3:0]   last_index;
-  word_t        first_word;
+  word_t        last_word;
+
+  // Entries due in this slot, and the entry register
+  logic         emit_read;
+  logic         emit_wedc;
+  logic         emit_error;
+  rx_kind_t     entry_kind;
+  tag_t         entry_tag;
+  logic [2:0]   entry_index;
+  logic         entry_last;
+  word_t        entry_high;
+  word_t        entry_low;
 
   // Ages in slots of the last FAIL_LIMIT - 1 header check failures
   logic [FAIL_LIMIT-2:0][8:0] failure_age;
@@ -71,16 +82,16 @@ module link_rx_frame
       frame_tag     <= '0;
       word_index    <= '0;
       last_index    <= '0;
-      first_word    <= '0;
+      emit_wedc     <= 1'b0;
+      emit_error    <= 1'b0;
       failure_age   <= '1;
       header_errors      <= '0;
       header_errors_gray <= '0;
       aligned            <= 1'b0;
       lost               <= 1'b0;
-      entry_valid        <= 1'b0;
-      entry         <= '0;
     end else begin
-      entry_valid <= 1'b0;
+      emit_wedc  <= 1'b0;
+      emit_error <= 1'b0;
 
       for (int i = 0; i < FAIL_LIMIT - 1; i++)
         if (failure_age[i] != '1)
@@ -110,25 +121,8 @@ module link_rx_frame
             word_index <= word_index + 4'd1;
             if (word_index == last_index)
               in_frame <= 1'b0;
-            if (!dropping) begin
-              if (frame_kind == RXK_WEDC) begin
-                entry_valid <= 1'b1;
-                entry.kind  <= RXK_WEDC;
-                entry.tag   <= frame_tag;
-                entry.index <= 3'd0;
-                entry.last  <= 1'b1;
-                entry.data  <= {32'd0, word};
-              end else if (!word_index[0]) begin
-                first_word <= word;
-              end else begin
-                entry_valid <= 1'b1;
-                entry.kind  <= RXK_READ;
-                entry.tag   <= frame_tag;
-                entry.index <= word_index[3:1];
-                entry.last  <= (word_index == last_index);
-                entry.data  <= {word, first_word};
-              end
-            end
+            if (!dropping && frame_kind == RXK_WEDC)
+              emit_wedc <= 1'b1;
           end else if (is_header || is_damaged) begin
             in_frame   <= 1'b1;
             dropping   <= is_damaged;
@@ -142,12 +136,7 @@ module link_rx_frame
             if (is_header)
               gap <= '0;
             if (is_damaged) begin
-              entry_valid        <= 1'b1;
-              entry.kind         <= RXK_ERROR;
-              entry.tag          <= word[27 -: TAG_BITS];
-              entry.index        <= 3'd0;
-              entry.last         <= 1'b1;
-              entry.data         <= '0;
+              emit_error         <= 1'b1;
               header_errors      <= header_errors_next;
               header_errors_gray <= header_errors_next ^ (header_errors_next >> 1);
               failure_age   <= {failure_age[FAIL_LIMIT-3:0], 9'd0};
@@ -172,5 +161,47 @@ module link_rx_frame
       lost    <= (state == F_LOST);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  // A read entry leaves with its odd word. Write-EDC and error entries leave
+  // one slot after their last word, a slot that no read entry can share. The
+  // low half therefore always comes from the previous word, and the data
+  // need a clear but no mux.
+  assign emit_read = (state == F_RUN) && in_frame && !dropping && (frame_kind == RXK_READ)
+                     && word_index[0];
+
+  always_ff @(posedge clk)
+    last_word <= word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_kind  <= RXK_READ;
+      entry_tag   <= '0;
+      entry_index <= '0;
+      entry_last  <= 1'b0;
+    end else begin
+      entry_valid <= emit_read || emit_wedc || emit_error;
+      if (emit_read)
+        entry_kind <= RXK_READ;
+      else if (emit_wedc)
+        entry_kind <= RXK_WEDC;
+      else
+        entry_kind <= RXK_ERROR;
+      entry_tag   <= frame_tag;
+      entry_index <= emit_read ? word_index[3:1] : 3'd0;
+      entry_last  <= !emit_read || (word_index == last_index);
+    end
+  end
+
+  // Data are qualified by entry_valid and have no reset
+  always_ff @(posedge clk) begin
+    entry_high <= emit_read ? word : '0;
+    entry_low  <= emit_error ? '0 : last_word;
+  end
+
+  assign entry = {entry_kind, entry_tag, entry_index, entry_last, entry_high, entry_low};
 
 endmodule

@@ -48,6 +48,23 @@ module link_rx_train
     return value;
   endfunction
 
+  function automatic logic one_hot(input logic [7:0] mask);
+    logic seen;
+    logic twice;
+    seen  = 1'b0;
+    twice = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      twice = twice | (seen & mask[i]);
+      seen  = seen | mask[i];
+    end
+    return seen & ~twice;
+  endfunction
+
+  localparam int PAIR_BITS = $clog2(NUM_LANES);
+
+  typedef logic [PAIR_BITS-1:0] pair_t;
+  typedef logic [TAP_BITS-1:0]  tap_t;
+
   // --------------------------------------------------------------------------
   // UI history per pair
   // --------------------------------------------------------------------------
@@ -64,122 +81,333 @@ module link_rx_train
     end
   end
 
-  // Rotation of the training pattern seen in the last two slots, registered
-  // with the phase it was seen in
-  logic [NUM_LANES-1:0]      window_valid;
-  logic [NUM_LANES-1:0][2:0] window_rotation;
-  logic                      window_phase;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_valid    <= '0;
-      window_rotation <= '0;
-      window_phase    <= 1'b0;
-    end else begin
-      window_phase <= phase;
-      for (int p = 0; p < NUM_LANES; p++) begin
-        window_valid[p]    <= 1'b0;
-        window_rotation[p] <= 3'd0;
-        for (int r = 0; r < 8; r++)
-          if (8'(history[p] >> 3) == rotated(r)) begin
-            window_valid[p]    <= 1'b1;
-            window_rotation[p] <= 3'(r);
-          end
-      end
-    end
-  end
-
-  // Offsets at which the pair shows A in phase 0 and B in phase 1
-  logic [NUM_LANES-1:0][7:0] offset_match;
-
-  always_comb begin
-    for (int p = 0; p < NUM_LANES; p++) begin
-      logic [10:0] lane_history;
-      logic [7:0]  lane_match;
-      lane_history = history[p];
-      for (int o = 0; o < 8; o++)
-        lane_match[o] = (lane_history[o +: 4] == (phase ? B_UI : A_UI));
-      offset_match[p] = lane_match;
-    end
-  end
-
   // --------------------------------------------------------------------------
-  // Eye run bookkeeping
+  // Sequencer state
   // --------------------------------------------------------------------------
   typedef enum logic [3:0] {
-    T_IDLE, T_LOAD, T_SETTLE, T_MEASURE, T_RECORD, T_SCORE, T_BEST, T_STEP, T_FINAL,
+    T_IDLE, T_LOAD, T_SETTLE, T_MEASURE, T_STEP, T_DRAIN, T_FINAL,
     T_PLACE_LOAD, T_PLACE_MOVE, T_ALIGN_SETTLE, T_ALIGN, T_CHECK, T_DONE, T_FAIL
   } train_state_t;
 
-  train_state_t                     state;
-  logic [TAP_BITS-1:0]              tap;
-  logic [4:0]                       count;
-  logic [NUM_LANES-1:0]             lane_ok;
-  logic [NUM_LANES-1:0]             rotation_seen;
-  logic [NUM_LANES-1:0][2:0]        lane_rotation;
-  logic [NUM_LANES-1:0][TAP_BITS:0] run_start;
-  logic [NUM_LANES-1:0][TAP_BITS:0] run_length;
-  logic [NUM_LANES-1:0][2:0]        run_rotation;
-  logic [NUM_LANES-1:0][TAP_BITS:0] best_score;
-  logic [NUM_LANES-1:0][TAP_BITS:0] best_centre;
-  logic [NUM_LANES-1:0][7:0]        offset_mask;
+  train_state_t         state;
+  tap_t                 tap;
+  logic [4:0]           count;
+  logic [NUM_LANES-1:0] align_pick;      // one-hot, pair being aligned
+  logic [NUM_LANES-1:0] placed;
+  logic                 eye_too_small;
 
-  logic [NUM_LANES-1:0]             lane_pass;
-  logic [NUM_LANES-1:0]             run_continues;
+  logic                 measure_last;
+  logic                 final_start;
+  logic                 scorer_busy;
+
+  assign measure_last = (state == T_MEASURE) && (count == 5'(MEASURE_CYCLES - 1));
+  assign final_start  = (state == T_DRAIN) && !scorer_busy;
+
+  // --------------------------------------------------------------------------
+  // Measurement, all pairs at once
+  // --------------------------------------------------------------------------
+  // A pair passes a tap when its UIs repeat every 8 UIs for the whole
+  // measurement and its window of an even cycle is a rotation of the pattern.
+  // That is the same as every window being a rotation, with one rotation in
+  // all even cycles, and leaves only the period check in each pair.
+  logic [NUM_LANES-1:0]      repeats;
+  logic [NUM_LANES-1:0]      lane_ok;
+  logic [NUM_LANES-1:0]      sample_ok;
+  logic [NUM_LANES-1:0][7:0] sample_window;
 
   always_comb
-    for (int p = 0; p < NUM_LANES; p++) begin
-      lane_pass[p]     = lane_ok[p] && rotation_seen[p];
-      run_continues[p] = lane_pass[p] && run_length[p] != '0
-                         && lane_rotation[p] == run_rotation[p];
-    end
-
-  // A run that ends is scored by its distance to the nearest known eye edge,
-  // over the two cycles after it is captured. The ends of the sweep are not
-  // eye edges, so a run that touches one is placed half a UI from its inner
-  // edge when it is long enough.
-  logic [NUM_LANES-1:0]             close_run;
-  logic [NUM_LANES-1:0]             close_at_start;
-  logic                             close_at_end;
-  logic [NUM_LANES-1:0][TAP_BITS:0] close_start;
-  logic [NUM_LANES-1:0][TAP_BITS:0] close_end;
-  logic [NUM_LANES-1:0][TAP_BITS:0] close_span;       // length - 1
-  logic [NUM_LANES-1:0][TAP_BITS:0] candidate_centre;
-  logic [NUM_LANES-1:0][TAP_BITS:0] candidate_score;
-  logic                             finishing;
-
-  // Placement and alignment checks
-  function automatic logic one_hot(input logic [7:0] mask);
-    logic seen;
-    logic twice;
-    seen  = 1'b0;
-    twice = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      twice = twice | (seen & mask[i]);
-      seen  = seen | mask[i];
-    end
-    return seen & ~twice;
-  endfunction
-
-  logic eye_too_small;
-  logic offset_unique;
+    for (int p = 0; p < NUM_LANES; p++)
+      repeats[p] = (pair_ui[p] == 4'(history[p] >> 3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      eye_too_small <= 1'b0;
-    end else begin
-      eye_too_small <= 1'b0;
-      for (int p = 0; p < NUM_LANES; p++)
-        if (best_score[p] < (TAP_BITS+1)'(MIN_MARGIN_TAPS))
-          eye_too_small <= 1'b1;
+      lane_ok       <= '0;
+      sample_ok     <= '0;
+      sample_window <= '0;
+    end else if (state == T_MEASURE) begin
+      lane_ok <= (count == '0) ? repeats : lane_ok & repeats;
+      if (measure_last)
+        sample_ok <= lane_ok & repeats;
+      // last even window, held until the next pass has read it
+      if (count >= 5'(MEASURE_CYCLES - 2) && !phase)
+        for (int p = 0; p < NUM_LANES; p++)
+          sample_window[p] <= 8'(history[p] >> 3);
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Shared eye scorer
+  // --------------------------------------------------------------------------
+  // Every tap starts one pass that takes the pairs in turn, one a cycle,
+  // through the stages below. A pass takes 13 cycles and the next tap's
+  // measurement ends 23 cycles later, so passes never overlap and the pass
+  // flags stay valid for all of a pass.
+  typedef struct packed {
+    logic       open;
+    tap_t       start;
+    logic [2:0] rotation;
+  } run_record_t;
+
+  typedef struct packed {
+    tap_t       score;
+    tap_t       centre;
+  } best_record_t;
+
+  // Records in distributed RAM. Each is read a stage ahead of its update,
+  // which is safe because consecutive stages hold different pairs and a pair
+  // comes back only in the next pass.
+  run_record_t          run_memory  [NUM_LANES];
+  best_record_t         best_memory [NUM_LANES];
+
+  // Pass
+  logic                 pass_active;
+  pair_t                pass_pair;
+  logic [NUM_LANES-1:0] pass_pick;       // one-hot copy of pass_pair
+  logic                 score_first;
+  logic                 score_final;
+  tap_t                 score_tap;
+  tap_t                 score_previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active    <= 1'b0;
+      pass_pair      <= '0;
+      pass_pick      <= '0;
+      score_first    <= 1'b0;
+      score_final    <= 1'b0;
+      score_tap      <= '0;
+      score_previous <= '0;
+    end else if (measure_last || final_start) begin
+      pass_active <= 1'b1;
+      pass_pair   <= '0;
+      pass_pick   <= NUM_LANES'(1);
+      score_first <= measure_last && (tap == '0);
+      score_final <= final_start;
+      if (measure_last) begin
+        score_tap      <= tap;
+        score_previous <= score_tap;
+      end
+    end else if (pass_active) begin
+      pass_pair <= pass_pair + 1'b1;
+      pass_pick <= pass_pick << 1;
+      if (pass_pair == pair_t'(NUM_LANES - 1))
+        pass_active <= 1'b0;
+    end
+  end
+
+  // Select
+  logic [7:0]           picked_window;
+  logic                 select_valid;
+  pair_t                select_pair;
+  logic                 select_ok;
+  logic [7:0]           select_window;
+
   always_comb begin
-    offset_unique = 1'b1;
+    picked_window = '0;
     for (int p = 0; p < NUM_LANES; p++)
-      if (!one_hot(offset_mask[p]))
-        offset_unique = 1'b0;
+      picked_window = picked_window | ({8{pass_pick[p]}} & sample_window[p]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid  <= 1'b0;
+      select_pair   <= '0;
+      select_ok     <= 1'b0;
+      select_window <= '0;
+    end else begin
+      select_valid  <= pass_active;
+      select_pair   <= pass_pair;
+      select_ok     <= |(pass_pick & sample_ok);
+      select_window <= picked_window;
+    end
+  end
+
+  // Classify
+  logic                 class_valid;
+  pair_t                class_pair;
+  logic                 class_pass;
+  logic [2:0]           class_rotation;
+  run_record_t          run_old;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_valid    <= 1'b0;
+      class_pair     <= '0;
+      class_pass     <= 1'b0;
+      class_rotation <= '0;
+      run_old        <= '0;
+    end else begin
+      class_valid    <= select_valid;
+      class_pair     <= select_pair;
+      run_old        <= run_memory[select_pair];
+      class_pass     <= 1'b0;
+      class_rotation <= '0;
+      for (int r = 0; r < 8; r++)
+        if (select_window == rotated(r)) begin
+          class_pass     <= select_ok;
+          class_rotation <= 3'(r);
+        end
+    end
+  end
+
+  // Run update
+  logic                 run_open;
+  logic                 run_continues;
+  logic                 run_write;
+  run_record_t          run_new;
+  tap_t                 run_end;
+
+  assign run_open      = run_old.open && !score_first;
+  assign run_continues = !score_final && class_pass && run_open
+                         && (run_old.rotation == class_rotation);
+  assign run_write     = class_valid && !score_final && !run_continues;
+  assign run_new       = {class_pass, score_tap, class_rotation};
+  assign run_end       = score_final ? tap_t'(TAP_LAST) : score_previous;
+
+  always_ff @(posedge clk)
+    if (run_write)
+      run_memory[class_pair] <= run_new;
+
+  logic                 close_valid;
+  pair_t                close_pair;
+  logic                 close_run;
+  logic                 close_at_start;
+  tap_t                 close_start;
+  tap_t                 close_end;
+  tap_t                 close_span;      // length - 1
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid    <= 1'b0;
+      close_pair     <= '0;
+      close_run      <= 1'b0;
+      close_at_start <= 1'b0;
+      close_start    <= '0;
+      close_end      <= '0;
+      close_span     <= '0;
+    end else begin
+      close_valid    <= class_valid;
+      close_pair     <= class_pair;
+      close_run      <= run_open && !run_continues;
+      close_at_start <= (run_old.start == '0);
+      close_start    <= run_old.start;
+      close_end      <= run_end;
+      close_span     <= run_end - run_old.start;
+    end
+  end
+
+  // Candidate
+  // A run that ends is scored by its distance to the nearest known eye edge.
+  // The ends of the sweep are not eye edges, so a run that touches one is
+  // placed half a UI from its inner edge when it is long enough.
+  logic                 candidate_valid;
+  pair_t                candidate_pair;
+  logic                 candidate_run;
+  tap_t                 candidate_centre;
+  tap_t                 candidate_score;
+  best_record_t         best_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid  <= 1'b0;
+      candidate_pair   <= '0;
+      best_read        <= '0;
+      candidate_run    <= 1'b0;
+      candidate_centre <= '0;
+      candidate_score  <= '0;
+    end else begin
+      logic long_run;
+      tap_t base;
+      tap_t step;
+      long_run = (close_span >= tap_t'(HALF_UI_TAPS));
+
+      candidate_valid <= close_valid;
+      candidate_pair  <= close_pair;
+      best_read       <= best_memory[close_pair];
+      candidate_run   <= close_run;
+      if (close_at_start && !score_final) begin
+        base            = long_run ? close_end : close_start;
+        step            = long_run ? tap_t'(-HALF_UI_TAPS) : '0;
+        candidate_score <= long_run ? tap_t'(HALF_UI_TAPS) : close_span;
+      end else if (score_final && !close_at_start) begin
+        base            = long_run ? close_start : close_end;
+        step            = long_run ? tap_t'(HALF_UI_TAPS) : '0;
+        candidate_score <= long_run ? tap_t'(HALF_UI_TAPS) : close_span;
+      end else begin
+        base            = close_start;
+        step            = close_span >> 1;
+        candidate_score <= close_span >> 1;
+      end
+      candidate_centre <= base + step;
+    end
+  end
+
+  // Best
+  // No run closes in the first pass, which clears the records instead
+  best_record_t         best_new;
+  logic                 best_write;
+
+  always_comb begin
+    if (score_first)
+      best_new = '0;
+    else if (candidate_run && candidate_score > best_read.score)
+      best_new = {candidate_score, candidate_centre};
+    else
+      best_new = best_read;
+  end
+
+  assign best_write = candidate_valid;
+
+  always_ff @(posedge clk)
+    if (best_write)
+      best_memory[candidate_pair] <= best_new;
+
+  // Result of the closing pass
+  logic                 result_valid;
+  best_record_t         result;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result       <= '0;
+    end else begin
+      result_valid <= best_write && score_final;
+      result       <= best_new;
+    end
+  end
+
+  assign scorer_busy = pass_active || select_valid || class_valid || close_valid
+                       || candidate_valid || result_valid;
+
+  // --------------------------------------------------------------------------
+  // Word alignment, one pair at a time
+  // --------------------------------------------------------------------------
+  logic [3:0]           picked_ui;
+  logic [10:0]          align_history;
+  logic [7:0]           offset_match;
+  logic [7:0]           offset_mask;
+  logic [2:0]           offset_found;
+
+  always_comb begin
+    picked_ui = '0;
+    for (int p = 0; p < NUM_LANES; p++)
+      picked_ui = picked_ui | ({4{align_pick[p]}} & pair_ui[p]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      align_history <= '0;
+    else
+      align_history <= {picked_ui, 7'(align_history >> 4)};
+  end
+
+  always_comb begin
+    offset_found = '0;
+    for (int o = 0; o < 8; o++) begin
+      offset_match[o] = (align_history[o +: 4] == (phase ? B_UI : A_UI));
+      if (offset_mask[o])
+        offset_found = 3'(o);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -187,51 +415,43 @@ module link_rx_train
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= T_IDLE;
-      tap              <= '0;
-      count            <= '0;
-      lane_ok          <= '0;
-      rotation_seen    <= '0;
-      lane_rotation    <= '0;
-      run_start        <= '0;
-      run_length       <= '0;
-      run_rotation     <= '0;
-      best_score       <= '0;
-      best_centre      <= '0;
-      close_run        <= '0;
-      close_at_start   <= '0;
-      close_at_end     <= 1'b0;
-      close_start      <= '0;
-      close_end        <= '0;
-      close_span       <= '0;
-      candidate_centre <= '0;
-      candidate_score  <= '0;
-      finishing        <= 1'b0;
-      offset_mask      <= '0;
-      delay_loadn      <= '1;
-      delay_move       <= '0;
-      taps             <= '0;
-      offsets          <= '0;
-      done             <= 1'b0;
-      failed           <= 1'b0;
+      state         <= T_IDLE;
+      tap           <= '0;
+      count         <= '0;
+      align_pick    <= '0;
+      eye_too_small <= 1'b0;
+      placed        <= '0;
+      offset_mask   <= '0;
+      delay_loadn   <= '1;
+      delay_move    <= '0;
+      taps          <= '0;
+      offsets       <= '0;
+      done          <= 1'b0;
+      failed        <= 1'b0;
     end else begin
       delay_loadn <= '1;
       delay_move  <= '0;
 
+      // The closing pass leaves the pairs in order, so they shift in
+      if (result_valid) begin
+        taps <= {result.centre, taps[NUM_LANES-1:1]};
+        if (result.score < tap_t'(MIN_MARGIN_TAPS))
+          eye_too_small <= 1'b1;
+      end
+
       case (state)
         T_IDLE:
           if (request) begin
-            best_score  <= '0;
-            best_centre <= '0;
-            run_length  <= '0;
-            finishing   <= 1'b0;
-            count       <= '0;
-            tap         <= '0;
-            delay_loadn <= '0;
-            if (override_enable)
+            eye_too_small <= 1'b0;
+            count         <= '0;
+            tap           <= '0;
+            delay_loadn   <= '0;
+            if (override_enable) begin
+              taps  <= override_taps;
               state <= T_PLACE_LOAD;
-            else
+            end else begin
               state <= T_LOAD;
+            end
           end
 
         // sweep
@@ -241,9 +461,7 @@ module link_rx_train
         end
 
         T_SETTLE: begin
-          count         <= count + 5'd1;
-          lane_ok       <= '1;
-          rotation_seen <= '0;
+          count <= count + 5'd1;
           if (count == 5'(SETTLE_CYCLES - 1)) begin
             count <= '0;
             state <= T_MEASURE;
@@ -251,78 +469,14 @@ module link_rx_train
         end
 
         T_MEASURE: begin
-          count   <= count + 5'd1;
-          lane_ok <= lane_ok & window_valid;
-          for (int p = 0; p < NUM_LANES; p++)
-            if (!window_phase && window_valid[p]) begin
-              rotation_seen[p] <= 1'b1;
-              lane_rotation[p] <= window_rotation[p];
-              if (rotation_seen[p] && window_rotation[p] != lane_rotation[p])
-                lane_ok[p] <= 1'b0;
-            end
-          if (count == 5'(MEASURE_CYCLES - 1)) begin
+          count <= count + 5'd1;
+          if (measure_last) begin
             count <= '0;
-            state <= T_RECORD;
+            if (tap == tap_t'(TAP_LAST))
+              state <= T_DRAIN;
+            else
+              state <= T_STEP;
           end
-        end
-
-        T_RECORD, T_FINAL: begin
-          for (int p = 0; p < NUM_LANES; p++) begin
-            close_run[p]      <= (state == T_FINAL) ? (run_length[p] != '0)
-                                                    : (run_length[p] != '0) && !run_continues[p];
-            close_at_start[p] <= (run_start[p] == '0);
-            close_start[p]    <= run_start[p];
-            close_end[p]      <= run_start[p] + run_length[p] - 1'b1;
-            close_span[p]     <= run_length[p] - 1'b1;
-            if (state == T_RECORD) begin
-              if (run_continues[p]) begin
-                run_length[p] <= run_length[p] + 1'b1;
-              end else if (lane_pass[p]) begin
-                run_start[p]    <= {1'b0, tap};
-                run_length[p]   <= (TAP_BITS+1)'(1);
-                run_rotation[p] <= lane_rotation[p];
-              end else begin
-                run_length[p] <= '0;
-              end
-            end
-          end
-          close_at_end <= (state == T_FINAL);
-          finishing    <= (state == T_FINAL);
-          state        <= T_SCORE;
-        end
-
-        T_SCORE: begin
-          for (int p = 0; p < NUM_LANES; p++) begin
-            logic long_run;
-            long_run = (close_span[p] >= (TAP_BITS+1)'(HALF_UI_TAPS));
-            if (close_at_start[p] && !close_at_end) begin
-              candidate_centre[p] <= long_run ? close_end[p] - (TAP_BITS+1)'(HALF_UI_TAPS)
-                                              : close_start[p];
-              candidate_score[p]  <= long_run ? (TAP_BITS+1)'(HALF_UI_TAPS) : close_span[p];
-            end else if (close_at_end && !close_at_start[p]) begin
-              candidate_centre[p] <= long_run ? close_start[p] + (TAP_BITS+1)'(HALF_UI_TAPS)
-                                              : close_end[p];
-              candidate_score[p]  <= long_run ? (TAP_BITS+1)'(HALF_UI_TAPS) : close_span[p];
-            end else begin
-              candidate_centre[p] <= close_start[p] + (close_span[p] >> 1);
-              candidate_score[p]  <= close_span[p] >> 1;
-            end
-          end
-          state <= T_BEST;
-        end
-
-        T_BEST: begin
-          for (int p = 0; p < NUM_LANES; p++)
-            if (close_run[p] && candidate_score[p] > best_score[p]) begin
-              best_score[p]  <= candidate_score[p];
-              best_centre[p] <= candidate_centre[p];
-            end
-          if (finishing)
-            state <= T_PLACE_LOAD;
-          else if (tap == TAP_BITS'(TAP_LAST))
-            state <= T_FINAL;
-          else
-            state <= T_STEP;
         end
 
         T_STEP: begin
@@ -331,10 +485,18 @@ module link_rx_train
           state      <= T_SETTLE;
         end
 
+        // closing pass over the runs still open at the last tap
+        T_DRAIN:
+          if (final_start)
+            state <= T_FINAL;
+
+        T_FINAL:
+          if (!scorer_busy)
+            state <= T_PLACE_LOAD;
+
         // placement
         T_PLACE_LOAD: begin
-          for (int p = 0; p < NUM_LANES; p++)
-            taps[p] <= override_enable ? override_taps[p] : TAP_BITS'(best_centre[p]);
+          placed      <= '0;
           delay_loadn <= '0;
           tap         <= '0;
           count       <= '0;
@@ -342,17 +504,20 @@ module link_rx_train
         end
 
         // MOVE steps on its rising edge, so pulses are one cycle high and
-        // one low.
+        // one low. A pair stops once the count has reached its tap.
         T_PLACE_MOVE: begin
           count[0] <= ~count[0];
           if (!count[0]) begin
-            for (int p = 0; p < NUM_LANES; p++)
-              delay_move[p] <= (taps[p] > tap);
+            for (int p = 0; p < NUM_LANES; p++) begin
+              delay_move[p] <= !(placed[p] || taps[p] == tap);
+              placed[p]     <= placed[p] || taps[p] == tap;
+            end
           end else begin
             tap <= tap + 1'b1;
-            if (tap == TAP_BITS'(TAP_LAST)) begin
-              count <= '0;
-              if (eye_too_small && !override_enable)
+            if (tap == tap_t'(TAP_LAST)) begin
+              count      <= '0;
+              align_pick <= NUM_LANES'(1);
+              if (eye_too_small)
                 state <= T_FAIL;
               else
                 state <= T_ALIGN_SETTLE;
@@ -371,26 +536,25 @@ module link_rx_train
         end
 
         T_ALIGN: begin
-          count <= count + 5'd1;
-          for (int p = 0; p < NUM_LANES; p++)
-            offset_mask[p] <= offset_mask[p] & offset_match[p];
+          count       <= count + 5'd1;
+          offset_mask <= offset_mask & offset_match;
           if (count == 5'(MEASURE_CYCLES - 1))
             state <= T_CHECK;
         end
 
         T_CHECK: begin
-          for (int p = 0; p < NUM_LANES; p++) begin
-            logic [7:0] mask;
-            mask       = offset_mask[p];
-            offsets[p] <= '0;
-            for (int o = 0; o < 8; o++)
-              if (mask[o])
-                offsets[p] <= 3'(o);
-          end
-          if (offset_unique)
-            state <= T_DONE;
-          else
+          count <= '0;
+          for (int p = 0; p < NUM_LANES; p++)
+            if (align_pick[p])
+              offsets[p] <= offset_found;
+          if (!one_hot(offset_mask))
             state <= T_FAIL;
+          else if (align_pick[NUM_LANES-1])
+            state <= T_DONE;
+          else begin
+            align_pick <= align_pick << 1;
+            state      <= T_ALIGN_SETTLE;
+          end
         end
 
         T_DONE: done <= 1'b1;
@@ -405,15 +569,29 @@ module link_rx_train
   // --------------------------------------------------------------------------
   // Aligned UIs
   // --------------------------------------------------------------------------
+  // Offsets 4 to 7 take their UIs from bits 4 to 10. Offsets 0 to 3 take the
+  // same bits one cycle later, so a register stands in for half of the mux.
+  logic [NUM_LANES-1:0][3:0] newer;
+  logic [NUM_LANES-1:0][3:0] newer_last;
+
+  always_comb
+    for (int p = 0; p < NUM_LANES; p++) begin
+      logic [6:0] upper;
+      logic [1:0] fine;
+      upper    = 7'(history[p] >> 4);
+      fine     = 2'(offsets[p]);
+      newer[p] = upper[{1'b0, fine} +: 4];
+    end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      newer_last <= '0;
       aligned_ui <= '0;
-    else
-      for (int p = 0; p < NUM_LANES; p++) begin
-        logic [10:0] lane_history;
-        lane_history  = history[p];
-        aligned_ui[p] <= lane_history[{1'b0, offsets[p]} +: 4];
-      end
+    end else begin
+      newer_last <= newer;
+      for (int p = 0; p < NUM_LANES; p++)
+        aligned_ui[p] <= (offsets[p] > 3'd3) ? newer[p] : newer_last[p];
+    end
   end
 
 endmodule

@@ -218,8 +218,16 @@ module tb_link_asic
   endtask
 
   // Lane skew on the return pairs, 0 to 0.7 ns
+  function automatic int pair_skew_ps(input int pair);
+    return ((pair * 211) + (SKEW_SEED * 97)) % 700;
+  endfunction
+
+  int skew_ps [8];
+
+  initial for (int p = 0; p < 8; p++) skew_ps[p] = pair_skew_ps(p);
+
   for (genvar p = 0; p < 8; p++) begin : g_skew
-    localparam int SKEW_PS = ((p * 211) + (SKEW_SEED * 97)) % 700;
+    localparam int SKEW_PS = pair_skew_ps(p);
     logic delayed = 1'b0;
     always @(pins[p]) delayed <= #(real'(SKEW_PS) / 1000.0) pins[p];
     assign rx_data[p] = delayed;

@@ -14,12 +14,19 @@ module tb_link_loopback;
   localparam logic [23:0] MAP_TX [2] = '{24'o16052743, 24'o70123456};
   localparam logic [23:0] MAP_RX [2] = '{24'o43710625, 24'o56701234};
   localparam bit          MSB_TX [2] = '{1'b0, 1'b1};
-  localparam bit          MSB_RX [2] = '{1'b0, 1'b1};
-  localparam logic [REG_ADDR_BITS-1:0] LINK_BASE [2] =
+  localparam bit          MSB_RX [2] = '{1'b0, 1'b1};  localparam logic [REG_ADDR_BITS-1:0] LINK_BASE [2] =
     '{REG_BASE_CH0 + REG_ADDR_BITS'(REG_OFS_LINK), REG_BASE_CH1 + REG_ADDR_BITS'(REG_OFS_LINK)};
 
   localparam int  RELEASE_DELAY = 8;
   localparam real TX_PHASE      = 0.3;    // clk_tx edges behind the 8 ns grid of the reference
+
+  // The return data change with the ASIC's clock edge, so a pair samples in
+  // the middle of its eye when its skew and delay add up to 1 ns modulo the
+  // UI. A trained tap must come within two taps of that point.
+  localparam int  TAP_PS        = 25;
+  localparam int  UI_PS         = 2000;
+  localparam int  CENTRE_SLACK  = 2 * TAP_PS;
+  localparam real TRAIN_LIMIT   = 27_500.0;   // eye training, LVDS Link section 5.2
 
   int errors = 0;
 
@@ -210,6 +217,8 @@ module tb_link_loopback;
   int         slip_slots [2]      = '{0, 0};
   int         slip_detect [2]     = '{-1, -1};
   logic       push_late [2] = '{1'b0, 1'b0};
+  realtime    train_longest [2]   = '{0.0, 0.0};
+  int         sweeps [2]          = '{0, 0};
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_channel
     logic       push = 1'b0;
@@ -415,6 +424,19 @@ module tb_link_loopback;
     always @(posedge clk_eng)
       tx_trainings[ch] = asic.tx_train_seen;
 
+    // Longest eye training, from the request to done, without the override
+    realtime train_began = 0.0;
+
+    always @(posedge rx_train)
+      train_began = $realtime;
+
+    always @(posedge train_done)
+      if (!override_enable) begin
+        sweeps[ch]++;
+        if ($realtime - train_began > train_longest[ch])
+          train_longest[ch] = $realtime - train_began;
+      end
+
     // Entries from the receive crossing, in the order the ASIC sent them
     always @(posedge clk_eng) begin : entry_check
       rx_entry_t expected;
@@ -502,6 +524,24 @@ module tb_link_loopback;
       fail($sformatf("channel %0d: %s counter %0d, expected %0d", channel, what, value, expected));
   endtask
 
+  task automatic check_taps(input int channel);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(channel, LINK_TAPS_LOW, low);
+    reg_read(channel, LINK_TAPS_HIGH, high);
+    for (int p = 0; p < 8; p++) begin
+      int tap;
+      int skew;
+      int sample;
+      tap    = int'(p < 4 ? low[8*p +: 7] : high[8*(p-4) +: 7]);
+      skew   = (channel == 0) ? g_channel[0].asic.skew_ps[p] : g_channel[1].asic.skew_ps[p];
+      sample = (skew + tap * TAP_PS) % UI_PS;
+      if (sample < UI_PS / 2 - CENTRE_SLACK || sample > UI_PS / 2 + CENTRE_SLACK)
+        fail($sformatf("channel %0d pair %0d: tap %0d samples %0d ps into the UI", channel, p,
+                       tap, sample));
+    end
+  endtask
+
   task automatic run_traffic(input realtime duration);
     int counts_before [2];
     for (int ch = 0; ch < 2; ch++) counts_before[ch] = words_checked[ch] + entries_checked[ch];
@@ -521,6 +561,180 @@ module tb_link_loopback;
     g_channel[1].asic.received_word.delete();
     g_channel[1].asic.received_time.delete();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Eye scoring on drawn eyes
+  // --------------------------------------------------------------------------
+  // A second trainer sees eyes drawn at random, tap by tap, through a model
+  // delay line, and its taps are compared with the rules of LVDS Link
+  // section 5.2. The loopback eyes alone never give a run bounded by two
+  // edges or one that reaches the last tap.
+  localparam int         TAP_COUNT   = TAP_LAST + 1;
+  localparam int         EYE_TRIALS  = 8;
+  localparam logic [7:0] PATTERN_UI  = 8'b0111_0001;   // UI0 in bit 0
+
+  logic                               scorer_clk     = 1'b0;
+  logic                               scorer_rst_n   = 1'b0;
+  logic [NUM_LANES-1:0][3:0]          scorer_ui      = '0;
+  logic                               scorer_phase   = 1'b0;
+  logic                               scorer_request = 1'b0;
+  logic [NUM_LANES-1:0]               scorer_loadn;
+  logic [NUM_LANES-1:0]               scorer_move;
+  logic [NUM_LANES-1:0]               scorer_move_last = '0;
+  logic                               scorer_done;
+  logic                               scorer_failed;
+  logic [NUM_LANES-1:0][TAP_BITS-1:0] scorer_taps;
+  logic [NUM_LANES-1:0][2:0]          scorer_offsets;
+  logic [NUM_LANES-1:0][3:0]          scorer_aligned;
+  bit                                 scorer_finished = 1'b0;
+  int                                 eyes_checked    = 0;
+
+  int eye_map [NUM_LANES][TAP_COUNT];      // rotation seen at each tap, -1 failing
+  int eye_tap [NUM_LANES];
+  int eye_ui  = 0;
+
+  always #4 scorer_clk = ~scorer_clk;
+
+  link_rx_train #(.LANE_MSB_FIRST(1'b1)) scorer (
+    .clk             (scorer_clk),
+    .rst_n           (scorer_rst_n),
+    .pair_ui         (scorer_ui),
+    .phase           (scorer_phase),
+    .request         (scorer_request),
+    .override_enable (1'b0),
+    .override_taps   ('0),
+    .delay_loadn     (scorer_loadn),
+    .delay_move      (scorer_move),
+    .done            (scorer_done),
+    .failed          (scorer_failed),
+    .taps            (scorer_taps),
+    .offsets         (scorer_offsets),
+    .aligned_ui      (scorer_aligned)
+  );
+
+  // Delay lines and the UIs they pass
+  always @(posedge scorer_clk) begin : eye_lines
+    logic [NUM_LANES-1:0][3:0] ui;
+    for (int p = 0; p < NUM_LANES; p++) begin
+      int rotation;
+      if (!scorer_loadn[p])
+        eye_tap[p] = 0;
+      else if (scorer_move[p] && !scorer_move_last[p] && eye_tap[p] < TAP_LAST)
+        eye_tap[p]++;
+      rotation = eye_map[p][eye_tap[p]];
+      for (int k = 0; k < 4; k++)
+        ui[p][k] = (rotation < 0) ? 1'($urandom_range(1)) : PATTERN_UI[(eye_ui + k + rotation) % 8];
+    end
+    scorer_move_last = scorer_move;
+    eye_ui           = eye_ui + 4;
+    scorer_ui    <= ui;
+    scorer_phase <= ~scorer_phase;
+  end
+
+  // Segments of 1 to 60 taps, failing or passing, with a new rotation at
+  // every passing segment. Short segments only give an eye that is too small.
+  task automatic draw_eyes(input bit narrow);
+    for (int p = 0; p < NUM_LANES; p++) begin
+      int tap      = 0;
+      int rotation = $urandom_range(7);
+      while (tap < TAP_COUNT) begin
+        int length = narrow ? $urandom_range(4, 1) : $urandom_range(60, 1);
+        int value  = -1;
+        if ($urandom_range(3) != 0) begin
+          rotation = (rotation + $urandom_range(7, 1)) % 8;
+          value    = rotation;
+        end
+        for (int i = 0; i < length && tap < TAP_COUNT; i++)
+          eye_map[p][tap++] = value;
+      end
+    end
+  endtask
+
+  // Best run of one pair, scored as the specification says
+  function automatic int best_centre(input int p, output int best_score);
+    int tap = 0;
+    int centre = 0;
+    best_score = 0;
+    while (tap < TAP_COUNT) begin
+      int first;
+      int last;
+      int span;
+      int score;
+      int middle;
+      bit long_run;
+      if (eye_map[p][tap] < 0) begin
+        tap++;
+        continue;
+      end
+      first = tap;
+      while (tap + 1 < TAP_COUNT && eye_map[p][tap + 1] == eye_map[p][first])
+        tap++;
+      last     = tap;
+      tap++;
+      span     = last - first;
+      long_run = (span >= HALF_UI_TAPS);
+      if (first == 0 && last != TAP_LAST) begin
+        middle = long_run ? last - HALF_UI_TAPS : first;
+        score  = long_run ? HALF_UI_TAPS : span;
+      end else if (last == TAP_LAST && first != 0) begin
+        middle = long_run ? first + HALF_UI_TAPS : last;
+        score  = long_run ? HALF_UI_TAPS : span;
+      end else begin
+        middle = first + span / 2;
+        score  = span / 2;
+      end
+      if (score > best_score) begin
+        best_score = score;
+        centre     = middle;
+      end
+    end
+    return centre;
+  endfunction
+
+  initial begin : eye_trials
+    for (int trial = 0; trial < EYE_TRIALS; trial++) begin
+      bit      narrow;
+      bit      too_small;
+      int      expected [NUM_LANES];
+      realtime start;
+      narrow    = (trial == EYE_TRIALS - 1);
+      too_small = 1'b0;
+      draw_eyes(narrow);
+      for (int p = 0; p < NUM_LANES; p++) begin
+        int score;
+        expected[p] = best_centre(p, score);
+        if (score < MIN_MARGIN_TAPS)
+          too_small = 1'b1;
+      end
+      if (narrow && !too_small)
+        fail("drawn small eyes are not too small");
+
+      scorer_rst_n = 1'b0;
+      repeat (4) @(posedge scorer_clk);
+      scorer_rst_n   <= 1'b1;
+      scorer_request <= 1'b1;
+      start = $realtime;
+      while (!scorer_done && !scorer_failed && $realtime - start < 2.0 * TRAIN_LIMIT)
+        @(posedge scorer_clk);
+      scorer_request <= 1'b0;
+
+      if (too_small) begin
+        if (!scorer_failed)
+          fail($sformatf("eye trial %0d: training passed with an eye below %0d taps", trial,
+                         MIN_MARGIN_TAPS));
+      end else if (!scorer_done) begin
+        fail($sformatf("eye trial %0d: training did not finish", trial));
+      end else begin
+        for (int p = 0; p < NUM_LANES; p++) begin
+          if (int'(scorer_taps[p]) != expected[p])
+            fail($sformatf("eye trial %0d pair %0d: tap %0d, the rules give %0d", trial, p,
+                           scorer_taps[p], expected[p]));
+          eyes_checked++;
+        end
+      end
+    end
+    scorer_finished = 1'b1;
+  end
 
   localparam realtime UP_LIMIT = 120_000.0;
 
@@ -545,8 +759,11 @@ module tb_link_loopback;
     for (int ch = 0; ch < 2; ch++) begin
       reg_read(ch, LINK_TAPS_LOW, value);
       $display("channel %0d taps 0-3 %08h", ch, value);
+      reg_read(ch, LINK_TAPS_HIGH, value);
+      $display("channel %0d taps 4-7 %08h", ch, value);
       reg_read(ch, LINK_OFFSETS, value);
       $display("channel %0d offsets %08h", ch, value);
+      check_taps(ch);
     end
     traffic_on = '{1'b1, 1'b1};
     run_traffic(8000.0);
@@ -668,6 +885,10 @@ module tb_link_loopback;
 
     // ---- totals
     $display("%0t: totals", $realtime);
+    wait (scorer_finished);
+    $display("%0d drawn eyes scored as the rules give", eyes_checked);
+    if (eyes_checked != (EYE_TRIALS - 1) * NUM_LANES)
+      fail("drawn eyes left unchecked");
     traffic_on = '{1'b0, 1'b0};
     #2000;
     for (int ch = 0; ch < 2; ch++) begin
@@ -681,6 +902,14 @@ module tb_link_loopback;
         fail($sformatf("channel %0d: no transmit training seen by the ASIC", ch));
     end
     check_counter(1, LINK_CLOCK_LOSSES, 0, "clock loss");
+    for (int ch = 0; ch < 2; ch++) begin
+      check_taps(ch);
+      $display("channel %0d: %0d eye trainings, the longest %0.3f us", ch, sweeps[ch],
+               train_longest[ch] / 1000.0);
+      if (sweeps[ch] == 0 || train_longest[ch] > TRAIN_LIMIT)
+        fail($sformatf("channel %0d: eye training takes longer than %0.1f us", ch,
+                       TRAIN_LIMIT / 1000.0));
+    end
 
     if (errors == 0)
       $display("TEST PASSED");

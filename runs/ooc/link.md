@@ -34,7 +34,8 @@ link_rx  Info: Max frequency for clock  'clk_rx': 172.74 MHz (PASS at 167.00 MHz
 link_rx  Info: Max frequency for clock 'clk_eng': 271.30 MHz (PASS at 120.00 MHz)
 ```
 
-Utilisation after packing, without the I/O primitives, is given below. Neither unit uses EBR.
+Utilisation after packing, without the I/O primitives, is given below, with link_rx as it was
+before the area reduction of the next section. Neither unit uses EBR.
 
 | Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
 |---|---|---|---|
@@ -59,8 +60,56 @@ replaced a subtract in the offset check. That version met 167 MHz on three seeds
 by 0.6 MHz on seed 4, through the rotation match of the training window into the rotation
 register enable. The rotation match is now registered, and all four seeds pass.
 
+## Area reduction of link_rx
+
+link_rx packed into 2,993 logic cells against a target of at most 1,500, because the eye-run
+bookkeeping and the word-offset search were kept for all eight pairs in parallel. The scoring
+now runs on one shared pipeline that takes the pairs in turn after each tap, with the run and
+best records of the pairs in distributed RAM, while the sweep still moves all eight delay lines
+together. The per-pair rotation match became a 4-bit period check, the word-offset search runs
+one pair at a time on a shared history, the placement compare is an equality with a stop flag,
+the alignment mux uses a register for its older half, and the frame parser's entry register no
+longer muxes its data. The trained taps and offsets of all sixteen loopback pairs are the same as
+before, and the training takes 27.34 us against 28.94 us.
+
+The figures below are for link_rx with clk_rx at 167 MHz and clk_eng at 120 MHz.
+
+| Run | Seed | clk_rx (MHz) | clk_eng (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|
+| before | 1 | 170.39 | 264.06 | 2993 | 1619 | 20 |
+| after | 1 | 202.72 | 256.41 | 1162 | 1161 | 27 |
+| after | 2 | 190.44 | 245.58 | 1162 | 1161 | 27 |
+| after | 3 | 208.20 | 246.61 | 1162 | 1161 | 27 |
+| after | 4 | 202.43 | 281.77 | 1162 | 1161 | 27 |
+
+Lines from the seed 1 report after the change:
+
+```
+Info: 	          TRELLIS_FF:    1161/  83640     1%
+Info: 	        TRELLIS_COMB:    1162/  83640     1%
+Info: 	        TRELLIS_RAMW:      27/  10455     0%
+Info: Max frequency for clock  'clk_rx': 202.72 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_eng': 256.41 MHz (PASS at 120.00 MHz)
+```
+
+The first shared version met the area at 1,405 cells but reached 137 MHz. The path ran from the
+best-record RAM through the score compare into the eye-margin compare. The closing results now
+pass a register before the margin check, which gave 165.5 MHz. The remaining path went from the
+RAM read through the compare into the RAM write data, so each record is now read into a register
+one stage before its update. Consecutive stages always hold different pairs, so the early read
+cannot see a stale record. That version reached 189 MHz and every later one more.
+
+The cut of the I/O primitives in flow/ooc.sh exposes the nets at their fabric side with `expose`
+while the primitives still drive them, which makes clk_rx, eclk_rx and the IDDRX2F outputs into
+output ports. After the primitives are deleted these ports have no driver, the clk_rx logic is
+removed, and the report holds only clk_eng with 186 cells. The figures above were taken with the
+same commands, except that the nets driven by the primitives are exposed with `expose -input`
+and only the nets that drive them with `expose`, which gives input ports clk_rx, eclk_rx,
+gearing_ui and delayed. The runs before the change used the same cut.
+
 ## Open
 
-link_rx is twice the requirement's estimate of 1,500 LUTs for a whole link, because the eye-run
-bookkeeping is kept for all eight pairs in parallel. One scorer shared by the pairs in turn would
-remove most of it at the cost of a longer sweep.
+link_tx and link_rx together take 1,618 logic cells against the requirements' estimate of
+1,500 LUTs for a whole link. The alignment mux is the largest part of link_rx still kept per pair
+(about 128 LUT4). The IDDRX2F word alignment input could take over its fine part, but that was
+not tried because the primitive model is the only description of that input at hand.
