@@ -6,76 +6,210 @@
 Design Review
 =============
 
-1. Scope
---------
+1. Design
+---------
 
-The plan of the image was reviewed against the requirements before design work. The
-reviewers worked concrete cases through the plan and reported faults that they could
-show. A second set of cases was later found by reading the plan and the requirements.
-The protocol models found further cases. Each row below gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+The plan of the image was reviewed against the requirements before design work began,
+and the design review of the plan gave findings DR-1 to DR-8. A second review, made by
+reading the plan and the requirements, gave cases S1 to S6. The decisions taken on
+them are cited elsewhere as the second review, decision 1 to 6. The protocol models gave
+findings P1 to P6, which are those of the Issue and Replay Protocol Models chapter,
+section 6. Each finding is a concrete case that the plan handled wrongly.
 
-2. Findings
------------
+Every row gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. A test is named as the runner names it, and a model run as
+the model Makefile names it. A case that no test or run covers yet is marked as not yet
+covered.
 
-The findings are given in the following table.
+2. Design Review of the Plan
+----------------------------
 
-.. list-table:: Review findings
+The findings of the design review of the plan are given in the following table.
+
+.. list-table:: Design review of the plan
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 34 9 27 24
 
    * - Ref
      - Failing case
      - Severity
      - Fix
      - Covered by
-   * - R1
-     - A read of X fails its EDC from a link error, a write of X issues three slots
-       later, and the replay of the read sees the new data. A link error is logged as
-       a cell failure. A failing write replayed after a younger write to X overwrites it.
+   * - DR-1
+     - A read of X fails its EDC through a link error, a write of X issues three slots
+       later, and the replay of the read sees the new data, so a link error is logged
+       as a cell failure. A failing write replayed after a younger write to X
+       overwrites that write.
      - serious
-     - In-flight address table with the per-address ordering rules.
-     - PENDING
-   * - R2
-     - Holding every read until its write's EDC is final halves the link for W(X), R(X)
-       loops (9.5 M against 19.2 M bursts/s).
+     - In-flight address table. A failing write replays with every younger burst to its
+       address, in order.
+     - dr1_read_write, dr1_write_write_read, issue_read_retry, issue_write_group,
+       model runs messages_wrong_group, messages_wrong_group_writes,
+       pipeline_wrong_group and pipeline_wrong_group_writes
+   * - DR-2
+     - Holding every read until the EDC of its older write is final costs about
+       1.68 us a pair, so W(X), R(X) loops reach 9.5 M bursts/s against 19.2 M.
      - serious
-     - Reads issue at once, and only their result waits for older writes to the address.
-     - PENDING
-   * - R3
-     - With one transmit PLL per side, a recovery of one channel reloads the slot
-       counters and shifts the other channel's latency by a slot.
+     - A read issues at once, and only its result may wait for older writes.
+     - write_verify_rate
+   * - DR-3
+     - With a transmit PLL on each side, the recovery of one channel reloads the slot
+       counters and moves the other channel's words one slot late for the rest of the
+       test.
      - serious
-     - One transmit PLL through the edge clock bridge, one slot counter, aligned once after
-       a transmit reset and never reloaded.
-     - PENDING
-   * - R4
-     - A reset of one side of a toggle crossing leaves a stale or lost event.
+     - One transmit PLL through the edge clock bridge, one clk_tx domain and one slot
+       counter, aligned once after a transmit reset and never reloaded.
+     - latency, link_loopback, ecp5_clock_reset, clocking run record, section 2
+   * - DR-4
+     - A reset of one side of a toggle crossing leaves the other end with a stale event,
+       or loses one sent during the reset.
      - serious
-     - A reset of either side resets both ends. A sender starts only when both ends are out
-       of reset.
-     - PENDING
-   * - R5
-     - A transmit reset in mid-traffic drops issued words while their in-flight entries
-       stay, so the tag match stalls or pairs returns with the wrong expected data.
+     - A reset of either side resets both ends, and a sender starts only when both ends
+       are out of reset.
+     - reset_eng, reset_tx, reset_rx_a, reset_rx_b, reset_sdr, reset_usb, cdc_sync,
+       cdc_handshake, cdc_fifo
+   * - DR-5
+     - A transmit reset in mid-traffic discards issued words while their in-flight
+       entries stay, so returns stall or pair with the wrong expected data.
      - serious
-     - A transmit reset aborts both channels with abort records and realigns the counter.
-     - PENDING
-   * - R6
-     - The host drains about 40 MB/s, so the log fills in under 3 s and a wrapping log loses
-       records without counting them. A reset of clk_sdr or clk_usb alone also loses records.
+     - A transmit reset aborts both channels with abort records and realigns the slot
+       counter.
+     - reset_tx, link_loopback
+   * - DR-6
+     - The host drains about 40 MB/s, so the log fills in under 3 s and a wrapping log
+       loses records uncounted. A reset of clk_sdr or clk_usb alone also loses records.
      - serious
-     - A full log refuses records, every unlogged failing burst is counted, and the read
-       pointer advances only when the bridge has taken a record.
-     - PENDING
-   * - R7
-     - Reads booked at full receive rate with a return clock 100 ppm slow build an
-       unbounded backlog.
+     - A full log refuses records, every unlogged failing burst is counted, and a record
+       leaves the log only when the bridge has taken it.
+     - log_drops, reset_sdr, reset_usb, host_log
+   * - DR-7
+     - Reads booked at the full receive rate with a return clock 100 ppm slow build a
+       backlog without bound.
      - serious
-     - One spare receive slot after every 64 read returns, programmable.
-     - PENDING
-   * - R8
-     - The bridge clock on A2 through fabric routing leaves no setup margin at 60 MHz.
+     - One spare receive slot in every 64 read returns by default, programmable.
+     - ppm_slow
+   * - DR-8
+     - CLKOUT on A2 is not a global clock pin, and through fabric routing the clock
+       insertion and output path leave no setup margin at 60 MHz.
      - serious
      - The ULC PLL in zero-delay feedback is always in the clk_usb path.
-     - PENDING
+     - ecp5_pll, clocking run record, section 2. Budget from routed delays not yet
+       covered
+
+3. Second Review
+----------------
+
+The cases of the second review and the decisions taken are given in the following
+table.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - W1(X) fails and its group with R2(X) is booked at once, but a new W3(X) takes a
+       free slot between the group's commands. R2's replay reads W3's data and a good
+       device is logged as failing.
+     - serious
+     - Second review, decision 1. From a failure until the last command of its group has
+       passed its slot, new bursts to that address are held. Burst age is slot order.
+     - issue_replay_hold, model runs messages_no_decision_1, pipeline_no_decision_1
+   * - S2
+     - In a (r0, w1) march element the write issues before the read's result returns,
+       so every failing read is logged without a retry.
+     - serious
+     - Second review, decision 2. A write waits until every older read of its address
+       is final, retries included. Other addresses continue.
+     - dr1_read_write, issue_read_retry, model runs messages_plan,
+       messages_no_decision_2, pipeline_no_decision_2. Rate cost not yet covered
+   * - S3
+     - The ASIC slips on the transmit link and drops every command while idle words
+       still return. Nothing aborts and the channel hangs.
+     - serious
+     - Second review, decision 3. A return timeout on the oldest attempt aborts the
+       channel, and recovery trains that channel's transmit lanes while clk_tx runs.
+     - transmit_slip_a, issue_timeout, link_loopback, model run
+       messages_no_decision_3
+   * - S4
+     - An asynchronous clear of the running end of a crossing, when the other domain
+       resets, can leave the running logic with mixed old and new state.
+     - serious
+     - Second review, decision 4. The running end clears synchronously from the other
+       side's state seen through a synchronizer, blocking transfers first.
+     - cdc_sync, cdc_handshake, cdc_fifo, reset_sdr, reset_rx_a. Metastable capture
+       cannot be shown in simulation
+   * - S5
+     - Two CLKDIVFs can start half a slot apart, and the slot counter's paths to the far
+       framer cross between two untimed clock nets.
+     - serious
+     - Second review, decision 5. One CLKDIVF drives clk_tx over the global network, and
+       its reset is released while the edge clock is stopped.
+     - ecp5_clock_reset, latency, clocking run record, section 2
+   * - S6
+     - After a reset of clk_eng alone, new stamps wait for the running transmit counter
+       to wrap, and old returns pair with reused tags.
+     - serious
+     - Second review, decision 6. An engine reset also resets and realigns the transmit
+       domain, returns are discarded for 2 us after any reset or abort, and wire tags
+       carry a generation bit.
+     - reset_eng, issue_clock_reset, ecp5_clock_reset, link_loopback, model run
+       messages_no_decision_6
+
+4. Protocol Models
+------------------
+
+The findings of the protocol models are given in the following table.
+
+.. list-table:: Protocol model findings
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A replay with a new tag has no write data, DBI or expected data behind it,
+       because these are held by tag index and a replay carries nothing on the buses.
+     - serious
+     - A replay keeps the tag of its burst, and attempts are told apart by their return
+       order.
+     - model runs messages_decided, messages_wrong_superseded
+   * - P2
+     - The hold on an address ends when the group is booked, and R(X) takes a slot
+       between W1' and W2'.
+     - serious
+     - The hold ends only when the group's last command slot has left the window.
+     - model run pipeline_hold_until_booked
+   * - P3
+     - R(X) is accepted in the cycle in which W(X)'s failure reaches the decision, joins
+       neither the group nor the hold, and reads the corrupted cell.
+     - serious
+     - The hold also applies in the cycle the failure arrives. Open in the RTL
+       (Interface, section 6).
+     - model run pipeline_no_bypass
+   * - P4
+     - A group that keeps its first-issue spacing outgrows the calendar and is never
+       booked.
+     - serious
+     - A group keeps the spacing its members had when last played, and the calendar
+       covers the loop plus K and the data slots.
+     - model runs pipeline_first_issue_spacing, pipeline_calendar_6
+   * - P5
+     - The wait of a read's result for older writes never engages under decisions 1
+       and 2, and the not-retried read cannot arise.
+     - minor
+     - Both become simulation assertions, and the not-retried case keeps its counter.
+     - model run messages_no_result_wait
+   * - P6
+     - Holding a result for older bursts only lengthens the EDC loop, because a kept
+       result never arrives while an older burst to its address is open.
+     - minor
+     - A passing burst is final at once and a failing one is decided at once.
+     - model run messages_no_result_wait

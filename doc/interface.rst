@@ -1,0 +1,953 @@
+.. ============================================================================
+.. interface.rst
+.. Behaviour at the ports and registers
+.. ============================================================================
+
+Interface
+=========
+
+1. Design
+---------
+
+The image presents six groups of ports and one register space. Each channel has an
+LVDS link to its pin-electronics ASIC, eight data pairs and a forwarded clock in each
+direction. The SDRAM port holds the fail log, and the USB FIFO port carries the host's
+commands, register accesses and log reads. Two trigger inputs, two trigger outputs,
+four LEDs, a reset button and three reference clocks complete the pin list. Every
+register is a 32-bit word on the 20-bit register bus in clk_eng, and the host reaches
+it only through the byte protocol of the USB FIFO port.
+
+This chapter gives what a testbench or a host program sees at these ports and
+registers. Where the unit chapter already tabulates a format or a register, this
+chapter names that table and does not repeat it. Section 5 gives the outcome wherever
+two requests can meet on one address or resource.
+
+2. Ports
+--------
+
+2.1 Port Groups
+~~~~~~~~~~~~~~~
+
+The port groups of gte_top are listed in the following table. Every port has its ball,
+bank and I/O standard in the Pin and Bank Plan, section 3.
+
+.. list-table:: Port groups
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Group
+     - Ports
+     - Clock
+     - Timing given in
+   * - Reference clocks
+     - ref_clk_eng, ref_clk_tx, ref_clk_sdr, 25 MHz
+     - own
+     - Clock and Reset Plan, section 2
+   * - Channel A link
+     - tx_a_data[7:0], tx_a_clk, rx_a_data[7:0], rx_a_clk
+     - eclk_tx, clk_rx_a
+     - sections 2.3 to 2.6 of this chapter
+   * - Channel B link
+     - tx_b_data[7:0], tx_b_clk, rx_b_data[7:0], rx_b_clk
+     - eclk_tx, clk_rx_b
+     - as channel A
+   * - SDRAM
+     - sdr_clk, sdr_cke, sdr_cs_n, sdr_ras_n, sdr_cas_n, sdr_we_n, sdr_ba[1:0],
+       sdr_a[12:0], sdr_dqm[1:0], sdr_dq[15:0]
+     - clk_sdr
+     - Host and Fail Log, sections 6.1, 7 and 8
+   * - USB FIFO bridge
+     - usb_clk, usb_d[7:0], usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n,
+       usb_siwu_n
+     - clk_usb
+     - Host and Fail Log, sections 2, 3 and 8
+   * - Board
+     - rst_btn_n, trig_in[1:0], trig_out[1:0], led[3:0]
+     - clk_eng, reset asynchronous
+     - section 2.8 of this chapter
+
+The top level has the parameters in the following table. They mirror the ASIC's lane
+mapping and checksum order, which the ASIC team owns, and they change no register.
+
+.. list-table:: Top-level parameters
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Parameter
+     - Default
+     - Effect
+   * - LANE_MAP_A_TX, LANE_MAP_A_RX, LANE_MAP_B_TX, LANE_MAP_B_RX
+     - 24'o76543210
+     - pair that carries each logical lane, per channel and direction (LVDS Link,
+       section 2.1)
+   * - LANE_MSB_FIRST
+     - 1
+     - bit 4l+3 of a word leaves in UI0 of lane l
+   * - CRC_INPUT_MSB, CRC_OUTPUT_MSB, EDC_LANE_SWAP
+     - 0, 1, 0
+     - input order, output order and lane order of the CRC-8 (Check Path, section
+       3.1)
+   * - SDRAM_INIT_WAIT
+     - 20000
+     - clk_sdr cycles of COMMAND INHIBIT after a clk_sdr reset (200 us)
+
+2.2 Reset and Reference Clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rst_btn_n low holds the clk_eng, clk_tx, clk_sdr and clk_usb domains in reset, and a
+domain also stays in reset while its PLL is unlocked. The receive domains are held by
+their link controllers, which are reset with clk_eng. Each domain leaves reset on an edge
+of its own clock in the order its PLL locks, as the Clock and Reset Plan, section 3,
+gives. The engine and transmit references must come from one oscillator, because the
+slot counter relies on 18 engine cycles lasting exactly 25 slots.
+
+After a release the image comes up without host action. The SDRAM is initialized, both
+links run their recovery sequence, and each channel enters IDLE once its link is up and
+the quiet period of section 4.1 has passed. The register bus answers as soon as clk_eng
+and clk_usb are out of reset and the crossings between them are up.
+
+2.3 Transmit Link
+~~~~~~~~~~~~~~~~~
+
+A slot is one 8 ns cycle of clk_tx and carries one 32-bit word, four UIs of 2 ns on
+each of the eight pairs. Lane l carries word bits 4l+3 to 4l, UI0 first, and the lane
+map places each logical lane on a pair. The forwarded clock runs at 250 MHz with an
+edge at every UI boundary. It is delayed by 1 ns against the data, the same on both
+channels, so that its edges fall in the middle of the data eyes.
+
+Every slot carries one word. The issue path places commands, write data and DBI words
+in stamped slots, and the link sends IDLE_WORD in every other slot. Transmit training
+and LINK commands are sent only during recovery. A word stamped for slot s leaves the
+pins a fixed L_TX after the start of slot s on either channel, retries included (LVDS
+Link, section 4.1). The offset between the engine's slot count and the transmit count
+is fixed from one engine or transmit reset to the next.
+
+A write command in slot s reserves nine data slots. Data word 0 to data word
+7 leave in slots s + K to s + K + 7 and the DBI word in slot s + K + 8, where K is the
+WRITE_OFFSET register (section 3.4). The ASIC treats every slot that a write has not
+reserved as a control word. A burst to a row that is not open is preceded by an ACT in
+an earlier slot, and by a PRE when another row of its bank is open.
+
+While the transmit domain is held in reset its edge clock is stopped, and the pins carry
+no words. From the release until the slot counter is aligned every slot carries
+IDLE_WORD.
+
+2.4 Transmit Words
+~~~~~~~~~~~~~~~~~~
+
+A control word carries its kind in bits 31 to 28. The command word has the fields in
+the following table.
+
+.. list-table:: Command word
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 31:28
+     - kind, 0x3
+   * - 27:24
+     - op
+   * - 23:20
+     - tCK offset of the command within its slot, below TCK_PER_SLOT
+   * - 19:16
+     - bank, or mode register number for MRS
+   * - 15:2
+     - ACT row. RD and WR tag in bits 15 to 9 and column in bits 8 to 2. MRS value in
+       bits 15 to 4. LINK code in bits 15 to 12. Zero for the other ops
+   * - 1:0
+     - check. Bit 1 is the inverted XOR of bits 31, 29 and every odd bit down to 3.
+       Bit 0 is the XOR of bits 30, 28 and every even bit down to 2
+
+The ops are given in the following table.
+
+.. list-table:: Command ops
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Op
+     - Name
+     - Use
+   * - 0x1
+     - ACT
+     - open a row
+   * - 0x2
+     - RD
+     - read a burst, answered by a read frame
+   * - 0x3
+     - WR
+     - write a burst, answered by a write-EDC frame
+   * - 0x4
+     - PRE
+     - close the row of one bank
+   * - 0x5
+     - PREA
+     - close every bank, sent first after every flush
+   * - 0x6
+     - REFAB
+     - all-bank refresh
+   * - 0x7
+     - REFPB
+     - per-bank refresh, banks in turn
+   * - 0x8
+     - MRS
+     - mode register write requested through the MRS register
+   * - 0x9
+     - LINK
+     - link control, code 0x1 LINK_RX_TRAIN_START, 0x2 LINK_RX_TRAIN_STOP,
+       0x3 LINK_TX_TRAIN_NEXT
+
+The tag of a RD or WR is the wire tag, the generation bit in bit 15 and the 6-bit tag
+index in bits 14 to 9. A replay carries the tag of its burst. IDLE_WORD is 0xC05AA50F.
+Transmit training sends TRAIN_WORD_A (0x88888888) and TRAIN_WORD_B (0xEEEEEEEE)
+alternately for 256 slots, starting with A, and then a LINK_TX_TRAIN_NEXT command.
+
+2.5 Receive Link
+~~~~~~~~~~~~~~~~
+
+The ASIC returns its own forwarded clock, edge-aligned with the data, at the same bit
+rate and lane format as the transmit link. The image trains a delay for every pair and
+finds the word boundary on the training words, so the pairs may be skewed by up to 7 UIs
+against each other (LVDS Link, section 5).
+
+The ASIC is assumed to answer every RD with a read frame of 11 words (header, data
+word 0 to data word 7, DBI word, EDC word) and every WR with a write-EDC frame of 2
+words (header, EDC word), in the order the commands left the pins. Idle words fill the
+slots between frames, and a valid header or idle word arrives at least every 11 slots.
+These are assumed figures of the ASIC (specification, section 9). The header has the
+fields in the following table.
+
+.. list-table:: Return header
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 31:28
+     - kind, 0x5 for a read frame and 0x6 for a write-EDC frame
+   * - 27:21
+     - wire tag of the command that the frame answers
+   * - 20:8
+     - status, not interpreted by the image
+   * - 7:0
+     - check, the XOR of bits 31:24, 23:16 and 15:8 with 0x5A
+
+The rule by which the receive framer declares the alignment lost, and the bound on the
+time it takes, are given in the LVDS Link chapter, section 6.
+
+2.6 Burst Data on the Link
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst is BL16 on sixteen DQ pins. Data word w (0 to 7) holds UI 2w in bits 15 to 0
+and UI 2w + 1 in bits 31 to 16, with DQ15 in the highest bit of each half. In the DBI
+and EDC words, bit 2u + b is pin b (DBI0 and DBI1, or EDC0 and EDC1) at UI u. Byte lane
+b is DQ8b to DQ8b + 7 together with DBI b and EDC b.
+
+DBI is of the DC kind. A byte lane at one UI is inverted on the pins when it holds more
+than four 0 bits, and its DBI bit is then 1. The EDC of a byte lane over UIs 8h to
+8h + 7 is the CRC-8 with polynomial x^8 + x^2 + x + 1 over the 72 pin-level bits of that
+half, so a burst carries four checksums. The bit order of the CRC input and output and
+the lane order are given in the Check Path chapter, section 3.1. Write data leave the
+image with DBI applied when write DBI is enabled, and read data are decoded when read
+DBI is enabled (Check Path, section 7.1).
+
+2.7 SDRAM and USB FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDRAM port drives one 512 Mb x16 SDR part at 100 MHz with CAS latency 3. The
+command sequence, refresh interval and the place of each record in the part are given
+in the Host and Fail Log chapter, sections 6.1 and 7, and the pad timing in its
+section 8. No access is made until the initialization after a clk_sdr reset has ended.
+
+The USB FIFO port follows the synchronous FIFO protocol of an FT232H-class part at
+60 MHz. The byte commands, replies and status codes are given in the Host and Fail Log
+chapter, section 2, and the pin behaviour in its section 3. The bridge reads no byte
+while clk_usb is in reset.
+
+2.8 Triggers and LEDs
+~~~~~~~~~~~~~~~~~~~~~
+
+The trigger outputs and LEDs are driven from clk_eng registers and are low while
+clk_eng is in reset. Each trigger input passes a two-flop synchronizer and one register
+before it is used, so a pulse is seen for certain when it stays high for two engine
+cycles (22 ns). An armed channel whose trigger source is selected in TRIGGER_CONTROL
+(Host and Fail Log, section 5) starts its test on the rising edge of that source. The
+channel leaves IDLE on the fourth or fifth clk_eng edge after the pin rises.
+
+Each trigger output follows its source one engine cycle later. The channel event
+source is the aborted bit of that channel (section 3.6), which rises when the channel
+aborts and falls at its next start. The LED sources are given in the Host and Fail Log
+chapter, section 5.
+
+3. Registers
+------------
+
+3.1 Access
+~~~~~~~~~~
+
+A register address is a 20-bit word address. The register master in clk_eng makes one
+access at a time, in the order the host's commands arrive, so two accesses never meet
+on the bus. A write takes effect within 15 engine cycles of its request and before its
+reply leaves the bridge. Inside a unit's window an unmapped address reads 0 and ignores
+writes, and a write to a read-only register is ignored. An access outside every window
+is not acknowledged and ends with status 0x01 after 16 cycles. A clk_eng reset returns
+every setting and counter to its reset value and leaves the microcode and pattern
+memories of the threads as they were. Section 3.7 gives the values of the host
+registers after the reset.
+
+3.2 Register Map
+~~~~~~~~~~~~~~~~
+
+The windows and the tables that define their registers are given in the following
+table. Channel A has its base at 0x10000 and channel B at 0x20000.
+
+.. list-table:: Register windows
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Window
+     - Contents
+     - Registers given in
+   * - 0x00000 to 0x00FFF
+     - identity, resets, triggers, LEDs, channel summaries
+     - Host and Fail Log, section 5, and sections 3.6 and 3.7 of this chapter
+   * - 0x01000 to 0x01FFF
+     - register bus status
+     - Host and Fail Log, section 4, and section 3.7 of this chapter
+   * - 0x02000 to 0x02FFF
+     - fail log
+     - Host and Fail Log, section 6.5, and section 3.7 of this chapter
+   * - channel + 0x0000 to 0x00FF
+     - channel control and counters
+     - section 3.3
+   * - channel + 0x0100 to 0x01FF
+     - link control and status
+     - LVDS Link, section 10
+   * - channel + 0x0200 to 0x02FF
+     - scheduler and device timing
+     - section 3.4
+   * - channel + 0x0300 to 0x03FF
+     - replay and retry
+     - section 3.5
+   * - channel + 0x0400 to 0x04FF
+     - DBI and EDC
+     - Check Path, section 7.1
+   * - channel + 0x0500 to 0x05FF
+     - compare and fail capture
+     - Check Path, section 7.2
+   * - channel + 0x8000 + 0x800 t
+     - pattern thread t, 0 to 7
+     - Pattern Thread, section 4
+
+Every other address is outside every window. Registers of sections 3.3 to 3.5 answer
+one cycle after the request.
+
+3.3 Channel Control
+~~~~~~~~~~~~~~~~~~~
+
+The channel control registers are given in the following table. The settings THREADS,
+QUIET and TIMEOUT take a write only while the channel is in QUIET or IDLE. The counters
+are 32 bits wide and wrap.
+
+.. list-table:: Channel control, channel + 0x000
+   :header-rows: 1
+   :widths: 9 16 12 12 51
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - CONTROL
+     - W
+     - 0
+     - bit 0 start, bit 1 stop, bit 2 arm the trigger, bit 3 clear the counters. Each
+       bit acts when written as 1, and the register reads 0
+   * - 0x01
+     - STATUS
+     - R
+     - 0
+     - bits 2:0 channel state (section 4.1), bit 3 busy, bit 4 link up, bit 5 aborted,
+       bits 15:8 busy threads, bits 27:16 flags of the last abort record
+   * - 0x02
+     - THREADS
+     - RW
+     - 0xFF
+     - bits 7:0, threads started by a channel start
+   * - 0x03
+     - QUIET
+     - RW
+     - 180
+     - bits 15:0, engine cycles of the quiet period (2 us)
+   * - 0x04
+     - TIMEOUT
+     - RW
+     - 360
+     - bits 15:0, engine cycles that the oldest attempt on the link may wait for its
+       return (4 us). 0 turns the timeout off
+   * - 0x08
+     - ISSUED
+     - R
+     - 0
+     - first attempts of bursts placed in a slot
+   * - 0x09
+     - READS
+     - R
+     - 0
+     - first attempts of reads
+   * - 0x0A
+     - WRITES
+     - R
+     - 0
+     - first attempts of writes
+   * - 0x0B
+     - RETRIES
+     - R
+     - 0
+     - replay attempts placed in a slot, companions included
+   * - 0x0C
+     - HARD_FAILS
+     - R
+     - 0
+     - REC_FAIL_HARD dispositions
+   * - 0x0D
+     - PASS_RETRY
+     - R
+     - 0
+     - REC_PASS_RETRY dispositions
+   * - 0x0E
+     - NO_RETRY
+     - R
+     - 0
+     - REC_FAIL_NORETRY dispositions
+   * - 0x0F
+     - ABORTS
+     - R
+     - 0
+     - aborts
+   * - 0x10
+     - LOG_DROPS
+     - R
+     - 0
+     - dispositions lost because the record queue ahead of fail capture was full
+
+3.4 Scheduler
+~~~~~~~~~~~~~
+
+The scheduler registers are given in the following table. Device timing is counted in
+tCK, and the defaults assume 8 tCK per slot. Every register here other than MRS takes a
+write only while the channel is in QUIET or IDLE, because a replay must see the rules
+that its first attempt saw.
+
+.. list-table:: Scheduler, channel + 0x200
+   :header-rows: 1
+   :widths: 9 18 10 10 53
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - TCK_PER_SLOT
+     - RW
+     - 8
+     - bits 4:0, 1 to 16. A write of 0 gives 1 and one above 16 gives 16
+   * - 0x01
+     - WRITE_OFFSET
+     - RW
+     - 16
+     - bits 5:0, K in slots. A write below 12 gives 12
+   * - 0x02
+     - MARGIN_READS
+     - RW
+     - 64
+     - bits 7:0, read returns booked per spare receive slot. 0 books no spare slot
+   * - 0x03
+     - RX_HORIZON
+     - RW
+     - 24
+     - bits 7:0, slots by which receive booking leads the issue slot
+   * - 0x04
+     - REFRESH
+     - RW
+     - 0x1
+     - bit 0 refresh enabled, bit 1 per-bank refresh instead of all-bank
+   * - 0x05
+     - MRS
+     - RW
+     - 0
+     - a write in IDLE sends one MRS with register bits 3:0 and value bits 15:4. A
+       read gives bit 0, the MRS still waiting
+   * - 0x10 to 0x22
+     - timing
+     - RW
+     - below
+     - bits 9:0 of the rules in the next table
+   * - 0x23
+     - TREFI
+     - RW
+     - 1900
+     - bits 15:0, refresh interval
+
+The device timing rules occupy the offsets in the following table. Each is a 10-bit
+count of tCK.
+
+.. list-table:: Device timing, channel + 0x210
+   :header-rows: 1
+   :widths: 12 26 12 12 26 12
+
+   * - Offset
+     - Rule
+     - Reset
+     - Offset
+     - Rule
+     - Reset
+   * - 0x10
+     - write latency
+     - 7
+     - 0x1A
+     - tCCD_S
+     - 2
+   * - 0x11
+     - tRCD for reads
+     - 18
+     - 0x1B
+     - tWTR_L
+     - 8
+   * - 0x12
+     - tRCD for writes
+     - 12
+     - 0x1C
+     - tWTR_S
+     - 4
+   * - 0x13
+     - tRP
+     - 18
+     - 0x1D
+     - read to write
+     - 10
+   * - 0x14
+     - tRAS
+     - 32
+     - 0x1E
+     - tRTP
+     - 4
+   * - 0x15
+     - tRC
+     - 50
+     - 0x1F
+     - tWR
+     - 18
+   * - 0x16
+     - tRRD_L
+     - 6
+     - 0x20
+     - tRFC all-bank
+     - 120
+   * - 0x17
+     - tRRD_S
+     - 4
+     - 0x21
+     - tRFC per-bank
+     - 60
+   * - 0x18
+     - tFAW
+     - 28
+     - 0x22
+     - tMRD
+     - 16
+   * - 0x19
+     - tCCD_L
+     - 3
+     -
+     -
+     -
+
+3.5 Replay and Retry
+~~~~~~~~~~~~~~~~~~~~
+
+The replay registers are given in the following table. RETRY_LIMIT takes a write only
+while the channel is in QUIET or IDLE.
+
+.. list-table:: Replay, channel + 0x300
+   :header-rows: 1
+   :widths: 9 16 10 10 55
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - RETRY_LIMIT
+     - RW
+     - 3
+     - bits 3:0, replays that a burst's own failures may cause
+   * - 0x01
+     - STATUS
+     - R
+     - 0
+     - bits 6:0 bursts in the in-flight table, bit 8 a replay group waiting
+
+3.6 Channel Summary
+~~~~~~~~~~~~~~~~~~~
+
+CHANNEL_A_STATUS (0x00010) and CHANNEL_B_STATUS (0x00011) hold the summary bits in the
+following table. Bits 31 to 4 read 0.
+
+.. list-table:: Channel summary
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Meaning
+   * - 0
+     - busy, the channel is testing, aborting or recovering
+   * - 1
+     - aborted, set by an abort and cleared by the next start
+   * - 2
+     - link up
+   * - 3
+     - receive framer aligned
+
+3.7 Host Register Reset Values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Host and Fail Log chapter gives the registers of the first three windows without
+their reset values, which are given in the following table for a clk_eng reset.
+
+.. list-table:: Host register values after a clk_eng reset
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Registers
+     - Value
+   * - ID, VERSION, LOG_CAPACITY
+     - constant, 0x47544531, 0x00010000 and 1,048,576
+   * - SCRATCH, RESET_REQUEST, TRIGGER_CONTROL, LED_CONTROL
+     - 0
+   * - RESET_STATUS
+     - bits 10:8 are 0, bits 2:0 show the domains in reset
+   * - PLL_LOCK, TRIGGER_STATUS, CHANNEL_A_STATUS, CHANNEL_B_STATUS
+     - the live state, through a two-flop synchronizer where it comes from another
+       domain
+   * - BUS_REQUESTS, BUS_TIMEOUTS, BUS_TIMEOUT_ADDRESS
+     - 0
+   * - RECEIVED, REFUSED, TAKEN, LOST of both channels
+     - 0
+   * - LOG_STATUS, LOG_WRITE_INDEX, LOG_READ_INDEX, LOG_COUNT
+     - 0 until the first snapshot from clk_sdr after the reset, and the state of the
+       log from then on, which the reset does not change
+
+4. Test Operation
+-----------------
+
+4.1 Channel States
+~~~~~~~~~~~~~~~~~~
+
+Each channel runs through the states in the following table, shown in bits 2 to 0 of
+its STATUS register.
+
+.. list-table:: Channel states
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Code
+     - State
+     - Behaviour
+   * - 0
+     - QUIET
+     - returns are discarded. The state ends after QUIET cycles with the link up and
+       the transmit domain ready, and restarts its count whenever either drops
+   * - 1
+     - IDLE
+     - ready for a start. A dropped link or transmit domain returns to QUIET
+   * - 2
+     - RUN
+     - threads offer bursts, the scheduler accepts and issues them, returns are checked
+   * - 3
+     - DRAIN
+     - no new burst is accepted. Bursts in flight finish, replays included
+   * - 4
+     - ABORT
+     - one cycle, which flushes the channel and queues its abort record
+   * - 5
+     - RECOVER
+     - the link runs its recovery. The state ends in QUIET once the link is up again
+
+4.2 A Test
+~~~~~~~~~~
+
+The host loads the thread programs and settings while the channel is IDLE, then writes
+1 to bit 0 of CONTROL or arms the trigger with bit 2. The start is taken only in IDLE
+with the link up, the transmit domain ready and no MRS waiting. Every thread enabled in
+THREADS is started in the next cycle, and the channel enters RUN. It enters DRAIN when
+every enabled thread has ended or the host writes 1 to bit 1 of CONTROL, which also
+flushes the threads. It returns to IDLE once the scheduler is idle and the in-flight
+table is empty, so every burst of the test is final by then.
+
+Every final burst produces at most one record, as the Issue and Replay Protocol Models
+chapter, section 2.5, gives. The record layout, its sequence number and its time stamp
+are given in the Check Path chapter, section 6.2. A record dropped on its way to the log
+leaves a gap in its channel's sequence numbers, and the time stamps of both channels
+count from the same clk_eng reset.
+
+4.3 Abort
+~~~~~~~~~
+
+A channel in RUN or DRAIN aborts when one of the causes in the following table is seen.
+The abort stops issue at once, frees every in-flight entry without a record, toggles the
+generation bit and writes one REC_ABORT record, whose flags carry the cause. The link
+then recovers, and the channel passes QUIET before it can start again. The other channel
+is not affected, except by a transmit reset, which both channels see.
+
+.. list-table:: Abort causes
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Flag
+     - Cause
+   * - 6
+     - a transmit word was late, or a traffic word was dropped by the link
+   * - 8
+     - the forwarded receive clock was lost
+   * - 9
+     - receive alignment was lost, or a return with a valid header carried a tag other
+       than that of the oldest attempt on the link
+   * - 10
+     - the oldest attempt on the link waited longer than TIMEOUT for its return
+   * - 11
+     - the transmit domain is not ready or refused a word, as after a transmit reset
+
+5. Colliding Requests
+---------------------
+
+5.1 Bursts to One Burst Address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst address is one bank, row and column of a channel. Bursts to different addresses
+never wait for each other, except behind a replay group. The outcomes for bursts that
+meet on one address are given in the following table. The rules are those of the Issue
+and Replay Protocol Models chapter, section 2.
+
+.. list-table:: Bursts to one address
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Two threads offer bursts to one address
+     - The scheduler takes the threads in round-robin order, so which goes first is
+       free. Once accepted, the bursts reach the device in acceptance order. Each read
+       is compared with the expected data of its own thread, whatever another thread
+       wrote there.
+   * - A read follows an older write
+     - The read is not held. It reads what the write placed. If the write's result is a
+       failure below the retry limit, the read joins the write's replay group, its
+       result is discarded, and it is replayed after the write with the spacing last
+       played. If the write fails at the limit, the read is judged on what it read.
+   * - A write follows an older read
+     - The write is held in its thread until the read is final, retries included. The
+       other threads go on.
+   * - A write follows an older write
+     - The write is not held. The device ends with the younger data. A failing older
+       write below the limit replays together with the younger one, in their order.
+   * - A new burst meets a failure on its address
+     - From the cycle after the failing result reaches the slot decision until the last
+       command of the replay group has its slot, no new burst is accepted on any
+       address. A burst accepted later gets a later slot than every command of the
+       group. Bursts accepted before the failure keep their place ahead of the group,
+       and one to the failing address is also replayed in the group.
+   * - A new burst is offered in the cycle the failure reaches the slot decision
+     - The burst must be held (Issue and Replay Protocol Models, section 2.2). See
+       section 6.
+   * - Two replay groups wait
+     - Groups are booked one at a time, in the order their failures reached the slot
+       decision.
+   * - A read fails while a younger write to its address is in flight
+     - Cannot arise, because that write is held. Should it arise, the read is logged as
+       REC_FAIL_NORETRY and counted in NO_RETRY.
+   * - A return belongs to an attempt that a replay has superseded
+     - The result is discarded. It writes no record and uses no retry.
+   * - A tag index is reused while the record of its earlier burst waits in fail
+       capture
+     - The record is written without its detail, and its data, DBI, EDC and bit-count
+       words read 0 (Check Path, section 6.4).
+
+5.2 Returns and Link Events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes of link events and irregular returns are given in the following table.
+
+.. list-table:: Returns and link events
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - The forwarded clock of one channel stops in a test
+     - That channel aborts with flag 8 and recovers once the clock has been present
+       for CLOCK_WAIT. The other channel runs on, and its latency does not change.
+   * - Receive alignment is lost in a test
+     - That channel aborts with flag 9 and recovers. The other channel runs on.
+   * - The ASIC slips on the transmit link and stops answering, while idle words still
+       return
+     - The oldest attempt times out and the channel aborts with flag 10. Recovery trains
+       the channel's transmit lanes before its receive lanes, and clk_tx keeps running.
+   * - The host retrains the link, or clears its enable bit, while returns are
+       outstanding
+     - The link drops and the receive domain is held in reset, so the outstanding
+       returns are lost. The channel does not abort when the link drops. It aborts with
+       flag 10 when the oldest attempt has waited TIMEOUT. With TIMEOUT at 0 it waits
+       until clk_eng is reset. Out of a test the channel returns to QUIET.
+   * - A return carries the other generation bit
+     - It is discarded without a compare or a record.
+   * - A return with a valid header carries a tag other than the oldest attempt's
+     - The channel aborts with flag 9.
+   * - A header fails its check
+     - The frame is taken as a frame failure of the oldest attempt on the link. It is
+       counted in the link's HEADER_ERRORS and, during a test, in FRAME_ERRORS. The
+       fourth within 256 slots is an alignment loss.
+   * - A return arrives while the channel is in QUIET, IDLE, ABORT or RECOVER
+     - It is discarded.
+   * - A traffic word falls due while the transmit link sends training
+     - The word is dropped and the underrun flag set. Training runs only during
+       recovery, after the channel has aborted.
+
+5.3 Host Accesses During a Test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes of host accesses that meet a running test are given in the following
+table. Every access is acknowledged, including a write that is ignored, so the host
+reads a register back to see whether a write was taken.
+
+.. list-table:: Host accesses during a test
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Outcome
+   * - Write to THREADS, QUIET, TIMEOUT, a scheduler register or RETRY_LIMIT outside
+       QUIET and IDLE
+     - Ignored.
+   * - Write to the MRS register outside IDLE
+     - Ignored. In IDLE the MRS is sent once the scheduler reaches it, and a start
+       written before then is ignored.
+   * - Write to a thread register other than CONTROL while the thread is busy
+     - Ignored. Reads of its microcode and pattern memories return 0 meanwhile.
+   * - Write to the DBI, ENABLE or DQ_MASK registers
+     - Takes effect in the next cycle. Bursts in flight are then sent or checked under
+       two settings, so these registers are written only while the channel is IDLE.
+   * - Write to a link register
+     - CLOCK_WAIT and the tap override are used at the next recovery. A retrain or a
+       cleared enable bit drops the link at once (section 5.2).
+   * - Counter clear in the cycle of a counted event
+     - The clear wins and the event is not counted.
+   * - Start while the channel is not IDLE, or is IDLE with an MRS waiting
+     - Ignored, and not kept for later.
+   * - Trigger edge while the channel is not IDLE
+     - Ignored. The channel stays armed until a start is taken.
+   * - Trigger edge and start write in the same cycle
+     - One start.
+   * - Start and stop in one CONTROL write
+     - In IDLE the start is taken and the stop ignored. In RUN the stop is taken.
+   * - Stop outside RUN
+     - Ignored.
+   * - Start of one thread through its own CONTROL register while the channel is IDLE
+     - The thread runs and offers bursts, which are accepted only once the channel is
+       in RUN. A channel start leaves a busy thread running.
+   * - Reset request through the bridge
+     - As section 5.5 for the domains of the mask.
+
+5.4 Fail Records and the Log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes where records meet in fail capture and in the log are given in the
+following table. Every failing burst is either logged or counted, in LOG_DROPS, DROPPED,
+or the log's REFUSED and LOST counters.
+
+.. list-table:: Records and the log
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Both channels hand records to the log
+     - Each record is taken whole from its channel's crossing FIFO, and the two
+       channels are served alternately when both have one waiting. The order between
+       channels is free. Within a channel the records keep their sequence order. Bit
+       23 of w0 names the channel.
+   * - The host reads the log while records are written
+     - A log read grants only records whose SDRAM write has ended when the request
+       arrives. Records written later wait for the next read. The SDRAM alternates
+       between reads and writes when both wait.
+   * - A record arrives at a full log
+     - It is taken and dropped, and counted in the channel's REFUSED counter. A full
+       log never makes fail capture wait.
+   * - A record finds the capture FIFO without room
+     - It is dropped whole and counted in DROPPED, and its sequence number is missing
+       from the log.
+   * - A disposition finds the record queue ahead of fail capture full
+     - It is dropped and counted in LOG_DROPS.
+   * - The host does not drain a log read
+     - The bridge waits on TXE#. A record leaves the log only when the part has
+       accepted its last byte, so nothing is lost.
+
+5.5 Reset of One Domain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain clears both ends of every crossing that it shares. The end in the
+running domain clears synchronously and refuses transfers first, so no port accepts a
+transfer while the logic behind it is in reset (Clock and Reset Plan, section 4.2). The
+outcome when the other side is transferring is given in the following table.
+
+.. list-table:: Reset of one domain during transfers
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - Outcome
+   * - clk_eng
+     - Both channels stop and lose their in-flight state and their capture FIFOs, and
+       the counters restart. The transmit domain is reset with it and realigned, and
+       both links recover. A register access in flight ends with status 0x02. A record
+       partly in the crossing toward clk_sdr is lost. The log keeps its records.
+   * - clk_tx
+     - Words in both transmit crossings are lost and the push port refuses words until
+       the slot counter has realigned. Both channels abort with flag 11 and recover.
+   * - clk_rx_a or clk_rx_b
+     - Driven only by the link controller during recovery, after the channel has
+       aborted. Entries in that receive crossing are lost.
+   * - clk_sdr
+     - The log and its crossings empty, and the records involved are counted as LOST.
+       Records that arrive during the reset are taken whole and counted as LOST. A log
+       read in progress ends with records of zero bytes, and a new one returns status
+       0x03. The engines run on.
+   * - clk_usb
+     - The reply in progress is lost and register accesses in flight are dropped.
+       Records that the bridge had not reported taken stay in the log and are sent
+       again. A record whose last byte the part accepted just before the reset can
+       arrive twice, with one sequence number. The engines run on.
+
+An access in the first cycle after a release waits until both ends of its crossing are
+up, which takes at most 16 cycles of the slower clock, and then completes normally. A
+register command that the bridge cannot pass within 255 clk_usb cycles is answered with
+status 0x02.
+
+6. Open Points
+--------------
+
+The RTL departs from the rule of the Issue and Replay Protocol Models chapter, section
+2.2, in one case. The scheduler takes the replay hold from registered state, so a burst
+to the failing address can be accepted in the cycle in which the failing result reaches
+the slot decision. That burst then joins neither the replay group nor the hold and
+leaves the pins ahead of the group, so a read sees the data of the failed write and a
+write is overwritten by the replay.
+
+The link controller holds the cause of its last drop on clock_lost, align_lost and
+tx_underrun until the next drop, and channel control reads those ports as live abort
+causes. After a recovery from a clock loss, an alignment loss or an underrun, the first
+start of a test therefore aborts at once with the old cause, and the channel recovers
+once more before a test can run.
