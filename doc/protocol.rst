@@ -268,7 +268,7 @@ as listed in the following table.
 Size                                      Model    RTL
 ========================================  =======  ====================
 Threads, burst addresses, retry limit     2, 2, 1  8, any, register
-Tags                                      4        32
+Tags                                      4        64
 Write data offset K, slots                2        K register, K ≥ 12
 Write data and DBI slots                  1        9
 Loop from a slot to its result, cycles    3        round trip + D_EDC

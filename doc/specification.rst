@@ -220,9 +220,11 @@ of two.
      - 64 bursts of 256 bits
      - one entry per in-flight tag, kept for replays
    * - Slot calendar
-     - 235 slots
-     - 256 slots
-     - T_RT (235 slots) covers the widest replay group, K + 9 slots for write data
+     - 272 + K slots
+     - 512 slots
+     - a replay group spans at most one loop of 2 us round trip and D_EDC (262 slots),
+       plus K and the 9 write-data slots and the slot entering the window (Protocol
+       Models, section 6)
    * - Return timeout
      - 1.88 us
      - 4 us (default)
