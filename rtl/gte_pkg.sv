@@ -219,7 +219,8 @@ package gte_pkg;
   localparam int FLAG_EDC       = 2;
   localparam int FLAG_FRAME     = 3;
   localparam int FLAG_WRITE     = 4;
-  localparam int FLAG_CLOCK     = 8;   // abort causes
+  localparam int FLAG_UNDERRUN  = 6;   // abort causes
+  localparam int FLAG_CLOCK     = 8;
   localparam int FLAG_ALIGN     = 9;
   localparam int FLAG_TIMEOUT   = 10;
   localparam int FLAG_RESET     = 11;

@@ -1,0 +1,480 @@
+.. ============================================================================
+.. issue.rst
+.. Issue path datasheet
+.. ============================================================================
+
+Issue Path
+==========
+
+1. Design
+---------
+
+The issue path of a channel takes burst requests from the eight pattern threads, turns
+each into the device commands it needs, places every command and write-data word in a
+link slot under the GDDR6 timing rules, and pushes one transmit entry per engine cycle
+to the link. It keeps every burst in an in-flight table until its result is final,
+replays failing bursts with their original spacing, and hands each final disposition to
+fail capture. Channel control starts and stops the threads, aborts the channel on link
+faults and holds the issue, timing and replay registers. Everything runs in clk_eng.
+
+The path is built from the modules in the following table. channel_engine instantiates
+issue_path next to the eight pattern threads and the check path.
+
+.. list-table:: Modules
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - issue_path
+     - one channel's issue path, wiring of the modules below
+   * - issue_scheduler
+     - thread arbitration, command sequencing, slot choice, replay group emission, slot
+       filling
+   * - timing_checker
+     - countdowns of every device rule over 16 banks, refresh interval
+   * - slot_calendar
+     - write-data reservations, data word prefetch, receive booking
+   * - inflight_table
+     - bursts from acceptance to final, address match, issue order of attempts
+   * - retry_control
+     - return match, replay decisions, replay requests, record queue, return timeout
+   * - replay_buffer
+     - pin-level write data, DBI word and expected write EDC of every in-flight burst
+   * - channel_ctrl
+     - channel state, abort, quiet period, counters, registers
+   * - channel_engine
+     - threads, issue path and check path of one channel, data bus multiplexing
+
+2. Issue Pipeline
+-----------------
+
+2.1 Acceptance
+~~~~~~~~~~~~~~
+
+A round-robin arbiter takes one requesting thread as the candidate. Its address is
+matched against every live in-flight entry in one cycle and the result is used in the
+next, and the burst is accepted when no hold applies, a free tag index exists and the
+two-entry command queue has room. Acceptance allocates the tag index, sends issue_evt to
+the check path and raises req_ready. No burst is accepted in the three cycles after an
+acceptance, and none while a replay request is pending or a replay group is being
+placed.
+
+2.2 Commands
+~~~~~~~~~~~~
+
+Each accepted burst is taken from the command queue in order. A burst to the open row of
+its bank issues its column command alone. A burst to a closed bank issues ACT and the
+column command, and a burst to another row issues PRE, ACT and the column command. Rows
+stay open until another row of the bank, a refresh or a mode register write needs the
+bank closed. After a reset or an abort the row state is unknown, so PREA is issued
+first. A refresh is inserted between bursts when the refresh interval has run out
+(PREA if any bank is open, then REFab, or PRE and REFpb of the next bank in turn when
+per-bank refresh is selected). Owed refreshes are made up one after another.
+
+2.3 Slot Choice
+~~~~~~~~~~~~~~~
+
+Time is counted in tCK with TCK_PER_SLOT tCK in every slot. The timing checker reports,
+for the bank of the current command, how many tCK after the start of this cycle's window
+each command kind becomes legal. A command is placed in the first slot of the window in
+which it fits, with the tCK offset that makes it legal, so its spacing to the command it
+waited for is exact. The slot must not hold write data. A WR also needs its nine data
+slots (s + K to s + K + 8) after the last reserved data slot, and a RD or WR needs the
+receive booking to be no more than RX_HORIZON slots ahead.
+
+A decision is committed in the next cycle, where the command word is built, the timing
+checker, calendar and in-flight table are updated and the transmit entry is formed. The
+timing checker sees a placement two cycles after its window, so placements are at least
+three engine cycles apart. A burst with ACT therefore takes six cycles and a row hit
+three, against the four cycles per burst that the thread interface allows.
+
+2.4 Slot Filling
+~~~~~~~~~~~~~~~~
+
+Every engine cycle of a test pushes one tx_entry_t with the window's one or two slots,
+stamped with the window's first slot. A slot carries its write-data or DBI word when
+reserved, otherwise the placed command or IDLE_WORD. Data words are fetched from the
+replay buffer ahead of their slots in reservation order, and a burst's words are read
+only after the check path has written all five of them. A data slot whose word is not
+there, or a push the link refuses, aborts the channel.
+
+2.5 Receive Booking
+~~~~~~~~~~~~~~~~~~~
+
+The calendar books 11 receive slots for every read and 2 for every write, starting at
+the later of the issue slot and the end of the previous booking. After every
+MARGIN_READS read returns it adds one spare slot, so a return clock slow by up to 1/(11 x
+MARGIN_READS) never builds a backlog (1,400 ppm at the default of 64). Replay groups book
+without the horizon check, because their spacing is fixed.
+
+3. Timing Rules
+---------------
+
+The rules below are enforced for every command, each as a countdown in tCK that the
+placed command loads. The write recovery and write-to-read rules are counted from the
+WR command, so they include WRITE_LATENCY and the 4 tCK of a BL16 burst.
+
+.. list-table:: Device rules
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Rule
+     - From
+     - To
+   * - tRCD_RD, tRCD_WR
+     - ACT
+     - RD, WR of the bank
+   * - tRAS
+     - ACT
+     - PRE of the bank
+   * - tRC
+     - ACT
+     - ACT of the bank
+   * - tRP
+     - PRE, PREA
+     - ACT, REFab, REFpb of the bank
+   * - tRRD_L, tRRD_S
+     - ACT
+     - ACT in the same, another bank group
+   * - tFAW
+     - the fourth ACT before
+     - ACT
+   * - tCCD_L, tCCD_S
+     - RD or WR
+     - RD or WR in the same, another bank group
+   * - tWTR_L, tWTR_S
+     - WR, plus WRITE_LATENCY + 4
+     - RD in the same, another bank group
+   * - read to write (tRTW)
+     - RD
+     - WR
+   * - tRTP
+     - RD
+     - PRE of the bank
+   * - tWR
+     - WR, plus WRITE_LATENCY + 4
+     - PRE of the bank
+   * - tRFCab, tRFCpb
+     - REFab, REFpb
+     - ACT of every bank, of the bank
+   * - tMRD
+     - MRS
+     - every command
+   * - tREFI
+     - REFab or REFpb
+     - the next refresh
+
+The bank group of a bank is BA3 and BA2. A PRE is also held until tRC - tRP after its
+bank's ACT. This never binds when tRC is at most tRAS + tRP, and it lets every countdown
+but three be loaded rather than compared, because the tRP that follows then always
+covers tRC.
+
+4. Ordering and Replay
+----------------------
+
+4.1 Rules as Implemented
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules are those checked by the message model of the Protocol Models chapter. The
+table gives each rule with the model finding that shaped it.
+
+.. list-table:: Ordering and replay rules
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule in the RTL
+     - Model finding
+   * - A replay keeps its burst's tag index. The in-flight table counts the attempts of
+       each entry on the link, and an issue-order queue of 128 indexes holds the
+       attempts in slot order.
+     - replay reuses the tag index, attempts are told apart by return order and a
+       pending count of at most two
+   * - A new burst to an address with a queued replay entry is held, and no burst is
+       accepted while a replay request is pending or its group is being placed.
+     - decision 1, run "no decision 1"
+   * - A write to an address with a live read is held until the read is final.
+     - decision 2, runs "plan" and "no decision 2"
+   * - A result whose tag has the other generation is dropped. A frame that failed its
+       header check is charged to the oldest attempt. A valid tag other than the oldest
+       attempt's aborts the channel with FLAG_ALIGN.
+     - choices on return matching
+   * - A result is discarded without a record when its entry has a later attempt on the
+       link or is queued for replay.
+     - wrong rule "superseded attempt not discarded"
+   * - A passing result is final at once. A read's result waiting for an older write is
+       not built, and a simulation assertion checks that no live write to the address
+       remains when a read's result is kept.
+     - rule 1's wait never engages
+   * - A failing write below the retry limit replays with every live entry to its
+       address, all of which are younger. Companions are not charged a retry.
+     - wrong rule "failing write replays alone", and the retry budget choice
+   * - A failing read with a younger write is logged REC_FAIL_NORETRY and counted (held
+       unreachable by decision 2 and asserted). Otherwise it replays alone.
+     - rule 3 kept for safety
+   * - A burst failing at the retry limit is logged REC_FAIL_HARD, and one passing after
+       its own failure REC_PASS_RETRY with its attempt count.
+     - rule 4, attempts count every issue
+   * - An abort frees every entry, clears the issue-order queue, toggles the generation
+       and writes one REC_ABORT record. Returns are dropped until the link is up and
+       the quiet period has passed.
+     - decisions 3 and 6, runs "no decision 3" and "no decision 6"
+
+4.2 Replay Groups
+~~~~~~~~~~~~~~~~~
+
+A replay request waits until the command queue is empty. The group is then looked up in
+one cycle (the failing entry and, for a write, every queued entry to its address). If
+the failing burst had an ACT of its own, the bank is precharged when open and the ACT is
+placed with its original offset, the original number of slots before the first column
+command. Every member's column command then follows at its original slot distance from
+the first one, with its original tCK offset. The group starts only in a slot of the same
+phase within the 25-slot frame as its original, so its commands fall into engine cycles
+exactly as before. It starts after the last reserved data slot, so its write data never
+meet earlier reservations.
+
+No other command is placed until the group's last command has been placed. The group's
+spacing was legal when first issued and nothing else comes between its commands, so it
+is legal again. Commands of other traffic that fell between the members the first time
+are not replayed.
+
+A burst that was accepted but not yet placed when an older write to its address failed
+is placed once before the group and replayed in it, and its first result is discarded.
+The message model instead holds such a burst in the command queue until the group has
+issued.
+
+5. Sizes
+--------
+
+The sizes follow from the issue-to-result time of the specification, 1.88 us at most
+(the ASIC's 1.5 us round trip, assumed, plus link, frame and check), and from the burst
+rate of 19.2 M bursts/s. The derivations are given in the following table.
+
+.. list-table:: Derived sizes, per channel
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Table
+     - Size
+     - Derivation
+   * - In-flight table
+     - 64 entries
+     - 19.2 M/s x 1.88 us = 36 bursts, rounded up to the tag index of 6 bits
+   * - Issue-order queue
+     - 128 attempts
+     - an index is on the link at most twice, a superseded attempt and its replay
+   * - Replay buffer
+     - 64 x 5 words of 64 bits
+     - one record per tag index (4 data pairs, DBI and expected EDC), 2 EBRs
+   * - Data reservations
+     - 8 bursts
+     - the reservations ahead of the window span at most K + 9 slots, or 8 writes at K =
+       63
+   * - Data prefetch
+     - 8 link words
+     - two words are used and one engine word of two link words is fetched per cycle
+   * - Replay span
+     - 1,024 slots
+     - a group spans at most the 235 slots of the issue-to-result time and the drain of
+       the command queue
+   * - Return timeout
+     - 360 cycles
+     - 4 us, about twice the issue-to-result time
+   * - Quiet period
+     - 180 cycles
+     - 2 us, longer than the issue-to-result time
+
+6. Channel Control
+------------------
+
+A channel leaves reset in the quiet state and moves to idle once the link is up and the
+quiet period has passed. A start (CONTROL bit 0, or a rising trig_in when armed by bit
+2) starts the enabled threads. When the threads are done, or on a stop (bit 1), no more
+bursts are accepted, and the channel returns to idle when the scheduler and the in-flight
+table are empty.
+
+An abort is raised in a test by clock_lost (FLAG_CLOCK), align_lost or a return tag out
+of order (FLAG_ALIGN), the return timeout (FLAG_TIMEOUT), a transmit link that is not
+ready or refuses a push (FLAG_RESET), and tx_underrun or a write-data word missing at
+its slot (flag bit 6). The channel then flushes its scheduler, calendar, in-flight table,
+retry control and check path, flushes its threads, writes one abort record, toggles the
+generation bit and pulses recovery_request to link control. It waits 16 cycles, then for
+link_up and tx_ready, and then for the quiet period, during which returns are dropped.
+
+7. Registers
+------------
+
+Registers are at the channel base plus the window offset and the word offset below.
+Settings are written only while the channel is idle or quiet, and other writes to them
+are ignored. Unmapped words in a window read 0.
+
+The channel control window (REG_OFS_CHAN) holds the registers in the following table.
+
+.. list-table:: Channel control registers
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - CONTROL
+     - W
+     - 0
+     - bit 0 start, bit 1 stop, bit 2 arm trigger start, bit 3 clear counters
+   * - 0x01
+     - STATUS
+     - R
+     - 0
+     - bits 2:0 state (0 quiet, 1 idle, 2 run, 3 drain, 4 abort, 5 recover), bit 3 busy,
+       bit 4 link_up, bit 5 aborted, bits 15:8 threads busy, bits 27:16 abort flags
+   * - 0x02
+     - THREADS
+     - RW
+     - 0xFF
+     - threads started by a start
+   * - 0x03
+     - QUIET
+     - RW
+     - 180
+     - quiet period in engine cycles
+   * - 0x04
+     - TIMEOUT
+     - RW
+     - 360
+     - return timeout in engine cycles, 0 off
+   * - 0x08 to 0x10
+     - counters
+     - R
+     - 0
+     - first issues, reads, writes, replay attempts, hard fails, passes on retry, fails
+       not retried, aborts, records dropped by retry control
+
+The scheduler window (REG_OFS_SCHED) holds the registers in the following table. The
+timing registers are in tCK and their reset values assume 8 tCK per slot.
+
+.. list-table:: Scheduler registers
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - TCK_PER_SLOT
+     - RW
+     - 8
+     - 1 to 16, a write of 0 gives 1 and above 16 gives 16
+   * - 0x01
+     - WRITE_OFFSET
+     - RW
+     - 16
+     - K in slots, writes below K_MIN = 12 give 12
+   * - 0x02
+     - MARGIN_READS
+     - RW
+     - 64
+     - read returns per spare receive slot, 0 off
+   * - 0x03
+     - RX_HORIZON
+     - RW
+     - 24
+     - slots the receive booking may run ahead of the issue slot
+   * - 0x04
+     - REFRESH
+     - RW
+     - 1
+     - bit 0 refresh on, bit 1 per-bank refresh
+   * - 0x05
+     - MRS
+     - RW
+     - 0
+     - write while idle: bits 3:0 mode register, bits 15:4 value, sent once. Read: bit 0
+       pending
+   * - 0x10 to 0x22
+     - timing
+     - RW
+     - 7, 18, 12, 18, 32, 50, 6, 4, 28, 3, 2, 8, 4, 10, 4, 18, 120, 60, 16
+     - WRITE_LATENCY, tRCD_RD, tRCD_WR, tRP, tRAS, tRC, tRRD_L, tRRD_S, tFAW, tCCD_L,
+       tCCD_S, tWTR_L, tWTR_S, tRTW, tRTP, tWR, tRFCab, tRFCpb, tMRD, 10 bits each
+   * - 0x23
+     - TREFI
+     - RW
+     - 1,900
+     - refresh interval, 16 bits
+
+The replay window (REG_OFS_REPLAY) holds the registers in the following table.
+
+.. list-table:: Replay registers
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - RETRY_LIMIT
+     - RW
+     - 3
+     - retries after a burst's own failures, 0 to 15
+   * - 0x01
+     - STATUS
+     - R
+     - 0
+     - bits 6:0 live in-flight entries, bit 8 replay pending
+
+8. EDC Loop
+-----------
+
+Retry control matches a result to the oldest attempt in the cycle after it arrives and
+decides it in the next, and the scheduler acts on the decision one cycle later. With the
+check path's four cycles that is 7 of the D_EDC bound of 8 cycles. Retry counts, attempt
+counts and the replay request queue are held in flops and distributed RAM, so nothing
+waits for a block RAM read. channel_engine checks the bound on every frame with a
+simulation assertion.
+
+9. Verification
+---------------
+
+The unit tests in the following table run under Verilator. The issue-path tests drive
+issue_path with thread, check-path and ASIC stand-ins in the testbench. The ASIC
+stand-in checks every device rule of section 3 independently, every data slot against
+the burst it belongs to, and keeps a device memory, so that a read compares against the
+data the logical order says the device holds.
+
+.. list-table:: Unit tests
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test
+     - Case
+   * - issue_timing
+     - every rule of section 3 at the tCK where it ends, and the refresh interval
+   * - issue_calendar
+     - data words at every window phase, a write overlapping the previous one, receive
+       booking with spare slots and the horizon, missing replay data, clear
+   * - issue_traffic
+     - eight threads, 400 random bursts on few addresses, no rule broken, no record
+   * - issue_read_retry
+     - (r0, w1) with an EDC error on the read, second review case 2
+   * - issue_write_group
+     - (w, w, r) with an error on the first write, DR-1
+   * - issue_superseded
+     - a failing write and an error on its younger read's superseded attempt
+   * - issue_retry_limit
+     - a read failing to the limit, REC_FAIL_HARD with 3 attempts
+   * - issue_replay_hold
+     - a read of the address asked for between a failure and its replay, decision 1
+   * - issue_timeout
+     - the ASIC stops answering, abort with FLAG_TIMEOUT, recovery and a new test
+   * - issue_order
+     - a return tag out of order, abort with FLAG_ALIGN
+   * - issue_clock_reset
+     - clock loss in mid-traffic, then an engine reset in mid-traffic with a register
+       read in the first cycle after it

@@ -1,0 +1,399 @@
+// ============================================================================
+// issue_path.sv
+// Scheduler, in-flight table, retry control and channel control
+// ============================================================================
+
+module issue_path
+  import gte_pkg::*;
+  import issue_pkg::*;
+#(
+  parameter logic [REG_ADDR_BITS-1:0] BASE = REG_BASE_CH0
+) (
+  input  logic                      clk_eng,
+  input  logic                      rst_eng_n,
+
+  input  reg_req_t                  reg_req,
+  output reg_rsp_t                  reg_rsp,
+
+  input  slot_t                     slot_base,
+  input  logic [1:0]                slot_n,
+  input  logic                      frame_start,
+
+  // Transmit crossing
+  output logic                      tx_push,
+  output tx_entry_t                 tx_entry,
+  input  logic                      tx_entry_ready,
+
+  // Link status
+  input  logic                      link_up,
+  input  logic                      clock_lost,
+  input  logic                      align_lost,
+  input  logic                      tx_underrun,
+  input  logic                      tx_ready,
+  output logic                      recovery_request,
+
+  // Threads
+  input  logic                      trig_in,
+  input  logic [NUM_THREADS-1:0]    thread_busy,
+  output logic [NUM_THREADS-1:0]    thread_start,
+  output logic                      thread_flush,
+  input  logic [NUM_THREADS-1:0]    req_valid,
+  input  burst_req_t                req [NUM_THREADS],
+  output logic [NUM_THREADS-1:0]    req_ready,
+  output logic                      accepted,
+  output logic                      accepted_write,
+
+  // Check path
+  output logic                      flush,
+  output logic                      return_enable,
+  output logic                      issue_valid,
+  output issue_evt_t                issue_evt,
+  input  logic                      wb_valid,
+  input  logic [TAG_INDEX_BITS-1:0] wb_index,
+  input  logic [2:0]                wb_word,
+  input  eword_t                    wb_data,
+  input  logic                      result_valid,
+  input  check_result_t             result,
+  output logic                      log_valid,
+  output log_req_t                  log_req,
+  input  logic                      log_ready,
+
+  output logic                      decided,
+  output logic                      busy,
+  output logic                      aborted
+);
+
+  localparam int N = INFLIGHT_DEPTH;
+
+  // --------------------------------------------------------------------------
+  // Channel control
+  // --------------------------------------------------------------------------
+  logic                    accept_enable, issue_enable, generation;
+  sched_cfg_t              cfg;
+  timing_t                 timing;
+  logic [3:0]              retry_limit;
+  logic [15:0]             return_timeout;
+  logic                    mrs_request, mrs_done;
+  logic [3:0]              mrs_register;
+  logic [11:0]             mrs_value;
+  logic                    scheduler_idle, table_empty;
+  logic [6:0]              table_used;
+  logic                    replay_valid;
+  logic                    tx_refused, data_late, order_error, timeout;
+  logic                    abort_log;
+  logic                    allocate;
+  burst_req_t              candidate;
+  logic [11:0]             abort_flags;
+  logic                    count_first, count_read, count_write, count_replay;
+  logic                    count_pass_retry, count_hard_fail, count_no_retry, count_log_drop;
+
+  channel_ctrl #(
+    .BASE (BASE)
+  ) channel_ctrl (
+    .clk              (clk_eng),
+    .rst_n            (rst_eng_n),
+    .reg_req          (reg_req),
+    .reg_rsp          (reg_rsp),
+    .link_up          (link_up),
+    .clock_lost       (clock_lost),
+    .align_lost       (align_lost),
+    .tx_underrun      (tx_underrun),
+    .tx_ready         (tx_ready),
+    .recovery_request (recovery_request),
+    .trig_in          (trig_in),
+    .thread_busy      (thread_busy),
+    .thread_start     (thread_start),
+    .thread_flush     (thread_flush),
+    .accept_enable    (accept_enable),
+    .issue_enable     (issue_enable),
+    .return_enable    (return_enable),
+    .flush            (flush),
+    .generation       (generation),
+    .cfg              (cfg),
+    .timing           (timing),
+    .retry_limit      (retry_limit),
+    .return_timeout   (return_timeout),
+    .mrs_request      (mrs_request),
+    .mrs_register     (mrs_register),
+    .mrs_value        (mrs_value),
+    .mrs_done         (mrs_done),
+    .scheduler_idle   (scheduler_idle),
+    .table_empty      (table_empty),
+    .table_used       (table_used),
+    .replay_pending   (replay_valid),
+    .tx_refused       (tx_refused),
+    .data_late        (data_late),
+    .order_error      (order_error),
+    .timeout          (timeout),
+    .abort_log        (abort_log),
+    .abort_flags      (abort_flags),
+    .count_first      (count_first),
+    .count_read       (count_read),
+    .count_write      (count_write),
+    .count_replay     (count_replay),
+    .count_pass_retry (count_pass_retry),
+    .count_hard_fail  (count_hard_fail),
+    .count_no_retry   (count_no_retry),
+    .count_log_drop   (count_log_drop),
+    .busy             (busy),
+    .aborted          (aborted)
+  );
+
+  // --------------------------------------------------------------------------
+  // In-flight table
+  // --------------------------------------------------------------------------
+  logic                      hazard, free_valid;
+  logic [TAG_INDEX_BITS-1:0] free_index;
+  logic [2:0]                allocate_thread;
+  logic                      placed_valid;
+  placed_t                   placed;
+  logic                      head_valid, head_pop;
+  logic [TAG_INDEX_BITS-1:0] head_index;
+  logic                      retire, requeue;
+  logic [TAG_INDEX_BITS-1:0] decided_index;
+  logic                      decided_write, decided_older_write;
+  logic [BANK_BITS-1:0]      decided_bank;
+  logic [ROW_BITS-1:0]       decided_row;
+  logic [COL_BITS-1:0]       decided_col;
+  logic                      replay_ready;
+  logic                      head_write, head_queued, head_younger_write;
+  logic [2:0]                head_thread;
+  logic [BANK_BITS-1:0]      head_bank;
+  logic [ROW_BITS-1:0]       head_row;
+  logic [COL_BITS-1:0]       head_col;
+  logic [3:0]                head_retries, head_attempts;
+  logic [1:0]                head_pending;
+  logic [TAG_INDEX_BITS-1:0] replay_index;
+  logic [N-1:0]              group_mask;
+  logic                      group_write, group_with_act;
+  logic [BANK_BITS-1:0]      group_bank;
+  logic [ROW_BITS-1:0]       group_row;
+  logic [3:0]                group_offset, group_act_offset;
+  logic [PHASE_BITS-1:0]     group_phase, group_act_phase;
+  logic [SPAN_BITS-1:0]      group_slot;
+  logic [7:0]                group_act_lead;
+  logic [TAG_INDEX_BITS-1:0] member_index;
+  logic                      member_write;
+  logic [2:0]                member_thread;
+  logic [BANK_BITS-1:0]      member_bank;
+  logic [ROW_BITS-1:0]       member_row;
+  logic [COL_BITS-1:0]       member_col;
+  logic [3:0]                member_offset;
+  logic [SPAN_BITS-1:0]      member_slot [N];
+  logic [N-1:0]              entry_valid;
+
+  inflight_table inflight_table (
+    .clk                (clk_eng),
+    .rst_n              (rst_eng_n),
+    .clear              (flush),
+    .candidate          (candidate),
+    .group_lookup       (replay_valid),
+    .hazard             (hazard),
+    .free_valid         (free_valid),
+    .free_index         (free_index),
+    .allocate           (allocate),
+    .allocate_thread    (allocate_thread),
+    .placed_valid       (placed_valid),
+    .placed             (placed),
+    .head_valid         (head_valid),
+    .head_index         (head_index),
+    .head_write         (head_write),
+    .head_thread        (head_thread),
+    .head_bank          (head_bank),
+    .head_row           (head_row),
+    .head_col           (head_col),
+    .head_retries       (head_retries),
+    .head_attempts      (head_attempts),
+    .head_pending       (head_pending),
+    .head_queued        (head_queued),
+    .head_younger_write (head_younger_write),
+    .head_pop           (head_pop),
+    .retire             (retire),
+    .requeue            (requeue),
+    .decided_index      (decided_index),
+    .decided_write      (decided_write),
+    .decided_bank       (decided_bank),
+    .decided_row        (decided_row),
+    .decided_col        (decided_col),
+    .decided_older_write (decided_older_write),
+    .group_index        (replay_index),
+    .group_mask         (group_mask),
+    .group_write        (group_write),
+    .group_bank         (group_bank),
+    .group_row          (group_row),
+    .group_offset       (group_offset),
+    .group_phase        (group_phase),
+    .group_slot         (group_slot),
+    .group_with_act     (group_with_act),
+    .group_act_lead     (group_act_lead),
+    .group_act_offset   (group_act_offset),
+    .group_act_phase    (group_act_phase),
+    .member_index       (member_index),
+    .member_write       (member_write),
+    .member_thread      (member_thread),
+    .member_bank        (member_bank),
+    .member_row         (member_row),
+    .member_col         (member_col),
+    .member_offset      (member_offset),
+    .member_slot        (member_slot),
+    .entry_valid        (entry_valid),
+    .empty              (table_empty)
+  );
+
+  always_comb begin
+    table_used = '0;
+    for (int i = 0; i < N; i++)
+      table_used = table_used + 7'(entry_valid[i]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Scheduler
+  // --------------------------------------------------------------------------
+  logic                      replay_take;
+  logic [N-1:0]              data_ready;
+  logic                      buffer_read;
+  logic [TAG_INDEX_BITS+2:0] buffer_address;
+  eword_t                    buffer_data;
+
+  issue_scheduler issue_scheduler (
+    .clk              (clk_eng),
+    .rst_n            (rst_eng_n),
+    .clear            (flush),
+    .slot_base        (slot_base),
+    .slot_n           (slot_n),
+    .frame_start      (frame_start),
+    .cfg              (cfg),
+    .timing           (timing),
+    .generation       (generation),
+    .accept_enable    (accept_enable),
+    .issue_enable     (issue_enable),
+    .req_valid        (req_valid),
+    .req              (req),
+    .req_ready        (req_ready),
+    .candidate        (candidate),
+    .hazard           (hazard),
+    .free_valid       (free_valid),
+    .free_index       (free_index),
+    .allocate         (allocate),
+    .allocate_thread  (allocate_thread),
+    .placed_valid     (placed_valid),
+    .placed           (placed),
+    .replay_valid     (replay_valid),
+    .replay_ready     (replay_ready),
+    .replay_index     (replay_index),
+    .replay_take      (replay_take),
+    .group_mask       (group_mask),
+    .group_write      (group_write),
+    .group_bank       (group_bank),
+    .group_row        (group_row),
+    .group_offset     (group_offset),
+    .group_phase      (group_phase),
+    .group_slot       (group_slot),
+    .group_with_act   (group_with_act),
+    .group_act_lead   (group_act_lead),
+    .group_act_offset (group_act_offset),
+    .group_act_phase  (group_act_phase),
+    .member_index     (member_index),
+    .member_write     (member_write),
+    .member_thread    (member_thread),
+    .member_bank      (member_bank),
+    .member_row       (member_row),
+    .member_col       (member_col),
+    .member_offset    (member_offset),
+    .member_slot      (member_slot),
+    .issue_valid      (issue_valid),
+    .issue_evt        (issue_evt),
+    .data_ready       (data_ready),
+    .buffer_read      (buffer_read),
+    .buffer_address   (buffer_address),
+    .buffer_data      (buffer_data),
+    .tx_push          (tx_push),
+    .tx_entry         (tx_entry),
+    .tx_ready         (tx_entry_ready),
+    .mrs_request      (mrs_request),
+    .mrs_register     (mrs_register),
+    .mrs_value        (mrs_value),
+    .mrs_done         (mrs_done),
+    .tx_refused       (tx_refused),
+    .data_late        (data_late),
+    .idle             (scheduler_idle),
+    .count_first      (count_first),
+    .count_read       (count_read),
+    .count_write      (count_write),
+    .count_replay     (count_replay)
+  );
+
+  // --------------------------------------------------------------------------
+  // Replay buffer
+  // --------------------------------------------------------------------------
+  replay_buffer replay_buffer (
+    .clk            (clk_eng),
+    .rst_n          (rst_eng_n),
+    .clear          (flush),
+    .wb_valid       (wb_valid),
+    .wb_index       (wb_index),
+    .wb_word        (wb_word),
+    .wb_data        (wb_data),
+    .allocate       (allocate),
+    .allocate_index (free_index),
+    .read           (buffer_read),
+    .read_address   (buffer_address),
+    .read_data      (buffer_data),
+    .data_ready     (data_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Retry control
+  // --------------------------------------------------------------------------
+  retry_control retry_control (
+    .clk                (clk_eng),
+    .rst_n              (rst_eng_n),
+    .clear              (flush),
+    .generation         (generation),
+    .retry_limit        (retry_limit),
+    .return_timeout     (return_timeout),
+    .result_valid       (result_valid && return_enable),
+    .result             (result),
+    .head_valid         (head_valid),
+    .head_index         (head_index),
+    .head_pop           (head_pop),
+    .head_write         (head_write),
+    .head_thread        (head_thread),
+    .head_bank          (head_bank),
+    .head_row           (head_row),
+    .head_col           (head_col),
+    .head_retries       (head_retries),
+    .head_attempts      (head_attempts),
+    .head_pending       (head_pending),
+    .head_queued        (head_queued),
+    .head_younger_write (head_younger_write),
+    .decided_older_write (decided_older_write),
+    .retire             (retire),
+    .requeue            (requeue),
+    .decided_index      (decided_index),
+    .decided_write      (decided_write),
+    .decided_bank       (decided_bank),
+    .decided_row        (decided_row),
+    .decided_col        (decided_col),
+    .replay_valid       (replay_valid),
+    .replay_ready       (replay_ready),
+    .replay_index       (replay_index),
+    .replay_take        (replay_take),
+    .abort_log          (abort_log),
+    .abort_flags        (abort_flags),
+    .log_valid          (log_valid),
+    .log_req            (log_req),
+    .log_ready          (log_ready),
+    .decided            (decided),
+    .order_error        (order_error),
+    .timeout            (timeout),
+    .count_pass_retry   (count_pass_retry),
+    .count_hard_fail    (count_hard_fail),
+    .count_no_retry     (count_no_retry),
+    .count_log_drop     (count_log_drop)
+  );
+
+  assign accepted       = allocate;
+  assign accepted_write = candidate.write;
+
+endmodule

@@ -1,0 +1,113 @@
+// ============================================================================
+// issue_pkg.sv
+// Issue path types and register defaults
+// ============================================================================
+
+package issue_pkg;
+
+  import gte_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+  localparam int PARAM_BITS    = 10;   // device timing registers, tCK
+  localparam int REMAIN_BITS   = 11;   // timing countdowns, tCK
+  localparam int NUM_BANKS     = 16;
+  localparam int NUM_GROUPS    = 4;
+  localparam int DATA_SLOTS    = BURST_LINK_WORDS + 1;   // 8 data words and DBI
+  localparam int BURST_TCK     = 4;    // BL16 on the pins, in tCK
+  localparam int READ_RX_SLOTS = READ_FRAME_WORDS;
+  localparam int WEDC_RX_SLOTS = WEDC_FRAME_WORDS;
+  localparam int PHASE_BITS    = 5;    // slot within a 25-slot frame
+  localparam int SPAN_BITS     = 10;   // replay group span, slots
+
+  typedef logic [PARAM_BITS-1:0]  param_t;
+  typedef logic [REMAIN_BITS-1:0] remain_t;
+
+  // --------------------------------------------------------------------------
+  // Device timing registers
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    param_t      write_latency;
+    param_t      trcd_rd;
+    param_t      trcd_wr;
+    param_t      trp;
+    param_t      tras;
+    param_t      trc;
+    param_t      trrd_l;
+    param_t      trrd_s;
+    param_t      tfaw;
+    param_t      tccd_l;
+    param_t      tccd_s;
+    param_t      twtr_l;
+    param_t      twtr_s;
+    param_t      trtw;
+    param_t      trtp;
+    param_t      twr;
+    param_t      trfc_ab;
+    param_t      trfc_pb;
+    param_t      tmrd;
+    logic [15:0] trefi;
+  } timing_t;
+
+  // Reset values in tCK, for 8 tCK per slot
+  localparam timing_t TIMING_DEFAULT = '{
+    write_latency : 10'd7,
+    trcd_rd       : 10'd18,
+    trcd_wr       : 10'd12,
+    trp           : 10'd18,
+    tras          : 10'd32,
+    trc           : 10'd50,
+    trrd_l        : 10'd6,
+    trrd_s        : 10'd4,
+    tfaw          : 10'd28,
+    tccd_l        : 10'd3,
+    tccd_s        : 10'd2,
+    twtr_l        : 10'd8,
+    twtr_s        : 10'd4,
+    trtw          : 10'd10,
+    trtp          : 10'd4,
+    twr           : 10'd18,
+    trfc_ab       : 10'd120,
+    trfc_pb       : 10'd60,
+    tmrd          : 10'd16,
+    trefi         : 16'd1900
+  };
+
+  // --------------------------------------------------------------------------
+  // Scheduler registers
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [4:0]  tck_per_slot;     // 1 to 16
+    logic [5:0]  write_offset;     // K, slots from WR to data word 0
+    logic [7:0]  margin_reads;     // read returns per spare receive slot, 0 off
+    logic [7:0]  rx_horizon;       // receive booking lead over the issue slot
+    logic        refresh_enable;
+    logic        refresh_per_bank;
+  } sched_cfg_t;
+
+  localparam sched_cfg_t SCHED_DEFAULT = '{
+    tck_per_slot     : 5'd8,
+    write_offset     : 6'd16,
+    margin_reads     : 8'd64,
+    rx_horizon       : 8'd24,
+    refresh_enable   : 1'b1,
+    refresh_per_bank : 1'b0
+  };
+
+  // --------------------------------------------------------------------------
+  // Placed command, scheduler to in-flight table
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [TAG_INDEX_BITS-1:0] index;
+    logic                      replay;
+    slot_t                     slot;          // slot of the column command
+    logic [3:0]                offset;        // its tCK offset
+    logic [PHASE_BITS-1:0]     phase;         // its slot within the frame
+    logic                      with_act;      // an ACT of its own went first
+    logic [7:0]                act_lead;      // ACT slot before the column slot
+    logic [3:0]                act_offset;
+    logic [PHASE_BITS-1:0]     act_phase;
+  } placed_t;
+
+endpackage

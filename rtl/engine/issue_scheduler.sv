@@ -1,0 +1,946 @@
+// ============================================================================
+// issue_scheduler.sv
+// Thread arbitration, command placement and slot filling
+// ============================================================================
+
+module issue_scheduler
+  import gte_pkg::*;
+  import issue_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      clear,
+
+  input  slot_t                     slot_base,
+  input  logic [1:0]                slot_n,
+  input  logic                      frame_start,
+
+  input  sched_cfg_t                cfg,
+  input  timing_t                   timing,
+  input  logic                      generation,
+  input  logic                      accept_enable,
+  input  logic                      issue_enable,
+
+  // Threads
+  input  logic [NUM_THREADS-1:0]    req_valid,
+  input  burst_req_t                req [NUM_THREADS],
+  output logic [NUM_THREADS-1:0]    req_ready,
+
+  // In-flight table
+  output burst_req_t                candidate,
+  input  logic                      hazard,
+  input  logic                      free_valid,
+  input  logic [TAG_INDEX_BITS-1:0] free_index,
+  output logic                      allocate,
+  output logic [2:0]                allocate_thread,
+  output logic                      placed_valid,
+  output placed_t                   placed,
+
+  // Replay groups
+  input  logic                      replay_valid,
+  input  logic                      replay_ready,
+  input  logic [TAG_INDEX_BITS-1:0] replay_index,
+  output logic                      replay_take,
+  input  logic [INFLIGHT_DEPTH-1:0] group_mask,
+  input  logic                      group_write,
+  input  logic [BANK_BITS-1:0]      group_bank,
+  input  logic [ROW_BITS-1:0]       group_row,
+  input  logic [3:0]                group_offset,
+  input  logic [PHASE_BITS-1:0]     group_phase,
+  input  logic [SPAN_BITS-1:0]      group_slot,
+  input  logic                      group_with_act,
+  input  logic [7:0]                group_act_lead,
+  input  logic [3:0]                group_act_offset,
+  input  logic [PHASE_BITS-1:0]     group_act_phase,
+  output logic [TAG_INDEX_BITS-1:0] member_index,
+  input  logic                      member_write,
+  input  logic [2:0]                member_thread,
+  input  logic [BANK_BITS-1:0]      member_bank,
+  input  logic [ROW_BITS-1:0]       member_row,
+  input  logic [COL_BITS-1:0]       member_col,
+  input  logic [3:0]                member_offset,
+  input  logic [SPAN_BITS-1:0]      member_slot [INFLIGHT_DEPTH],
+
+  // Check path
+  output logic                      issue_valid,
+  output issue_evt_t                issue_evt,
+
+  // Replay buffer
+  input  logic [INFLIGHT_DEPTH-1:0] data_ready,
+  output logic                      buffer_read,
+  output logic [TAG_INDEX_BITS+2:0] buffer_address,
+  input  eword_t                    buffer_data,
+
+  // Transmit crossing
+  output logic                      tx_push,
+  output tx_entry_t                 tx_entry,
+  input  logic                      tx_ready,
+
+  // Mode register write
+  input  logic                      mrs_request,
+  input  logic [3:0]                mrs_register,
+  input  logic [11:0]               mrs_value,
+  output logic                      mrs_done,
+
+  // Status
+  output logic                      tx_refused,
+  output logic                      data_late,
+  output logic                      idle,
+  output logic                      count_first,
+  output logic                      count_read,
+  output logic                      count_write,
+  output logic                      count_replay
+);
+
+  localparam int N = INFLIGHT_DEPTH;
+
+  typedef enum logic [3:0] {
+    STEP_IDLE,
+    STEP_PREA,
+    STEP_PRE,
+    STEP_ACT,
+    STEP_COL,
+    STEP_REFAB,
+    STEP_REFPB,
+    STEP_MRS,
+    STEP_GROUP_START,
+    STEP_GROUP_RUN
+  } step_t;
+
+  typedef enum logic [2:0] {
+    JOB_PREA,
+    JOB_BURST,
+    JOB_GROUP,
+    JOB_REFRESH,
+    JOB_MRS
+  } job_t;
+
+  typedef struct packed {
+    op_t                       op;
+    logic [BANK_BITS-1:0]      bank;
+    logic [ROW_BITS-1:0]       row;
+    logic [COL_BITS-1:0]       col;
+    logic [TAG_INDEX_BITS-1:0] index;
+    logic [2:0]                thread;
+    logic                      write;
+    logic                      column;
+    logic                      replay;
+    logic                      position;
+    logic [3:0]                offset;
+    logic [5:0]                time_in_window;
+    logic [5:0]                advance;
+    slot_t                     slot;
+    logic [PHASE_BITS-1:0]     phase;
+    logic                      with_act;
+    logic [7:0]                act_lead;
+    logic [3:0]                act_offset;
+    logic [PHASE_BITS-1:0]     act_phase;
+    logic [NUM_BANKS-1:0]      open_mask;
+  } commit_t;
+
+  // Placement in its commit cycle
+  commit_t commit;
+  logic    commit_valid;
+
+  // --------------------------------------------------------------------------
+  // Slot phase within the frame
+  // --------------------------------------------------------------------------
+  logic [PHASE_BITS-1:0] phase_reg, phase_now;
+  logic [PHASE_BITS-1:0] slot_phase [2];
+
+  function automatic logic [PHASE_BITS-1:0] phase_add(input logic [PHASE_BITS-1:0] phase,
+                                                      input logic [1:0] step);
+    logic [PHASE_BITS:0] sum;
+    sum = (PHASE_BITS+1)'(phase) + (PHASE_BITS+1)'(step);
+    return (sum >= (PHASE_BITS+1)'(SLOTS_PER_FRAME))
+           ? PHASE_BITS'(sum - (PHASE_BITS+1)'(SLOTS_PER_FRAME)) : PHASE_BITS'(sum);
+  endfunction
+
+  assign phase_now     = frame_start ? '0 : phase_reg;
+  assign slot_phase[0] = phase_now;
+  assign slot_phase[1] = phase_add(phase_now, 2'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      phase_reg <= '0;
+    else
+      phase_reg <= phase_add(phase_now, slot_n);
+  end
+
+  // --------------------------------------------------------------------------
+  // Acceptance
+  // --------------------------------------------------------------------------
+  logic                      cand_valid;
+  logic [2:0]                cand_thread;
+  burst_req_t                cand_req;
+  logic [2:0]                last_thread;
+  logic [1:0]                gap;
+  logic [1:0]                queue_count;
+  logic [TAG_INDEX_BITS-1:0] queue_index  [2];
+  burst_req_t                queue_req    [2];
+  logic [2:0]                queue_thread [2];
+  step_t                     step;
+  job_t                      job;
+  logic                      accept_open, accept, cand_drop;
+  logic                      job_select_burst;
+
+  assign candidate   = cand_req;
+  assign accept_open = accept_enable && !clear && (gap == 2'd0) && free_valid
+                    && !(commit_valid && commit.replay)
+                    && (queue_count != 2'd2) && !replay_valid && (job != JOB_GROUP || step == STEP_IDLE);
+  // The address hazard is taken from the cycle before. A failure decided in
+  // that cycle blocks acceptance through replay_valid, so nothing is missed.
+  logic hazard_q, hazard_known;
+
+  assign accept      = cand_valid && hazard_known && req_valid[cand_thread] && accept_open && !hazard_q;
+  assign cand_drop   = cand_valid && (!req_valid[cand_thread] || (hazard_known && accept_open && hazard_q));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hazard_q     <= 1'b0;
+      hazard_known <= 1'b0;
+    end else begin
+      hazard_q     <= hazard;
+      hazard_known <= cand_valid && !replay_valid && !accept && !cand_drop && !clear;
+    end
+  end
+
+  always_comb begin
+    req_ready = '0;
+    req_ready[cand_thread] = accept;
+  end
+
+  assign allocate        = accept;
+  assign allocate_thread = cand_thread;
+
+  logic       pick_valid;
+  logic [2:0] pick_thread;
+
+  always_comb begin
+    pick_valid  = 1'b0;
+    pick_thread = '0;
+    for (int k = NUM_THREADS; k >= 1; k--) begin
+      logic [2:0] t;
+      t = last_thread + 3'(k);
+      if (req_valid[t]) begin
+        pick_valid  = 1'b1;
+        pick_thread = t;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid  <= 1'b0;
+      cand_thread <= '0;
+      cand_req    <= '0;
+      last_thread <= 3'd7;
+      gap         <= '0;
+    end else if (clear) begin
+      cand_valid  <= 1'b0;
+      gap         <= '0;
+    end else begin
+      if (gap != 2'd0)
+        gap <= gap - 2'd1;
+      if (accept || cand_drop) begin
+        cand_valid  <= 1'b0;
+        last_thread <= cand_thread;
+        if (accept)
+          gap <= 2'd3;
+      end else if (!cand_valid && pick_valid && accept_enable) begin
+        cand_valid  <= 1'b1;
+        cand_thread <= pick_thread;
+        cand_req    <= req[pick_thread];
+      end
+    end
+  end
+
+  // Accepted bursts wait here for their commands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int q = 0; q < 2; q++) begin
+        queue_index[q]  <= '0;
+        queue_req[q]    <= '0;
+        queue_thread[q] <= '0;
+      end
+    end else if (clear) begin
+      queue_count <= '0;
+    end else begin
+      logic [1:0] count;
+      count = queue_count;
+      if (job_select_burst) begin
+        queue_index[0]  <= queue_index[1];
+        queue_req[0]    <= queue_req[1];
+        queue_thread[0] <= queue_thread[1];
+        count = count - 2'd1;
+      end
+      if (accept) begin
+        queue_index[count[0]]  <= free_index;
+        queue_req[count[0]]    <= cand_req;
+        queue_thread[count[0]] <= cand_thread;
+        count = count + 2'd1;
+      end
+      queue_count <= count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Device timing
+  // --------------------------------------------------------------------------
+  logic       place;
+  op_t        place_op;
+  logic [3:0] place_bank;
+  logic [5:0] place_time;
+  logic signed [6:0] commit_time;
+  logic [3:0] watch_bank [2];
+  logic [3:0] earliest_bank [2];
+  logic       earliest_fresh;
+  remain_t    earliest_act [2];
+  remain_t    earliest_rd [2];
+  remain_t    earliest_wr [2];
+  remain_t    earliest_pre [2];
+  remain_t    earliest_refpb [2];
+  remain_t    earliest_prea, earliest_refab, earliest_mrs;
+  logic       refresh_due;
+  logic [NUM_BANKS-1:0] open_valid;
+
+  timing_checker timing_checker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .timing         (timing),
+    .tck_per_slot   (cfg.tck_per_slot),
+    .refresh_enable (cfg.refresh_enable && issue_enable),
+    .slot_n         (slot_n),
+    .clear          (clear),
+    .place_valid    (commit_valid),
+    .place_op       (commit.op),
+    .place_bank     (commit.bank),
+    .place_time     (commit_time),
+    .open_banks     (commit.open_mask),
+    .watch_bank     (watch_bank),
+    .earliest_bank  (earliest_bank),
+    .earliest_fresh (earliest_fresh),
+    .earliest_act   (earliest_act),
+    .earliest_rd    (earliest_rd),
+    .earliest_wr    (earliest_wr),
+    .earliest_pre   (earliest_pre),
+    .earliest_refpb (earliest_refpb),
+    .earliest_prea  (earliest_prea),
+    .earliest_refab (earliest_refab),
+    .earliest_mrs   (earliest_mrs),
+    .refresh_due    (refresh_due)
+  );
+
+  // --------------------------------------------------------------------------
+  // Slot calendar
+  // --------------------------------------------------------------------------
+  logic [1:0]                data_slot, write_fits, after_data, rx_fits;
+  slot_t                     data_free;
+  word_t                     data_word [2];
+  logic                      calendar_underrun, calendar_idle;
+  logic                      book;
+  logic                      book_write;
+  slot_t                     book_slot;
+  logic [TAG_INDEX_BITS-1:0] book_index;
+
+  slot_calendar slot_calendar (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear),
+    .slot_base      (slot_base),
+    .slot_n         (slot_n),
+    .write_offset   (cfg.write_offset),
+    .margin_reads   (cfg.margin_reads),
+    .rx_horizon     (cfg.rx_horizon),
+    .data_slot      (data_slot),
+    .write_fits     (write_fits),
+    .after_data     (after_data),
+    .rx_fits        (rx_fits),
+    .data_free      (data_free),
+    .book_valid     (book),
+    .book_write     (book_write),
+    .book_slot      (book_slot),
+    .book_index     (book_index),
+    .data_word      (data_word),
+    .underrun       (calendar_underrun),
+    .data_ready     (data_ready),
+    .buffer_read    (buffer_read),
+    .buffer_address (buffer_address),
+    .buffer_data    (buffer_data),
+    .idle           (calendar_idle)
+  );
+
+  // --------------------------------------------------------------------------
+  // Job registers
+  // --------------------------------------------------------------------------
+  logic [BANK_BITS-1:0]      job_bank;
+  logic [ROW_BITS-1:0]       job_row;
+  logic [COL_BITS-1:0]       job_col;
+  logic                      job_write;
+  logic [TAG_INDEX_BITS-1:0] job_index;
+  logic                      job_act_inside;
+  logic [3:0]                job_offset;
+  logic [PHASE_BITS-1:0]     job_phase;
+  logic [SPAN_BITS-1:0]      job_slot;
+  logic [7:0]                job_act_lead;
+  logic [13:0]               job_lead_tck;
+  logic [3:0]                job_act_offset;
+  logic [PHASE_BITS-1:0]     job_act_phase;
+  logic                      job_had_act;
+  slot_t                     act_slot;
+  logic [3:0]                act_offset;
+  logic [PHASE_BITS-1:0]     act_phase;
+  logic [N-1:0]              remaining;
+  logic [SPAN_BITS-1:0]      group_clock;
+  logic                      run_valid;
+  logic [TAG_INDEX_BITS-1:0] run_member;
+  logic                      run_position;
+
+  logic [ROW_BITS-1:0]       open_row [NUM_BANKS];
+  logic                      rows_unknown;
+  logic [3:0]                refresh_bank;
+  logic                      mrs_pending;
+  logic [3:0]                mrs_register_held;
+  logic [11:0]               mrs_value_held;
+
+  logic [3:0] next_bank;
+
+  always_comb begin
+    if (replay_valid && queue_count == 2'd0)
+      next_bank = group_bank;
+    else if (queue_count != 2'd0)
+      next_bank = queue_req[0].bank;
+    else
+      next_bank = cand_req.bank;
+  end
+
+  assign watch_bank[0] = (step == STEP_IDLE) ? next_bank : job_bank;
+  assign watch_bank[1] = next_bank;
+
+  // --------------------------------------------------------------------------
+  // Earliest time of the step's command
+  // --------------------------------------------------------------------------
+  op_t     step_op;
+  logic    step_banked;
+  logic    lookup_port, lookup_hit;
+  remain_t step_earliest, col_earliest;
+
+  always_comb begin
+    case (step)
+      STEP_PREA:  step_op = OP_PREA;
+      STEP_PRE:   step_op = OP_PRE;
+      STEP_ACT:   step_op = OP_ACT;
+      STEP_REFAB: step_op = OP_REFAB;
+      STEP_REFPB: step_op = OP_REFPB;
+      STEP_MRS:   step_op = OP_MRS;
+      STEP_GROUP_START: step_op = job_act_inside ? OP_ACT : (job_write ? OP_WR : OP_RD);
+      default:    step_op = job_write ? OP_WR : OP_RD;
+    endcase
+    step_banked = !(step == STEP_PREA || step == STEP_REFAB || step == STEP_MRS);
+
+    lookup_port = (earliest_bank[0] != job_bank);
+    lookup_hit  = (earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank);
+
+    case (step_op)
+      OP_PREA:  step_earliest = earliest_prea;
+      OP_PRE:   step_earliest = earliest_pre[lookup_port];
+      OP_ACT:   step_earliest = earliest_act[lookup_port];
+      OP_REFAB: step_earliest = earliest_refab;
+      OP_REFPB: step_earliest = earliest_refpb[lookup_port];
+      OP_MRS:   step_earliest = earliest_mrs;
+      OP_WR:    step_earliest = earliest_wr[lookup_port];
+      default:  step_earliest = earliest_rd[lookup_port];
+    endcase
+    col_earliest = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
+  end
+
+  logic earliest_valid;
+
+  // A decision reaches the timing checker a cycle later, so none is taken
+  // while the previous one is still on its way.
+  assign earliest_valid = earliest_fresh && !commit_valid && (lookup_hit || !step_banked);
+
+  // --------------------------------------------------------------------------
+  // Slot choice
+  // --------------------------------------------------------------------------
+  logic [13:0] tps;
+  logic [1:0]  present;
+  logic [1:0]  slot_ok;
+  logic [3:0]  slot_offset [2];
+  slot_t       group_base  [2];
+
+  assign tps        = 14'(cfg.tck_per_slot);
+  assign present[0] = 1'b1;
+  assign present[1] = (slot_n == 2'd2);
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [13:0] start_tck, need;
+      logic        fits_normal, base_clear;
+
+      start_tck      = (i == 1) ? tps : 14'd0;
+      need           = 14'(step_earliest);
+      fits_normal    = need < start_tck + tps;
+      slot_offset[i] = (need > start_tck) ? 4'(need - start_tck) : 4'd0;
+      group_base[i]  = slot_base + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
+      base_clear     = !$signed(group_base[i] - data_free) [SLOT_BITS-1];
+
+      case (step)
+        STEP_PREA, STEP_PRE, STEP_ACT, STEP_REFAB, STEP_REFPB, STEP_MRS:
+          slot_ok[i] = fits_normal;
+        STEP_COL:
+          slot_ok[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
+        STEP_GROUP_START:
+          if (job_act_inside) begin
+            slot_ok[i] = (slot_phase[i] == job_act_phase)
+                      && (need <= start_tck + 14'(job_act_offset))
+                      && (14'(col_earliest) <= job_lead_tck + start_tck + 14'(job_offset))
+                      && base_clear;
+            slot_offset[i] = job_act_offset;
+          end else begin
+            slot_ok[i] = (slot_phase[i] == job_phase)
+                      && (need <= start_tck + 14'(job_offset))
+                      && after_data[i];
+            slot_offset[i] = job_offset;
+          end
+        default:
+          slot_ok[i] = 1'b0;
+      endcase
+      slot_ok[i] = slot_ok[i] && present[i] && !data_slot[i] && earliest_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Placement
+  // --------------------------------------------------------------------------
+  logic                      place_normal, place_run, place_position;
+  logic [3:0]                place_offset;
+  logic                      place_column, place_replay;
+  logic [TAG_INDEX_BITS-1:0] place_index;
+  logic [COL_BITS-1:0]       place_col;
+  logic [ROW_BITS-1:0]       place_row;
+  logic                      place_write;
+
+  assign place_run    = (step == STEP_GROUP_RUN) && run_valid && (!run_position || slot_n == 2'd2)
+                     && issue_enable;
+  assign place_normal = (step != STEP_IDLE) && (step != STEP_GROUP_RUN) && issue_enable
+                     && (slot_ok[0] || slot_ok[1]);
+  assign place        = (place_normal || place_run) && !clear;
+  assign member_index = run_member;
+
+  always_comb begin
+    place_position = place_run ? run_position : !slot_ok[0];
+    place_offset   = place_run ? member_offset : slot_offset[place_position];
+    place_op       = place_run ? (member_write ? OP_WR : OP_RD) : step_op;
+    place_bank     = place_run ? member_bank : job_bank;
+    place_write    = place_run ? member_write : job_write;
+    place_index    = place_run ? run_member : job_index;
+    place_col      = place_run ? member_col : job_col;
+    place_row      = place_run ? member_row : job_row;
+    place_time     = (place_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(place_offset);
+    place_column   = place && (place_op == OP_RD || place_op == OP_WR);
+    place_replay   = place_run || (step == STEP_GROUP_START);
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Commit of a placement, one cycle after its window
+  // --------------------------------------------------------------------------
+
+  word_t   commit_word;
+  slot_t   window_base;
+  logic    window_two;
+  logic    window_push;
+  logic [1:0] window_data;
+  word_t   window_word [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      commit       <= '0;
+      window_base  <= '0;
+      window_two   <= 1'b0;
+      window_push  <= 1'b0;
+      window_data  <= '0;
+      window_word[0] <= '0;
+      window_word[1] <= '0;
+    end else begin
+      slot_t lead;
+      lead = slot_base + slot_t'(place_position) - act_slot;
+
+      commit_valid          <= place;
+      commit.op             <= place_op;
+      commit.bank           <= place_bank;
+      commit.row            <= place_row;
+      commit.col            <= place_col;
+      commit.index          <= place_index;
+      commit.thread         <= place_run ? member_thread : 3'd0;
+      commit.write          <= place_write;
+      commit.column         <= place_column;
+      commit.replay         <= place_replay;
+      commit.position       <= place_position;
+      commit.offset         <= place_offset;
+      commit.time_in_window <= place_time;
+      commit.advance        <= (slot_n == 2'd2) ? 6'({cfg.tck_per_slot, 1'b0}) : 6'(cfg.tck_per_slot);
+      commit.slot           <= slot_base + slot_t'(place_position);
+      commit.phase          <= slot_phase[place_position];
+      commit.with_act       <= job_had_act;
+      commit.act_lead       <= (lead > 16'd255) ? 8'd255 : lead[7:0];
+      commit.act_offset     <= act_offset;
+      commit.act_phase      <= act_phase;
+      commit.open_mask      <= open_valid;
+
+      window_base    <= slot_base;
+      window_two     <= (slot_n == 2'd2);
+      window_push    <= issue_enable && !clear;
+      window_data[0] <= data_slot[0];
+      window_data[1] <= data_slot[1] && (slot_n == 2'd2);
+      window_word[0] <= data_word[0];
+      window_word[1] <= data_word[1];
+    end
+  end
+
+  assign commit_time = $signed({1'b0, commit.time_in_window}) - $signed({1'b0, commit.advance});
+
+  always_comb begin
+    case (commit.op)
+      OP_ACT:  commit_word = cmd_word(OP_ACT, commit.offset, commit.bank, args_act(commit.row));
+      OP_RD,
+      OP_WR:   commit_word = cmd_word(commit.op, commit.offset, commit.bank,
+                                      args_rdwr({generation, commit.index}, commit.col));
+      OP_PRE,
+      OP_REFPB: commit_word = cmd_word(commit.op, commit.offset, commit.bank, '0);
+      OP_MRS:  commit_word = cmd_word(OP_MRS, commit.offset, mrs_register_held,
+                                      {mrs_value_held, 2'b00});
+      default: commit_word = cmd_word(commit.op, commit.offset, 4'd0, '0);
+    endcase
+  end
+
+  logic commit_column;
+
+  assign commit_column = commit_valid && commit.column && !clear;
+
+  assign book       = commit_column;
+  assign book_write = commit.write;
+  assign book_slot  = commit.slot;
+  assign book_index = commit.index;
+
+  // Placed column command to the in-flight table
+  always_comb begin
+    placed_valid      = commit_column;
+    placed.index      = commit.index;
+    placed.replay     = commit.replay;
+    placed.slot       = commit.slot;
+    placed.offset     = commit.offset;
+    placed.phase      = commit.phase;
+    placed.with_act   = commit.with_act;
+    placed.act_lead   = commit.act_lead;
+    placed.act_offset = commit.act_offset;
+    placed.act_phase  = commit.act_phase;
+  end
+
+  // Replay attempts go to the check path when committed
+  always_comb begin
+    issue_valid = accept || (commit_column && commit.replay);
+    if (accept)
+      issue_evt = '{write  : cand_req.write,
+                    replay : 1'b0,
+                    tag    : {generation, free_index},
+                    thread : cand_thread,
+                    bank   : cand_req.bank,
+                    row    : cand_req.row,
+                    col    : cand_req.col};
+    else
+      issue_evt = '{write  : commit.write,
+                    replay : 1'b1,
+                    tag    : {generation, commit.index},
+                    thread : commit.thread,
+                    bank   : commit.bank,
+                    row    : commit.row,
+                    col    : commit.col};
+  end
+
+  assign count_first  = commit_column && !commit.replay;
+  assign count_read   = commit_column && !commit.replay && !commit.write;
+  assign count_write  = commit_column && !commit.replay && commit.write;
+  assign count_replay = commit_column && commit.replay;
+  assign mrs_done     = commit_valid && (commit.op == OP_MRS);
+
+  // --------------------------------------------------------------------------
+  // Replay group emission
+  // --------------------------------------------------------------------------
+  // Group commands are found one window ahead. A group starts on the frame
+  // phase of its original slots, so its commands fall in windows exactly as
+  // before and never two in one window.
+  logic [N-1:0]         remaining_after;
+  logic [SPAN_BITS-1:0] window_ahead;
+  logic [N-1:0]         due [2];
+  logic                 due_any;
+  logic                 due_position;
+  logic [TAG_INDEX_BITS-1:0] due_member;
+
+  always_comb begin
+    remaining_after = remaining;
+    if (place_run)
+      remaining_after[run_member] = 1'b0;
+    else if (step == STEP_GROUP_START && place && !job_act_inside)
+      remaining_after[job_index] = 1'b0;
+
+    // A command placed now sits in this window, never in the next, so the
+    // search ahead can use the mask from before this cycle's placement.
+    window_ahead = job_slot + group_clock + SPAN_BITS'(slot_n);
+    for (int i = 0; i < 2; i++)
+      for (int m = 0; m < N; m++)
+        due[i][m] = remaining[m] && (member_slot[m] == window_ahead + SPAN_BITS'(i));
+
+    due_any      = (due[0] != '0) || (due[1] != '0);
+    due_position = (due[0] == '0);
+    due_member   = '0;
+    for (int m = N - 1; m >= 0; m--)
+      if (due_position ? due[1][m] : due[0][m])
+        due_member = TAG_INDEX_BITS'(m);
+  end
+
+  // --------------------------------------------------------------------------
+  // Job sequencing
+  // --------------------------------------------------------------------------
+  logic open_hit_group, open_hit_queue, any_open;
+
+  assign open_hit_group   = open_valid[group_bank] && (open_row[group_bank] == group_row);
+  assign open_hit_queue   = open_valid[queue_req[0].bank] && (open_row[queue_req[0].bank] == queue_req[0].row);
+  assign any_open         = (open_valid != '0);
+  assign job_select_burst = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown
+                         && !(replay_ready && queue_count == 2'd0) && !refresh_due && !mrs_pending
+                         && (queue_count != 2'd0);
+  assign replay_take      = (step == STEP_GROUP_RUN || step == STEP_GROUP_START) && place
+                         && (remaining_after == '0) && !(step == STEP_GROUP_START && job_act_inside);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step              <= STEP_IDLE;
+      job               <= JOB_PREA;
+      job_bank          <= '0;
+      job_row           <= '0;
+      job_col           <= '0;
+      job_write         <= 1'b0;
+      job_index         <= '0;
+      job_act_inside    <= 1'b0;
+      job_offset        <= '0;
+      job_phase         <= '0;
+      job_slot          <= '0;
+      job_act_lead      <= '0;
+      job_lead_tck      <= '0;
+      job_act_offset    <= '0;
+      job_act_phase     <= '0;
+      job_had_act       <= 1'b0;
+      act_slot          <= '0;
+      act_offset        <= '0;
+      act_phase         <= '0;
+      remaining         <= '0;
+      group_clock       <= '0;
+      run_valid         <= 1'b0;
+      run_member        <= '0;
+      run_position      <= 1'b0;
+      open_valid        <= '0;
+      rows_unknown      <= 1'b1;
+      refresh_bank      <= '0;
+      mrs_pending       <= 1'b0;
+      mrs_register_held <= '0;
+      mrs_value_held    <= '0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        open_row[b] <= '0;
+    end else if (clear) begin
+      step         <= STEP_IDLE;
+      remaining    <= '0;
+      run_valid    <= 1'b0;
+      open_valid   <= '0;
+      rows_unknown <= 1'b1;
+      mrs_pending  <= 1'b0;
+    end else begin
+      if (mrs_request) begin
+        mrs_pending       <= 1'b1;
+        mrs_register_held <= mrs_register;
+        mrs_value_held    <= mrs_value;
+      end
+
+      // Open rows
+      if (place) begin
+        case (place_op)
+          OP_ACT: begin
+            open_valid[place_bank] <= 1'b1;
+            open_row[place_bank]   <= place_row;
+            act_slot               <= book_slot;
+            act_offset             <= place_offset;
+            act_phase              <= slot_phase[place_position];
+          end
+          OP_PRE:   open_valid[place_bank] <= 1'b0;
+          OP_PREA:  begin
+            open_valid   <= '0;
+            rows_unknown <= 1'b0;
+          end
+          OP_REFAB: open_valid <= '0;
+          OP_REFPB: refresh_bank <= refresh_bank + 4'd1;
+          OP_MRS:   mrs_pending <= mrs_request;
+          default: ;
+        endcase
+      end
+
+      // Group emission state
+      remaining   <= remaining_after;
+      group_clock <= group_clock + SPAN_BITS'(slot_n);
+      run_valid   <= 1'b0;
+      if (step == STEP_GROUP_RUN) begin
+        run_valid    <= due_any;
+        run_member   <= due_member;
+        run_position <= due_position;
+      end
+
+      case (step)
+        STEP_IDLE: begin
+          job_had_act <= 1'b0;
+          if (issue_enable) begin
+            if (rows_unknown) begin
+              job  <= JOB_PREA;
+              step <= STEP_PREA;
+            end else if (replay_ready && queue_count == 2'd0) begin
+              job            <= JOB_GROUP;
+              job_index      <= replay_index;
+              job_bank       <= group_bank;
+              job_row        <= group_row;
+              job_write      <= group_write;
+              job_offset     <= group_offset;
+              job_phase      <= group_phase;
+              job_slot       <= group_slot;
+              job_act_inside <= group_with_act;
+              job_act_lead   <= group_act_lead;
+              job_lead_tck   <= 14'(group_act_lead) * tps;
+              job_act_offset <= group_act_offset;
+              job_act_phase  <= group_act_phase;
+              remaining      <= group_mask;
+              if (group_with_act)
+                step <= open_valid[group_bank] ? STEP_PRE : STEP_GROUP_START;
+              else if (open_hit_group)
+                step <= STEP_GROUP_START;
+              else
+                step <= open_valid[group_bank] ? STEP_PRE : STEP_ACT;
+            end else if (refresh_due) begin
+              job <= JOB_REFRESH;
+              if (cfg.refresh_per_bank) begin
+                job_bank <= refresh_bank;
+                step     <= open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB;
+              end else begin
+                step     <= any_open ? STEP_PREA : STEP_REFAB;
+              end
+            end else if (mrs_pending) begin
+              job  <= JOB_MRS;
+              step <= any_open ? STEP_PREA : STEP_MRS;
+            end else if (queue_count != 2'd0) begin
+              job            <= JOB_BURST;
+              job_index      <= queue_index[0];
+              job_bank       <= queue_req[0].bank;
+              job_row        <= queue_req[0].row;
+              job_col        <= queue_req[0].col;
+              job_write      <= queue_req[0].write;
+              job_act_inside <= 1'b0;
+              if (open_hit_queue)
+                step <= STEP_COL;
+              else
+                step <= open_valid[queue_req[0].bank] ? STEP_PRE : STEP_ACT;
+            end
+          end
+        end
+
+        STEP_PREA:
+          if (place)
+            case (job)
+              JOB_REFRESH: step <= STEP_REFAB;
+              JOB_MRS:     step <= STEP_MRS;
+              default:     step <= STEP_IDLE;
+            endcase
+
+        STEP_PRE:
+          if (place)
+            case (job)
+              JOB_REFRESH: step <= STEP_REFPB;
+              JOB_GROUP:   step <= job_act_inside ? STEP_GROUP_START : STEP_ACT;
+              default:     step <= STEP_ACT;
+            endcase
+
+        STEP_ACT:
+          if (place) begin
+            job_had_act <= 1'b1;
+            step        <= (job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL;
+          end
+
+        STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS:
+          if (place)
+            step <= STEP_IDLE;
+
+        STEP_GROUP_START:
+          if (place) begin
+            // The window after a group command never holds the next one
+            group_clock <= SPAN_BITS'(slot_base + slot_t'(slot_n) - group_base[place_position]);
+            step        <= (remaining_after == '0 && !job_act_inside) ? STEP_IDLE : STEP_GROUP_RUN;
+          end
+
+        STEP_GROUP_RUN:
+          if (place && remaining_after == '0)
+            step <= STEP_IDLE;
+
+        default:
+          step <= STEP_IDLE;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot filling
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_push  <= 1'b0;
+      tx_entry <= '0;
+    end else begin
+      word_t word [2];
+      for (int i = 0; i < 2; i++) begin
+        if (window_data[i])
+          word[i] = window_word[i];
+        else if (commit_valid && commit.position == 1'(i))
+          word[i] = commit_word;
+        else
+          word[i] = IDLE_WORD;
+      end
+      tx_push        <= window_push && !clear;
+      tx_entry.two   <= window_two;
+      tx_entry.stamp <= window_base;
+      tx_entry.word0 <= word[0];
+      tx_entry.word1 <= window_two ? word[1] : IDLE_WORD;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_refused <= 1'b0;
+      data_late  <= 1'b0;
+    end else begin
+      tx_refused <= !clear && tx_push && !tx_ready;
+      data_late  <= !clear && issue_enable && calendar_underrun;
+    end
+  end
+
+  assign idle = (step == STEP_IDLE) && (queue_count == 2'd0) && calendar_idle && !replay_valid;
+
+  // synthesis translate_off
+  logic placed_last;
+
+  always_ff @(posedge clk) begin
+    placed_last <= place && !clear;
+    if (place && placed_last)
+      $error("issue_scheduler: commands placed in consecutive windows");
+    if (place_run && data_slot[place_position])
+      $error("issue_scheduler: replay command on a data slot");
+  end
+  // synthesis translate_on
+
+endmodule

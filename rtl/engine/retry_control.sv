@@ -1,0 +1,356 @@
+// ============================================================================
+// retry_control.sv
+// Return handling, replay decisions and final disposition
+// ============================================================================
+
+module retry_control
+  import gte_pkg::*;
+  import issue_pkg::*;
+#(
+  parameter int LOG_DEPTH = 4
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      clear,
+
+  input  logic                      generation,
+  input  logic [3:0]                retry_limit,
+  input  logic [15:0]               return_timeout,
+
+  // Results from the check path
+  input  logic                      result_valid,
+  input  check_result_t             result,
+
+  // In-flight table
+  input  logic                      head_valid,
+  input  logic [TAG_INDEX_BITS-1:0] head_index,
+  output logic                      head_pop,
+  input  logic                      head_write,
+  input  logic [2:0]                head_thread,
+  input  logic [BANK_BITS-1:0]      head_bank,
+  input  logic [ROW_BITS-1:0]       head_row,
+  input  logic [COL_BITS-1:0]       head_col,
+  input  logic [3:0]                head_retries,
+  input  logic [3:0]                head_attempts,
+  input  logic [1:0]                head_pending,
+  input  logic                      head_queued,
+  input  logic                      head_younger_write,
+  input  logic                      decided_older_write,
+
+  output logic                      retire,
+  output logic                      requeue,
+  output logic [TAG_INDEX_BITS-1:0] decided_index,
+  output logic                      decided_write,
+  output logic [BANK_BITS-1:0]      decided_bank,
+  output logic [ROW_BITS-1:0]       decided_row,
+  output logic [COL_BITS-1:0]       decided_col,
+
+  // Replay requests, oldest first
+  output logic                      replay_valid,
+  output logic                      replay_ready,
+  output logic [TAG_INDEX_BITS-1:0] replay_index,
+  input  logic                      replay_take,
+
+  // Abort record from channel control
+  input  logic                      abort_log,
+  input  logic [11:0]               abort_flags,
+
+  // Final disposition to fail capture
+  output logic                      log_valid,
+  output log_req_t                  log_req,
+  input  logic                      log_ready,
+
+  // Events
+  output logic                      decided,
+  output logic                      order_error,
+  output logic                      timeout,
+  output logic                      count_pass_retry,
+  output logic                      count_hard_fail,
+  output logic                      count_no_retry,
+  output logic                      count_log_drop
+);
+
+  localparam int N = INFLIGHT_DEPTH;
+
+  // --------------------------------------------------------------------------
+  // Result register
+  // --------------------------------------------------------------------------
+  logic          held_valid;
+  check_result_t held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held       <= '0;
+    end else begin
+      held_valid <= result_valid && !clear;
+      held       <= result;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Return match
+  // --------------------------------------------------------------------------
+  // The result is matched to the oldest attempt in one cycle and decided in
+  // the next. The decision in flight is forwarded, because a failing write
+  // makes every live burst to its address a member of its replay group.
+  logic held_failed, stale, unmatched, superseded, kept;
+  logic forwarded;
+
+  typedef struct packed {
+    logic                      failed;
+    logic [11:0]               flags;
+    logic [TAG_INDEX_BITS-1:0] index;
+    logic                      write;
+    logic [2:0]                thread;
+    logic [BANK_BITS-1:0]      bank;
+    logic [ROW_BITS-1:0]       row;
+    logic [COL_BITS-1:0]       col;
+    logic [3:0]                retries;
+    logic [3:0]                attempts;
+    logic                      younger_write;
+  } verdict_t;
+
+  logic     verdict_valid;
+  verdict_t verdict;
+  logic     may_retry;
+
+  assign held_failed = held.data_fail || held.dbi_fail || held.edc_fail || held.frame_fail;
+
+  // A header that failed its check carries no usable tag and is charged to
+  // the oldest attempt on the link.
+  assign stale      = !held.frame_fail && (held.tag[TAG_BITS-1] != generation);
+  assign unmatched  = !stale && (!head_valid
+                   || (!held.frame_fail && (held.tag[TAG_INDEX_BITS-1:0] != head_index
+                                            || held.write != head_write)));
+  assign forwarded  = requeue && verdict.write && (verdict.bank == head_bank)
+                   && (verdict.row == head_row) && (verdict.col == head_col);
+  assign superseded = (head_pending != 2'd1) || head_queued || forwarded;
+  assign kept       = held_valid && !stale && !unmatched && !superseded;
+
+  assign head_pop    = held_valid && !stale && !unmatched;
+  assign order_error = held_valid && unmatched;
+
+  // Every result, kept or discarded, is decided two cycles after it arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_valid <= 1'b0;
+      verdict       <= '0;
+      decided       <= 1'b0;
+    end else begin
+      decided               <= held_valid && !clear;
+      verdict_valid         <= kept && !clear;
+      verdict.failed        <= held_failed;
+      verdict.flags         <= '0;
+      verdict.flags[FLAG_DATA]  <= held.data_fail;
+      verdict.flags[FLAG_DBI]   <= held.dbi_fail;
+      verdict.flags[FLAG_EDC]   <= held.edc_fail;
+      verdict.flags[FLAG_FRAME] <= held.frame_fail;
+      verdict.flags[FLAG_WRITE] <= head_write;
+      verdict.index         <= head_index;
+      verdict.write         <= head_write;
+      verdict.thread        <= head_thread;
+      verdict.bank          <= head_bank;
+      verdict.row           <= head_row;
+      verdict.col           <= head_col;
+      verdict.retries       <= head_retries;
+      verdict.attempts      <= head_attempts;
+      verdict.younger_write <= head_younger_write;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decision
+  // --------------------------------------------------------------------------
+  rec_kind_t outcome_kind;
+  logic      outcome_log;
+
+  assign may_retry     = verdict.retries < retry_limit;
+  assign decided_index = verdict.index;
+  assign decided_write = verdict.write;
+  assign decided_bank  = verdict.bank;
+  assign decided_row   = verdict.row;
+  assign decided_col   = verdict.col;
+
+  always_comb begin
+    retire       = 1'b0;
+    requeue      = 1'b0;
+    outcome_log  = 1'b0;
+    outcome_kind = REC_FAIL_HARD;
+
+    if (verdict_valid && !clear) begin
+      if (!verdict.failed) begin
+        retire       = 1'b1;
+        outcome_log  = verdict.retries != 4'd0;
+        outcome_kind = REC_PASS_RETRY;
+      end else if (!verdict.write && verdict.younger_write) begin
+        retire       = 1'b1;
+        outcome_log  = 1'b1;
+        outcome_kind = REC_FAIL_NORETRY;
+      end else if (may_retry) begin
+        requeue      = 1'b1;
+      end else begin
+        retire       = 1'b1;
+        outcome_log  = 1'b1;
+        outcome_kind = REC_FAIL_HARD;
+      end
+    end
+  end
+
+  assign count_pass_retry = outcome_log && (outcome_kind == REC_PASS_RETRY);
+  assign count_hard_fail  = outcome_log && (outcome_kind == REC_FAIL_HARD);
+  assign count_no_retry   = outcome_log && (outcome_kind == REC_FAIL_NORETRY);
+
+  log_req_t outcome;
+
+  always_comb begin
+    outcome          = '0;
+    outcome.kind     = outcome_kind;
+    outcome.flags    = verdict.flags;
+    outcome.tag      = {generation, verdict.index};
+    outcome.thread   = verdict.thread;
+    outcome.attempts = verdict.attempts;
+    outcome.op       = verdict.write ? OP_WR : OP_RD;
+    outcome.bank     = verdict.bank;
+    outcome.row      = verdict.row;
+    outcome.col      = verdict.col;
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (verdict_valid && !verdict.write)
+      assert (!decided_older_write)
+        else $error("retry_control: kept read result of tag %0d with a live write to its address", verdict.index);
+    if (verdict_valid && verdict.failed && !verdict.write)
+      assert (!verdict.younger_write)
+        else $error("retry_control: failing read of tag %0d with a younger write to its address", verdict.index);
+  end
+  // synthesis translate_on
+
+  // --------------------------------------------------------------------------
+  // Replay requests
+  // --------------------------------------------------------------------------
+  // The oldest request is kept in a register. It is reported ready one cycle
+  // after it settles, which gives the in-flight table a cycle to look up its
+  // group.
+  logic [TAG_INDEX_BITS-1:0] replays [N];
+  logic [TAG_INDEX_BITS:0]   replay_head, replay_tail;
+  logic [TAG_INDEX_BITS:0]   next_head, next_tail;
+
+  assign next_head = replay_head + (TAG_INDEX_BITS+1)'(replay_take && replay_valid);
+  assign next_tail = replay_tail + (TAG_INDEX_BITS+1)'(requeue);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_head  <= '0;
+      replay_tail  <= '0;
+      replay_valid <= 1'b0;
+      replay_ready <= 1'b0;
+      replay_index <= '0;
+      for (int k = 0; k < N; k++)
+        replays[k] <= '0;
+    end else if (clear) begin
+      replay_head  <= '0;
+      replay_tail  <= '0;
+      replay_valid <= 1'b0;
+      replay_ready <= 1'b0;
+    end else begin
+      if (requeue)
+        replays[replay_tail[TAG_INDEX_BITS-1:0]] <= verdict.index;
+      replay_head  <= next_head;
+      replay_tail  <= next_tail;
+      replay_valid <= (next_head != next_tail);
+      replay_ready <= replay_valid && (next_head == replay_head) && (next_head != next_tail);
+      if (requeue && next_head == replay_tail)
+        replay_index <= verdict.index;
+      else
+        replay_index <= replays[next_head[TAG_INDEX_BITS-1:0]];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Record queue
+  // --------------------------------------------------------------------------
+  // Abort records go first. A disposition that finds the queue full is
+  // dropped and counted here, because the result stream cannot wait.
+  localparam int LOG_BITS = $clog2(LOG_DEPTH);
+
+  log_req_t            records [LOG_DEPTH];
+  logic [LOG_BITS:0]   record_count;
+  log_req_t            abort_record;
+  logic                push_record, push_abort, pop_record;
+
+  always_comb begin
+    abort_record       = '0;
+    abort_record.kind  = REC_ABORT;
+    abort_record.flags = abort_flags;
+    abort_record.tag   = {generation, {TAG_INDEX_BITS{1'b0}}};
+  end
+
+  assign pop_record  = log_valid && log_ready;
+  assign push_abort  = abort_log;
+  assign push_record = outcome_log && !clear;
+
+  assign log_valid = (record_count != '0);
+  assign log_req   = records[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_count   <= '0;
+      count_log_drop <= 1'b0;
+      for (int k = 0; k < LOG_DEPTH; k++)
+        records[k] <= '0;
+    end else begin
+      log_req_t            next_records [LOG_DEPTH];
+      logic [LOG_BITS:0]   next_count;
+
+      next_records = records;
+      next_count   = record_count;
+      count_log_drop <= 1'b0;
+
+      if (pop_record) begin
+        for (int k = 0; k < LOG_DEPTH - 1; k++)
+          next_records[k] = records[k + 1];
+        next_count = next_count - 1'b1;
+      end
+      if (clear && !push_abort)
+        next_count = '0;
+      if (push_abort) begin
+        next_records[0] = abort_record;
+        next_count      = 1;
+      end else if (push_record) begin
+        if (next_count < (LOG_BITS+1)'(LOG_DEPTH)) begin
+          next_records[next_count[LOG_BITS-1:0]] = outcome;
+          next_count = next_count + 1'b1;
+        end else begin
+          count_log_drop <= 1'b1;
+        end
+      end
+
+      records      <= next_records;
+      record_count <= next_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Return timeout
+  // --------------------------------------------------------------------------
+  // The timer restarts at every return, so it measures the wait of the
+  // oldest attempt from the later of its issue and the previous return.
+  logic [15:0] silent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      silent  <= '0;
+      timeout <= 1'b0;
+    end else if (clear || !head_valid || head_pop) begin
+      silent  <= '0;
+      timeout <= 1'b0;
+    end else begin
+      if (silent != 16'hFFFF)
+        silent <= silent + 16'd1;
+      timeout <= (return_timeout != 16'd0) && (silent >= return_timeout);
+    end
+  end
+
+endmodule

@@ -1,0 +1,940 @@
+// ============================================================================
+// tb_issue_path.sv
+// Issue path against thread, check and device stand-ins
+// ============================================================================
+
+module tb_issue_path;
+
+  import gte_pkg::*;
+  import issue_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+  localparam logic [REG_ADDR_BITS-1:0] BASE = REG_BASE_CH0;
+  localparam int TPS        = 8;
+  localparam int K          = 16;
+  localparam int ROUND_TRIP = 110;      // engine cycles from command slot to result
+
+  // Device rules in tCK, also written to the timing registers
+  localparam int WL = 7, TRCD_RD = 18, TRCD_WR = 12, TRP = 18, TRAS = 32, TRC = 50;
+  localparam int TRRD_L = 6, TRRD_S = 4, TFAW = 28, TCCD_L = 3, TCCD_S = 2;
+  localparam int TWTR_L = 8, TWTR_S = 4, TRTW = 10, TRTP = 4, TWR = 18;
+  localparam int TRFC_AB = 120, TRFC_PB = 60, TMRD = 16, TREFI = 1900;
+
+  // --------------------------------------------------------------------------
+  // Clock and window
+  // --------------------------------------------------------------------------
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  slot_t      slot_base;
+  logic [1:0] slot_n;
+  logic       frame_start;
+  int         cycle_index;
+  longint     cycle;
+
+  function automatic logic [1:0] slots_in(input int index);
+    case (index)
+      0, 2, 5, 7, 10, 12, 15: return 2'd2;
+      default:                return 2'd1;
+    endcase
+  endfunction
+
+  assign slot_n      = slots_in(cycle_index);
+  assign frame_start = (cycle_index == 0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_base   <= '0;
+      cycle_index <= 0;
+    end else begin
+      slot_base   <= slot_base + slot_t'(slot_n);
+      cycle_index <= (cycle_index == 17) ? 0 : cycle_index + 1;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+  reg_req_t                  reg_req;
+  reg_rsp_t                  reg_rsp;
+  logic                      tx_push;
+  tx_entry_t                 tx_entry;
+  logic                      tx_entry_ready;
+  logic                      link_up, clock_lost, align_lost, tx_underrun, tx_ready;
+  logic                      recovery_request;
+  logic                      trig_in;
+  logic [NUM_THREADS-1:0]    thread_busy, thread_start;
+  logic                      thread_flush;
+  logic [NUM_THREADS-1:0]    req_valid, req_ready;
+  burst_req_t                req [NUM_THREADS];
+  logic                      accepted, accepted_write;
+  logic                      flush, return_enable;
+  logic                      issue_valid;
+  issue_evt_t                issue_evt;
+  logic                      wb_valid;
+  logic [TAG_INDEX_BITS-1:0] wb_index;
+  logic [2:0]                wb_word;
+  eword_t                    wb_data;
+  logic                      result_valid;
+  check_result_t             result;
+  logic                      log_valid, log_ready;
+  log_req_t                  log_req;
+  logic                      decided, busy, aborted;
+
+  issue_path #(.BASE(BASE)) dut (
+    .clk_eng   (clk),
+    .rst_eng_n (rst_n),
+    .*
+  );
+
+  // --------------------------------------------------------------------------
+  // Bookkeeping
+  // --------------------------------------------------------------------------
+  typedef struct {
+    bit write;
+    int bank;
+    int row;
+    int col;
+    int value;
+  } burst_s;
+
+  typedef struct {
+    int thread;
+    int position;
+    int attempt;
+    bit write;      // 1: payload error on a write, 0: EDC error on a read
+  } fault_s;
+
+  typedef struct {
+    rec_kind_t kind;
+    int        thread;
+    int        position;
+    int        attempts;
+  } record_s;
+
+  burst_s  plan   [NUM_THREADS][$];
+  int      taken     [NUM_THREADS];
+  int      holdoff   [NUM_THREADS];
+  bit      running   [NUM_THREADS];
+  fault_s  faults    [$];
+  record_s records   [$];
+  int      errors;
+  string   scenario;
+
+  // Per tag index
+  burst_s  tag_burst    [INFLIGHT_DEPTH];
+  int      tag_thread   [INFLIGHT_DEPTH];
+  int      tag_position [INFLIGHT_DEPTH];
+  int      tag_expected [INFLIGHT_DEPTH];
+  int      tag_attempt  [INFLIGHT_DEPTH];
+
+  int      logical [int];     // value by address in acceptance order
+  int      device  [int];     // value by address in command order
+  int      played  [$];       // addresses and ops as the device saw them, for order checks
+  string   play_log [$];
+
+  function automatic int address_of(input burst_s b);
+    return (b.bank << 24) | (b.row << 8) | b.col;
+  endfunction
+
+  task automatic fail(input string why);
+    $display("TEST FAILED: %s (cycle %0d)", why, cycle);
+    errors++;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register bus
+  // --------------------------------------------------------------------------
+  task automatic reg_write(input logic [15:0] offset, input logic [31:0] value);
+    int waited;
+    @(negedge clk);
+    reg_req = '{req: 1'b1, write: 1'b1, addr: BASE + REG_ADDR_BITS'(offset), wdata: value};
+    @(negedge clk);
+    reg_req.req = 1'b0;
+    waited = 0;
+    while (!reg_rsp.ack && waited < 16) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 16 && !reg_rsp.ack)
+      fail($sformatf("no ack for write to %h", offset));
+  endtask
+
+  task automatic reg_read(input logic [15:0] offset, output logic [31:0] value);
+    int waited;
+    @(negedge clk);
+    reg_req = '{req: 1'b1, write: 1'b0, addr: BASE + REG_ADDR_BITS'(offset), wdata: '0};
+    #1;
+    waited = 0;
+    @(posedge clk);
+    #1;
+    reg_req.req = 1'b0;
+    while (!reg_rsp.ack && waited < 16) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    value = reg_rsp.rdata;
+    if (!reg_rsp.ack)
+      fail($sformatf("no ack for read of %h", offset));
+    @(negedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Thread stand-ins
+  // --------------------------------------------------------------------------
+  // Each thread offers its next burst, and drops req_valid for the three
+  // cycles after an acceptance as a pattern thread does.
+  always_comb begin
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      req_valid[t]   = running[t] && (plan[t].size() > taken[t]) && (holdoff[t] == 0);
+      thread_busy[t] = running[t] && (plan[t].size() > taken[t] || holdoff[t] != 0);
+      if (plan[t].size() > taken[t])
+        req[t] = '{write: plan[t][taken[t]].write,
+                   bank:  4'(plan[t][taken[t]].bank),
+                   row:   14'(plan[t][taken[t]].row),
+                   col:   7'(plan[t][taken[t]].col)};
+      else
+        req[t] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      if (holdoff[t] != 0)
+        holdoff[t] <= holdoff[t] - 1;
+      if (thread_start[t])
+        running[t] <= 1'b1;
+      if (thread_flush)
+        running[t] <= 1'b0;
+      if (req_valid[t] && req_ready[t]) begin
+        taken[t]   <= taken[t] + 1;
+        holdoff[t] <= 3;
+      end
+    end
+  end
+
+  // Acceptance: logical order and the data the check path would write
+  typedef struct {
+    longint at;
+    int     index;
+    int     word;
+    int     value;
+  } buffer_write_s;
+
+  buffer_write_s buffer_writes [$];
+
+  always @(posedge clk) begin
+    if ((req_ready & req_valid) != '0) begin
+      int t, index;
+      burst_s b;
+      t = 0;
+      for (int k = 0; k < NUM_THREADS; k++)
+        if (req_ready[k] && req_valid[k])
+          t = k;
+      b = plan[t][taken[t]];
+      if (!issue_valid || issue_evt.replay)
+        fail("acceptance without an issue event");
+      index = int'(issue_evt.tag[TAG_INDEX_BITS-1:0]);
+      tag_burst[index]    = b;
+      tag_thread[index]   = t;
+      tag_position[index] = taken[t];
+      tag_attempt[index]  = 0;
+      if (b.write) begin
+        logical[address_of(b)] = b.value;
+        for (int w = 0; w < 5; w++)
+          buffer_writes.push_back('{at: cycle + 2 + w, index: index, word: w, value: b.value});
+      end else begin
+        tag_expected[index] = logical.exists(address_of(b)) ? logical[address_of(b)] : 0;
+      end
+    end
+  end
+
+  function automatic word_t data_token(input int value, input int index, input int word);
+    return {4'h5, 4'(word), 8'(index), 16'(value)};
+  endfunction
+
+  always @(negedge clk) begin
+    wb_valid = 1'b0;
+    if (buffer_writes.size() != 0 && buffer_writes[0].at <= cycle) begin
+      buffer_write_s w;
+      w = buffer_writes.pop_front();
+      wb_valid = 1'b1;
+      wb_index = TAG_INDEX_BITS'(w.index);
+      wb_word  = 3'(w.word);
+      if (w.word == 4)
+        wb_data = {32'hEDC0_0000, data_token(w.value, w.index, 8)};
+      else
+        wb_data = {data_token(w.value, w.index, 2 * w.word + 1), data_token(w.value, w.index, 2 * w.word)};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Device rule checker
+  // --------------------------------------------------------------------------
+  longint last_act   [16];
+  longint last_pre   [16];
+  longint last_rd    [16];
+  longint last_wr    [16];
+  longint last_refpb [16];
+  bit     open       [16];
+  int     open_row   [16];
+  longint group_act  [4];
+  longint group_col  [4];
+  longint group_wr   [4];
+  longint any_act, any_col, any_rd, any_wr, last_refab, last_mrs;
+  longint acts [$];
+  int     refreshes;
+  int     violations;
+
+  task automatic rule(input bit ok, input string what, input longint at);
+    if (!ok) begin
+      violations++;
+      if (violations <= 10)
+        fail($sformatf("device rule %s broken at tCK %0d", what, at));
+    end
+  endtask
+
+  task automatic device_reset();
+    for (int b = 0; b < 16; b++) begin
+      last_act[b] = -100000; last_pre[b] = -100000; last_rd[b] = -100000;
+      last_wr[b]  = -100000; last_refpb[b] = -100000; open[b] = 1'b0;
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_act[g] = -100000; group_col[g] = -100000; group_wr[g] = -100000;
+    end
+    any_act = -100000; any_col = -100000; any_rd = -100000; any_wr = -100000;
+    last_refab = -100000; last_mrs = -100000;
+    acts.delete();
+  endtask
+
+  task automatic precharge_rules(input int b, input longint t);
+    rule(t >= last_act[b] + TRAS, "tRAS", t);
+    rule(t >= last_rd[b] + TRTP, "tRTP", t);
+    rule(t >= last_wr[b] + WL + 4 + TWR, "tWR", t);
+  endtask
+
+  task automatic play(input word_t w, input longint t, input longint slot, output int column_index);
+    op_t op;
+    int  b, g;
+    op = op_t'(w[27:24]);
+    b  = int'(w[19:16]);
+    g  = b >> 2;
+    column_index = -1;
+    rule(t >= last_mrs + TMRD, "tMRD", t);
+    case (op)
+      OP_ACT: begin
+        rule(!open[b], "ACT to an open bank", t);
+        rule(t >= last_pre[b] + TRP, "tRP", t);
+        rule(t >= last_act[b] + TRC, "tRC", t);
+        rule(t >= group_act[g] + TRRD_L, "tRRD_L", t);
+        rule(t >= any_act + TRRD_S, "tRRD_S", t);
+        rule(acts.size() < 4 || t >= acts[acts.size() - 4] + TFAW, "tFAW", t);
+        rule(t >= last_refab + TRFC_AB, "tRFCab", t);
+        rule(t >= last_refpb[b] + TRFC_PB, "tRFCpb", t);
+        open[b] = 1'b1; open_row[b] = int'(w[15:2]);
+        last_act[b] = t; group_act[g] = t; any_act = t; acts.push_back(t);
+      end
+      OP_RD, OP_WR: begin
+        int index;
+        index = int'(w[15:9]) & (INFLIGHT_DEPTH - 1);
+        column_index = index;
+        rule(open[b] && open_row[b] == tag_burst[index].row && b == tag_burst[index].bank,
+             "column command to a closed or wrong row", t);
+        rule(t >= group_col[g] + TCCD_L, "tCCD_L", t);
+        rule(t >= any_col + TCCD_S, "tCCD_S", t);
+        if (op == OP_RD) begin
+          rule(t >= last_act[b] + TRCD_RD, "tRCD_RD", t);
+          rule(t >= group_wr[g] + WL + 4 + TWTR_L, "tWTR_L", t);
+          rule(t >= any_wr + WL + 4 + TWTR_S, "tWTR_S", t);
+          last_rd[b] = t; any_rd = t;
+        end else begin
+          rule(t >= last_act[b] + TRCD_WR, "tRCD_WR", t);
+          rule(t >= any_rd + TRTW, "read to write", t);
+          last_wr[b] = t; group_wr[g] = t; any_wr = t;
+        end
+        group_col[g] = t; any_col = t;
+      end
+      OP_PRE: begin
+        rule(open[b], "PRE to a closed bank", t);
+        precharge_rules(b, t);
+        open[b] = 1'b0; last_pre[b] = t;
+      end
+      OP_PREA: begin
+        for (int k = 0; k < 16; k++)
+          if (open[k]) begin
+            precharge_rules(k, t);
+            open[k] = 1'b0;
+            last_pre[k] = t;
+          end
+      end
+      OP_REFAB: begin
+        for (int k = 0; k < 16; k++) begin
+          rule(!open[k], "REFab with an open bank", t);
+          rule(t >= last_pre[k] + TRP, "tRP before REFab", t);
+          rule(t >= last_act[k] + TRC, "tRC before REFab", t);
+        end
+        rule(t >= last_refab + TRFC_AB, "tRFCab", t);
+        last_refab = t;
+        refreshes++;
+      end
+      OP_MRS: begin
+        for (int k = 0; k < 16; k++)
+          rule(!open[k], "MRS with an open bank", t);
+        last_mrs = t;
+      end
+      default: rule(1'b0, "unknown command", t);
+    endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Transmit link and ASIC stand-in
+  // --------------------------------------------------------------------------
+  typedef struct {
+    longint at;
+    int     index;
+    bit     write;
+    bit     edc_fail;
+    bit     data_fail;
+  } return_s;
+
+  typedef struct {
+    int index;
+    int value;
+  } reservation_s;
+
+  return_s      returns [$];
+  reservation_s reserved [longint];
+  int           reserved_word [longint];
+  longint       slot_count;
+  slot_t        last_stamp;
+  bit           stamp_seen;
+  bit           drop_returns;
+  bit           wrong_tag_once;
+  int           commands_seen;
+  int           idle_words;
+  int           data_words;
+
+  task automatic take_word(input word_t w, input longint slot);
+    if (reserved.exists(slot)) begin
+      reservation_s r;
+      int           word;
+      r    = reserved[slot];
+      word = reserved_word[slot];
+      if (w != data_token(r.value, r.index, word))
+        fail($sformatf("slot %0d holds %h, expected data word %0d of tag %0d", slot, w, word, r.index));
+      reserved.delete(slot);
+      reserved_word.delete(slot);
+      data_words++;
+    end else if (w == IDLE_WORD) begin
+      idle_words++;
+    end else if (cmd_word_ok(w)) begin
+      longint t;
+      int     index;
+      op_t    op;
+      t  = slot * TPS + longint'(w[23:20]);
+      op = op_t'(w[27:24]);
+      commands_seen++;
+      play(w, t, slot, index);
+      if (index >= 0) begin
+        burst_s b;
+        return_s r;
+        int address;
+        b       = tag_burst[index];
+        address = address_of(b);
+        tag_attempt[index]++;
+        r = '{at: cycle + ROUND_TRIP, index: index, write: (op == OP_WR), edc_fail: 1'b0, data_fail: 1'b0};
+        foreach (faults[f])
+          if (faults[f].thread == tag_thread[index] && faults[f].position == tag_position[index]
+              && faults[f].attempt == tag_attempt[index])
+            r.edc_fail = 1'b1;
+        play_log.push_back($sformatf("%s t%0d.%0d a%0d", op == OP_WR ? "W" : "R",
+                                     tag_thread[index], tag_position[index], tag_attempt[index]));
+        if (op == OP_WR) begin
+          if ((op == OP_WR) != b.write)
+            fail("write command for a read burst");
+          device[address] = r.edc_fail ? -1 : b.value;
+          for (int d = 0; d < 9; d++) begin
+            reserved[slot + K + d]      = '{index: index, value: b.value};
+            reserved_word[slot + K + d] = d;
+          end
+        end else begin
+          int held;
+          held        = device.exists(address) ? device[address] : 0;
+          r.data_fail = (held != tag_expected[index]);
+        end
+        returns.push_back(r);
+      end
+    end else begin
+      fail($sformatf("slot %0d holds %h, neither data, command nor idle", slot, w));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (tx_push) begin
+      if (!stamp_seen) begin
+        slot_count = longint'(tx_entry.stamp);
+        stamp_seen = 1'b1;
+      end else begin
+        slot_count = slot_count + longint'(slot_t'(tx_entry.stamp - last_stamp));
+      end
+      last_stamp = tx_entry.stamp;
+      take_word(tx_entry.word0, slot_count);
+      if (tx_entry.two)
+        take_word(tx_entry.word1, slot_count + 1);
+    end
+  end
+
+  // Results return in issue order
+  always @(negedge clk) begin
+    result_valid = 1'b0;
+    result       = '0;
+    if (returns.size() != 0 && returns[0].at <= cycle) begin
+      return_s r;
+      r = returns.pop_front();
+      if (!drop_returns) begin
+        result_valid      = 1'b1;
+        result.tag        = {dut.generation, TAG_INDEX_BITS'(r.index)};
+        result.write      = r.write;
+        result.edc_fail   = r.edc_fail;
+        result.data_fail  = r.data_fail;
+        if (wrong_tag_once) begin
+          result.tag[0]  = ~result.tag[0];
+          wrong_tag_once = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Records
+  always @(posedge clk) begin
+    if (log_valid && log_ready) begin
+      int index;
+      index = int'(log_req.tag[TAG_INDEX_BITS-1:0]);
+      if (log_req.kind == REC_ABORT)
+        records.push_back('{kind: log_req.kind, thread: -1, position: int'(log_req.flags), attempts: 0});
+      else
+        records.push_back('{kind: log_req.kind, thread: int'(log_req.thread),
+                            position: tag_position[index], attempts: int'(log_req.attempts)});
+    end
+  end
+
+  // Retry control decides each result two cycles after it arrives, and the
+  // scheduler sees the decision one cycle later. With the check path's four
+  // cycles in front that is 7 of the D_EDC bound of 8.
+  logic [1:0] result_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      result_q <= '0;
+    else
+      result_q <= {result_q[0], result_valid && return_enable && !flush};
+    if (rst_n && result_q[1] && !decided && !flush)
+      fail("result without a decision two cycles later");
+    if (rst_n && decided && !result_q[1])
+      fail("decision without a result two cycles before");
+  end
+
+  // --------------------------------------------------------------------------
+  // Scenario tasks
+  // --------------------------------------------------------------------------
+  task automatic configure();
+    reg_write(REG_OFS_SCHED + 16'h00, TPS);
+    reg_write(REG_OFS_SCHED + 16'h01, K);
+    reg_write(REG_OFS_SCHED + 16'h10, WL);
+    reg_write(REG_OFS_SCHED + 16'h11, TRCD_RD);
+    reg_write(REG_OFS_SCHED + 16'h12, TRCD_WR);
+    reg_write(REG_OFS_SCHED + 16'h13, TRP);
+    reg_write(REG_OFS_SCHED + 16'h14, TRAS);
+    reg_write(REG_OFS_SCHED + 16'h15, TRC);
+    reg_write(REG_OFS_SCHED + 16'h16, TRRD_L);
+    reg_write(REG_OFS_SCHED + 16'h17, TRRD_S);
+    reg_write(REG_OFS_SCHED + 16'h18, TFAW);
+    reg_write(REG_OFS_SCHED + 16'h19, TCCD_L);
+    reg_write(REG_OFS_SCHED + 16'h1A, TCCD_S);
+    reg_write(REG_OFS_SCHED + 16'h1B, TWTR_L);
+    reg_write(REG_OFS_SCHED + 16'h1C, TWTR_S);
+    reg_write(REG_OFS_SCHED + 16'h1D, TRTW);
+    reg_write(REG_OFS_SCHED + 16'h1E, TRTP);
+    reg_write(REG_OFS_SCHED + 16'h1F, TWR);
+    reg_write(REG_OFS_SCHED + 16'h20, TRFC_AB);
+    reg_write(REG_OFS_SCHED + 16'h21, TRFC_PB);
+    reg_write(REG_OFS_SCHED + 16'h22, TMRD);
+    reg_write(REG_OFS_SCHED + 16'h23, TREFI);
+  endtask
+
+  task automatic wait_state(input int state, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (int'(dut.channel_ctrl.state) != state && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (int'(dut.channel_ctrl.state) != state)
+      fail($sformatf("%s: channel state %0d, expected %0d", what, dut.channel_ctrl.state, state));
+  endtask
+
+  task automatic start_threads(input logic [7:0] mask);
+    for (int t = 0; t < NUM_THREADS; t++)
+      taken[t] = 0;
+    reg_write(REG_OFS_CHAN + 16'h02, 32'(mask));
+    reg_write(REG_OFS_CHAN + 16'h00, 32'h1);
+  endtask
+
+  task automatic run_to_idle(input int limit);
+    wait_state(3, limit, "drain");
+    wait_state(1, limit, "idle");
+    repeat (20) @(posedge clk);
+  endtask
+
+  function automatic burst_s burst(input bit write, input int bank, input int row, input int col, input int value);
+    return '{write: write, bank: bank, row: row, col: col, value: value};
+  endfunction
+
+  task automatic expect_records(input record_s want [$]);
+    if (records.size() != want.size()) begin
+      fail($sformatf("%0d records, expected %0d", records.size(), want.size()));
+      foreach (records[i])
+        $display("  record %s thread %0d position %0d attempts %0d",
+                 records[i].kind.name(), records[i].thread, records[i].position, records[i].attempts);
+      return;
+    end
+    foreach (want[i])
+      if (records[i].kind != want[i].kind || records[i].thread != want[i].thread
+          || records[i].position != want[i].position || records[i].attempts != want[i].attempts)
+        fail($sformatf("record %0d is %s t%0d.%0d attempts %0d, expected %s t%0d.%0d attempts %0d", i,
+                       records[i].kind.name(), records[i].thread, records[i].position, records[i].attempts,
+                       want[i].kind.name(), want[i].thread, want[i].position, want[i].attempts));
+  endtask
+
+  task automatic expect_counter(input logic [15:0] offset, input int want, input string what);
+    logic [31:0] value;
+    reg_read(REG_OFS_CHAN + offset, value);
+    if (int'(value) != want)
+      fail($sformatf("%s counter %0d, expected %0d", what, value, want));
+  endtask
+
+  task automatic expect_order(input string want [$]);
+    int at;
+    at = 0;
+    foreach (want[i]) begin
+      while (at < play_log.size() && play_log[at] != want[i])
+        at++;
+      if (at >= play_log.size()) begin
+        fail($sformatf("device order lacks %s in place", want[i]));
+        foreach (play_log[k])
+          $display("  played %s", play_log[k]);
+        return;
+      end
+      at++;
+    end
+  endtask
+
+  task automatic expect_device(input burst_s b, input int value);
+    int held;
+    held = device.exists(address_of(b)) ? device[address_of(b)] : 0;
+    if (held != value)
+      fail($sformatf("device holds %0d at bank %0d row %0d col %0d, expected %0d", held, b.bank, b.row, b.col, value));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scenarios
+  // --------------------------------------------------------------------------
+  task automatic traffic();
+    int total, reads, writes;
+    logic [31:0] value;
+    total = 0; reads = 0; writes = 0;
+    // Eight threads over few addresses, so bursts meet on addresses and banks
+    for (int t = 0; t < NUM_THREADS; t++)
+      for (int n = 0; n < 50; n++) begin
+        bit w;
+        w = ($urandom_range(0, 1) == 1);
+        plan[t].push_back(burst(w, $urandom_range(0, 15), $urandom_range(0, 3),
+                                   $urandom_range(0, 3), t * 1000 + n + 1));
+        total++;
+        if (w) writes++; else reads++;
+      end
+    start_threads(8'hFF);
+    run_to_idle(200000);
+    expect_records('{});
+    expect_counter(16'h08, total, "issued");
+    expect_counter(16'h09, reads, "reads");
+    expect_counter(16'h0A, writes, "writes");
+    expect_counter(16'h0B, 0, "retries");
+    if (refreshes == 0)
+      fail("no refresh in the run");
+    if (data_words != 9 * writes)
+      fail($sformatf("%0d data words for %0d writes", data_words, writes));
+    $display("traffic: %0d bursts, %0d commands, %0d refreshes", total, commands_seen, refreshes);
+  endtask
+
+  // March element (r0, w1) with an EDC error on the read
+  task automatic read_retry();
+    plan[0].push_back(burst(0, 3, 5, 9, 0));
+    plan[0].push_back(burst(1, 3, 5, 9, 11));
+    faults.push_back('{thread: 0, position: 0, attempt: 1, write: 0});
+    start_threads(8'h01);
+    run_to_idle(50000);
+    expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
+    expect_order('{"R t0.0 a1", "R t0.0 a2", "W t0.1 a1"});
+    expect_device(burst(0, 3, 5, 9, 0), 11);
+  endtask
+
+  // (w, w, r) with a write error on the first write
+  task automatic write_group();
+    plan[0].push_back(burst(1, 2, 7, 4, 21));
+    plan[0].push_back(burst(1, 2, 7, 4, 22));
+    plan[0].push_back(burst(0, 2, 7, 4, 0));
+    faults.push_back('{thread: 0, position: 0, attempt: 1, write: 1});
+    start_threads(8'h01);
+    run_to_idle(50000);
+    expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
+    expect_order('{"W t0.0 a1", "W t0.1 a1", "R t0.2 a1", "W t0.0 a2", "W t0.1 a2", "R t0.2 a2"});
+    expect_device(burst(0, 2, 7, 4, 0), 22);
+  endtask
+
+  // The younger read of a failing write also fails on its superseded attempt
+  task automatic superseded();
+    plan[0].push_back(burst(1, 6, 3, 1, 41));
+    plan[0].push_back(burst(0, 6, 3, 1, 0));
+    faults.push_back('{thread: 0, position: 0, attempt: 1, write: 1});
+    faults.push_back('{thread: 0, position: 1, attempt: 1, write: 0});
+    start_threads(8'h01);
+    run_to_idle(50000);
+    expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
+    expect_order('{"W t0.0 a1", "R t0.1 a1", "W t0.0 a2", "R t0.1 a2"});
+    expect_counter(16'h0B, 2, "retries");
+    expect_counter(16'h0D, 1, "passes on retry");
+  endtask
+
+  // A read that fails on every attempt, limit 2
+  task automatic retry_limit();
+    reg_write(REG_OFS_REPLAY + 16'h00, 2);
+    plan[1].push_back(burst(0, 9, 1, 1, 0));
+    for (int a = 1; a <= 3; a++)
+      faults.push_back('{thread: 1, position: 0, attempt: a, write: 0});
+    start_threads(8'h02);
+    run_to_idle(50000);
+    expect_records('{'{kind: REC_FAIL_HARD, thread: 1, position: 0, attempts: 3}});
+    expect_counter(16'h0B, 2, "retries");
+    expect_counter(16'h0C, 1, "hard fails");
+  endtask
+
+  // A write fails, and another thread asks for its address after the failure
+  // is known but before the replay has issued.
+  task automatic hold_during_replay();
+    plan[0].push_back(burst(1, 4, 2, 2, 31));
+    for (int n = 0; n < 30; n++)
+      plan[1].push_back(burst(0, 5 + n % 8, 0, n, 0));
+    plan[1].push_back(burst(0, 4, 2, 2, 0));
+    faults.push_back('{thread: 0, position: 0, attempt: 1, write: 1});
+    start_threads(8'h03);
+    run_to_idle(50000);
+    expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
+    expect_order('{"W t0.0 a1", "W t0.0 a2", "R t1.30 a1"});
+    expect_device(burst(1, 4, 2, 2, 0), 31);
+  endtask
+
+  // The ASIC stops answering, so the oldest burst times out
+  task automatic timeout_abort();
+    logic [31:0] status;
+    for (int n = 0; n < 20; n++)
+      plan[2].push_back(burst(n % 2, n % 16, 1, 3, n + 1));
+    start_threads(8'h04);
+    repeat (150) @(posedge clk);
+    drop_returns = 1'b1;
+    wait_state(5, 5000, "abort on timeout");
+    drop_returns = 1'b0;
+    repeat (5) @(posedge clk);
+    if (records.size() != 1 || records[0].kind != REC_ABORT || !records[0].position[FLAG_TIMEOUT])
+      fail("no abort record with the timeout flag");
+    if (!aborted)
+      fail("aborted status not set");
+    wait_state(1, 5000, "recovery to idle");
+    reg_read(REG_OFS_CHAN + 16'h01, status);
+    if (!status[FLAG_TIMEOUT + 16])
+      fail("status lacks the timeout cause");
+    // Returns of the aborted bursts that arrive now are dropped
+    records.delete();
+    returns.delete();
+    device.delete();
+    logical.delete();
+    device_reset();
+    plan[2].delete();
+    plan[3].push_back(burst(1, 1, 1, 1, 5));
+    plan[3].push_back(burst(0, 1, 1, 1, 0));
+    start_threads(8'h08);
+    run_to_idle(50000);
+    expect_records('{});
+    expect_counter(16'h0F, 1, "aborts");
+  endtask
+
+  // A return with a tag out of issue order aborts the channel
+  task automatic order_abort();
+    for (int n = 0; n < 6; n++)
+      plan[0].push_back(burst(0, n, 1, 1, 0));
+    wrong_tag_once = 1'b1;
+    start_threads(8'h01);
+    wait_state(5, 20000, "abort on a tag out of order");
+    repeat (5) @(posedge clk);
+    if (records.size() != 1 || records[0].kind != REC_ABORT || !records[0].position[FLAG_ALIGN])
+      fail("no abort record with the alignment flag");
+  endtask
+
+  // The forwarded clock stops in mid-traffic, and a register is read in the
+  // first cycle after an engine reset.
+  task automatic clock_abort_and_reset();
+    logic [31:0] value;
+    for (int n = 0; n < 30; n++)
+      plan[5].push_back(burst(n % 2, n % 8, 2, 2, n + 1));
+    start_threads(8'h20);
+    repeat (200) @(posedge clk);
+    clock_lost = 1'b1;
+    link_up    = 1'b0;
+    wait_state(5, 100, "abort on clock loss");
+    clock_lost = 1'b0;
+    repeat (5) @(posedge clk);
+    if (records.size() != 1 || records[0].kind != REC_ABORT || !records[0].position[FLAG_CLOCK])
+      fail("no abort record with the clock flag");
+    if (tx_push)
+      fail("words pushed after the abort");
+    link_up = 1'b1;
+    wait_state(1, 5000, "recovery to idle");
+
+    // Engine reset in mid-traffic
+    records.delete();
+    plan[5].delete();
+    for (int n = 0; n < 30; n++)
+      plan[6].push_back(burst(n % 2, n % 8, 3, 3, n + 100));
+    start_threads(8'h40);
+    repeat (150) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    running[6] = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_req = '{req: 1'b1, write: 1'b0, addr: BASE + REG_ADDR_BITS'(REG_OFS_SCHED), wdata: '0};
+    @(negedge clk);
+    reg_req.req = 1'b0;
+    if (!reg_rsp.ack || reg_rsp.rdata != 32'd8)
+      fail("register read in the first cycle after reset not answered");
+    if (tx_push)
+      fail("words pushed right after reset");
+    // Returns of bursts issued before the reset keep arriving, with tags
+    // that the new test reuses, and the quiet period must drop them.
+    stamp_seen = 1'b0;
+    device_reset();
+    device.delete();
+    logical.delete();
+    wait_state(1, 5000, "quiet period after reset");
+    configure();
+    plan[6].delete();
+    plan[7].push_back(burst(1, 2, 2, 2, 77));
+    plan[7].push_back(burst(0, 2, 2, 2, 0));
+    start_threads(8'h80);
+    run_to_idle(50000);
+    expect_records('{});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Trace
+  // --------------------------------------------------------------------------
+  bit trace;
+
+  always @(posedge clk) begin
+    if (trace) begin
+      if (issue_valid)
+        $display("%0d issue %s tag %0d replay %0d", cycle, issue_evt.write ? "W" : "R",
+                 issue_evt.tag, issue_evt.replay);
+      if (dut.issue_scheduler.place)
+        $display("%0d place %s bank %0d slot %0d offset %0d step %s", cycle,
+                 dut.issue_scheduler.place_op.name(), dut.issue_scheduler.place_bank,
+                 dut.issue_scheduler.book_slot, dut.issue_scheduler.place_offset,
+                 dut.issue_scheduler.step.name());
+      if (result_valid)
+        $display("%0d result tag %0d edc %0d data %0d", cycle, result.tag, result.edc_fail, result.data_fail);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("case=%s", scenario))
+      scenario = "traffic";
+    trace = $test$plusargs("trace");
+
+    reg_req        = '0;
+    tx_entry_ready = 1'b1;
+    link_up        = 1'b1;
+    clock_lost     = 1'b0;
+    align_lost     = 1'b0;
+    tx_underrun    = 1'b0;
+    tx_ready       = 1'b1;
+    trig_in        = 1'b0;
+    log_ready      = 1'b1;
+    wb_valid       = 1'b0;
+    wb_index       = '0;
+    wb_word        = '0;
+    wb_data        = '0;
+    result_valid   = 1'b0;
+    result         = '0;
+    cycle          = 0;
+    errors         = 0;
+    violations     = 0;
+    refreshes      = 0;
+    stamp_seen     = 1'b0;
+    drop_returns   = 1'b0;
+    wrong_tag_once = 1'b0;
+    commands_seen  = 0;
+    data_words     = 0;
+    idle_words     = 0;
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      taken[t]   = 0;
+      holdoff[t] = 0;
+      running[t] = 1'b0;
+    end
+    device_reset();
+    void'($urandom(7));
+
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    wait_state(1, 2000, "quiet period after reset");
+    configure();
+
+    case (scenario)
+      "traffic":       traffic();
+      "read_retry":    read_retry();
+      "write_group":   write_group();
+      "retry_limit":   retry_limit();
+      "superseded":    superseded();
+      "hold":          hold_during_replay();
+      "timeout":       timeout_abort();
+      "order":         order_abort();
+      "clock_reset":   clock_abort_and_reset();
+      default:         fail($sformatf("unknown case %s", scenario));
+    endcase
+
+    if (violations != 0)
+      fail($sformatf("%0d device rule violations", violations));
+    if (errors == 0)
+      $display("TEST PASSED");
+    else
+      $display("TEST FAILED: %0d errors in case %s", errors, scenario);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("TEST FAILED: simulation time limit");
+    $finish;
+  end
+
+endmodule
