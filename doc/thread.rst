@@ -353,7 +353,9 @@ the reset can be started in the first cycle after the reset ends. Because
 the configuration registers return to their reset values, such a program
 runs with single-pass loops unless they are written again. The start port
 and the register port take requests from the first cycle after the reset
-ends.
+ends. The data bus and the response data become zero on the first
+clock edge in reset, so reset must span at least one clock edge, which the
+reset synchronizer guarantees.
 
 9. Rates
 ========

@@ -92,8 +92,8 @@ module pattern_thread
   logic [30:0]      seed;
   logic [31:0]      fill;
   logic [24:0]      wrap;
-  logic [3:0][24:0] stride;
   logic [3:0][15:0] last;
+  logic             stride_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +102,6 @@ module pattern_thread
       seed        <= SEED_RESET;
       fill        <= '0;
       wrap        <= WRAP_RESET;
-      stride      <= '0;
       last        <= '0;
     end else if (write_setup) begin
       case (access_offset)
@@ -112,16 +111,14 @@ module pattern_thread
         OFS_FILL:  fill        <= access_data;
         OFS_WRAP:  wrap        <= access_data[24:0];
         default: begin
-          if (access_offset[10:3] == OFS_STRIDE0[10:3]) begin
-            if (access_offset[0])
-              last[access_offset[2:1]] <= access_data[15:0];
-            else
-              stride[access_offset[2:1]] <= access_data[24:0];
-          end
+          if (access_offset[10:3] == OFS_STRIDE0[10:3] && access_offset[0])
+            last[access_offset[2:1]] <= access_data[15:0];
         end
       endcase
     end
   end
+
+  assign stride_write = write_setup && access_offset[10:3] == OFS_STRIDE0[10:3] && !access_offset[0];
 
   // --------------------------------------------------------------------------
   // Start and flush
@@ -233,7 +230,9 @@ module pattern_thread
     .descending_in (nest_descending),
     .base_in       (nest_base),
     .step          (nest_step),
-    .stride        (stride),
+    .stride_write  (stride_write),
+    .stride_level  (access_offset[2:1]),
+    .stride_value  (access_data[24:0]),
     .last          (last),
     .wrap          (wrap),
     .group_first   (group_first),
@@ -249,7 +248,7 @@ module pattern_thread
   // --------------------------------------------------------------------------
   logic        slot_free;
   logic [1:0]  slot;
-  logic        word_write;
+  logic [1:0]  word_write;
   logic [3:0]  word_address;
   logic [63:0] word_data;
   logic        word_last;
@@ -303,16 +302,77 @@ module pattern_thread
   // --------------------------------------------------------------------------
   // Burst counter
   // --------------------------------------------------------------------------
+  // The counter has no reset. A start clears it before it counts, and it
+  // reads as zero until the first start after reset.
   logic [31:0] bursts;
+  logic        started;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      bursts <= '0;
-    else if (start_event)
+  always_ff @(posedge clk) begin
+    if (start_event)
       bursts <= '0;
     else if (accept)
       bursts <= bursts + 32'd1;
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      started <= 1'b0;
+    else if (start_event)
+      started <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Setting readback
+  // --------------------------------------------------------------------------
+  // Offsets 0x000 to 0x00F are written only while idle, so a copy of every
+  // write is kept in LUT RAM for the host to read back. An offset not written
+  // since reset reads its reset value, and the field mask is applied here.
+  (* ram_style = "distributed" *)
+  logic [31:0] setting_table [16];
+  logic [15:0] setting_written;
+  logic        setting_area;
+  logic [31:0] setting_mask;
+  logic [31:0] setting_reset;
+  logic [31:0] setting_data;
+
+  assign setting_area = (access_offset[10:4] == 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (write_setup && setting_area)
+      setting_table[access_offset[3:0]] <= access_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      setting_written <= '0;
+    else if (write_setup && setting_area)
+      setting_written[access_offset[3:0]] <= 1'b1;
+  end
+
+  always_comb begin
+    setting_mask  = '0;
+    setting_reset = '0;
+    case (access_offset[3:0])
+      OFS_ENTRY[3:0]: setting_mask = 32'h0000_01FF;
+      OFS_MODE[3:0]:  setting_mask = 32'h0000_0001;
+      OFS_SEED[3:0]: begin
+        setting_mask  = {1'b0, SEED_RESET};
+        setting_reset = {1'b0, SEED_RESET};
+      end
+      OFS_FILL[3:0]:  setting_mask = 32'hFFFF_FFFF;
+      OFS_WRAP[3:0]: begin
+        setting_mask  = {7'd0, WRAP_RESET};
+        setting_reset = {7'd0, WRAP_RESET};
+      end
+      4'h8, 4'hA, 4'hC, 4'hE: setting_mask = 32'h01FF_FFFF;
+      4'h9, 4'hB, 4'hD, 4'hF: setting_mask = 32'h0000_FFFF;
+      default: ;
+    endcase
+  end
+
+  assign setting_data = setting_written[access_offset[3:0]]
+                        ? setting_table[access_offset[3:0]] & setting_mask
+                        : setting_reset;
 
   // --------------------------------------------------------------------------
   // Read response
@@ -326,28 +386,16 @@ module pattern_thread
   logic        respond_pattern;
 
   always_comb begin
-    register_data = '0;
+    register_data = setting_area ? setting_data : 32'd0;
     case (access_offset)
       OFS_STATUS:  register_data = {7'd0, pc, 13'd0, fault, done, busy};
-      OFS_ENTRY:   register_data = {23'd0, entry};
-      OFS_MODE:    register_data = {31'd0, group_first};
-      OFS_SEED:    register_data = {1'b0, seed};
-      OFS_FILL:    register_data = fill;
-      OFS_WRAP:    register_data = {7'd0, wrap};
-      OFS_BURSTS:  register_data = bursts;
-      OFS_INDEX01: register_data = {index[1], index[0]};
-      OFS_INDEX23: register_data = {index[3], index[2]};
-      OFS_REPEAT:  register_data = {repeat_count[1], repeat_count[0]};
+      OFS_BURSTS:  register_data = started ? bursts : 32'd0;
+      OFS_INDEX01: register_data = started ? {index[1], index[0]} : 32'd0;
+      OFS_INDEX23: register_data = started ? {index[3], index[2]} : 32'd0;
+      OFS_REPEAT:  register_data = started ? {repeat_count[1], repeat_count[0]} : 32'd0;
       OFS_ORIGIN:  register_data = {descending, 6'd0, base};
-      OFS_POINTER: register_data = {23'd0, pointer};
-      default: begin
-        if (access_offset[10:3] == OFS_STRIDE0[10:3]) begin
-          if (access_offset[0])
-            register_data = {16'd0, last[access_offset[2:1]]};
-          else
-            register_data = {7'd0, stride[access_offset[2:1]]};
-        end
-      end
+      OFS_POINTER: register_data = started ? {23'd0, pointer} : 32'd0;
+      default: ;
     endcase
   end
 
@@ -356,13 +404,20 @@ module pattern_thread
       respond           <= 1'b0;
       respond_microcode <= 1'b0;
       respond_pattern   <= 1'b0;
-      register_held     <= '0;
     end else begin
       respond           <= access;
       respond_microcode <= ram_read_granted && access_offset[10:9] == AREA_MICROCODE;
       respond_pattern   <= ram_read_granted && access_offset[10:9] == AREA_PATTERN;
-      register_held     <= (read_any && !ram_area) ? register_data : 32'd0;
     end
+  end
+
+  // No reset here either. The value clears on every cycle without a register
+  // read, which includes every cycle in reset.
+  always_ff @(posedge clk) begin
+    if (!(read_any && !ram_area))
+      register_held <= '0;
+    else
+      register_held <= register_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,7 +13,9 @@ module thread_address (
   input  logic [24:0]         base_in,
   input  logic                step,
 
-  input  logic [3:0][24:0]    stride,
+  input  logic                stride_write,
+  input  logic [1:0]          stride_level,
+  input  logic [24:0]         stride_value,
   input  logic [3:0][15:0]    last,
   input  logic [24:0]         wrap,
   input  logic                group_first,
@@ -28,53 +30,59 @@ module thread_address (
   // --------------------------------------------------------------------------
   // Field arithmetic
   // --------------------------------------------------------------------------
-  // Packing {bank[24:21], row[20:7], col[6:0]}. Carries stop at field edges.
+  // Packing {bank[24:21], row[20:7], col[6:0]}. Carries stop at field edges,
+  // and the carry-in enters every field, so a - b is a + ~b + 1.
 
-  function automatic logic [24:0] field_add(input logic [24:0] a, input logic [24:0] b);
-    return {a[24:21] + b[24:21], a[20:7] + b[20:7], a[6:0] + b[6:0]};
-  endfunction
-
-  function automatic logic [24:0] field_sub(input logic [24:0] a, input logic [24:0] b);
-    return {a[24:21] - b[24:21], a[20:7] - b[20:7], a[6:0] - b[6:0]};
+  function automatic logic [24:0] field_add(input logic [24:0] a, input logic [24:0] b,
+                                            input logic carry);
+    return {a[24:21] + b[24:21] + {3'd0, carry},
+            a[20:7]  + b[20:7]  + {13'd0, carry},
+            a[6:0]   + b[6:0]   + {6'd0, carry}};
   endfunction
 
   // --------------------------------------------------------------------------
-  // Loop indices and partial offsets
+  // Strides
   // --------------------------------------------------------------------------
-  logic [3:0][24:0] partial;
-  logic [3:0]       at_last;
-  logic [3:0]       carry;
+  // A level whose stride was never written since reset reads as zero.
+  (* ram_style = "distributed" *)
+  logic [24:0] stride_table [4];
+  logic [3:0]  stride_set;
 
-  assign complete = &at_last;
-
-  assign carry = {&at_last[2:0], &at_last[1:0], at_last[0], 1'b1};
+  always_ff @(posedge clk) begin
+    if (stride_write)
+      stride_table[stride_level] <= stride_value;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      index      <= '0;
-      partial    <= '0;
-      base       <= '0;
-      descending <= 1'b0;
-    end else if (init || load) begin
-      index      <= '0;
-      partial    <= '0;
-      base       <= init ? 25'd0 : base_in;
-      descending <= init ? 1'b0  : descending_in;
-    end else if (step) begin
-      for (int l = 0; l < 4; l++) begin
-        if (carry[l] && at_last[l]) begin
-          index[l]   <= '0;
-          partial[l] <= '0;
-        end else if (carry[l]) begin
-          index[l]   <= index[l] + 16'd1;
-          partial[l] <= field_add(partial[l], stride[l]);
-        end
-      end
+    if (!rst_n)
+      stride_set <= '0;
+    else if (stride_write)
+      stride_set[stride_level] <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Loop indices
+  // --------------------------------------------------------------------------
+  logic [3:0] at_last;
+  logic [3:0] carry;
+
+  assign complete = &at_last;
+  assign carry    = {&at_last[2:0], &at_last[1:0], at_last[0], 1'b1};
+
+  // The indices have no reset. Init clears them before any use, and the
+  // register block reads them as zero until the first start, so every clear
+  // maps onto the flops' synchronous reset.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (init || load || (step && carry[l] && at_last[l]))
+        index[l] <= '0;
+      else if (step && carry[l])
+        index[l] <= index[l] + 16'd1;
     end
   end
 
   // Registered compare. The sequencer executes at most one instruction every
-  // three cycles, so the flags are current before the next step.
+  // three cycles, so the flags are current one cycle before the next step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       at_last <= '0;
@@ -84,20 +92,86 @@ module thread_address (
   end
 
   // --------------------------------------------------------------------------
+  // Partial counts
+  // --------------------------------------------------------------------------
+  // Level l stands for B +/- (i_l*STRIDE_l + ... + i_3*STRIDE_3), so a step
+  // at level c adds one stride to level c, and every level below it takes
+  // the same value. The values sit in LUT RAM, word 4 holding the base, and
+  // level l reads the word that alias[l] names, which replaces the copy to
+  // the lower levels.
+  (* ram_style = "distributed" *)
+  logic [24:0]      partial_table [8];
+  logic [3:0][2:0]  alias_word;
+  logic [2:0]       carry_level;
+  logic [2:0]       read_word;
+  logic [24:0]      stride_used;
+  logic [24:0]      sum;
+  logic [24:0]      write_value;
+  logic [2:0]       write_word;
+  logic             write_enable;
+
+  always_comb begin
+    carry_level = 3'd4;
+    for (int l = 3; l >= 0; l--)
+      if (!at_last[l])
+        carry_level = 3'(l);
+  end
+
+  assign read_word = carry_level[2] ? 3'd4 : alias_word[carry_level[1:0]];
+
+  always_comb begin
+    stride_used = '0;
+    if (!carry_level[2] && stride_set[carry_level[1:0]])
+      stride_used = stride_table[carry_level[1:0]];
+  end
+
+  // The sum is taken every cycle and is valid from the second cycle after a
+  // step or load, in time for the next step one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sum <= '0;
+    else
+      sum <= field_add(partial_table[read_word], stride_used ^ {25{descending}}, descending);
+  end
+
+  assign write_enable = init || load || (step && !carry_level[2]);
+  assign write_word   = (init || load) ? 3'd4 : carry_level;
+  assign write_value  = (init || load) ? base_in : sum;
+
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      partial_table[write_word] <= write_value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alias_word <= {4{3'd4}};
+      base       <= '0;
+      descending <= 1'b0;
+    end else if (init || load) begin
+      alias_word <= {4{3'd4}};
+      base       <= base_in;
+      descending <= descending_in;
+    end else if (step) begin
+      for (int l = 0; l < 4; l++)
+        if (carry[l])
+          alias_word[l] <= carry_level;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Address pipeline
   // --------------------------------------------------------------------------
-  logic [24:0] offset;
   logic [24:0] count;
   logic [24:0] wrapped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      offset <= '0;
-    else
-      offset <= field_add(field_add(partial[0], partial[1]), field_add(partial[2], partial[3]));
+      count <= '0;
+    else if (init || load || step)
+      count <= write_value;
   end
 
-  assign count   = descending ? field_sub(base, offset) : field_add(base, offset);
   assign wrapped = (base & ~wrap) | (count & wrap);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,5 +182,26 @@ module thread_address (
     else
       address <= wrapped;
   end
+
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+  // synthesis translate_off
+  int unsigned since_change;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_change <= 3;
+    end else begin
+      if (init)
+        assert (base_in == '0 && !descending_in)
+          else $error("thread_address: init with base %h", base_in);
+      if (step)
+        assert (since_change >= 3)
+          else $error("thread_address: step %0d cycles after the last change", since_change);
+      since_change <= (init || load || step) ? 1 : (since_change < 3 ? since_change + 1 : 3);
+    end
+  end
+  // synthesis translate_on
 
 endmodule

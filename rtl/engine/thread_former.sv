@@ -24,7 +24,7 @@ module thread_former (
   output logic [8:0]  pattern_address,
   input  logic [31:0] pattern_data,
 
-  output logic        word_write,
+  output logic [1:0]  word_write,
   output logic [3:0]  word_address,
   output logic [63:0] word_data,
   output logic        word_last
@@ -33,7 +33,6 @@ module thread_former (
   // --------------------------------------------------------------------------
   // Background codes
   // --------------------------------------------------------------------------
-  localparam logic [3:0] BG_SOLID          = 4'd0;
   localparam logic [3:0] BG_CHECKER        = 4'd1;
   localparam logic [3:0] BG_ROW_STRIPE     = 4'd2;
   localparam logic [3:0] BG_COL_STRIPE     = 4'd3;
@@ -60,50 +59,10 @@ module thread_former (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Computed backgrounds
-  // --------------------------------------------------------------------------
-  function automatic logic [63:0] background_word(input logic [3:0]  background,
-                                                  input logic [1:0]  k,
-                                                  input logic [24:0] address,
-                                                  input logic [63:0] prbs,
-                                                  input logic [31:0] fill_word);
-    logic [63:0] word;
-    logic [3:0]  ui;
-    logic [3:0]  lane;
-    logic [3:0]  walk;
-    logic [31:0] address_word;
-
-    for (int i = 0; i < 64; i++) begin
-      ui           = {k, i[5:4]};
-      lane         = i[3:0];
-      walk         = ui + address[3:0];
-      address_word = {k, i[5], 4'b0000, address};
-
-      case (background)
-        BG_SOLID:      word[i] = 1'b0;
-        BG_CHECKER:    word[i] = i[4] ^ i[0] ^ address[7];
-        BG_ROW_STRIPE: word[i] = address[7];
-        BG_COL_STRIPE: word[i] = i[4];
-        BG_WALK_ONES:  word[i] = (lane == walk);
-        BG_WALK_ZEROS: word[i] = (lane != walk);
-        BG_PRBS:       word[i] = prbs[i];
-        BG_ADDRESS:    word[i] = address_word[i % 32];
-        BG_FILL:       word[i] = fill_word[i % 32];
-        default:       word[i] = 1'b0;
-      endcase
-    end
-
-    return word;
-  endfunction
-
-  // --------------------------------------------------------------------------
   // Job
   // --------------------------------------------------------------------------
   logic        active;
   logic        from_pattern;
-  logic        invert;
-  logic [3:0]  background;
-  logic [24:0] address;
   logic [8:0]  pattern_base;
   logic [1:0]  slot;
   logic [2:0]  step;
@@ -121,31 +80,88 @@ module thread_former (
     if (!rst_n) begin
       active       <= 1'b0;
       from_pattern <= 1'b0;
-      invert       <= 1'b0;
-      background   <= '0;
-      address      <= '0;
       pattern_base <= '0;
       slot         <= '0;
       step         <= '0;
-      prbs_state   <= '0;
     end else if (flush) begin
       active <= 1'b0;
     end else if (push) begin
       active       <= 1'b1;
       from_pattern <= (job_background == BG_PATTERN) || (job_background == BG_PATTERN_COLUMN);
-      invert       <= job_invert;
-      background   <= job_background;
-      address      <= job_address;
       pattern_base <= (job_background == BG_PATTERN_COLUMN) ? {job_address[5:0], 3'b000} : job_pointer;
       slot         <= job_slot;
       step         <= '0;
-      prbs_state   <= seed ^ {6'b000000, job_address};
     end else if (active) begin
-      step       <= step + 3'd1;
-      prbs_state <= prbs[94:64];
+      step <= step + 3'd1;
       if (step == (from_pattern ? 3'd7 : 3'd3))
         active <= 1'b0;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Background terms
+  // --------------------------------------------------------------------------
+  // Every word bit is the XOR of four terms, of which at most one is not
+  // constant for a given background: a class term that depends only on UI
+  // bit 0 and DQ bit 0 (checker, stripes, inversion), the walking bit, the
+  // PRBS bit and a 32-bit source word (FILL, the address, or a pattern bank
+  // word). Terms a background does not use are loaded as zero, which for the
+  // PRBS is the all-zero state that never leaves zero.
+  logic [3:0]      class_term;
+  logic [15:0]     walk;
+  logic            address_marks;
+  logic [31:0]     operand;
+  logic            walk_job;
+  logic            invert_job;
+
+  logic [3:0]      class_job;
+
+  assign walk_job   = (job_background == BG_WALK_ONES) || (job_background == BG_WALK_ZEROS);
+  assign invert_job = job_invert ^ (job_background == BG_WALK_ZEROS);
+
+  // Bit 2u + d is the term for UI bit 0 = u and DQ bit 0 = d
+  always_comb begin
+    for (int ui = 0; ui < 2; ui++)
+      for (int lane = 0; lane < 2; lane++)
+        class_job[2 * ui + lane] = invert_job
+                                   ^ ((job_background == BG_CHECKER) && ((ui == lane) == job_address[7]))
+                                   ^ ((job_background == BG_ROW_STRIPE) && job_address[7])
+                                   ^ ((job_background == BG_COL_STRIPE) && (ui == 1));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_term    <= '0;
+      address_marks <= 1'b0;
+      operand       <= '0;
+    end else if (push) begin
+      class_term    <= class_job;
+      address_marks <= (job_background == BG_ADDRESS);
+      operand       <= (job_background == BG_FILL)    ? fill
+                     : (job_background == BG_ADDRESS) ? {7'd0, job_address}
+                     :                                  32'd0;
+    end
+  end
+
+  // The walking bit and the generator have no reset, so their zero loads map
+  // onto the flops' synchronous reset. A push always loads them before any
+  // word is formed.
+  always_ff @(posedge clk) begin
+    if (push && !walk_job)
+      walk <= '0;
+    else if (push)
+      walk <= 16'd1 << job_address[3:0];
+    else if (active && !from_pattern)
+      walk <= {walk[11:0], walk[15:12]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && job_background != BG_PRBS)
+      prbs_state <= '0;
+    else if (push)
+      prbs_state <= seed ^ {6'b000000, job_address};
+    else if (active && !from_pattern)
+      prbs_state <= prbs[94:64];
   end
 
   // --------------------------------------------------------------------------
@@ -154,59 +170,72 @@ module thread_former (
   assign pattern_read    = active && from_pattern;
   assign pattern_address = pattern_base + {6'd0, step};
 
-  logic        returned;
-  logic        returned_odd;
-  logic [1:0]  returned_word;
-  logic [1:0]  returned_slot;
-  logic        returned_invert;
-  logic [31:0] low_half;
+  logic       returned;
+  logic       returned_odd;
+  logic [1:0] returned_word;
+  logic [1:0] returned_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      returned        <= 1'b0;
-      returned_odd    <= 1'b0;
-      returned_word   <= '0;
-      returned_slot   <= '0;
-      returned_invert <= 1'b0;
+      returned      <= 1'b0;
+      returned_odd  <= 1'b0;
+      returned_word <= '0;
+      returned_slot <= '0;
     end else begin
-      returned        <= pattern_read && !flush;
-      returned_odd    <= step[0];
-      returned_word   <= step[2:1];
-      returned_slot   <= slot;
-      returned_invert <= invert;
+      returned      <= pattern_read && !flush;
+      returned_odd  <= step[0];
+      returned_word <= step[2:1];
+      returned_slot <= slot;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (returned && !returned_odd)
-      low_half <= pattern_data;
   end
 
   // --------------------------------------------------------------------------
   // Word register
   // --------------------------------------------------------------------------
+  // A pattern word arrives one link word at a time, so both halves see the
+  // bank output and only the half it belongs to is written.
+  logic [31:0] source;
+  logic [1:0]  word_step;
+  logic [63:0] word_next;
+
+  assign source    = returned ? pattern_data : operand;
+  assign word_step = step[1:0];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++)
+      word_next[i] = class_term[2 * i[4] + i[0]] ^ walk[(i[3:0] - {2'b00, i[5:4]}) & 4'hF]
+                     ^ prbs[i] ^ source[i % 32];
+
+    // Link word number in bits 31:29 of the address background
+    word_next[30] ^= address_marks && word_step[0];
+    word_next[31] ^= address_marks && word_step[1];
+    word_next[61] ^= address_marks;
+    word_next[62] ^= address_marks && word_step[0];
+    word_next[63] ^= address_marks && word_step[1];
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= word_next;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_write   <= 1'b0;
+      word_write   <= '0;
       word_address <= '0;
-      word_data    <= '0;
       word_last    <= 1'b0;
     end else if (flush) begin
-      word_write <= 1'b0;
+      word_write <= '0;
       word_last  <= 1'b0;
-    end else if (returned && returned_odd) begin
-      word_write   <= 1'b1;
+    end else if (returned) begin
+      word_write   <= returned_odd ? 2'b10 : 2'b01;
       word_address <= {returned_slot, returned_word};
-      word_data    <= {pattern_data, low_half} ^ {64{returned_invert}};
-      word_last    <= (returned_word == 2'd3);
+      word_last    <= returned_odd && (returned_word == 2'd3);
     end else if (active && !from_pattern) begin
-      word_write   <= 1'b1;
-      word_address <= {slot, step[1:0]};
-      word_data    <= background_word(background, step[1:0], address, prbs[63:0], fill)
-                      ^ {64{invert}};
-      word_last    <= (step[1:0] == 2'd3);
+      word_write   <= 2'b11;
+      word_address <= {slot, word_step};
+      word_last    <= (word_step == 2'd3);
     end else begin
-      word_write <= 1'b0;
+      word_write <= '0;
       word_last  <= 1'b0;
     end
   end

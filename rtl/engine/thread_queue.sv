@@ -16,7 +16,7 @@ module thread_queue
   output logic        slot_free,
   output logic [1:0]  slot,
 
-  input  logic        word_write,
+  input  logic [1:0]  word_write,
   input  logic [3:0]  word_address,
   input  logic [63:0] word_data,
   input  logic        word_last,
@@ -34,21 +34,32 @@ module thread_queue
   // --------------------------------------------------------------------------
   // Slot storage
   // --------------------------------------------------------------------------
-  logic [3:0][25:0] request;
-
   (* ram_style = "distributed" *)
-  logic [63:0] words [16];
+  logic [25:0] request [4];
+
+  // Each half has its own write enable, so a pattern word can be written
+  // one link word at a time
+  (* ram_style = "distributed" *)
+  logic [31:0] words_low [16];
+  (* ram_style = "distributed" *)
+  logic [31:0] words_high [16];
 
   always_ff @(posedge clk) begin
-    if (word_write)
-      words[word_address] <= word_data;
+    if (word_write[0])
+      words_low[word_address] <= word_data[31:0];
+    if (word_write[1])
+      words_high[word_address] <= word_data[63:32];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      request <= '0;
-    else if (claim)
+  always_ff @(posedge clk) begin
+    if (claim)
       request[slot] <= {claim_write, claim_address};
+  end
+
+  // Configuration loads the table with zeros, so req is never unknown
+  initial begin
+    for (int n = 0; n < 4; n++)
+      request[n] = '0;
   end
 
   // --------------------------------------------------------------------------
@@ -86,7 +97,7 @@ module thread_queue
       slot  <= slot + {1'b0, claim};
       head  <= head + {1'b0, accept};
       used  <= used + {2'b00, claim} - {2'b00, release_slot};
-      ready <= ready + {2'b00, word_write && word_last} - {2'b00, accept};
+      ready <= ready + {2'b00, word_write[1] && word_last} - {2'b00, accept};
     end
   end
 
@@ -113,13 +124,20 @@ module thread_queue
   assign read_address = draining ? {drain_slot, drain_word} : {head, 2'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       data_valid <= 1'b0;
-      data       <= '0;
-    end else begin
+    else
       data_valid <= accept || draining;
-      data       <= (accept || draining) ? words[read_address] : '0;
-    end
+  end
+
+  // The word register has no reset of its own. It clears on the first edge
+  // in which no word is driven, which reset forces, so the zero comes from
+  // the flop's synchronous clear rather than from a gate on each bit.
+  always_ff @(posedge clk) begin
+    if (!(accept || draining))
+      data <= '0;
+    else
+      data <= {words_high[read_address], words_low[read_address]};
   end
 
 endmodule

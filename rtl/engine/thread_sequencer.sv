@@ -61,7 +61,8 @@ module thread_sequencer (
 
   state_t      state;
   logic [31:0] instruction;
-  logic [23:0] wait_count;
+  logic [23:0] wait_elapsed;
+  logic        wait_over;
 
   // --------------------------------------------------------------------------
   // Decode
@@ -97,16 +98,70 @@ module thread_sequencer (
   assign nest_step = (executing && (opcode == OP_NEXT)) || (push && flag);
 
   // --------------------------------------------------------------------------
+  // Repeat counters and pattern pointer
+  // --------------------------------------------------------------------------
+  // These have no reset. A start clears them before any use, and the register
+  // block reads them as zero until then, so the clears map onto the flops'
+  // synchronous reset. Both repeat counters share one incrementer.
+  logic        begin_program;
+  logic        loop_step;
+  logic [15:0] repeat_next;
+
+  assign begin_program = (state == IDLE) && start && !flush;
+  assign loop_step     = executing && (opcode == OP_LOOP);
+  assign repeat_next   = repeat_count[flag] + 16'd1;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (begin_program || (loop_step && flag == r[0] && !loop_again))
+        repeat_count[r] <= '0;
+      else if (loop_step && flag == r[0])
+        repeat_count[r] <= repeat_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_program)
+      pointer <= '0;
+    else if (executing && opcode == OP_PTR)
+      pointer <= flag ? pointer + instruction[8:0] : instruction[8:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Instruction register
+  // --------------------------------------------------------------------------
+  // Cleared on every way into IDLE and held at zero there, so a start always
+  // presents base 0 and an ascending direction to the address sequencer.
+  // Without a reset, the zero maps onto the flops' synchronous reset.
+  always_ff @(posedge clk) begin
+    if (flush || state == IDLE || state == FINISH)
+      instruction <= '0;
+    else if (state == LOAD)
+      instruction <= instruction_word;
+  end
+
+  // --------------------------------------------------------------------------
+  // Wait counter
+  // --------------------------------------------------------------------------
+  // Counts up from zero, so one comparator with the instruction serves both
+  // the zero wait in DRAIN and the end of COUNT. It holds zero in every other
+  // state, which needs no reset.
+  assign wait_over = (wait_elapsed == instruction[23:0]);
+
+  always_ff @(posedge clk) begin
+    if (flush || !(state == COUNT || (state == DRAIN && queue_idle)))
+      wait_elapsed <= '0;
+    else
+      wait_elapsed <= wait_elapsed + 24'd1;
+  end
+
+  // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       pc           <= '0;
-      instruction  <= '0;
-      wait_count   <= '0;
-      pointer      <= '0;
-      repeat_count <= '0;
       done         <= 1'b0;
       fault        <= 1'b0;
     end else if (flush) begin
@@ -119,8 +174,6 @@ module thread_sequencer (
           if (start) begin
             state        <= FETCH;
             pc           <= entry;
-            pointer      <= '0;
-            repeat_count <= '0;
             done         <= 1'b0;
             fault        <= 1'b0;
           end
@@ -128,10 +181,7 @@ module thread_sequencer (
 
         FETCH: state <= LOAD;
 
-        LOAD: begin
-          instruction <= instruction_word;
-          state       <= EXECUTE;
-        end
+        LOAD: state <= EXECUTE;
 
         EXECUTE: begin
           state <= FETCH;
@@ -162,24 +212,17 @@ module thread_sequencer (
             end
 
             OP_LOOP: begin
-              if (loop_again) begin
-                repeat_count[flag] <= repeat_count[flag] + 16'd1;
-                pc                 <= target;
-              end else begin
-                repeat_count[flag] <= '0;
-              end
+              if (loop_again)
+                pc <= target;
             end
 
             OP_JUMP: pc <= target;
 
-            OP_WAIT: begin
-              state      <= DRAIN;
-              wait_count <= instruction[23:0];
-            end
+            OP_WAIT: state <= DRAIN;
 
             OP_ADDR: ;
 
-            OP_PTR: pointer <= flag ? pointer + instruction[8:0] : instruction[8:0];
+            OP_PTR: ;
 
             default: begin
               state <= FINISH;
@@ -190,15 +233,14 @@ module thread_sequencer (
         end
 
         DRAIN: begin
-          if (queue_idle && wait_count == '0)
+          if (queue_idle && wait_over)
             state <= FETCH;
           else if (queue_idle)
             state <= COUNT;
         end
 
         COUNT: begin
-          wait_count <= wait_count - 24'd1;
-          if (wait_count == 24'd1)
+          if (wait_over)
             state <= FETCH;
         end
 

@@ -739,6 +739,76 @@ module tb_thread_stream;
     end
   endtask
 
+  // A start in the first cycle that busy is low after a flush. The flushed
+  // program had loaded a descending base, and the new run must start again
+  // from base 0, ascending.
+  task automatic case_restart(input int rounds);
+    thread_model m;
+    int          delay;
+    longint      restart_cycle;
+    int          first;
+    int          count;
+    for (int r = 0; r < rounds; r++) begin
+      m = new();
+      random_registers(m);
+      for (int n = 0; n < 512; n++)
+        m.microcode[n] = i_end();
+      m.last[0]      = 3;
+      m.microcode[0] = i_burst(1, 0, BG_CHECKER, 1, 0);
+      m.microcode[1] = i_addr(1, pack(4'($urandom_range(1, 15)), 14'($urandom), 7'($urandom)));
+      m.microcode[2] = i_burst(1, 1, BG_ADDRESS, 1, 2);
+      m.microcode[3] = i_jump(1);
+      load_model(0, m);
+      m.run(200);
+      observed[0].delete();
+      accept_cycle[0].delete();
+      ready_percent[0] = (r % 2) ? 100 : 60;
+      pulse_start(0);
+      delay = $urandom_range(40, 400);
+      repeat (delay) @(negedge clk);
+
+      hold_check[0] = 1;
+      flush[0] <= 1'b1;
+      @(negedge clk);
+      flush[0] <= 1'b0;
+      start[0] <= 1'b1;
+      for (int n = 0; n < 10 && busy[0]; n++)
+        @(negedge clk);
+      if (busy[0])
+        fail($sformatf("restart round %0d: still busy ten cycles after the flush", r));
+      restart_cycle = cycle;
+      @(negedge clk);
+      start[0] <= 1'b0;
+      if (!busy[0])
+        fail($sformatf("restart round %0d: start not taken", r));
+      hold_check[0] = 0;
+      repeat (300) @(negedge clk);
+      hold_check[0] = 1;
+      pulse_flush(0);
+      wait_idle(0, 100);
+      hold_check[0] = 0;
+
+      // Bursts accepted before the restart belong to the flushed run
+      first = accept_cycle[0].size();
+      for (int i = accept_cycle[0].size() - 1; i >= 0; i--)
+        if (accept_cycle[0][i] >= restart_cycle)
+          first = i;
+      count = observed[0].size() - first;
+      if (count < 4)
+        fail($sformatf("restart round %0d: only %0d bursts after the restart", r, count));
+      for (int i = 0; i < count && i < m.bursts.size(); i++) begin
+        if (observed[0][first + i] !== m.bursts[i]) begin
+          fail($sformatf("restart round %0d: burst %0d differs", r, i));
+          $display("  seen     %s", show(observed[0][first + i]));
+          $display("  expected %s", show(m.bursts[i]));
+          break;
+        end
+      end
+      $display("restart round %0d: flushed after %0d cycles, %0d bursts after the restart", r,
+               delay, count);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -772,6 +842,7 @@ module tb_thread_stream;
       "flush":       case_flush(6);
       "reset":       case_reset(5);
       "fault":       case_fault();
+      "restart":     case_restart(8);
       "rate": begin
         case_rate();
         case_wait();
