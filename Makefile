@@ -11,7 +11,7 @@ SEEDS      := 1 2 3 4
 SEED       := 1
 BUILD      := build
 
-.PHONY: all test lint synth pack pnr pins model ooc release clean
+.PHONY: all test lint synth pack pnr pins model ooc coverage netlist-smoke release clean
 
 all: test
 
@@ -30,6 +30,12 @@ pins:
 
 model:
 	$(MAKE) -C model all
+
+coverage:
+	bash flow/coverage.sh
+
+netlist-smoke:
+	bash flow/netlist.sh
 
 # ----------------------------------------------------------------------------
 # Implementation
@@ -57,6 +63,8 @@ release:
 	$(MAKE) test
 	$(MAKE) -j4 pnr
 	$(MAKE) ooc
+	$(MAKE) coverage
+	$(MAKE) netlist-smoke
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tests $(BUILD)/ooc

@@ -8,6 +8,10 @@ cd "$(dirname "$0")/.."
 out=${SYNTH_OUT:-build/synth}
 mkdir -p "$out"
 
+# One synthesis at a time per output folder
+exec 9> "$out/.lock"
+flock 9
+
 # Primitive models are read for their ports and parameters only
 blackbox=""
 for model in sim/ecp5/*.sv; do

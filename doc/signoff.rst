@@ -1,0 +1,269 @@
+.. ============================================================================
+.. signoff.rst
+.. Four-state run, netlist smoke test, coverage, planted faults
+.. ============================================================================
+
+Sign-off Runs
+=============
+
+1. Design
+---------
+
+Four runs check the image beyond its functional tests. A four-state run in
+Icarus looks for unknown values on the outputs of gte_top after reset. A smoke
+test drives the synthesized netlist through its pins. A coverage build measures
+the lines of rtl/ that the Verilator tests reach. Planted faults in copies of
+the tree show that the tests and checks catch real errors. A clock check
+compares the constraint file with the clock plan. Build products go to
+build/signoff/.
+
+The runs and their entry points are given in the following table.
+
+.. list-table:: Sign-off runs
+   :header-rows: 1
+
+   * - Run
+     - Entry point
+     - In CI
+   * - Four-state run
+     - tests/top/xcheck.f (tb_xcheck, Icarus)
+     - yes
+   * - Smoke scenario on RTL
+     - tests/top/netlist_smoke.f (tb_netlist_smoke, Verilator)
+     - yes
+   * - Smoke scenario on the netlist
+     - make netlist-smoke (flow/netlist.sh)
+     - no, release only (section 3.3)
+   * - Line coverage
+     - make coverage (flow/coverage.sh, scripts/coverage_report.py)
+     - no
+   * - Planted faults
+     - tests/mutations.tsv, python3 scripts/mutate.py check ID
+     - yes, one check per row
+   * - Clock constraints
+     - tests/checks/clock_constraints.sh, bad_clock_constraints.sh
+     - yes
+
+2. Four-state Run
+-----------------
+
+2.1 Scenario
+~~~~~~~~~~~~
+
+tb_xcheck drives the three 25 MHz reference clocks and the 60 MHz USB clock,
+holds the reset button for 1 us and sends idle words on both return links.
+The return clock of channel A runs at 250 MHz and that of channel B 200 ppm
+slow and out of phase, as an unlocked ASIC clock would. RXF# is high and TXE#
+low, so the bridge neither reads nor writes. The SDRAM power-up wait is cut to
+200 cycles so that its initialization falls inside the window.
+
+The run waits until all four PLLs report lock and the clk_eng, clk_tx, clk_sdr
+and clk_usb resets are released, at most 50 us after the button. It then
+samples every output once a nanosecond for 30 us and fails on any X or Z.
+
+2.2 Outputs Checked
+~~~~~~~~~~~~~~~~~~~
+
+Every output of gte_top is checked except the two bidirectional buses. usb_d
+and sdr_dq are released whenever the image does not drive them, so Z is their
+normal state. On these buses only an X fails the run, because it means a
+driven bit of unknown value or two drivers.
+
+The outputs and the rule for each are given in the following table.
+
+.. list-table:: Checked outputs
+   :header-rows: 1
+
+   * - Outputs
+     - Fails on
+   * - tx_a_data, tx_a_clk, tx_b_data, tx_b_clk
+     - X or Z
+   * - sdr_clk, sdr_cke, sdr_cs_n, sdr_ras_n, sdr_cas_n, sdr_we_n, sdr_ba,
+       sdr_a, sdr_dqm
+     - X or Z
+   * - usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n
+     - X or Z
+   * - trig_out, led
+     - X or Z
+   * - usb_d, sdr_dq
+     - X
+
+2.3 Status on This Tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The run does not start, because Icarus 13 cannot compile the RTL. It stops at
+parsing, and the elaboration errors behind the parse errors were found on a
+copy with the parse errors patched by hand. The constructs and the change that
+makes each compile are given in the following table. Every change keeps the
+logic as it is and passes Verilator and read_slang as well.
+
+.. list-table:: RTL constructs that Icarus 13 rejects
+   :header-rows: 1
+
+   * - Construct
+     - Where
+     - Change
+   * - Assignment pattern with member names, '{write: ..., ...}
+     - inflight_table.sv 141, 158, 161, 189; issue_scheduler.sv 647, 655
+     - positional pattern in member order, or a concatenation
+   * - Bit select on a system function, $signed(a - b) [SLOT_BITS-1]
+     - issue_scheduler.sv 487; slot_calendar.sv 96, 97
+     - assign the difference to a slot_t variable, then take its top bit
+   * - Member select on a struct parameter, TIMING_DEFAULT.trcd_rd
+     - channel_ctrl.sv 175 to 193 and 205
+     - copy the parameter into a timing_t variable, or select by bit range
+   * - Variable index on the outer dimension of a packed array followed by a
+       select on the inner one, history[p][10:4]
+     - link_rx_train.sv 63, 75, 88, 319, 364, 387
+     - declare the array unpacked (logic [10:0] history [NUM_LANES])
+   * - Variable part select of a struct member, reg_req.wdata[8*p +: 7]
+     - link_ctrl.sv 378, 379
+     - copy reg_req.wdata into a logic [31:0] first
+   * - Enum assigned from a conditional of enum constants
+     - link_rx_frame.sv 129; link_rx_train.sv 216, 337, 367
+     - cast the conditional to the enum type, or use if and else
+   * - Member select on an element of an unpacked struct array with a variable
+       index, entry[i].write (the compiler aborts)
+     - inflight_table.sv 121 and every entry[index].field after it
+     - read the element into an entry_t variable and select from that. Write
+       back whole elements
+   * - Packed-array select by a generate index on an output port
+     - gte_top.sv 199, 200, 237 (seen only while other errors were present)
+     - connect a local vector and assign it to the array element
+
+The lines are those of the tree at the time of the run. The probe copy showed
+that parse and elaboration errors come in stages, so more can appear once
+these are fixed.
+
+3. Netlist Smoke Test
+---------------------
+
+3.1 Scenario
+~~~~~~~~~~~~
+
+tb_netlist_smoke uses only the pins of gte_top, so it runs unchanged on RTL
+and on the netlist. It drives the clocks and idle return links of section 2.1
+and contains a small model of the USB FIFO part. The part changes RXF# and its
+read data 3 ns after CLKOUT rises and always has room for replies. After the
+button the testbench sends the status command (0x05) until bit 0 of the status
+word reports the register path ready. It then reads the ID register at
+address 0x00000 with command 0x02 and expects the reply 0x82, status 0x00 and
+data 0x47544531 (Host and Fail Log, sections 2 and 5). Last, it samples both
+transmit links on both edges of their forwarded clocks, which the image
+delays by half a UI, and requires 16 idle words in a row on each link within
+40 us.
+
+3.2 Netlist and Models
+~~~~~~~~~~~~~~~~~~~~~~
+
+flow/netlist.sh runs flow/synth.sh under a lock on build/synth, reads
+build/synth/gte_top.json and writes build/signoff/netlist/gte_top.v with
+write_verilog and a cell count. It then simulates the netlist in Icarus against cells_sim.v and simcells.v of the installed
+Yosys, used in place, and the sim/ecp5 models of the primitives that Yosys
+keeps as black boxes. cells_sim.v is compiled with NO_INCLUDES, because it and
+its common_sim.vh both include cells_ff.vh. The tristate buffers of usb_d and
+sdr_dq stay as $_TBUF_ cells and take their model from simcells.v. Any cell
+type without a model stops the run with exit 1 before simulation.
+
+The synthesized design holds two MULT18X18D cells, from a multiply in
+issue_scheduler.sv of group_act_lead by the tCK-per-slot register. Neither
+Yosys's cells_sim.v nor sim/ecp5 models them, so the run stops there on this
+tree. The requirements list no multipliers for any unit.
+
+3.3 Figures
+~~~~~~~~~~~
+
+The RTL run passes in Verilator in 78 s, compile included. The register path
+is ready 3.36 us after the model starts, and the ID read ends 3.87 us after
+it. The same testbench with the expected ID changed to 0x47544532 fails.
+
+The netlist run was tried on an earlier synthesized design of 81,145 LUT4,
+44,827 TRELLIS_FF, 7,541 CCU2C, 903 TRELLIS_DPR16X4 and 59 DP16KD, with a
+temporary multiplier model outside the repository. Icarus had not finished
+elaborating the 193 MB netlist after 37 minutes, so the netlist run is a
+release target and stays out of CI. A Verilator build of the same netlist was
+tried as well. Its front end took 12 minutes and wrote 276 C++ files, of which
+22 had compiled after 6 more minutes, so it was stopped. Neither simulator has
+yet run the netlist.
+
+4. Line Coverage
+----------------
+
+make coverage builds every Verilator manifest of tests/top with
+--coverage-line, runs it, merges the results with verilator_coverage and
+reports each file of rtl/ and the total. A file or line that no test
+compiles still counts, because the list of coverable lines comes from a build
+of gte_top itself. The tests of tests/unit are used instead when tests/top has
+no Verilator manifest, or when the folder is given as the argument. The run
+fails (exit 3) below 90 % or when a test fails, and exit 1 means that it could
+not run.
+
+On this tree the top-level tests exist but every one of the 21 fails, so the
+figure is not sign-off evidence. It is 70.8 % of 4,523 lines, with
+link_rx_frame.sv at 32.8 %, thread_address.sv at 34.3 % and retry_control.sv
+at 44.1 % lowest. The run took 16.5 minutes with six jobs. A run over the unit
+tests was not made.
+
+5. Planted Faults
+-----------------
+
+The rows of tests/mutations.tsv were drawn with scripts/mutate.py before any
+of them was run. Each check applies one fault to a copy of the tree under
+build/mutants/ and passes when a catching test fails there.
+
+The rows drawn for sign-off and their outcome are given in the following
+table.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Row
+     - File and fault
+     - Catching checks
+     - Outcome
+   * - M001
+     - crc8_lane.sv, state declared 9 bits wide
+     - unit/check_crc8, unit/check_edc
+     - not caught. Equivalent, because bit 8 is only ever written with 0 and
+       the function returns bits 7 to 0
+   * - M002
+     - link_rx_frame.sv, && to || in the write-EDC entry condition
+     - unit/link_loopback
+     - caught
+   * - M003
+     - fail_capture.sv, != REC_ABORT to == REC_ABORT
+     - unit/check_path
+     - caught
+   * - M004
+     - issue_scheduler.sv, frame phase register stuck at 0
+     - unit/issue_traffic, unit/issue_order, unit/issue_write_group
+     - not caught. The issue tests do not observe the slot phase
+   * - M005
+     - gte_top.lpf, ref_clk_tx frequency halved
+     - check/clock_constraints
+     - caught
+   * - M006
+     - crc8_lane.sv, 9 x ui to 10 x ui in the bit position, drawn after M001
+     - unit/check_crc8, unit/check_edc
+     - caught
+
+6. Clock Constraints
+--------------------
+
+clock_constraints.sh reads every FREQUENCY constraint of the LPF and compares
+it with the clock inputs of the clock plan: 25 MHz on ref_clk_eng, ref_clk_tx
+and ref_clk_sdr, 250 MHz on rx_a_clk and rx_b_clk and 60 MHz on usb_clk. A
+missing, different or extra constraint is a violation (exit 3). The negative
+check runs it on tests/cases/clock_lpf_half_usb.lpf, which has usb_clk at
+30 MHz. The check reads the LPF only, so a wrong PLL setting in the RTL is
+left to the place-and-route reports.
+
+7. Not Covered
+--------------
+
+The four-state run covers reset and idle traffic only, and no traffic or
+domain reset. The smoke test reads one register and watches idle words, so
+the engines, the receive path and the SDRAM are not exercised on the
+netlist. The netlist runs without timing, so it finds mapping and
+initialization faults but no timing faults. Coverage counts lines only,
+neither branches nor toggles.
