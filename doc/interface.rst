@@ -663,7 +663,8 @@ its STATUS register.
        the transmit domain ready, and restarts its count whenever either drops
    * - 1
      - IDLE
-     - ready for a start. A dropped link or transmit domain returns to QUIET
+     - ready for a start. The scheduler keeps refreshing the device and sends mode
+       register writes. A dropped link or transmit domain returns to QUIET
    * - 2
      - RUN
      - threads offer bursts, the scheduler accepts and issues them, returns are checked
@@ -720,6 +721,11 @@ is not affected, except by a transmit reset, which both channels see.
      - the oldest attempt on the link waited longer than TIMEOUT for its return
    * - 11
      - the transmit domain is not ready or refused a word, as after a transmit reset
+
+A drop of link_up in RUN or DRAIN aborts the channel at once. The flag comes from the
+cause that link control holds for that drop, which is read only in that cycle, so the
+cause of an earlier drop never aborts a later test. A drop for a retrain or a cleared
+enable bit has no cause of its own and is reported with flag 9.
 
 5. Colliding Requests
 ---------------------
@@ -799,9 +805,8 @@ The outcomes of link events and irregular returns are given in the following tab
    * - The host retrains the link, or clears its enable bit, while returns are
        outstanding
      - The link drops and the receive domain is held in reset, so the outstanding
-       returns are lost. The channel does not abort when the link drops. It aborts with
-       flag 10 when the oldest attempt has waited TIMEOUT. With TIMEOUT at 0 it waits
-       until clk_eng is reset. Out of a test the channel returns to QUIET.
+       returns are lost. In a test the channel aborts at once with flag 9 and recovers.
+       Out of a test the channel returns to QUIET.
    * - A return carries the other generation bit
      - It is discarded without a compare or a record.
    * - A return with a valid header carries a tag other than the oldest attempt's
@@ -945,9 +950,3 @@ to the failing address can be accepted in the cycle in which the failing result 
 the slot decision. That burst then joins neither the replay group nor the hold and
 leaves the pins ahead of the group, so a read sees the data of the failed write and a
 write is overwritten by the replay.
-
-The link controller holds the cause of its last drop on clock_lost, align_lost and
-tx_underrun until the next drop, and channel control reads those ports as live abort
-causes. After a recovery from a clock loss, an alignment loss or an underrun, the first
-start of a test therefore aborts at once with the old cause, and the channel recovers
-once more before a test can run.

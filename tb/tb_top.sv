@@ -874,9 +874,12 @@ module tb_top;
     usb.host_reading = 1'b0;
     #300000000;
     usb.host_reading = 1'b1;
+
+    // Each column's write waits until its read is final after three replays,
+    // about 6.5 us, so the march takes about 900 us in all.
     begin
       bit reached;
-      wait_state(0, STATE_IDLE, 400, reached);
+      wait_state(0, STATE_IDLE, 1500, reached);
       check(reached, "channel A returns to IDLE");
     end
     counters(0, values);

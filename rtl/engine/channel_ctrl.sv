@@ -170,27 +170,32 @@ module channel_ctrl
     timing.trefi         = trefi;
   end
 
-  function automatic param_t timing_reset(input int index);
+  // Icarus selects no member of a struct parameter, so the defaults are
+  // copied to a variable first.
+  function automatic logic [15:0] timing_reset(input int index);
+    timing_t defaults;
+    defaults = TIMING_DEFAULT;
     case (index)
-      0:       return TIMING_DEFAULT.write_latency;
-      1:       return TIMING_DEFAULT.trcd_rd;
-      2:       return TIMING_DEFAULT.trcd_wr;
-      3:       return TIMING_DEFAULT.trp;
-      4:       return TIMING_DEFAULT.tras;
-      5:       return TIMING_DEFAULT.trc;
-      6:       return TIMING_DEFAULT.trrd_l;
-      7:       return TIMING_DEFAULT.trrd_s;
-      8:       return TIMING_DEFAULT.tfaw;
-      9:       return TIMING_DEFAULT.tccd_l;
-      10:      return TIMING_DEFAULT.tccd_s;
-      11:      return TIMING_DEFAULT.twtr_l;
-      12:      return TIMING_DEFAULT.twtr_s;
-      13:      return TIMING_DEFAULT.trtw;
-      14:      return TIMING_DEFAULT.trtp;
-      15:      return TIMING_DEFAULT.twr;
-      16:      return TIMING_DEFAULT.trfc_ab;
-      17:      return TIMING_DEFAULT.trfc_pb;
-      18:      return TIMING_DEFAULT.tmrd;
+      0:       return 16'(defaults.write_latency);
+      1:       return 16'(defaults.trcd_rd);
+      2:       return 16'(defaults.trcd_wr);
+      3:       return 16'(defaults.trp);
+      4:       return 16'(defaults.tras);
+      5:       return 16'(defaults.trc);
+      6:       return 16'(defaults.trrd_l);
+      7:       return 16'(defaults.trrd_s);
+      8:       return 16'(defaults.tfaw);
+      9:       return 16'(defaults.tccd_l);
+      10:      return 16'(defaults.tccd_s);
+      11:      return 16'(defaults.twtr_l);
+      12:      return 16'(defaults.twtr_s);
+      13:      return 16'(defaults.trtw);
+      14:      return 16'(defaults.trtp);
+      15:      return 16'(defaults.twr);
+      16:      return 16'(defaults.trfc_ab);
+      17:      return 16'(defaults.trfc_pb);
+      18:      return 16'(defaults.tmrd);
+      19:      return defaults.trefi;
       default: return '0;
     endcase
   endfunction
@@ -202,12 +207,12 @@ module channel_ctrl
       quiet_cycles   <= 16'd180;
       return_timeout <= 16'd360;
       retry_limit    <= 4'd3;
-      trefi          <= TIMING_DEFAULT.trefi;
+      trefi          <= timing_reset(TIMING_REGISTERS - 1);
       mrs_request    <= 1'b0;
       mrs_register   <= '0;
       mrs_value      <= '0;
       for (int r = 0; r < TIMING_REGISTERS; r++)
-        timing_words[r] <= timing_reset(r);
+        timing_words[r] <= param_t'(timing_reset(r));
     end else begin
       mrs_request <= 1'b0;
 
@@ -260,25 +265,40 @@ module channel_ctrl
   // Abort causes
   // --------------------------------------------------------------------------
   logic        testing;
+  logic        link_drop;
+  logic        link_other;
   logic [11:0] cause;
 
   assign testing = (state == STATE_RUN) || (state == STATE_DRAIN);
 
+  // The link controller holds the cause of its last drop until the next one,
+  // so the cause ports are read only in the cycle link_up is seen low. A drop
+  // for a retrain or a disabled link carries no cause of its own and is
+  // reported as an alignment loss.
+  assign link_drop  = testing && !link_up;
+  assign link_other = link_drop && !clock_lost && !align_lost && !tx_underrun && tx_ready;
+
   always_comb begin
     cause                = '0;
-    cause[FLAG_CLOCK]    = clock_lost;
-    cause[FLAG_ALIGN]    = align_lost || order_error;
+    cause[FLAG_CLOCK]    = link_drop && clock_lost;
+    cause[FLAG_ALIGN]    = (link_drop && align_lost) || link_other || order_error;
     cause[FLAG_TIMEOUT]  = timeout;
     cause[FLAG_RESET]    = tx_refused || !tx_ready;
-    cause[FLAG_UNDERRUN] = tx_underrun || data_late;
+    cause[FLAG_UNDERRUN] = (link_drop && tx_underrun) || data_late;
   end
 
   // --------------------------------------------------------------------------
   // State machine
   // --------------------------------------------------------------------------
-  logic        start_request, stop_request, trigger_last;
-  logic [15:0] wait_count;
-  logic        mrs_busy;
+  logic                   start_request, stop_request, trigger_last;
+  logic [15:0]            wait_count;
+  logic                   mrs_busy;
+  logic [NUM_THREADS-1:0] thread_seen;
+  logic                   threads_ended;
+
+  // A thread raises busy one or more cycles after its start, so a thread has
+  // ended only once it has been seen busy and then idle.
+  assign threads_ended = ((thread_seen & ~thread_busy) & thread_enable) == thread_enable;
 
   assign start_request = (write_chan && low == CHAN_CONTROL && reg_req.wdata[0])
                       || (armed && trig_in && !trigger_last);
@@ -298,6 +318,7 @@ module channel_ctrl
       armed            <= 1'b0;
       trigger_last     <= 1'b0;
       mrs_busy         <= 1'b0;
+      thread_seen      <= '0;
     end else begin
       abort_log        <= 1'b0;
       thread_start     <= '0;
@@ -326,7 +347,7 @@ module channel_ctrl
         STATE_IDLE: begin
           if (start_request && link_up && tx_ready && !mrs_busy) begin
             state        <= STATE_RUN;
-            wait_count   <= '0;
+            thread_seen  <= '0;
             thread_start <= thread_enable;
             aborted      <= 1'b0;
             armed        <= 1'b0;
@@ -337,20 +358,18 @@ module channel_ctrl
         end
 
         STATE_RUN, STATE_DRAIN: begin
+          thread_seen <= thread_seen | thread_busy;
+
           if (cause != '0) begin
             state       <= STATE_ABORT;
             abort_flags <= cause;
-          end else if (state == STATE_RUN && (stop_request
-                       || (wait_count >= 16'd3 && (thread_busy & thread_enable) == '0))) begin
+          end else if (state == STATE_RUN && (stop_request || threads_ended)) begin
             state        <= STATE_DRAIN;
             thread_flush <= stop_request;
           end else if (state == STATE_DRAIN && scheduler_idle && table_empty
                        && (thread_busy & thread_enable) == '0) begin
             state <= STATE_IDLE;
           end
-          // Threads raise busy a cycle after their start
-          if (wait_count < 16'd3)
-            wait_count <= wait_count + 16'd1;
         end
 
         STATE_ABORT: begin
@@ -379,8 +398,11 @@ module channel_ctrl
     end
   end
 
+  // The scheduler also runs in IDLE, so refresh and mode register writes go
+  // on between tests. Its refresh interval restarts whenever it is stopped,
+  // and a device left idle through a host load would miss its refreshes.
   assign accept_enable = (state == STATE_RUN);
-  assign issue_enable  = testing || (state == STATE_IDLE && mrs_busy);
+  assign issue_enable  = testing || (state == STATE_IDLE);
   assign return_enable = testing;
   assign flush         = (state == STATE_ABORT);
   assign busy          = testing || (state == STATE_ABORT) || (state == STATE_RECOVER);

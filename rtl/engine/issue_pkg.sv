@@ -51,27 +51,27 @@ package issue_pkg;
   } timing_t;
 
   // Reset values in tCK, for 8 tCK per slot
-  localparam timing_t TIMING_DEFAULT = '{
-    write_latency : 10'd7,
-    trcd_rd       : 10'd18,
-    trcd_wr       : 10'd12,
-    trp           : 10'd18,
-    tras          : 10'd32,
-    trc           : 10'd50,
-    trrd_l        : 10'd6,
-    trrd_s        : 10'd4,
-    tfaw          : 10'd28,
-    tccd_l        : 10'd3,
-    tccd_s        : 10'd2,
-    twtr_l        : 10'd8,
-    twtr_s        : 10'd4,
-    trtw          : 10'd10,
-    trtp          : 10'd4,
-    twr           : 10'd18,
-    trfc_ab       : 10'd120,
-    trfc_pb       : 10'd60,
-    tmrd          : 10'd16,
-    trefi         : 16'd1900
+  localparam timing_t TIMING_DEFAULT = {
+    10'd7,      // write_latency
+    10'd18,     // trcd_rd
+    10'd12,     // trcd_wr
+    10'd18,     // trp
+    10'd32,     // tras
+    10'd50,     // trc
+    10'd6,      // trrd_l
+    10'd4,      // trrd_s
+    10'd28,     // tfaw
+    10'd3,      // tccd_l
+    10'd2,      // tccd_s
+    10'd8,      // twtr_l
+    10'd4,      // twtr_s
+    10'd10,     // trtw
+    10'd4,      // trtp
+    10'd18,     // twr
+    10'd120,    // trfc_ab
+    10'd60,     // trfc_pb
+    10'd16,     // tmrd
+    16'd1900    // trefi
   };
 
   // --------------------------------------------------------------------------
@@ -86,13 +86,13 @@ package issue_pkg;
     logic        refresh_per_bank;
   } sched_cfg_t;
 
-  localparam sched_cfg_t SCHED_DEFAULT = '{
-    tck_per_slot     : 5'd8,
-    write_offset     : 6'd16,
-    margin_reads     : 8'd64,
-    rx_horizon       : 8'd24,
-    refresh_enable   : 1'b1,
-    refresh_per_bank : 1'b0
+  localparam sched_cfg_t SCHED_DEFAULT = {
+    5'd8,    // tck_per_slot
+    6'd16,   // write_offset
+    8'd64,   // margin_reads
+    8'd24,   // rx_horizon
+    1'b1,    // refresh_enable
+    1'b0     // refresh_per_bank
   };
 
   // --------------------------------------------------------------------------

@@ -287,6 +287,11 @@ module fail_log
   logic [NUM_CHANNELS-1:0][7:0]  arrived_refused;
   logic [NUM_CHANNELS-1:0][7:0]  arrived_taken;
 
+  // A negative pending count adds nothing to lost
+  function automatic logic [31:0] positive(input logic [32:0] value);
+    return value[32] ? 32'd0 : value[31:0];
+  endfunction
+
   assign snapshot_use    = snapshot_arrived && sdr_running;
   assign arrived_refused = snapshot_eng.refused;
   assign arrived_taken   = snapshot_eng.taken;
@@ -337,10 +342,9 @@ module fail_log
           taken[c]   <= taken[c] + 32'(arrived_taken[c]);
         end
 
-        // A negative pending, possible only after a clk_eng reset, adds nothing
+        // Pending goes negative only after a clk_eng reset
         if (sdr_stopped) begin
-          lost[c]          <= lost[c] + (pending[c][32] ? 32'd0 : pending[c][31:0])
-                              + 32'(discarded_now[c]);
+          lost[c]          <= lost[c] + positive(pending[c]) + 32'(discarded_now[c]);
           kept_count[c]    <= '0;
           settled_count[c] <= '0;
         end else begin

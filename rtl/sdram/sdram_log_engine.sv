@@ -194,6 +194,17 @@ module sdram_log_engine
   assign want_read   = (fetch_remaining != '0) && usb_running && !usb_lost && !command_pending
                        && (stream_level <= (FIFO_ADDR_BITS+1)'(STREAM_DEPTH - 48));
   assign choose_read = want_read && (!want_write || !last_was_read);
+
+  // A grant and a fetch can fall in one cycle, so fetch_remaining takes both
+  // in a single update.
+  logic [LOG_INDEX_BITS-1:0] grant_records;
+  logic [LOG_INDEX_BITS-1:0] grant_add;
+  logic                      fetch_taken;
+
+  assign grant_records = (LOG_INDEX_BITS'(request_count) < unfetched) ? LOG_INDEX_BITS'(request_count)
+                                                                      : unfetched;
+  assign grant_add     = (request_valid && usb_running) ? grant_records : '0;
+  assign fetch_taken   = choose_read;
   assign cmd_valid   = command_pending;
   assign cmd_write   = !command_read;
   assign accept      = command_pending && cmd_ready;
@@ -252,8 +263,7 @@ module sdram_log_engine
         last_was_read   <= choose_read;
         cmd_record      <= 20'(choose_read ? fetch_index : write_index);
         if (choose_read) begin
-          fetch_index     <= fetch_index + 1'b1;
-          fetch_remaining <= fetch_remaining - 1'b1;
+          fetch_index <= fetch_index + 1'b1;
         end else begin
           writing <= 1'b1;
         end
@@ -289,15 +299,10 @@ module sdram_log_engine
         grant_valid     <= 1'b0;
         if (command_pending && command_read && !accept) command_pending <= 1'b0;
       end else begin
+        fetch_remaining <= fetch_remaining + grant_add - LOG_INDEX_BITS'(fetch_taken);
         if (request_valid && usb_running) begin
           grant_valid <= 1'b1;
-          if (LOG_INDEX_BITS'(request_count) < unfetched) begin
-            grant_count     <= request_count;
-            fetch_remaining <= fetch_remaining + LOG_INDEX_BITS'(request_count);
-          end else begin
-            grant_count     <= 16'(unfetched);
-            fetch_remaining <= fetch_remaining + unfetched;
-          end
+          grant_count <= 16'(grant_records);
         end else if (grant_valid && grant_ready) begin
           grant_valid <= 1'b0;
         end
