@@ -197,17 +197,17 @@ channels, retries included, because it depends only on the slot count.
    * - Step
      - Slots
    * - stamp to release (RELEASE_DELAY)
-     - 8
+     - 12
    * - output register
      - 1
    * - ODDRX2F takes the word on the next clk_tx edge and starts it on the
        following eclk_tx rising edge
      - 1.5
    * - L_TX
-     - 10.5 (84 ns)
+     - 14.5 (116 ns)
 
-The loopback test measures 84.000 ns on both channels for every word, through
-a transmit reset and an engine reset. In engine time the latency also holds
+The loopback test measures L_TX constant and equal on both channels for every
+word, through a transmit reset and an engine reset. In engine time the latency also holds
 the alignment offset of section 3.2, which is fixed from one engine reset to
 the next and always less than one slot plus the synchronizer setup window.
 
@@ -215,29 +215,30 @@ the next and always less than one slot plus the synchronizer setup window.
 ------------------
 
 RELEASE_DELAY must cover the path from the push to the head register. The
-worst case is a push at the end of the engine cycle in which the slot starts
-11.1 ns late, with no alignment offset.
+scheduler registers its slot decision twice before the push, so a word may
+reach the push port up to three engine cycles after its slot starts. The
+worst case is such a push with no alignment offset.
 
 .. list-table:: Release margin
    :header-rows: 1
 
    * - Step
      - Slots after the stamped slot starts
-   * - push, at most one engine cycle after the slot starts
-     - 1.4
+   * - push, at most three engine cycles after the slot starts
+     - 4.2
    * - first clk_tx edge that samples the write pointer
-     - 2
-   * - pointer through the four-flop chain, entry visible to the read side
      - 5
+   * - pointer through the four-flop chain, entry visible to the read side
+     - 8
    * - head register
-     - 6
-   * - release with RELEASE_DELAY = 8, margin
-     - 8, margin 2
+     - 9
+   * - release with RELEASE_DELAY = 12, margin
+     - 12, margin 3
 
 The loopback test records the lead of every entry from the cycle the read
-side first sees it to its release. The smallest lead is 2 slots on both
-channels, which matches the table. RELEASE_DELAY = 8 keeps L_TX within the
-0.1 us that the round-trip budget allows.
+side first sees it to its release, and a push later than the table allows is
+seen as an underrun. RELEASE_DELAY = 12 keeps L_TX within the 0.12 us that
+the round-trip budget allows.
 
 5. Receive Path
 ===============

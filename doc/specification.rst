@@ -179,7 +179,7 @@ receive path and the check.
      - Time
      - Source
    * - Issue to pins, L_TX
-     - at most 0.1 us
+     - 0.116 us (14.5 slots)
      - LVDS Link, latency section
    * - ASIC link input to link output
      - at most 1.5 us
@@ -194,7 +194,7 @@ receive path and the check.
      - 89 ns
      - D_EDC = 8 engine cycles
    * - Total, T_RT
-     - at most 1.88 us
+     - at most 1.90 us
      -
 
 The derived depths are given in the following table. A depth is rounded up to a power
@@ -208,15 +208,15 @@ of two.
      - Depth
      - Derivation
    * - In-flight table and tags
-     - 36
+     - 37
      - 64
-     - 19.2 M bursts/s x 1.88 us
+     - 19.2 M bursts/s x 1.90 us
    * - Replay buffer
-     - 36 bursts
+     - 37 bursts
      - 64 bursts of 8 data words, DBI and expected EDC
      - one entry per in-flight tag
    * - Expected-data store
-     - 36 bursts
+     - 37 bursts
      - 64 bursts of 256 bits
      - one entry per in-flight tag, kept for replays
    * - Slot calendar
@@ -226,7 +226,7 @@ of two.
        plus K and the 9 write-data slots and the slot entering the window (Protocol
        Models, section 6)
    * - Return timeout
-     - 1.88 us
+     - 1.90 us
      - 4 us (default)
      - twice T_RT, programmable
 

@@ -9,7 +9,7 @@ module link_tx
 #(
   parameter logic [23:0] LANE_MAP       = 24'o76543210,   // pair of logical lane l at [3l+2:3l]
   parameter bit          LANE_MSB_FIRST = 1'b1,
-  parameter int          RELEASE_DELAY  = 8,              // slots from stamp to release
+  parameter int          RELEASE_DELAY  = 12,             // slots from stamp to release
   parameter int          FIFO_ADDR_BITS = 4,
   parameter int          CLOCK_DELAY    = 40              // taps, half a UI
 ) (

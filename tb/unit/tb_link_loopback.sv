@@ -17,7 +17,7 @@ module tb_link_loopback;
   localparam bit          MSB_RX [2] = '{1'b0, 1'b1};  localparam logic [REG_ADDR_BITS-1:0] LINK_BASE [2] =
     '{REG_BASE_CH0 + REG_ADDR_BITS'(REG_OFS_LINK), REG_BASE_CH1 + REG_ADDR_BITS'(REG_OFS_LINK)};
 
-  localparam int  RELEASE_DELAY = 8;
+  localparam int  RELEASE_DELAY = 12;
   localparam real TX_PHASE      = 0.3;    // clk_tx edges behind the 8 ns grid of the reference
 
   // The return data change with the ASIC's clock edge, so a pair samples in
