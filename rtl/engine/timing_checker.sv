@@ -19,7 +19,10 @@ module timing_checker
   input  op_t        place_op,
   input  logic [3:0] place_bank,
   input  logic signed [6:0] place_time,
+  // PREA holds every bank for tRP, so the open-bank mask is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] open_banks,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [3:0] watch_bank     [2],
 
@@ -37,376 +40,465 @@ module timing_checker
 );
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Time base
   // --------------------------------------------------------------------------
+  // Limits are kept as absolute tCK times modulo 16384 and read against the
+  // start of the next window plus 4096 (a reading). A reading from 4096 to
+  // 8191 is still ahead, one below 4096 has passed and one from 8192 up has
+  // passed so long ago that it wrapped. An entry is forgotten two epochs of
+  // 4096 tCK after its last write, which is after its longest rule (2,050
+  // tCK) has run out and before its reading can wrap back into the window.
+  localparam int TIME_BITS = 14;
+  localparam int EPOCH_BIT = 12;
+
+  typedef logic [TIME_BITS-1:0] time_t;
+
+  localparam time_t AHEAD = time_t'(4096);
+
+  typedef struct packed {
+    logic  dead;
+    time_t value;
+  } reading_t;
+
   logic [5:0] advance;
+  time_t      now, now_next, origin, at, at_reading;
+  logic       epoch_turn;
 
-  assign advance = (slot_n == 2'd2) ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot};
+  assign advance    = (slot_n == 2'd2) ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot};
+  assign now_next   = now + time_t'(advance);
+  assign origin     = now_next - AHEAD;
+  assign at         = now + time_t'(place_time);
+  assign at_reading = AHEAD + time_t'(place_time) - time_t'(advance);
+  assign epoch_turn = now_next[EPOCH_BIT] != now[EPOCH_BIT];
 
-  function automatic remain_t count_down(input remain_t value, input logic [5:0] step);
-    logic [REMAIN_BITS:0] difference;
-    difference = {1'b0, value} - (REMAIN_BITS+1)'(step);
-    return difference[REMAIN_BITS] ? '0 : difference[REMAIN_BITS-1:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      now <= '0;
+    else
+      now <= now_next;
+  end
+
+  function automatic reading_t reading(input time_t value, input time_t base, input logic live);
+    reading_t r;
+    r.value = value - base;
+    r.dead  = !live || r.value[TIME_BITS-1];
+    return r;
   endfunction
 
-  function automatic remain_t reduce(input remain_t value, input param_t amount);
-    logic [REMAIN_BITS:0] difference;
-    difference = {1'b0, value} - (REMAIN_BITS+1)'(amount);
-    return difference[REMAIN_BITS] ? '0 : difference[REMAIN_BITS-1:0];
+  function automatic reading_t later(input reading_t a, input reading_t b);
+    if (a.dead)
+      return b;
+    if (b.dead)
+      return a;
+    return (a.value[TIME_BITS-2:0] > b.value[TIME_BITS-2:0]) ? a : b;
   endfunction
 
-  function automatic remain_t bigger(input remain_t a, input remain_t b);
-    return (a > b) ? a : b;
-  endfunction
-
-  function automatic param_t larger(input param_t a, input param_t b);
-    return (a > b) ? a : b;
-  endfunction
-
-  // Constraint from the placed command, relative to the next window. The
-  // command's time is given from the start of this window and is negative,
-  // because a placement reaches the checker one cycle after its window.
-  function automatic remain_t after(input logic [REMAIN_BITS:0] span);
-    logic [REMAIN_BITS+1:0] total;
-    total = {1'b0, span} + (REMAIN_BITS+2)'(place_time) - (REMAIN_BITS+2)'(advance);
-    if (total[REMAIN_BITS+1])
+  function automatic remain_t remaining(input reading_t r);
+    if (r.dead || !r.value[12])
       return '0;
-    if (total[REMAIN_BITS])
-      return '1;
-    return total[REMAIN_BITS-1:0];
-  endfunction
-
-  function automatic logic [REMAIN_BITS:0] widen(input param_t value);
-    return (REMAIN_BITS+1)'(value);
+    return r.value[11] ? '1 : r.value[10:0];
   endfunction
 
   // --------------------------------------------------------------------------
-  // Spans from a placed command
+  // Spans
   // --------------------------------------------------------------------------
   // A PRE is held until tRC - tRP after its bank's ACT as well as tRAS, so
-  // that the tRP that follows always covers tRC. Every countdown but three is
-  // then simply loaded, because the newest command sets its latest limit.
-  param_t               trcd_most, trc_less_trp;
-  logic [REMAIN_BITS:0] write_end;
+  // that the tRP that follows always covers tRC.
+  param_t trc_less_trp, pre_hold, rtw;
+  time_t  write_end, write_recovery, wtr_l, wtr_s;
 
-  assign trcd_most    = larger(timing.trcd_rd, timing.trcd_wr);
-  assign trc_less_trp = (timing.trc > timing.trp) ? timing.trc - timing.trp : '0;
-  assign write_end    = widen(timing.write_latency) + (REMAIN_BITS+1)'(BURST_TCK);
+  assign trc_less_trp   = (timing.trc > timing.trp) ? timing.trc - timing.trp : '0;
+  assign pre_hold       = (timing.tras > trc_less_trp) ? timing.tras : trc_less_trp;
+  assign rtw            = (timing.trtw > timing.tccd_s) ? timing.trtw : timing.tccd_s;
+  assign write_end      = time_t'(timing.write_latency) + time_t'(BURST_TCK);
+  assign write_recovery = write_end + time_t'(timing.twr);
+  assign wtr_l          = write_end + time_t'(timing.twtr_l);
+  assign wtr_s          = write_end + time_t'(timing.twtr_s);
 
-  remain_t after_trc, after_trcd, after_pre_hold, after_trrd_l, after_trrd_s, after_tfaw;
-  remain_t after_trtp, after_tccd_l, after_tccd_s, after_trtw, after_twr, after_twtr_l;
-  remain_t after_twtr_s, after_trp, after_trfc_ab, after_trfc_pb, after_tmrd;
+  logic is_act, is_rd, is_wr, is_pre, is_prea, is_refab, is_refpb, is_mrs;
+  logic is_column, is_banked, placing;
 
-  assign after_trc      = after(widen(timing.trc));
-  assign after_trcd     = after(widen(trcd_most));
-  assign after_pre_hold = after(widen(larger(timing.tras, trc_less_trp)));
-  assign after_trrd_l   = after(widen(timing.trrd_l));
-  assign after_trrd_s   = after(widen(timing.trrd_s));
-  assign after_tfaw     = after(widen(timing.tfaw));
-  assign after_trtp     = after(widen(timing.trtp));
-  assign after_tccd_l   = after(widen(timing.tccd_l));
-  assign after_tccd_s   = after(widen(timing.tccd_s));
-  assign after_trtw     = after(widen(larger(timing.trtw, timing.tccd_s)));
-  assign after_twr      = after(write_end + widen(timing.twr));
-  assign after_twtr_l   = after(write_end + widen(timing.twtr_l));
-  assign after_twtr_s   = after(write_end + widen(timing.twtr_s));
-  assign after_trp      = after(widen(timing.trp));
-  assign after_trfc_ab  = after(widen(timing.trfc_ab));
-  assign after_trfc_pb  = after(widen(timing.trfc_pb));
-  assign after_tmrd     = after(widen(timing.tmrd));
-
-  logic is_act, is_rd, is_wr, is_pre, is_prea, is_refab, is_refpb, is_mrs, is_column;
-
-  assign is_act    = place_valid && (place_op == OP_ACT);
-  assign is_rd     = place_valid && (place_op == OP_RD);
-  assign is_wr     = place_valid && (place_op == OP_WR);
-  assign is_pre    = place_valid && (place_op == OP_PRE);
-  assign is_prea   = place_valid && (place_op == OP_PREA);
-  assign is_refab  = place_valid && (place_op == OP_REFAB);
-  assign is_refpb  = place_valid && (place_op == OP_REFPB);
-  assign is_mrs    = place_valid && (place_op == OP_MRS);
+  assign placing   = place_valid && !clear;
+  assign is_act    = placing && (place_op == OP_ACT);
+  assign is_rd     = placing && (place_op == OP_RD);
+  assign is_wr     = placing && (place_op == OP_WR);
+  assign is_pre    = placing && (place_op == OP_PRE);
+  assign is_prea   = placing && (place_op == OP_PREA);
+  assign is_refab  = placing && (place_op == OP_REFAB);
+  assign is_refpb  = placing && (place_op == OP_REFPB);
+  assign is_mrs    = placing && (place_op == OP_MRS);
   assign is_column = is_rd || is_wr;
+  assign is_banked = is_act || is_pre || is_refpb || is_column;
+
+  // Five span classes, each with the limit times it feeds
+  //   bank   ACT_END and the refresh limit   tRC tRP tRFCpb tRFCab tMRD
+  //   close  PRE_END and the PREA limit      pre hold, tRTP, write recovery, tMRD
+  //   short  ACT limit, read group end       tRRD_S tRP tRFCab tMRD, tCCD_L, tWTR_L
+  //   read   RD limit                        tCCD_S, tWTR_S, tMRD
+  //   write  WR limit                        read to write, tCCD_S, tMRD
+  time_t span_bank, span_close, span_short, span_read, span_write;
+
+  always_comb begin
+    span_bank  = '0;
+    span_close = '0;
+    span_short = '0;
+    span_read  = '0;
+    span_write = '0;
+    case (place_op)
+      OP_ACT: begin
+        span_bank  = time_t'(timing.trc);
+        span_close = time_t'(pre_hold);
+        span_short = time_t'(timing.trrd_s);
+      end
+      OP_PRE:
+        span_bank  = time_t'(timing.trp);
+      OP_PREA: begin
+        span_bank  = time_t'(timing.trp);
+        span_short = time_t'(timing.trp);
+      end
+      OP_REFAB: begin
+        span_bank  = time_t'(timing.trfc_ab);
+        span_short = time_t'(timing.trfc_ab);
+      end
+      OP_REFPB:
+        span_bank  = time_t'(timing.trfc_pb);
+      OP_RD: begin
+        span_close = time_t'(timing.trtp);
+        span_short = time_t'(timing.tccd_l);
+        span_read  = time_t'(timing.tccd_s);
+        span_write = time_t'(rtw);
+      end
+      OP_WR: begin
+        span_close = write_recovery;
+        span_short = wtr_l;
+        span_read  = wtr_s;
+        span_write = time_t'(timing.tccd_s);
+      end
+      OP_MRS: begin
+        span_bank  = time_t'(timing.tmrd);
+        span_close = time_t'(timing.tmrd);
+        span_short = time_t'(timing.tmrd);
+        span_read  = time_t'(timing.tmrd);
+        span_write = time_t'(timing.tmrd);
+      end
+      default: ;
+    endcase
+  end
+
+  time_t end_bank, end_close, end_short;
+  time_t reading_bank, reading_close, reading_short, reading_read, reading_write;
+
+  assign end_bank      = at + span_bank;
+  assign end_close     = at + span_close;
+  assign end_short     = at + span_short;
+  assign reading_bank  = at_reading + span_bank;
+  assign reading_close = at_reading + span_close;
+  assign reading_short = at_reading + span_short;
+  assign reading_read  = at_reading + span_read;
+  assign reading_write = at_reading + span_write;
+
+  // --------------------------------------------------------------------------
+  // Per-bank limits
+  // --------------------------------------------------------------------------
+  // Three LUT RAMs of 16 times: ACT_END (next ACT or REFpb), ACT_TIME (last
+  // ACT) and PRE_END (next PRE). Every command to a bank rewrites all three,
+  // so one pair of epoch bits tells whether the bank's entries are recent
+  // enough to be read. A command other than ACT writes the origin as the ACT
+  // time when the old one has expired, and the origin reads as passed for
+  // any tRCD.
+  time_t act_end_ram [NUM_BANKS];
+  time_t act_time_ram [NUM_BANKS];
+  time_t pre_end_ram [NUM_BANKS];
+
+  logic [NUM_BANKS-1:0] bank_this_epoch, bank_last_epoch, bank_live;
+
+  assign bank_live = bank_this_epoch | bank_last_epoch;
+
+  time_t    act_end_old, act_time_old, pre_end_old, act_time_age;
+  reading_t act_end_now, pre_end_now;
+  time_t act_end_write, act_time_write, pre_end_write;
+  logic  placed_live;
+
+  always_comb begin
+    act_end_old = act_end_ram[place_bank];
+    act_time_old = act_time_ram[place_bank];
+    pre_end_old = pre_end_ram[place_bank];
+    placed_live = bank_live[place_bank];
+
+    act_end_now   = reading(act_end_old, origin, placed_live);
+    pre_end_now   = reading(pre_end_old, origin, placed_live);
+    act_end_write = (act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : act_end_old;
+    pre_end_write = (pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : pre_end_old;
+    // An ACT time kept by the rewrite of a busy bank would otherwise age
+    // past its epoch bound, so one older than the origin is moved up to it.
+    // No tRCD reaches from there to the next window.
+    act_time_age   = act_time_old - origin;
+    act_time_write = is_act ? at : ((placed_live && !act_time_age[TIME_BITS-1]) ? act_time_old : origin);
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_banked) begin
+      act_end_ram[place_bank] <= act_end_write;
+      act_time_ram[place_bank] <= act_time_write;
+      pre_end_ram[place_bank] <= pre_end_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_this_epoch <= '0;
+      bank_last_epoch <= '0;
+    end else if (clear) begin
+      bank_this_epoch <= '0;
+      bank_last_epoch <= '0;
+    end else begin
+      if (epoch_turn)
+        bank_last_epoch <= bank_this_epoch;
+      bank_this_epoch <= (epoch_turn ? '0 : bank_this_epoch)
+                       | (is_banked ? NUM_BANKS'(1) << place_bank : '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-group limits
+  // --------------------------------------------------------------------------
+  // The last ACT and the last column command of each group are kept as times,
+  // the read limit as an end. A column command rewrites both column entries.
+  time_t act_group_ram [NUM_GROUPS];
+  time_t col_group_ram [NUM_GROUPS];
+  time_t rd_group_ram  [NUM_GROUPS];
 
   logic [1:0] place_group;
 
   assign place_group = place_bank[3:2];
 
-  // Shared load values
-  remain_t act_load, pre_column_load, rd_group_load, rd_all_load, wr_all_load;
-
-  always_comb begin
-    case (place_op)
-      OP_ACT:   act_load = after_trc;
-      OP_REFAB: act_load = after_trfc_ab;
-      OP_REFPB: act_load = after_trfc_pb;
-      default:  act_load = after_trp;
-    endcase
-    pre_column_load = is_wr ? after_twr : after_trtp;
-    rd_group_load   = is_wr ? after_twtr_l : after_tccd_l;
-    rd_all_load     = is_wr ? after_twtr_s : after_tccd_s;
-    wr_all_load     = is_wr ? after_tccd_s : after_trtw;
-  end
-
-  // --------------------------------------------------------------------------
-  // Per-bank countdowns
-  // --------------------------------------------------------------------------
-  // rcd_bank runs for the larger of the two tRCD values, and the smaller one
-  // is taken off when the bank is watched.
-  remain_t act_bank [NUM_BANKS];
-  remain_t rcd_bank [NUM_BANKS];
-  remain_t pre_bank [NUM_BANKS];
-
-  remain_t act_bank_next [NUM_BANKS];
-  remain_t rcd_bank_next [NUM_BANKS];
-  remain_t pre_bank_next [NUM_BANKS];
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      logic hit;
-      hit = (place_bank == 4'(b));
-
-      act_bank_next[b] = count_down(act_bank[b], advance);
-      rcd_bank_next[b] = count_down(rcd_bank[b], advance);
-      pre_bank_next[b] = count_down(pre_bank[b], advance);
-
-      if (((is_act || is_pre || is_refpb) && hit) || is_refab || (is_prea && open_banks[b]))
-        act_bank_next[b] = act_load;
-      if (is_act && hit) begin
-        rcd_bank_next[b] = after_trcd;
-        pre_bank_next[b] = after_pre_hold;
-      end
-      if (is_column && hit)
-        pre_bank_next[b] = bigger(pre_bank_next[b], pre_column_load);
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Bank group and channel countdowns
-  // --------------------------------------------------------------------------
-  remain_t act_group [NUM_GROUPS];
-  remain_t rd_group  [NUM_GROUPS];
-  remain_t wr_group  [NUM_GROUPS];
-
-  remain_t act_group_next [NUM_GROUPS];
-  remain_t rd_group_next  [NUM_GROUPS];
-  remain_t wr_group_next  [NUM_GROUPS];
-
-  always_comb begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      logic hit;
-      hit = (place_group == 2'(g));
-
-      act_group_next[g] = count_down(act_group[g], advance);
-      rd_group_next[g]  = count_down(rd_group[g], advance);
-      wr_group_next[g]  = count_down(wr_group[g], advance);
-
-      if (is_act && hit)
-        act_group_next[g] = after_trrd_l;
-      if (is_column && hit) begin
-        rd_group_next[g] = rd_group_load;
-        wr_group_next[g] = after_tccd_l;
-      end
-    end
-  end
-
-  remain_t act_all, rd_all, wr_all, prea_all, ref_all, cmd_all;
-  remain_t act_all_next, rd_all_next, wr_all_next, prea_all_next, ref_all_next, cmd_all_next;
-  remain_t faw [4];
-  remain_t faw_next [4];
-
-  always_comb begin
-    act_all_next  = count_down(act_all, advance);
-    rd_all_next   = count_down(rd_all, advance);
-    wr_all_next   = count_down(wr_all, advance);
-    prea_all_next = count_down(prea_all, advance);
-    ref_all_next  = count_down(ref_all, advance);
-    cmd_all_next  = count_down(cmd_all, advance);
-    for (int i = 0; i < 4; i++)
-      faw_next[i] = count_down(faw[i], advance);
-
-    if (is_act) begin
-      act_all_next = after_trrd_s;
-      faw_next[3]  = faw_next[2];
-      faw_next[2]  = faw_next[1];
-      faw_next[1]  = faw_next[0];
-      faw_next[0]  = after_tfaw;
-    end
+  always_ff @(posedge clk) begin
+    if (is_act)
+      act_group_ram[place_group] <= at;
     if (is_column) begin
-      rd_all_next = rd_all_load;
-      wr_all_next = wr_all_load;
+      col_group_ram[place_group] <= at;
+      rd_group_ram[place_group]  <= end_short;
     end
-    if (is_act || is_column)
-      prea_all_next = bigger(prea_all_next, is_act ? after_pre_hold : pre_column_load);
-    if (is_act || is_pre || is_prea || is_refab || is_refpb)
-      ref_all_next = bigger(ref_all_next, act_load);
-    if (is_mrs)
-      cmd_all_next = after_tmrd;
+  end
+
+  logic [NUM_GROUPS-1:0] act_group_this, act_group_last, col_group_this, col_group_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_group_this <= '0;
+      act_group_last <= '0;
+      col_group_this <= '0;
+      col_group_last <= '0;
+    end else if (clear) begin
+      act_group_this <= '0;
+      act_group_last <= '0;
+      col_group_this <= '0;
+      col_group_last <= '0;
+    end else begin
+      if (epoch_turn) begin
+        act_group_last <= act_group_this;
+        col_group_last <= col_group_this;
+      end
+      act_group_this <= (epoch_turn ? '0 : act_group_this)
+                      | (is_act ? NUM_GROUPS'(1) << place_group : '0);
+      col_group_this <= (epoch_turn ? '0 : col_group_this)
+                      | (is_column ? NUM_GROUPS'(1) << place_group : '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Channel limits
+  // --------------------------------------------------------------------------
+  // Each limit is held as its reading against the start of this window and
+  // is the latest that any command has set for it. A limit that has passed
+  // is dropped before its reading can wrap.
+  typedef enum logic [2:0] {
+    LIMIT_ACT,
+    LIMIT_RD,
+    LIMIT_WR,
+    LIMIT_PRE,
+    LIMIT_REF,
+    LIMIT_PREA
+  } limit_t;
+
+  localparam int NUM_LIMITS = 6;
+
+  time_t                 limit         [NUM_LIMITS];
+  logic [NUM_LIMITS-1:0] limit_live;
+  reading_t              limit_now     [NUM_LIMITS];
+  logic [NUM_LIMITS-1:0] limit_load;
+  time_t                 limit_reading [NUM_LIMITS];
+
+  always_comb begin
+    limit_load[LIMIT_ACT]  = is_act || is_prea || is_refab || is_mrs;
+    limit_load[LIMIT_RD]   = is_column || is_mrs;
+    limit_load[LIMIT_WR]   = is_column || is_mrs;
+    limit_load[LIMIT_PRE]  = is_mrs;
+    limit_load[LIMIT_REF]  = is_act || is_pre || is_prea || is_refab || is_refpb || is_mrs;
+    limit_load[LIMIT_PREA] = is_act || is_column || is_mrs;
+
+
+    limit_reading[LIMIT_ACT]  = reading_short;
+    limit_reading[LIMIT_RD]   = reading_read;
+    limit_reading[LIMIT_WR]   = reading_write;
+    limit_reading[LIMIT_PRE]  = reading_bank;
+    limit_reading[LIMIT_REF]  = reading_bank;
+    limit_reading[LIMIT_PREA] = reading_close;
+
+    for (int i = 0; i < NUM_LIMITS; i++) begin
+      limit_now[i] = reading(limit[i], time_t'(advance), limit_live[i]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        act_bank[b] <= '0;
-        rcd_bank[b] <= '0;
-        pre_bank[b] <= '0;
-      end
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        act_group[g] <= '0;
-        rd_group[g]  <= '0;
-        wr_group[g]  <= '0;
-      end
-      for (int i = 0; i < 4; i++)
-        faw[i] <= '0;
-      act_all  <= '0;
-      rd_all   <= '0;
-      wr_all   <= '0;
-      prea_all <= '0;
-      ref_all  <= '0;
-      cmd_all  <= '0;
+      for (int i = 0; i < NUM_LIMITS; i++)
+        limit[i] <= '0;
+      limit_live <= '0;
     end else if (clear) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        act_bank[b] <= '0;
-        rcd_bank[b] <= '0;
-        pre_bank[b] <= '0;
-      end
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        act_group[g] <= '0;
-        rd_group[g]  <= '0;
-        wr_group[g]  <= '0;
-      end
-      for (int i = 0; i < 4; i++)
-        faw[i] <= '0;
-      act_all  <= '0;
-      rd_all   <= '0;
-      wr_all   <= '0;
-      prea_all <= '0;
-      ref_all  <= '0;
-      cmd_all  <= '0;
+      limit_live <= '0;
     end else begin
-      act_bank  <= act_bank_next;
-      rcd_bank  <= rcd_bank_next;
-      pre_bank  <= pre_bank_next;
-      act_group <= act_group_next;
-      rd_group  <= rd_group_next;
-      wr_group  <= wr_group_next;
-      faw       <= faw_next;
-      act_all   <= act_all_next;
-      rd_all    <= rd_all_next;
-      wr_all    <= wr_all_next;
-      prea_all  <= prea_all_next;
-      ref_all   <= ref_all_next;
-      cmd_all   <= cmd_all_next;
+      for (int i = 0; i < NUM_LIMITS; i++) begin
+        if (limit_load[i] && (limit_now[i].dead || limit_reading[i] > limit_now[i].value)) begin
+          limit[i]      <= limit_reading[i];
+          limit_live[i] <= 1'b1;
+        end else begin
+          limit[i]      <= limit_now[i].value;
+          if (limit_now[i].dead || !limit_now[i].value[12])
+            limit_live[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Four-ACT window, the last four ACT times
+  time_t      act_history [4];
+  logic [3:0] act_history_this, act_history_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++)
+        act_history[i] <= '0;
+      act_history_this <= '0;
+      act_history_last <= '0;
+    end else if (clear) begin
+      act_history_this <= '0;
+      act_history_last <= '0;
+    end else begin
+      logic [3:0] this_epoch, last_epoch;
+      this_epoch = epoch_turn ? '0 : act_history_this;
+      last_epoch = epoch_turn ? act_history_this : act_history_last;
+      if (is_act) begin
+        act_history[3]   <= act_history[2];
+        act_history[2]   <= act_history[1];
+        act_history[1]   <= act_history[0];
+        act_history[0]   <= at;
+        this_epoch       = {this_epoch[2:0], 1'b1};
+        last_epoch       = {last_epoch[2:0], 1'b0};
+      end
+      act_history_this <= this_epoch;
+      act_history_last <= last_epoch;
     end
   end
 
   // --------------------------------------------------------------------------
   // Watched banks
   // --------------------------------------------------------------------------
-  // The watched banks' countdowns are copied from their next state, so a
-  // placement in this cycle is already in the copy. The maxima are taken one
-  // cycle later and the window advance is removed on the way out. Two banks
-  // are watched so that the next burst's bank is ready when the current
-  // burst ends.
-  remain_t    watch_act       [2];
-  remain_t    watch_rcd       [2];
-  remain_t    watch_pre       [2];
-  remain_t    watch_act_group [2];
-  remain_t    watch_rd_group  [2];
-  remain_t    watch_wr_group  [2];
-  logic [3:0] watch_bank_q    [2];
+  // The watched banks are registered and read a cycle later, when a placement
+  // in the cycle they were given has been written. Every limit is read against
+  // the window after that, so the results leave straight from flops.
+  logic [3:0] watch_bank_q [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int w = 0; w < 2; w++) begin
-        watch_act[w]       <= '0;
-        watch_rcd[w]       <= '0;
-        watch_pre[w]       <= '0;
-        watch_act_group[w] <= '0;
-        watch_rd_group[w]  <= '0;
-        watch_wr_group[w]  <= '0;
-        watch_bank_q[w]    <= '0;
-      end
+      watch_bank_q[0] <= '0;
+      watch_bank_q[1] <= '0;
     end else begin
-      for (int w = 0; w < 2; w++) begin
-        watch_act[w]       <= clear ? '0 : act_bank_next[watch_bank[w]];
-        watch_rcd[w]       <= clear ? '0 : rcd_bank_next[watch_bank[w]];
-        watch_pre[w]       <= clear ? '0 : pre_bank_next[watch_bank[w]];
-        watch_act_group[w] <= clear ? '0 : act_group_next[watch_bank[w][3:2]];
-        watch_rd_group[w]  <= clear ? '0 : rd_group_next[watch_bank[w][3:2]];
-        watch_wr_group[w]  <= clear ? '0 : wr_group_next[watch_bank[w][3:2]];
-        watch_bank_q[w]    <= watch_bank[w];
-      end
+      watch_bank_q[0] <= watch_bank[0];
+      watch_bank_q[1] <= watch_bank[1];
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Maxima
-  // --------------------------------------------------------------------------
-  param_t rcd_rd_less, rcd_wr_less;
+  // Read-side origins carry the span of raw times and the tRCD difference
+  time_t origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
 
-  assign rcd_rd_less = trcd_most - timing.trcd_rd;
-  assign rcd_wr_less = trcd_most - timing.trcd_wr;
+  assign origin_rd    = origin - time_t'(timing.trcd_rd);
+  assign origin_wr    = origin - time_t'(timing.trcd_wr);
+  assign origin_rrd_l = origin - time_t'(timing.trrd_l);
+  assign origin_ccd_l = origin - time_t'(timing.tccd_l);
+  assign origin_faw   = origin - time_t'(timing.tfaw);
 
-  remain_t    most_act   [2];
-  remain_t    most_rd    [2];
-  remain_t    most_wr    [2];
-  remain_t    most_pre   [2];
-  remain_t    most_refpb [2];
-  remain_t    most_prea, most_refab, most_mrs;
-  logic [5:0] advance_q;
-  logic       placed_q;
-  logic [3:0] most_bank  [2];
+  reading_t four_act, act_limit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int w = 0; w < 2; w++) begin
-        most_act[w]   <= '0;
-        most_rd[w]    <= '0;
-        most_wr[w]    <= '0;
-        most_pre[w]   <= '0;
-        most_refpb[w] <= '0;
-        most_bank[w]  <= '0;
-      end
-      most_prea  <= '0;
-      most_refab <= '0;
-      most_mrs   <= '0;
-      advance_q  <= '0;
-      placed_q   <= 1'b0;
-    end else begin
-      for (int w = 0; w < 2; w++) begin
-        most_act[w]   <= bigger(bigger(watch_act[w], watch_act_group[w]),
-                                bigger(bigger(act_all, faw[3]), cmd_all));
-        most_rd[w]    <= bigger(bigger(reduce(watch_rcd[w], rcd_rd_less), watch_rd_group[w]),
-                                bigger(rd_all, cmd_all));
-        most_wr[w]    <= bigger(bigger(reduce(watch_rcd[w], rcd_wr_less), watch_wr_group[w]),
-                                bigger(wr_all, cmd_all));
-        most_pre[w]   <= bigger(watch_pre[w], cmd_all);
-        most_refpb[w] <= bigger(bigger(watch_act[w], ref_all), cmd_all);
-        most_bank[w]  <= watch_bank_q[w];
-      end
-      most_prea  <= bigger(prea_all, cmd_all);
-      most_refab <= bigger(ref_all, cmd_all);
-      most_mrs   <= bigger(ref_all, cmd_all);
-      advance_q  <= advance;
-      placed_q   <= place_valid || clear;
-    end
-  end
+  assign four_act = reading(act_history[3], origin_faw, act_history_this[3] || act_history_last[3]);
+  assign act_limit      = later(limit_now[LIMIT_ACT], four_act);
+
+  reading_t most_act [2], most_rd [2], most_wr [2], most_pre [2], most_refpb [2];
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      earliest_bank[w]  = most_bank[w];
-      earliest_act[w]   = count_down(most_act[w], advance_q);
-      earliest_rd[w]    = count_down(most_rd[w], advance_q);
-      earliest_wr[w]    = count_down(most_wr[w], advance_q);
-      earliest_pre[w]   = count_down(most_pre[w], advance_q);
-      earliest_refpb[w] = count_down(most_refpb[w], advance_q);
+      logic [3:0] bank;
+      logic [1:0] group;
+      logic       live, act_live, col_live;
+      reading_t   act_end, rcd_rd, rcd_wr, pre_end, act_group, col_group, rd_group;
+
+      bank     = watch_bank_q[w];
+      group    = bank[3:2];
+      live     = bank_live[bank];
+      act_live = act_group_this[group] || act_group_last[group];
+      col_live = col_group_this[group] || col_group_last[group];
+
+      act_end   = reading(act_end_ram[bank], origin, live);
+      pre_end   = reading(pre_end_ram[bank], origin, live);
+      rcd_rd    = reading(act_time_ram[bank], origin_rd, live);
+      rcd_wr    = reading(act_time_ram[bank], origin_wr, live);
+      act_group = reading(act_group_ram[group], origin_rrd_l, act_live);
+      col_group = reading(col_group_ram[group], origin_ccd_l, col_live);
+      rd_group  = reading(rd_group_ram[group], origin, col_live);
+
+      most_act[w]   = later(later(act_end, act_group), act_limit);
+      most_rd[w]    = later(later(rcd_rd, rd_group), limit_now[LIMIT_RD]);
+      most_wr[w]    = later(later(rcd_wr, col_group), limit_now[LIMIT_WR]);
+      most_pre[w]   = later(pre_end, limit_now[LIMIT_PRE]);
+      most_refpb[w] = later(act_end, limit_now[LIMIT_REF]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+  logic placed_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int w = 0; w < 2; w++) begin
+        earliest_bank[w]  <= '0;
+        earliest_act[w]   <= '0;
+        earliest_rd[w]    <= '0;
+        earliest_wr[w]    <= '0;
+        earliest_pre[w]   <= '0;
+        earliest_refpb[w] <= '0;
+      end
+      earliest_prea  <= '0;
+      earliest_refab <= '0;
+      placed_q       <= 1'b0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        earliest_bank[w]  <= watch_bank_q[w];
+        earliest_act[w]   <= remaining(most_act[w]);
+        earliest_rd[w]    <= remaining(most_rd[w]);
+        earliest_wr[w]    <= remaining(most_wr[w]);
+        earliest_pre[w]   <= remaining(most_pre[w]);
+        earliest_refpb[w] <= remaining(most_refpb[w]);
+      end
+      earliest_prea  <= remaining(limit_now[LIMIT_PREA]);
+      earliest_refab <= remaining(limit_now[LIMIT_REF]);
+      placed_q       <= place_valid || clear;
     end
   end
 
   assign earliest_fresh = !placed_q;
-  assign earliest_prea  = count_down(most_prea, advance_q);
-  assign earliest_refab = count_down(most_refab, advance_q);
-  assign earliest_mrs   = count_down(most_mrs, advance_q);
+  assign earliest_mrs   = earliest_refab;
 
   // --------------------------------------------------------------------------
   // Refresh interval

@@ -144,6 +144,237 @@ module tb_issue_timing;
     @(negedge clk);
   endtask
 
+
+  // --------------------------------------------------------------------------
+  // Reference model
+  // --------------------------------------------------------------------------
+  // Every placed command is kept with its absolute time, and the earliest
+  // time of a command is the latest end of any rule between an earlier
+  // command and it. Commands older than the longest rule are dropped.
+  typedef struct {
+    op_t    op;
+    int     bank;
+    longint at;
+  } placed_t;
+
+  placed_t placed [$];
+  longint  act_times [$];
+
+  function automatic longint write_end();
+    return longint'(timing.write_latency) + 4;
+  endfunction
+
+  // Rules of a bank apply to the bank, rules of a group to every bank of the
+  // group and channel rules to every bank, so the spacing is their maximum.
+  function automatic longint spacing(input placed_t first, input op_t second, input int bank);
+    bit     same_bank, same_group;
+    longint span;
+    same_bank  = (first.bank == bank);
+    same_group = (first.bank / 4 == bank / 4);
+    span       = -1;
+    case (first.op)
+      OP_ACT:
+        case (second)
+          OP_ACT: begin
+            span = longest(timing.trrd_s, same_group ? timing.trrd_l : 0);
+            span = longest(span, same_bank ? timing.trc : 0);
+          end
+          OP_RD:    if (same_bank) span = timing.trcd_rd;
+          OP_WR:    if (same_bank) span = timing.trcd_wr;
+          OP_PRE:   if (same_bank) span = pre_hold();
+          OP_PREA:  span = pre_hold();
+          OP_REFPB, OP_REFAB, OP_MRS: span = timing.trc;
+          default: ;
+        endcase
+      OP_PRE:
+        if (second == OP_ACT && same_bank || second inside {OP_REFPB, OP_REFAB, OP_MRS})
+          span = timing.trp;
+      OP_PREA:
+        if (second inside {OP_ACT, OP_REFPB, OP_REFAB, OP_MRS})
+          span = timing.trp;
+      OP_REFAB:
+        if (second inside {OP_ACT, OP_REFPB, OP_REFAB, OP_MRS})
+          span = timing.trfc_ab;
+      OP_REFPB:
+        if (second == OP_ACT && same_bank || second inside {OP_REFPB, OP_REFAB, OP_MRS})
+          span = timing.trfc_pb;
+      OP_RD:
+        case (second)
+          OP_RD:   span = longest(timing.tccd_s, same_group ? timing.tccd_l : 0);
+          OP_WR:   span = longest(longest(timing.trtw, timing.tccd_s),
+                                  same_group ? timing.tccd_l : 0);
+          OP_PRE:  if (same_bank) span = timing.trtp;
+          OP_PREA: span = timing.trtp;
+          default: ;
+        endcase
+      OP_WR:
+        case (second)
+          OP_RD:   span = write_end() + longest(timing.twtr_s, same_group ? timing.twtr_l : 0);
+          OP_WR:   span = longest(timing.tccd_s, same_group ? timing.tccd_l : 0);
+          OP_PRE:  if (same_bank) span = write_end() + timing.twr;
+          OP_PREA: span = write_end() + timing.twr;
+          default: ;
+        endcase
+      OP_MRS:
+        span = timing.tmrd;
+      default: ;
+    endcase
+    return span;
+  endfunction
+
+  function automatic longint longest(input longint a, input longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic longint pre_hold();
+    longint trc_less_trp;
+    trc_less_trp = (timing.trc > timing.trp) ? longint'(timing.trc) - longint'(timing.trp) : 0;
+    return (timing.tras > trc_less_trp) ? longint'(timing.tras) : trc_less_trp;
+  endfunction
+
+  function automatic longint model_earliest(input op_t op, input int bank);
+    longint most, span;
+    most = 0;
+    foreach (placed[i]) begin
+      span = spacing(placed[i], op, bank);
+      if (span >= 0 && placed[i].at + span > most)
+        most = placed[i].at + span;
+    end
+    if (op == OP_ACT && act_times.size() >= 4
+        && act_times[act_times.size() - 4] + longint'(timing.tfaw) > most)
+      most = act_times[act_times.size() - 4] + longint'(timing.tfaw);
+    return most;
+  endfunction
+
+  function automatic void model_place(input op_t op, input int bank, input longint at);
+    placed_t entry;
+    entry.op   = op;
+    entry.bank = bank;
+    entry.at   = at;
+    placed.push_back(entry);
+    if (op == OP_ACT)
+      act_times.push_back(at);
+    while (placed.size() > 0 && placed[0].at < at - 2200)
+      void'(placed.pop_front());
+    while (act_times.size() > 4)
+      void'(act_times.pop_front());
+  endfunction
+
+  function automatic void model_clear();
+    placed.delete();
+    act_times.delete();
+  endfunction
+
+  function automatic remain_t model_remaining(input op_t op, input int bank);
+    longint due;
+    due = model_earliest(op, bank) - now;
+    if (due < 0)
+      return '0;
+    if (due > 2047)
+      return '1;
+    return remain_t'(due);
+  endfunction
+
+  // Both watched banks and the channel-wide results against the model
+  task automatic compare_model(input string name, input int bank0, input int bank1);
+    op_t banked [5];
+    banked = '{OP_ACT, OP_RD, OP_WR, OP_PRE, OP_REFPB};
+    @(negedge clk);
+    watch_bank[0] = 4'(bank0);
+    watch_bank[1] = 4'(bank1);
+    idle(2);
+    @(negedge clk);
+    checks++;
+    if (!earliest_fresh || earliest_bank[0] != 4'(bank0) || earliest_bank[1] != 4'(bank1)) begin
+      $display("TEST FAILED: %s: result not fresh for banks %0d, %0d", name, bank0, bank1);
+      errors++;
+      return;
+    end
+    for (int port = 0; port < 2; port++)
+      foreach (banked[k]) begin
+        remain_t expected;
+        expected = model_remaining(banked[k], port == 0 ? bank0 : bank1);
+        if (earliest_of(banked[k], port) != expected) begin
+          if (errors < 10)
+            $display("TEST FAILED: %s: %s bank %0d port %0d earliest %0d, model %0d (now %0d)",
+                     name, banked[k].name(), port == 0 ? bank0 : bank1, port,
+                     earliest_of(banked[k], port), expected, now);
+          errors++;
+        end
+      end
+    foreach (banked[k]) begin
+      op_t op;
+      op = (k == 0) ? OP_PREA : (k == 1) ? OP_REFAB : OP_MRS;
+      if (k < 3 && earliest_of(op, 0) != model_remaining(op, 0)) begin
+        if (errors < 10)
+          $display("TEST FAILED: %s: %s earliest %0d, model %0d (now %0d)",
+                   name, op.name(), earliest_of(op, 0), model_remaining(op, 0), now);
+        errors++;
+      end
+    end
+  endtask
+
+  // Random command streams, each command placed at or after its earliest
+  // legal time by the model, with random register values
+  task automatic random_run(input int run, input int commands, input int most_tck);
+    op_t kinds [10];
+    kinds = '{OP_ACT, OP_ACT, OP_RD, OP_WR, OP_RD, OP_WR, OP_PRE, OP_PREA, OP_REFPB, OP_REFAB};
+    timing.write_latency = 10'($urandom_range(most_tck));
+    timing.trcd_rd       = 10'($urandom_range(most_tck));
+    timing.trcd_wr       = 10'($urandom_range(most_tck));
+    timing.trp           = 10'($urandom_range(most_tck));
+    timing.tras          = 10'($urandom_range(most_tck));
+    timing.trc           = 10'($urandom_range(most_tck));
+    timing.trrd_l        = 10'($urandom_range(most_tck));
+    timing.trrd_s        = 10'($urandom_range(most_tck));
+    timing.tfaw          = 10'($urandom_range(most_tck));
+    timing.tccd_l        = 10'($urandom_range(most_tck));
+    timing.tccd_s        = 10'($urandom_range(most_tck));
+    timing.twtr_l        = 10'($urandom_range(most_tck));
+    timing.twtr_s        = 10'($urandom_range(most_tck));
+    timing.trtw          = 10'($urandom_range(most_tck));
+    timing.trtp          = 10'($urandom_range(most_tck));
+    timing.twr           = 10'($urandom_range(most_tck));
+    timing.trfc_ab       = 10'($urandom_range(most_tck));
+    timing.trfc_pb       = 10'($urandom_range(most_tck));
+    timing.tmrd          = 10'($urandom_range(most_tck));
+    tck_per_slot         = 5'($urandom_range(most_tck < 100 ? 4 : 16, 1));
+    if (run % 4 == 3)
+      timing.tfaw = 10'($urandom_range(4 * most_tck));
+    fresh_start();
+    model_clear();
+
+    for (int i = 0; i < commands; i++) begin
+      op_t    op;
+      int     bank;
+      longint due, at;
+      op   = ($urandom_range(40) == 0) ? OP_MRS : kinds[$urandom_range(9)];
+      if (run % 4 == 3 && $urandom_range(7) != 0)
+        op = OP_ACT;
+      bank = $urandom_range(15);
+      if ($urandom_range(3) == 0 && placed.size() > 0)
+        bank = placed[placed.size() - 1].bank ^ $urandom_range(3);
+      due = model_earliest(op, bank);
+      if (placed.size() > 0 && due <= placed[placed.size() - 1].at)
+        due = placed[placed.size() - 1].at + 1;
+      if (due < now + 4 * longint'(tck_per_slot) + 1)
+        due = now + 4 * longint'(tck_per_slot) + 1;
+      if ($urandom_range(3) == 0)
+        due += $urandom_range(most_tck);
+      if ($urandom_range(30) == 0)
+        due += $urandom_range(6000);
+      if ($urandom_range(150) == 0)
+        due += $urandom_range(40000);
+      place_at(op, bank, due, at);
+      model_place(op, bank, at);
+      if ($urandom_range(2) == 0) begin
+        int other;
+        other = $urandom_range(1) ? $urandom_range(15) : bank;
+        compare_model($sformatf("run %0d command %0d", run, i), $urandom_range(1) ? bank : other, other);
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Rules
   // --------------------------------------------------------------------------
@@ -273,6 +504,14 @@ module tb_issue_timing;
       errors++;
     end
     @(negedge clk);
+
+    // PREA holds every bank, open or not, for tRP
+    refresh_enable = 1'b0;
+    pair("tRP after PREA", OP_PREA, 0, 1, OP_ACT, 9, 23);
+
+    // Random streams, dense registers first, then the full register width
+    for (int run = 0; run < 24; run++)
+      random_run(run, 300, run < 16 ? 40 : 1023);
 
     if (errors == 0) begin
       $display("%0d rule checks", checks);
