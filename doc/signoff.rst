@@ -91,11 +91,10 @@ The outputs and the rule for each are given in the following table.
 2.3 Status on This Tree
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The run does not start, because Icarus 13 cannot compile the RTL. It stops at
-parsing, and the elaboration errors behind the parse errors were found on a
-copy with the parse errors patched by hand. The constructs and the change that
-makes each compile are given in the following table. Every change keeps the
-logic as it is and passes Verilator and read_slang as well.
+The run does not start on this tree, because Icarus 13 still rejects
+constructs in five files of the issue path. The remaining constructs and the
+change that makes each compile are given in the following table. Every change
+keeps the logic as it is.
 
 .. list-table:: RTL constructs that Icarus 13 rejects
    :header-rows: 1
@@ -104,36 +103,59 @@ logic as it is and passes Verilator and read_slang as well.
      - Where
      - Change
    * - Assignment pattern with member names, '{write: ..., ...}
-     - inflight_table.sv 141, 158, 161, 189; issue_scheduler.sv 647, 655
-     - positional pattern in member order, or a concatenation
+     - inflight_table.sv 161, 179, 182, 211, 494, 498; issue_scheduler.sv
+       684, 692
+     - concatenation of the values in member order
    * - Bit select on a system function, $signed(a - b) [SLOT_BITS-1]
-     - issue_scheduler.sv 487; slot_calendar.sv 96, 97
+     - issue_scheduler.sv 517; slot_calendar.sv 85, 86
      - assign the difference to a slot_t variable, then take its top bit
-   * - Member select on a struct parameter, TIMING_DEFAULT.trcd_rd
-     - channel_ctrl.sv 175 to 193 and 205
-     - copy the parameter into a timing_t variable, or select by bit range
-   * - Variable index on the outer dimension of a packed array followed by a
-       select on the inner one, history[p][10:4]
-     - link_rx_train.sv 63, 75, 88, 319, 364, 387
-     - declare the array unpacked (logic [10:0] history [NUM_LANES])
-   * - Variable part select of a struct member, reg_req.wdata[8*p +: 7]
-     - link_ctrl.sv 378, 379
-     - copy reg_req.wdata into a logic [31:0] first
+   * - Member select on an element of an unpacked struct array, with a
+       constant or variable index, order[at].index (the compiler aborts)
+     - inflight_table.sv 243 to 245, 547, 548; timing_checker.sv 362, 366,
+       367; issue_scheduler.sv 443, 735, 886 to 889, 894
+     - copy the element into a variable of the struct type and select from
+       that, or declare the array packed where it is not a RAM
    * - Enum assigned from a conditional of enum constants
-     - link_rx_frame.sv 129; link_rx_train.sv 216, 337, 367
+     - issue_scheduler.sv 467, 468, 564, 876, 878, 882, 894, 911, 918, 928,
+       932, 939; retry_control.sv 217
      - cast the conditional to the enum type, or use if and else
-   * - Member select on an element of an unpacked struct array with a variable
-       index, entry[i].write (the compiler aborts)
-     - inflight_table.sv 121 and every entry[index].field after it
-     - read the element into an entry_t variable and select from that. Write
-       back whole elements
-   * - Packed-array select by a generate index on an output port
-     - gte_top.sv 199, 200, 237 (seen only while other errors were present)
-     - connect a local vector and assign it to the array element
+   * - Assignment of a whole unpacked array, words <= shifted
+     - slot_calendar.sv 257; retry_control.sv 309, 332
+     - copy the elements in a loop
 
-The lines are those of the tree at the time of the run. The probe copy showed
-that parse and elaboration errors come in stages, so more can appear once
-these are fixed.
+The errors come in stages. Parse errors hide the rest, the first member
+select stops the compiler, and the casts and array assignments are reported
+only after that. The table was taken from a copy of the tree in which each
+stage was rewritten in turn, and that copy compiles in full. The lines are
+those of the tree at the time of the run.
+
+On that copy the run passes. All PLLs lock and every domain reset is released
+3.24 us into the simulation, 2.24 us after the button, and none of the 21
+outputs shows an unknown value in the following 30 us. The simulation takes
+about 30 s in vvp.
+
+The run was also made on copies with one fault planted in each. Their
+outcome is given in the following table.
+
+.. list-table:: Planted faults in the four-state run
+   :header-rows: 1
+
+   * - Fault
+     - Outcome
+   * - heartbeat counter of global_regs.sv without reset
+     - fails, led unknown from the release on
+   * - trig_out of global_regs.sv driven with Z in trigger mode 0
+     - fails, trig_out unknown from the release on
+   * - SDRAM data buffer of sdram_ctrl.sv enabled and driven with X
+     - fails, sdr_dq driven with X
+   * - led_control of global_regs.sv without reset
+     - passes
+
+The last case shows a limit of the run. Icarus takes the else branch of an
+if whose condition is unknown, so a register that is read only as a
+condition does not carry its unknown value to the pins. The run finds
+unknown values that reach an output through data paths, but not every
+control register that reset leaves unknown.
 
 3. Netlist Smoke Test
 ---------------------

@@ -218,10 +218,10 @@ module channel_engine
     reg_rsp = issue_rsp;
     reg_rsp.ack   = reg_rsp.ack | check_rsp.ack;
     reg_rsp.rdata = reg_rsp.rdata | check_rsp.rdata;
-    for (int t = 0; t < NUM_THREADS; t++) begin
-      reg_rsp.ack   = reg_rsp.ack | thread_rsp[t].ack;
-      reg_rsp.rdata = reg_rsp.rdata | thread_rsp[t].rdata;
-    end
+    // Whole thread responses are ORed, because Icarus cannot select a member
+    // of an element of an unpacked struct array.
+    for (int t = 0; t < NUM_THREADS; t++)
+      reg_rsp = reg_rsp | thread_rsp[t];
   end
 
   // --------------------------------------------------------------------------

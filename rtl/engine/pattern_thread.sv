@@ -435,11 +435,15 @@ module pattern_thread
   // Simulation checks
   // --------------------------------------------------------------------------
   // synthesis translate_off
+  // A four-state simulator holds the request pipeline at X until the first
+  // clock edge in reset, so the checks skip cycles where it is unknown.
   always @(posedge clk) begin
-    assert (!(fetch && ram_read_granted))
-      else $error("pattern_thread: microcode read port claimed twice");
-    assert (!(pattern_read && ram_read_granted))
-      else $error("pattern_thread: pattern read port claimed twice");
+    if (!$isunknown(access)) begin
+      assert (!(fetch && ram_read_granted))
+        else $error("pattern_thread: microcode read port claimed twice");
+      assert (!(pattern_read && ram_read_granted))
+        else $error("pattern_thread: pattern read port claimed twice");
+    end
   end
   // synthesis translate_on
 

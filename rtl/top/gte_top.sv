@@ -140,6 +140,7 @@ module gte_top
 
   logic [NUM_CHANNELS-1:0][7:0]   tx_data_pins, rx_data_pins;
   logic [NUM_CHANNELS-1:0]        tx_clk_pins, rx_clk_pins;
+  logic [NUM_CHANNELS-1:0]        eclk_tx_sides;
 
   assign tx_a_data       = tx_data_pins[0];
   assign tx_b_data       = tx_data_pins[1];
@@ -149,6 +150,11 @@ module gte_top
   assign rx_data_pins[1] = rx_b_data;
   assign rx_clk_pins[0]  = rx_a_clk;
   assign rx_clk_pins[1]  = rx_b_clk;
+
+  // Icarus loses the generate index for the rest of the channel block after a
+  // port expression that tests it, so each side's edge clock is picked by an
+  // index here.
+  assign eclk_tx_sides = {eclk_tx_r, eclk_tx_l};
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel
     localparam logic [REG_ADDR_BITS-1:0] CH_BASE = (ch == 0) ? REG_BASE_CH0 : REG_BASE_CH1;
@@ -192,7 +198,7 @@ module gte_top
       .underrun       (underrun),
       .clk_tx         (clk_tx),
       .rst_tx_n       (rst_tx_n),
-      .eclk_tx        ((ch == 0) ? eclk_tx_l : eclk_tx_r),
+      .eclk_tx        (eclk_tx_sides[ch]),
       .gearing_reset  (tx_gearing_reset),
       .slot_count     (slot_count),
       .slot_ready     (slot_ready),
