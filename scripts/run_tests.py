@@ -10,6 +10,7 @@ A check passes only on a clean exit and, for simulations, a final
 """
 
 import argparse
+import fcntl
 import hashlib
 import threading
 import concurrent.futures
@@ -103,18 +104,37 @@ COMPILE_GUARD = threading.Lock()
 
 
 def compile_key(manifest, sim):
-    text = "\n".join([sim, manifest.top] + manifest.files + manifest.defines + manifest.flags)
-    return hashlib.sha1(text.encode()).hexdigest()[:12]
+    digest = hashlib.sha1()
+    for part in [sim, manifest.top] + manifest.defines + manifest.flags:
+        digest.update(part.encode() + b"\0")
+    for name in manifest.files:
+        digest.update(name.encode() + b"\0")
+        digest.update((ROOT / name).read_bytes())
+    return digest.hexdigest()[:16]
 
 
 def compile_once(key, func):
-    """Runs func once per key; manifests with equal sources share a binary."""
+    """Runs func once per key, also across runner processes; manifests with
+    equal sources share a binary, and a finished build is reused."""
     with COMPILE_GUARD:
         lock = COMPILE_LOCKS.setdefault(key, threading.Lock())
     with lock:
-        if key not in COMPILE_RESULTS:
-            COMPILE_RESULTS[key] = func()
-        return COMPILE_RESULTS[key]
+        if key in COMPILE_RESULTS:
+            return COMPILE_RESULTS[key]
+        folder = BUILD / "obj" / key
+        folder.mkdir(parents=True, exist_ok=True)
+        with open(folder / ".lock", "w") as handle:
+            fcntl.flock(handle, fcntl.LOCK_EX)
+            stamp = folder / ".built"
+            if stamp.exists():
+                result = (0, folder / "compile.txt")
+            else:
+                result = func()
+                if result[0] == 0:
+                    stamp.write_text("ok\n")
+            fcntl.flock(handle, fcntl.LOCK_UN)
+        COMPILE_RESULTS[key] = result
+        return result
 
 
 def sim_verilator(manifest, work):
