@@ -213,3 +213,40 @@ The findings of the protocol models are given in the following table.
      - minor
      - A passing burst is final at once and a failing one is decided at once.
      - model run messages_no_result_wait
+
+5. Changes During Implementation
+--------------------------------
+
+Implementation changed the plan where the tools could not build it. The change went
+through the same check of concrete cases, and is given in the following table.
+
+.. list-table:: Changes during implementation
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - With the transmit PLL in the lower-right corner, the bridge on edge clock 0 and
+       the receive clocks on edge clock 1, nextpnr gives the receive edge clocks index 0
+       and the transmit divider then collides with channel A's divider. Packing stops
+       with "failed to route bank 6 ECLK0 to X0/Y46/CLKDIV0.CLKI".
+     - serious
+     - The transmit PLL moves to the lower-left corner, so the transmit reference goes
+       to W2 and the SDRAM reference to W25. The bridge drives edge clock 1 of banks 6
+       and 3, the receive clocks use edge clock 0 of banks 7 and 2, and one divider
+       (right CLKDIV1) makes clk_tx over the global network. The pinout is fixed from
+       this point.
+     - run record runs/ooc/clocking.md, check check/pins
+   * - I2
+     - A transmit word reaches link_tx up to three engine cycles after its slot starts,
+       because the scheduler registers its slot decision twice. With a release 8 slots
+       after the stamp the first words are late, link_tx drops them and the channel
+       aborts on an underrun in its first test.
+     - serious
+     - The release is 12 slots after the stamp, with a margin of 3 slots (LVDS Link,
+       section 4.2). L_TX becomes 14.5 slots on both channels.
+     - unit/link_loopback, top/smoke
