@@ -32,7 +32,7 @@ issue_path next to the eight pattern threads and the check path.
      - thread arbitration, command sequencing, slot choice, replay group emission, slot
        filling
    * - timing_checker
-     - countdowns of every device rule over 16 banks, refresh interval
+     - earliest legal tCK of every command over 16 banks, refresh interval
    * - slot_calendar
      - write-data reservations, data word prefetch, receive booking
    * - inflight_table
@@ -58,7 +58,18 @@ next, and the burst is accepted when no hold applies, a free tag index exists an
 two-entry command queue has room. Acceptance allocates the tag index, sends issue_evt to
 the check path and raises req_ready. No burst is accepted in the three cycles after an
 acceptance, and none while a replay request is pending or a replay group is being
-placed.
+placed. A write is also not accepted in the four cycles after a write, because the check
+path takes five cycles to write a burst into the replay buffer through its one port
+(Check Path chapter, section 4).
+
+The in-flight table has one address comparator for each entry, shared by three lookups.
+A kept failure of a write uses it in the cycle of its decision to find the write's
+replay group, a replay group being prepared uses it while its request is pending, and
+the candidate uses it otherwise. No burst is accepted in the cycle in which a kept
+failure reaches the decision, whatever its address. The candidate's match is taken from
+the cycle before, which cannot see the failure, and a burst accepted in that cycle would
+join neither the replay group nor its hold (Issue and Replay Protocol Models,
+section 2.2).
 
 2.2 Commands
 ~~~~~~~~~~~~
@@ -75,9 +86,16 @@ per-bank refresh is selected). Owed refreshes are made up one after another.
 2.3 Slot Choice
 ~~~~~~~~~~~~~~~
 
+The scheduler decides for the window of the next engine cycle, which it derives from
+slot_base, slot_n and frame_start with the slot pattern of the slot timer (slot k of a
+frame starts in cycle floor(18k/25)). A simulation assertion compares each predicted
+window with the one that follows. Working one window ahead puts every word on the
+transmit crossing in the cycle after its slot has started, which is what the release
+margin of the LVDS Link chapter, section 4.2 assumes.
+
 Time is counted in tCK with TCK_PER_SLOT tCK in every slot. The timing checker reports,
-for the bank of the current command, how many tCK after the start of this cycle's window
-each command kind becomes legal. A command is placed in the first slot of the window in
+for the bank of the current command, how many tCK after the start of the window each
+command kind becomes legal. A command is placed in the first slot of the window in
 which it fits, with the tCK offset that makes it legal, so its spacing to the command it
 waited for is exact. The slot must not hold write data. A WR also needs its nine data
 slots (s + K to s + K + 8) after the last reserved data slot, and a RD or WR needs the
@@ -96,8 +114,12 @@ Every engine cycle of a test pushes one tx_entry_t with the window's one or two 
 stamped with the window's first slot. A slot carries its write-data or DBI word when
 reserved, otherwise the placed command or IDLE_WORD. Data words are fetched from the
 replay buffer ahead of their slots in reservation order, and a burst's words are read
-only after the check path has written all five of them. A data slot whose word is not
-there, or a push the link refuses, aborts the channel.
+only after the check path has written all five of them. The check path writes word 4
+last (Check Path chapter, section 4), so the replay buffer marks a burst complete when
+word 4 arrives. A data slot whose word is not there, or a push the link refuses, aborts
+the channel. The data slots of each window are found in the cycle before, from the
+reservations left after that cycle. A reservation booked in that cycle starts at least
+K_MIN slots ahead and cannot fall in the window.
 
 2.5 Receive Booking
 ~~~~~~~~~~~~~~~~~~~
@@ -111,9 +133,11 @@ without the horizon check, because their spacing is fixed.
 3. Timing Rules
 ---------------
 
-The rules below are enforced for every command, each as a countdown in tCK that the
-placed command loads. The write recovery and write-to-read rules are counted from the
-WR command, so they include WRITE_LATENCY and the 4 tCK of a BL16 burst.
+The rules below are enforced for every command. A rule of a bank applies to that bank,
+a rule of a bank group to every bank of the group and a channel rule to every bank, so
+a command waits for the latest of all of them. The write recovery and write-to-read
+rules are counted from the WR command, so they include WRITE_LATENCY and the 4 tCK of a
+BL16 burst.
 
 .. list-table:: Device rules
    :header-rows: 1
@@ -133,22 +157,22 @@ WR command, so they include WRITE_LATENCY and the 4 tCK of a BL16 burst.
      - ACT of the bank
    * - tRP
      - PRE, PREA
-     - ACT, REFab, REFpb of the bank
+     - ACT of the bank (PRE) or of every bank (PREA), REFab, REFpb
    * - tRRD_L, tRRD_S
      - ACT
-     - ACT in the same, another bank group
+     - ACT in the same group, any ACT
    * - tFAW
      - the fourth ACT before
      - ACT
    * - tCCD_L, tCCD_S
      - RD or WR
-     - RD or WR in the same, another bank group
+     - RD or WR in the same group, any RD or WR (tCCD_L not from WR to RD)
    * - tWTR_L, tWTR_S
      - WR, plus WRITE_LATENCY + 4
-     - RD in the same, another bank group
+     - RD in the same group, any RD
    * - read to write (tRTW)
      - RD
-     - WR
+     - WR, at least tCCD_S
    * - tRTP
      - RD
      - PRE of the bank
@@ -157,7 +181,7 @@ WR command, so they include WRITE_LATENCY and the 4 tCK of a BL16 burst.
      - PRE of the bank
    * - tRFCab, tRFCpb
      - REFab, REFpb
-     - ACT of every bank, of the bank
+     - ACT of every bank, of the bank, and REFab, REFpb, MRS
    * - tMRD
      - MRS
      - every command
@@ -166,9 +190,66 @@ WR command, so they include WRITE_LATENCY and the 4 tCK of a BL16 burst.
      - the next refresh
 
 The bank group of a bank is BA3 and BA2. A PRE is also held until tRC - tRP after its
-bank's ACT. This never binds when tRC is at most tRAS + tRP, and it lets every countdown
-but three be loaded rather than compared, because the tRP that follows then always
-covers tRC.
+bank's ACT. This never binds when tRC is at most tRAS + tRP, and the tRP that follows
+then always covers tRC. An ACT, PRE, PREA or REFpb also holds REFab, REFpb and MRS for
+its tRC, tRP, tRP or tRFCpb. PREA holds every bank for tRP, whether it was open or not,
+because the device starts a new precharge period in every bank and because the row
+state after a reset or an abort is unknown.
+
+3.1 Timing Checker
+~~~~~~~~~~~~~~~~~~
+
+The timing checker keeps, for every bank, bank group and channel rule, the absolute tCK
+at which the rule ends, and never counts anything down. A free-running tCK counter
+advances by TCK_PER_SLOT for every slot of the window. A placement writes its own time
+plus the rule's span wherever that is later than what is held. The per-bank ends are
+held in LUT RAM, one copy for each watched bank and one for the read-modify-write of
+the placed bank, and so are the group entries. Channel rules are held in registers.
+
+The storage is given in the following table.
+
+.. list-table:: Timing checker storage
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Entry
+     - Count
+     - Content
+   * - ACT end
+     - 16 banks
+     - next ACT or REFpb of the bank (tRC, tRP, tRFCpb)
+   * - ACT time
+     - 16 banks
+     - last ACT of the bank, read with tRCD_RD or tRCD_WR added
+   * - PRE end
+     - 16 banks
+     - next PRE of the bank (tRAS or tRC - tRP, tRTP, write recovery)
+   * - group ACT, column times
+     - 4 groups
+     - last ACT and last RD or WR of the group, read with tRRD_L or tCCD_L added
+   * - group read end
+     - 4 groups
+     - next RD of the group (tCCD_L after RD, tWTR_L after WR)
+   * - channel limits
+     - 6
+     - next ACT, RD, WR, PRE, REFab (also REFpb and MRS) and PREA of any bank
+   * - ACT history
+     - 4
+     - last four ACT times for tFAW
+
+Times are 14 bits wide and are read against the start of the next window plus 4,096, so
+a reading from 4,096 to 8,191 lies ahead and the result is the reading less 4,096,
+saturated at 2,047. A bank or group entry counts only if it was written in the current
+or the previous epoch of 4,096 tCK, so it is dropped after its longest rule (2,050 tCK)
+has run out and before its time can wrap back into the window. Every command to a bank
+rewrites all three of its entries, and an ACT time older than the window is moved up
+to the window on that rewrite, because the rewrite keeps the bank's epoch current.
+Channel limits are held as readings and dropped as soon as they pass.
+
+The watched banks of a cycle are read in the next cycle, after a placement in that
+cycle has been written, and the results leave from registers one cycle later. A
+placement in the cycle in between is not in them, which earliest_fresh
+reports. The open-bank mask input is not used.
 
 4. Ordering and Replay
 ----------------------
@@ -185,14 +266,16 @@ table gives each rule with the model finding that shaped it.
 
    * - Rule in the RTL
      - Model finding
-   * - A replay keeps its burst's tag index. The in-flight table counts the attempts of
-       each entry on the link, and an issue-order queue of 128 indexes holds the
-       attempts in slot order.
+   * - A replay keeps its burst's tag index. An issue-order queue of 128 entries holds
+       the attempts in slot order, each with bit 0 of its burst's attempt count. An
+       attempt is superseded when that bit differs from the burst's current count,
+       which is exact because a burst has at most two attempts on the link.
      - replay reuses the tag index, attempts are told apart by return order and a
        pending count of at most two
    * - A new burst to an address with a queued replay entry is held, and no burst is
-       accepted while a replay request is pending or its group is being placed.
-     - decision 1, run "no decision 1"
+       accepted while a replay request is pending or its group is being placed, or in
+       the cycle in which a kept failure is decided.
+     - decision 1, run "no decision 1", finding 3 (failure bypass)
    * - A write to an address with a live read is held until the read is final.
      - decision 2, runs "plan" and "no decision 2"
    * - A result whose tag has the other generation is dropped. A frame that failed its
@@ -200,7 +283,9 @@ table gives each rule with the model finding that shaped it.
        attempt's aborts the channel with FLAG_ALIGN.
      - choices on return matching
    * - A result is discarded without a record when its entry has a later attempt on the
-       link or is queued for replay.
+       link or is queued for replay. An entry that a failing write queues in the cycle
+       in which the result is matched is found queued at the decision, where the
+       result is discarded.
      - wrong rule "superseded attempt not discarded"
    * - A passing result is final at once. A read's result waiting for an older write is
        not built, and a simulation assertion checks that no live write to the address
@@ -223,12 +308,20 @@ table gives each rule with the model finding that shaped it.
 4.2 Replay Groups
 ~~~~~~~~~~~~~~~~~
 
-A replay request waits until the command queue is empty. The group is then looked up in
-one cycle (the failing entry and, for a write, every queued entry to its address). If
+A replay request waits until the command queue is empty. The members of a write's group
+are then listed in slot order. The issue-order queue is read one entry a cycle, from the
+attempt after the write's failing one to the last attempt placed, and an entry is listed
+when its burst is queued for replay to the write's address and the entry is that
+burst's latest attempt. The position after the failing attempt is kept for every
+replay request, so members whose superseded results have already returned are still
+found. The list holds each member's tag, address, tCK offset and original slot, and
+feeds the scheduler one member at a time. A read replays alone and needs no list. If
 the failing burst had an ACT of its own, the bank is precharged when open and the ACT is
 placed with its original offset, the original number of slots before the first column
 command. Every member's column command then follows at its original slot distance from
-the first one, with its original tCK offset. The group starts only in a slot of the same
+the first one, with its original tCK offset. The distance from the ACT is kept in slots
+and in tCK when the column command is placed, so no product is formed when the group
+starts. The group starts only in a slot of the same
 phase within the 25-slot frame as its original, so its commands fall into engine cycles
 exactly as before. It starts after the last reserved data slot, so its write data never
 meet earlier reservations.
@@ -262,7 +355,8 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
      - 19.2 M/s x 1.88 us = 36 bursts, rounded up to the tag index of 6 bits
    * - Issue-order queue
      - 128 attempts
-     - an index is on the link at most twice, a superseded attempt and its replay
+     - an index is on the link at most twice, a superseded attempt and its replay. Each
+       entry holds the tag index and bit 0 of the attempt count
    * - Replay buffer
      - 64 x 5 words of 64 bits
      - one record per tag index (4 data pairs, DBI and expected EDC), 2 EBRs
@@ -272,11 +366,18 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
        63
    * - Data prefetch
      - 8 link words
-     - two words are used and one engine word of two link words is fetched per cycle
+     - two words are used and one engine word of two link words is fetched per cycle,
+       held in a ring
    * - Replay span
-     - 1,024 slots
-     - a group spans at most the 235 slots of the issue-to-result time and the drain of
-       the command queue
+     - 512 slots
+     - a group spans at most one loop of the 2 us round trip and D_EDC (262 slots), plus
+       K, the 9 data slots of its last write and the slot entering the window, so 272 + K
+       slots or 335 at K = 63 (Issue and Replay Protocol Models, section 6, finding 4).
+       Slot distances are counted modulo 1,024, and a simulation assertion checks every
+       member against 512
+   * - Group member list
+     - 64 members
+     - one entry per tag index, 2 EBRs of 64 x 49 bits
    * - Return timeout
      - 360 cycles
      - 4 us, about twice the issue-to-result time
@@ -435,8 +536,10 @@ The replay window (REG_OFS_REPLAY) holds the registers in the following table.
 Retry control matches a result to the oldest attempt in the cycle after it arrives and
 decides it in the next, and the scheduler acts on the decision one cycle later. With the
 check path's four cycles that is 7 of the D_EDC bound of 8 cycles. Retry counts, attempt
-counts and the replay request queue are held in flops and distributed RAM, so nothing
-waits for a block RAM read. channel_engine checks the bound on every frame with a
+counts and the replay request queue are held in distributed RAM, so nothing waits for a
+block RAM read. Whether a result belongs to the latest attempt of its burst is decided
+from bit 0 of the attempt count, which the issue-order queue keeps with every attempt.
+The listing of a replay group's members runs after the decision and outside the loop. channel_engine checks the bound on every frame with a
 simulation assertion.
 
 9. Verification
@@ -455,7 +558,9 @@ data the logical order says the device holds.
    * - Test
      - Case
    * - issue_timing
-     - every rule of section 3 at the tCK where it ends, and the refresh interval
+     - every rule of section 3 at the tCK where it ends, the refresh interval, and 24
+       random command streams with random register values against a reference model of
+       the rules, on both watched banks and the channel results
    * - issue_calendar
      - data words at every window phase, a write overlapping the previous one, receive
        booking with spare slots and the horizon, missing replay data, clear
@@ -478,3 +583,9 @@ data the logical order says the device holds.
    * - issue_clock_reset
      - clock loss in mid-traffic, then an engine reset in mid-traffic with a register
        read in the first cycle after it
+   * - issue_failure_bypass
+     - a read of a failing write's address offered from 4 cycles before to 6 cycles
+       after the write's result, Issue and Replay Protocol Models, section 6, finding 3
+
+Every issue-path test also checks that bursts are accepted at least four cycles apart
+and writes at least five.

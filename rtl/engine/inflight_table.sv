@@ -11,8 +11,11 @@ module inflight_table
   input  logic                      rst_n,
   input  logic                      clear,
 
-  // Address lookup for acceptance, or for a replay group when group_lookup
+  // One address lookup a cycle: a failing write's group when
+  // decided_lookup, a replay group's members when group_lookup, otherwise
+  // the candidate of acceptance
   input  burst_req_t                candidate,
+  input  logic                      decided_lookup,
   input  logic                      group_lookup,
   output logic                      hazard,
 
@@ -25,6 +28,7 @@ module inflight_table
   // Column command placed
   input  logic                      placed_valid,
   input  placed_t                   placed,
+  input  logic [11:0]               placed_lead_tck,
 
   // Oldest attempt on the link
   output logic                      head_valid,
@@ -36,7 +40,7 @@ module inflight_table
   output logic [COL_BITS-1:0]       head_col,
   output logic [3:0]                head_retries,
   output logic [3:0]                head_attempts,
-  output logic [1:0]                head_pending,
+  output logic                      head_latest,
   output logic                      head_queued,
   output logic                      head_younger_write,
   input  logic                      head_pop,
@@ -44,16 +48,16 @@ module inflight_table
   // Decisions of retry control, one cycle after the head was matched
   input  logic                      retire,
   input  logic                      requeue,
+  input  logic [3:0]                requeue_retries,
   input  logic [TAG_INDEX_BITS-1:0] decided_index,
   input  logic                      decided_write,
   input  logic [BANK_BITS-1:0]      decided_bank,
   input  logic [ROW_BITS-1:0]       decided_row,
   input  logic [COL_BITS-1:0]       decided_col,
-  output logic                      decided_older_write,
+  output logic                      decided_queued,
 
   // Replay group
   input  logic [TAG_INDEX_BITS-1:0] group_index,
-  output logic [INFLIGHT_DEPTH-1:0] group_mask,
   output logic                      group_write,
   output logic [BANK_BITS-1:0]      group_bank,
   output logic [ROW_BITS-1:0]       group_row,
@@ -62,18 +66,24 @@ module inflight_table
   output logic [SPAN_BITS-1:0]      group_slot,
   output logic                      group_with_act,
   output logic [7:0]                group_act_lead,
+  output logic [11:0]               group_act_lead_tck,
   output logic [3:0]                group_act_offset,
   output logic [PHASE_BITS-1:0]     group_act_phase,
 
-  // Group member being placed
-  input  logic [TAG_INDEX_BITS-1:0] member_index,
+  // Group members in slot order, the next one held ready
+  input  logic                      group_scan,
+  output logic                      scan_done,
+  output logic                      member_valid,
+  output logic                      member_more,
+  input  logic                      member_take,
+  output logic [TAG_INDEX_BITS-1:0] member_index,
   output logic                      member_write,
   output logic [2:0]                member_thread,
   output logic [BANK_BITS-1:0]      member_bank,
   output logic [ROW_BITS-1:0]       member_row,
   output logic [COL_BITS-1:0]       member_col,
   output logic [3:0]                member_offset,
-  output logic [SPAN_BITS-1:0]      member_slot [INFLIGHT_DEPTH],
+  output logic [SPAN_BITS-1:0]      member_slot,
 
   output logic [INFLIGHT_DEPTH-1:0] entry_valid,
   output logic                      empty
@@ -99,14 +109,22 @@ module inflight_table
   typedef struct packed {
     logic                  with_act;
     logic [7:0]            lead;
+    logic [11:0]           lead_tck;
     logic [3:0]            offset;
     logic [PHASE_BITS-1:0] phase;
   } act_t;
 
   typedef struct packed {
     logic [TAG_INDEX_BITS-1:0] index;
-    burst_t                    burst;
+    logic                      parity;    // attempt count bit 0
   } order_t;
+
+  typedef struct packed {
+    logic [TAG_INDEX_BITS-1:0] index;
+    burst_t                    burst;
+    logic [3:0]                offset;
+    logic [SPAN_BITS-1:0]      slot;
+  } member_t;
 
   // --------------------------------------------------------------------------
   // Flags and addresses, one flop set per entry
@@ -119,7 +137,6 @@ module inflight_table
   logic [ROW_BITS-1:0]  row     [N];
   logic [COL_BITS-1:0]  col     [N];
   logic [3:0]           retries [N];
-  logic [1:0]           pending [N];
 
   assign entry_valid = valid;
   assign empty       = (valid == '0);
@@ -130,24 +147,24 @@ module inflight_table
   // Copies are kept per reader so that each view is one distributed RAM read.
   burst_t   burst_for_group  [N];
   burst_t   burst_for_member [N];
+  burst_t   burst_for_head   [N];
   attempt_t try_for_group    [N];
-  attempt_t try_for_member   [N];
+  logic [3:0] offset_for_member [N];
   act_t     act_for_group    [N];
   logic [3:0] attempts_for_place [N];
   logic [3:0] attempts_for_head  [N];
+  logic       parity_for_scan    [N];
+  logic [SPAN_BITS-1:0] slot_for_scan [N];
 
   burst_t burst_new;
 
-  assign burst_new = '{write  : candidate.write,
-                       thread : allocate_thread,
-                       bank   : candidate.bank,
-                       row    : candidate.row,
-                       col    : candidate.col};
+  assign burst_new = {candidate.write, allocate_thread, candidate.bank, candidate.row, candidate.col};
 
   always_ff @(posedge clk) begin
     if (allocate) begin
       burst_for_group[free_index]  <= burst_new;
       burst_for_member[free_index] <= burst_new;
+      burst_for_head[free_index]   <= burst_new;
     end
   end
 
@@ -155,21 +172,19 @@ module inflight_table
   act_t       act_new;
   logic [3:0] attempts_new;
 
-  assign try_new      = '{offset : placed.offset,
-                          phase  : placed.phase,
-                          slot   : placed.slot[SPAN_BITS-1:0]};
-  assign act_new      = '{with_act : placed.with_act,
-                          lead     : placed.act_lead,
-                          offset   : placed.act_offset,
-                          phase    : placed.act_phase};
+  assign try_new      = {placed.offset, placed.phase, placed.slot[SPAN_BITS-1:0]};
+  assign act_new      = {placed.with_act, placed.act_lead, placed_lead_tck, placed.act_offset,
+                         placed.act_phase};
   assign attempts_new = placed.replay ? attempts_for_place[placed.index] + 4'd1 : 4'd1;
 
   always_ff @(posedge clk) begin
     if (placed_valid) begin
       try_for_group[placed.index]      <= try_new;
-      try_for_member[placed.index]     <= try_new;
+      offset_for_member[placed.index]  <= placed.offset;
       attempts_for_place[placed.index] <= attempts_new;
       attempts_for_head[placed.index]  <= attempts_new;
+      parity_for_scan[placed.index]    <= attempts_new[0];
+      slot_for_scan[placed.index]      <= placed.slot[SPAN_BITS-1:0];
       if (!placed.replay)
         act_for_group[placed.index] <= act_new;
     end
@@ -182,11 +197,10 @@ module inflight_table
   // replay, so twice the table depth never fills.
   order_t              order [2 * N];
   logic [ORDER_BITS:0] order_head, order_tail;
-  order_t              head_entry;
 
   always_ff @(posedge clk) begin
     if (placed_valid)
-      order[order_tail[ORDER_BITS-1:0]] <= '{index: placed.index, burst: burst_for_member[placed.index]};
+      order[order_tail[ORDER_BITS-1:0]] <= {placed.index, attempts_new[0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,60 +218,91 @@ module inflight_table
     end
   end
 
-  assign head_entry  = order[order_head[ORDER_BITS-1:0]];
+  // The head and the entry after it are read a cycle ahead. After a pop the
+  // second one is the head, so results in consecutive cycles are matched
+  // without a distributed RAM read in front of the match.
+  logic [TAG_INDEX_BITS-1:0] head_index_at  [2];
+  logic                      head_parity_at [2];
+  burst_t                    head_burst_at  [2];
+  logic                      popped_last;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [ORDER_BITS-1:0] at;
+      at = order_head[ORDER_BITS-1:0] + ORDER_BITS'(k);
+      head_index_at[k]  <= order[at].index;
+      head_parity_at[k] <= order[at].parity;
+      head_burst_at[k]  <= burst_for_head[order[at].index];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      popped_last <= 1'b0;
+    else
+      popped_last <= head_pop && head_valid && !clear;
+  end
+
+  burst_t head_burst;
+
+  logic head_parity;
+
   assign head_valid  = (order_head != order_tail);
-  assign head_index  = head_entry.index;
-  assign head_write  = head_entry.burst.write;
-  assign head_thread = head_entry.burst.thread;
-  assign head_bank   = head_entry.burst.bank;
-  assign head_row    = head_entry.burst.row;
-  assign head_col    = head_entry.burst.col;
+  assign head_index  = popped_last ? head_index_at[1]  : head_index_at[0];
+  assign head_parity = popped_last ? head_parity_at[1] : head_parity_at[0];
+  assign head_burst  = popped_last ? head_burst_at[1]  : head_burst_at[0];
+  assign head_write  = head_burst.write;
+  assign head_thread = head_burst.thread;
+  assign head_bank   = head_burst.bank;
+  assign head_row    = head_burst.row;
+  assign head_col    = head_burst.col;
 
   // --------------------------------------------------------------------------
   // Address match
   // --------------------------------------------------------------------------
-  // The thread field of the group copy is written but never read
-  /* verilator lint_off UNUSEDSIGNAL */
-  burst_t group_burst;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign group_burst = burst_for_group[group_index];
-
   logic [BANK_BITS-1:0] lookup_bank;
   logic [ROW_BITS-1:0]  lookup_row;
   logic [COL_BITS-1:0]  lookup_col;
-  logic [N-1:0]         lookup_match, decided_match;
-  logic                 group_address_write;
-  logic [BANK_BITS-1:0] group_address_bank;
-  logic [ROW_BITS-1:0]  group_address_row;
-  logic [COL_BITS-1:0]  group_address_col;
+  logic [N-1:0]         group_mask;
 
-  // The group's address is registered, so a replay request is looked up one
-  // cycle after it reaches the head of its queue.
+  // Kept as one net, so that synthesis shares the comparators among their
+  // four users rather than copying them for each.
+  (* keep *) logic [N-1:0] lookup_match;
+  burst_t               group_burst;
+  attempt_t             group_try;
+  act_t                 group_act;
+
+  // The group's fields are registered, so a replay request is looked up one
+  // cycle after it reaches the head of its queue, and no distributed RAM
+  // read reaches the scheduler's decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_address_write <= 1'b0;
-      group_address_bank  <= '0;
-      group_address_row   <= '0;
-      group_address_col   <= '0;
+      group_burst <= '0;
+      group_try   <= '0;
+      group_act   <= '0;
     end else begin
-      group_address_write <= group_burst.write;
-      group_address_bank  <= group_burst.bank;
-      group_address_row   <= group_burst.row;
-      group_address_col   <= group_burst.col;
+      group_burst <= burst_for_group[group_index];
+      group_try   <= try_for_group[group_index];
+      group_act   <= act_for_group[group_index];
     end
   end
 
-  assign lookup_bank = group_lookup ? group_address_bank : candidate.bank;
-  assign lookup_row  = group_lookup ? group_address_row  : candidate.row;
-  assign lookup_col  = group_lookup ? group_address_col  : candidate.col;
-
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      lookup_match[i]  = valid[i] && bank[i] == lookup_bank && row[i] == lookup_row && col[i] == lookup_col;
-      decided_match[i] = valid[i] && bank[i] == decided_bank && row[i] == decided_row
-                      && col[i] == decided_col;
+    if (decided_lookup) begin
+      lookup_bank = decided_bank;
+      lookup_row  = decided_row;
+      lookup_col  = decided_col;
+    end else if (group_lookup) begin
+      lookup_bank = group_burst.bank;
+      lookup_row  = group_burst.row;
+      lookup_col  = group_burst.col;
+    end else begin
+      lookup_bank = candidate.bank;
+      lookup_row  = candidate.row;
+      lookup_col  = candidate.col;
     end
+    for (int i = 0; i < N; i++)
+      lookup_match[i] = valid[i] && bank[i] == lookup_bank && row[i] == lookup_row && col[i] == lookup_col;
   end
 
   // Held by a replay group in preparation, or a write behind a live read
@@ -268,7 +313,7 @@ module inflight_table
   // member of its own group. The group is therefore the whole match.
   always_comb begin
     group_mask = '0;
-    if (group_address_write)
+    if (group_burst.write)
       group_mask = lookup_match & queued;
     group_mask[group_index] = 1'b1;
   end
@@ -301,7 +346,7 @@ module inflight_table
     requeue_set = '0;
     if (requeue) begin
       if (decided_write)
-        requeue_set = decided_match;
+        requeue_set = lookup_match;
       requeue_set[decided_index] = 1'b1;
     end
   end
@@ -313,25 +358,20 @@ module inflight_table
       is_write      <= '0;
       younger_write <= '0;
       for (int i = 0; i < N; i++) begin
-        bank[i]    <= '0;
-        row[i]     <= '0;
-        col[i]     <= '0;
-        retries[i] <= '0;
-        pending[i] <= '0;
+        bank[i] <= '0;
+        row[i]  <= '0;
+        col[i]  <= '0;
       end
     end else if (clear) begin
       valid         <= '0;
       queued        <= '0;
       younger_write <= '0;
-      for (int i = 0; i < N; i++)
-        pending[i] <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
-        logic chosen, placed_here, popped_here, retired_here;
+        logic chosen, placed_here, retired_here;
 
         chosen       = allocate && (free_index == TAG_INDEX_BITS'(i));
         placed_here  = placed_valid && (placed.index == TAG_INDEX_BITS'(i));
-        popped_here  = head_pop && head_valid && (head_index == TAG_INDEX_BITS'(i));
         retired_here = retire && (decided_index == TAG_INDEX_BITS'(i));
 
         // Acceptance
@@ -343,24 +383,14 @@ module inflight_table
           bank[i]          <= candidate.bank;
           row[i]           <= candidate.row;
           col[i]           <= candidate.col;
-          retries[i]       <= '0;
         end else if (allocate && lookup_match[i] && !is_write[i] && candidate.write) begin
           younger_write[i] <= 1'b1;
         end
-
-        // Attempts on the link
-        if (placed_here && !popped_here)
-          pending[i] <= pending[i] + 2'd1;
-        else if (popped_here && !placed_here)
-          pending[i] <= pending[i] - 2'd1;
 
         if (placed_here && placed.replay)
           queued[i] <= 1'b0;
         else if (requeue_set[i])
           queued[i] <= 1'b1;
-
-        if (requeue && decided_index == TAG_INDEX_BITS'(i))
-          retries[i] <= retries[i] + 4'd1;
 
         // Final
         if (retired_here) begin
@@ -374,58 +404,172 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Views
   // --------------------------------------------------------------------------
-  assign head_retries       = retries[head_index];
-  assign head_attempts      = attempts_for_head[head_index];
-  assign head_pending       = pending[head_index];
-  assign head_queued        = queued[head_index];
-  assign head_younger_write = younger_write[head_index];
-
-  // A live write to the decided burst's address other than the burst itself
-  always_comb begin
-    logic [N-1:0] others;
-    others = decided_match & is_write;
-    others[decided_index] = 1'b0;
-    decided_older_write = (others != '0);
+  // Retry counts are written at acceptance and at a requeue, which never
+  // meet, because no burst is accepted in the cycle of a kept failure.
+  always_ff @(posedge clk) begin
+    if (allocate)
+      retries[free_index] <= '0;
+    else if (requeue)
+      retries[decided_index] <= requeue_retries;
   end
 
-  attempt_t group_try;
-  act_t     group_act;
+  // An attempt is the latest of its burst when its attempt count bit 0 is
+  // still the burst's. Two attempts at most are on the link, so one bit is
+  // enough.
+  assign head_retries       = retries[head_index];
+  assign head_attempts      = attempts_for_head[head_index];
+  assign head_latest        = (head_parity == head_attempts[0]);
+  assign head_queued        = queued[head_index];
+  assign head_younger_write = younger_write[head_index];
+  assign decided_queued     = queued[decided_index];
 
-  assign group_try        = try_for_group[group_index];
-  assign group_act        = act_for_group[group_index];
-  assign group_write      = group_burst.write;
-  assign group_bank       = group_burst.bank;
-  assign group_row        = group_burst.row;
-  assign group_offset     = group_try.offset;
-  assign group_phase      = group_try.phase;
-  assign group_slot       = group_try.slot;
-  assign group_with_act   = group_act.with_act;
-  assign group_act_lead   = group_act.lead;
-  assign group_act_offset = group_act.offset;
-  assign group_act_phase  = group_act.phase;
+  // A read's kept result never meets a live write to its address, because
+  // that write's latest attempt would have returned first.
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ;
+    else if (!clear && (retire || requeue) && !decided_write)
+      for (int i = 0; i < N; i++)
+        if (i != int'(decided_index) && valid[i] && is_write[i] && bank[i] == decided_bank
+            && row[i] == decided_row && col[i] == decided_col)
+          $error("inflight_table: kept read result of tag %0d with a live write to its address",
+                 decided_index);
+  end
+  // synthesis translate_on
 
-  burst_t member_burst;
+  assign group_write        = group_burst.write;
+  assign group_bank         = group_burst.bank;
+  assign group_row          = group_burst.row;
+  assign group_offset       = group_try.offset;
+  assign group_phase        = group_try.phase;
+  assign group_slot         = group_try.slot;
+  assign group_with_act     = group_act.with_act;
+  assign group_act_lead     = group_act.lead;
+  assign group_act_lead_tck = group_act.lead_tck;
+  assign group_act_offset   = group_act.offset;
+  assign group_act_phase    = group_act.phase;
 
-  assign member_burst  = burst_for_member[member_index];
-  assign member_write  = member_burst.write;
-  assign member_thread = member_burst.thread;
-  assign member_bank   = member_burst.bank;
-  assign member_row    = member_burst.row;
-  assign member_col    = member_burst.col;
-  assign member_offset = try_for_member[member_index].offset;
+  // --------------------------------------------------------------------------
+  // Replay group members
+  // --------------------------------------------------------------------------
+  // The members of a write's group are the latest attempts to its address
+  // that were issued after its failing attempt. An attempt is a burst's
+  // latest when its attempt count bit 0 is still the burst's, which holds
+  // because a member has at most two attempts after the failing one. They are found by a scan of
+  // the issue-order queue from the attempt after the failing one, one entry
+  // a cycle, and listed in slot order. The scan starts only after the
+  // command queue has drained, so every member has its attempt queued by
+  // then. Members whose superseded results have returned are still found,
+  // because the scan starts where the failing attempt was popped.
+  logic [ORDER_BITS:0]       scan_from [N];
+  logic [ORDER_BITS:0]       scan_at;
+  logic                      scan_active, scan_loaded;
+  logic [TAG_INDEX_BITS-1:0] scan_index;
+  logic                      scan_parity;
+  logic [N-1:0]              scan_mask;
+  logic [TAG_INDEX_BITS-1:0] scan_leader;
+  member_t                   members [N];
+  logic [TAG_INDEX_BITS:0]   list_write, list_read;
+  member_t                   member;
+  logic                      scan_hit;
+  member_t                   scan_member, leader_member;
 
-  // Slots of the latest attempts, compared in parallel by the group emitter
-  logic [SPAN_BITS-1:0] slot_low [N];
+  always_ff @(posedge clk) begin
+    if (requeue)
+      scan_from[decided_index] <= order_head;
+  end
+
+  assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
+                 && (scan_parity == parity_for_scan[scan_index]);
+
+  assign scan_member   = {scan_index, burst_for_member[scan_index], offset_for_member[scan_index],
+                          slot_for_scan[scan_index]};
+  assign leader_member = {group_index, group_burst, group_try.offset, group_try.slot};
+
+  // A group that places its own ACT first lists its leader's column command
+  // as the first member.
+  always_ff @(posedge clk) begin
+    if (group_scan && group_act.with_act)
+      members[0] <= leader_member;
+    else if (scan_hit)
+      members[list_write[TAG_INDEX_BITS-1:0]] <= scan_member;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < N; i++)
-        slot_low[i] <= '0;
-    end else if (placed_valid) begin
-      slot_low[placed.index] <= placed.slot[SPAN_BITS-1:0];
+      scan_at      <= '0;
+      scan_active  <= 1'b0;
+      scan_loaded  <= 1'b0;
+      scan_index   <= '0;
+      scan_parity  <= 1'b0;
+      scan_mask    <= '0;
+      scan_leader  <= '0;
+      list_write   <= '0;
+      list_read    <= '0;
+      member_valid <= 1'b0;
+      member       <= '0;
+    end else if (clear) begin
+      scan_active  <= 1'b0;
+      scan_loaded  <= 1'b0;
+      list_write   <= '0;
+      list_read    <= '0;
+      member_valid <= 1'b0;
+    end else begin
+      if (group_scan) begin
+        scan_at      <= scan_from[group_index];
+        scan_active  <= group_write;
+        scan_loaded  <= 1'b0;
+        scan_mask    <= group_mask;
+        scan_leader  <= group_index;
+        list_write   <= (TAG_INDEX_BITS+1)'(group_act.with_act);
+        list_read    <= '0;
+        member_valid <= 1'b0;
+      end else begin
+        scan_loaded <= 1'b0;
+        if (scan_active) begin
+          if (scan_at == order_tail) begin
+            scan_active <= 1'b0;
+          end else begin
+            scan_index  <= order[scan_at[ORDER_BITS-1:0]].index;
+            scan_parity <= order[scan_at[ORDER_BITS-1:0]].parity;
+            scan_loaded <= 1'b1;
+            scan_at     <= scan_at + 1'b1;
+          end
+        end
+        if (scan_hit)
+          list_write <= list_write + 1'b1;
+
+        if (member_take)
+          member_valid <= 1'b0;
+        else if (!member_valid && list_read != list_write && !scan_active && !scan_loaded) begin
+          member       <= members[list_read[TAG_INDEX_BITS-1:0]];
+          member_valid <= 1'b1;
+          list_read    <= list_read + 1'b1;
+        end
+      end
     end
   end
 
-  assign member_slot = slot_low;
+  assign scan_done     = !scan_active && !scan_loaded && !group_scan;
+  assign member_more   = (list_read != list_write);
+  assign member_index  = member.index;
+  assign member_write  = member.burst.write;
+  assign member_thread = member.burst.thread;
+  assign member_bank   = member.burst.bank;
+  assign member_row    = member.burst.row;
+  assign member_col    = member.burst.col;
+  assign member_offset = member.offset;
+  assign member_slot   = member.slot;
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (allocate && requeue)
+      $error("inflight_table: acceptance in the cycle of a requeue");
+    if (group_scan && group_write)
+      assert ((ORDER_BITS+1)'(order_tail - scan_from[group_index]) <= (ORDER_BITS+1)'(2 * N))
+        else $error("inflight_table: issue-order queue overwrote part of a group's scan");
+  end
+  // synthesis translate_on
 
 endmodule

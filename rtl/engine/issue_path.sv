@@ -79,6 +79,7 @@ module issue_path
   logic                    scheduler_idle, table_empty;
   logic [6:0]              table_used;
   logic                    replay_valid;
+  logic                    failing, failing_write;
   logic                    tx_refused, data_late, order_error, timeout;
   logic                    abort_log;
   logic                    allocate;
@@ -151,7 +152,7 @@ module issue_path
   logic [TAG_INDEX_BITS-1:0] head_index;
   logic                      retire, requeue;
   logic [TAG_INDEX_BITS-1:0] decided_index;
-  logic                      decided_write, decided_older_write;
+  logic                      decided_write;
   logic [BANK_BITS-1:0]      decided_bank;
   logic [ROW_BITS-1:0]       decided_row;
   logic [COL_BITS-1:0]       decided_col;
@@ -162,9 +163,11 @@ module issue_path
   logic [ROW_BITS-1:0]       head_row;
   logic [COL_BITS-1:0]       head_col;
   logic [3:0]                head_retries, head_attempts;
-  logic [1:0]                head_pending;
+  logic                      head_latest, decided_queued;
+  logic [3:0]                requeue_retries;
   logic [TAG_INDEX_BITS-1:0] replay_index;
-  logic [N-1:0]              group_mask;
+  logic [11:0]               placed_lead_tck, group_act_lead_tck;
+  logic                      group_scan, scan_done, member_valid, member_more, member_take;
   logic                      group_write, group_with_act;
   logic [BANK_BITS-1:0]      group_bank;
   logic [ROW_BITS-1:0]       group_row;
@@ -179,7 +182,7 @@ module issue_path
   logic [ROW_BITS-1:0]       member_row;
   logic [COL_BITS-1:0]       member_col;
   logic [3:0]                member_offset;
-  logic [SPAN_BITS-1:0]      member_slot [N];
+  logic [SPAN_BITS-1:0]      member_slot;
   logic [N-1:0]              entry_valid;
 
   inflight_table inflight_table (
@@ -187,6 +190,7 @@ module issue_path
     .rst_n              (rst_eng_n),
     .clear              (flush),
     .candidate          (candidate),
+    .decided_lookup     (failing_write),
     .group_lookup       (replay_valid),
     .hazard             (hazard),
     .free_valid         (free_valid),
@@ -195,6 +199,7 @@ module issue_path
     .allocate_thread    (allocate_thread),
     .placed_valid       (placed_valid),
     .placed             (placed),
+    .placed_lead_tck    (placed_lead_tck),
     .head_valid         (head_valid),
     .head_index         (head_index),
     .head_write         (head_write),
@@ -204,20 +209,20 @@ module issue_path
     .head_col           (head_col),
     .head_retries       (head_retries),
     .head_attempts      (head_attempts),
-    .head_pending       (head_pending),
+    .head_latest        (head_latest),
     .head_queued        (head_queued),
     .head_younger_write (head_younger_write),
     .head_pop           (head_pop),
     .retire             (retire),
     .requeue            (requeue),
+    .requeue_retries    (requeue_retries),
     .decided_index      (decided_index),
     .decided_write      (decided_write),
     .decided_bank       (decided_bank),
     .decided_row        (decided_row),
     .decided_col        (decided_col),
-    .decided_older_write (decided_older_write),
+    .decided_queued     (decided_queued),
     .group_index        (replay_index),
-    .group_mask         (group_mask),
     .group_write        (group_write),
     .group_bank         (group_bank),
     .group_row          (group_row),
@@ -226,8 +231,14 @@ module issue_path
     .group_slot         (group_slot),
     .group_with_act     (group_with_act),
     .group_act_lead     (group_act_lead),
+    .group_act_lead_tck (group_act_lead_tck),
     .group_act_offset   (group_act_offset),
     .group_act_phase    (group_act_phase),
+    .group_scan         (group_scan),
+    .scan_done          (scan_done),
+    .member_valid       (member_valid),
+    .member_more        (member_more),
+    .member_take        (member_take),
     .member_index       (member_index),
     .member_write       (member_write),
     .member_thread      (member_thread),
@@ -247,6 +258,69 @@ module issue_path
   end
 
   // --------------------------------------------------------------------------
+  // Window of the next cycle
+  // --------------------------------------------------------------------------
+  // The scheduler fills the window of the next cycle, because its words reach
+  // the transmit crossing two cycles after its decision, and the link takes a
+  // word at most one cycle after its slot has started. Slot k of a frame
+  // starts in engine cycle floor(18 k / 25), as in the slot timer.
+  function automatic logic [1:0] slots_in_cycle(input logic [4:0] index);
+    case (index)
+      5'd0, 5'd2, 5'd5, 5'd7, 5'd10, 5'd12, 5'd15: return 2'd2;
+      default:                                     return 2'd1;
+    endcase
+  endfunction
+
+  logic [4:0] cycle_index, cycle_now, cycle_next, cycle_after;
+  slot_t      ahead_base;
+  logic [1:0] ahead_n, ahead_n_next;
+  logic       ahead_frame_start;
+
+  // The window of the next cycle is registered, so the slot pattern lookup
+  // is not in front of the timing checker's time step.
+  assign cycle_now   = frame_start ? 5'd0 : cycle_index;
+  assign cycle_next  = (cycle_now == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : cycle_now + 5'd1;
+  assign cycle_after = (cycle_next == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : cycle_next + 5'd1;
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      cycle_index       <= 5'd1;
+      ahead_base        <= '0;
+      ahead_n           <= 2'd1;
+      ahead_n_next      <= 2'd1;
+      ahead_frame_start <= 1'b0;
+    end else begin
+      cycle_index       <= cycle_next;
+      ahead_base        <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_next));
+      ahead_n           <= slots_in_cycle(cycle_after);
+      ahead_n_next      <= slots_in_cycle((cycle_after == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0
+                                                                                      : cycle_after + 5'd1);
+      ahead_frame_start <= (cycle_after == 5'd0);
+    end
+  end
+
+  // synthesis translate_off
+  slot_t      predicted_base;
+  logic [1:0] predicted_n;
+  logic       predicted_start;
+  logic [1:0] predicted_known;
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      predicted_known <= '0;
+    end else begin
+      predicted_known <= {predicted_known[0], frame_start || predicted_known[0]};
+      predicted_base  <= ahead_base;
+      predicted_n     <= ahead_n;
+      predicted_start <= ahead_frame_start;
+      if (predicted_known[1])
+        assert (predicted_base == slot_base && predicted_n == slot_n && predicted_start == frame_start)
+          else $error("issue_path: window of the next cycle predicted wrongly");
+    end
+  end
+  // synthesis translate_on
+
+  // --------------------------------------------------------------------------
   // Scheduler
   // --------------------------------------------------------------------------
   logic                      replay_take;
@@ -259,9 +333,10 @@ module issue_path
     .clk              (clk_eng),
     .rst_n            (rst_eng_n),
     .clear            (flush),
-    .slot_base        (slot_base),
-    .slot_n           (slot_n),
-    .frame_start      (frame_start),
+    .slot_base        (ahead_base),
+    .slot_n           (ahead_n),
+    .slot_n_next      (ahead_n_next),
+    .frame_start      (ahead_frame_start),
     .cfg              (cfg),
     .timing           (timing),
     .generation       (generation),
@@ -278,11 +353,12 @@ module issue_path
     .allocate_thread  (allocate_thread),
     .placed_valid     (placed_valid),
     .placed           (placed),
+    .placed_lead_tck  (placed_lead_tck),
     .replay_valid     (replay_valid),
     .replay_ready     (replay_ready),
     .replay_index     (replay_index),
     .replay_take      (replay_take),
-    .group_mask       (group_mask),
+    .failing          (failing),
     .group_write      (group_write),
     .group_bank       (group_bank),
     .group_row        (group_row),
@@ -291,8 +367,14 @@ module issue_path
     .group_slot       (group_slot),
     .group_with_act   (group_with_act),
     .group_act_lead   (group_act_lead),
+    .group_act_lead_tck (group_act_lead_tck),
     .group_act_offset (group_act_offset),
     .group_act_phase  (group_act_phase),
+    .group_scan       (group_scan),
+    .scan_done        (scan_done),
+    .member_valid     (member_valid),
+    .member_more      (member_more),
+    .member_take      (member_take),
     .member_index     (member_index),
     .member_write     (member_write),
     .member_thread    (member_thread),
@@ -364,17 +446,18 @@ module issue_path
     .head_col           (head_col),
     .head_retries       (head_retries),
     .head_attempts      (head_attempts),
-    .head_pending       (head_pending),
+    .head_latest        (head_latest),
     .head_queued        (head_queued),
     .head_younger_write (head_younger_write),
-    .decided_older_write (decided_older_write),
     .retire             (retire),
     .requeue            (requeue),
+    .requeue_retries    (requeue_retries),
     .decided_index      (decided_index),
     .decided_write      (decided_write),
     .decided_bank       (decided_bank),
     .decided_row        (decided_row),
     .decided_col        (decided_col),
+    .decided_queued     (decided_queued),
     .replay_valid       (replay_valid),
     .replay_ready       (replay_ready),
     .replay_index       (replay_index),
@@ -385,6 +468,8 @@ module issue_path
     .log_req            (log_req),
     .log_ready          (log_ready),
     .decided            (decided),
+    .failing            (failing),
+    .failing_write      (failing_write),
     .order_error        (order_error),
     .timeout            (timeout),
     .count_pass_retry   (count_pass_retry),

@@ -13,6 +13,7 @@ module issue_scheduler
 
   input  slot_t                     slot_base,
   input  logic [1:0]                slot_n,
+  input  logic [1:0]                slot_n_next,
   input  logic                      frame_start,
 
   input  sched_cfg_t                cfg,
@@ -35,13 +36,14 @@ module issue_scheduler
   output logic [2:0]                allocate_thread,
   output logic                      placed_valid,
   output placed_t                   placed,
+  output logic [11:0]               placed_lead_tck,
 
   // Replay groups
   input  logic                      replay_valid,
   input  logic                      replay_ready,
   input  logic [TAG_INDEX_BITS-1:0] replay_index,
   output logic                      replay_take,
-  input  logic [INFLIGHT_DEPTH-1:0] group_mask,
+  input  logic                      failing,
   input  logic                      group_write,
   input  logic [BANK_BITS-1:0]      group_bank,
   input  logic [ROW_BITS-1:0]       group_row,
@@ -50,16 +52,22 @@ module issue_scheduler
   input  logic [SPAN_BITS-1:0]      group_slot,
   input  logic                      group_with_act,
   input  logic [7:0]                group_act_lead,
+  input  logic [11:0]               group_act_lead_tck,
   input  logic [3:0]                group_act_offset,
   input  logic [PHASE_BITS-1:0]     group_act_phase,
-  output logic [TAG_INDEX_BITS-1:0] member_index,
+  output logic                      group_scan,
+  input  logic                      scan_done,
+  input  logic                      member_valid,
+  input  logic                      member_more,
+  output logic                      member_take,
+  input  logic [TAG_INDEX_BITS-1:0] member_index,
   input  logic                      member_write,
   input  logic [2:0]                member_thread,
   input  logic [BANK_BITS-1:0]      member_bank,
   input  logic [ROW_BITS-1:0]       member_row,
   input  logic [COL_BITS-1:0]       member_col,
   input  logic [3:0]                member_offset,
-  input  logic [SPAN_BITS-1:0]      member_slot [INFLIGHT_DEPTH],
+  input  logic [SPAN_BITS-1:0]      member_slot,
 
   // Check path
   output logic                      issue_valid,
@@ -92,8 +100,6 @@ module issue_scheduler
   output logic                      count_replay
 );
 
-  localparam int N = INFLIGHT_DEPTH;
-
   typedef enum logic [3:0] {
     STEP_IDLE,
     STEP_PREA,
@@ -103,6 +109,7 @@ module issue_scheduler
     STEP_REFAB,
     STEP_REFPB,
     STEP_MRS,
+    STEP_GROUP_SCAN,
     STEP_GROUP_START,
     STEP_GROUP_RUN
   } step_t;
@@ -133,10 +140,15 @@ module issue_scheduler
     logic [PHASE_BITS-1:0]     phase;
     logic                      with_act;
     logic [7:0]                act_lead;
+    logic [11:0]               act_lead_tck;
     logic [3:0]                act_offset;
     logic [PHASE_BITS-1:0]     act_phase;
     logic [NUM_BANKS-1:0]      open_mask;
   } commit_t;
+
+  // Replay groups span at most one loop, plus K and the data slots of their
+  // last write (Issue and Replay Protocol Models, section 6)
+  localparam int REPLAY_SPAN = 512;
 
   // Placement in its commit cycle
   commit_t commit;
@@ -175,6 +187,7 @@ module issue_scheduler
   burst_req_t                cand_req;
   logic [2:0]                last_thread;
   logic [1:0]                gap;
+  logic [2:0]                write_gap;
   logic [1:0]                queue_count;
   logic [TAG_INDEX_BITS-1:0] queue_index  [2];
   burst_req_t                queue_req    [2];
@@ -187,12 +200,21 @@ module issue_scheduler
   assign candidate   = cand_req;
   assign accept_open = accept_enable && !clear && (gap == 2'd0) && free_valid
                     && !(commit_valid && commit.replay)
-                    && (queue_count != 2'd2) && !replay_valid && (job != JOB_GROUP || step == STEP_IDLE);
-  // The address hazard is taken from the cycle before. A failure decided in
-  // that cycle blocks acceptance through replay_valid, so nothing is missed.
+                    && (queue_count != 2'd2) && !replay_valid && !failing
+                    && (job != JOB_GROUP || step == STEP_IDLE);
+  // The address hazard is taken from the cycle before, so it cannot see a
+  // failure decided in this cycle. No burst is accepted in that cycle,
+  // because it would join neither the replay group nor its hold. From the
+  // next cycle on, replay_valid blocks acceptance.
   logic hazard_q, hazard_known;
 
-  assign accept      = cand_valid && hazard_known && req_valid[cand_thread] && accept_open && !hazard_q;
+  // The check path writes a burst's data into the replay buffer over five
+  // cycles through one port, so a write waits one cycle longer than a read.
+  logic spacing_ok;
+
+  assign spacing_ok  = !cand_req.write || (write_gap == 3'd0);
+  assign accept      = cand_valid && hazard_known && req_valid[cand_thread] && accept_open && !hazard_q
+                    && spacing_ok;
   assign cand_drop   = cand_valid && (!req_valid[cand_thread] || (hazard_known && accept_open && hazard_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,7 +223,7 @@ module issue_scheduler
       hazard_known <= 1'b0;
     end else begin
       hazard_q     <= hazard;
-      hazard_known <= cand_valid && !replay_valid && !accept && !cand_drop && !clear;
+      hazard_known <= cand_valid && !replay_valid && !failing && !accept && !cand_drop && !clear;
     end
   end
 
@@ -236,17 +258,23 @@ module issue_scheduler
       cand_req    <= '0;
       last_thread <= 3'd7;
       gap         <= '0;
+      write_gap   <= '0;
     end else if (clear) begin
       cand_valid  <= 1'b0;
       gap         <= '0;
+      write_gap   <= '0;
     end else begin
       if (gap != 2'd0)
         gap <= gap - 2'd1;
+      if (write_gap != 3'd0)
+        write_gap <= write_gap - 3'd1;
       if (accept || cand_drop) begin
         cand_valid  <= 1'b0;
         last_thread <= cand_thread;
         if (accept)
           gap <= 2'd3;
+        if (accept && cand_req.write)
+          write_gap <= 3'd4;
       end else if (!cand_valid && pick_valid && accept_enable) begin
         cand_valid  <= 1'b1;
         cand_thread <= pick_thread;
@@ -350,6 +378,7 @@ module issue_scheduler
     .clear          (clear),
     .slot_base      (slot_base),
     .slot_n         (slot_n),
+    .slot_n_next    (slot_n_next),
     .write_offset   (cfg.write_offset),
     .margin_reads   (cfg.margin_reads),
     .rx_horizon     (cfg.rx_horizon),
@@ -388,13 +417,14 @@ module issue_scheduler
   logic [3:0]                job_act_offset;
   logic [PHASE_BITS-1:0]     job_act_phase;
   logic                      job_had_act;
-  slot_t                     act_slot;
+  logic                      job_open_hit;
+  logic                      job_bank_open;
+  logic [7:0]                act_elapsed;
+  logic [11:0]               act_elapsed_tck;
   logic [3:0]                act_offset;
   logic [PHASE_BITS-1:0]     act_phase;
-  logic [N-1:0]              remaining;
   logic [SPAN_BITS-1:0]      group_clock;
   logic                      run_valid;
-  logic [TAG_INDEX_BITS-1:0] run_member;
   logic                      run_position;
 
   logic [ROW_BITS-1:0]       open_row [NUM_BANKS];
@@ -478,13 +508,15 @@ module issue_scheduler
     for (int i = 0; i < 2; i++) begin
       logic [13:0] start_tck, need;
       logic        fits_normal, base_clear;
+      slot_t       base_lead;
 
       start_tck      = (i == 1) ? tps : 14'd0;
       need           = 14'(step_earliest);
       fits_normal    = need < start_tck + tps;
       slot_offset[i] = (need > start_tck) ? 4'(need - start_tck) : 4'd0;
       group_base[i]  = slot_base + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
-      base_clear     = !$signed(group_base[i] - data_free) [SLOT_BITS-1];
+      base_lead      = group_base[i] - data_free;
+      base_clear     = !base_lead[SLOT_BITS-1];
 
       case (step)
         STEP_PREA, STEP_PRE, STEP_ACT, STEP_REFAB, STEP_REFPB, STEP_MRS:
@@ -527,7 +559,6 @@ module issue_scheduler
   assign place_normal = (step != STEP_IDLE) && (step != STEP_GROUP_RUN) && issue_enable
                      && (slot_ok[0] || slot_ok[1]);
   assign place        = (place_normal || place_run) && !clear;
-  assign member_index = run_member;
 
   always_comb begin
     place_position = place_run ? run_position : !slot_ok[0];
@@ -535,7 +566,7 @@ module issue_scheduler
     place_op       = place_run ? (member_write ? OP_WR : OP_RD) : step_op;
     place_bank     = place_run ? member_bank : job_bank;
     place_write    = place_run ? member_write : job_write;
-    place_index    = place_run ? run_member : job_index;
+    place_index    = place_run ? member_index : job_index;
     place_col      = place_run ? member_col : job_col;
     place_row      = place_run ? member_row : job_row;
     place_time     = (place_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(place_offset);
@@ -548,12 +579,15 @@ module issue_scheduler
   // Commit of a placement, one cycle after its window
   // --------------------------------------------------------------------------
 
-  word_t   commit_word;
-  slot_t   window_base;
-  logic    window_two;
-  logic    window_push;
+  word_t      commit_word;
+  logic [5:0] commit_advance_now;
+  slot_t      window_base;
+  logic       window_two;
+  logic       window_push;
   logic [1:0] window_data;
-  word_t   window_word [2];
+  word_t      window_word [2];
+
+  assign commit_advance_now = (slot_n == 2'd2) ? 6'({cfg.tck_per_slot, 1'b0}) : 6'(cfg.tck_per_slot);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -566,8 +600,10 @@ module issue_scheduler
       window_word[0] <= '0;
       window_word[1] <= '0;
     end else begin
-      slot_t lead;
-      lead = slot_base + slot_t'(place_position) - act_slot;
+      logic [8:0]  lead;
+      logic [12:0] lead_tck;
+      lead     = 9'(act_elapsed) + 9'(place_position);
+      lead_tck = 13'(act_elapsed_tck) + (place_position ? 13'(cfg.tck_per_slot) : 13'd0);
 
       commit_valid          <= place;
       commit.op             <= place_op;
@@ -582,11 +618,12 @@ module issue_scheduler
       commit.position       <= place_position;
       commit.offset         <= place_offset;
       commit.time_in_window <= place_time;
-      commit.advance        <= (slot_n == 2'd2) ? 6'({cfg.tck_per_slot, 1'b0}) : 6'(cfg.tck_per_slot);
+      commit.advance        <= commit_advance_now;
       commit.slot           <= slot_base + slot_t'(place_position);
       commit.phase          <= slot_phase[place_position];
       commit.with_act       <= job_had_act;
-      commit.act_lead       <= (lead > 16'd255) ? 8'd255 : lead[7:0];
+      commit.act_lead       <= lead[8] ? 8'd255 : lead[7:0];
+      commit.act_lead_tck   <= lead_tck[12] ? 12'hFFF : lead_tck[11:0];
       commit.act_offset     <= act_offset;
       commit.act_phase      <= act_phase;
       commit.open_mask      <= open_valid;
@@ -636,6 +673,7 @@ module issue_scheduler
     placed.phase      = commit.phase;
     placed.with_act   = commit.with_act;
     placed.act_lead   = commit.act_lead;
+    placed_lead_tck   = commit.act_lead_tck;
     placed.act_offset = commit.act_offset;
     placed.act_phase  = commit.act_phase;
   end
@@ -644,21 +682,11 @@ module issue_scheduler
   always_comb begin
     issue_valid = accept || (commit_column && commit.replay);
     if (accept)
-      issue_evt = '{write  : cand_req.write,
-                    replay : 1'b0,
-                    tag    : {generation, free_index},
-                    thread : cand_thread,
-                    bank   : cand_req.bank,
-                    row    : cand_req.row,
-                    col    : cand_req.col};
+      issue_evt = {cand_req.write, 1'b0, generation, free_index, cand_thread,
+                   cand_req.bank, cand_req.row, cand_req.col};
     else
-      issue_evt = '{write  : commit.write,
-                    replay : 1'b1,
-                    tag    : {generation, commit.index},
-                    thread : commit.thread,
-                    bank   : commit.bank,
-                    row    : commit.row,
-                    col    : commit.col};
+      issue_evt = {commit.write, 1'b1, generation, commit.index, commit.thread,
+                   commit.bank, commit.row, commit.col};
   end
 
   assign count_first  = commit_column && !commit.replay;
@@ -673,33 +701,20 @@ module issue_scheduler
   // Group commands are found one window ahead. A group starts on the frame
   // phase of its original slots, so its commands fall in windows exactly as
   // before and never two in one window.
-  logic [N-1:0]         remaining_after;
   logic [SPAN_BITS-1:0] window_ahead;
-  logic [N-1:0]         due [2];
-  logic                 due_any;
-  logic                 due_position;
-  logic [TAG_INDEX_BITS-1:0] due_member;
+  logic                 due [2];
+  logic                 members_after;
 
+  // A command placed now sits in this window, never in the next, so the
+  // next member is compared with the window ahead before it is taken.
   always_comb begin
-    remaining_after = remaining;
-    if (place_run)
-      remaining_after[run_member] = 1'b0;
-    else if (step == STEP_GROUP_START && place && !job_act_inside)
-      remaining_after[job_index] = 1'b0;
-
-    // A command placed now sits in this window, never in the next, so the
-    // search ahead can use the mask from before this cycle's placement.
     window_ahead = job_slot + group_clock + SPAN_BITS'(slot_n);
     for (int i = 0; i < 2; i++)
-      for (int m = 0; m < N; m++)
-        due[i][m] = remaining[m] && (member_slot[m] == window_ahead + SPAN_BITS'(i));
-
-    due_any      = (due[0] != '0) || (due[1] != '0);
-    due_position = (due[0] == '0);
-    due_member   = '0;
-    for (int m = N - 1; m >= 0; m--)
-      if (due_position ? due[1][m] : due[0][m])
-        due_member = TAG_INDEX_BITS'(m);
+      due[i] = member_valid && (member_slot == window_ahead + SPAN_BITS'(i));
+    if (step == STEP_GROUP_START)
+      members_after = member_valid || member_more || job_act_inside;
+    else
+      members_after = member_more;
   end
 
   // --------------------------------------------------------------------------
@@ -713,8 +728,22 @@ module issue_scheduler
   assign job_select_burst = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown
                          && !(replay_ready && queue_count == 2'd0) && !refresh_due && !mrs_pending
                          && (queue_count != 2'd0);
-  assign replay_take      = (step == STEP_GROUP_RUN || step == STEP_GROUP_START) && place
-                         && (remaining_after == '0) && !(step == STEP_GROUP_START && job_act_inside);
+  // The replay queue is popped a cycle after the group's last placement, so
+  // its pointers are not in the placement path. The request still reads
+  // ready in that cycle and must not start a second group.
+  logic group_done;
+
+  assign group_done       = (step == STEP_GROUP_RUN || step == STEP_GROUP_START) && place && !members_after;
+  assign member_take      = place_run;
+  assign group_scan       = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown
+                         && replay_ready && !replay_take && !failing && (queue_count == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      replay_take <= 1'b0;
+    else
+      replay_take <= group_done && !clear;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -734,13 +763,14 @@ module issue_scheduler
       job_act_offset    <= '0;
       job_act_phase     <= '0;
       job_had_act       <= 1'b0;
-      act_slot          <= '0;
+      job_open_hit      <= 1'b0;
+      job_bank_open     <= 1'b0;
+      act_elapsed       <= '0;
+      act_elapsed_tck   <= '0;
       act_offset        <= '0;
       act_phase         <= '0;
-      remaining         <= '0;
       group_clock       <= '0;
       run_valid         <= 1'b0;
-      run_member        <= '0;
       run_position      <= 1'b0;
       open_valid        <= '0;
       rows_unknown      <= 1'b1;
@@ -752,7 +782,6 @@ module issue_scheduler
         open_row[b] <= '0;
     end else if (clear) begin
       step         <= STEP_IDLE;
-      remaining    <= '0;
       run_valid    <= 1'b0;
       open_valid   <= '0;
       rows_unknown <= 1'b1;
@@ -764,13 +793,26 @@ module issue_scheduler
         mrs_value_held    <= mrs_value;
       end
 
+      // Distance from the last ACT to the next window, in slots and in tCK
+      begin
+        logic [8:0]  elapsed;
+        logic [12:0] elapsed_tck;
+        elapsed     = 9'(act_elapsed) + 9'(slot_n);
+        elapsed_tck = 13'(act_elapsed_tck) + 13'(commit_advance_now);
+        act_elapsed     <= elapsed[8] ? 8'd255 : elapsed[7:0];
+        act_elapsed_tck <= elapsed_tck[12] ? 12'hFFF : elapsed_tck[11:0];
+        if (place && place_op == OP_ACT) begin
+          act_elapsed     <= 8'(slot_n) - 8'(place_position);
+          act_elapsed_tck <= 12'(commit_advance_now) - (place_position ? 12'(cfg.tck_per_slot) : 12'd0);
+        end
+      end
+
       // Open rows
       if (place) begin
         case (place_op)
           OP_ACT: begin
             open_valid[place_bank] <= 1'b1;
             open_row[place_bank]   <= place_row;
-            act_slot               <= book_slot;
             act_offset             <= place_offset;
             act_phase              <= slot_phase[place_position];
           end
@@ -787,13 +829,11 @@ module issue_scheduler
       end
 
       // Group emission state
-      remaining   <= remaining_after;
       group_clock <= group_clock + SPAN_BITS'(slot_n);
       run_valid   <= 1'b0;
-      if (step == STEP_GROUP_RUN) begin
-        run_valid    <= due_any;
-        run_member   <= due_member;
-        run_position <= due_position;
+      if (step == STEP_GROUP_RUN && !place_run) begin
+        run_valid    <= due[0] || due[1];
+        run_position <= !due[0];
       end
 
       case (step)
@@ -803,7 +843,7 @@ module issue_scheduler
             if (rows_unknown) begin
               job  <= JOB_PREA;
               step <= STEP_PREA;
-            end else if (replay_ready && queue_count == 2'd0) begin
+            end else if (group_scan) begin
               job            <= JOB_GROUP;
               job_index      <= replay_index;
               job_bank       <= group_bank;
@@ -814,16 +854,12 @@ module issue_scheduler
               job_slot       <= group_slot;
               job_act_inside <= group_with_act;
               job_act_lead   <= group_act_lead;
-              job_lead_tck   <= 14'(group_act_lead) * tps;
+              job_lead_tck   <= 14'(group_act_lead_tck);
               job_act_offset <= group_act_offset;
               job_act_phase  <= group_act_phase;
-              remaining      <= group_mask;
-              if (group_with_act)
-                step <= open_valid[group_bank] ? STEP_PRE : STEP_GROUP_START;
-              else if (open_hit_group)
-                step <= STEP_GROUP_START;
-              else
-                step <= open_valid[group_bank] ? STEP_PRE : STEP_ACT;
+              job_open_hit   <= open_hit_group;
+              job_bank_open  <= open_valid[group_bank];
+              step           <= STEP_GROUP_SCAN;
             end else if (refresh_due) begin
               job <= JOB_REFRESH;
               if (cfg.refresh_per_bank) begin
@@ -877,15 +913,25 @@ module issue_scheduler
           if (place)
             step <= STEP_IDLE;
 
+        STEP_GROUP_SCAN:
+          if (scan_done) begin
+            if (job_act_inside)
+              step <= job_bank_open ? STEP_PRE : STEP_GROUP_START;
+            else if (job_open_hit)
+              step <= STEP_GROUP_START;
+            else
+              step <= job_bank_open ? STEP_PRE : STEP_ACT;
+          end
+
         STEP_GROUP_START:
           if (place) begin
             // The window after a group command never holds the next one
             group_clock <= SPAN_BITS'(slot_base + slot_t'(slot_n) - group_base[place_position]);
-            step        <= (remaining_after == '0 && !job_act_inside) ? STEP_IDLE : STEP_GROUP_RUN;
+            step        <= members_after ? STEP_GROUP_RUN : STEP_IDLE;
           end
 
         STEP_GROUP_RUN:
-          if (place && remaining_after == '0)
+          if (place && !members_after)
             step <= STEP_IDLE;
 
         default:
@@ -940,6 +986,9 @@ module issue_scheduler
       $error("issue_scheduler: commands placed in consecutive windows");
     if (place_run && data_slot[place_position])
       $error("issue_scheduler: replay command on a data slot");
+    if (place_run && SPAN_BITS'(member_slot - job_slot) >= SPAN_BITS'(REPLAY_SPAN - 9 - 1 - 32'(cfg.write_offset)))
+      $error("issue_scheduler: replay group spans %0d slots, more than the calendar allows",
+             SPAN_BITS'(member_slot - job_slot));
   end
   // synthesis translate_on
 

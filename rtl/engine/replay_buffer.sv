@@ -44,30 +44,21 @@ module replay_buffer
   end
 
   // --------------------------------------------------------------------------
-  // Words written per index
+  // Complete bursts
   // --------------------------------------------------------------------------
-  logic [4:0] written [INFLIGHT_DEPTH];
-
+  // The check path writes word 4 last, so a burst is complete once word 4
+  // of its index is written (Check Path chapter, section 4).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < INFLIGHT_DEPTH; i++)
-        written[i] <= '0;
+      data_ready <= '0;
     end else if (clear) begin
-      for (int i = 0; i < INFLIGHT_DEPTH; i++)
-        written[i] <= '0;
+      data_ready <= '0;
     end else begin
-      for (int i = 0; i < INFLIGHT_DEPTH; i++) begin
-        if (allocate && allocate_index == TAG_INDEX_BITS'(i))
-          written[i] <= '0;
-        else if (wb_valid && wb_index == TAG_INDEX_BITS'(i) && wb_word <= 3'd4)
-          written[i][wb_word] <= 1'b1;
-      end
+      if (allocate)
+        data_ready[allocate_index] <= 1'b0;
+      if (wb_valid && wb_word == 3'd4)
+        data_ready[wb_index] <= 1'b1;
     end
-  end
-
-  always_comb begin
-    for (int i = 0; i < INFLIGHT_DEPTH; i++)
-      data_ready[i] = &written[i];
   end
 
 endmodule

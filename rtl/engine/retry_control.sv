@@ -32,13 +32,14 @@ module retry_control
   input  logic [COL_BITS-1:0]       head_col,
   input  logic [3:0]                head_retries,
   input  logic [3:0]                head_attempts,
-  input  logic [1:0]                head_pending,
+  input  logic                      head_latest,
   input  logic                      head_queued,
   input  logic                      head_younger_write,
-  input  logic                      decided_older_write,
+  input  logic                      decided_queued,
 
   output logic                      retire,
   output logic                      requeue,
+  output logic [3:0]                requeue_retries,
   output logic [TAG_INDEX_BITS-1:0] decided_index,
   output logic                      decided_write,
   output logic [BANK_BITS-1:0]      decided_bank,
@@ -62,6 +63,8 @@ module retry_control
 
   // Events
   output logic                      decided,
+  output logic                      failing,
+  output logic                      failing_write,
   output logic                      order_error,
   output logic                      timeout,
   output logic                      count_pass_retry,
@@ -92,10 +95,10 @@ module retry_control
   // Return match
   // --------------------------------------------------------------------------
   // The result is matched to the oldest attempt in one cycle and decided in
-  // the next. The decision in flight is forwarded, because a failing write
-  // makes every live burst to its address a member of its replay group.
+  // the next. A failing write decided in the match cycle makes its younger
+  // bursts replay members only at the end of that cycle, so a result that
+  // finds its burst queued at the decision is discarded there.
   logic held_failed, stale, unmatched, superseded, kept;
-  logic forwarded;
 
   typedef struct packed {
     logic                      failed;
@@ -123,9 +126,7 @@ module retry_control
   assign unmatched  = !stale && (!head_valid
                    || (!held.frame_fail && (held.tag[TAG_INDEX_BITS-1:0] != head_index
                                             || held.write != head_write)));
-  assign forwarded  = requeue && verdict.write && (verdict.bank == head_bank)
-                   && (verdict.row == head_row) && (verdict.col == head_col);
-  assign superseded = (head_pending != 2'd1) || head_queued || forwarded;
+  assign superseded = !head_latest || head_queued;
   assign kept       = held_valid && !stale && !unmatched && !superseded;
 
   assign head_pop    = held_valid && !stale && !unmatched;
@@ -165,7 +166,10 @@ module retry_control
   rec_kind_t outcome_kind;
   logic      outcome_log;
 
-  assign may_retry     = verdict.retries < retry_limit;
+  assign may_retry       = verdict.retries < retry_limit;
+  assign requeue_retries = verdict.retries + 4'd1;
+  assign failing       = verdict_valid && verdict.failed;   // also when discarded
+  assign failing_write = failing && verdict.write;
   assign decided_index = verdict.index;
   assign decided_write = verdict.write;
   assign decided_bank  = verdict.bank;
@@ -178,7 +182,7 @@ module retry_control
     outcome_log  = 1'b0;
     outcome_kind = REC_FAIL_HARD;
 
-    if (verdict_valid && !clear) begin
+    if (verdict_valid && !clear && !decided_queued) begin
       if (!verdict.failed) begin
         retire       = 1'b1;
         outcome_log  = verdict.retries != 4'd0;
@@ -218,9 +222,6 @@ module retry_control
 
   // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (verdict_valid && !verdict.write)
-      assert (!decided_older_write)
-        else $error("retry_control: kept read result of tag %0d with a live write to its address", verdict.index);
     if (verdict_valid && verdict.failed && !verdict.write)
       assert (!verdict.younger_write)
         else $error("retry_control: failing read of tag %0d with a younger write to its address", verdict.index);
@@ -237,6 +238,11 @@ module retry_control
   logic [TAG_INDEX_BITS:0]   replay_head, replay_tail;
   logic [TAG_INDEX_BITS:0]   next_head, next_tail;
 
+  always_ff @(posedge clk) begin
+    if (requeue)
+      replays[replay_tail[TAG_INDEX_BITS-1:0]] <= verdict.index;
+  end
+
   assign next_head = replay_head + (TAG_INDEX_BITS+1)'(replay_take && replay_valid);
   assign next_tail = replay_tail + (TAG_INDEX_BITS+1)'(requeue);
 
@@ -247,16 +253,12 @@ module retry_control
       replay_valid <= 1'b0;
       replay_ready <= 1'b0;
       replay_index <= '0;
-      for (int k = 0; k < N; k++)
-        replays[k] <= '0;
     end else if (clear) begin
       replay_head  <= '0;
       replay_tail  <= '0;
       replay_valid <= 1'b0;
       replay_ready <= 1'b0;
     end else begin
-      if (requeue)
-        replays[replay_tail[TAG_INDEX_BITS-1:0]] <= verdict.index;
       replay_head  <= next_head;
       replay_tail  <= next_tail;
       replay_valid <= (next_head != next_tail);

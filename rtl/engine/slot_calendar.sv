@@ -16,6 +16,7 @@ module slot_calendar
 
   input  slot_t                     slot_base,
   input  logic [1:0]                slot_n,
+  input  logic [1:0]                slot_n_next,
   input  logic [5:0]                write_offset,
   input  logic [7:0]                margin_reads,
   input  logic [7:0]                rx_horizon,
@@ -60,42 +61,65 @@ module slot_calendar
   slot_t                     rx_free;
   logic [7:0]                reads_since_spare;
 
-  logic [POINTER_BITS-1:0] head_at, next_at, fetch_at, tail_at;
-  logic                    head_valid, next_valid;
+  logic [POINTER_BITS-1:0] fetch_at, tail_at;
 
-  assign head_at    = head[POINTER_BITS-1:0];
-  assign next_at    = head_at + 1'b1;
   assign fetch_at   = fetch[POINTER_BITS-1:0];
   assign tail_at    = tail[POINTER_BITS-1:0];
-  assign head_valid = (head != tail);
-  assign next_valid = head_valid && ((head + 1'b1) != tail);
-  assign idle       = !head_valid;
+  assign idle       = (head == tail);
   assign data_free  = data_end;
 
   // --------------------------------------------------------------------------
   // Window slots
   // --------------------------------------------------------------------------
+  // Data slots of the next window are found a cycle ahead, from the pointers
+  // after this cycle's pop. A booking made now starts at least K_MIN slots
+  // ahead, so it never falls in the next window and is left out.
   slot_t      window_slot [2];
   logic [3:0] head_word   [2];
   logic [1:0] in_head, in_next;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_t head_delta, next_delta;
-      logic  present;
+      slot_t write_lead, data_lead;
 
       window_slot[i] = slot_base + slot_t'(i);
-      present        = (i == 0) || (slot_n == 2'd2);
-      head_delta     = window_slot[i] - start_slot[head_at];
-      next_delta     = window_slot[i] - start_slot[next_at];
-      head_word[i]   = head_delta[3:0];
-      in_head[i]     = present && head_valid && (head_delta < slot_t'(DATA_SLOTS));
-      in_next[i]     = present && next_valid && (next_delta < slot_t'(DATA_SLOTS));
+      write_lead     = window_slot[i] + slot_t'(write_offset) - data_end;
+      data_lead      = window_slot[i] - data_end;
       data_slot[i]   = in_head[i] || in_next[i];
-
-      write_fits[i]  = !$signed(window_slot[i] + slot_t'(write_offset) - data_end) [SLOT_BITS-1];
-      after_data[i]  = !$signed(window_slot[i] - data_end) [SLOT_BITS-1];
+      write_fits[i]  = !write_lead[SLOT_BITS-1];
+      after_data[i]  = !data_lead[SLOT_BITS-1];
       rx_fits[i]     = $signed(rx_free - window_slot[i]) <= $signed({8'd0, rx_horizon});
+    end
+  end
+
+  logic [POINTER_BITS:0] head_after;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_head <= '0;
+      in_next <= '0;
+      for (int i = 0; i < 2; i++)
+        head_word[i] <= '0;
+    end else begin
+      logic [POINTER_BITS-1:0] first, second;
+      logic                    first_valid, second_valid;
+
+      first        = head_after[POINTER_BITS-1:0];
+      second       = first + 1'b1;
+      first_valid  = (head_after != tail) && !clear;
+      second_valid = first_valid && ((head_after + 1'b1) != tail);
+      for (int i = 0; i < 2; i++) begin
+        slot_t ahead, first_delta, second_delta;
+        logic  present;
+
+        ahead         = slot_base + slot_t'(slot_n) + slot_t'(i);
+        present       = (i == 0) || (slot_n_next == 2'd2);
+        first_delta   = ahead - start_slot[first];
+        second_delta  = ahead - start_slot[second];
+        head_word[i] <= first_delta[3:0];
+        in_head[i]   <= present && first_valid && (first_delta < slot_t'(DATA_SLOTS));
+        in_next[i]   <= present && second_valid && (second_delta < slot_t'(DATA_SLOTS));
+      end
     end
   end
 
@@ -105,6 +129,7 @@ module slot_calendar
   assign pop_head   = (in_head[0] && head_word[0] == 4'(DATA_SLOTS - 1))
                    || (in_head[1] && head_word[1] == 4'(DATA_SLOTS - 1));
   assign words_used = 2'(data_slot[0]) + 2'(data_slot[1]);
+  assign head_after = head + (POINTER_BITS+1)'(pop_head);
 
   // --------------------------------------------------------------------------
   // Booking
@@ -169,14 +194,18 @@ module slot_calendar
   // Prefetch from the replay buffer
   // --------------------------------------------------------------------------
   // Words are fetched in reservation order ahead of their slots, because the
-  // buffer read takes a cycle and two data slots can fall in one window.
-  word_t                 words [WORD_DEPTH];
+  // buffer read takes a cycle and two data slots can fall in one window. They
+  // wait in a ring of WORD_DEPTH link words.
+  word_t                 ring [WORD_DEPTH];
+  logic [WORD_BITS-1:0]  first;
   logic [LEVEL_BITS-1:0] level;
   logic [2:0]            fetch_word;
   logic                  fetch_pending;
   logic                  fetch_dbi;
   logic [LEVEL_BITS:0]   room;
   logic                  fetch_go;
+  logic [LEVEL_BITS-1:0] taken;
+  logic [WORD_BITS-1:0]  put;
 
   assign room     = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
                   - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
@@ -185,10 +214,20 @@ module slot_calendar
   assign buffer_read    = fetch_go;
   assign buffer_address = {start_index[fetch_at], fetch_word};
 
-  assign data_word[0] = words[0];
-  assign data_word[1] = data_slot[0] ? words[1] : words[0];
+  assign data_word[0] = ring[first];
+  assign data_word[1] = data_slot[0] ? ring[first + 1'b1] : ring[first];
 
   assign underrun = (LEVEL_BITS+1)'(level) < (LEVEL_BITS+1)'(words_used);
+  assign taken    = (level > LEVEL_BITS'(words_used)) ? LEVEL_BITS'(words_used) : level;
+  assign put      = first + WORD_BITS'(level);
+
+  always_ff @(posedge clk) begin
+    if (fetch_pending && !clear) begin
+      ring[put] <= buffer_data[31:0];
+      if (!fetch_dbi)
+        ring[put + 1'b1] <= buffer_data[63:32];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,19 +235,16 @@ module slot_calendar
       fetch_word    <= '0;
       fetch_pending <= 1'b0;
       fetch_dbi     <= 1'b0;
+      first         <= '0;
       level         <= '0;
-      for (int w = 0; w < WORD_DEPTH; w++)
-        words[w] <= '0;
     end else if (clear) begin
       fetch         <= '0;
       fetch_word    <= '0;
       fetch_pending <= 1'b0;
       fetch_dbi     <= 1'b0;
+      first         <= '0;
       level         <= '0;
     end else begin
-      word_t                 shifted [WORD_DEPTH];
-      logic [LEVEL_BITS-1:0] kept;
-
       if (fetch_go) begin
         if (fetch_word == 3'd4) begin
           fetch_word <= '0;
@@ -220,21 +256,8 @@ module slot_calendar
       fetch_pending <= fetch_go;
       fetch_dbi     <= fetch_go && (fetch_word == 3'd4);
 
-      for (int w = 0; w < WORD_DEPTH; w++)
-        shifted[w] = words[w];
-      kept = level;
-      if (words_used != 2'd0) begin
-        for (int w = 0; w < WORD_DEPTH; w++)
-          shifted[w] = (w + int'(words_used) < WORD_DEPTH) ? words[w + int'(words_used)] : '0;
-        kept = (level > LEVEL_BITS'(words_used)) ? level - LEVEL_BITS'(words_used) : '0;
-      end
-      if (fetch_pending) begin
-        shifted[kept[WORD_BITS-1:0]] = buffer_data[31:0];
-        if (!fetch_dbi)
-          shifted[WORD_BITS'(kept + 1'b1)] = buffer_data[63:32];
-      end
-      words <= shifted;
-      level <= kept + (fetch_pending ? (fetch_dbi ? LEVEL_BITS'(1) : LEVEL_BITS'(2)) : '0);
+      first <= first + WORD_BITS'(taken);
+      level <= level - taken + (fetch_pending ? (fetch_dbi ? LEVEL_BITS'(1) : LEVEL_BITS'(2)) : '0);
     end
   end
 

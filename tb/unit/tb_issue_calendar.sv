@@ -20,7 +20,7 @@ module tb_issue_calendar;
 
   logic                      clear;
   slot_t                     slot_base;
-  logic [1:0]                slot_n;
+  logic [1:0]                slot_n, slot_n_next;
   logic [5:0]                write_offset;
   logic [7:0]                margin_reads;
   logic [7:0]                rx_horizon;
@@ -48,7 +48,8 @@ module tb_issue_calendar;
     endcase
   endfunction
 
-  assign slot_n = slots_in(cycle_index);
+  assign slot_n      = slots_in(cycle_index);
+  assign slot_n_next = slots_in((cycle_index + 1) % 18);
 
   always @(posedge clk) begin
     slot_base   <= slot_base + slot_t'(slot_n);

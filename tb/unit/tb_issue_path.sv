@@ -122,6 +122,7 @@ module tb_issue_path;
   burst_s  plan   [NUM_THREADS][$];
   int      taken     [NUM_THREADS];
   int      holdoff   [NUM_THREADS];
+  longint  not_before [NUM_THREADS];
   bit      running   [NUM_THREADS];
   fault_s  faults    [$];
   record_s records   [$];
@@ -194,7 +195,8 @@ module tb_issue_path;
   // cycles after an acceptance as a pattern thread does.
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++) begin
-      req_valid[t]   = running[t] && (plan[t].size() > taken[t]) && (holdoff[t] == 0);
+      req_valid[t]   = running[t] && (plan[t].size() > taken[t]) && (holdoff[t] == 0)
+                    && (cycle >= not_before[t]);
       thread_busy[t] = running[t] && (plan[t].size() > taken[t] || holdoff[t] != 0);
       if (plan[t].size() > taken[t])
         req[t] = '{write: plan[t][taken[t]].write,
@@ -230,6 +232,7 @@ module tb_issue_path;
   } buffer_write_s;
 
   buffer_write_s buffer_writes [$];
+  longint        last_accept, last_write_accept;
 
   always @(posedge clk) begin
     if ((req_ready & req_valid) != '0) begin
@@ -243,6 +246,13 @@ module tb_issue_path;
       if (!issue_valid || issue_evt.replay)
         fail("acceptance without an issue event");
       index = int'(issue_evt.tag[TAG_INDEX_BITS-1:0]);
+      if (cycle - last_accept < 4)
+        fail($sformatf("bursts accepted %0d cycles apart", cycle - last_accept));
+      if (b.write && cycle - last_write_accept < 5)
+        fail($sformatf("writes accepted %0d cycles apart", cycle - last_write_accept));
+      last_accept = cycle;
+      if (b.write)
+        last_write_accept = cycle;
       tag_burst[index]    = b;
       tag_thread[index]   = t;
       tag_position[index] = taken[t];
@@ -418,6 +428,9 @@ module tb_issue_path;
   bit           stamp_seen;
   bit           drop_returns;
   bit           wrong_tag_once;
+  bit           release_armed;
+  int           release_thread;
+  int           release_offset;
   int           commands_seen;
   int           idle_words;
   int           data_words;
@@ -505,6 +518,10 @@ module tb_issue_path;
         result.write      = r.write;
         result.edc_fail   = r.edc_fail;
         result.data_fail  = r.data_fail;
+        if (release_armed && r.edc_fail) begin
+          not_before[release_thread] = cycle + longint'(release_offset);
+          release_armed = 1'b0;
+        end
         if (wrong_tag_once) begin
           result.tag[0]  = ~result.tag[0];
           wrong_tag_once = 1'b0;
@@ -742,6 +759,36 @@ module tb_issue_path;
     expect_device(burst(1, 4, 2, 2, 0), 31);
   endtask
 
+  // A read of the failing write's address is offered around the cycle in
+  // which the write's result reaches the decision. Whenever it is accepted,
+  // it must either join the replay group or wait for it.
+  task automatic failure_bypass();
+    for (int offset = -4; offset <= 6; offset++) begin
+      records.delete();
+      faults.delete();
+      for (int t = 0; t < NUM_THREADS; t++)
+        plan[t].delete();
+      plan[0].push_back(burst(1, 4, 6, 8, 60 + offset));
+      plan[1].push_back(burst(0, 4, 6, 8, 0));
+      faults.push_back('{thread: 0, position: 0, attempt: 1, write: 1});
+      not_before[1]  = 64'h7FFF_FFFF_FFFF_FFFF;
+      release_thread = 1;
+      release_offset = offset;
+      release_armed  = 1'b1;
+      start_threads(8'h03);
+      run_to_idle(50000);
+      expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
+      expect_device(burst(1, 4, 6, 8, 0), 60 + offset);
+      if (errors != 0) begin
+        $display("failure bypass: read offered %0d cycles after the failing result", offset);
+        foreach (play_log[k])
+          $display("  played %s", play_log[k]);
+        break;
+      end
+      not_before[1] = 0;
+    end
+  endtask
+
   // The ASIC stops answering, so the oldest burst times out
   task automatic timeout_abort();
     logic [31:0] status;
@@ -887,12 +934,17 @@ module tb_issue_path;
     result_valid   = 1'b0;
     result         = '0;
     cycle          = 0;
+    last_accept       = -100;
+    last_write_accept = -100;
     errors         = 0;
     violations     = 0;
     refreshes      = 0;
     stamp_seen     = 1'b0;
     drop_returns   = 1'b0;
     wrong_tag_once = 1'b0;
+    release_armed  = 1'b0;
+    release_thread = 0;
+    release_offset = 0;
     commands_seen  = 0;
     data_words     = 0;
     idle_words     = 0;
@@ -900,6 +952,7 @@ module tb_issue_path;
       taken[t]   = 0;
       holdoff[t] = 0;
       running[t] = 1'b0;
+      not_before[t] = 0;
     end
     device_reset();
     void'($urandom(7));
@@ -919,6 +972,7 @@ module tb_issue_path;
       "timeout":       timeout_abort();
       "order":         order_abort();
       "clock_reset":   clock_abort_and_reset();
+      "bypass":        failure_bypass();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 

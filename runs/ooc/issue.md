@@ -52,3 +52,154 @@ replay buffer takes 2 EBRs, not the 16 of the estimate.
 
 Hold is not analysed by nextpnr-ecp5. Only seed 1 was run. The channel engine with the threads and the check path
 was not timed as one unit.
+
+## Timing Checker Area
+
+The timing checker alone was synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context at
+120 MHz with the static placer, before and after it was rebuilt around absolute tCK times in LUT RAM. Sizes are
+counted in LUT4 equivalents (LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4), against a goal of 1,500.
+
+```
+OUT=build/timing_area/ooc SEED=N flow/ooc.sh timing_checker "clk=120" rtl/gte_pkg.sv \
+  rtl/engine/issue_pkg.sv rtl/engine/timing_checker.sv
+```
+
+The figures are given in the following table. The rebuilt checker is 62 % smaller but misses both the area goal
+and 120 MHz, and it is slower than the countdown version.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 86 countdowns (before) | 4,277 | 884 | 0 | 1,075 | 6,045 | 93.0 MHz | not run |
+| absolute times, 12 bits (rejected) | 995 | 432 | 42 | 361 | 2,027 | not run | not run |
+| absolute times, 14 bits (committed) | 1,107 | 482 | 60 | 383 | 2,311 | 69.7 MHz | 69.2 MHz |
+| 14 bits, origins registered (not kept) | 1,159 | 538 | 60 | 551 | 2,475 | 77.7 MHz | 77.5 MHz |
+
+The committed netlist reports:
+
+```
+Info:     Total LUT4s:      2431/83640     2%
+Info:      Total DFFs:       383/83640     0%
+ERROR: Max frequency for clock 'clk': 69.71 MHz (FAIL at 120.00 MHz)
+```
+
+The 12-bit version failed the random comparison of issue_timing on the first streams with full-width registers.
+An entry was dropped two 256-tCK epochs after its write while a write recovery of up to 2,050 tCK still ran, so
+a PRE or RD was allowed early. No 12-bit epoch length both outlives the longest rule and drops an entry before its
+time wraps, so times were widened to 14 bits with epochs of 4,096 tCK. The same comparison found an ACT time that
+a busy bank's rewrites kept alive without limit, which is now moved up to the window on every rewrite.
+
+The worst path runs from the tCK counter through the next window's start, the read origins, the reading of a
+group entry and two comparisons into a result register, 14.4 ns. Registering the origins for both window sizes
+cut it to 12.9 ns at 164 LUT4 equivalents more and was not kept. Reaching 120 MHz needs the watched entries read
+in the cycle the bank is given, with the placement of that cycle bypassed into the read, so that only the
+comparisons remain in the second cycle.
+
+The split was taken on the 12-bit version by removing one part at a time. The second watched bank costs 414
+LUT4 equivalents, the epoch bits 164, the span multiplexers 170, the read-modify-write of the per-bank entries 111
+and the refresh interval 96. Each watched bank needs seven readings and eight comparisons, so the two of them
+alone are about 830, and the goal of 1,500 is not met.
+
+Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run, and the countdown version was run on seed 1
+only.
+
+## Speed and Size of the Issue Path
+
+The issue path was reworked for the defects found at the top level and for size, and timed out of context with
+`SEED=1 flow/ooc.sh issue_path "clk_eng=120" FILES...` at each step, with the same netlist placed again on seed 2
+where the table gives a second figure. The target of
+120 MHz is still missed after three routed attempts (runs 5, 7 and 8). The best figure is 56.9 MHz (run 8), and
+the path without the timing checker is about 11,000 LUT4 equivalents (LUT4 + 2 x CCU2C + 4 x DPR16X4) against
+the goal of 6,000.
+
+The runs are given in the following table. The timing checker was being rewritten at the same time, so runs 5
+and 6 used intermediate versions of it and runs 7 and 8 the one that keeps absolute end times. Run 6 was stopped
+during routing, because the design had moved on. After run 8, named assignment patterns were replaced by
+concatenations and two sign tests by explicit differences, which changes no logic.
+
+| Run | Change before the run | LUT4 | CCU2C | DPR16X4 | EBR | FF | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 4 | previous record | 18,506 | 1,464 | 224 | 2 | 7,172 | 35.5 | not run |
+| 5 | group members listed one a cycle from the issue-order queue, no per-member slot outputs, ACT lead kept in tCK instead of a product, window of the next cycle, write spacing, failure hold | 13,962 | 1,045 | 274 | 4 | 5,900 | 47.1 | not run |
+| 6 | one address comparator set shared by candidate, group and failing write, retry counts and replay queue in distributed RAM, burst complete on word 4 | 10,501 | 1,150 | 252 | 6 | 5,192 | 47.3 placed only | not run |
+| 7 | head of the issue-order queue read a cycle ahead, latest attempt from the attempt count bit 0, replay queue popped a cycle after the group, data slots of the next window found a cycle ahead, group fields registered | 10,772 | 1,099 | 308 | 6 | 5,110 | 46.3 | 48.3 placed, routing stopped |
+| 8 | window of the next cycle registered, comparator outputs kept as one net | 10,495 | 1,100 | 308 | 6 | 5,113 | 56.9 | 53.1 |
+
+Runs 7 and 8 report:
+
+```
+run 7  Info: Max frequency for clock 'clk_eng': 48.72 MHz (FAIL at 120.00 MHz)    (after placement)
+run 7  ERROR: Max frequency for clock 'clk_eng': 46.32 MHz (FAIL at 120.00 MHz)
+run 8  Info:      Total DFFs:      5113/83640     6%
+run 8  Info: Max frequency for clock 'clk_eng': 50.55 MHz (FAIL at 120.00 MHz)    (after placement)
+run 8  ERROR: Max frequency for clock 'clk_eng': 56.95 MHz (FAIL at 120.00 MHz)
+run 8, seed 2  ERROR: Max frequency for clock 'clk_eng': 53.08 MHz (FAIL at 120.00 MHz)
+```
+
+### Cause
+
+Run 5 failed on one chain from the calendar's data-slot compare through the slot choice, the placement, the end
+of the replay group and the replay queue's read pointer into the next replay index, 21.2 ns. Run 7 cut both ends
+of it (the data slots of a window are found in the cycle before, and the replay queue is popped a cycle after the
+group's last placement) and then failed from the frame-cycle counter of the window prediction through the
+timing checker's time step and its column-group compares into the placement, 21.6 ns. Run 8 registers the
+predicted window. Its worst path, 17.1 ns, lies in the scheduler alone: from the job registers through the
+open-row hit, the slot choice and the placement into the command fields and the next step. It is 25 cells deep,
+with 4.1 ns of logic and 13.0 ns of routing.
+
+What limits the clock is the slot decision itself. In one cycle it reads the timing checker's earliest legal
+times, compares them with each slot of the window, chooses the slot, and from the choice sets the command
+fields, the open rows, the next step and the calendar. Routing is three quarters of the delay of that path.
+Reaching 120 MHz needs the decision split over two cycles with the candidate times computed a window ahead,
+which changes what the timing checker reports and when it takes a placement. Adding a stage to the EDC loop would not help,
+because the loop is not on the failing path.
+
+### Size
+
+The blocks were synthesized alone with `synth_ecp5 -nowidelut`, as in the following table. The in-flight table
+and the calendar are given as they are now. After run 8 the calendar's prefetch became a ring of eight link
+words instead of a shift register (1,903 LUT4 before), and the issue-order queue dropped the slot of each
+attempt, which the group scan now reads from the table (4,537 LUT4 and 240 DPR16X4 before). Neither change has
+been placed and routed.
+
+| Block | LUT4 | CCU2C | DPR16X4 | EBR | LUT4 equivalents |
+|---|---|---|---|---|---|
+| in-flight table | 4,381 | 24 | 204 | 4 | 5,245 |
+| slot calendar | 1,295 | 223 | 0 | 0 | 1,741 |
+| scheduler proper | 1,538 | 170 | 0 | 0 | 1,878 |
+| channel control | 998 | 169 | 0 | 0 | 1,336 |
+| retry control | 530 | 24 | 8 | 0 | 610 |
+| replay buffer | 236 | 0 | 0 | 2 | 236 |
+| timing checker | 1,107 | 482 | 60 | 0 | 2,311 |
+
+The address comparators of the in-flight table cost about 3,000 LUT4 in place, against 1,377 for the same 64 x 25
+bit compare synthesized alone, and removing them leaves 1,698 LUT4. Keeping the match vector as one net saved
+381. The comparators stay in flops, and the other per-burst fields are in distributed RAM, two of them in block
+RAM because they are read through a register. The sum of the blocks without the timing checker is now 11,046
+LUT4 equivalents, and the in-flight comparators alone are half of the 6,000 allowed.
+
+### Top level
+
+The smoke test was built from the committed tree of the time with the issue-path files swapped in. With every
+change but the window of the next cycle, both channels issued 0 of 64 bursts, as before any change. With the
+window of the next cycle as well, the test passed on both channels. The words had reached the transmit crossing
+two engine cycles after their window, one more than the 8-slot release of the time allows, since the scheduler
+commits its decision a cycle after the window. The link has since raised RELEASE_DELAY to 12, and the test
+passes with both changes.
+
+Six top-level tests were run on the final files, as given in the following table. The same tests were run with
+the previous issue-path files in the same tree for comparison.
+
+| Test | Previous issue path | Final issue path |
+|---|---|---|
+| smoke | passes | passes |
+| dr1_read_write | not run | passes |
+| dr1_write_write_read | not run | passes |
+| read_retry | fails, channel B logs one hard failure and one pass on retry for a stuck cell | fails the same way |
+| write_verify_rate | stops at the edc_unit assertion on two writes 4 cycles apart | runs to the end, 9.16 M bursts/s against the 9.5 M checked |
+| latency | stops at the same assertion | runs to the end, several latencies on both channels and one tREFI violation on channel A |
+
+The causes of the three failures with the final files were not found.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run. The channel engine was not timed as one unit.
