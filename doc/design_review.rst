@@ -191,9 +191,8 @@ The findings of the protocol models are given in the following table.
      - R(X) is accepted in the cycle in which W(X)'s failure reaches the decision, joins
        neither the group nor the hold, and reads the corrupted cell.
      - serious
-     - The hold also applies in the cycle the failure arrives. Open in the RTL
-       (Interface, section 6).
-     - model run pipeline_no_bypass
+     - The hold also applies in the cycle the failure arrives.
+     - model run pipeline_no_bypass, unit/issue_failure_bypass
    * - P4
      - A group that keeps its first-issue spacing outgrows the calendar and is never
        booked.
@@ -242,11 +241,12 @@ through the same check of concrete cases, and is given in the following table.
        this point.
      - run record runs/ooc/clocking.md, check check/pins
    * - I2
-     - A transmit word reaches link_tx up to three engine cycles after its slot starts,
-       because the scheduler registers its slot decision twice. With a release 8 slots
-       after the stamp the first words are late, link_tx drops them and the channel
-       aborts on an underrun in its first test.
+     - A transmit word reached link_tx up to three engine cycles after its slot started,
+       because the scheduler registered its slot decision twice. With a release 8 slots
+       after the stamp the first words were late, link_tx dropped them and the channel
+       aborted on an underrun in its first test.
      - serious
-     - The release is 12 slots after the stamp, with a margin of 3 slots (LVDS Link,
-       section 4.2). L_TX becomes 14.5 slots on both channels.
+     - The scheduler decides a window ahead and pushes within two cycles, and the release
+       is 12 slots after the stamp, which covers three (LVDS Link, section 4.2). L_TX is
+       14.5 slots on both channels.
      - unit/link_loopback, top/smoke

@@ -944,9 +944,6 @@ status 0x02.
 6. Open Points
 --------------
 
-The RTL departs from the rule of the Issue and Replay Protocol Models chapter, section
-2.2, in one case. The scheduler takes the replay hold from registered state, so a burst
-to the failing address can be accepted in the cycle in which the failing result reaches
-the slot decision. That burst then joins neither the replay group nor the hold and
-leaves the pins ahead of the group, so a read sees the data of the failed write and a
-write is overwritten by the replay.
+No rule of this chapter is known to be broken by the RTL. The failure bypass of the Issue
+and Replay Protocol Models chapter, section 2.2, is implemented, so no burst to a failing
+address is accepted in the cycle in which the failure reaches the slot decision.

@@ -215,9 +215,10 @@ the next and always less than one slot plus the synchronizer setup window.
 ------------------
 
 RELEASE_DELAY must cover the path from the push to the head register. The
-scheduler registers its slot decision twice before the push, so a word may
-reach the push port up to three engine cycles after its slot starts. The
-worst case is such a push with no alignment offset.
+scheduler pushes a word at most two engine cycles after its slot starts. The
+release is set for three, so that one more register stage in the scheduler
+needs no change here. The worst case is a push three cycles late with no
+alignment offset.
 
 .. list-table:: Release margin
    :header-rows: 1
