@@ -173,7 +173,9 @@ can be driven while the part is full. The bridge therefore keeps every byte unti
 seen it accepted, and on a refused byte it resends from the oldest unaccepted one. This
 relies on TXE# staying high for at least two consecutive edges once it rises, which is
 an assumed property of the part. A byte accepted out of order sets bit 2 of the status
-word.
+word. The bridge can then count one byte more than it sent, wait for queue
+space that never frees and stop answering. Only the reset button clears
+this state, because the clk_usb reset register is reached through the bridge.
 
 4. Register Bus
 ---------------
@@ -532,6 +534,12 @@ each channel and that every record the host holds is bit-exact. The host must ho
 taken records exactly, except that after the clk_sdr reset it may hold up to two more
 (section 6.4). This testbench runs in Verilator only, because Icarus cannot elaborate
 its queue arguments.
+
+The FT232H model of the top-level testbench drains the bytes it takes at
+40 MB/s, one byte at a time, and holds TXE# high for a second edge whenever
+it rises, which is the property that section 3 assumes of the part. Without
+that hold, TXE# rises for single edges once the part's buffer is full, and
+the log_drops test stops on its third log read as section 3 describes.
 
 The I/O-cell flip-flops and the ODDR are simulated with small models kept with the
 unit tests. Timing out of context is recorded in the run records of the host block. The

@@ -92,9 +92,10 @@ The outputs and the rule for each are given in the following table.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The run does not start on this tree, because Icarus 13 still rejects
-constructs in five files of the issue path. The remaining constructs and the
-change that makes each compile are given in the following table. Every change
-keeps the logic as it is.
+constructs in two files of the issue path, issue_scheduler.sv and
+timing_checker.sv. Every other file of tests/top/xcheck.f compiles. The
+remaining constructs and the change that makes each compile are given in the
+following table. Every change keeps the logic as it is.
 
 .. list-table:: RTL constructs that Icarus 13 rejects
    :header-rows: 1
@@ -102,32 +103,28 @@ keeps the logic as it is.
    * - Construct
      - Where
      - Change
-   * - Assignment pattern with member names, '{write: ..., ...}
-     - inflight_table.sv 161, 179, 182, 211, 494, 498; issue_scheduler.sv
-       684, 692
-     - concatenation of the values in member order
-   * - Bit select on a system function, $signed(a - b) [SLOT_BITS-1]
-     - issue_scheduler.sv 517; slot_calendar.sv 85, 86
-     - assign the difference to a slot_t variable, then take its top bit
-   * - Member select on an element of an unpacked struct array, with a
-       constant or variable index, order[at].index (the compiler aborts)
-     - inflight_table.sv 243 to 245, 547, 548; timing_checker.sv 362, 366,
-       367; issue_scheduler.sv 443, 735, 886 to 889, 894
+   * - Member select on an element of an unpacked struct array,
+       limit_now[i].dead and limit_now[i].value (the compiler aborts)
+     - timing_checker.sv 362, 366, 367
      - copy the element into a variable of the struct type and select from
-       that, or declare the array packed where it is not a RAM
-   * - Enum assigned from a conditional of enum constants
-     - issue_scheduler.sv 467, 468, 564, 876, 878, 882, 894, 911, 918, 928,
-       932, 939; retry_control.sv 217
-     - cast the conditional to the enum type, or use if and else
-   * - Assignment of a whole unpacked array, words <= shifted
-     - slot_calendar.sv 257; retry_control.sv 309, 332
-     - copy the elements in a loop
+       that
+   * - Member select on an element of an unpacked struct array,
+       queue_req[0].bank, .row, .col and .write (the compiler aborts)
+     - issue_scheduler.sv 452, 752, 904 to 907, 912
+     - declare queue_req as a packed array of two burst_req_t
+   * - Enum assigned from a conditional of enum constants, step_op and
+       place_op (op_t)
+     - issue_scheduler.sv 476, 477, 592
+     - cast the conditional to op_t, or use if and else
+   * - Enum assigned from a conditional of enum constants, step (step_t)
+     - issue_scheduler.sv 894, 896, 900, 912, 929, 936, 946, 950, 957
+     - cast the conditional to step_t, or use if and else
 
-The errors come in stages. Parse errors hide the rest, the first member
-select stops the compiler, and the casts and array assignments are reported
-only after that. The table was taken from a copy of the tree in which each
-stage was rewritten in turn, and that copy compiles in full. The lines are
-those of the tree at the time of the run.
+The errors come in stages. The first member select stops the compiler, and
+the casts are reported only after both member selects are rewritten. The
+table was taken from a copy of the tree in which each stage was rewritten in
+turn, and that copy compiles in full. The lines are those of the tree at the
+time of the run.
 
 On that copy the run passes. All PLLs lock and every domain reset is released
 3.24 us into the simulation, 2.24 us after the button, and none of the 21

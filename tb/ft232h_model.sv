@@ -39,6 +39,7 @@ module ft232h_model #(
   int           buffered;          // bytes taken and not yet drained to the host
   real          drain_credit;
   int           violations;
+  int           txe_high_edges;    // consecutive edges with TXE# high
 
   logic [7:0] d_out;
   logic       d_drive;
@@ -71,9 +72,10 @@ module ft232h_model #(
     txe_n        = 1'b1;
     d_out        = '0;
     d_drive      = 1'b0;
-    buffered     = 0;
-    drain_credit = 0.0;
-    violations   = 0;
+    buffered       = 0;
+    drain_credit   = 0.0;
+    violations     = 0;
+    txe_high_edges = 0;
     last_change  = 0.0;
     last_rise    = 0.0;
     forever begin
@@ -88,6 +90,7 @@ module ft232h_model #(
   task automatic edge_rise();
     logic read_taken;
     logic write_taken;
+    logic txe_next;
 
     if (last_change > 0.0 && $realtime - last_change < t_setup && $realtime - last_change > 0.0) begin
       violations++;
@@ -113,12 +116,18 @@ module ft232h_model #(
       if (verbose) $display("%t %s: byte %h from FPGA", $time, NAME, d);
     end
 
+    // The byte drain alone would let TXE# rise for a single edge. It is held
+    // high for a second edge, which the bridge relies on to resend in order.
+    if (txe_n) txe_high_edges++;
+    else       txe_high_edges = 0;
+    txe_next = (buffered >= receive_space) || (txe_high_edges == 1);
+
     // outputs after the clock-to-output time
     fork
       begin
         #(t_co);
         rxf_n   = (to_fpga.size() == 0);
-        txe_n   = (buffered >= receive_space);
+        txe_n   = txe_next;
         d_out   = (to_fpga.size() > 0) ? to_fpga[0] : 8'h00;
         d_drive = !oe_n;
       end

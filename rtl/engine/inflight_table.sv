@@ -229,10 +229,12 @@ module inflight_table
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       logic [ORDER_BITS-1:0] at;
-      at = order_head[ORDER_BITS-1:0] + ORDER_BITS'(k);
-      head_index_at[k]  <= order[at].index;
-      head_parity_at[k] <= order[at].parity;
-      head_burst_at[k]  <= burst_for_head[order[at].index];
+      order_t                entry;
+      at    = order_head[ORDER_BITS-1:0] + ORDER_BITS'(k);
+      entry = order[at];
+      head_index_at[k]  <= entry.index;
+      head_parity_at[k] <= entry.parity;
+      head_burst_at[k]  <= burst_for_head[entry.index];
     end
   end
 
@@ -531,8 +533,7 @@ module inflight_table
           if (scan_at == order_tail) begin
             scan_active <= 1'b0;
           end else begin
-            scan_index  <= order[scan_at[ORDER_BITS-1:0]].index;
-            scan_parity <= order[scan_at[ORDER_BITS-1:0]].parity;
+            {scan_index, scan_parity} <= order[scan_at[ORDER_BITS-1:0]];
             scan_loaded <= 1'b1;
             scan_at     <= scan_at + 1'b1;
           end

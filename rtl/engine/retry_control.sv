@@ -214,7 +214,8 @@ module retry_control
     outcome.tag      = {generation, verdict.index};
     outcome.thread   = verdict.thread;
     outcome.attempts = verdict.attempts;
-    outcome.op       = verdict.write ? OP_WR : OP_RD;
+    if (verdict.write) outcome.op = OP_WR;
+    else               outcome.op = OP_RD;
     outcome.bank     = verdict.bank;
     outcome.row      = verdict.row;
     outcome.col      = verdict.col;
@@ -306,8 +307,9 @@ module retry_control
       log_req_t            next_records [LOG_DEPTH];
       logic [LOG_BITS:0]   next_count;
 
-      next_records = records;
-      next_count   = record_count;
+      for (int k = 0; k < LOG_DEPTH; k++)
+        next_records[k] = records[k];
+      next_count = record_count;
       count_log_drop <= 1'b0;
 
       if (pop_record) begin
@@ -329,7 +331,8 @@ module retry_control
         end
       end
 
-      records      <= next_records;
+      for (int k = 0; k < LOG_DEPTH; k++)
+        records[k] <= next_records[k];
       record_count <= next_count;
     end
   end
