@@ -117,7 +117,9 @@ channels, so that its edges fall in the middle of the data eyes.
 
 Every slot carries one word. The issue path places commands, write data and DBI words
 in stamped slots, and the link sends IDLE_WORD in every other slot. Transmit training
-and LINK commands are sent only during recovery. A word stamped for slot s leaves the
+and LINK commands are sent only during recovery. From the request of such a sequence
+until it has been sent, the channel's transmit queue takes no new word, and the link
+starts the sequence only once the queue has drained. A word stamped for slot s leaves the
 pins a fixed L_TX after the start of slot s on either channel, retries included (LVDS
 Link, section 4.1). The offset between the engine's slot count and the transmit count
 is fixed from one engine or transmit reset to the next.
@@ -659,7 +661,8 @@ its STATUS register.
      - Behaviour
    * - 0
      - QUIET
-     - returns are discarded. The state ends after QUIET cycles with the link up and
+     - returns are discarded. The scheduler places refreshes, and nothing else, while the
+       transmit domain is ready. The state ends after QUIET cycles with the link up and
        the transmit domain ready, and restarts its count whenever either drops
    * - 1
      - IDLE
@@ -676,7 +679,9 @@ its STATUS register.
      - one cycle, which flushes the channel and queues its abort record
    * - 5
      - RECOVER
-     - the link runs its recovery. The state ends in QUIET once the link is up again
+     - the link runs its recovery. The scheduler places refreshes only, as in QUIET, and
+       postpones those that fall due while a training or LINK sequence is sent. The state
+       ends in QUIET once the link is up again
 
 4.2 A Test
 ~~~~~~~~~~

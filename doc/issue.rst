@@ -315,7 +315,10 @@ when its burst is queued for replay to the write's address and the entry is that
 burst's latest attempt. The position after the failing attempt is kept for every
 replay request, so members whose superseded results have already returned are still
 found. The list holds each member's tag, address, tCK offset and original slot, and
-feeds the scheduler one member at a time. A read replays alone and needs no list. If
+feeds the scheduler one member at a time. A read replays alone and needs no list. The
+column of a leader that is placed without the list, a read or a write whose group starts
+without an ACT of its own, comes from a column table in the scheduler, written with
+every accepted burst's column at its tag index. If
 the failing burst had an ACT of its own, the bank is precharged when open and the ACT is
 placed with its original offset, the original number of slots before the first column
 command. Every member's column command then follows at its original slot distance from
@@ -399,8 +402,51 @@ of order (FLAG_ALIGN), the return timeout (FLAG_TIMEOUT), a transmit link that i
 ready or refuses a push (FLAG_RESET), and tx_underrun or a write-data word missing at
 its slot (flag bit 6). The channel then flushes its scheduler, calendar, in-flight table,
 retry control and check path, flushes its threads, writes one abort record, toggles the
-generation bit and pulses recovery_request to link control. It waits 16 cycles, then for
+generation bit and pulses recovery_request to link control. It waits 64 cycles, then for
 link_up and tx_ready, and then for the quiet period, during which returns are dropped.
+The flush clears the calendar and the timing checker, while the ASIC still holds the
+data slots of the last writes and the device is still inside the rules of the last
+commands. The 64 cycles (89 slots) cover K + 9 slots at the largest K of 63 and every
+device rule at its default, so the scheduler places nothing before they have passed.
+
+The scheduler runs in IDLE, and in RECOVER and QUIET whenever the transmit domain is
+ready, so the device is refreshed between tests and through every recovery in which the
+transmit link still carries traffic. Nothing is accepted and every replay is flushed in
+RECOVER and QUIET, so only the precharge-all of a cleared scheduler and the refreshes
+are placed there. When the transmit domain is lost outside a test, the channel flushes
+the scheduler as an abort does, because the ASIC then refreshes the device itself and
+closes its banks (Specification, section 9).
+
+While link control sends a training or LINK sequence, the transmit crossing holds its
+ready port low and the scheduler places nothing (LVDS Link, section 7). The refresh
+interval keeps running, so a refresh that falls due then is postponed and placed as
+soon as the queue opens, followed by any other that is owed, each tRFC after the one
+before. The number owed is bounded as the following table derives from the defaults.
+GDDR6 allows eight refreshes to be postponed, and the device model flags a bank left
+unrefreshed for nine intervals.
+
+.. list-table:: Refreshes postponed by a recovery
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - tREFI, 1,900 tCK at 8 tCK a slot
+     - 237.5 slots, 1.9 us
+   * - request through the crossing, drain, training, LINK command, done back
+     - about 5 + 8 + 256 + 1 + 4 = 274 slots
+   * - receive training request that follows at once
+     - about 20 slots
+   * - queue closed in one stretch
+     - about 294 slots, 1.24 tREFI
+   * - refreshes owed when the queue opens
+     - 2 at most, against 8 allowed
+   * - longest interval without a refresh
+     - about 2.3 tREFI, against 9
+
+A receive-only recovery (a stopped return clock, a receive slip or a receive reset)
+therefore keeps the device refreshed from the FPGA. After a transmit slip or a transmit
+or engine reset, the FPGA's commands do not reach the device, and the ASIC refreshes it
+until the first command after realignment.
 
 7. Registers
 ------------

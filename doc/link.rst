@@ -414,6 +414,23 @@ is requested with LINK_RX_TRAIN_START and ended with LINK_RX_TRAIN_STOP.
 Between the two, link_ctrl waits 256 engine cycles (2.8 us, above the 2 us
 round trip) before the sweep starts.
 
+The channel keeps refreshing the device through a recovery, so its transmit
+queue must be free of traffic whenever a sequence is sent. From the cycle
+link_ctrl raises sequence_valid until sequence_done toggles, link_tx holds its
+ready port low and the scheduler places nothing new. The words already placed
+are still pushed and taken. On the transmit side a request waits DRAIN_SLOTS
+(8) slots and then until the crossing, the head register and the second-word
+register are all empty, so no stamped word falls due inside a training run or
+in the slot of a LINK command. The last word placed before ready falls reaches
+the transmit side within about five slots of the request, inside the drain. A
+word that still falls due during training is dropped and sets the underrun
+flag, as before.
+
+A transmit training run with its drain takes about 8 + 256 + 1 slots (2.1 us),
+and a LINK command with its drain about 10 slots. The refreshes that fall due
+in that time are postponed, and the Issue Path chapter, section 6, derives
+their number.
+
 8. Recovery
 ===========
 

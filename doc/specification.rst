@@ -361,6 +361,11 @@ The figures below belong to other parts. Each budget that uses one marks it as a
      - a valid header or idle word at least every 11 slots on the receive link
    * - ASIC
      - plays every command a fixed delay after its slot, with the tCK offset it carries
+   * - ASIC
+     - refreshes the device on its own, a precharge-all and then one all-bank refresh
+       every tREFI, from a loss of transmit alignment or of the forwarded clock until the
+       first command after realignment, and waits 32 slots after the loss so that the
+       commands already played meet their rules
    * - SDRAM
      - 512 Mb x16 SDR, CL 3, 100 MHz
    * - Bridge

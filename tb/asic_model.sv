@@ -34,6 +34,8 @@ module asic_model #(
   bit  verbose          = 1'b0;
   bit  log_commands     = 1'b1;
   bit  drop_on_stop     = 1'b1;     // a stopped return clock loses queued frames
+  bit  own_refresh      = 1'b1;     // refresh the device while the transmit link is lost
+  int  refresh_tck      = 1900;     // interval of those refreshes
 
   localparam int  SLOT_PS       = 8000;
   localparam real UI_PS_NOMINAL = 2000.0;
@@ -105,6 +107,8 @@ module asic_model #(
   int     reservation_overlaps;
   int     realigns;
   int     tx_train_next;
+  int     transmit_losses;
+  int     own_refreshes;
   int     frames_sent;
   int     frames_dropped;
   int     commands_dropped;
@@ -121,7 +125,12 @@ module asic_model #(
   int          train_phase;
   int          train_hits;
   logic        aligned;
+  logic        ever_aligned;
+  logic        link_lost;
+  logic        own_precharged;
+  longint      own_next_slot;
   realtime     slot_origin;
+  realtime     last_tx_edge;
 
   initial begin
     for (int p = 0; p < 8; p++) begin
@@ -135,8 +144,10 @@ module asic_model #(
     word_phase  = 0;
     train_phase = -1;
     train_hits  = 0;
-    aligned     = 1'b0;
-    slot_origin = 0;
+    aligned      = 1'b0;
+    ever_aligned = 1'b0;
+    slot_origin  = 0;
+    last_tx_edge = 0;
     if (!lane_map_ok(TX_LANE_MAP) || !lane_map_ok(RX_LANE_MAP))
       $fatal(1, "%s: lane map is not a permutation", NAME);
   end
@@ -157,6 +168,7 @@ module asic_model #(
   always @(posedge tx_clk or negedge tx_clk) begin
     for (int p = 0; p < 8; p++) history[p] = {history[p][6:0], tx_data[p]};
     ui_count++;
+    last_tx_edge = $realtime;
 
     // alignment on A, B training pairs
     if (training_seen()) begin
@@ -168,8 +180,9 @@ module asic_model #(
       end
       if (train_hits >= 4 && (!aligned || phase != word_phase)) begin
         if (aligned) realigns++;
-        aligned    = 1'b1;
-        word_phase = phase;
+        aligned      = 1'b1;
+        ever_aligned = 1'b1;
+        word_phase   = phase;
         set_origin($realtime);
         if (verbose) $display("%t %s: transmit link aligned", $time, NAME);
       end
@@ -213,6 +226,7 @@ module asic_model #(
     word_phase = (word_phase + 1) % 4;
     train_hits = 0;
     reserved.delete();
+    lose_transmit();
   endfunction
 
   // Slot numbers keep counting across a realignment, so device time never
@@ -264,6 +278,11 @@ module asic_model #(
     op_t op = cmd_op(w);
     pending_t entry;
 
+    if (link_lost) begin
+      link_lost = 1'b0;
+      if (verbose) $display("%t %s: transmit link back, %0d own refreshes", $time, NAME, own_refreshes);
+    end
+
     if (op == OP_LINK) begin
       case (w[15:12])
         LINK_RX_TRAIN_START: return_training = 1'b1;
@@ -313,6 +332,79 @@ module asic_model #(
       end
     end
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Own refresh while the transmit link is lost
+  // --------------------------------------------------------------------------
+  // From a loss of transmit alignment or of the forwarded clock until the
+  // first command after realignment, the ASIC refreshes the device itself.
+  // It waits OWN_START_SLOTS after the loss, so the commands already played
+  // meet tWR, tRTP and tRFC, then precharges all banks and refreshes every
+  // refresh_tck.
+  localparam int OWN_START_SLOTS = 32;
+  localparam int OWN_PREA_SLOTS  = 4;
+  localparam int CLOCK_GONE_PS   = 2 * SLOT_PS;
+
+  initial begin
+    link_lost       = 1'b0;
+    own_precharged  = 1'b0;
+    own_next_slot   = 0;
+    transmit_losses = 0;
+    own_refreshes   = 0;
+  end
+
+  function automatic void lose_transmit();
+    if (!ever_aligned || link_lost) return;
+    link_lost      = 1'b1;
+    own_precharged = 1'b0;
+    own_next_slot  = slot_of($realtime) + OWN_START_SLOTS;
+    transmit_losses++;
+    if (verbose) $display("%t %s: transmit link lost", $time, NAME);
+  endfunction
+
+  function automatic void own_command(input op_t op, input longint slot);
+    pending_t entry;
+    entry.word      = cmd_word(op, 4'd0, 4'd0, '0);
+    entry.slot      = slot;
+    entry.tck       = slot * tck_per_slot;
+    entry.arrival   = $realtime;
+    entry.data_done = 1'b1;
+    entry.pins      = '0;
+    pending.push_back(entry);
+    sequence_next++;
+    last_slot = slot;
+  endfunction
+
+  initial begin
+    forever begin
+      #(SLOT_PS);
+
+      // A receiver without its forwarded clock has lost its word boundary
+      if (aligned && $realtime - last_tx_edge > CLOCK_GONE_PS) begin
+        aligned    = 1'b0;
+        train_hits = 0;
+        reserved.delete();
+        lose_transmit();
+      end
+
+      if (link_lost && own_refresh) begin
+        automatic longint now_slot = slot_of($realtime);
+        automatic longint slot     = (now_slot > last_slot) ? now_slot : last_slot + 1;
+        if (slot >= own_next_slot) begin
+          if (!own_precharged) begin
+            own_command(OP_PREA, slot);
+            own_precharged = 1'b1;
+            own_next_slot  = slot + OWN_PREA_SLOTS;
+          end else begin
+            own_command(OP_REFAB, slot);
+            own_refreshes++;
+            own_next_slot = slot + longint'(refresh_tck / tck_per_slot);
+          end
+        end
+        play_ready(now_slot);
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Device playback and return frames
@@ -505,6 +597,7 @@ module asic_model #(
     $display("%s: %0d commands, %0d frames sent, %0d dropped, %0d bad words, %0d overlaps, %0d realigns",
              NAME, commands, frames_sent, frames_dropped, bad_words, reservation_overlaps, realigns);
     $display("%s: max round trip %0.1f ns, %0d injections used", NAME, max_round_trip / 1000.0, injected);
+    $display("%s: %0d transmit losses, %0d own refreshes", NAME, transmit_losses, own_refreshes);
     device.report();
   endfunction
 

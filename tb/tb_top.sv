@@ -782,13 +782,22 @@ module tb_top;
       frame_slot = dut.slot_base;
     end
 
+  // Refresh and precharge words repeat exactly, and those sent before the
+  // ASIC first aligns never arrive, so only ACT, RD and WR are matched.
+  function automatic logic traffic_command(input word_t w);
+    return cmd_word_ok(w) && (cmd_op(w) == OP_ACT || cmd_op(w) == OP_RD || cmd_op(w) == OP_WR);
+  endfunction
+
   for (genvar ch = 0; ch < 2; ch++) begin : g_latency
     always @(posedge dut.clk_eng)
-      if (dut.g_channel[ch].tx_push && dut.g_channel[ch].tx_entry_ready) begin
+      // link_tx takes a push whenever its slot counter runs, also in the two
+      // cycles after it has closed its queue for a sequence
+      if (dut.g_channel[ch].tx_push && dut.g_channel[ch].tx_ready) begin
         automatic tx_entry_t entry = dut.g_channel[ch].tx_entry;
-        automatic realtime   start = frame_time + realtime'(slot_t'(entry.stamp - frame_slot)) * 8000.0;
-        if (cmd_word_ok(entry.word0)) stamp_time[entry.word0 ^ word_t'(ch)].push_back(start);
-        if (entry.two && cmd_word_ok(entry.word1))
+        automatic slot_t     lead  = entry.stamp - frame_slot;
+        automatic realtime   start = frame_time + realtime'($signed(lead)) * 8000.0;
+        if (traffic_command(entry.word0)) stamp_time[entry.word0 ^ word_t'(ch)].push_back(start);
+        if (entry.two && traffic_command(entry.word1))
           stamp_time[entry.word1 ^ word_t'(ch)].push_back(start + 8000.0);
       end
   end
@@ -811,7 +820,7 @@ module tb_top;
       arrival = asic_b.command_log[0].arrival;
       void'(asic_b.command_log.pop_front());
     end
-    if (stamp_time.exists(w ^ word_t'(c)) && stamp_time[w ^ word_t'(c)].size() > 0) begin
+    if (traffic_command(w) && stamp_time.exists(w ^ word_t'(c)) && stamp_time[w ^ word_t'(c)].size() > 0) begin
       realtime start = stamp_time[w ^ word_t'(c)].pop_front();
       note_latency(c, arrival - start);
       latency_count[c]++;

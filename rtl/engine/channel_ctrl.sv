@@ -100,6 +100,7 @@ module channel_ctrl
   localparam logic [7:0] REPLAY_STATUS       = 8'h01;
 
   localparam int TIMING_REGISTERS = 20;
+  localparam int RECOVER_WAIT     = 64;   // engine cycles after an abort
 
   // --------------------------------------------------------------------------
   // Channel states
@@ -385,7 +386,7 @@ module channel_ctrl
         STATE_RECOVER: begin
           // The link controller drops link_up within a few cycles of the
           // request, so link_up is trusted only after the wait.
-          if (wait_count < 16'd16) begin
+          if (wait_count < 16'(RECOVER_WAIT)) begin
             wait_count <= wait_count + 16'd1;
           end else if (link_up && tx_ready) begin
             wait_count <= '0;
@@ -398,13 +399,28 @@ module channel_ctrl
     end
   end
 
-  // The scheduler also runs in IDLE, so refresh and mode register writes go
-  // on between tests. Its refresh interval restarts whenever it is stopped,
-  // and a device left idle through a host load would miss its refreshes.
+  // The scheduler runs whenever the transmit link carries traffic, so the
+  // device is refreshed between tests and through a receive recovery. Its
+  // refresh interval restarts whenever it is stopped. In RECOVER and QUIET
+  // nothing is accepted, so it places only refreshes.
+  logic transmit_lost;
+  logic recover_issue;
+
+  // The flush forgets the calendar and the timing checker, while the ASIC
+  // still holds the data slots of the last writes and the device the last
+  // refresh. Nothing is placed for RECOVER_WAIT cycles (89 slots), above
+  // K + 9 slots at the largest K and above every device rule.
+  assign recover_issue = (state == STATE_RECOVER) && (wait_count >= 16'(RECOVER_WAIT));
+
   assign accept_enable = (state == STATE_RUN);
-  assign issue_enable  = testing || (state == STATE_IDLE);
+  assign issue_enable  = testing || (state == STATE_IDLE)
+                      || ((recover_issue || (state == STATE_QUIET)) && tx_ready);
   assign return_enable = testing;
-  assign flush         = (state == STATE_ABORT);
+
+  // The ASIC refreshes the device on its own while the transmit link is
+  // down, so the scheduler forgets its open rows when the link goes.
+  assign transmit_lost = !testing && !tx_ready;
+  assign flush         = (state == STATE_ABORT) || transmit_lost;
   assign busy          = testing || (state == STATE_ABORT) || (state == STATE_RECOVER);
 
   // --------------------------------------------------------------------------

@@ -436,6 +436,15 @@ module issue_scheduler
 
   logic [3:0] next_bank;
 
+  // Column of every accepted burst, for a replay leader placed without the
+  // member list
+  logic [COL_BITS-1:0] column_of [INFLIGHT_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      column_of[free_index] <= cand_req.col;
+  end
+
   always_comb begin
     if (replay_valid && queue_count == 2'd0)
       next_bank = group_bank;
@@ -544,6 +553,23 @@ module issue_scheduler
   end
 
   // --------------------------------------------------------------------------
+  // Transmit queue open
+  // --------------------------------------------------------------------------
+  // The transmit crossing refuses new words while the link sends a training
+  // or LINK sequence. Words already placed are still pushed and taken, so
+  // the refresh interval keeps running and owed refreshes follow at once.
+  logic transmit_open, issue_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      transmit_open <= 1'b0;
+    else
+      transmit_open <= tx_ready;
+  end
+
+  assign issue_open = issue_enable && transmit_open;
+
+  // --------------------------------------------------------------------------
   // Placement
   // --------------------------------------------------------------------------
   logic                      place_normal, place_run, place_position;
@@ -555,8 +581,8 @@ module issue_scheduler
   logic                      place_write;
 
   assign place_run    = (step == STEP_GROUP_RUN) && run_valid && (!run_position || slot_n == 2'd2)
-                     && issue_enable;
-  assign place_normal = (step != STEP_IDLE) && (step != STEP_GROUP_RUN) && issue_enable
+                     && issue_open;
+  assign place_normal = (step != STEP_IDLE) && (step != STEP_GROUP_RUN) && issue_open
                      && (slot_ok[0] || slot_ok[1]);
   assign place        = (place_normal || place_run) && !clear;
 
@@ -630,7 +656,7 @@ module issue_scheduler
 
       window_base    <= slot_base;
       window_two     <= (slot_n == 2'd2);
-      window_push    <= issue_enable && !clear;
+      window_push    <= issue_open && !clear;
       window_data[0] <= data_slot[0];
       window_data[1] <= data_slot[1] && (slot_n == 2'd2);
       window_word[0] <= data_word[0];
@@ -848,6 +874,7 @@ module issue_scheduler
               job_index      <= replay_index;
               job_bank       <= group_bank;
               job_row        <= group_row;
+              job_col        <= column_of[replay_index];
               job_write      <= group_write;
               job_offset     <= group_offset;
               job_phase      <= group_phase;
@@ -970,7 +997,7 @@ module issue_scheduler
       tx_refused <= 1'b0;
       data_late  <= 1'b0;
     end else begin
-      tx_refused <= !clear && tx_push && !tx_ready;
+      tx_refused <= !clear && issue_enable && !tx_ready;
       data_late  <= !clear && issue_enable && calendar_underrun;
     end
   end

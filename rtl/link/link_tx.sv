@@ -11,7 +11,8 @@ module link_tx
   parameter bit          LANE_MSB_FIRST = 1'b1,
   parameter int          RELEASE_DELAY  = 12,             // slots from stamp to release
   parameter int          FIFO_ADDR_BITS = 4,
-  parameter int          CLOCK_DELAY    = 40              // taps, half a UI
+  parameter int          CLOCK_DELAY    = 40,             // taps, half a UI
+  parameter int          DRAIN_SLOTS    = 8
 ) (
   // Engine side
   input  logic       clk_eng,
@@ -72,7 +73,29 @@ module link_tx
     .q     (tx_ready)
   );
 
-  assign ready = tx_ready & ~fifo_full;
+  // --------------------------------------------------------------------------
+  // Queue closed for a sequence
+  // --------------------------------------------------------------------------
+  // No new word is taken from the request of a training or LINK sequence
+  // until it is sent. The transmit side starts the sequence only once the
+  // queue has drained, so no word falls due inside it.
+  logic sequence_busy;
+  logic done_last;
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      sequence_busy <= 1'b0;
+      done_last     <= 1'b0;
+    end else begin
+      done_last <= sequence_done;
+      if (!tx_ready || sequence_done != done_last)
+        sequence_busy <= 1'b0;
+      else if (sequence_valid && sequence_ready)
+        sequence_busy <= 1'b1;
+    end
+  end
+
+  assign ready = tx_ready & ~fifo_full & ~sequence_valid & ~sequence_busy;
 
   // --------------------------------------------------------------------------
   // Sequence requests and status
@@ -155,6 +178,10 @@ module link_tx
   // --------------------------------------------------------------------------
   logic       training;
   logic [8:0] train_count;
+  logic       start_pending;
+  logic [1:0] start_code;
+  logic [4:0] drain_count;
+  logic       drained;
   logic       command_pending;
   logic [3:0] command_code;
   word_t      command_word;
@@ -172,6 +199,11 @@ module link_tx
   assign pop          = !hold_valid && (head_due || head_late);
   assign send_command = command_pending && !training && !hold_valid && !head_due;
 
+  // Words pushed before the queue closed reach this side within a few slots
+  // of the request, so the drain waits DRAIN_SLOTS before it trusts an empty
+  // queue.
+  assign drained = (drain_count == 5'(DRAIN_SLOTS)) && !fifo_valid && !head_valid && !hold_valid;
+
   always_ff @(posedge clk_tx or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
       out_word        <= IDLE_WORD;
@@ -183,10 +215,23 @@ module link_tx
       command_pending <= 1'b0;
       command_code    <= 4'd0;
       done_toggle     <= 1'b0;
+      start_pending   <= 1'b0;
+      start_code      <= '0;
+      drain_count     <= '0;
     end else begin
+      // sequence request and drain
+      if (request_valid) begin
+        start_pending <= 1'b1;
+        start_code    <= request_code;
+        drain_count   <= '0;
+      end else if (start_pending && drain_count != 5'(DRAIN_SLOTS)) begin
+        drain_count <= drain_count + 5'd1;
+      end
+
       // sequence start
-      if (request_valid && !training && !command_pending) begin
-        case (request_code)
+      if (start_pending && !request_valid && drained && !training && !command_pending) begin
+        start_pending <= 1'b0;
+        case (start_code)
           SEQ_TX_TRAIN: begin
             training     <= 1'b1;
             train_count  <= '0;
