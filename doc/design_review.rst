@@ -250,3 +250,19 @@ through the same check of concrete cases, and is given in the following table.
        is 12 slots after the stamp, which covers three (LVDS Link, section 4.2). L_TX is
        14.5 slots on both channels.
      - unit/link_loopback, top/smoke
+   * - I3
+     - A link recovery takes 34 to 43 us in which no command reaches the device, longer
+       than nine refresh intervals (17.1 us), so the device goes without refresh.
+     - serious
+     - The scheduler keeps placing refreshes while a channel recovers its receive link and
+       postpones them, two at most, while link_tx sends transmit training. When the
+       transmit direction itself is lost the ASIC refreshes the device on its own, an
+       external assumption (Specification, section 9).
+     - top/clock_stop_a, top/receive_slip_b, top/transmit_slip_a, top/reset_tx
+   * - I4
+     - A replay group that starts without an ACT of its own takes the column of the last
+       accepted burst, so a stuck cell read again at another column passes and is logged
+       as passing on retry.
+     - serious
+     - The scheduler keeps each accepted burst's column per tag and a replay reads it.
+     - top/read_retry

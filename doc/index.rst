@@ -27,6 +27,8 @@ together, and each unit chapter after it refers back to them.
      - lanes, gearing, training, alignment, transmit latency and recovery
    * - Pattern Thread
      - microcode, address sequencer, data backgrounds and thread registers
+   * - Issue Path
+     - scheduler, timing checker, slot calendar, in-flight table, retry and channel control
    * - Check Path
      - DBI, CRC-8, read compare, fail capture, the fail record and their registers
    * - Host and Fail Log
@@ -37,5 +39,7 @@ together, and each unit chapter after it refers back to them.
      - what is seen at the ports and registers, and the outcome of colliding requests
    * - Verification
      - the top-level testbench, its models and the list of tests
+   * - Sign-off Runs
+     - the four-state run, the netlist smoke test, coverage and the planted faults
    * - Design Review
      - the review findings, their fixes and the tests that cover them

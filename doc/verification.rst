@@ -68,6 +68,11 @@ frames and write-EDC frames are queued in command order and leave no earlier tha
 programmed round trip after their command arrived. The model records every command with
 its slot and arrival time, and the largest round trip seen.
 
+When its receiver loses alignment, or the forwarded clock is absent for more than two
+slots, the model closes every bank and refreshes the device on its own, one all-bank
+refresh per refresh interval starting 32 slots after the loss, until the first command
+after it is aligned again (an assumed ASIC behaviour, Specification, section 9).
+
 The return link carries an edge-aligned forwarded clock with UI0 on a rising edge.
 LINK_RX_TRAIN_START and LINK_RX_TRAIN_STOP start and stop the training words, and the
 model finishes a frame before it starts them. The knobs of the model are given in the
@@ -303,9 +308,11 @@ that the SDRAM and bridge models saw no violation.
      - eight threads loop W(X), R(X)
      - rate printed, above the 9.5 M bursts/s of a held read (DR-2)
 
-The latency test takes the stamp of every command from the push port of each link_tx,
-which the team's interface fixes, and the start of the stamped slot from the slot timer's
-frame_start and slot_base. It then matches each command to its arrival at the ASIC.
+The latency test takes the stamp of every ACT, RD and WR word from the push port of
+each link_tx, counted when the slot counter runs, and the start of the stamped slot from
+the slot timer's frame_start and slot_base, with a signed difference. It then matches
+each of those commands to its arrival at the ASIC. Refresh and precharge words repeat
+exactly and are left out of the match.
 
 The model tests in the following table check the testbench's own models. Each was seen
 to fail on a deliberately broken copy (a tFAW check that allows five ACTs, a reversed UI
