@@ -435,7 +435,46 @@ module tb_issue_path;
   int           idle_words;
   int           data_words;
 
-  task automatic take_word(input word_t w, input longint slot);
+  // --------------------------------------------------------------------------
+  // Frame phase of every window
+  // --------------------------------------------------------------------------
+  // Stamps are looked up rather than counted, so the phase stays right across
+  // engine resets, where slot_base restarts at 0 with a new frame.
+  int stamp_phase [int];
+
+  function automatic int frame_phase_at(input int index);
+    int phase;
+    phase = 0;
+    for (int k = 0; k < index; k++)
+      phase += int'(slots_in(k));
+    return phase;
+  endfunction
+
+  always @(negedge clk)
+    stamp_phase[int'(slot_base)] = frame_phase_at(cycle_index);
+
+  // Column slot phase and offset per tag
+  int tag_column_phase  [INFLIGHT_DEPTH];
+  int tag_column_offset [INFLIGHT_DEPTH];
+  int replays_checked;
+
+  task automatic check_replay_phase(input int index, input int phase, input int offset);
+    if (offset >= TPS)
+      fail($sformatf("tCK offset %0d outside a slot of %0d tCK", offset, TPS));
+    if (tag_attempt[index] > 1) begin
+      replays_checked++;
+      if (phase != tag_column_phase[index])
+        fail($sformatf("replay of tag %0d at frame phase %0d, its previous attempt at %0d",
+                       index, phase, tag_column_phase[index]));
+      if (offset != tag_column_offset[index])
+        fail($sformatf("replay of tag %0d at tCK offset %0d, its previous attempt at %0d",
+                       index, offset, tag_column_offset[index]));
+    end
+    tag_column_phase[index]  = phase;
+    tag_column_offset[index] = offset;
+  endtask
+
+  task automatic take_word(input word_t w, input longint slot, input int phase);
     if (reserved.exists(slot)) begin
       reservation_s r;
       int           word;
@@ -463,6 +502,7 @@ module tb_issue_path;
         b       = tag_burst[index];
         address = address_of(b);
         tag_attempt[index]++;
+        check_replay_phase(index, phase, int'(w[23:20]));
         r = '{at: cycle + ROUND_TRIP, index: index, write: (op == OP_WR), edc_fail: 1'b0, data_fail: 1'b0};
         foreach (faults[f])
           if (faults[f].thread == tag_thread[index] && faults[f].position == tag_position[index]
@@ -492,6 +532,12 @@ module tb_issue_path;
 
   always @(posedge clk) begin
     if (tx_push) begin
+      int phase;
+      phase = -1;
+      if (stamp_phase.exists(int'(tx_entry.stamp)))
+        phase = stamp_phase[int'(tx_entry.stamp)];
+      else
+        fail($sformatf("stamp %0d names no window", tx_entry.stamp));
       if (!stamp_seen) begin
         slot_count = longint'(tx_entry.stamp);
         stamp_seen = 1'b1;
@@ -499,9 +545,9 @@ module tb_issue_path;
         slot_count = slot_count + longint'(slot_t'(tx_entry.stamp - last_stamp));
       end
       last_stamp = tx_entry.stamp;
-      take_word(tx_entry.word0, slot_count);
+      take_word(tx_entry.word0, slot_count, phase);
       if (tx_entry.two)
-        take_word(tx_entry.word1, slot_count + 1);
+        take_word(tx_entry.word1, slot_count + 1, phase + 1);
     end
   end
 
@@ -714,6 +760,8 @@ module tb_issue_path;
     run_to_idle(50000);
     expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
     expect_order('{"W t0.0 a1", "W t0.1 a1", "R t0.2 a1", "W t0.0 a2", "W t0.1 a2", "R t0.2 a2"});
+    if (replays_checked != 3)
+      fail($sformatf("%0d replays reached the phase check, expected 3", replays_checked));
     expect_device(burst(0, 2, 7, 4, 0), 22);
   endtask
 
@@ -946,6 +994,7 @@ module tb_issue_path;
     release_thread = 0;
     release_offset = 0;
     commands_seen  = 0;
+    replays_checked = 0;
     data_words     = 0;
     idle_words     = 0;
     for (int t = 0; t < NUM_THREADS; t++) begin
