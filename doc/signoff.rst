@@ -91,48 +91,72 @@ The outputs and the rule for each are given in the following table.
 2.3 Status on This Tree
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The run does not start on this tree, because Icarus 13 still rejects
-constructs in two files of the issue path, issue_scheduler.sv and
-timing_checker.sv. Every other file of tests/top/xcheck.f compiles. The
-remaining constructs and the change that makes each compile are given in the
-following table. Every change keeps the logic as it is.
+Every file of tests/top/xcheck.f compiles in Icarus 13 (iverilog -g2012) on
+this tree, and the run passes. All PLLs lock and every domain reset is
+released 3.24 us into the simulation, 2.24 us after the button, and none of
+the 21 outputs shows an unknown value in the following 30 us. The simulation
+takes about 35 s in vvp. Icarus still reports that it makes some always_comb
+blocks sensitive to whole vectors, which does not change their results.
 
-.. list-table:: RTL constructs that Icarus 13 rejects
+Two files of the issue path were rewritten for Icarus, which aborts on a
+member select of an element of an unpacked struct array and rejects an enum
+assigned from a conditional of enum constants. The changes are given in the
+following table.
+
+.. list-table:: Rewrites for Icarus 13
    :header-rows: 1
 
-   * - Construct
-     - Where
+   * - File
+     - Construct
      - Change
-   * - Member select on an element of an unpacked struct array,
-       limit_now[i].dead and limit_now[i].value (the compiler aborts)
-     - timing_checker.sv 362, 366, 367
-     - copy the element into a variable of the struct type and select from
-       that
-   * - Member select on an element of an unpacked struct array,
-       queue_req[0].bank, .row, .col and .write (the compiler aborts)
-     - issue_scheduler.sv 452, 752, 904 to 907, 912
-     - declare queue_req as a packed array of two burst_req_t
-   * - Enum assigned from a conditional of enum constants, step_op and
-       place_op (op_t)
-     - issue_scheduler.sv 476, 477, 592
-     - cast the conditional to op_t, or use if and else
-   * - Enum assigned from a conditional of enum constants, step (step_t)
-     - issue_scheduler.sv 894, 896, 900, 912, 929, 936, 946, 950, 957
-     - cast the conditional to step_t, or use if and else
+   * - timing_checker.sv
+     - limit_now[i].dead and limit_now[i].value
+     - element copied into a reading_t variable, current, and its members
+       selected from that
+   * - issue_scheduler.sv
+     - queue_req[0].bank, .row, .col and .write
+     - head of the queue assigned to a burst_req_t, queue_head, and its
+       members selected from that
+   * - issue_scheduler.sv
+     - step_op and place_op from conditionals (op_t)
+     - conditional cast with op_t'(...)
+   * - issue_scheduler.sv
+     - step from conditionals (step_t)
+     - conditional cast with step_t'(...)
 
-The errors come in stages. The first member select stops the compiler, and
-the casts are reported only after both member selects are rewritten. The
-table was taken from a copy of the tree in which each stage was rewritten in
-turn, and that copy compiles in full. The lines are those of the tree at the
-time of the run.
+Each rewritten module was proved equivalent to its previous version with
+Yosys. Both versions are read with read_slang, flattened, and their memories
+and asynchronous resets mapped to plain flip-flops, before equiv_make,
+equiv_simple, equiv_induct and equiv_status -assert. The issue_scheduler
+check uses the rewritten timing_checker on both sides, so each check covers
+one file. A copy with one planted fault was checked the same way, to show
+that the check can fail. The results are given in the following table.
 
-On that copy the run passes. All PLLs lock and every domain reset is released
-3.24 us into the simulation, 2.24 us after the button, and none of the 21
-outputs shows an unknown value in the following 30 us. The simulation takes
-about 30 s in vvp.
+.. list-table:: Equivalence checks
+   :header-rows: 1
 
-The run was also made on copies with one fault planted in each. Their
-outcome is given in the following table.
+   * - Module
+     - Gate
+     - Result
+   * - timing_checker
+     - rewritten file
+     - proven, 2,155 of 2,155 equivalence cells
+   * - timing_checker
+     - limit_live cleared on value bit 12 set instead of clear
+     - fails, 6 cells unproven (limit_live)
+   * - issue_scheduler
+     - rewritten file
+     - proven, 5,314 of 5,314 equivalence cells
+   * - issue_scheduler
+     - job_row loaded from queue_req[1] instead of the head
+     - fails, 14 cells unproven (job_row)
+
+The unit tests of the issue path (tests/unit/issue_*.f, 12 manifests) pass on
+the rewritten files, and tests/checks/lint.sh finds nothing in rtl/.
+
+The run was also made on copies with one fault planted in each. These runs
+were made on an earlier copy of the tree, in which the same constructs had
+been rewritten by hand, and were not repeated on this tree. Their outcome is given in the following table.
 
 .. list-table:: Planted faults in the four-state run
    :header-rows: 1

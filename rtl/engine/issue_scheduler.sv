@@ -191,6 +191,7 @@ module issue_scheduler
   logic [1:0]                queue_count;
   logic [TAG_INDEX_BITS-1:0] queue_index  [2];
   burst_req_t                queue_req    [2];
+  burst_req_t                queue_head;
   logic [2:0]                queue_thread [2];
   step_t                     step;
   job_t                      job;
@@ -198,6 +199,9 @@ module issue_scheduler
   logic                      job_select_burst;
 
   assign candidate   = cand_req;
+
+  // Read the head through a copy, because Icarus aborts on a member select of an array element
+  assign queue_head  = queue_req[0];
   assign accept_open = accept_enable && !clear && (gap == 2'd0) && free_valid
                     && !(commit_valid && commit.replay)
                     && (queue_count != 2'd2) && !replay_valid && !failing
@@ -449,7 +453,7 @@ module issue_scheduler
     if (replay_valid && queue_count == 2'd0)
       next_bank = group_bank;
     else if (queue_count != 2'd0)
-      next_bank = queue_req[0].bank;
+      next_bank = queue_head.bank;
     else
       next_bank = cand_req.bank;
   end
@@ -473,8 +477,8 @@ module issue_scheduler
       STEP_REFAB: step_op = OP_REFAB;
       STEP_REFPB: step_op = OP_REFPB;
       STEP_MRS:   step_op = OP_MRS;
-      STEP_GROUP_START: step_op = job_act_inside ? OP_ACT : (job_write ? OP_WR : OP_RD);
-      default:    step_op = job_write ? OP_WR : OP_RD;
+      STEP_GROUP_START: step_op = op_t'(job_act_inside ? OP_ACT : (job_write ? OP_WR : OP_RD));
+      default:    step_op = op_t'(job_write ? OP_WR : OP_RD);
     endcase
     step_banked = !(step == STEP_PREA || step == STEP_REFAB || step == STEP_MRS);
 
@@ -589,7 +593,7 @@ module issue_scheduler
   always_comb begin
     place_position = place_run ? run_position : !slot_ok[0];
     place_offset   = place_run ? member_offset : slot_offset[place_position];
-    place_op       = place_run ? (member_write ? OP_WR : OP_RD) : step_op;
+    place_op       = op_t'(place_run ? (member_write ? OP_WR : OP_RD) : step_op);
     place_bank     = place_run ? member_bank : job_bank;
     place_write    = place_run ? member_write : job_write;
     place_index    = place_run ? member_index : job_index;
@@ -749,7 +753,7 @@ module issue_scheduler
   logic open_hit_group, open_hit_queue, any_open;
 
   assign open_hit_group   = open_valid[group_bank] && (open_row[group_bank] == group_row);
-  assign open_hit_queue   = open_valid[queue_req[0].bank] && (open_row[queue_req[0].bank] == queue_req[0].row);
+  assign open_hit_queue   = open_valid[queue_head.bank] && (open_row[queue_head.bank] == queue_head.row);
   assign any_open         = (open_valid != '0);
   assign job_select_burst = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown
                          && !(replay_ready && queue_count == 2'd0) && !refresh_due && !mrs_pending
@@ -891,25 +895,25 @@ module issue_scheduler
               job <= JOB_REFRESH;
               if (cfg.refresh_per_bank) begin
                 job_bank <= refresh_bank;
-                step     <= open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB;
+                step     <= step_t'(open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB);
               end else begin
-                step     <= any_open ? STEP_PREA : STEP_REFAB;
+                step     <= step_t'(any_open ? STEP_PREA : STEP_REFAB);
               end
             end else if (mrs_pending) begin
               job  <= JOB_MRS;
-              step <= any_open ? STEP_PREA : STEP_MRS;
+              step <= step_t'(any_open ? STEP_PREA : STEP_MRS);
             end else if (queue_count != 2'd0) begin
               job            <= JOB_BURST;
               job_index      <= queue_index[0];
-              job_bank       <= queue_req[0].bank;
-              job_row        <= queue_req[0].row;
-              job_col        <= queue_req[0].col;
-              job_write      <= queue_req[0].write;
+              job_bank       <= queue_head.bank;
+              job_row        <= queue_head.row;
+              job_col        <= queue_head.col;
+              job_write      <= queue_head.write;
               job_act_inside <= 1'b0;
               if (open_hit_queue)
                 step <= STEP_COL;
               else
-                step <= open_valid[queue_req[0].bank] ? STEP_PRE : STEP_ACT;
+                step <= step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
             end
           end
         end
@@ -926,14 +930,14 @@ module issue_scheduler
           if (place)
             case (job)
               JOB_REFRESH: step <= STEP_REFPB;
-              JOB_GROUP:   step <= job_act_inside ? STEP_GROUP_START : STEP_ACT;
+              JOB_GROUP:   step <= step_t'(job_act_inside ? STEP_GROUP_START : STEP_ACT);
               default:     step <= STEP_ACT;
             endcase
 
         STEP_ACT:
           if (place) begin
             job_had_act <= 1'b1;
-            step        <= (job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL;
+            step        <= step_t'((job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL);
           end
 
         STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS:
@@ -943,18 +947,18 @@ module issue_scheduler
         STEP_GROUP_SCAN:
           if (scan_done) begin
             if (job_act_inside)
-              step <= job_bank_open ? STEP_PRE : STEP_GROUP_START;
+              step <= step_t'(job_bank_open ? STEP_PRE : STEP_GROUP_START);
             else if (job_open_hit)
               step <= STEP_GROUP_START;
             else
-              step <= job_bank_open ? STEP_PRE : STEP_ACT;
+              step <= step_t'(job_bank_open ? STEP_PRE : STEP_ACT);
           end
 
         STEP_GROUP_START:
           if (place) begin
             // The window after a group command never holds the next one
             group_clock <= SPAN_BITS'(slot_base + slot_t'(slot_n) - group_base[place_position]);
-            step        <= members_after ? STEP_GROUP_RUN : STEP_IDLE;
+            step        <= step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
           end
 
         STEP_GROUP_RUN:

@@ -359,12 +359,16 @@ module timing_checker
       limit_live <= '0;
     end else begin
       for (int i = 0; i < NUM_LIMITS; i++) begin
-        if (limit_load[i] && (limit_now[i].dead || limit_reading[i] > limit_now[i].value)) begin
+        reading_t current;
+
+        // Copy the element first, because Icarus aborts on a member select of an array element
+        current = limit_now[i];
+        if (limit_load[i] && (current.dead || limit_reading[i] > current.value)) begin
           limit[i]      <= limit_reading[i];
           limit_live[i] <= 1'b1;
         end else begin
-          limit[i]      <= limit_now[i].value;
-          if (limit_now[i].dead || !limit_now[i].value[12])
+          limit[i]      <= current.value;
+          if (current.dead || !current.value[12])
             limit_live[i] <= 1'b0;
         end
       end
