@@ -307,6 +307,22 @@ that the SDRAM and bridge models saw no violation.
    * - write_verify_rate
      - eight threads loop W(X), R(X)
      - rate printed, above the 9.5 M bursts/s of a held read (DR-2)
+   * - write_rate
+     - eight threads on each channel write 64 bursts each along one row
+     - every burst on the link, device contents bit-exact, rate at least 90 % of the
+       11.4 M bursts/s of Specification, section 3
+   * - read_rate
+     - the same writes, then eight threads read them back
+     - clean reads, rate at least 90 % of 11.4 M bursts/s
+   * - mix_rate
+     - the same writes, then four threads read them while four write a new row
+     - clean results, rate at least 90 % of 19.2 M bursts/s
+
+The three rate tests measure from the ASIC's command log between the first and last RD
+or WR of the run. They print the bursts per second, the share of each link in use (a
+command takes one transmit slot, a write nine more for its data and DBI and two receive
+slots for its EDC frame, a read 11 receive slots) and the spacing of consecutive column
+commands. The 10 % allowance covers refresh and the two ends of the run.
 
 The latency test takes the stamp of every ACT, RD and WR word from the push port of
 each link_tx, counted when the slot counter runs, and the start of the stamped slot from

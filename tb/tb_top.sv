@@ -938,11 +938,103 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Link rates
+  // --------------------------------------------------------------------------
+  // Each thread sweeps RATE_COLUMNS columns of one row in its own bank with
+  // address-as-data, so a later read pass knows its data without the writes.
+  localparam int RATE_COLUMNS = 64;
+
+  function automatic void sweep(input int channel, input int thread, input logic write,
+                                input logic [13:0] row);
+    thread_model t = threads[channel][thread];
+    t.microcode[0] = op_addr(1'b0, pack_address(4'(2 * thread + channel), row, 7'd0));
+    t.microcode[1] = op_burst(write, BG_ADDRESS, 1'b0, 1'b1, 9'd1);
+    t.microcode[2] = op_end();
+    t.stride[0] = 25'd1;
+    t.last[0]   = 16'(RATE_COLUMNS - 1);
+  endfunction
+
+  // Slots of each link used by the traffic of one run, from the ASIC's
+  // command log. A write takes 9 transmit slots of data and DBI after its
+  // command and 2 receive slots (header, EDC); a read takes 11 receive slots.
+  task automatic link_use(input int channel, input string name, input real derived,
+                          output real rate);
+    longint first = -1, last = -1;
+    int     reads = 0, writes = 0, commands = 0;
+    real    span, transmit, receive;
+    longint previous = -1;
+    int     gaps [longint];
+    string  spread = "";
+    int     size = channel == 0 ? asic_a.command_log.size() : asic_b.command_log.size();
+    for (int i = 0; i < size; i++) begin
+      word_t  word = channel == 0 ? asic_a.command_log[i].word : asic_b.command_log[i].word;
+      longint slot = channel == 0 ? asic_a.command_log[i].slot : asic_b.command_log[i].slot;
+      if (!traffic_command(word)) continue;
+      if (first < 0) first = slot;
+      last = slot;
+      if (cmd_op(word) == OP_RD) reads++;
+      if (cmd_op(word) == OP_WR) writes++;
+      if (cmd_op(word) != OP_ACT) begin
+        if (previous >= 0) gaps[slot - previous]++;
+        previous = slot;
+      end
+    end
+    for (int i = 0; i < size; i++) begin
+      word_t  word = channel == 0 ? asic_a.command_log[i].word : asic_b.command_log[i].word;
+      longint slot = channel == 0 ? asic_a.command_log[i].slot : asic_b.command_log[i].slot;
+      if (cmd_op(word) != OP_NOP && slot >= first && slot <= last) commands++;
+    end
+    span     = real'(last - first + 1);
+    transmit = (commands + 9.0 * writes) / span;
+    receive  = (11.0 * reads + 2.0 * writes) / span;
+    rate     = (reads + writes) / (span * 8.0e-3);
+    $display("channel %0d %s: %0d reads, %0d writes in %0d slots, %0.2f M bursts/s (%0.2f M derived), transmit link %0.1f %%, receive link %0.1f %%",
+             channel, name, reads, writes, last - first + 1, rate, derived, 100.0 * transmit, 100.0 * receive);
+    foreach (gaps[g]) if (gaps[g] >= 8) spread = {spread, $sformatf(" %0d:%0d", g, gaps[g])};
+    $display("channel %0d %s: slots between bursts, with counts of 8 or more:%s", channel, name, spread);
+    check(reads + writes == 8 * RATE_COLUMNS, $sformatf("channel %0d %s: all bursts seen on the link", channel, name));
+    if (channel == 0) asic_a.command_log.delete();
+    else              asic_b.command_log.delete();
+  endtask
+
+  // One pass of sweeps on both channels; read_threads selects the readers
+  task automatic rate_pass(input logic [7:0] read_threads, input logic [13:0] read_row,
+                           input logic [13:0] write_row);
+    clear_programs();
+    for (int c = 0; c < 2; c++)
+      for (int t = 0; t < 8; t++)
+        sweep(c, t, !read_threads[t], read_threads[t] ? read_row : write_row);
+    load_all(2'b11, 8'hFF);
+    asic_a.command_log.delete();
+    asic_b.command_log.delete();
+    run_and_wait(2'b11, 8'hFF, 400);
+    check_clean(0, 8'hFF);
+    check_clean(1, 8'hFF);
+  endtask
+
+  // write_rate, read_rate, mix_rate: error-free full-rate traffic on both
+  // channels, with the rate checked against 90 % of the Specification's
+  // derived figure (section 3) to leave room for refresh and the run's ends
+  task automatic test_rate(input string kind);
+    real rate;
+    real derived;
+    bring_up();
+    rate_pass(8'h00, 14'd0, 14'd300);
+    if (kind != "write") rate_pass(kind == "read" ? 8'hFF : 8'h0F, 14'd300, 14'd301);
+    derived = kind == "mix" ? 19.2 : 11.4;
+    for (int c = 0; c < 2; c++) begin
+      link_use(c, kind, derived, rate);
+      check(rate >= 0.9 * derived, $sformatf("channel %0d %s rate within 10 %% of the derived rate", c, kind));
+    end
+    check_models();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -1081,6 +1173,24 @@ module tb_top;
   initial if (selected("write_verify_rate")) begin
     #1;
     test_write_verify_rate();
+    finish_test();
+  end
+
+  initial if (selected("write_rate")) begin
+    #1;
+    test_rate("write");
+    finish_test();
+  end
+
+  initial if (selected("read_rate")) begin
+    #1;
+    test_rate("read");
+    finish_test();
+  end
+
+  initial if (selected("mix_rate")) begin
+    #1;
+    test_rate("mix");
     finish_test();
   end
 
