@@ -46,8 +46,87 @@ need Debian's `rumur`, compiled with `cc -O2 -mcx16`.
 
 ## Status
 
-STATUS_TABLE
+Each figure below names the run record it comes from and the commit whose tree it was
+made on. Targets are those of the requirements and are not eased.
+
+| Item | Target | Status | Figure | Source |
+|---|---|---|---|---|
+| Pinout, banks, I/O standards | every port pinned and checked | met | 102 port bits, 14 bad tables rejected | `check/pins`, `check/pins_bad_cases`, commit 2b15ef6 |
+| Clock structure places and routes | all clocks | met on the clock block alone | clk_eng 267, clk_tx 223, clk_sdr 410, clk_usb 386, rx 303/296 MHz | runs/ooc/clocking.md, 2b15ef6 |
+| Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails | doc/protocol.rst, 8bd4577 |
+| Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
+| Pattern thread out of context | 120 MHz | met | 129.9 MHz (seed 1), 127.8 to 134.6 on four seeds | runs/ooc/thread.md, bc849d3 |
+| Check path out of context | 120 MHz | met | edc_unit 164.9, read_compare 141.9 MHz | runs/ooc/check.md, d80ef99 |
+| Host and SDRAM out of context | a third above each clock | met | clk_usb 156.6, clk_eng 153.1, clk_sdr 139.7 MHz | runs/ooc/host.md, 643450b |
+| Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
+| Issue path out of context | 120 MHz | not met | 56.9 MHz (seed 1), 53.1 MHz (seed 2) | runs/ooc/issue.md, 19876c1 |
+| Timing checker out of context | 120 MHz | not met | 69.7 MHz | runs/ooc/issue.md, 107b33b |
+| Whole image fits the device | within 83,640 logic cells | met, barely | 80,218 TRELLIS_COMB (95.9 %), 38,542 FF, 67 EBR | `check/synth_pack`, 0e71055 |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 45.6 MHz (seed 1), 44.2 to 47.3 on 4 seeds; every other clock met on all 4; hold slack 0.118 ns or more (own check, assumed skew) | runs/pnr/first_full_image.md, 0e71055 |
+| Top-level tests | all pass | not met | 23 of 26 pass; write_verify_rate, write_rate and mix_rate fail on rate | `make test`, 0e71055; rate tests 7a31634 |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 0e71055 |
+| Netlist smoke test | passes | not met | never simulated | doc/signoff.rst |
+| Line coverage | 90 % | not met | 70.8 %, from failing tests | doc/signoff.rst, 6900b3e |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 0e71055 |
+
 
 ## Known issues
 
-KNOWN_ISSUES
+The misses below are open. Each has its reason, and the failing checks among them are
+also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
+failing the run.
+
+1. **Engine clock not met in the whole image.** Placed and routed, clk_eng reaches
+   45.6 MHz on seed 1 and 44.2 to 47.3 MHz on four seeds against 90 MHz
+   (runs/pnr/first_full_image.md, commit 0e71055). Its worst path runs from a thread's
+   request through the scheduler's acceptance into the in-flight table's free-index search,
+   21.9 ns with 16.3 ns of routing. The issue path alone reaches 56.9 MHz against the
+   120 MHz out-of-context target after three routed attempts; its slot decision reads the
+   timing checker's earliest times, chooses a slot and updates the command, open rows and
+   calendar in one cycle, 25 cells deep with three quarters of the delay in routing. Closing
+   it needs the decision split over two cycles with candidate times computed a window
+   ahead, which changes the timing checker's interface (runs/ooc/issue.md).
+2. **clk_tx margin.** clk_tx is met on all four seeds, but with 125.3 to 137.3 MHz against
+   125 MHz, and the placement estimate was 74 to 115 MHz. One clk_tx domain serves both sides
+   of the device (second review, decision 5), and nothing holds the slot counter and framers
+   next to their banks.
+3. **Timing checker** reaches 69.7 MHz out of context against 120 MHz after its rewrite for
+   area (runs/ooc/issue.md, section Timing Checker Area).
+4. **Device nearly full.** 80,218 of 83,640 logic cells (95.9 %) after packing (commit 0e71055). The units
+   exceed the requirements' estimates: a pattern thread 1,654 logic cells against 1,400, the
+   issue path of a channel about 10,500 LUT4 plus its LUT RAM against 6,000, the check path
+   about 5,600 against 4,000, link_rx 1,162 with link_tx 482 and link_ctrl about 525 against
+   1,500. The estimates are not targets; the size is recorded as it is.
+5. **Link rates.** top/write_rate reaches 6.9 M bursts/s and top/mix_rate 11.1 M against
+   90 % of the 11.4 M and 19.2 M derived in the specification (commit 7a31634); consecutive
+   writes leave in pairs 9 and 25 slots apart. Reads reach 11.2 M, 98.5 % of the receive link.
+   **Write-then-verify rate.** top/write_verify_rate measures 9.16 M bursts/s against the
+   9.5 M it asks; the scheduler accepts a burst every 9.25 engine cycles and places commands
+   at least 3 cycles apart, so traffic with an ACT per burst reaches about 78 % of the rate the
+   links allow. Read-then-write patterns also wait a round trip per address, because a write
+   waits for older reads of its address (second review, decision 2); that cost is not measured.
+6. **Hold** is not analysed by nextpnr-ecp5. scripts/hold_check.py bounds same-clock hold from
+   the routed minimum delays, zero logic delay and an assumed 0.30 ns clock-skew allowance
+   (the device's skew figure is not in the project's sources). With 0.60 ns it reports three
+   violations on block RAM address pins of seed 1, so the verdict rests on that assumption.
+   Clock crossings are listed by scripts/cdc_check.py, which on the first routes failed 90 of
+   145 crossings, most of them because its rules did not know the synchronizer cells of rtl/cdc.
+7. **Netlist smoke test** has not run: the synthesized netlist (about 135,000 cells) did not
+   finish elaborating in Icarus in 37 minutes, and no faster path is set up.
+8. **Line coverage** was 70.8 % of 4,523 lines against 90 %, measured while the top-level tests
+   still failed (doc/signoff.rst); it has not been measured again.
+9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
+   read); it stays listed and M006 was drawn in its place.
+10. **Protocol-model scenarios** in tests/cases/model_*.txt are not replayed by a testbench;
+    the issue unit tests cover their cases by hand (doc/issue.rst, section 9).
+11. **Full log.** The log of 1,048,576 records is not filled in simulation; top/log_drops
+    checks logged plus dropped on 256 records with the host not reading.
+12. **Bridge refusal rule.** The bridge relies on the part holding TXE# high for two edges
+    once it rises; a part that breaks this hangs the bridge until the reset button
+    (Host and Fail Log, section 3).
+13. **ASIC assumptions.** The ASIC refreshes the device on its own while its transmit link is
+    lost, and plays every command a fixed delay after its slot (Specification, section 9).
+    These need the ASIC team's confirmation.
+14. **Bridge timing budget** (review finding DR-8) is derived from assumed part figures; the
+    routed figures were not taken from a passing run.
+

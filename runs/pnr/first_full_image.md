@@ -1,0 +1,87 @@
+# Whole Image, First Place and Route
+
+The whole image of commit 0e71055 was synthesized with `make synth` (synth_ecp5 -nowidelut, hierarchy
+kept) and placed and routed with `make pnr`, which runs flow/pnr.sh for seeds 1 to 4 side by side:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/synth/gte_top.json \
+  --lpf constraints/gte_top.lpf --placer static --seed N --report report.json --detailed-timing-report
+```
+
+The committed LPF constrains every clock, and no allow-fail or allow-unconstrained option is given. Each seed
+routed to completion in about 23 minutes, and nextpnr exited with 1 because clk_eng misses its target. The
+bitstream packs on every seed. Seed 1 is the committed seed. Its placement is in first_full_image.png (channel
+A blue, channel B red, host and fail log green).
+
+## Utilization
+
+The packed design uses the resources in the following table, the same on every seed.
+
+| Resource | Used | Available | Share |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 and carry) | 80,218 | 83,640 | 95.9 % |
+| TRELLIS_FF | 38,542 | 83,640 | 46.1 % |
+| TRELLIS_RAMW (distributed RAM) | 1,493 | 10,455 | 14.3 % |
+| DP16KD | 67 | 208 | 32.2 % |
+| TRELLIS_IO | 102 | 365 | 27 % |
+| IOLOGIC, SIOLOGIC | 34, 53 | 224, 141 | 15 %, 37 % |
+| EHXPLLL | 4 | 4 | 100 % |
+| CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | 3, 3, 1 | 4, 10, 2 | |
+
+## Clocks
+
+The routed figures are given in the following table, in MHz.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 45.6 | 47.1 | 44.2 | 47.3 |
+| clk_tx | 125 | 137.3 | 125.3 | 128.8 | 126.0 |
+| clk_rx, channel A | 125 | 198.3 | 186.6 | 210.0 | 187.1 |
+| clk_rx, channel B | 125 | 176.9 | 190.9 | 191.6 | 197.1 |
+| clk_sdr | 100 | 116.6 | 122.0 | 114.5 | 113.8 |
+| clk_usb | 60 | 131.6 | 121.6 | 139.7 | 137.6 |
+
+Every clock but clk_eng is met on all four seeds. clk_tx passes with 0.3 % to 10 % to spare, against 74 to 115
+MHz estimated after placement, so its margin depends on the route. Seed 1 reports:
+
+```
+Info: Max frequency for clock                        '$glbnet$clk_tx': 137.31 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                       '$glbnet$clk_eng': 45.63 MHz (FAIL at 90.00 MHz)
+```
+
+## Hold
+
+nextpnr-ecp5 does not check hold. scripts/hold_check.py bounds same-clock hold from the routed minimum delays
+with zero logic delay, a clock-to-out of 0.328 ns and an assumed clock-skew allowance of 0.30 ns. On 95,805
+endpoints it finds no violation, with a worst slack of 0.118 ns on seeds 1, 2 and 4 and 0.435 ns on seed 3.
+295,293 connections have no reported delay and are taken as zero.
+The worst slacks are on DP16KD address inputs. Run again with a skew allowance of 0.60 ns, the check fails
+on seed 1 with three violations at -0.182 ns, all on block RAM address pins (expected-EDC store, replay buffer
+and a thread's microcode RAM), so its verdict rests on the assumed skew figure.
+
+## Cause
+
+The worst clk_eng path is the same on seeds 1, 2 and 4, and on seed 3 it starts at channel control instead of
+the thread. It runs from a pattern thread's request queue through req_valid into the scheduler's hazard and
+allocation logic, the accepted strobe, and the in-flight table's valid flags into its free-index search, 31
+cells with 5.61 ns of logic and 16.30 ns of routing (21.9 ns) on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[0].u_engine.gen_thread[1].pattern_thread.queue.word_last_..._Q_2.Q
+Info:    routing  1.33  2.80 Net g_channel[0].u_engine.req_valid[1] (51,35) -> (38,37)
+Info:    routing  1.82  6.04 Net ...issue_scheduler.allocate_LUT4_Z_D_LUT4_Z_C[3] (36,38) -> (31,63)
+Info:    routing  0.95  7.38 Net g_channel[0].u_engine.accepted (31,63) -> (20,61)
+Info: 5.61 ns logic, 16.30 ns routing
+                      Sink g_channel[0].u_engine.issue_path.inflight_table.free_index_TRELLIS_FF_Q_5.DI
+```
+
+This acceptance path is not the one that limits the issue path out of context (its slot decision,
+runs/ooc/issue.md). Out of context the thread requests arrive from registers at the unit's edge, and in the
+whole image they come from eight threads spread over a quarter of the die. Both paths must be cut. The free
+index does not have to follow an acceptance in the same cycle, because no burst is accepted in the three
+cycles after one (Issue Path, section 2.1), so it can be searched from the registered valid flags.
+
+## Not Run
+
+Clock crossings were listed by scripts/cdc_check.py, whose classification did not yet match the crossing cells
+of rtl/cdc. Its result is given in the Sign-off Runs chapter. Only the worst path of each clock was read.
