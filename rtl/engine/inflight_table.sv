@@ -323,21 +323,31 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Free index
   // --------------------------------------------------------------------------
+  // The search reads the registered flags only, so it still offers the index
+  // taken in the cycle before. That cycle is masked, which costs nothing
+  // because no burst is accepted in the three cycles after an acceptance.
+  logic free_found;
+  logic allocated_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_index <= '0;
+      free_found     <= 1'b0;
+      free_index     <= '0;
+      allocated_last <= 1'b0;
     end else begin
-      free_valid <= 1'b0;
-      free_index <= '0;
+      free_found     <= 1'b0;
+      free_index     <= '0;
+      allocated_last <= allocate;
       for (int i = N - 1; i >= 0; i--) begin
-        if (!valid[i] && !(allocate && free_index == TAG_INDEX_BITS'(i))) begin
-          free_valid <= !clear;
+        if (!valid[i]) begin
+          free_found <= !clear;
           free_index <= TAG_INDEX_BITS'(i);
         end
       end
     end
   end
+
+  assign free_valid = free_found && !allocated_last;
 
   // --------------------------------------------------------------------------
   // Entry updates
@@ -567,6 +577,8 @@ module inflight_table
   always_ff @(posedge clk) begin
     if (allocate && requeue)
       $error("inflight_table: acceptance in the cycle of a requeue");
+    if (allocate && valid[free_index])
+      $error("inflight_table: allocation of a live entry");
     if (group_scan && group_write)
       assert ((ORDER_BITS+1)'(order_tail - scan_from[group_index]) <= (ORDER_BITS+1)'(2 * N))
         else $error("inflight_table: issue-order queue overwrote part of a group's scan");
