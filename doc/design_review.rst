@@ -149,7 +149,8 @@ table.
      - serious
      - Second review, decision 5. One CLKDIVF drives clk_tx over the global network, and
        its reset is released while the edge clock is stopped.
-     - ecp5_clock_reset, latency, clocking run record, section 2
+     - ecp5_clock_reset, latency, clocking run record, section 2, and the first
+       whole-image route, where clk_tx is met on four seeds
    * - S6
      - After a reset of clk_eng alone, new stamps wait for the running transmit counter
        to wrap, and old returns pair with reused tags.
