@@ -32,8 +32,11 @@ The runs and their entry points are given in the following table.
      - tests/top/netlist_smoke.f (tb_netlist_smoke, Verilator)
      - yes
    * - Smoke scenario on the netlist
-     - make netlist-smoke (flow/netlist.sh)
-     - no, release only (section 3.3)
+     - make netlist-smoke (flow/netlist.sh), tests/checks/netlist_smoke.sh
+     - yes
+   * - Block RAM model
+     - tests/checks/bram_model.sh
+     - yes
    * - Line coverage
      - make coverage (flow/coverage.sh, scripts/coverage_report.py)
      - no
@@ -199,35 +202,135 @@ delays by half a UI, and requires 16 idle words in a row on each link within
 3.2 Netlist and Models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-flow/netlist.sh runs flow/synth.sh under a lock on build/synth, reads
-build/synth/gte_top.json and writes build/signoff/netlist/gte_top.v with
-write_verilog and a cell count. It then simulates the netlist in Icarus against cells_sim.v and simcells.v of the installed
-Yosys, used in place, and the sim/ecp5 models of the primitives that Yosys
-keeps as black boxes. cells_sim.v is compiled with NO_INCLUDES, because it and
-its common_sim.vh both include cells_ff.vh. The tristate buffers of usb_d and
-sdr_dq stay as $_TBUF_ cells and take their model from simcells.v. Any cell
-type without a model stops the run with exit 1 before simulation.
+flow/netlist.sh runs flow/synth.sh, or reads the finished synthesis in the
+folder that SYNTH_OUT names. It writes build/signoff/netlist/gte_top.v with
+write_verilog and a cell count, and builds the netlist with tb_netlist_smoke
+in Verilator. The cell models are read in place from the installed Yosys
+(yosys-config --datdir) and from the repository, as given in the following
+table.
 
-The synthesized design holds two MULT18X18D cells, from a multiply in
-issue_scheduler.sv of group_act_lead by the tCK-per-slot register. Neither
-Yosys's cells_sim.v nor sim/ecp5 models them, so the run stops there on this
-tree. The requirements list no multipliers for any unit.
+.. list-table:: Cell models of the netlist run
+   :header-rows: 1
 
-3.3 Figures
+   * - Cells
+     - Count
+     - Model
+   * - LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4
+     - 57,442, 38,642, 5,365, 1,493
+     - ecp5/cells_sim.v of Yosys, compiled with NO_INCLUDES
+   * - DP16KD
+     - 67
+     - sim/netlist/DP16KD.sv
+   * - TRELLIS_IO
+     - 24
+     - sim/netlist/TRELLIS_IO.sv
+   * - EHXPLLL, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS
+     - 4, 3, 3, 1
+     - sim/ecp5, as in the RTL tests
+   * - ODDRX2F, ODDRX1F, IDDRX2F, DELAYF, DELAYG
+     - 18, 1, 16, 16, 2
+     - sim/ecp5, as in the RTL tests
+
+cells_sim.v holds only a black box for DP16KD. Its TRELLIS_IO compares T with
+Z, which Verilator rejects as a tristate input, so both cells take models of
+the project. Verilator keeps the first of two modules with one name, so the
+files of sim/netlist are read ahead of cells_sim.v, and the run fails when the
+build log names another file as the first declaration. A cell type without a
+model, a missing tool, netlist or stamp file, a build over 30 minutes, a run
+over 5 minutes, a simulator exit other than 0 and a last testbench line other
+than TEST PASSED each fail the run. The synthesized design holds no
+MULT18X18D.
+
+The block RAM model holds 1,024 rows of 18 bits loaded from INITVAL_00 to
+INITVAL_3F. It reads one clock edge after the address, without the output
+register, and supports widths 1 to 36, byte enables, the three write modes
+and a synchronous or asynchronous output reset. Other settings stop the
+simulation. Every DP16KD of this design is a 36-bit pseudo-dual-port memory
+with zero contents.
+
+tests/checks/bram_model.sh checks the model against the mapping of
+synth_ecp5. It synthesizes the memories of tests/cases/bram_shapes.sv, which
+cover widths 1, 4, 9, 18 and 36, the three write modes, a read reset, two
+clocks, initial contents and one LUT RAM. The netlist is then compared with
+the RTL after every clock for 39,936 cycles of random accesses, a third of
+them with the write address equal to the read address. Seven faults planted
+by hand in copies of the model (INITVAL field position, row address, the
+halves of a 36-bit word, nibble and bit position, write-through, port A read)
+were each caught, one of them through the check itself, which then exits 3.
+
+3.3 Two-state Simulation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Verilator has no X or Z, so the netlist run shows the behaviour of the logic
+from one defined start and never an unknown value. Every TRELLIS_FF starts at
+its REGSET value, as the device does after configuration, and every DP16KD
+at its INITVAL. The X bits left in the netlist are the contents of LUT RAMs
+that no initial value sets (INITVAL of all 1,493 TRELLIS_DPR16X4) and unused
+RAM data inputs. Verilator fixes each of them at an arbitrary 0 or 1 when it
+builds the model, where the bitstream holds 0. A path that depends on them
+would show as a wrong value for the values drawn, not as an unknown.
+
+The run therefore does not show the following:
+
+* unknown values of any origin, in the RTL or the netlist. The four-state
+  run of section 2 covers the outputs of the RTL after reset.
+* contention or a floating bus on usb_d and sdr_dq. Two drivers resolve
+  without an error, and a released bus reads as 0 or 1, never as Z.
+* timing. The cells have zero delay and their specify blocks are ignored,
+  so setup, hold and metastability are not simulated, and a synchronizer
+  always settles in one cycle.
+* the order of events that fall on one instant. A reset release and a
+  clock edge at the same time resolve by the order of evaluation, which can
+  differ between the RTL and the netlist (section 3.4).
+
+3.4 Figures
 ~~~~~~~~~~~
 
-The RTL run passes in Verilator in 78 s, compile included. The register path
-is ready 3.36 us after the model starts, and the ID read ends 3.87 us after
-it. The same testbench with the expected ID changed to 0x47544532 fails.
+The netlist run read the synthesis with content stamp 53b5248bad633dc3, which
+is also the stamp of the sources of this tree, so the netlist is that of the
+committed RTL. It holds 103,097 cells in 260 modules and is 49 MB of Verilog.
+The results are given in the following table.
 
-The netlist run was tried on an earlier synthesized design of 81,145 LUT4,
-44,827 TRELLIS_FF, 7,541 CCU2C, 903 TRELLIS_DPR16X4 and 59 DP16KD, with a
-temporary multiplier model outside the repository. Icarus had not finished
-elaborating the 193 MB netlist after 37 minutes, so the netlist run is a
-release target and stays out of CI. A Verilator build of the same netlist was
-tried as well. Its front end took 12 minutes and wrote 276 C++ files, of which
-22 had compiled after 6 more minutes, so it was stopped. Neither simulator has
-yet run the netlist.
+.. list-table:: Smoke test on RTL and netlist
+   :header-rows: 1
+
+   * - Run
+     - Register path ready
+     - ID read
+     - Idle words seen
+     - Result
+   * - RTL, tests/top/netlist_smoke.f
+     - 3,358.2 ns
+     - 3,874.8 ns
+     - 3,874.8 ns
+     - pass
+   * - netlist
+     - 3,374.9 ns
+     - 3,891.5 ns
+     - 3,891.5 ns
+     - pass
+   * - netlist, tx_b_data[5] inverted
+     - 3,374.9 ns
+     - 3,891.5 ns
+     - none on channel B
+     - fails, exit 1
+
+The netlist run takes 295 s. The Verilator front end needs 200 s, the C++
+build with three jobs 76 s and the simulation 1 s, and the build peaks at
+4.5 GB of memory. The C++ is compiled at -O0, because the build and not the
+simulation sets the time. The run is under 6 minutes, so make test includes
+it as tests/checks/netlist_smoke.sh. Icarus had not finished elaborating an
+earlier netlist of this design after 37 minutes and is no longer used for
+this run.
+
+The netlist is one usb_clk cycle (16.7 ns) later than the RTL at every step.
+The bridge PLL places clk_usb on the edges of usb_clk, and its LOCK rises on
+an edge of usb_clk, so the asynchronous release of the clk_usb reset meets a
+rising edge of clk_usb at 1,225.0 ns. The RTL releases rst_usb_n one cycle
+later, at 1,241.6 ns. In the netlist the release passes through two LUT4s
+before the LSR of the synchronizer flops and arrives after the edge, so
+rst_usb_n follows at 1,258.3 ns. Either count is correct for a reset
+synchronizer.
 
 4. Line Coverage
 ----------------
@@ -307,6 +410,7 @@ left to the place-and-route reports.
 The four-state run covers reset and idle traffic only, and no traffic or
 domain reset. The smoke test reads one register and watches idle words, so
 the engines, the receive path and the SDRAM are not exercised on the
-netlist. The netlist runs without timing, so it finds mapping and
-initialization faults but no timing faults. Coverage counts lines only,
+netlist. The netlist runs two-state and without timing, so it finds mapping
+and initialization faults but neither unknown values nor timing faults
+(section 3.3). Coverage counts lines only,
 neither branches nor toggles.

@@ -346,8 +346,7 @@ The following cases are not yet covered by a top-level test, for the reasons giv
 * A full log is not reached. The log holds 1,048,576 records, which takes seconds of
   traffic. log_drops checks the accounting with the host not reading, but not refusal.
 * The D_EDC bound is checked only by the RTL's own assertion.
-* Line coverage is not measured, and the smoke test has not been run on the synthesized
-  netlist.
+* Line coverage is not measured.
 * The write-then-verify rate is measured over a short run only, and the full-length
   rate runs of the release are not part of these tests.
 * The device model takes the write data of a WR when its data slots arrive and plays the

@@ -18,10 +18,11 @@ The test command is
     make test
 
 It runs every check side by side (lint, unit and top-level simulations, the pin check
-and its bad tables, whole-design synthesis with packing and device fit, and the planted
-faults) and ends with a line `N passed, N failed`. A failure listed in
-`tests/known_issues.tsv` counts as failed but does not fail the run; any other failure
-does. CI runs `bash .ci/run`, which checks for the tools and calls `make test`.
+and its bad tables, whole-design synthesis with packing, device fit and a smoke test of
+the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
+failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
+any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
+`make test`.
 
 Other targets are given in the following table.
 
@@ -29,6 +30,7 @@ Other targets are given in the following table.
 |---|---|
 | `make synth` | whole-design synthesis into `build/synth/` (about 11 minutes) |
 | `make pack` | nextpnr packing of that netlist |
+| `make netlist-smoke` | the smoke test on that netlist in Verilator (about 5 minutes after synthesis) |
 | `make pnr` | place and route of seeds 1 to 4 side by side, hold and crossing checks, placement picture, bitstream where timing is met |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make ooc` | out-of-context timing of each unit |
