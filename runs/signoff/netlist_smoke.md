@@ -126,5 +126,33 @@ The run is two-state and without delays. X bits of the netlist (all 1,493 LUT RA
 INITVALs and unused RAM data inputs) take arbitrary fixed values, contention on usb_d
 and sdr_dq is not seen, and no setup, hold or metastability is simulated. The smoke
 test reads one register and watches idle words, so the engines, the receive path and the
-SDRAM are not exercised on the netlist. `make netlist-smoke` without SYNTH_OUT, which
-synthesizes first, is recorded below.
+SDRAM are not exercised on the netlist. The whole `make test` was not run with the new
+check in it.
+
+## Clean checkout
+
+A fresh clone of the branch, with an empty build folder, ran the three affected checks
+through the test runner and then `make netlist-smoke` without SYNTH_OUT. In the runner
+synth_pack.sh synthesized while netlist.sh waited on the lock of flow/synth.sh, then
+found the synthesis up to date. The fresh synthesis has the same stamp.
+
+```
+$ python3 scripts/run_tests.py --only 'check/(netlist_smoke|bram_model|synth_pack)'
+PASS check/bram_model
+PASS check/synth_pack
+PASS check/netlist_smoke
+3 passed, 0 failed
+netlist smoke test: exit 0, build 308 s, run 1 s, total 486 s
+
+$ make netlist-smoke
+synthesis up to date (53b5248bad633dc3)
+TEST PASSED
+netlist smoke test: exit 0, build 314 s, run 1 s, total 321 s
+```
+
+| Entry point | Synthesis | Netlist build | Run | Total |
+|---|---|---|---|---|
+| runner, three checks | 172 s (Yosys), shared with synth_pack | 308 s | 1 s | 486 s |
+| make netlist-smoke, after it | up to date | 314 s | 1 s | 321 s |
+
+The runner's total includes the wait for synthesis.
