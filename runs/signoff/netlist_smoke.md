@@ -124,10 +124,12 @@ Every later step keeps the same 16.7 ns offset.
 
 The run is two-state and without delays. X bits of the netlist (all 1,493 LUT RAM
 INITVALs and unused RAM data inputs) take arbitrary fixed values, contention on usb_d
-and sdr_dq is not seen, and no setup, hold or metastability is simulated. The smoke
-test reads one register and watches idle words, so the engines, the receive path and the
-SDRAM are not exercised on the netlist. The whole `make test` was not run with the new
-check in it.
+and sdr_dq is not seen, and no setup, hold or metastability is simulated. A 16 x 4 LUT
+RAM with X contents, placed and routed alone, had all its SLICE INIT words at 0 in the
+text configuration of nextpnr. The device therefore starts these RAMs at 0, while the
+simulation uses the values that Verilator drew. The smoke test reads one register and
+watches idle words, so the engines, the receive path and the SDRAM are not exercised on
+the netlist. The whole `make test` was not run with the new check in it.
 
 ## Clean checkout
 
