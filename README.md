@@ -67,7 +67,7 @@ made on. Targets are those of the requirements and are not eased.
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 45.6 MHz (seed 1), 44.2 to 47.3 on 4 seeds; every other clock met on all 4; hold slack 0.118 ns or more (own check, assumed skew) | runs/pnr/first_full_image.md, 0e71055 |
 | Top-level tests | all pass | not met | 23 of 26 pass; write_verify_rate, write_rate and mix_rate fail on rate | `make test`, 0e71055; rate tests 7a31634 |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 0e71055 |
-| Netlist smoke test | passes | not met | never simulated | doc/signoff.rst |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator, 295 s | `check/netlist_smoke` in `make test`, runs/signoff/netlist_smoke.md, 0e71055 |
 | Line coverage | 90 % | not met | 70.8 %, from failing tests | doc/signoff.rst, 6900b3e |
 | Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 0e71055 |
 
@@ -113,8 +113,10 @@ failing the run.
    violations on block RAM address pins of seed 1, so the verdict rests on that assumption.
    Clock crossings are listed by scripts/cdc_check.py, which on the first routes failed 90 of
    145 crossings, most of them because its rules did not know the synchronizer cells of rtl/cdc.
-7. **Netlist smoke test** has not run: the synthesized netlist (about 135,000 cells) did not
-   finish elaborating in Icarus in 37 minutes, and no faster path is set up.
+7. **Netlist smoke test scope.** The test on the synthesized netlist brings the image up,
+   reads one register through the bridge and watches idle words on both transmit links. The
+   engines, the receive path and the SDRAM are not exercised on the netlist, and the
+   simulation is two-state, so unknown values and bus contention are not seen.
 8. **Line coverage** was 70.8 % of 4,523 lines against 90 %, measured while the top-level tests
    still failed (doc/signoff.rst); it has not been measured again.
 9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
