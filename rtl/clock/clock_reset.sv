@@ -330,4 +330,57 @@ module clock_reset (
     .rst_n  (rst_tx_n)
   );
 
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+  // The gearing reset reaches the ODDRX2F and the divider from clk_eng with no
+  // synchronizer. Its release is safe only if the edge clock has stopped
+  // before it (STOP passes two ECLK flops, under one engine cycle) and stays
+  // stopped for RELEASE_CYCLES engine cycles after it, which is the bound the
+  // crossing check applies to its routed delay.
+  // synthesis translate_off
+  // The gearing reset is watched as an event, because sampling it as data
+  // would make it a synchronous and an asynchronous net at once. The stop
+  // level is sampled on the falling engine edge, half a cycle after it and
+  // any release can have changed.
+  /* verilator lint_off PROCASSINIT */
+  int unsigned engine_cycles = 0;
+  int unsigned stopped_at    = 0;
+  int unsigned released_at   = 0;
+  int unsigned releases      = 0;
+  int unsigned checked       = 0;
+  logic        released      = 1'b0;
+  logic        reset_seen    = 1'b0;
+  logic        stop_last     = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(tx_clk_div_rst)
+    if (tx_clk_div_rst === 1'b1) begin
+      reset_seen <= 1'b1;
+      released   <= 1'b0;
+    end else if (tx_clk_div_rst === 1'b0 && reset_seen) begin
+      reset_seen  <= 1'b0;
+      released    <= 1'b1;
+      released_at <= engine_cycles;
+      releases    <= releases + 1;
+    end
+
+  always @(negedge clk_eng) begin
+    engine_cycles <= engine_cycles + 1;
+    stop_last     <= tx_stop;
+    if (tx_stop && !stop_last)
+      stopped_at <= engine_cycles;
+    if (releases != checked) begin
+      checked <= releases;
+      assert (tx_stop && engine_cycles - stopped_at >= 2)
+        else $error("clock_reset: gearing reset released %0d cycles after the edge clock stop (stop %b)",
+                    engine_cycles - stopped_at, tx_stop);
+    end
+    if (stop_last && !tx_stop)
+      assert (released && engine_cycles - released_at >= int'(RELEASE_CYCLES))
+        else $error("clock_reset: edge clock restarted %0d cycles after the gearing reset release",
+                    engine_cycles - released_at);
+  end
+  // synthesis translate_on
+
 endmodule
