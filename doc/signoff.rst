@@ -1,6 +1,6 @@
 .. ============================================================================
 .. signoff.rst
-.. Four-state run, netlist smoke test, coverage, planted faults
+.. Four-state, netlist smoke, coverage, fault and crossing runs
 .. ============================================================================
 
 Sign-off Runs
@@ -43,6 +43,9 @@ The runs and their entry points are given in the following table.
    * - Clock constraints
      - tests/checks/clock_constraints.sh, bad_clock_constraints.sh
      - yes
+   * - Clock crossings
+     - scripts/cdc_check.py from flow/pnr.sh, tests/checks/cdc_cases.sh
+     - cases only, the whole image at release
 
 2. Four-state Run
 -----------------
@@ -301,7 +304,211 @@ check runs it on tests/cases/clock_lpf_half_usb.lpf, which has usb_clk at
 30 MHz. The check reads the LPF only, so a wrong PLL setting in the RTL is
 left to the place-and-route reports.
 
-7. Not Covered
+7. Clock Crossings
+------------------
+
+7.1 Method
+~~~~~~~~~~
+
+scripts/cdc_check.py reads the routed netlist and the --detailed-timing-report
+JSON of one nextpnr run, and flow/pnr.sh runs it on every seed. A register
+input, block RAM port, IOLOGIC input, CLKDIVF RST or ECLKSYNCB STOP whose
+fan-in cone starts at a register of another clock is a crossing endpoint.
+The cone is followed through LUTs, carry chains and the write side of LUT
+RAM. A LUT RAM output is a start point of its write clock, and a 36-bit block
+RAM writes both data ports on CLKA and reads both on CLKB. Endpoints are
+grouped by launch clock, capture clock, crossing cell and kind.
+
+The delay of an endpoint is nextpnr's own arrival time at it, which contains
+clock-to-output, LUT, carry and routing delays but no clock tree delay, so no
+connection delay is assumed anywhere. The report lists the arrivals at a
+sink in the order of its driver's launch clocks and names the first, which
+identifies each arrival where at most two clocks reach the sink. nextpnr does
+not time a LUT RAM read from its write clock, so such a read is taken as the
+largest arrival at the endpoint plus the 0.717 ns WCK to F delay of the
+speed-8 Trellis database. An endpoint with no reported arrival fails, and so
+does a register input that nextpnr times from another clock but the check
+did not reach.
+
+7.2 Kinds and Bounds
+~~~~~~~~~~~~~~~~~~~~
+
+Every endpoint must be one of the kinds in the following table. N is counted
+in the netlist for each cell and is 4 for every FIFO and handshake of the
+image (POINTER_STAGES and LEVEL_STAGES).
+
+.. list-table:: Crossing kinds
+   :header-rows: 1
+
+   * - Kind
+     - Endpoint
+     - Bound
+   * - synchronizer
+     - DI or M of the first stage of cdc_sync2, of a FIFO pointer chain or of
+       a handshake level chain, fed by one register of the launch clock
+     - smaller period of the two clocks
+   * - held word
+     - dst_data of cdc_handshake, launched by its own held_data
+     - N destination periods
+   * - FIFO memory read
+     - read-clock register fed from cdc_async_fifo storage, or the inside of
+       a dual-clock block RAM of a FIFO
+     - N read periods
+   * - reset synchronizer
+     - LSR of a reset_sync chain
+     - one capture period on the spread of the arrivals
+   * - listed exception
+     - a reset or clock-tree control named in the script with its reason
+     - 4 engine periods (44.4 ns)
+
+The held-word bound follows from the handshake. held_data is loaded on the
+edge that raises the request and does not change until the acknowledge has
+returned. The first request stage can take the request no earlier than that
+edge, and dst_data loads on the edge after the last of the N stages, so the
+word has at least N destination periods to arrive.
+
+The FIFO bound follows in the same way. A word is written on the write edge
+that also advances the gray write pointer, and the reader uses it only after
+the pointer has passed the N stages of wr_gray_chain, which is at least N
+read periods after that edge. The registered decode and the valid flag add
+two more periods, which are not counted. The bound is 32 ns into clk_tx,
+40 ns into clk_sdr, 44.4 ns into clk_eng and 66.7 ns into clk_usb.
+
+A reset_sync chain asserts at once and retimes the release, so its delay
+needs no bound. The release must however reach the second flop less than one
+period after the first, or the second flop may see the first rise while it
+is still leaving reset.
+
+7.3 Listed Exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+The resets and controls of the edge-clock trees cross from clk_eng without a
+synchronizer. Each is released while ECLKSYNCB holds its edge clock, so no
+flop behind it sees an edge until it has settled. The exceptions are given in
+the following table.
+
+.. list-table:: Listed exceptions
+   :header-rows: 1
+
+   * - Source (clk_eng)
+     - Sinks
+     - Reason
+   * - clock_reset tx_clk_div_rst
+     - ODDRX2F RST of both transmit links, transmit CLKDIVF RST
+     - released RELEASE_CYCLES (4) engine cycles before tx_stop falls. A
+       simulation assertion in clock_reset checks that the edge clock has
+       been stopped for two cycles at the release and stays stopped for
+       RELEASE_CYCLES cycles after it
+   * - clock_reset tx_stop
+     - ECLKSYNCB STOP of the transmit tree
+     - resynchronized by two ECLK flops inside ECLKSYNCB
+   * - link_rx tree_reset
+     - IDDRX2F RST, receive CLKDIVF RST, presence_count
+     - released STEP_CYCLES (4) engine cycles before tree_stop falls
+   * - link_rx tree_stop
+     - ECLKSYNCB STOP of the receive tree
+     - resynchronized by two ECLK flops inside ECLKSYNCB
+
+The up level of every link state (bit 0 of sync_wr_state, sync_rd_state,
+sync_src_state and sync_dst_state) is LINK_UP decoded from two flops. It is
+accepted as glitch-free, because LINK_UP is entered only from LINK_WAIT (01
+to 10, passing 00 or 11, which both decode to 0) and left only to LINK_DOWN,
+which changes one bit.
+
+7.4 Results
+~~~~~~~~~~~
+
+The check was run on the routes of seeds 1 to 4 of the whole image at commit
+0e71055. The results are given in the following table, with the largest
+delay of each kind against its bound.
+
+.. list-table:: Crossings on the whole image
+   :header-rows: 1
+
+   * - Seed
+     - Crossings
+     - Failing
+     - Synchronizer (ns)
+     - FIFO memory read (ns)
+     - Reset spread (ns)
+     - Exceptions (ns)
+   * - 1
+     - 150
+     - 34
+     - 3.46 / 8.00
+     - 8.88 / 44.4
+     - 1.18 / 8.00
+     - 5.52 / 44.4
+   * - 2
+     - 150
+     - 34
+     - 2.82 / 10.0
+     - 8.45 / 32.0
+     - 0.58 / 8.00
+     - 6.71 / 44.4
+   * - 3
+     - 150
+     - 34
+     - 2.79 / 10.0
+     - 8.60 / 44.4
+     - 3.09 / 8.00
+     - 7.26 / 44.4
+   * - 4
+     - 150
+     - 34
+     - 2.33 / 8.00
+     - 8.73 / 44.4
+     - 0.18 / 11.1
+     - 5.96 / 44.4
+
+On every seed the 150 crossings are 118 synchronizers (32 of them on a
+decoded up level), 9 held words, 7 FIFO memory reads, 7 reset synchronizers
+and 9 listed exceptions. Every delay is inside its bound. The largest read of
+the link_tx word FIFO into clk_tx is 8.65 ns against 32 ns (seed 4). The
+storage of that FIFO is LUT RAM (word_fifo.memory.*$DPRAM_COMB*, written on
+clk_eng), not flops. The earlier figures of up to 40 ns for these paths came
+from the first version of the check. It followed the write enable through the
+LUT RAM as if it were logic, added 1.0 ns and a LUT delay for every
+connection without a reported delay (every LUT input and carry connection,
+because nextpnr reports arrivals at register inputs only), and then added the
+arrival reported at the endpoint, which already covers the whole path.
+
+7.5 Findings
+~~~~~~~~~~~~
+
+The 34 failures are the same on all four seeds and have two causes.
+
+Every cdc_async_fifo and cdc_handshake sends its alive level (state not
+LINK_DOWN) to the other side through cdc_sync2. alive is a LUT of the two
+link-state flops, and the LINK_WAIT to LINK_UP step changes both, so alive can
+fall for the skew between them. An end already in LINK_UP that samples the
+pulse goes to LINK_DOWN and both ends restart, and a word written in the
+first cycles after the writer came up is lost. This accounts for 32 failures,
+one for each direction of the 7 FIFOs and 9 handshakes (meta[1] of
+sync_wr_state, sync_rd_state, sync_src_state and sync_dst_state). The routed
+delays are 1.6 to 2.7 ns against 8 to 11.1 ns, so only the structure fails.
+Taking alive from one flop, for example with LINK_UP coded 2'b11 and alive as
+bit 0, would remove the pulse.
+
+link_rx sends lost_rx | overflow_rx from clk_rx to clk_eng on bit 0 of
+status_crossing. The OR of framer.lost and overflow_rx can fall for a moment
+if lost clears in the cycle in which overflow_rx sets. This accounts for one
+failure on each channel (1.3 to 1.6 ns against 8 ns).
+
+7.6 Cases in CI
+~~~~~~~~~~~~~~~
+
+tests/checks/cdc_cases.sh synthesizes two designs of tests/cases/ with clk_a
+at 90 MHz and clk_b at 125 MHz, places and routes them out of context on the
+LFE5U-85F and runs the check, in about 10 s. cdc_good_top carries a level
+through cdc_sync2, words through cdc_async_fifo and codes through
+cdc_handshake, and must exit 0. cdc_bad_top takes a clk_a word straight into
+clk_b flops and resets a clk_b counter from a clk_a flop, and must exit 3
+with both faults reported. The bad case fails as it must. The good case
+exits 3 on the alive levels of its FIFO and handshake (section 7.5), so the
+check is listed as a known miss until those cells are changed.
+
+8. Not Covered
 --------------
 
 The four-state run covers reset and idle traffic only, and no traffic or
