@@ -413,7 +413,10 @@ The up level of every link state (bit 0 of sync_wr_state, sync_rd_state,
 sync_src_state and sync_dst_state) is LINK_UP decoded from two flops. It is
 accepted as glitch-free, because LINK_UP is entered only from LINK_WAIT (01
 to 10, passing 00 or 11, which both decode to 0) and left only to LINK_DOWN,
-which changes one bit.
+which changes one bit. Bit 0 of link_rx status_crossing carries lost_rx |
+overflow_rx and is accepted for the same reason. Both flops only rise while
+rst_rx_n is released, because the framer leaves F_LOST only by reset and
+overflow_rx is sticky, and rst_rx_n clears both, so the OR never pulses.
 
 7.4 Results
 ~~~~~~~~~~~
@@ -433,37 +436,37 @@ delay of each kind against its bound.
      - Reset spread (ns)
      - Exceptions (ns)
    * - 1
-     - 150
-     - 34
+     - 152
+     - 32
      - 3.46 / 8.00
      - 8.88 / 44.4
      - 1.18 / 8.00
      - 5.52 / 44.4
    * - 2
-     - 150
-     - 34
+     - 152
+     - 32
      - 2.82 / 10.0
      - 8.45 / 32.0
      - 0.58 / 8.00
      - 6.71 / 44.4
    * - 3
-     - 150
-     - 34
+     - 152
+     - 32
      - 2.79 / 10.0
      - 8.60 / 44.4
      - 3.09 / 8.00
      - 7.26 / 44.4
    * - 4
-     - 150
-     - 34
+     - 152
+     - 32
      - 2.33 / 8.00
      - 8.73 / 44.4
      - 0.18 / 11.1
      - 5.96 / 44.4
 
-On every seed the 150 crossings are 118 synchronizers (32 of them on a
-decoded up level), 9 held words, 7 FIFO memory reads, 7 reset synchronizers
-and 9 listed exceptions. Every delay is inside its bound. The largest read of
+On every seed the 152 crossings are 120 synchronizers (32 of them on a
+decoded up level and 2 on lost or overflow), 9 held words, 7 FIFO memory
+reads, 7 reset synchronizers and 9 listed exceptions. Every delay is inside its bound. The largest read of
 the link_tx word FIFO into clk_tx is 8.65 ns against 32 ns (seed 4). The
 storage of that FIFO is LUT RAM (word_fifo.memory.*$DPRAM_COMB*, written on
 clk_eng), not flops. The earlier figures of up to 40 ns for these paths came
@@ -476,24 +479,19 @@ arrival reported at the endpoint, which already covers the whole path.
 7.5 Findings
 ~~~~~~~~~~~~
 
-The 34 failures are the same on all four seeds and have two causes.
+The 32 failures are the same on all four seeds and have one cause.
 
 Every cdc_async_fifo and cdc_handshake sends its alive level (state not
 LINK_DOWN) to the other side through cdc_sync2. alive is a LUT of the two
 link-state flops, and the LINK_WAIT to LINK_UP step changes both, so alive can
 fall for the skew between them. An end already in LINK_UP that samples the
-pulse goes to LINK_DOWN and both ends restart, and a word written in the
-first cycles after the writer came up is lost. This accounts for 32 failures,
-one for each direction of the 7 FIFOs and 9 handshakes (meta[1] of
+pulse goes to LINK_DOWN and both ends restart, and a word or request accepted
+in the first cycles after the other end came up can be lost. There is one
+failure for each direction of the 7 FIFOs and 9 handshakes (meta[1] of
 sync_wr_state, sync_rd_state, sync_src_state and sync_dst_state). The routed
 delays are 1.6 to 2.7 ns against 8 to 11.1 ns, so only the structure fails.
 Taking alive from one flop, for example with LINK_UP coded 2'b11 and alive as
 bit 0, would remove the pulse.
-
-link_rx sends lost_rx | overflow_rx from clk_rx to clk_eng on bit 0 of
-status_crossing. The OR of framer.lost and overflow_rx can fall for a moment
-if lost clears in the cycle in which overflow_rx sets. This accounts for one
-failure on each channel (1.3 to 1.6 ns against 8 ns).
 
 7.6 Cases in CI
 ~~~~~~~~~~~~~~~

@@ -168,6 +168,14 @@ GLITCH_FREE = [
                   "through 00 or 11, both of which decode to 0) and leaves it "
                   "only to LINK_DOWN (one bit), so the decode never pulses",
     },
+    {
+        "stage": r"\.u_link_rx\.status_crossing\.meta\[0\]$",
+        "kind": "lost or overflow",
+        "reason": "lost_rx | overflow_rx. Both flops only rise while rst_rx_n "
+                  "is released (F_LOST is left only by reset, overflow_rx is "
+                  "sticky) and rst_rx_n clears both, so the OR only rises or "
+                  "only falls",
+    },
 ]
 
 
