@@ -593,8 +593,9 @@ in the first cycles after the other end came up can be lost. There is one
 failure for each direction of the 7 FIFOs and 9 handshakes (meta[1] of
 sync_wr_state, sync_rd_state, sync_src_state and sync_dst_state). The routed
 delays are 1.6 to 2.7 ns against 8 to 11.1 ns, so only the structure fails.
-Taking alive from one flop, for example with LINK_UP coded 2'b11 and alive as
-bit 0, would remove the pulse.
+The cells now code LINK_UP as 2'b11 and send bit 0 as alive and bit 1 as up,
+so each level is one flop. The whole image has not been routed and checked
+again with that change, and the routes above are of the earlier cells.
 
 7.6 Cases in CI
 ~~~~~~~~~~~~~~~
@@ -605,9 +606,9 @@ LFE5U-85F and runs the check, in about 10 s. cdc_good_top carries a level
 through cdc_sync2, words through cdc_async_fifo and codes through
 cdc_handshake, and must exit 0. cdc_bad_top takes a clk_a word straight into
 clk_b flops and resets a clk_b counter from a clk_a flop, and must exit 3
-with both faults reported. The bad case fails as it must. The good case
-exits 3 on the alive levels of its FIFO and handshake (section 7.5), so the
-check is listed as a known miss until those cells are changed.
+with both faults reported. The bad case fails as it must. Before the change
+of section 7.5 the good case also exited 3, on the alive levels of its FIFO
+and handshake. With the change it exits 0.
 
 8. Not Covered
 --------------

@@ -35,10 +35,12 @@ module cdc_async_fifo #(
 
   typedef logic [ADDR_BITS:0] pointer_t;
 
+  // The alive and up levels sent to the other side are single state bits,
+  // so neither can glitch when both bits change on the way down.
   typedef enum logic [1:0] {
     LINK_DOWN = 2'd0,
     LINK_WAIT = 2'd1,
-    LINK_UP   = 2'd2
+    LINK_UP   = 2'd3
   } link_state_t;
 
   function automatic pointer_t to_gray(input pointer_t value);
@@ -104,8 +106,8 @@ module cdc_async_fifo #(
     end
   end
 
-  assign wr_alive = (wr_state != LINK_DOWN);
-  assign wr_up    = (wr_state == LINK_UP);
+  assign wr_alive = wr_state[0];
+  assign wr_up    = wr_state[1];
 
   // --------------------------------------------------------------------------
   // Write pointer
@@ -201,8 +203,8 @@ module cdc_async_fifo #(
     end
   end
 
-  assign rd_alive = (rd_state != LINK_DOWN);
-  assign rd_up    = (rd_state == LINK_UP);
+  assign rd_alive = rd_state[0];
+  assign rd_up    = rd_state[1];
 
   // --------------------------------------------------------------------------
   // Read pointer

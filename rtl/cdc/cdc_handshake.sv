@@ -27,10 +27,12 @@ module cdc_handshake #(
   localparam int LEVEL_STAGES = 4;
   localparam int SETTLE       = LEVEL_STAGES + 2;
 
+  // The alive and up levels sent to the other side are single state bits,
+  // so neither can glitch when both bits change on the way down.
   typedef enum logic [1:0] {
     LINK_DOWN = 2'd0,
     LINK_WAIT = 2'd1,
-    LINK_UP   = 2'd2
+    LINK_UP   = 2'd3
   } link_state_t;
 
   // Levels that cross between the domains
@@ -84,8 +86,8 @@ module cdc_handshake #(
     end
   end
 
-  assign src_alive = (src_state != LINK_DOWN);
-  assign src_up    = (src_state == LINK_UP);
+  assign src_alive = src_state[0];
+  assign src_up    = src_state[1];
 
   // --------------------------------------------------------------------------
   // Source request
@@ -165,8 +167,8 @@ module cdc_handshake #(
     end
   end
 
-  assign dst_alive = (dst_state != LINK_DOWN);
-  assign dst_up    = (dst_state == LINK_UP);
+  assign dst_alive = dst_state[0];
+  assign dst_up    = dst_state[1];
 
   // --------------------------------------------------------------------------
   // Destination acknowledge
