@@ -214,7 +214,8 @@ the next and always less than one slot plus the synchronizer setup window.
 4.2 Release Margin
 ------------------
 
-RELEASE_DELAY must cover the path from the push to the head register. The
+RELEASE_DELAY must cover the path from the push to the head register. The entry passes a
+next-entry register on the way, so that the release compare starts from flops. The
 scheduler pushes a word at most two engine cycles after its slot starts. The
 release is set for three, so that one more register stage in the scheduler
 needs no change here. The worst case is a push three cycles late with no
@@ -231,10 +232,12 @@ alignment offset.
      - 5
    * - pointer through the four-flop chain, entry visible to the read side
      - 8
-   * - head register
+   * - next-entry register
      - 9
+   * - head register
+     - 10
    * - release with RELEASE_DELAY = 12, margin
-     - 12, margin 3
+     - 12, margin 2
 
 The loopback test records the lead of every entry from the cycle the read
 side first sees it to its release, and a push later than the table allows is

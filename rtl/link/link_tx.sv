@@ -41,6 +41,20 @@ module link_tx
 );
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // The transmit reset comes from one synchronizer for both sides of the
+  // device. It is synchronized again here, so that its long route to the
+  // far side is not on a path into this channel's logic.
+  logic rst_local_n;
+
+  reset_sync local_reset (
+    .clk    (clk_tx),
+    .arst_n (rst_tx_n),
+    .rst_n  (rst_local_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Slot-stamped crossing
   // --------------------------------------------------------------------------
   logic      fifo_full;
@@ -58,7 +72,7 @@ module link_tx
     .wr_full  (fifo_full),
     .wr_level (),
     .rd_clk   (clk_tx),
-    .rd_rst_n (rst_tx_n),
+    .rd_rst_n (rst_local_n),
     .rd_en    (fifo_pop),
     .rd_data  (fifo_head),
     .rd_valid (fifo_valid),
@@ -112,7 +126,7 @@ module link_tx
     .src_data  (sequence_code),
     .src_ready (sequence_ready),
     .dst_clk   (clk_tx),
-    .dst_rst_n (rst_tx_n),
+    .dst_rst_n (rst_local_n),
     .dst_valid (request_valid),
     .dst_data  (request_code)
   );
@@ -141,17 +155,38 @@ module link_tx
   logic      pop;
   logic      load;
   slot_t     release_ahead;   // slot_count - RELEASE_DELAY of the next cycle
-  slot_t     fifo_lead;
+  slot_t     next_lead;
   slot_t     head_lead;
   logic      counting;
 
+  // The next entry is also held in flops, so that neither the crossing
+  // memory read nor its pointer is on the compare path. This costs one more
+  // slot of release margin.
+  logic      next_valid;
+  tx_entry_t next_entry;
+
+  assign fifo_pop = fifo_valid && (!next_valid || load);
+
+  always_ff @(posedge clk_tx or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      next_valid <= 1'b0;
+      next_entry <= '0;
+    end else begin
+      if (fifo_pop)
+        next_entry <= fifo_head;
+      if (fifo_pop)
+        next_valid <= 1'b1;
+      else if (load)
+        next_valid <= 1'b0;
+    end
+  end
+
   assign load      = !head_valid || pop;
-  assign fifo_pop  = fifo_valid && load;
-  assign fifo_lead = fifo_head.stamp - release_ahead;
+  assign next_lead = next_entry.stamp - release_ahead;
   assign head_lead = head.stamp - release_ahead;
 
-  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
+  always_ff @(posedge clk_tx or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       head_valid    <= 1'b0;
       head          <= '0;
       due_flag      <= 1'b0;
@@ -160,11 +195,11 @@ module link_tx
       counting      <= 1'b0;
     end else begin
       if (load) begin
-        head_valid <= fifo_valid;
-        head       <= fifo_head;
+        head_valid <= next_valid;
+        head       <= next_entry;
       end
-      due_flag      <= load ? (fifo_lead == '0) : (head_lead == '0);
-      late_flag     <= load ? fifo_lead[SLOT_BITS-1] : head_lead[SLOT_BITS-1];
+      due_flag      <= load ? (next_lead == '0) : (head_lead == '0);
+      late_flag     <= load ? next_lead[SLOT_BITS-1] : head_lead[SLOT_BITS-1];
       release_ahead <= slot_count + slot_t'(2) - slot_t'(RELEASE_DELAY);
       counting      <= slot_ready;
     end
@@ -202,10 +237,11 @@ module link_tx
   // Words pushed before the queue closed reach this side within a few slots
   // of the request, so the drain waits DRAIN_SLOTS before it trusts an empty
   // queue.
-  assign drained = (drain_count == 5'(DRAIN_SLOTS)) && !fifo_valid && !head_valid && !hold_valid;
+  assign drained = (drain_count == 5'(DRAIN_SLOTS)) && !fifo_valid && !next_valid && !head_valid &&
+                   !hold_valid;
 
-  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
+  always_ff @(posedge clk_tx or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       out_word        <= IDLE_WORD;
       hold_valid      <= 1'b0;
       hold_word       <= '0;
