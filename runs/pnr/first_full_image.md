@@ -85,3 +85,33 @@ cycles after one (Issue Path, section 2.1), so it can be searched from the regis
 
 Clock crossings were listed by scripts/cdc_check.py, whose classification did not yet match the crossing cells
 of rtl/cdc. Its result is given in the Sign-off Runs chapter. Only the worst path of each clock was read.
+
+## Run 2, Free Index From Registered Flags
+
+Commit d921586 searches the in-flight table's free index from its registered valid flags. Seeds 1 and 2 were
+placed and routed with the same command. No placement picture was kept for this run.
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_eng | 90 | 57.5 | 59.6 |
+| clk_tx | 125 | 115.1 | 120.8 |
+| clk_rx, channel A and B | 125 | 192.2, 190.4 | 192.8, 201.2 |
+| clk_sdr | 100 | 117.5 | 112.1 |
+| clk_usb | 60 | 142.9 | 125.1 |
+
+clk_eng rose by a quarter, and its worst path moved into the timing checker. It runs from the predicted window
+(ahead_n) through the tCK step of the next window and the column-group compares into earliest_wr, 17.4 ns with
+11.9 ns of routing on seed 1. That is the path that the out-of-context record of the issue path names.
+
+clk_tx failed on both seeds, on two paths. On seed 1 the transmit reset runs from its synchronizer at (8,51) to
+channel B's link_tx at (113,79) and through one LUT into its crossing logic, 8.40 ns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_clocks.tx_reset.rst_n_TRELLIS_FF_Q.Q
+Info:    routing  5.55  5.94 Net rst_tx_n (8,51) -> (113,79)
+Info:    routing  2.28  8.40 Net g_channel[1].u_link_tx.rst_tx_n_LUT4_D_Z (113,79) -> (67,81)
+```
+
+On seed 2 it runs from the word FIFO's read pointer through its LUT RAM into the stamp compare, 8.28 ns with
+6.18 ns of routing. Commit 3162082 synchronizes the transmit reset again inside each link_tx and holds the next
+entry in flops ahead of the compare, at one slot of release margin (LVDS Link, section 4.2).
