@@ -459,7 +459,7 @@ that its first attempt saw.
    * - 0x01
      - WRITE_OFFSET
      - RW
-     - 16
+     - 61
      - bits 5:0, K in slots. A write below 12 gives 12
    * - 0x02
      - MARGIN_READS

@@ -97,9 +97,24 @@ Time is counted in tCK with TCK_PER_SLOT tCK in every slot. The timing checker r
 for the bank of the current command, how many tCK after the start of the window each
 command kind becomes legal. A command is placed in the first slot of the window in
 which it fits, with the tCK offset that makes it legal, so its spacing to the command it
-waited for is exact. The slot must not hold write data. A WR also needs its nine data
-slots (s + K to s + K + 8) after the last reserved data slot, and a RD or WR needs the
-receive booking to be no more than RX_HORIZON slots ahead.
+waited for is exact. The slot must not hold write data, and a RD or WR needs the
+receive booking to be no more than RX_HORIZON slots ahead. A WR in slot s also needs its
+nine data slots (s + K to s + K + 8) to fit the calendar in one of the following ways.
+
+* The data start one slot after the last reserved data slot, or a multiple of 10 slots
+  later.
+* The WR lies at least 10 slots before the end of the reserved data.
+
+The slot left free after each block of nine then takes the WR of a later write. With K
+one more than a multiple of 10, a stream of row hits places a WR every 10 slots, each
+in the free slot after an earlier write's data. Data placed directly behind the last
+block would instead cover the WR slots of the writes that follow, so a stream of writes
+would stall until the reserved data had passed (two writes in 34 slots at K = 16). A
+WR placed 10 slots or more before the end of the reserved data starts a new stream,
+whose later WRs all fall after that data. The calendar finds the fit of the next window
+in the cycle before, from the reservation end left after that cycle. The reset value of
+K is 61, the largest such value below 64, because after a refresh the ACTs that reopen
+the banks find free slots until the data of the first writes arrive, K slots later.
 
 A decision is committed in the next cycle, where the command word is built, the timing
 checker, calendar and in-flight table are updated and the transmit entry is formed. The
@@ -519,7 +534,7 @@ timing registers are in tCK and their reset values assume 8 tCK per slot.
    * - 0x01
      - WRITE_OFFSET
      - RW
-     - 16
+     - 61
      - K in slots, writes below K_MIN = 12 give 12
    * - 0x02
      - MARGIN_READS
@@ -608,8 +623,9 @@ data the logical order says the device holds.
        random command streams with random register values against a reference model of
        the rules, on both watched banks and the channel results
    * - issue_calendar
-     - data words at every window phase, a write overlapping the previous one, receive
-       booking with spare slots and the horizon, missing replay data, clear
+     - data words at every window phase, the write fit of section 2.3 on both sides of
+       each bound, receive booking with spare slots and the horizon, missing replay
+       data, clear
    * - issue_traffic
      - eight threads, 400 random bursts on few addresses, no rule broken, no record
    * - issue_read_retry

@@ -60,7 +60,7 @@ transmit clock leaves a gap in the slot count and a realignment never moves devi
 time backwards.
 
 A write in slot s reserves slots s + K to s + K + 8 for its data and DBI word, where K
-mirrors the WRITE_OFFSET register (16 by default). Every other slot is a control word.
+mirrors the WRITE_OFFSET register (61 by default). Every other slot is a control word.
 A second reservation of one slot is counted as an overlap. Every command is played to
 the device K + 9 slots after its slot at tCK slot x TCK_PER_SLOT + offset, so the
 spacing of the commands is kept exactly and a write has its data when it plays. Read
@@ -85,7 +85,7 @@ following table.
      - Default
      - Effect
    * - write_offset
-     - 16
+     - 61
      - K in slots
    * - tck_per_slot
      - 8

@@ -88,7 +88,7 @@ package issue_pkg;
 
   localparam sched_cfg_t SCHED_DEFAULT = {
     5'd8,    // tck_per_slot
-    6'd16,   // write_offset
+    6'd61,   // write_offset
     8'd64,   // margin_reads
     8'd24,   // rx_horizon
     1'b1,    // refresh_enable

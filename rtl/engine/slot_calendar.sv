@@ -80,13 +80,11 @@ module slot_calendar
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_t write_lead, data_lead;
+      slot_t data_lead;
 
       window_slot[i] = slot_base + slot_t'(i);
-      write_lead     = window_slot[i] + slot_t'(write_offset) - data_end;
       data_lead      = window_slot[i] - data_end;
       data_slot[i]   = in_head[i] || in_next[i];
-      write_fits[i]  = !write_lead[SLOT_BITS-1];
       after_data[i]  = !data_lead[SLOT_BITS-1];
       rx_fits[i]     = $signed(rx_free - window_slot[i]) <= $signed({8'd0, rx_horizon});
     end
@@ -135,10 +133,65 @@ module slot_calendar
   // Booking
   // --------------------------------------------------------------------------
   slot_t book_start;
+  slot_t floor_slot;
+  slot_t data_end_next;
   logic  spare_due;
 
   assign book_start = book_slot + slot_t'(write_offset);
+  assign floor_slot = slot_base + slot_t'(slot_n);
   assign spare_due  = (margin_reads != 8'd0) && (reads_since_spare + 8'd1 >= margin_reads);
+
+  always_comb begin
+    if (clear)
+      data_end_next = slot_base;
+    else if (book_valid && book_write)
+      data_end_next = book_start + slot_t'(DATA_SLOTS);
+    else if ($signed(data_end - floor_slot) < 0)
+      data_end_next = floor_slot;
+    else
+      data_end_next = data_end;
+  end
+
+  // --------------------------------------------------------------------------
+  // Write fit of the next window
+  // --------------------------------------------------------------------------
+  // A write's data start one slot after the last reserved data slot, or a
+  // whole number of write periods later, so the slot left after each block
+  // takes the WR of a later write. Data packed directly behind the last
+  // block would cover the WR slots of the writes that follow. A WR placed a
+  // period or more before the data end starts a new sequence.
+  localparam int WRITE_PERIOD = DATA_SLOTS + 1;
+  localparam int GRID_STEPS   = 6;   // leads up to 51 slots, enough for K = 63
+
+  function automatic logic write_fit(input slot_t write_lead, input slot_t restart_lead);
+    logic on_grid;
+    on_grid = 1'b0;
+    for (int m = 0; m < GRID_STEPS; m++)
+      if (write_lead == slot_t'(1 + WRITE_PERIOD * m))
+        on_grid = 1'b1;
+    return on_grid || !restart_lead[SLOT_BITS-1];
+  endfunction
+
+  // A booking in this cycle is compared against the slot it books, so K
+  // cancels and its compare runs beside the one against the held end. A
+  // cleared or passed end always fits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_fits <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        slot_t ahead;
+        logic  booked_fit, held_fit;
+
+        ahead      = slot_base + slot_t'(slot_n) + slot_t'(i);
+        booked_fit = write_fit(ahead - book_slot - slot_t'(DATA_SLOTS),
+                               ahead + slot_t'(WRITE_PERIOD - DATA_SLOTS) - slot_t'(write_offset) - book_slot);
+        held_fit   = write_fit(ahead + slot_t'(write_offset) - data_end,
+                               ahead + slot_t'(WRITE_PERIOD) - data_end);
+        write_fits[i] <= clear || ((book_valid && book_write) ? booked_fit : held_fit);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,20 +207,16 @@ module slot_calendar
     end else if (clear) begin
       head              <= '0;
       tail              <= '0;
-      data_end          <= slot_base;
+      data_end          <= data_end_next;
       rx_free           <= slot_base;
       reads_since_spare <= '0;
     end else begin
-      slot_t floor_slot;
       slot_t rx_base;
-
-      floor_slot = slot_base + slot_t'(slot_n);
 
       if (pop_head)
         head <= head + 1'b1;
 
-      if ($signed(data_end - floor_slot) < 0)
-        data_end <= floor_slot;
+      data_end <= data_end_next;
       if ($signed(rx_free - floor_slot) < 0)
         rx_free <= floor_slot;
 
@@ -177,7 +226,6 @@ module slot_calendar
           start_slot[tail_at]  <= book_start;
           start_index[tail_at] <= book_index;
           tail                 <= tail + 1'b1;
-          data_end             <= book_start + slot_t'(DATA_SLOTS);
           rx_free              <= rx_base + slot_t'(WEDC_RX_SLOTS);
         end else if (spare_due) begin
           rx_free           <= rx_base + slot_t'(READ_RX_SLOTS + 1);

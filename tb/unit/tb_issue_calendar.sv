@@ -129,11 +129,23 @@ module tb_issue_calendar;
     return 1'bx;
   endfunction
 
+  task automatic expect_fit(input slot_t probe, input logic fits, input string what);
+    @(negedge clk);
+    while (slot_base != probe && slot_base + 16'd1 != probe)
+      @(negedge clk);
+    if (fits_at(probe) !== fits) begin
+      string seen_as;
+      seen_as = fits ? "not fitting" : "fitting";
+      $display("TEST FAILED: write with %s reported as %s", what, seen_as);
+      errors++;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Cases
   // --------------------------------------------------------------------------
   initial begin
-    slot_t s0, s1, s2, s3, probe;
+    slot_t s0, s1, s2, s3;
     int    booked_slots, stalls;
 
     clear        = 1'b0;
@@ -182,24 +194,22 @@ module tb_issue_calendar;
     foreach (expect_at[s])
       expect_words(s, expect_at[s]);
 
-    // A write whose data would overlap the previous one does not fit
+    // Write fit: data one slot behind the last block or whole write periods
+    // later, or a WR at least a period before the data end
+    write_offset = 6'd41;
     book(1'b1, 20, slot_base + 16'd3, s3);
-    @(negedge clk);
-    probe = s3 + 16'd8;
-    while (slot_base != probe && slot_base + 16'd1 != probe)
-      @(negedge clk);
-    if (fits_at(probe) !== 1'b0) begin
-      $display("TEST FAILED: write 8 slots after another reported as fitting");
-      errors++;
-    end
-    probe = s3 + 16'd9;
-    while (slot_base != probe && slot_base + 16'd1 != probe)
-      @(negedge clk);
-    if (fits_at(probe) !== 1'b1) begin
-      $display("TEST FAILED: write 9 slots after another reported as not fitting");
-      errors++;
-    end
-    repeat (40) @(posedge clk);
+    expect_fit(s3 + 16'd8,  1'b0, "data over the previous block");
+    expect_fit(s3 + 16'd9,  1'b0, "data directly behind the previous block");
+    expect_fit(s3 + 16'd10, 1'b1, "data one slot behind the previous block");
+    expect_fit(s3 + 16'd11, 1'b0, "data two slots behind the previous block");
+    expect_fit(s3 + 16'd20, 1'b1, "data one period later");
+    expect_fit(s3 + 16'd25, 1'b0, "data half a period later");
+    expect_fit(s3 + 16'd30, 1'b1, "data two periods later");
+    expect_fit(s3 + 16'd39, 1'b0, "WR 11 slots before the data end");
+    expect_fit(s3 + 16'd40, 1'b1, "WR 10 slots before the data end");
+    expect_fit(s3 + 16'd43, 1'b1, "WR 7 slots before the data end");
+    write_offset = 6'(K);
+    repeat (60) @(posedge clk);
 
     // Receive booking: reads fill the horizon, then one spare slot per four
     booked_slots = 0;
