@@ -70,6 +70,25 @@ behind the 44 receive slots of the reads) and then 10 slots for the next fitting
 writes waits for the data of the previous group's writes to pass. With RX_HORIZON at 32 or 48 the mix reached
 14.2 M bursts/s. Each refresh pair and the reopening of the eight banks cost about 80 slots in 475.
 
+## Refresh
+
+Each refresh that falls due is placed as two REFab commands 15 slots apart, once every two intervals. The
+scheduler returns to its idle step in the cycle after the REFab, while the timing checker still reports the
+refresh due, because the placement reaches the checker's interval count a cycle later. The banks are therefore
+reopened once in two intervals. A run with the due flag held low in that cycle, in a copy of the scheduler,
+placed one REFab per interval, and the rates then were as follows.
+
+| Test | Two REFab every two intervals | One REFab per interval |
+|---|---|---|
+| write_rate | 10.73 / 10.62 M | 8.87 / 8.83 M |
+| read_rate | 11.20 / 11.19 M | 11.39 / 11.40 M |
+| mix_rate | 13.29 / 13.20 M | 12.08 / 12.14 M |
+
+The write test passes only with the paired refreshes. With one refresh per interval every interval reopens
+eight banks, each ACT placed three engine cycles from its neighbours and taking a slot that a WR would use.
+Runs of the mix with refresh off gave 15.27 M bursts/s at RX_HORIZON 24 and 16.49 M at 32, so the mix misses
+17.28 M even without refresh, by the placement order described above.
+
 ## Timing
 
 slot_calendar alone, `flow/ooc.sh slot_calendar "clk=120"`, seeds 1 and 2. Both versions miss 120 MHz, as
