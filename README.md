@@ -65,7 +65,7 @@ made on. Targets are those of the requirements and are not eased.
 | Timing checker out of context | 120 MHz | not met | 69.7 MHz | runs/ooc/issue.md, 107b33b |
 | Whole image fits the device | within 83,640 logic cells | met, barely | 80,218 TRELLIS_COMB (95.9 %), 38,542 FF, 67 EBR | `check/synth_pack`, 0e71055 |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 45.6 MHz (seed 1), 44.2 to 47.3 on 4 seeds; every other clock met on all 4; hold slack 0.118 ns or more (own check, assumed skew) | runs/pnr/first_full_image.md, 0e71055 |
-| Top-level tests | all pass | not met | 23 of 26 pass; write_verify_rate, write_rate and mix_rate fail on rate | `make test`, 0e71055; rate tests 7a31634 |
+| Top-level tests | all pass | not met | 25 of 26 pass; mix_rate fails on rate | `--only top/`, 44acaf9 (runs/link_rate.md) |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 0e71055 |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator, 295 s | `check/netlist_smoke` in `make test`, runs/signoff/netlist_smoke.md, 0e71055 |
 | Line coverage | 90 % | not met | 70.8 %, from failing tests | doc/signoff.rst, 6900b3e |
@@ -99,14 +99,17 @@ failing the run.
    issue path of a channel about 10,500 LUT4 plus its LUT RAM against 6,000, the check path
    about 5,600 against 4,000, link_rx 1,162 with link_tx 482 and link_ctrl about 525 against
    1,500. The estimates are not targets; the size is recorded as it is.
-5. **Link rates.** top/write_rate reaches 6.9 M bursts/s and top/mix_rate 11.1 M against
-   90 % of the 11.4 M and 19.2 M derived in the specification (commit 7a31634); consecutive
-   writes leave in pairs 9 and 25 slots apart. Reads reach 11.2 M, 98.5 % of the receive link.
-   **Write-then-verify rate.** top/write_verify_rate measures 9.16 M bursts/s against the
-   9.5 M it asks; the scheduler accepts a burst every 9.25 engine cycles and places commands
-   at least 3 cycles apart, so traffic with an ACT per burst reaches about 78 % of the rate the
-   links allow. Read-then-write patterns also wait a round trip per address, because a write
-   waits for older reads of its address (second review, decision 2); that cost is not measured.
+5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M
+   derived in the specification (runs/link_rate.md). Bursts are placed in acceptance order, so
+   the first read after a group of writes waits for their data and the first write after a
+   group of reads waits for the receive horizon. Writes alone reach 10.7 M (write_rate passes,
+   after the calendar fit and the WRITE_OFFSET default of 61), reads 11.2 M and the
+   write-then-verify loop 11.2 M. Read-then-write patterns wait a round trip per address,
+   because a write waits for older reads of its address (second review, decision 2), and that
+   cost is not measured. A due refresh is placed as two REFab 15 slots apart every second
+   interval, because the timing checker counts a refresh a cycle late; the average rate of
+   refreshes is unchanged and the device model flags no rule, but the pairing is not
+   intended.
 6. **Hold** is not analysed by nextpnr-ecp5. scripts/hold_check.py bounds same-clock hold from
    the routed minimum delays, zero logic delay and an assumed 0.30 ns clock-skew allowance
    (the device's skew figure is not in the project's sources). With 0.60 ns it reports three
