@@ -63,8 +63,8 @@ made on. Targets are those of the requirements and are not eased.
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 56.9 MHz (seed 1), 53.1 MHz (seed 2) | runs/ooc/issue.md, 19876c1 |
 | Timing checker out of context | 120 MHz | not met | 69.7 MHz | runs/ooc/issue.md, 107b33b |
-| Whole image fits the device | within 83,640 logic cells | met, barely | 80,218 TRELLIS_COMB (95.9 %), 38,542 FF, 67 EBR | `check/synth_pack`, 0e71055 |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 45.6 MHz (seed 1), 44.2 to 47.3 on 4 seeds; every other clock met on all 4; hold slack 0.118 ns or more (own check, assumed skew) | runs/pnr/first_full_image.md, 0e71055 |
+| Whole image fits the device | within 83,640 logic cells | met, barely | 79,878 TRELLIS_COMB (95.5 %), 38,712 FF, 67 EBR | runs/pnr/whole_image.md, run 3, 3162082 |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.9 MHz (seed 1), 58.6 to 59.0 on 4 seeds; every other clock met on all 4, clk_tx 140.8 to 158.2; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 3, 3162082 |
 | Top-level tests | all pass | not met | 25 of 26 pass; mix_rate fails on rate | `--only top/`, 44acaf9 (runs/link_rate.md) |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 0e71055 |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator, 295 s | `check/netlist_smoke` in `make test`, runs/signoff/netlist_smoke.md, 0e71055 |
@@ -79,22 +79,21 @@ also listed in `tests/known_issues.tsv`, so that `make test` counts them as fail
 failing the run.
 
 1. **Engine clock not met in the whole image.** Placed and routed, clk_eng reaches
-   45.6 MHz on seed 1 and 44.2 to 47.3 MHz on four seeds against 90 MHz
-   (runs/pnr/first_full_image.md, commit 0e71055). Its worst path runs from a thread's
-   request through the scheduler's acceptance into the in-flight table's free-index search,
-   21.9 ns with 16.3 ns of routing. The issue path alone reaches 56.9 MHz against the
-   120 MHz out-of-context target after three routed attempts; its slot decision reads the
-   timing checker's earliest times, chooses a slot and updates the command, open rows and
-   calendar in one cycle, 25 cells deep with three quarters of the delay in routing. Closing
-   it needs the decision split over two cycles with candidate times computed a window
-   ahead, which changes the timing checker's interface (runs/ooc/issue.md).
-2. **clk_tx margin.** clk_tx is met on all four seeds, but with 125.3 to 137.3 MHz against
-   125 MHz, and the placement estimate was 74 to 115 MHz. One clk_tx domain serves both sides
-   of the device (second review, decision 5), and nothing holds the slot counter and framers
-   next to their banks.
+   58.9 MHz on seed 1 and 58.6 to 59.0 MHz on four seeds against 90 MHz
+   (runs/pnr/whole_image.md, run 3, commit 3162082). Its worst paths are the in-flight
+   table's 64-way free-tag search (17.0 ns, 12.8 ns of routing) and the timing checker's
+   path from the predicted window through the column-group compares (17.0 ns). The issue
+   path alone reaches 56.9 MHz against the 120 MHz out-of-context target after three routed
+   attempts; its slot decision reads the timing checker's earliest times, chooses a slot and
+   updates the command, open rows and calendar in one cycle, 25 cells deep with three
+   quarters of the delay in routing (runs/ooc/issue.md).
+2. **clk_tx placement.** clk_tx is met on all four seeds of run 3 with 13 % to 27 % to spare,
+   after the release compare was moved behind a register. One clk_tx domain still serves both
+   sides of the device (second review, decision 5), and nothing holds the slot counter and
+   framers next to their banks, so the margin depends on the placement.
 3. **Timing checker** reaches 69.7 MHz out of context against 120 MHz after its rewrite for
    area (runs/ooc/issue.md, section Timing Checker Area).
-4. **Device nearly full.** 80,218 of 83,640 logic cells (95.9 %) after packing (commit 0e71055). The units
+4. **Device nearly full.** 79,878 of 83,640 logic cells (95.5 %) after packing (commit 3162082). The units
    exceed the requirements' estimates: a pattern thread 1,654 logic cells against 1,400, the
    issue path of a channel about 10,500 LUT4 plus its LUT RAM against 6,000, the check path
    about 5,600 against 4,000, link_rx 1,162 with link_tx 482 and link_ctrl about 525 against
@@ -114,8 +113,12 @@ failing the run.
    the routed minimum delays, zero logic delay and an assumed 0.30 ns clock-skew allowance
    (the device's skew figure is not in the project's sources). With 0.60 ns it reports three
    violations on block RAM address pins of seed 1, so the verdict rests on that assumption.
-   Clock crossings are listed by scripts/cdc_check.py, which on the first routes failed 90 of
-   145 crossings, most of them because its rules did not know the synchronizer cells of rtl/cdc.
+   Clock crossings are listed and bounded by scripts/cdc_check.py from the routed delays
+   (Sign-off Runs, section 7). Its first version misread the synchronizer cells; corrected, it
+   found the alive levels of the crossing cells decoded from two flops, which is fixed, and all
+   120 crossings of run 3 pass. Nine of them (edge clock stops, gearing resets and receive
+   tree resets) pass as listed exceptions with written reasons, and the receive tree reset has
+   no simulation assertion.
 7. **Netlist smoke test scope.** The test on the synthesized netlist brings the image up,
    reads one register through the bridge and watches idle words on both transmit links. The
    engines, the receive path and the SDRAM are not exercised on the netlist, and the

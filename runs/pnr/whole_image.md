@@ -1,6 +1,6 @@
-# Whole Image, First Place and Route
+# Whole Image, Place and Route
 
-The whole image of commit 0e71055 was synthesized with `make synth` (synth_ecp5 -nowidelut, hierarchy
+Each run below was synthesized with `make synth` (synth_ecp5 -nowidelut, hierarchy
 kept) and placed and routed with `make pnr`, which runs flow/pnr.sh for seeds 1 to 4 side by side:
 
 ```
@@ -9,11 +9,15 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/synth/gte_top.json 
 ```
 
 The committed LPF constrains every clock, and no allow-fail or allow-unconstrained option is given. Each seed
-routed to completion in about 23 minutes, and nextpnr exited with 1 because clk_eng misses its target. The
-bitstream packs on every seed. Seed 1 is the committed seed. Its placement is in first_full_image.png (channel
-A blue, channel B red, host and fail log green).
+routes to completion in about 23 minutes, and nextpnr exits with 1 while clk_eng misses its target. The
+bitstream packs on every seed. Seed 1 is the committed seed.
 
-## Utilization
+## Run 1, First Route
+
+Run 1 was made on commit 0e71055. Seed 1's placement is in first_full_image.png (channel A blue, channel B red,
+host and fail log green).
+
+### Utilization
 
 The packed design uses the resources in the following table, the same on every seed.
 
@@ -28,7 +32,7 @@ The packed design uses the resources in the following table, the same on every s
 | EHXPLLL | 4 | 4 | 100 % |
 | CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | 3, 3, 1 | 4, 10, 2 | |
 
-## Clocks
+### Clocks
 
 The routed figures are given in the following table, in MHz.
 
@@ -49,7 +53,7 @@ Info: Max frequency for clock                        '$glbnet$clk_tx': 137.31 MH
 ERROR: Max frequency for clock                       '$glbnet$clk_eng': 45.63 MHz (FAIL at 90.00 MHz)
 ```
 
-## Hold
+### Hold
 
 nextpnr-ecp5 does not check hold. scripts/hold_check.py bounds same-clock hold from the routed minimum delays
 with zero logic delay, a clock-to-out of 0.328 ns and an assumed clock-skew allowance of 0.30 ns. On 95,805
@@ -59,7 +63,7 @@ The worst slacks are on DP16KD address inputs. Run again with a skew allowance o
 on seed 1 with three violations at -0.182 ns, all on block RAM address pins (expected-EDC store, replay buffer
 and a thread's microcode RAM), so its verdict rests on the assumed skew figure.
 
-## Cause
+### Cause
 
 The worst clk_eng path is the same on seeds 1, 2 and 4, and on seed 3 it starts at channel control instead of
 the thread. It runs from a pattern thread's request queue through req_valid into the scheduler's hazard and
@@ -81,7 +85,7 @@ whole image they come from eight threads spread over a quarter of the die. Both 
 index does not have to follow an acceptance in the same cycle, because no burst is accepted in the three
 cycles after one (Issue Path, section 2.1), so it can be searched from the registered valid flags.
 
-## Not Run
+### Not Run
 
 Clock crossings were listed by scripts/cdc_check.py, whose classification did not yet match the crossing cells
 of rtl/cdc. Its result is given in the Sign-off Runs chapter. Only the worst path of each clock was read.
@@ -115,3 +119,25 @@ Info:    routing  2.28  8.40 Net g_channel[1].u_link_tx.rst_tx_n_LUT4_D_Z (113,7
 On seed 2 it runs from the word FIFO's read pointer through its LUT RAM into the stamp compare, 8.28 ns with
 6.18 ns of routing. Commit 3162082 synchronizes the transmit reset again inside each link_tx and holds the next
 entry in flops ahead of the compare, at one slot of release margin (LVDS Link, section 4.2).
+
+## Run 3, Transmit Compare From Flops
+
+Commit 3162082 adds the next-entry register and the local reset synchronizer of each link_tx, and sends the
+crossing cells' alive and up levels from single flops. Seeds 1 to 4 were placed and routed with `make pnr`.
+Seed 1's placement is in run3_placement.png.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 58.9 | 58.9 | 59.0 | 58.6 |
+| clk_tx | 125 | 142.8 | 140.8 | 158.2 | 142.3 |
+| clk_sdr | 100 | 107.2 | 111.5 | 110.4 | 104.0 |
+| clk_usb | 60 | 132.5 | 131.3 | 138.6 | 122.3 |
+| clk_rx, channels A and B | 125 | 187.9, 196.3 | 159.9, 194.2 | 198.8, 183.8 | 185.8, 192.7 |
+
+clk_tx now has 13 % to 27 % to spare on every seed. The packed design has 79,878 TRELLIS_COMB and 38,712
+TRELLIS_FF. The hold check finds no violation on 96,307 endpoints, worst slack 0.118 ns. The crossing check
+passes on every seed with 120 crossings and no failure (Sign-off Runs, section 7).
+
+clk_eng stays below 60 MHz on two paths that the issue path's rework addresses. On seed 1 the free-tag search
+itself is the worst path, from the valid flags through the 64-way priority search into free_index, 17.0 ns
+with 12.8 ns of routing. On seed 3 it is the timing checker's path of run 2 into earliest_rd, 17.0 ns.
