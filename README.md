@@ -65,11 +65,11 @@ made on. Targets are those of the requirements and are not eased.
 | Timing checker out of context | 120 MHz | not met | 69.7 MHz | runs/ooc/issue.md, 107b33b |
 | Whole image fits the device | within 83,640 logic cells | met, barely | 79,878 TRELLIS_COMB (95.5 %), 38,712 FF, 67 EBR | runs/pnr/whole_image.md, run 3, 3162082 |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.9 MHz (seed 1), 58.6 to 59.0 on 4 seeds; every other clock met on all 4, clk_tx 140.8 to 158.2; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 3, 3162082 |
-| Top-level tests | all pass | not met | 25 of 26 pass; mix_rate fails on rate | `--only top/`, 44acaf9 (runs/link_rate.md) |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 0e71055 |
+| Top-level tests | all pass | not met | 25 of 26 pass; mix_rate fails on rate | `make test`, a63fc60: 89 passed, 2 failed, both listed |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, a63fc60 |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator, 295 s | `check/netlist_smoke` in `make test`, runs/signoff/netlist_smoke.md, 0e71055 |
 | Line coverage | 90 % | not met | 70.8 %, from failing tests | doc/signoff.rst, 6900b3e |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 0e71055 |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, a63fc60 |
 
 
 ## Known issues
