@@ -32,7 +32,7 @@ model:
 	$(MAKE) -C model all
 
 coverage:
-	bash flow/coverage.sh
+	bash flow/coverage.sh $(COVERAGE_FOLDERS)
 
 netlist-smoke:
 	bash flow/netlist.sh

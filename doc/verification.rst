@@ -13,7 +13,8 @@ The top-level testbench (tb_top) places gte_top on a simulated board and checks 
 only at its pins. Each channel's link pins connect to an ASIC model, which holds a
 GDDR6 device model with a timing-rule checker. The SDRAM pins connect to an SDR SDRAM
 model and the USB FIFO pins to the host side of an FT232H-class bridge. One 25 MHz
-oscillator drives all three reference clock inputs. The testbench programs the image
+oscillator drives all three reference clock inputs. The engine and SDRAM references can
+be gated off alone, which takes their PLLs out of lock and holds their domains in reset. The testbench programs the image
 only through the bridge byte protocol of the Host and Fail Log chapter, section 2, and
 judges the results against a reference model of the pattern threads.
 
@@ -75,8 +76,9 @@ after it is aligned again (an assumed ASIC behaviour, Specification, section 9).
 
 The return link carries an edge-aligned forwarded clock with UI0 on a rising edge.
 LINK_RX_TRAIN_START and LINK_RX_TRAIN_STOP start and stop the training words, and the
-model finishes a frame before it starts them. The knobs of the model are given in the
-following table.
+model finishes a frame before it starts them. Every transmit word that is neither a
+command nor reserved data is counted by its value, which gives the idle and training
+words seen on the pins. The knobs of the model are given in the following table.
 
 .. list-table:: ASIC model settings
    :header-rows: 1
@@ -115,6 +117,9 @@ following table.
    * - stop_return_clock()
      -
      - the return clock holds its level for the given time, queued frames are lost
+   * - answer_training
+     - 1
+     - 0 ignores LINK_RX_TRAIN_START, so the image's eye training fails
 
 2.2 GDDR6 Device
 ~~~~~~~~~~~~~~~~
@@ -307,6 +312,36 @@ that the SDRAM and bridge models saw no violation.
    * - write_verify_rate
      - eight threads loop W(X), R(X)
      - rate printed, above the 9.5 M bursts/s of a held read (DR-2)
+   * - registers
+     - every register window read after bring-up, written and read back, accesses
+       outside every window, settings and starts written in RUN
+     - reset values, clamps of TCK_PER_SLOT and WRITE_OFFSET, read-only and unmapped
+       addresses, status 0x01 with BUS_TIMEOUTS and BUS_TIMEOUT_ADDRESS, BUS_REQUESTS,
+       ignored writes in RUN, counters of a test and their clears
+   * - control
+     - LED and trigger settings, trigger starts from both inputs and from the register,
+       start with stop, stop in RUN, an abort by a retrain, an MRS, per-bank refresh and
+       a K of 20 slots
+     - LED and trigger pins, one start for an armed edge only, every issued burst
+       checked after a stop, trig_out on the abort and at the next start, the MRS word,
+       REFpb at the device, clean tests
+   * - reference_loss
+     - unknown and no-operation command bytes, SDRAM and engine references stopped
+     - status word counts, log read status 0x03, LOG_STATUS and RESET_STATUS, register
+       status 0x02 also for an access in flight, recovery and a clean test after it
+   * - log_read_reset
+     - 96 hard failures with RETRY_LIMIT 0, then a log read stalled by the host and
+       an SDRAM reference stop during it
+     - record fields, whole records followed by records of zero bytes, received equals
+       taken plus refused plus lost
+   * - idle_word
+     - 20 us of idle links after bring-up
+     - the free transmit slots carry IDLE_WORD 0xC05AA50F (Interface, section 2.4)
+   * - train_failure
+     - the ASIC of channel A does not answer training after a retrain, later the trained
+       taps as an override
+     - TRAIN_FAILURES, channel A in QUIET while B runs clean, recovery without host
+       action, override taps kept, recovery step 10 in STATUS
 
 The latency test takes the stamp of every ACT, RD and WR word from the push port of
 each link_tx, counted when the slot counter runs, and the start of the stamped slot from
@@ -346,8 +381,8 @@ The following cases are not yet covered by a top-level test, for the reasons giv
 * A full log is not reached. The log holds 1,048,576 records, which takes seconds of
   traffic. log_drops checks the accounting with the host not reading, but not refusal.
 * The D_EDC bound is checked only by the RTL's own assertion.
-* Line coverage is not measured, and the smoke test has not been run on the synthesized
-  netlist.
+* The smoke test has not been run on the synthesized netlist. Line coverage is given
+  in the Sign-off Runs chapter, section 4.
 * The write-then-verify rate is measured over a short run only, and the full-length
   rate runs of the release are not part of these tests.
 * The device model takes the write data of a WR when its data slots arrive and plays the

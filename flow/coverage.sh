@@ -3,7 +3,7 @@
 # coverage.sh
 # Line coverage of rtl/ over the Verilator tests
 # ============================================================================
-# usage: flow/coverage.sh [MANIFEST_FOLDER]
+# usage: flow/coverage.sh [MANIFEST_FOLDER ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff/coverage
@@ -11,21 +11,27 @@ jobs=${JOBS:-8}
 rm -rf "$out"
 mkdir -p "$out/obj" "$out/runs"
 
-# The top-level tests once they exist, the unit tests until then
-folder=${1:-tests/top}
-manifests=$(grep -l "^// *sim:.*verilator" "$folder"/*.f 2>/dev/null)
-if [ -z "$manifests" ] && [ $# -eq 0 ]; then
-    folder=tests/unit
-    manifests=$(grep -l "^// *sim:.*verilator" "$folder"/*.f 2>/dev/null)
+# The top-level tests by default. Several folders give the union of their
+# runs, merged line by line.
+folders=("$@")
+if [ ${#folders[@]} -eq 0 ]; then
+    folders=(tests/top)
 fi
+manifests=$(for folder in "${folders[@]}"; do
+    grep -l "^// *sim:.*verilator" "$folder"/*.f 2>/dev/null
+done)
 if [ -z "$manifests" ]; then
-    echo "no Verilator manifests in $folder"
+    echo "no Verilator manifests in ${folders[*]}"
     exit 1
 fi
-echo "$folder" > "$out/folder.txt"
+echo "${folders[*]}" > "$out/folder.txt"
 
 field() {
     sed -n "s#^// *$1: *##p" "$2" | head -1
+}
+
+label() {
+    echo "$(basename "$(dirname "$1")")/$(basename "$1" .f)" | tr / .
 }
 
 sources() {
@@ -40,7 +46,7 @@ build() {
     defines=$(field define "$manifest")
     flags=$(field flags "$manifest")
     key=$( (echo "$top $defines $flags"; sources "$manifest") | sha1sum | cut -c1-12)
-    echo "$key" > "$out/runs/$(basename "$manifest" .f).key"
+    echo "$key" > "$out/runs/$(label "$manifest").key"
     mkdir -p "$out/obj/$key"
     (
         flock 9
@@ -57,7 +63,7 @@ build() {
 run() {
     local manifest=$1
     local name key plusargs limit
-    name=$(basename "$manifest" .f)
+    name=$(label "$manifest")
     key=$(cat "$out/runs/$name.key")
     plusargs=$(field plusargs "$manifest")
     limit=$(field timeout "$manifest")
@@ -67,7 +73,13 @@ run() {
     fi
     timeout "${limit:-600}" "$out/obj/$key/sim" +verilator+rand+reset+2 $plusargs \
         +verilator+coverage+file+"$out/runs/$name.dat" > "$out/runs/$name.txt" 2>&1
-    if [ $? -eq 0 ] && tail -4 "$out/runs/$name.txt" | grep -q "TEST PASSED"; then
+    local code=$?
+
+    # The simulator's closing lines follow the testbench's last line
+    local last
+    last=$(grep -v -e '^- ' -e '\$finish' -e '^\s*$' "$out/runs/$name.txt" | tail -1)
+    if [ $code -eq 0 ] && ! grep -q "TEST FAILED" "$out/runs/$name.txt" \
+        && [[ $last == *"TEST PASSED"* ]]; then
         echo "PASS $name"
     else
         echo "FAIL $name"
@@ -99,5 +111,5 @@ verilator_coverage --write-info "$out/baseline.info" "$out/baseline.dat"
 verilator_coverage --write "$out/merged.dat" "$out"/runs/*.dat
 verilator_coverage --write-info "$out/merged.info" "$out/merged.dat"
 python3 scripts/coverage_report.py --tests "$out/merged.info" \
-    --baseline "$out/baseline.info" --minimum 90 --folder "$folder" \
+    --baseline "$out/baseline.info" --minimum 90 --folder "${folders[*]}" \
     --results "$out/results.txt" --output "$out/report.md"

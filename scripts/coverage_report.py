@@ -56,6 +56,21 @@ def read_results(path):
     return failed
 
 
+def regions(counts):
+    """Returns (first, last, lines) for each run of uncovered lines that no
+    covered line interrupts."""
+    runs = []
+    for number in sorted(counts):
+        if counts[number] > 0:
+            continue
+        if runs and not any(counts[n] > 0 for n in counts if runs[-1][1] < n < number):
+            first, _, size = runs[-1]
+            runs[-1] = (first, number, size + 1)
+        else:
+            runs.append((number, number, 1))
+    return runs
+
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -102,6 +117,17 @@ def main():
         report.append(f"| {name} | {count} | {covered} | {100.0 * covered / count:.1f} |")
     report.append(f"| Total | {total_lines} | {total_hit} | {total:.1f} |")
     report.append("")
+
+    # Uncovered regions, largest first
+    found = [(size, name, first, last) for name in sorted(hits)
+             for first, last, size in regions(hits[name])]
+    if found:
+        report += ["Uncovered regions, largest first", "",
+                   "| File | Lines | Uncovered |", "|---|---|---:|"]
+        for size, name, first, last in sorted(found, key=lambda r: (-r[0], r[1], r[2])):
+            span = f"{first}" if first == last else f"{first}-{last}"
+            report.append(f"| {name} | {span} | {size} |")
+        report.append("")
     if failed:
         report.append("Failed runs: " + ", ".join(failed))
     verdict = total >= args.minimum and not failed

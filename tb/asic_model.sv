@@ -34,6 +34,7 @@ module asic_model #(
   bit  verbose          = 1'b0;
   bit  log_commands     = 1'b1;
   bit  drop_on_stop     = 1'b1;     // a stopped return clock loses queued frames
+  bit  answer_training  = 1'b1;     // send training words on LINK_RX_TRAIN_START
   bit  own_refresh      = 1'b1;     // refresh the device while the transmit link is lost
   int  refresh_tck      = 1900;     // interval of those refreshes
 
@@ -104,6 +105,7 @@ module asic_model #(
   int     bad_words;
   int     idle_words;
   int     train_words;
+  int     control_words [word_t];   // words other than commands and data, by value
   int     reservation_overlaps;
   int     realigns;
   int     tx_train_next;
@@ -262,13 +264,17 @@ module asic_model #(
       end
     end else if (cmd_word_ok(w)) begin
       receive_command(w, slot, arrival);
-    end else if (w == IDLE_WORD) begin
-      idle_words++;
-    end else if (w == TRAIN_WORD_A || w == TRAIN_WORD_B) begin
-      train_words++;
     end else begin
-      bad_words++;
-      if (verbose) $display("%t %s: bad control word %h in slot %0d", $time, NAME, w, slot);
+      if (control_words.exists(w)) control_words[w]++;
+      else                         control_words[w] = 1;
+      if (w == IDLE_WORD) begin
+        idle_words++;
+      end else if (w == TRAIN_WORD_A || w == TRAIN_WORD_B) begin
+        train_words++;
+      end else begin
+        bad_words++;
+        if (verbose) $display("%t %s: bad control word %h in slot %0d", $time, NAME, w, slot);
+      end
     end
 
     play_ready(slot);
@@ -285,7 +291,7 @@ module asic_model #(
 
     if (op == OP_LINK) begin
       case (w[15:12])
-        LINK_RX_TRAIN_START: return_training = 1'b1;
+        LINK_RX_TRAIN_START: return_training = answer_training;
         LINK_RX_TRAIN_STOP:  return_training = 1'b0;
         LINK_TX_TRAIN_NEXT:  tx_train_next++;
         default:             bad_words++;

@@ -41,8 +41,15 @@ module tb_top;
   logic        usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   wire  [7:0]  usb_d;
 
-  // One 25 MHz oscillator feeds every PLL reference.
+  // One 25 MHz oscillator feeds every PLL reference. The engine and SDRAM
+  // references can be stopped alone to take their PLLs out of lock.
   always #20000 ref_clk = !ref_clk;
+
+  logic stop_ref_eng = 1'b0;
+  logic stop_ref_sdr = 1'b0;
+  logic ref_clk_eng, ref_clk_sdr;
+  assign ref_clk_eng = ref_clk && !stop_ref_eng;
+  assign ref_clk_sdr = ref_clk && !stop_ref_sdr;
 
   gte_top #(
     .LANE_MAP_A_TX   (MAP_A_TX),
@@ -52,9 +59,9 @@ module tb_top;
     .LANE_MSB_FIRST  (MSB_FIRST),
     .SDRAM_INIT_WAIT (INIT_WAIT)
   ) dut (
-    .ref_clk_eng (ref_clk),
+    .ref_clk_eng (ref_clk_eng),
     .ref_clk_tx  (ref_clk),
-    .ref_clk_sdr (ref_clk),
+    .ref_clk_sdr (ref_clk_sdr),
     .tx_a_data   (tx_a_data),
     .tx_a_clk    (tx_a_clk),
     .rx_a_data   (rx_a_data),
@@ -938,11 +945,867 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Register map and host protocol
+  // --------------------------------------------------------------------------
+  localparam logic [19:0] REG_VERSION          = 20'h00001;
+  localparam logic [19:0] REG_PLL_LOCK         = 20'h00003;
+  localparam logic [19:0] REG_RESET_STATUS     = 20'h00004;
+  localparam logic [19:0] REG_TRIGGER_CONTROL  = 20'h00006;
+  localparam logic [19:0] REG_LED_CONTROL      = 20'h00007;
+  localparam logic [19:0] REG_TRIGGER_STATUS   = 20'h00008;
+  localparam logic [19:0] REG_CHANNEL_A_STATUS = 20'h00010;
+  localparam logic [19:0] REG_BUS_REQUESTS     = 20'h01000;
+  localparam logic [19:0] REG_BUS_TIMEOUTS     = 20'h01001;
+  localparam logic [19:0] REG_BUS_ADDRESS      = 20'h01002;
+  localparam logic [19:0] REG_LOG_CAPACITY     = 20'h02001;
+  localparam logic [19:0] REG_LOG_COUNT        = 20'h02004;
+
+  localparam int SCHED_TCK_PER_SLOT = 'h200;
+  localparam int SCHED_WRITE_OFFSET = 'h201;
+  localparam int SCHED_MARGIN_READS = 'h202;
+  localparam int SCHED_RX_HORIZON   = 'h203;
+  localparam int SCHED_REFRESH      = 'h204;
+  localparam int SCHED_MRS          = 'h205;
+  localparam int SCHED_TIMING       = 'h210;
+  localparam int SCHED_TREFI        = 'h223;
+  localparam int RETRY_LIMIT        = 'h300;
+  localparam int REPLAY_STATUS      = 'h301;
+  localparam int EDC_DBI            = 'h400;
+  localparam int EDC_CRC_ORDER      = 'h401;
+  localparam int EDC_READ_FRAMES    = 'h402;
+  localparam int EDC_WRITE_FRAMES   = 'h405;
+  localparam int CMP_ENABLE         = 'h500;
+  localparam int CMP_DQ_MASK        = 'h501;
+  localparam int CMP_READ_FRAMES    = 'h502;
+  localparam int CMP_SEQUENCE       = 'h509;
+  localparam int LINK_STATUS        = 'h100;
+  localparam int LINK_CLOCK_WAIT    = 'h102;
+  localparam int LINK_TAPS_LOW      = 'h103;
+  localparam int LINK_TAPS_HIGH     = 'h104;
+  localparam int LINK_OVERRIDE_LOW  = 'h105;
+  localparam int LINK_OVERRIDE_HIGH = 'h106;
+  localparam int LINK_RECOVERIES    = 'h10D;
+
+  localparam int STATE_RUN = 2;
+
+  // Device timing rules at channel + 0x210 after reset, in tCK
+  localparam int TIMING_RESET [19] = '{7, 18, 12, 18, 32, 50, 6, 4, 28, 3, 2, 8, 4, 10, 4, 18, 120, 60, 16};
+
+  task automatic expect_reg(input logic [19:0] address, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    byte unsigned status;
+    reg_read(address, data, status);
+    check(status == 8'h00 && data == value,
+          $sformatf("%s at %h reads %h, %h expected (status %h)", name, address, data, value, status));
+  endtask
+
+  // Writes a value and expects another back, as for a clamped or ignored write
+  task automatic write_expect(input logic [19:0] address, input logic [31:0] value,
+                              input logic [31:0] readback, input string name);
+    write_reg(address, value);
+    expect_reg(address, readback, $sformatf("%s after a write of %h", name, value));
+  endtask
+
+  // Sends raw command bytes and waits for a reply of the given length
+  task automatic raw_command(input byte unsigned command [$], input int count,
+                             output byte unsigned reply [$], output bit ok);
+    usb.send(command);
+    host_reply(count, reply, ok);
+  endtask
+
+  task automatic status_word(output logic [31:0] word);
+    byte unsigned command [$] = '{8'h05};
+    byte unsigned reply [$];
+    bit ok;
+    raw_command(command, 6, reply, ok);
+    check(ok && reply[0] == 8'h85 && reply[1] == 8'h00, "status command answered with 0x85, 0x00");
+    word = ok ? {reply[5], reply[4], reply[3], reply[2]} : 32'hDEAD_DEAD;
+  endtask
+
+  task automatic read_value(input logic [19:0] address, output logic [31:0] value);
+    byte unsigned status;
+    reg_read(address, value, status);
+    check(status == 8'h00, $sformatf("read of %h, status %h", address, status));
+  endtask
+
+  // registers: reset values, access rules and clamps of every window
+  task automatic test_registers();
+    logic [31:0] value, requests_first, requests_last, taps;
+    byte unsigned status;
+    byte unsigned command [$] = '{8'h02, 8'h02, 8'h00, 8'hF0};
+    byte unsigned reply [$];
+    bit          ok, reached;
+    logic [31:0] values [string];
+    int          bursts;
+    bring_up();
+    wait_log_ready();
+
+    // host registers after the reset
+    expect_reg(REG_ID, 32'h4754_4531, "ID");
+    expect_reg(REG_VERSION, 32'h0001_0000, "VERSION");
+    expect_reg(REG_SCRATCH, 32'h0, "SCRATCH");
+    expect_reg(REG_PLL_LOCK, 32'hF, "PLL_LOCK");
+    expect_reg(REG_RESET_STATUS, 32'h0, "RESET_STATUS");
+    expect_reg(REG_RESET_REQUEST, 32'h0, "RESET_REQUEST");
+    expect_reg(REG_TRIGGER_CONTROL, 32'h0, "TRIGGER_CONTROL");
+    expect_reg(REG_LED_CONTROL, 32'h0, "LED_CONTROL");
+    expect_reg(REG_TRIGGER_STATUS, 32'h0, "TRIGGER_STATUS");
+    expect_reg(REG_CHANNEL_A_STATUS, 32'hC, "CHANNEL_A_STATUS, link up and aligned");
+    expect_reg(REG_CHANNEL_A_STATUS + 20'h1, 32'hC, "CHANNEL_B_STATUS, link up and aligned");
+    expect_reg(20'h00009, 32'h0, "unmapped global address");
+    expect_reg(20'h00FFF, 32'h0, "last global address");
+    expect_reg(REG_LOG_STATUS, 32'h3, "LOG_STATUS, running and initialized");
+    expect_reg(REG_LOG_CAPACITY, 32'd1048576, "LOG_CAPACITY");
+    for (int a = 2; a <= 4; a++) expect_reg(20'h02000 + 20'(a), 32'h0, "log index");
+    for (int a = 0; a < 8; a++) expect_reg(REG_LOG_RECEIVED + 20'(a), 32'h0, "log channel counter");
+    expect_reg(20'h02FFF, 32'h0, "unmapped log address");
+
+    // scratch, read-only registers and the ignored upper address bits
+    write_expect(REG_SCRATCH, 32'hA5C3_5A3C, 32'hA5C3_5A3C, "SCRATCH");
+    write_expect(REG_ID, 32'h0, 32'h4754_4531, "ID");
+    write_expect(REG_VERSION, 32'hFFFF_FFFF, 32'h0001_0000, "VERSION");
+    write_expect(REG_LOG_CAPACITY, 32'h0, 32'd1048576, "LOG_CAPACITY");
+    raw_command(command, 6, reply, ok);
+    check(ok && reply[0] == 8'h82 && reply[1] == 8'h00 &&
+          {reply[5], reply[4], reply[3], reply[2]} == 32'hA5C3_5A3C,
+          "upper four address bits are ignored");
+
+    // accesses outside every window
+    read_value(REG_BUS_REQUESTS, requests_first);
+    expect_reg(REG_BUS_TIMEOUTS, 32'h0, "BUS_TIMEOUTS");
+    expect_reg(REG_BUS_ADDRESS, 32'h0, "BUS_TIMEOUT_ADDRESS");
+    reg_read(20'h03000, value, status);
+    check(status == 8'h01 && value == 32'h0, $sformatf("read of 0x03000 ends with %h, data %h", status, value));
+    reg_write(channel_reg(0, 'h600), 32'h1, status);
+    check(status == 8'h01, $sformatf("write of channel A + 0x600 ends with %h", status));
+    reg_read(20'h40000, value, status);
+    check(status == 8'h01 && value == 32'h0, $sformatf("read of 0x40000 ends with %h", status));
+    reg_read(channel_reg(1, 'hC000), value, status);
+    check(status == 8'h01 && value == 32'h0, $sformatf("read past thread 7 of channel B ends with %h", status));
+    expect_reg(REG_BUS_TIMEOUTS, 32'd4, "BUS_TIMEOUTS after four unanswered accesses");
+    expect_reg(REG_BUS_ADDRESS, 32'(channel_reg(1, 'hC000)), "BUS_TIMEOUT_ADDRESS");
+    read_value(REG_BUS_REQUESTS, requests_last);
+    check(requests_last - requests_first == 9, $sformatf("BUS_REQUESTS counts %0d accesses, 9 made", requests_last - requests_first));
+
+    // channel windows after the reset
+    for (int c = 0; c < 2; c++) begin
+      expect_reg(channel_reg(c, CH_STATUS), 32'h11, "channel STATUS, IDLE and link up");
+      expect_reg(channel_reg(c, CH_CONTROL), 32'h0, "CONTROL");
+      expect_reg(channel_reg(c, CH_THREADS), 32'hFF, "THREADS");
+      expect_reg(channel_reg(c, 'h003), 32'd180, "QUIET");
+      expect_reg(channel_reg(c, 'h004), 32'd360, "TIMEOUT");
+      for (int a = CH_ISSUED; a <= CH_LOG_DROPS; a++) expect_reg(channel_reg(c, a), 32'h0, "channel counter");
+      expect_reg(channel_reg(c, 'h005), 32'h0, "unmapped channel address");
+      expect_reg(channel_reg(c, 'h0FF), 32'h0, "last channel control address");
+      expect_reg(channel_reg(c, SCHED_TCK_PER_SLOT), 32'd8, "TCK_PER_SLOT");
+      expect_reg(channel_reg(c, SCHED_WRITE_OFFSET), 32'd16, "WRITE_OFFSET");
+      expect_reg(channel_reg(c, SCHED_MARGIN_READS), 32'd64, "MARGIN_READS");
+      expect_reg(channel_reg(c, SCHED_RX_HORIZON), 32'd24, "RX_HORIZON");
+      expect_reg(channel_reg(c, SCHED_REFRESH), 32'h1, "REFRESH");
+      expect_reg(channel_reg(c, SCHED_MRS), 32'h0, "MRS");
+      for (int r = 0; r < 19; r++)
+        expect_reg(channel_reg(c, SCHED_TIMING + r), 32'(TIMING_RESET[r]), $sformatf("timing rule %0d", r));
+      expect_reg(channel_reg(c, SCHED_TREFI), 32'd1900, "TREFI");
+      expect_reg(channel_reg(c, 'h206), 32'h0, "unmapped scheduler address");
+      expect_reg(channel_reg(c, RETRY_LIMIT), 32'd3, "RETRY_LIMIT");
+      expect_reg(channel_reg(c, REPLAY_STATUS), 32'h0, "replay STATUS");
+      expect_reg(channel_reg(c, 'h3FF), 32'h0, "unmapped replay address");
+      expect_reg(channel_reg(c, EDC_DBI), 32'h3, "DBI");
+      expect_reg(channel_reg(c, EDC_CRC_ORDER), 32'h0702, "CRC_ORDER");
+      for (int a = 'h402; a <= 'h406; a++) expect_reg(channel_reg(c, a), 32'h0, "EDC counter");
+      expect_reg(channel_reg(c, 'h4FF), 32'h0, "unmapped EDC address");
+      expect_reg(channel_reg(c, CMP_ENABLE), 32'h7, "compare ENABLE");
+      expect_reg(channel_reg(c, CMP_DQ_MASK), 32'h0, "DQ_MASK");
+      for (int a = 'h502; a <= 'h509; a++) expect_reg(channel_reg(c, a), 32'h0, "compare counter");
+      expect_reg(channel_reg(c, 'h5FF), 32'h0, "unmapped compare address");
+      read_value(channel_reg(c, LINK_STATUS), value);
+      check(value[5:0] == 6'h3F, $sformatf("link STATUS %h, up, clocked, ready, trained, aligned", value));
+      expect_reg(channel_reg(c, LINK_CONTROL), 32'h1, "link CONTROL");
+      expect_reg(channel_reg(c, LINK_CLOCK_WAIT), 32'd900, "CLOCK_WAIT");
+      expect_reg(channel_reg(c, LINK_OVERRIDE_LOW), 32'h0, "OVERRIDE_LOW");
+      expect_reg(channel_reg(c, LINK_OVERRIDE_HIGH), 32'h0, "OVERRIDE_HIGH");
+      expect_reg(channel_reg(c, 'h108), 32'h0, "HEADER_ERRORS");
+      expect_reg(channel_reg(c, 'h109), 32'h0, "ALIGN_LOSSES");
+      expect_reg(channel_reg(c, 'h10B), 32'h0, "UNDERRUNS");
+      read_value(channel_reg(c, LINK_RECOVERIES), value);
+      check(value >= 1, $sformatf("RECOVERIES %0d after bring-up", value));
+      expect_reg(channel_reg(c, 'h10E), 32'h0, "unmapped link address");
+      for (int t = 0; t < 8; t += 7) begin
+        expect_reg(thread_reg(c, t, 'h001), 32'h0, "thread STATUS");
+        expect_reg(thread_reg(c, t, 'h002), 32'h0, "ENTRY");
+        expect_reg(thread_reg(c, t, 'h003), 32'h0, "MODE");
+        expect_reg(thread_reg(c, t, 'h004), 32'h7FFF_FFFF, "SEED");
+        expect_reg(thread_reg(c, t, 'h005), 32'h0, "FILL");
+        expect_reg(thread_reg(c, t, 'h006), 32'h1FF_FFFF, "WRAP");
+        for (int a = 'h008; a <= 'h015; a++) expect_reg(thread_reg(c, t, a), 32'h0, "thread register");
+        expect_reg(thread_reg(c, t, 'h007), 32'h0, "unmapped thread address");
+      end
+    end
+
+    // settings of channel B, read back and restored
+    write_expect(channel_reg(1, CH_THREADS), 32'h3C, 32'h3C, "THREADS");
+    write_expect(channel_reg(1, 'h003), 32'h1234, 32'h1234, "QUIET");
+    write_expect(channel_reg(1, 'h004), 32'h0, 32'h0, "TIMEOUT");
+    write_expect(channel_reg(1, SCHED_TCK_PER_SLOT), 32'd0, 32'd1, "TCK_PER_SLOT");
+    write_expect(channel_reg(1, SCHED_TCK_PER_SLOT), 32'd17, 32'd16, "TCK_PER_SLOT");
+    write_expect(channel_reg(1, SCHED_TCK_PER_SLOT), 32'd5, 32'd5, "TCK_PER_SLOT");
+    write_expect(channel_reg(1, SCHED_WRITE_OFFSET), 32'd0, 32'd12, "WRITE_OFFSET");
+    write_expect(channel_reg(1, SCHED_WRITE_OFFSET), 32'd11, 32'd12, "WRITE_OFFSET");
+    write_expect(channel_reg(1, SCHED_WRITE_OFFSET), 32'd45, 32'd45, "WRITE_OFFSET");
+    write_expect(channel_reg(1, SCHED_MARGIN_READS), 32'd0, 32'd0, "MARGIN_READS");
+    write_expect(channel_reg(1, SCHED_RX_HORIZON), 32'd40, 32'd40, "RX_HORIZON");
+    for (int r = 0; r < 19; r++)
+      write_expect(channel_reg(1, SCHED_TIMING + r), 32'('h3FF - 3 * r), 32'('h3FF - 3 * r), "timing rule");
+
+    // Settings that stop refresh are put back at once, because the device
+    // model flags a bank left unrefreshed for 17,100 tCK.
+    write_expect(channel_reg(1, SCHED_REFRESH), 32'h2, 32'h2, "REFRESH");
+    write_reg(channel_reg(1, SCHED_REFRESH), 32'h1);
+    write_expect(channel_reg(1, SCHED_TREFI), 32'hFFFF, 32'hFFFF, "TREFI");
+    write_reg(channel_reg(1, SCHED_TREFI), 32'd1900);
+    write_expect(channel_reg(1, RETRY_LIMIT), 32'hF, 32'hF, "RETRY_LIMIT");
+    write_expect(channel_reg(1, EDC_DBI), 32'h0, 32'h0, "DBI");
+    write_expect(channel_reg(1, EDC_CRC_ORDER), 32'h0, 32'h0702, "CRC_ORDER");
+    write_expect(channel_reg(1, CMP_ENABLE), 32'h5, 32'h5, "compare ENABLE");
+    write_expect(channel_reg(1, CMP_DQ_MASK), 32'hFFFF, 32'hFFFF, "DQ_MASK");
+    write_expect(channel_reg(1, LINK_CLOCK_WAIT), 32'h1234, 32'h1234, "CLOCK_WAIT");
+    write_expect(channel_reg(1, LINK_OVERRIDE_LOW), 32'h7F01_4020, 32'h7F01_4020, "OVERRIDE_LOW");
+    write_expect(channel_reg(1, LINK_OVERRIDE_HIGH), 32'h0102_0304, 32'h0102_0304, "OVERRIDE_HIGH");
+    read_value(channel_reg(1, LINK_TAPS_LOW), taps);
+    write_expect(channel_reg(1, LINK_TAPS_LOW), ~taps, taps, "TAPS_LOW");
+    write_expect(thread_reg(1, 3, 'h002), 32'h155, 32'h155, "ENTRY");
+    write_expect(thread_reg(1, 3, 'h003), 32'h1, 32'h1, "MODE");
+    write_expect(thread_reg(1, 3, 'h004), 32'h1234_5678, 32'h1234_5678, "SEED");
+    write_expect(thread_reg(1, 3, 'h005), 32'hDEAD_BEEF, 32'hDEAD_BEEF, "FILL");
+    write_expect(thread_reg(1, 3, 'h006), 32'h0AB_CDEF, 32'h0AB_CDEF, "WRAP");
+    write_expect(thread_reg(1, 3, 'h00E), 32'h1AB_CDEF, 32'h1AB_CDEF, "STRIDE3");
+    write_expect(thread_reg(1, 3, 'h00F), 32'hBEEF, 32'hBEEF, "LAST3");
+    write_expect(thread_reg(1, 3, 'h010), 32'h55, 32'h0, "BURSTS");
+    write_expect(thread_reg(1, 3, 'h400 + 37), 32'h8765_4321, 32'h8765_4321, "microcode word 37");
+    write_expect(thread_reg(1, 3, 'h600 + 511), 32'h0F0F_A5A5, 32'h0F0F_A5A5, "pattern word 511");
+
+    write_reg(channel_reg(1, CH_THREADS), 32'hFF);
+    write_reg(channel_reg(1, 'h003), 32'd180);
+    write_reg(channel_reg(1, 'h004), 32'd360);
+    write_reg(channel_reg(1, SCHED_TCK_PER_SLOT), 32'd8);
+    write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd16);
+    write_reg(channel_reg(1, SCHED_MARGIN_READS), 32'd64);
+    write_reg(channel_reg(1, SCHED_RX_HORIZON), 32'd24);
+    write_reg(channel_reg(1, SCHED_REFRESH), 32'h1);
+    for (int r = 0; r < 19; r++) write_reg(channel_reg(1, SCHED_TIMING + r), 32'(TIMING_RESET[r]));
+    write_reg(channel_reg(1, SCHED_TREFI), 32'd1900);
+    write_reg(channel_reg(1, RETRY_LIMIT), 32'd3);
+    write_reg(channel_reg(1, EDC_DBI), 32'h3);
+    write_reg(channel_reg(1, CMP_ENABLE), 32'h7);
+    write_reg(channel_reg(1, CMP_DQ_MASK), 32'h0);
+    write_reg(channel_reg(1, LINK_CLOCK_WAIT), 32'd900);
+    write_reg(channel_reg(1, LINK_OVERRIDE_LOW), 32'h0);
+    write_reg(channel_reg(1, LINK_OVERRIDE_HIGH), 32'h0);
+
+    // settings written while channel A runs are ignored
+    load_marches(0, 8'h0F, 128);
+    load_all(2'b01, 8'h0F);
+    start_channel(0, 8'h0F);
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[2:0] == 3'(STATE_RUN) && value[3] && value[15:8] != 0,
+          $sformatf("channel A STATUS %h in RUN, busy, threads busy", value));
+    write_expect(channel_reg(0, CH_THREADS), 32'h01, 32'h0F, "THREADS in RUN");
+    write_expect(channel_reg(0, 'h003), 32'd5, 32'd180, "QUIET in RUN");
+    write_expect(channel_reg(0, 'h004), 32'd7, 32'd360, "TIMEOUT in RUN");
+    write_expect(channel_reg(0, SCHED_TCK_PER_SLOT), 32'd4, 32'd8, "TCK_PER_SLOT in RUN");
+    write_expect(channel_reg(0, SCHED_WRITE_OFFSET), 32'd30, 32'd16, "WRITE_OFFSET in RUN");
+    write_expect(channel_reg(0, SCHED_MARGIN_READS), 32'd1, 32'd64, "MARGIN_READS in RUN");
+    write_expect(channel_reg(0, SCHED_RX_HORIZON), 32'd50, 32'd24, "RX_HORIZON in RUN");
+    write_expect(channel_reg(0, SCHED_REFRESH), 32'h0, 32'h1, "REFRESH in RUN");
+    write_expect(channel_reg(0, SCHED_TIMING), 32'd3, 32'd7, "write latency in RUN");
+    write_expect(channel_reg(0, SCHED_TREFI), 32'd100, 32'd1900, "TREFI in RUN");
+    write_expect(channel_reg(0, RETRY_LIMIT), 32'd9, 32'd3, "RETRY_LIMIT in RUN");
+    write_expect(channel_reg(0, SCHED_MRS), 32'h5A53, 32'h0, "MRS in RUN");
+    write_expect(thread_reg(0, 1, 'h002), 32'h55, 32'h0, "ENTRY of a busy thread");
+    expect_reg(thread_reg(0, 1, 'h400), 32'h0, "microcode read of a busy thread");
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[2:0] == 3'(STATE_RUN), $sformatf("channel A STATUS %h still in RUN", value));
+    write_reg(channel_reg(0, CH_CONTROL), 32'h1);
+    wait_state(0, STATE_IDLE, 400, reached);
+    check(reached, "channel A returns to IDLE");
+
+    // counters of the test
+    bursts = expected_bursts(0, 8'h0F);
+    counters(0, values);
+    check(values["issued"] == bursts, $sformatf("ISSUED %0d of %0d", values["issued"], bursts));
+    check(values["reads"] + values["writes"] == values["issued"] && values["reads"] == bursts / 2,
+          $sformatf("READS %0d and WRITES %0d", values["reads"], values["writes"]));
+    check(values["retries"] == 0 && values["hard_fails"] == 0 && values["pass_retry"] == 0 &&
+          values["no_retry"] == 0 && values["aborts"] == 0 && values["log_drops"] == 0,
+          "no retry, failure, abort or drop counted");
+    expect_reg(channel_reg(0, EDC_READ_FRAMES), values["reads"], "EDC READ_FRAMES");
+    expect_reg(channel_reg(0, EDC_WRITE_FRAMES), values["writes"], "EDC WRITE_FRAMES");
+    expect_reg(channel_reg(0, CMP_READ_FRAMES), values["reads"], "compare READ_FRAMES");
+    for (int a = 'h503; a <= 'h509; a++) expect_reg(channel_reg(0, a), 32'h0, "compare fail counter");
+    for (int t = 0; t < 4; t++)
+      expect_reg(thread_reg(0, t, 'h010), 32'(expected[0][t].size()), $sformatf("BURSTS of thread %0d", t));
+    expect_reg(thread_reg(0, 1, 'h002), 32'h0, "ENTRY kept through the test");
+    expect_reg(thread_reg(0, 1, 'h400), threads[0][1].microcode[0], "microcode readable after the test");
+    check_clean(0, 8'h0F);
+
+    // the start written in RUN was not kept
+    #20000000;
+    expect_reg(channel_reg(0, CH_ISSUED), 32'(bursts), "ISSUED unchanged, no second test");
+
+    // counter clears
+    write_reg(channel_reg(0, CH_CONTROL), 32'h8);
+    for (int a = CH_ISSUED; a <= CH_LOG_DROPS; a++) expect_reg(channel_reg(0, a), 32'h0, "cleared channel counter");
+    expect_reg(channel_reg(0, CH_STATUS), 32'h11, "a clear alone does not start");
+    write_expect(channel_reg(0, EDC_READ_FRAMES), 32'h1, 32'h0, "EDC READ_FRAMES");
+    write_expect(channel_reg(0, EDC_WRITE_FRAMES), 32'h1, 32'h0, "EDC WRITE_FRAMES");
+    write_expect(channel_reg(0, CMP_READ_FRAMES), 32'h1, 32'h0, "compare READ_FRAMES");
+    write_expect(channel_reg(0, LINK_RECOVERIES), 32'h1, 32'h0, "RECOVERIES");
+    expect_reg(channel_reg(1, CH_ISSUED), 32'h0, "channel B ran no burst");
+    check(!asic_a.device.command_count.exists("MRS"), "the MRS written in RUN never reaches the device");
+    check_models();
+  endtask
+
+  // control: start, stop, triggers, LEDs, MRS, per-bank refresh and a longer K
+  task automatic test_control();
+    logic [31:0] value;
+    logic [31:0] values [string];
+    bit          reached, led_busy;
+    int          bursts, mrs_before, mrs_found, refpb;
+    bring_up();
+    wait_log_ready();
+
+    // LEDs without and with the override
+    #1000000;
+    check(led[0] == 1'b1 && led[2:1] == 2'b00, $sformatf("LEDs %b: PLLs locked, channels idle", led));
+    write_reg(REG_LED_CONTROL, 32'hF5);
+    #1000000;
+    check(led == 4'b0101, $sformatf("LEDs %b under override 0xF5", led));
+    write_reg(REG_LED_CONTROL, 32'hA0);
+    #1000000;
+    check(led[3] == 1'b0 && led[1] == 1'b0 && led[0] == 1'b1 && led[2] == 1'b0,
+          $sformatf("LEDs %b with LEDs 3 and 1 forced low", led));
+    write_reg(REG_LED_CONTROL, 32'hFF);
+    #1000000;
+    check(led == 4'b1111, $sformatf("LEDs %b under override 0xFF", led));
+    write_reg(REG_LED_CONTROL, 32'h0);
+
+    // trigger outputs from the register and from the inputs
+    write_reg(REG_TRIGGER_CONTROL, 32'h300);
+    #1000000;
+    check(trig_out == 2'b11, $sformatf("trig_out %b from bits 9:8", trig_out));
+    write_reg(REG_TRIGGER_CONTROL, 32'h100);
+    #1000000;
+    check(trig_out == 2'b01, $sformatf("trig_out %b from bit 8 alone", trig_out));
+    write_reg(REG_TRIGGER_CONTROL, 32'h33);
+    trig_in = 2'b10;
+    #1000000;
+    check(trig_out == 2'b10, $sformatf("trig_out %b follows trig_in 10", trig_out));
+    expect_reg(REG_TRIGGER_STATUS, 32'h2, "TRIGGER_STATUS");
+    trig_in = 2'b00;
+    #1000000;
+    check(trig_out == 2'b00, $sformatf("trig_out %b follows trig_in 00", trig_out));
+
+    // trigger start of channel A from trig_in[0]
+    march(0, 0, BG_CHECKER, 4'd4, 14'd40, 16);
+    load_thread(0, 0);
+    bursts = expected_bursts(0, 8'h01);
+    write_reg(channel_reg(0, CH_THREADS), 32'h01);
+    write_reg(REG_TRIGGER_CONTROL, 32'h1_0000);
+    @(posedge dut.clk_eng);
+    trig_in[0] = 1'b1;
+    #30000;
+    trig_in[0] = 1'b0;
+    #2000000;
+    expect_reg(channel_reg(0, CH_STATUS), 32'h11, "a trigger edge without arming is ignored");
+    write_reg(channel_reg(0, CH_CONTROL), 32'h4);
+    expect_reg(channel_reg(0, CH_STATUS), 32'h11, "arming alone does not start");
+    led_busy = 1'b0;
+    @(posedge dut.clk_eng);
+    #1000;
+    trig_in[0] = 1'b1;
+    #30000;
+    trig_in[0] = 1'b0;
+    repeat (40) begin
+      @(posedge dut.clk_eng);
+      if (led[1]) led_busy = 1'b1;
+    end
+    check(led_busy, "a 30 ns trigger pulse starts the armed channel, LED 1 shows it busy");
+    wait_state(0, STATE_IDLE, 200, reached);
+    expect_reg(channel_reg(0, CH_ISSUED), 32'(bursts), "the triggered test issues its bursts");
+
+    // the start consumed the arming
+    @(posedge dut.clk_eng);
+    trig_in[0] = 1'b1;
+    #30000;
+    trig_in[0] = 1'b0;
+    #2000000;
+    expect_reg(channel_reg(0, CH_STATUS), 32'h11, "a second edge after the start is ignored");
+    expect_reg(channel_reg(0, CH_ISSUED), 32'(bursts), "no second test");
+
+    // software trigger source
+    clear_programs();
+    march(0, 0, BG_CHECKER, 4'd4, 14'd41, 16);
+    load_thread(0, 0);
+    write_reg(REG_TRIGGER_CONTROL, 32'h3_0000);
+    write_reg(channel_reg(0, CH_CONTROL), 32'hC);
+    write_reg(REG_TRIGGER_CONTROL, 32'h0103_0000);
+    wait_state(0, STATE_IDLE, 200, reached);
+    expect_reg(channel_reg(0, CH_ISSUED), 32'(bursts), "bit 24 starts the armed channel");
+    check_clean(0, 8'h01);
+    write_reg(REG_TRIGGER_CONTROL, 32'h0);
+
+    // trigger start of channel B from trig_in[1]
+    march(1, 0, BG_PRBS, 4'd6, 14'd44, 16);
+    load_thread(1, 0);
+    write_reg(channel_reg(1, CH_THREADS), 32'h01);
+    write_reg(REG_TRIGGER_CONTROL, 32'h8_0000);
+    write_reg(channel_reg(1, CH_CONTROL), 32'hC);
+    @(posedge dut.clk_eng);
+    trig_in[1] = 1'b1;
+    #30000;
+    trig_in[1] = 1'b0;
+    wait_state(1, STATE_IDLE, 200, reached);
+    check_clean(1, 8'h01);
+    expect_reg(channel_reg(0, CH_ISSUED), 32'(bursts), "channel A did not start on trig_in[1]");
+    write_reg(REG_TRIGGER_CONTROL, 32'h0);
+
+    // start and stop in one write in IDLE: the start is taken
+    clear_programs();
+    march(0, 0, BG_WALK_ONES, 4'd4, 14'd42, 16);
+    load_thread(0, 0);
+    write_reg(channel_reg(0, CH_CONTROL), 32'hB);
+    wait_state(0, STATE_IDLE, 200, reached);
+    check(reached, "channel A back in IDLE");
+    check_clean(0, 8'h01);
+
+    // stop outside RUN is ignored
+    write_reg(channel_reg(0, CH_CONTROL), 32'h2);
+    expect_reg(channel_reg(0, CH_STATUS), 32'h11, "stop in IDLE is ignored");
+
+    // stop in RUN: every burst issued is final when IDLE is reached
+    clear_programs();
+    load_marches(0, 8'h0F, 64);
+    load_all(2'b01, 8'h0F);
+    bursts = expected_bursts(0, 8'h0F);
+    write_reg(channel_reg(0, EDC_READ_FRAMES), 32'h0);
+    write_reg(channel_reg(0, EDC_WRITE_FRAMES), 32'h0);
+    start_channel(0, 8'h0F);
+    #10000000;
+    write_reg(channel_reg(0, CH_CONTROL), 32'h2);
+    wait_state(0, STATE_IDLE, 100, reached);
+    check(reached, "a stopped test returns to IDLE");
+    counters(0, values);
+    check(values["issued"] > 0 && values["issued"] < bursts,
+          $sformatf("stopped after %0d of %0d bursts", values["issued"], bursts));
+    check(values["aborts"] == 0 && values["hard_fails"] == 0 && values["retries"] == 0,
+          "no abort, failure or retry after a stop");
+    expect_reg(channel_reg(0, EDC_READ_FRAMES), values["reads"], "every issued read was checked");
+    expect_reg(channel_reg(0, EDC_WRITE_FRAMES), values["writes"], "every issued write was checked");
+    for (int t = 0; t < 4; t++) begin
+      read_value(thread_reg(0, t, 'h001), value);
+      check(value[0] == 1'b0, $sformatf("thread %0d flushed, STATUS %h", t, value));
+    end
+
+    // abort events on the trigger outputs
+    write_reg(REG_TRIGGER_CONTROL, 32'h21);
+    #1000000;
+    check(trig_out == 2'b00, "trig_out low before an abort");
+    clear_programs();
+    load_marches(0, 8'h0F, 64);
+    load_all(2'b01, 8'h0F);
+    start_channel(0, 8'h0F);
+    #5000000;
+    write_reg(channel_reg(0, LINK_CONTROL), 32'h3);
+    #2000000;
+    check(trig_out == 2'b01, $sformatf("trig_out %b shows the abort of channel A alone", trig_out));
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[5] && value[16 + FLAG_ALIGN], $sformatf("STATUS %h aborted with flag 9", value));
+    read_value(REG_CHANNEL_A_STATUS, value);
+    check(value[1], $sformatf("CHANNEL_A_STATUS %h shows the abort", value));
+    wait_state(0, STATE_IDLE, 300, reached);
+    check(reached, "channel A recovers");
+    expect_reg(channel_reg(0, CH_ABORTS), 32'h1, "ABORTS");
+    clear_programs();
+    march(0, 0, BG_ADDRESS, 4'd4, 14'd43, 8);
+    load_thread(0, 0);
+    start_channel(0, 8'h01);
+    #1000000;
+    check(trig_out == 2'b00, $sformatf("trig_out %b falls at the next start", trig_out));
+    wait_state(0, STATE_IDLE, 200, reached);
+    check_clean(0, 8'h01);
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[5] == 1'b0, $sformatf("aborted bit cleared by the start, STATUS %h", value));
+    write_reg(REG_TRIGGER_CONTROL, 32'h0);
+
+    // a mode register write in IDLE
+    mrs_before = asic_b.device.command_count.exists("MRS") ? asic_b.device.command_count["MRS"] : 0;
+    asic_b.command_log.delete();
+    write_reg(channel_reg(1, SCHED_MRS), 32'h5A53);
+    #5000000;
+    expect_reg(channel_reg(1, SCHED_MRS), 32'h0, "no MRS waiting");
+    check(asic_b.device.command_count.exists("MRS") && asic_b.device.command_count["MRS"] == mrs_before + 1,
+          "one MRS reaches the device");
+    mrs_found = 0;
+    foreach (asic_b.command_log[i])
+      if (cmd_op(asic_b.command_log[i].word) == OP_MRS) begin
+        mrs_found++;
+        check(asic_b.command_log[i].word[19:16] == 4'h3 && asic_b.command_log[i].word[15:4] == 12'h5A5,
+              $sformatf("MRS word %h carries register 3 and value 0x5A5", asic_b.command_log[i].word));
+      end
+    check(mrs_found == 1, $sformatf("%0d MRS words on the link", mrs_found));
+
+    // Per-bank refresh through a test. REFpb goes to one bank per interval,
+    // so TREFI is cut to a sixteenth to keep every bank within 1,900 tCK.
+    write_reg(channel_reg(1, SCHED_TREFI), 32'd118);
+    write_reg(channel_reg(1, SCHED_REFRESH), 32'h3);
+    refpb = asic_b.device.command_count.exists("REFpb") ? asic_b.device.command_count["REFpb"] : 0;
+    clear_programs();
+    load_marches(1, 8'h0F, 32);
+    load_all(2'b10, 8'h0F);
+    run_and_wait(2'b10, 8'h0F, 300);
+    check_clean(1, 8'h0F);
+    check(asic_b.device.command_count.exists("REFpb") && asic_b.device.command_count["REFpb"] > refpb + 4,
+          "per-bank refreshes reach the device");
+    write_reg(channel_reg(1, SCHED_REFRESH), 32'h1);
+    write_reg(channel_reg(1, SCHED_TREFI), 32'd1900);
+
+    // a write data offset of 20 slots
+    write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd20);
+    asic_b.write_offset = 20;
+    clear_programs();
+    load_marches(1, 8'h0F, 16);
+    load_all(2'b10, 8'h0F);
+    run_and_wait(2'b10, 8'h0F, 300);
+    check_clean(1, 8'h0F);
+    write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd16);
+    asic_b.write_offset = 16;
+    check_models();
+  endtask
+
+  // Stops or restarts one reference at a low level, so no clock edge is cut
+  task automatic stop_reference(input string which, input bit stopped);
+    @(negedge ref_clk);
+    if (which == "eng") stop_ref_eng = stopped;
+    else                stop_ref_sdr = stopped;
+  endtask
+
+  // Every read of a faulty column fails hard at once with a retry limit of
+  // 0, which fills the log quickly. Returns the records handed to the log.
+  task automatic fill_log(input int columns, input burst_data_t fault, output logic [31:0] handed);
+    logic [31:0] values [string];
+    logic [31:0] dropped, count;
+    realtime     limit;
+    write_reg(channel_reg(0, RETRY_LIMIT), 32'd0);
+    march(0, 0, BG_CHECKER, 4'd5, 14'd3, columns);
+    load_thread(0, 0);
+    for (int col = 0; col < columns; col++) asic_a.device.add_cell_fault(4'd5, 14'd3, 7'(col), fault);
+    run_and_wait(2'b01, 8'h01, 300);
+    write_reg(channel_reg(0, RETRY_LIMIT), 32'd3);
+    counters(0, values);
+    check(values["hard_fails"] == 2 * columns && values["retries"] == 0,
+          $sformatf("%0d hard failures without retry", values["hard_fails"]));
+    read_value(channel_reg(0, CMP_DROPPED), dropped);
+    limit = $realtime + 200.0e6;
+    do begin
+      #2000000;
+      read_value(REG_LOG_RECEIVED, handed);
+      read_value(REG_LOG_COUNT, count);
+    end while ((count != handed || handed + dropped + values["log_drops"] != values["hard_fails"]) &&
+               $realtime < limit);
+    check(count == handed && handed + dropped + values["log_drops"] == values["hard_fails"],
+          $sformatf("%0d records in the log, %0d handed over, %0d dropped, %0d log drops", count,
+                    handed, dropped, values["log_drops"]));
+  endtask
+
+  // log_read_reset: a log read in progress meets a clk_sdr reset
+  task automatic test_log_read_reset();
+    localparam int COLUMNS = 48;
+    logic [31:0]  count, received, taken, refused, lost;
+    byte unsigned command [$];
+    byte unsigned reply [$];
+    byte unsigned body [$];
+    fail_record_t record;
+    burst_data_t  fault = 256'h3;
+    bit           ok, timed_out, padding_seen;
+    int           granted, whole, padded, torn, other, field_errors, last_sequence;
+    bring_up();
+    wait_log_ready();
+    fill_log(COLUMNS, fault, count);
+
+    usb.host_reading = 1'b0;
+    command = '{8'h03, count[7:0], count[15:8]};
+    usb.send(command);
+    #40000000;
+    stop_reference("sdr", 1'b1);
+    #10000000;
+    stop_reference("sdr", 1'b0);
+    usb.host_reading = 1'b1;
+    host_reply(4, reply, ok);
+    granted = ok ? {reply[3], reply[2]} : 0;
+    check(ok && reply[0] == 8'h83 && reply[1] == 8'h00 && granted == count,
+          $sformatf("log read granted %0d of %0d records before the reset", granted, count));
+
+    // Each record is whole, or all zero bytes once the log has gone down
+    whole = 0;
+    padded = 0;
+    torn = 0;
+    other = 0;
+    field_errors = 0;
+    last_sequence = -1;
+    padding_seen = 1'b0;
+    for (int r = 0; r < granted; r++) begin
+      int   zeros = 0;
+      logic fields;
+      usb.receive(64, body, 400000, timed_out);
+      if (timed_out) begin
+        check(1'b0, $sformatf("record %0d of the interrupted read did not arrive", r));
+        break;
+      end
+      foreach (body[i]) if (body[i] == 8'h00) zeros++;
+      for (int w = 0; w < 16; w++)
+        record[w] = {body[4*w+3], body[4*w+2], body[4*w+1], body[4*w]};
+      if (zeros == 64) begin
+        padded++;
+        padding_seen = 1'b1;
+        continue;
+      end
+      if (record[0][31:24] != REC_MAGIC || padding_seen) begin
+        other++;
+        continue;
+      end
+
+      // fields of a hard failure on its first attempt
+      fields = record[0][23] == 1'b0 && record[0][22:20] == 3'd0 && record[0][19:16] == 4'd1 &&
+               record[0][15:12] == REC_FAIL_HARD && record[0][FLAG_DATA] &&
+               int'(record[2][31:16]) > last_sequence && record[3][31:28] == 4'd5 &&
+               record[3][27:12] == 16'd3 && record[3][11:4] < 8'(COLUMNS) &&
+               record[3][3:0] == 4'(OP_RD) && record[15][8:0] == 9'd0;
+      if (fields) begin
+        // the detail may be absent, but never partly
+        logic detail, none;
+        detail = record[15][31:16] == 16'd2;
+        none   = record[15][31:16] == 16'd0;
+        for (int w = 0; w < 8; w++) begin
+          detail &= record[4 + w] == link_data_word(fault, w);
+          none   &= record[4 + w] == '0;
+        end
+        fields = detail || none;
+      end
+      last_sequence = int'(record[2][31:16]);
+      if (!fields && record[3] == '0 && record[15] == '0) torn++;
+      else if (!fields) field_errors++;
+      else whole++;
+      if (!fields)
+        $display("record %0d: %h %h %h %h data %h %h bits %h", r, record[0], record[1], record[2],
+                 record[3], record[4], record[5], record[15]);
+    end
+    $display("interrupted log read: %0d whole, %0d torn, %0d padded, %0d other", whole, torn, padded, other);
+    check(whole > 0 && padded > 0 && other == 0 && whole + torn + padded == granted,
+          "the interrupted read sends records, then records of zero bytes");
+    check(field_errors == 0, $sformatf("record fields of hard failures, %0d records wrong", field_errors));
+    check(torn == 0, $sformatf("%0d records cut short with the magic of a whole record", torn));
+
+    wait_log_ready();
+    for (int c = 0; c < 2; c++) begin
+      read_value(REG_LOG_RECEIVED + 20'(4 * c), received);
+      read_value(REG_LOG_RECEIVED + 20'(4 * c + 1), refused);
+      read_value(REG_LOG_RECEIVED + 20'(4 * c + 2), taken);
+      read_value(REG_LOG_RECEIVED + 20'(4 * c + 3), lost);
+      check(received == taken + refused + lost && (c == 1 || (received == count && lost > 0)),
+            $sformatf("channel %0d received %0d = taken %0d + refused %0d + lost %0d", c, received,
+                      taken, refused, lost));
+    end
+    expect_reg(REG_LOG_COUNT, 32'h0, "the clk_sdr reset emptied the log");
+    check_models();
+  endtask
+
+  // reference_loss: a PLL that loses its reference holds its domain in reset
+  task automatic test_reference_loss();
+    logic [31:0]  word, value;
+    byte unsigned command [$];
+    byte unsigned reply [$];
+    byte unsigned status;
+    fail_record_t records [$];
+    bit           ok, reached;
+    bring_up();
+    wait_log_ready();
+
+    // status word and unknown codes
+    status_word(word);
+    check(word[1:0] == 2'b11 && word[2] == 1'b0 && word[15:8] == 8'd0 && word[23:16] == 8'd0 &&
+          word[31:24] == 8'h01, $sformatf("status word %h after bring-up", word));
+    command = '{8'h00, 8'h07};
+    raw_command(command, 2, reply, ok);
+    check(ok && reply[0] == 8'hFF && reply[1] == 8'h04, "code 0x07 is answered with 0xFF, 0x04");
+    command = '{8'hC3};
+    raw_command(command, 2, reply, ok);
+    check(ok && reply[0] == 8'hFF && reply[1] == 8'h04, "code 0xC3 is answered with 0xFF, 0x04");
+    command = '{8'h00, 8'h00, 8'h05};
+    raw_command(command, 6, reply, ok);
+    word = {reply[5], reply[4], reply[3], reply[2]};
+    check(ok && reply[0] == 8'h85 && word[15:8] == 8'd2, $sformatf("two unknown codes counted, %h", word));
+    check(usb.from_fpga.size() == 0, "no-operation bytes get no reply");
+
+    // a log read while clk_sdr is in reset
+    stop_reference("sdr", 1'b1);
+    #5000000;
+    status_word(word);
+    check(word[1] == 1'b0 && word[0] == 1'b1, $sformatf("status word %h, log path down", word));
+    log_read(4, records, status);
+    check(status == 8'h03 && records.size() == 0, $sformatf("log read in reset, status %h", status));
+    read_value(REG_LOG_STATUS, value);
+    check(value[0] == 1'b0, $sformatf("LOG_STATUS %h, clk_sdr not running", value));
+    read_value(REG_RESET_STATUS, value);
+    check(value[1] && value[9], $sformatf("RESET_STATUS %h, clk_sdr in reset and seen", value));
+    write_reg(REG_RESET_STATUS, 32'h200);
+    read_value(REG_RESET_STATUS, value);
+    check(value[1] && !value[9], $sformatf("RESET_STATUS %h after the clear", value));
+    stop_reference("sdr", 1'b0);
+    wait_log_ready();
+    read_value(REG_RESET_STATUS, value);
+    check(value[2:0] == 3'b000 && value[10:8] == 3'b000, $sformatf("RESET_STATUS %h after the release", value));
+    log_read(4, records, status);
+    check(status == 8'h00 && records.size() == 0, $sformatf("log read after the release, status %h", status));
+
+    // An access in flight when the engine reference stops. The bridge has read
+    // the last command byte once the part's queue is empty.
+    write_reg(REG_SCRATCH, 32'h1357_9BDF);
+    command = '{8'h02, 8'h00, 8'h30, 8'h00};
+    usb.send(command);
+    wait (usb.to_fpga.size() == 0);
+    stop_reference("eng", 1'b1);
+    host_reply(6, reply, ok);
+    check(ok && reply[0] == 8'h82 && reply[1] == 8'h02 && {reply[5], reply[4], reply[3], reply[2]} == 32'h0,
+          $sformatf("access in flight at the loss of clk_eng ends with status %h", reply[1]));
+
+    // register accesses while clk_eng has no reference
+    #5000000;
+    reg_read(REG_SCRATCH, value, status);
+    check(status == 8'h02 && value == 32'h0, $sformatf("read without clk_eng, status %h, data %h", status, value));
+    reg_write(REG_SCRATCH, 32'h1, status);
+    check(status == 8'h02, $sformatf("write without clk_eng, status %h", status));
+    status_word(word);
+    check(word[0] == 1'b0 && word[1] == 1'b1 && word[23:16] == 8'd3,
+          $sformatf("status word %h, register path down, three replies with 0x02", word));
+    stop_reference("eng", 1'b0);
+    wait_state(0, STATE_IDLE, 300, reached);
+    check(reached, "channel A back in IDLE after the engine reference returns");
+    wait_state(1, STATE_IDLE, 100, reached);
+    check(reached, "channel B back in IDLE");
+    expect_reg(REG_SCRATCH, 32'h0, "SCRATCH cleared by the clk_eng reset");
+    expect_reg(REG_BUS_TIMEOUTS, 32'h0, "BUS_TIMEOUTS restarted");
+    expect_reg(channel_reg(0, CH_ISSUED), 32'h0, "channel counters restarted");
+    status_word(word);
+    check(word[1:0] == 2'b11, $sformatf("status word %h, both paths ready", word));
+
+    // both channels run a clean test afterwards
+    clear_programs();
+    load_marches(0, 8'h03, 8);
+    load_marches(1, 8'h03, 8);
+    load_all(2'b11, 8'h03);
+    run_and_wait(2'b11, 8'h03, 200);
+    check_clean(0, 8'h03);
+    check_clean(1, 8'h03);
+    check_models();
+  endtask
+
+  // idle_word: the transmit link fills every free slot with IDLE_WORD
+  localparam word_t SPEC_IDLE_WORD = 32'hC05A_A50F;
+
+  task automatic test_idle_word();
+    int total, idle;
+    bring_up();
+    #20000000;
+    for (int c = 0; c < 2; c++) begin
+      total = 0;
+      idle  = 0;
+      if (c == 0) begin
+        foreach (asic_a.control_words[w]) begin
+          total += asic_a.control_words[w];
+          if (w == SPEC_IDLE_WORD) idle = asic_a.control_words[w];
+          else if (asic_a.control_words[w] > 100) $display("channel A: word %h in %0d slots", w, asic_a.control_words[w]);
+        end
+      end else begin
+        foreach (asic_b.control_words[w]) begin
+          total += asic_b.control_words[w];
+          if (w == SPEC_IDLE_WORD) idle = asic_b.control_words[w];
+          else if (asic_b.control_words[w] > 100) $display("channel B: word %h in %0d slots", w, asic_b.control_words[w]);
+        end
+      end
+      check(total > 1000 && idle > total / 2,
+            $sformatf("channel %0d: %0d of %0d non-command slots carry IDLE_WORD %h", c, idle, total,
+                      SPEC_IDLE_WORD));
+    end
+  endtask
+
+  // train_failure: a failed eye training, then a recovery and a tap override
+  task automatic test_train_failure();
+    logic [31:0] value, failures, recoveries, taps_low, taps_high;
+    bit          reached;
+    realtime     limit;
+    bring_up();
+    read_value(channel_reg(0, LINK_RECOVERIES), recoveries);
+    read_value(channel_reg(0, LINK_STATUS), value);
+    check(value[19:16] == 4'd10, $sformatf("link STATUS %h shows step 10, UP", value));
+
+    // the ASIC ignores LINK_RX_TRAIN_START, so every training fails
+    asic_a.answer_training = 1'b0;
+    write_reg(channel_reg(0, LINK_CONTROL), 32'h3);
+    limit = $realtime + 150.0e6;
+    do begin
+      #5000000;
+      read_value(channel_reg(0, 'h10C), failures);
+    end while (failures < 2 && $realtime < limit);
+    check(failures >= 2, $sformatf("TRAIN_FAILURES %0d while the ASIC sends no training", failures));
+    read_value(channel_reg(0, LINK_STATUS), value);
+    check(value[0] == 1'b0, $sformatf("link STATUS %h, link down", value));
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[2:0] == 3'd0, $sformatf("channel A STATUS %h in QUIET", value));
+
+    // channel B runs a clean test meanwhile
+    load_marches(1, 8'h03, 8);
+    load_all(2'b10, 8'h03);
+    run_and_wait(2'b10, 8'h03, 200);
+    check_clean(1, 8'h03);
+
+    // training answered again, the link comes up by itself
+    asic_a.answer_training = 1'b1;
+    wait_state(0, STATE_IDLE, 300, reached);
+    check(reached, "channel A reaches IDLE once training is answered");
+    read_value(channel_reg(0, LINK_STATUS), value);
+    check(value[5:0] == 6'h3F, $sformatf("link STATUS %h after the recovery", value));
+    expect_reg(channel_reg(0, LINK_RECOVERIES), recoveries + 1, "RECOVERIES counts the one rise");
+    write_expect(channel_reg(0, 'h10C), 32'h0, 32'h0, "TRAIN_FAILURES");
+
+    // the trained taps as an override replace the sweep at the next training
+    read_value(channel_reg(0, LINK_TAPS_LOW), taps_low);
+    read_value(channel_reg(0, LINK_TAPS_HIGH), taps_high);
+    write_reg(channel_reg(0, LINK_OVERRIDE_LOW), taps_low);
+    write_reg(channel_reg(0, LINK_OVERRIDE_HIGH), taps_high);
+    write_reg(channel_reg(0, LINK_CONTROL), 32'h5);
+    expect_reg(channel_reg(0, LINK_CONTROL), 32'h5, "link CONTROL with the override enabled");
+    write_reg(channel_reg(0, LINK_CONTROL), 32'h7);
+    wait_state(0, STATE_IDLE, 300, reached);
+    check(reached, "channel A reaches IDLE with the override taps");
+    expect_reg(channel_reg(0, LINK_TAPS_LOW), taps_low, "TAPS_LOW after the override");
+    expect_reg(channel_reg(0, LINK_TAPS_HIGH), taps_high, "TAPS_HIGH after the override");
+    write_reg(channel_reg(0, LINK_CONTROL), 32'h1);
+
+    clear_programs();
+    load_marches(0, 8'h03, 8);
+    load_all(2'b01, 8'h03);
+    run_and_wait(2'b01, 8'h03, 200);
+    check_clean(0, 8'h03);
+    expect_reg(channel_reg(1, CH_ABORTS), 32'h0, "channel B never aborted");
+    check_models();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate registers control reference_loss log_read_reset idle_word train_failure";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -1081,6 +1944,42 @@ module tb_top;
   initial if (selected("write_verify_rate")) begin
     #1;
     test_write_verify_rate();
+    finish_test();
+  end
+
+  initial if (selected("registers")) begin
+    #1;
+    test_registers();
+    finish_test();
+  end
+
+  initial if (selected("control")) begin
+    #1;
+    test_control();
+    finish_test();
+  end
+
+  initial if (selected("reference_loss")) begin
+    #1;
+    test_reference_loss();
+    finish_test();
+  end
+
+  initial if (selected("log_read_reset")) begin
+    #1;
+    test_log_read_reset();
+    finish_test();
+  end
+
+  initial if (selected("train_failure")) begin
+    #1;
+    test_train_failure();
+    finish_test();
+  end
+
+  initial if (selected("idle_word")) begin
+    #1;
+    test_idle_word();
     finish_test();
   end
 
