@@ -342,6 +342,11 @@ that the SDRAM and bridge models saw no violation.
        taps as an override
      - TRAIN_FAILURES, channel A in QUIET while B runs clean, recovery without host
        action, override taps kept, recovery step 10 in STATUS
+   * - compare_settings
+     - one failing DQ with DQ_MASK set on it or on another DQ, the data compare off,
+       then read and write DBI off in the image and the device
+     - no failure when masked or disabled, DATA_FAILS and READ_EXPECT_ERRORS, the
+       record's address, DQ and bit count, a clean test without DBI
 
 The latency test takes the stamp of every ACT, RD and WR word from the push port of
 each link_tx, counted when the slot counter runs, and the start of the stamped slot from

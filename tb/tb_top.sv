@@ -1800,12 +1800,80 @@ module tb_top;
     check_models();
   endtask
 
+  // compare_settings: DQ_MASK, the compare enables and DBI turned off
+  task automatic mask_case(input logic [31:0] enable, input logic [31:0] mask, input burst_data_t fault,
+                           input int row, output logic [31:0] values [string]);
+    clear_programs();
+    march(0, 0, BG_CHECKER, 4'd7, 14'(row), 8);
+    load_thread(0, 0);
+    asic_a.device.add_cell_fault(4'd7, 14'(row), 7'd3, fault);
+    write_reg(channel_reg(0, CMP_ENABLE), enable);
+    write_reg(channel_reg(0, CMP_DQ_MASK), mask);
+    for (int a = 'h402; a <= 'h406; a++) write_reg(channel_reg(0, a), 32'h0);
+    for (int a = 'h502; a <= 'h507; a++) write_reg(channel_reg(0, a), 32'h0);
+    run_and_wait(2'b01, 8'h01, 200);
+    counters(0, values);
+  endtask
+
+  task automatic test_compare_settings();
+    logic [31:0]  values [string];
+    logic [31:0]  value;
+    burst_data_t  fault = 256'h1;
+    fail_record_t record;
+    bring_up();
+    wait_log_ready();
+
+    // DQ0 fails at UI0 of column 3, read twice by the march. DBI compare is
+    // off, so a DBI bit that the fault flips does not fail the burst.
+    mask_case(32'h5, 32'h0001, fault, 60, values);
+    check(values["hard_fails"] == 0 && values["retries"] == 0, "DQ0 masked, no failure");
+    expect_reg(channel_reg(0, 'h503), 32'h0, "DATA_FAILS with DQ0 masked");
+    read_value(channel_reg(0, 'h404), value);
+    check(value == 2, $sformatf("READ_EXPECT_ERRORS %0d, the two reads of column 3", value));
+
+    mask_case(32'h4, 32'h0000, fault, 61, values);
+    check(values["hard_fails"] == 0, "data compare off, no failure");
+    expect_reg(channel_reg(0, 'h503), 32'h0, "DATA_FAILS with the data compare off");
+
+    mask_case(32'h5, 32'h0002, fault, 62, values);
+    check(values["hard_fails"] == 2, $sformatf("DQ1 masked, %0d hard failures on DQ0", values["hard_fails"]));
+    expect_reg(channel_reg(0, 'h503), 32'd8, "DATA_FAILS, four attempts of two reads");
+    expect_reg(channel_reg(0, 'h403), 32'h0, "READ_EDC_ERRORS, the device sends a matching EDC");
+    wait_log_ready();
+    drain_log();
+    check(count_records(0, REC_FAIL_HARD) == 2, "two REC_FAIL_HARD records");
+    foreach (log_records[0][i]) begin
+      record = log_records[0][i];
+      check(record[0][FLAG_DATA] && !record[0][FLAG_DBI] && !record[0][FLAG_EDC] &&
+            record[3][31:28] == 4'd7 && record[3][27:12] == 16'd62 && record[3][11:4] == 8'd3 &&
+            record[3][3:0] == 4'(OP_RD) && record[4] == 32'h1 && record[15][31:16] == 16'd1,
+            $sformatf("record %h %h %h names column 3, DQ0 and one failing bit", record[0], record[3],
+                      record[4]));
+    end
+    write_reg(channel_reg(0, CMP_ENABLE), 32'h7);
+    write_reg(channel_reg(0, CMP_DQ_MASK), 32'h0);
+
+    // DBI off in the image and in the device
+    write_reg(channel_reg(0, EDC_DBI), 32'h0);
+    asic_a.device.dbi_write = 1'b0;
+    asic_a.device.dbi_read  = 1'b0;
+    clear_programs();
+    load_marches(0, 8'h0F, 16);
+    load_all(2'b01, 8'h0F);
+    run_and_wait(2'b01, 8'h0F, 200);
+    check_clean(0, 8'h0F);
+    write_reg(channel_reg(0, EDC_DBI), 32'h3);
+    asic_a.device.dbi_write = 1'b1;
+    asic_a.device.dbi_read  = 1'b1;
+    check_models();
+  endtask
+
   // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate registers control reference_loss log_read_reset idle_word train_failure";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -1974,6 +2042,12 @@ module tb_top;
   initial if (selected("train_failure")) begin
     #1;
     test_train_failure();
+    finish_test();
+  end
+
+  initial if (selected("compare_settings")) begin
+    #1;
+    test_compare_settings();
     finish_test();
   end
 
