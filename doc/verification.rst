@@ -347,6 +347,12 @@ that the SDRAM and bridge models saw no violation.
        then read and write DBI off in the image and the device
      - no failure when masked or disabled, DATA_FAILS and READ_EXPECT_ERRORS, the
        record's address, DQ and bit count, a clean test without DBI
+   * - loops
+     - LOOP on both counters, a two-level NEXT nest, JUMP, PTR set and add with the
+       PATTERN and PATTERN_COLUMN backgrounds, a descending read-back, a background code
+       of 12 and opcode 0x9
+     - issued counts and device contents against the reference model, BURSTS, done
+       and fault, POINTER and ORIGIN at the end
 
 The latency test takes the stamp of every ACT, RD and WR word from the push port of
 each link_tx, counted when the slot counter runs, and the start of the stamped slot from

@@ -1868,12 +1868,88 @@ module tb_top;
     check_models();
   endtask
 
+  // loops: LOOP, NEXT, JUMP and PTR with the pattern backgrounds, and faults
+  task automatic test_loops();
+    thread_model t;
+    logic [31:0] value;
+    bit          reached;
+    bring_up();
+
+    // thread 0 writes two rows of four columns three times, then reads them
+    t = threads[0][0];
+    t.microcode[0] = op_addr(1'b0, pack_address(4'd8, 14'd5, 7'd0));
+    t.microcode[1] = op_burst(1'b1, BG_PATTERN_COLUMN, 1'b0, 1'b1, 9'd1);
+    t.microcode[2] = op_loop(1'b0, 16'd2, 9'd0);
+    t.microcode[3] = op_addr(1'b0, pack_address(4'd8, 14'd5, 7'd0));
+    t.microcode[4] = op_burst(1'b0, BG_PATTERN_COLUMN, 1'b0, 1'b1, 9'd4);
+    t.microcode[5] = op_end();
+    t.stride[0] = 25'd1;
+    t.last[0]   = 16'd3;
+    t.stride[1] = 25'(1 << 7);
+    t.last[1]   = 16'd1;
+    uses_pattern[0][0] = 1'b1;
+    foreach (t.pattern[i]) t.pattern[i] = 32'(i) * 32'h9E37_79B1 ^ 32'h0F0F_3C3C;
+
+    // Thread 1 writes six columns with the pointer stepping by 8, twice over,
+    // jumps over a burst and reads them back descending with the pointer
+    // stepping back by 8 (add 504 modulo 512).
+    t = threads[0][1];
+    t.microcode[0]  = op_addr(1'b0, pack_address(4'd9, 14'd7, 7'd0));
+    t.microcode[1]  = op_ptr(1'b0, 9'd3);
+    t.microcode[2]  = op_burst(1'b1, BG_PATTERN, 1'b1, 1'b0, 9'd0);
+    t.microcode[3]  = op_ptr(1'b1, 9'd8);
+    t.microcode[4]  = op_next(9'd2);
+    t.microcode[5]  = op_loop(1'b1, 16'd1, 9'd0);
+    t.microcode[6]  = op_jump(9'd8);
+    t.microcode[7]  = op_burst(1'b1, BG_SOLID, 1'b0, 1'b0, 9'd0);
+    t.microcode[8]  = op_addr(1'b1, pack_address(4'd9, 14'd7, 7'd5));
+    t.microcode[9]  = op_ptr(1'b0, 9'd43);
+    t.microcode[10] = op_burst(1'b0, BG_PATTERN, 1'b1, 1'b0, 9'd0);
+    t.microcode[11] = op_ptr(1'b1, 9'd504);
+    t.microcode[12] = op_next(9'd10);
+    t.microcode[13] = op_end();
+    t.stride[0] = 25'd1;
+    t.last[0]   = 16'd5;
+    uses_pattern[0][1] = 1'b1;
+    foreach (t.pattern[i]) t.pattern[i] = 32'(i) * 32'h85EB_CA6B ^ 32'hA5A5_0001;
+
+    // threads 2 and 3 fault on a background code of 12 and on opcode 0x9
+    t = threads[0][2];
+    t.microcode[0] = op_addr(1'b0, pack_address(4'd10, 14'd9, 7'd0));
+    t.microcode[1] = op_burst(1'b1, BG_CHECKER, 1'b0, 1'b0, 9'd0);
+    t.microcode[2] = {4'h1, 1'b0, 1'b1, 1'b0, 4'd12, 12'h000, 9'd0};
+    t.microcode[3] = op_burst(1'b1, BG_CHECKER, 1'b1, 1'b0, 9'd0);
+    t.microcode[4] = op_end();
+    t = threads[0][3];
+    t.microcode[0] = op_addr(1'b0, pack_address(4'd11, 14'd9, 7'd0));
+    t.microcode[1] = 32'h9000_0000;
+    t.microcode[2] = op_burst(1'b1, BG_CHECKER, 1'b0, 1'b0, 9'd0);
+    t.microcode[3] = op_end();
+
+    load_all(2'b01, 8'h0F);
+    check(expected[0][0].size() == 32 && expected[0][1].size() == 18 && expected[0][2].size() == 1 &&
+          expected[0][3].size() == 0 && threads[0][2].fault && threads[0][3].fault,
+          $sformatf("reference bursts %0d, %0d, %0d, %0d", expected[0][0].size(), expected[0][1].size(),
+                    expected[0][2].size(), expected[0][3].size()));
+    run_and_wait(2'b01, 8'h0F, 300);
+    check_clean(0, 8'h0F);
+    for (int n = 0; n < 4; n++) begin
+      read_value(thread_reg(0, n, 'h001), value);
+      check(value[0] == 1'b0 && value[1] && value[2] == (n >= 2),
+            $sformatf("thread %0d STATUS %h, done%s", n, value, n >= 2 ? " with a fault" : ""));
+      expect_reg(thread_reg(0, n, 'h010), 32'(expected[0][n].size()), $sformatf("BURSTS of thread %0d", n));
+    end
+    expect_reg(thread_reg(0, 1, 'h015), 32'd507, "POINTER of thread 1 at the end, 3 less 8");
+    expect_reg(thread_reg(0, 1, 'h014), {1'b1, 6'd0, pack_address(4'd9, 14'd7, 7'd5)}, "ORIGIN of thread 1");
+    check_models();
+  endtask
+
   // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -2048,6 +2124,12 @@ module tb_top;
   initial if (selected("compare_settings")) begin
     #1;
     test_compare_settings();
+    finish_test();
+  end
+
+  initial if (selected("loops")) begin
+    #1;
+    test_loops();
     finish_test();
   end
 
