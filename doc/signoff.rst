@@ -234,18 +234,81 @@ yet run the netlist.
 
 make coverage builds every Verilator manifest of tests/top with
 --coverage-line, runs it, merges the results with verilator_coverage and
-reports each file of rtl/ and the total. A file or line that no test
-compiles still counts, because the list of coverable lines comes from a build
-of gte_top itself. The tests of tests/unit are used instead when tests/top has
-no Verilator manifest, or when the folder is given as the argument. The run
+reports each file of rtl/, the total and the uncovered regions, largest first.
+A file or line that no test compiles still counts, because the list of
+coverable lines comes from a build of gte_top itself. Manifest folders given in
+COVERAGE_FOLDERS, or as arguments of flow/coverage.sh, replace tests/top, and
+several folders give the union of their runs. A run passes when its last
+testbench line is TEST PASSED, as in scripts/run_tests.py. The coverage run
 fails (exit 3) below 90 % or when a test fails, and exit 1 means that it could
-not run.
+not run. The report is written to build/signoff/coverage/report.md.
 
-On this tree the top-level tests exist but every one of the 21 fails, so the
-figure is not sign-off evidence. It is 70.8 % of 4,523 lines, with
-link_rx_frame.sv at 32.8 %, thread_address.sv at 34.3 % and retry_control.sv
-at 44.1 % lowest. The run took 16.5 minutes with six jobs. A run over the unit
-tests was not made.
+The figures of commit e1d15ee are given in the following table. Both runs
+used three jobs on a shared machine.
+
+.. list-table:: Line coverage of rtl/, 4,134 coverable lines
+   :header-rows: 1
+
+   * - Command
+     - Covered
+     - Percent
+     - Failed runs
+     - Time
+   * - make coverage
+     - 4,007
+     - 96.9
+     - idle_word, log_read_reset, write_verify_rate
+     - 13 min
+   * - make coverage COVERAGE_FOLDERS="tests/top tests/unit"
+     - 4,031
+     - 97.5
+     - the same and unit/host_log
+     - 16 min
+
+Both totals are above the 90 % target, but both runs exit 3 because three
+top-level tests fail. They are the known misses of tests/known_issues.tsv.
+unit/host_log passes under scripts/run_tests.py and fails only in the coverage
+build, where its bridge model reports a control setup time of 3.83 ns at the
+first clock edge (8.3 ns). That build starts from other random initial values
+than the build of scripts/run_tests.py. The cause has not been traced further.
+
+Before the eight top-level tests from registers to loops of the Verification
+chapter, section 4, were added, the same runs on commit 0e71055 gave 92.0 %
+(3,804 lines) for tests/top and 95.6 % (3,953 lines) with tests/unit. The
+tests/top figure of that commit is the merge of the tests/top runs of the
+union run.
+
+The lines that the union leaves uncovered fall in the groups of the following
+table.
+
+.. list-table:: Uncovered lines with tests/top and tests/unit
+   :header-rows: 1
+
+   * - Group
+     - Lines
+     - Files
+   * - Constant functions, which Verilator evaluates while it elaborates
+     - 55
+     - crc8_lane.sv, channel_ctrl.sv (timing_reset), link_rx_train.sv
+       (nibble_ui), issue_path.sv and slot_timer.sv (slots_in_cycle)
+   * - Default branches of case statements that name every state
+     - 20
+     - host_bridge.sv, reg_master.sv, sdram_ctrl.sv, channel_ctrl.sv,
+       issue_scheduler.sv, thread_sequencer.sv, global_regs.sv, link_ctrl.sv,
+       link_rx.sv, link_rx_frame.sv, link_rx_train.sv, link_tx.sv
+   * - Error paths that no test reaches
+     - 21
+     - link_ctrl.sv (synchronization timeout, 4,096 cycles without a clock, the
+       clears of HEADER_ERRORS to UNDERRUNS), host_bridge.sv 520-523 (the log
+       going down while a grant is awaited), retry_control.sv 329-330 (a full
+       record queue), link_rx.sv 331 (a receive FIFO overflow),
+       link_rx_train.sv 550-551 (an offset that is not one-hot),
+       inflight_table.sv 389 (a younger write to the address of a read in
+       flight, which the write hold prevents)
+   * - Other branches
+     - 7
+     - timing_checker.sv 90, 92, 98 and 525, cdc_async_fifo.sv 86-87,
+       pattern_thread.sv 441
 
 5. Planted Faults
 -----------------

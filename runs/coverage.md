@@ -1,0 +1,43 @@
+# Line coverage after the register, control and error tests
+
+The last coverage figure, 70.8 % of 4,523 lines, was taken while every top-level test
+failed. It was measured again on commit 0e71055, once the top-level tests passed, with
+flow/coverage.sh already taking several folders, and
+then on commit e1d15ee, which adds eight top-level tests written from the Interface,
+Host and Fail Log, LVDS Link, Check Path and Pattern Thread chapters. Both measurements
+ran `JOBS=3 make coverage` and `JOBS=3 make coverage COVERAGE_FOLDERS="tests/top tests/unit"`.
+
+| Tests | 0e71055 | e1d15ee |
+|---|---|---|
+| tests/top | 3,804 of 4,134, 92.0 % | 4,007 of 4,134, 96.9 % |
+| tests/top and tests/unit | 3,953 of 4,134, 95.6 % | 4,031 of 4,134, 97.5 % |
+
+The tests/top figure of 0e71055 is the merge of the tests/top runs of its union run.
+The largest regions closed by the new tests were the scheduler and replay register
+writes and reads of channel_ctrl.sv, the engine-down and log-down replies of
+host_bridge.sv, the trigger and LED sources of global_regs.sv, the MRS and per-bank
+refresh steps of issue_scheduler.sv and the NEXT, LOOP and JUMP steps of
+thread_sequencer.sv.
+
+```
+| rtl/engine/channel_ctrl.sv | 220 | 198 | 90.0 |
+| rtl/host/host_bridge.sv | 237 | 229 | 96.6 |
+| rtl/engine/thread_sequencer.sv | 84 | 81 | 96.4 |
+| Total | 4134 | 4007 | 96.9 |
+Failed runs: top.idle_word, top.log_read_reset, top.write_verify_rate
+Total 96.9 % against 90 %: not met
+```
+
+Both runs exit 3 although the totals pass, because three top-level tests fail. The
+rate miss of write_verify_rate was known. idle_word and log_read_reset are new tests
+that fail on the design. The free transmit slots carry 0xC139E7B2 where the Interface
+chapter, section 2.4, gives IDLE_WORD as 0xC05AA50F. A clk_sdr reset during a stalled
+log read sends the record in progress as three words and thirteen zero words, with the
+record magic in place. unit/host_log fails in the coverage build alone, on a control
+setup time of 3.83 ns at the bridge model's first clock edge.
+
+The coverage script judged a run by the last four lines of its log, which hold
+Verilator's closing report, so every top-level run counted as failed. It now takes the
+last testbench line as scripts/run_tests.py does. Of the 103 lines still uncovered, 55
+sit in constant functions that Verilator evaluates while it elaborates and 20 in default
+branches that no state reaches. Branch and toggle coverage were not measured.
