@@ -200,7 +200,8 @@ The ops are given in the following table.
        0x3 LINK_TX_TRAIN_NEXT
 
 The tag of a RD or WR is the wire tag, the generation bit in bit 15 and the 6-bit tag
-index in bits 14 to 9. A replay carries the tag of its burst. IDLE_WORD is 0xC05AA50F.
+index in bits 14 to 9. A replay carries the tag of its burst. IDLE_WORD is 0xC139E7B2. None of its nibbles equals one of its own rotations, which
+the alignment-loss rule of the LVDS Link chapter, section 6, relies on.
 Transmit training sends TRAIN_WORD_A (0x88888888) and TRAIN_WORD_B (0xEEEEEEEE)
 alternately for 256 slots, starting with A, and then a LINK_TX_TRAIN_NEXT command.
 

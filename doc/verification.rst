@@ -352,7 +352,7 @@ commands. The 10 % allowance covers refresh and the two ends of the run.
        taken plus refused plus lost
    * - idle_word
      - 20 us of idle links after bring-up
-     - the free transmit slots carry IDLE_WORD 0xC05AA50F (Interface, section 2.4)
+     - the free transmit slots carry IDLE_WORD 0xC139E7B2 (Interface, section 2.4)
    * - train_failure
      - the ASIC of channel A does not answer training after a retrain, later the trained
        taps as an override

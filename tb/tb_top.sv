@@ -1033,6 +1033,10 @@ module tb_top;
       link_use(c, kind, derived, rate);
       check(rate >= 0.9 * derived, $sformatf("channel %0d %s rate within 10 %% of the derived rate", c, kind));
     end
+    check_models();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register map and host protocol
   // --------------------------------------------------------------------------
   localparam logic [19:0] REG_VERSION          = 20'h00001;
@@ -1186,7 +1190,7 @@ module tb_top;
       expect_reg(channel_reg(c, 'h005), 32'h0, "unmapped channel address");
       expect_reg(channel_reg(c, 'h0FF), 32'h0, "last channel control address");
       expect_reg(channel_reg(c, SCHED_TCK_PER_SLOT), 32'd8, "TCK_PER_SLOT");
-      expect_reg(channel_reg(c, SCHED_WRITE_OFFSET), 32'd16, "WRITE_OFFSET");
+      expect_reg(channel_reg(c, SCHED_WRITE_OFFSET), 32'd61, "WRITE_OFFSET");
       expect_reg(channel_reg(c, SCHED_MARGIN_READS), 32'd64, "MARGIN_READS");
       expect_reg(channel_reg(c, SCHED_RX_HORIZON), 32'd24, "RX_HORIZON");
       expect_reg(channel_reg(c, SCHED_REFRESH), 32'h1, "REFRESH");
@@ -1276,7 +1280,7 @@ module tb_top;
     write_reg(channel_reg(1, 'h003), 32'd180);
     write_reg(channel_reg(1, 'h004), 32'd360);
     write_reg(channel_reg(1, SCHED_TCK_PER_SLOT), 32'd8);
-    write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd16);
+    write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd61);
     write_reg(channel_reg(1, SCHED_MARGIN_READS), 32'd64);
     write_reg(channel_reg(1, SCHED_RX_HORIZON), 32'd24);
     write_reg(channel_reg(1, SCHED_REFRESH), 32'h1);
@@ -1301,7 +1305,7 @@ module tb_top;
     write_expect(channel_reg(0, 'h003), 32'd5, 32'd180, "QUIET in RUN");
     write_expect(channel_reg(0, 'h004), 32'd7, 32'd360, "TIMEOUT in RUN");
     write_expect(channel_reg(0, SCHED_TCK_PER_SLOT), 32'd4, 32'd8, "TCK_PER_SLOT in RUN");
-    write_expect(channel_reg(0, SCHED_WRITE_OFFSET), 32'd30, 32'd16, "WRITE_OFFSET in RUN");
+    write_expect(channel_reg(0, SCHED_WRITE_OFFSET), 32'd30, 32'd61, "WRITE_OFFSET in RUN");
     write_expect(channel_reg(0, SCHED_MARGIN_READS), 32'd1, 32'd64, "MARGIN_READS in RUN");
     write_expect(channel_reg(0, SCHED_RX_HORIZON), 32'd50, 32'd24, "RX_HORIZON in RUN");
     write_expect(channel_reg(0, SCHED_REFRESH), 32'h0, 32'h1, "REFRESH in RUN");
@@ -1565,8 +1569,8 @@ module tb_top;
     load_all(2'b10, 8'h0F);
     run_and_wait(2'b10, 8'h0F, 300);
     check_clean(1, 8'h0F);
-    write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd16);
-    asic_b.write_offset = 16;
+    write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd61);
+    asic_b.write_offset = 61;
     check_models();
   endtask
 
@@ -1798,7 +1802,7 @@ module tb_top;
   endtask
 
   // idle_word: the transmit link fills every free slot with IDLE_WORD
-  localparam word_t SPEC_IDLE_WORD = 32'hC05A_A50F;
+  localparam word_t SPEC_IDLE_WORD = 32'hC139_E7B2;
 
   task automatic test_idle_word();
     int total, idle;
@@ -2194,6 +2198,9 @@ module tb_top;
   initial if (selected("mix_rate")) begin
     #1;
     test_rate("mix");
+    finish_test();
+  end
+
   initial if (selected("registers")) begin
     #1;
     test_registers();
