@@ -104,20 +104,22 @@ module host_bridge
   logic       txe_n_q;
 
   // The pad buffer is instantiated so that the release flop drives its
-  // tristate input directly and packs into the I/O register.
+  // tristate input directly and packs into the I/O register. The release and
+  // strobe flops take their idle level during reset through their data
+  // input, so the part sees no strobe before the bridge's state is known.
   logic [7:0] d_in_pad;
 
   for (genvar i = 0; i < 8; i++) begin : g_data_pad
     OFS1P3DX data_out     (.SCLK(clk_usb), .SP(1'b1), .CD(1'b0), .D(d_out_next[i]), .Q(d_out_pad[i]));
-    OFS1P3BX data_release (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(release_next),  .Q(release_pad[i]));
+    OFS1P3BX data_release (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(release_next | !rst_usb_n),  .Q(release_pad[i]));
     IFS1P3DX data_in      (.SCLK(clk_usb), .SP(1'b1), .CD(1'b0), .D(d_in_pad[i]),   .Q(d_in_q[i]));
     BB       data_buffer  (.I(d_out_pad[i]), .T(release_pad[i]), .O(d_in_pad[i]), .B(usb_d[i]));
   end
 
-  OFS1P3BX oe_pad   (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(oe_n_next),   .Q(usb_oe_n));
-  OFS1P3BX rd_pad   (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(rd_n_next),   .Q(usb_rd_n));
-  OFS1P3BX wr_pad   (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(wr_n_next),   .Q(usb_wr_n));
-  OFS1P3BX siwu_pad (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(siwu_n_next), .Q(usb_siwu_n));
+  OFS1P3BX oe_pad   (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(oe_n_next | !rst_usb_n),   .Q(usb_oe_n));
+  OFS1P3BX rd_pad   (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(rd_n_next | !rst_usb_n),   .Q(usb_rd_n));
+  OFS1P3BX wr_pad   (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(wr_n_next | !rst_usb_n),   .Q(usb_wr_n));
+  OFS1P3BX siwu_pad (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(siwu_n_next | !rst_usb_n), .Q(usb_siwu_n));
   IFS1P3BX rxf_pad  (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(usb_rxf_n),   .Q(rxf_n_q));
   IFS1P3BX txe_pad  (.SCLK(clk_usb), .SP(1'b1), .PD(1'b0), .D(usb_txe_n),   .Q(txe_n_q));
 

@@ -273,18 +273,20 @@ module sdram_ctrl #(
   // Pad registers
   // ==========================================================================
   // All pins leave and enter through I/O-cell flip-flops without reset. The
-  // clock leaves inverted through an ODDR, so the SDRAM samples in the middle
-  // of the controller's cycle.
+  // command pins take deselect while the domain is in reset, through their
+  // data input so that they change on clock edges only. The clock leaves
+  // inverted through an ODDR, so the SDRAM samples in the middle of the
+  // controller's cycle.
   logic [15:0] dq_out_pad;
   logic [15:0] dq_release_pad;
 
   ODDRX1F clock_pad (.SCLK(clk_sdr), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdr_clk));
 
   OFS1P3DX cke_pad   (.SCLK(clk_sdr), .SP(1'b1), .CD(1'b0), .D(1'b1),            .Q(sdr_cke));
-  OFS1P3BX cs_pad    (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[3]), .Q(sdr_cs_n));
-  OFS1P3BX ras_pad   (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[2]), .Q(sdr_ras_n));
-  OFS1P3BX cas_pad   (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[1]), .Q(sdr_cas_n));
-  OFS1P3BX we_pad    (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[0]), .Q(sdr_we_n));
+  OFS1P3BX cs_pad    (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[3] | !rst_sdr_n), .Q(sdr_cs_n));
+  OFS1P3BX ras_pad   (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[2] | !rst_sdr_n), .Q(sdr_ras_n));
+  OFS1P3BX cas_pad   (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[1] | !rst_sdr_n), .Q(sdr_cas_n));
+  OFS1P3BX we_pad    (.SCLK(clk_sdr), .SP(1'b1), .PD(1'b0), .D(command_next[0] | !rst_sdr_n), .Q(sdr_we_n));
 
   for (genvar i = 0; i < 2; i++) begin : g_bank_pad
     OFS1P3DX ba_pad  (.SCLK(clk_sdr), .SP(1'b1), .CD(1'b0), .D(ba_next[i]),  .Q(sdr_ba[i]));
