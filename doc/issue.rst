@@ -60,9 +60,9 @@ the check path and raises req_ready. No burst is accepted in the three cycles af
 acceptance, and none while a replay request is pending or a replay group is being
 placed. A write is also not accepted in the four cycles after a write, because the check
 path takes five cycles to write a burst into the replay buffer through its one port
-(Check Path chapter, section 4). The free tag index is searched from the registered valid
-flags of the in-flight table and is not offered in the cycle after an acceptance, which
-the three-cycle gap already covers.
+(Check Path chapter, section 4). The free tag index is found from the in-flight table's valid
+flags in two registered steps, within blocks of eight entries and then among the blocks,
+so it follows a change two cycles late, which the three-cycle gap covers.
 
 The in-flight table has one address comparator for each entry, shared by three lookups.
 A kept failure of a write uses it in the cycle of its decision to find the write's

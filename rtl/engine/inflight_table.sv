@@ -323,31 +323,47 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Free index
   // --------------------------------------------------------------------------
-  // The search reads the registered flags only, so it still offers the index
-  // taken in the cycle before. That cycle is masked, which costs nothing
-  // because no burst is accepted in the three cycles after an acceptance.
-  logic free_found;
-  logic allocated_last;
+  // The lowest free entry is found in two registered steps, first within
+  // each block of eight and then among the blocks, so an entry shows in the
+  // result two cycles after it is freed or taken. Acceptances are at least
+  // four cycles apart, so a taken entry has left the result before the next.
+  localparam int BLOCKS = N / 8;
+
+  logic [BLOCKS-1:0] block_free;
+  logic [2:0]        block_first [BLOCKS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_found     <= 1'b0;
-      free_index     <= '0;
-      allocated_last <= 1'b0;
+      block_free <= '0;
+      for (int b = 0; b < BLOCKS; b++)
+        block_first[b] <= '0;
     end else begin
-      free_found     <= 1'b0;
-      free_index     <= '0;
-      allocated_last <= allocate;
-      for (int i = N - 1; i >= 0; i--) begin
-        if (!valid[i]) begin
-          free_found <= !clear;
-          free_index <= TAG_INDEX_BITS'(i);
-        end
+      for (int b = 0; b < BLOCKS; b++) begin
+        block_free[b]  <= 1'b0;
+        block_first[b] <= '0;
+        for (int i = 7; i >= 0; i--)
+          if (!valid[8 * b + i]) begin
+            block_free[b]  <= !clear;
+            block_first[b] <= 3'(i);
+          end
       end
     end
   end
 
-  assign free_valid = free_found && !allocated_last;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_index <= '0;
+    end else begin
+      free_valid <= 1'b0;
+      free_index <= '0;
+      for (int b = BLOCKS - 1; b >= 0; b--)
+        if (block_free[b]) begin
+          free_valid <= !clear;
+          free_index <= {3'(b), block_first[b]};
+        end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Entry updates
