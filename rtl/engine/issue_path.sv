@@ -271,31 +271,40 @@ module issue_path
     endcase
   endfunction
 
-  logic [4:0] cycle_index, cycle_now, cycle_next, cycle_after;
+  logic [4:0] cycle_index, cycle_now, cycle_next, cycle_after, cycle_third, cycle_fourth;
   slot_t      ahead_base;
-  logic [1:0] ahead_n, ahead_n_next;
-  logic       ahead_frame_start;
+  logic [1:0] ahead_n, ahead_n_next, ahead_n_after;
+  logic       ahead_frame_start, ahead_frame_start_next;
+
+  function automatic logic [4:0] cycle_add(input logic [4:0] index);
+    return (index == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : index + 5'd1;
+  endfunction
 
   // The window of the next cycle is registered, so the slot pattern lookup
   // is not in front of the timing checker's time step.
-  assign cycle_now   = frame_start ? 5'd0 : cycle_index;
-  assign cycle_next  = (cycle_now == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : cycle_now + 5'd1;
-  assign cycle_after = (cycle_next == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : cycle_next + 5'd1;
+  assign cycle_now    = frame_start ? 5'd0 : cycle_index;
+  assign cycle_next   = cycle_add(cycle_now);
+  assign cycle_after  = cycle_add(cycle_next);
+  assign cycle_third  = cycle_add(cycle_after);
+  assign cycle_fourth = cycle_add(cycle_third);
 
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
-      cycle_index       <= 5'd1;
-      ahead_base        <= '0;
-      ahead_n           <= 2'd1;
-      ahead_n_next      <= 2'd1;
-      ahead_frame_start <= 1'b0;
+      cycle_index            <= 5'd1;
+      ahead_base             <= '0;
+      ahead_n                <= 2'd1;
+      ahead_n_next           <= 2'd1;
+      ahead_n_after          <= 2'd1;
+      ahead_frame_start      <= 1'b0;
+      ahead_frame_start_next <= 1'b0;
     end else begin
-      cycle_index       <= cycle_next;
-      ahead_base        <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_next));
-      ahead_n           <= slots_in_cycle(cycle_after);
-      ahead_n_next      <= slots_in_cycle((cycle_after == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0
-                                                                                      : cycle_after + 5'd1);
-      ahead_frame_start <= (cycle_after == 5'd0);
+      cycle_index            <= cycle_next;
+      ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_next));
+      ahead_n                <= slots_in_cycle(cycle_after);
+      ahead_n_next           <= slots_in_cycle(cycle_third);
+      ahead_n_after          <= slots_in_cycle(cycle_fourth);
+      ahead_frame_start      <= (cycle_after == 5'd0);
+      ahead_frame_start_next <= (cycle_third == 5'd0);
     end
   end
 
@@ -336,7 +345,9 @@ module issue_path
     .slot_base        (ahead_base),
     .slot_n           (ahead_n),
     .slot_n_next      (ahead_n_next),
+    .slot_n_after     (ahead_n_after),
     .frame_start      (ahead_frame_start),
+    .frame_start_next (ahead_frame_start_next),
     .cfg              (cfg),
     .timing           (timing),
     .generation       (generation),

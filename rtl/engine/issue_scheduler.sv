@@ -14,7 +14,9 @@ module issue_scheduler
   input  slot_t                     slot_base,
   input  logic [1:0]                slot_n,
   input  logic [1:0]                slot_n_next,
+  input  logic [1:0]                slot_n_after,
   input  logic                      frame_start,
+  input  logic                      frame_start_next,
 
   input  sched_cfg_t                cfg,
   input  timing_t                   timing,
@@ -158,7 +160,7 @@ module issue_scheduler
   // Slot phase within the frame
   // --------------------------------------------------------------------------
   logic [PHASE_BITS-1:0] phase_reg, phase_now;
-  logic [PHASE_BITS-1:0] slot_phase [2];
+  logic [PHASE_BITS-1:0] slot_phase [2];   // of the next window
 
   function automatic logic [PHASE_BITS-1:0] phase_add(input logic [PHASE_BITS-1:0] phase,
                                                       input logic [1:0] step);
@@ -168,9 +170,12 @@ module issue_scheduler
            ? PHASE_BITS'(sum - (PHASE_BITS+1)'(SLOTS_PER_FRAME)) : PHASE_BITS'(sum);
   endfunction
 
+  logic [PHASE_BITS-1:0] phase_next;
+
   assign phase_now     = frame_start ? '0 : phase_reg;
-  assign slot_phase[0] = phase_now;
-  assign slot_phase[1] = phase_add(phase_now, 2'd1);
+  assign phase_next    = frame_start_next ? '0 : phase_add(phase_now, slot_n);
+  assign slot_phase[0] = phase_next;
+  assign slot_phase[1] = phase_add(phase_next, 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -327,7 +332,6 @@ module issue_scheduler
   logic signed [6:0] commit_time;
   logic [3:0] watch_bank [2];
   logic [3:0] earliest_bank [2];
-  logic       earliest_fresh;
   remain_t    earliest_act [2];
   remain_t    earliest_rd [2];
   remain_t    earliest_wr [2];
@@ -344,6 +348,8 @@ module issue_scheduler
     .tck_per_slot   (cfg.tck_per_slot),
     .refresh_enable (cfg.refresh_enable && issue_enable),
     .slot_n         (slot_n),
+    .slot_n_next    (slot_n_next),
+    .slot_n_after   (slot_n_after),
     .clear          (clear),
     .place_valid    (commit_valid),
     .place_op       (commit.op),
@@ -352,7 +358,6 @@ module issue_scheduler
     .open_banks     (commit.open_mask),
     .watch_bank     (watch_bank),
     .earliest_bank  (earliest_bank),
-    .earliest_fresh (earliest_fresh),
     .earliest_act   (earliest_act),
     .earliest_rd    (earliest_rd),
     .earliest_wr    (earliest_wr),
@@ -458,12 +463,26 @@ module issue_scheduler
       next_bank = cand_req.bank;
   end
 
-  assign watch_bank[0] = (step == STEP_IDLE) ? next_bank : job_bank;
-  assign watch_bank[1] = next_bank;
+  // The watched banks are registered, so the timing checker's RAM address
+  // comes straight from flops. A job's own bank is watched from the cycle
+  // after it is taken, the next job's bank from before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_bank[0] <= '0;
+      watch_bank[1] <= '0;
+    end else begin
+      watch_bank[0] <= (step == STEP_IDLE) ? next_bank : job_bank;
+      watch_bank[1] <= next_bank;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Earliest time of the step's command
   // --------------------------------------------------------------------------
+  // The slot decision takes two cycles. In the first, the timing checker's
+  // results and the calendar's fits, both for the next window, are compared
+  // with its slots and the outcome is registered. In the second, the window's
+  // data slots and the transmit state are applied and the slot is taken.
   op_t     step_op;
   logic    step_banked;
   logic    lookup_port, lookup_hit;
@@ -498,24 +517,21 @@ module issue_scheduler
     col_earliest = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
   end
 
-  logic earliest_valid;
-
-  // A decision reaches the timing checker a cycle later, so none is taken
-  // while the previous one is still on its way.
-  assign earliest_valid = earliest_fresh && !commit_valid && (lookup_hit || !step_banked);
-
   // --------------------------------------------------------------------------
-  // Slot choice
+  // Slot choice, first cycle
   // --------------------------------------------------------------------------
+  // The results hold every placement up to the previous cycle. A placement
+  // in this cycle or the one before is not in them, so nothing prepared now
+  // is taken, and placements are at least three cycles apart.
   logic [13:0] tps;
-  logic [1:0]  present;
-  logic [1:0]  slot_ok;
+  logic [1:0]  slot_fits;
   logic [3:0]  slot_offset [2];
-  slot_t       group_base  [2];
+  logic [5:0]  slot_time   [2];
+  logic        prepare;
 
-  assign tps        = 14'(cfg.tck_per_slot);
-  assign present[0] = 1'b1;
-  assign present[1] = (slot_n == 2'd2);
+  assign tps     = 14'(cfg.tck_per_slot);
+  assign prepare = (step != STEP_IDLE) && (step != STEP_GROUP_SCAN) && (step != STEP_GROUP_RUN)
+                && (lookup_hit || !step_banked);
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -527,34 +543,71 @@ module issue_scheduler
       need           = 14'(step_earliest);
       fits_normal    = need < start_tck + tps;
       slot_offset[i] = (need > start_tck) ? 4'(need - start_tck) : 4'd0;
-      group_base[i]  = slot_base + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
-      base_lead      = group_base[i] - data_free;
+      base_lead      = slot_base + slot_t'(slot_n) + slot_t'(i)
+                     + (job_act_inside ? slot_t'(job_act_lead) : '0) - data_free;
       base_clear     = !base_lead[SLOT_BITS-1];
 
       case (step)
         STEP_PREA, STEP_PRE, STEP_ACT, STEP_REFAB, STEP_REFPB, STEP_MRS:
-          slot_ok[i] = fits_normal;
+          slot_fits[i] = fits_normal;
         STEP_COL:
-          slot_ok[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
+          slot_fits[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
         STEP_GROUP_START:
           if (job_act_inside) begin
-            slot_ok[i] = (slot_phase[i] == job_act_phase)
-                      && (need <= start_tck + 14'(job_act_offset))
-                      && (14'(col_earliest) <= job_lead_tck + start_tck + 14'(job_offset))
-                      && base_clear;
+            slot_fits[i] = (slot_phase[i] == job_act_phase)
+                        && (need <= start_tck + 14'(job_act_offset))
+                        && (14'(col_earliest) <= job_lead_tck + start_tck + 14'(job_offset))
+                        && base_clear;
             slot_offset[i] = job_act_offset;
           end else begin
-            slot_ok[i] = (slot_phase[i] == job_phase)
-                      && (need <= start_tck + 14'(job_offset))
-                      && after_data[i];
+            slot_fits[i] = (slot_phase[i] == job_phase)
+                        && (need <= start_tck + 14'(job_offset))
+                        && after_data[i];
             slot_offset[i] = job_offset;
           end
         default:
-          slot_ok[i] = 1'b0;
+          slot_fits[i] = 1'b0;
       endcase
-      slot_ok[i] = slot_ok[i] && present[i] && !data_slot[i] && earliest_valid;
+      slot_time[i] = ((i == 1) ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(slot_offset[i]);
+    end
+    slot_fits[1] = slot_fits[1] && (slot_n_next == 2'd2);
+  end
+
+  logic                  prep_valid;
+  logic [1:0]            prep_fits;
+  logic [3:0]            prep_offset [2];
+  logic [5:0]            prep_time   [2];
+  logic [PHASE_BITS-1:0] prep_phase  [2];
+  op_t                   prep_op;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+      prep_fits  <= '0;
+      prep_op    <= OP_NOP;
+      for (int i = 0; i < 2; i++) begin
+        prep_offset[i] <= '0;
+        prep_time[i]   <= '0;
+        prep_phase[i]  <= '0;
+      end
+    end else begin
+      prep_valid <= prepare && !place && !commit_valid && !clear;
+      prep_fits  <= slot_fits;
+      prep_op    <= step_op;
+      for (int i = 0; i < 2; i++) begin
+        prep_offset[i] <= slot_offset[i];
+        prep_time[i]   <= slot_time[i];
+        prep_phase[i]  <= slot_phase[i];
+      end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Slot choice, second cycle
+  // --------------------------------------------------------------------------
+  logic [1:0] slot_ok;
+
+  assign slot_ok = {2{prep_valid}} & prep_fits & ~data_slot;
 
   // --------------------------------------------------------------------------
   // Transmit queue open
@@ -583,26 +636,27 @@ module issue_scheduler
   logic [COL_BITS-1:0]       place_col;
   logic [ROW_BITS-1:0]       place_row;
   logic                      place_write;
+  logic [PHASE_BITS-1:0]     place_phase;
 
   assign place_run    = (step == STEP_GROUP_RUN) && run_valid && (!run_position || slot_n == 2'd2)
                      && issue_open;
-  assign place_normal = (step != STEP_IDLE) && (step != STEP_GROUP_RUN) && issue_open
-                     && (slot_ok[0] || slot_ok[1]);
+  assign place_normal = issue_open && (slot_ok != 2'b00);
   assign place        = (place_normal || place_run) && !clear;
 
   always_comb begin
     place_position = place_run ? run_position : !slot_ok[0];
-    place_offset   = place_run ? member_offset : slot_offset[place_position];
-    place_op       = op_t'(place_run ? (member_write ? OP_WR : OP_RD) : step_op);
+    place_offset   = place_run ? member_offset : prep_offset[place_position];
+    place_op       = op_t'(place_run ? (member_write ? OP_WR : OP_RD) : prep_op);
     place_bank     = place_run ? member_bank : job_bank;
     place_write    = place_run ? member_write : job_write;
     place_index    = place_run ? member_index : job_index;
     place_col      = place_run ? member_col : job_col;
     place_row      = place_run ? member_row : job_row;
-    place_time     = (place_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(place_offset);
+    place_time     = place_run ? (run_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(member_offset)
+                               : prep_time[place_position];
+    place_phase    = prep_phase[place_position];
     place_column   = place && (place_op == OP_RD || place_op == OP_WR);
     place_replay   = place_run || (step == STEP_GROUP_START);
-
   end
 
   // --------------------------------------------------------------------------
@@ -650,7 +704,7 @@ module issue_scheduler
       commit.time_in_window <= place_time;
       commit.advance        <= commit_advance_now;
       commit.slot           <= slot_base + slot_t'(place_position);
-      commit.phase          <= slot_phase[place_position];
+      commit.phase          <= place_phase;
       commit.with_act       <= job_had_act;
       commit.act_lead       <= lead[8] ? 8'd255 : lead[7:0];
       commit.act_lead_tck   <= lead_tck[12] ? 12'hFFF : lead_tck[11:0];
@@ -844,7 +898,7 @@ module issue_scheduler
             open_valid[place_bank] <= 1'b1;
             open_row[place_bank]   <= place_row;
             act_offset             <= place_offset;
-            act_phase              <= slot_phase[place_position];
+            act_phase              <= place_phase;
           end
           OP_PRE:   open_valid[place_bank] <= 1'b0;
           OP_PREA:  begin
@@ -957,7 +1011,8 @@ module issue_scheduler
         STEP_GROUP_START:
           if (place) begin
             // The window after a group command never holds the next one
-            group_clock <= SPAN_BITS'(slot_base + slot_t'(slot_n) - group_base[place_position]);
+            group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(place_position)
+                         - (job_act_inside ? SPAN_BITS'(job_act_lead) : '0);
             step        <= step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
           end
 

@@ -21,7 +21,7 @@ module slot_calendar
   input  logic [7:0]                margin_reads,
   input  logic [7:0]                rx_horizon,
 
-  // Window state for the placement stage
+  // Data slots of this window, fits of the next window
   output logic [1:0]                data_slot,
   output logic [1:0]                write_fits,
   output logic [1:0]                after_data,
@@ -74,21 +74,24 @@ module slot_calendar
   // Data slots of the next window are found a cycle ahead, from the pointers
   // after this cycle's pop. A booking made now starts at least K_MIN slots
   // ahead, so it never falls in the next window and is left out.
-  slot_t      window_slot [2];
   logic [3:0] head_word   [2];
   logic [1:0] in_head, in_next;
 
+  assign data_slot = in_head | in_next;
+
+  // The write, data and receive compares are made for the next window, in
+  // the cycle before its decision. Bookings from this cycle's commit are in
+  // them, and the floors raised at the end of the cycle change none of them.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_t write_lead, data_lead;
+      slot_t slot, write_lead, data_lead;
 
-      window_slot[i] = slot_base + slot_t'(i);
-      write_lead     = window_slot[i] + slot_t'(write_offset) - data_end;
-      data_lead      = window_slot[i] - data_end;
-      data_slot[i]   = in_head[i] || in_next[i];
-      write_fits[i]  = !write_lead[SLOT_BITS-1];
-      after_data[i]  = !data_lead[SLOT_BITS-1];
-      rx_fits[i]     = $signed(rx_free - window_slot[i]) <= $signed({8'd0, rx_horizon});
+      slot          = slot_base + slot_t'(slot_n) + slot_t'(i);
+      write_lead    = slot + slot_t'(write_offset) - data_end;
+      data_lead     = slot - data_end;
+      write_fits[i] = !write_lead[SLOT_BITS-1];
+      after_data[i] = !data_lead[SLOT_BITS-1];
+      rx_fits[i]    = $signed(rx_free - slot) <= $signed({8'd0, rx_horizon});
     end
   end
 

@@ -13,6 +13,8 @@ module timing_checker
   input  logic [4:0] tck_per_slot,
   input  logic       refresh_enable,
   input  logic [1:0] slot_n,
+  input  logic [1:0] slot_n_next,
+  input  logic [1:0] slot_n_after,
   input  logic       clear,
 
   input  logic       place_valid,
@@ -27,7 +29,6 @@ module timing_checker
   input  logic [3:0] watch_bank     [2],
 
   output logic [3:0] earliest_bank  [2],
-  output logic       earliest_fresh,
   output remain_t    earliest_act   [2],
   output remain_t    earliest_rd    [2],
   output remain_t    earliest_wr    [2],
@@ -60,23 +61,56 @@ module timing_checker
     time_t value;
   } reading_t;
 
-  logic [5:0] advance;
-  time_t      now, now_next, origin, at, at_reading;
+  logic [5:0] advance, advance_next, advance_after;
+  time_t      now, now_next, origin, at, at_reading, at_far;
+  logic [6:0] two_windows;
   logic       epoch_turn;
 
-  assign advance    = (slot_n == 2'd2) ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot};
-  assign now_next   = now + time_t'(advance);
-  assign origin     = now_next - AHEAD;
-  assign at         = now + time_t'(place_time);
-  assign at_reading = AHEAD + time_t'(place_time) - time_t'(advance);
-  assign epoch_turn = now_next[EPOCH_BIT] != now[EPOCH_BIT];
+  function automatic logic [5:0] window_tck(input logic [1:0] slots);
+    return (slots == 2'd2) ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot};
+  endfunction
+
+  assign advance       = window_tck(slot_n);
+  assign advance_next  = window_tck(slot_n_next);
+  assign advance_after = window_tck(slot_n_after);
+  assign now_next      = now + time_t'(advance);
+  assign at            = now + time_t'(place_time);
+  assign at_reading    = AHEAD + time_t'(place_time) - time_t'(advance);
+  assign epoch_turn    = now_next[EPOCH_BIT] != now[EPOCH_BIT];
+
+  // Origins of the next window (placement side) and of the window after it
+  // (result side) are registered, so no add of the tCK counter lies in front
+  // of a reading.
+  time_t origin_far, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      now <= '0;
-    else
-      now <= now_next;
+    if (!rst_n) begin
+      now          <= '0;
+      origin       <= '0;
+      origin_far   <= '0;
+      origin_rd    <= '0;
+      origin_wr    <= '0;
+      origin_rrd_l <= '0;
+      origin_ccd_l <= '0;
+      origin_faw   <= '0;
+      two_windows  <= '0;
+    end else begin
+      time_t far;
+      far = now_next + time_t'(advance_next) + time_t'(advance_after) - AHEAD;
+      now          <= now_next;
+      origin       <= now_next + time_t'(advance_next) - AHEAD;
+      origin_far   <= far;
+      origin_rd    <= far - time_t'(timing.trcd_rd);
+      origin_wr    <= far - time_t'(timing.trcd_wr);
+      origin_rrd_l <= far - time_t'(timing.trrd_l);
+      origin_ccd_l <= far - time_t'(timing.tccd_l);
+      origin_faw   <= far - time_t'(timing.tfaw);
+      two_windows  <= 7'(advance_next) + 7'(advance_after);
+    end
   end
+
+  // A placement is read against the result origin as well
+  assign at_far = AHEAD + time_t'(place_time) - time_t'(two_windows);
 
   function automatic reading_t reading(input time_t value, input time_t base, input logic live);
     reading_t r;
@@ -408,34 +442,49 @@ module timing_checker
   // --------------------------------------------------------------------------
   // Watched banks
   // --------------------------------------------------------------------------
-  // The watched banks are registered and read a cycle later, when a placement
-  // in the cycle they were given has been written. Every limit is read against
-  // the window after that, so the results leave straight from flops.
-  logic [3:0] watch_bank_q [2];
+  // The watched banks come from scheduler flops and are read in the same
+  // cycle. The RAMs hold every earlier placement, and the placement of this
+  // cycle is taken in as one more candidate for each entry it writes. The
+  // results are read against the window after next and leave from flops, so
+  // the scheduler sees them one cycle before its decision.
+  time_t bypass_bank, bypass_close, bypass_rcd_rd, bypass_rcd_wr;
+  time_t bypass_rrd_l, bypass_ccd_l, bypass_short;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      watch_bank_q[0] <= '0;
-      watch_bank_q[1] <= '0;
-    end else begin
-      watch_bank_q[0] <= watch_bank[0];
-      watch_bank_q[1] <= watch_bank[1];
-    end
+  assign bypass_bank   = at_far + span_bank;
+  assign bypass_close  = at_far + span_close;
+  assign bypass_rcd_rd = at_far + time_t'(timing.trcd_rd);
+  assign bypass_rcd_wr = at_far + time_t'(timing.trcd_wr);
+  assign bypass_rrd_l  = at_far + time_t'(timing.trrd_l);
+  assign bypass_ccd_l  = at_far + time_t'(timing.tccd_l);
+  assign bypass_short  = at_far + span_short;
+
+  // Channel limits against the window after next, with this placement
+  reading_t limit_far [NUM_LIMITS];
+  time_t    limit_bypass [NUM_LIMITS];
+
+  always_comb begin
+    limit_bypass[LIMIT_ACT]  = bypass_short;
+    limit_bypass[LIMIT_RD]   = at_far + span_read;
+    limit_bypass[LIMIT_WR]   = at_far + span_write;
+    limit_bypass[LIMIT_PRE]  = bypass_bank;
+    limit_bypass[LIMIT_REF]  = bypass_bank;
+    limit_bypass[LIMIT_PREA] = bypass_close;
+    for (int i = 0; i < NUM_LIMITS; i++)
+      limit_far[i] = later(reading(limit[i], time_t'(two_windows), limit_live[i]),
+                           reading(limit_bypass[i], '0, limit_load[i]));
   end
 
-  // Read-side origins carry the span of raw times and the tRCD difference
-  time_t origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
-
-  assign origin_rd    = origin - time_t'(timing.trcd_rd);
-  assign origin_wr    = origin - time_t'(timing.trcd_wr);
-  assign origin_rrd_l = origin - time_t'(timing.trrd_l);
-  assign origin_ccd_l = origin - time_t'(timing.tccd_l);
-  assign origin_faw   = origin - time_t'(timing.tfaw);
-
+  // A new ACT moves the four-ACT window on by one
   reading_t four_act, act_limit;
 
-  assign four_act = reading(act_history[3], origin_faw, act_history_this[3] || act_history_last[3]);
-  assign act_limit      = later(limit_now[LIMIT_ACT], four_act);
+  always_comb begin
+    if (is_act)
+      four_act = reading(act_history[2], origin_faw, act_history_this[2] || act_history_last[2]);
+    else
+      four_act = reading(act_history[3], origin_faw, act_history_this[3] || act_history_last[3]);
+  end
+
+  assign act_limit = later(limit_far[LIMIT_ACT], four_act);
 
   reading_t most_act [2], most_rd [2], most_wr [2], most_pre [2], most_refpb [2];
 
@@ -443,36 +492,43 @@ module timing_checker
     for (int w = 0; w < 2; w++) begin
       logic [3:0] bank;
       logic [1:0] group;
-      logic       live, act_live, col_live;
+      logic       live, act_live, col_live, same_bank, same_group;
       reading_t   act_end, rcd_rd, rcd_wr, pre_end, act_group, col_group, rd_group;
 
-      bank     = watch_bank_q[w];
-      group    = bank[3:2];
-      live     = bank_live[bank];
-      act_live = act_group_this[group] || act_group_last[group];
-      col_live = col_group_this[group] || col_group_last[group];
+      bank       = watch_bank[w];
+      group      = bank[3:2];
+      live       = bank_live[bank];
+      act_live   = act_group_this[group] || act_group_last[group];
+      col_live   = col_group_this[group] || col_group_last[group];
+      same_bank  = (place_bank == bank);
+      same_group = (place_group == group);
 
-      act_end   = reading(act_end_ram[bank], origin, live);
-      pre_end   = reading(pre_end_ram[bank], origin, live);
-      rcd_rd    = reading(act_time_ram[bank], origin_rd, live);
-      rcd_wr    = reading(act_time_ram[bank], origin_wr, live);
-      act_group = reading(act_group_ram[group], origin_rrd_l, act_live);
-      col_group = reading(col_group_ram[group], origin_ccd_l, col_live);
-      rd_group  = reading(rd_group_ram[group], origin, col_live);
+      act_end   = later(reading(act_end_ram[bank], origin_far, live),
+                        reading(bypass_bank, '0, is_banked && same_bank));
+      pre_end   = later(reading(pre_end_ram[bank], origin_far, live),
+                        reading(bypass_close, '0, is_banked && same_bank));
+      rcd_rd    = later(reading(act_time_ram[bank], origin_rd, live),
+                        reading(bypass_rcd_rd, '0, is_act && same_bank));
+      rcd_wr    = later(reading(act_time_ram[bank], origin_wr, live),
+                        reading(bypass_rcd_wr, '0, is_act && same_bank));
+      act_group = later(reading(act_group_ram[group], origin_rrd_l, act_live),
+                        reading(bypass_rrd_l, '0, is_act && same_group));
+      col_group = later(reading(col_group_ram[group], origin_ccd_l, col_live),
+                        reading(bypass_ccd_l, '0, is_column && same_group));
+      rd_group  = later(reading(rd_group_ram[group], origin_far, col_live),
+                        reading(bypass_short, '0, is_column && same_group));
 
       most_act[w]   = later(later(act_end, act_group), act_limit);
-      most_rd[w]    = later(later(rcd_rd, rd_group), limit_now[LIMIT_RD]);
-      most_wr[w]    = later(later(rcd_wr, col_group), limit_now[LIMIT_WR]);
-      most_pre[w]   = later(pre_end, limit_now[LIMIT_PRE]);
-      most_refpb[w] = later(act_end, limit_now[LIMIT_REF]);
+      most_rd[w]    = later(later(rcd_rd, rd_group), limit_far[LIMIT_RD]);
+      most_wr[w]    = later(later(rcd_wr, col_group), limit_far[LIMIT_WR]);
+      most_pre[w]   = later(pre_end, limit_far[LIMIT_PRE]);
+      most_refpb[w] = later(act_end, limit_far[LIMIT_REF]);
     end
   end
 
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
-  logic placed_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int w = 0; w < 2; w++) begin
@@ -485,24 +541,21 @@ module timing_checker
       end
       earliest_prea  <= '0;
       earliest_refab <= '0;
-      placed_q       <= 1'b0;
     end else begin
       for (int w = 0; w < 2; w++) begin
-        earliest_bank[w]  <= watch_bank_q[w];
+        earliest_bank[w]  <= watch_bank[w];
         earliest_act[w]   <= remaining(most_act[w]);
         earliest_rd[w]    <= remaining(most_rd[w]);
         earliest_wr[w]    <= remaining(most_wr[w]);
         earliest_pre[w]   <= remaining(most_pre[w]);
         earliest_refpb[w] <= remaining(most_refpb[w]);
       end
-      earliest_prea  <= remaining(limit_now[LIMIT_PREA]);
-      earliest_refab <= remaining(limit_now[LIMIT_REF]);
-      placed_q       <= place_valid || clear;
+      earliest_prea  <= remaining(limit_far[LIMIT_PREA]);
+      earliest_refab <= remaining(limit_far[LIMIT_REF]);
     end
   end
 
-  assign earliest_fresh = !placed_q;
-  assign earliest_mrs   = earliest_refab;
+  assign earliest_mrs = earliest_refab;
 
   // --------------------------------------------------------------------------
   // Refresh interval

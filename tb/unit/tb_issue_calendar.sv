@@ -122,9 +122,10 @@ module tb_issue_calendar;
     end
   endtask
 
+  // Fits are reported for the window of the next cycle
   function automatic logic fits_at(input slot_t at);
     for (int i = 0; i < 2; i++)
-      if (slot_base + slot_t'(i) == at)
+      if (slot_base + slot_t'(slot_n) + slot_t'(i) == at)
         return write_fits[i];
     return 1'bx;
   endfunction
@@ -186,14 +187,14 @@ module tb_issue_calendar;
     book(1'b1, 20, slot_base + 16'd3, s3);
     @(negedge clk);
     probe = s3 + 16'd8;
-    while (slot_base != probe && slot_base + 16'd1 != probe)
+    while (slot_base + slot_t'(slot_n) != probe && slot_base + slot_t'(slot_n) + 16'd1 != probe)
       @(negedge clk);
     if (fits_at(probe) !== 1'b0) begin
       $display("TEST FAILED: write 8 slots after another reported as fitting");
       errors++;
     end
     probe = s3 + 16'd9;
-    while (slot_base != probe && slot_base + 16'd1 != probe)
+    while (slot_base + slot_t'(slot_n) != probe && slot_base + slot_t'(slot_n) + 16'd1 != probe)
       @(negedge clk);
     if (fits_at(probe) !== 1'b1) begin
       $display("TEST FAILED: write 9 slots after another reported as not fitting");

@@ -19,7 +19,7 @@ module tb_issue_timing;
   timing_t    timing;
   logic [4:0] tck_per_slot;
   logic       refresh_enable;
-  logic [1:0] slot_n;
+  logic [1:0] slot_n, slot_n_next, slot_n_after;
   logic       clear;
   logic       place_valid;
   op_t        place_op;
@@ -28,7 +28,6 @@ module tb_issue_timing;
   logic [15:0] open_banks;
   logic [3:0] watch_bank [2];
   logic [3:0] earliest_bank [2];
-  logic       earliest_fresh;
   remain_t    earliest_act [2];
   remain_t    earliest_rd [2];
   remain_t    earliest_wr [2];
@@ -52,7 +51,14 @@ module tb_issue_timing;
     endcase
   endfunction
 
-  assign slot_n = slots_in(cycle_index);
+  assign slot_n       = slots_in(cycle_index);
+  assign slot_n_next  = slots_in((cycle_index + 1) % 18);
+  assign slot_n_after = slots_in((cycle_index + 2) % 18);
+
+  // Results are read against the start of the window of the next cycle
+  function automatic longint result_base();
+    return now + longint'(slot_n) * longint'(tck_per_slot);
+  endfunction
 
   always @(posedge clk) begin
     now         <= now + longint'(slot_n) * longint'(tck_per_slot);
@@ -112,12 +118,12 @@ module tb_issue_timing;
     remain_t got;
     watch_bank[0] = 4'(bank);
     watch_bank[1] = 4'(bank);
-    idle(2);
+    idle(1);
     @(negedge clk);
-    relative = (due > now) ? due - now : 0;
+    relative = (due > result_base()) ? due - result_base() : 0;
     got = earliest_of(op, 0);
     checks++;
-    if (!earliest_fresh || earliest_bank[0] != 4'(bank)) begin
+    if (earliest_bank[0] != 4'(bank)) begin
       $display("TEST FAILED: %s: result not fresh for bank %0d", rule, bank);
       errors++;
     end else if (relative == 0 || longint'(got) != relative) begin
@@ -267,7 +273,7 @@ module tb_issue_timing;
 
   function automatic remain_t model_remaining(input op_t op, input int bank);
     longint due;
-    due = model_earliest(op, bank) - now;
+    due = model_earliest(op, bank) - result_base();
     if (due < 0)
       return '0;
     if (due > 2047)
@@ -275,17 +281,21 @@ module tb_issue_timing;
     return remain_t'(due);
   endfunction
 
-  // Both watched banks and the channel-wide results against the model
-  task automatic compare_model(input string name, input int bank0, input int bank1);
+  // Both watched banks and the channel-wide results against the model. With
+  // settle clear the banks are already watched and the results of the cycle
+  // just ended are checked, so a placement in that cycle must be in them.
+  task automatic compare_model(input string name, input int bank0, input int bank1, input bit settle);
     op_t banked [5];
     banked = '{OP_ACT, OP_RD, OP_WR, OP_PRE, OP_REFPB};
-    @(negedge clk);
-    watch_bank[0] = 4'(bank0);
-    watch_bank[1] = 4'(bank1);
-    idle(2);
-    @(negedge clk);
+    if (settle) begin
+      @(negedge clk);
+      watch_bank[0] = 4'(bank0);
+      watch_bank[1] = 4'(bank1);
+      idle(2);
+      @(negedge clk);
+    end
     checks++;
-    if (!earliest_fresh || earliest_bank[0] != 4'(bank0) || earliest_bank[1] != 4'(bank1)) begin
+    if (earliest_bank[0] != 4'(bank0) || earliest_bank[1] != 4'(bank1)) begin
       $display("TEST FAILED: %s: result not fresh for banks %0d, %0d", name, bank0, bank1);
       errors++;
       return;
@@ -346,7 +356,7 @@ module tb_issue_timing;
 
     for (int i = 0; i < commands; i++) begin
       op_t    op;
-      int     bank;
+      int     bank, first, second;
       longint due, at;
       op   = ($urandom_range(40) == 0) ? OP_MRS : kinds[$urandom_range(9)];
       if (run % 4 == 3 && $urandom_range(7) != 0)
@@ -365,12 +375,22 @@ module tb_issue_timing;
         due += $urandom_range(6000);
       if ($urandom_range(150) == 0)
         due += $urandom_range(40000);
-      place_at(op, bank, due, at);
-      model_place(op, bank, at);
+      if ($urandom_range(2) == 0) begin
+        first  = $urandom_range(1) ? bank : $urandom_range(15);
+        second = $urandom_range(1) ? bank : (bank ^ 4);
+        watch_bank[0] = 4'(first);
+        watch_bank[1] = 4'(second);
+        place_at(op, bank, due, at);
+        model_place(op, bank, at);
+        compare_model($sformatf("run %0d command %0d, same cycle", run, i), first, second, 1'b0);
+      end else begin
+        place_at(op, bank, due, at);
+        model_place(op, bank, at);
+      end
       if ($urandom_range(2) == 0) begin
         int other;
         other = $urandom_range(1) ? $urandom_range(15) : bank;
-        compare_model($sformatf("run %0d command %0d", run, i), $urandom_range(1) ? bank : other, other);
+        compare_model($sformatf("run %0d command %0d", run, i), $urandom_range(1) ? bank : other, other, 1'b1);
       end
     end
   endtask
