@@ -101,11 +101,22 @@ waited for is exact. The slot must not hold write data. A WR also needs its nine
 slots (s + K to s + K + 8) after the last reserved data slot, and a RD or WR needs the
 receive booking to be no more than RX_HORIZON slots ahead.
 
+The decision takes two cycles. In the first, the timing checker's results and the
+calendar's write, data and receive fits, all for the window of the next cycle, are
+compared with that window's slots, and the fit, tCK offset, time and frame phase of each
+slot are registered. In the second, the data slots of the window and the transmit state
+are applied and the first fitting slot is taken, so the command fields and the next step
+are set from registers. The calendar's fits for the next window are exact in the cycle
+before, because a booking from that cycle's commit is already in them and the floors
+raised at its end change none of them.
+
 A decision is committed in the next cycle, where the command word is built, the timing
 checker, calendar and in-flight table are updated and the transmit entry is formed. The
-timing checker sees a placement two cycles after its window, so placements are at least
-three engine cycles apart. A burst with ACT therefore takes six cycles and a row hit
-three, against the four cycles per burst that the thread interface allows.
+timing checker's results hold every placement up to the cycle in which they are formed,
+and the first cycle of a decision uses the results formed in the cycle before. Nothing
+prepared in the cycle of a decision or of its commit is taken, so placements are at
+least three engine cycles apart. A burst with ACT therefore takes six cycles and a row
+hit three, against the four cycles per burst that the thread interface allows.
 
 2.4 Slot Filling
 ~~~~~~~~~~~~~~~~
@@ -204,7 +215,10 @@ at which the rule ends, and never counts anything down. A free-running tCK count
 advances by TCK_PER_SLOT for every slot of the window. A placement writes its own time
 plus the rule's span wherever that is later than what is held. The per-bank ends are
 held in LUT RAM, one copy for each watched bank and one for the read-modify-write of
-the placed bank, and so are the group entries. Channel rules are held in registers.
+the placed bank, and so are the group entries. Channel rules are held in registers. The
+spans derived from the timing registers (tRC - tRP, write recovery and the like) are
+registered, so they follow a register write two cycles late, and the timing registers
+are written only while the channel is idle or quiet.
 
 The storage is given in the following table.
 
@@ -237,8 +251,8 @@ The storage is given in the following table.
      - 4
      - last four ACT times for tFAW
 
-Times are 14 bits wide and are read against the start of the next window plus 4,096, so
-a reading from 4,096 to 8,191 lies ahead and the result is the reading less 4,096,
+Times are 14 bits wide and are read against the start of a window plus 4,096, so a
+reading from 4,096 to 8,191 lies ahead and the result is the reading less 4,096,
 saturated at 2,047. A bank or group entry counts only if it was written in the current
 or the previous epoch of 4,096 tCK, so it is dropped after its longest rule (2,050 tCK)
 has run out and before its time can wrap back into the window. Every command to a bank
@@ -246,10 +260,22 @@ rewrites all three of its entries, and an ACT time older than the window is move
 to the window on that rewrite, because the rewrite keeps the bank's epoch current.
 Channel limits are held as readings and dropped as soon as they pass.
 
-The watched banks of a cycle are read in the next cycle, after a placement in that
-cycle has been written, and the results leave from registers one cycle later. A
-placement in the cycle in between is not in them, which earliest_fresh
-reports. The open-bank mask input is not used.
+The results are formed in three registered stages. The first reads the entries of the
+two watched banks, which come from scheduler flops, in the cycle they are given, and
+keeps each entry's remaining tCK against the start of the window that the results
+serve, four windows on. The second takes the latest entry for every result. The third
+adds the placement that the RAMs do not yet show, because a placement is written in its
+commit cycle and is first read one cycle later. In its commit cycle it is added from
+spans chosen in the cycle before, when the scheduler offers the command
+(next_op, next_bank) and the banks of the second stage are known, and in the two
+cycles after it from registers. Each result is therefore one comparison of 11-bit
+values in the last stage.
+
+The results are read against the start of the window decided in the next cycle, and
+they follow a watched bank three cycles after it is given. They hold every placement up
+to the cycle in which they are formed, provided that placements are at least three
+cycles apart, which the scheduler keeps and a simulation assertion checks. The
+open-bank mask input is not used.
 
 4. Ordering and Replay
 ----------------------
@@ -604,9 +630,10 @@ data the logical order says the device holds.
    * - Test
      - Case
    * - issue_timing
-     - every rule of section 3 at the tCK where it ends, the refresh interval, and 24
-       random command streams with random register values against a reference model of
-       the rules, on both watched banks and the channel results
+     - every rule of section 3 at the tCK where it ends, read in the cycle of the
+       placement, the refresh interval, and 24 random command streams with random
+       register values against a reference model of the rules, on both watched banks and
+       the channel results, in each cycle from a placement until it is read back
    * - issue_calendar
      - data words at every window phase, a write overlapping the previous one, receive
        booking with spare slots and the horizon, missing replay data, clear

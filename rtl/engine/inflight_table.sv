@@ -323,6 +323,33 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Free index
   // --------------------------------------------------------------------------
+  // The lowest free entry is found in two registered steps, first within
+  // each block of eight and then among the blocks, so it shows an entry two
+  // cycles after it is freed or taken. Acceptances are at least four cycles
+  // apart, so a taken entry has left the result before the next one.
+  localparam int BLOCKS = N / 8;
+
+  logic [BLOCKS-1:0] block_free;
+  logic [2:0]        block_first [BLOCKS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_free <= '0;
+      for (int b = 0; b < BLOCKS; b++)
+        block_first[b] <= '0;
+    end else begin
+      for (int b = 0; b < BLOCKS; b++) begin
+        block_free[b]  <= 1'b0;
+        block_first[b] <= '0;
+        for (int i = 7; i >= 0; i--)
+          if (!valid[8 * b + i]) begin
+            block_free[b]  <= !clear;
+            block_first[b] <= 3'(i);
+          end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
@@ -330,14 +357,20 @@ module inflight_table
     end else begin
       free_valid <= 1'b0;
       free_index <= '0;
-      for (int i = N - 1; i >= 0; i--) begin
-        if (!valid[i] && !(allocate && free_index == TAG_INDEX_BITS'(i))) begin
+      for (int b = BLOCKS - 1; b >= 0; b--)
+        if (block_free[b]) begin
           free_valid <= !clear;
-          free_index <= TAG_INDEX_BITS'(i);
+          free_index <= {3'(b), block_first[b]};
         end
-      end
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (allocate && valid[free_index])
+      $error("inflight_table: allocation of live entry %0d", free_index);
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Entry updates

@@ -271,40 +271,40 @@ module issue_path
     endcase
   endfunction
 
-  logic [4:0] cycle_index, cycle_now, cycle_next, cycle_after, cycle_third, cycle_fourth;
+  logic [4:0] cycle_index, cycle_now;
   slot_t      ahead_base;
-  logic [1:0] ahead_n, ahead_n_next, ahead_n_after;
+  logic [1:0] ahead_n;
+  logic [1:0] ahead_n_later [4];
   logic       ahead_frame_start, ahead_frame_start_next;
 
-  function automatic logic [4:0] cycle_add(input logic [4:0] index);
-    return (index == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : index + 5'd1;
+  function automatic logic [4:0] cycle_on(input logic [4:0] index, input logic [2:0] cycles);
+    logic [5:0] sum;
+    sum = 6'(index) + 6'(cycles);
+    return (sum >= 6'(CYCLES_PER_FRAME)) ? 5'(sum - 6'(CYCLES_PER_FRAME)) : 5'(sum);
   endfunction
 
   // The window of the next cycle is registered, so the slot pattern lookup
-  // is not in front of the timing checker's time step.
-  assign cycle_now    = frame_start ? 5'd0 : cycle_index;
-  assign cycle_next   = cycle_add(cycle_now);
-  assign cycle_after  = cycle_add(cycle_next);
-  assign cycle_third  = cycle_add(cycle_after);
-  assign cycle_fourth = cycle_add(cycle_third);
+  // is not in front of the timing checker's time step. The sizes of the four
+  // windows after it serve the scheduler's look-ahead.
+  assign cycle_now = frame_start ? 5'd0 : cycle_index;
 
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
       cycle_index            <= 5'd1;
       ahead_base             <= '0;
       ahead_n                <= 2'd1;
-      ahead_n_next           <= 2'd1;
-      ahead_n_after          <= 2'd1;
       ahead_frame_start      <= 1'b0;
       ahead_frame_start_next <= 1'b0;
+      for (int k = 0; k < 4; k++)
+        ahead_n_later[k] <= 2'd1;
     end else begin
-      cycle_index            <= cycle_next;
-      ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_next));
-      ahead_n                <= slots_in_cycle(cycle_after);
-      ahead_n_next           <= slots_in_cycle(cycle_third);
-      ahead_n_after          <= slots_in_cycle(cycle_fourth);
-      ahead_frame_start      <= (cycle_after == 5'd0);
-      ahead_frame_start_next <= (cycle_third == 5'd0);
+      cycle_index            <= cycle_on(cycle_now, 1);
+      ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)));
+      ahead_n                <= slots_in_cycle(cycle_on(cycle_now, 2));
+      ahead_frame_start      <= (cycle_on(cycle_now, 2) == 5'd0);
+      ahead_frame_start_next <= (cycle_on(cycle_now, 3) == 5'd0);
+      for (int k = 0; k < 4; k++)
+        ahead_n_later[k] <= slots_in_cycle(cycle_on(cycle_now, 3'(k + 3)));
     end
   end
 
@@ -344,8 +344,7 @@ module issue_path
     .clear            (flush),
     .slot_base        (ahead_base),
     .slot_n           (ahead_n),
-    .slot_n_next      (ahead_n_next),
-    .slot_n_after     (ahead_n_after),
+    .slot_n_ahead     (ahead_n_later),
     .frame_start      (ahead_frame_start),
     .frame_start_next (ahead_frame_start_next),
     .cfg              (cfg),

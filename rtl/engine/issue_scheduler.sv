@@ -13,8 +13,7 @@ module issue_scheduler
 
   input  slot_t                     slot_base,
   input  logic [1:0]                slot_n,
-  input  logic [1:0]                slot_n_next,
-  input  logic [1:0]                slot_n_after,
+  input  logic [1:0]                slot_n_ahead [4],
   input  logic                      frame_start,
   input  logic                      frame_start_next,
 
@@ -156,6 +155,10 @@ module issue_scheduler
   commit_t commit;
   logic    commit_valid;
 
+  logic [1:0] slot_n_next;
+
+  assign slot_n_next = slot_n_ahead[0];
+
   // --------------------------------------------------------------------------
   // Slot phase within the frame
   // --------------------------------------------------------------------------
@@ -198,6 +201,7 @@ module issue_scheduler
   burst_req_t                queue_req    [2];
   burst_req_t                queue_head;
   logic [2:0]                queue_thread [2];
+  logic [BANK_BITS-1:0]      queue_bank   [2];
   step_t                     step;
   job_t                      job;
   logic                      accept_open, accept, cand_drop;
@@ -300,6 +304,7 @@ module issue_scheduler
         queue_index[q]  <= '0;
         queue_req[q]    <= '0;
         queue_thread[q] <= '0;
+        queue_bank[q]   <= '0;
       end
     end else if (clear) begin
       queue_count <= '0;
@@ -310,12 +315,14 @@ module issue_scheduler
         queue_index[0]  <= queue_index[1];
         queue_req[0]    <= queue_req[1];
         queue_thread[0] <= queue_thread[1];
+        queue_bank[0]   <= queue_bank[1];
         count = count - 2'd1;
       end
       if (accept) begin
         queue_index[count[0]]  <= free_index;
         queue_req[count[0]]    <= cand_req;
         queue_thread[count[0]] <= cand_thread;
+        queue_bank[count[0]]   <= cand_req.bank;
         count = count + 2'd1;
       end
       queue_count <= count;
@@ -348,9 +355,10 @@ module issue_scheduler
     .tck_per_slot   (cfg.tck_per_slot),
     .refresh_enable (cfg.refresh_enable && issue_enable),
     .slot_n         (slot_n),
-    .slot_n_next    (slot_n_next),
-    .slot_n_after   (slot_n_after),
+    .slot_n_ahead   (slot_n_ahead),
     .clear          (clear),
+    .next_op        (place_op),
+    .next_bank      (place_bank),
     .place_valid    (commit_valid),
     .place_op       (commit.op),
     .place_bank     (commit.bank),
@@ -443,7 +451,7 @@ module issue_scheduler
   logic [3:0]                mrs_register_held;
   logic [11:0]               mrs_value_held;
 
-  logic [3:0] next_bank;
+  logic [3:0] next_bank, follow_bank;
 
   // Column of every accepted burst, for a replay leader placed without the
   // member list
@@ -454,6 +462,8 @@ module issue_scheduler
       column_of[free_index] <= cand_req.col;
   end
 
+  // The bank of the job taken next, and of the one after it
+
   always_comb begin
     if (replay_valid && queue_count == 2'd0)
       next_bank = group_bank;
@@ -461,17 +471,21 @@ module issue_scheduler
       next_bank = queue_head.bank;
     else
       next_bank = cand_req.bank;
+    follow_bank = (queue_count == 2'd2) ? queue_bank[1] : cand_req.bank;
   end
 
   // The watched banks are registered, so the timing checker's RAM address
-  // comes straight from flops. A job's own bank is watched from the cycle
-  // after it is taken, the next job's bank from before.
+  // comes straight from flops. Its results follow a bank three cycles
+  // later, so while a job is taken the bank of the one after it is watched.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       watch_bank[0] <= '0;
       watch_bank[1] <= '0;
+    end else if (step == STEP_IDLE) begin
+      watch_bank[0] <= next_bank;
+      watch_bank[1] <= follow_bank;
     end else begin
-      watch_bank[0] <= (step == STEP_IDLE) ? next_bank : job_bank;
+      watch_bank[0] <= job_bank;
       watch_bank[1] <= next_bank;
     end
   end

@@ -19,8 +19,11 @@ module tb_issue_timing;
   timing_t    timing;
   logic [4:0] tck_per_slot;
   logic       refresh_enable;
-  logic [1:0] slot_n, slot_n_next, slot_n_after;
+  logic [1:0] slot_n;
+  logic [1:0] slot_n_ahead [4];
   logic       clear;
+  op_t        next_op;
+  logic [3:0] next_bank;
   logic       place_valid;
   op_t        place_op;
   logic [3:0] place_bank;
@@ -51,41 +54,59 @@ module tb_issue_timing;
     endcase
   endfunction
 
-  assign slot_n       = slots_in(cycle_index);
-  assign slot_n_next  = slots_in((cycle_index + 1) % 18);
-  assign slot_n_after = slots_in((cycle_index + 2) % 18);
+  assign slot_n = slots_in(cycle_index);
+
+  for (genvar k = 0; k < 4; k++) begin : ahead
+    assign slot_n_ahead[k] = slots_in((cycle_index + k + 1) % 18);
+  end
 
   // Results are read against the start of the window of the next cycle
   function automatic longint result_base();
     return now + longint'(slot_n) * longint'(tck_per_slot);
   endfunction
 
+  longint cycle;
+  longint last_placed;
+
   always @(posedge clk) begin
     now         <= now + longint'(slot_n) * longint'(tck_per_slot);
     cycle_index <= (cycle_index == 17) ? 0 : cycle_index + 1;
+    cycle       <= cycle + 1;
   end
 
   // --------------------------------------------------------------------------
   // Steps
   // --------------------------------------------------------------------------
+  // The command is offered a cycle before it is placed, and placements are
+  // at least three cycles apart, as the scheduler makes them.
+  task automatic offer(input op_t op, input int bank);
+    next_op   = op;
+    next_bank = 4'(bank);
+    @(negedge clk);
+    while (cycle < last_placed + 3)
+      @(negedge clk);
+  endtask
+
   // Places one command at a tCK offset inside the current window and returns
   // its absolute time.
   task automatic place(input op_t op, input int bank, input int offset, output longint at);
-    @(negedge clk);
+    offer(op, bank);
     place_valid = 1'b1;
     place_op    = op;
     place_bank  = 4'(bank);
     place_time  = 6'(offset);
     at = now + longint'(offset);
+    last_placed = cycle;
     @(negedge clk);
     place_valid = 1'b0;
   endtask
 
   // Places a command at an absolute tCK time
   task automatic place_at(input op_t op, input int bank, input longint due, output longint at);
-    @(negedge clk);
+    offer(op, bank);
     while (due - now >= longint'(slot_n) * longint'(tck_per_slot))
       @(negedge clk);
+    last_placed = cycle;
     place_valid = 1'b1;
     place_op    = op;
     place_bank  = 4'(bank);
@@ -112,14 +133,19 @@ module tb_issue_timing;
     endcase
   endfunction
 
-  // The command is illegal one tCK before the rule's time and legal at it
+  // Results follow a watched bank three cycles after it is given
+  task automatic watch(input int bank);
+    watch_bank[0] = 4'(bank);
+    watch_bank[1] = 4'(bank);
+    idle(3);
+  endtask
+
+  // The command is illegal one tCK before the rule's time and legal at it.
+  // The bank is already watched, and the results are those of the cycle of
+  // the last placement.
   task automatic expect_at(input string rule, input op_t op, input int bank, input longint due);
     longint relative;
     remain_t got;
-    watch_bank[0] = 4'(bank);
-    watch_bank[1] = 4'(bank);
-    idle(1);
-    @(negedge clk);
     relative = (due > result_base()) ? due - result_base() : 0;
     got = earliest_of(op, 0);
     checks++;
@@ -137,6 +163,7 @@ module tb_issue_timing;
                       input op_t second, input int second_bank, input int span);
     longint at;
     fresh_start();
+    watch(second_bank);
     place(first, first_bank, offset, at);
     expect_at(rule, second, second_bank, at + longint'(span));
   endtask
@@ -291,7 +318,7 @@ module tb_issue_timing;
       @(negedge clk);
       watch_bank[0] = 4'(bank0);
       watch_bank[1] = 4'(bank1);
-      idle(2);
+      idle(3);
       @(negedge clk);
     end
     checks++;
@@ -358,12 +385,27 @@ module tb_issue_timing;
       op_t    op;
       int     bank, first, second;
       longint due, at;
+      logic   follow;
       op   = ($urandom_range(40) == 0) ? OP_MRS : kinds[$urandom_range(9)];
       if (run % 4 == 3 && $urandom_range(7) != 0)
         op = OP_ACT;
       bank = $urandom_range(15);
       if ($urandom_range(3) == 0 && placed.size() > 0)
         bank = placed[placed.size() - 1].bank ^ $urandom_range(3);
+
+      // Some placements are followed from their own cycle on, with the banks
+      // watched beforehand
+      follow = ($urandom_range(2) == 0);
+      first  = $urandom_range(1) ? bank : $urandom_range(15);
+      second = $urandom_range(1) ? bank : (bank ^ 4);
+      if (follow) begin
+        watch_bank[0] = 4'(first);
+        watch_bank[1] = 4'(second);
+        idle(3);
+      end
+      while (cycle < last_placed + 2)
+        @(negedge clk);
+
       due = model_earliest(op, bank);
       if (placed.size() > 0 && due <= placed[placed.size() - 1].at)
         due = placed[placed.size() - 1].at + 1;
@@ -375,18 +417,14 @@ module tb_issue_timing;
         due += $urandom_range(6000);
       if ($urandom_range(150) == 0)
         due += $urandom_range(40000);
-      if ($urandom_range(2) == 0) begin
-        first  = $urandom_range(1) ? bank : $urandom_range(15);
-        second = $urandom_range(1) ? bank : (bank ^ 4);
-        watch_bank[0] = 4'(first);
-        watch_bank[1] = 4'(second);
-        place_at(op, bank, due, at);
-        model_place(op, bank, at);
-        compare_model($sformatf("run %0d command %0d, same cycle", run, i), first, second, 1'b0);
-      end else begin
-        place_at(op, bank, due, at);
-        model_place(op, bank, at);
-      end
+      place_at(op, bank, due, at);
+      model_place(op, bank, at);
+      if (follow)
+        for (int k = 0; k < 4; k++) begin
+          if (k != 0)
+            @(negedge clk);
+          compare_model($sformatf("run %0d command %0d, cycle %0d", run, i, k), first, second, 1'b0);
+        end
       if ($urandom_range(2) == 0) begin
         int other;
         other = $urandom_range(1) ? $urandom_range(15) : bank;
@@ -416,6 +454,10 @@ module tb_issue_timing;
     open_banks     = 16'hFFFF;
     watch_bank[0]  = '0;
     watch_bank[1]  = '0;
+    next_op        = OP_NOP;
+    next_bank      = '0;
+    cycle          = 0;
+    last_placed    = -3;
     cycle_index    = 0;
     now            = 0;
     errors         = 0;
@@ -434,6 +476,7 @@ module tb_issue_timing;
     fresh_start();
     place(OP_ACT, 6, 0, t0);
     idle(30);
+    watch(6);
     place(OP_PRE, 6, 1, t1);
     expect_at("tRP", OP_ACT, 6, t1 + 23);
 
@@ -448,6 +491,7 @@ module tb_issue_timing;
     idle(6);
     place(OP_ACT, 8, 0, t2);
     idle(6);
+    watch(13);
     place(OP_ACT, 12, 0, t3);
     expect_at("tFAW", OP_ACT, 13, t0 + 90);
 
@@ -463,18 +507,21 @@ module tb_issue_timing;
     fresh_start();
     place(OP_ACT, 7, 0, t0);
     idle(40);
+    watch(7);
     place(OP_RD, 7, 0, t1);
     expect_at("tRTP", OP_PRE, 7, t1 + 16);
 
     fresh_start();
     place(OP_ACT, 7, 0, t0);
     idle(40);
+    watch(7);
     place(OP_WR, 7, 0, t1);
     expect_at("tWR", OP_PRE, 7, t1 + 13 + 4 + 25);
 
     fresh_start();
     place(OP_ACT, 7, 0, t0);
     idle(40);
+    watch(0);
     place(OP_WR, 7, 0, t1);
     expect_at("PREA after a write", OP_PREA, 0, t1 + 13 + 4 + 25);
 
@@ -488,6 +535,7 @@ module tb_issue_timing;
     // tRC is longer than tRAS plus tRP here, so the PRE is held for tRC - tRP
     // and the ACT after it still keeps tRC.
     fresh_start();
+    watch(4);
     place(OP_ACT, 4, 0, t0);
     place_at(OP_PRE, 4, t0 + 48, t1);
     expect_at("tRC after the earliest PRE", OP_ACT, 4, t0 + 71);
