@@ -674,10 +674,11 @@ module timing_checker
   end
 
   // The span that a placement on one bank sets for a watched bank
-  function automatic time_t span_for(input spans_t spans, input logic [3:0] placed, input logic [3:0] bank);
-    if (placed == bank)
+  function automatic time_t span_for(input spans_t spans, input logic [3:0] target,
+                                     input logic [3:0] bank);
+    if (target == bank)
       return spans.same_bank;
-    if (placed[3:2] == bank[3:2])
+    if (target[3:2] == bank[3:2])
       return spans.same_group;
     return spans.other;
   endfunction
