@@ -53,9 +53,11 @@ issue_path next to the eight pattern threads and the check path.
 ~~~~~~~~~~~~~~
 
 A round-robin arbiter takes one requesting thread as the candidate. Its address is
-matched against every live in-flight entry in one cycle and the result is used in the
-next, and the burst is accepted when no hold applies, a free tag index exists and the
-two-entry command queue has room. Acceptance allocates the tag index, sends issue_evt to
+matched against every live in-flight entry in one cycle, the entries that hold it are
+reduced in the next, and the result is used in the cycle after. The burst is accepted
+when no hold applies, a free tag index exists and the two-entry command queue has room.
+The lowest free tag index is found in two registered steps, so an index shows as free
+two cycles after its entry is freed. Acceptance allocates the tag index, sends issue_evt to
 the check path and raises req_ready. No burst is accepted in the three cycles after an
 acceptance, and none while a replay request is pending or a replay group is being
 placed. A write is also not accepted in the four cycles after a write, because the check
@@ -67,9 +69,12 @@ A kept failure of a write uses it in the cycle of its decision to find the write
 replay group, a replay group being prepared uses it while its request is pending, and
 the candidate uses it otherwise. No burst is accepted in the cycle in which a kept
 failure reaches the decision, whatever its address. The candidate's match is taken from
-the cycle before, which cannot see the failure, and a burst accepted in that cycle would
+two cycles before, which cannot see the failure, and a burst accepted in that cycle would
 join neither the replay group nor its hold (Issue and Replay Protocol Models,
-section 2.2).
+section 2.2). The match counts only when neither a kept failure nor a replay request has
+taken the comparators in either of its two cycles. No entry can become live or queued in
+between without one of them or an acceptance, and acceptances are at least four cycles
+apart, so the match holds for the state at acceptance.
 
 2.2 Commands
 ~~~~~~~~~~~~
@@ -406,7 +411,8 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
        member against 512
    * - Group member list
      - 64 members
-     - one entry per tag index, 2 EBRs of 64 x 49 bits
+     - one entry per tag index, 64 x 49 bits of distributed RAM, so that the member
+       fields leave from flops
    * - Return timeout
      - 360 cycles
      - 4 us, about twice the issue-to-result time

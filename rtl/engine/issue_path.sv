@@ -275,7 +275,7 @@ module issue_path
   slot_t      ahead_base;
   logic [1:0] ahead_n;
   logic [1:0] ahead_n_later [4];
-  logic       ahead_frame_start, ahead_frame_start_next;
+  logic       ahead_frame_start, ahead_frame_start_after;
 
   function automatic logic [4:0] cycle_on(input logic [4:0] index, input logic [2:0] cycles);
     logic [5:0] sum;
@@ -294,7 +294,7 @@ module issue_path
       ahead_base             <= '0;
       ahead_n                <= 2'd1;
       ahead_frame_start      <= 1'b0;
-      ahead_frame_start_next <= 1'b0;
+      ahead_frame_start_after <= 1'b0;
       for (int k = 0; k < 4; k++)
         ahead_n_later[k] <= 2'd1;
     end else begin
@@ -302,7 +302,7 @@ module issue_path
       ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)));
       ahead_n                <= slots_in_cycle(cycle_on(cycle_now, 2));
       ahead_frame_start      <= (cycle_on(cycle_now, 2) == 5'd0);
-      ahead_frame_start_next <= (cycle_on(cycle_now, 3) == 5'd0);
+      ahead_frame_start_after <= (cycle_on(cycle_now, 4) == 5'd0);
       for (int k = 0; k < 4; k++)
         ahead_n_later[k] <= slots_in_cycle(cycle_on(cycle_now, 3'(k + 3)));
     end
@@ -333,7 +333,7 @@ module issue_path
   // Scheduler
   // --------------------------------------------------------------------------
   logic                      replay_take;
-  logic [N-1:0]              data_ready;
+  logic [N-1:0]              data_ready_next;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -345,8 +345,7 @@ module issue_path
     .slot_base        (ahead_base),
     .slot_n           (ahead_n),
     .slot_n_ahead     (ahead_n_later),
-    .frame_start      (ahead_frame_start),
-    .frame_start_next (ahead_frame_start_next),
+    .frame_start_after (ahead_frame_start_after),
     .cfg              (cfg),
     .timing           (timing),
     .generation       (generation),
@@ -395,7 +394,7 @@ module issue_path
     .member_slot      (member_slot),
     .issue_valid      (issue_valid),
     .issue_evt        (issue_evt),
-    .data_ready       (data_ready),
+    .data_ready_next  (data_ready_next),
     .buffer_read      (buffer_read),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
@@ -431,7 +430,7 @@ module issue_path
     .read           (buffer_read),
     .read_address   (buffer_address),
     .read_data      (buffer_data),
-    .data_ready     (data_ready)
+    .data_ready_next (data_ready_next)
   );
 
   // --------------------------------------------------------------------------

@@ -14,8 +14,7 @@ module issue_scheduler
   input  slot_t                     slot_base,
   input  logic [1:0]                slot_n,
   input  logic [1:0]                slot_n_ahead [4],
-  input  logic                      frame_start,
-  input  logic                      frame_start_next,
+  input  logic                      frame_start_after,
 
   input  sched_cfg_t                cfg,
   input  timing_t                   timing,
@@ -75,7 +74,7 @@ module issue_scheduler
   output issue_evt_t                issue_evt,
 
   // Replay buffer
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready,
+  input  logic [INFLIGHT_DEPTH-1:0] data_ready_next,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -137,6 +136,7 @@ module issue_scheduler
     logic [3:0]                offset;
     logic [5:0]                time_in_window;
     logic [5:0]                advance;
+    logic signed [7:0]         ahead;
     slot_t                     slot;
     logic [PHASE_BITS-1:0]     phase;
     logic                      with_act;
@@ -162,7 +162,6 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   // Slot phase within the frame
   // --------------------------------------------------------------------------
-  logic [PHASE_BITS-1:0] phase_reg, phase_now;
   logic [PHASE_BITS-1:0] slot_phase [2];   // of the next window
 
   function automatic logic [PHASE_BITS-1:0] phase_add(input logic [PHASE_BITS-1:0] phase,
@@ -173,18 +172,19 @@ module issue_scheduler
            ? PHASE_BITS'(sum - (PHASE_BITS+1)'(SLOTS_PER_FRAME)) : PHASE_BITS'(sum);
   endfunction
 
-  logic [PHASE_BITS-1:0] phase_next;
+  // Registered a cycle ahead, from the frame start of the window after
+  logic [PHASE_BITS-1:0] phase_first;
 
-  assign phase_now     = frame_start ? '0 : phase_reg;
-  assign phase_next    = frame_start_next ? '0 : phase_add(phase_now, slot_n);
-  assign slot_phase[0] = phase_next;
-  assign slot_phase[1] = phase_add(phase_next, 2'd1);
+  assign phase_first = frame_start_after ? '0 : phase_add(slot_phase[0], slot_n_ahead[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      phase_reg <= '0;
-    else
-      phase_reg <= phase_add(phase_now, slot_n);
+    if (!rst_n) begin
+      slot_phase[0] <= '0;
+      slot_phase[1] <= '0;
+    end else begin
+      slot_phase[0] <= phase_first;
+      slot_phase[1] <= phase_add(phase_first, 2'd1);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -215,11 +215,12 @@ module issue_scheduler
                     && !(commit_valid && commit.replay)
                     && (queue_count != 2'd2) && !replay_valid && !failing
                     && (job != JOB_GROUP || step == STEP_IDLE);
-  // The address hazard is taken from the cycle before, so it cannot see a
+  // The address hazard is taken from two cycles before, so it cannot see a
   // failure decided in this cycle. No burst is accepted in that cycle,
   // because it would join neither the replay group nor its hold. From the
   // next cycle on, replay_valid blocks acceptance.
-  logic hazard_q, hazard_known;
+  logic hazard_q, hazard_seen, hazard_known;
+  logic hazard_clean;
 
   // The check path writes a burst's data into the replay buffer over five
   // cycles through one port, so a write waits one cycle longer than a read.
@@ -230,13 +231,20 @@ module issue_scheduler
                     && spacing_ok;
   assign cand_drop   = cand_valid && (!req_valid[cand_thread] || (hazard_known && accept_open && hazard_q));
 
+  // The in-flight table matches the candidate in one cycle and reduces the
+  // match in the next, so the hazard is known when the candidate has been
+  // looked up for two cycles in a row.
+  assign hazard_clean = cand_valid && !replay_valid && !failing && !accept && !cand_drop && !clear;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hazard_q     <= 1'b0;
+      hazard_seen  <= 1'b0;
       hazard_known <= 1'b0;
     end else begin
       hazard_q     <= hazard;
-      hazard_known <= cand_valid && !replay_valid && !failing && !accept && !cand_drop && !clear;
+      hazard_seen  <= hazard_clean;
+      hazard_known <= hazard_seen && hazard_clean;
     end
   end
 
@@ -333,8 +341,8 @@ module issue_scheduler
   // Device timing
   // --------------------------------------------------------------------------
   logic       place;
-  op_t        place_op;
-  logic [3:0] place_bank;
+  op_t        place_op, offer_op;
+  logic [3:0] place_bank, offer_bank;
   logic [5:0] place_time;
   logic signed [6:0] commit_time;
   logic [3:0] watch_bank [2];
@@ -357,12 +365,13 @@ module issue_scheduler
     .slot_n         (slot_n),
     .slot_n_ahead   (slot_n_ahead),
     .clear          (clear),
-    .next_op        (place_op),
-    .next_bank      (place_bank),
+    .next_op        (offer_op),
+    .next_bank      (offer_bank),
     .place_valid    (commit_valid),
     .place_op       (commit.op),
     .place_bank     (commit.bank),
     .place_time     (commit_time),
+    .place_ahead    (commit.ahead),
     .open_banks     (commit.open_mask),
     .watch_bank     (watch_bank),
     .earliest_bank  (earliest_bank),
@@ -410,7 +419,7 @@ module issue_scheduler
     .book_index     (book_index),
     .data_word      (data_word),
     .underrun       (calendar_underrun),
-    .data_ready     (data_ready),
+    .data_ready_next (data_ready_next),
     .buffer_read    (buffer_read),
     .buffer_address (buffer_address),
     .buffer_data    (buffer_data),
@@ -537,26 +546,37 @@ module issue_scheduler
   // The results hold every placement up to the previous cycle. A placement
   // in this cycle or the one before is not in them, so nothing prepared now
   // is taken, and placements are at least three cycles apart.
-  logic [13:0] tps;
   logic [1:0]  slot_fits;
   logic [3:0]  slot_offset [2];
   logic [5:0]  slot_time   [2];
   logic        prepare;
 
-  assign tps     = 14'(cfg.tck_per_slot);
   assign prepare = (step != STEP_IDLE) && (step != STEP_GROUP_SCAN) && (step != STEP_GROUP_RUN)
                 && (lookup_hit || !step_banked);
 
+  // A slot of the window ends at most 2 x 16 tCK after the window starts, so
+  // the step's earliest time is compared in six bits, with one bit for all
+  // that lies beyond. The slot's time is the later of the earliest time and
+  // the slot start, so no sum is formed after the comparison.
+  logic       need_far;
+  logic [6:0] need_near;
+
+  assign need_far  = (step_earliest[10:6] != '0);
+  assign need_near = 7'(step_earliest[5:0]);
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [13:0] start_tck, need;
-      logic        fits_normal, base_clear;
-      slot_t       base_lead;
+      logic [6:0] start, act_at, col_at;
+      logic       fits_normal, after_start, base_clear;
+      slot_t      base_lead;
 
-      start_tck      = (i == 1) ? tps : 14'd0;
-      need           = 14'(step_earliest);
-      fits_normal    = need < start_tck + tps;
-      slot_offset[i] = (need > start_tck) ? 4'(need - start_tck) : 4'd0;
+      start          = (i == 1) ? 7'(cfg.tck_per_slot) : 7'd0;
+      act_at         = start + 7'(job_act_offset);
+      col_at         = start + 7'(job_offset);
+      fits_normal    = !need_far && (need_near < start + 7'(cfg.tck_per_slot));
+      after_start    = need_near > start;
+      slot_offset[i] = after_start ? 4'(need_near - start) : 4'd0;
+      slot_time[i]   = after_start ? 6'(need_near) : 6'(start);
       base_lead      = slot_base + slot_t'(slot_n) + slot_t'(i)
                      + (job_act_inside ? slot_t'(job_act_lead) : '0) - data_free;
       base_clear     = !base_lead[SLOT_BITS-1];
@@ -569,20 +589,21 @@ module issue_scheduler
         STEP_GROUP_START:
           if (job_act_inside) begin
             slot_fits[i] = (slot_phase[i] == job_act_phase)
-                        && (need <= start_tck + 14'(job_act_offset))
-                        && (14'(col_earliest) <= job_lead_tck + start_tck + 14'(job_offset))
+                        && !need_far && (need_near <= act_at)
+                        && (14'(col_earliest) <= job_lead_tck + 14'(col_at))
                         && base_clear;
             slot_offset[i] = job_act_offset;
+            slot_time[i]   = 6'(act_at);
           end else begin
             slot_fits[i] = (slot_phase[i] == job_phase)
-                        && (need <= start_tck + 14'(job_offset))
+                        && !need_far && (need_near <= col_at)
                         && after_data[i];
             slot_offset[i] = job_offset;
+            slot_time[i]   = 6'(col_at);
           end
         default:
           slot_fits[i] = 1'b0;
       endcase
-      slot_time[i] = ((i == 1) ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(slot_offset[i]);
     end
     slot_fits[1] = slot_fits[1] && (slot_n_next == 2'd2);
   end
@@ -657,6 +678,11 @@ module issue_scheduler
   assign place_normal = issue_open && (slot_ok != 2'b00);
   assign place        = (place_normal || place_run) && !clear;
 
+  // The command that a placement in this cycle would be, from flops only. A
+  // normal placement is never prepared in a group run.
+  assign offer_op   = op_t'((step == STEP_GROUP_RUN) ? (member_write ? OP_WR : OP_RD) : prep_op);
+  assign offer_bank = (step == STEP_GROUP_RUN) ? member_bank : job_bank;
+
   always_comb begin
     place_position = place_run ? run_position : !slot_ok[0];
     place_offset   = place_run ? member_offset : prep_offset[place_position];
@@ -686,6 +712,23 @@ module issue_scheduler
   word_t      window_word [2];
 
   assign commit_advance_now = (slot_n == 2'd2) ? 6'({cfg.tck_per_slot, 1'b0}) : 6'(cfg.tck_per_slot);
+
+  // tCK of this window and the two after it, registered a cycle ahead, so a
+  // placement's time against the timing checker's result window is one
+  // short subtraction
+  logic [7:0] three_windows;
+
+  function automatic logic [7:0] slots_tck(input logic [1:0] slots);
+    return (slots == 2'd2) ? 8'({cfg.tck_per_slot, 1'b0}) : 8'(cfg.tck_per_slot);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      three_windows <= '0;
+    else
+      three_windows <= slots_tck(slot_n_ahead[0]) + slots_tck(slot_n_ahead[1])
+                     + slots_tck(slot_n_ahead[2]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -717,6 +760,7 @@ module issue_scheduler
       commit.offset         <= place_offset;
       commit.time_in_window <= place_time;
       commit.advance        <= commit_advance_now;
+      commit.ahead          <= $signed({2'b00, place_time}) - $signed(three_windows);
       commit.slot           <= slot_base + slot_t'(place_position);
       commit.phase          <= place_phase;
       commit.with_act       <= job_had_act;

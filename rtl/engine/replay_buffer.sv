@@ -25,7 +25,8 @@ module replay_buffer
   input  logic [TAG_INDEX_BITS+2:0] read_address,
   output eword_t                    read_data,
 
-  output logic [INFLIGHT_DEPTH-1:0] data_ready
+  // Complete bursts as of the next cycle
+  output logic [INFLIGHT_DEPTH-1:0] data_ready_next
 );
 
   // --------------------------------------------------------------------------
@@ -47,18 +48,28 @@ module replay_buffer
   // Complete bursts
   // --------------------------------------------------------------------------
   // The check path writes word 4 last, so a burst is complete once word 4
-  // of its index is written (Check Path chapter, section 4).
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_ready <= '0;
-    end else if (clear) begin
-      data_ready <= '0;
+  // of its index is written (Check Path chapter, section 4). The next state
+  // is given out, so the calendar can register the readiness of the burst it
+  // fetches next.
+  logic [INFLIGHT_DEPTH-1:0] data_ready;
+
+  always_comb begin
+    data_ready_next = data_ready;
+    if (clear) begin
+      data_ready_next = '0;
     end else begin
       if (allocate)
-        data_ready[allocate_index] <= 1'b0;
+        data_ready_next[allocate_index] = 1'b0;
       if (wb_valid && wb_word == 3'd4)
-        data_ready[wb_index] <= 1'b1;
+        data_ready_next[wb_index] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      data_ready <= '0;
+    else
+      data_ready <= data_ready_next;
   end
 
 endmodule

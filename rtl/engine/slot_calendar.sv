@@ -39,7 +39,7 @@ module slot_calendar
   output logic                      underrun,
 
   // Replay buffer read
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready,
+  input  logic [INFLIGHT_DEPTH-1:0] data_ready_next,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -61,9 +61,8 @@ module slot_calendar
   slot_t                     rx_free;
   logic [7:0]                reads_since_spare;
 
-  logic [POINTER_BITS-1:0] fetch_at, tail_at;
+  logic [POINTER_BITS-1:0] tail_at;
 
-  assign fetch_at   = fetch[POINTER_BITS-1:0];
   assign tail_at    = tail[POINTER_BITS-1:0];
   assign idle       = (head == tail);
   assign data_free  = data_end;
@@ -210,12 +209,35 @@ module slot_calendar
   logic [LEVEL_BITS-1:0] taken;
   logic [WORD_BITS-1:0]  put;
 
-  assign room     = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
-                  - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
-  assign fetch_go = (fetch != tail) && data_ready[start_index[fetch_at]] && (room >= 2) && !clear;
+  // The tag index at the fetch pointer and whether its burst is complete
+  // are registered for the pointer of the next cycle, so neither the
+  // reservation read nor the 64-way readiness select lies in front of the
+  // fetch. A reservation booked in this cycle at the next pointer is taken
+  // from the booking itself.
+  logic [TAG_INDEX_BITS-1:0] fetch_index;
+  logic                      fetch_ready;
+  logic [POINTER_BITS:0]     fetch_next;
+  logic [TAG_INDEX_BITS-1:0] index_next;
+
+  assign room       = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
+                    - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
+  assign fetch_go   = (fetch != tail) && fetch_ready && (room >= 2) && !clear;
+  assign fetch_next = fetch + (POINTER_BITS+1)'(fetch_go && fetch_word == 3'd4);
+  assign index_next = (book_valid && book_write && fetch_next == tail) ? book_index
+                                                                        : start_index[fetch_next[POINTER_BITS-1:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= '0;
+      fetch_ready <= 1'b0;
+    end else begin
+      fetch_index <= index_next;
+      fetch_ready <= data_ready_next[index_next];
+    end
+  end
 
   assign buffer_read    = fetch_go;
-  assign buffer_address = {start_index[fetch_at], fetch_word};
+  assign buffer_address = {fetch_index, fetch_word};
 
   assign data_word[0] = ring[first];
   assign data_word[1] = data_slot[0] ? ring[first + 1'b1] : ring[first];
@@ -251,7 +273,7 @@ module slot_calendar
       if (fetch_go) begin
         if (fetch_word == 3'd4) begin
           fetch_word <= '0;
-          fetch      <= fetch + 1'b1;
+          fetch      <= fetch_next;
         end else begin
           fetch_word <= fetch_word + 3'd1;
         end

@@ -24,6 +24,8 @@ module timing_checker
   input  op_t        place_op,
   input  logic [3:0] place_bank,
   input  logic signed [6:0] place_time,
+  // The same time against the start of the window two after this one
+  input  logic signed [7:0] place_ahead,
   // PREA holds every bank for tRP, so the open-bank mask is not needed
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] open_banks,
@@ -65,7 +67,7 @@ module timing_checker
   } reading_t;
 
   logic [5:0] advance;
-  time_t      now, now_next, origin, at, at_reading;
+  time_t      now, now_next, origin, at;
   logic       epoch_turn;
 
   function automatic logic [5:0] window_tck(input logic [1:0] slots);
@@ -75,7 +77,6 @@ module timing_checker
   assign advance    = window_tck(slot_n);
   assign now_next   = now + time_t'(advance);
   assign at         = now + time_t'(place_time);
-  assign at_reading = AHEAD + time_t'(place_time) - time_t'(advance);
   assign epoch_turn = now_next[EPOCH_BIT] != now[EPOCH_BIT];
 
   // tCK from the start of the next window to the start of the two and the
@@ -90,7 +91,6 @@ module timing_checker
   // takes its entries against the origin four windows on, where its results
   // are used, and the tCK counter is never in front of a reading.
   time_t      read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
-  logic [6:0] two_windows;
   logic [7:0] four_windows;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,7 +103,6 @@ module timing_checker
       origin_rrd_l <= '0;
       origin_ccd_l <= '0;
       origin_faw   <= '0;
-      two_windows  <= '0;
       four_windows <= '0;
     end else begin
       time_t far;
@@ -116,7 +115,6 @@ module timing_checker
       origin_rrd_l <= far - time_t'(timing.trrd_l);
       origin_ccd_l <= far - time_t'(timing.tccd_l);
       origin_faw   <= far - time_t'(timing.tfaw);
-      two_windows  <= ahead_two;
       four_windows <= ahead_four;
     end
   end
@@ -204,13 +202,15 @@ module timing_checker
   //   write  WR limit                        read to write, tCCD_S, tMRD
   time_t span_bank, span_close, span_short, span_read, span_write;
 
+  // The spans are taken for the offered command, and its ends and readings
+  // are formed up to the placement time in the cycle before its commit
   always_comb begin
     span_bank  = '0;
     span_close = '0;
     span_short = '0;
     span_read  = '0;
     span_write = '0;
-    case (place_op)
+    case (next_op)
       OP_ACT: begin
         span_bank  = time_t'(timing.trc);
         span_close = time_t'(pre_hold);
@@ -253,15 +253,42 @@ module timing_checker
 
   time_t end_bank, end_close, end_short;
   time_t reading_bank, reading_close, reading_short, reading_read, reading_write;
+  time_t end_base_bank, end_base_close, end_base_short;
+  time_t reading_base_bank, reading_base_close, reading_base_short, reading_base_read, reading_base_write;
 
-  assign end_bank      = at + span_bank;
-  assign end_close     = at + span_close;
-  assign end_short     = at + span_short;
-  assign reading_bank  = at_reading + span_bank;
-  assign reading_close = at_reading + span_close;
-  assign reading_short = at_reading + span_short;
-  assign reading_read  = at_reading + span_read;
-  assign reading_write = at_reading + span_write;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_base_bank      <= '0;
+      end_base_close     <= '0;
+      end_base_short     <= '0;
+      reading_base_bank  <= '0;
+      reading_base_close <= '0;
+      reading_base_short <= '0;
+      reading_base_read  <= '0;
+      reading_base_write <= '0;
+    end else begin
+      time_t next_reading;
+      // The commit cycle's time and window
+      next_reading = AHEAD - time_t'(window_tck(slot_n_ahead[0]));
+      end_base_bank      <= now_next + span_bank;
+      end_base_close     <= now_next + span_close;
+      end_base_short     <= now_next + span_short;
+      reading_base_bank  <= next_reading + span_bank;
+      reading_base_close <= next_reading + span_close;
+      reading_base_short <= next_reading + span_short;
+      reading_base_read  <= next_reading + span_read;
+      reading_base_write <= next_reading + span_write;
+    end
+  end
+
+  assign end_bank      = end_base_bank + time_t'(place_time);
+  assign end_close     = end_base_close + time_t'(place_time);
+  assign end_short     = end_base_short + time_t'(place_time);
+  assign reading_bank  = reading_base_bank + time_t'(place_time);
+  assign reading_close = reading_base_close + time_t'(place_time);
+  assign reading_short = reading_base_short + time_t'(place_time);
+  assign reading_read  = reading_base_read + time_t'(place_time);
+  assign reading_write = reading_base_write + time_t'(place_time);
 
   // --------------------------------------------------------------------------
   // Per-bank limits
@@ -683,9 +710,8 @@ module timing_checker
     return spans.other;
   endfunction
 
-  // Spans of the offered command less the two windows to the result window,
-  // against the banks in the second stage, which are the result's banks in
-  // the commit cycle
+  // Spans of the offered command against the banks in the second stage,
+  // which are the result's banks in the commit cycle
   time_t      offered_act_span [2], offered_rd_span [2], offered_wr_span [2], offered_pre_span [2];
   time_t      offered_refresh, offered_prea;
   logic       offered_act;
@@ -708,16 +734,14 @@ module timing_checker
       offered_act     <= 1'b0;
       offered_spans_q <= '0;
     end else begin
-      time_t two;
-      two = time_t'(ahead_two);
       for (int w = 0; w < 2; w++) begin
-        offered_act_span[w] <= span_for(offered.act, next_bank, bank_q[w]) - two;
-        offered_rd_span[w]  <= span_for(offered.rd, next_bank, bank_q[w]) - two;
-        offered_wr_span[w]  <= span_for(offered.wr, next_bank, bank_q[w]) - two;
-        offered_pre_span[w] <= span_for(offered.pre, next_bank, bank_q[w]) - two;
+        offered_act_span[w] <= span_for(offered.act, next_bank, bank_q[w]);
+        offered_rd_span[w]  <= span_for(offered.rd, next_bank, bank_q[w]);
+        offered_wr_span[w]  <= span_for(offered.wr, next_bank, bank_q[w]);
+        offered_pre_span[w] <= span_for(offered.pre, next_bank, bank_q[w]);
       end
-      offered_refresh <= offered.refresh - two;
-      offered_prea    <= offered.prea - two;
+      offered_refresh <= offered.refresh;
+      offered_prea    <= offered.prea;
       offered_act     <= (next_op == OP_ACT);
       offered_spans_q <= offered;
     end
@@ -735,7 +759,7 @@ module timing_checker
 
   always_comb begin
     time_t placed_at;
-    placed_at = time_t'(place_time);
+    placed_at = time_t'(place_ahead);
     for (int w = 0; w < 2; w++) begin
       fresh_act[w]   = clamp(placed_at + offered_act_span[w]);
       fresh_rd[w]    = clamp(placed_at + offered_rd_span[w]);
@@ -779,7 +803,7 @@ module timing_checker
       if (placing) begin
         spans  = offered_spans_q;
         bank   = place_bank;
-        moment = time_t'(place_time) - time_t'(two_windows);
+        moment = time_t'(place_ahead);
       end else begin
         spans  = held_spans;
         bank   = held_bank;
@@ -863,14 +887,22 @@ module timing_checker
 
   // synthesis translate_off
   logic [1:0] placed_recently;
+  op_t        offered_op;
+  logic [3:0] offered_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       placed_recently <= '0;
+      offered_op      <= OP_NOP;
+      offered_bank    <= '0;
     end else begin
+      offered_op      <= next_op;
+      offered_bank    <= next_bank;
       placed_recently <= {placed_recently[0], placing};
       if (placing && placed_recently != 2'b00)
         $error("timing_checker: placements less than three cycles apart");
+      if (placing && (place_op != offered_op || place_bank != offered_bank))
+        $error("timing_checker: placed command was not offered in the cycle before");
     end
   end
   // synthesis translate_on

@@ -28,6 +28,7 @@ module tb_issue_timing;
   op_t        place_op;
   logic [3:0] place_bank;
   logic [5:0] place_time;
+  logic signed [7:0] place_ahead;
   logic [15:0] open_banks;
   logic [3:0] watch_bank [2];
   logic [3:0] earliest_bank [2];
@@ -59,6 +60,9 @@ module tb_issue_timing;
   for (genvar k = 0; k < 4; k++) begin : ahead
     assign slot_n_ahead[k] = slots_in((cycle_index + k + 1) % 18);
   end
+
+  // A placement's time against the start of the window two after its own
+  assign place_ahead = 8'(int'(place_time) - (int'(slot_n) + int'(slot_n_ahead[0])) * int'(tck_per_slot));
 
   // Results are read against the start of the window of the next cycle
   function automatic longint result_base();
