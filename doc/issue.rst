@@ -132,7 +132,10 @@ reserved, otherwise the placed command or IDLE_WORD. Data words are fetched from
 replay buffer ahead of their slots in reservation order, and a burst's words are read
 only after the check path has written all five of them. The check path writes word 4
 last (Check Path chapter, section 4), so the replay buffer marks a burst complete when
-word 4 arrives. A data slot whose word is not there, or a push the link refuses, aborts
+word 4 arrives. The calendar registers the tag index at its fetch pointer and whether
+that burst is complete, the latter from the replay buffer's flags together with the
+word 4 write of the same cycle, so a fetch can start in the cycle after the burst
+becomes complete. A data slot whose word is not there, or a push the link refuses, aborts
 the channel. The data slots of each window are found in the cycle before, from the
 reservations left after that cycle. A reservation booked in that cycle starts at least
 K_MIN slots ahead and cannot fall in the window.

@@ -333,7 +333,7 @@ module issue_path
   // Scheduler
   // --------------------------------------------------------------------------
   logic                      replay_take;
-  logic [N-1:0]              data_ready_next;
+  logic [N-1:0]              data_complete;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -394,7 +394,7 @@ module issue_path
     .member_slot      (member_slot),
     .issue_valid      (issue_valid),
     .issue_evt        (issue_evt),
-    .data_ready_next  (data_ready_next),
+    .data_complete    (data_complete),
     .buffer_read      (buffer_read),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
@@ -430,7 +430,7 @@ module issue_path
     .read           (buffer_read),
     .read_address   (buffer_address),
     .read_data      (buffer_data),
-    .data_ready_next (data_ready_next)
+    .data_complete  (data_complete)
   );
 
   // --------------------------------------------------------------------------

@@ -74,7 +74,7 @@ module issue_scheduler
   output issue_evt_t                issue_evt,
 
   // Replay buffer
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready_next,
+  input  logic [INFLIGHT_DEPTH-1:0] data_complete,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -419,7 +419,7 @@ module issue_scheduler
     .book_index     (book_index),
     .data_word      (data_word),
     .underrun       (calendar_underrun),
-    .data_ready_next (data_ready_next),
+    .data_complete  (data_complete),
     .buffer_read    (buffer_read),
     .buffer_address (buffer_address),
     .buffer_data    (buffer_data),
@@ -800,7 +800,9 @@ module issue_scheduler
 
   assign commit_column = commit_valid && commit.column && !clear;
 
-  assign book       = commit_column;
+  // The calendar drops a booking under clear itself, which keeps the clear
+  // out of its fetch pointer's look-ahead
+  assign book       = commit_valid && commit.column;
   assign book_write = commit.write;
   assign book_slot  = commit.slot;
   assign book_index = commit.index;

@@ -25,8 +25,8 @@ module replay_buffer
   input  logic [TAG_INDEX_BITS+2:0] read_address,
   output eword_t                    read_data,
 
-  // Complete bursts as of the next cycle
-  output logic [INFLIGHT_DEPTH-1:0] data_ready_next
+  // Bursts complete by the next cycle
+  output logic [INFLIGHT_DEPTH-1:0] data_complete
 );
 
   // --------------------------------------------------------------------------
@@ -48,28 +48,32 @@ module replay_buffer
   // Complete bursts
   // --------------------------------------------------------------------------
   // The check path writes word 4 last, so a burst is complete once word 4
-  // of its index is written (Check Path chapter, section 4). The next state
-  // is given out, so the calendar can register the readiness of the burst it
-  // fetches next.
-  logic [INFLIGHT_DEPTH-1:0] data_ready;
+  // of its index is written (Check Path chapter, section 4). The word 4
+  // write is passed on in its own cycle, so the calendar can register the
+  // readiness of the burst it fetches next. An allocation is not, because
+  // no reservation holds an index while it is allocated again.
+  logic [INFLIGHT_DEPTH-1:0] data_ready, completing;
 
   always_comb begin
-    data_ready_next = data_ready;
-    if (clear) begin
-      data_ready_next = '0;
-    end else begin
-      if (allocate)
-        data_ready_next[allocate_index] = 1'b0;
-      if (wb_valid && wb_word == 3'd4)
-        data_ready_next[wb_index] = 1'b1;
-    end
+    completing = '0;
+    if (wb_valid && wb_word == 3'd4)
+      completing[wb_index] = 1'b1;
   end
 
+  assign data_complete = data_ready | completing;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       data_ready <= '0;
-    else
-      data_ready <= data_ready_next;
+    end else if (clear) begin
+      data_ready <= '0;
+    end else begin
+      logic [INFLIGHT_DEPTH-1:0] ready;
+      ready = data_ready;
+      if (allocate)
+        ready[allocate_index] = 1'b0;
+      data_ready <= ready | completing;
+    end
   end
 
 endmodule

@@ -39,7 +39,7 @@ module slot_calendar
   output logic                      underrun,
 
   // Replay buffer read
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready_next,
+  input  logic [INFLIGHT_DEPTH-1:0] data_complete,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -214,17 +214,34 @@ module slot_calendar
   // reservation read nor the 64-way readiness select lies in front of the
   // fetch. A reservation booked in this cycle at the next pointer is taken
   // from the booking itself.
-  logic [TAG_INDEX_BITS-1:0] fetch_index;
-  logic                      fetch_ready;
-  logic [POINTER_BITS:0]     fetch_next;
-  logic [TAG_INDEX_BITS-1:0] index_next;
+  logic [TAG_INDEX_BITS-1:0] fetch_index, index_after, index_next;
+  logic                      fetch_ready, ready_next;
+  logic [POINTER_BITS:0]     fetch_after, fetch_next;
+  logic                      advance, booked_next;
 
   assign room       = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
                     - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
-  assign fetch_go   = (fetch != tail) && fetch_ready && (room >= 2) && !clear;
-  assign fetch_next = fetch + (POINTER_BITS+1)'(fetch_go && fetch_word == 3'd4);
-  assign index_next = (book_valid && book_write && fetch_next == tail) ? book_index
-                                                                        : start_index[fetch_next[POINTER_BITS-1:0]];
+  assign fetch_go    = (fetch != tail) && fetch_ready && (room >= 2) && !clear;
+  assign advance     = fetch_go && (fetch_word == 3'd4);
+  assign fetch_after = fetch + 1'b1;
+  assign fetch_next  = advance ? fetch_after : fetch;
+  assign index_after = start_index[fetch_after[POINTER_BITS-1:0]];
+
+  // The readiness of each candidate is selected from registers before the
+  // fetch decides which one follows
+  always_comb begin
+    booked_next = book_valid && book_write && (advance ? (fetch_after == tail) : (fetch == tail));
+    if (booked_next) begin
+      index_next = book_index;
+      ready_next = data_complete[book_index];
+    end else if (advance) begin
+      index_next = index_after;
+      ready_next = data_complete[index_after];
+    end else begin
+      index_next = fetch_index;
+      ready_next = data_complete[fetch_index];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,7 +249,7 @@ module slot_calendar
       fetch_ready <= 1'b0;
     end else begin
       fetch_index <= index_next;
-      fetch_ready <= data_ready_next[index_next];
+      fetch_ready <= ready_next;
     end
   end
 

@@ -31,7 +31,7 @@ module tb_issue_calendar;
   logic [TAG_INDEX_BITS-1:0] book_index;
   word_t                     data_word [2];
   logic                      underrun;
-  logic [INFLIGHT_DEPTH-1:0] data_ready_next;
+  logic [INFLIGHT_DEPTH-1:0] data_complete;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -147,7 +147,7 @@ module tb_issue_calendar;
     book_write   = 1'b0;
     book_slot    = '0;
     book_index   = '0;
-    data_ready_next   = '1;
+    data_complete   = '1;
     errors       = 0;
     underruns    = 0;
 
@@ -228,8 +228,8 @@ module tb_issue_calendar;
     repeat (200) @(posedge clk);
 
     // Data not yet written reaches its slot late
-    data_ready_next     = '1;
-    data_ready_next[33] = 1'b0;
+    data_complete     = '1;
+    data_complete[33] = 1'b0;
     underruns      = 0;
     book(1'b1, 33, slot_base + 16'd1, s0);
     repeat (30) @(posedge clk);
@@ -240,7 +240,7 @@ module tb_issue_calendar;
     clear = 1'b1;
     @(negedge clk);
     clear = 1'b0;
-    data_ready_next = '1;
+    data_complete = '1;
     @(negedge clk);
     if (!idle) begin
       $display("TEST FAILED: clear left reservations");
