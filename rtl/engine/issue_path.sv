@@ -272,7 +272,7 @@ module issue_path
   endfunction
 
   logic [4:0] cycle_index, cycle_now;
-  slot_t      ahead_base;
+  slot_t      ahead_base, ahead_base_next;
   logic [1:0] ahead_n;
   logic [1:0] ahead_n_later [4];
   logic       ahead_frame_start, ahead_frame_start_after;
@@ -292,6 +292,7 @@ module issue_path
     if (!rst_eng_n) begin
       cycle_index            <= 5'd1;
       ahead_base             <= '0;
+      ahead_base_next        <= '0;
       ahead_n                <= 2'd1;
       ahead_frame_start      <= 1'b0;
       ahead_frame_start_after <= 1'b0;
@@ -300,6 +301,8 @@ module issue_path
     end else begin
       cycle_index            <= cycle_on(cycle_now, 1);
       ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)));
+      ahead_base_next        <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)))
+                              + slot_t'(slots_in_cycle(cycle_on(cycle_now, 2)));
       ahead_n                <= slots_in_cycle(cycle_on(cycle_now, 2));
       ahead_frame_start      <= (cycle_on(cycle_now, 2) == 5'd0);
       ahead_frame_start_after <= (cycle_on(cycle_now, 4) == 5'd0);
@@ -325,6 +328,9 @@ module issue_path
       if (predicted_known[1])
         assert (predicted_base == slot_base && predicted_n == slot_n && predicted_start == frame_start)
           else $error("issue_path: window of the next cycle predicted wrongly");
+      if (predicted_known[1])
+        assert (ahead_base_next == ahead_base + slot_t'(ahead_n))
+          else $error("issue_path: window after the next predicted wrongly");
     end
   end
   // synthesis translate_on
@@ -343,6 +349,7 @@ module issue_path
     .rst_n            (rst_eng_n),
     .clear            (flush),
     .slot_base        (ahead_base),
+    .slot_base_next   (ahead_base_next),
     .slot_n           (ahead_n),
     .slot_n_ahead     (ahead_n_later),
     .frame_start_after (ahead_frame_start_after),

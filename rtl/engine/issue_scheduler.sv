@@ -12,6 +12,7 @@ module issue_scheduler
   input  logic                      clear,
 
   input  slot_t                     slot_base,
+  input  slot_t                     slot_base_next,
   input  logic [1:0]                slot_n,
   input  logic [1:0]                slot_n_ahead [4],
   input  logic                      frame_start_after,
@@ -560,6 +561,10 @@ module issue_scheduler
   // the slot start, so no sum is formed after the comparison.
   logic       need_far;
   logic [6:0] need_near;
+  slot_t      data_lead;
+
+  // Lead of the next window over the last reserved data slot
+  assign data_lead = slot_base_next - data_free;
 
   assign need_far  = (step_earliest[10:6] != '0);
   assign need_near = 7'(step_earliest[5:0]);
@@ -577,8 +582,7 @@ module issue_scheduler
       after_start    = need_near > start;
       slot_offset[i] = after_start ? 4'(need_near - start) : 4'd0;
       slot_time[i]   = after_start ? 6'(need_near) : 6'(start);
-      base_lead      = slot_base + slot_t'(slot_n) + slot_t'(i)
-                     + (job_act_inside ? slot_t'(job_act_lead) : '0) - data_free;
+      base_lead      = data_lead + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
       base_clear     = !base_lead[SLOT_BITS-1];
 
       case (step)

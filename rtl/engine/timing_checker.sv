@@ -772,7 +772,9 @@ module timing_checker
   end
 
   // A placement after its commit cycle, against the window of the next
-  // cycle's results and the banks then in the second stage
+  // cycle's results and the banks then in the second stage. The clear is
+  // kept out of the selects, because it drops every held placement anyway
+  // and its fan-out is large.
   remain_t held_act_q [2], held_rd_q [2], held_wr_q [2], held_pre_q [2], held_refpb_q [2];
   remain_t held_prea_q, held_refab_q;
   logic    held_valid, held_moved;
@@ -800,7 +802,7 @@ module timing_checker
       logic [3:0] bank;
       time_t      moment;
 
-      if (placing) begin
+      if (place_valid) begin
         spans  = offered_spans_q;
         bank   = place_bank;
         moment = time_t'(place_ahead);
@@ -814,10 +816,10 @@ module timing_checker
       held_spans <= spans;
       held_bank  <= bank;
       held_time  <= moment;
-      held_act   <= placing ? is_act : held_act;
+      held_act   <= place_valid ? (place_op == OP_ACT) : held_act;
       held_age   <= clear ? 2'd0 : (placing ? 2'd2 : ((held_age != 2'd0) ? held_age - 2'd1 : 2'd0));
       held_valid <= !clear && (placing || held_age > 2'd1);
-      held_moved <= placing ? is_act : held_act;
+      held_moved <= place_valid ? (place_op == OP_ACT) : held_act;
       for (int w = 0; w < 2; w++) begin
         held_act_q[w]   <= clamp(moment + span_for(spans.act, bank, bank_q[w]));
         held_rd_q[w]    <= clamp(moment + span_for(spans.rd, bank, bank_q[w]));
@@ -848,9 +850,9 @@ module timing_checker
     end else begin
       for (int w = 0; w < 2; w++) begin
         remain_t act;
-        act = (placing ? offered_act : (held_valid && held_moved)) ? stored_act_moved[w] : stored_act[w];
+        act = (place_valid ? offered_act : (held_valid && held_moved)) ? stored_act_moved[w] : stored_act[w];
         earliest_bank[w] <= bank_qq[w];
-        if (placing) begin
+        if (place_valid) begin
           earliest_act[w]   <= most(act, fresh_act[w]);
           earliest_rd[w]    <= most(stored_rd[w], fresh_rd[w]);
           earliest_wr[w]    <= most(stored_wr[w], fresh_wr[w]);
@@ -870,7 +872,7 @@ module timing_checker
           earliest_refpb[w] <= stored_refpb[w];
         end
       end
-      if (placing) begin
+      if (place_valid) begin
         earliest_prea  <= most(stored_prea, fresh_prea);
         earliest_refab <= most(stored_refab, fresh_refab);
       end else if (held_valid) begin
