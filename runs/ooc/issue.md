@@ -203,3 +203,75 @@ The causes of the three failures with the final files were not found.
 ### Not run
 
 Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run. The channel engine was not timed as one unit.
+
+## Slot Decision over Two Cycles
+
+The fourth attempt splits the slot decision over two cycles and then pipelines each path that the routed
+reports showed next. Every run used `SEED=N flow/ooc.sh issue_path "clk_eng=120" FILES...` with the RTL files of
+tests/unit/issue_order.f, and seed 2 placed the same netlist. The issue path now reaches 83.1 MHz on seed 1 and
+82.9 MHz on seed 2, against 55.0 and 52.7 MHz before. The target of 120 MHz is still missed.
+
+In the first cycle of a decision the timing checker's results and the calendar's fits, all for the next
+window, are compared with its slots, and fit, offset, time and phase of each slot are registered. The second
+cycle applies the window's data slots and the transmit state and sets the command fields from registers. The
+timing checker reports against the window after next and includes the placement of its own cycle, so
+placements stay three cycles apart and write_verify_rate still measures 9.16 M bursts/s. The first version
+(fddd7aa) took that placement in within the checker's single read cycle, which made the checker the worst
+path at 21.1 ns. The checker was then split into three stages (f78c6ec). The watched entries are read and
+clamped in the cycle the banks are given, combined per result in the next, and the placement that the RAMs
+do not yet show is added in the last, from spans chosen when the scheduler offers the command. The scheduler
+watches the bank of the job after the one it takes, which hides the three cycles of latency. Retry control
+is unchanged, so the EDC loop stays at 7 of the D_EDC bound of 8 cycles.
+
+The runs are given in the following table, with the figures from the commit named. Fmax is in MHz. Runs
+between the commits are left out.
+
+| Commit | Change before the run | LUT4 | CCU2C | DPR16X4 | FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 0e71055 | before | 9,909 | 1,108 | 280 | 5,108 | 55.0 | 52.7 |
+| fddd7aa | two-cycle decision, placement taken into the checker's one read cycle | 10,451 | 1,332 | 280 | 5,246 | 47.4 | not run |
+| f78c6ec | checker read in three stages, free tag index found in two steps | 12,523 | 1,532 | 280 | 6,416 | 61.3 | 59.8 |
+| 68ba121 | group views and member list in distributed RAM, hazard registered per entry, offer and placement ends a cycle ahead, next window's phases registered, six-bit compares | 12,321 | 1,502 | 396 | 6,537 | 72.8 | not run |
+| 8daa16b | readiness of every fetch candidate selected from registers | 12,617 | 1,500 | 396 | 6,537 | 80.6 | 70.1 |
+| a9e7226 | clear kept out of the checker's selects, group start compared with the next window's base | 11,883 | 1,503 | 396 | 6,543 | 83.1 | 82.9 |
+
+The paths that each step removed were the acceptance through the 64-entry free-index chain (19.4 ns before
+f78c6ec), the group's address from block RAM, whose output comes 4.3 ns after the clock, through the address
+match into the hazard (16.3 ns), the span table of the offered command (14.1 ns), the calendar's fetch through
+its 64-way readiness select (14.4 ns), the slot time after the offset (13.7 ns), the frame phase of the next
+window (13.9 ns), the acceptance and the clear into the fetch readiness (13.7 ns each), the clear into the held
+placement (14.3 ns, seed 2) and the group start's base compare (13.1 ns). The last commit reports:
+
+```
+Info:     Total LUT4s:     17265/83640    20%
+Info:      Total DFFs:      6543/83640     7%
+ERROR: Max frequency for clock 'clk_eng': 83.15 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 82.93 MHz (FAIL at 120.00 MHz)
+```
+
+### Cause
+
+On both seeds the worst path is now the first cycle of the slot decision, 12.0 ns, from the job and step
+registers through the choice of the result by command kind and watched port, the comparison of the earliest
+time with the slot and the slot's other conditions into the prepared fit, with 2.1 ns of logic and 9.5 ns of
+routing. Routing was two thirds to four fifths of the worst path in each of the last runs, so no single change
+closes 120 MHz. The choice by kind and port could be
+registered when the job is taken, which needs the next step's command in the job selection. A further stage
+in the decision would move placements four cycles apart and lower the burst rate.
+
+### Size
+
+The path grew by about 3,200 LUT4 equivalents (LUT4 + 2 x CCU2C + 4 x DPR16X4), mostly in the timing checker.
+Alone, with `OUT=build/timing_area/ooc SEED=N flow/ooc.sh timing_checker "clk=120" ...`, the checker of
+68ba121 has 2,776 LUT4, 898 CCU2C, 60 DPR16X4 and 1,655 FF, or 4,812 LUT4 equivalents against 2,311 before,
+and reaches 129.0 MHz on seed 1 and 128.5 MHz on seed 2. The checker of a9e7226 reaches 115.3 and 121.9 MHz.
+The replay group's views and member list moved from four EBRs to 116 DPR16X4. The goal of 1,500 for the
+checker is missed further.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run, nor seed 2 of fddd7aa and 68ba121. The full
+image was not placed at 90 MHz, and the channel engine was not timed as one unit. The pipeline model was not
+run again after the hazard moved to two cycles after the candidate's address. yosys-abc aborted in its &mfs
+step in the synthesis of f78c6ec, 68ba121 and 8daa16b, and Yosys went on with the mapping written before it, so
+those figures come from that netlist.
