@@ -57,7 +57,9 @@ matched against every live in-flight entry in one cycle, the entries that hold i
 reduced in the next, and the result is used in the cycle after. The burst is accepted
 when no hold applies, a free tag index exists and the two-entry command queue has room.
 The lowest free tag index is found in two registered steps, so an index shows as free
-two cycles after its entry is freed. Acceptance allocates the tag index, sends issue_evt to
+two cycles after its entry is freed. A thread whose burst is accepted in cycle c offers
+its next request in c+4 (Pattern Thread chapter, section 3), which is then accepted in
+c+7 at the earliest, while another thread's burst can be accepted in c+4. Acceptance allocates the tag index, sends issue_evt to
 the check path and raises req_ready. No burst is accepted in the three cycles after an
 acceptance, and none while a replay request is pending or a replay group is being
 placed. A write is also not accepted in the four cycles after a write, because the check

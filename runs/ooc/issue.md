@@ -221,7 +221,10 @@ path at 21.1 ns. The checker was then split into three stages (f78c6ec). The wat
 clamped in the cycle the banks are given, combined per result in the next, and the placement that the RAMs
 do not yet show is added in the last, from spans chosen when the scheduler offers the command. The scheduler
 watches the bank of the job after the one it takes, which hides the three cycles of latency. Retry control
-is unchanged, so the EDC loop stays at 7 of the D_EDC bound of 8 cycles.
+is unchanged, so the EDC loop stays at 7 of the D_EDC bound of 8 cycles. The hazard now reaches the
+scheduler a cycle later, so a single thread's bursts are accepted 7 cycles apart at best instead of 6. This
+follows from the pipeline and was not measured, and bursts of different threads are still accepted 4 cycles
+apart.
 
 The runs are given in the following table, with the figures from the commit named. Fmax is in MHz. Runs
 between the commits are left out.
