@@ -59,12 +59,12 @@ when no hold applies, a free tag index exists and the two-entry command queue ha
 The lowest free tag index is found in two registered steps, so an index shows as free
 two cycles after its entry is freed. A thread whose burst is accepted in cycle c offers
 its next request in c+4 (Pattern Thread chapter, section 3), which is then accepted in
-c+7 at the earliest, while another thread's burst can be accepted in c+4. Acceptance allocates the tag index, sends issue_evt to
-the check path and raises req_ready. No burst is accepted in the three cycles after an
-acceptance, and none while a replay request is pending or a replay group is being
-placed. A write is also not accepted in the four cycles after a write, because the check
-path takes five cycles to write a burst into the replay buffer through its one port
-(Check Path chapter, section 4).
+c+7 at the earliest, while another thread's burst can be accepted in c+4. Acceptance
+allocates the tag index, sends issue_evt to the check path and raises req_ready. No
+burst is accepted in the three cycles after an acceptance, and none while a replay
+request is pending or a replay group is being placed. A write is also not accepted in
+the four cycles after a write, because the check path takes five cycles to write a burst
+into the replay buffer through its one port (Check Path chapter, section 4).
 
 The in-flight table has one address comparator for each entry, shared by three lookups.
 A kept failure of a write uses it in the cycle of its decision to find the write's
