@@ -258,9 +258,10 @@ On both seeds the worst path is now the first cycle of the slot decision, 12.0 n
 registers through the choice of the result by command kind and watched port, the comparison of the earliest
 time with the slot and the slot's other conditions into the prepared fit, with 2.1 ns of logic and 9.5 ns of
 routing. Routing was two thirds to four fifths of the worst path in each of the last runs, so no single change
-closes 120 MHz. The choice by kind and port could be
-registered when the job is taken, which needs the next step's command in the job selection. A further stage
-in the decision would move placements four cycles apart and lower the burst rate.
+closes 120 MHz. Registering the result port of the job's bank from the next cycle's banks, tried on top of
+a9e7226, gave 81.1 and 83.2 MHz and was not kept. The choice by command kind could be registered when the job
+is taken, which needs the next step's command in the job selection. A further stage in the decision would
+move placements four cycles apart and lower the burst rate.
 
 ### Size
 
