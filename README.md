@@ -61,14 +61,14 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | edc_unit 164.9, read_compare 141.9 MHz | runs/ooc/check.md, d80ef99 |
 | Host and SDRAM out of context | a third above each clock | met | clk_usb 156.6, clk_eng 153.1, clk_sdr 139.7 MHz | runs/ooc/host.md, 643450b |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 56.9 MHz (seed 1), 53.1 MHz (seed 2) | runs/ooc/issue.md, 19876c1 |
-| Timing checker out of context | 120 MHz | not met | 69.7 MHz | runs/ooc/issue.md, 107b33b |
+| Issue path out of context | 120 MHz | not met | 55.0 MHz (seed 1) on the main line; a two-cycle slot decision reached 83.1 MHz but needs 107 % of the device | runs/ooc/issue.md, 0e71055 and a9e7226 |
+| Timing checker out of context | 120 MHz | not met | 69.7 MHz on the main line; 115.3 and 121.9 MHz in the three-stage version, which does not fit | runs/ooc/issue.md, 107b33b and a9e7226 |
 | Whole image fits the device | within 83,640 logic cells | met, barely | 79,878 TRELLIS_COMB (95.5 %), 38,712 FF, 67 EBR | runs/pnr/whole_image.md, run 3, 3162082 |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.9 MHz (seed 1), 58.6 to 59.0 on 4 seeds; every other clock met on all 4, clk_tx 140.8 to 158.2; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 3, 3162082 |
 | Top-level tests | all pass | not met | 25 of 26 pass; mix_rate fails on rate | `make test`, a63fc60: 89 passed, 2 failed, both listed |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, a63fc60 |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator, 295 s | `check/netlist_smoke` in `make test`, runs/signoff/netlist_smoke.md, 0e71055 |
-| Line coverage | 90 % | not met | 70.8 %, from failing tests | doc/signoff.rst, 6900b3e |
+| Line coverage | 90 % | met | 96.9 % of 4,134 lines by the top-level tests, 97.5 % with the unit tests | runs/coverage.md, e1d15ee |
 | Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, a63fc60 |
 
 
@@ -123,8 +123,11 @@ failing the run.
    reads one register through the bridge and watches idle words on both transmit links. The
    engines, the receive path and the SDRAM are not exercised on the netlist, and the
    simulation is two-state, so unknown values and bus contention are not seen.
-8. **Line coverage** was 70.8 % of 4,523 lines against 90 %, measured while the top-level tests
-   still failed (doc/signoff.rst); it has not been measured again.
+8. **Coverage run status.** `make coverage` exits 3 while listed tests fail, and in its build
+   unit/host_log failed once on a bridge pin setup time at the first clock edge, from random
+   power-up values. Of the 103 uncovered lines, 55 are constant functions that Verilator
+   evaluates at elaboration, 20 are unreachable default branches and 21 are error paths that
+   no test reaches (runs/coverage.md).
 9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
    read); it stays listed and M006 was drawn in its place.
 10. **Protocol-model scenarios** in tests/cases/model_*.txt are not replayed by a testbench;
