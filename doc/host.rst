@@ -329,6 +329,13 @@ waiting. The bridge reports each record whose last byte the USB part has accepte
 only then does the read index advance. A record that the host does not drain therefore
 stays in the log, and the bridge waits on TXE#.
 
+The bridge has two record buffers of 16 words in LUT RAM. It copies a record from the
+stream into a free buffer and queues the record's first byte only when all 16 words are
+held. The next record is fetched while the previous one is sent, so the bridge can
+queue one byte every clk_usb cycle, which is the 60 MB/s of the FIFO bus. The unit
+testbench measures 59.6 MB/s over 48 records with the part always ready, against the
+host drain of about 40 MB/s that the specification assumes.
+
 6.4 Accounting
 ~~~~~~~~~~~~~~
 
@@ -392,9 +399,38 @@ pointers come from the latest snapshot and lag clk_sdr by under 0.3 us.
 
 A reset of clk_sdr alone empties the log and its crossing FIFOs. The records involved
 are counted as lost (section 6.4), the SDRAM is initialized again, and the engines run
-on. A log read in progress completes with records of zero bytes, whose first byte is not
-the record magic 0xF7, because its length has already been sent. A log read that
-starts while clk_sdr is in reset returns status 0x03 and no records.
+on. A log read that starts while clk_sdr is in reset returns status 0x03 and no records.
+
+A log read in progress still sends the number of records given in its reply, because
+that count has already been sent. The outcome for each record of the reply is given in
+the following table.
+
+.. list-table:: Records of a log read when clk_sdr goes down
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Record when the log goes down
+     - Sent as
+   * - Bytes already queued toward the part
+     - the whole record, completed from the bridge's buffer
+   * - Held whole in a buffer, no byte queued yet
+     - 64 zero bytes
+   * - Words still arriving from the stream
+     - 64 zero bytes, and the words already held are dropped
+   * - Not yet fetched
+     - 64 zero bytes
+
+Every record after the first record of zero bytes is also of zero bytes, so the host
+receives whole records followed by zero records and never a record cut short. A zero
+record is recognized by its fourth byte, which is bits 31:24 of w0 and holds 0xF7 in
+every record from the log. Words are sent little-endian, so the first byte of a record
+is bits 7:0 of w0, the low flag bits, and it can be zero in a whole record.
+
+A record completed from the buffer is never reported taken, because the log it came from
+is gone, so it is always counted as lost although the host holds it whole. The same holds
+for a record whose last byte the part accepts after the reset begins, and for one whose
+take had not reached clk_sdr before the reset (section 6.4). After an interrupted read
+the host can therefore hold more whole records than TAKEN counts.
 
 A reset of clk_usb alone loses the reply in progress. The host should discard the
 partial reply and clear the part's receive buffer. Records the bridge had not reported
@@ -528,12 +564,17 @@ model, with two record sources and a register responder whose acknowledge latenc
 1 to 15 cycles. It covers register reads and writes, the bus timeout, unknown commands,
 log reads with random TXE# stalls, a log that fills while the host does not read, a
 reply that the host does not drain, a reset of clk_sdr alone and of clk_usb alone in
-mid-traffic with an access at release, the clk_usb reset register and an engine reset
-through the bridge. After each phase it checks received = taken + refused + lost for
-each channel and that every record the host holds is bit-exact. The host must hold the
-taken records exactly, except that after the clk_sdr reset it may hold up to two more
-(section 6.4). This testbench runs in Verilator only, because Icarus cannot elaborate
-its queue arguments.
+mid-traffic with an access at release, a clk_sdr reset during a log read that the part
+holds off, the clk_usb reset register and an engine reset through the bridge. In the
+held-off read the part stops inside record 0, while record 1 has started in the
+bridge's queue and record 2 is held whole, so exactly two whole records must arrive,
+followed by 14 records of zero bytes. The testbench also times a log read of 48 records
+with the part always ready, which must reach the host drain of 40 MB/s. After each
+phase it checks received = taken + refused + lost for each channel and that every
+record the host holds is bit-exact. The host must hold the taken records exactly,
+except that it may hold up to two more for each clk_sdr reset (sections 6.4 and 6.6).
+This testbench runs in Verilator only, because Icarus cannot elaborate its queue
+arguments.
 
 The FT232H model of the top-level testbench drains the bytes it takes at
 40 MB/s, one byte at a time, and holds TXE# high for a second edge whenever

@@ -934,8 +934,9 @@ outcome when the other side is transferring is given in the following table.
    * - clk_sdr
      - The log and its crossings empty, and the records involved are counted as LOST.
        Records that arrive during the reset are taken whole and counted as LOST. A log
-       read in progress ends with records of zero bytes, and a new one returns status
-       0x03. The engines run on.
+       read in progress completes the record whose bytes have started, which is also
+       counted as LOST, and sends every later record as 64 zero bytes (Host and Fail
+       Log, section 6.6). A new log read returns status 0x03. The engines run on.
    * - clk_usb
      - The reply in progress is lost and register accesses in flight are dropped.
        Records that the bridge had not reported taken stay in the log and are sent

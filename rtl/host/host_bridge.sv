@@ -157,6 +157,7 @@ module host_bridge
   // A byte leaves the queue only when the FIFO has been seen to take it. The
   // send pointer runs ahead and rewinds to the done pointer on a refusal.
   typedef struct packed {
+    logic       epoch;
     logic       end_record;
     logic       channel;
     logic       end_reply;
@@ -172,6 +173,7 @@ module host_bridge
   logic       tx_space;
   logic       tx_unsent;
   logic [7:0] tx_send_data;
+  logic       done_epoch;
   logic       done_end_record;
   logic       done_channel;
   logic       done_end_reply;
@@ -179,7 +181,7 @@ module host_bridge
   assign tx_space      = (tx_write_ptr - tx_done_ptr) < 5'(TX_DEPTH);
   assign tx_unsent     = tx_send_ptr != tx_write_ptr;
   assign tx_send_data  = tx_queue[tx_send_ptr[3:0]][7:0];
-  assign {done_end_record, done_channel, done_end_reply} = tx_queue[tx_done_ptr[3:0]][10:8];
+  assign {done_epoch, done_end_record, done_channel, done_end_reply} = tx_queue[tx_done_ptr[3:0]][11:8];
 
   always_ff @(posedge clk_usb) begin
     if (tx_push) tx_queue[tx_write_ptr[3:0]] <= tx_push_entry;
@@ -279,11 +281,25 @@ module host_bridge
   // ==========================================================================
   // Record taken events
   // ==========================================================================
-  // A record counts as taken once the FIFO has accepted its last byte.
+  // A record counts as taken once the FIFO has accepted its last byte. The
+  // epoch changes each time the log goes down, so that a last byte queued
+  // before a clk_sdr reset and accepted after it reports nothing to the new log.
   logic [NUM_CHANNELS-1:0][3:0] taken_pending;
+  logic                         log_epoch;
+  logic                         log_ready_last;
 
   assign log_taken_valid   = taken_pending[0] != '0 || taken_pending[1] != '0;
   assign log_taken_channel = taken_pending[0] == '0;
+
+  always_ff @(posedge clk_usb or negedge rst_usb_n) begin
+    if (!rst_usb_n) begin
+      log_epoch      <= 1'b0;
+      log_ready_last <= 1'b0;
+    end else begin
+      log_ready_last <= log_ready;
+      if (log_ready_last && !log_ready) log_epoch <= !log_epoch;
+    end
+  end
 
   always_ff @(posedge clk_usb or negedge rst_usb_n) begin
     if (!rst_usb_n) begin
@@ -294,7 +310,7 @@ module host_bridge
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         logic add;
         logic remove;
-        add    = accept && done_end_record && (done_channel == c[0]);
+        add    = accept && done_end_record && (done_epoch == log_epoch) && (done_channel == c[0]);
         remove = log_taken_valid && log_taken_ready && (log_taken_channel == c[0]);
         if (add && !remove)      taken_pending[c] <= taken_pending[c] + 4'd1;
         else if (remove && !add) taken_pending[c] <= taken_pending[c] - 4'd1;
@@ -314,8 +330,7 @@ module host_bridge
     EXEC_LOG_SEND,
     EXEC_LOG_GRANT,
     EXEC_REPLY,
-    EXEC_LOG_WORD,
-    EXEC_LOG_BYTES,
+    EXEC_LOG_RECORD,
     EXEC_RESET
   } exec_state_t;
 
@@ -332,11 +347,17 @@ module host_bridge
   logic [2:0]      reply_index;
   logic            stream_after_reply;
   logic [15:0]     records_left;
-  logic [3:0]      word_index;
-  logic [1:0]      byte_index;
-  logic [31:0]     word;
-  logic            record_channel;
-  logic            padding;
+  logic            grant_load;
+  logic            log_lost;
+  logic            log_down;
+  logic [5:0]      send_index;
+  logic            send_buffer;
+  logic            send_zeros;
+  logic            record_zero;
+  logic            record_push;
+  logic [7:0]      record_byte;
+  logic [1:0]      buffer_full;
+  logic [1:0]      buffer_channel;
   logic [15:0]     hold_count;
   logic [7:0]      bad_commands;
   logic [7:0]      reply_timeouts;
@@ -365,21 +386,29 @@ module host_bridge
 
   assign rx_pop = rx_available && (exec_state == EXEC_COMMAND || exec_state == EXEC_ARGUMENT);
 
-  assign log_word_take = (exec_state == EXEC_LOG_WORD) && !padding && log_ready && log_word_valid;
+  // Once the log has gone down in a reply, the record whose bytes have
+  // started is finished from its buffer and every later one is sent as zeros,
+  // because the reply length is already on its way to the host.
+  assign grant_load  = (exec_state == EXEC_LOG_GRANT) && log_grant_valid;
+  assign log_down    = log_lost || !log_ready;
+  assign record_zero = (send_index == 6'd0) ? log_down : send_zeros;
+  assign record_push = (exec_state == EXEC_LOG_RECORD) && tx_space &&
+                       (record_zero || buffer_full[send_buffer]);
 
   always_comb begin
-    tx_push       = 1'b0;
-    tx_push_entry = '0;
+    tx_push             = 1'b0;
+    tx_push_entry       = '0;
+    tx_push_entry.epoch = log_epoch;
     if (exec_state == EXEC_REPLY && tx_space) begin
       tx_push                 = 1'b1;
       tx_push_entry.data      = reply[reply_index];
       tx_push_entry.end_reply = (reply_index == reply_length - 3'd1) && !stream_after_reply;
-    end else if (exec_state == EXEC_LOG_BYTES && tx_space) begin
+    end else if (record_push) begin
       tx_push                  = 1'b1;
-      tx_push_entry.data       = word[8*byte_index +: 8];
-      tx_push_entry.channel    = record_channel;
-      tx_push_entry.end_record = (word_index == 4'd15) && (byte_index == 2'd3) && !padding;
-      tx_push_entry.end_reply  = (word_index == 4'd15) && (byte_index == 2'd3) && (records_left == 16'd1);
+      tx_push_entry.data       = record_zero ? 8'h00 : record_byte;
+      tx_push_entry.channel    = buffer_channel[send_buffer];
+      tx_push_entry.end_record = (send_index == 6'd63) && !record_zero && !log_down;
+      tx_push_entry.end_reply  = (send_index == 6'd63) && (records_left == 16'd1);
     end
   end
 
@@ -397,11 +426,10 @@ module host_bridge
       reply_index        <= '0;
       stream_after_reply <= 1'b0;
       records_left       <= '0;
-      word_index         <= '0;
-      byte_index         <= '0;
-      word               <= '0;
-      record_channel     <= 1'b0;
-      padding            <= 1'b0;
+      log_lost           <= 1'b0;
+      send_index         <= '0;
+      send_buffer        <= 1'b0;
+      send_zeros         <= 1'b0;
       hold_count         <= '0;
       rst_req            <= '0;
       bad_commands       <= '0;
@@ -411,6 +439,9 @@ module host_bridge
       if (tx_push) tx_write_ptr <= tx_write_ptr + 5'd1;
 
       if (!timer_expired) timer <= timer + 8'd1;
+
+      if (grant_load)      log_lost <= 1'b0;
+      else if (!log_ready) log_lost <= 1'b1;
 
       case (exec_state)
 
@@ -513,8 +544,8 @@ module host_bridge
             reply_length       <= 3'd4;
             records_left       <= log_grant_count;
             stream_after_reply <= log_grant_count != '0;
-            word_index         <= '0;
-            padding            <= 1'b0;
+            send_index         <= '0;
+            send_buffer        <= 1'b0;
             exec_state         <= EXEC_REPLY;
           end else if (!log_ready || timer_expired) begin
             reply[1]     <= STATUS_LOG_DOWN;
@@ -527,36 +558,20 @@ module host_bridge
           if (tx_space) begin
             reply_index <= reply_index + 3'd1;
             if (reply_index == reply_length - 3'd1) begin
-              if (stream_after_reply) exec_state <= EXEC_LOG_WORD;
+              if (stream_after_reply) exec_state <= EXEC_LOG_RECORD;
               else                    exec_state <= EXEC_COMMAND;
             end
           end
 
-        // Records are padded with zeros once the log side has gone down,
-        // because the reply length is already on its way to the host.
-        EXEC_LOG_WORD:
-          if (padding || !log_ready) begin
-            padding    <= 1'b1;
-            word       <= '0;
-            byte_index <= '0;
-            exec_state <= EXEC_LOG_BYTES;
-          end else if (log_word_valid) begin
-            word       <= log_word;
-            byte_index <= '0;
-            if (word_index == 4'd0) record_channel <= log_word[23];
-            exec_state <= EXEC_LOG_BYTES;
-          end
-
-        EXEC_LOG_BYTES:
-          if (tx_space) begin
-            byte_index <= byte_index + 2'd1;
-            if (byte_index == 2'd3) begin
-              word_index <= word_index + 4'd1;
-              exec_state <= EXEC_LOG_WORD;
-              if (word_index == 4'd15) begin
-                records_left <= records_left - 16'd1;
-                if (records_left == 16'd1) exec_state <= EXEC_COMMAND;
-              end
+        // Record bytes
+        EXEC_LOG_RECORD:
+          if (record_push) begin
+            send_index <= send_index + 6'd1;
+            if (send_index == 6'd0) send_zeros <= log_down;
+            if (send_index == 6'd63) begin
+              records_left <= records_left - 16'd1;
+              if (!record_zero)          send_buffer <= !send_buffer;
+              if (records_left == 16'd1) exec_state  <= EXEC_COMMAND;
             end
           end
 
@@ -573,6 +588,56 @@ module host_bridge
         default:
           exec_state <= EXEC_COMMAND;
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Record buffers
+  // ==========================================================================
+  // Two records of LUT RAM. One is filled from the log stream while the other
+  // is sent, and a record is sent only once all 16 of its words are held, so
+  // a clk_sdr reset can never leave the host a record cut short.
+  logic [31:0] record_buffer [32];
+  logic [15:0] records_to_fetch;
+  logic        fill_buffer;
+  logic [3:0]  fill_word;
+  logic        fill;
+  logic [31:0] send_word;
+
+  assign fill          = (records_to_fetch != '0) && !log_down && !buffer_full[fill_buffer] && log_word_valid;
+  assign log_word_take = fill;
+  assign send_word     = record_buffer[{send_buffer, send_index[5:2]}];
+  assign record_byte   = send_word[8*send_index[1:0] +: 8];
+
+  always_ff @(posedge clk_usb) begin
+    if (fill) record_buffer[{fill_buffer, fill_word}] <= log_word;
+  end
+
+  always_ff @(posedge clk_usb or negedge rst_usb_n) begin
+    if (!rst_usb_n) begin
+      records_to_fetch <= '0;
+      fill_buffer      <= 1'b0;
+      fill_word        <= '0;
+      buffer_full      <= '0;
+      buffer_channel   <= '0;
+    end else if (grant_load) begin
+      records_to_fetch <= log_grant_count;
+      fill_buffer      <= 1'b0;
+      fill_word        <= '0;
+      buffer_full      <= '0;
+    end else begin
+      if (fill) begin
+        fill_word <= fill_word + 4'd1;
+        if (fill_word == 4'd0) buffer_channel[fill_buffer] <= log_word[23];
+        if (fill_word == 4'd15) begin
+          buffer_full[fill_buffer] <= 1'b1;
+          fill_buffer              <= !fill_buffer;
+          records_to_fetch         <= records_to_fetch - 16'd1;
+        end
+      end
+
+      // The buffer being sent is never the one being filled
+      if (record_push && send_index == 6'd63 && !record_zero) buffer_full[send_buffer] <= 1'b0;
     end
   end
 

@@ -17,6 +17,7 @@ module tb_host_log;
   localparam int  RECORD_INDEX_BITS = 6;      // 64-record log, so that it fills quickly
   localparam int  CAPACITY          = 1 << RECORD_INDEX_BITS;
   localparam int  MAX_SEQUENCE      = 4096;
+  localparam real HOST_DRAIN        = 40.0;   // MB/s, the specification's host drain
 
   // ==========================================================================
   // Clocks and resets
@@ -359,6 +360,10 @@ module tb_host_log;
     end
   endtask
 
+  // The records of the latest log read arrived between these two times
+  realtime records_start;
+  realtime records_end;
+
   task automatic log_read(input int maximum, output int count, output byte unsigned status);
     byte unsigned header [$];
     byte unsigned record [$];
@@ -371,12 +376,44 @@ module tb_host_log;
       return;
     end
     check(header[0] == (CMD_LOG_READ | REPLY_FLAG), "log read reply code");
-    status = header[1];
-    count  = int'({header[3], header[2]});
+    status        = header[1];
+    count         = int'({header[3], header[2]});
+    records_start = $realtime;
     for (int r = 0; r < count; r++) begin
       get_bytes(64, record, ok);
       if (!ok) return;
       take_record(record);
+    end
+    records_end = $realtime;
+  endtask
+
+  // Reads a log reply whose command was sent earlier. A record is whole, or
+  // all 64 bytes zero, and no whole record may follow a zero one.
+  task automatic read_log_reply(output int count, output int whole, output int zero, output bit ordered);
+    byte unsigned header [$];
+    byte unsigned record [$];
+    bit ok;
+    count   = 0;
+    whole   = 0;
+    zero    = 0;
+    ordered = 1;
+    get_bytes(4, header, ok);
+    if (!ok) return;
+    check(header[0] == (CMD_LOG_READ | REPLY_FLAG) && header[1] == STATUS_OK, "log reply header");
+    count = int'({header[3], header[2]});
+    for (int r = 0; r < count; r++) begin
+      int zeros;
+      get_bytes(64, record, ok);
+      if (!ok) return;
+      zeros = 0;
+      foreach (record[i]) if (record[i] == 8'h00) zeros++;
+      if (zeros == 64) begin
+        zero++;
+      end else begin
+        if (zero != 0) ordered = 0;
+        whole++;
+        take_record(record);
+      end
     end
   endtask
 
@@ -443,6 +480,10 @@ module tb_host_log;
   bit           ok;
   int           count;
   int           sdr_resets;
+  real          drain_rate;
+  int           whole;
+  int           zero;
+  bit           ordered;
 
   initial begin
     host_abort     = 0;
@@ -523,6 +564,14 @@ module tb_host_log;
       get_bytes(64, record, ok);
       if (ok) take_record(record);
     end
+
+    // Drain rate with the part always ready
+    log_read(48, count, status);
+    drain_rate = 64.0 * count * 1.0e3 / (records_end - records_start);
+    $display("%t log drain: %0d records in %0.2f us, %0.1f MB/s", $realtime, count,
+             (records_end - records_start) / 1.0e3, drain_rate);
+    check(status == STATUS_OK && count == 48 && drain_rate >= HOST_DRAIN,
+          $sformatf("log drain of %0.1f MB/s against %0.1f", drain_rate, HOST_DRAIN));
     drain_log(20);
     check_accounting("log full");
 
@@ -550,6 +599,27 @@ module tb_host_log;
     drain_log(30);
     taken_slack = 2;
     check_accounting("clk_sdr reset");
+
+    // clk_sdr reset while the part holds off a log read. The end of record 0
+    // and the start of record 1 wait in the bridge's queue, and record 2 is
+    // held whole but not started, so only records 0 and 1 arrive whole.
+    produce(8);
+    wait_produced();
+    repeat (2000) @(posedge clk_eng);
+    bridge_part.transmit_room = 4 + 56;
+    send_bytes('{CMD_LOG_READ, 8'd16, 8'd0});
+    repeat (3000) @(posedge clk_usb);
+    hold_sdr = 1'b1;
+    repeat (40) @(posedge clk_sdr);
+    hold_sdr = 1'b0;
+    wait (dut.sdram_ready);
+    bridge_part.transmit_room = -1;
+    read_log_reply(count, whole, zero, ordered);
+    check(count == 16 && whole == 2 && zero == 14 && ordered,
+          $sformatf("stalled read: %0d records, %0d whole then %0d zero", count, whole, zero));
+    drain_log(30);
+    taken_slack += 2;
+    check_accounting("stalled read and clk_sdr reset");
 
     // clk_usb reset alone in mid-traffic, command queued at release
     produce(40);
