@@ -59,7 +59,7 @@ made on. Targets are those of the requirements and are not eased.
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
 | Pattern thread out of context | 120 MHz | met | 129.9 MHz (seed 1), 127.8 to 134.6 on four seeds | runs/ooc/thread.md, bc849d3 |
 | Check path out of context | 120 MHz | met | edc_unit 164.9, read_compare 141.9 MHz | runs/ooc/check.md, d80ef99 |
-| Host and SDRAM out of context | a third above each clock | met | clk_usb 156.6, clk_eng 153.1, clk_sdr 139.7 MHz | runs/ooc/host.md, 643450b |
+| Host and SDRAM out of context | a third above each clock | met on seeds 2 and 3, clk_sdr missed on seed 1 | clk_usb 152.9, clk_eng 153.9, clk_sdr 133.00 MHz against 133.01 (seed 1); clk_sdr 134.4 and 134.0 (seeds 2 and 3) | runs/ooc/host.md, 98a9ac8 |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 56.9 MHz (seed 1), 53.1 MHz (seed 2) | runs/ooc/issue.md, 19876c1 |
 | Timing checker out of context | 120 MHz | not met | 69.7 MHz | runs/ooc/issue.md, 107b33b |
@@ -139,4 +139,8 @@ failing the run.
     These need the ASIC team's confirmation.
 14. **Bridge timing budget** (review finding DR-8) is derived from assumed part figures; the
     routed figures were not taken from a passing run.
+15. **SDRAM clock out of context.** Timed alone with flow/ooc.sh, clk_sdr reaches
+    133.00 MHz on seed 1, 0.01 MHz short of its 133 MHz target, and 134.4 and 134.0 MHz
+    on seeds 2 and 3 (runs/ooc/host.md, commit 98a9ac8). The worst path runs from the read
+    side of a record crossing FIFO through the room and ready carry chain of the log engine.
 

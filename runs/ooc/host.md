@@ -78,3 +78,64 @@ The block uses 4,104 LUT4 and carry cells, 2,735 flip-flops, 21 distributed RAMs
 16 x 4 and 3 DP16KD, one for each of the three 512 x 32 crossing FIFOs. Only seed 1 was
 run. Hold, the cross-domain paths (which the crossing cells bound) and the pad paths
 were not examined here.
+
+## Record buffers in the bridge
+
+A clk_sdr reset during a log read that the host held off left the record in progress
+with its first words and zeros after them, because the bridge queued each word's bytes
+as soon as the word arrived. The bridge now collects all 16 words of a record in one of
+two record buffers in LUT RAM before it queues the first byte, and fills one buffer
+while it sends the other. The block was timed again before and after this change
+(commits ab415d0 and 98a9ac8).
+
+The command given above names a cell model file that is no longer in the repository, so
+both runs used flow/ooc.sh, which cuts out the I/O cells in the same way and places and
+routes with the same nextpnr options. It was run on seeds 1, 2 and 3 as follows.
+
+```
+SEED=N flow/ooc.sh host_top "clk_usb=80 clk_eng=120 clk_sdr=133" rtl/gte_pkg.sv \
+    rtl/host/host_pkg.sv rtl/cdc/reset_sync.sv rtl/cdc/cdc_sync2.sv rtl/cdc/cdc_handshake.sv \
+    rtl/cdc/cdc_async_fifo.sv rtl/host/host_bridge.sv rtl/host/reg_master.sv \
+    rtl/host/global_regs.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_log_engine.sv \
+    rtl/sdram/fail_log.sv rtl/host/host_top.sv
+```
+
+The following table gives the achieved frequencies in MHz on seeds 1, 2 and 3.
+
+| Clock   | Target | ab415d0               | 98a9ac8               |
+|---------|--------|-----------------------|-----------------------|
+| clk_usb | 80     | 152.3, 140.3, 160.9   | 152.9, 143.1, 152.2   |
+| clk_eng | 120    | 153.4, 154.1, 156.5   | 153.9, 153.9, 150.2   |
+| clk_sdr | 133    | 125.0, 136.2, 134.4   | 133.0, 134.4, 134.0   |
+
+```
+ERROR: Max frequency for clock 'sdram.clk_sdr': 133.00 MHz (FAIL at 133.01 MHz)
+Info: Max frequency for clock       'clk_eng': 153.92 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock       'clk_usb': 152.86 MHz (PASS at 80.00 MHz)
+```
+
+clk_usb reaches at least 143 MHz on every seed after the change, against its target of
+80 MHz. Its worst path on seed 1 runs through the read side of the log stream FIFO and not through the record
+buffers. The block grows by 175 logic cells and 16 distributed RAMs of 16 x 4, as the
+following table shows.
+
+| Cells           | ab415d0 | 98a9ac8 |
+|-----------------|---------|---------|
+| TRELLIS_COMB    | 4,043   | 4,218   |
+| LUT4            | 2,409   | 2,448   |
+| CCU2C           | 605     | 619     |
+| TRELLIS_DPR16X4 | 21      | 37      |
+| TRELLIS_FF      | 2,659   | 2,654   |
+
+clk_sdr misses its 133 MHz target on seed 1 at both commits, by 8 MHz before the change
+and by 0.01 MHz after it, and meets it on seeds 2 and 3. The change adds no clk_sdr
+logic. On seed 1 the worst clk_sdr path runs from the read side of a record crossing FIFO
+through the room and ready carry chain of the log engine, 8.0 ns at ab415d0 and 7.5 ns at
+98a9ac8. The clk_sdr figures of the earlier result above, 139.7 MHz, came from the
+earlier command and an older commit and are not reproduced by this flow. This path has
+not been worked on here. Hold, the cross-domain paths and the pad paths were again not
+examined.
+
+The log drain of the bridge was measured in tb_host_log on a log read of 48 records with
+the part always ready. It was 48.0 MB/s before the change and is 59.6 MB/s after it,
+against the host drain of 40 MB/s that the specification assumes.
