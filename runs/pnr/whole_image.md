@@ -141,3 +141,33 @@ passes on every seed with 120 crossings and no failure (Sign-off Runs, section 7
 clk_eng stays below 60 MHz on two paths that the issue path's rework addresses. On seed 1 the free-tag search
 itself is the worst path, from the valid flags through the 64-way priority search into free_index, 17.0 ns
 with 12.8 ns of routing. On seed 3 it is the timing checker's path of run 2 into earliest_rd, 17.0 ns.
+
+## Run 4, Two-Step Free Index and Write Calendar
+
+Commit e989b86 adds the write-calendar fit of runs/link_rate.md, the idle pads of the SDRAM and bridge during
+reset, and the two-step free-index search. Seeds 1 to 4 were placed and routed with `make pnr`. Seed 1's
+placement is in run4_placement.png.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 58.4 | 59.1 | 56.1 | 58.3 |
+| clk_tx | 125 | 130.7 | 136.6 | 128.5 | 139.9 |
+| clk_sdr | 100 | 110.3 | 115.1 | 121.0 | 108.6 |
+| clk_usb | 60 | 140.0 | 124.7 | 142.0 | 146.1 |
+| clk_rx, channels A and B | 125 | 186.8, 191.8 | 179.5, 199.3 | 186.8, 193.1 | 189.4, 193.7 |
+
+The packed design has 81,194 TRELLIS_COMB (97.1 %) and 38,778 TRELLIS_FF. The hold check finds no violation,
+worst slack 0.118 ns, and all 120 crossings pass on every seed.
+
+The free-tag search has left the worst paths. On all four seeds the worst clk_eng path now ends in the timing
+checker's earliest_act or earliest_rd registers, from the predicted window or a timing register through the
+tCK step and the column-group compares, 17.1 ns with 11.5 ns of routing on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[1].u_engine.issue_path.ahead_n_TRELLIS_FF_Q.Q
+Info: 5.62 ns logic, 11.49 ns routing
+                      Sink g_channel[1].u_engine.issue_path.issue_scheduler.timing_checker.earliest_act_TRELLIS_FF_Q_17.DI
+```
+
+The three-stage checker that removes this path out of context does not fit the device (runs/ooc/issue.md,
+section Slot Decision over Two Cycles), so the next step is to cut the engine's area.
