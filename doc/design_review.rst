@@ -217,8 +217,10 @@ The findings of the protocol models are given in the following table.
 5. Changes During Implementation
 --------------------------------
 
-Implementation changed the plan where the tools could not build it. The change went
-through the same check of concrete cases, and is given in the following table.
+Implementation changed the plan where the tools could not build it or where a test or
+run showed a fault. Each change is given in the following table with the concrete case
+that showed it. I1 to I4 went through the same check of concrete cases as the plan, and
+I5 to I10 have not yet had a review of their own.
 
 .. list-table:: Changes during implementation
    :header-rows: 1
@@ -267,3 +269,50 @@ through the same check of concrete cases, and is given in the following table.
      - serious
      - The scheduler keeps each accepted burst's column per tag and a replay reads it.
      - top/read_retry
+   * - I5
+     - Back-to-back row-hit writes at K = 16 leave in pairs 9 and 25 slots apart, because
+       two data blocks cover every slot and the third WR finds no slot free of data. Writes
+       reach 6.9 M bursts/s against the 11.4 M of Specification, section 3.
+     - serious, rate
+     - The calendar fits a write's data one slot behind the last block, or a multiple of 10
+       slots later, or anywhere once its WR lies 10 slots before the reserved end, and
+       WRITE_OFFSET resets to 61 (runs/link_rate.md).
+     - top/write_rate, unit/issue_calendar
+   * - I6
+     - In the whole image clk_tx reaches 115.1 and 120.8 MHz on the transmit reset's route
+       across the die and on the crossing memory read into the release compare.
+     - serious, timing
+     - Each link_tx synchronizes the transmit reset again and holds the next entry in flops
+       ahead of the compare, at one slot of release margin (LVDS Link, section 4.2).
+     - unit/link_loopback, top/latency, whole-image runs 3 and 4
+   * - I7
+     - Each crossing cell sends its alive level as a LUT of its two link-state flops. Both
+       change on the LINK_WAIT to LINK_UP step, so alive can pulse low and an end that is
+       up restarts the link, losing a word accepted just after the other end came up.
+     - serious
+     - LINK_UP is 2'b11, so alive and up are single state bits.
+     - check/cdc_cases, whole-image runs 3 and 4 (Sign-off Runs, section 7)
+   * - I8
+     - A clk_sdr reset while the host holds off a log read sends the record in progress
+       with its first three words and zeros after them, with the record magic, so the host
+       logs a failure at bank 0, row 0, column 0.
+     - serious
+     - The bridge sends a record only once all 16 words are in one of two record buffers,
+       and every record after the log goes down as 64 zero bytes (Host and Fail Log,
+       section 6.6).
+     - top/log_read_reset, unit/host_log
+   * - I9
+     - The interface gave IDLE_WORD as 0xC05AA50F, whose 0, 5, A and F nibbles equal their
+       own rotations, so a one-lane slip by two UIs would not disturb it.
+     - minor, documentation
+     - The interface gives the RTL value 0xC139E7B2, none of whose nibbles equals a
+       rotation of itself.
+     - top/idle_word
+   * - I10
+     - With random power-up state in simulation, the SDRAM controller's command reached its
+       pads at the first clock edge in reset, and the SDRAM model saw PRECHARGE ALL before
+       the power-up wait (unit/host_log, 2 of 15 seeds).
+     - minor
+     - The command pins take deselect, and the bridge's strobes their idle level, through
+       the pad data inputs while the domain is in reset.
+     - unit/host_log on 15 seeds by hand
