@@ -150,3 +150,7 @@ failing the run.
     on seeds 2 and 3 (runs/ooc/host.md, commit 98a9ac8). The worst path runs from the read
     side of a record crossing FIFO through the room and ready carry chain of the log engine.
 
+16. **Untested bridge guard.** Each byte in the bridge's transmit queue carries a bit that
+    changes whenever the log goes down, so that the last byte of a record queued before a
+    clk_sdr reset cannot report a take to the new log. No test shows the guard acting; it
+    matters only if the part keeps reading while TXE# is high.
