@@ -64,8 +64,8 @@ made on. Targets are those of the requirements and are not eased.
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 55.0 MHz (seed 1) on the main line; a two-cycle slot decision reached 83.1 MHz but needs 107 % of the device | runs/ooc/issue.md, 0e71055 and a9e7226 |
 | Timing checker out of context | 120 MHz | not met | 69.7 MHz on the main line; 115.3 and 121.9 MHz in the three-stage version, which does not fit | runs/ooc/issue.md, 107b33b and a9e7226 |
-| Whole image fits the device | within 83,640 logic cells | met, barely | 81,194 TRELLIS_COMB (97.1 %), 38,778 FF, 67 EBR | runs/pnr/whole_image.md, run 4, e989b86 |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.4 MHz (seed 1), 56.1 to 59.1 on 4 seeds; every other clock met on all 4, clk_tx 128.5 to 139.9; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 4, e989b86 |
+| Whole image fits the device | within 83,640 logic cells | met, barely | 81,503 TRELLIS_COMB (97.4 %), 38,773 FF, 67 EBR | runs/pnr/whole_image.md, run 5, 9624ed2 |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.7 MHz (seed 1), 58.7 to 61.1 on 4 seeds; every other clock met on all 4, clk_tx 132.5 to 144.9, clk_sdr 100.2 to 114.2; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 5, 9624ed2 |
 | Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, 9624ed2: 97 passed, 2 failed, both listed |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 9624ed2 |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 9624ed2; runs/signoff/netlist_smoke.md |
@@ -80,24 +80,25 @@ also listed in `tests/known_issues.tsv`, so that `make test` counts them as fail
 failing the run.
 
 1. **Engine clock not met in the whole image.** Placed and routed, clk_eng reaches
-   58.4 MHz on seed 1 and 56.1 to 59.1 MHz on four seeds against 90 MHz
-   (runs/pnr/whole_image.md, run 4, commit e989b86). On every seed the worst path runs
-   from the predicted window or a timing register through the timing checker's tCK step and
-   column-group compares, 17.1 ns with 11.5 ns of routing. Out of context the issue path
-   reaches 55.0 MHz against 120 MHz on the main line (commit 0e71055). A fourth attempt
+   58.7 MHz on seed 1 and 58.7 to 61.1 MHz on four seeds against 90 MHz
+   (runs/pnr/whole_image.md, run 5, commit 9624ed2). The worst paths run through the timing
+   checker's tCK step and column-group compares (every seed of run 4, 17.1 ns with 11.5 ns of
+   routing) and the replay group's member search (seed 1 of run 5, 17.0 ns). Out of context
+   the issue path reaches 55.0 MHz against 120 MHz on the main line (commit 0e71055). A fourth attempt
    split the slot decision over two cycles and read the timing checker in three stages, and
    reached 83.1 MHz alone (commit a9e7226), but the whole image then needs 89,949 logic
    cells, 107 % of the device, so it was not taken in (runs/ooc/issue.md). Its worst path is
    the first cycle of the decision, 12.0 ns with 9.5 ns of routing. The engine's area must
    be cut before that split can go in.
-2. **clk_tx placement.** clk_tx is met on all four seeds of runs 3 and 4, with 3 % to 27 % to
+2. **Thin clock margins.** clk_tx is met on all four seeds of runs 3 to 5, with 3 % to 27 % to
    spare, after the release compare was moved behind a register. One clk_tx domain still
    serves both sides of the device (second review, decision 5), and nothing holds the slot
-   counter and framers next to their banks, so the margin depends on the placement.
+   counter and framers next to their banks, so the margin depends on the placement. clk_sdr
+   passes on seed 1 of run 5 with 0.2 % to spare (100.2 MHz).
 3. **Timing checker** reaches 69.7 MHz out of context against 120 MHz on the main line
    (runs/ooc/issue.md, section Timing Checker Area). The three-stage version reaches 115.3
    and 121.9 MHz (commit a9e7226) at 4,812 LUT4 equivalents against 2,311, and does not fit.
-4. **Device nearly full.** 81,194 of 83,640 logic cells (97.1 %) after packing (run 4). The
+4. **Device nearly full.** 81,503 of 83,640 logic cells (97.4 %) after packing (run 5). The
    units exceed the requirements' estimates: a pattern thread 1,654 logic cells against 1,400,
    the issue path of a channel about 10,500 LUT4 plus its LUT RAM against 6,000, the check
    path about 5,600 against 4,000, link_rx 1,162 with link_tx 482 and link_ctrl about 525

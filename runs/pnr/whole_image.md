@@ -171,3 +171,29 @@ Info: 5.62 ns logic, 11.49 ns routing
 
 The three-stage checker that removes this path out of context does not fit the device (runs/ooc/issue.md,
 section Slot Decision over Two Cycles), so the next step is to cut the engine's area.
+
+## Run 5, Record Buffers in the Bridge
+
+The tree of commit 9624ed2 adds the bridge's two record buffers to run 4's design; the later commits change no
+RTL. Seeds 1 to 4 were placed and routed with `make pnr`. Seed 1's placement is in run5_placement.png.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 58.7 | 60.0 | 59.6 | 61.1 |
+| clk_tx | 125 | 133.5 | 135.6 | 132.5 | 144.9 |
+| clk_sdr | 100 | 100.2 | 112.7 | 114.2 | 113.8 |
+| clk_usb | 60 | 121.4 | 119.0 | 130.4 | 123.3 |
+| clk_rx, channels A and B | 125 | 205.5, 198.0 | 182.9, 198.5 | 179.1, 209.4 | 192.8, 191.1 |
+
+The packed design has 81,503 TRELLIS_COMB (97.4 %) and 38,773 TRELLIS_FF. The hold check finds no violation on
+96,453 endpoints, worst slack 0.118 ns, and all 120 crossings pass on every seed. clk_sdr passes on seed 1 with
+0.2 % to spare, against 7 % to 21 % in run 4. The log engine's record-FIFO path that limits it out of context
+(runs/ooc/host.md) has not been changed.
+
+On seed 1 the worst clk_eng path runs from the predicted window base through the replay group's member search,
+17.0 ns with 12.4 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[1].u_engine.issue_path.ahead_base_TRELLIS_FF_Q_5.Q
+Info: 4.67 ns logic, 12.37 ns routing
+```
