@@ -314,10 +314,13 @@ at 1,048,576.
 ~~~~~~~~~~~
 
 A channel's record is taken from its crossing FIFO once the FIFO holds all 16 words.
-The two channels are served alternately. When the log has room, counting the records
-already being staged, the record is copied into one of two 16-word staging buffers and
-then written to the SDRAM. When the log is full, the record is taken and dropped, and
-counted as refused for its channel. A full log therefore never stalls fail capture.
+The two channels are served alternately. The whole-record test is registered, and a
+record starts only in the second of two idle cycles, so records are at least 18 clk_sdr
+cycles apart (5.6 M records/s against the 1.25 M of the log write budget). When the log
+has room, counting the records already being staged, the record is copied into one of
+two 16-word staging buffers and then written to the SDRAM. When the log is full, the
+record is taken and dropped, and counted as refused for its channel. A full log
+therefore never stalls fail capture.
 
 6.3 Reading
 ~~~~~~~~~~~

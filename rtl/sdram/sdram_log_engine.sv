@@ -109,11 +109,28 @@ module sdram_log_engine
                        && !slot_full[fill_slot];
 
   // Channel pick, round robin over channels holding a whole record
+  // The whole-record flags are registered to keep the FIFO level adder off
+  // the staging and occupancy path. A pick waits for a second idle cycle, so
+  // no word was taken since the flags were sampled and a flag can only be
+  // late, never stale. A flushed FIFO drops its valid at once.
+  logic [NUM_CHANNELS-1:0] whole;
+  logic                    idle_before;
+
+  always_ff @(posedge clk_sdr or negedge rst_sdr_n) begin
+    if (!rst_sdr_n) begin
+      whole       <= '0;
+      idle_before <= 1'b0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) whole[c] <= channel_level[c] >= (FIFO_ADDR_BITS+1)'(16);
+      idle_before <= (stage_state == STAGE_IDLE);
+    end
+  end
+
   always_comb begin
-    logic [NUM_CHANNELS-1:0] whole;
-    for (int c = 0; c < NUM_CHANNELS; c++) whole[c] = channel_level[c] >= (FIFO_ADDR_BITS+1)'(16);
-    pick_valid   = |whole;
-    pick_channel = whole[!last_channel] ? !last_channel : last_channel;
+    logic [NUM_CHANNELS-1:0] ready;
+    ready        = whole & channel_valid & {NUM_CHANNELS{idle_before}};
+    pick_valid   = |ready;
+    pick_channel = ready[!last_channel] ? !last_channel : last_channel;
   end
 
   assign stage_take = (stage_state != STAGE_IDLE) && channel_valid[stage_channel];
@@ -373,5 +390,17 @@ module sdram_log_engine
   assign snapshot.read_index  = snapshot_read_index;
   assign snapshot.sdram_ready = snapshot_sdram_ready;
   assign snapshot.full        = snapshot_full;
+
+  // ==========================================================================
+  // Simulation checks
+  // ==========================================================================
+  // synthesis translate_off
+  always @(posedge clk_sdr) begin
+    if (rst_sdr_n && stage_state == STAGE_IDLE && pick_valid && sdram_ready)
+      assert (channel_level[pick_channel] >= (FIFO_ADDR_BITS+1)'(16))
+        else $error("sdram_log_engine: record started with %0d words in its FIFO",
+                    channel_level[pick_channel]);
+  end
+  // synthesis translate_on
 
 endmodule
