@@ -139,3 +139,32 @@ examined.
 The log drain of the bridge was measured in tb_host_log on a log read of 48 records with
 the part always ready. It was 48.0 MB/s before the change and is 59.6 MB/s after it,
 against the host drain of 40 MB/s that the specification assumes.
+
+## Registered Record Pick
+
+Commit 6a8f64c registers the log engine's whole-record test, so the level adder and
+compare of the record crossing FIFO no longer feed the staging start and the occupancy
+update in one cycle. A record starts only in the second of two idle cycles, so no word
+has been taken since the flags were sampled. Records are then at least 18 clk_sdr cycles
+apart instead of 17. A new assertion stops the simulation if a record starts with fewer
+than 16 words in its FIFO. With the flag threshold changed to one word in a scratch copy,
+unit/host_log stopped on it (`record started with 2 words in its FIFO`).
+
+The same flow/ooc.sh command as above was run on seeds 1, 2 and 3. Figures are in MHz.
+
+| Clock   | Target | 98a9ac8               | 6a8f64c               |
+|---------|--------|-----------------------|-----------------------|
+| clk_usb | 80     | 152.9, 143.1, 152.2   | 148.5, 146.5, 157.6   |
+| clk_eng | 120    | 153.9, 153.9, 150.2   | 154.6, 142.7, 159.6   |
+| clk_sdr | 133    | 133.0, 134.4, 134.0   | 142.5, 134.6, 136.6   |
+
+```
+Info: Max frequency for clock 'sdram.clk_sdr': 142.45 MHz (PASS at 133.01 MHz)
+seed 2  Info: Max frequency for clock 'sdram.clk_sdr': 134.55 MHz (PASS at 133.01 MHz)
+```
+
+clk_sdr now meets its target on all three seeds. On seed 2 the worst clk_sdr path runs
+from the unfetched count through the grant compare into the fetch count, 7.4 ns, so the
+margin there is 1.2 %. The block has 4,249 TRELLIS_COMB on seed 1. unit/host_log,
+top/log_drops, top/log_read_reset, top/reset_sdr and top/smoke pass, and the log drain
+is still 59.6 MB/s. Hold and the cross-domain paths were not examined.
