@@ -5,7 +5,9 @@
 
 `timescale 1ns/1ps
 
-module tb_host_log;
+module tb_host_log #(
+  parameter int RESET_HOLD_CYCLES = 64
+);
 
   import gte_pkg::*;
   import host_pkg::*;
@@ -122,7 +124,7 @@ module tb_host_log;
     .NUM_EXTERNAL      (1),
     .RECORD_INDEX_BITS (RECORD_INDEX_BITS),
     .SDRAM_INIT_WAIT   (2000),
-    .RESET_HOLD_CYCLES (64)
+    .RESET_HOLD_CYCLES (RESET_HOLD_CYCLES)
   ) dut (
     .clk_eng          (clk_eng),
     .rst_eng_n        (rst_eng_n),
@@ -472,6 +474,116 @@ module tb_host_log;
   endtask
 
   // ==========================================================================
+  // Take guard
+  // ==========================================================================
+  // Record ends that the part accepts while the log is up
+  int unsigned record_ends_seen = 0;
+  bit          count_record_ends = 0;
+
+  always @(posedge clk_usb) begin
+    if (count_record_ends && rst_usb_n && dut.bridge.log_ready
+        && dut.bridge.accept && dut.bridge.done_end_record)
+      record_ends_seen++;
+  end
+
+  // The bridge reads no command while a refused byte waits, so the four
+  // commands go out together. The read of the new log is granted while the
+  // old reply's last byte is still refused, and a clk_usb reset afterwards
+  // shows the read index, because untaken records are sent again.
+  task automatic take_guard();
+    byte unsigned bytes [$];
+    bit           ok;
+    int           count;
+    byte unsigned status;
+
+    // The empty reset request must outlast the SDRAM initialization
+    check(RESET_HOLD_CYCLES >= 4096, $sformatf("reset hold of %0d cycles, 4096 needed", RESET_HOLD_CYCLES));
+
+    // Old log of three channel 0 records
+    wanted[0] += 3;
+    wait_produced();
+    repeat (2000) @(posedge clk_eng);
+
+    // Log read, clk_sdr reset, empty reset request, log read
+    bridge_part.transmit_room = 4 + 3 * 64 - 1;
+    send_bytes('{CMD_LOG_READ, 8'd3, 8'd0, CMD_RESET, 8'h04, CMD_RESET, 8'h00, CMD_LOG_READ, 8'd4, 8'd0});
+    @(negedge rst_sdr_n);
+    count_record_ends = 1;
+    check(bridge_part.to_device.size() == 0, "commands read before the clk_sdr reset");
+    @(posedge rst_sdr_n);
+    check(bridge_part.from_device.size() == 4 + 3 * 64 - 1,
+          $sformatf("%0d bytes accepted before the old record end, expected 195", bridge_part.from_device.size()));
+
+    // New log of four channel 1 records, written during the wait
+    wait (dut.sdram_ready);
+    wanted[1] += 4;
+    wait_produced();
+    repeat (RESET_HOLD_CYCLES + 1000) @(posedge clk_usb);
+
+    // Old record end, both reset replies, new header and record 0 short of its end
+    bridge_part.transmit_room = 1 + 2 + 2 + 4 + 63;
+    repeat (3000) @(posedge clk_usb);
+    count_record_ends = 0;
+    check(record_ends_seen == 1,
+          $sformatf("%0d record ends accepted after the log came back, expected 1", record_ends_seen));
+
+    // Old reply whole
+    get_bytes(4, bytes, ok);
+    check(ok && bytes[0] == (CMD_LOG_READ | REPLY_FLAG) && bytes[1] == STATUS_OK
+          && bytes[2] == 8'd3 && bytes[3] == 8'd0, "old log reply header");
+    for (int r = 0; r < 3; r++) begin
+      get_bytes(64, bytes, ok);
+      if (ok) take_record(bytes);
+    end
+    check(unique_records[0] == 3 && padded_records == 0,
+          $sformatf("old log reply: %0d whole records, expected 3", unique_records[0]));
+
+    // Reset replies
+    for (int r = 0; r < 2; r++) begin
+      get_bytes(2, bytes, ok);
+      check(ok && bytes[0] == (CMD_RESET | REPLY_FLAG) && bytes[1] == STATUS_OK, "reset reply");
+    end
+
+    // New reply cut short
+    get_bytes(4, bytes, ok);
+    check(ok && bytes[0] == (CMD_LOG_READ | REPLY_FLAG) && bytes[1] == STATUS_OK
+          && bytes[2] == 8'd4 && bytes[3] == 8'd0,
+          $sformatf("new log reply header %p, expected a grant of 4", bytes));
+    get_bytes(63, bytes, ok);
+    check(ok && bridge_part.from_device.size() == 0, "new log reply stops before the end of record 0");
+
+    // clk_usb reset
+    hold_usb = 1'b1;
+    repeat (20) @(posedge clk_usb);
+    bridge_part.flush();
+    bridge_part.transmit_room = -1;
+    hold_usb = 1'b0;
+    @(posedge rst_usb_n);
+    repeat (200) @(posedge clk_usb);
+
+    // Nothing taken from the new log
+    expect_read(20'h02003, 32'd0, "LOG_READ_INDEX after the old record end");
+    expect_read(20'h02004, 32'd4, "LOG_COUNT after the old record end");
+    expect_read(20'h02012, 32'd2, "channel 0 TAKEN after the old record end");
+    expect_read(20'h02013, 32'd1, "channel 0 LOST after the old record end");
+    expect_read(20'h02016, 32'd0, "channel 1 TAKEN after the old record end");
+
+    // New log read whole
+    log_read(8, count, status);
+    check(status == STATUS_OK && count == 4,
+          $sformatf("new log read: %0d records, status %0d, expected 4", count, status));
+    for (int s = 0; s < 4; s++) check(seen[1][s], $sformatf("channel 1 record %0d held", s));
+    check(unique_records[1] == 4 && duplicates == 0 && padded_records == 0,
+          $sformatf("new log read: %0d whole records, %0d duplicates", unique_records[1], duplicates));
+    repeat (200) @(posedge clk_usb);
+    expect_read(20'h02003, 32'd4, "LOG_READ_INDEX after the new log read");
+    expect_read(20'h02004, 32'd0, "LOG_COUNT after the new log read");
+    expect_read(20'h02016, 32'd4, "channel 1 TAKEN after the new log read");
+    taken_slack = 2;
+    check_accounting("take guard");
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   logic [31:0]  data;
@@ -499,169 +611,173 @@ module tb_host_log;
     wait (dut.sdram_ready);
     repeat (50) @(posedge clk_usb);
 
-    // Status and identity
-    send_bytes('{CMD_NOP, CMD_STATUS});
-    get_bytes(6, reply, ok);
-    check(ok && reply[0] == (CMD_STATUS | REPLY_FLAG) && reply[1] == STATUS_OK && reply[2][1:0] == 2'b11
-          && reply[5] == PROTOCOL_VERSION, "status reply");
-    expect_read(20'h00000, 32'h4754_4531, "design identity");
-    expect_read(20'h00001, 32'h0001_0000, "design version");
-    reg_write(20'h00002, 32'hA5C3_0F96, status);
-    check(status == STATUS_OK, "scratch write status");
-    expect_read(20'h00002, 32'hA5C3_0F96, "scratch");
-    expect_read(20'h00010, 32'h0000_0001, "channel A summary");
-    expect_read(20'h02001, 32'(CAPACITY), "log capacity");
+    if ($test$plusargs("take_guard")) begin
+      take_guard();
+    end else begin
+      // Status and identity
+      send_bytes('{CMD_NOP, CMD_STATUS});
+      get_bytes(6, reply, ok);
+      check(ok && reply[0] == (CMD_STATUS | REPLY_FLAG) && reply[1] == STATUS_OK && reply[2][1:0] == 2'b11
+            && reply[5] == PROTOCOL_VERSION, "status reply");
+      expect_read(20'h00000, 32'h4754_4531, "design identity");
+      expect_read(20'h00001, 32'h0001_0000, "design version");
+      reg_write(20'h00002, 32'hA5C3_0F96, status);
+      check(status == STATUS_OK, "scratch write status");
+      expect_read(20'h00002, 32'hA5C3_0F96, "scratch");
+      expect_read(20'h00010, 32'h0000_0001, "channel A summary");
+      expect_read(20'h02001, 32'(CAPACITY), "log capacity");
 
-    // Every acknowledge latency the bus allows
-    for (int i = 0; i < 16; i++) reg_write(20'h10000 + 20'(i), 32'h1000_0000 + 32'(i * 7), status);
-    for (int i = 0; i < 16; i++) expect_read(20'h10000 + 20'(i), 32'h1000_0000 + 32'(i * 7), "external register");
+      // Every acknowledge latency the bus allows
+      for (int i = 0; i < 16; i++) reg_write(20'h10000 + 20'(i), 32'h1000_0000 + 32'(i * 7), status);
+      for (int i = 0; i < 16; i++) expect_read(20'h10000 + 20'(i), 32'h1000_0000 + 32'(i * 7), "external register");
 
-    // Unmapped window and unknown command
-    reg_read(20'h30000, data, status);
-    check(status == STATUS_REG_TIMEOUT, "unmapped address times out");
-    expect_read(20'h01001, 32'd1, "bus timeout count");
-    expect_read(20'h01002, 32'h30000, "bus timeout address");
-    send_bytes('{8'h7E});
-    get_bytes(2, reply, ok);
-    check(ok && reply[0] == REPLY_UNKNOWN && reply[1] == STATUS_BAD_COMMAND, "unknown command reply");
-    check(bridge_part.siwu_pulses > 0, "send-immediate strobes");
-    $display("%t registers done", $realtime);
+      // Unmapped window and unknown command
+      reg_read(20'h30000, data, status);
+      check(status == STATUS_REG_TIMEOUT, "unmapped address times out");
+      expect_read(20'h01001, 32'd1, "bus timeout count");
+      expect_read(20'h01002, 32'h30000, "bus timeout address");
+      send_bytes('{8'h7E});
+      get_bytes(2, reply, ok);
+      check(ok && reply[0] == REPLY_UNKNOWN && reply[1] == STATUS_BAD_COMMAND, "unknown command reply");
+      check(bridge_part.siwu_pulses > 0, "send-immediate strobes");
+      $display("%t registers done", $realtime);
 
-    // Log traffic with the host reading and TXE# stalls
-    bridge_part.stall_percent = 5;
-    produce(40);
-    fork
-      wait_produced();
-      begin
-        repeat (20) begin
-          log_read(8, count, status);
-          check(status == STATUS_OK, "log read status");
+      // Log traffic with the host reading and TXE# stalls
+      bridge_part.stall_percent = 5;
+      produce(40);
+      fork
+        wait_produced();
+        begin
+          repeat (20) begin
+            log_read(8, count, status);
+            check(status == STATUS_OK, "log read status");
+          end
         end
+      join
+      drain_log(20);
+      check_accounting("traffic");
+      check(duplicates == 0, "duplicate records");
+      bridge_part.stall_percent = 0;
+
+      // Log full with the host not reading
+      produce(3 * CAPACITY / 2);
+      wait_produced();
+      repeat (2000) @(posedge clk_eng);
+      expect_read(20'h02004, 32'(CAPACITY), "log count when full");
+      reg_read(20'h02000, data, status);
+      check(data[2] == 1'b1, "log full flag");
+
+      // A reply the host does not drain stays in the log
+      bridge_part.transmit_room = 100;
+      send_bytes('{CMD_LOG_READ, 8'd4, 8'd0});
+      repeat (3000) @(posedge clk_usb);
+      check(bridge_part.from_device.size() == 100, "bytes accepted while the host does not read");
+      bridge_part.transmit_room = -1;
+      get_bytes(4, reply, ok);
+      for (int r = 0; r < 4; r++) begin
+        byte unsigned record [$];
+        get_bytes(64, record, ok);
+        if (ok) take_record(record);
       end
-    join
-    drain_log(20);
-    check_accounting("traffic");
-    check(duplicates == 0, "duplicate records");
-    bridge_part.stall_percent = 0;
 
-    // Log full with the host not reading
-    produce(3 * CAPACITY / 2);
-    wait_produced();
-    repeat (2000) @(posedge clk_eng);
-    expect_read(20'h02004, 32'(CAPACITY), "log count when full");
-    reg_read(20'h02000, data, status);
-    check(data[2] == 1'b1, "log full flag");
+      // Drain rate with the part always ready
+      log_read(48, count, status);
+      drain_rate = 64.0 * count * 1.0e3 / (records_end - records_start);
+      $display("%t log drain: %0d records in %0.2f us, %0.1f MB/s", $realtime, count,
+               (records_end - records_start) / 1.0e3, drain_rate);
+      check(status == STATUS_OK && count == 48 && drain_rate >= HOST_DRAIN,
+            $sformatf("log drain of %0.1f MB/s against %0.1f", drain_rate, HOST_DRAIN));
+      drain_log(20);
+      check_accounting("log full");
 
-    // A reply the host does not drain stays in the log
-    bridge_part.transmit_room = 100;
-    send_bytes('{CMD_LOG_READ, 8'd4, 8'd0});
-    repeat (3000) @(posedge clk_usb);
-    check(bridge_part.from_device.size() == 100, "bytes accepted while the host does not read");
-    bridge_part.transmit_room = -1;
-    get_bytes(4, reply, ok);
-    for (int r = 0; r < 4; r++) begin
-      byte unsigned record [$];
-      get_bytes(64, record, ok);
-      if (ok) take_record(record);
+      // clk_sdr reset alone in mid-traffic, host access at release
+      produce(60);
+      fork
+        wait_produced();
+        begin
+          repeat (3) begin
+            log_read(6, count, status);
+          end
+          repeat ($urandom % 50) @(posedge clk_sdr);
+          hold_sdr = 1'b1;
+          repeat (40) @(posedge clk_sdr);
+          @(posedge clk_sdr);
+          hold_sdr = 1'b0;
+          @(posedge rst_sdr_n);
+          reg_read(20'h02000, data, status);
+          check(status == STATUS_OK, "log status read after the SDRAM reset");
+          wait (dut.sdram_ready);
+          repeat (6) log_read(6, count, status);
+        end
+      join
+      repeat (2000) @(posedge clk_eng);
+      drain_log(30);
+      taken_slack = 2;
+      check_accounting("clk_sdr reset");
+
+      // clk_sdr reset while the part holds off a log read. The end of record 0
+      // and the start of record 1 wait in the bridge's queue, and record 2 is
+      // held whole but not started, so only records 0 and 1 arrive whole.
+      produce(8);
+      wait_produced();
+      repeat (2000) @(posedge clk_eng);
+      bridge_part.transmit_room = 4 + 56;
+      send_bytes('{CMD_LOG_READ, 8'd16, 8'd0});
+      repeat (3000) @(posedge clk_usb);
+      hold_sdr = 1'b1;
+      repeat (40) @(posedge clk_sdr);
+      hold_sdr = 1'b0;
+      wait (dut.sdram_ready);
+      bridge_part.transmit_room = -1;
+      read_log_reply(count, whole, zero, ordered);
+      check(count == 16 && whole == 2 && zero == 14 && ordered,
+            $sformatf("stalled read: %0d records, %0d whole then %0d zero", count, whole, zero));
+      drain_log(30);
+      taken_slack += 2;
+      check_accounting("stalled read and clk_sdr reset");
+
+      // clk_usb reset alone in mid-traffic, command queued at release
+      produce(40);
+      wait_produced();
+      repeat (2000) @(posedge clk_eng);
+      fork
+        begin
+          log_read(30, count, status);
+        end
+        begin
+          repeat (400) @(posedge clk_usb);
+          hold_usb   = 1'b1;
+          host_abort = 1;
+        end
+      join
+      repeat (20) @(posedge clk_usb);
+      bridge_part.flush();
+      host_abort = 0;
+      send_bytes('{CMD_REG_READ, 8'h00, 8'h00, 8'h00});
+      @(posedge clk_usb);
+      hold_usb = 1'b0;
+      get_bytes(6, reply, ok);
+      check(ok && reply[0] == (CMD_REG_READ | REPLY_FLAG), "first command after the usb reset");
+      check(reply[1] == STATUS_OK || reply[1] == STATUS_ENGINE_DOWN, "status of the first command");
+      if (reply[1] == STATUS_OK) check({reply[5], reply[4], reply[3], reply[2]} == 32'h4754_4531, "identity after the usb reset");
+      drain_log(30);
+      check_accounting("clk_usb reset");
+      check(duplicates <= 1, $sformatf("%0d duplicates after the usb reset", duplicates));
+
+      // Usb reset through its register, engine reset through the bridge
+      reg_write(20'h00005, 32'h8, status);
+      check(status == STATUS_OK, "usb reset request write");
+      @(negedge rst_usb_n);
+      @(posedge rst_usb_n);
+      bridge_part.flush();
+      repeat (20) @(posedge clk_usb);
+      reg_read(20'h00004, data, status);
+      check(status == STATUS_OK && data[10] == 1'b1, "usb reset seen in the reset status");
+      send_bytes('{CMD_RESET, 8'h01});
+      get_bytes(2, reply, ok);
+      check(ok && reply[0] == (CMD_RESET | REPLY_FLAG) && reply[1] == STATUS_OK, "engine reset reply");
+      expect_read(20'h00002, 32'h0000_0000, "scratch cleared by the engine reset");
     end
-
-    // Drain rate with the part always ready
-    log_read(48, count, status);
-    drain_rate = 64.0 * count * 1.0e3 / (records_end - records_start);
-    $display("%t log drain: %0d records in %0.2f us, %0.1f MB/s", $realtime, count,
-             (records_end - records_start) / 1.0e3, drain_rate);
-    check(status == STATUS_OK && count == 48 && drain_rate >= HOST_DRAIN,
-          $sformatf("log drain of %0.1f MB/s against %0.1f", drain_rate, HOST_DRAIN));
-    drain_log(20);
-    check_accounting("log full");
-
-    // clk_sdr reset alone in mid-traffic, host access at release
-    produce(60);
-    fork
-      wait_produced();
-      begin
-        repeat (3) begin
-          log_read(6, count, status);
-        end
-        repeat ($urandom % 50) @(posedge clk_sdr);
-        hold_sdr = 1'b1;
-        repeat (40) @(posedge clk_sdr);
-        @(posedge clk_sdr);
-        hold_sdr = 1'b0;
-        @(posedge rst_sdr_n);
-        reg_read(20'h02000, data, status);
-        check(status == STATUS_OK, "log status read after the SDRAM reset");
-        wait (dut.sdram_ready);
-        repeat (6) log_read(6, count, status);
-      end
-    join
-    repeat (2000) @(posedge clk_eng);
-    drain_log(30);
-    taken_slack = 2;
-    check_accounting("clk_sdr reset");
-
-    // clk_sdr reset while the part holds off a log read. The end of record 0
-    // and the start of record 1 wait in the bridge's queue, and record 2 is
-    // held whole but not started, so only records 0 and 1 arrive whole.
-    produce(8);
-    wait_produced();
-    repeat (2000) @(posedge clk_eng);
-    bridge_part.transmit_room = 4 + 56;
-    send_bytes('{CMD_LOG_READ, 8'd16, 8'd0});
-    repeat (3000) @(posedge clk_usb);
-    hold_sdr = 1'b1;
-    repeat (40) @(posedge clk_sdr);
-    hold_sdr = 1'b0;
-    wait (dut.sdram_ready);
-    bridge_part.transmit_room = -1;
-    read_log_reply(count, whole, zero, ordered);
-    check(count == 16 && whole == 2 && zero == 14 && ordered,
-          $sformatf("stalled read: %0d records, %0d whole then %0d zero", count, whole, zero));
-    drain_log(30);
-    taken_slack += 2;
-    check_accounting("stalled read and clk_sdr reset");
-
-    // clk_usb reset alone in mid-traffic, command queued at release
-    produce(40);
-    wait_produced();
-    repeat (2000) @(posedge clk_eng);
-    fork
-      begin
-        log_read(30, count, status);
-      end
-      begin
-        repeat (400) @(posedge clk_usb);
-        hold_usb   = 1'b1;
-        host_abort = 1;
-      end
-    join
-    repeat (20) @(posedge clk_usb);
-    bridge_part.flush();
-    host_abort = 0;
-    send_bytes('{CMD_REG_READ, 8'h00, 8'h00, 8'h00});
-    @(posedge clk_usb);
-    hold_usb = 1'b0;
-    get_bytes(6, reply, ok);
-    check(ok && reply[0] == (CMD_REG_READ | REPLY_FLAG), "first command after the usb reset");
-    check(reply[1] == STATUS_OK || reply[1] == STATUS_ENGINE_DOWN, "status of the first command");
-    if (reply[1] == STATUS_OK) check({reply[5], reply[4], reply[3], reply[2]} == 32'h4754_4531, "identity after the usb reset");
-    drain_log(30);
-    check_accounting("clk_usb reset");
-    check(duplicates <= 1, $sformatf("%0d duplicates after the usb reset", duplicates));
-
-    // Usb reset through its register, engine reset through the bridge
-    reg_write(20'h00005, 32'h8, status);
-    check(status == STATUS_OK, "usb reset request write");
-    @(negedge rst_usb_n);
-    @(posedge rst_usb_n);
-    bridge_part.flush();
-    repeat (20) @(posedge clk_usb);
-    reg_read(20'h00004, data, status);
-    check(status == STATUS_OK && data[10] == 1'b1, "usb reset seen in the reset status");
-    send_bytes('{CMD_RESET, 8'h01});
-    get_bytes(2, reply, ok);
-    check(ok && reply[0] == (CMD_RESET | REPLY_FLAG) && reply[1] == STATUS_OK, "engine reset reply");
-    expect_read(20'h00002, 32'h0000_0000, "scratch cleared by the engine reset");
 
     repeat (100) @(posedge clk_usb);
     check(sdram_part.errors == 0, $sformatf("SDRAM model reported %0d violations", sdram_part.errors));
