@@ -579,6 +579,45 @@ except that it may hold up to two more for each clk_sdr reset (sections 6.4 and 
 This testbench runs in Verilator only, because Icarus cannot elaborate its queue
 arguments.
 
+A second run of tb_host_log (host_take_guard, plusarg +take_guard, reset hold of 4,096
+cycles) shows that a record end accepted after a clk_sdr reset takes nothing from the
+new log (section 6.6). Once the bridge has started to send, it reads no command until
+every byte it holds has been accepted, so the host sends four commands together: a log
+read of three channel 0 records, a reset request for clk_sdr, a reset request with an
+empty mask, and a log read of four channel 1 records. The part accepts all but the last
+byte of the first reply. That byte waits in the bridge while clk_sdr is reset, and the
+read of the new log is granted during the 68 us of the empty request, after channel 1
+has filled the log. The part then accepts the waiting byte and all but the last byte of
+the new log's first record, and clk_usb is reset. The values that must then be read are
+given in the following table.
+
+.. list-table:: Take guard results
+   :header-rows: 1
+
+   * - Register
+     - After the clk_usb reset
+     - After a read of the new log
+   * - LOG_READ_INDEX
+     - 0
+     - 4
+   * - LOG_COUNT
+     - 4
+     - 0
+   * - TAKEN, channel 0
+     - 2
+     - 2
+   * - LOST, channel 0
+     - 1
+     - 1
+   * - TAKEN, channel 1
+     - 0
+     - 4
+
+The host must hold the three records of the first reply and, from the read after the
+clk_usb reset, all four records of the new log whole. With the epoch compare of the
+bridge removed, LOG_READ_INDEX reads 1 after the clk_usb reset, record 0 of the new log
+is never sent again, and the run fails.
+
 The FT232H model of the top-level testbench drains the bytes it takes at
 40 MB/s, one byte at a time, and holds TXE# high for a second edge whenever
 it rises, which is the property that section 3 assumes of the part. Without

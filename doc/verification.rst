@@ -408,6 +408,10 @@ The following cases are not yet covered by a top-level test, for the reasons giv
 * A full log is not reached. The log holds 1,048,576 records, which takes seconds of
   traffic. log_drops checks the accounting with the host not reading, but not refusal.
 * The D_EDC bound is checked only by the RTL's own assertion.
+* A record end that waits in the bridge across a clk_sdr reset is not accepted after a
+  read of the new log has been granted, because the host tasks wait for each reply
+  before sending the next command. The unit test host_take_guard covers that case
+  (Host and Fail Log, section 9).
 * The write-then-verify rate is measured over a short run only, and the full-length
   rate runs of the release are not part of these tests.
 * The device model takes the write data of a WR when its data slots arrive and plays the
