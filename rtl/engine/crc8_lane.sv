@@ -4,7 +4,8 @@
 // ============================================================================
 
 module crc8_lane #(
-  parameter bit INPUT_MSB_FIRST = 1'b0
+  parameter bit          INPUT_MSB_FIRST = 1'b0,
+  parameter logic [71:0] FED_BITS        = '1
 ) (
   input  logic [63:0] dq,     // byte u is UI u, bit j of it is DQ j of the lane
   input  logic [7:0]  dbi,    // bit u is DBI at UI u
@@ -60,8 +61,11 @@ module crc8_lane #(
   // --------------------------------------------------------------------------
   // XOR trees
   // --------------------------------------------------------------------------
+  // FED_BITS (in the order of block) names the inputs that can be nonzero.
+  // Synthesis keeps the hierarchy, so a constant zero at a port would still
+  // be built into every tree.
   logic [BLOCK_BITS-1:0] block;
-  assign block = {dbi, dq};
+  assign block = {dbi, dq} & FED_BITS;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin

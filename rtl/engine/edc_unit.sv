@@ -290,12 +290,18 @@ module edc_unit
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_issue_crc
-    crc8_lane #(.INPUT_MSB_FIRST(INPUT_MSB_FIRST)) front (
+    crc8_lane #(
+      .INPUT_MSB_FIRST (INPUT_MSB_FIRST),
+      .FED_BITS        ({8'h0F, 64'h0000_0000_FFFF_FFFF})
+    ) front (
       .dq  ({32'd0, issue_bytes[l]}),
       .dbi ({4'd0, issue_dbi[l]}),
       .crc (issue_front[l])
     );
-    crc8_lane #(.INPUT_MSB_FIRST(INPUT_MSB_FIRST)) back (
+    crc8_lane #(
+      .INPUT_MSB_FIRST (INPUT_MSB_FIRST),
+      .FED_BITS        ({8'hF0, 64'hFFFF_FFFF_0000_0000})
+    ) back (
       .dq  ({issue_bytes[l], 32'd0}),
       .dbi ({issue_dbi[l], 4'd0}),
       .crc (issue_back[l])
@@ -429,18 +435,27 @@ module edc_unit
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_receive_crc
-    crc8_lane #(.INPUT_MSB_FIRST(INPUT_MSB_FIRST)) front (
+    crc8_lane #(
+      .INPUT_MSB_FIRST (INPUT_MSB_FIRST),
+      .FED_BITS        ({8'h00, 64'h0000_0000_FFFF_FFFF})
+    ) front (
       .dq  ({32'd0, entry_bytes[l]}),
       .dbi (8'd0),
       .crc (receive_front[l])
     );
-    crc8_lane #(.INPUT_MSB_FIRST(INPUT_MSB_FIRST)) back (
+    crc8_lane #(
+      .INPUT_MSB_FIRST (INPUT_MSB_FIRST),
+      .FED_BITS        ({8'h00, 64'hFFFF_FFFF_0000_0000})
+    ) back (
       .dq  ({entry_bytes[l], 32'd0}),
       .dbi (8'd0),
       .crc (receive_back[l])
     );
     for (genvar h = 0; h < 2; h++) begin : g_half
-      crc8_lane #(.INPUT_MSB_FIRST(INPUT_MSB_FIRST)) dbi_fold (
+      crc8_lane #(
+        .INPUT_MSB_FIRST (INPUT_MSB_FIRST),
+        .FED_BITS        ({8'hFF, 64'd0})
+      ) dbi_fold (
         .dq  (64'd0),
         .dbi (entry_dbi[8*(2*l + h) +: 8]),
         .crc (receive_dbi[8*(2*l + h) +: 8])
