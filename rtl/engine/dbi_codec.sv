@@ -14,13 +14,14 @@ module dbi_codec #(
   output logic [BYTES-1:0]   dbi_out
 );
 
+  // Zeros are counted per nibble and then summed, which maps to LUTs. A
+  // single count over the byte was built as a carry-chain adder tree.
+  function automatic logic [2:0] nibble_zeros(input logic [3:0] value);
+    return 3'(!value[0]) + 3'(!value[1]) + 3'(!value[2]) + 3'(!value[3]);
+  endfunction
+
   function automatic logic many_zeros(input logic [7:0] value);
-    int zeros;
-    zeros = 0;
-    for (int i = 0; i < 8; i++) begin
-      zeros += int'(!value[i]);
-    end
-    return zeros > 4;
+    return 4'(nibble_zeros(value[3:0])) + 4'(nibble_zeros(value[7:4])) > 4'd4;
   endfunction
 
   // An encoder inverts a byte with more than four zero bits and flags it, a
