@@ -1,15 +1,13 @@
 // ============================================================================
 // dbi_codec.sv
-// DBI-DC encode or decode per byte
+// DBI-DC encode per byte
 // ============================================================================
 
 module dbi_codec #(
-  parameter int BYTES  = 8,
-  parameter bit ENCODE = 1'b1
+  parameter int BYTES = 8
 ) (
   input  logic               enable,
   input  logic [8*BYTES-1:0] data_in,
-  input  logic [BYTES-1:0]   dbi_in,
   output logic [8*BYTES-1:0] data_out,
   output logic [BYTES-1:0]   dbi_out
 );
@@ -24,11 +22,10 @@ module dbi_codec #(
     return 4'(nibble_zeros(value[3:0])) + 4'(nibble_zeros(value[7:4])) > 4'd4;
   endfunction
 
-  // An encoder inverts a byte with more than four zero bits and flags it, a
-  // decoder inverts every flagged byte back.
+  // Bytes with more than four zero bits
   always_comb begin
     for (int b = 0; b < BYTES; b++) begin
-      dbi_out[b]         = enable && (ENCODE ? many_zeros(data_in[8*b +: 8]) : dbi_in[b]);
+      dbi_out[b]         = enable && many_zeros(data_in[8*b +: 8]);
       data_out[8*b +: 8] = data_in[8*b +: 8] ^ {8{dbi_out[b]}};
     end
   end

@@ -241,10 +241,9 @@ module edc_unit
   eword_t     encoded_data;
   logic [7:0] encoded_dbi;
 
-  dbi_codec #(.BYTES(8), .ENCODE(1'b1)) encoder (
+  dbi_codec #(.BYTES(8)) encoder (
     .enable   (capture_write ? write_dbi_enable : read_dbi_enable),
     .data_in  (capture_data),
-    .dbi_in   (8'd0),
     .data_out (encoded_data),
     .dbi_out  (encoded_dbi)
   );

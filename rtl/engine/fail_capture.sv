@@ -52,6 +52,15 @@ module fail_capture
   localparam int QUEUE_BITS     = $clog2(QUEUE_DEPTH);
   localparam int RECORD_ENTRIES = 8;
 
+  function automatic logic [8:0] ones_count(input eword_t value);
+    logic [8:0] count;
+    count = '0;
+    for (int i = 0; i < 64; i++) begin
+      count += 9'(value[i]);
+    end
+    return count;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Detail presence
   // --------------------------------------------------------------------------
@@ -87,9 +96,9 @@ module fail_capture
   // --------------------------------------------------------------------------
   // Detail memories
   // --------------------------------------------------------------------------
-  // Words 0 to 3 hold the logical data XOR, word 4 the DBI XOR and the
-  // failing bit count. The EDC pair has its own memory because a write-EDC
-  // frame can end in every cycle. The owner of each index (tag and data flag)
+  // Words 0 to 3 hold the masked pin-level data XOR, word 4 the DBI XOR, the
+  // read DBI enable and the mask. The EDC pair has its own memory because a
+  // write-EDC frame can end in every cycle. The owner of each index (tag and data flag)
   // sits in LUT RAM, because the builder judges it in the cycle it is read.
   typedef struct packed {
     logic data;
@@ -275,14 +284,55 @@ module fail_capture
     end
   end
 
-  // Step s reads detail word s-1, which is used one step later
+  // Word 4 is read in step 0 for the fold and again in step 5 for w12.
+  // Steps 1 to 4 read data words 0 to 3, each used one step later.
   always_comb begin
-    if (step == 3'd0) begin
-      detail_address = {build_index, 3'd0};
-    end else if (step >= 3'd5) begin
+    if (step == 3'd0 || step >= 3'd5) begin
       detail_address = {build_index, 3'd4};
     end else begin
       detail_address = {build_index, step - 3'd1};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // DBI fold and failing bits
+  // --------------------------------------------------------------------------
+  // Bytes whose DBI differs are inverted back to logical values. The DBI
+  // bits shift out a byte per data word, so w12 in step 6 passes unchanged
+  // apart from the mask, which is all ones by then.
+  word_t       fold_dbi;
+  logic [15:0] fold_mask;
+  eword_t      data_word;
+  eword_t      fold_invert;
+  eword_t      fold_keep;
+  eword_t      counted_word;
+  logic [8:0]  failing_bits;
+
+  always_ff @(posedge clk) begin
+    if (step == 3'd1) begin
+      fold_dbi  <= detail_q[48] ? detail_q[31:0] : '0;
+      fold_mask <= ~detail_q[47:32];
+    end else begin
+      fold_dbi <= fold_dbi >> 8;
+      if (step == 3'd5) begin
+        fold_mask <= '1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      fold_invert[8*b +: 8] = {8{fold_dbi[b]}};
+    end
+    fold_keep = {4{fold_mask}};
+  end
+
+  always_ff @(posedge clk) begin
+    counted_word <= data_word;
+    if (step == 3'd2) begin
+      failing_bits <= '0;
+    end else if (step >= 3'd3 && step <= 3'd6) begin
+      failing_bits <= failing_bits + ones_count(counted_word);
     end
   end
 
@@ -291,11 +341,10 @@ module fail_capture
   // --------------------------------------------------------------------------
   logic [31:0] word_even;
   logic [31:0] word_odd;
-  eword_t      data_word;
   word_t       edc_received_word;
   word_t       edc_computed_word;
 
-  assign data_word         = data_ok ? detail_q : '0;
+  assign data_word         = data_ok ? (detail_q ^ fold_invert) & fold_keep : '0;
   assign edc_received_word = edc_ok ? summary_q[31:0] : '0;
   assign edc_computed_word = edc_ok ? summary_q[63:32] : '0;
 
@@ -316,7 +365,7 @@ module fail_capture
       end
       3'd7: begin
         word_even = edc_computed_word;
-        word_odd  = {data_word[47:32], current.tag, {(16 - TAG_BITS){1'b0}}};
+        word_odd  = {7'd0, failing_bits, current.tag, {(16 - TAG_BITS){1'b0}}};
       end
       default: begin
         word_even = data_word[31:0];

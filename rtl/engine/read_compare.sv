@@ -61,15 +61,6 @@ module read_compare
 
   localparam int INDEX_BITS = TAG_INDEX_BITS;
 
-  function automatic logic [3:0] ones_count(input logic [7:0] value);
-    logic [3:0] count;
-    count = '0;
-    for (int i = 0; i < 8; i++) begin
-      count += {3'd0, value[i]};
-    end
-    return count;
-  endfunction
-
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
@@ -241,18 +232,19 @@ module read_compare
   // --------------------------------------------------------------------------
   // Pin-level difference of data entries
   // --------------------------------------------------------------------------
-  // Each byte keeps the count of differing unmasked bits and of equal
-  // unmasked bits. The DBI XOR, known only at the frame end, picks one. The
-  // counts are taken a cycle after the XOR, because the expected store has
-  // no output register and its clock-to-output leaves no time for both.
-  eword_t     compare_mask;
-  eword_t     pin_xor;
-  eword_t     frame_xor          [4];
-  eword_t     count_xor;
-  logic       count_valid;
-  logic [1:0] count_word;
-  logic [3:0] frame_count_direct [32];
-  logic [3:0] frame_count_invert [32];
+  // The masked XOR of each entry is kept. A cycle later every byte gets two
+  // flags, one for a difference as received and one for a difference once
+  // the byte is inverted, because the DBI XOR that picks one is known only at
+  // the frame end. The flags wait a cycle because the expected store has no
+  // output register and its clock-to-output leaves no time for both.
+  eword_t      compare_mask;
+  eword_t      pin_xor;
+  eword_t      frame_xor [4];
+  eword_t      flag_xor;
+  logic        flag_valid;
+  logic [1:0]  flag_word;
+  logic [31:0] byte_differs;
+  logic [31:0] byte_differs_inverted;
 
   always_comb begin
     for (int ui = 0; ui < 4; ui++) begin
@@ -260,29 +252,27 @@ module read_compare
     end
   end
 
-  assign pin_xor = entry.data ^ expected_word;
+  assign pin_xor = (entry.data ^ expected_word) & compare_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_valid <= 1'b0;
-      count_word  <= '0;
+      flag_valid <= 1'b0;
+      flag_word  <= '0;
     end else begin
-      count_valid <= entry_read && !entry.index[2];
-      count_word  <= entry.index[1:0];
+      flag_valid <= entry_read && !entry.index[2];
+      flag_word  <= entry.index[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (entry_read && !entry.index[2]) begin
       frame_xor[entry.index[1:0]] <= pin_xor;
-      count_xor                   <= pin_xor;
+      flag_xor                    <= pin_xor;
     end
-    if (count_valid) begin
+    if (flag_valid) begin
       for (int b = 0; b < 8; b++) begin
-        frame_count_direct[8*count_word + b] <=
-            ones_count(count_xor[8*b +: 8] & compare_mask[8*b +: 8]);
-        frame_count_invert[8*count_word + b] <=
-            ones_count(~count_xor[8*b +: 8] & compare_mask[8*b +: 8]);
+        byte_differs[8*flag_word + b]          <= flag_xor[8*b +: 8] != '0;
+        byte_differs_inverted[8*flag_word + b] <= flag_xor[8*b +: 8] != compare_mask[8*b +: 8];
       end
     end
   end
@@ -317,57 +307,31 @@ module read_compare
   end
 
   // --------------------------------------------------------------------------
-  // DBI fold and fail flags
+  // Fail flags
   // --------------------------------------------------------------------------
-  word_t      dbi_effective;
-  eword_t     logical_xor [4];
-  logic [3:0] selected_count [32];
-  logic [5:0] group_sum [8];
-  logic       data_differs;
+  // The data stay at pin level here. The record builder inverts the bytes
+  // whose DBI differs, with the mask and DBI XOR kept in detail word 4, and
+  // counts the failing bits as the words go out.
+  word_t dbi_effective;
+  logic  data_differs;
 
   assign dbi_effective = read_dbi_enable ? end_dbi_xor : '0;
+  assign data_differs  = ((byte_differs & ~dbi_effective)
+                          | (byte_differs_inverted & dbi_effective)) != '0;
 
-  for (genvar n = 0; n < 4; n++) begin : g_fold
-    eword_t folded;
-
-    // A decoder's DBI output only repeats its input.
-    /* verilator lint_off PINCONNECTEMPTY */
-    dbi_codec #(.BYTES(8), .ENCODE(1'b0)) decoder (
-      .enable   (1'b1),
-      .data_in  (frame_xor[n]),
-      .dbi_in   (dbi_effective[8*n +: 8]),
-      .data_out (folded),
-      .dbi_out  ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    assign logical_xor[n] = folded & compare_mask;
-  end
-
-  always_comb begin
-    data_differs = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      selected_count[i] = dbi_effective[i] ? frame_count_invert[i] : frame_count_direct[i];
-      data_differs      = data_differs || selected_count[i] != 4'd0;
-    end
-    for (int g = 0; g < 8; g++) begin
-      group_sum[g] = {2'd0, selected_count[4*g]}     + {2'd0, selected_count[4*g + 1]}
-                   + {2'd0, selected_count[4*g + 2]} + {2'd0, selected_count[4*g + 3]};
-    end
-  end
-
-  logic       checked_valid;
-  logic       checked_current;
-  tag_t       checked_tag;
-  logic       checked_write;
-  logic       checked_read;
-  logic       checked_error;
-  logic       checked_data_fail;
-  logic       checked_dbi_fail;
-  logic       checked_frame_fail;
-  word_t      checked_dbi_xor;
-  logic [5:0] checked_group_sum [8];
-  eword_t     detail_buffer [4];
+  logic        checked_valid;
+  logic        checked_current;
+  tag_t        checked_tag;
+  logic        checked_write;
+  logic        checked_read;
+  logic        checked_error;
+  logic        checked_data_fail;
+  logic        checked_dbi_fail;
+  logic        checked_frame_fail;
+  word_t       checked_dbi_xor;
+  logic        checked_dbi_enable;
+  logic [15:0] checked_mask;
+  eword_t      detail_buffer [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,9 +345,8 @@ module read_compare
       checked_dbi_fail   <= 1'b0;
       checked_frame_fail <= 1'b0;
       checked_dbi_xor    <= '0;
-      for (int g = 0; g < 8; g++) begin
-        checked_group_sum[g] <= '0;
-      end
+      checked_dbi_enable <= 1'b0;
+      checked_mask       <= '0;
     end else begin
       checked_valid      <= end_valid && !flush;
       checked_current    <= end_issued && issued_tag[end_tag[INDEX_BITS-1:0]] == end_tag;
@@ -396,16 +359,15 @@ module read_compare
       checked_frame_fail <= end_kind == RXK_ERROR || (end_kind == RXK_READ && !end_intact)
                             || !end_issued;
       checked_dbi_xor    <= end_dbi_xor;
-      for (int g = 0; g < 8; g++) begin
-        checked_group_sum[g] <= group_sum[g];
-      end
+      checked_dbi_enable <= read_dbi_enable;
+      checked_mask       <= dq_mask;
     end
   end
 
   always_ff @(posedge clk) begin
     if (end_valid && end_intact) begin
       for (int k = 0; k < 4; k++) begin
-        detail_buffer[k] <= logical_xor[k];
+        detail_buffer[k] <= frame_xor[k];
       end
     end
   end
@@ -447,14 +409,13 @@ module read_compare
   // --------------------------------------------------------------------------
   // Detail writer
   // --------------------------------------------------------------------------
-  // Data words 0 to 3 go out in the result cycle and the three after it, the
-  // DBI XOR and bit count in the fourth. The next intact read frame refills
-  // the detail buffer five cycles later at the earliest.
+  // Word 4 (DBI XOR, read DBI enable and mask) goes out in the result cycle,
+  // because the builder reads it first. Data words 0 to 3 follow in the four
+  // cycles after it. The next intact read frame refills the detail buffer
+  // five cycles later at the earliest.
   logic                  writer_active;
-  logic [2:0]            writer_word;
+  logic [1:0]            writer_word;
   logic [INDEX_BITS-1:0] writer_index;
-  word_t                 writer_dbi_xor;
-  logic [8:0]            failing_bits;
   logic                  detail_valid;
   logic [INDEX_BITS-1:0] detail_index;
   logic [2:0]            detail_word;
@@ -462,26 +423,19 @@ module read_compare
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_active  <= 1'b0;
-      writer_word    <= '0;
-      writer_index   <= '0;
-      writer_dbi_xor <= '0;
-      failing_bits   <= '0;
+      writer_active <= 1'b0;
+      writer_word   <= '0;
+      writer_index  <= '0;
     end else begin
       if (flush) begin
         writer_active <= 1'b0;
       end else if (record_start && checked_read) begin
-        writer_active  <= 1'b1;
-        writer_word    <= 3'd1;
-        writer_index   <= checked_tag[INDEX_BITS-1:0];
-        writer_dbi_xor <= checked_dbi_xor;
-        failing_bits   <= 9'(checked_group_sum[0]) + 9'(checked_group_sum[1])
-                        + 9'(checked_group_sum[2]) + 9'(checked_group_sum[3])
-                        + 9'(checked_group_sum[4]) + 9'(checked_group_sum[5])
-                        + 9'(checked_group_sum[6]) + 9'(checked_group_sum[7]);
+        writer_active <= 1'b1;
+        writer_word   <= 2'd0;
+        writer_index  <= checked_tag[INDEX_BITS-1:0];
       end else if (writer_active) begin
         writer_word   <= writer_word + 1'b1;
-        writer_active <= writer_word != 3'd4;
+        writer_active <= writer_word != 2'd3;
       end
     end
   end
@@ -489,14 +443,12 @@ module read_compare
   always_comb begin
     detail_valid = writer_active || (record_start && checked_read);
     detail_index = writer_active ? writer_index : checked_tag[INDEX_BITS-1:0];
-    detail_word  = writer_active ? writer_word : 3'd0;
-    case (detail_word)
-      3'd0:    detail_data = detail_buffer[0];
-      3'd1:    detail_data = detail_buffer[1];
-      3'd2:    detail_data = detail_buffer[2];
-      3'd3:    detail_data = detail_buffer[3];
-      default: detail_data = {16'd0, 7'd0, failing_bits, writer_dbi_xor};
-    endcase
+    detail_word  = writer_active ? {1'b0, writer_word} : 3'd4;
+    if (writer_active) begin
+      detail_data = detail_buffer[writer_word];
+    end else begin
+      detail_data = {15'd0, checked_dbi_enable, checked_mask, checked_dbi_xor};
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // ============================================================================
 // tb_check_dbi.sv
-// DBI-DC codec, every byte value both ways
+// DBI-DC encoder, every byte value and its decode
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -12,23 +12,20 @@ module tb_check_dbi;
   logic [63:0] pin;
   logic [7:0]  dbi;
   logic [63:0] decoded;
-  logic [7:0]  decoder_dbi;
 
-  dbi_codec #(.BYTES(8), .ENCODE(1'b1)) encoder (
+  dbi_codec #(.BYTES(8)) encoder (
     .enable   (enable),
     .data_in  (logical),
-    .dbi_in   (8'd0),
     .data_out (pin),
     .dbi_out  (dbi)
   );
 
-  dbi_codec #(.BYTES(8), .ENCODE(1'b0)) decoder (
-    .enable   (enable),
-    .data_in  (pin),
-    .dbi_in   (dbi),
-    .data_out (decoded),
-    .dbi_out  (decoder_dbi)
-  );
+  // The receive side inverts flagged bytes back in the record builder
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      decoded[8*b +: 8] = pin[8*b +: 8] ^ {8{dbi[b]}};
+    end
+  end
 
   int errors;
 
@@ -63,7 +60,7 @@ module tb_check_dbi;
         $display("encode: pin byte %h still has more than four zero bits", byte_pin);
       end
     end
-    if (decoded !== logical || decoder_dbi !== (enable ? dbi : 8'd0)) begin
+    if (decoded !== logical) begin
       errors++;
       $display("decode: %h came back as %h", logical, decoded);
     end
