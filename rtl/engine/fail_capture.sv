@@ -52,11 +52,11 @@ module fail_capture
   localparam int QUEUE_BITS     = $clog2(QUEUE_DEPTH);
   localparam int RECORD_ENTRIES = 8;
 
-  function automatic logic [8:0] ones_count(input eword_t value);
-    logic [8:0] count;
+  function automatic logic [4:0] ones_count(input logic [15:0] value);
+    logic [4:0] count;
     count = '0;
-    for (int i = 0; i < 64; i++) begin
-      count += 9'(value[i]);
+    for (int i = 0; i < 16; i++) begin
+      count += 5'(value[i]);
     end
     return count;
   endfunction
@@ -64,22 +64,12 @@ module fail_capture
   // --------------------------------------------------------------------------
   // Detail presence
   // --------------------------------------------------------------------------
-  // A failing frame of a newer burst at the same index may replace the
-  // detail before a queued record reads it. Each index counts its detail
-  // writes, and a record whose count moved since its request carries none.
   logic [INFLIGHT_DEPTH-1:0] present;
-  logic [1:0]                epoch [INFLIGHT_DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present <= '0;
-      for (int i = 0; i < INFLIGHT_DEPTH; i++) begin
-        epoch[i] <= '0;
-      end
     end else begin
-      if (summary_valid) begin
-        epoch[summary_index] <= epoch[summary_index] + 1'b1;
-      end
       if (flush) begin
         present <= '0;
       end else begin
@@ -98,8 +88,9 @@ module fail_capture
   // --------------------------------------------------------------------------
   // Words 0 to 3 hold the masked pin-level data XOR, word 4 the DBI XOR, the
   // read DBI enable and the mask. The EDC pair has its own memory because a
-  // write-EDC frame can end in every cycle. The owner of each index (tag and data flag)
-  // sits in LUT RAM, because the builder judges it in the cycle it is read.
+  // write-EDC frame can end in every cycle. The owner of each index (tag and
+  // data flag) sits in LUT RAM, because the builder judges it in the cycle it
+  // is read.
   typedef struct packed {
     logic data;
     tag_t tag;
@@ -152,8 +143,6 @@ module fail_capture
   log_req_t              queue_request  [QUEUE_DEPTH];
   logic [47:0]           queue_time     [QUEUE_DEPTH];
   logic [15:0]           queue_sequence [QUEUE_DEPTH];
-  logic                  queue_present  [QUEUE_DEPTH];
-  logic [1:0]            queue_epoch    [QUEUE_DEPTH];
   logic [INDEX_BITS-1:0] request_index;
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
@@ -196,8 +185,34 @@ module fail_capture
       queue_request[queue_tail]  <= log_req;
       queue_time[queue_tail]     <= time_count;
       queue_sequence[queue_tail] <= sequence_number;
-      queue_present[queue_tail]  <= present[request_index] && log_req.kind != REC_ABORT;
-      queue_epoch[queue_tail]    <= epoch[request_index];
+    end
+  end
+
+  // A failing frame of a newer burst at the same index may replace the
+  // detail before a queued record reads it. A detail write to the index of a
+  // queued request, from its request cycle to the cycle it leaves the queue,
+  // takes its detail away.
+  logic [QUEUE_DEPTH-1:0][INDEX_BITS-1:0] queue_index;
+  logic [QUEUE_DEPTH-1:0]                 queue_detail;
+  logic                                   request_replaced;
+
+  assign request_replaced = summary_valid && summary_index == request_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_index  <= '0;
+      queue_detail <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (summary_valid && summary_index == queue_index[i]) begin
+          queue_detail[i] <= 1'b0;
+        end
+      end
+      if (queue_push) begin
+        queue_index[queue_tail]  <= request_index;
+        queue_detail[queue_tail] <= present[request_index] && log_req.kind != REC_ABORT
+                                    && !request_replaced;
+      end
     end
   end
 
@@ -236,8 +251,8 @@ module fail_capture
   assign queue_pop    = !building && queue_count != '0;
   assign build_index  = current.tag[INDEX_BITS-1:0];
 
-  // The owner of the record's index is judged in step 1, before the first
-  // detail word goes out in step 2. A detail write to the index during the
+  // The owner of the record's index is judged in step 0, before the first
+  // detail word is folded in step 1. A detail write to the index during the
   // build restarts the record without detail.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,8 +278,8 @@ module fail_capture
         current          <= head_request;
         current_time     <= queue_time[queue_head];
         current_sequence <= queue_sequence[queue_head];
-        current_detail   <= queue_present[queue_head]
-                            && queue_epoch[queue_head] == epoch[head_index];
+        current_detail   <= queue_detail[queue_head]
+                            && !(summary_valid && summary_index == head_index);
         current_write    <= head_request.op == OP_WR || head_request.flags[FLAG_WRITE];
       end else if (building) begin
         step <= step + 1'b1;
@@ -277,20 +292,22 @@ module fail_capture
           current_detail <= 1'b0;
         end
       end
-      if (building && step == 3'd1) begin
+      if (building && step == 3'd0) begin
         edc_ok  <= current_detail && owner.tag == current.tag;
         data_ok <= current_detail && owner.tag == current.tag && owner.data && !current_write;
       end
     end
   end
 
-  // Word 4 is read in step 0 for the fold and again in step 5 for w12.
-  // Steps 1 to 4 read data words 0 to 3, each used one step later.
+  // Word 4 is read in the cycle the request leaves the queue, for the fold,
+  // and again in step 4 for w12. Steps 0 to 3 read data words 0 to 3.
   always_comb begin
-    if (step == 3'd0 || step >= 3'd5) begin
+    if (!building) begin
+      detail_address = {head_index, 3'd4};
+    end else if (step >= 3'd4) begin
       detail_address = {build_index, 3'd4};
     end else begin
-      detail_address = {build_index, step - 3'd1};
+      detail_address = {build_index, step};
     end
   end
 
@@ -298,23 +315,24 @@ module fail_capture
   // DBI fold and failing bits
   // --------------------------------------------------------------------------
   // Bytes whose DBI differs are inverted back to logical values. The DBI
-  // bits shift out a byte per data word, so w12 in step 6 passes unchanged
-  // apart from the mask, which is all ones by then.
+  // bits shift out a byte per data word, so word 4 in step 5 passes
+  // unchanged, the mask being all ones by then. Folded words are registered
+  // and go into the FIFO one step later, in steps 2 to 6.
   word_t       fold_dbi;
   logic [15:0] fold_mask;
-  eword_t      data_word;
   eword_t      fold_invert;
   eword_t      fold_keep;
-  eword_t      counted_word;
+  eword_t      data_word;
+  logic [4:0]  group_ones [4];
   logic [8:0]  failing_bits;
 
   always_ff @(posedge clk) begin
-    if (step == 3'd1) begin
+    if (step == 3'd0) begin
       fold_dbi  <= detail_q[48] ? detail_q[31:0] : '0;
       fold_mask <= ~detail_q[47:32];
     end else begin
       fold_dbi <= fold_dbi >> 8;
-      if (step == 3'd5) begin
+      if (step == 3'd4) begin
         fold_mask <= '1;
       end
     end
@@ -328,11 +346,21 @@ module fail_capture
   end
 
   always_ff @(posedge clk) begin
-    counted_word <= data_word;
-    if (step == 3'd2) begin
-      failing_bits <= '0;
-    end else if (step >= 3'd3 && step <= 3'd6) begin
-      failing_bits <= failing_bits + ones_count(counted_word);
+    data_word <= data_ok ? (detail_q ^ fold_invert) & fold_keep : '0;
+  end
+
+  // Counted in two stages, 16-bit groups in steps 2 to 5 and their sum in
+  // steps 3 to 6, so the total is ready for w15 in step 7
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      group_ones[g] <= ones_count(data_word[16*g +: 16]);
+    end
+    if (step == 3'd3) begin
+      failing_bits <= 9'(group_ones[0]) + 9'(group_ones[1]) + 9'(group_ones[2])
+                    + 9'(group_ones[3]);
+    end else if (step >= 3'd4 && step <= 3'd6) begin
+      failing_bits <= failing_bits + 9'(group_ones[0]) + 9'(group_ones[1])
+                    + 9'(group_ones[2]) + 9'(group_ones[3]);
     end
   end
 
@@ -344,7 +372,6 @@ module fail_capture
   word_t       edc_received_word;
   word_t       edc_computed_word;
 
-  assign data_word         = data_ok ? (detail_q ^ fold_invert) & fold_keep : '0;
   assign edc_received_word = edc_ok ? summary_q[31:0] : '0;
   assign edc_computed_word = edc_ok ? summary_q[63:32] : '0;
 
