@@ -33,12 +33,13 @@ instantiates check_path, which holds the other modules and ORs their register re
    * - crc8_lane
      - CRC-8 of one byte lane over 8 UI as balanced XOR trees
    * - dbi_codec
-     - DBI-DC encoder or decoder for a row of bytes
+     - DBI-DC encoder for a row of bytes
    * - read_compare
      - expected-data store, data and DBI compare, check result, fail detail, compare
        registers
    * - fail_capture
-     - detail store, record builder, capture FIFO and record stream
+     - detail store, record builder with the DBI fold and failing-bit count, capture FIFO
+       and record stream
    * - check_counter
      - saturating event counter cleared by a register write
 
@@ -155,7 +156,9 @@ running the shift register on each single-bit message, and every output bit is o
 tree of at most 72 inputs, three LUT levels deep. The sum of two blocks' CRCs is the CRC
 of their XOR, so partial blocks are summed as they arrive. An engine word fills half of
 a block (four UIs), and the DBI bits of a read frame are added when its last entry
-arrives.
+arrives. Each instance is told by FED_BITS which of its 72 inputs can be nonzero, and
+its trees contain only those. Synthesis keeps the hierarchy, so a constant zero at a
+port would not be propagated into the trees.
 
 3.4 Known-Answer Vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,18 +236,24 @@ table, with the frame's last entry presented in cycle n.
    * - n + 1
      - data entries add their partial CRCs, the last entry adds its DBI bits and
        registers the received and computed EDC
-     - data entries register their pin-level XOR with the expected word, the last entry
-       registers the DBI XOR
+     - data entries register their masked pin-level XOR with the expected word, the
+       last entry registers the DBI XOR
    * - n + 2
      - compares the EDC words
-     - folds the DBI XOR into the data XOR, applies the mask, sets the fail flags
+     - picks each byte's difference flag by the DBI XOR, sets the fail flags
    * - n + 3
      - EDC result valid
-     - check result valid, detail written for a failing frame
+     - check result valid, detail writing starts for a failing frame
 
 The check result is therefore valid 3 cycles after the last entry, one cycle inside the
 4 cycles that the specification gives the check path in D_EDC. Its fields are all
 registered except edc_fail, which passes one gate.
+
+A data entry's masked XOR gives each of its 8 bytes two flags in the following cycle,
+one set when the byte differs as received and one set when it differs once inverted.
+The DBI XOR of the frame picks one flag per byte at n + 2, so the data compare needs no
+inversion of the data themselves. The last data entry comes at least one cycle before
+the DBI entry, so its flags are ready in time.
 
 5.2 Read Frames
 ~~~~~~~~~~~~~~~
@@ -300,9 +309,9 @@ EDC counters skip a write-EDC frame whose index holds no expected EDC yet.
 
 A frame that fails leaves its detail at its tag index when its tag equals the tag of
 the latest issue at that index. Older generations and RXK_ERROR frames leave none. The
-detail of a read frame is the masked logical data XOR, the DBI XOR, the received and
-computed EDC and the number of failing data bits. A write-EDC frame leaves the received
-and expected EDC. A passing frame leaves nothing, so a burst that passes on a retry is
+detail of a read frame is the masked pin-level data XOR, the DBI XOR, the read DBI
+enable and DQ_MASK in force at the check, and the received and computed EDC. A
+write-EDC frame leaves the received and expected EDC. A passing frame leaves nothing, so a burst that passes on a retry is
 logged with the detail of its last failing attempt. A new issue at an index, and a
 flush, mark its detail as absent.
 
@@ -339,6 +348,13 @@ given in the following table, w0 first, as gte_pkg defines them.
    * - w15
      - bits 31:16 failing data bits, bits 15:9 tag, bits 8:0 zero
 
+The builder forms w4 to w11 and the failing-bit count of w15 from the detail. It reads
+detail word 4 (DBI XOR, enable and mask) in the cycle the request leaves the queue and
+the four data words in the next four cycles. Each data word has the bytes whose DBI
+differs inverted, when read DBI was enabled at the check, and the mask applied, and it
+is registered before it enters the capture FIFO. Its ones are counted in two stages, so
+the count is complete when w15 is written.
+
 The time stamp is the count of engine cycles from the end of the clk_eng reset to the
 cycle in which the request was taken. Both channels share that reset, so their stamps
 can be compared. The sequence number counts every request taken since reset, including
@@ -365,13 +381,16 @@ still takes its sequence number.
 ~~~~~~~~~~~~~~~~
 
 A log request must come at least one cycle after the check result that made the burst
-final, so that the detail is marked present before the request samples it. The builder
-reads the detail at most 45 cycles after the request. A failing frame of a newer burst
-at the same index could replace the detail before then. Each index therefore counts its
-detail writes, the request keeps the count, and a record whose count has moved, or whose
-index is written while it is built, is written again without detail. The newer burst
-can only be issued after the older one is final, so the case needs a round trip under
-45 cycles.
+final, so that the detail is marked present before the request samples it. The detail
+writer puts word 4 into the store in the result cycle and data words 0 to 3 in the four
+cycles after it, so the builder, which reads word 4 two cycles after the result at the
+earliest, always finds a complete detail. The builder reads the detail at most 45
+cycles after the request. A failing frame of a newer burst at the same index could
+replace the detail before then. A queued request therefore loses its detail when its
+index is written in any cycle from its request to the cycle it leaves the queue, and a
+record whose index is written while it is built is written again without detail. The
+newer burst can only be issued after the older one is final, so the case needs a round
+trip under 45 cycles.
 
 7. Registers
 ------------
@@ -382,7 +401,9 @@ can only be issued after the older one is final, so the case needs a round trip 
 The EDC registers at channel base + 0x400 are given in the following table. Writes take
 effect in the next cycle. A counter saturates at 0xFFFFFFFF and is cleared by a write of
 any value. A clear in the cycle of a counted event wins. Unmapped offsets in the window
-read 0.
+read 0. The counters are cleared through the synchronous reset of their flops, from the
+reset until the first clock edge after its release, which keeps the clear out of the
+carry chain.
 
 .. list-table:: EDC registers
    :header-rows: 1
@@ -510,8 +531,9 @@ progress and the detail presence of every index. Results of frames still in the
 pipeline are lost, which is what an abort needs. The request queue, the capture FIFO,
 the counters and the registers are kept, so records already handed over still reach the
 log. The reset of clk_eng clears everything, the capture FIFO and the time stamp
-included. While it is asserted, log_ready, rec_valid, result_valid, wb_valid and the
-register acknowledge are low. The first cycle after its release accepts a request on
+included. The counters clear on the clock edges during the reset, of which the reset
+synchronizer gives at least two. While it is asserted, log_ready, rec_valid,
+result_valid, wb_valid and the register acknowledge are low. The first cycle after its release accepts a request on
 every port.
 
 9. Ports
@@ -569,9 +591,79 @@ compare's own.
 10. Resources and Timing
 ------------------------
 
-Each module was timed alone out of context at 120 MHz on three seeds. The figures of
+The size of the check path is counted in LUT4 equivalents (LUT4 + 2 x CCU2C + 4 x
+TRELLIS_DPR16X4) in a synthesis of check_path with the hierarchy kept, as in the whole
+image. The modules are given in the following table.
+
+.. list-table:: Size of one channel's check path
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Module
+     - Instances
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - LUT4 equivalents
+   * - check_counter
+     - 11
+     - 44
+     - 187
+     - 0
+     - 418
+   * - crc8_lane
+     - 12
+     - 402
+     - 0
+     - 0
+     - 402
+   * - dbi_codec
+     - 1
+     - 153
+     - 0
+     - 0
+     - 153
+   * - edc_unit
+     - 1
+     - 801
+     - 3
+     - 0
+     - 807
+   * - read_compare
+     - 1
+     - 969
+     - 0
+     - 8
+     - 1,001
+   * - fail_capture
+     - 1
+     - 987
+     - 75
+     - 39
+     - 1,293
+   * - check_path
+     - 1
+     - 33
+     - 0
+     - 0
+     - 33
+   * - Total
+     - 28
+     - 3,389
+     - 265
+     - 47
+     - 4,107
+
+The total is 107 above the estimate of 4,000 LUTs for the two units. The path also
+holds 3,115 flip-flops and 10 EBRs. The EBRs are the expected-data store (2), the
+detail store (2), the summary store (2), the capture FIFO (2), the expected EDC store
+(1) and the expected DBI store (1), against the estimate of 14. The issued tags, the
+owner of each index's detail and the request queue are LUT RAM.
+
+Each module was timed alone out of context at 120 MHz on seeds 1 and 2. The figures of
 the check path's out-of-context run record are summarized in the following table, with
-the lowest frequency of the three.
+the lower frequency of the two. The out-of-context synthesis flattens each module, so
+its logic cells are not comparable with the sizes above.
 
 .. list-table:: Out-of-context results, one channel
    :header-rows: 1
@@ -583,21 +675,15 @@ the lowest frequency of the three.
      - EBRs
      - Achieved
    * - edc_unit
-     - 1,852
-     - 863
+     - 1,532
+     - 864
      - 1
-     - 164.9 MHz
+     - 164.7 MHz
    * - read_compare
-     - 3,768
-     - 2,469
+     - 2,653
+     - 2,242
      - 9
-     - 139.4 MHz
-
-Together that is about 5,600 logic cells (LUTs, carry and LUT RAM) and 10 EBRs a
-channel, against the estimates of 4,000 LUTs and 14 EBRs for the two units. The EBRs
-are the expected-data store (2), the detail store (2), the summary store (2), the
-capture FIFO (2), the expected EDC store (1) and the expected DBI store (1). The
-issued tags, the owner of each index's detail and the request queue are LUT RAM.
+     - 141.9 MHz
 
 11. Verification
 ----------------
@@ -617,7 +703,8 @@ check has held and stops with an error otherwise.
      - crc8_lane in both input orders against the block vectors
    * - check_dbi
      - Verilator, Icarus
-     - every byte value through encoder and decoder with the enable on and off
+     - every byte value through the encoder with the enable on and off, and decoded back
+       in the testbench
    * - check_edc
      - Verilator
      - eight edc_unit instances, one per order setting, against the burst vectors on
