@@ -307,13 +307,13 @@ EDC counters skip a write-EDC frame whose index holds no expected EDC yet.
 6.1 Detail
 ~~~~~~~~~~
 
-A frame that fails leaves its detail at its tag index when its tag equals the tag of
-the latest issue at that index. Older generations and RXK_ERROR frames leave none. The
+A frame that fails leaves its detail at its tag index when its tag equals the tag of the
+latest issue at that index. Older generations and RXK_ERROR frames leave none. The
 detail of a read frame is the masked pin-level data XOR, the DBI XOR, the read DBI
-enable and DQ_MASK in force at the check, and the received and computed EDC. A
-write-EDC frame leaves the received and expected EDC. A passing frame leaves nothing, so a burst that passes on a retry is
-logged with the detail of its last failing attempt. A new issue at an index, and a
-flush, mark its detail as absent.
+enable and DQ_MASK in force at the check, and the received and computed EDC. A write-EDC
+frame leaves the received and expected EDC. A passing frame leaves nothing, so a burst
+that passes on a retry is logged with the detail of its last failing attempt. A new
+issue at an index, and a flush, mark its detail as absent.
 
 6.2 Record Layout
 ~~~~~~~~~~~~~~~~~
@@ -527,14 +527,14 @@ returns the value before it.
 ------------------
 
 flush (the channel's abort) clears the receive and issue pipelines, the frame in
-progress and the detail presence of every index. Results of frames still in the
-pipeline are lost, which is what an abort needs. The request queue, the capture FIFO,
-the counters and the registers are kept, so records already handed over still reach the
-log. The reset of clk_eng clears everything, the capture FIFO and the time stamp
-included. The counters clear on the clock edges during the reset, of which the reset
-synchronizer gives at least two. While it is asserted, log_ready, rec_valid,
-result_valid, wb_valid and the register acknowledge are low. The first cycle after its release accepts a request on
-every port.
+progress and the detail presence of every index. Results of frames still in the pipeline
+are lost, which is what an abort needs. The request queue, the capture FIFO, the
+counters and the registers are kept, so records already handed over still reach the log.
+The reset of clk_eng clears everything, the capture FIFO and the time stamp included.
+While it is asserted, log_ready, rec_valid, result_valid, wb_valid and the register
+acknowledge are low. The counters clear on the clock edges during the reset, of which
+the reset synchronizer gives at least two. The first cycle after its release accepts a
+request on every port.
 
 9. Ports
 --------

@@ -78,3 +78,113 @@ edc_unit went from 161.8 MHz to 164.9 MHz (seed 1) with 131 more logic cells.
 
 Hold time is not analysed by nextpnr-ecp5 and was not checked. The check path was not
 timed inside the full image in this run.
+
+## Area
+
+The check path of one channel was 6,523 LUT4 equivalents (LUT4 + 2 x CCU2C + 4 x
+TRELLIS_DPR16X4) in a synthesis of check_path with the hierarchy kept, the way the whole
+image is built. Three things made it large. Synthesis does not carry a constant across a
+kept module boundary, so each of the twelve crc8_lane instances built all eight 72-input
+trees (97 LUT4 each) although most of their inputs are tied to zero, and each of the four
+DBI decoders in read_compare stood apart from the mask that followed it. The eleven
+32-bit counters had a clear multiplexer after the carry chain and a 32-input saturation
+test (76 each). The data compare counted the failing bits of every byte in both DBI
+states, 64 bit counts and their sums, to have the count ready at the frame end.
+
+The fixes, one commit each:
+
+1. The counters clear through the flops' synchronous reset, held by a flop from the
+   reset until the first edge after its release, and saturate on the carry out.
+2. crc8_lane takes FED_BITS, the inputs that can be nonzero, and builds only those.
+3. The DBI encoder counts zeros per nibble, which maps to LUTs instead of carry chains.
+4. read_compare keeps the masked pin-level XOR and two difference flags per byte, and the
+   DBI XOR picks one flag per byte at the frame end. The detail store holds the pin-level
+   XOR with the DBI XOR, read DBI enable and mask, and the record builder inverts the
+   bytes and counts the failing bits as the words go out. The decoders are gone and
+   dbi_codec keeps only its encoder.
+5. The builder registers every folded word before the capture FIFO and counts in two
+   stages. A queued request loses its detail when its index is written while it waits,
+   which replaces the two-bit write count of all 64 indexes.
+
+The first form of step 1 cleared the counters from rst_n itself, which the lint rejects
+as a reset net used both asynchronously and synchronously (SYNCASYNCNET), so the clear
+now comes from a flop. Step 4 first failed timing on seed 2 (119.1 MHz, seed 1 120.5
+MHz): the 64-bit count sat between the detail store's output and the accumulator in one
+cycle, eleven LUT levels. Step 5 moved it behind a register.
+
+```
+yosys -p "read_slang -I rtl rtl/gte_pkg.sv rtl/engine/check_counter.sv \
+  rtl/engine/dbi_codec.sv rtl/engine/crc8_lane.sv rtl/engine/edc_unit.sv \
+  rtl/engine/fail_capture.sv rtl/engine/read_compare.sv rtl/engine/check_path.sv \
+  --top check_path --keep-hierarchy; synth_ecp5 -top check_path -nowidelut -noflatten; stat"
+SEED=N OUT=build/ooc/TOP_sN flow/ooc.sh TOP "clk=120" FILES...   (TOP edc_unit, read_compare)
+```
+
+| Module | Instances | Before | After |
+|---|---|---|---|
+| check_counter | 11 | 836 | 418 |
+| crc8_lane | 12 | 1,164 | 402 |
+| dbi_codec | 5, then 1 | 499 | 153 |
+| edc_unit | 1 | 805 | 807 |
+| read_compare | 1 | 1,804 | 1,001 |
+| fail_capture | 1 | 1,382 | 1,293 |
+| check_path | 1 | 33 | 33 |
+| Total, LUT4 equivalents | | 6,523 | 4,107 |
+| LUT4, CCU2C, DPR16X4 | | 5,735, 298, 48 | 3,389, 265, 47 |
+| FF, EBR | | 3,332, 10 | 3,115, 10 |
+
+| Step | Commit | LUT4 equivalents |
+|---|---|---|
+| before | f0894d1 | 6,523 |
+| 1 counters | 055f1d9 | 6,105 |
+| 2 fed CRC inputs | cd92e8f | 5,343 |
+| 3 nibble zero count | 33f3e8e | 5,287 |
+| 4 pin-level compare, fold in the builder | d7bd510 | 4,455 |
+| 5 registered record words, queue detail flags | dd99514 | 4,107 |
+
+The path is 37 % smaller, about 2,400 LUT4 equivalents a channel. The block RAMs are
+unchanged. Out of context, on the RTL of dd99514:
+
+| Module | Seed 1 | Seed 2 | TRELLIS_COMB | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| edc_unit | 164.7 MHz | 165.2 MHz | 1,532 | 1,330 | 864 | 1 |
+| read_compare | 142.7 MHz | 141.9 MHz | 2,653 | 1,939 | 2,242 | 9 |
+
+```
+edc_unit, seed 1
+Info: Max frequency for clock 'clk': 164.74 MHz (PASS at 120.00 MHz)
+Info: 4.62 ns logic, 1.45 ns routing
+
+read_compare, seed 2
+Info: Max frequency for clock 'clk': 141.92 MHz (PASS at 120.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source expected_store.0.1.DOB3
+Info:      setup  0.00  7.01 Source flag_xor_TRELLIS_FF_Q_57.M
+```
+
+The worst read_compare path now runs from the expected-data EBR through the masked XOR
+into the flag register. edc_unit keeps its path from the expected EDC store.
+
+Three behaviours changed, and the Check Path chapter follows them. The counters clear on
+the clock edges of a reset, not at its assertion, which no port shows because the
+register acknowledge is low during reset. A queued request loses its detail on any write
+to its index, where the two-bit count wrapped after four writes. The builder judges the
+owner of a detail one cycle earlier, in step 0, and a detail write to the index in the
+cycle the request leaves the queue now also takes the detail.
+
+The whole image, synthesized and packed by check/synth_pack in the full test run, takes
+76,485 of 83,640 logic cells (91.4 %), 38,339 flip-flops and 67 EBRs, against 81,503
+(97.4 %) at whole-image run 5.
+
+```
+TRELLIS_COMB     76485 /   83640   91.4 %
+TRELLIS_FF       38339 /   83640   45.8 %
+DP16KD              67 /     208   32.2 %
+```
+
+The unit tests check_crc8, check_dbi, check_edc, check_path and check_xprop, the lint,
+planted fault M003, and the top-level tests smoke, read_retry, compare_settings,
+log_drops, dr1_read_write, dr1_write_write_read, all_threads and write_verify_rate pass
+on dd99514. The full run (`python3 scripts/run_tests.py --jobs 5`, 11.5 minutes) on
+d4f05c6, whose RTL is that of dd99514, ended with `97 passed, 2 failed`, the two being
+the listed top/mix_rate and mutant/M001. Seed 3 was not run out of context, hold was not
+analysed, and the whole image was not placed and routed.
