@@ -52,17 +52,27 @@ issue_path next to the eight pattern threads and the check path.
 2.1 Acceptance
 ~~~~~~~~~~~~~~
 
-A round-robin arbiter takes one requesting thread as the candidate. Its address is
-matched against every live in-flight entry in one cycle and the result is used in the
-next, and the burst is accepted when no hold applies, a free tag index exists and the
-two-entry command queue has room. Acceptance allocates the tag index, sends issue_evt to
-the check path and raises req_ready. No burst is accepted in the three cycles after an
-acceptance, and none while a replay request is pending or a replay group is being
-placed. A write is also not accepted in the four cycles after a write, because the check
-path takes five cycles to write a burst into the replay buffer through its one port
-(Check Path chapter, section 4). The free tag index is found from the in-flight table's valid
-flags in two registered steps, within blocks of eight entries and then among the blocks,
-so it follows a change two cycles late, which the three-cycle gap covers.
+The candidate is the first requesting thread after the one last taken as candidate,
+counting up from it and wrapping from thread 7 to thread 0. A candidate that is dropped,
+because its thread withdrew the request or its address is held, also moves the pointer.
+Reads and writes are taken alike, so bursts are accepted in round-robin order over the
+requesting threads and, because the command queue keeps that order, placed in it. The
+pointer starts at thread 7 after reset. Reads and writes are not taken in turn, because
+each read would then take the one free slot that the write calendar leaves after a data
+block (section 2.3), and the mixed rate test ran slower that way (12.2 against 13.3 M
+bursts/s).
+
+The candidate's address is matched against every live in-flight entry in one cycle and
+the result is used in the next, and the burst is accepted when no hold applies, a free
+tag index exists and the two-entry command queue has room. Acceptance allocates the tag
+index, sends issue_evt to the check path and raises req_ready. No burst is accepted in
+the three cycles after an acceptance, and none while a replay request is pending or a
+replay group is being placed. A write is also not accepted in the four cycles after a
+write, because the check path takes five cycles to write a burst into the replay buffer
+through its one port (Check Path chapter, section 4). The free tag index is found from
+the in-flight table's valid flags in two registered steps, within blocks of eight
+entries and then among the blocks, so it follows a change two cycles late, which the
+three-cycle gap covers.
 
 The in-flight table has one address comparator for each entry, shared by three lookups.
 A kept failure of a write uses it in the cycle of its decision to find the write's
@@ -124,6 +134,14 @@ timing checker sees a placement two cycles after its window, so placements are a
 three engine cycles apart. A burst with ACT therefore takes six cycles and a row hit
 three, against the four cycles per burst that the thread interface allows.
 
+The three-cycle spacing also bounds mixed traffic. Three cycles span at least four
+slots, and a command must sit in a free slot, so a gap of g free slots between two
+blocks of write data holds at most 1 + (g - 1) / 4 commands. A read and a write need two
+commands for every nine data slots, so a 1:1 mix of row hits needs at least 14 slots a
+pair (17.9 M bursts/s) before refresh, against the 13 slots a pair of the Specification,
+section 3. At K = 61 the write fit above gives a round of four writes and four reads at
+least 60 slots, or 15 slots a pair (16.7 M bursts/s).
+
 2.4 Slot Filling
 ~~~~~~~~~~~~~~~~
 
@@ -146,6 +164,15 @@ the later of the issue slot and the end of the previous booking. After every
 MARGIN_READS read returns it adds one spare slot, so a return clock slow by up to 1/(11 x
 MARGIN_READS) never builds a backlog (1,400 ppm at the default of 64). Replay groups book
 without the horizon check, because their spacing is fixed.
+
+The horizon bounds the receive backlog, so it adds up to 8 ns a slot to the round trip.
+The default of 24 adds 192 ns and is the largest value that keeps a read's round trip
+below the 1.7 us that the ppm_slow test of DR-7 allows (1.69 us with the return clock
+200 ppm slow, 1.70 us at 25). A round of four reads and four writes at K = 61 needs
+more. The reads book 44 receive slots from the slot after the first read, and the first
+write after them fits the calendar 20 slots after that read, when the booking leads its
+slot by 25 slots, or 26 when a spare slot falls among the reads. At 24 the write waits
+for the next fitting slot 10 slots later, so such rounds take 60 and 70 slots in turn.
 
 3. Timing Rules
 ---------------
