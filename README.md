@@ -103,17 +103,21 @@ failing the run.
    the issue path of a channel about 10,500 LUT4 plus its LUT RAM against 6,000, the check
    path about 5,600 against 4,000, link_rx 1,162 with link_tx 482 and link_ctrl about 525
    against 1,500. The estimates are not targets; the size is recorded as it is.
-5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M
-   derived in the specification (runs/link_rate.md). Bursts are placed in acceptance order, so
-   the first read after a group of writes waits for their data and the first write after a
-   group of reads waits for the receive horizon. Writes alone reach 10.7 M (write_rate passes,
-   after the calendar fit and the WRITE_OFFSET default of 61), reads 11.2 M and the
-   write-then-verify loop 11.2 M. Read-then-write patterns wait a round trip per address,
-   because a write waits for older reads of its address (second review, decision 2), and that
-   cost is not measured. A due refresh is placed as two REFab 15 slots apart every second
-   interval, because the timing checker counts a refresh a cycle late; the average rate of
-   refreshes is unchanged and the device model flags no rule, but the pairing is not
-   intended.
+5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M derived
+   in the specification (runs/link_rate.md), after three attempts. The 13 slots a pair of the
+   specification leave out two limits of the scheduler. Commands are placed at least four slots
+   apart and never on a write-data slot, which needs at least 14 slots a pair, and the write
+   fit at K = 61 gives a round of four reads and four writes at least 60 slots. At the
+   RX_HORIZON default of 24 every second round takes 70, and each refresh pair costs a further
+   50 to 80 slots. A horizon of 32 keeps every round at 60 slots (14.3 M) but takes a read's
+   round trip to 1.75 us, past the 1.7 us of ppm_slow, and taking reads and writes in turn was
+   slower (12.2 M). Writes alone reach 10.7 M (write_rate passes, after the calendar fit and
+   the WRITE_OFFSET default of 61), reads 11.2 M and the write-then-verify loop 11.2 M.
+   Read-then-write patterns wait a round trip per address, because a write waits for older
+   reads of its address (second review, decision 2), and that cost is not measured. A due
+   refresh is placed as two REFab 15 slots apart every second interval, because the timing
+   checker counts a refresh a cycle late; the average rate of refreshes is unchanged and the
+   device model flags no rule, but the pairing is not intended.
 6. **Hold** is not analysed by nextpnr-ecp5. scripts/hold_check.py bounds same-clock hold from
    the routed minimum delays, zero logic delay and an assumed 0.30 ns clock-skew allowance
    (the device's skew figure is not in the project's sources). With 0.60 ns it reports three

@@ -105,3 +105,92 @@ before.
 ## Not run
 
 The whole-design synthesis, the full issue path out of context and the planted faults were not run.
+
+# Link-Rate Runs, Mixed Traffic
+
+top/mix_rate was traced on channel 0 in a copy of the design with a monitor in the scheduler that
+printed every acceptance, every placement and, for every cycle in the column step, the calendar's
+receive, write-fit and data-slot flags. Threads 0 to 3 were accepted as reads and 4 to 7 as writes,
+in that order, and the rounds of eight took 60 and 70 slots in turn against the 52 receive slots
+that they book. In a 70-slot round the first WR after the reads had its write fit at slot 51,140,
+but the receive booking ran to 51,165, 25 slots ahead with RX_HORIZON at 24. The WR took the next
+fitting slot 10 slots later. Each refresh pair stretched its round to 109 to 140 slots.
+
+```
+TR c=37052 WAIT slot=51139 n=2 w=1 ev=1 need=0 rx=00 wf=10 ds=00 rxfree=51165 dend=51180
+TR c=37053 WAIT slot=51141 n=1 w=1 ev=1 need=0 rx=11 wf=00 ds=01 rxfree=51165 dend=51180
+TR c=37060 PLACE op=3 slot=51150 bank=8 step=4
+```
+
+## Floor
+
+The specification's 13 slots a pair count link slots only. Placements are at least three engine
+cycles apart, which is at least four slots, and a command never sits on a data slot. A gap of g
+free slots between two blocks of write data then holds at most 1 + (g - 1) / 4 commands, and a read
+and a write need two commands for every nine data slots, so a 1:1 mix of row hits needs at least 14
+slots a pair (17.9 M bursts/s) before refresh. With K = 61 the write fit gives a round of four
+writes and four reads at least 60 slots (WRs 10 slots apart, then a gap of 21 for four RDs and the
+next WR), or 16.7 M bursts/s. The refresh pairs cost 50 to 80 slots in every 475 on top of that,
+so the 17.28 M of the test is not within reach of a change to the order or the horizon alone.
+
+## Attempts
+
+Each attempt was run in the copy of the design, with K and RX_HORIZON written through the registers
+after bring-up where they differ from the defaults.
+
+1. **Reads and writes in turn.** The arbiter took the kind other than the last accepted burst's
+   first, with its own round-robin pointer for each kind, so a requesting thread is reached within
+   16 picks. The kinds alternated, but each RD took the one free slot that the write fit leaves
+   after a data block, and the next WR waited a whole write period. Bursts went 10 slots apart
+   (313 of 511 gaps), 20 slots a pair.
+2. **Kinds in turn, free data lead after a read.** The calendar also fitted a write at any lead of
+   one slot or more behind the last block when a read had been booked since the last write. K = 41
+   was also run, the only value from 12 to 63 that is one more than a multiple of 10 and keeps a
+   13-slot alternation's WR slot clear of data (41 = 3 x 13 + 2). The WR and RD of a pair then
+   wait for the same gaps, and placement settles into no period (pairs 10 to 27 slots apart).
+3. **Receive horizon from the frame lengths.** The round-robin order was kept and RX_HORIZON set
+   to cover the 25 slots measured above, 26 when a spare slot falls among the reads. Every round
+   then took 60 slots. A default of 32 failed top/ppm_slow, whose reads' round trip grew past
+   the 1.7 us bound by the horizon's extra 8 slots. A horizon of 25 or 26 also fails it, so the
+   default stays 24, the largest value that passes.
+
+The results of the attempts are given in the following table.
+
+| Variant | Mix, M bursts/s (ch 0 / ch 1) |
+|---|---|
+| round robin, RX_HORIZON 24 (committed) | 13.29 / 13.20 |
+| 1: kinds in turn | 12.21 / 11.91 |
+| 2: kinds in turn, free lead after a read, K = 61 | 13.89 / 14.02 |
+| 2: kinds in turn, free lead after a read, K = 41 | 14.05 / 13.92 |
+| 3: round robin, RX_HORIZON 25 | 13.92 / 13.72 |
+| 3: round robin, RX_HORIZON 26 | 14.32 / 14.25 |
+| 3: round robin, RX_HORIZON 32 | 14.32 / 14.33 |
+
+```
+channel 0 mix: 256 reads, 256 writes in 4815 slots, 13.29 M bursts/s (19.20 M derived), transmit link 60.9 %, receive link 69.1 %
+channel 0 mix: 256 reads, 256 writes in 5243 slots, 12.21 M bursts/s (19.20 M derived), transmit link 56.2 %, receive link 63.5 %
+channel 0 mix: 256 reads, 256 writes in 4469 slots, 14.32 M bursts/s (19.20 M derived), transmit link 65.4 %, receive link 74.5 %
+FAIL round trip bounded, 1752.8 and 1753.9 ns
+```
+
+The first three lines are the committed order, attempt 1 and attempt 3 at 32. The last is
+top/ppm_slow at 32. The round trips of that test at each horizon are given in the following table.
+
+| RX_HORIZON | ppm_slow round trip, ns (ch 0 / ch 1) | Mix, M bursts/s (ch 0) |
+|---|---|---|
+| 24 | 1692.3 / 1692.3 | 13.29 |
+| 25 | 1700.3 / 1700.3 | 13.92 |
+| 26 | 1706.2 / 1707.3 | 14.32 |
+| 32 | 1752.8 / 1753.9 | 14.32 |
+
+With RX_HORIZON at 32 in the checkout, `python3 scripts/run_tests.py --only
+'top/(mix_rate|write_rate|read_rate|write_verify_rate|all_threads|latency|dr1_read_write|dr1_write_write_read|read_retry|registers|ppm_slow)\.|unit/issue_' --jobs 3`
+gave 21 passed and 2 failed (mix_rate and ppm_slow). write_rate stayed at 10.73 / 10.62 M,
+write_verify_rate at 11.18 M, and read_rate rose from 11.20 to 11.40 M with the receive link
+full. No RTL change is kept. The arbitration, the horizon and the floor above are written into
+the Issue Path chapter.
+
+## Not run
+
+The kept design is unchanged, so no timing or area run was made. Attempts 1 and 2 were not
+synthesized or timed, and none of the three was run through the planted faults.
