@@ -109,7 +109,7 @@ failing the run.
    apart and never on a write-data slot, which needs at least 14 slots a pair, and the write
    fit at K = 61 gives a round of four reads and four writes at least 60 slots. At the
    RX_HORIZON default of 24 every second round takes 70, and each refresh pair costs a further
-   50 to 80 slots. A horizon of 32 keeps every round at 60 slots (14.3 M) but takes a read's
+   50 to 80 slots. A horizon of 32 keeps the rounds at 60 slots (14.3 M) but takes a read's
    round trip to 1.75 us, past the 1.7 us of ppm_slow, and taking reads and writes in turn was
    slower (12.2 M). Writes alone reach 10.7 M (write_rate passes, after the calendar fit and
    the WRITE_OFFSET default of 61), reads 11.2 M and the write-then-verify loop 11.2 M.

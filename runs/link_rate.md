@@ -148,11 +148,11 @@ after bring-up where they differ from the defaults.
    was also run, the only value from 12 to 63 that is one more than a multiple of 10 and keeps a
    13-slot alternation's WR slot clear of data (41 = 3 x 13 + 2). The WR and RD of a pair then
    wait for the same gaps, and placement settles into no period (pairs 10 to 27 slots apart).
-3. **Receive horizon from the frame lengths.** The round-robin order was kept and RX_HORIZON set
-   to cover the 25 slots measured above, 26 when a spare slot falls among the reads. Every round
-   then took 60 slots. A default of 32 failed top/ppm_slow, whose reads' round trip grew past
-   the 1.7 us bound by the horizon's extra 8 slots. A horizon of 25 or 26 also fails it, so the
-   default stays 24, the largest value that passes.
+3. **Receive horizon from the frame lengths.** The round-robin order was kept and RX_HORIZON set to
+   cover the 25 slots measured above, 26 when a spare slot falls among the reads. The rounds away
+   from refresh then took 60 slots. A default of 32 failed top/ppm_slow, whose reads' round trip
+   grew past the 1.7 us bound by the horizon's extra 8 slots. A horizon of 25 or 26 also fails it,
+   so the default stays 24, the largest value that passes.
 
 The results of the attempts are given in the following table.
 
