@@ -188,7 +188,9 @@ With RX_HORIZON at 32 in the checkout, `python3 scripts/run_tests.py --only
 gave 21 passed and 2 failed (mix_rate and ppm_slow). write_rate stayed at 10.73 / 10.62 M,
 write_verify_rate at 11.18 M, and read_rate rose from 11.20 to 11.40 M with the receive link
 full. No RTL change is kept. The arbitration, the horizon and the floor above are written into
-the Issue Path chapter.
+the Issue Path chapter. The full suite on the committed tree, `python3 scripts/run_tests.py --jobs 5`,
+ended with `97 passed, 2 failed`, the two listed misses (top/mix_rate at 13.29 / 13.20 M and
+mutant/M001).
 
 ## Not run
 
