@@ -156,7 +156,7 @@ table.
        to wrap, and old returns pair with reused tags.
      - serious
      - Second review, decision 6. An engine reset also resets and realigns the transmit
-       domain, returns are discarded for 2 us after any reset or abort, and wire tags
+       domain, returns are discarded for 2.2 us after any reset or abort, and wire tags
        carry a generation bit.
      - reset_eng, issue_clock_reset, ecp5_clock_reset, link_loopback, model run
        messages_no_decision_6
@@ -220,7 +220,7 @@ The findings of the protocol models are given in the following table.
 Implementation changed the plan where the tools could not build it or where a test or
 run showed a fault. Each change is given in the following table with the concrete case
 that showed it. I1 to I4 went through the same check of concrete cases as the plan, and
-I5 to I10 have not yet had a review of their own.
+I5 to I12 have not yet had a review of their own.
 
 .. list-table:: Changes during implementation
    :header-rows: 1
@@ -316,3 +316,20 @@ I5 to I10 have not yet had a review of their own.
      - The command pins take deselect, and the bridge's strobes their idle level, through
        the pad data inputs while the domain is in reset.
      - unit/host_log on 15 seeds by hand
+   * - I11
+     - The issue-to-result time left out the wait for the receive slot booked for a
+       return, up to RX_HORIZON slots (0.192 us at 24). A return could then arrive
+       2.09 us after its issue, after the 2 us quiet period that follows an abort.
+     - minor
+     - T_RT is 2.09 us in the Specification, section 4, and the quiet period is 200
+       engine cycles (2.2 us). The table depths and the calendar span are unchanged.
+     - top/registers reads the new reset value. No test was written for a return that
+       arrives more than 2 us after an abort.
+   * - I12
+     - The log engine tested a crossing FIFO's level, staged the record and updated
+       the occupancy in one clk_sdr cycle, and host_top missed 133 MHz out of context
+       on seed 1 by 0.01 MHz.
+     - minor
+     - The whole-record flags are registered, and a record starts in the second idle
+       cycle, so a flag is never stale.
+     - unit/host_log with an assertion on each record start, host run record

@@ -381,8 +381,8 @@ are 32 bits wide and wrap.
    * - 0x03
      - QUIET
      - RW
-     - 180
-     - bits 15:0, engine cycles of the quiet period (2 us)
+     - 200
+     - bits 15:0, engine cycles of the quiet period (2.2 us)
    * - 0x04
      - TIMEOUT
      - RW

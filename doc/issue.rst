@@ -417,7 +417,7 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
        held in a ring
    * - Replay span
      - 512 slots
-     - a group spans at most one loop of the 2 us round trip and D_EDC (262 slots), plus
+     - a group spans at most one loop of the 2.09 us issue-to-result time (262 slots), plus
        K, the 9 data slots of its last write and the slot entering the window, so 272 + K
        slots or 335 at K = 63 (Issue and Replay Protocol Models, section 6, finding 4).
        Slot distances are counted modulo 1,024, and a simulation assertion checks every
@@ -429,8 +429,8 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
      - 360 cycles
      - 4 us, about twice the issue-to-result time
    * - Quiet period
-     - 180 cycles
-     - 2 us, longer than the issue-to-result time
+     - 200 cycles
+     - 2.2 us, longer than the issue-to-result time of 2.09 us
 
 6. Channel Control
 ------------------

@@ -414,7 +414,7 @@ the other channel running. It consists of 256 slots of TRAIN_WORD_A and
 TRAIN_WORD_B alternately, starting with A, followed by LINK_TX_TRAIN_NEXT.
 The ASIC aligns its receiver on the training words (assumed). Receive training
 is requested with LINK_RX_TRAIN_START and ended with LINK_RX_TRAIN_STOP.
-Between the two, link_ctrl waits 256 engine cycles (2.8 us, above the 2 us
+Between the two, link_ctrl waits 256 engine cycles (2.8 us, above the 2.09 us
 round trip) before the sweep starts.
 
 The channel keeps refreshing the device through a recovery, so its transmit

@@ -185,7 +185,7 @@ writing records for them, clears the issue-order FIFO, toggles the generation
 bit and writes one REC_ABORT record.
 
 After an abort every return is discarded until the link is up again and the
-maximum round trip of 2 µs has passed since the abort. Only then is a new burst
+quiet period of 2.2 µs, longer than the longest round trip, has passed since the abort. Only then is a new burst
 accepted. A transmit bit slip is seen only through the return timeout, because
 the ASIC keeps sending idle words. Recovery therefore trains the transmit lanes
 of the channel before the receive lanes.
@@ -385,9 +385,10 @@ The findings that shape the RTL are these.
    latest attempt was issued after the leader's failing attempt and before its
    result reached the decision, so a group spans at most one loop. The calendar
    depth must therefore be at least the loop in slots plus K plus the 9 data and
-   DBI slots plus the slot that enters the window. With a 2 µs round trip (250
-   slots) and D_EDC (12 slots), this is 272 + K slots. The model, with one data
-   slot, passes at 7 slots and fails at 6, as the same formula gives.
+   DBI slots plus the slot that enters the window. With the longest
+   issue-to-result time of 2.09 µs, D_EDC included (262 slots), this is 272 + K
+   slots. The model, with one data slot, passes at 7 slots and fails at 6, as
+   the same formula gives.
 5. Rule 1's wait never engages, as section 2.3 explains, and becomes an
    assertion. Rule 3 becomes an assertion and a counter.
 6. A passing burst is final at once and a failing one is decided at once, so no
@@ -452,7 +453,7 @@ cycle in which the link reports that it is up again.
 Neither model covers more than one abort in a run, so the generation bit never
 has to tell apart returns from two aborts back. The quiet period ends in the
 message model only when no command or return from before the abort is left,
-which is what the 2 µs figure must guarantee, and the figure itself is not
+which is what the 2.2 µs quiet period must guarantee, and the figure itself is not
 checked. The models leave out the device timing rules, ACT and PRE commands,
 DBI, the data buses from the threads, the engine's limit of one accepted burst
 in four cycles (the pipeline model accepts one a cycle, which covers it),

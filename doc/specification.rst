@@ -169,8 +169,8 @@ burst that is not logged is counted in its channel's dropped counters.
 ------------------------------------
 
 The round trip from a burst's issue to its result bounds every table that holds a burst
-until it is final. It is the sum of the transmit latency, the ASIC's turnaround, the
-receive path and the check.
+until it is final. It is the sum of the transmit latency, the ASIC's turnaround, the wait
+for the receive slot booked for the return, the receive path and the check.
 
 .. list-table:: Issue-to-result time
    :header-rows: 1
@@ -184,6 +184,9 @@ receive path and the check.
    * - ASIC link input to link output
      - at most 1.5 us
      - ASIC figure, assumed
+   * - Wait for the booked receive slot
+     - at most 0.192 us
+     - RX_HORIZON slots, 24 by default (Issue Path, section 2.3)
    * - Read frame on the receive link
      - 88 ns
      - 11 slots
@@ -194,7 +197,7 @@ receive path and the check.
      - 89 ns
      - D_EDC = 8 engine cycles
    * - Total, T_RT
-     - at most 1.90 us
+     - at most 2.09 us
      -
 
 The derived depths are given in the following table. A depth is rounded up to a power
@@ -208,27 +211,31 @@ of two.
      - Depth
      - Derivation
    * - In-flight table and tags
-     - 37
+     - 41
      - 64
-     - 19.2 M bursts/s x 1.90 us
+     - 19.2 M bursts/s x 2.09 us
    * - Replay buffer
-     - 37 bursts
+     - 41 bursts
      - 64 bursts of 8 data words, DBI and expected EDC
      - one entry per in-flight tag
    * - Expected-data store
-     - 37 bursts
+     - 41 bursts
      - 64 bursts of 256 bits
      - one entry per in-flight tag, kept for replays
    * - Slot calendar
      - 272 + K slots
      - 512 slots
-     - a replay group spans at most one loop of 2 us round trip and D_EDC (262 slots),
+     - a replay group spans at most one loop of T_RT, D_EDC included (262 slots),
        plus K and the 9 write-data slots and the slot entering the window (Protocol
        Models, section 6)
    * - Return timeout
-     - 1.90 us
+     - 2.09 us
      - 4 us (default)
-     - twice T_RT, programmable
+     - about twice T_RT, programmable
+   * - Quiet period after a reset or an abort
+     - 2.09 us
+     - 2.2 us (default)
+     - longer than T_RT, so no return from before is left, programmable
 
 The fail-capture FIFO absorbs a run of failures while the fail log drains. Both channels
 share 1.25 M records/s of log writes, so a channel that fails every burst at 19.2 M
@@ -278,7 +285,7 @@ The effect of a reset of each domain alone is given in the following table.
      - Effect
    * - clk_eng
      - both channels stop and lose their in-flight state. The transmit domain is reset with
-       it and realigned. After release each channel discards returns for 2 us before issuing.
+       it and realigned. After release each channel discards returns for 2.2 us before issuing.
    * - clk_tx
      - both channels abort with abort records, since issued words are lost. The slot counter
        realigns after release.

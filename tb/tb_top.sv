@@ -1184,7 +1184,7 @@ module tb_top;
       expect_reg(channel_reg(c, CH_STATUS), 32'h11, "channel STATUS, IDLE and link up");
       expect_reg(channel_reg(c, CH_CONTROL), 32'h0, "CONTROL");
       expect_reg(channel_reg(c, CH_THREADS), 32'hFF, "THREADS");
-      expect_reg(channel_reg(c, 'h003), 32'd180, "QUIET");
+      expect_reg(channel_reg(c, 'h003), 32'd200, "QUIET");
       expect_reg(channel_reg(c, 'h004), 32'd360, "TIMEOUT");
       for (int a = CH_ISSUED; a <= CH_LOG_DROPS; a++) expect_reg(channel_reg(c, a), 32'h0, "channel counter");
       expect_reg(channel_reg(c, 'h005), 32'h0, "unmapped channel address");
@@ -1277,7 +1277,7 @@ module tb_top;
     write_expect(thread_reg(1, 3, 'h600 + 511), 32'h0F0F_A5A5, 32'h0F0F_A5A5, "pattern word 511");
 
     write_reg(channel_reg(1, CH_THREADS), 32'hFF);
-    write_reg(channel_reg(1, 'h003), 32'd180);
+    write_reg(channel_reg(1, 'h003), 32'd200);
     write_reg(channel_reg(1, 'h004), 32'd360);
     write_reg(channel_reg(1, SCHED_TCK_PER_SLOT), 32'd8);
     write_reg(channel_reg(1, SCHED_WRITE_OFFSET), 32'd61);
@@ -1302,7 +1302,7 @@ module tb_top;
     check(value[2:0] == 3'(STATE_RUN) && value[3] && value[15:8] != 0,
           $sformatf("channel A STATUS %h in RUN, busy, threads busy", value));
     write_expect(channel_reg(0, CH_THREADS), 32'h01, 32'h0F, "THREADS in RUN");
-    write_expect(channel_reg(0, 'h003), 32'd5, 32'd180, "QUIET in RUN");
+    write_expect(channel_reg(0, 'h003), 32'd5, 32'd200, "QUIET in RUN");
     write_expect(channel_reg(0, 'h004), 32'd7, 32'd360, "TIMEOUT in RUN");
     write_expect(channel_reg(0, SCHED_TCK_PER_SLOT), 32'd4, 32'd8, "TCK_PER_SLOT in RUN");
     write_expect(channel_reg(0, SCHED_WRITE_OFFSET), 32'd30, 32'd61, "WRITE_OFFSET in RUN");

@@ -205,7 +205,7 @@ module channel_ctrl
     if (!rst_n) begin
       cfg            <= SCHED_DEFAULT;
       thread_enable  <= '1;
-      quiet_cycles   <= 16'd180;
+      quiet_cycles   <= 16'd200;
       return_timeout <= 16'd360;
       retry_limit    <= 4'd3;
       trefi          <= timing_reset(TIMING_REGISTERS - 1);
