@@ -55,23 +55,58 @@ module pattern_thread
   // --------------------------------------------------------------------------
   // The bus is registered on entry, writes land one cycle later, and the
   // response leaves three cycles after the request.
+  logic        request;
+  logic [10:0] request_offset;
   logic        access;
   logic        access_write;
   logic [10:0] access_offset;
   logic [31:0] access_data;
+
+  assign request        = reg_req.req && (reg_req.addr[REG_ADDR_BITS-1:11] == BASE[REG_ADDR_BITS-1:11]);
+  assign request_offset = reg_req.addr[10:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access        <= 1'b0;
       access_write  <= 1'b0;
       access_offset <= '0;
-      access_data   <= '0;
     end else begin
-      access        <= reg_req.req && (reg_req.addr[REG_ADDR_BITS-1:11] == BASE[REG_ADDR_BITS-1:11]);
+      access        <= request;
       access_write  <= reg_req.write;
-      access_offset <= reg_req.addr[10:0];
-      access_data   <= reg_req.wdata;
+      access_offset <= request_offset;
     end
+  end
+
+  // Write data outside the field of the addressed register are cleared on
+  // entry, so the readback copy below needs no mask. The clears map onto the
+  // flops' synchronous reset, which is why this register has no reset.
+  logic [6:0] field_keep;
+
+  always_comb begin
+    field_keep = '0;
+    case (request_offset[3:0])
+      4'h0:                   field_keep = 7'b0000011;
+      4'h2:                   field_keep = 7'b0000111;
+      4'h3:                   field_keep = 7'b0000001;
+      4'h4:                   field_keep = 7'b0111111;
+      4'h5:                   field_keep = 7'b1111111;
+      4'h6, 4'h8, 4'hA, 4'hC,
+      4'hE:                   field_keep = 7'b0011111;
+      4'h9, 4'hB, 4'hD, 4'hF: field_keep = 7'b0001111;
+      default: ;
+    endcase
+    if (request_offset[10])
+      field_keep = '1;
+  end
+
+  always_ff @(posedge clk) begin
+    access_data[0]     <= field_keep[0] & reg_req.wdata[0];
+    access_data[1]     <= field_keep[1] & reg_req.wdata[1];
+    access_data[8:2]   <= field_keep[2] ? reg_req.wdata[8:2]   : '0;
+    access_data[15:9]  <= field_keep[3] ? reg_req.wdata[15:9]  : '0;
+    access_data[24:16] <= field_keep[4] ? reg_req.wdata[24:16] : '0;
+    access_data[30:25] <= field_keep[5] ? reg_req.wdata[30:25] : '0;
+    access_data[31]    <= field_keep[6] & reg_req.wdata[31];
   end
 
   logic write_any;
@@ -133,7 +168,9 @@ module pattern_thread
   // --------------------------------------------------------------------------
   // Microcode RAM and pattern bank
   // --------------------------------------------------------------------------
+  (* no_rw_check *)
   logic [31:0] microcode [512];
+  (* no_rw_check *)
   logic [31:0] pattern   [512];
   logic [31:0] microcode_data;
   logic [31:0] pattern_data;
@@ -152,16 +189,33 @@ module pattern_thread
   assign microcode_read_address = fetch        ? pc              : access_offset[8:0];
   assign pattern_read_address   = pattern_read ? pattern_address : access_offset[8:0];
 
+  // Each output register is cleared by the block's own reset in every cycle
+  // without a read, so the two outputs can be combined with OR downstream.
+  // A write and a read never meet in one cycle, because the host writes only
+  // while idle and reads one word at a time. no_rw_check tells yosys so, and
+  // it then leaves out the read-first bypass on every data bit.
+  logic microcode_read;
+  logic pattern_bank_read;
+
+  assign microcode_read    = fetch || (ram_read_granted && access_offset[9] == AREA_MICROCODE[0]);
+  assign pattern_bank_read = pattern_read || (ram_read_granted && access_offset[9] == AREA_PATTERN[0]);
+
   always_ff @(posedge clk) begin
     if (write_setup && access_offset[10:9] == AREA_MICROCODE)
       microcode[access_offset[8:0]] <= access_data;
-    microcode_data <= microcode[microcode_read_address];
+    if (!microcode_read)
+      microcode_data <= '0;
+    else
+      microcode_data <= microcode[microcode_read_address];
   end
 
   always_ff @(posedge clk) begin
     if (write_setup && access_offset[10:9] == AREA_PATTERN)
       pattern[access_offset[8:0]] <= access_data;
-    pattern_data <= pattern[pattern_read_address];
+    if (!pattern_bank_read)
+      pattern_data <= '0;
+    else
+      pattern_data <= pattern[pattern_read_address];
   end
 
   // --------------------------------------------------------------------------
@@ -322,20 +376,69 @@ module pattern_thread
   end
 
   // --------------------------------------------------------------------------
+  // Read selects
+  // --------------------------------------------------------------------------
+  // Decoded from the bus and registered with the request. The counters have
+  // no reset, so their selects also need a start since reset. A start takes
+  // effect on them in the same edge that clears them, so the one-cycle-old
+  // started flag reads the same zero.
+  logic read_request;
+  logic read_setting;
+  logic read_status;
+  logic read_bursts;
+  logic read_index01;
+  logic read_index23;
+  logic read_repeat;
+  logic read_origin;
+  logic read_pointer;
+  logic read_seed;
+  logic read_wrap;
+
+  assign read_request = request && !reg_req.write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_setting <= 1'b0;
+      read_status  <= 1'b0;
+      read_bursts  <= 1'b0;
+      read_index01 <= 1'b0;
+      read_index23 <= 1'b0;
+      read_repeat  <= 1'b0;
+      read_origin  <= 1'b0;
+      read_pointer <= 1'b0;
+      read_seed    <= 1'b0;
+      read_wrap    <= 1'b0;
+    end else begin
+      read_setting <= read_request && request_offset[10:4] == 7'd0;
+      read_status  <= read_request && request_offset == OFS_STATUS;
+      read_bursts  <= read_request && request_offset == OFS_BURSTS  && started;
+      read_index01 <= read_request && request_offset == OFS_INDEX01 && started;
+      read_index23 <= read_request && request_offset == OFS_INDEX23 && started;
+      read_repeat  <= read_request && request_offset == OFS_REPEAT  && started;
+      read_origin  <= read_request && request_offset == OFS_ORIGIN;
+      read_pointer <= read_request && request_offset == OFS_POINTER && started;
+      read_seed    <= read_request && request_offset == OFS_SEED;
+      read_wrap    <= read_request && request_offset == OFS_WRAP;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Setting readback
   // --------------------------------------------------------------------------
   // Offsets 0x000 to 0x00F are written only while idle, so a copy of every
-  // write is kept in LUT RAM for the host to read back. An offset not written
-  // since reset reads its reset value, and the field mask is applied here.
+  // write, already cut to its field, is kept in LUT RAM for the host to read
+  // back. An offset not written since reset reads its reset value.
   (* ram_style = "distributed" *)
   logic [31:0] setting_table [16];
   logic [15:0] setting_written;
   logic        setting_area;
-  logic [31:0] setting_mask;
+  logic        setting_valid;
+  logic        setting_stored;
   logic [31:0] setting_reset;
   logic [31:0] setting_data;
 
-  assign setting_area = (access_offset[10:4] == 7'd0);
+  assign setting_area  = (access_offset[10:4] == 7'd0);
+  assign setting_valid = !(access_offset[3:0] inside {OFS_CONTROL[3:0], OFS_STATUS[3:0], 4'h7});
 
   always_ff @(posedge clk) begin
     if (write_setup && setting_area)
@@ -345,79 +448,51 @@ module pattern_thread
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       setting_written <= '0;
-    else if (write_setup && setting_area)
+    else if (write_setup && setting_area && setting_valid)
       setting_written[access_offset[3:0]] <= 1'b1;
   end
 
+  assign setting_stored = read_setting && setting_written[access_offset[3:0]];
+
   always_comb begin
-    setting_mask  = '0;
     setting_reset = '0;
-    case (access_offset[3:0])
-      OFS_ENTRY[3:0]: setting_mask = 32'h0000_01FF;
-      OFS_MODE[3:0]:  setting_mask = 32'h0000_0001;
-      OFS_SEED[3:0]: begin
-        setting_mask  = {1'b0, SEED_RESET};
-        setting_reset = {1'b0, SEED_RESET};
-      end
-      OFS_FILL[3:0]:  setting_mask = 32'hFFFF_FFFF;
-      OFS_WRAP[3:0]: begin
-        setting_mask  = {7'd0, WRAP_RESET};
-        setting_reset = {7'd0, WRAP_RESET};
-      end
-      4'h8, 4'hA, 4'hC, 4'hE: setting_mask = 32'h01FF_FFFF;
-      4'h9, 4'hB, 4'hD, 4'hF: setting_mask = 32'h0000_FFFF;
-      default: ;
-    endcase
+    if (!setting_stored) begin
+      setting_reset[24:0]  = {25{read_seed || read_wrap}};
+      setting_reset[30:25] = {6{read_seed}};
+    end
   end
 
-  assign setting_data = setting_written[access_offset[3:0]]
-                        ? setting_table[access_offset[3:0]] & setting_mask
-                        : setting_reset;
+  assign setting_data = ({32{setting_stored}} & setting_table[access_offset[3:0]]) | setting_reset;
 
   // --------------------------------------------------------------------------
   // Read response
   // --------------------------------------------------------------------------
-  // Register values are selected a cycle ahead, so the slow EBR output meets
-  // a single multiplexer on its way to the response.
+  // Every source is gated by its own select, so a cycle without a register
+  // read leaves the value at zero.
   logic [31:0] register_data;
   logic [31:0] register_held;
   logic        respond;
-  logic        respond_microcode;
-  logic        respond_pattern;
+  logic        respond_ram;
 
-  always_comb begin
-    register_data = setting_area ? setting_data : 32'd0;
-    case (access_offset)
-      OFS_STATUS:  register_data = {7'd0, pc, 13'd0, fault, done, busy};
-      OFS_BURSTS:  register_data = started ? bursts : 32'd0;
-      OFS_INDEX01: register_data = started ? {index[1], index[0]} : 32'd0;
-      OFS_INDEX23: register_data = started ? {index[3], index[2]} : 32'd0;
-      OFS_REPEAT:  register_data = started ? {repeat_count[1], repeat_count[0]} : 32'd0;
-      OFS_ORIGIN:  register_data = {descending, 6'd0, base};
-      OFS_POINTER: register_data = started ? {23'd0, pointer} : 32'd0;
-      default: ;
-    endcase
-  end
+  assign register_data = setting_data
+                       | ({32{read_status}}  & {7'd0, pc, 13'd0, fault, done, busy})
+                       | ({32{read_bursts}}  & bursts)
+                       | ({32{read_index01}} & {index[1], index[0]})
+                       | ({32{read_index23}} & {index[3], index[2]})
+                       | ({32{read_repeat}}  & {repeat_count[1], repeat_count[0]})
+                       | ({32{read_origin}}  & {descending, 6'd0, base})
+                       | ({32{read_pointer}} & {23'd0, pointer});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      respond           <= 1'b0;
-      respond_microcode <= 1'b0;
-      respond_pattern   <= 1'b0;
-    end else begin
-      respond           <= access;
-      respond_microcode <= ram_read_granted && access_offset[10:9] == AREA_MICROCODE;
-      respond_pattern   <= ram_read_granted && access_offset[10:9] == AREA_PATTERN;
-    end
-  end
-
-  // No reset here either. The value clears on every cycle without a register
-  // read, which includes every cycle in reset.
-  always_ff @(posedge clk) begin
-    if (!(read_any && !ram_area))
+      respond       <= 1'b0;
+      respond_ram   <= 1'b0;
       register_held <= '0;
-    else
+    end else begin
+      respond       <= access;
+      respond_ram   <= ram_read_granted;
       register_held <= register_data;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -425,9 +500,7 @@ module pattern_thread
       reg_rsp <= '0;
     else begin
       reg_rsp.ack   <= respond;
-      reg_rsp.rdata <= respond_pattern   ? pattern_data
-                     : respond_microcode ? microcode_data
-                     :                     register_held;
+      reg_rsp.rdata <= ({32{respond_ram}} & (microcode_data | pattern_data)) | register_held;
     end
   end
 

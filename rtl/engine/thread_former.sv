@@ -193,12 +193,14 @@ module thread_former (
   // Word register
   // --------------------------------------------------------------------------
   // A pattern word arrives one link word at a time, so both halves see the
-  // bank output and only the half it belongs to is written.
+  // bank output and only the half it belongs to is written. The bank output
+  // is zero except in the cycle after a read, and the operand is zero for a
+  // pattern job, so the two combine with OR.
   logic [31:0] source;
   logic [1:0]  word_step;
   logic [63:0] word_next;
 
-  assign source    = returned ? pattern_data : operand;
+  assign source    = pattern_data | operand;
   assign word_step = step[1:0];
 
   always_comb begin
