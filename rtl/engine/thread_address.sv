@@ -30,27 +30,32 @@ module thread_address (
   // --------------------------------------------------------------------------
   // Field arithmetic
   // --------------------------------------------------------------------------
-  // Packing {bank[24:21], row[20:7], col[6:0]}. Carries stop at field edges,
-  // and the carry-in enters every field, so a - b is a + ~b + 1.
+  // Packing {bank[24:21], row[20:7], col[6:0]}. Carries stop at field edges.
+  // A descending nest keeps the complement of its counts, since
+  // ~(~B + off) is B - off in every field, so the adder only ever adds.
 
-  function automatic logic [24:0] field_add(input logic [24:0] a, input logic [24:0] b,
-                                            input logic carry);
-    return {a[24:21] + b[24:21] + {3'd0, carry},
-            a[20:7]  + b[20:7]  + {13'd0, carry},
-            a[6:0]   + b[6:0]   + {6'd0, carry}};
+  function automatic logic [24:0] field_add(input logic [24:0] a, input logic [24:0] b);
+    return {a[24:21] + b[24:21], a[20:7] + b[20:7], a[6:0] + b[6:0]};
   endfunction
 
   // --------------------------------------------------------------------------
   // Strides
   // --------------------------------------------------------------------------
-  // A level whose stride was never written since reset reads as zero.
+  // Words 4 to 7 are never written and hold the configuration value zero.
+  // They are read for a level whose stride was not written since reset and
+  // for a completed nest, which saves a gate on every stride bit.
   (* ram_style = "distributed" *)
-  logic [24:0] stride_table [4];
+  logic [24:0] stride_table [8];
   logic [3:0]  stride_set;
+
+  initial begin
+    for (int n = 0; n < 8; n++)
+      stride_table[n] = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (stride_write)
-      stride_table[stride_level] <= stride_value;
+      stride_table[{1'b0, stride_level}] <= stride_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,6 +70,14 @@ module thread_address (
   // --------------------------------------------------------------------------
   logic [3:0] at_last;
   logic [3:0] carry;
+  logic [2:0] carry_level;
+
+  always_comb begin
+    carry_level = 3'd4;
+    for (int l = 3; l >= 0; l--)
+      if (!at_last[l])
+        carry_level = 3'(l);
+  end
 
   assign complete = &at_last;
   assign carry    = {&at_last[2:0], &at_last[1:0], at_last[0], 1'b1};
@@ -102,28 +115,15 @@ module thread_address (
   (* ram_style = "distributed" *)
   logic [24:0]      partial_table [8];
   logic [3:0][2:0]  alias_word;
-  logic [2:0]       carry_level;
   logic [2:0]       read_word;
-  logic [24:0]      stride_used;
+  logic [2:0]       stride_word;
   logic [24:0]      sum;
   logic [24:0]      write_value;
   logic [2:0]       write_word;
   logic             write_enable;
 
-  always_comb begin
-    carry_level = 3'd4;
-    for (int l = 3; l >= 0; l--)
-      if (!at_last[l])
-        carry_level = 3'(l);
-  end
-
-  assign read_word = carry_level[2] ? 3'd4 : alias_word[carry_level[1:0]];
-
-  always_comb begin
-    stride_used = '0;
-    if (!carry_level[2] && stride_set[carry_level[1:0]])
-      stride_used = stride_table[carry_level[1:0]];
-  end
+  assign read_word   = carry_level[2] ? 3'd4 : alias_word[carry_level[1:0]];
+  assign stride_word = (!carry_level[2] && stride_set[carry_level[1:0]]) ? {1'b0, carry_level[1:0]} : 3'd4;
 
   // The sum is taken every cycle and is valid from the second cycle after a
   // step or load, in time for the next step one cycle later.
@@ -131,12 +131,12 @@ module thread_address (
     if (!rst_n)
       sum <= '0;
     else
-      sum <= field_add(partial_table[read_word], stride_used ^ {25{descending}}, descending);
+      sum <= field_add(partial_table[read_word], stride_table[stride_word]);
   end
 
   assign write_enable = init || load || (step && !carry_level[2]);
   assign write_word   = (init || load) ? 3'd4 : carry_level;
-  assign write_value  = (init || load) ? base_in : sum;
+  assign write_value  = (init || load) ? base_in ^ {25{descending_in}} : sum;
 
   always_ff @(posedge clk) begin
     if (write_enable)
@@ -172,7 +172,7 @@ module thread_address (
       count <= write_value;
   end
 
-  assign wrapped = (base & ~wrap) | (count & wrap);
+  assign wrapped = (base & ~wrap) | ((count ^ {25{descending}}) & wrap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
