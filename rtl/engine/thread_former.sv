@@ -107,7 +107,6 @@ module thread_former (
   // PRBS bit and a 32-bit source word (FILL, the address, or a pattern bank
   // word). Terms a background does not use are loaded as zero, which for the
   // PRBS is the all-zero state that never leaves zero.
-  logic [3:0]      class_term;
   logic [15:0]     walk;
   logic            address_marks;
   logic [31:0]     operand;
@@ -129,17 +128,25 @@ module thread_former (
                                    ^ ((job_background == BG_COL_STRIPE) && (ui == 1));
   end
 
+  // The class term depends only on bits 4 and 0 of the word bit, which are
+  // also bits 4 and 0 of the source bit, so it is folded into the operand.
+  logic [31:0] class_word;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++)
+      class_word[b] = class_job[2 * b[4] + b[0]];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      class_term    <= '0;
       address_marks <= 1'b0;
       operand       <= '0;
     end else if (push) begin
-      class_term    <= class_job;
       address_marks <= (job_background == BG_ADDRESS);
-      operand       <= (job_background == BG_FILL)    ? fill
-                     : (job_background == BG_ADDRESS) ? {7'd0, job_address}
-                     :                                  32'd0;
+      operand       <= class_word
+                     ^ ((job_background == BG_FILL)    ? fill
+                     :  (job_background == BG_ADDRESS) ? {7'd0, job_address}
+                     :                                   32'd0);
     end
   end
 
@@ -200,13 +207,12 @@ module thread_former (
   logic [1:0]  word_step;
   logic [63:0] word_next;
 
-  assign source    = pattern_data | operand;
+  assign source    = pattern_data ^ operand;
   assign word_step = step[1:0];
 
   always_comb begin
     for (int i = 0; i < 64; i++)
-      word_next[i] = class_term[2 * i[4] + i[0]] ^ walk[(i[3:0] - {2'b00, i[5:4]}) & 4'hF]
-                     ^ prbs[i] ^ source[i % 32];
+      word_next[i] = walk[(i[3:0] - {2'b00, i[5:4]}) & 4'hF] ^ prbs[i] ^ source[i % 32];
 
     // Link word number in bits 31:29 of the address background
     word_next[30] ^= address_marks && word_step[0];
