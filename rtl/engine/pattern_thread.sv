@@ -434,8 +434,6 @@ module pattern_thread
   logic        setting_area;
   logic        setting_valid;
   logic        setting_stored;
-  logic [31:0] setting_reset;
-  logic [31:0] setting_data;
 
   assign setting_area  = (access_offset[10:4] == 7'd0);
   assign setting_valid = !(access_offset[3:0] inside {OFS_CONTROL[3:0], OFS_STATUS[3:0], 4'h7});
@@ -454,44 +452,78 @@ module pattern_thread
 
   assign setting_stored = read_setting && setting_written[access_offset[3:0]];
 
-  always_comb begin
-    setting_reset = '0;
-    if (!setting_stored) begin
-      setting_reset[24:0]  = {25{read_seed || read_wrap}};
-      setting_reset[30:25] = {6{read_seed}};
-    end
-  end
-
-  assign setting_data = ({32{setting_stored}} & setting_table[access_offset[3:0]]) | setting_reset;
-
   // --------------------------------------------------------------------------
   // Read response
   // --------------------------------------------------------------------------
-  // Every source is gated by its own select, so a cycle without a register
-  // read leaves the value at zero.
-  logic [31:0] register_data;
-  logic [31:0] register_held;
+  // Every source is copied into its own register, which its select clears
+  // through the flops' synchronous reset. The response is then a plain OR of
+  // the copies and the RAM outputs, because a copy costs flops where a gate
+  // on each source bit would cost LUTs.
+  logic [31:0] setting_view;
+  logic        low_default;
+  logic        high_default;
+  logic [11:0] status_view;
+  logic [31:0] bursts_view;
+  logic [31:0] index01_view;
+  logic [31:0] index23_view;
+  logic [31:0] repeat_view;
+  logic [25:0] origin_view;
+  logic [8:0]  pointer_view;
   logic        respond;
   logic        respond_ram;
 
-  assign register_data = setting_data
-                       | ({32{read_status}}  & {7'd0, pc, 13'd0, fault, done, busy})
-                       | ({32{read_bursts}}  & bursts)
-                       | ({32{read_index01}} & {index[1], index[0]})
-                       | ({32{read_index23}} & {index[3], index[2]})
-                       | ({32{read_repeat}}  & {repeat_count[1], repeat_count[0]})
-                       | ({32{read_origin}}  & {descending, 6'd0, base})
-                       | ({32{read_pointer}} & {23'd0, pointer});
+  always_ff @(posedge clk) begin
+    if (!setting_stored)
+      setting_view <= '0;
+    else
+      setting_view <= setting_table[access_offset[3:0]];
+
+    low_default  <= (read_seed || read_wrap) && !setting_stored;
+    high_default <= read_seed && !setting_stored;
+
+    if (!read_status)
+      status_view <= '0;
+    else
+      status_view <= {pc, fault, done, busy};
+
+    if (!read_bursts)
+      bursts_view <= '0;
+    else
+      bursts_view <= bursts;
+
+    if (!read_index01)
+      index01_view <= '0;
+    else
+      index01_view <= {index[1], index[0]};
+
+    if (!read_index23)
+      index23_view <= '0;
+    else
+      index23_view <= {index[3], index[2]};
+
+    if (!read_repeat)
+      repeat_view <= '0;
+    else
+      repeat_view <= {repeat_count[1], repeat_count[0]};
+
+    if (!read_origin)
+      origin_view <= '0;
+    else
+      origin_view <= {descending, base};
+
+    if (!read_pointer)
+      pointer_view <= '0;
+    else
+      pointer_view <= pointer;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      respond       <= 1'b0;
-      respond_ram   <= 1'b0;
-      register_held <= '0;
+      respond     <= 1'b0;
+      respond_ram <= 1'b0;
     end else begin
-      respond       <= access;
-      respond_ram   <= ram_read_granted;
-      register_held <= register_data;
+      respond     <= access;
+      respond_ram <= ram_read_granted;
     end
   end
 
@@ -500,7 +532,16 @@ module pattern_thread
       reg_rsp <= '0;
     else begin
       reg_rsp.ack   <= respond;
-      reg_rsp.rdata <= ({32{respond_ram}} & (microcode_data | pattern_data)) | register_held;
+      reg_rsp.rdata <= ({32{respond_ram}} & (microcode_data | pattern_data))
+                     | setting_view
+                     | {1'b0, {6{high_default}}, {25{low_default}}}
+                     | {7'd0, status_view[11:3], 13'd0, status_view[2:0]}
+                     | bursts_view
+                     | index01_view
+                     | index23_view
+                     | repeat_view
+                     | {origin_view[25], 6'd0, origin_view[24:0]}
+                     | {23'd0, pointer_view};
     end
   end
 
