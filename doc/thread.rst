@@ -18,7 +18,7 @@ burst carries four 64-bit engine words. For a write they are the write data,
 and for a read they are the data expected back. Every channel has eight
 threads (id 0 to 7), so the image holds sixteen.
 
-The thread is built from four parts in the clk_eng domain.
+The thread is built from five parts in the clk_eng domain.
 
 * The sequencer fetches and executes microcode. It holds the program counter,
   two repeat counters and the pattern pointer.
@@ -29,10 +29,17 @@ The thread is built from four parts in the clk_eng domain.
   selected background, reading the pattern bank where needed.
 * The burst queue holds up to four finished bursts (request and data) and
   hands them to the scheduler one at a time.
+* The register block decodes the host window of section 4. Each readable
+  value is copied into a register of its own, which is cleared unless that
+  value is being read, so the response is an OR of these copies and the two
+  RAM outputs. The settings at offsets 0x000 to 0x00F are kept a second time
+  in LUT RAM for readback.
 
 The microcode RAM (512 words of 32 bits) and the pattern bank (512 words of
 32 bits) take one EBR each. They are loaded through the register port while
-the thread is idle.
+the thread is idle. The output register of each RAM is cleared in every cycle
+without a read, so the pattern word reaches the data former through an OR
+and the host read data of both RAMs share one path.
 
 Because the data of a burst are formed before its request is offered, the
 thread always has all four words ready when the scheduler accepts it, and
@@ -237,6 +244,10 @@ every field wraps over its full width.
 A descending sweep visits the addresses of an ascending one in reverse when
 its base is the last address of the ascending sweep and the wrap mask covers
 the whole sweep. The host computes that base.
+
+The address sequencer holds a descending nest as the complement of its
+counts, because the complement of (~B(f) + off(f)) is B(f) - off(f) in every
+field. One adder thus serves both directions.
 
 6.3 Bank Mapping
 ----------------

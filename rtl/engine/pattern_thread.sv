@@ -77,8 +77,8 @@ module pattern_thread
     end
   end
 
-  // Write data outside the field of the addressed register are cleared on
-  // entry, so the readback copy below needs no mask. The clears map onto the
+  // Write data bits outside the field of the addressed register are cleared
+  // on entry, so the readback copy below needs no mask. The clears map onto the
   // flops' synchronous reset, which is why this register has no reset.
   logic [6:0] field_keep;
 
@@ -191,9 +191,10 @@ module pattern_thread
 
   // Each output register is cleared by the block's own reset in every cycle
   // without a read, so the two outputs can be combined with OR downstream.
-  // A write and a read never meet in one cycle, because the host writes only
-  // while idle and reads one word at a time. no_rw_check tells yosys so, and
-  // it then leaves out the read-first bypass on every data bit.
+  // A write never meets a read in one cycle, because the host writes only
+  // while idle, when neither the sequencer nor the former reads, and makes
+  // one access at a time. no_rw_check tells yosys so, which drops the
+  // read-first bypass it would add on every data bit.
   logic microcode_read;
   logic pattern_bank_read;
 
