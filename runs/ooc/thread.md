@@ -98,3 +98,107 @@ the register readback and response multiplexers (about 250), the four index coun
 with their compares (about 180), the queue's 16 LUT RAMs (96) and the PRBS (about 100).
 Not checked here are the thread inside channel_engine and hold, which nextpnr does not
 analyse.
+
+## Area
+
+A second pass aimed at 1,140 LUT4 equivalents a thread (LUT4 + 2 x CCU2C + 4 x DPR16X4),
+a quarter below the 1,523 that each thread takes in the whole-image synthesis with the
+hierarchy kept. It reached 1,252 alone and 1,248 to 1,250 for each of the sixteen threads
+in the whole image, 18 % less. The goal is not met. Packed alone, the thread now takes
+1,398 TRELLIS_COMB, under the earlier goal of 1,500. Every register and port behaves as
+before, and the specification is unchanged. The thread alone was measured with
+
+```
+yosys -p "read_slang -I rtl rtl/gte_pkg.sv rtl/engine/thread_address.sv \
+  rtl/engine/thread_former.sv rtl/engine/thread_queue.sv rtl/engine/thread_sequencer.sv \
+  rtl/engine/pattern_thread.sv --top pattern_thread --keep-hierarchy; \
+  synth_ecp5 -top pattern_thread -nowidelut -noflatten; stat"
+```
+
+The parts before (f0894d1) and after are given in the following table, in LUT4
+equivalents.
+
+| Part | Before | After |
+|---|---|---|
+| Register block (pattern_thread) | 549 | 306 |
+| thread_address | 316 | 292 |
+| thread_former | 306 | 299 |
+| thread_sequencer | 226 | 229 |
+| thread_queue | 126 | 126 |
+| Thread | 1,523 | 1,252 |
+
+The sequencer RTL did not change, and its three LUTs come from ABC. The totals are given
+in the following table. The out-of-context figures come from `flow/ooc.sh` as above.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 eq. | Flat | TRELLIS_COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| Before | 1,155 | 94 | 45 | 954 | 1,523 | 1,514 | 1,654 | 129.9 MHz | 129.9 MHz |
+| After | 884 | 94 | 45 | 1,059 | 1,252 | 1,258 | 1,398 | 139.3 MHz | 137.5 MHz |
+
+### Where the LUTs Went
+
+The breakdown was taken by removing one function at a time from a copy of the RTL. In the
+register block, the readback took 373 of the 549, of which the setting copy with its masks
+was 117, the burst counter 40 and the final three-way response multiplexer 67. A further
+32 LUTs on each RAM output came from yosys, which cannot map read-first behaviour onto a
+PDPW16KD and so added a bypass on every data bit (memory_libmap reports "emulate read-first
+behavior"). In the former, forming the words took 260 of the 306 and the PRBS alone about
+93 of those, close to one LUT for each of the 64 new sequence bits and 31 for the load. In
+the address sequencer, the four index counters and their compares took 108, the two LUT
+RAM tables 56 and the gate and inversion on the stride 25.
+
+### Causes of the Savings
+
+The RAMs carry no_rw_check, since a host write never meets a read. This removed the bypass
+(92). The output register of each RAM is cleared in every cycle without a read, so RAM data
+join the response and the pattern word joins the operand by OR.
+
+Reads are decoded from the bus and registered with the request, and write data are cut to
+the field of their register on entry through the flops' synchronous reset, so the setting
+copy needs no mask (98 with the RAM change). Each readable value is then copied into a
+register of its own that its select clears through the synchronous reset, and the response
+is an OR of these copies. A copy costs flops where a gate costs a LUT on every source bit
+(53 at 177 flops more).
+
+The stride of a level that was never written, and of a completed nest, is read from words
+4 to 7 of the stride table, which are never written and hold zero from configuration. A
+descending nest keeps the complement of its counts and the wrap stage complements them
+back, so the adder only adds (24). The former loads the checker, stripe and inversion terms
+into its operand, since they depend on bits 4 and 0 of the word bit only (9).
+
+Not kept were one incrementer shared by the four loop indices (3 less, the select costs
+what the carry chains save), reading an unwritten setting through a zero word instead of a
+gate (4 more), a separate compare per repeat counter (32 more) and a wait compare through
+an adder (25 more). A working register for the shared index was wrong, because the carry
+level can move up when the incremented index reaches its last value.
+
+### Checks
+
+Outside the repository the new RTL was run cycle by cycle against the RTL of f0894d1 with
+random programs, back-to-back register traffic, stalls, flushes and resets on eleven seeds,
+6.1 million cycles in all. Every port matched in every cycle (req while it is offered). The
+comparison failed on a planted fault (the complement taken out of the wrap stage, 7,584
+cycles of 100,000). Every thread unit test passes (9), and so do top/all_threads, smoke,
+write_rate, read_rate, write_verify_rate, loops, registers and compare_settings. The lint
+check finds nothing.
+
+```
+seed 1
+Info: Max frequency for clock 'clk': 139.28 MHz (PASS at 120.00 MHz)
+seed 2
+Info: Max frequency for clock 'clk': 137.49 MHz (PASS at 120.00 MHz)
+```
+
+The worst path on seed 1 runs from the instruction register through the repeat compare to
+the program counter, which this pass did not touch. The whole image packs to 77,142
+TRELLIS_COMB (92.2 %) and 40,453 TRELLIS_FF, against 81,503 and 38,773 in run 5. It was not
+placed and routed, and hold was not checked.
+
+### Open
+
+The goal of 1,140 is 112 away. What remains is close to the cost of what the thread must
+hold and show. The response OR over about 240 readable bits and the RAM data takes 114, the
+burst counter 40, the setting copy 32 and its flags 12. The PRBS takes about 93 and the
+words 64, the index counters with their compares 108, the address tables 56 and the queue's
+LUT RAM 92. Reaching the goal would need a change to the register map, the thread rates or
+the two EBRs a thread.
