@@ -38,8 +38,8 @@ The thread is built from five parts in the clk_eng domain.
 The microcode RAM (512 words of 32 bits) and the pattern bank (512 words of
 32 bits) take one EBR each. They are loaded through the register port while
 the thread is idle. The output register of each RAM is cleared in every cycle
-without a read, so the pattern word reaches the data former through an OR
-and the host read data of both RAMs share one path.
+without a read. The pattern word thus meets the other terms of the data former
+without a multiplexer, and the host read data of both RAMs share one path.
 
 Because the data of a burst are formed before its request is offered, the
 thread always has all four words ready when the scheduler accepts it, and

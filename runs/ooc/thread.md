@@ -151,7 +151,7 @@ RAM tables 56 and the gate and inversion on the stride 25.
 
 The RAMs carry no_rw_check, since a host write never meets a read. This removed the bypass
 (92). The output register of each RAM is cleared in every cycle without a read, so RAM data
-join the response and the pattern word joins the operand by OR.
+join the response by OR and the pattern word meets the operand without a multiplexer.
 
 Reads are decoded from the bus and registered with the request, and write data are cut to
 the field of their register on entry through the flops' synchronous reset, so the setting
