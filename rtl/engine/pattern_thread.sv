@@ -437,7 +437,8 @@ module pattern_thread
   logic        setting_stored;
 
   assign setting_area  = (access_offset[10:4] == 7'd0);
-  assign setting_valid = !(access_offset[3:0] inside {OFS_CONTROL[3:0], OFS_STATUS[3:0], 4'h7});
+  assign setting_valid = access_offset[3:0] != OFS_CONTROL[3:0] && access_offset[3:0] != OFS_STATUS[3:0]
+                         && access_offset[3:0] != 4'h7;
 
   always_ff @(posedge clk) begin
     if (write_setup && setting_area)

@@ -101,12 +101,12 @@ module thread_former (
   // --------------------------------------------------------------------------
   // Background terms
   // --------------------------------------------------------------------------
-  // Every word bit is the XOR of four terms, of which at most one is not
-  // constant for a given background: a class term that depends only on UI
-  // bit 0 and DQ bit 0 (checker, stripes, inversion), the walking bit, the
-  // PRBS bit and a 32-bit source word (FILL, the address, or a pattern bank
-  // word). Terms a background does not use are loaded as zero, which for the
-  // PRBS is the all-zero state that never leaves zero.
+  // Every word bit is the XOR of three terms: the walking bit, the PRBS bit
+  // and a 32-bit source word. The source is the pattern bank word XOR the
+  // operand, which holds FILL or the address together with a class term that
+  // depends only on UI bit 0 and DQ bit 0 (checker, stripes, inversion).
+  // Terms a background does not use are loaded as zero, which for the PRBS is
+  // the all-zero state that never leaves zero.
   logic [15:0]     walk;
   logic            address_marks;
   logic [31:0]     operand;
@@ -201,8 +201,8 @@ module thread_former (
   // --------------------------------------------------------------------------
   // A pattern word arrives one link word at a time, so both halves see the
   // bank output and only the half it belongs to is written. The bank output
-  // is zero except in the cycle after a read, and the operand is zero for a
-  // pattern job, so the two combine with OR.
+  // is zero except in the cycle after a read, and for a pattern job the
+  // operand holds only the inversion, so no multiplexer is needed.
   logic [31:0] source;
   logic [1:0]  word_step;
   logic [63:0] word_next;
