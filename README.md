@@ -58,7 +58,7 @@ made on. Targets are those of the requirements and are not eased.
 | Clock structure places and routes | all clocks | met on the clock block alone | clk_eng 267, clk_tx 223, clk_sdr 410, clk_usb 386, rx 303/296 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails | doc/protocol.rst, 8bd4577 |
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
-| Pattern thread out of context | 120 MHz | met | 139.3 MHz (seed 1), 137.5 MHz (seed 2) | runs/ooc/thread.md, b5e9dc0 |
+| Pattern thread out of context | 120 MHz | met | 132.0 MHz (seed 1), 131.4 MHz (seed 2) | runs/ooc/thread.md, b4db3dc |
 | Check path out of context | 120 MHz | met | edc_unit 164.9, read_compare 141.9 MHz | runs/ooc/check.md, d80ef99 |
 | Host and SDRAM out of context | a third above each clock | met on seeds 2 and 3, clk_sdr missed on seed 1 | clk_usb 152.9, clk_eng 153.9, clk_sdr 133.00 MHz against 133.01 (seed 1); clk_sdr 134.4 and 134.0 (seeds 2 and 3) | runs/ooc/host.md, 98a9ac8 |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
@@ -99,7 +99,7 @@ failing the run.
    (runs/ooc/issue.md, section Timing Checker Area). The three-stage version reaches 115.3
    and 121.9 MHz (commit a9e7226) at 4,812 LUT4 equivalents against 2,311, and does not fit.
 4. **Device nearly full.** 81,503 of 83,640 logic cells (97.4 %) after packing (run 5), and
-   77,142 (92.2 %) once the pattern thread was cut to 1,398 logic cells against the estimate
+   77,142 (92.2 %) once the pattern thread was cut to 1,402 logic cells against the estimate
    of 1,400 (runs/ooc/thread.md, section Area, packed only). The other units exceed the
    requirements' estimates: the issue path of a channel about 10,500 LUT4 plus its LUT RAM
    against 6,000, the check path about 5,600 against 4,000, link_rx 1,162 with link_tx 482

@@ -105,7 +105,7 @@ A second pass aimed at 1,140 LUT4 equivalents a thread (LUT4 + 2 x CCU2C + 4 x D
 a quarter below the 1,523 that each thread takes in the whole-image synthesis with the
 hierarchy kept. It reached 1,252 alone and 1,248 to 1,250 for each of the sixteen threads
 in the whole image, 18 % less. The goal is not met. Packed alone, the thread now takes
-1,398 TRELLIS_COMB, under the earlier goal of 1,500. Every register and port behaves as
+1,402 TRELLIS_COMB, under the earlier goal of 1,500. Every register and port behaves as
 before, and the specification is unchanged. The thread alone was measured with
 
 ```
@@ -115,7 +115,7 @@ yosys -p "read_slang -I rtl rtl/gte_pkg.sv rtl/engine/thread_address.sv \
   synth_ecp5 -top pattern_thread -nowidelut -noflatten; stat"
 ```
 
-The parts before (f0894d1) and after are given in the following table, in LUT4
+The parts before (f0894d1) and after (b4db3dc) are given in the following table, in LUT4
 equivalents.
 
 | Part | Before | After |
@@ -133,7 +133,7 @@ in the following table. The out-of-context figures come from `flow/ooc.sh` as ab
 | Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 eq. | Flat | TRELLIS_COMB | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|---|---|---|
 | Before | 1,155 | 94 | 45 | 954 | 1,523 | 1,514 | 1,654 | 129.9 MHz | 129.9 MHz |
-| After | 884 | 94 | 45 | 1,059 | 1,252 | 1,258 | 1,398 | 139.3 MHz | 137.5 MHz |
+| After | 884 | 94 | 45 | 1,059 | 1,252 | 1,262 | 1,402 | 132.0 MHz | 131.4 MHz |
 
 ### Where the LUTs Went
 
@@ -176,23 +176,34 @@ level can move up when the incremented index reaches its last value.
 
 Outside the repository the new RTL was run cycle by cycle against the RTL of f0894d1 with
 random programs, back-to-back register traffic, stalls, flushes and resets on eleven seeds,
-6.1 million cycles in all. Every port matched in every cycle (req while it is offered). The
-comparison failed on a planted fault (the complement taken out of the wrap stage, 7,584
-cycles of 100,000). Every thread unit test passes (9), and so do top/all_threads, smoke,
-write_rate, read_rate, write_verify_rate, loops, registers and compare_settings. The lint
-check finds nothing.
+6.1 million cycles in all, and after the last decode change on two more runs of 500,000
+cycles. Every port matched in every cycle (req while it is offered). The comparison failed
+on a planted fault (the complement taken out of the wrap stage, 7,584 cycles of 100,000).
+Every thread unit test passes (9), and so do top/all_threads, smoke, write_rate, read_rate,
+write_verify_rate, loops, registers and compare_settings. The lint check finds nothing.
+
+The full suite on 26bd44e gave 96 passed and 3 failed. Two are the listed top/mix_rate and
+mutant/M001. The third, top/xcheck.icarus, did not compile, because Icarus rejects the
+inside expression that then decoded the unused setting offsets. After the fix (b4db3dc)
+top/xcheck.icarus, the lint, synth_pack and netlist smoke checks, the nine thread unit
+tests and the eight top-level tests above passed (22 passed, 0 failed). The full suite was
+not run again.
 
 ```
 seed 1
-Info: Max frequency for clock 'clk': 139.28 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 132.00 MHz (PASS at 120.00 MHz)
 seed 2
-Info: Max frequency for clock 'clk': 137.49 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 131.37 MHz (PASS at 120.00 MHz)
 ```
 
 The worst path on seed 1 runs from the instruction register through the repeat compare to
-the program counter, which this pass did not touch. The whole image packs to 77,142
-TRELLIS_COMB (92.2 %) and 40,453 TRELLIS_FF, against 81,503 and 38,773 in run 5. It was not
-placed and routed, and hold was not checked.
+the program counter, which this pass did not touch. The tree before the last change, which
+differs only in how one decode is written, placed at 1,398 TRELLIS_COMB and reached 139.3
+and 137.5 MHz, so a few MHz of the margin depend on the placement.
+
+The whole image of b4db3dc packs to 77,142 TRELLIS_COMB (92.2 %) and 40,453 TRELLIS_FF,
+against 81,503 and 38,773 in run 5. It was not placed and routed, and hold was not
+checked.
 
 ### Open
 
