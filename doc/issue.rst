@@ -53,25 +53,30 @@ issue_path next to the eight pattern threads and the check path.
 ~~~~~~~~~~~~~~
 
 A round-robin arbiter takes one requesting thread as the candidate. Its address is
-matched against every live in-flight entry in one cycle and the result is used in the
-next, and the burst is accepted when no hold applies, a free tag index exists and the
-two-entry command queue has room. Acceptance allocates the tag index, sends issue_evt to
-the check path and raises req_ready. No burst is accepted in the three cycles after an
-acceptance, and none while a replay request is pending or a replay group is being
-placed. A write is also not accepted in the four cycles after a write, because the check
-path takes five cycles to write a burst into the replay buffer through its one port
-(Check Path chapter, section 4). The free tag index is found from the in-flight table's valid
-flags in two registered steps, within blocks of eight entries and then among the blocks,
-so it follows a change two cycles late, which the three-cycle gap covers.
+matched against every live in-flight entry in one cycle, the entries that hold it are
+reduced in the next, and the result is used in the cycle after. The burst is accepted
+when no hold applies, a free tag index exists and the two-entry command queue has room.
+The lowest free tag index is found in two registered steps, so an index shows as free
+two cycles after its entry is freed. A thread whose burst is accepted in cycle c offers
+its next request in c+4 (Pattern Thread chapter, section 3), which is then accepted in
+c+7 at the earliest, while another thread's burst can be accepted in c+4. Acceptance
+allocates the tag index, sends issue_evt to the check path and raises req_ready. No
+burst is accepted in the three cycles after an acceptance, and none while a replay
+request is pending or a replay group is being placed. A write is also not accepted in
+the four cycles after a write, because the check path takes five cycles to write a burst
+into the replay buffer through its one port (Check Path chapter, section 4).
 
 The in-flight table has one address comparator for each entry, shared by three lookups.
 A kept failure of a write uses it in the cycle of its decision to find the write's
 replay group, a replay group being prepared uses it while its request is pending, and
 the candidate uses it otherwise. No burst is accepted in the cycle in which a kept
 failure reaches the decision, whatever its address. The candidate's match is taken from
-the cycle before, which cannot see the failure, and a burst accepted in that cycle would
+two cycles before, which cannot see the failure, and a burst accepted in that cycle would
 join neither the replay group nor its hold (Issue and Replay Protocol Models,
-section 2.2).
+section 2.2). The match counts only when neither a kept failure nor a replay request has
+taken the comparators in either of its two cycles. No entry can become live or queued in
+between without one of them or an acceptance, and acceptances are at least four cycles
+apart, so the match holds for the state at acceptance.
 
 2.2 Commands
 ~~~~~~~~~~~~
@@ -113,16 +118,28 @@ in the free slot after an earlier write's data. Data placed directly behind the 
 block would instead cover the WR slots of the writes that follow, so a stream of writes
 would stall until the reserved data had passed (two writes in 34 slots at K = 16). A
 WR placed 10 slots or more before the end of the reserved data starts a new stream,
-whose later WRs all fall after that data. The calendar finds the fit of the next window
-in the cycle before, from the reservation end left after that cycle. The reset value of
+whose later WRs all fall after that data. The reset value of
 K is 61, the largest such value below 64, because after a refresh the ACTs that reopen
 the banks find free slots until the data of the first writes arrive, K slots later.
 
+The decision takes two cycles. In the first, the timing checker's results and the
+calendar's write, data and receive fits, all for the window of the next cycle, are
+compared with that window's slots, and the fit, tCK offset, time and frame phase of each
+slot are registered. In the second, the data slots of the window and the transmit state
+are applied and the first fitting slot is taken, so the command fields and the next step
+are set from registers. The calendar registers each write fit two windows ahead, and a
+booking of the same cycle is compared against the slot it books. The data and receive
+fits are formed in the first cycle from the calendar's registers. No commit falls in the
+first cycle of a decision, so every booking is in the fits, and the floors raised at the
+end of that cycle change none of them.
+
 A decision is committed in the next cycle, where the command word is built, the timing
 checker, calendar and in-flight table are updated and the transmit entry is formed. The
-timing checker sees a placement two cycles after its window, so placements are at least
-three engine cycles apart. A burst with ACT therefore takes six cycles and a row hit
-three, against the four cycles per burst that the thread interface allows.
+timing checker's results hold every placement up to the cycle in which they are formed,
+and the first cycle of a decision uses the results formed in the cycle before. Nothing
+prepared in the cycle of a decision or of its commit is taken, so placements are at
+least three engine cycles apart. A burst with ACT therefore takes six cycles and a row
+hit three, against the four cycles per burst that the thread interface allows.
 
 2.4 Slot Filling
 ~~~~~~~~~~~~~~~~
@@ -133,7 +150,10 @@ reserved, otherwise the placed command or IDLE_WORD. Data words are fetched from
 replay buffer ahead of their slots in reservation order, and a burst's words are read
 only after the check path has written all five of them. The check path writes word 4
 last (Check Path chapter, section 4), so the replay buffer marks a burst complete when
-word 4 arrives. A data slot whose word is not there, or a push the link refuses, aborts
+word 4 arrives. The calendar registers the tag index at its fetch pointer and whether
+that burst is complete, the latter from the replay buffer's flags together with the
+word 4 write of the same cycle, so a fetch can start in the cycle after the burst
+becomes complete. A data slot whose word is not there, or a push the link refuses, aborts
 the channel. The data slots of each window are found in the cycle before, from the
 reservations left after that cycle. A reservation booked in that cycle starts at least
 K_MIN slots ahead and cannot fall in the window.
@@ -221,7 +241,10 @@ at which the rule ends, and never counts anything down. A free-running tCK count
 advances by TCK_PER_SLOT for every slot of the window. A placement writes its own time
 plus the rule's span wherever that is later than what is held. The per-bank ends are
 held in LUT RAM, one copy for each watched bank and one for the read-modify-write of
-the placed bank, and so are the group entries. Channel rules are held in registers.
+the placed bank, and so are the group entries. Channel rules are held in registers. The
+spans derived from the timing registers (tRC - tRP, write recovery and the like) are
+registered, so they follow a register write two cycles late, and the timing registers
+are written only while the channel is idle or quiet.
 
 The storage is given in the following table.
 
@@ -254,8 +277,8 @@ The storage is given in the following table.
      - 4
      - last four ACT times for tFAW
 
-Times are 14 bits wide and are read against the start of the next window plus 4,096, so
-a reading from 4,096 to 8,191 lies ahead and the result is the reading less 4,096,
+Times are 14 bits wide and are read against the start of a window plus 4,096, so a
+reading from 4,096 to 8,191 lies ahead and the result is the reading less 4,096,
 saturated at 2,047. A bank or group entry counts only if it was written in the current
 or the previous epoch of 4,096 tCK, so it is dropped after its longest rule (2,050 tCK)
 has run out and before its time can wrap back into the window. Every command to a bank
@@ -263,10 +286,22 @@ rewrites all three of its entries, and an ACT time older than the window is move
 to the window on that rewrite, because the rewrite keeps the bank's epoch current.
 Channel limits are held as readings and dropped as soon as they pass.
 
-The watched banks of a cycle are read in the next cycle, after a placement in that
-cycle has been written, and the results leave from registers one cycle later. A
-placement in the cycle in between is not in them, which earliest_fresh
-reports. The open-bank mask input is not used.
+The results are formed in three registered stages. The first reads the entries of the
+two watched banks, which come from scheduler flops, in the cycle they are given, and
+keeps each entry's remaining tCK against the start of the window that the results
+serve, four windows on. The second takes the latest entry for every result. The third
+adds the placement that the RAMs do not yet show, because a placement is written in its
+commit cycle and is first read one cycle later. In its commit cycle it is added from
+spans chosen in the cycle before, when the scheduler offers the command
+(next_op, next_bank) and the banks of the second stage are known, and in the two
+cycles after it from registers. Each result is therefore one comparison of 11-bit
+values in the last stage.
+
+The results are read against the start of the window decided in the next cycle, and
+they follow a watched bank three cycles after it is given. They hold every placement up
+to the cycle in which they are formed, provided that placements are at least three
+cycles apart, which the scheduler keeps and a simulation assertion checks. The
+open-bank mask input is not used.
 
 4. Ordering and Replay
 ----------------------
@@ -397,7 +432,8 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
        member against 512
    * - Group member list
      - 64 members
-     - one entry per tag index, 2 EBRs of 64 x 49 bits
+     - one entry per tag index, 64 x 49 bits of distributed RAM, so that the member
+       fields leave from flops
    * - Return timeout
      - 360 cycles
      - 4 us, about twice the issue-to-result time
@@ -621,9 +657,10 @@ data the logical order says the device holds.
    * - Test
      - Case
    * - issue_timing
-     - every rule of section 3 at the tCK where it ends, the refresh interval, and 24
-       random command streams with random register values against a reference model of
-       the rules, on both watched banks and the channel results
+     - every rule of section 3 at the tCK where it ends, read in the cycle of the
+       placement, the refresh interval, and 24 random command streams with random
+       register values against a reference model of the rules, on both watched banks and
+       the channel results, in each cycle from a placement until it is read back
    * - issue_calendar
      - data words at every window phase, the write fit of section 2.3 on both sides of
        each bound, receive booking with spare slots and the horizon, missing replay

@@ -145,11 +145,15 @@ module inflight_table
   // Burst fields, written once per allocation or attempt
   // --------------------------------------------------------------------------
   // Copies are kept per reader so that each view is one distributed RAM read.
+  // The group's views are registered reads that would otherwise go to block
+  // RAM, whose slow output would lead the address match.
+  (* ram_style = "distributed" *)
   burst_t   burst_for_group  [N];
   burst_t   burst_for_member [N];
   burst_t   burst_for_head   [N];
   attempt_t try_for_group    [N];
   logic [3:0] offset_for_member [N];
+  (* ram_style = "distributed" *)
   act_t     act_for_group    [N];
   logic [3:0] attempts_for_place [N];
   logic [3:0] attempts_for_head  [N];
@@ -307,8 +311,20 @@ module inflight_table
       lookup_match[i] = valid[i] && bank[i] == lookup_bank && row[i] == lookup_row && col[i] == lookup_col;
   end
 
-  // Held by a replay group in preparation, or a write behind a live read
-  assign hazard = |(lookup_match & (queued | (candidate.write ? ~is_write : '0)));
+  // Held by a replay group in preparation, or a write behind a live read.
+  // The entries that hold the candidate are registered and reduced in the
+  // next cycle, so the hazard reaches the scheduler two cycles after the
+  // candidate's address.
+  logic [N-1:0] holding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      holding <= '0;
+    else
+      holding <= lookup_match & (queued | (candidate.write ? ~is_write : '0));
+  end
+
+  assign hazard = |holding;
 
   // When a write's result is kept, every other live entry to its address is
   // younger, because an older one has either returned or made this write a
@@ -497,6 +513,7 @@ module inflight_table
   logic                      scan_parity;
   logic [N-1:0]              scan_mask;
   logic [TAG_INDEX_BITS-1:0] scan_leader;
+  (* ram_style = "distributed" *)
   member_t                   members [N];
   logic [TAG_INDEX_BITS:0]   list_write, list_read;
   member_t                   member;

@@ -271,31 +271,43 @@ module issue_path
     endcase
   endfunction
 
-  logic [4:0] cycle_index, cycle_now, cycle_next, cycle_after;
-  slot_t      ahead_base;
-  logic [1:0] ahead_n, ahead_n_next;
-  logic       ahead_frame_start;
+  logic [4:0] cycle_index, cycle_now;
+  slot_t      ahead_base, ahead_base_next;
+  logic [1:0] ahead_n;
+  logic [1:0] ahead_n_later [4];
+  logic       ahead_frame_start, ahead_frame_start_after;
+
+  function automatic logic [4:0] cycle_on(input logic [4:0] index, input logic [2:0] cycles);
+    logic [5:0] sum;
+    sum = 6'(index) + 6'(cycles);
+    return (sum >= 6'(CYCLES_PER_FRAME)) ? 5'(sum - 6'(CYCLES_PER_FRAME)) : 5'(sum);
+  endfunction
 
   // The window of the next cycle is registered, so the slot pattern lookup
-  // is not in front of the timing checker's time step.
-  assign cycle_now   = frame_start ? 5'd0 : cycle_index;
-  assign cycle_next  = (cycle_now == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : cycle_now + 5'd1;
-  assign cycle_after = (cycle_next == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0 : cycle_next + 5'd1;
+  // is not in front of the timing checker's time step. The sizes of the four
+  // windows after it serve the scheduler's look-ahead.
+  assign cycle_now = frame_start ? 5'd0 : cycle_index;
 
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
-      cycle_index       <= 5'd1;
-      ahead_base        <= '0;
-      ahead_n           <= 2'd1;
-      ahead_n_next      <= 2'd1;
-      ahead_frame_start <= 1'b0;
+      cycle_index            <= 5'd1;
+      ahead_base             <= '0;
+      ahead_base_next        <= '0;
+      ahead_n                <= 2'd1;
+      ahead_frame_start      <= 1'b0;
+      ahead_frame_start_after <= 1'b0;
+      for (int k = 0; k < 4; k++)
+        ahead_n_later[k] <= 2'd1;
     end else begin
-      cycle_index       <= cycle_next;
-      ahead_base        <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_next));
-      ahead_n           <= slots_in_cycle(cycle_after);
-      ahead_n_next      <= slots_in_cycle((cycle_after == 5'(CYCLES_PER_FRAME - 1)) ? 5'd0
-                                                                                      : cycle_after + 5'd1);
-      ahead_frame_start <= (cycle_after == 5'd0);
+      cycle_index            <= cycle_on(cycle_now, 1);
+      ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)));
+      ahead_base_next        <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)))
+                              + slot_t'(slots_in_cycle(cycle_on(cycle_now, 2)));
+      ahead_n                <= slots_in_cycle(cycle_on(cycle_now, 2));
+      ahead_frame_start      <= (cycle_on(cycle_now, 2) == 5'd0);
+      ahead_frame_start_after <= (cycle_on(cycle_now, 4) == 5'd0);
+      for (int k = 0; k < 4; k++)
+        ahead_n_later[k] <= slots_in_cycle(cycle_on(cycle_now, 3'(k + 3)));
     end
   end
 
@@ -316,6 +328,9 @@ module issue_path
       if (predicted_known[1])
         assert (predicted_base == slot_base && predicted_n == slot_n && predicted_start == frame_start)
           else $error("issue_path: window of the next cycle predicted wrongly");
+      if (predicted_known[1])
+        assert (ahead_base_next == ahead_base + slot_t'(ahead_n))
+          else $error("issue_path: window after the next predicted wrongly");
     end
   end
   // synthesis translate_on
@@ -324,7 +339,7 @@ module issue_path
   // Scheduler
   // --------------------------------------------------------------------------
   logic                      replay_take;
-  logic [N-1:0]              data_ready;
+  logic [N-1:0]              data_complete;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -334,9 +349,10 @@ module issue_path
     .rst_n            (rst_eng_n),
     .clear            (flush),
     .slot_base        (ahead_base),
+    .slot_base_next   (ahead_base_next),
     .slot_n           (ahead_n),
-    .slot_n_next      (ahead_n_next),
-    .frame_start      (ahead_frame_start),
+    .slot_n_ahead     (ahead_n_later),
+    .frame_start_after (ahead_frame_start_after),
     .cfg              (cfg),
     .timing           (timing),
     .generation       (generation),
@@ -385,7 +401,7 @@ module issue_path
     .member_slot      (member_slot),
     .issue_valid      (issue_valid),
     .issue_evt        (issue_evt),
-    .data_ready       (data_ready),
+    .data_complete    (data_complete),
     .buffer_read      (buffer_read),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
@@ -421,7 +437,7 @@ module issue_path
     .read           (buffer_read),
     .read_address   (buffer_address),
     .read_data      (buffer_data),
-    .data_ready     (data_ready)
+    .data_complete  (data_complete)
   );
 
   // --------------------------------------------------------------------------

@@ -12,9 +12,10 @@ module issue_scheduler
   input  logic                      clear,
 
   input  slot_t                     slot_base,
+  input  slot_t                     slot_base_next,
   input  logic [1:0]                slot_n,
-  input  logic [1:0]                slot_n_next,
-  input  logic                      frame_start,
+  input  logic [1:0]                slot_n_ahead [4],
+  input  logic                      frame_start_after,
 
   input  sched_cfg_t                cfg,
   input  timing_t                   timing,
@@ -74,7 +75,7 @@ module issue_scheduler
   output issue_evt_t                issue_evt,
 
   // Replay buffer
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready,
+  input  logic [INFLIGHT_DEPTH-1:0] data_complete,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -136,6 +137,7 @@ module issue_scheduler
     logic [3:0]                offset;
     logic [5:0]                time_in_window;
     logic [5:0]                advance;
+    logic signed [7:0]         ahead;
     slot_t                     slot;
     logic [PHASE_BITS-1:0]     phase;
     logic                      with_act;
@@ -154,11 +156,14 @@ module issue_scheduler
   commit_t commit;
   logic    commit_valid;
 
+  logic [1:0] slot_n_next;
+
+  assign slot_n_next = slot_n_ahead[0];
+
   // --------------------------------------------------------------------------
   // Slot phase within the frame
   // --------------------------------------------------------------------------
-  logic [PHASE_BITS-1:0] phase_reg, phase_now;
-  logic [PHASE_BITS-1:0] slot_phase [2];
+  logic [PHASE_BITS-1:0] slot_phase [2];   // of the next window
 
   function automatic logic [PHASE_BITS-1:0] phase_add(input logic [PHASE_BITS-1:0] phase,
                                                       input logic [1:0] step);
@@ -168,15 +173,19 @@ module issue_scheduler
            ? PHASE_BITS'(sum - (PHASE_BITS+1)'(SLOTS_PER_FRAME)) : PHASE_BITS'(sum);
   endfunction
 
-  assign phase_now     = frame_start ? '0 : phase_reg;
-  assign slot_phase[0] = phase_now;
-  assign slot_phase[1] = phase_add(phase_now, 2'd1);
+  // Registered a cycle ahead, from the frame start of the window after
+  logic [PHASE_BITS-1:0] phase_first;
+
+  assign phase_first = frame_start_after ? '0 : phase_add(slot_phase[0], slot_n_ahead[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      phase_reg <= '0;
-    else
-      phase_reg <= phase_add(phase_now, slot_n);
+    if (!rst_n) begin
+      slot_phase[0] <= '0;
+      slot_phase[1] <= '0;
+    end else begin
+      slot_phase[0] <= phase_first;
+      slot_phase[1] <= phase_add(phase_first, 2'd1);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -193,6 +202,7 @@ module issue_scheduler
   burst_req_t                queue_req    [2];
   burst_req_t                queue_head;
   logic [2:0]                queue_thread [2];
+  logic [BANK_BITS-1:0]      queue_bank   [2];
   step_t                     step;
   job_t                      job;
   logic                      accept_open, accept, cand_drop;
@@ -206,11 +216,12 @@ module issue_scheduler
                     && !(commit_valid && commit.replay)
                     && (queue_count != 2'd2) && !replay_valid && !failing
                     && (job != JOB_GROUP || step == STEP_IDLE);
-  // The address hazard is taken from the cycle before, so it cannot see a
+  // The address hazard is taken from two cycles before, so it cannot see a
   // failure decided in this cycle. No burst is accepted in that cycle,
   // because it would join neither the replay group nor its hold. From the
   // next cycle on, replay_valid blocks acceptance.
-  logic hazard_q, hazard_known;
+  logic hazard_q, hazard_seen, hazard_known;
+  logic hazard_clean;
 
   // The check path writes a burst's data into the replay buffer over five
   // cycles through one port, so a write waits one cycle longer than a read.
@@ -221,13 +232,20 @@ module issue_scheduler
                     && spacing_ok;
   assign cand_drop   = cand_valid && (!req_valid[cand_thread] || (hazard_known && accept_open && hazard_q));
 
+  // The in-flight table matches the candidate in one cycle and reduces the
+  // match in the next, so the hazard is known when the candidate has been
+  // looked up for two cycles in a row.
+  assign hazard_clean = cand_valid && !replay_valid && !failing && !accept && !cand_drop && !clear;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hazard_q     <= 1'b0;
+      hazard_seen  <= 1'b0;
       hazard_known <= 1'b0;
     end else begin
       hazard_q     <= hazard;
-      hazard_known <= cand_valid && !replay_valid && !failing && !accept && !cand_drop && !clear;
+      hazard_seen  <= hazard_clean;
+      hazard_known <= hazard_seen && hazard_clean;
     end
   end
 
@@ -295,6 +313,7 @@ module issue_scheduler
         queue_index[q]  <= '0;
         queue_req[q]    <= '0;
         queue_thread[q] <= '0;
+        queue_bank[q]   <= '0;
       end
     end else if (clear) begin
       queue_count <= '0;
@@ -305,12 +324,14 @@ module issue_scheduler
         queue_index[0]  <= queue_index[1];
         queue_req[0]    <= queue_req[1];
         queue_thread[0] <= queue_thread[1];
+        queue_bank[0]   <= queue_bank[1];
         count = count - 2'd1;
       end
       if (accept) begin
         queue_index[count[0]]  <= free_index;
         queue_req[count[0]]    <= cand_req;
         queue_thread[count[0]] <= cand_thread;
+        queue_bank[count[0]]   <= cand_req.bank;
         count = count + 2'd1;
       end
       queue_count <= count;
@@ -321,13 +342,12 @@ module issue_scheduler
   // Device timing
   // --------------------------------------------------------------------------
   logic       place;
-  op_t        place_op;
-  logic [3:0] place_bank;
+  op_t        place_op, offer_op;
+  logic [3:0] place_bank, offer_bank;
   logic [5:0] place_time;
   logic signed [6:0] commit_time;
   logic [3:0] watch_bank [2];
   logic [3:0] earliest_bank [2];
-  logic       earliest_fresh;
   remain_t    earliest_act [2];
   remain_t    earliest_rd [2];
   remain_t    earliest_wr [2];
@@ -344,15 +364,18 @@ module issue_scheduler
     .tck_per_slot   (cfg.tck_per_slot),
     .refresh_enable (cfg.refresh_enable && issue_enable),
     .slot_n         (slot_n),
+    .slot_n_ahead   (slot_n_ahead),
     .clear          (clear),
+    .next_op        (offer_op),
+    .next_bank      (offer_bank),
     .place_valid    (commit_valid),
     .place_op       (commit.op),
     .place_bank     (commit.bank),
     .place_time     (commit_time),
+    .place_ahead    (commit.ahead),
     .open_banks     (commit.open_mask),
     .watch_bank     (watch_bank),
     .earliest_bank  (earliest_bank),
-    .earliest_fresh (earliest_fresh),
     .earliest_act   (earliest_act),
     .earliest_rd    (earliest_rd),
     .earliest_wr    (earliest_wr),
@@ -397,7 +420,7 @@ module issue_scheduler
     .book_index     (book_index),
     .data_word      (data_word),
     .underrun       (calendar_underrun),
-    .data_ready     (data_ready),
+    .data_complete  (data_complete),
     .buffer_read    (buffer_read),
     .buffer_address (buffer_address),
     .buffer_data    (buffer_data),
@@ -438,7 +461,7 @@ module issue_scheduler
   logic [3:0]                mrs_register_held;
   logic [11:0]               mrs_value_held;
 
-  logic [3:0] next_bank;
+  logic [3:0] next_bank, follow_bank;
 
   // Column of every accepted burst, for a replay leader placed without the
   // member list
@@ -449,6 +472,8 @@ module issue_scheduler
       column_of[free_index] <= cand_req.col;
   end
 
+  // The bank of the job taken next, and of the one after it
+
   always_comb begin
     if (replay_valid && queue_count == 2'd0)
       next_bank = group_bank;
@@ -456,14 +481,32 @@ module issue_scheduler
       next_bank = queue_head.bank;
     else
       next_bank = cand_req.bank;
+    follow_bank = (queue_count == 2'd2) ? queue_bank[1] : cand_req.bank;
   end
 
-  assign watch_bank[0] = (step == STEP_IDLE) ? next_bank : job_bank;
-  assign watch_bank[1] = next_bank;
+  // The watched banks are registered, so the timing checker's RAM address
+  // comes straight from flops. Its results follow a bank three cycles
+  // later, so while a job is taken the bank of the one after it is watched.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_bank[0] <= '0;
+      watch_bank[1] <= '0;
+    end else if (step == STEP_IDLE) begin
+      watch_bank[0] <= next_bank;
+      watch_bank[1] <= follow_bank;
+    end else begin
+      watch_bank[0] <= job_bank;
+      watch_bank[1] <= next_bank;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Earliest time of the step's command
   // --------------------------------------------------------------------------
+  // The slot decision takes two cycles. In the first, the timing checker's
+  // results and the calendar's fits, both for the next window, are compared
+  // with its slots and the outcome is registered. In the second, the window's
+  // data slots and the transmit state are applied and the slot is taken.
   op_t     step_op;
   logic    step_banked;
   logic    lookup_port, lookup_hit;
@@ -498,63 +541,112 @@ module issue_scheduler
     col_earliest = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
   end
 
-  logic earliest_valid;
-
-  // A decision reaches the timing checker a cycle later, so none is taken
-  // while the previous one is still on its way.
-  assign earliest_valid = earliest_fresh && !commit_valid && (lookup_hit || !step_banked);
-
   // --------------------------------------------------------------------------
-  // Slot choice
+  // Slot choice, first cycle
   // --------------------------------------------------------------------------
-  logic [13:0] tps;
-  logic [1:0]  present;
-  logic [1:0]  slot_ok;
+  // The results hold every placement up to the previous cycle. A placement
+  // in this cycle or the one before is not in them, so nothing prepared now
+  // is taken, and placements are at least three cycles apart.
+  logic [1:0]  slot_fits;
   logic [3:0]  slot_offset [2];
-  slot_t       group_base  [2];
+  logic [5:0]  slot_time   [2];
+  logic        prepare;
 
-  assign tps        = 14'(cfg.tck_per_slot);
-  assign present[0] = 1'b1;
-  assign present[1] = (slot_n == 2'd2);
+  assign prepare = (step != STEP_IDLE) && (step != STEP_GROUP_SCAN) && (step != STEP_GROUP_RUN)
+                && (lookup_hit || !step_banked);
+
+  // A slot of the window ends at most 2 x 16 tCK after the window starts, so
+  // the step's earliest time is compared in six bits, with one bit for all
+  // that lies beyond. The slot's time is the later of the earliest time and
+  // the slot start, so no sum is formed after the comparison.
+  logic       need_far;
+  logic [6:0] need_near;
+  slot_t      data_lead;
+
+  // Lead of the next window over the last reserved data slot
+  assign data_lead = slot_base_next - data_free;
+
+  assign need_far  = (step_earliest[10:6] != '0);
+  assign need_near = 7'(step_earliest[5:0]);
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [13:0] start_tck, need;
-      logic        fits_normal, base_clear;
-      slot_t       base_lead;
+      logic [6:0] start, act_at, col_at;
+      logic       fits_normal, after_start, base_clear;
+      slot_t      base_lead;
 
-      start_tck      = (i == 1) ? tps : 14'd0;
-      need           = 14'(step_earliest);
-      fits_normal    = need < start_tck + tps;
-      slot_offset[i] = (need > start_tck) ? 4'(need - start_tck) : 4'd0;
-      group_base[i]  = slot_base + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
-      base_lead      = group_base[i] - data_free;
+      start          = (i == 1) ? 7'(cfg.tck_per_slot) : 7'd0;
+      act_at         = start + 7'(job_act_offset);
+      col_at         = start + 7'(job_offset);
+      fits_normal    = !need_far && (need_near < start + 7'(cfg.tck_per_slot));
+      after_start    = need_near > start;
+      slot_offset[i] = after_start ? 4'(need_near - start) : 4'd0;
+      slot_time[i]   = after_start ? 6'(need_near) : 6'(start);
+      base_lead      = data_lead + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
       base_clear     = !base_lead[SLOT_BITS-1];
 
       case (step)
         STEP_PREA, STEP_PRE, STEP_ACT, STEP_REFAB, STEP_REFPB, STEP_MRS:
-          slot_ok[i] = fits_normal;
+          slot_fits[i] = fits_normal;
         STEP_COL:
-          slot_ok[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
+          slot_fits[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
         STEP_GROUP_START:
           if (job_act_inside) begin
-            slot_ok[i] = (slot_phase[i] == job_act_phase)
-                      && (need <= start_tck + 14'(job_act_offset))
-                      && (14'(col_earliest) <= job_lead_tck + start_tck + 14'(job_offset))
-                      && base_clear;
+            slot_fits[i] = (slot_phase[i] == job_act_phase)
+                        && !need_far && (need_near <= act_at)
+                        && (14'(col_earliest) <= job_lead_tck + 14'(col_at))
+                        && base_clear;
             slot_offset[i] = job_act_offset;
+            slot_time[i]   = 6'(act_at);
           end else begin
-            slot_ok[i] = (slot_phase[i] == job_phase)
-                      && (need <= start_tck + 14'(job_offset))
-                      && after_data[i];
+            slot_fits[i] = (slot_phase[i] == job_phase)
+                        && !need_far && (need_near <= col_at)
+                        && after_data[i];
             slot_offset[i] = job_offset;
+            slot_time[i]   = 6'(col_at);
           end
         default:
-          slot_ok[i] = 1'b0;
+          slot_fits[i] = 1'b0;
       endcase
-      slot_ok[i] = slot_ok[i] && present[i] && !data_slot[i] && earliest_valid;
+    end
+    slot_fits[1] = slot_fits[1] && (slot_n_next == 2'd2);
+  end
+
+  logic                  prep_valid;
+  logic [1:0]            prep_fits;
+  logic [3:0]            prep_offset [2];
+  logic [5:0]            prep_time   [2];
+  logic [PHASE_BITS-1:0] prep_phase  [2];
+  op_t                   prep_op;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+      prep_fits  <= '0;
+      prep_op    <= OP_NOP;
+      for (int i = 0; i < 2; i++) begin
+        prep_offset[i] <= '0;
+        prep_time[i]   <= '0;
+        prep_phase[i]  <= '0;
+      end
+    end else begin
+      prep_valid <= prepare && !place && !commit_valid && !clear;
+      prep_fits  <= slot_fits;
+      prep_op    <= step_op;
+      for (int i = 0; i < 2; i++) begin
+        prep_offset[i] <= slot_offset[i];
+        prep_time[i]   <= slot_time[i];
+        prep_phase[i]  <= slot_phase[i];
+      end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Slot choice, second cycle
+  // --------------------------------------------------------------------------
+  logic [1:0] slot_ok;
+
+  assign slot_ok = {2{prep_valid}} & prep_fits & ~data_slot;
 
   // --------------------------------------------------------------------------
   // Transmit queue open
@@ -583,26 +675,32 @@ module issue_scheduler
   logic [COL_BITS-1:0]       place_col;
   logic [ROW_BITS-1:0]       place_row;
   logic                      place_write;
+  logic [PHASE_BITS-1:0]     place_phase;
 
   assign place_run    = (step == STEP_GROUP_RUN) && run_valid && (!run_position || slot_n == 2'd2)
                      && issue_open;
-  assign place_normal = (step != STEP_IDLE) && (step != STEP_GROUP_RUN) && issue_open
-                     && (slot_ok[0] || slot_ok[1]);
+  assign place_normal = issue_open && (slot_ok != 2'b00);
   assign place        = (place_normal || place_run) && !clear;
+
+  // The command that a placement in this cycle would be, from flops only. A
+  // normal placement is never prepared in a group run.
+  assign offer_op   = op_t'((step == STEP_GROUP_RUN) ? (member_write ? OP_WR : OP_RD) : prep_op);
+  assign offer_bank = (step == STEP_GROUP_RUN) ? member_bank : job_bank;
 
   always_comb begin
     place_position = place_run ? run_position : !slot_ok[0];
-    place_offset   = place_run ? member_offset : slot_offset[place_position];
-    place_op       = op_t'(place_run ? (member_write ? OP_WR : OP_RD) : step_op);
+    place_offset   = place_run ? member_offset : prep_offset[place_position];
+    place_op       = op_t'(place_run ? (member_write ? OP_WR : OP_RD) : prep_op);
     place_bank     = place_run ? member_bank : job_bank;
     place_write    = place_run ? member_write : job_write;
     place_index    = place_run ? member_index : job_index;
     place_col      = place_run ? member_col : job_col;
     place_row      = place_run ? member_row : job_row;
-    place_time     = (place_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(place_offset);
+    place_time     = place_run ? (run_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(member_offset)
+                               : prep_time[place_position];
+    place_phase    = prep_phase[place_position];
     place_column   = place && (place_op == OP_RD || place_op == OP_WR);
     place_replay   = place_run || (step == STEP_GROUP_START);
-
   end
 
   // --------------------------------------------------------------------------
@@ -618,6 +716,23 @@ module issue_scheduler
   word_t      window_word [2];
 
   assign commit_advance_now = (slot_n == 2'd2) ? 6'({cfg.tck_per_slot, 1'b0}) : 6'(cfg.tck_per_slot);
+
+  // tCK of this window and the two after it, registered a cycle ahead, so a
+  // placement's time against the timing checker's result window is one
+  // short subtraction
+  logic [7:0] three_windows;
+
+  function automatic logic [7:0] slots_tck(input logic [1:0] slots);
+    return (slots == 2'd2) ? 8'({cfg.tck_per_slot, 1'b0}) : 8'(cfg.tck_per_slot);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      three_windows <= '0;
+    else
+      three_windows <= slots_tck(slot_n_ahead[0]) + slots_tck(slot_n_ahead[1])
+                     + slots_tck(slot_n_ahead[2]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -649,8 +764,9 @@ module issue_scheduler
       commit.offset         <= place_offset;
       commit.time_in_window <= place_time;
       commit.advance        <= commit_advance_now;
+      commit.ahead          <= $signed({2'b00, place_time}) - $signed(three_windows);
       commit.slot           <= slot_base + slot_t'(place_position);
-      commit.phase          <= slot_phase[place_position];
+      commit.phase          <= place_phase;
       commit.with_act       <= job_had_act;
       commit.act_lead       <= lead[8] ? 8'd255 : lead[7:0];
       commit.act_lead_tck   <= lead_tck[12] ? 12'hFFF : lead_tck[11:0];
@@ -688,7 +804,9 @@ module issue_scheduler
 
   assign commit_column = commit_valid && commit.column && !clear;
 
-  assign book       = commit_column;
+  // The calendar drops a booking under clear itself, which keeps the clear
+  // out of its fetch pointer's look-ahead
+  assign book       = commit_valid && commit.column;
   assign book_write = commit.write;
   assign book_slot  = commit.slot;
   assign book_index = commit.index;
@@ -844,7 +962,7 @@ module issue_scheduler
             open_valid[place_bank] <= 1'b1;
             open_row[place_bank]   <= place_row;
             act_offset             <= place_offset;
-            act_phase              <= slot_phase[place_position];
+            act_phase              <= place_phase;
           end
           OP_PRE:   open_valid[place_bank] <= 1'b0;
           OP_PREA:  begin
@@ -957,7 +1075,8 @@ module issue_scheduler
         STEP_GROUP_START:
           if (place) begin
             // The window after a group command never holds the next one
-            group_clock <= SPAN_BITS'(slot_base + slot_t'(slot_n) - group_base[place_position]);
+            group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(place_position)
+                         - (job_act_inside ? SPAN_BITS'(job_act_lead) : '0);
             step        <= step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
           end
 

@@ -25,7 +25,8 @@ module replay_buffer
   input  logic [TAG_INDEX_BITS+2:0] read_address,
   output eword_t                    read_data,
 
-  output logic [INFLIGHT_DEPTH-1:0] data_ready
+  // Bursts complete by the next cycle
+  output logic [INFLIGHT_DEPTH-1:0] data_complete
 );
 
   // --------------------------------------------------------------------------
@@ -47,17 +48,31 @@ module replay_buffer
   // Complete bursts
   // --------------------------------------------------------------------------
   // The check path writes word 4 last, so a burst is complete once word 4
-  // of its index is written (Check Path chapter, section 4).
+  // of its index is written (Check Path chapter, section 4). The word 4
+  // write is passed on in its own cycle, so the calendar can register the
+  // readiness of the burst it fetches next. An allocation is not, because
+  // no reservation holds an index while it is allocated again.
+  logic [INFLIGHT_DEPTH-1:0] data_ready, completing;
+
+  always_comb begin
+    completing = '0;
+    if (wb_valid && wb_word == 3'd4)
+      completing[wb_index] = 1'b1;
+  end
+
+  assign data_complete = data_ready | completing;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_ready <= '0;
     end else if (clear) begin
       data_ready <= '0;
     end else begin
+      logic [INFLIGHT_DEPTH-1:0] ready;
+      ready = data_ready;
       if (allocate)
-        data_ready[allocate_index] <= 1'b0;
-      if (wb_valid && wb_word == 3'd4)
-        data_ready[wb_index] <= 1'b1;
+        ready[allocate_index] = 1'b0;
+      data_ready <= ready | completing;
     end
   end
 

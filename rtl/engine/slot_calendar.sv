@@ -21,7 +21,7 @@ module slot_calendar
   input  logic [7:0]                margin_reads,
   input  logic [7:0]                rx_horizon,
 
-  // Window state for the placement stage
+  // Data slots of this window, fits of the next window
   output logic [1:0]                data_slot,
   output logic [1:0]                write_fits,
   output logic [1:0]                after_data,
@@ -39,7 +39,7 @@ module slot_calendar
   output logic                      underrun,
 
   // Replay buffer read
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready,
+  input  logic [INFLIGHT_DEPTH-1:0] data_complete,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -61,9 +61,8 @@ module slot_calendar
   slot_t                     rx_free;
   logic [7:0]                reads_since_spare;
 
-  logic [POINTER_BITS-1:0] fetch_at, tail_at;
+  logic [POINTER_BITS-1:0] tail_at;
 
-  assign fetch_at   = fetch[POINTER_BITS-1:0];
   assign tail_at    = tail[POINTER_BITS-1:0];
   assign idle       = (head == tail);
   assign data_free  = data_end;
@@ -74,19 +73,22 @@ module slot_calendar
   // Data slots of the next window are found a cycle ahead, from the pointers
   // after this cycle's pop. A booking made now starts at least K_MIN slots
   // ahead, so it never falls in the next window and is left out.
-  slot_t      window_slot [2];
   logic [3:0] head_word   [2];
   logic [1:0] in_head, in_next;
 
+  assign data_slot = in_head | in_next;
+
+  // The write, data and receive compares are made for the next window, in
+  // the cycle before its decision. Bookings from this cycle's commit are in
+  // them, and the floors raised at the end of the cycle change none of them.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_t data_lead;
+      slot_t slot, data_lead;
 
-      window_slot[i] = slot_base + slot_t'(i);
-      data_lead      = window_slot[i] - data_end;
-      data_slot[i]   = in_head[i] || in_next[i];
-      after_data[i]  = !data_lead[SLOT_BITS-1];
-      rx_fits[i]     = $signed(rx_free - window_slot[i]) <= $signed({8'd0, rx_horizon});
+      slot          = slot_base + slot_t'(slot_n) + slot_t'(i);
+      data_lead     = slot - data_end;
+      after_data[i] = !data_lead[SLOT_BITS-1];
+      rx_fits[i]    = $signed(rx_free - slot) <= $signed({8'd0, rx_horizon});
     end
   end
 
@@ -172,9 +174,10 @@ module slot_calendar
     return on_grid || !restart_lead[SLOT_BITS-1];
   endfunction
 
-  // A booking in this cycle is compared against the slot it books, so K
-  // cancels and its compare runs beside the one against the held end. A
-  // cleared or passed end always fits.
+  // The fit is registered two windows ahead, so it is held in the cycle
+  // before its window's decision. A booking in this cycle is compared
+  // against the slot it books, so K cancels and its compare runs beside the
+  // one against the held end. A cleared or passed end always fits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_fits <= '0;
@@ -183,7 +186,7 @@ module slot_calendar
         slot_t ahead;
         logic  booked_fit, held_fit;
 
-        ahead      = slot_base + slot_t'(slot_n) + slot_t'(i);
+        ahead      = slot_base + slot_t'(slot_n) + slot_t'(slot_n_next) + slot_t'(i);
         booked_fit = write_fit(ahead - book_slot - slot_t'(DATA_SLOTS),
                                ahead + slot_t'(WRITE_PERIOD - DATA_SLOTS) - slot_t'(write_offset) - book_slot);
         held_fit   = write_fit(ahead + slot_t'(write_offset) - data_end,
@@ -255,12 +258,52 @@ module slot_calendar
   logic [LEVEL_BITS-1:0] taken;
   logic [WORD_BITS-1:0]  put;
 
-  assign room     = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
-                  - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
-  assign fetch_go = (fetch != tail) && data_ready[start_index[fetch_at]] && (room >= 2) && !clear;
+  // The tag index at the fetch pointer and whether its burst is complete
+  // are registered for the pointer of the next cycle, so neither the
+  // reservation read nor the 64-way readiness select lies in front of the
+  // fetch. A reservation booked in this cycle at the next pointer is taken
+  // from the booking itself.
+  logic [TAG_INDEX_BITS-1:0] fetch_index, index_after, index_next;
+  logic                      fetch_ready, ready_next;
+  logic [POINTER_BITS:0]     fetch_after, fetch_next;
+  logic                      advance, booked_next;
+
+  assign room       = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
+                    - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
+  assign fetch_go    = (fetch != tail) && fetch_ready && (room >= 2) && !clear;
+  assign advance     = fetch_go && (fetch_word == 3'd4);
+  assign fetch_after = fetch + 1'b1;
+  assign fetch_next  = advance ? fetch_after : fetch;
+  assign index_after = start_index[fetch_after[POINTER_BITS-1:0]];
+
+  // The readiness of each candidate is selected from registers before the
+  // fetch decides which one follows
+  always_comb begin
+    booked_next = book_valid && book_write && (advance ? (fetch_after == tail) : (fetch == tail));
+    if (booked_next) begin
+      index_next = book_index;
+      ready_next = data_complete[book_index];
+    end else if (advance) begin
+      index_next = index_after;
+      ready_next = data_complete[index_after];
+    end else begin
+      index_next = fetch_index;
+      ready_next = data_complete[fetch_index];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= '0;
+      fetch_ready <= 1'b0;
+    end else begin
+      fetch_index <= index_next;
+      fetch_ready <= ready_next;
+    end
+  end
 
   assign buffer_read    = fetch_go;
-  assign buffer_address = {start_index[fetch_at], fetch_word};
+  assign buffer_address = {fetch_index, fetch_word};
 
   assign data_word[0] = ring[first];
   assign data_word[1] = data_slot[0] ? ring[first + 1'b1] : ring[first];
@@ -296,7 +339,7 @@ module slot_calendar
       if (fetch_go) begin
         if (fetch_word == 3'd4) begin
           fetch_word <= '0;
-          fetch      <= fetch + 1'b1;
+          fetch      <= fetch_next;
         end else begin
           fetch_word <= fetch_word + 3'd1;
         end

@@ -13,12 +13,19 @@ module timing_checker
   input  logic [4:0] tck_per_slot,
   input  logic       refresh_enable,
   input  logic [1:0] slot_n,
+  input  logic [1:0] slot_n_ahead [4],
   input  logic       clear,
+
+  // The command that may be placed in this cycle, committed in the next
+  input  op_t        next_op,
+  input  logic [3:0] next_bank,
 
   input  logic       place_valid,
   input  op_t        place_op,
   input  logic [3:0] place_bank,
   input  logic signed [6:0] place_time,
+  // The same time against the start of the window two after this one
+  input  logic signed [7:0] place_ahead,
   // PREA holds every bank for tRP, so the open-bank mask is not needed
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] open_banks,
@@ -27,7 +34,6 @@ module timing_checker
   input  logic [3:0] watch_bank     [2],
 
   output logic [3:0] earliest_bank  [2],
-  output logic       earliest_fresh,
   output remain_t    earliest_act   [2],
   output remain_t    earliest_rd    [2],
   output remain_t    earliest_wr    [2],
@@ -61,21 +67,56 @@ module timing_checker
   } reading_t;
 
   logic [5:0] advance;
-  time_t      now, now_next, origin, at, at_reading;
+  time_t      now, now_next, origin, at;
   logic       epoch_turn;
 
-  assign advance    = (slot_n == 2'd2) ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot};
+  function automatic logic [5:0] window_tck(input logic [1:0] slots);
+    return (slots == 2'd2) ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot};
+  endfunction
+
+  assign advance    = window_tck(slot_n);
   assign now_next   = now + time_t'(advance);
-  assign origin     = now_next - AHEAD;
   assign at         = now + time_t'(place_time);
-  assign at_reading = AHEAD + time_t'(place_time) - time_t'(advance);
   assign epoch_turn = now_next[EPOCH_BIT] != now[EPOCH_BIT];
 
+  // tCK from the start of the next window to the start of the two and the
+  // four windows after it
+  logic [6:0] ahead_two;
+  logic [7:0] ahead_four;
+
+  assign ahead_two  = 7'(window_tck(slot_n_ahead[0])) + 7'(window_tck(slot_n_ahead[1]));
+  assign ahead_four = 8'(ahead_two) + 8'(window_tck(slot_n_ahead[2])) + 8'(window_tck(slot_n_ahead[3]));
+
+  // The origin of the next window serves the placement. The read pipeline
+  // takes its entries against the origin four windows on, where its results
+  // are used, and the tCK counter is never in front of a reading.
+  time_t      read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
+  logic [7:0] four_windows;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      now <= '0;
-    else
-      now <= now_next;
+    if (!rst_n) begin
+      now          <= '0;
+      origin       <= '0;
+      read_origin  <= '0;
+      origin_rd    <= '0;
+      origin_wr    <= '0;
+      origin_rrd_l <= '0;
+      origin_ccd_l <= '0;
+      origin_faw   <= '0;
+      four_windows <= '0;
+    end else begin
+      time_t far;
+      far = now_next + time_t'(ahead_four) - AHEAD;
+      now          <= now_next;
+      origin       <= now_next + time_t'(window_tck(slot_n_ahead[0])) - AHEAD;
+      read_origin  <= far;
+      origin_rd    <= far - time_t'(timing.trcd_rd);
+      origin_wr    <= far - time_t'(timing.trcd_wr);
+      origin_rrd_l <= far - time_t'(timing.trrd_l);
+      origin_ccd_l <= far - time_t'(timing.tccd_l);
+      origin_faw   <= far - time_t'(timing.tfaw);
+      four_windows <= ahead_four;
+    end
   end
 
   function automatic reading_t reading(input time_t value, input time_t base, input logic live);
@@ -83,14 +124,6 @@ module timing_checker
     r.value = value - base;
     r.dead  = !live || r.value[TIME_BITS-1];
     return r;
-  endfunction
-
-  function automatic reading_t later(input reading_t a, input reading_t b);
-    if (a.dead)
-      return b;
-    if (b.dead)
-      return a;
-    return (a.value[TIME_BITS-2:0] > b.value[TIME_BITS-2:0]) ? a : b;
   endfunction
 
   function automatic remain_t remaining(input reading_t r);
@@ -104,16 +137,47 @@ module timing_checker
   // --------------------------------------------------------------------------
   // A PRE is held until tRC - tRP after its bank's ACT as well as tRAS, so
   // that the tRP that follows always covers tRC.
-  param_t trc_less_trp, pre_hold, rtw;
-  time_t  write_end, write_recovery, wtr_l, wtr_s;
+  // Derived spans are registered. The timing registers are written only
+  // while the channel is idle, so they are a cycle late at most once.
+  param_t pre_hold, rtw;
+  time_t  write_recovery, wtr_l, wtr_s;
+  time_t  act_same_bank, act_same_group, rd_after_rd, rd_after_wr, wr_after_rd, wr_after_wr;
 
-  assign trc_less_trp   = (timing.trc > timing.trp) ? timing.trc - timing.trp : '0;
-  assign pre_hold       = (timing.tras > trc_less_trp) ? timing.tras : trc_less_trp;
-  assign rtw            = (timing.trtw > timing.tccd_s) ? timing.trtw : timing.tccd_s;
-  assign write_end      = time_t'(timing.write_latency) + time_t'(BURST_TCK);
-  assign write_recovery = write_end + time_t'(timing.twr);
-  assign wtr_l          = write_end + time_t'(timing.twtr_l);
-  assign wtr_s          = write_end + time_t'(timing.twtr_s);
+  function automatic time_t larger(input time_t a, input time_t b);
+    return (a > b) ? a : b;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_hold       <= '0;
+      rtw            <= '0;
+      write_recovery <= '0;
+      wtr_l          <= '0;
+      wtr_s          <= '0;
+      act_same_bank  <= '0;
+      act_same_group <= '0;
+      rd_after_rd    <= '0;
+      rd_after_wr    <= '0;
+      wr_after_rd    <= '0;
+      wr_after_wr    <= '0;
+    end else begin
+      param_t trc_less_trp;
+      time_t  write_end;
+      trc_less_trp   = (timing.trc > timing.trp) ? timing.trc - timing.trp : '0;
+      write_end      = time_t'(timing.write_latency) + time_t'(BURST_TCK);
+      pre_hold       <= (timing.tras > trc_less_trp) ? timing.tras : trc_less_trp;
+      rtw            <= (timing.trtw > timing.tccd_s) ? timing.trtw : timing.tccd_s;
+      write_recovery <= write_end + time_t'(timing.twr);
+      wtr_l          <= write_end + time_t'(timing.twtr_l);
+      wtr_s          <= write_end + time_t'(timing.twtr_s);
+      act_same_group <= larger(time_t'(timing.trrd_l), time_t'(timing.trrd_s));
+      act_same_bank  <= larger(time_t'(timing.trc), larger(time_t'(timing.trrd_l), time_t'(timing.trrd_s)));
+      rd_after_rd    <= larger(time_t'(timing.tccd_l), time_t'(timing.tccd_s));
+      rd_after_wr    <= larger(wtr_l, wtr_s);
+      wr_after_rd    <= larger(time_t'(timing.tccd_l), time_t'(rtw));
+      wr_after_wr    <= larger(time_t'(timing.tccd_l), time_t'(timing.tccd_s));
+    end
+  end
 
   logic is_act, is_rd, is_wr, is_pre, is_prea, is_refab, is_refpb, is_mrs;
   logic is_column, is_banked, placing;
@@ -138,13 +202,15 @@ module timing_checker
   //   write  WR limit                        read to write, tCCD_S, tMRD
   time_t span_bank, span_close, span_short, span_read, span_write;
 
+  // The spans are taken for the offered command, and its ends and readings
+  // are formed up to the placement time in the cycle before its commit
   always_comb begin
     span_bank  = '0;
     span_close = '0;
     span_short = '0;
     span_read  = '0;
     span_write = '0;
-    case (place_op)
+    case (next_op)
       OP_ACT: begin
         span_bank  = time_t'(timing.trc);
         span_close = time_t'(pre_hold);
@@ -187,15 +253,42 @@ module timing_checker
 
   time_t end_bank, end_close, end_short;
   time_t reading_bank, reading_close, reading_short, reading_read, reading_write;
+  time_t end_base_bank, end_base_close, end_base_short;
+  time_t reading_base_bank, reading_base_close, reading_base_short, reading_base_read, reading_base_write;
 
-  assign end_bank      = at + span_bank;
-  assign end_close     = at + span_close;
-  assign end_short     = at + span_short;
-  assign reading_bank  = at_reading + span_bank;
-  assign reading_close = at_reading + span_close;
-  assign reading_short = at_reading + span_short;
-  assign reading_read  = at_reading + span_read;
-  assign reading_write = at_reading + span_write;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_base_bank      <= '0;
+      end_base_close     <= '0;
+      end_base_short     <= '0;
+      reading_base_bank  <= '0;
+      reading_base_close <= '0;
+      reading_base_short <= '0;
+      reading_base_read  <= '0;
+      reading_base_write <= '0;
+    end else begin
+      time_t next_reading;
+      // The commit cycle's time and window
+      next_reading = AHEAD - time_t'(window_tck(slot_n_ahead[0]));
+      end_base_bank      <= now_next + span_bank;
+      end_base_close     <= now_next + span_close;
+      end_base_short     <= now_next + span_short;
+      reading_base_bank  <= next_reading + span_bank;
+      reading_base_close <= next_reading + span_close;
+      reading_base_short <= next_reading + span_short;
+      reading_base_read  <= next_reading + span_read;
+      reading_base_write <= next_reading + span_write;
+    end
+  end
+
+  assign end_bank      = end_base_bank + time_t'(place_time);
+  assign end_close     = end_base_close + time_t'(place_time);
+  assign end_short     = end_base_short + time_t'(place_time);
+  assign reading_bank  = reading_base_bank + time_t'(place_time);
+  assign reading_close = reading_base_close + time_t'(place_time);
+  assign reading_short = reading_base_short + time_t'(place_time);
+  assign reading_read  = reading_base_read + time_t'(place_time);
+  assign reading_write = reading_base_write + time_t'(place_time);
 
   // --------------------------------------------------------------------------
   // Per-bank limits
@@ -406,73 +499,342 @@ module timing_checker
   end
 
   // --------------------------------------------------------------------------
-  // Watched banks
+  // Watched banks, first stage
   // --------------------------------------------------------------------------
-  // The watched banks are registered and read a cycle later, when a placement
-  // in the cycle they were given has been written. Every limit is read against
-  // the window after that, so the results leave straight from flops.
-  logic [3:0] watch_bank_q [2];
+  // The watched banks come from scheduler flops and are read in the cycle
+  // they are given, against the window four on, which is where the results
+  // are used. Each entry leaves as its remaining tCK, so the later stages
+  // compare 11-bit values only.
+  typedef enum logic [2:0] {
+    ENTRY_ACT_END,
+    ENTRY_PRE_END,
+    ENTRY_RCD_RD,
+    ENTRY_RCD_WR,
+    ENTRY_ACT_GROUP,
+    ENTRY_COL_GROUP,
+    ENTRY_RD_GROUP
+  } entry_t;
+
+  localparam int NUM_ENTRIES = 7;
+
+  remain_t    entry_q   [2][NUM_ENTRIES];
+  remain_t    channel_q [NUM_LIMITS];
+  remain_t    four_act_q, four_act_next_q;
+  logic [3:0] bank_q    [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      watch_bank_q[0] <= '0;
-      watch_bank_q[1] <= '0;
+      for (int w = 0; w < 2; w++) begin
+        bank_q[w] <= '0;
+        for (int e = 0; e < NUM_ENTRIES; e++)
+          entry_q[w][e] <= '0;
+      end
+      for (int i = 0; i < NUM_LIMITS; i++)
+        channel_q[i] <= '0;
+      four_act_q      <= '0;
+      four_act_next_q <= '0;
     end else begin
-      watch_bank_q[0] <= watch_bank[0];
-      watch_bank_q[1] <= watch_bank[1];
+      for (int w = 0; w < 2; w++) begin
+        logic [3:0] bank;
+        logic [1:0] group;
+        logic       live, act_live, col_live;
+
+        bank     = watch_bank[w];
+        group    = bank[3:2];
+        live     = bank_live[bank] && !clear;
+        act_live = (act_group_this[group] || act_group_last[group]) && !clear;
+        col_live = (col_group_this[group] || col_group_last[group]) && !clear;
+
+        bank_q[w] <= bank;
+        entry_q[w][ENTRY_ACT_END]   <= remaining(reading(act_end_ram[bank], read_origin, live));
+        entry_q[w][ENTRY_PRE_END]   <= remaining(reading(pre_end_ram[bank], read_origin, live));
+        entry_q[w][ENTRY_RCD_RD]    <= remaining(reading(act_time_ram[bank], origin_rd, live));
+        entry_q[w][ENTRY_RCD_WR]    <= remaining(reading(act_time_ram[bank], origin_wr, live));
+        entry_q[w][ENTRY_ACT_GROUP] <= remaining(reading(act_group_ram[group], origin_rrd_l, act_live));
+        entry_q[w][ENTRY_COL_GROUP] <= remaining(reading(col_group_ram[group], origin_ccd_l, col_live));
+        entry_q[w][ENTRY_RD_GROUP]  <= remaining(reading(rd_group_ram[group], read_origin, col_live));
+      end
+      for (int i = 0; i < NUM_LIMITS; i++)
+        channel_q[i] <= remaining(reading(limit[i], time_t'(four_windows), limit_live[i] && !clear));
+      // A placed ACT moves the four-ACT window on by one, so both are kept
+      four_act_q      <= remaining(reading(act_history[3], origin_faw,
+                                           (act_history_this[3] || act_history_last[3]) && !clear));
+      four_act_next_q <= remaining(reading(act_history[2], origin_faw,
+                                           (act_history_this[2] || act_history_last[2]) && !clear));
     end
   end
 
-  // Read-side origins carry the span of raw times and the tRCD difference
-  time_t origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
+  // --------------------------------------------------------------------------
+  // Watched banks, second stage
+  // --------------------------------------------------------------------------
+  function automatic remain_t most(input remain_t a, input remain_t b);
+    return (a > b) ? a : b;
+  endfunction
 
-  assign origin_rd    = origin - time_t'(timing.trcd_rd);
-  assign origin_wr    = origin - time_t'(timing.trcd_wr);
-  assign origin_rrd_l = origin - time_t'(timing.trrd_l);
-  assign origin_ccd_l = origin - time_t'(timing.tccd_l);
-  assign origin_faw   = origin - time_t'(timing.tfaw);
+  remain_t    stored_act [2], stored_act_moved [2], stored_rd [2], stored_wr [2];
+  remain_t    stored_pre [2], stored_refpb [2], stored_prea, stored_refab;
+  logic [3:0] bank_qq [2];
 
-  reading_t four_act, act_limit;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int w = 0; w < 2; w++) begin
+        bank_qq[w]          <= '0;
+        stored_act[w]       <= '0;
+        stored_act_moved[w] <= '0;
+        stored_rd[w]        <= '0;
+        stored_wr[w]        <= '0;
+        stored_pre[w]       <= '0;
+        stored_refpb[w]     <= '0;
+      end
+      stored_prea  <= '0;
+      stored_refab <= '0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        remain_t act_bank, act_limit, act_limit_moved;
+        act_bank        = most(entry_q[w][ENTRY_ACT_END], entry_q[w][ENTRY_ACT_GROUP]);
+        act_limit       = most(channel_q[LIMIT_ACT], four_act_q);
+        act_limit_moved = most(channel_q[LIMIT_ACT], four_act_next_q);
 
-  assign four_act = reading(act_history[3], origin_faw, act_history_this[3] || act_history_last[3]);
-  assign act_limit      = later(limit_now[LIMIT_ACT], four_act);
+        bank_qq[w]          <= bank_q[w];
+        stored_act[w]       <= clear ? '0 : most(act_bank, act_limit);
+        stored_act_moved[w] <= clear ? '0 : most(act_bank, act_limit_moved);
+        stored_rd[w]        <= clear ? '0 : most(most(entry_q[w][ENTRY_RCD_RD], entry_q[w][ENTRY_RD_GROUP]),
+                                                 channel_q[LIMIT_RD]);
+        stored_wr[w]        <= clear ? '0 : most(most(entry_q[w][ENTRY_RCD_WR], entry_q[w][ENTRY_COL_GROUP]),
+                                                 channel_q[LIMIT_WR]);
+        stored_pre[w]       <= clear ? '0 : most(entry_q[w][ENTRY_PRE_END], channel_q[LIMIT_PRE]);
+        stored_refpb[w]     <= clear ? '0 : most(entry_q[w][ENTRY_ACT_END], channel_q[LIMIT_REF]);
+      end
+      stored_prea  <= clear ? '0 : channel_q[LIMIT_PREA];
+      stored_refab <= clear ? '0 : channel_q[LIMIT_REF];
+    end
+  end
 
-  reading_t most_act [2], most_rd [2], most_wr [2], most_pre [2], most_refpb [2];
+  // --------------------------------------------------------------------------
+  // Placements not yet in the stored results
+  // --------------------------------------------------------------------------
+  // A placement is written in its commit cycle and first read by the first
+  // stage one cycle later, so the stored results miss it for three cycles.
+  // In those cycles it is applied from its spans. Its spans are chosen in
+  // the cycle before its commit, from the command the scheduler offers and
+  // the relation of its bank to each bank in the second stage. Placements
+  // are at least three cycles apart, so one is pending at a time.
+  typedef struct packed {
+    time_t same_bank;
+    time_t same_group;
+    time_t other;
+  } spans_t;
+
+  typedef struct packed {
+    spans_t act;
+    spans_t rd;
+    spans_t wr;
+    spans_t pre;
+    time_t  refresh;
+    time_t  prea;
+  } op_spans_t;
+
+  // Concatenations rather than assignment patterns, which Icarus rejects
+  function automatic spans_t by_relation(input time_t bank, input time_t group, input time_t other);
+    return {bank, group, other};
+  endfunction
+
+  function automatic spans_t all_banks(input time_t span);
+    return {span, span, span};
+  endfunction
+
+  function automatic spans_t own_bank(input time_t span);
+    return {span, time_t'(0), time_t'(0)};
+  endfunction
+
+  op_spans_t offered;
 
   always_comb begin
+    offered = '0;
+    case (next_op)
+      OP_ACT: begin
+        offered.act     = by_relation(act_same_bank, act_same_group, time_t'(timing.trrd_s));
+        offered.rd      = own_bank(time_t'(timing.trcd_rd));
+        offered.wr      = own_bank(time_t'(timing.trcd_wr));
+        offered.pre     = own_bank(time_t'(pre_hold));
+        offered.refresh = time_t'(timing.trc);
+        offered.prea    = time_t'(pre_hold);
+      end
+      OP_RD: begin
+        offered.rd      = by_relation(rd_after_rd, rd_after_rd, time_t'(timing.tccd_s));
+        offered.wr      = by_relation(wr_after_rd, wr_after_rd, time_t'(rtw));
+        offered.pre     = own_bank(time_t'(timing.trtp));
+        offered.prea    = time_t'(timing.trtp);
+      end
+      OP_WR: begin
+        offered.rd      = by_relation(rd_after_wr, rd_after_wr, wtr_s);
+        offered.wr      = by_relation(wr_after_wr, wr_after_wr, time_t'(timing.tccd_s));
+        offered.pre     = own_bank(write_recovery);
+        offered.prea    = write_recovery;
+      end
+      OP_PRE: begin
+        offered.act     = own_bank(time_t'(timing.trp));
+        offered.refresh = time_t'(timing.trp);
+      end
+      OP_PREA: begin
+        offered.act     = all_banks(time_t'(timing.trp));
+        offered.refresh = time_t'(timing.trp);
+      end
+      OP_REFAB: begin
+        offered.act     = all_banks(time_t'(timing.trfc_ab));
+        offered.refresh = time_t'(timing.trfc_ab);
+      end
+      OP_REFPB: begin
+        offered.act     = own_bank(time_t'(timing.trfc_pb));
+        offered.refresh = time_t'(timing.trfc_pb);
+      end
+      OP_MRS: begin
+        offered.act     = all_banks(time_t'(timing.tmrd));
+        offered.rd      = all_banks(time_t'(timing.tmrd));
+        offered.wr      = all_banks(time_t'(timing.tmrd));
+        offered.pre     = all_banks(time_t'(timing.tmrd));
+        offered.refresh = time_t'(timing.tmrd);
+        offered.prea    = time_t'(timing.tmrd);
+      end
+      default: ;
+    endcase
+  end
+
+  // The span that a placement on one bank sets for a watched bank
+  function automatic time_t span_for(input spans_t spans, input logic [3:0] target,
+                                     input logic [3:0] bank);
+    if (target == bank)
+      return spans.same_bank;
+    if (target[3:2] == bank[3:2])
+      return spans.same_group;
+    return spans.other;
+  endfunction
+
+  // Spans of the offered command against the banks in the second stage,
+  // which are the result's banks in the commit cycle
+  time_t      offered_act_span [2], offered_rd_span [2], offered_wr_span [2], offered_pre_span [2];
+  time_t      offered_refresh, offered_prea;
+  logic       offered_act;
+  op_spans_t  offered_spans_q, held_spans;
+  logic [3:0] held_bank;
+  logic       held_act;
+  logic [1:0] held_age;
+  time_t      held_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int w = 0; w < 2; w++) begin
+        offered_act_span[w] <= '0;
+        offered_rd_span[w]  <= '0;
+        offered_wr_span[w]  <= '0;
+        offered_pre_span[w] <= '0;
+      end
+      offered_refresh <= '0;
+      offered_prea    <= '0;
+      offered_act     <= 1'b0;
+      offered_spans_q <= '0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        offered_act_span[w] <= span_for(offered.act, next_bank, bank_q[w]);
+        offered_rd_span[w]  <= span_for(offered.rd, next_bank, bank_q[w]);
+        offered_wr_span[w]  <= span_for(offered.wr, next_bank, bank_q[w]);
+        offered_pre_span[w] <= span_for(offered.pre, next_bank, bank_q[w]);
+      end
+      offered_refresh <= offered.refresh;
+      offered_prea    <= offered.prea;
+      offered_act     <= (next_op == OP_ACT);
+      offered_spans_q <= offered;
+    end
+  end
+
+  // A span is clamped to what the results can show
+  function automatic remain_t clamp(input time_t value);
+    if (value[TIME_BITS-1])
+      return '0;
+    return (value >= time_t'(2048)) ? '1 : value[10:0];
+  endfunction
+
+  remain_t fresh_act [2], fresh_rd [2], fresh_wr [2], fresh_pre [2], fresh_refpb [2];
+  remain_t fresh_prea, fresh_refab;
+
+  always_comb begin
+    time_t placed_at;
+    placed_at = time_t'(place_ahead);
     for (int w = 0; w < 2; w++) begin
+      fresh_act[w]   = clamp(placed_at + offered_act_span[w]);
+      fresh_rd[w]    = clamp(placed_at + offered_rd_span[w]);
+      fresh_wr[w]    = clamp(placed_at + offered_wr_span[w]);
+      fresh_pre[w]   = clamp(placed_at + offered_pre_span[w]);
+      fresh_refpb[w] = clamp(placed_at + offered_refresh);
+    end
+    fresh_prea  = clamp(placed_at + offered_prea);
+    fresh_refab = clamp(placed_at + offered_refresh);
+  end
+
+  // A placement after its commit cycle, against the window of the next
+  // cycle's results and the banks then in the second stage. The clear is
+  // kept out of the selects, because it drops every held placement anyway
+  // and its fan-out is large.
+  remain_t held_act_q [2], held_rd_q [2], held_wr_q [2], held_pre_q [2], held_refpb_q [2];
+  remain_t held_prea_q, held_refab_q;
+  logic    held_valid, held_moved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_spans <= '0;
+      held_bank  <= '0;
+      held_act   <= 1'b0;
+      held_age   <= '0;
+      held_time  <= '0;
+      held_valid <= 1'b0;
+      held_moved <= 1'b0;
+      for (int w = 0; w < 2; w++) begin
+        held_act_q[w]   <= '0;
+        held_rd_q[w]    <= '0;
+        held_wr_q[w]    <= '0;
+        held_pre_q[w]   <= '0;
+        held_refpb_q[w] <= '0;
+      end
+      held_prea_q  <= '0;
+      held_refab_q <= '0;
+    end else begin
+      op_spans_t  spans;
       logic [3:0] bank;
-      logic [1:0] group;
-      logic       live, act_live, col_live;
-      reading_t   act_end, rcd_rd, rcd_wr, pre_end, act_group, col_group, rd_group;
+      time_t      moment;
 
-      bank     = watch_bank_q[w];
-      group    = bank[3:2];
-      live     = bank_live[bank];
-      act_live = act_group_this[group] || act_group_last[group];
-      col_live = col_group_this[group] || col_group_last[group];
+      if (place_valid) begin
+        spans  = offered_spans_q;
+        bank   = place_bank;
+        moment = time_t'(place_ahead);
+      end else begin
+        spans  = held_spans;
+        bank   = held_bank;
+        moment = held_time;
+      end
+      moment = moment - time_t'(window_tck(slot_n_ahead[1]));
 
-      act_end   = reading(act_end_ram[bank], origin, live);
-      pre_end   = reading(pre_end_ram[bank], origin, live);
-      rcd_rd    = reading(act_time_ram[bank], origin_rd, live);
-      rcd_wr    = reading(act_time_ram[bank], origin_wr, live);
-      act_group = reading(act_group_ram[group], origin_rrd_l, act_live);
-      col_group = reading(col_group_ram[group], origin_ccd_l, col_live);
-      rd_group  = reading(rd_group_ram[group], origin, col_live);
-
-      most_act[w]   = later(later(act_end, act_group), act_limit);
-      most_rd[w]    = later(later(rcd_rd, rd_group), limit_now[LIMIT_RD]);
-      most_wr[w]    = later(later(rcd_wr, col_group), limit_now[LIMIT_WR]);
-      most_pre[w]   = later(pre_end, limit_now[LIMIT_PRE]);
-      most_refpb[w] = later(act_end, limit_now[LIMIT_REF]);
+      held_spans <= spans;
+      held_bank  <= bank;
+      held_time  <= moment;
+      held_act   <= place_valid ? (place_op == OP_ACT) : held_act;
+      held_age   <= clear ? 2'd0 : (placing ? 2'd2 : ((held_age != 2'd0) ? held_age - 2'd1 : 2'd0));
+      held_valid <= !clear && (placing || held_age > 2'd1);
+      held_moved <= place_valid ? (place_op == OP_ACT) : held_act;
+      for (int w = 0; w < 2; w++) begin
+        held_act_q[w]   <= clamp(moment + span_for(spans.act, bank, bank_q[w]));
+        held_rd_q[w]    <= clamp(moment + span_for(spans.rd, bank, bank_q[w]));
+        held_wr_q[w]    <= clamp(moment + span_for(spans.wr, bank, bank_q[w]));
+        held_pre_q[w]   <= clamp(moment + span_for(spans.pre, bank, bank_q[w]));
+        held_refpb_q[w] <= clamp(moment + spans.refresh);
+      end
+      held_prea_q  <= clamp(moment + spans.prea);
+      held_refab_q <= clamp(moment + spans.refresh);
     end
   end
 
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
-  logic placed_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int w = 0; w < 2; w++) begin
@@ -485,24 +847,67 @@ module timing_checker
       end
       earliest_prea  <= '0;
       earliest_refab <= '0;
-      placed_q       <= 1'b0;
     end else begin
       for (int w = 0; w < 2; w++) begin
-        earliest_bank[w]  <= watch_bank_q[w];
-        earliest_act[w]   <= remaining(most_act[w]);
-        earliest_rd[w]    <= remaining(most_rd[w]);
-        earliest_wr[w]    <= remaining(most_wr[w]);
-        earliest_pre[w]   <= remaining(most_pre[w]);
-        earliest_refpb[w] <= remaining(most_refpb[w]);
+        remain_t act;
+        act = (place_valid ? offered_act : (held_valid && held_moved)) ? stored_act_moved[w] : stored_act[w];
+        earliest_bank[w] <= bank_qq[w];
+        if (place_valid) begin
+          earliest_act[w]   <= most(act, fresh_act[w]);
+          earliest_rd[w]    <= most(stored_rd[w], fresh_rd[w]);
+          earliest_wr[w]    <= most(stored_wr[w], fresh_wr[w]);
+          earliest_pre[w]   <= most(stored_pre[w], fresh_pre[w]);
+          earliest_refpb[w] <= most(stored_refpb[w], fresh_refpb[w]);
+        end else if (held_valid) begin
+          earliest_act[w]   <= most(act, held_act_q[w]);
+          earliest_rd[w]    <= most(stored_rd[w], held_rd_q[w]);
+          earliest_wr[w]    <= most(stored_wr[w], held_wr_q[w]);
+          earliest_pre[w]   <= most(stored_pre[w], held_pre_q[w]);
+          earliest_refpb[w] <= most(stored_refpb[w], held_refpb_q[w]);
+        end else begin
+          earliest_act[w]   <= act;
+          earliest_rd[w]    <= stored_rd[w];
+          earliest_wr[w]    <= stored_wr[w];
+          earliest_pre[w]   <= stored_pre[w];
+          earliest_refpb[w] <= stored_refpb[w];
+        end
       end
-      earliest_prea  <= remaining(limit_now[LIMIT_PREA]);
-      earliest_refab <= remaining(limit_now[LIMIT_REF]);
-      placed_q       <= place_valid || clear;
+      if (place_valid) begin
+        earliest_prea  <= most(stored_prea, fresh_prea);
+        earliest_refab <= most(stored_refab, fresh_refab);
+      end else if (held_valid) begin
+        earliest_prea  <= most(stored_prea, held_prea_q);
+        earliest_refab <= most(stored_refab, held_refab_q);
+      end else begin
+        earliest_prea  <= stored_prea;
+        earliest_refab <= stored_refab;
+      end
     end
   end
 
-  assign earliest_fresh = !placed_q;
-  assign earliest_mrs   = earliest_refab;
+  assign earliest_mrs = earliest_refab;
+
+  // synthesis translate_off
+  logic [1:0] placed_recently;
+  op_t        offered_op;
+  logic [3:0] offered_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      placed_recently <= '0;
+      offered_op      <= OP_NOP;
+      offered_bank    <= '0;
+    end else begin
+      offered_op      <= next_op;
+      offered_bank    <= next_bank;
+      placed_recently <= {placed_recently[0], placing};
+      if (placing && placed_recently != 2'b00)
+        $error("timing_checker: placements less than three cycles apart");
+      if (placing && (place_op != offered_op || place_bank != offered_bank))
+        $error("timing_checker: placed command was not offered in the cycle before");
+    end
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Refresh interval

@@ -31,7 +31,7 @@ module tb_issue_calendar;
   logic [TAG_INDEX_BITS-1:0] book_index;
   word_t                     data_word [2];
   logic                      underrun;
-  logic [INFLIGHT_DEPTH-1:0] data_ready;
+  logic [INFLIGHT_DEPTH-1:0] data_complete;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -122,16 +122,17 @@ module tb_issue_calendar;
     end
   endtask
 
+  // Fits are reported for the window of the next cycle
   function automatic logic fits_at(input slot_t at);
     for (int i = 0; i < 2; i++)
-      if (slot_base + slot_t'(i) == at)
+      if (slot_base + slot_t'(slot_n) + slot_t'(i) == at)
         return write_fits[i];
     return 1'bx;
   endfunction
 
   task automatic expect_fit(input slot_t probe, input logic fits, input string what);
     @(negedge clk);
-    while (slot_base != probe && slot_base + 16'd1 != probe)
+    while (slot_base + slot_t'(slot_n) != probe && slot_base + slot_t'(slot_n) + 16'd1 != probe)
       @(negedge clk);
     if (fits_at(probe) !== fits) begin
       string seen_as;
@@ -158,7 +159,7 @@ module tb_issue_calendar;
     book_write   = 1'b0;
     book_slot    = '0;
     book_index   = '0;
-    data_ready   = '1;
+    data_complete   = '1;
     errors       = 0;
     underruns    = 0;
 
@@ -237,8 +238,8 @@ module tb_issue_calendar;
     repeat (200) @(posedge clk);
 
     // Data not yet written reaches its slot late
-    data_ready     = '1;
-    data_ready[33] = 1'b0;
+    data_complete     = '1;
+    data_complete[33] = 1'b0;
     underruns      = 0;
     book(1'b1, 33, slot_base + 16'd1, s0);
     repeat (30) @(posedge clk);
@@ -249,7 +250,7 @@ module tb_issue_calendar;
     clear = 1'b1;
     @(negedge clk);
     clear = 1'b0;
-    data_ready = '1;
+    data_complete = '1;
     @(negedge clk);
     if (!idle) begin
       $display("TEST FAILED: clear left reservations");

@@ -20,15 +20,18 @@ module tb_issue_timing;
   logic [4:0] tck_per_slot;
   logic       refresh_enable;
   logic [1:0] slot_n;
+  logic [1:0] slot_n_ahead [4];
   logic       clear;
+  op_t        next_op;
+  logic [3:0] next_bank;
   logic       place_valid;
   op_t        place_op;
   logic [3:0] place_bank;
   logic [5:0] place_time;
+  logic signed [7:0] place_ahead;
   logic [15:0] open_banks;
   logic [3:0] watch_bank [2];
   logic [3:0] earliest_bank [2];
-  logic       earliest_fresh;
   remain_t    earliest_act [2];
   remain_t    earliest_rd [2];
   remain_t    earliest_wr [2];
@@ -54,32 +57,60 @@ module tb_issue_timing;
 
   assign slot_n = slots_in(cycle_index);
 
+  for (genvar k = 0; k < 4; k++) begin : ahead
+    assign slot_n_ahead[k] = slots_in((cycle_index + k + 1) % 18);
+  end
+
+  // A placement's time against the start of the window two after its own
+  assign place_ahead = 8'(int'(place_time) - (int'(slot_n) + int'(slot_n_ahead[0])) * int'(tck_per_slot));
+
+  // Results are read against the start of the window of the next cycle
+  function automatic longint result_base();
+    return now + longint'(slot_n) * longint'(tck_per_slot);
+  endfunction
+
+  longint cycle;
+  longint last_placed;
+
   always @(posedge clk) begin
     now         <= now + longint'(slot_n) * longint'(tck_per_slot);
     cycle_index <= (cycle_index == 17) ? 0 : cycle_index + 1;
+    cycle       <= cycle + 1;
   end
 
   // --------------------------------------------------------------------------
   // Steps
   // --------------------------------------------------------------------------
+  // The command is offered a cycle before it is placed, and placements are
+  // at least three cycles apart, as the scheduler makes them.
+  task automatic offer(input op_t op, input int bank);
+    next_op   = op;
+    next_bank = 4'(bank);
+    @(negedge clk);
+    while (cycle < last_placed + 3)
+      @(negedge clk);
+  endtask
+
   // Places one command at a tCK offset inside the current window and returns
   // its absolute time.
   task automatic place(input op_t op, input int bank, input int offset, output longint at);
-    @(negedge clk);
+    offer(op, bank);
     place_valid = 1'b1;
     place_op    = op;
     place_bank  = 4'(bank);
     place_time  = 6'(offset);
     at = now + longint'(offset);
+    last_placed = cycle;
     @(negedge clk);
     place_valid = 1'b0;
   endtask
 
   // Places a command at an absolute tCK time
   task automatic place_at(input op_t op, input int bank, input longint due, output longint at);
-    @(negedge clk);
+    offer(op, bank);
     while (due - now >= longint'(slot_n) * longint'(tck_per_slot))
       @(negedge clk);
+    last_placed = cycle;
     place_valid = 1'b1;
     place_op    = op;
     place_bank  = 4'(bank);
@@ -106,18 +137,23 @@ module tb_issue_timing;
     endcase
   endfunction
 
-  // The command is illegal one tCK before the rule's time and legal at it
+  // Results follow a watched bank three cycles after it is given
+  task automatic watch(input int bank);
+    watch_bank[0] = 4'(bank);
+    watch_bank[1] = 4'(bank);
+    idle(3);
+  endtask
+
+  // The command is illegal one tCK before the rule's time and legal at it.
+  // The bank is already watched, and the results are those of the cycle of
+  // the last placement.
   task automatic expect_at(input string rule, input op_t op, input int bank, input longint due);
     longint relative;
     remain_t got;
-    watch_bank[0] = 4'(bank);
-    watch_bank[1] = 4'(bank);
-    idle(2);
-    @(negedge clk);
-    relative = (due > now) ? due - now : 0;
+    relative = (due > result_base()) ? due - result_base() : 0;
     got = earliest_of(op, 0);
     checks++;
-    if (!earliest_fresh || earliest_bank[0] != 4'(bank)) begin
+    if (earliest_bank[0] != 4'(bank)) begin
       $display("TEST FAILED: %s: result not fresh for bank %0d", rule, bank);
       errors++;
     end else if (relative == 0 || longint'(got) != relative) begin
@@ -131,6 +167,7 @@ module tb_issue_timing;
                       input op_t second, input int second_bank, input int span);
     longint at;
     fresh_start();
+    watch(second_bank);
     place(first, first_bank, offset, at);
     expect_at(rule, second, second_bank, at + longint'(span));
   endtask
@@ -267,7 +304,7 @@ module tb_issue_timing;
 
   function automatic remain_t model_remaining(input op_t op, input int bank);
     longint due;
-    due = model_earliest(op, bank) - now;
+    due = model_earliest(op, bank) - result_base();
     if (due < 0)
       return '0;
     if (due > 2047)
@@ -275,17 +312,21 @@ module tb_issue_timing;
     return remain_t'(due);
   endfunction
 
-  // Both watched banks and the channel-wide results against the model
-  task automatic compare_model(input string name, input int bank0, input int bank1);
+  // Both watched banks and the channel-wide results against the model. With
+  // settle clear the banks are already watched and the results of the cycle
+  // just ended are checked, so a placement in that cycle must be in them.
+  task automatic compare_model(input string name, input int bank0, input int bank1, input bit settle);
     op_t banked [5];
     banked = '{OP_ACT, OP_RD, OP_WR, OP_PRE, OP_REFPB};
-    @(negedge clk);
-    watch_bank[0] = 4'(bank0);
-    watch_bank[1] = 4'(bank1);
-    idle(2);
-    @(negedge clk);
+    if (settle) begin
+      @(negedge clk);
+      watch_bank[0] = 4'(bank0);
+      watch_bank[1] = 4'(bank1);
+      idle(3);
+      @(negedge clk);
+    end
     checks++;
-    if (!earliest_fresh || earliest_bank[0] != 4'(bank0) || earliest_bank[1] != 4'(bank1)) begin
+    if (earliest_bank[0] != 4'(bank0) || earliest_bank[1] != 4'(bank1)) begin
       $display("TEST FAILED: %s: result not fresh for banks %0d, %0d", name, bank0, bank1);
       errors++;
       return;
@@ -346,14 +387,29 @@ module tb_issue_timing;
 
     for (int i = 0; i < commands; i++) begin
       op_t    op;
-      int     bank;
+      int     bank, first, second;
       longint due, at;
+      logic   follow;
       op   = ($urandom_range(40) == 0) ? OP_MRS : kinds[$urandom_range(9)];
       if (run % 4 == 3 && $urandom_range(7) != 0)
         op = OP_ACT;
       bank = $urandom_range(15);
       if ($urandom_range(3) == 0 && placed.size() > 0)
         bank = placed[placed.size() - 1].bank ^ $urandom_range(3);
+
+      // Some placements are followed from their own cycle on, with the banks
+      // watched beforehand
+      follow = ($urandom_range(2) == 0);
+      first  = $urandom_range(1) ? bank : $urandom_range(15);
+      second = $urandom_range(1) ? bank : (bank ^ 4);
+      if (follow) begin
+        watch_bank[0] = 4'(first);
+        watch_bank[1] = 4'(second);
+        idle(3);
+      end
+      while (cycle < last_placed + 2)
+        @(negedge clk);
+
       due = model_earliest(op, bank);
       if (placed.size() > 0 && due <= placed[placed.size() - 1].at)
         due = placed[placed.size() - 1].at + 1;
@@ -367,10 +423,16 @@ module tb_issue_timing;
         due += $urandom_range(40000);
       place_at(op, bank, due, at);
       model_place(op, bank, at);
+      if (follow)
+        for (int k = 0; k < 4; k++) begin
+          if (k != 0)
+            @(negedge clk);
+          compare_model($sformatf("run %0d command %0d, cycle %0d", run, i, k), first, second, 1'b0);
+        end
       if ($urandom_range(2) == 0) begin
         int other;
         other = $urandom_range(1) ? $urandom_range(15) : bank;
-        compare_model($sformatf("run %0d command %0d", run, i), $urandom_range(1) ? bank : other, other);
+        compare_model($sformatf("run %0d command %0d", run, i), $urandom_range(1) ? bank : other, other, 1'b1);
       end
     end
   endtask
@@ -396,6 +458,10 @@ module tb_issue_timing;
     open_banks     = 16'hFFFF;
     watch_bank[0]  = '0;
     watch_bank[1]  = '0;
+    next_op        = OP_NOP;
+    next_bank      = '0;
+    cycle          = 0;
+    last_placed    = -3;
     cycle_index    = 0;
     now            = 0;
     errors         = 0;
@@ -414,6 +480,7 @@ module tb_issue_timing;
     fresh_start();
     place(OP_ACT, 6, 0, t0);
     idle(30);
+    watch(6);
     place(OP_PRE, 6, 1, t1);
     expect_at("tRP", OP_ACT, 6, t1 + 23);
 
@@ -428,6 +495,7 @@ module tb_issue_timing;
     idle(6);
     place(OP_ACT, 8, 0, t2);
     idle(6);
+    watch(13);
     place(OP_ACT, 12, 0, t3);
     expect_at("tFAW", OP_ACT, 13, t0 + 90);
 
@@ -443,18 +511,21 @@ module tb_issue_timing;
     fresh_start();
     place(OP_ACT, 7, 0, t0);
     idle(40);
+    watch(7);
     place(OP_RD, 7, 0, t1);
     expect_at("tRTP", OP_PRE, 7, t1 + 16);
 
     fresh_start();
     place(OP_ACT, 7, 0, t0);
     idle(40);
+    watch(7);
     place(OP_WR, 7, 0, t1);
     expect_at("tWR", OP_PRE, 7, t1 + 13 + 4 + 25);
 
     fresh_start();
     place(OP_ACT, 7, 0, t0);
     idle(40);
+    watch(0);
     place(OP_WR, 7, 0, t1);
     expect_at("PREA after a write", OP_PREA, 0, t1 + 13 + 4 + 25);
 
@@ -468,6 +539,7 @@ module tb_issue_timing;
     // tRC is longer than tRAS plus tRP here, so the PRE is held for tRC - tRP
     // and the ACT after it still keeps tRC.
     fresh_start();
+    watch(4);
     place(OP_ACT, 4, 0, t0);
     place_at(OP_PRE, 4, t0 + 48, t1);
     expect_at("tRC after the earliest PRE", OP_ACT, 4, t0 + 71);
