@@ -307,8 +307,28 @@ module inflight_table
       lookup_row  = candidate.row;
       lookup_col  = candidate.col;
     end
-    for (int i = 0; i < N; i++)
-      lookup_match[i] = valid[i] && bank[i] == lookup_bank && row[i] == lookup_row && col[i] == lookup_col;
+  end
+
+  // Each entry compares its address two bits at a time into kept nets, one
+  // LUT4 a pair, and ANDs the pairs. Mapped freely, ABC spent over 30 LUT4
+  // on each entry's compare instead of 18.
+  localparam int ADDRESS_BITS = BANK_BITS + ROW_BITS + COL_BITS;
+  localparam int PAIRS        = (ADDRESS_BITS + 1) / 2;
+
+  (* keep *) logic [PAIRS-1:0] pair_equal [N];
+
+  always_comb begin
+    logic [2*PAIRS-1:0] key;
+
+    key = (2*PAIRS)'({lookup_bank, lookup_row, lookup_col});
+    for (int i = 0; i < N; i++) begin
+      logic [2*PAIRS-1:0] stored;
+
+      stored = (2*PAIRS)'({bank[i], row[i], col[i]});
+      for (int k = 0; k < PAIRS; k++)
+        pair_equal[i][k] = (stored[2*k +: 2] == key[2*k +: 2]);
+      lookup_match[i] = valid[i] && (&pair_equal[i]);
+    end
   end
 
   // Held by a replay group in preparation, or a write behind a live read.
