@@ -93,12 +93,21 @@ module inflight_table
   localparam int ORDER_BITS = TAG_INDEX_BITS + 1;
 
   typedef struct packed {
-    logic                 write;
     logic [2:0]           thread;
     logic [BANK_BITS-1:0] bank;
     logic [ROW_BITS-1:0]  row;
     logic [COL_BITS-1:0]  col;
+  } place_t;
+
+  typedef struct packed {
+    logic                 write;
+    place_t               place;
   } burst_t;
+
+  typedef struct packed {
+    logic [3:0]           offset;
+    logic [SPAN_BITS-1:0] slot;
+  } scan_try_t;
 
   typedef struct packed {
     logic [3:0]            offset;
@@ -144,21 +153,28 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Burst fields, written once per allocation or attempt
   // --------------------------------------------------------------------------
-  // Copies are kept per reader so that each view is one distributed RAM read.
-  // The group's views are registered reads that would otherwise go to block
-  // RAM, whose slow output would lead the address match.
+  // Copies are kept per reader so that each view is one RAM read. The
+  // group's views are registered reads that would otherwise go to block RAM,
+  // whose slow output would lead the address match. The head's address and
+  // the scanned member's fields only reach registers, so they are kept in
+  // block RAM and read at the index being loaded.
   (* ram_style = "distributed" *)
   burst_t   burst_for_group  [N];
+  (* ram_style = "block" *)
   burst_t   burst_for_member [N];
-  burst_t   burst_for_head   [N];
+  (* ram_style = "block" *)
+  place_t   place_for_head   [N];
+  (* ram_style = "block" *)
+  place_t   place_for_next   [N];
+  logic     write_for_head   [N];
   attempt_t try_for_group    [N];
-  logic [3:0] offset_for_member [N];
+  (* ram_style = "block" *)
+  scan_try_t try_for_member  [N];
   (* ram_style = "distributed" *)
   act_t     act_for_group    [N];
   logic [3:0] attempts_for_place [N];
   logic [3:0] attempts_for_head  [N];
   logic       parity_for_scan    [N];
-  logic [SPAN_BITS-1:0] slot_for_scan [N];
 
   burst_t burst_new;
 
@@ -168,7 +184,9 @@ module inflight_table
     if (allocate) begin
       burst_for_group[free_index]  <= burst_new;
       burst_for_member[free_index] <= burst_new;
-      burst_for_head[free_index]   <= burst_new;
+      place_for_head[free_index]   <= burst_new.place;
+      place_for_next[free_index]   <= burst_new.place;
+      write_for_head[free_index]   <= burst_new.write;
     end
   end
 
@@ -184,11 +202,10 @@ module inflight_table
   always_ff @(posedge clk) begin
     if (placed_valid) begin
       try_for_group[placed.index]      <= try_new;
-      offset_for_member[placed.index]  <= placed.offset;
+      try_for_member[placed.index]     <= {placed.offset, placed.slot[SPAN_BITS-1:0]};
       attempts_for_place[placed.index] <= attempts_new;
       attempts_for_head[placed.index]  <= attempts_new;
       parity_for_scan[placed.index]    <= attempts_new[0];
-      slot_for_scan[placed.index]      <= placed.slot[SPAN_BITS-1:0];
       if (!placed.replay)
         act_for_group[placed.index] <= act_new;
     end
@@ -227,19 +244,24 @@ module inflight_table
   // without a distributed RAM read in front of the match.
   logic [TAG_INDEX_BITS-1:0] head_index_at  [2];
   logic                      head_parity_at [2];
-  burst_t                    head_burst_at  [2];
+  logic                      head_write_at  [2];
+  place_t                    head_place_first, head_place_second;
+  order_t                    head_entry     [2];
   logic                      popped_last;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++)
+      head_entry[k] = order[order_head[ORDER_BITS-1:0] + ORDER_BITS'(k)];
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      logic [ORDER_BITS-1:0] at;
-      order_t                entry;
-      at    = order_head[ORDER_BITS-1:0] + ORDER_BITS'(k);
-      entry = order[at];
-      head_index_at[k]  <= entry.index;
-      head_parity_at[k] <= entry.parity;
-      head_burst_at[k]  <= burst_for_head[entry.index];
+      head_index_at[k]  <= head_entry[k].index;
+      head_parity_at[k] <= head_entry[k].parity;
+      head_write_at[k]  <= write_for_head[head_entry[k].index];
     end
+    head_place_first  <= place_for_head[head_entry[0].index];
+    head_place_second <= place_for_next[head_entry[1].index];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,19 +271,19 @@ module inflight_table
       popped_last <= head_pop && head_valid && !clear;
   end
 
-  burst_t head_burst;
+  place_t head_place;
 
   logic head_parity;
 
   assign head_valid  = (order_head != order_tail);
   assign head_index  = popped_last ? head_index_at[1]  : head_index_at[0];
   assign head_parity = popped_last ? head_parity_at[1] : head_parity_at[0];
-  assign head_burst  = popped_last ? head_burst_at[1]  : head_burst_at[0];
-  assign head_write  = head_burst.write;
-  assign head_thread = head_burst.thread;
-  assign head_bank   = head_burst.bank;
-  assign head_row    = head_burst.row;
-  assign head_col    = head_burst.col;
+  assign head_write  = popped_last ? head_write_at[1]  : head_write_at[0];
+  assign head_place  = popped_last ? head_place_second : head_place_first;
+  assign head_thread = head_place.thread;
+  assign head_bank   = head_place.bank;
+  assign head_row    = head_place.row;
+  assign head_col    = head_place.col;
 
   // --------------------------------------------------------------------------
   // Address match
@@ -299,9 +321,9 @@ module inflight_table
       lookup_row  = decided_row;
       lookup_col  = decided_col;
     end else if (group_lookup) begin
-      lookup_bank = group_burst.bank;
-      lookup_row  = group_burst.row;
-      lookup_col  = group_burst.col;
+      lookup_bank = group_burst.place.bank;
+      lookup_row  = group_burst.place.row;
+      lookup_col  = group_burst.place.col;
     end else begin
       lookup_bank = candidate.bank;
       lookup_row  = candidate.row;
@@ -503,8 +525,8 @@ module inflight_table
   // synthesis translate_on
 
   assign group_write        = group_burst.write;
-  assign group_bank         = group_burst.bank;
-  assign group_row          = group_burst.row;
+  assign group_bank         = group_burst.place.bank;
+  assign group_row          = group_burst.place.row;
   assign group_offset       = group_try.offset;
   assign group_phase        = group_try.phase;
   assign group_slot         = group_try.slot;
@@ -548,8 +570,25 @@ module inflight_table
   assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
                  && (scan_parity == parity_for_scan[scan_index]);
 
-  assign scan_member   = {scan_index, burst_for_member[scan_index], offset_for_member[scan_index],
-                          slot_for_scan[scan_index]};
+  // The scanned entry's fields are read at the index being loaded. A
+  // placement in that cycle is not in the block RAM's output yet, so its
+  // fields are taken from the placement.
+  logic [TAG_INDEX_BITS-1:0] scan_next;
+  burst_t                    scan_burst;
+  scan_try_t                 scan_try_read, scan_try_placed, scan_try;
+  logic                      scan_try_bypass;
+
+  assign scan_next = order[scan_at[ORDER_BITS-1:0]].index;
+
+  always_ff @(posedge clk) begin
+    scan_burst      <= burst_for_member[scan_next];
+    scan_try_read   <= try_for_member[scan_next];
+    scan_try_placed <= {placed.offset, placed.slot[SPAN_BITS-1:0]};
+    scan_try_bypass <= placed_valid && (placed.index == scan_next);
+  end
+
+  assign scan_try    = scan_try_bypass ? scan_try_placed : scan_try_read;
+  assign scan_member = {scan_index, scan_burst, scan_try.offset, scan_try.slot};
   assign leader_member = {group_index, group_burst, group_try.offset, group_try.slot};
 
   // A group that places its own ACT first lists its leader's column command
@@ -619,10 +658,10 @@ module inflight_table
   assign member_more   = (list_read != list_write);
   assign member_index  = member.index;
   assign member_write  = member.burst.write;
-  assign member_thread = member.burst.thread;
-  assign member_bank   = member.burst.bank;
-  assign member_row    = member.burst.row;
-  assign member_col    = member.burst.col;
+  assign member_thread = member.burst.place.thread;
+  assign member_bank   = member.burst.place.bank;
+  assign member_row    = member.burst.place.row;
+  assign member_col    = member.burst.place.col;
   assign member_offset = member.offset;
   assign member_slot   = member.slot;
 
@@ -632,6 +671,8 @@ module inflight_table
       $error("inflight_table: acceptance in the cycle of a requeue");
     if (allocate && valid[free_index])
       $error("inflight_table: allocation of a live entry");
+    if (allocate && (scan_active || scan_loaded))
+      $error("inflight_table: acceptance during a replay group scan");
     if (group_scan && group_write)
       assert ((ORDER_BITS+1)'(order_tail - scan_from[group_index]) <= (ORDER_BITS+1)'(2 * N))
         else $error("inflight_table: issue-order queue overwrote part of a group's scan");
