@@ -555,7 +555,7 @@ module inflight_table
   logic                      scan_parity;
   logic [N-1:0]              scan_mask;
   logic [TAG_INDEX_BITS-1:0] scan_leader;
-  (* ram_style = "distributed" *)
+  (* ram_style = "block" *)
   member_t                   members [N];
   logic [TAG_INDEX_BITS:0]   list_write, list_read;
   member_t                   member;
@@ -570,35 +570,68 @@ module inflight_table
   assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
                  && (scan_parity == parity_for_scan[scan_index]);
 
-  // The scanned entry's fields are read at the index being loaded. A
-  // placement in that cycle is not in the block RAM's output yet, so its
-  // fields are taken from the placement.
+  // The scanned entry's fields are read from block RAM at the index being
+  // loaded. Neither acceptances nor placements are made during a scan, so
+  // the read never meets a write to its entry.
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
-  scan_try_t                 scan_try_read, scan_try_placed, scan_try;
-  logic                      scan_try_bypass;
+  scan_try_t                 scan_try;
 
   assign scan_next = order[scan_at[ORDER_BITS-1:0]].index;
 
   always_ff @(posedge clk) begin
-    scan_burst      <= burst_for_member[scan_next];
-    scan_try_read   <= try_for_member[scan_next];
-    scan_try_placed <= {placed.offset, placed.slot[SPAN_BITS-1:0]};
-    scan_try_bypass <= placed_valid && (placed.index == scan_next);
+    scan_burst <= burst_for_member[scan_next];
+    scan_try   <= try_for_member[scan_next];
   end
 
-  assign scan_try    = scan_try_bypass ? scan_try_placed : scan_try_read;
   assign scan_member = {scan_index, scan_burst, scan_try.offset, scan_try.slot};
   assign leader_member = {group_index, group_burst, group_try.offset, group_try.slot};
 
   // A group that places its own ACT first lists its leader's column command
   // as the first member.
-  always_ff @(posedge clk) begin
-    if (group_scan && group_act.with_act)
-      members[0] <= leader_member;
-    else if (scan_hit)
-      members[list_write[TAG_INDEX_BITS-1:0]] <= scan_member;
+  logic                      list_put;
+  logic [TAG_INDEX_BITS-1:0] list_at;
+  member_t                   list_entry;
+
+  always_comb begin
+    list_put   = 1'b1;
+    list_at    = '0;
+    list_entry = leader_member;
+    if (!(group_scan && group_act.with_act)) begin
+      list_put   = scan_hit;
+      list_at    = list_write[TAG_INDEX_BITS-1:0];
+      list_entry = scan_member;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (list_put)
+      members[list_at] <= list_entry;
+  end
+
+  // The list is read from block RAM at list_read in every cycle, and a
+  // member is taken from that read in the cycle after. A member written in
+  // the cycle before it is taken is not in the read yet, so it is taken
+  // from a copy of the write.
+  member_t                   list_read_word, list_put_word, list_next;
+  logic [TAG_INDEX_BITS-1:0] list_put_at;
+  logic                      list_put_last;
+
+  always_ff @(posedge clk) begin
+    list_read_word <= members[list_read[TAG_INDEX_BITS-1:0]];
+    list_put_word  <= list_entry;
+    list_put_at    <= list_at;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      list_put_last <= 1'b0;
+    else
+      list_put_last <= list_put;
+  end
+
+  assign list_next = (list_put_last && list_put_at == list_read[TAG_INDEX_BITS-1:0])
+                   ? list_put_word : list_read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -646,7 +679,7 @@ module inflight_table
         if (member_take)
           member_valid <= 1'b0;
         else if (!member_valid && list_read != list_write && !scan_active && !scan_loaded) begin
-          member       <= members[list_read[TAG_INDEX_BITS-1:0]];
+          member       <= list_next;
           member_valid <= 1'b1;
           list_read    <= list_read + 1'b1;
         end
@@ -671,8 +704,8 @@ module inflight_table
       $error("inflight_table: acceptance in the cycle of a requeue");
     if (allocate && valid[free_index])
       $error("inflight_table: allocation of a live entry");
-    if (allocate && (scan_active || scan_loaded))
-      $error("inflight_table: acceptance during a replay group scan");
+    if ((allocate || placed_valid) && scan_active)
+      $error("inflight_table: acceptance or placement during a replay group scan");
     if (group_scan && group_write)
       assert ((ORDER_BITS+1)'(order_tail - scan_from[group_index]) <= (ORDER_BITS+1)'(2 * N))
         else $error("inflight_table: issue-order queue overwrote part of a group's scan");
