@@ -67,6 +67,8 @@ the four cycles after a write, because the check path takes five cycles to write
 into the replay buffer through its one port (Check Path chapter, section 4).
 
 The in-flight table has one address comparator for each entry, shared by three lookups.
+Each comparator checks two address bits in one LUT4 and ANDs the 13 results with the
+entry's valid flag.
 A kept failure of a write uses it in the cycle of its decision to find the write's
 replay group, a replay group being prepared uses it while its request is pending, and
 the candidate uses it otherwise. No burst is accepted in the cycle in which a kept
@@ -432,8 +434,9 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
        member against 512
    * - Group member list
      - 64 members
-     - one entry per tag index, 64 x 49 bits of distributed RAM, so that the member
-       fields leave from flops
+     - one entry per tag index, 64 x 49 bits in 2 EBRs. The list is read at its read
+       pointer in every cycle and the member register is loaded from that read, or from
+       a copy of the last write when the member was written in the cycle before
    * - Return timeout
      - 360 cycles
      - 4 us, about twice the issue-to-result time
@@ -635,10 +638,12 @@ The replay window (REG_OFS_REPLAY) holds the registers in the following table.
 Retry control matches a result to the oldest attempt in the cycle after it arrives and
 decides it in the next, and the scheduler acts on the decision one cycle later. With the
 check path's four cycles that is 7 of the D_EDC bound of 8 cycles. Retry counts, attempt
-counts and the replay request queue are held in distributed RAM, so nothing waits for a
-block RAM read. Whether a result belongs to the latest attempt of its burst is decided
-from bit 0 of the attempt count, which the issue-order queue keeps with every attempt.
-The listing of a replay group's members runs after the decision and outside the loop. channel_engine checks the bound on every frame with a
+counts and the replay request queue are held in distributed RAM. The thread and address
+of the oldest attempt come from block RAM and go only into retry control's verdict
+register, so nothing in the loop waits for a block RAM read. Whether a result belongs to
+the latest attempt of its burst is decided from bit 0 of the attempt count, which the
+issue-order queue keeps with every attempt. The listing of a replay group's members runs
+after the decision and outside the loop. channel_engine checks the bound on every frame with a
 simulation assertion.
 
 9. Verification
