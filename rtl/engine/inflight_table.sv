@@ -216,26 +216,40 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Every index is on the link twice at most, a superseded attempt and its
   // replay, so twice the table depth never fills.
-  order_t              order [2 * N];
-  logic [ORDER_BITS:0] order_head, order_tail;
+  // One block RAM copy for each reader. Each is read at the pointer of the
+  // next cycle, and a write to the same entry in the cycle of the read is
+  // taken from a copy of the written entry.
+  (* ram_style = "block" *)
+  order_t              order_for_head [2 * N];
+  (* ram_style = "block" *)
+  order_t              order_for_next [2 * N];
+  (* ram_style = "block" *)
+  order_t              order_for_scan [2 * N];
+  order_t              order_new, order_written;
+  logic [ORDER_BITS:0] order_head, order_tail, head_next;
+
+  assign order_new = {placed.index, attempts_new[0]};
+  assign head_next = clear ? '0 : order_head + (ORDER_BITS+1)'(head_pop && head_valid);
 
   always_ff @(posedge clk) begin
-    if (placed_valid)
-      order[order_tail[ORDER_BITS-1:0]] <= {placed.index, attempts_new[0]};
+    if (placed_valid) begin
+      order_for_head[order_tail[ORDER_BITS-1:0]] <= order_new;
+      order_for_next[order_tail[ORDER_BITS-1:0]] <= order_new;
+      order_for_scan[order_tail[ORDER_BITS-1:0]] <= order_new;
+    end
+    order_written <= order_new;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       order_head <= '0;
       order_tail <= '0;
-    end else if (clear) begin
-      order_head <= '0;
-      order_tail <= '0;
     end else begin
-      if (placed_valid)
+      order_head <= head_next;
+      if (clear)
+        order_tail <= '0;
+      else if (placed_valid)
         order_tail <= order_tail + 1'b1;
-      if (head_pop && head_valid)
-        order_head <= order_head + 1'b1;
     end
   end
 
@@ -246,13 +260,24 @@ module inflight_table
   logic                      head_parity_at [2];
   logic                      head_write_at  [2];
   place_t                    head_place_first, head_place_second;
+  order_t                    head_read_first, head_read_second;
+  logic                      head_written_first, head_written_second;
   order_t                    head_entry     [2];
   logic                      popped_last;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++)
-      head_entry[k] = order[order_head[ORDER_BITS-1:0] + ORDER_BITS'(k)];
+  always_ff @(posedge clk) begin
+    logic [ORDER_BITS-1:0] first, second;
+
+    first               = head_next[ORDER_BITS-1:0];
+    second              = first + 1'b1;
+    head_read_first     <= order_for_head[first];
+    head_read_second    <= order_for_next[second];
+    head_written_first  <= placed_valid && (order_tail[ORDER_BITS-1:0] == first);
+    head_written_second <= placed_valid && (order_tail[ORDER_BITS-1:0] == second);
   end
+
+  assign head_entry[0] = head_written_first  ? order_written : head_read_first;
+  assign head_entry[1] = head_written_second ? order_written : head_read_second;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
@@ -570,14 +595,36 @@ module inflight_table
   assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
                  && (scan_parity == parity_for_scan[scan_index]);
 
-  // The scanned entry's fields are read from block RAM at the index being
-  // loaded. Neither acceptances nor placements are made during a scan, so
-  // the read never meets a write to its entry.
+  // The scan reads the issue order and then the scanned entry's fields from
+  // block RAM, each at the pointer or index of the next cycle. An entry
+  // placed in the cycle that starts the scan is taken from a copy of the
+  // write. Neither acceptances nor placements are made while the scan runs,
+  // so the fields' read never meets a write to its entry.
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
   scan_try_t                 scan_try;
 
-  assign scan_next = order[scan_at[ORDER_BITS-1:0]].index;
+  logic [ORDER_BITS:0] scan_at_next;
+  order_t              scan_read, scan_entry;
+  logic                scan_written;
+
+  always_comb begin
+    scan_at_next = scan_at;
+    if (!clear) begin
+      if (group_scan)
+        scan_at_next = scan_from[group_index];
+      else if (scan_active && scan_at != order_tail)
+        scan_at_next = scan_at + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_read    <= order_for_scan[scan_at_next[ORDER_BITS-1:0]];
+    scan_written <= placed_valid && (order_tail[ORDER_BITS-1:0] == scan_at_next[ORDER_BITS-1:0]);
+  end
+
+  assign scan_entry = scan_written ? order_written : scan_read;
+  assign scan_next  = scan_entry.index;
 
   always_ff @(posedge clk) begin
     scan_burst <= burst_for_member[scan_next];
@@ -653,8 +700,8 @@ module inflight_table
       list_read    <= '0;
       member_valid <= 1'b0;
     end else begin
+      scan_at <= scan_at_next;
       if (group_scan) begin
-        scan_at      <= scan_from[group_index];
         scan_active  <= group_write;
         scan_loaded  <= 1'b0;
         scan_mask    <= group_mask;
@@ -668,9 +715,8 @@ module inflight_table
           if (scan_at == order_tail) begin
             scan_active <= 1'b0;
           end else begin
-            {scan_index, scan_parity} <= order[scan_at[ORDER_BITS-1:0]];
+            {scan_index, scan_parity} <= scan_entry;
             scan_loaded <= 1'b1;
-            scan_at     <= scan_at + 1'b1;
           end
         end
         if (scan_hit)
