@@ -413,7 +413,8 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
    * - Issue-order queue
      - 128 attempts
      - an index is on the link at most twice, a superseded attempt and its replay. Each
-       entry holds the tag index and bit 0 of the attempt count
+       entry holds the tag index and bit 0 of the attempt count, in three EBRs, one for
+       each of the head, the entry after it and the group scan
    * - Replay buffer
      - 64 x 5 words of 64 bits
      - one record per tag index (4 data pairs, DBI and expected EDC), 2 EBRs

@@ -107,6 +107,7 @@ module inflight_table
   typedef struct packed {
     logic [3:0]           offset;
     logic [SPAN_BITS-1:0] slot;
+    logic                 parity;    // attempt count bit 0
   } scan_try_t;
 
   typedef struct packed {
@@ -174,7 +175,6 @@ module inflight_table
   act_t     act_for_group    [N];
   logic [3:0] attempts_for_place [N];
   logic [3:0] attempts_for_head  [N];
-  logic       parity_for_scan    [N];
 
   burst_t burst_new;
 
@@ -202,10 +202,9 @@ module inflight_table
   always_ff @(posedge clk) begin
     if (placed_valid) begin
       try_for_group[placed.index]      <= try_new;
-      try_for_member[placed.index]     <= {placed.offset, placed.slot[SPAN_BITS-1:0]};
+      try_for_member[placed.index]     <= {placed.offset, placed.slot[SPAN_BITS-1:0], attempts_new[0]};
       attempts_for_place[placed.index] <= attempts_new;
       attempts_for_head[placed.index]  <= attempts_new;
-      parity_for_scan[placed.index]    <= attempts_new[0];
       if (!placed.replay)
         act_for_group[placed.index] <= act_new;
     end
@@ -573,7 +572,10 @@ module inflight_table
   // command queue has drained, so every member has its attempt queued by
   // then. Members whose superseded results have returned are still found,
   // because the scan starts where the failing attempt was popped.
+  (* ram_style = "block" *)
   logic [ORDER_BITS:0]       scan_from [N];
+  logic [ORDER_BITS:0]       scan_start;
+  scan_try_t                 scan_try;
   logic [ORDER_BITS:0]       scan_at;
   logic                      scan_active, scan_loaded;
   logic [TAG_INDEX_BITS-1:0] scan_index;
@@ -587,13 +589,17 @@ module inflight_table
   logic                      scan_hit;
   member_t                   scan_member, leader_member;
 
+  // The start of a scan is read from block RAM in every cycle, so it holds
+  // the group index of the cycle before. The index is steady for a cycle
+  // before a scan starts, because the group's fields are read from it.
   always_ff @(posedge clk) begin
     if (requeue)
       scan_from[decided_index] <= order_head;
+    scan_start <= scan_from[group_index];
   end
 
   assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
-                 && (scan_parity == parity_for_scan[scan_index]);
+                 && (scan_parity == scan_try.parity);
 
   // The scan reads the issue order and then the scanned entry's fields from
   // block RAM, each at the pointer or index of the next cycle. An entry
@@ -602,7 +608,6 @@ module inflight_table
   // so the fields' read never meets a write to its entry.
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
-  scan_try_t                 scan_try;
 
   logic [ORDER_BITS:0] scan_at_next;
   order_t              scan_read, scan_entry;
@@ -612,7 +617,7 @@ module inflight_table
     scan_at_next = scan_at;
     if (!clear) begin
       if (group_scan)
-        scan_at_next = scan_from[group_index];
+        scan_at_next = scan_start;
       else if (scan_active && scan_at != order_tail)
         scan_at_next = scan_at + 1'b1;
     end
@@ -745,6 +750,14 @@ module inflight_table
   assign member_slot   = member.slot;
 
   // synthesis translate_off
+  logic [TAG_INDEX_BITS-1:0] group_index_last;
+  logic                      scan_from_written;
+
+  always_ff @(posedge clk) begin
+    group_index_last  <= group_index;
+    scan_from_written <= requeue && (decided_index == group_index);
+  end
+
   always_ff @(posedge clk) begin
     if (allocate && requeue)
       $error("inflight_table: acceptance in the cycle of a requeue");
@@ -753,8 +766,10 @@ module inflight_table
     if ((allocate || placed_valid) && scan_active)
       $error("inflight_table: acceptance or placement during a replay group scan");
     if (group_scan && group_write)
-      assert ((ORDER_BITS+1)'(order_tail - scan_from[group_index]) <= (ORDER_BITS+1)'(2 * N))
+      assert ((ORDER_BITS+1)'(order_tail - scan_start) <= (ORDER_BITS+1)'(2 * N))
         else $error("inflight_table: issue-order queue overwrote part of a group's scan");
+    if (group_scan && (group_index != group_index_last || scan_from_written))
+      $error("inflight_table: scan start read for another group index");
   end
   // synthesis translate_on
 
