@@ -295,3 +295,104 @@ The main line holds 79,878 TRELLIS_COMB at 3162082, so the fourth attempt adds a
 image, about 5,000 a channel. The two-cycle decision and the three-stage checker were therefore not taken into
 the main line. Its two-step free-index search was taken over alone (e989b86). Closing the issue path needs the
 area of the engine cut first, by more than the split adds.
+
+## Two-Cycle Decision on the Main Line
+
+The RTL and unit testbenches of the two-cycle slot decision (0e71055 to 42f5e9f) were applied to the main line
+as 9036c3e. The main line had since changed the slot calendar (write fit rule, K = 61) and the free-index search.
+Both were kept. The calendar now registers each write fit two windows ahead, so that the first cycle of a
+decision finds the fit of the next window held, and a booking of the registering cycle is still compared
+against its own slot. The planted fault M004 followed the frame-phase register to its rewritten line and is
+still caught by unit/issue_write_group.
+
+The rates of the top-level tests are given in the following table. The 12 unit/issue_* tests pass, and 32 of
+the 33 top-level tests that were run pass. mix_rate fails on rate as it does on the main line, and
+netlist_smoke was not run at this commit.
+
+| Test | Main line (f0894d1) | Two-cycle decision (9036c3e) |
+|---|---|---|
+| write_rate, channels 0 and 1 | 10.73 and 10.62 M bursts/s | 10.73 and 10.62 M bursts/s |
+| read_rate, channels 0 and 1 | 11.20 M bursts/s | 11.20 and 11.19 M bursts/s |
+| write_verify_rate | 11.18 M bursts/s | 11.18 M bursts/s |
+| mix_rate, channels 0 and 1 (fails, listed) | 13.29 M bursts/s | 13.20 and 13.21 M bursts/s |
+
+Out of context, with `SEED=N OUT=build/ooc/NAME flow/ooc.sh issue_path "clk_eng=120" FILES...` on the RTL files
+of tests/unit/issue_order.f, the merged path reaches 80.8 MHz on seed 1 and 77.4 MHz on seed 2, against 83.1 and
+82.9 MHz for the branch alone. The worst path of seed 1 is the first cycle of the decision, from the job
+registers into the prepared fit (12.4 ns, 9.7 ns of routing). Seed 2 fails from the frame phase through the
+group emission into the write data of the member list in distributed RAM (12.9 ns, 10.0 ns of routing).
+
+The whole image was synthesized with `SYNTH_OUT=build/synth bash flow/synth.sh` and packed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/synth/gte_top.json --lpf constraints/gte_top.lpf
+--pack-only`. It needs 90,588 logic cells, 108 % of the device, against 81,503 on the main line:
+
+```
+Info: 	          TRELLIS_FF:   41577/  83640    49%
+Info: 	        TRELLIS_COMB:   90588/  83640   108%
+Info: 	        TRELLIS_RAMW:    1741/  10455    16%
+```
+
+### In-Flight Table Area
+
+The in-flight table was the largest engine block in that image, 5,521 LUT4, 24 CCU2C and 320 DPR16X4 in
+channel 0. It was synthesized alone at each step with `read_slang -I rtl rtl/gte_pkg.sv
+rtl/engine/issue_pkg.sv rtl/engine/inflight_table.sv --top inflight_table; synth_ecp5 -top inflight_table
+-nowidelut; stat`, and sizes are counted in LUT4 equivalents (LUT4 + 2 x CCU2C + 4 x DPR16X4). Variants
+with one part removed located the cost. Removing the address compare saved 3,259 of the 5,727 LUT4. A
+64 x 25-bit compare synthesized alone took 2,143 LUT4, because ABC mapped each entry's compare into over 30
+LUT4 where 18 suffice. The other large part was distributed RAM, one copy of a field for each reader.
+
+The compare is now written as 13 kept two-bit equality nets per entry, one LUT4 each, ANDed with the entry's valid
+flag. The views that only reach registers were moved to block RAM and are read at the index or pointer of the next
+cycle. These are the head's thread and address, the scanned member's fields, the member list, the issue-order
+queue (one copy for each of its three readers) and the scan start. The head's write flag stays in distributed RAM,
+because it leads retry control's match. Where a write can meet such a read in the same cycle, a copy of the
+written entry stands in for the read. Where it cannot, a simulation check says so. The replay group's views stay
+in distributed RAM. Placing them in block RAM as well saved 318 more LUT4 equivalents, but its output then led the
+address match and the issue path fell to 72.6 MHz (seed 1, 13.8 ns from the block RAM output through the compare),
+so it was not kept.
+
+The steps are given in the following table, with the table alone, the issue path out of context and the
+packed whole image. Fmax is in MHz.
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | DP16KD | FF | LUT4 equivalents | Seed 1 | Seed 2 | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|---|---|---|
+| f0894d1 | main line, for reference | 4,613 | 24 | 204 | 4 | 2,239 | 5,477 | 55.0 | 52.7 | 81,503 |
+| 9036c3e | two-cycle decision taken in | 5,727 | 24 | 320 | 0 | 2,277 | 7,055 | 80.8 | 77.4 | 90,588 |
+| a26297a | pairwise compare | 3,639 | 24 | 320 | 0 | 2,277 | 4,967 | not run | not run | not run |
+| 9ca0420 | head and scanned fields in block RAM | 3,518 | 24 | 216 | 4 | 2,326 | 4,430 | 79.2 | 82.8 | 85,456 |
+| 35e7e4d | member list in block RAM | 3,445 | 24 | 164 | 6 | 2,432 | 4,149 | 81.2 | 83.3 | 84,619 |
+| 75e8c8e | issue-order queue in block RAM | 3,337 | 24 | 116 | 9 | 2,453 | 3,849 | 84.8 | 81.3 | 83,796 |
+| c9375a5 | scan start and parity in block RAM | 3,288 | 24 | 104 | 10 | 2,477 | 3,752 | 81.5 | 83.8 | 83,622 |
+
+The main line's Fmax is that of 0e71055 and its cell count that of run 5 in Whole Image, Place and
+Route. The whole image of 82a5b35 was packed for 35e7e4d, whose RTL it carries. The final table is 47 %
+smaller than the one taken in and 31 % smaller than the main line's. The issue path out of context is 11,006
+LUT4, 1,568 CCU2C, 180 DPR16X4 and 12 DP16KD, against 12,044, 1,565, 396 and 2. The whole image now fits, by
+18 logic cells:
+
+```
+Info: 	              DP16KD:      79/    208    37%
+Info: 	          TRELLIS_FF:   41977/  83640    50%
+Info: 	        TRELLIS_COMB:   83622/  83640    99%
+Info: 	        TRELLIS_RAMW:    1309/  10455    12%
+ERROR: Max frequency for clock 'clk_eng': 81.49 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 83.77 MHz (FAIL at 120.00 MHz)
+```
+
+In the packed image a DPR16X4 costs about six logic cells, not four (a fit of TRELLIS_COMB against LUT4, CCU2C and
+DPR16X4 over the five packed images), so moving distributed RAM to block RAM saved more there than the LUT4
+equivalents show. The worst path of c9375a5 on seed 1 is still the first cycle of the decision (12.3 ns, 9.6 ns of
+routing). On seed 2 it runs from the head registers through retry control's pop into the head pointer of the next
+cycle and its compare with the tail (11.9 ns). Forming the pointers in parallel would shorten that path. The five
+variants tried grew the table alone by 18 to 451 LUT4, because ABC mapped the whole module differently, and none
+was placed or kept.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run, nor a26297a out of context or in the whole
+image. The whole image was packed only, not placed and routed, and 18 spare logic cells leave no room to
+place it. The channel engine was not timed as one unit, and the pipeline model was not run again. The
+copies that stand in for a same-cycle write at the head were removed one at a time and no test failed, so no
+test reaches those cases. yosys-abc exited with code 134 once in each out-of-context synthesis of 9ca0420
+and of the rejected group views, and Yosys went on with the mapping it had.
