@@ -261,7 +261,7 @@ module inflight_table
   place_t                    head_place_first, head_place_second;
   order_t                    head_read_first, head_read_second;
   logic                      head_written_first, head_written_second;
-  order_t                    head_entry     [2];
+  order_t                    head_first, head_second;
   logic                      popped_last;
 
   always_ff @(posedge clk) begin
@@ -275,17 +275,18 @@ module inflight_table
     head_written_second <= placed_valid && (order_tail[ORDER_BITS-1:0] == second);
   end
 
-  assign head_entry[0] = head_written_first  ? order_written : head_read_first;
-  assign head_entry[1] = head_written_second ? order_written : head_read_second;
+  assign head_first  = head_written_first  ? order_written : head_read_first;
+  assign head_second = head_written_second ? order_written : head_read_second;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      head_index_at[k]  <= head_entry[k].index;
-      head_parity_at[k] <= head_entry[k].parity;
-      head_write_at[k]  <= write_for_head[head_entry[k].index];
-    end
-    head_place_first  <= place_for_head[head_entry[0].index];
-    head_place_second <= place_for_next[head_entry[1].index];
+    head_index_at[0]  <= head_first.index;
+    head_index_at[1]  <= head_second.index;
+    head_parity_at[0] <= head_first.parity;
+    head_parity_at[1] <= head_second.parity;
+    head_write_at[0]  <= write_for_head[head_first.index];
+    head_write_at[1]  <= write_for_head[head_second.index];
+    head_place_first  <= place_for_head[head_first.index];
+    head_place_second <= place_for_next[head_second.index];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -606,12 +607,11 @@ module inflight_table
   // placed in the cycle that starts the scan is taken from a copy of the
   // write. Neither acceptances nor placements are made while the scan runs,
   // so the fields' read never meets a write to its entry.
+  logic [ORDER_BITS:0]       scan_at_next;
+  order_t                    scan_read, scan_entry;
+  logic                      scan_written;
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
-
-  logic [ORDER_BITS:0] scan_at_next;
-  order_t              scan_read, scan_entry;
-  logic                scan_written;
 
   always_comb begin
     scan_at_next = scan_at;
