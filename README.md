@@ -62,15 +62,15 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | edc_unit 164.9, read_compare 141.9 MHz | runs/ooc/check.md, d80ef99 |
 | Host and SDRAM out of context | a third above each clock | met on seeds 2 and 3, clk_sdr missed on seed 1 | clk_usb 152.9, clk_eng 153.9, clk_sdr 133.00 MHz against 133.01 (seed 1); clk_sdr 134.4 and 134.0 (seeds 2 and 3) | runs/ooc/host.md, 98a9ac8 |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 55.0 MHz (seed 1) on the main line; a two-cycle slot decision reached 83.1 MHz but needs 107 % of the device | runs/ooc/issue.md, 0e71055 and a9e7226 |
-| Timing checker out of context | 120 MHz | not met | 69.7 MHz on the main line; 115.3 and 121.9 MHz in the three-stage version, which does not fit | runs/ooc/issue.md, 107b33b and a9e7226 |
-| Whole image fits the device | within 83,640 logic cells | met, barely | 81,503 TRELLIS_COMB (97.4 %), 38,773 FF, 67 EBR | runs/pnr/whole_image.md, run 5, 9624ed2 |
+| Issue path out of context | 120 MHz | not met | 77.4 MHz (seed 1) and 77.6 MHz (seed 2) with the two-cycle slot decision, 77.4 to 84.8 MHz over the last five netlists | runs/ooc/issue.md, e5bc6ac |
+| Timing checker out of context | 120 MHz | not met | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) in the three-stage version | runs/ooc/issue.md, a9e7226 |
+| Whole image fits the device | within 83,640 logic cells | met, by 1 cell | 83,639 TRELLIS_COMB (100.0 %), 41,977 FF, 79 EBR | runs/ooc/issue.md, e5bc6ac |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.7 MHz (seed 1), 58.7 to 61.1 on 4 seeds; every other clock met on all 4, clk_tx 132.5 to 144.9, clk_sdr 100.2 to 114.2; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 5, 9624ed2 |
-| Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, 9624ed2: 97 passed, 2 failed, both listed |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 9624ed2 |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 9624ed2; runs/signoff/netlist_smoke.md |
+| Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, e5bc6ac: 97 passed, 2 failed, both listed |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, e5bc6ac |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, e5bc6ac; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 96.9 % of 4,134 lines by the top-level tests, 97.5 % with the unit tests | runs/coverage.md, e1d15ee |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 9624ed2 |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, e5bc6ac |
 
 
 ## Known issues
@@ -84,26 +84,26 @@ failing the run.
    (runs/pnr/whole_image.md, run 5, commit 9624ed2). The worst paths run through the timing
    checker's tCK step and column-group compares (every seed of run 4, 17.1 ns with 11.5 ns of
    routing) and the replay group's member search (seed 1 of run 5, 17.0 ns). Out of context
-   the issue path reaches 55.0 MHz against 120 MHz on the main line (commit 0e71055). A fourth attempt
-   split the slot decision over two cycles and read the timing checker in three stages, and
-   reached 83.1 MHz alone (commit a9e7226), but the whole image then needs 89,949 logic
-   cells, 107 % of the device, so it was not taken in (runs/ooc/issue.md). Its worst path is
-   the first cycle of the decision, 12.0 ns with 9.5 ns of routing. The engine's area must
-   be cut before that split can go in.
+   the issue path reached 55.0 MHz against 120 MHz (commit 0e71055). The slot decision now
+   takes two cycles and the timing checker is read in three stages, and the issue path
+   reaches 77.4 and 77.6 MHz alone on seeds 1 and 2 (commit e5bc6ac, runs/ooc/issue.md). Its
+   worst path is the first cycle of the decision, 12.9 ns with 9.9 ns of routing. The whole
+   image with these changes has been packed but not placed and routed.
 2. **Thin clock margins.** clk_tx is met on all four seeds of runs 3 to 5, with 3 % to 27 % to
    spare, after the release compare was moved behind a register. One clk_tx domain still
    serves both sides of the device (second review, decision 5), and nothing holds the slot
    counter and framers next to their banks, so the margin depends on the placement. clk_sdr
    passes on seed 1 of run 5 with 0.2 % to spare (100.2 MHz).
-3. **Timing checker** reaches 69.7 MHz out of context against 120 MHz on the main line
-   (runs/ooc/issue.md, section Timing Checker Area). The three-stage version reaches 115.3
-   and 121.9 MHz (commit a9e7226) at 4,812 LUT4 equivalents against 2,311, and does not fit.
-4. **Device nearly full.** 81,503 of 83,640 logic cells (97.4 %) after packing (run 5). The
-   units exceed the requirements' estimates: a pattern thread 1,654 logic cells against 1,400,
-   the issue path of a channel about 10,500 LUT4 plus its LUT RAM against 6,000, the check
-   path about 5,600 against 4,000, link_rx 1,162 with link_tx 482 and link_ctrl about 525
-   against 1,500. The estimates are not targets; the size is recorded as it is.
-5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M
+3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
+   120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
+   Decision over Two Cycles), at 4,812 LUT4 equivalents against a goal of 1,500.
+4. **Device full.** 83,639 of 83,640 logic cells after packing (commit e5bc6ac), which
+   leaves no room to place the image. The units exceed the requirements' estimates: a
+   pattern thread 1,654 logic cells against 1,400, the issue path of a channel about 11,000
+   LUT4 plus its LUT RAM against 6,000, the check path about 5,600 against 4,000, link_rx
+   1,162 with link_tx 482 and link_ctrl about 525 against 1,500. The estimates are not
+   targets; the size is recorded as it is.
+5. **Mixed link rate.** top/mix_rate reaches 13.2 M bursts/s against 90 % of the 19.2 M
    derived in the specification (runs/link_rate.md). Bursts are placed in acceptance order, so
    the first read after a group of writes waits for their data and the first write after a
    group of reads waits for the receive horizon. Writes alone reach 10.7 M (write_rate passes,

@@ -364,35 +364,52 @@ packed whole image. Fmax is in MHz.
 | 35e7e4d | member list in block RAM | 3,445 | 24 | 164 | 6 | 2,432 | 4,149 | 81.2 | 83.3 | 84,619 |
 | 75e8c8e | issue-order queue in block RAM | 3,337 | 24 | 116 | 9 | 2,453 | 3,849 | 84.8 | 81.3 | 83,796 |
 | c9375a5 | scan start and parity in block RAM | 3,288 | 24 | 104 | 10 | 2,477 | 3,752 | 81.5 | 83.8 | 83,622 |
+| e5bc6ac | head entries as plain variables, same logic | 3,296 | 24 | 104 | 10 | 2,477 | 3,760 | 77.4 | 77.6 | 83,639 |
 
 The main line's Fmax is that of 0e71055 and its cell count that of run 5 in Whole Image, Place and
 Route. The whole image of 82a5b35 was packed for 35e7e4d, whose RTL it carries. The final table is 47 %
-smaller than the one taken in and 31 % smaller than the main line's. The issue path out of context is 11,006
-LUT4, 1,568 CCU2C, 180 DPR16X4 and 12 DP16KD, against 12,044, 1,565, 396 and 2. The whole image now fits, by
-18 logic cells:
+smaller than the one taken in and 31 % smaller than the main line's. The issue path out of context is 11,038
+LUT4, 1,570 CCU2C, 180 DPR16X4 and 12 DP16KD, against 12,044, 1,565, 396 and 2. The whole image fits, by one
+logic cell:
 
 ```
 Info: 	              DP16KD:      79/    208    37%
 Info: 	          TRELLIS_FF:   41977/  83640    50%
-Info: 	        TRELLIS_COMB:   83622/  83640    99%
+Info: 	        TRELLIS_COMB:   83639/  83640    99%
 Info: 	        TRELLIS_RAMW:    1309/  10455    12%
-ERROR: Max frequency for clock 'clk_eng': 81.49 MHz (FAIL at 120.00 MHz)
-seed 2  ERROR: Max frequency for clock 'clk_eng': 83.77 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk_eng': 77.40 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 77.58 MHz (FAIL at 120.00 MHz)
 ```
 
-In the packed image a DPR16X4 costs about six logic cells, not four (a fit of TRELLIS_COMB against LUT4, CCU2C and
-DPR16X4 over the five packed images), so moving distributed RAM to block RAM saved more there than the LUT4
-equivalents show. The worst path of c9375a5 on seed 1 is still the first cycle of the decision (12.3 ns, 9.6 ns of
-routing). On seed 2 it runs from the head registers through retry control's pop into the head pointer of the next
-cycle and its compare with the tail (11.9 ns). Forming the pointers in parallel would shorten that path. The five
-variants tried grew the table alone by 18 to 451 LUT4, because ABC mapped the whole module differently, and none
-was placed or kept.
+In the packed image a DPR16X4 costs about six logic cells, not four (a fit of TRELLIS_COMB against LUT4, CCU2C
+and DPR16X4 over the packed images), so moving distributed RAM to block RAM saved more there than the LUT4
+equivalents show.
+
+The last commit only rewrote the head entries, because Icarus aborted while elaborating a member select on an
+element of an unpacked array (head_entry[k].index), and top/xcheck.icarus failed in the full suite at c9375a5. The
+logic is unchanged, but ABC mapped it 8 LUT4 larger, the image grew by 17 cells, and the issue path placed at 77.4
+and 77.6 MHz instead of 81.5 and 83.8. Over the five netlists of this section the issue path spans 77.4 to 84.8
+MHz, against 80.8 and 77.4 MHz when the decision was taken in, so the last figure of seed 1 lies below that of
+9036c3e. On every seed of c9375a5 and e5bc6ac but one the worst path lies in the scheduler, in the first cycle of
+the decision, with about three quarters of its delay in routing (12.9 ns at e5bc6ac, 9.9 ns of routing). The
+exception, seed 2 of c9375a5, runs from the head registers through retry control's pop into the head pointer of
+the next cycle and its compare with the tail (11.9 ns). Forming the pointers in parallel would shorten that path.
+The five variants tried grew the table alone by 18 to 451 LUT4, because ABC mapped the whole module differently,
+and none was placed or kept.
+
+The try and ACT views of the replay group do not lead the address match, and in block RAM they cut the table
+to 3,461 LUT4 equivalents (52 DPR16X4). The issue path then placed at 75.1 MHz on seed 1, failing in the
+scheduler, and the change was not kept.
+
+The full suite (`python3 scripts/run_tests.py --jobs 5`) ended with `96 passed, 3 failed` at c9375a5, with
+top/xcheck.icarus failing besides the listed mix_rate and M001, and with `97 passed, 2 failed`, both listed,
+at e5bc6ac. The rates of every top-level test are those of 9036c3e at each commit of this section.
 
 ### Not run
 
 Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run, nor a26297a out of context or in the whole
-image. The whole image was packed only, not placed and routed, and 18 spare logic cells leave no room to
-place it. The channel engine was not timed as one unit, and the pipeline model was not run again. The
-copies that stand in for a same-cycle write at the head were removed one at a time and no test failed, so no
-test reaches those cases. yosys-abc exited with code 134 once in each out-of-context synthesis of 9ca0420
-and of the rejected group views, and Yosys went on with the mapping it had.
+image, nor seed 2 of either block RAM variant of the group views. The whole image was packed only, not placed and
+routed, and one spare logic cell leaves no room to place it. The channel engine was not timed as one unit, and the
+pipeline model was not run again. The copies that stand in for a same-cycle write at the head were removed one at
+a time and no test failed, so no test reaches those cases. yosys-abc exited with code 134 once in each
+out-of-context synthesis of 9ca0420 and of the rejected group views, and Yosys went on with the mapping it had.
