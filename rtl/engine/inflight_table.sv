@@ -93,12 +93,22 @@ module inflight_table
   localparam int ORDER_BITS = TAG_INDEX_BITS + 1;
 
   typedef struct packed {
-    logic                 write;
     logic [2:0]           thread;
     logic [BANK_BITS-1:0] bank;
     logic [ROW_BITS-1:0]  row;
     logic [COL_BITS-1:0]  col;
+  } place_t;
+
+  typedef struct packed {
+    logic                 write;
+    place_t               place;
   } burst_t;
+
+  typedef struct packed {
+    logic [3:0]           offset;
+    logic [SPAN_BITS-1:0] slot;
+    logic                 parity;    // attempt count bit 0
+  } scan_try_t;
 
   typedef struct packed {
     logic [3:0]            offset;
@@ -144,17 +154,27 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Burst fields, written once per allocation or attempt
   // --------------------------------------------------------------------------
-  // Copies are kept per reader so that each view is one distributed RAM read.
+  // Copies are kept per reader so that each view is one RAM read. The
+  // group's views are registered reads that would otherwise go to block RAM,
+  // whose slow output would lead the address match. The head's address and
+  // the scanned member's fields only reach registers, so they are kept in
+  // block RAM and read at the index being loaded.
+  (* ram_style = "distributed" *)
   burst_t   burst_for_group  [N];
+  (* ram_style = "block" *)
   burst_t   burst_for_member [N];
-  burst_t   burst_for_head   [N];
+  (* ram_style = "block" *)
+  place_t   place_for_head   [N];
+  (* ram_style = "block" *)
+  place_t   place_for_next   [N];
+  logic     write_for_head   [N];
   attempt_t try_for_group    [N];
-  logic [3:0] offset_for_member [N];
+  (* ram_style = "block" *)
+  scan_try_t try_for_member  [N];
+  (* ram_style = "distributed" *)
   act_t     act_for_group    [N];
   logic [3:0] attempts_for_place [N];
   logic [3:0] attempts_for_head  [N];
-  logic       parity_for_scan    [N];
-  logic [SPAN_BITS-1:0] slot_for_scan [N];
 
   burst_t burst_new;
 
@@ -164,7 +184,9 @@ module inflight_table
     if (allocate) begin
       burst_for_group[free_index]  <= burst_new;
       burst_for_member[free_index] <= burst_new;
-      burst_for_head[free_index]   <= burst_new;
+      place_for_head[free_index]   <= burst_new.place;
+      place_for_next[free_index]   <= burst_new.place;
+      write_for_head[free_index]   <= burst_new.write;
     end
   end
 
@@ -180,11 +202,9 @@ module inflight_table
   always_ff @(posedge clk) begin
     if (placed_valid) begin
       try_for_group[placed.index]      <= try_new;
-      offset_for_member[placed.index]  <= placed.offset;
+      try_for_member[placed.index]     <= {placed.offset, placed.slot[SPAN_BITS-1:0], attempts_new[0]};
       attempts_for_place[placed.index] <= attempts_new;
       attempts_for_head[placed.index]  <= attempts_new;
-      parity_for_scan[placed.index]    <= attempts_new[0];
-      slot_for_scan[placed.index]      <= placed.slot[SPAN_BITS-1:0];
       if (!placed.replay)
         act_for_group[placed.index] <= act_new;
     end
@@ -195,26 +215,40 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Every index is on the link twice at most, a superseded attempt and its
   // replay, so twice the table depth never fills.
-  order_t              order [2 * N];
-  logic [ORDER_BITS:0] order_head, order_tail;
+  // One block RAM copy for each reader. Each is read at the pointer of the
+  // next cycle, and a write to the same entry in the cycle of the read is
+  // taken from a copy of the written entry.
+  (* ram_style = "block" *)
+  order_t              order_for_head [2 * N];
+  (* ram_style = "block" *)
+  order_t              order_for_next [2 * N];
+  (* ram_style = "block" *)
+  order_t              order_for_scan [2 * N];
+  order_t              order_new, order_written;
+  logic [ORDER_BITS:0] order_head, order_tail, head_next;
+
+  assign order_new = {placed.index, attempts_new[0]};
+  assign head_next = clear ? '0 : order_head + (ORDER_BITS+1)'(head_pop && head_valid);
 
   always_ff @(posedge clk) begin
-    if (placed_valid)
-      order[order_tail[ORDER_BITS-1:0]] <= {placed.index, attempts_new[0]};
+    if (placed_valid) begin
+      order_for_head[order_tail[ORDER_BITS-1:0]] <= order_new;
+      order_for_next[order_tail[ORDER_BITS-1:0]] <= order_new;
+      order_for_scan[order_tail[ORDER_BITS-1:0]] <= order_new;
+    end
+    order_written <= order_new;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       order_head <= '0;
       order_tail <= '0;
-    end else if (clear) begin
-      order_head <= '0;
-      order_tail <= '0;
     end else begin
-      if (placed_valid)
+      order_head <= head_next;
+      if (clear)
+        order_tail <= '0;
+      else if (placed_valid)
         order_tail <= order_tail + 1'b1;
-      if (head_pop && head_valid)
-        order_head <= order_head + 1'b1;
     end
   end
 
@@ -223,19 +257,36 @@ module inflight_table
   // without a distributed RAM read in front of the match.
   logic [TAG_INDEX_BITS-1:0] head_index_at  [2];
   logic                      head_parity_at [2];
-  burst_t                    head_burst_at  [2];
+  logic                      head_write_at  [2];
+  place_t                    head_place_first, head_place_second;
+  order_t                    head_read_first, head_read_second;
+  logic                      head_written_first, head_written_second;
+  order_t                    head_first, head_second;
   logic                      popped_last;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      logic [ORDER_BITS-1:0] at;
-      order_t                entry;
-      at    = order_head[ORDER_BITS-1:0] + ORDER_BITS'(k);
-      entry = order[at];
-      head_index_at[k]  <= entry.index;
-      head_parity_at[k] <= entry.parity;
-      head_burst_at[k]  <= burst_for_head[entry.index];
-    end
+    logic [ORDER_BITS-1:0] first, second;
+
+    first               = head_next[ORDER_BITS-1:0];
+    second              = first + 1'b1;
+    head_read_first     <= order_for_head[first];
+    head_read_second    <= order_for_next[second];
+    head_written_first  <= placed_valid && (order_tail[ORDER_BITS-1:0] == first);
+    head_written_second <= placed_valid && (order_tail[ORDER_BITS-1:0] == second);
+  end
+
+  assign head_first  = head_written_first  ? order_written : head_read_first;
+  assign head_second = head_written_second ? order_written : head_read_second;
+
+  always_ff @(posedge clk) begin
+    head_index_at[0]  <= head_first.index;
+    head_index_at[1]  <= head_second.index;
+    head_parity_at[0] <= head_first.parity;
+    head_parity_at[1] <= head_second.parity;
+    head_write_at[0]  <= write_for_head[head_first.index];
+    head_write_at[1]  <= write_for_head[head_second.index];
+    head_place_first  <= place_for_head[head_first.index];
+    head_place_second <= place_for_next[head_second.index];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -245,19 +296,19 @@ module inflight_table
       popped_last <= head_pop && head_valid && !clear;
   end
 
-  burst_t head_burst;
+  place_t head_place;
 
   logic head_parity;
 
   assign head_valid  = (order_head != order_tail);
   assign head_index  = popped_last ? head_index_at[1]  : head_index_at[0];
   assign head_parity = popped_last ? head_parity_at[1] : head_parity_at[0];
-  assign head_burst  = popped_last ? head_burst_at[1]  : head_burst_at[0];
-  assign head_write  = head_burst.write;
-  assign head_thread = head_burst.thread;
-  assign head_bank   = head_burst.bank;
-  assign head_row    = head_burst.row;
-  assign head_col    = head_burst.col;
+  assign head_write  = popped_last ? head_write_at[1]  : head_write_at[0];
+  assign head_place  = popped_last ? head_place_second : head_place_first;
+  assign head_thread = head_place.thread;
+  assign head_bank   = head_place.bank;
+  assign head_row    = head_place.row;
+  assign head_col    = head_place.col;
 
   // --------------------------------------------------------------------------
   // Address match
@@ -295,20 +346,52 @@ module inflight_table
       lookup_row  = decided_row;
       lookup_col  = decided_col;
     end else if (group_lookup) begin
-      lookup_bank = group_burst.bank;
-      lookup_row  = group_burst.row;
-      lookup_col  = group_burst.col;
+      lookup_bank = group_burst.place.bank;
+      lookup_row  = group_burst.place.row;
+      lookup_col  = group_burst.place.col;
     end else begin
       lookup_bank = candidate.bank;
       lookup_row  = candidate.row;
       lookup_col  = candidate.col;
     end
-    for (int i = 0; i < N; i++)
-      lookup_match[i] = valid[i] && bank[i] == lookup_bank && row[i] == lookup_row && col[i] == lookup_col;
   end
 
-  // Held by a replay group in preparation, or a write behind a live read
-  assign hazard = |(lookup_match & (queued | (candidate.write ? ~is_write : '0)));
+  // Each entry compares its address two bits at a time into kept nets, one
+  // LUT4 a pair, and ANDs the pairs. Mapped freely, ABC spent over 30 LUT4
+  // on each entry's compare instead of 18.
+  localparam int ADDRESS_BITS = BANK_BITS + ROW_BITS + COL_BITS;
+  localparam int PAIRS        = (ADDRESS_BITS + 1) / 2;
+
+  (* keep *) logic [PAIRS-1:0] pair_equal [N];
+
+  always_comb begin
+    logic [2*PAIRS-1:0] key;
+
+    key = (2*PAIRS)'({lookup_bank, lookup_row, lookup_col});
+    for (int i = 0; i < N; i++) begin
+      logic [2*PAIRS-1:0] stored;
+
+      stored = (2*PAIRS)'({bank[i], row[i], col[i]});
+      for (int k = 0; k < PAIRS; k++)
+        pair_equal[i][k] = (stored[2*k +: 2] == key[2*k +: 2]);
+      lookup_match[i] = valid[i] && (&pair_equal[i]);
+    end
+  end
+
+  // Held by a replay group in preparation, or a write behind a live read.
+  // The entries that hold the candidate are registered and reduced in the
+  // next cycle, so the hazard reaches the scheduler two cycles after the
+  // candidate's address.
+  logic [N-1:0] holding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      holding <= '0;
+    else
+      holding <= lookup_match & (queued | (candidate.write ? ~is_write : '0));
+  end
+
+  assign hazard = |holding;
 
   // When a write's result is kept, every other live entry to its address is
   // younger, because an older one has either returned or made this write a
@@ -467,8 +550,8 @@ module inflight_table
   // synthesis translate_on
 
   assign group_write        = group_burst.write;
-  assign group_bank         = group_burst.bank;
-  assign group_row          = group_burst.row;
+  assign group_bank         = group_burst.place.bank;
+  assign group_row          = group_burst.place.row;
   assign group_offset       = group_try.offset;
   assign group_phase        = group_try.phase;
   assign group_slot         = group_try.slot;
@@ -490,39 +573,117 @@ module inflight_table
   // command queue has drained, so every member has its attempt queued by
   // then. Members whose superseded results have returned are still found,
   // because the scan starts where the failing attempt was popped.
+  (* ram_style = "block" *)
   logic [ORDER_BITS:0]       scan_from [N];
+  logic [ORDER_BITS:0]       scan_start;
+  scan_try_t                 scan_try;
   logic [ORDER_BITS:0]       scan_at;
   logic                      scan_active, scan_loaded;
   logic [TAG_INDEX_BITS-1:0] scan_index;
   logic                      scan_parity;
   logic [N-1:0]              scan_mask;
   logic [TAG_INDEX_BITS-1:0] scan_leader;
+  (* ram_style = "block" *)
   member_t                   members [N];
   logic [TAG_INDEX_BITS:0]   list_write, list_read;
   member_t                   member;
   logic                      scan_hit;
   member_t                   scan_member, leader_member;
 
+  // The start of a scan is read from block RAM in every cycle, so it holds
+  // the group index of the cycle before. The index is steady for a cycle
+  // before a scan starts, because the group's fields are read from it.
   always_ff @(posedge clk) begin
     if (requeue)
       scan_from[decided_index] <= order_head;
+    scan_start <= scan_from[group_index];
   end
 
   assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
-                 && (scan_parity == parity_for_scan[scan_index]);
+                 && (scan_parity == scan_try.parity);
 
-  assign scan_member   = {scan_index, burst_for_member[scan_index], offset_for_member[scan_index],
-                          slot_for_scan[scan_index]};
+  // The scan reads the issue order and then the scanned entry's fields from
+  // block RAM, each at the pointer or index of the next cycle. An entry
+  // placed in the cycle that starts the scan is taken from a copy of the
+  // write. Neither acceptances nor placements are made while the scan runs,
+  // so the fields' read never meets a write to its entry.
+  logic [ORDER_BITS:0]       scan_at_next;
+  order_t                    scan_read, scan_entry;
+  logic                      scan_written;
+  logic [TAG_INDEX_BITS-1:0] scan_next;
+  burst_t                    scan_burst;
+
+  always_comb begin
+    scan_at_next = scan_at;
+    if (!clear) begin
+      if (group_scan)
+        scan_at_next = scan_start;
+      else if (scan_active && scan_at != order_tail)
+        scan_at_next = scan_at + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_read    <= order_for_scan[scan_at_next[ORDER_BITS-1:0]];
+    scan_written <= placed_valid && (order_tail[ORDER_BITS-1:0] == scan_at_next[ORDER_BITS-1:0]);
+  end
+
+  assign scan_entry = scan_written ? order_written : scan_read;
+  assign scan_next  = scan_entry.index;
+
+  always_ff @(posedge clk) begin
+    scan_burst <= burst_for_member[scan_next];
+    scan_try   <= try_for_member[scan_next];
+  end
+
+  assign scan_member = {scan_index, scan_burst, scan_try.offset, scan_try.slot};
   assign leader_member = {group_index, group_burst, group_try.offset, group_try.slot};
 
   // A group that places its own ACT first lists its leader's column command
   // as the first member.
-  always_ff @(posedge clk) begin
-    if (group_scan && group_act.with_act)
-      members[0] <= leader_member;
-    else if (scan_hit)
-      members[list_write[TAG_INDEX_BITS-1:0]] <= scan_member;
+  logic                      list_put;
+  logic [TAG_INDEX_BITS-1:0] list_at;
+  member_t                   list_entry;
+
+  always_comb begin
+    list_put   = 1'b1;
+    list_at    = '0;
+    list_entry = leader_member;
+    if (!(group_scan && group_act.with_act)) begin
+      list_put   = scan_hit;
+      list_at    = list_write[TAG_INDEX_BITS-1:0];
+      list_entry = scan_member;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (list_put)
+      members[list_at] <= list_entry;
+  end
+
+  // The list is read from block RAM at list_read in every cycle, and a
+  // member is taken from that read in the cycle after. A member written in
+  // the cycle before it is taken is not in the read yet, so it is taken
+  // from a copy of the write.
+  member_t                   list_read_word, list_put_word, list_next;
+  logic [TAG_INDEX_BITS-1:0] list_put_at;
+  logic                      list_put_last;
+
+  always_ff @(posedge clk) begin
+    list_read_word <= members[list_read[TAG_INDEX_BITS-1:0]];
+    list_put_word  <= list_entry;
+    list_put_at    <= list_at;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      list_put_last <= 1'b0;
+    else
+      list_put_last <= list_put;
+  end
+
+  assign list_next = (list_put_last && list_put_at == list_read[TAG_INDEX_BITS-1:0])
+                   ? list_put_word : list_read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -544,8 +705,8 @@ module inflight_table
       list_read    <= '0;
       member_valid <= 1'b0;
     end else begin
+      scan_at <= scan_at_next;
       if (group_scan) begin
-        scan_at      <= scan_from[group_index];
         scan_active  <= group_write;
         scan_loaded  <= 1'b0;
         scan_mask    <= group_mask;
@@ -559,9 +720,8 @@ module inflight_table
           if (scan_at == order_tail) begin
             scan_active <= 1'b0;
           end else begin
-            {scan_index, scan_parity} <= order[scan_at[ORDER_BITS-1:0]];
+            {scan_index, scan_parity} <= scan_entry;
             scan_loaded <= 1'b1;
-            scan_at     <= scan_at + 1'b1;
           end
         end
         if (scan_hit)
@@ -570,7 +730,7 @@ module inflight_table
         if (member_take)
           member_valid <= 1'b0;
         else if (!member_valid && list_read != list_write && !scan_active && !scan_loaded) begin
-          member       <= members[list_read[TAG_INDEX_BITS-1:0]];
+          member       <= list_next;
           member_valid <= 1'b1;
           list_read    <= list_read + 1'b1;
         end
@@ -582,22 +742,34 @@ module inflight_table
   assign member_more   = (list_read != list_write);
   assign member_index  = member.index;
   assign member_write  = member.burst.write;
-  assign member_thread = member.burst.thread;
-  assign member_bank   = member.burst.bank;
-  assign member_row    = member.burst.row;
-  assign member_col    = member.burst.col;
+  assign member_thread = member.burst.place.thread;
+  assign member_bank   = member.burst.place.bank;
+  assign member_row    = member.burst.place.row;
+  assign member_col    = member.burst.place.col;
   assign member_offset = member.offset;
   assign member_slot   = member.slot;
 
   // synthesis translate_off
+  logic [TAG_INDEX_BITS-1:0] group_index_last;
+  logic                      scan_from_written;
+
+  always_ff @(posedge clk) begin
+    group_index_last  <= group_index;
+    scan_from_written <= requeue && (decided_index == group_index);
+  end
+
   always_ff @(posedge clk) begin
     if (allocate && requeue)
       $error("inflight_table: acceptance in the cycle of a requeue");
     if (allocate && valid[free_index])
       $error("inflight_table: allocation of a live entry");
+    if ((allocate || placed_valid) && scan_active)
+      $error("inflight_table: acceptance or placement during a replay group scan");
     if (group_scan && group_write)
-      assert ((ORDER_BITS+1)'(order_tail - scan_from[group_index]) <= (ORDER_BITS+1)'(2 * N))
+      assert ((ORDER_BITS+1)'(order_tail - scan_start) <= (ORDER_BITS+1)'(2 * N))
         else $error("inflight_table: issue-order queue overwrote part of a group's scan");
+    if (group_scan && (group_index != group_index_last || scan_from_written))
+      $error("inflight_table: scan start read for another group index");
   end
   // synthesis translate_on
 
