@@ -7,7 +7,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 seed=$1
-out=build/pnr/seed$seed
+out=${PNR_OUT:-build/pnr}/seed$seed
 mkdir -p "$out"
 
 stamp=$(cat build/synth/gte_top.json constraints/gte_top.lpf flow/pnr.sh | sha1sum | cut -c1-16)-$seed
