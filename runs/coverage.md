@@ -41,3 +41,24 @@ Verilator's closing report, so every top-level run counted as failed. It now tak
 last testbench line as scripts/run_tests.py does. Of the 103 lines still uncovered, 55
 sit in constant functions that Verilator evaluates while it elaborates and 20 in default
 branches that no state reaches. Branch and toggle coverage were not measured.
+
+## Coverage after the area work and the two-cycle decision
+
+The check path, the pattern thread and the in-flight table were rebuilt for area, and the
+two-cycle slot decision with the three-stage timing checker was taken into the main line,
+so coverage was measured again on commit 1e6d5db with `JOBS=4 make coverage` (tests/top
+only). The unit tests were not added this time.
+
+| Tests | e1d15ee | 1e6d5db |
+|---|---|---|
+| tests/top | 4,007 of 4,134, 96.9 % | 4,557 of 4,683, 97.3 % |
+
+```
+| Total | 4683 | 4557 | 97.3 |
+Failed runs: top.mix_rate
+Total 97.3 % against 90 %: not met
+```
+
+The run exits 3 because top/mix_rate fails on rate, as listed, and its lines are still
+counted. The larger line count comes from the three-stage timing checker and the block
+RAM views of the in-flight table. The uncovered lines were not sorted by cause again.
