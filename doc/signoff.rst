@@ -385,7 +385,9 @@ tests/top figure of that commit is the merge of the tests/top runs of the
 union run.
 
 The lines that the union leaves uncovered fall in the groups of the following
-table.
+table, with line numbers of commit e1d15ee. After the area work and the two-cycle
+slot decision, tests/top alone covered 4,557 of 4,683 lines (97.3 %) on commit
+1e6d5db, and those uncovered lines were not sorted again.
 
 .. list-table:: Uncovered lines with tests/top and tests/unit
    :header-rows: 1
