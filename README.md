@@ -60,17 +60,17 @@ made on. Targets are those of the requirements and are not eased.
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
 | Pattern thread out of context | 120 MHz | met | 132.0 MHz (seed 1), 131.4 MHz (seed 2) | runs/ooc/thread.md, b4db3dc |
 | Check path out of context | 120 MHz | met | edc_unit 164.7, read_compare 142.7 MHz (seed 1), 141.9 (seed 2); 4,107 LUT4 equivalents a channel | runs/ooc/check.md, dd99514 |
-| Host and SDRAM out of context | a third above each clock | met on seeds 2 and 3, clk_sdr missed on seed 1 | clk_usb 152.9, clk_eng 153.9, clk_sdr 133.00 MHz against 133.01 (seed 1); clk_sdr 134.4 and 134.0 (seeds 2 and 3) | runs/ooc/host.md, 98a9ac8 |
+| Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 77.4 MHz (seed 1) and 77.6 MHz (seed 2) with the two-cycle slot decision, 77.4 to 84.8 MHz over the last five netlists | runs/ooc/issue.md, e5bc6ac |
-| Timing checker out of context | 120 MHz | not met | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) in the three-stage version | runs/ooc/issue.md, a9e7226 |
+| Issue path out of context | 120 MHz | not met | 77.4 MHz (seed 1) and 77.6 MHz (seed 2) with the two-cycle slot decision; best 84.8 MHz (seed 1, 75e8c8e) | runs/ooc/issue.md, e5bc6ac |
+| Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
 | Whole image fits the device | within 83,640 logic cells | met, by 1 cell | 83,639 TRELLIS_COMB (100.0 %), 41,977 FF, 79 EBR | runs/ooc/issue.md, e5bc6ac |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.7 MHz (seed 1), 58.7 to 61.1 on 4 seeds; every other clock met on all 4, clk_tx 132.5 to 144.9, clk_sdr 100.2 to 114.2; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 5, 9624ed2 |
-| Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, e5bc6ac: 97 passed, 2 failed, both listed |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, e5bc6ac |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, e5bc6ac; runs/signoff/netlist_smoke.md |
-| Line coverage | 90 % | met | 96.9 % of 4,134 lines by the top-level tests, 97.5 % with the unit tests | runs/coverage.md, e1d15ee |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, e5bc6ac |
+| Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, 4b2b40e: 98 passed, 2 failed, both listed |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 4b2b40e |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 4b2b40e; runs/signoff/netlist_smoke.md |
+| Line coverage | 90 % | met | 97.3 % of 4,683 lines by the top-level tests | runs/coverage.md, 1e6d5db |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 4b2b40e |
 
 
 ## Known issues
@@ -97,13 +97,15 @@ failing the run.
 3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
    120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
    Decision over Two Cycles), at 4,812 LUT4 equivalents against a goal of 1,500.
-4. **Device nearly full.** 81,503 of 83,640 logic cells (97.4 %) after packing (run 5). The
-   units exceed the requirements' estimates: a pattern thread 1,402 logic cells against 1,400 (1,654 at run 5, runs/ooc/thread.md),
-   the issue path of a channel about 10,500 LUT4 plus its LUT RAM against 6,000, the check
-   path 4,107 LUT4 equivalents against 4,000 (6,523 at run 5, runs/ooc/check.md), link_rx
-   1,162 with link_tx 482 and link_ctrl about 525 against 1,500. The estimates are not
-   targets; the size is recorded as it is. With the smaller check path and threads the image packs
-   into fewer cells, but it has not been placed and routed since.
+4. **Unit sizes above the estimates.** The image packs into 74,337 of 83,640 logic cells
+   (88.9 %) at 4b2b40e, against 81,503 (97.4 %) at run 5, after the check path, the pattern
+   thread and the in-flight table were cut (runs/ooc/check.md, runs/ooc/thread.md,
+   runs/ooc/issue.md) and the two-cycle slot decision and three-stage timing checker were
+   added. In the whole-image synthesis, counted as LUT4 + 2 x CCU2C + 4 x DPR16X4, a pattern
+   thread is about 1,250 against the estimate of 1,400, the issue path of a channel about
+   15,200 with its channel control against 6,000 (timing checker 4,800, in-flight table
+   3,800, slot calendar 2,100, scheduler 2,100), and the check path about 4,100 against
+   4,000. The estimates are not targets; the size is recorded as it is.
 5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M derived
    in the specification (runs/link_rate.md), after three attempts. The 13 slots a pair of the
    specification leave out two limits of the scheduler. Commands are placed at least four slots
@@ -133,11 +135,10 @@ failing the run.
    reads one register through the bridge and watches idle words on both transmit links. The
    engines, the receive path and the SDRAM are not exercised on the netlist, and the
    simulation is two-state, so unknown values and bus contention are not seen.
-8. **Coverage run status.** `make coverage` exits 3 while listed tests fail, and in its build
-   unit/host_log failed once on a bridge pin setup time at the first clock edge, from random
-   power-up values. Of the 103 uncovered lines, 55 are constant functions that Verilator
-   evaluates at elaboration, 20 are unreachable default branches and 21 are error paths that
-   no test reaches (runs/coverage.md).
+8. **Coverage run status.** `make coverage` exits 3 while listed tests fail. At 1e6d5db the
+   top-level tests cover 97.3 % of 4,683 lines, and the uncovered lines were not sorted by
+   cause again. In an earlier build with the unit tests, unit/host_log failed once on a bridge
+   pin setup time at the first clock edge, from random power-up values (runs/coverage.md).
 9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
    read); it stays listed and M006 was drawn in its place.
 10. **Protocol-model scenarios** in tests/cases/model_*.txt are not replayed by a testbench;
@@ -152,12 +153,21 @@ failing the run.
     These need the ASIC team's confirmation.
 14. **Bridge timing budget** (review finding DR-8) is derived from assumed part figures; the
     routed figures were not taken from a passing run.
-15. **SDRAM clock out of context.** Timed alone with flow/ooc.sh, clk_sdr reaches
-    133.00 MHz on seed 1, 0.01 MHz short of its 133 MHz target, and 134.4 and 134.0 MHz
-    on seeds 2 and 3 (runs/ooc/host.md, commit 98a9ac8). The worst path runs from the read
-    side of a record crossing FIFO through the room and ready carry chain of the log engine.
-
-16. **Untested bridge guard.** Each byte in the bridge's transmit queue carries a bit that
-    changes whenever the log goes down, so that the last byte of a record queued before a
-    clk_sdr reset cannot report a take to the new log. No test shows the guard acting; it
-    matters only if the part keeps reading while TXE# is high.
+15. **Paths without a test and design assumptions.** The in-flight table's copies that stand
+    in for a block RAM read in the cycle of its write are reached by no test; removing them
+    fails nothing. The thread's stride table relies on words that are never written reading
+    zero from configuration, and both thread RAMs drop Yosys's read-write bypass, which relies
+    on the host never writing and reading one in the same cycle. A wrong FED_BITS setting of
+    a CRC tree would drop inputs silently, and only the check_edc vectors would catch it. The
+    check counters clear on clock edges during reset, which relies on each reset lasting at
+    least two clock edges. yosys-abc aborted in a few out-of-context syntheses of the issue
+    path, and Yosys went on with its earlier mapping (runs/ooc/issue.md); the whole-image
+    synthesis of run 7 had no such abort.
+16. **Bridge take guard.** unit/host_take_guard shows the guard acting: a log reply whose last
+    byte is held by the part across a clk_sdr reset, with further commands queued behind it,
+    takes nothing from the new log (Host and Fail Log, section 9). Its check that the case
+    was set up reads internal bridge signals, and it waits fixed times rather than for
+    events.
+17. **Quiet period.** The issue-to-result time now includes the wait for the booked receive
+    slot, 2.09 us in all, and the quiet period after a reset or an abort is 2.2 us
+    (Specification, section 4). No test delays a return past 2 us after an abort.

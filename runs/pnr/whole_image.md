@@ -197,3 +197,36 @@ On seed 1 the worst clk_eng path runs from the predicted window base through the
 Info:   clk-to-q  0.40  0.40 Source g_channel[1].u_engine.issue_path.ahead_base_TRELLIS_FF_Q_5.Q
 Info: 4.67 ns logic, 12.37 ns routing
 ```
+
+## Run 6, Smaller Check Path and Threads
+
+The tree of commit 87ed9e8 has the rebuilt check path and pattern thread (runs/ooc/check.md and
+runs/ooc/thread.md, sections Area) and the registered record pick of the log engine, with run 5's issue
+path. It was placed and routed with `make pnr`. Seeds 3 and 4 were stopped during routing to free cores
+for run 7, and flow/pnr.sh was edited while seeds 1 and 2 still ran, so their recorded nextpnr exit codes
+are not valid. Their logs, hold and crossing checks are complete.
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_eng | 90 | 53.1 | 56.8 |
+| clk_tx | 125 | 127.8 | 132.0 |
+| clk_sdr | 100 | 131.3 | 105.2 |
+| clk_usb | 60 | 110.7 | 137.6 |
+| clk_rx, channels A and B | 125 | 179.4, 188.7 | 183.7, 164.6 |
+
+The packed design has 72,123 TRELLIS_COMB (86.2 %), 40,022 TRELLIS_FF and 67 DP16KD, against 81,503
+TRELLIS_COMB in run 5. The hold check finds no violation on 99,701 endpoints, worst slack 0.435 ns, and
+all 120 crossings pass on both seeds. Routing took 50 to 70 minutes a seed on a loaded machine.
+
+The smaller image did not raise clk_eng. On both seeds the worst path is run 4's, from the predicted
+window through the timing checker's tCK step and its column-group reads into earliest_rd, 18.9 ns with
+13.3 ns of routing on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[0].u_engine.issue_path.ahead_n_TRELLIS_FF_Q_1.Q
+Info: 5.54 ns logic, 13.31 ns routing
+                       Sink g_channel[0].u_engine.issue_path.issue_scheduler.timing_checker.earliest_rd_TRELLIS_FF_Q.DI
+```
+
+The area was cut to make room for the three-stage timing checker and the two-cycle slot decision, which
+remove this path. They are in run 7.
