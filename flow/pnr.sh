@@ -19,7 +19,7 @@ rm -f "$out"/*
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json build/synth/gte_top.json --lpf constraints/gte_top.lpf \
-    --placer static --seed "$seed" \
+    --placer static --seed "$seed" ${PNR_ROUTER:+--router "$PNR_ROUTER"} \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/gte_top.config" \
     -l "$out/pnr.log" > /dev/null 2>&1

@@ -22,8 +22,9 @@ and its bad tables, whole-design synthesis with packing, device fit and a smoke 
 the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
-`make test`. From a clean clone with an empty HOME, `.ci/run` took 20 minutes on a
-15-core machine at commit eab6059 and ended with `97 passed, 2 failed`, both listed.
+`make test`. From a clean clone with an empty HOME, `.ci/run` took 18 minutes on a
+15-core machine, beside four place-and-route jobs, at commit 329118d and ended with
+`98 passed, 2 failed`, both listed.
 
 Other targets are given in the following table.
 
