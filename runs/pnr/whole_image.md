@@ -201,10 +201,10 @@ Info: 4.67 ns logic, 12.37 ns routing
 ## Run 6, Smaller Check Path and Threads
 
 The tree of commit 87ed9e8 has the rebuilt check path and pattern thread (runs/ooc/check.md and
-runs/ooc/thread.md, sections Area) and the registered record pick of the log engine, with run 5's issue
-path. It was placed and routed with `make pnr`. Seeds 3 and 4 were stopped during routing to free cores
-for run 7, and flow/pnr.sh was edited while seeds 1 and 2 still ran, so their recorded nextpnr exit codes
-are not valid. Their logs, hold and crossing checks are complete.
+runs/ooc/thread.md, sections Area) and the registered record pick of the log engine, with run 5's issue path.
+It was placed and routed with `make pnr`, and seed 1's placement is in run6_placement.png. Seeds 3 and 4 were
+stopped during routing to free cores for run 7, and flow/pnr.sh was edited while seeds 1 and 2 still ran, so
+their recorded nextpnr exit codes are not valid. Their logs, hold and crossing checks are complete.
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|
