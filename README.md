@@ -39,7 +39,9 @@ Other targets are given in the following table.
 | `make release` | all of the above from a clean tree |
 
 `build/` may be a link to a folder outside the checkout. Flow stages compare the content
-of their inputs, not their dates, and skip when nothing changed.
+of their inputs, not their dates, and skip when nothing changed. Called by hand,
+`PNR_OUT=folder PNR_ROUTER=router2 bash flow/pnr.sh SEED` places and routes one seed into
+another folder or with nextpnr's other router; `make pnr` uses neither.
 
 ## Tools
 
