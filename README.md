@@ -67,8 +67,8 @@ made on. Targets are those of the requirements and are not eased.
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 77.4 MHz (seed 1) and 77.6 MHz (seed 2) with the two-cycle slot decision; best 84.8 MHz (seed 1, 75e8c8e) | runs/ooc/issue.md, e5bc6ac |
 | Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
-| Whole image fits the device | within 83,640 logic cells | met, by 1 cell | 83,639 TRELLIS_COMB (100.0 %), 41,977 FF, 79 EBR | runs/ooc/issue.md, e5bc6ac |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | clk_eng 58.7 MHz (seed 1), 58.7 to 61.1 on 4 seeds; every other clock met on all 4, clk_tx 132.5 to 144.9, clk_sdr 100.2 to 114.2; hold slack 0.118 ns (own check, assumed skew); 120 crossings pass | runs/pnr/whole_image.md, run 5, 9624ed2 |
+| Whole image fits the device | within 83,640 logic cells | met | 74,337 TRELLIS_COMB (88.9 %), 43,226 FF, 79 EBR | runs/pnr/whole_image.md, run 7, 4b2b40e |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 7 (4b2b40e): routing stopped unfinished after about 2 h, clk_eng 49.2 to 56.9 MHz estimated after placement; run 6 (87ed9e8): clk_eng 53.1 and 56.8 MHz on seeds 1 and 2, every other clock met, hold slack 0.435 ns (own check, assumed skew), 120 crossings pass; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 to 7 |
 | Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, 4b2b40e: 98 passed, 2 failed, both listed |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 4b2b40e |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 4b2b40e; runs/signoff/netlist_smoke.md |
@@ -82,21 +82,25 @@ The misses below are open. Each has its reason, and the failing checks among the
 also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
 failing the run.
 
-1. **Engine clock not met in the whole image.** Placed and routed, clk_eng reaches
-   58.7 MHz on seed 1 and 58.7 to 61.1 MHz on four seeds against 90 MHz
-   (runs/pnr/whole_image.md, run 5, commit 9624ed2). The worst paths run through the timing
-   checker's tCK step and column-group compares (every seed of run 4, 17.1 ns with 11.5 ns of
-   routing) and the replay group's member search (seed 1 of run 5, 17.0 ns). Out of context
-   the issue path reached 55.0 MHz against 120 MHz (commit 0e71055). The slot decision now
-   takes two cycles and the timing checker is read in three stages, and the issue path
-   reaches 77.4 and 77.6 MHz alone on seeds 1 and 2 (commit e5bc6ac, runs/ooc/issue.md). Its
-   worst path is the first cycle of the decision, 12.9 ns with 9.9 ns of routing. The whole
-   image with these changes has been packed but not placed and routed.
-2. **Thin clock margins.** clk_tx is met on all four seeds of runs 3 to 5, with 3 % to 27 % to
-   spare, after the release compare was moved behind a register. One clk_tx domain still
-   serves both sides of the device (second review, decision 5), and nothing holds the slot
-   counter and framers next to their banks, so the margin depends on the placement. clk_sdr
-   passes on seed 1 of run 5 with 0.2 % to spare (100.2 MHz).
+1. **Engine clock not met in the whole image.** The last complete route, run 6 (commit
+   87ed9e8), reaches 53.1 and 56.8 MHz on seeds 1 and 2 against 90 MHz, and run 5 reached
+   58.7 to 61.1 MHz on four seeds (runs/pnr/whole_image.md). Run 6's worst path runs from the
+   predicted window through the old timing checker's tCK step and column-group reads, 18.9
+   ns with 13.3 ns of routing. The slot decision now takes two cycles and the timing checker
+   is read in three stages, which removes that path. Out of context the issue path rose from
+   55.0 MHz (commit 0e71055) to 77.4 and 77.6 MHz on seeds 1 and 2 (commit e5bc6ac), with a
+   best of 84.8 MHz over the netlists of that work (runs/ooc/issue.md), against 120 MHz. Its
+   worst path is the first cycle of the decision, about three quarters routing. Run 7 places
+   the image with these changes (commit 4b2b40e), with clk_eng estimated at 49.2 to 56.9 MHz
+   after placement against 43.8 and 49.6 for run 6, but router1 left 22,000 to 60,000 arcs
+   unrouted after about two hours a seed and was stopped, and router2 did not converge. The
+   routed clock of the two-cycle decision is therefore not known.
+2. **Thin clock margins.** clk_tx is met on every routed seed of runs 3 to 6, with 2 % to
+   27 % to spare (127.8 MHz on seed 1 of run 6). One clk_tx domain still serves both sides of
+   the device (second review, decision 5), and nothing holds the slot counter and framers
+   next to their banks, so the margin depends on the placement. In run 7 the estimates after
+   placement miss 125 MHz on every seed (89.6 to 122.1 MHz). clk_sdr passed with 0.2 % to
+   spare on seed 1 of run 5 and with 5 % on seed 2 of run 6.
 3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
    120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
    Decision over Two Cycles), at 4,812 LUT4 equivalents against a goal of 1,500.
