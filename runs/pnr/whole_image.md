@@ -230,3 +230,42 @@ Info: 5.54 ns logic, 13.31 ns routing
 
 The area was cut to make room for the three-stage timing checker and the two-cycle slot decision, which
 remove this path. They are in run 7.
+
+## Run 7, Two-Cycle Slot Decision
+
+The tree of commit 4b2b40e adds the two-cycle slot decision, the three-stage timing checker and the smaller
+in-flight table (runs/ooc/issue.md, section Two-Cycle Decision on the Main Line) to run 6's design. Seeds 1
+to 4 were placed and routed with `PNR_OUT=build/pnr7 bash flow/pnr.sh N` side by side, the same commands
+that `make pnr` runs. The packed design has 74,337 TRELLIS_COMB (88.9 %), 43,226 TRELLIS_FF, 1,307
+TRELLIS_RAMW and 79 DP16KD.
+
+The estimates after placement are given in the following table, in MHz. Run 6's estimates were 43.8 and
+49.6 on seeds 1 and 2, and routing raised them to 53.1 and 56.8.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 55.7 | 56.9 | 54.2 | 49.2 |
+| clk_tx | 125 | 106.1 | 122.1 | 89.6 | 92.1 |
+| clk_sdr | 100 | 97.8 | 103.4 | 109.1 | 101.4 |
+| clk_usb | 60 | 110.4 | 88.0 | 121.4 | 79.0 |
+| clk_rx, channels A and B | 125 | 179.1, 168.0 | 175.4, 173.5 | 185.6, 144.0 | 177.1, 166.3 |
+
+Routing was stopped after about 2 h 55 min a seed (router1, started with the other seeds side by side), so
+this run gives no routed figures, no hold or crossing check and no placement picture. The arcs still
+unrouted when it was stopped are given in the following table.
+
+| Seed | Router1 iterations | Arcs left | Routing time |
+|---|---|---|---|
+| 1 | 1,400,000 | 2,044 | 174 min |
+| 2 | 1,208,000 | 56,171 | 175 min |
+| 3 | 1,385,000 | 15,030 | 176 min |
+| 4 | 1,143,000 | 45,443 | 173 min |
+
+Seed 1 was 2,044 arcs short of a complete route when it was stopped. Router1 converged far more slowly than in
+runs 1 to 5, where a seed routed in about 23 minutes. In run 6 a seed needed 50 to 70 minutes of routing, and
+in run 7 the arcs left fell by only 4,000 to 7,000 every ten minutes after the first hour. router2 was tried
+on seeds 1 and 2 with the same placement (`PNR_ROUTER=router2`). Its overused wires fell from 111,000 to
+34,400 in seven passes of about two minutes and then rose to 41,400 by the eleventh pass, so it was stopped.
+The cause of the congestion was not examined. Possible causes are the static placer spreading both channels'
+engines over the whole die (run6_placement.png) and the wide registered fields that the two-cycle decision
+adds between the scheduler, the timing checker and the calendar.
