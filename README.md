@@ -68,7 +68,7 @@ made on. Targets are those of the requirements and are not eased.
 | Issue path out of context | 120 MHz | not met | 77.4 MHz (seed 1) and 77.6 MHz (seed 2) with the two-cycle slot decision; best 84.8 MHz (seed 1, 75e8c8e) | runs/ooc/issue.md, e5bc6ac |
 | Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
 | Whole image fits the device | within 83,640 logic cells | met | 74,337 TRELLIS_COMB (88.9 %), 43,226 FF, 79 EBR | runs/pnr/whole_image.md, run 7, 4b2b40e |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 7 (4b2b40e): routing stopped unfinished after about 2 h, clk_eng 49.2 to 56.9 MHz estimated after placement; run 6 (87ed9e8): clk_eng 53.1 and 56.8 MHz on seeds 1 and 2, every other clock met, hold slack 0.435 ns (own check, assumed skew), 120 crossings pass; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 to 7 |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 7 (4b2b40e): routing stopped unfinished after nearly 3 h a seed, 2,044 arcs short on seed 1, clk_eng 49.2 to 56.9 MHz estimated after placement; run 6 (87ed9e8): clk_eng 53.1 and 56.8 MHz on seeds 1 and 2, every other clock met, hold slack 0.435 ns (own check, assumed skew), 120 crossings pass; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 to 7 |
 | Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, 4b2b40e: 98 passed, 2 failed, both listed |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 4b2b40e |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 4b2b40e; runs/signoff/netlist_smoke.md |
