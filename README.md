@@ -92,8 +92,8 @@ failing the run.
    best of 84.8 MHz over the netlists of that work (runs/ooc/issue.md), against 120 MHz. Its
    worst path is the first cycle of the decision, about three quarters routing. Run 7 places
    the image with these changes (commit 4b2b40e), with clk_eng estimated at 49.2 to 56.9 MHz
-   after placement against 43.8 and 49.6 for run 6, but router1 left 22,000 to 60,000 arcs
-   unrouted after about two hours a seed and was stopped, and router2 did not converge. The
+   after placement against 43.8 and 49.6 for run 6, but router1 left 2,044 to 56,171 arcs
+   unrouted after nearly three hours a seed and was stopped, and router2 did not converge. The
    routed clock of the two-cycle decision is therefore not known.
 2. **Thin clock margins.** clk_tx is met on every routed seed of runs 3 to 6, with 2 % to
    27 % to spare (127.8 MHz on seed 1 of run 6). One clk_tx domain still serves both sides of
