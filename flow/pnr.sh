@@ -4,6 +4,7 @@
 # Place, route and pack one seed
 # ============================================================================
 # usage: flow/pnr.sh SEED
+# PNR_OUT (folder), PNR_PLACER (static or heap) and PNR_ROUTER (router1 or router2) change the defaults
 set -uo pipefail
 cd "$(dirname "$0")/.."
 seed=$1
@@ -19,7 +20,7 @@ rm -f "$out"/*
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json build/synth/gte_top.json --lpf constraints/gte_top.lpf \
-    --placer static --seed "$seed" ${PNR_ROUTER:+--router "$PNR_ROUTER"} \
+    --placer "${PNR_PLACER:-static}" --seed "$seed" ${PNR_ROUTER:+--router "$PNR_ROUTER"} \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/gte_top.config" \
     -l "$out/pnr.log" > /dev/null 2>&1
