@@ -663,7 +663,9 @@ The replay window (REG_OFS_REPLAY) holds the registers in the following table.
 -----------
 
 Retry control matches a result to the oldest attempt in the cycle after it arrives and
-decides it in the next, and the scheduler acts on the decision one cycle later. With the
+decides it in the next, and the scheduler acts on the decision one cycle later. An
+attempt is on the link from the cycle in which its transmit entry is pushed, and its
+result may arrive in that cycle. With the
 check path's four cycles that is 7 of the D_EDC bound of 8 cycles. Retry counts, attempt
 counts and the replay request queue are held in distributed RAM. The thread and address
 of the oldest attempt come from block RAM and go only into retry control's verdict
@@ -719,6 +721,13 @@ data the logical order says the device holds.
    * - issue_failure_bypass
      - a read of a failing write's address offered from 4 cycles before to 6 cycles
        after the write's result, Issue and Replay Protocol Models, section 6, finding 3
+   * - issue_same_cycle
+     - 120 reads answered in the cycle their RD is pushed, either into an empty
+       issue-order queue or right behind a result that is taken as the RD is committed.
+       A read of a failing write's address offered from 24 cycles before to 2 cycles
+       after the write's result, so that it is placed in the cycle in which the write's
+       group scan starts. A failing read with its own ACT. The test counts the first
+       two cases and fails when either is not reached
 
 Every issue-path test also checks that bursts are accepted at least four cycles apart
 and writes at least five.

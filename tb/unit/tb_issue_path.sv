@@ -429,11 +429,21 @@ module tb_issue_path;
   bit           drop_returns;
   bit           wrong_tag_once;
   bit           release_armed;
+  bit           release_on_issue;
   int           release_thread;
   int           release_offset;
   int           commands_seen;
   int           idle_words;
   int           data_words;
+
+  // Early answers to reads, in the cycle the RD is pushed or held until
+  // the next column command is committed
+  bit           early_reads;
+  int           early_held;
+  longint       early_held_at;
+  bit           commit_behind_held;
+  int           early_alone;
+  int           early_behind;
 
   // --------------------------------------------------------------------------
   // Frame phase of every window
@@ -510,6 +520,10 @@ module tb_issue_path;
             r.edc_fail = 1'b1;
         play_log.push_back($sformatf("%s t%0d.%0d a%0d", op == OP_WR ? "W" : "R",
                                      tag_thread[index], tag_position[index], tag_attempt[index]));
+        if (release_on_issue && tag_thread[index] != release_thread) begin
+          not_before[release_thread] = cycle + ROUND_TRIP + longint'(release_offset);
+          release_on_issue = 1'b0;
+        end
         if (op == OP_WR) begin
           if ((op == OP_WR) != b.write)
             fail("write command for a read burst");
@@ -523,7 +537,10 @@ module tb_issue_path;
           held        = device.exists(address) ? device[address] : 0;
           r.data_fail = (held != tag_expected[index]);
         end
-        returns.push_back(r);
+        if (early_reads && op != OP_RD)
+          fail("write command while reads are answered early");
+        if (!early_reads)
+          returns.push_back(r);
       end
     end else begin
       fail($sformatf("slot %0d holds %h, neither data, command nor idle", slot, w));
@@ -551,11 +568,59 @@ module tb_issue_path;
     end
   end
 
+  function automatic int pushed_read();
+    word_t words [2];
+    words[0] = tx_entry.word0;
+    words[1] = tx_entry.word1;
+    if (tx_push)
+      for (int i = 0; i < (tx_entry.two ? 2 : 1); i++)
+        if (cmd_word_ok(words[i]) && op_t'(words[i][27:24]) == OP_RD)
+          return int'(words[i][15:9]) & (INFLIGHT_DEPTH - 1);
+    return -1;
+  endfunction
+
+  task automatic present_read(input int index);
+    result_valid = 1'b1;
+    result.tag   = {dut.generation, TAG_INDEX_BITS'(index)};
+    result.write = 1'b0;
+  endtask
+
+  // A held result goes out in the cycle in which the next column command
+  // is committed, so it is popped while that attempt enters the issue-order
+  // queue behind it. An unheld one goes out in the cycle of its push.
+  task automatic early_result();
+    int pushed;
+    pushed = pushed_read();
+    if (dut.placed_valid)
+      commit_behind_held = (early_held >= 0);
+    if (early_held >= 0 && (dut.placed_valid || cycle - early_held_at > 40)) begin
+      present_read(early_held);
+      early_held = -1;
+      if (pushed >= 0) begin
+        early_held    = pushed;
+        early_held_at = cycle;
+      end
+    end else if (pushed >= 0) begin
+      if ($urandom_range(0, 1) == 1) begin
+        early_held    = pushed;
+        early_held_at = cycle;
+      end else begin
+        present_read(pushed);
+        if (commit_behind_held)
+          early_behind++;
+        else
+          early_alone++;
+      end
+    end
+  endtask
+
   // Results return in issue order
   always @(negedge clk) begin
     result_valid = 1'b0;
     result       = '0;
-    if (returns.size() != 0 && returns[0].at <= cycle) begin
+    if (early_reads)
+      early_result();
+    else if (returns.size() != 0 && returns[0].at <= cycle) begin
       return_s r;
       r = returns.pop_front();
       if (!drop_returns) begin
@@ -837,6 +902,79 @@ module tb_issue_path;
     end
   endtask
 
+  // Reads answered in the cycle their RD is pushed, alone or right behind
+  // a result popped as the RD is committed. Then a younger read of a failing
+  // write, offered so that it is placed around the start of the write's
+  // group scan, and a failing read that places its own ACT.
+  int scan_meets_placement;
+
+  always @(posedge clk)
+    if (rst_n && dut.group_scan && dut.placed_valid && !dut.placed.replay
+        && tag_thread[dut.placed.index] == 1)
+      scan_meets_placement++;
+
+  task automatic same_cycle();
+    // earliest answers
+    for (int n = 0; n < 60; n++) begin
+      plan[0].push_back(burst(0, 12, 1, n, 0));
+      plan[1].push_back(burst(0, 13, 2, n, 0));
+    end
+    early_reads = 1'b1;
+    start_threads(8'h03);
+    run_to_idle(50000);
+    early_reads = 1'b0;
+    expect_records('{});
+    expect_counter(16'h08, 120, "issued");
+    expect_counter(16'h09, 120, "reads");
+    expect_counter(16'h0B, 0, "retries");
+    expect_counter(16'h0F, 0, "aborts");
+    $display("same cycle: %0d reads answered into an empty queue, %0d behind a result popped at their commit",
+             early_alone, early_behind);
+    if (early_alone < 10 || early_behind < 10)
+      fail("too few reads answered in the cycle of their push");
+
+    // younger read placed as the group scan starts
+    for (int offset = -24; offset <= 2; offset++) begin
+      records.delete();
+      faults.delete();
+      for (int t = 0; t < NUM_THREADS; t++)
+        plan[t].delete();
+      plan[0].push_back(burst(1, 4, 6, 8, 300 + offset));
+      plan[1].push_back(burst(0, 4, 6, 8, 0));
+      faults.push_back('{thread: 0, position: 0, attempt: 1, write: 1});
+      not_before[1]    = 64'h7FFF_FFFF_FFFF_FFFF;
+      release_thread   = 1;
+      release_offset   = offset;
+      release_on_issue = 1'b1;
+      start_threads(8'h03);
+      run_to_idle(50000);
+      expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
+      expect_device(burst(1, 4, 6, 8, 0), 300 + offset);
+      not_before[1] = 0;
+      if (errors != 0) begin
+        $display("same cycle: read offered %0d cycles from the write's result", offset);
+        foreach (play_log[k])
+          $display("  played %s", play_log[k]);
+        break;
+      end
+    end
+    $display("same cycle: %0d younger reads placed as their group scan started", scan_meets_placement);
+    if (scan_meets_placement == 0)
+      fail("no younger read was placed in the cycle its group scan started");
+
+    // failing read with its own ACT
+    records.delete();
+    faults.delete();
+    for (int t = 0; t < NUM_THREADS; t++)
+      plan[t].delete();
+    plan[2].push_back(burst(0, 11, 3, 5, 0));
+    faults.push_back('{thread: 2, position: 0, attempt: 1, write: 0});
+    start_threads(8'h04);
+    run_to_idle(50000);
+    expect_records('{'{kind: REC_PASS_RETRY, thread: 2, position: 0, attempts: 2}});
+    expect_order('{"R t2.0 a1", "R t2.0 a2"});
+  endtask
+
   // The ASIC stops answering, so the oldest burst times out
   task automatic timeout_abort();
     logic [31:0] status;
@@ -991,6 +1129,14 @@ module tb_issue_path;
     drop_returns   = 1'b0;
     wrong_tag_once = 1'b0;
     release_armed  = 1'b0;
+    release_on_issue = 1'b0;
+    early_reads    = 1'b0;
+    early_held     = -1;
+    early_held_at  = 0;
+    commit_behind_held = 1'b0;
+    early_alone    = 0;
+    early_behind   = 0;
+    scan_meets_placement = 0;
     release_thread = 0;
     release_offset = 0;
     commands_seen  = 0;
@@ -1022,6 +1168,7 @@ module tb_issue_path;
       "order":         order_abort();
       "clock_reset":   clock_abort_and_reset();
       "bypass":        failure_bypass();
+      "same_cycle":    same_cycle();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 
