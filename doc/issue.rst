@@ -726,8 +726,8 @@ data the logical order says the device holds.
        issue-order queue or right behind a result that is taken as the RD is committed.
        A read of a failing write's address offered from 24 cycles before to 2 cycles
        after the write's result, so that it is placed in the cycle in which the write's
-       group scan starts. A failing read with its own ACT. The test counts the first
-       two cases and fails when either is not reached
+       group scan starts. A failing read with its own ACT. The test fails unless at
+       least 10 reads reach each early case and one read the scan start
 
 Every issue-path test also checks that bursts are accepted at least four cycles apart
 and writes at least five.
