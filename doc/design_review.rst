@@ -158,8 +158,8 @@ table.
      - Second review, decision 6. An engine reset also resets and realigns the transmit
        domain, returns are discarded for 2.2 us after any reset or abort, and wire tags
        carry a generation bit.
-     - reset_eng, issue_clock_reset, ecp5_clock_reset, link_loopback, model run
-       messages_no_decision_6
+     - reset_eng, issue_clock_reset, ecp5_clock_reset, link_loopback, stale_return, model
+       run messages_no_decision_6
 
 4. Protocol Models
 ------------------
@@ -323,8 +323,8 @@ I5 to I12 have not yet had a review of their own.
      - minor
      - T_RT is 2.09 us in the Specification, section 4, and the quiet period is 200
        engine cycles (2.2 us). The table depths and the calendar span are unchanged.
-     - top/registers reads the new reset value. No test was written for a return that
-       arrives more than 2 us after an abort.
+     - top/registers reads the new reset value. top/stale_return sends returns of an
+       aborted test after the quiet period, in the next test.
    * - I12
      - The log engine tested a crossing FIFO's level, staged the record and updated
        the occupancy in one clk_sdr cycle, and host_top missed 133 MHz out of context

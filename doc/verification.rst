@@ -369,6 +369,23 @@ commands. The 10 % allowance covers refresh and the two ends of the run.
        of 12 and opcode 0x9
      - issued counts and device contents against the reference model, BURSTS, done
        and fault, POINTER and ORIGIN at the end
+   * - stale_return
+     - the ASIC of channel A holds back every return of a test of writes and reads
+       until the oldest burst times out, then sends eight of the held frames in the
+       next test, once at least four of their tag indices are in flight again under
+       the new generation bit
+     - one REC_ABORT with flag 10 and no other record, no retry, failure, abort or
+       drop in the next test, every burst issued, device contents bit-exact, the
+       frames sent more than 2.2 us after the abort while the channel stays in RUN.
+       Compare READ_FRAMES equals the test's reads with no DATA_FAILS, DBI_FAILS or
+       FRAME_ERRORS, and the EDC counters exceed the test's frames by at most the
+       stale ones
+   * - stale_return_two_aborts
+     - as stale_return, with a second test aborted by a stopped return clock, so the
+       generation bit is back at that of the held frames. One held frame is sent at a
+       tag index that no burst of the third test has in flight
+     - REC_ABORT records with flags 10, 8 and 9 in that order and no other record,
+       recovery and a clean test afterwards
 
 The latency test takes the stamp of every ACT, RD and WR word from the push port of
 each link_tx, counted when the slot counter runs, and the start of the stamped slot from
@@ -414,6 +431,10 @@ The following cases are not yet covered by a top-level test, for the reasons giv
   (Host and Fail Log, section 9).
 * The write-then-verify rate is measured over a short run only, and the full-length
   rate runs of the release are not part of these tests.
+* A return from two aborts back carries the generation bit of the test in progress. At
+  the tag index of the oldest attempt it is taken as that attempt's result. Only the
+  quiet period, with the ASIC's assumed round trip, keeps it from arriving, so no test
+  checks that case. stale_return_two_aborts covers the other indices.
 * The device model takes the write data of a WR when its data slots arrive and plays the
   command later, so a scheduler that reserves the wrong slots is caught by the data
   check and the overlap count, not by a device rule.

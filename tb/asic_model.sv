@@ -424,6 +424,12 @@ module asic_model #(
 
   frame_t returns [$];
 
+  // Frames held back while hold_returns is set, sent later by release_held
+  bit     hold_returns = 1'b0;
+  frame_t held [$];
+  int     frames_held;
+  int     frames_released;
+
   function automatic void play(input pending_t entry);
     op_t                 op   = cmd_op(entry.word);
     logic [3:0]          bank = entry.word[19:16];
@@ -472,7 +478,46 @@ module asic_model #(
 
     frame.arrival = entry.arrival;
     frame.ready   = entry.arrival + realtime'(round_trip_ns) * 1000.0;
-    returns.push_back(frame);
+    if (hold_returns) begin
+      held.push_back(frame);
+      frames_held++;
+    end else returns.push_back(frame);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Held frames
+  // --------------------------------------------------------------------------
+  function automatic tag_t frame_tag(input frame_t frame);
+    return frame.words[0][27:21];
+  endfunction
+
+  function automatic tag_t held_tag(input int position);
+    return frame_tag(held[position]);
+  endfunction
+
+  // Whether a RD or WR with this wire tag has been received and its frame
+  // not yet sent
+  function automatic logic tag_in_flight(input tag_t tag);
+    foreach (pending[i]) begin
+      op_t op = cmd_op(pending[i].word);
+      if ((op == OP_RD || op == OP_WR) && cmd_tag(pending[i].word) == tag) return 1'b1;
+    end
+    foreach (returns[i])
+      if (frame_tag(returns[i]) == tag) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Sends the held frames at the given positions next, ahead of every queued
+  // frame, in the order given. The other held frames are dropped.
+  function automatic void release_held(input int positions [$]);
+    for (int i = positions.size() - 1; i >= 0; i--) begin
+      frame_t frame = held[positions[i]];
+      frame.ready = $realtime;
+      returns.push_front(frame);
+      frames_released++;
+    end
+    frames_dropped += held.size() - positions.size();
+    held.delete();
   endfunction
 
   // --------------------------------------------------------------------------
@@ -604,6 +649,8 @@ module asic_model #(
              NAME, commands, frames_sent, frames_dropped, bad_words, reservation_overlaps, realigns);
     $display("%s: max round trip %0.1f ns, %0d injections used", NAME, max_round_trip / 1000.0, injected);
     $display("%s: %0d transmit losses, %0d own refreshes", NAME, transmit_losses, own_refreshes);
+    if (frames_held != 0)
+      $display("%s: %0d frames held back, %0d released", NAME, frames_held, frames_released);
     device.report();
   endfunction
 

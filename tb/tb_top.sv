@@ -2037,11 +2037,201 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Returns after the quiet period
+  // --------------------------------------------------------------------------
+  localparam int      CMP_DATA_FAILS  = 'h503;
+  localparam int      CMP_DBI_FAILS   = 'h504;
+  localparam int      CMP_FRAME_ERRS  = 'h505;
+  localparam realtime QUIET_PS        = 2.2e6;
+
+  // Polls STATUS until the channel shows an abort, returns its time
+  task automatic wait_abort(input int channel, input int limit_us, output realtime seen);
+    logic [31:0] value;
+    realtime     limit = $realtime + realtime'(limit_us) * 1.0e6;
+    seen = 0;
+    do begin
+      read_value(channel_reg(channel, CH_STATUS), value);
+      if (value[5]) begin
+        seen = $realtime;
+        return;
+      end
+      #200000;
+    end while ($realtime < limit);
+    check(1'b0, $sformatf("channel %0d aborts within %0d us", channel, limit_us));
+  endtask
+
+  // Channel A runs with its returns held back by the ASIC until the oldest
+  // burst times out. With two_aborts a second test is aborted by a stopped
+  // return clock, which toggles the generation bit back. The held frames
+  // return in a later test, long after the quiet period.
+  task automatic stale_case(input bit two_aborts);
+    logic [31:0] values [string];
+    logic [31:0] value, read_frames, edc_frames, edc_writes, data_fails, dbi_fails, frame_errors;
+    bit          reached;
+    int          positions [$];
+    int          shared, bursts, stale_reads;
+    realtime     aborted_at, released_at, oldest;
+    logic        held_generation;
+    bring_up();
+    wait_log_ready();
+
+    // first test, every return held, writes and reads in turn
+    load_marches(0, 8'h03, 64);
+    sweep(0, 2, 1'b0, 14'd200);
+    sweep(0, 3, 1'b0, 14'd201);
+    load_all(2'b01, 8'h0F);
+    asic_a.hold_returns = 1'b1;
+    start_channel(0, 8'h0F);
+    wait_abort(0, 40, aborted_at);
+    wait_state(0, STATE_IDLE, 300, reached);
+    check(reached, "channel A recovers from the timeout");
+    asic_a.hold_returns = 1'b0;
+    check(asic_a.held.size() >= 16, $sformatf("%0d frames held back", asic_a.held.size()));
+    held_generation = asic_a.held_tag(0)[TAG_BITS-1];
+    foreach (asic_a.held[i])
+      if (asic_a.held_tag(i)[TAG_BITS-1] != held_generation)
+        check(1'b0, $sformatf("held frame %0d carries tag %h", i, asic_a.held_tag(i)));
+
+    // second test, aborted by a stopped return clock
+    if (two_aborts) begin
+      clear_programs();
+      load_marches(0, 8'h0F, 64);
+      load_all(2'b01, 8'h0F);
+      start_channel(0, 8'h0F);
+      #5000000;
+      fork asic_a.stop_return_clock(3000); join_none
+      wait_abort(0, 20, aborted_at);
+      wait_state(0, STATE_IDLE, 300, reached);
+      check(reached, "channel A recovers from the clock loss");
+    end
+
+    // Last test. The held frames are released once bursts of the new test
+    // are in flight at their tag indices, or with two aborts at another index.
+    clear_programs();
+    load_marches(0, 8'h0F, 32);
+    load_all(2'b01, 8'h0F);
+    bursts = expected_bursts(0, 8'h0F);
+    for (int a = 'h402; a <= 'h406; a++) write_reg(channel_reg(0, a), 32'h0);
+    for (int a = 'h502; a <= 'h507; a++) write_reg(channel_reg(0, a), 32'h0);
+    start_channel(0, 8'h0F);
+    released_at = $realtime + 20.0e6;
+    shared = 0;
+    while ($realtime < released_at) begin
+      #50000;
+      positions.delete();
+      shared = 0;
+      if (two_aborts) begin
+        int last = -1;
+        foreach (asic_a.held[i])
+          if (asic_a.tag_in_flight(asic_a.held_tag(i))) shared++;
+          else last = i;
+        if (shared >= 2 && last >= 0) positions.push_back(last);
+      end else begin
+        for (int i = 0; i < 8; i++) begin
+          positions.push_back(i);
+          if (asic_a.tag_in_flight(asic_a.held_tag(i) ^ tag_t'(1 << (TAG_BITS - 1)))) shared++;
+        end
+      end
+      if (positions.size() > 0 && (two_aborts || shared >= 4)) break;
+    end
+    released_at = $realtime;
+    oldest = released_at;
+    foreach (positions[i])
+      if (asic_a.held[positions[i]].arrival < oldest) oldest = asic_a.held[positions[i]].arrival;
+    check(positions.size() > 0 && (two_aborts ? shared >= 2 : shared >= 4),
+          $sformatf("%0d held frames released, %0d tag indices shared with bursts in flight", positions.size(),
+                    shared));
+    check(released_at - aborted_at > QUIET_PS,
+          $sformatf("frames released %0.2f us after the last abort, %0.2f us after their commands",
+                    (released_at - aborted_at) / 1.0e6, (released_at - oldest) / 1.0e6));
+    stale_reads = 0;
+    foreach (positions[i]) begin
+      $display("released frame with tag %h, kind %h", asic_a.held_tag(positions[i]),
+               asic_a.held[positions[i]].words[0][31:28]);
+      if (asic_a.held[positions[i]].words[0][31:28] == KIND_HDR_READ) stale_reads++;
+    end
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[2:0] == 3'(STATE_RUN), $sformatf("channel A STATUS %h in RUN before the release", value));
+    asic_a.release_held(positions);
+
+    if (!two_aborts) begin
+      // the stale frames change nothing
+      #1000000;
+      read_value(channel_reg(0, CH_STATUS), value);
+      check(value[2:0] == 3'(STATE_RUN) && !value[5],
+            $sformatf("channel A STATUS %h in RUN after the release", value));
+      wait_state(0, STATE_IDLE, 300, reached);
+      check(reached, "channel A ends the test");
+      counters(0, values);
+      check(values["issued"] == bursts && values["reads"] + values["writes"] == bursts,
+            $sformatf("ISSUED %0d, READS %0d, WRITES %0d of %0d bursts", values["issued"], values["reads"],
+                      values["writes"], bursts));
+      check(values["retries"] == 0 && values["hard_fails"] == 0 && values["pass_retry"] == 0 &&
+            values["no_retry"] == 0 && values["aborts"] == 0 && values["log_drops"] == 0,
+            "no retry, failure, abort or drop counted");
+      check(memory_mismatches(0, 8'h0F) == 0, "channel A device contents bit-exact");
+
+      // The EDC counters take every frame that reaches the check path, so
+      // they may count the stale frames. The compare must not see them.
+      read_value(channel_reg(0, EDC_READ_FRAMES), edc_frames);
+      read_value(channel_reg(0, EDC_WRITE_FRAMES), edc_writes);
+      read_value(channel_reg(0, CMP_READ_FRAMES), read_frames);
+      read_value(channel_reg(0, CMP_DATA_FAILS), data_fails);
+      read_value(channel_reg(0, CMP_DBI_FAILS), dbi_fails);
+      read_value(channel_reg(0, CMP_FRAME_ERRS), frame_errors);
+      check(edc_frames >= values["reads"] && edc_frames <= values["reads"] + stale_reads &&
+            edc_writes >= values["writes"] &&
+            edc_writes <= values["writes"] + positions.size() - stale_reads,
+            $sformatf("EDC READ_FRAMES %0d and WRITE_FRAMES %0d, %0d and %0d stale frames sent", edc_frames,
+                      edc_writes, stale_reads, positions.size() - stale_reads));
+      check(read_frames == values["reads"] && data_fails == 0 && dbi_fails == 0 && frame_errors == 0,
+            $sformatf("compare READ_FRAMES %0d, DATA_FAILS %0d, DBI_FAILS %0d, FRAME_ERRORS %0d",
+                      read_frames, data_fails, dbi_fails, frame_errors));
+      expect_reg(channel_reg(0, CMP_RECORDS), 32'h0, "compare RECORDS");
+      wait_log_ready();
+      drain_log();
+      show_records(0);
+      check(log_records[0].size() == 1 && count_records(0, REC_ABORT) == 1 && abort_flags(0)[FLAG_TIMEOUT],
+            "one record on channel A, the abort of the first test with flag 10");
+    end else begin
+      // A return of the current generation at an index other than the
+      // oldest attempt's aborts the channel with flag 9.
+      wait_abort(0, 20, aborted_at);
+      wait_state(0, STATE_IDLE, 300, reached);
+      check(reached, "channel A recovers from the third abort");
+      counters(0, values);
+      check(values["aborts"] == 1 && values["retries"] == 0 && values["hard_fails"] == 0 &&
+            values["pass_retry"] == 0 && values["no_retry"] == 0,
+            "one abort and no retry or failure in the last test");
+      wait_log_ready();
+      drain_log();
+      show_records(0);
+      check(log_records[0].size() == 3 && count_records(0, REC_ABORT) == 3,
+            "three records on channel A, all of them aborts");
+      if (log_records[0].size() == 3)
+        check(log_records[0][0][0][FLAG_TIMEOUT] && log_records[0][1][0][FLAG_CLOCK] &&
+              log_records[0][2][0][FLAG_ALIGN],
+              $sformatf("abort flags %h, %h, %h", log_records[0][0][0][11:0], log_records[0][1][0][11:0],
+                        log_records[0][2][0][11:0]));
+
+      // the channel runs a clean test afterwards
+      clear_programs();
+      load_marches(0, 8'h03, 8);
+      load_all(2'b01, 8'h03);
+      run_and_wait(2'b01, 8'h03, 200);
+      check_clean(0, 8'h03);
+    end
+    check(asic_a.frames_released == positions.size(), $sformatf("%0d frames released", asic_a.frames_released));
+    check(log_records[1].size() == 0, "no record on channel B");
+    check_models();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -2240,6 +2430,18 @@ module tb_top;
   initial if (selected("loops")) begin
     #1;
     test_loops();
+    finish_test();
+  end
+
+  initial if (selected("stale_return")) begin
+    #1;
+    stale_case(1'b0);
+    finish_test();
+  end
+
+  initial if (selected("stale_return_two_aborts")) begin
+    #1;
+    stale_case(1'b1);
     finish_test();
   end
 
