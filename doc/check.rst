@@ -458,7 +458,10 @@ not, and do not depend on the enables of section 7.2.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The compare registers at channel base + 0x500 are given in the following table. They
-behave as in section 7.1.
+behave as in section 7.1. A read frame whose tag differs from that of the latest issue at
+its index, such as a return of an older generation, is discarded without a compare, so
+READ_FRAMES, DATA_FAILS and DBI_FAILS skip it. The EDC counters of section 7.1 still
+count it.
 
 .. list-table:: Compare registers
    :header-rows: 1
@@ -483,7 +486,7 @@ behave as in section 7.1.
      - READ_FRAMES
      - R, write clears
      - 0
-     - intact read frames compared
+     - intact read frames of the latest issue at their index
    * - 0x03
      - DATA_FAILS
      - R, write clears

@@ -489,15 +489,17 @@ module read_compare
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
+  // A read frame of an older issue at its index is discarded without a
+  // compare, so the compare counters skip it.
   check_counter read_frame_counter (
     .clk, .rst_n, .clear(counter_clear[0]),
-    .increment(checked_valid && checked_read), .value(read_frames));
+    .increment(checked_valid && checked_read && checked_current), .value(read_frames));
   check_counter data_fail_counter (
     .clk, .rst_n, .clear(counter_clear[1]),
-    .increment(checked_valid && checked_data_fail), .value(data_fails));
+    .increment(checked_valid && checked_data_fail && checked_current), .value(data_fails));
   check_counter dbi_fail_counter (
     .clk, .rst_n, .clear(counter_clear[2]),
-    .increment(checked_valid && checked_dbi_fail), .value(dbi_fails));
+    .increment(checked_valid && checked_dbi_fail && checked_current), .value(dbi_fails));
   check_counter frame_error_counter (
     .clk, .rst_n, .clear(counter_clear[3]),
     .increment(checked_valid && checked_frame_fail), .value(frame_errors));

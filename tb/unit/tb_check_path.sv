@@ -417,7 +417,8 @@ module tb_check_path;
     rx_entry = 'x;
     step(3);
 
-    if (!burst_write[index]) begin
+    // A frame of an older issue at its index is not counted by the compare
+    if (!burst_write[index] && burst_tag[index] == tag) begin
       if (intact) tally_read_frames++;
       if (expected.value.data_fail) tally_data_fails++;
       if (expected.value.dbi_fail) tally_dbi_fails++;

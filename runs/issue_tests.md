@@ -29,7 +29,12 @@ The Check Path chapter lets the EDC counters take every frame that reaches the p
 frames each are allowed. The Interface chapter, section 5.2, discards a return of the other generation without
 a compare, so DATA_FAILS and the compare's READ_FRAMES must not count it. The test keeps that check and is listed
 in tests/known_issues.tsv. Either the compare must skip frames of the other generation or the Interface chapter
-must allow the count. With the generation check of retry control removed in a scratch copy, the channel aborted
+must allow the count.
+
+The compare now counts a read frame in READ_FRAMES, DATA_FAILS and DBI_FAILS only when its tag equals that of
+the latest issue at its index, the test the detail store already made (Check Path, section 7.2). unit/check_path
+models the same rule. top/stale_return, top/stale_return_two_aborts and the unit/check_* tests pass, and the
+entry in tests/known_issues.tsv is removed. With the generation check of retry control removed in a scratch copy, the channel aborted
 with flag 9 as the frames arrived and issued 15 of its 512 bursts, so the test catches a lost generation check.
 
 The generation bit has one bit, so two aborts bring it back to the value of the held frames. The Specification,
