@@ -568,7 +568,7 @@ The channel control window (REG_OFS_CHAN) holds the registers in the following t
    * - 0x03
      - QUIET
      - RW
-     - 180
+     - 200
      - quiet period in engine cycles
    * - 0x04
      - TIMEOUT
