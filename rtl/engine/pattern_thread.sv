@@ -77,10 +77,12 @@ module pattern_thread
     end
   end
 
-  // Write data bits outside the field of the addressed register are cleared
-  // on entry, so the readback copy below needs no mask. The clears map onto the
-  // flops' synchronous reset, which is why this register has no reset.
+  // The field of the addressed register is noted with the data and applied
+  // only where the setting copy below is written. A clear of the data flops
+  // themselves would give each field its own reset net, and the flops of one
+  // half tile must share theirs.
   logic [6:0] field_keep;
+  logic [6:0] access_keep;
 
   always_comb begin
     field_keep = '0;
@@ -100,13 +102,8 @@ module pattern_thread
   end
 
   always_ff @(posedge clk) begin
-    access_data[0]     <= field_keep[0] & reg_req.wdata[0];
-    access_data[1]     <= field_keep[1] & reg_req.wdata[1];
-    access_data[8:2]   <= field_keep[2] ? reg_req.wdata[8:2]   : '0;
-    access_data[15:9]  <= field_keep[3] ? reg_req.wdata[15:9]  : '0;
-    access_data[24:16] <= field_keep[4] ? reg_req.wdata[24:16] : '0;
-    access_data[30:25] <= field_keep[5] ? reg_req.wdata[30:25] : '0;
-    access_data[31]    <= field_keep[6] & reg_req.wdata[31];
+    access_data <= reg_req.wdata;
+    access_keep <= field_keep;
   end
 
   logic write_any;
@@ -436,13 +433,23 @@ module pattern_thread
   logic        setting_valid;
   logic        setting_stored;
 
+  logic [31:0] access_field;
+
+  assign access_field = {access_data[31] & access_keep[6],
+                         access_data[30:25] & {6{access_keep[5]}},
+                         access_data[24:16] & {9{access_keep[4]}},
+                         access_data[15:9] & {7{access_keep[3]}},
+                         access_data[8:2] & {7{access_keep[2]}},
+                         access_data[1] & access_keep[1],
+                         access_data[0] & access_keep[0]};
+
   assign setting_area  = (access_offset[10:4] == 7'd0);
   assign setting_valid = access_offset[3:0] != OFS_CONTROL[3:0] && access_offset[3:0] != OFS_STATUS[3:0]
                          && access_offset[3:0] != 4'h7;
 
   always_ff @(posedge clk) begin
     if (write_setup && setting_area)
-      setting_table[access_offset[3:0]] <= access_data;
+      setting_table[access_offset[3:0]] <= access_field;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -457,10 +464,11 @@ module pattern_thread
   // --------------------------------------------------------------------------
   // Read response
   // --------------------------------------------------------------------------
-  // Every source is copied into its own register, which its select clears
-  // through the flops' synchronous reset. The response is then a plain OR of
-  // the copies and the RAM outputs, because a copy costs flops where a gate
-  // on each source bit would cost LUTs.
+  // Every source is copied into its own register when selected, and every
+  // copy is cleared in each cycle without a read, so the response is a plain
+  // OR of the copies and the RAM outputs. All copies share the one clear,
+  // because the flops of one half tile must share their reset net. Reads are
+  // never in consecutive cycles, so the copies not selected are still clear.
   logic [31:0] setting_view;
   logic        low_default;
   logic        high_default;
@@ -475,48 +483,28 @@ module pattern_thread
   logic        respond_ram;
 
   always_ff @(posedge clk) begin
-    if (!setting_stored)
+    if (!read_any) begin
       setting_view <= '0;
-    else
-      setting_view <= setting_table[access_offset[3:0]];
+      status_view  <= '0;
+      bursts_view  <= '0;
+      index01_view <= '0;
+      index23_view <= '0;
+      repeat_view  <= '0;
+      origin_view  <= '0;
+      pointer_view <= '0;
+    end else begin
+      if (setting_stored) setting_view <= setting_table[access_offset[3:0]];
+      if (read_status)    status_view  <= {pc, fault, done, busy};
+      if (read_bursts)    bursts_view  <= bursts;
+      if (read_index01)   index01_view <= {index[1], index[0]};
+      if (read_index23)   index23_view <= {index[3], index[2]};
+      if (read_repeat)    repeat_view  <= {repeat_count[1], repeat_count[0]};
+      if (read_origin)    origin_view  <= {descending, base};
+      if (read_pointer)   pointer_view <= pointer;
+    end
 
     low_default  <= (read_seed || read_wrap) && !setting_stored;
     high_default <= read_seed && !setting_stored;
-
-    if (!read_status)
-      status_view <= '0;
-    else
-      status_view <= {pc, fault, done, busy};
-
-    if (!read_bursts)
-      bursts_view <= '0;
-    else
-      bursts_view <= bursts;
-
-    if (!read_index01)
-      index01_view <= '0;
-    else
-      index01_view <= {index[1], index[0]};
-
-    if (!read_index23)
-      index23_view <= '0;
-    else
-      index23_view <= {index[3], index[2]};
-
-    if (!read_repeat)
-      repeat_view <= '0;
-    else
-      repeat_view <= {repeat_count[1], repeat_count[0]};
-
-    if (!read_origin)
-      origin_view <= '0;
-    else
-      origin_view <= {descending, base};
-
-    if (!read_pointer)
-      pointer_view <= '0;
-    else
-      pointer_view <= pointer;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -553,12 +541,19 @@ module pattern_thread
   // synthesis translate_off
   // A four-state simulator holds the request pipeline at X until the first
   // clock edge in reset, so the checks skip cycles where it is unknown.
+  logic read_previous = 1'b0;
+
+  always @(posedge clk)
+    read_previous <= read_any;
+
   always @(posedge clk) begin
     if (!$isunknown(access)) begin
       assert (!(fetch && ram_read_granted))
         else $error("pattern_thread: microcode read port claimed twice");
       assert (!(pattern_read && ram_read_granted))
         else $error("pattern_thread: pattern read port claimed twice");
+      assert (!(read_any && read_previous))
+        else $error("pattern_thread: reads in consecutive cycles");
     end
   end
   // synthesis translate_on
