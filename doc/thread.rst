@@ -30,10 +30,13 @@ The thread is built from five parts in the clk_eng domain.
 * The burst queue holds up to four finished bursts (request and data) and
   hands them to the scheduler one at a time.
 * The register block decodes the host window of section 4. Each readable
-  value is copied into a register of its own, which is cleared unless that
-  value is being read, so the response is an OR of these copies and the two
-  RAM outputs. The settings at offsets 0x000 to 0x00F are kept a second time
-  in LUT RAM for readback.
+  value is loaded into a register of its own when it is read, and every such
+  copy is cleared in each cycle without a read, so the response is an OR of
+  these copies and the two RAM outputs. The copies share one clear because
+  the flops of a half tile share their reset net, and reads come at least
+  two cycles apart, which a simulation assertion checks. The settings at
+  offsets 0x000 to 0x00F are kept a second time in LUT RAM for readback, cut
+  to the field of their register as they are written.
 
 The microcode RAM (512 words of 32 bits) and the pattern bank (512 words of
 32 bits) take one EBR each. They are loaded through the register port while
