@@ -541,20 +541,19 @@ module pattern_thread
   // synthesis translate_off
   // A four-state simulator holds the request pipeline at X until the first
   // clock edge in reset, so the checks skip cycles where it is unknown.
-  logic read_previous = 1'b0;
-
-  always @(posedge clk)
-    read_previous <= read_any;
-
   always @(posedge clk) begin
     if (!$isunknown(access)) begin
       assert (!(fetch && ram_read_granted))
         else $error("pattern_thread: microcode read port claimed twice");
       assert (!(pattern_read && ram_read_granted))
         else $error("pattern_thread: pattern read port claimed twice");
-      assert (!(read_any && read_previous))
-        else $error("pattern_thread: reads in consecutive cycles");
     end
+  end
+
+  // The read copies rely on one access at a time
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && access && respond)
+      $error("pattern_thread: accesses in consecutive cycles");
   end
   // synthesis translate_on
 
