@@ -507,38 +507,80 @@ module issue_scheduler
   // results and the calendar's fits, both for the next window, are compared
   // with its slots and the outcome is registered. In the second, the window's
   // data slots and the transmit state are applied and the slot is taken.
-  op_t     step_op;
-  logic    step_banked;
-  logic    lookup_port, lookup_hit;
-  remain_t step_earliest, col_earliest;
+  typedef struct packed {
+    op_t  op;
+    logic banked;
+    // Result that limits the command
+    logic use_prea;
+    logic use_refab;
+    logic use_mrs;
+    logic use_pre;
+    logic use_act;
+    logic use_refpb;
+    logic use_wr;
+    logic use_rd;
+    // Slot rule
+    logic rule_plain;
+    logic rule_column;
+    logic rule_start_act;
+    logic rule_start_column;
+  } step_decode_t;
+
+  function automatic step_decode_t decode_step(input step_t target, input logic write,
+                                               input logic act_inside);
+    step_decode_t decode;
+    decode = '0;
+    case (target)
+      STEP_PREA:        decode.op = OP_PREA;
+      STEP_PRE:         decode.op = OP_PRE;
+      STEP_ACT:         decode.op = OP_ACT;
+      STEP_REFAB:       decode.op = OP_REFAB;
+      STEP_REFPB:       decode.op = OP_REFPB;
+      STEP_MRS:         decode.op = OP_MRS;
+      STEP_GROUP_START: decode.op = op_t'(act_inside ? OP_ACT : (write ? OP_WR : OP_RD));
+      default:          decode.op = op_t'(write ? OP_WR : OP_RD);
+    endcase
+    decode.banked = !(target == STEP_PREA || target == STEP_REFAB || target == STEP_MRS);
+
+    decode.use_prea  = (decode.op == OP_PREA);
+    decode.use_refab = (decode.op == OP_REFAB);
+    decode.use_mrs   = (decode.op == OP_MRS);
+    decode.use_pre   = (decode.op == OP_PRE);
+    decode.use_act   = (decode.op == OP_ACT);
+    decode.use_refpb = (decode.op == OP_REFPB);
+    decode.use_wr    = (decode.op == OP_WR);
+    decode.use_rd    = (decode.op == OP_RD);
+
+    decode.rule_plain        = (target == STEP_PREA) || (target == STEP_PRE) || (target == STEP_ACT)
+                            || (target == STEP_REFAB) || (target == STEP_REFPB) || (target == STEP_MRS);
+    decode.rule_column       = (target == STEP_COL);
+    decode.rule_start_act    = (target == STEP_GROUP_START) && act_inside;
+    decode.rule_start_column = (target == STEP_GROUP_START) && !act_inside;
+    return decode;
+  endfunction
+
+  // The step is decoded when it is set, so the first cycle of the slot
+  // choice starts from flops
+  step_decode_t step_decode;
+  op_t          step_op;
+  logic         lookup_port, lookup_hit;
+  remain_t      step_earliest, col_earliest;
+
+  assign step_op = step_decode.op;
 
   always_comb begin
-    case (step)
-      STEP_PREA:  step_op = OP_PREA;
-      STEP_PRE:   step_op = OP_PRE;
-      STEP_ACT:   step_op = OP_ACT;
-      STEP_REFAB: step_op = OP_REFAB;
-      STEP_REFPB: step_op = OP_REFPB;
-      STEP_MRS:   step_op = OP_MRS;
-      STEP_GROUP_START: step_op = op_t'(job_act_inside ? OP_ACT : (job_write ? OP_WR : OP_RD));
-      default:    step_op = op_t'(job_write ? OP_WR : OP_RD);
-    endcase
-    step_banked = !(step == STEP_PREA || step == STEP_REFAB || step == STEP_MRS);
-
     lookup_port = (earliest_bank[0] != job_bank);
     lookup_hit  = (earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank);
 
-    case (step_op)
-      OP_PREA:  step_earliest = earliest_prea;
-      OP_PRE:   step_earliest = earliest_pre[lookup_port];
-      OP_ACT:   step_earliest = earliest_act[lookup_port];
-      OP_REFAB: step_earliest = earliest_refab;
-      OP_REFPB: step_earliest = earliest_refpb[lookup_port];
-      OP_MRS:   step_earliest = earliest_mrs;
-      OP_WR:    step_earliest = earliest_wr[lookup_port];
-      default:  step_earliest = earliest_rd[lookup_port];
-    endcase
-    col_earliest = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
+    step_earliest = ({REMAIN_BITS{step_decode.use_prea}}  & earliest_prea)
+                  | ({REMAIN_BITS{step_decode.use_refab}} & earliest_refab)
+                  | ({REMAIN_BITS{step_decode.use_mrs}}   & earliest_mrs)
+                  | ({REMAIN_BITS{step_decode.use_pre}}   & earliest_pre[lookup_port])
+                  | ({REMAIN_BITS{step_decode.use_act}}   & earliest_act[lookup_port])
+                  | ({REMAIN_BITS{step_decode.use_refpb}} & earliest_refpb[lookup_port])
+                  | ({REMAIN_BITS{step_decode.use_wr}}    & earliest_wr[lookup_port])
+                  | ({REMAIN_BITS{step_decode.use_rd}}    & earliest_rd[lookup_port]);
+    col_earliest  = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
   end
 
   // --------------------------------------------------------------------------
@@ -552,8 +594,9 @@ module issue_scheduler
   logic [5:0]  slot_time   [2];
   logic        prepare;
 
-  assign prepare = (step != STEP_IDLE) && (step != STEP_GROUP_SCAN) && (step != STEP_GROUP_RUN)
-                && (lookup_hit || !step_banked);
+  assign prepare = (step_decode.rule_plain || step_decode.rule_column || step_decode.rule_start_act
+                   || step_decode.rule_start_column)
+                && (lookup_hit || !step_decode.banked);
 
   // A slot of the window ends at most 2 x 16 tCK after the window starts, so
   // the step's earliest time is compared in six bits, with one bit for all
@@ -585,29 +628,26 @@ module issue_scheduler
       base_lead      = data_lead + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
       base_clear     = !base_lead[SLOT_BITS-1];
 
-      case (step)
-        STEP_PREA, STEP_PRE, STEP_ACT, STEP_REFAB, STEP_REFPB, STEP_MRS:
-          slot_fits[i] = fits_normal;
-        STEP_COL:
-          slot_fits[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
-        STEP_GROUP_START:
-          if (job_act_inside) begin
-            slot_fits[i] = (slot_phase[i] == job_act_phase)
-                        && !need_far && (need_near <= act_at)
-                        && (14'(col_earliest) <= job_lead_tck + 14'(col_at))
-                        && base_clear;
-            slot_offset[i] = job_act_offset;
-            slot_time[i]   = 6'(act_at);
-          end else begin
-            slot_fits[i] = (slot_phase[i] == job_phase)
-                        && !need_far && (need_near <= col_at)
-                        && after_data[i];
-            slot_offset[i] = job_offset;
-            slot_time[i]   = 6'(col_at);
-          end
-        default:
-          slot_fits[i] = 1'b0;
-      endcase
+      if (step_decode.rule_plain) begin
+        slot_fits[i] = fits_normal;
+      end else if (step_decode.rule_column) begin
+        slot_fits[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
+      end else if (step_decode.rule_start_act) begin
+        slot_fits[i] = (slot_phase[i] == job_act_phase)
+                    && !need_far && (need_near <= act_at)
+                    && (14'(col_earliest) <= job_lead_tck + 14'(col_at))
+                    && base_clear;
+        slot_offset[i] = job_act_offset;
+        slot_time[i]   = 6'(act_at);
+      end else if (step_decode.rule_start_column) begin
+        slot_fits[i] = (slot_phase[i] == job_phase)
+                    && !need_far && (need_near <= col_at)
+                    && after_data[i];
+        slot_offset[i] = job_offset;
+        slot_time[i]   = 6'(col_at);
+      end else begin
+        slot_fits[i] = 1'b0;
+      end
     end
     slot_fits[1] = slot_fits[1] && (slot_n_next == 2'd2);
   end
@@ -896,6 +936,7 @@ module issue_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step              <= STEP_IDLE;
+      step_decode       <= decode_step(STEP_IDLE, 1'b0, 1'b0);
       job               <= JOB_PREA;
       job_bank          <= '0;
       job_row           <= '0;
@@ -930,11 +971,19 @@ module issue_scheduler
         open_row[b] <= '0;
     end else if (clear) begin
       step         <= STEP_IDLE;
+      step_decode  <= decode_step(STEP_IDLE, job_write, job_act_inside);
       run_valid    <= 1'b0;
       open_valid   <= '0;
       rows_unknown <= 1'b1;
       mrs_pending  <= 1'b0;
     end else begin
+      step_t next_step;
+      logic  next_write, next_act_inside;
+
+      next_step       = step;
+      next_write      = job_write;
+      next_act_inside = job_act_inside;
+
       if (mrs_request) begin
         mrs_pending       <= 1'b1;
         mrs_register_held <= mrs_register;
@@ -990,48 +1039,48 @@ module issue_scheduler
           if (issue_enable) begin
             if (rows_unknown) begin
               job  <= JOB_PREA;
-              step <= STEP_PREA;
+              next_step = STEP_PREA;
             end else if (group_scan) begin
               job            <= JOB_GROUP;
               job_index      <= replay_index;
               job_bank       <= group_bank;
               job_row        <= group_row;
               job_col        <= column_of[replay_index];
-              job_write      <= group_write;
+              next_write     = group_write;
               job_offset     <= group_offset;
               job_phase      <= group_phase;
               job_slot       <= group_slot;
-              job_act_inside <= group_with_act;
+              next_act_inside = group_with_act;
               job_act_lead   <= group_act_lead;
               job_lead_tck   <= 14'(group_act_lead_tck);
               job_act_offset <= group_act_offset;
               job_act_phase  <= group_act_phase;
               job_open_hit   <= open_hit_group;
               job_bank_open  <= open_valid[group_bank];
-              step           <= STEP_GROUP_SCAN;
+              next_step      = STEP_GROUP_SCAN;
             end else if (refresh_due) begin
               job <= JOB_REFRESH;
               if (cfg.refresh_per_bank) begin
                 job_bank <= refresh_bank;
-                step     <= step_t'(open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB);
+                next_step = step_t'(open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB);
               end else begin
-                step     <= step_t'(any_open ? STEP_PREA : STEP_REFAB);
+                next_step = step_t'(any_open ? STEP_PREA : STEP_REFAB);
               end
             end else if (mrs_pending) begin
               job  <= JOB_MRS;
-              step <= step_t'(any_open ? STEP_PREA : STEP_MRS);
+              next_step = step_t'(any_open ? STEP_PREA : STEP_MRS);
             end else if (queue_count != 2'd0) begin
               job            <= JOB_BURST;
               job_index      <= queue_index[0];
               job_bank       <= queue_head.bank;
               job_row        <= queue_head.row;
               job_col        <= queue_head.col;
-              job_write      <= queue_head.write;
-              job_act_inside <= 1'b0;
+              next_write     = queue_head.write;
+              next_act_inside = 1'b0;
               if (open_hit_queue)
-                step <= STEP_COL;
+                next_step = STEP_COL;
               else
-                step <= step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
+                next_step = step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
             end
           end
         end
@@ -1039,37 +1088,37 @@ module issue_scheduler
         STEP_PREA:
           if (place)
             case (job)
-              JOB_REFRESH: step <= STEP_REFAB;
-              JOB_MRS:     step <= STEP_MRS;
-              default:     step <= STEP_IDLE;
+              JOB_REFRESH: next_step = STEP_REFAB;
+              JOB_MRS:     next_step = STEP_MRS;
+              default:     next_step = STEP_IDLE;
             endcase
 
         STEP_PRE:
           if (place)
             case (job)
-              JOB_REFRESH: step <= STEP_REFPB;
-              JOB_GROUP:   step <= step_t'(job_act_inside ? STEP_GROUP_START : STEP_ACT);
-              default:     step <= STEP_ACT;
+              JOB_REFRESH: next_step = STEP_REFPB;
+              JOB_GROUP:   next_step = step_t'(job_act_inside ? STEP_GROUP_START : STEP_ACT);
+              default:     next_step = STEP_ACT;
             endcase
 
         STEP_ACT:
           if (place) begin
             job_had_act <= 1'b1;
-            step        <= step_t'((job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL);
+            next_step   = step_t'((job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL);
           end
 
         STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS:
           if (place)
-            step <= STEP_IDLE;
+            next_step = STEP_IDLE;
 
         STEP_GROUP_SCAN:
           if (scan_done) begin
             if (job_act_inside)
-              step <= step_t'(job_bank_open ? STEP_PRE : STEP_GROUP_START);
+              next_step = step_t'(job_bank_open ? STEP_PRE : STEP_GROUP_START);
             else if (job_open_hit)
-              step <= STEP_GROUP_START;
+              next_step = STEP_GROUP_START;
             else
-              step <= step_t'(job_bank_open ? STEP_PRE : STEP_ACT);
+              next_step = step_t'(job_bank_open ? STEP_PRE : STEP_ACT);
           end
 
         STEP_GROUP_START:
@@ -1077,16 +1126,21 @@ module issue_scheduler
             // The window after a group command never holds the next one
             group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(place_position)
                          - (job_act_inside ? SPAN_BITS'(job_act_lead) : '0);
-            step        <= step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
+            next_step   = step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
           end
 
         STEP_GROUP_RUN:
           if (place && !members_after)
-            step <= STEP_IDLE;
+            next_step = STEP_IDLE;
 
         default:
-          step <= STEP_IDLE;
+          next_step = STEP_IDLE;
       endcase
+
+      step           <= next_step;
+      job_write      <= next_write;
+      job_act_inside <= next_act_inside;
+      step_decode    <= decode_step(next_step, next_write, next_act_inside);
     end
   end
 
@@ -1139,6 +1193,14 @@ module issue_scheduler
     if (place_run && SPAN_BITS'(member_slot - job_slot) >= SPAN_BITS'(REPLAY_SPAN - 9 - 1 - 32'(cfg.write_offset)))
       $error("issue_scheduler: replay group spans %0d slots, more than the calendar allows",
              SPAN_BITS'(member_slot - job_slot));
+  end
+
+  // Flops set ahead of their use
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (step_decode != decode_step(step, job_write, job_act_inside))
+        $error("issue_scheduler: registered step decode differs from the step");
+    end
   end
   // synthesis translate_on
 
