@@ -272,7 +272,7 @@ module issue_path
   endfunction
 
   logic [4:0] cycle_index, cycle_now;
-  slot_t      ahead_base, ahead_base_next;
+  slot_t      ahead_base, ahead_base_next, ahead_base_after;
   logic [1:0] ahead_n;
   logic [1:0] ahead_n_later [4];
   logic       ahead_frame_start, ahead_frame_start_after;
@@ -293,16 +293,24 @@ module issue_path
       cycle_index            <= 5'd1;
       ahead_base             <= '0;
       ahead_base_next        <= '0;
+      ahead_base_after       <= '0;
       ahead_n                <= 2'd1;
       ahead_frame_start      <= 1'b0;
       ahead_frame_start_after <= 1'b0;
       for (int k = 0; k < 4; k++)
         ahead_n_later[k] <= 2'd1;
     end else begin
+      // Slots from slot_base to each window ahead, summed narrow first
+      logic [3:0] lead [3];
+
+      lead[0] = 4'(slot_n) + 4'(slots_in_cycle(cycle_on(cycle_now, 1)));
+      lead[1] = lead[0] + 4'(slots_in_cycle(cycle_on(cycle_now, 2)));
+      lead[2] = lead[1] + 4'(slots_in_cycle(cycle_on(cycle_now, 3)));
+
       cycle_index            <= cycle_on(cycle_now, 1);
-      ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)));
-      ahead_base_next        <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)))
-                              + slot_t'(slots_in_cycle(cycle_on(cycle_now, 2)));
+      ahead_base             <= slot_base + slot_t'(lead[0]);
+      ahead_base_next        <= slot_base + slot_t'(lead[1]);
+      ahead_base_after       <= slot_base + slot_t'(lead[2]);
       ahead_n                <= slots_in_cycle(cycle_on(cycle_now, 2));
       ahead_frame_start      <= (cycle_on(cycle_now, 2) == 5'd0);
       ahead_frame_start_after <= (cycle_on(cycle_now, 4) == 5'd0);
@@ -331,6 +339,9 @@ module issue_path
       if (predicted_known[1])
         assert (ahead_base_next == ahead_base + slot_t'(ahead_n))
           else $error("issue_path: window after the next predicted wrongly");
+      if (predicted_known[1])
+        assert (ahead_base_after == ahead_base_next + slot_t'(ahead_n_later[0]))
+          else $error("issue_path: base of the third window predicted wrongly");
     end
   end
   // synthesis translate_on
@@ -350,6 +361,7 @@ module issue_path
     .clear            (flush),
     .slot_base        (ahead_base),
     .slot_base_next   (ahead_base_next),
+    .slot_base_after  (ahead_base_after),
     .slot_n           (ahead_n),
     .slot_n_ahead     (ahead_n_later),
     .frame_start_after (ahead_frame_start_after),

@@ -15,7 +15,8 @@ module slot_calendar
   input  logic                      clear,
 
   input  slot_t                     slot_base,
-  input  logic [1:0]                slot_n,
+  input  slot_t                     slot_base_next,
+  input  slot_t                     slot_base_after,
   input  logic [1:0]                slot_n_next,
   input  logic [5:0]                write_offset,
   input  logic [7:0]                margin_reads,
@@ -85,7 +86,7 @@ module slot_calendar
     for (int i = 0; i < 2; i++) begin
       slot_t slot, data_lead;
 
-      slot          = slot_base + slot_t'(slot_n) + slot_t'(i);
+      slot          = slot_base_next + slot_t'(i);
       data_lead     = slot - data_end;
       after_data[i] = !data_lead[SLOT_BITS-1];
       rx_fits[i]    = $signed(rx_free - slot) <= $signed({8'd0, rx_horizon});
@@ -112,7 +113,7 @@ module slot_calendar
         slot_t ahead, first_delta, second_delta;
         logic  present;
 
-        ahead         = slot_base + slot_t'(slot_n) + slot_t'(i);
+        ahead         = slot_base_next + slot_t'(i);
         present       = (i == 0) || (slot_n_next == 2'd2);
         first_delta   = ahead - start_slot[first];
         second_delta  = ahead - start_slot[second];
@@ -140,7 +141,7 @@ module slot_calendar
   logic  spare_due;
 
   assign book_start = book_slot + slot_t'(write_offset);
-  assign floor_slot = slot_base + slot_t'(slot_n);
+  assign floor_slot = slot_base_next;
   assign spare_due  = (margin_reads != 8'd0) && (reads_since_spare + 8'd1 >= margin_reads);
 
   always_comb begin
@@ -186,7 +187,7 @@ module slot_calendar
         slot_t ahead;
         logic  booked_fit, held_fit;
 
-        ahead      = slot_base + slot_t'(slot_n) + slot_t'(slot_n_next) + slot_t'(i);
+        ahead      = slot_base_after + slot_t'(i);
         booked_fit = write_fit(ahead - book_slot - slot_t'(DATA_SLOTS),
                                ahead + slot_t'(WRITE_PERIOD - DATA_SLOTS) - slot_t'(write_offset) - book_slot);
         held_fit   = write_fit(ahead + slot_t'(write_offset) - data_end,

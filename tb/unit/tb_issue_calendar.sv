@@ -19,7 +19,7 @@ module tb_issue_calendar;
   localparam int K = 16;
 
   logic                      clear;
-  slot_t                     slot_base;
+  slot_t                     slot_base, slot_base_next, slot_base_after;
   logic [1:0]                slot_n, slot_n_next;
   logic [5:0]                write_offset;
   logic [7:0]                margin_reads;
@@ -50,6 +50,9 @@ module tb_issue_calendar;
 
   assign slot_n      = slots_in(cycle_index);
   assign slot_n_next = slots_in((cycle_index + 1) % 18);
+
+  assign slot_base_next  = slot_base + slot_t'(slot_n);
+  assign slot_base_after = slot_base_next + slot_t'(slot_n_next);
 
   always @(posedge clk) begin
     slot_base   <= slot_base + slot_t'(slot_n);
