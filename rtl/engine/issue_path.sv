@@ -283,14 +283,32 @@ module issue_path
     return (sum >= 6'(CYCLES_PER_FRAME)) ? 5'(sum - 6'(CYCLES_PER_FRAME)) : 5'(sum);
   endfunction
 
+  // Slots from the start of cycle index + 1 to the starts of cycle index + 2,
+  // + 3 and + 4
+  typedef logic [2:0][2:0] lead_t;
+
+  function automatic lead_t leads_after(input logic [4:0] index);
+    lead_t lead;
+    lead[0] = 3'(slots_in_cycle(cycle_on(index, 1)));
+    lead[1] = lead[0] + 3'(slots_in_cycle(cycle_on(index, 2)));
+    lead[2] = lead[1] + 3'(slots_in_cycle(cycle_on(index, 3)));
+    return lead;
+  endfunction
+
   // The window of the next cycle is registered, so the slot pattern lookup
   // is not in front of the timing checker's time step. The sizes of the four
-  // windows after it serve the scheduler's look-ahead.
-  assign cycle_now = frame_start ? 5'd0 : cycle_index;
+  // windows after it serve the scheduler's look-ahead. The slot pattern sums
+  // are registered with the cycle index, and a frame start takes them from
+  // the start of the pattern, so only one 16-bit add is left on each base.
+  lead_t cycle_lead, start_lead;
+
+  assign cycle_now  = frame_start ? 5'd0 : cycle_index;
+  assign start_lead = leads_after(5'd0);
 
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
       cycle_index            <= 5'd1;
+      cycle_lead             <= leads_after(5'd1);
       ahead_base             <= '0;
       ahead_base_next        <= '0;
       ahead_base_after       <= '0;
@@ -300,14 +318,14 @@ module issue_path
       for (int k = 0; k < 4; k++)
         ahead_n_later[k] <= 2'd1;
     end else begin
-      // Slots from slot_base to each window ahead, summed narrow first
+      // Slots from slot_base to each window ahead
       logic [3:0] lead [3];
 
-      lead[0] = 4'(slot_n) + 4'(slots_in_cycle(cycle_on(cycle_now, 1)));
-      lead[1] = lead[0] + 4'(slots_in_cycle(cycle_on(cycle_now, 2)));
-      lead[2] = lead[1] + 4'(slots_in_cycle(cycle_on(cycle_now, 3)));
+      for (int k = 0; k < 3; k++)
+        lead[k] = 4'(slot_n) + 4'(frame_start ? start_lead[k] : cycle_lead[k]);
 
       cycle_index            <= cycle_on(cycle_now, 1);
+      cycle_lead             <= leads_after(cycle_on(cycle_now, 1));
       ahead_base             <= slot_base + slot_t'(lead[0]);
       ahead_base_next        <= slot_base + slot_t'(lead[1]);
       ahead_base_after       <= slot_base + slot_t'(lead[2]);
