@@ -93,8 +93,12 @@ module slot_calendar
     end
   end
 
-  logic [POINTER_BITS:0] head_after;
+  logic       pop_head;
+  logic [1:0] words_used;
 
+  // The reservations at the head and the two after it are compared first,
+  // and this cycle's pop chooses among the results, so the pop is not in
+  // front of the pointer's read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_head <= '0;
@@ -102,35 +106,37 @@ module slot_calendar
       for (int i = 0; i < 2; i++)
         head_word[i] <= '0;
     end else begin
-      logic [POINTER_BITS-1:0] first, second;
-      logic                    first_valid, second_valid;
+      logic [2:0] held;
+      logic [2:0] near [2];
+      slot_t      delta [2][3];
+      logic       first_valid, second_valid;
 
-      first        = head_after[POINTER_BITS-1:0];
-      second       = first + 1'b1;
-      first_valid  = (head_after != tail) && !clear;
-      second_valid = first_valid && ((head_after + 1'b1) != tail);
+      for (int k = 0; k < 3; k++) begin
+        logic [POINTER_BITS:0] at;
+        at      = head + (POINTER_BITS+1)'(k);
+        held[k] = (at != tail);
+        for (int i = 0; i < 2; i++) begin
+          delta[i][k] = slot_base_next + slot_t'(i) - start_slot[at[POINTER_BITS-1:0]];
+          near[i][k]  = (delta[i][k] < slot_t'(DATA_SLOTS));
+        end
+      end
+
+      first_valid  = (pop_head ? held[1] : held[0]) && !clear;
+      second_valid = first_valid && (pop_head ? held[2] : held[1]);
       for (int i = 0; i < 2; i++) begin
-        slot_t ahead, first_delta, second_delta;
-        logic  present;
+        logic present;
 
-        ahead         = slot_base_next + slot_t'(i);
         present       = (i == 0) || (slot_n_next == 2'd2);
-        first_delta   = ahead - start_slot[first];
-        second_delta  = ahead - start_slot[second];
-        head_word[i] <= first_delta[3:0];
-        in_head[i]   <= present && first_valid && (first_delta < slot_t'(DATA_SLOTS));
-        in_next[i]   <= present && second_valid && (second_delta < slot_t'(DATA_SLOTS));
+        head_word[i] <= pop_head ? delta[i][1][3:0] : delta[i][0][3:0];
+        in_head[i]   <= present && first_valid && (pop_head ? near[i][1] : near[i][0]);
+        in_next[i]   <= present && second_valid && (pop_head ? near[i][2] : near[i][1]);
       end
     end
   end
 
-  logic       pop_head;
-  logic [1:0] words_used;
-
   assign pop_head   = (in_head[0] && head_word[0] == 4'(DATA_SLOTS - 1))
                    || (in_head[1] && head_word[1] == 4'(DATA_SLOTS - 1));
   assign words_used = 2'(data_slot[0]) + 2'(data_slot[1]);
-  assign head_after = head + (POINTER_BITS+1)'(pop_head);
 
   // --------------------------------------------------------------------------
   // Booking
