@@ -293,6 +293,7 @@ module channel_ctrl
   // --------------------------------------------------------------------------
   logic                   start_request, stop_request, trigger_last;
   logic [15:0]            wait_count;
+  logic                   recover_waited;
   logic                   mrs_busy;
   logic [NUM_THREADS-1:0] thread_seen;
   logic                   threads_ended;
@@ -309,6 +310,7 @@ module channel_ctrl
     if (!rst_n) begin
       state            <= STATE_QUIET;
       wait_count       <= '0;
+      recover_waited   <= 1'b0;
       generation       <= 1'b0;
       abort_log        <= 1'b0;
       abort_flags      <= '0;
@@ -326,6 +328,7 @@ module channel_ctrl
       thread_flush     <= 1'b0;
       recovery_request <= 1'b0;
       trigger_last     <= trig_in;
+      recover_waited   <= 1'b0;
 
       if (mrs_request)
         mrs_busy <= 1'b1;
@@ -387,10 +390,13 @@ module channel_ctrl
           // The link controller drops link_up within a few cycles of the
           // request, so link_up is trusted only after the wait.
           if (wait_count < 16'(RECOVER_WAIT)) begin
-            wait_count <= wait_count + 16'd1;
+            wait_count     <= wait_count + 16'd1;
+            recover_waited <= (wait_count == 16'(RECOVER_WAIT - 1));
           end else if (link_up && tx_ready) begin
             wait_count <= '0;
             state      <= STATE_QUIET;
+          end else begin
+            recover_waited <= 1'b1;
           end
         end
 
@@ -409,8 +415,19 @@ module channel_ctrl
   // The flush forgets the calendar and the timing checker, while the ASIC
   // still holds the data slots of the last writes and the device the last
   // refresh. Nothing is placed for RECOVER_WAIT cycles (89 slots), above
-  // K + 9 slots at the largest K and above every device rule.
-  assign recover_issue = (state == STATE_RECOVER) && (wait_count >= 16'(RECOVER_WAIT));
+  // K + 9 slots at the largest K and above every device rule. The end of the
+  // wait is registered beside the count, which keeps the count compare out
+  // of the slot decision.
+  assign recover_issue = recover_waited;
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (recover_waited != ((state == STATE_RECOVER) && (wait_count >= 16'(RECOVER_WAIT))))
+        $error("channel_ctrl: end of the recovery wait registered wrongly");
+    end
+  end
+  // synthesis translate_on
 
   assign accept_enable = (state == STATE_RUN);
   assign issue_enable  = testing || (state == STATE_IDLE)
