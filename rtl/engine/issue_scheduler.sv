@@ -349,6 +349,7 @@ module issue_scheduler
   logic signed [6:0] commit_time;
   logic [3:0] watch_bank [2];
   logic [3:0] earliest_bank [2];
+  logic [3:0] earliest_bank_next [2];
   remain_t    earliest_act [2];
   remain_t    earliest_rd [2];
   remain_t    earliest_wr [2];
@@ -377,6 +378,7 @@ module issue_scheduler
     .open_banks     (commit.open_mask),
     .watch_bank     (watch_bank),
     .earliest_bank  (earliest_bank),
+    .earliest_bank_next (earliest_bank_next),
     .earliest_act   (earliest_act),
     .earliest_rd    (earliest_rd),
     .earliest_wr    (earliest_wr),
@@ -561,8 +563,9 @@ module issue_scheduler
     return decode;
   endfunction
 
-  // The step is decoded when it is set, so the first cycle of the slot
-  // choice starts from flops
+  // The step is decoded when it is set, and the result port of the job's
+  // bank is found from the checker's banks of the next cycle, so the first
+  // cycle of the slot choice starts from flops
   step_decode_t step_decode;
   op_t          step_op;
   logic         lookup_port, lookup_hit;
@@ -571,9 +574,6 @@ module issue_scheduler
   assign step_op = step_decode.op;
 
   always_comb begin
-    lookup_port = (earliest_bank[0] != job_bank);
-    lookup_hit  = (earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank);
-
     step_earliest = ({REMAIN_BITS{step_decode.use_prea}}  & earliest_prea)
                   | ({REMAIN_BITS{step_decode.use_refab}} & earliest_refab)
                   | ({REMAIN_BITS{step_decode.use_mrs}}   & earliest_mrs)
@@ -939,6 +939,8 @@ module issue_scheduler
     if (!rst_n) begin
       step              <= STEP_IDLE;
       step_decode       <= decode_step(STEP_IDLE, 1'b0, 1'b0);
+      lookup_port       <= 1'b0;
+      lookup_hit        <= 1'b1;
       job               <= JOB_PREA;
       job_bank          <= '0;
       job_row           <= '0;
@@ -974,17 +976,21 @@ module issue_scheduler
     end else if (clear) begin
       step         <= STEP_IDLE;
       step_decode  <= decode_step(STEP_IDLE, job_write, job_act_inside);
+      lookup_port  <= (earliest_bank_next[0] != job_bank);
+      lookup_hit   <= (earliest_bank_next[0] == job_bank) || (earliest_bank_next[1] == job_bank);
       run_valid    <= 1'b0;
       open_valid   <= '0;
       rows_unknown <= 1'b1;
       mrs_pending  <= 1'b0;
     end else begin
-      step_t next_step;
-      logic  next_write, next_act_inside;
+      step_t      next_step;
+      logic       next_write, next_act_inside;
+      logic [3:0] next_job_bank;
 
       next_step       = step;
       next_write      = job_write;
       next_act_inside = job_act_inside;
+      next_job_bank   = job_bank;
 
       if (mrs_request) begin
         mrs_pending       <= 1'b1;
@@ -1045,7 +1051,7 @@ module issue_scheduler
             end else if (group_scan) begin
               job            <= JOB_GROUP;
               job_index      <= replay_index;
-              job_bank       <= group_bank;
+              next_job_bank   = group_bank;
               job_row        <= group_row;
               job_col        <= column_of[replay_index];
               next_write     = group_write;
@@ -1063,7 +1069,7 @@ module issue_scheduler
             end else if (refresh_due) begin
               job <= JOB_REFRESH;
               if (cfg.refresh_per_bank) begin
-                job_bank <= refresh_bank;
+                next_job_bank = refresh_bank;
                 next_step = step_t'(open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB);
               end else begin
                 next_step = step_t'(any_open ? STEP_PREA : STEP_REFAB);
@@ -1074,7 +1080,7 @@ module issue_scheduler
             end else if (queue_count != 2'd0) begin
               job            <= JOB_BURST;
               job_index      <= queue_index[0];
-              job_bank       <= queue_head.bank;
+              next_job_bank   = queue_head.bank;
               job_row        <= queue_head.row;
               job_col        <= queue_head.col;
               next_write     = queue_head.write;
@@ -1142,7 +1148,10 @@ module issue_scheduler
       step           <= next_step;
       job_write      <= next_write;
       job_act_inside <= next_act_inside;
+      job_bank       <= next_job_bank;
       step_decode    <= decode_step(next_step, next_write, next_act_inside);
+      lookup_port    <= (earliest_bank_next[0] != next_job_bank);
+      lookup_hit     <= (earliest_bank_next[0] == next_job_bank) || (earliest_bank_next[1] == next_job_bank);
     end
   end
 
@@ -1202,6 +1211,9 @@ module issue_scheduler
     if (rst_n) begin
       if (step_decode != decode_step(step, job_write, job_act_inside))
         $error("issue_scheduler: registered step decode differs from the step");
+      if (lookup_port != (earliest_bank[0] != job_bank)
+          || lookup_hit != ((earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank)))
+        $error("issue_scheduler: registered result port differs from the job's bank");
     end
   end
   // synthesis translate_on

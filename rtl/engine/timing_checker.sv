@@ -34,6 +34,7 @@ module timing_checker
   input  logic [3:0] watch_bank     [2],
 
   output logic [3:0] earliest_bank  [2],
+  output logic [3:0] earliest_bank_next [2],
   output remain_t    earliest_act   [2],
   output remain_t    earliest_rd    [2],
   output remain_t    earliest_wr    [2],
@@ -835,6 +836,8 @@ module timing_checker
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
+  assign earliest_bank_next = bank_qq;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int w = 0; w < 2; w++) begin

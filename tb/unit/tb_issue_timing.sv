@@ -32,6 +32,7 @@ module tb_issue_timing;
   logic [15:0] open_banks;
   logic [3:0] watch_bank [2];
   logic [3:0] earliest_bank [2];
+  logic [3:0] earliest_bank_next [2];
   remain_t    earliest_act [2];
   remain_t    earliest_rd [2];
   remain_t    earliest_wr [2];
