@@ -532,7 +532,60 @@ module inflight_table
   assign head_latest        = (head_parity == head_attempts[0]);
   assign head_queued        = queued[head_index];
   assign head_younger_write = younger_write[head_index];
-  assign decided_queued     = queued[decided_index];
+
+  // The attempt decided in the next cycle is the head of this one, so its
+  // queued flag is registered from the head's flag with this cycle's updates
+  // applied. A failing write also requeues the head when the head's address
+  // is its own. The head's address leaves block RAM late, so that compare is
+  // made in the next cycle, where the head's address is in the verdict.
+  logic                 queued_held, requeued_write;
+  logic [BANK_BITS-1:0] requeued_bank;
+  logic [ROW_BITS-1:0]  requeued_row;
+  logic [COL_BITS-1:0]  requeued_col;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_held    <= 1'b0;
+      requeued_write <= 1'b0;
+      requeued_bank  <= '0;
+      requeued_row   <= '0;
+      requeued_col   <= '0;
+    end else begin
+      logic queued_after, placed_head, retired_head;
+
+      placed_head  = placed_valid && placed.replay && placed.index == head_index;
+      retired_head = retire && decided_index == head_index;
+      queued_after = head_queued;
+      if (allocate && free_index == head_index)
+        queued_after = 1'b0;
+      if (placed_head)
+        queued_after = 1'b0;
+      else if (requeue && decided_index == head_index)
+        queued_after = 1'b1;
+      if (retired_head)
+        queued_after = 1'b0;
+
+      queued_held    <= queued_after && !clear;
+      requeued_write <= requeue && decided_write && valid[head_index] && !placed_head && !retired_head
+                     && !clear;
+      requeued_bank  <= decided_bank;
+      requeued_row   <= decided_row;
+      requeued_col   <= decided_col;
+    end
+  end
+
+  assign decided_queued = queued_held
+                       || (requeued_write && decided_bank == requeued_bank && decided_row == requeued_row
+                           && decided_col == requeued_col);
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (decided_queued != queued[decided_index])
+        $error("inflight_table: registered queued flag of the decided attempt is wrong");
+    end
+  end
+  // synthesis translate_on
 
   // A read's kept result never meets a live write to its address, because
   // that write's latest attempt would have returned first.
