@@ -606,29 +606,63 @@ module issue_scheduler
   // the slot start, so no sum is formed after the comparison.
   logic       need_far;
   logic [6:0] need_near;
-  slot_t      data_lead;
-
-  // Lead of the next window over the last reserved data slot
-  assign data_lead = slot_base_next - data_free;
+  logic [6:0] slot_start [2];
+  logic [6:0] slot_end   [2];
 
   assign need_far  = (step_earliest[10:6] != '0);
   assign need_near = 7'(step_earliest[5:0]);
 
+  assign slot_start[0] = 7'd0;
+  assign slot_start[1] = 7'(cfg.tck_per_slot);
+  assign slot_end[0]   = 7'(cfg.tck_per_slot);
+  assign slot_end[1]   = 7'({cfg.tck_per_slot, 1'b0});
+
+  // Group start terms are registered from the job fields of the cycle
+  // before. A group's fields are set as it enters its scan, which lasts at
+  // least a cycle, so they are settled when its first command is prepared.
+  logic [6:0]  start_act_at     [2];
+  logic [6:0]  start_col_at     [2];
+  logic [10:0] start_col_limit  [2];
+  logic        start_col_beyond [2];
+  slot_t       start_lead       [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        start_act_at[i]     <= '0;
+        start_col_at[i]     <= '0;
+        start_col_limit[i]  <= '0;
+        start_col_beyond[i] <= 1'b0;
+        start_lead[i]       <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        logic [13:0] limit;
+        limit = job_lead_tck + 14'(slot_start[i] + 7'(job_offset));
+        start_act_at[i]     <= slot_start[i] + 7'(job_act_offset);
+        start_col_at[i]     <= slot_start[i] + 7'(job_offset);
+        start_col_limit[i]  <= limit[10:0];
+        start_col_beyond[i] <= (limit[13:11] != '0);
+        start_lead[i]       <= slot_t'(job_act_lead) + slot_t'(i);
+      end
+    end
+  end
+
+  // Lead of the next window over the last reserved data slot
+  slot_t data_lead;
+
+  assign data_lead = slot_base_next - data_free;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [6:0] start, act_at, col_at;
-      logic       fits_normal, after_start, base_clear;
-      slot_t      base_lead;
+      logic  fits_normal, after_start;
+      slot_t base_lead;
 
-      start          = (i == 1) ? 7'(cfg.tck_per_slot) : 7'd0;
-      act_at         = start + 7'(job_act_offset);
-      col_at         = start + 7'(job_offset);
-      fits_normal    = !need_far && (need_near < start + 7'(cfg.tck_per_slot));
-      after_start    = need_near > start;
-      slot_offset[i] = after_start ? 4'(need_near - start) : 4'd0;
-      slot_time[i]   = after_start ? 6'(need_near) : 6'(start);
-      base_lead      = data_lead + slot_t'(i) + (job_act_inside ? slot_t'(job_act_lead) : '0);
-      base_clear     = !base_lead[SLOT_BITS-1];
+      fits_normal    = !need_far && (need_near < slot_end[i]);
+      after_start    = need_near > slot_start[i];
+      slot_offset[i] = after_start ? 4'(need_near - slot_start[i]) : 4'd0;
+      slot_time[i]   = after_start ? 6'(need_near) : 6'(slot_start[i]);
+      base_lead      = data_lead + start_lead[i];
 
       if (step_decode.rule_plain) begin
         slot_fits[i] = fits_normal;
@@ -636,17 +670,17 @@ module issue_scheduler
         slot_fits[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
       end else if (step_decode.rule_start_act) begin
         slot_fits[i] = (slot_phase[i] == job_act_phase)
-                    && !need_far && (need_near <= act_at)
-                    && (14'(col_earliest) <= job_lead_tck + 14'(col_at))
-                    && base_clear;
+                    && !need_far && (need_near <= start_act_at[i])
+                    && (start_col_beyond[i] || col_earliest <= start_col_limit[i])
+                    && !base_lead[SLOT_BITS-1];
         slot_offset[i] = job_act_offset;
-        slot_time[i]   = 6'(act_at);
+        slot_time[i]   = 6'(start_act_at[i]);
       end else if (step_decode.rule_start_column) begin
         slot_fits[i] = (slot_phase[i] == job_phase)
-                    && !need_far && (need_near <= col_at)
+                    && !need_far && (need_near <= start_col_at[i])
                     && after_data[i];
         slot_offset[i] = job_offset;
-        slot_time[i]   = 6'(col_at);
+        slot_time[i]   = 6'(start_col_at[i]);
       end else begin
         slot_fits[i] = 1'b0;
       end
@@ -1211,6 +1245,16 @@ module issue_scheduler
     if (rst_n) begin
       if (step_decode != decode_step(step, job_write, job_act_inside))
         $error("issue_scheduler: registered step decode differs from the step");
+      if (step_decode.rule_start_act || step_decode.rule_start_column)
+        for (int i = 0; i < 2; i++) begin
+          logic [13:0] limit;
+          limit = job_lead_tck + 14'(slot_start[i] + 7'(job_offset));
+          if (start_act_at[i] != slot_start[i] + 7'(job_act_offset)
+              || start_col_at[i] != slot_start[i] + 7'(job_offset)
+              || start_col_limit[i] != limit[10:0] || start_col_beyond[i] != (limit[13:11] != '0)
+              || start_lead[i] != slot_t'(job_act_lead) + slot_t'(i))
+            $error("issue_scheduler: group start terms not settled when the group starts");
+        end
       if (lookup_port != (earliest_bank[0] != job_bank)
           || lookup_hit != ((earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank)))
         $error("issue_scheduler: registered result port differs from the job's bank");
