@@ -108,17 +108,20 @@ module slot_calendar
     end else begin
       logic [2:0] held;
       logic [2:0] near [2];
-      slot_t      delta [2][3];
+      logic [3:0] word [2][3];
       logic       first_valid, second_valid;
 
+      // The second slot's distance is one more than the first's
       for (int k = 0; k < 3; k++) begin
         logic [POINTER_BITS:0] at;
-        at      = head + (POINTER_BITS+1)'(k);
-        held[k] = (at != tail);
-        for (int i = 0; i < 2; i++) begin
-          delta[i][k] = slot_base_next + slot_t'(i) - start_slot[at[POINTER_BITS-1:0]];
-          near[i][k]  = (delta[i][k] < slot_t'(DATA_SLOTS));
-        end
+        slot_t                 delta;
+        at         = head + (POINTER_BITS+1)'(k);
+        held[k]    = (at != tail);
+        delta      = slot_base_next - start_slot[at[POINTER_BITS-1:0]];
+        near[0][k] = (delta < slot_t'(DATA_SLOTS));
+        near[1][k] = (delta < slot_t'(DATA_SLOTS - 1)) || (delta == '1);
+        word[0][k] = delta[3:0];
+        word[1][k] = delta[3:0] + 4'd1;
       end
 
       first_valid  = (pop_head ? held[1] : held[0]) && !clear;
@@ -127,7 +130,7 @@ module slot_calendar
         logic present;
 
         present       = (i == 0) || (slot_n_next == 2'd2);
-        head_word[i] <= pop_head ? delta[i][1][3:0] : delta[i][0][3:0];
+        head_word[i] <= pop_head ? word[i][1] : word[i][0];
         in_head[i]   <= present && first_valid && (pop_head ? near[i][1] : near[i][0]);
         in_next[i]   <= present && second_valid && (pop_head ? near[i][2] : near[i][1]);
       end
