@@ -183,7 +183,6 @@ module issue_path
   logic [COL_BITS-1:0]       member_col;
   logic [3:0]                member_offset;
   logic [SPAN_BITS-1:0]      member_slot;
-  logic [N-1:0]              entry_valid;
 
   inflight_table inflight_table (
     .clk                (clk_eng),
@@ -247,15 +246,9 @@ module issue_path
     .member_col         (member_col),
     .member_offset      (member_offset),
     .member_slot        (member_slot),
-    .entry_valid        (entry_valid),
+    .used               (table_used),
     .empty              (table_empty)
   );
-
-  always_comb begin
-    table_used = '0;
-    for (int i = 0; i < N; i++)
-      table_used = table_used + 7'(entry_valid[i]);
-  end
 
   // --------------------------------------------------------------------------
   // Window of the next cycle
@@ -295,6 +288,17 @@ module issue_path
     return lead;
   endfunction
 
+  // The same sums for the cycle after index, looked up rather than added, so
+  // that no carry chain lies in front of the register
+  function automatic lead_t leads_following(input logic [4:0] index);
+    lead_t lead;
+    lead = '0;
+    for (int c = 0; c < CYCLES_PER_FRAME; c++)
+      if (index == 5'(c))
+        lead = leads_after(cycle_on(5'(c), 1));
+    return lead;
+  endfunction
+
   // The window of the next cycle is registered, so the slot pattern lookup
   // is not in front of the timing checker's time step. The sizes of the four
   // windows after it serve the scheduler's look-ahead. The slot pattern sums
@@ -325,7 +329,7 @@ module issue_path
         lead[k] = 4'(slot_n) + 4'(frame_start ? start_lead[k] : cycle_lead[k]);
 
       cycle_index            <= cycle_on(cycle_now, 1);
-      cycle_lead             <= leads_after(cycle_on(cycle_now, 1));
+      cycle_lead             <= frame_start ? leads_after(5'd1) : leads_following(cycle_index);
       ahead_base             <= slot_base + slot_t'(lead[0]);
       ahead_base_next        <= slot_base + slot_t'(lead[1]);
       ahead_base_after       <= slot_base + slot_t'(lead[2]);
