@@ -85,7 +85,7 @@ module inflight_table
   output logic [3:0]                member_offset,
   output logic [SPAN_BITS-1:0]      member_slot,
 
-  output logic [INFLIGHT_DEPTH-1:0] entry_valid,
+  output logic [TAG_INDEX_BITS:0]   used,
   output logic                      empty
 );
 
@@ -148,8 +148,31 @@ module inflight_table
   logic [COL_BITS-1:0]  col     [N];
   logic [3:0]           retries [N];
 
-  assign entry_valid = valid;
-  assign empty       = (valid == '0);
+  assign empty = (valid == '0);
+
+  // Entries in use, counted rather than summed, because the 64-bit sum ran
+  // from the valid flags through the register read in one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      used <= '0;
+    else if (clear)
+      used <= '0;
+    else
+      used <= used + (TAG_INDEX_BITS+1)'(allocate) - (TAG_INDEX_BITS+1)'(retire);
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      int count;
+      count = 0;
+      for (int i = 0; i < N; i++)
+        count += int'(valid[i]);
+      if (int'(used) != count)
+        $error("inflight_table: %0d entries counted in use, %0d valid", used, count);
+    end
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Burst fields, written once per allocation or attempt
