@@ -249,9 +249,15 @@ module inflight_table
   order_t              order_for_scan [2 * N];
   order_t              order_new, order_written;
   logic [ORDER_BITS:0] order_head, order_tail, head_next;
+  logic [ORDER_BITS:0] order_head_one, order_head_two, head_next_one;
+  logic                pop_order;
 
-  assign order_new = {placed.index, attempts_new[0]};
-  assign head_next = clear ? '0 : order_head + (ORDER_BITS+1)'(head_pop && head_valid);
+  // The head pointer plus one and plus two are kept in registers, so that
+  // the pop chooses the read addresses without an add behind it
+  assign order_new     = {placed.index, attempts_new[0]};
+  assign pop_order     = head_pop && head_valid;
+  assign head_next     = clear ? '0 : (pop_order ? order_head_one : order_head);
+  assign head_next_one = clear ? (ORDER_BITS+1)'(1) : (pop_order ? order_head_two : order_head_one);
 
   always_ff @(posedge clk) begin
     if (placed_valid) begin
@@ -264,16 +270,29 @@ module inflight_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
+      order_head     <= '0;
+      order_head_one <= (ORDER_BITS+1)'(1);
+      order_head_two <= (ORDER_BITS+1)'(2);
+      order_tail     <= '0;
     end else begin
-      order_head <= head_next;
+      order_head     <= head_next;
+      order_head_one <= head_next_one;
+      order_head_two <= clear ? (ORDER_BITS+1)'(2) : order_head_two + (ORDER_BITS+1)'(pop_order);
       if (clear)
         order_tail <= '0;
       else if (placed_valid)
         order_tail <= order_tail + 1'b1;
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (order_head_one != order_head + (ORDER_BITS+1)'(1) || order_head_two != order_head + (ORDER_BITS+1)'(2))
+        $error("inflight_table: head pointer copies out of step");
+    end
+  end
+  // synthesis translate_on
 
   // The head and the entry after it are read a cycle ahead. After a pop the
   // second one is the head, so results in consecutive cycles are matched
@@ -291,7 +310,7 @@ module inflight_table
     logic [ORDER_BITS-1:0] first, second;
 
     first               = head_next[ORDER_BITS-1:0];
-    second              = first + 1'b1;
+    second              = head_next_one[ORDER_BITS-1:0];
     head_read_first     <= order_for_head[first];
     head_read_second    <= order_for_next[second];
     head_written_first  <= placed_valid && (order_tail[ORDER_BITS-1:0] == first);
