@@ -144,6 +144,19 @@ fits are formed in the first cycle from the calendar's registers. No commit fall
 first cycle of a decision, so every booking is in the fits, and the floors raised at the
 end of that cycle change none of them.
 
+Values that are known a cycle ahead are registered, so the first cycle starts its
+compares from flops. The command kind, the result that limits it and the slot rule are
+decoded from the next step and registered with the step. The result port of the job's
+bank is registered from the banks that the timing checker's results will follow in the
+next cycle. The group start's slot times, column limit and data lead are registered from
+the job fields of the cycle before. These fields are set as a group enters its scan,
+which lasts at least a cycle, so they have settled when its first command is prepared.
+Simulation checks compare each of these registers with the value it stands for in every
+cycle in which it is used. The calendar reads the bases of the next window and of the
+one after it from issue_path, which registers them with the slot pattern sums of the
+next cycle index. Its data slot search compares the reservations at the head pointer and
+the two after it, and the pop of the cycle chooses among the results.
+
 A decision is committed in the next cycle, where the command word is built, the timing
 checker, calendar and in-flight table are updated and the transmit entry is formed. The
 timing checker's results hold every placement up to the cycle in which they are formed,
@@ -667,11 +680,18 @@ decides it in the next, and the scheduler acts on the decision one cycle later. 
 check path's four cycles that is 7 of the D_EDC bound of 8 cycles. Retry counts, attempt
 counts and the replay request queue are held in distributed RAM. The thread and address
 of the oldest attempt come from block RAM and go only into retry control's verdict
-register, so nothing in the loop waits for a block RAM read. Whether a result belongs to
-the latest attempt of its burst is decided from bit 0 of the attempt count, which the
-issue-order queue keeps with every attempt. The listing of a replay group's members runs
-after the decision and outside the loop. channel_engine checks the bound on every frame with a
-simulation assertion.
+register, so nothing in the loop waits for a block RAM read. Whether the decided attempt
+is queued for replay is registered in the match cycle from the oldest attempt's flag,
+with the requeues, replay placements and retirements of that cycle applied. A failing
+write decided in the match cycle also queues the oldest attempt when their addresses
+agree, and that compare is made in the decision cycle against the verdict's address,
+because the oldest attempt's address leaves block RAM late. No 64-way read then lies
+between the verdict and the record queue. The issue-order queue keeps its head pointer
+plus one and plus two in registers, so a pop in the match cycle only selects the
+addresses of the next reads. Whether a result belongs to the latest attempt of its burst
+is decided from bit 0 of the attempt count, which the issue-order queue keeps with every
+attempt. The listing of a replay group's members runs after the decision and outside the
+loop. channel_engine checks the bound on every frame with a simulation assertion.
 
 9. Verification
 ---------------

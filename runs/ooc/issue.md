@@ -413,3 +413,116 @@ routed, and one spare logic cell leaves no room to place it. The channel engine 
 pipeline model was not run again. The copies that stand in for a same-cycle write at the head were removed one at
 a time and no test failed, so no test reaches those cases. yosys-abc exited with code 134 once in each
 out-of-context synthesis of 9ca0420 and of the rejected group views, and Yosys went on with the mapping it had.
+
+## First Cycle of the Slot Decision
+
+The issue path of e5bc6ac placed at 77.4 and 77.6 MHz on seeds 1 and 2, and its worst path ran through the first
+cycle of the slot decision. From the step register it passed the step decode, the select of the timing checker's
+results by command kind and result port, the six-bit and 14-bit compares with the slot and the group start's limits
+and the slot rule into slot_fits, 12.9 ns with 9.9 ns of routing. Each change below registers a value that is known a
+cycle ahead, and each was made after the routed report of the run before had shown the path it removes. The cycle
+behaviour at the ports is unchanged. The issue path now reaches 81.3 and 87.8 MHz, and the target of 120 MHz is
+still missed.
+
+Every run used `SEED=N OUT=build/ooc/NAME flow/ooc.sh issue_path "clk_eng=120" FILES...` with the RTL files of
+tests/unit/issue_order.f, each seed synthesized on its own. The runs are given in the following table. Fmax is in
+MHz, and LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4. Every netlist has 12 DP16KD.
+
+| Commit | Change before the run | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 1f5d2b0 | main line, RTL of e5bc6ac | 11,038 | 1,570 | 180 | 6,747 | 14,898 | 77.4 | 77.6 |
+| fc091f6 | step decode registered with the step | 11,099 | 1,569 | 180 | 6,773 | 14,957 | 82.3 | 83.1 |
+| not kept | every compare made for both result ports, port chosen last | 11,873 | 1,611 | 180 | 6,848 | 15,815 | 81.0 | 80.0 |
+| 301c9ed | calendar reads the bases of the next two windows as registers | 11,115 | 1,554 | 180 | 6,789 | 14,943 | 80.6 | 81.3 |
+| 5bba73c | slot pattern sums registered (803e9ed), three reservations compared ahead of the pop (b7e525e), end of the recovery wait registered | 11,226 | 1,589 | 180 | 6,800 | 15,124 | 84.4 | 80.8 |
+| 7d34954 | result port of the job's bank registered | 11,231 | 1,588 | 180 | 6,793 | 15,127 | 81.3 | 86.6 |
+| not kept | queued flag of the decided attempt registered, address compare from block RAM in the match cycle | 11,309 | 1,588 | 180 | 6,795 | 15,205 | 90.0 | 88.2 |
+| 3d9d463 | queued flag registered with the address compare in the decision cycle (ecd23fc), group start terms registered | 11,338 | 1,595 | 180 | 6,884 | 15,248 | 85.2 | 85.5 |
+| 467e085 | second slot's data distance derived from the first | 11,305 | 1,565 | 180 | 6,885 | 15,155 | 86.4 | 83.7 |
+| ce16c98 | slot pattern sums looked up by cycle index | 11,331 | 1,560 | 180 | 6,881 | 15,171 | 89.3 | 87.2 |
+| 7453c40 | entries in use counted instead of summed | 11,256 | 1,560 | 180 | 6,888 | 15,096 | 88.7 | 81.5 |
+| 2abe968 | head pointer plus one and plus two kept in registers | 11,271 | 1,552 | 180 | 6,906 | 15,095 | 81.3 | 87.8 |
+
+The last commit reports:
+
+```
+Info:     Total LUT4s:     15455/83640    18%
+Info:      Total DFFs:      6906/83640     8%
+ERROR: Max frequency for clock 'clk_eng': 81.29 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 87.79 MHz (FAIL at 120.00 MHz)
+```
+
+### Cause and Fix
+
+Registering the step decode with the step took three LUT levels off the front of the first cycle. The decode is
+formed from the next step, the next write flag and the next ACT flag, so the step's always block now sets them
+through variables. The worst paths then left the scheduler. Seed 1 failed in retry control, from the verdict through
+the 64-way read of the queued flags into the record queue (12.2 ns). Seed 2 failed in the calendar, where slot_base,
+slot_n and slot_n_next were added before every write, data and receive compare (12.0 ns). The calendar now takes the
+bases of the next window and of the one after it from issue_path. The next runs showed, one at a time, the window
+prediction's adds, the data slot search behind the pop, the recovery wait compare in front of issue_enable, the
+job's bank compare in front of the result select (11.9 ns, seed 1), the queued flag of the decided attempt again
+(12.4 ns, seed 2), the 64-bit sum of the valid flags behind REPLAY_STATUS (11.6 ns, seed 1) and the issue-order
+queue's head pointer add behind the pop (12.3 ns, seed 2). Each was cut by the commit in the table.
+
+The queued flag of the decided attempt is registered from the head's flag with the updates of the match cycle
+applied. A failing write in that cycle queues the head when their addresses agree. With that compare in the match
+cycle, the head's address from block RAM (4.1 ns after the clock) led the worst path of seed 1 (11.1 ns), so the
+compare was moved into the decision cycle against the verdict's address. The next pair of runs, which also carried
+the group start terms, fell by 4.8 and 2.7 MHz while the removed path did not return. Over the seven committed
+netlists from 5bba73c on, the two seeds span 80.8 to 89.3 MHz, so a single change is judged by the path it removes
+rather than by its figure.
+
+Comparing every port in parallel and choosing the port last cost 774 LUT4 and was not kept. yosys-abc exited with
+code 134 in both of its syntheses, so its figures come from the mapping Yosys kept.
+
+On the last commit both seeds fail into the step and job registers. Seed 1 runs from the calendar's data slot flags
+through the placement and the next step into the registered decode (12.3 ns, 9.9 ns of routing). Seed 2 runs from
+the command queue through the open-row hit of the queue head and the next step into the same registers (11.4 ns,
+8.8 ns of routing). Both paths were shorter before the decode was registered, because the decode now follows the
+next step. Routing is three quarters of every worst path, so no single register closes 120 MHz.
+
+### Checks
+
+Each registered value has a simulation check that compares it with the value it stands for in every cycle. Each
+check was seen to fail once on a copy of the RTL with a planted fault, as given in the following table.
+
+| Check | Fault planted | Test that stopped |
+|---|---|---|
+| step decode against the step | decode kept through a clear | unit/issue_clock_reset |
+| result port against the job's bank | port formed from the present bank, not the next | unit/issue_order, unit/issue_traffic |
+| group start terms when a group start is prepared | column time loaded only in the start step | 6 of the 12 unit/issue tests, among them unit/issue_write_group |
+| queued flag of the decided attempt against the table | address requeue left out | unit/issue_write_group, unit/issue_superseded |
+| end of the recovery wait against the count | flag set a cycle early | unit/issue_timeout, unit/issue_clock_reset |
+| entries in use against the valid flags | retirement not counted | unit/issue_traffic, unit/issue_read_retry |
+| head pointer copies against the pointer | pointer plus two not advanced | unit/issue_traffic |
+
+The window bases are covered by the existing prediction checks of issue_path, which stopped unit/issue_order and
+unit/issue_traffic when the frame start took the sums of the wrong cycle. Outside the repository, a testbench ran the
+issue path of each commit in lockstep with that of 1f5d2b0 over the ten tb_issue_path cases, comparing every output
+in every cycle, and no output differed. A planted change to the write spacing was seen there as a difference.
+
+### Tests and Size
+
+The 12 unit/issue tests pass at every commit. The top-level tests smoke, all_threads, latency, dr1_read_write,
+dr1_write_write_read, read_retry, write_rate, read_rate, write_verify_rate, mix_rate, reset_eng, transmit_slip_a and
+clock_stop_a were run on four trees: fc091f6 with the calendar bases of 301c9ed, 5bba73c, 7d34954 with the queued
+flag that was not kept, and 7453c40 with registers as well. All pass but the listed mix_rate, and every rate and
+slot count is the same on the four, as given in the following table. The last commit was run in the full suite.
+
+| Test | Main line | 7453c40 |
+|---|---|---|
+| write_rate, channels 0 and 1 | 10.73 and 10.62 M bursts/s | 10.73 and 10.62 M bursts/s (5,965 and 6,025 slots) |
+| read_rate, channels 0 and 1 | 11.20 and 11.19 M bursts/s | 11.20 and 11.19 M bursts/s (5,714 and 5,719 slots) |
+| write_verify_rate | 11.18 M bursts/s | 11.18 M bursts/s |
+| mix_rate, channels 0 and 1 (fails, listed) | 13.20 and 13.21 M bursts/s | 13.20 and 13.21 M bursts/s (4,849 and 4,846 slots) |
+
+The issue path alone grows by 197 LUT4 equivalents, from 14,898 to 15,095, and by 159 flip-flops. The three
+reservations compared ahead of the pop cost most of it (135 in the calendar alone, 90 after the second slot's
+distance was shared). Counting the entries in use saved about 75.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run. The whole image was neither synthesized nor packed
+with these commits, so its growth is known only from the issue path alone, and the channel engine was not timed as
+one unit. The pipeline model was not run again. The lockstep testbench is not in the repository.
