@@ -508,7 +508,9 @@ The 12 unit/issue tests pass at every commit. The top-level tests smoke, all_thr
 dr1_write_write_read, read_retry, write_rate, read_rate, write_verify_rate, mix_rate, reset_eng, transmit_slip_a and
 clock_stop_a were run on four trees: fc091f6 with the calendar bases of 301c9ed, 5bba73c, 7d34954 with the queued
 flag that was not kept, and 7453c40 with registers as well. All pass but the listed mix_rate, and every rate and
-slot count is the same on the four, as given in the following table. The last commit was run in the full suite.
+slot count is the same on the four, as given in the following table. The full suite (`python3
+scripts/run_tests.py --jobs 5`) ended with `98 passed, 2 failed` at 2abe968, both failures the listed mix_rate and
+M001, with the same rates and slot counts.
 
 | Test | Main line | 7453c40 |
 |---|---|---|
