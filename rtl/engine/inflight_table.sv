@@ -85,7 +85,7 @@ module inflight_table
   output logic [3:0]                member_offset,
   output logic [SPAN_BITS-1:0]      member_slot,
 
-  output logic [INFLIGHT_DEPTH-1:0] entry_valid,
+  output logic [TAG_INDEX_BITS:0]   used,
   output logic                      empty
 );
 
@@ -148,8 +148,31 @@ module inflight_table
   logic [COL_BITS-1:0]  col     [N];
   logic [3:0]           retries [N];
 
-  assign entry_valid = valid;
-  assign empty       = (valid == '0);
+  assign empty = (valid == '0);
+
+  // Entries in use, counted rather than summed, because the 64-bit sum ran
+  // from the valid flags through the register read in one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      used <= '0;
+    else if (clear)
+      used <= '0;
+    else
+      used <= used + (TAG_INDEX_BITS+1)'(allocate) - (TAG_INDEX_BITS+1)'(retire);
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      int count;
+      count = 0;
+      for (int i = 0; i < N; i++)
+        count += int'(valid[i]);
+      if (int'(used) != count)
+        $error("inflight_table: %0d entries counted in use, %0d valid", used, count);
+    end
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Burst fields, written once per allocation or attempt
@@ -226,9 +249,15 @@ module inflight_table
   order_t              order_for_scan [2 * N];
   order_t              order_new, order_written;
   logic [ORDER_BITS:0] order_head, order_tail, head_next;
+  logic [ORDER_BITS:0] order_head_one, order_head_two, head_next_one;
+  logic                pop_order;
 
-  assign order_new = {placed.index, attempts_new[0]};
-  assign head_next = clear ? '0 : order_head + (ORDER_BITS+1)'(head_pop && head_valid);
+  // The head pointer plus one and plus two are kept in registers, so that
+  // the pop chooses the read addresses without an add behind it
+  assign order_new     = {placed.index, attempts_new[0]};
+  assign pop_order     = head_pop && head_valid;
+  assign head_next     = clear ? '0 : (pop_order ? order_head_one : order_head);
+  assign head_next_one = clear ? (ORDER_BITS+1)'(1) : (pop_order ? order_head_two : order_head_one);
 
   always_ff @(posedge clk) begin
     if (placed_valid) begin
@@ -241,16 +270,29 @@ module inflight_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
+      order_head     <= '0;
+      order_head_one <= (ORDER_BITS+1)'(1);
+      order_head_two <= (ORDER_BITS+1)'(2);
+      order_tail     <= '0;
     end else begin
-      order_head <= head_next;
+      order_head     <= head_next;
+      order_head_one <= head_next_one;
+      order_head_two <= clear ? (ORDER_BITS+1)'(2) : order_head_two + (ORDER_BITS+1)'(pop_order);
       if (clear)
         order_tail <= '0;
       else if (placed_valid)
         order_tail <= order_tail + 1'b1;
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (order_head_one != order_head + (ORDER_BITS+1)'(1) || order_head_two != order_head + (ORDER_BITS+1)'(2))
+        $error("inflight_table: head pointer copies out of step");
+    end
+  end
+  // synthesis translate_on
 
   // The head and the entry after it are read a cycle ahead. After a pop the
   // second one is the head, so results in consecutive cycles are matched
@@ -268,7 +310,7 @@ module inflight_table
     logic [ORDER_BITS-1:0] first, second;
 
     first               = head_next[ORDER_BITS-1:0];
-    second              = first + 1'b1;
+    second              = head_next_one[ORDER_BITS-1:0];
     head_read_first     <= order_for_head[first];
     head_read_second    <= order_for_next[second];
     head_written_first  <= placed_valid && (order_tail[ORDER_BITS-1:0] == first);
@@ -532,7 +574,60 @@ module inflight_table
   assign head_latest        = (head_parity == head_attempts[0]);
   assign head_queued        = queued[head_index];
   assign head_younger_write = younger_write[head_index];
-  assign decided_queued     = queued[decided_index];
+
+  // The attempt decided in the next cycle is the head of this one, so its
+  // queued flag is registered from the head's flag with this cycle's updates
+  // applied. A failing write also requeues the head when the head's address
+  // is its own. The head's address leaves block RAM late, so that compare is
+  // made in the next cycle, where the head's address is in the verdict.
+  logic                 queued_held, requeued_write;
+  logic [BANK_BITS-1:0] requeued_bank;
+  logic [ROW_BITS-1:0]  requeued_row;
+  logic [COL_BITS-1:0]  requeued_col;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_held    <= 1'b0;
+      requeued_write <= 1'b0;
+      requeued_bank  <= '0;
+      requeued_row   <= '0;
+      requeued_col   <= '0;
+    end else begin
+      logic queued_after, placed_head, retired_head;
+
+      placed_head  = placed_valid && placed.replay && placed.index == head_index;
+      retired_head = retire && decided_index == head_index;
+      queued_after = head_queued;
+      if (allocate && free_index == head_index)
+        queued_after = 1'b0;
+      if (placed_head)
+        queued_after = 1'b0;
+      else if (requeue && decided_index == head_index)
+        queued_after = 1'b1;
+      if (retired_head)
+        queued_after = 1'b0;
+
+      queued_held    <= queued_after && !clear;
+      requeued_write <= requeue && decided_write && valid[head_index] && !placed_head && !retired_head
+                     && !clear;
+      requeued_bank  <= decided_bank;
+      requeued_row   <= decided_row;
+      requeued_col   <= decided_col;
+    end
+  end
+
+  assign decided_queued = queued_held
+                       || (requeued_write && decided_bank == requeued_bank && decided_row == requeued_row
+                           && decided_col == requeued_col);
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (decided_queued != queued[decided_index])
+        $error("inflight_table: registered queued flag of the decided attempt is wrong");
+    end
+  end
+  // synthesis translate_on
 
   // A read's kept result never meets a live write to its address, because
   // that write's latest attempt would have returned first.

@@ -183,7 +183,6 @@ module issue_path
   logic [COL_BITS-1:0]       member_col;
   logic [3:0]                member_offset;
   logic [SPAN_BITS-1:0]      member_slot;
-  logic [N-1:0]              entry_valid;
 
   inflight_table inflight_table (
     .clk                (clk_eng),
@@ -247,15 +246,9 @@ module issue_path
     .member_col         (member_col),
     .member_offset      (member_offset),
     .member_slot        (member_slot),
-    .entry_valid        (entry_valid),
+    .used               (table_used),
     .empty              (table_empty)
   );
-
-  always_comb begin
-    table_used = '0;
-    for (int i = 0; i < N; i++)
-      table_used = table_used + 7'(entry_valid[i]);
-  end
 
   // --------------------------------------------------------------------------
   // Window of the next cycle
@@ -272,7 +265,7 @@ module issue_path
   endfunction
 
   logic [4:0] cycle_index, cycle_now;
-  slot_t      ahead_base, ahead_base_next;
+  slot_t      ahead_base, ahead_base_next, ahead_base_after;
   logic [1:0] ahead_n;
   logic [1:0] ahead_n_later [4];
   logic       ahead_frame_start, ahead_frame_start_after;
@@ -283,26 +276,63 @@ module issue_path
     return (sum >= 6'(CYCLES_PER_FRAME)) ? 5'(sum - 6'(CYCLES_PER_FRAME)) : 5'(sum);
   endfunction
 
+  // Slots from the start of cycle index + 1 to the starts of cycle index + 2,
+  // + 3 and + 4
+  typedef logic [2:0][2:0] lead_t;
+
+  function automatic lead_t leads_after(input logic [4:0] index);
+    lead_t lead;
+    lead[0] = 3'(slots_in_cycle(cycle_on(index, 1)));
+    lead[1] = lead[0] + 3'(slots_in_cycle(cycle_on(index, 2)));
+    lead[2] = lead[1] + 3'(slots_in_cycle(cycle_on(index, 3)));
+    return lead;
+  endfunction
+
+  // The same sums for the cycle after index, looked up rather than added, so
+  // that no carry chain lies in front of the register
+  function automatic lead_t leads_following(input logic [4:0] index);
+    lead_t lead;
+    lead = '0;
+    for (int c = 0; c < CYCLES_PER_FRAME; c++)
+      if (index == 5'(c))
+        lead = leads_after(cycle_on(5'(c), 1));
+    return lead;
+  endfunction
+
   // The window of the next cycle is registered, so the slot pattern lookup
   // is not in front of the timing checker's time step. The sizes of the four
-  // windows after it serve the scheduler's look-ahead.
-  assign cycle_now = frame_start ? 5'd0 : cycle_index;
+  // windows after it serve the scheduler's look-ahead. The slot pattern sums
+  // are registered with the cycle index, and a frame start takes them from
+  // the start of the pattern, so only one 16-bit add is left on each base.
+  lead_t cycle_lead, start_lead;
+
+  assign cycle_now  = frame_start ? 5'd0 : cycle_index;
+  assign start_lead = leads_after(5'd0);
 
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
       cycle_index            <= 5'd1;
+      cycle_lead             <= leads_after(5'd1);
       ahead_base             <= '0;
       ahead_base_next        <= '0;
+      ahead_base_after       <= '0;
       ahead_n                <= 2'd1;
       ahead_frame_start      <= 1'b0;
       ahead_frame_start_after <= 1'b0;
       for (int k = 0; k < 4; k++)
         ahead_n_later[k] <= 2'd1;
     end else begin
+      // Slots from slot_base to each window ahead
+      logic [3:0] lead [3];
+
+      for (int k = 0; k < 3; k++)
+        lead[k] = 4'(slot_n) + 4'(frame_start ? start_lead[k] : cycle_lead[k]);
+
       cycle_index            <= cycle_on(cycle_now, 1);
-      ahead_base             <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)));
-      ahead_base_next        <= slot_base + slot_t'(slot_n) + slot_t'(slots_in_cycle(cycle_on(cycle_now, 1)))
-                              + slot_t'(slots_in_cycle(cycle_on(cycle_now, 2)));
+      cycle_lead             <= frame_start ? leads_after(5'd1) : leads_following(cycle_index);
+      ahead_base             <= slot_base + slot_t'(lead[0]);
+      ahead_base_next        <= slot_base + slot_t'(lead[1]);
+      ahead_base_after       <= slot_base + slot_t'(lead[2]);
       ahead_n                <= slots_in_cycle(cycle_on(cycle_now, 2));
       ahead_frame_start      <= (cycle_on(cycle_now, 2) == 5'd0);
       ahead_frame_start_after <= (cycle_on(cycle_now, 4) == 5'd0);
@@ -331,6 +361,9 @@ module issue_path
       if (predicted_known[1])
         assert (ahead_base_next == ahead_base + slot_t'(ahead_n))
           else $error("issue_path: window after the next predicted wrongly");
+      if (predicted_known[1])
+        assert (ahead_base_after == ahead_base_next + slot_t'(ahead_n_later[0]))
+          else $error("issue_path: base of the third window predicted wrongly");
     end
   end
   // synthesis translate_on
@@ -350,6 +383,7 @@ module issue_path
     .clear            (flush),
     .slot_base        (ahead_base),
     .slot_base_next   (ahead_base_next),
+    .slot_base_after  (ahead_base_after),
     .slot_n           (ahead_n),
     .slot_n_ahead     (ahead_n_later),
     .frame_start_after (ahead_frame_start_after),

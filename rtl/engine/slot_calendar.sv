@@ -15,7 +15,8 @@ module slot_calendar
   input  logic                      clear,
 
   input  slot_t                     slot_base,
-  input  logic [1:0]                slot_n,
+  input  slot_t                     slot_base_next,
+  input  slot_t                     slot_base_after,
   input  logic [1:0]                slot_n_next,
   input  logic [5:0]                write_offset,
   input  logic [7:0]                margin_reads,
@@ -85,15 +86,19 @@ module slot_calendar
     for (int i = 0; i < 2; i++) begin
       slot_t slot, data_lead;
 
-      slot          = slot_base + slot_t'(slot_n) + slot_t'(i);
+      slot          = slot_base_next + slot_t'(i);
       data_lead     = slot - data_end;
       after_data[i] = !data_lead[SLOT_BITS-1];
       rx_fits[i]    = $signed(rx_free - slot) <= $signed({8'd0, rx_horizon});
     end
   end
 
-  logic [POINTER_BITS:0] head_after;
+  logic       pop_head;
+  logic [1:0] words_used;
 
+  // The reservations at the head and the two after it are compared first,
+  // and this cycle's pop chooses among the results, so the pop is not in
+  // front of the pointer's read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_head <= '0;
@@ -101,35 +106,40 @@ module slot_calendar
       for (int i = 0; i < 2; i++)
         head_word[i] <= '0;
     end else begin
-      logic [POINTER_BITS-1:0] first, second;
-      logic                    first_valid, second_valid;
+      logic [2:0] held;
+      logic [2:0] near [2];
+      logic [3:0] word [2][3];
+      logic       first_valid, second_valid;
 
-      first        = head_after[POINTER_BITS-1:0];
-      second       = first + 1'b1;
-      first_valid  = (head_after != tail) && !clear;
-      second_valid = first_valid && ((head_after + 1'b1) != tail);
+      // The second slot's distance is one more than the first's
+      for (int k = 0; k < 3; k++) begin
+        logic [POINTER_BITS:0] at;
+        slot_t                 delta;
+        at         = head + (POINTER_BITS+1)'(k);
+        held[k]    = (at != tail);
+        delta      = slot_base_next - start_slot[at[POINTER_BITS-1:0]];
+        near[0][k] = (delta < slot_t'(DATA_SLOTS));
+        near[1][k] = (delta < slot_t'(DATA_SLOTS - 1)) || (delta == '1);
+        word[0][k] = delta[3:0];
+        word[1][k] = delta[3:0] + 4'd1;
+      end
+
+      first_valid  = (pop_head ? held[1] : held[0]) && !clear;
+      second_valid = first_valid && (pop_head ? held[2] : held[1]);
       for (int i = 0; i < 2; i++) begin
-        slot_t ahead, first_delta, second_delta;
-        logic  present;
+        logic present;
 
-        ahead         = slot_base + slot_t'(slot_n) + slot_t'(i);
         present       = (i == 0) || (slot_n_next == 2'd2);
-        first_delta   = ahead - start_slot[first];
-        second_delta  = ahead - start_slot[second];
-        head_word[i] <= first_delta[3:0];
-        in_head[i]   <= present && first_valid && (first_delta < slot_t'(DATA_SLOTS));
-        in_next[i]   <= present && second_valid && (second_delta < slot_t'(DATA_SLOTS));
+        head_word[i] <= pop_head ? word[i][1] : word[i][0];
+        in_head[i]   <= present && first_valid && (pop_head ? near[i][1] : near[i][0]);
+        in_next[i]   <= present && second_valid && (pop_head ? near[i][2] : near[i][1]);
       end
     end
   end
 
-  logic       pop_head;
-  logic [1:0] words_used;
-
   assign pop_head   = (in_head[0] && head_word[0] == 4'(DATA_SLOTS - 1))
                    || (in_head[1] && head_word[1] == 4'(DATA_SLOTS - 1));
   assign words_used = 2'(data_slot[0]) + 2'(data_slot[1]);
-  assign head_after = head + (POINTER_BITS+1)'(pop_head);
 
   // --------------------------------------------------------------------------
   // Booking
@@ -140,7 +150,7 @@ module slot_calendar
   logic  spare_due;
 
   assign book_start = book_slot + slot_t'(write_offset);
-  assign floor_slot = slot_base + slot_t'(slot_n);
+  assign floor_slot = slot_base_next;
   assign spare_due  = (margin_reads != 8'd0) && (reads_since_spare + 8'd1 >= margin_reads);
 
   always_comb begin
@@ -186,7 +196,7 @@ module slot_calendar
         slot_t ahead;
         logic  booked_fit, held_fit;
 
-        ahead      = slot_base + slot_t'(slot_n) + slot_t'(slot_n_next) + slot_t'(i);
+        ahead      = slot_base_after + slot_t'(i);
         booked_fit = write_fit(ahead - book_slot - slot_t'(DATA_SLOTS),
                                ahead + slot_t'(WRITE_PERIOD - DATA_SLOTS) - slot_t'(write_offset) - book_slot);
         held_fit   = write_fit(ahead + slot_t'(write_offset) - data_end,
