@@ -40,8 +40,11 @@ Other targets are given in the following table.
 
 `build/` may be a link to a folder outside the checkout. Flow stages compare the content
 of their inputs, not their dates, and skip when nothing changed. Called by hand,
-`PNR_OUT=folder PNR_ROUTER=router2 bash flow/pnr.sh SEED` places and routes one seed into
-another folder or with nextpnr's other router; `make pnr` uses neither.
+`PNR_OUT=folder PNR_PLACER=heap PNR_ROUTER=router2 bash flow/pnr.sh SEED` places and routes
+one seed into another folder or with nextpnr's other placer or router; `make pnr` uses
+none of them. `scripts/pnr_dump.py` is a nextpnr hook that writes the placement and the
+flop groups, and `scripts/placement_report.py` reports from it (runs/pnr/whole_image.md,
+run 8).
 
 ## Tools
 
@@ -65,15 +68,15 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | edc_unit 164.7, read_compare 142.7 MHz (seed 1), 141.9 (seed 2); 4,107 LUT4 equivalents a channel | runs/ooc/check.md, dd99514 |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 77.4 MHz (seed 1) and 77.6 MHz (seed 2) with the two-cycle slot decision; best 84.8 MHz (seed 1, 75e8c8e) | runs/ooc/issue.md, e5bc6ac |
+| Issue path out of context | 120 MHz | not met | 81.3 MHz (seed 1) and 87.8 MHz (seed 2) after the first cycle of the slot decision was shortened; best 89.3 MHz (seed 1, ce16c98) | runs/ooc/issue.md, 2abe968 |
 | Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
-| Whole image fits the device | within 83,640 logic cells | met | 74,337 TRELLIS_COMB (88.9 %), 43,226 FF, 79 EBR | runs/pnr/whole_image.md, run 7, 4b2b40e |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 7 (4b2b40e): routing stopped unfinished after nearly 3 h a seed, 2,044 arcs short on seed 1, clk_eng 49.2 to 56.9 MHz estimated after placement; run 6 (87ed9e8): clk_eng 53.1 and 56.8 MHz on seeds 1 and 2, every other clock met, hold slack 0.435 ns (own check, assumed skew), 120 crossings pass; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 to 7 |
-| Top-level tests | all pass | not met | 33 of 34 pass; mix_rate fails on rate | `make test`, 4b2b40e: 98 passed, 2 failed, both listed |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 4b2b40e |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 4b2b40e; runs/signoff/netlist_smoke.md |
+| Whole image fits the device | within 83,640 logic cells | met | 75,771 TRELLIS_COMB (90.6 %), 43,672 FF | packed in run 9, a169b4b |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 8 (51c4f8d): clk_eng 65.1, 66.1 and 71.3 MHz on seeds 1, 2 and 4, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 26 to 37 minutes a seed; seed 3 see runs/pnr/whole_image.md; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 and 8 |
+| Top-level tests | all pass | not met | 35 of 36 pass; mix_rate fails on rate | `make test`, a169b4b: 101 passed, 2 failed, both listed |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, a169b4b |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, a169b4b; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 97.3 % of 4,683 lines by the top-level tests | runs/coverage.md, 1e6d5db |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 4b2b40e |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, a169b4b |
 
 
 ## Known issues
@@ -82,30 +85,30 @@ The misses below are open. Each has its reason, and the failing checks among the
 also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
 failing the run.
 
-1. **Engine clock not met in the whole image.** The last complete route, run 6 (commit
-   87ed9e8), reaches 53.1 and 56.8 MHz on seeds 1 and 2 against 90 MHz, and run 5 reached
-   58.7 to 61.1 MHz on four seeds (runs/pnr/whole_image.md). Run 6's worst path runs from the
-   predicted window through the old timing checker's tCK step and column-group reads, 18.9
-   ns with 13.3 ns of routing. The slot decision now takes two cycles and the timing checker
-   is read in three stages, which removes that path. Out of context the issue path rose from
-   55.0 MHz (commit 0e71055) to 77.4 and 77.6 MHz on seeds 1 and 2 (commit e5bc6ac), with a
-   best of 84.8 MHz over the netlists of that work (runs/ooc/issue.md), against 120 MHz. Its
-   worst path is the first cycle of the decision, about three quarters routing. Run 7 places
-   the image with these changes (commit 4b2b40e), with clk_eng estimated at 49.2 to 56.9 MHz
-   after placement against 43.8 and 49.6 for run 6, but router1 left 2,044 to 56,171 arcs
-   unrouted after nearly three hours a seed and was stopped, and router2 did not converge. The
-   routed clock of the two-cycle decision is therefore not known.
+1. **Engine clock not met in the whole image.** Run 8 (commit 51c4f8d) routes clk_eng at
+   65.1, 66.1 and 71.3 MHz on seeds 1, 2 and 4 against 90 MHz, the best of any run, and run 5
+   reached 58.7 to 61.1 MHz (runs/pnr/whole_image.md). Its worst paths run from the predicted
+   window through the slot calendar's window sum and fit compares into the first cycle of the
+   slot decision (15.4 ns, 10.5 ns of routing on seed 1), and from the slot timer through
+   frame_start into the next window base (14.0 ns on seed 4). The window bases and slot sums
+   are now registered (runs/ooc/issue.md, section First Cycle of the Slot Decision), which
+   raises the issue path out of context from 77.4 and 77.6 MHz to 81.3 and 87.8 MHz on seeds 1
+   and 2, against 120 MHz. Its worst paths are still in the first cycle of the decision, from
+   the calendar's data-slot flags and from the command queue through the open-row hit, about
+   three quarters routing. Run 7 (commit 4b2b40e) did not finish routing: the area cut of the
+   pattern thread had given its read copies and write data 4,156 flops in small clear groups,
+   which the legaliser spread over the die. Run 8 puts them in one group a thread.
 2. **Thin clock margins.** clk_tx is met on every routed seed of runs 3 to 6, with 2 % to
    27 % to spare (127.8 MHz on seed 1 of run 6). One clk_tx domain still serves both sides of
    the device (second review, decision 5), and nothing holds the slot counter and framers
-   next to their banks, so the margin depends on the placement. In run 7 the estimates after
-   placement miss 125 MHz on every seed (89.6 to 122.1 MHz). clk_sdr passed with 0.2 % to
-   spare on seed 1 of run 5 and with 5 % on seed 2 of run 6.
+   next to their banks, so the margin depends on the placement. In run 8 it passes with 2 % to
+   6 % to spare (128.0 to 132.8 MHz) after estimates of 95 to 107 MHz after placement. clk_sdr
+   passed with 0.2 % to spare on seed 1 of run 5 and with 25 % or more in run 8.
 3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
    120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
    Decision over Two Cycles), at 4,812 LUT4 equivalents against a goal of 1,500.
-4. **Unit sizes above the estimates.** The image packs into 74,337 of 83,640 logic cells
-   (88.9 %) at 4b2b40e, against 81,503 (97.4 %) at run 5, after the check path, the pattern
+4. **Unit sizes above the estimates.** The image packs into 75,771 of 83,640 logic cells
+   (90.6 %) at a169b4b, against 81,503 (97.4 %) at run 5, after the check path, the pattern
    thread and the in-flight table were cut (runs/ooc/check.md, runs/ooc/thread.md,
    runs/ooc/issue.md) and the two-cycle slot decision and three-stage timing checker were
    added. In the whole-image synthesis, counted as LUT4 + 2 x CCU2C + 4 x DPR16X4, a pattern
@@ -161,8 +164,10 @@ failing the run.
 14. **Bridge timing budget** (review finding DR-8) is derived from assumed part figures; the
     routed figures were not taken from a passing run.
 15. **Paths without a test and design assumptions.** The in-flight table's copies that stand
-    in for a block RAM read in the cycle of its write are reached by no test; removing them
-    fails nothing. The thread's stride table relies on words that are never written reading
+    in for a block RAM read in the cycle of its write are reached by unit/issue_same_cycle
+    only through answers faster than the link and ASIC can give (runs/issue_tests.md). The
+    thread's read copies rely on one register access at a time, which a simulation assertion
+    checks. The thread's stride table relies on words that are never written reading
     zero from configuration, and both thread RAMs drop Yosys's read-write bypass, which relies
     on the host never writing and reading one in the same cycle. A wrong FED_BITS setting of
     a CRC tree would drop inputs silently, and only the check_edc vectors would catch it. The
@@ -177,4 +182,14 @@ failing the run.
     events.
 17. **Quiet period.** The issue-to-result time now includes the wait for the booked receive
     slot, 2.09 us in all, and the quiet period after a reset or an abort is 2.2 us
-    (Specification, section 4). No test delays a return past 2 us after an abort.
+    (Specification, section 4). top/stale_return sends returns of an aborted test after the
+    quiet period and sees them dropped, and the compare counters now skip them as well. A
+    return from two aborts back at the tag index of the oldest attempt would be taken as its
+    result; nothing but the quiet period keeps it away, and no test covers it.
+18. **Flop groups and routing time.** The flops of one half tile share their clock and reset
+    net. The thread's read copies still form one clear group of about 200 flops a thread
+    without a LUT of their own, and each module still inverts its reset locally, so the image
+    has about 500 clock and reset groups (runs/pnr/whole_image.md, run 8). No check in
+    `make test` watches these counts, so a change that splits them again is seen only in a
+    place-and-route run. In run 8 seeds 1, 2 and 4 routed in 26 to 37 minutes and seed 3 took
+    longer. The heap placer did not finish legalising run 7's netlist in an hour.

@@ -269,3 +269,76 @@ on seeds 1 and 2 with the same placement (`PNR_ROUTER=router2`). Its overused wi
 The cause of the congestion was not examined. Possible causes are the static placer spreading both channels'
 engines over the whole die (run6_placement.png) and the wide registered fields that the two-cycle decision
 adds between the scheduler, the timing checker and the calendar.
+
+## Run 8, One Clear for the Thread's Read Copies
+
+### Cause of Run 7's Congestion
+
+Run 7's placement was written out with scripts/pnr_dump.py as a pre-route hook of nextpnr (static placer,
+seed 1) and read with scripts/placement_report.py. The flops of one half tile share their clock and reset
+net, so every distinct pair of the two is a group that claims half tiles of its own. Run 7 had 434 groups
+with a synchronous clear, and 4,156 of their flops are not driven by a LUT of their slice. Nearly all of them
+were in the pattern threads, where the area cut of run 6 had given each of the eight read copies its own
+clear and the write data five field clears. The legaliser found no room for these small groups near their
+thread and placed them up to 130 tiles away, and refinement could not bring them back. The thread's own
+nets then made up half of router2's overused wires after seven passes. The netlist of run 5 (commit 9624ed2)
+was placed the same way for comparison. It has 230 such groups with 384 flops not driven by a LUT, and its
+placement ends with far less wire:
+
+| Netlist | Clear groups | Flops without own LUT | Wire after placement | Thread wire | Demand, 95th percentile |
+|---|---|---|---|---|---|
+| run 5, 9624ed2 | 230 | 384 | 451,097 | 163,550 | 99.0 |
+| run 7, 4b2b40e | 434 | 4,156 | 672,271 | 346,155 | 139.1 |
+| run 8, 51c4f8d | 259 | 3,692 | 504,958 | 197,734 | 111.1 |
+
+Wire is the half-perimeter sum of the placement of seed 1, and demand is the wire of every net spread over its
+bounding box, per tile. The heap placer was also tried on run 7's netlist, on two seeds, and had not finished
+its first legalisation after an hour, so it was stopped.
+
+### Fix
+
+Commit 51c4f8d loads every read copy of the thread from its source when selected and clears all of them
+together in each cycle without a read (Pattern Thread, section 1). Register accesses come at least two
+cycles apart, which a simulation assertion checks; it stopped unit/thread_registers when a request was held
+for two cycles. The write data are no longer cut to their field on entry; the cut is made where the setting
+copy is written, for 313 more logic cells. The unit/thread_* tests pass, and unit/thread_registers fails when
+the cut is left out.
+
+### Results
+
+Seeds 1 to 4 were placed and routed with `PNR_OUT=build/pnr8 bash flow/pnr.sh N` side by side on commit
+51c4f8d, which is main at 1f5d2b0 with this change only. The packed design has 74,650 TRELLIS_COMB (89 %),
+43,338 TRELLIS_FF, 1,307 TRELLIS_RAMW and 79 DP16KD. Seeds 1 and 4 routed in 26 and 31 minutes, against
+nearly three hours unfinished in run 7.
+
+| Clock | Target | Seed 1 | Seed 4 |
+|---|---|---|---|
+| clk_eng | 90 | 65.1 | 71.3 |
+| clk_tx | 125 | 132.8 | 128.0 |
+| clk_sdr | 100 | 125.0 | 129.7 |
+| clk_usb | 60 | 125.4 | 123.6 |
+| clk_rx, channels A and B | 125 | 183.2, 191.7 | 160.9, 183.4 |
+
+clk_eng is the highest of any run, against 58.7 to 61.1 MHz in run 5. Every other clock is met. The hold
+check finds no violation on 109,449 endpoints, worst slack 0.118 ns, and all 120 crossings pass on both
+seeds. Seed 1's placement is in run8_placement.png.
+
+On seed 1 the worst clk_eng path runs from the predicted window (ahead_n) through the slot calendar's
+window sum and its data-end and receive-fit compares into the first cycle of the slot decision, 15.4 ns
+with 10.5 ns of routing. On seed 4 it runs from the slot timer through frame_start into the issue path's
+next window base, 14.0 ns with 9.3 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[1].u_engine.issue_path.ahead_n_TRELLIS_FF_Q.Q
+Info: 4.90 ns logic, 10.47 ns routing
+                         Sink g_channel[1].u_engine.issue_path.issue_scheduler.slot_fits_TRELLIS_FF_DI_1.DI
+ERROR: Max frequency for clock                       '$glbnet$clk_eng': 65.07 MHz (FAIL at 90.00 MHz)
+```
+
+Both paths are among those that the registered window bases and slot sums of runs/ooc/issue.md, section
+First Cycle of the Slot Decision, remove.
+
+### Not Run
+
+Seeds 2 and 3 had 13,609 and 42,954 arcs left after 32 and 38 minutes of routing. Their figures are not
+given here (see below).
