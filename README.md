@@ -71,7 +71,7 @@ made on. Targets are those of the requirements and are not eased.
 | Issue path out of context | 120 MHz | not met | 81.3 MHz (seed 1) and 87.8 MHz (seed 2) after the first cycle of the slot decision was shortened; best 89.3 MHz (seed 1, ce16c98) | runs/ooc/issue.md, 2abe968 |
 | Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
 | Whole image fits the device | within 83,640 logic cells | met | 75,771 TRELLIS_COMB (90.6 %), 43,672 FF | packed in run 9, a169b4b |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 8 (51c4f8d): clk_eng 65.1, 66.1 and 71.3 MHz on seeds 1, 2 and 4, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 26 to 37 minutes a seed; seed 3 see runs/pnr/whole_image.md; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 and 8 |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 8 (51c4f8d): clk_eng 65.1, 66.1, 67.8 and 71.3 MHz on seeds 1 to 4, every other clock met on every seed, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 26 to 66 minutes a seed; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 and 8 |
 | Top-level tests | all pass | not met | 35 of 36 pass; mix_rate fails on rate | `make test`, a169b4b: 101 passed, 2 failed, both listed |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, a169b4b |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, a169b4b; runs/signoff/netlist_smoke.md |
@@ -86,7 +86,7 @@ also listed in `tests/known_issues.tsv`, so that `make test` counts them as fail
 failing the run.
 
 1. **Engine clock not met in the whole image.** Run 8 (commit 51c4f8d) routes clk_eng at
-   65.1, 66.1 and 71.3 MHz on seeds 1, 2 and 4 against 90 MHz, the best of any run, and run 5
+   65.1 to 71.3 MHz on four seeds against 90 MHz, the best of any run, and run 5
    reached 58.7 to 61.1 MHz (runs/pnr/whole_image.md). Its worst paths run from the predicted
    window through the slot calendar's window sum and fit compares into the first cycle of the
    slot decision (15.4 ns, 10.5 ns of routing on seed 1), and from the slot timer through
@@ -102,7 +102,7 @@ failing the run.
    27 % to spare (127.8 MHz on seed 1 of run 6). One clk_tx domain still serves both sides of
    the device (second review, decision 5), and nothing holds the slot counter and framers
    next to their banks, so the margin depends on the placement. In run 8 it passes with 2 % to
-   6 % to spare (128.0 to 132.8 MHz) after estimates of 95 to 107 MHz after placement. clk_sdr
+   13 % to spare (128.0 to 141.2 MHz) after estimates of 95 to 107 MHz after placement. clk_sdr
    passed with 0.2 % to spare on seed 1 of run 5 and with 25 % or more in run 8.
 3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
    120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
@@ -191,5 +191,4 @@ failing the run.
     without a LUT of their own, and each module still inverts its reset locally, so the image
     has about 500 clock and reset groups (runs/pnr/whole_image.md, run 8). No check in
     `make test` watches these counts, so a change that splits them again is seen only in a
-    place-and-route run. In run 8 seeds 1, 2 and 4 routed in 26 to 37 minutes and seed 3 took
-    longer. The heap placer did not finish legalising run 7's netlist in an hour.
+    place-and-route run. In run 8 the seeds routed in 26, 37, 66 and 31 minutes. The heap placer did not finish legalising run 7's netlist in an hour.

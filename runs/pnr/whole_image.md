@@ -308,25 +308,26 @@ the cut is left out.
 
 Seeds 1 to 4 were placed and routed with `PNR_OUT=build/pnr8 bash flow/pnr.sh N` side by side on commit
 51c4f8d, which is main at 1f5d2b0 with this change only. The packed design has 74,650 TRELLIS_COMB (89 %),
-43,338 TRELLIS_FF, 1,307 TRELLIS_RAMW and 79 DP16KD. Seeds 1 and 4 routed in 26 and 31 minutes, against
-nearly three hours unfinished in run 7.
+43,338 TRELLIS_FF, 1,307 TRELLIS_RAMW and 79 DP16KD. Routing took 26, 37, 66 and 31 minutes on seeds 1 to
+4, against nearly three hours unfinished in run 7.
 
-| Clock | Target | Seed 1 | Seed 4 |
-|---|---|---|---|
-| clk_eng | 90 | 65.1 | 71.3 |
-| clk_tx | 125 | 132.8 | 128.0 |
-| clk_sdr | 100 | 125.0 | 129.7 |
-| clk_usb | 60 | 125.4 | 123.6 |
-| clk_rx, channels A and B | 125 | 183.2, 191.7 | 160.9, 183.4 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 65.1 | 66.1 | 67.8 | 71.3 |
+| clk_tx | 125 | 132.8 | 132.6 | 141.2 | 128.0 |
+| clk_sdr | 100 | 125.0 | 130.9 | 134.6 | 129.7 |
+| clk_usb | 60 | 125.4 | 122.6 | 130.1 | 123.6 |
+| clk_rx, channels A and B | 125 | 183.2, 191.7 | 164.2, 179.7 | 197.9, 183.2 | 160.9, 183.4 |
 
-clk_eng is the highest of any run, against 58.7 to 61.1 MHz in run 5. Every other clock is met. The hold
-check finds no violation on 109,449 endpoints, worst slack 0.118 ns, and all 120 crossings pass on both
-seeds. Seed 1's placement is in run8_placement.png.
+clk_eng is the highest of any run, against 58.7 to 61.1 MHz in run 5. Every other clock is met on every seed.
+The hold check finds no violation on 109,449 endpoints, worst slack 0.118 ns (0.435 ns on seed 2), and all
+120 crossings pass on every seed. Seed 1's placement is in run8_placement.png.
 
 On seed 1 the worst clk_eng path runs from the predicted window (ahead_n) through the slot calendar's
 window sum and its data-end and receive-fit compares into the first cycle of the slot decision, 15.4 ns
 with 10.5 ns of routing. On seed 4 it runs from the slot timer through frame_start into the issue path's
-next window base, 14.0 ns with 9.3 ns of routing:
+next window base, 14.0 ns with 9.3 ns of routing. Seeds 2 and 3 fail on seed 1's path, from the predicted
+window base or ahead_n into slot_fits (15.1 and 14.7 ns, 10.3 and 11.3 ns of routing):
 
 ```
 Info:   clk-to-q  0.40  0.40 Source g_channel[1].u_engine.issue_path.ahead_n_TRELLIS_FF_Q.Q
@@ -340,5 +341,5 @@ First Cycle of the Slot Decision, remove.
 
 ### Not Run
 
-Seeds 2 and 3 had 13,609 and 42,954 arcs left after 32 and 38 minutes of routing. Their figures are not
-given here (see below).
+The issue path's out-of-context figures were not taken again at 51c4f8d, whose issue path is that of
+1f5d2b0. Only the worst path of each clock was read.
