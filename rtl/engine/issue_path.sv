@@ -264,7 +264,7 @@ module issue_path
     endcase
   endfunction
 
-  logic [4:0] cycle_index, cycle_now;
+  logic [4:0] cycle_index;
   slot_t      ahead_base, ahead_base_next, ahead_base_after;
   logic [1:0] ahead_n;
   logic [1:0] ahead_n_later [4];
@@ -299,20 +299,38 @@ module issue_path
     return lead;
   endfunction
 
-  // The window of the next cycle is registered, so the slot pattern lookup
-  // is not in front of the timing checker's time step. The sizes of the four
-  // windows after it serve the scheduler's look-ahead. The slot pattern sums
-  // are registered with the cycle index, and a frame start takes them from
-  // the start of the pattern, so only one 16-bit add is left on each base.
-  lead_t cycle_lead, start_lead;
+  // The slot timer's outputs are used only through copies made here a cycle
+  // ahead. Its frame start is a decode that is routed across the die to both
+  // channels, and the timer runs on the same reset with a fixed period, so
+  // the copies equal its outputs in every cycle.
+  logic [4:0] cycle_next;
+  slot_t      early_base;
+  logic [1:0] early_n;
 
-  assign cycle_now  = frame_start ? 5'd0 : cycle_index;
-  assign start_lead = leads_after(5'd0);
+  assign cycle_next = cycle_on(cycle_index, 1);
 
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
-      cycle_index            <= 5'd1;
-      cycle_lead             <= leads_after(5'd1);
+      cycle_index <= 5'd0;
+      early_base  <= '0;
+      early_n     <= slots_in_cycle(5'd0);
+    end else begin
+      cycle_index <= cycle_next;
+      early_base  <= early_base + slot_t'(early_n);
+      early_n     <= slots_in_cycle(cycle_next);
+    end
+  end
+
+  // The window of the next cycle is registered, so the slot pattern lookup
+  // is not in front of the timing checker's time step. The sizes of the four
+  // windows after it serve the scheduler's look-ahead. The slot pattern sums
+  // are registered with the cycle index, so only one 16-bit add is left on
+  // each base.
+  lead_t cycle_lead;
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      cycle_lead             <= leads_after(5'd0);
       ahead_base             <= '0;
       ahead_base_next        <= '0;
       ahead_base_after       <= '0;
@@ -322,22 +340,21 @@ module issue_path
       for (int k = 0; k < 4; k++)
         ahead_n_later[k] <= 2'd1;
     end else begin
-      // Slots from slot_base to each window ahead
+      // Slots from the base of this window to each window ahead
       logic [3:0] lead [3];
 
       for (int k = 0; k < 3; k++)
-        lead[k] = 4'(slot_n) + 4'(frame_start ? start_lead[k] : cycle_lead[k]);
+        lead[k] = 4'(early_n) + 4'(cycle_lead[k]);
 
-      cycle_index            <= cycle_on(cycle_now, 1);
-      cycle_lead             <= frame_start ? leads_after(5'd1) : leads_following(cycle_index);
-      ahead_base             <= slot_base + slot_t'(lead[0]);
-      ahead_base_next        <= slot_base + slot_t'(lead[1]);
-      ahead_base_after       <= slot_base + slot_t'(lead[2]);
-      ahead_n                <= slots_in_cycle(cycle_on(cycle_now, 2));
-      ahead_frame_start      <= (cycle_on(cycle_now, 2) == 5'd0);
-      ahead_frame_start_after <= (cycle_on(cycle_now, 4) == 5'd0);
+      cycle_lead             <= leads_following(cycle_index);
+      ahead_base             <= early_base + slot_t'(lead[0]);
+      ahead_base_next        <= early_base + slot_t'(lead[1]);
+      ahead_base_after       <= early_base + slot_t'(lead[2]);
+      ahead_n                <= slots_in_cycle(cycle_on(cycle_index, 2));
+      ahead_frame_start      <= (cycle_on(cycle_index, 2) == 5'd0);
+      ahead_frame_start_after <= (cycle_on(cycle_index, 4) == 5'd0);
       for (int k = 0; k < 4; k++)
-        ahead_n_later[k] <= slots_in_cycle(cycle_on(cycle_now, 3'(k + 3)));
+        ahead_n_later[k] <= slots_in_cycle(cycle_on(cycle_index, 3'(k + 3)));
     end
   end
 
@@ -352,6 +369,8 @@ module issue_path
       predicted_known <= '0;
     end else begin
       predicted_known <= {predicted_known[0], frame_start || predicted_known[0]};
+      assert (early_base == slot_base && early_n == slot_n && frame_start == (cycle_index == 5'd0))
+        else $error("issue_path: copy of the slot timer differs from the timer");
       predicted_base  <= ahead_base;
       predicted_n     <= ahead_n;
       predicted_start <= ahead_frame_start;
