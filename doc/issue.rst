@@ -104,10 +104,14 @@ per-bank refresh is selected). Owed refreshes are made up one after another.
 2.3 Slot Choice
 ~~~~~~~~~~~~~~~
 
-The scheduler decides for the window of the next engine cycle, which it derives from
-slot_base, slot_n and frame_start with the slot pattern of the slot timer (slot k of a
-frame starts in cycle floor(18k/25)). A simulation assertion compares each predicted
-window with the one that follows. Working one window ahead puts every word on the
+The scheduler decides for the window of the next engine cycle, which it derives with the
+slot pattern of the slot timer (slot k of a frame starts in cycle floor(18k/25)). The
+issue path does not take slot_base, slot_n and frame_start into its logic. It keeps its
+own cycle index, slot base and slot count, registered a cycle ahead, because the slot
+timer shares the engine reset and runs with a fixed period. The timer's frame start is
+a decode that is routed to both channels, and it would otherwise lead the window adds.
+Simulation assertions compare the copies with the timer's outputs in every cycle, and
+each predicted window with the one that follows. Working one window ahead puts every word on the
 transmit crossing in the cycle after its slot has started, which is what the release
 margin of the LVDS Link chapter, section 4.2 assumes.
 
