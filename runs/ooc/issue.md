@@ -528,3 +528,96 @@ distance was shared). Counting the entries in use saved about 75.
 Hold is not analysed by nextpnr-ecp5. Seeds 3 and 4 were not run. The whole image was neither synthesized nor packed
 with these commits, so its growth is known only from the issue path alone, and the channel engine was not timed as
 one unit. The pipeline model was not run again. The lockstep testbench is not in the repository.
+
+## Slot Timer Copy
+
+The issue path of c109319, whose RTL is that of 2abe968, was placed again and gave the same 81.3 and 87.8 MHz
+on seeds 1 and 2. One change was kept, and the issue path now reaches 87.5 and 90.5 MHz on seeds 1 and 2 and
+87.3 MHz on seed 3. The target of 120 MHz is still missed.
+
+Every run used `SEED=N OUT=build/ooc/NAME flow/ooc.sh issue_path "clk_eng=120" FILES...` with the RTL files
+of tests/unit/issue_order.f, and the sizes are those of the same `synth_ecp5 -nowidelut` of the issue path
+alone. The runs are given in the following table. Fmax is in MHz, and every netlist has 180 DPR16X4 and 12
+DP16KD.
+
+| Commit | Change | LUT4 | CCU2C | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| c109319 | main line | 11,271 | 1,552 | 6,906 | 15,095 | 81.3 | 87.8 | not run |
+| 775d315 | copy of the slot timer a cycle ahead | 11,269 | 1,561 | 6,922 | 15,111 | 87.5 | 90.5 | 87.3 |
+| not kept | step decode formed for both placement outcomes, placement selects last | 11,340 | 1,566 | 6,922 | 15,192 | 83.4 | 88.1 | not run |
+| not kept | step decode formed for every outcome where it is chosen | 11,393 | 1,562 | 6,922 | 15,237 | 83.6 | 90.3 | 90.9 |
+
+The kept commit reports:
+
+```
+Info:     Total LUT4s:     15471/83640    18%
+Info:      Total DFFs:      6922/83640     8%
+ERROR: Max frequency for clock 'clk_eng': 87.47 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 90.50 MHz (FAIL at 120.00 MHz)
+seed 3  ERROR: Max frequency for clock 'clk_eng': 87.32 MHz (FAIL at 120.00 MHz)
+```
+
+### Cause and Fix
+
+Two clk_eng paths of run 8 in Whole Image, Place and Route were checked against the RTL first, because they
+can show only in the whole image. The first ran from the predicted window size (ahead_n) through the
+calendar's window sum into its data-end and receive-fit compares (15.4 ns). Since 301c9ed the calendar
+takes the bases of the next two windows as registers and reads no window size, so that path now starts at
+flops and only its compares are left. The second ran from the slot timer through frame_start into the base
+of the window after next (14.0 ns). It was still present at c109319. The frame start is a decode of the
+timer's cycle index that is routed to both channels, and it chose the slot pattern sums in front of the
+4-bit and 16-bit adds of all three window bases, with slot_n and slot_base feeding the same adds.
+
+The issue path now keeps its own cycle index, slot base and slot count, each registered a cycle ahead.
+The timer shares the engine reset and has a fixed period of 18 cycles, so the copies equal its outputs in
+every cycle, and slot_base, slot_n and frame_start are read only by the simulation checks. The removed path
+was not timed, because the whole image was not placed. Out of context, where the slot timer lies outside
+the netlist, both seeds rose as well, for 16 LUT4 equivalents and 16 flip-flops. Neither worst path of
+c109319 ran through the timer's ports, so the rise comes from a different placement rather than from the
+removed path.
+
+After this change seeds 1 and 2 failed into the step decode register from the job choice of the idle
+step (11.4 ns with 8.9 ns of routing, and 11.1 ns with 8.5 ns). Seed 3 failed in the first cycle of the
+decision, from the step decode through the result select and the slot time compare into slot_fits (11.5
+ns). The decode follows the chosen step, which is why the first of these paths grew when the decode was
+registered. Two ways of forming the decode ahead of the choice were tried. With both placement outcomes
+decoded and the placement selecting last, both seeds failed into the in-flight table's scan pointer behind
+the group scan condition (12.0 and 11.3 ns). With every outcome decoded where the idle step or the group
+scan chooses it, both seeds failed through retry control's requeue, from the channel's flush into the
+scheduler (12.0 ns) and from the verdict into the retry timeout (11.1 ns). Each variant removed the decode
+from the worst paths, but neither raised Fmax. Over three seeds the second averaged 88.3 MHz against 88.4
+MHz for the copy alone, and it cost 126 LUT4 equivalents, so neither was kept. Routing is still three
+quarters of every worst path.
+
+### Checks
+
+The copies are compared with the slot timer in every cycle out of reset (slot base, slot count, and the
+frame start against a zero cycle index). A copy whose slot count was taken from the present cycle index
+instead of the next stopped unit/issue_order and unit/issue_traffic at that check. The prediction checks of
+the three window bases are unchanged. In the variant that decodes every outcome where it is chosen, the
+existing check of the step decode against the step stopped 8 of the 13 unit/issue tests when the burst
+choice decoded the write flag of the previous job.
+
+### Tests and Size
+
+The 13 unit/issue tests pass at 775d315 and with each variant. The top-level tests smoke, all_threads,
+latency, dr1_read_write, dr1_write_write_read, read_retry, write_rate, read_rate, write_verify_rate,
+mix_rate, reset_eng, transmit_slip_a, clock_stop_a, stale_return and registers were run on the RTL of
+775d315. All pass but the listed mix_rate, and every rate and slot count is that of the main line, as given
+in the following table.
+
+| Test | 775d315 |
+|---|---|
+| write_rate, channels 0 and 1 | 10.73 and 10.62 M bursts/s (5,965 and 6,025 slots) |
+| read_rate, channels 0 and 1 | 11.20 and 11.19 M bursts/s (5,714 and 5,719 slots) |
+| write_verify_rate | 11.18 M bursts/s |
+| mix_rate, channels 0 and 1 (fails, listed) | 13.20 and 13.21 M bursts/s (4,849 and 4,846 slots) |
+
+The issue path alone grows by 16 LUT4 equivalents, from 15,095 to 15,111, and by 16 flip-flops.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seed 3 was run only for the kept commit and the second variant, and
+seed 4 was not run. The whole image was neither synthesized, packed nor placed, so the removal of the frame
+start path is shown by the RTL and the simulation check only. The channel engine was not timed as one unit,
+and the pipeline model was not run again. The variants that were not kept were not run at the top level.
