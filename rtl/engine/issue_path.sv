@@ -299,10 +299,10 @@ module issue_path
     return lead;
   endfunction
 
-  // The slot timer's outputs are used only through copies made here a cycle
-  // ahead. Its frame start is a decode that is routed across the die to both
-  // channels, and the timer runs on the same reset with a fixed period, so
-  // the copies equal its outputs in every cycle.
+  // The slot timer's count is kept again here, registered a cycle ahead, and
+  // the timer's outputs are only checked against it. Its frame start is a
+  // decode that is routed across the die to both channels. The timer runs on
+  // the same reset with a fixed period, so the two never differ.
   logic [4:0] cycle_next;
   slot_t      early_base;
   logic [1:0] early_n;
