@@ -613,7 +613,9 @@ in the following table.
 | write_verify_rate | 11.18 M bursts/s |
 | mix_rate, channels 0 and 1 (fails, listed) | 13.20 and 13.21 M bursts/s (4,849 and 4,846 slots) |
 
-The issue path alone grows by 16 LUT4 equivalents, from 15,095 to 15,111, and by 16 flip-flops.
+The full suite (`python3 scripts/run_tests.py --jobs 5`) ended with `101 passed, 2 failed` at 2d9552f, both
+failures the listed mix_rate and M001, with the same rates and slot counts. The issue path alone grows by 16
+LUT4 equivalents, from 15,095 to 15,111, and by 16 flip-flops.
 
 ### Not run
 
