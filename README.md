@@ -68,7 +68,7 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | edc_unit 164.7, read_compare 142.7 MHz (seed 1), 141.9 (seed 2); 4,107 LUT4 equivalents a channel | runs/ooc/check.md, dd99514 |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 81.3 MHz (seed 1) and 87.8 MHz (seed 2) after the first cycle of the slot decision was shortened; best 89.3 MHz (seed 1, ce16c98) | runs/ooc/issue.md, 2abe968 |
+| Issue path out of context | 120 MHz | not met | 87.5, 90.5 and 87.3 MHz (seeds 1 to 3) after the first cycle of the slot decision was shortened and the slot timer copied | runs/ooc/issue.md, 775d315 |
 | Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
 | Whole image fits the device | within 83,640 logic cells | met | 75,771 TRELLIS_COMB (90.6 %), 43,672 FF | packed in run 9, a169b4b |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 8 (51c4f8d): clk_eng 65.1, 66.1, 67.8 and 71.3 MHz on seeds 1 to 4, every other clock met on every seed, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 26 to 66 minutes a seed; run 5 (9624ed2): clk_eng 58.7 to 61.1 on 4 seeds | runs/pnr/whole_image.md, runs 5 and 8 |
@@ -91,18 +91,22 @@ failing the run.
    window through the slot calendar's window sum and fit compares into the first cycle of the
    slot decision (15.4 ns, 10.5 ns of routing on seed 1), and from the slot timer through
    frame_start into the next window base (14.0 ns on seed 4). The window bases and slot sums
-   are now registered (runs/ooc/issue.md, section First Cycle of the Slot Decision), which
-   raises the issue path out of context from 77.4 and 77.6 MHz to 81.3 and 87.8 MHz on seeds 1
-   and 2, against 120 MHz. Its worst paths are still in the first cycle of the decision, from
-   the calendar's data-slot flags and from the command queue through the open-row hit, about
-   three quarters routing. Run 7 (commit 4b2b40e) did not finish routing: the area cut of the
+   are now registered (runs/ooc/issue.md, sections First Cycle of the Slot Decision and Slot
+   Timer Copy), which raises the issue path out of context from 77.4 and 77.6 MHz to 87.5 and
+   90.5 MHz on seeds 1 and 2 (commit 775d315), against 120 MHz. Its worst paths are still in
+   the step decode and the first cycle of the decision, about three quarters routing. In run 9
+   (commit a169b4b) clk_eng reaches 72.3, 67.8 and 61.4 MHz on seeds 1 to 3, and the worst
+   paths cross units: channel control's flush into the scheduler's replay-group logic and the
+   capture FIFO, and a thread's request through acceptance and req_ready back into its queue
+   (16.3 ns, 14.1 ns of routing on seed 3). Run 7 (commit 4b2b40e) did not finish routing: the area cut of the
    pattern thread had given its read copies and write data 4,156 flops in small clear groups,
    which the legaliser spread over the die. Run 8 puts them in one group a thread.
 2. **Thin clock margins.** clk_tx is met on every routed seed of runs 3 to 6, with 2 % to
    27 % to spare (127.8 MHz on seed 1 of run 6). One clk_tx domain still serves both sides of
    the device (second review, decision 5), and nothing holds the slot counter and framers
    next to their banks, so the margin depends on the placement. In run 8 it passes with 2 % to
-   13 % to spare (128.0 to 141.2 MHz) after estimates of 95 to 107 MHz after placement. clk_sdr
+   13 % to spare (128.0 to 141.2 MHz). In run 9 it fails on seed 3 at 116.9 MHz, from a
+   link_tx flop placed 44 tiles from the rest of its unit. clk_sdr
    passed with 0.2 % to spare on seed 1 of run 5 and with 25 % or more in run 8.
 3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
    120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
