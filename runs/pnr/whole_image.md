@@ -350,22 +350,22 @@ The tree of commit a169b4b adds to run 8 the registered window bases, slot sums,
 terms of runs/ooc/issue.md, section First Cycle of the Slot Decision, the compare counters that skip stale
 frames and the new tests. Seeds 1 to 4 were placed and routed with `PNR_OUT=build/pnr9 bash flow/pnr.sh N`
 side by side. The packed design has 75,771 TRELLIS_COMB (90.6 %), 43,672 TRELLIS_FF, 1,307 TRELLIS_RAMW and
-79 DP16KD. Routing took 34, 19 and 33 minutes on seeds 1 to 3.
+79 DP16KD. Routing took 34, 19, 33 and 53 minutes on seeds 1 to 4.
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|
-| clk_eng | 90 | 72.3 | 67.8 | 61.4 |
-| clk_tx | 125 | 128.3 | 128.1 | 116.9 |
-| clk_sdr | 100 | 120.2 | 139.5 | 132.6 |
-| clk_usb | 60 | 129.2 | 134.1 | 145.9 |
-| clk_rx, channels A and B | 125 | 201.9, 181.7 | 205.3, 175.8 | 198.3, 184.8 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 72.3 | 67.8 | 61.4 | 69.2 |
+| clk_tx | 125 | 128.3 | 128.1 | 116.9 | 113.5 |
+| clk_sdr | 100 | 120.2 | 139.5 | 132.6 | 105.1 |
+| clk_usb | 60 | 129.2 | 134.1 | 145.9 | 116.0 |
+| clk_rx, channels A and B | 125 | 201.9, 181.7 | 205.3, 175.8 | 198.3, 184.8 | 189.2, 188.8 |
 
 The hold check finds no violation on 110,113 endpoints, worst slack 0.118 ns, and all 120 crossings pass on
-seeds 1 to 3. Seed 1's placement is in run9_placement.png.
+every seed. Seed 1's placement is in run9_placement.png.
 
 The paths of run 8 are gone, and the worst clk_eng paths now cross units. On seeds 1 and 2 they start at
-channel control's state flops and run through the flush into the scheduler's replay-group logic (seed 2,
-14.8 ns with 11.1 ns of routing) or through the placement strobe and issue_valid into the capture FIFO's
+channel control's state flops and run through the flush into the scheduler's replay-group logic (seeds 2
+and 4, 14.8 and 14.4 ns with 11.1 and 11.0 ns of routing) or through the placement strobe and issue_valid into the capture FIFO's
 owner store (seed 1, 13.8 ns with 11.6 ns of routing). On seed 3 a thread's request runs through the
 scheduler's hazard and allocation logic, the accepted strobe and req_ready back into the thread's queue,
 16.3 ns with 14.1 ns of routing, the path of run 1 that the free-index rework shortened:
@@ -377,11 +377,10 @@ Info:    routing  1.96 14.58 Net g_channel[1].u_engine.gen_thread[0].pattern_thr
 ERROR: Max frequency for clock                       '$glbnet$clk_eng': 61.41 MHz (FAIL at 90.00 MHz)
 ```
 
-clk_tx misses 125 MHz on seed 3 at 116.9 MHz. Its path starts at a link_tx flop placed at (71,77), 44 tiles
+clk_tx misses 125 MHz on seeds 3 and 4, at 116.9 and 113.5 MHz. On seed 3 its path starts at a link_tx flop placed at (71,77), 44 tiles
 from the rest of its link_tx, and runs through the word FIFO's read enable (8.6 ns). Nothing holds the
 transmit side next to its bank (README, known issues).
 
 ### Not Run
 
-Seed 4 was still routing when this record was written (see run 10). Only the worst path of each clock was
-read.
+Only the worst path of each clock was read.
