@@ -384,3 +384,47 @@ transmit side next to its bank (README, known issues).
 ### Not Run
 
 Only the worst path of each clock was read.
+
+## Run 10, Slot Timer Copy
+
+The tree of commit 1223314 adds to run 9 the issue path's own copy of the slot timer (runs/ooc/issue.md,
+section Slot Timer Copy). Seeds 1 to 4 were placed and routed with `PNR_OUT=build/pnr10 bash flow/pnr.sh N`
+side by side. The packed design has 75,548 TRELLIS_COMB (90.3 %), 43,708 TRELLIS_FF, 1,307 TRELLIS_RAMW and
+79 DP16KD. Routing took 47, 21, 35 and 21 minutes on seeds 1 to 4.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 66.1 | 70.0 | 75.2 | 73.6 |
+| clk_tx | 125 | 121.1 | 130.8 | 130.0 | 132.4 |
+| clk_sdr | 100 | 129.4 | 128.0 | 135.5 | 130.2 |
+| clk_usb | 60 | 140.6 | 135.2 | 135.3 | 127.7 |
+| clk_rx, channels A and B | 125 | 193.0, 191.3 | 180.8, 174.8 | 188.2, 182.0 | 187.9, 167.3 |
+
+clk_eng reaches 75.2 MHz on seed 3, the highest of any run, and 66.1 to 75.2 MHz over the four seeds. The
+hold check finds no violation on 110,185 endpoints, worst slack 0.118 ns, and all 120 crossings pass on every
+seed. Seed 3's placement is in run10_placement.png.
+
+The worst clk_eng paths cross units or spread within one, with 11 to 12.6 ns of routing each. On seed 2 a
+thread's request runs through the scheduler's hazard logic, the accepted strobe and req_ready back into the
+thread's queue (14.3 ns). On seed 3 a thread's queue drives the in-flight table's group mask (13.3 ns), on
+seed 4 channel control's state drives the capture FIFO's clear (13.6 ns), and on seed 1 retry control's
+verdict register feeds its own log request across the unit (15.1 ns).
+
+clk_tx misses 125 MHz on seed 1 at 121.1 MHz, on the path of run 9. Each link_tx registers the slot counter's
+ready level once (counting), and the placer puts that flop beside the shared slot counter, 49 tiles from the
+rest of its link_tx:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[0].u_link_tx.slot_ready_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:    routing  2.29  2.68 Net g_channel[0].u_link_tx.slot_ready_TRELLIS_FF_DI_Q[0] (72,77) -> (23,77)
+Info:    routing  1.50  4.88 Net g_channel[0].u_link_tx.load (23,77) -> (6,83)
+ERROR: Max frequency for clock                        '$glbnet$clk_tx': 121.05 MHz (FAIL at 125.00 MHz)
+```
+
+A second register of the ready level inside each link_tx would let the placer split that distance. The
+level rises once after the counter is aligned, so one more clk_tx cycle would not delay a word. This was not
+made or tried.
+
+### Not Run
+
+Only the worst path of each clock was read.
