@@ -644,9 +644,9 @@ connection without a reported delay (every LUT input and carry connection,
 because nextpnr reports arrivals at register inputs only), and then added the
 arrival reported at the endpoint, which already covers the whole path.
 
-On the routes of runs 3, 4 and 5 of the whole image (commits 3162082, e989b86 and
-9624ed2, four seeds each), after the change of section 7.5, the check finds 120
-crossings on every seed and no failure. The 32 decoded up levels are single flops
+On the routes of runs 3, 4, 5, 8, 9 and 10 of the whole image (commits 3162082,
+e989b86, 9624ed2, 51c4f8d, a169b4b and 1223314, four seeds each), after the change of
+section 7.5, the check finds 120 crossings on every seed and no failure. The 32 decoded up levels are single flops
 there and count as synchronizers.
 
 7.5 Findings

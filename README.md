@@ -112,8 +112,8 @@ failing the run.
 3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
    120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
    Decision over Two Cycles), at 4,812 LUT4 equivalents against a goal of 1,500.
-4. **Unit sizes above the estimates.** The image packs into 75,771 of 83,640 logic cells
-   (90.6 %) at a169b4b, against 81,503 (97.4 %) at run 5, after the check path, the pattern
+4. **Unit sizes above the estimates.** The image packs into 75,548 of 83,640 logic cells
+   (90.3 %) at 1223314, against 81,503 (97.4 %) at run 5, after the check path, the pattern
    thread and the in-flight table were cut (runs/ooc/check.md, runs/ooc/thread.md,
    runs/ooc/issue.md) and the two-cycle slot decision and three-stage timing checker were
    added. In the whole-image synthesis, counted as LUT4 + 2 x CCU2C + 4 x DPR16X4, a pattern
