@@ -64,8 +64,8 @@ made on. Targets are those of the requirements and are not eased.
 | Clock structure places and routes | all clocks | met on the clock block alone | clk_eng 267, clk_tx 223, clk_sdr 410, clk_usb 386, rx 303/296 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails | doc/protocol.rst, 8bd4577 |
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
-| Pattern thread out of context | 120 MHz | met | 132.0 MHz (seed 1), 131.4 MHz (seed 2) | runs/ooc/thread.md, b4db3dc |
-| Check path out of context | 120 MHz | met | edc_unit 164.7, read_compare 142.7 MHz (seed 1), 141.9 (seed 2); 4,107 LUT4 equivalents a channel | runs/ooc/check.md, dd99514 |
+| Pattern thread out of context | 120 MHz | met at b4db3dc | 132.0 MHz (seed 1), 131.4 MHz (seed 2); not timed again after the read-copy change of 51c4f8d | runs/ooc/thread.md, b4db3dc |
+| Check path out of context | 120 MHz | met at dd99514 | edc_unit 164.7, read_compare 142.7 MHz (seed 1), 141.9 (seed 2); 4,107 LUT4 equivalents a channel; not timed again after the counter change of 2ebf36a | runs/ooc/check.md, dd99514 |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 87.5, 90.5 and 87.3 MHz (seeds 1 to 3) after the first cycle of the slot decision was shortened and the slot timer copied | runs/ooc/issue.md, 775d315 |
