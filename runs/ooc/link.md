@@ -113,3 +113,19 @@ link_tx and link_rx together take 1,618 logic cells against the requirements' es
 1,500 LUTs for a whole link. The alignment mux is the largest part of link_rx still kept per pair
 (about 128 LUT4). The IDDRX2F word alignment input could take over its fine part, but that was
 not tried because the primitive model is the only description of that input at hand.
+
+## Ready Level Registered Twice
+
+Commit c3195a7 takes slot_ready through two flops in each link_tx, because in runs 9 and 10 of the whole
+image (runs/pnr/whole_image.md) clk_tx missed on three of eight seeds from the one flop that registered it,
+placed beside the shared slot counter. link_tx was timed again with
+`OUT=build/ooc/link_tx.s7.seedN SEED=N bash flow/ooc.sh link_tx "clk_tx=167 clk_eng=120" rtl/gte_pkg.sv
+rtl/link/link_pkg.sv rtl/cdc/*.sv rtl/link/link_tx.sv` on seeds 1 and 2:
+
+```
+seed 1  Info: Max frequency for clock  'clk_tx': 221.93 MHz (PASS at 167.00 MHz)
+seed 2  Info: Max frequency for clock  'clk_tx': 213.13 MHz (PASS at 167.00 MHz)
+```
+
+Out of context the unit has no distant counter, so these figures show only that the change costs nothing
+there. Seeds 3 and 4 were not run.
