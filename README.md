@@ -23,8 +23,8 @@ the netlist, and the planted faults) and ends with a line `N passed, N failed`. 
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
 `make test`. From a clean clone with an empty HOME, `.ci/run` took 12 minutes on a
-15-core machine, beside four place-and-route jobs, at commit 42bb9ac (whose RTL and tests
-are those of 1223314) and ended with `101 passed, 2 failed`, both listed.
+15-core machine, beside four place-and-route jobs, at commit 2101aaa (whose RTL and tests
+are those of c3195a7) and ended with `101 passed, 2 failed`, both listed.
 
 Other targets are given in the following table.
 
@@ -72,11 +72,11 @@ made on. Targets are those of the requirements and are not eased.
 | Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
 | Whole image fits the device | within 83,640 logic cells | met | 75,548 TRELLIS_COMB (90.3 %), 43,708 FF, 79 EBR | runs/pnr/whole_image.md, run 10, 1223314 |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng, nor on clk_tx on one seed | run 10 (1223314): clk_eng 66.1, 70.0, 75.2 and 73.6 MHz on seeds 1 to 4, clk_tx 121.1 MHz on seed 1 and met on seeds 2 to 4, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 21 to 47 minutes a seed; run 8 (51c4f8d): clk_eng 65.1 to 71.3, every other clock met; run 5 (9624ed2): clk_eng 58.7 to 61.1 | runs/pnr/whole_image.md, runs 5, 8, 9 and 10 |
-| Top-level tests | all pass | not met | 35 of 36 pass; mix_rate fails on rate | `make test`, 1223314: 101 passed, 2 failed, both listed |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 1223314 |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 1223314; runs/signoff/netlist_smoke.md |
+| Top-level tests | all pass | not met | 35 of 36 pass; mix_rate fails on rate | `make test`, c3195a7: 101 passed, 2 failed, both listed |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, c3195a7 |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, c3195a7; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 97.3 % of 4,683 lines by the top-level tests | runs/coverage.md, 1e6d5db |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 1223314 |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, c3195a7 |
 
 
 ## Known issues
