@@ -428,3 +428,33 @@ made or tried.
 ### Not Run
 
 Only the worst path of each clock was read.
+
+## Run 11, Ready Level Registered Twice in Each link_tx
+
+The tree of commit c3195a7 adds to run 10 the second register of slot_ready in each link_tx (LVDS Link,
+section 3.3). Seeds 1 to 4 were placed and routed with `PNR_OUT=build/pnr11 bash flow/pnr.sh N` side by
+side. The packed design has 75,550 TRELLIS_COMB (90.3 %) and 43,710 TRELLIS_FF. Routing took 62, 57, 23 and
+21 minutes on seeds 1 to 4.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 75.2 | 76.5 | 73.1 | 71.8 |
+| clk_tx | 125 | 144.5 | 133.9 | 131.7 | 132.0 |
+| clk_sdr | 100 | 128.8 | 124.8 | 124.7 | 133.2 |
+| clk_usb | 60 | 128.9 | 105.8 | 125.2 | 129.4 |
+| clk_rx, channels A and B | 125 | 186.9, 195.4 | 193.4, 193.9 | 168.3, 183.8 | 196.6, 185.1 |
+
+clk_tx passes on every seed, with 5 % to 16 % to spare, and clk_eng reaches 71.8 to 76.5 MHz, the highest of
+any run. Every clock but clk_eng is met on every seed. The hold check finds no violation on 110,189
+endpoints, worst slack 0.118 ns, and all 120 crossings pass on every seed. Seed 3's placement is in
+run11_placement.png.
+
+The worst clk_eng paths are of the kinds seen in run 10. On seeds 1 and 2 retry control's verdict register
+feeds its generation and log request logic across the unit (13.3 and 13.1 ns, 10.8 and 10.5 ns of routing).
+On seed 3 channel control's state runs into the scheduler's step decode (13.7 ns, 10.4 ns of routing), and on
+seed 4 a thread's queue runs across the acceptance loop into another thread's queue (13.9 ns, 11.7 ns of
+routing).
+
+### Not Run
+
+Only the worst path of each clock was read.
