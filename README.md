@@ -70,8 +70,8 @@ made on. Targets are those of the requirements and are not eased.
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 87.5, 90.5 and 87.3 MHz (seeds 1 to 3) after the first cycle of the slot decision was shortened and the slot timer copied | runs/ooc/issue.md, 775d315 |
 | Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
-| Whole image fits the device | within 83,640 logic cells | met | 75,548 TRELLIS_COMB (90.3 %), 43,708 FF, 79 EBR | runs/pnr/whole_image.md, run 10, 1223314 |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng, nor on clk_tx on one seed | run 10 (1223314): clk_eng 66.1, 70.0, 75.2 and 73.6 MHz on seeds 1 to 4, clk_tx 121.1 MHz on seed 1 and met on seeds 2 to 4, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 21 to 47 minutes a seed; run 8 (51c4f8d): clk_eng 65.1 to 71.3, every other clock met; run 5 (9624ed2): clk_eng 58.7 to 61.1 | runs/pnr/whole_image.md, runs 5, 8, 9 and 10 |
+| Whole image fits the device | within 83,640 logic cells | met | 75,550 TRELLIS_COMB (90.3 %), 43,710 FF, 79 EBR | runs/pnr/whole_image.md, run 11, c3195a7 |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 11 (c3195a7): clk_eng 75.2, 76.5, 73.1 and 71.8 MHz on seeds 1 to 4, every other clock met on every seed (clk_tx 131.7 to 144.5 MHz), hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 21 to 62 minutes a seed; run 8 (51c4f8d): clk_eng 65.1 to 71.3; run 5 (9624ed2): clk_eng 58.7 to 61.1 | runs/pnr/whole_image.md, runs 5 and 8 to 11 |
 | Top-level tests | all pass | not met | 35 of 36 pass; mix_rate fails on rate | `make test`, c3195a7: 101 passed, 2 failed, both listed |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, c3195a7 |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, c3195a7; runs/signoff/netlist_smoke.md |
@@ -85,9 +85,10 @@ The misses below are open. Each has its reason, and the failing checks among the
 also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
 failing the run.
 
-1. **Engine clock not met in the whole image.** Run 10 (commit 1223314) routes clk_eng at
-   66.1, 70.0, 75.2 and 73.6 MHz on seeds 1 to 4 against 90 MHz, the best of any run; run 8
-   reached 65.1 to 71.3 MHz and run 5 58.7 to 61.1 MHz (runs/pnr/whole_image.md). The slot
+1. **Engine clock not met in the whole image.** Run 11 (commit c3195a7) routes clk_eng at
+   75.2, 76.5, 73.1 and 71.8 MHz on seeds 1 to 4 against 90 MHz, the best of any run; run 10
+   reached 66.1 to 75.2 MHz, run 8 65.1 to 71.3 MHz and run 5 58.7 to 61.1 MHz
+   (runs/pnr/whole_image.md). The slot
    decision's first cycle, which limited run 8, is now registered (runs/ooc/issue.md, sections
    First Cycle of the Slot Decision and Slot Timer Copy), and the issue path reaches 87.5 and
    90.5 MHz out of context on seeds 1 and 2 (commit 775d315) against 120 MHz, with its worst
@@ -95,8 +96,8 @@ failing the run.
    routing. In the whole image the worst paths now cross units or spread within one, each with
    11 to 12.6 ns of routing: a thread's request through the scheduler's hazard logic, the
    accepted strobe and req_ready back into its queue, channel control's state into the
-   capture FIFO's clear and the scheduler's replay-group logic, and retry control's verdict
-   into its log request. Run 7 (commit 4b2b40e) did not finish routing: the area cut of the
+   capture FIFO's clear and the scheduler's step decode and replay-group logic, and retry
+   control's verdict into its generation and log request logic. Run 7 (commit 4b2b40e) did not finish routing: the area cut of the
    pattern thread had given its read copies and write data 4,156 flops in small clear groups,
    which the legaliser spread over the die. Run 8 puts them in one group a thread.
 2. **Thin clock margins.** clk_tx is met on every routed seed of runs 3 to 6, with 2 % to
@@ -106,8 +107,9 @@ failing the run.
    13 % to spare (128.0 to 141.2 MHz). It fails on seeds 3 and 4 of run 9 (116.9 and 113.5
    MHz) and on seed 1 of run 10 (121.1 MHz), each time from the flop in link_tx that
    registers the shared slot counter's ready level, which the placer puts beside the slot
-   counter, up to 49 tiles from the rest of its link_tx. A second register of that level in
-   each link_tx is the fix in view; it was not made or tried. clk_sdr
+   counter, up to 49 tiles from the rest of its link_tx. Commit c3195a7 registers that level
+   twice in each link_tx, and in run 11 clk_tx passes on all four seeds at 131.7 to 144.5 MHz.
+   The rest of the transmit side is still held next to its bank by nothing but the placer. clk_sdr
    passed with 0.2 % to spare on seed 1 of run 5 and with 25 % or more in run 8.
 3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
    120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
@@ -196,4 +198,4 @@ failing the run.
     without a LUT of their own, and each module still inverts its reset locally, so the image
     has about 500 clock and reset groups (runs/pnr/whole_image.md, run 8). No check in
     `make test` watches these counts, so a change that splits them again is seen only in a
-    place-and-route run. In runs 8 to 10 a seed routed in 19 to 66 minutes. The heap placer did not finish legalising run 7's netlist in an hour.
+    place-and-route run. In runs 8 to 11 a seed routed in 19 to 66 minutes. The heap placer did not finish legalising run 7's netlist in an hour.
