@@ -48,8 +48,10 @@ for clock in $clocks; do
     echo "ctx.addClock(\"${clock%=*}\", ${clock#*=})" >> "$prepack"
 done
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+# The routed delay of every sink goes to delays.tsv for scripts/endpoint_slack.py
+DELAYS_OUT="$out/delays.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
     --json "$out/$top.json" --pre-pack "$prepack" --placer static --seed "$seed" \
-    --report "$out/report.json" -l "$out/pnr.log" > /dev/null 2>&1 || true
+    --report "$out/report.json" --write "$out/routed.json" --post-route scripts/route_delays.py \
+    -l "$out/pnr.log" > /dev/null 2>&1 || true
 
 python3 scripts/timing_summary.py "$out/report.json"
