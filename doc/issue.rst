@@ -692,7 +692,9 @@ with the requeues, replay placements and retirements of that cycle applied. A fa
 write decided in the match cycle also queues the oldest attempt when their addresses
 agree, and that compare is made in the decision cycle against the verdict's address,
 because the oldest attempt's address leaves block RAM late. No 64-way read then lies
-between the verdict and the record queue. The issue-order queue keeps its head pointer
+between the verdict and the record queue. The disposition is registered once more before
+it enters the record queue, and channel control registers every counter event before its
+counter, so a record and a count follow their decision by one cycle. The issue-order queue keeps its head pointer
 plus one and plus two in registers, so a pop in the match cycle only selects the
 addresses of the next reads. Whether a result belongs to the latest attempt of its burst
 is decided from bit 0 of the attempt count, which the issue-order queue keeps with every

@@ -116,6 +116,10 @@ module channel_ctrl
 
   state_t state;
 
+  // One-bit decodes of the state are registered from its next value, since
+  // they fan out to every issue unit.
+  logic state_quiet, state_idle, state_run, state_abort, testing;
+
   // --------------------------------------------------------------------------
   // Register decode
   // --------------------------------------------------------------------------
@@ -265,12 +269,9 @@ module channel_ctrl
   // --------------------------------------------------------------------------
   // Abort causes
   // --------------------------------------------------------------------------
-  logic        testing;
   logic        link_drop;
   logic        link_other;
   logic [11:0] cause;
-
-  assign testing = (state == STATE_RUN) || (state == STATE_DRAIN);
 
   // The link controller holds the cause of its last drop until the next one,
   // so the cause ports are read only in the cycle link_up is seen low. A drop
@@ -309,6 +310,11 @@ module channel_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= STATE_QUIET;
+      state_quiet      <= 1'b1;
+      state_idle       <= 1'b0;
+      state_run        <= 1'b0;
+      state_abort      <= 1'b0;
+      testing          <= 1'b0;
       wait_count       <= '0;
       recover_waited   <= 1'b0;
       generation       <= 1'b0;
@@ -323,6 +329,9 @@ module channel_ctrl
       mrs_busy         <= 1'b0;
       thread_seen      <= '0;
     end else begin
+      state_t next_state;
+
+      next_state = state;
       abort_log        <= 1'b0;
       thread_start     <= '0;
       thread_flush     <= 1'b0;
@@ -343,20 +352,20 @@ module channel_ctrl
           if (!link_up || !tx_ready)
             wait_count <= '0;
           else if (wait_count >= quiet_cycles)
-            state <= STATE_IDLE;
+            next_state = STATE_IDLE;
           else
             wait_count <= wait_count + 16'd1;
         end
 
         STATE_IDLE: begin
           if (start_request && link_up && tx_ready && !mrs_busy) begin
-            state        <= STATE_RUN;
+            next_state = STATE_RUN;
             thread_seen  <= '0;
             thread_start <= thread_enable;
             aborted      <= 1'b0;
             armed        <= 1'b0;
           end else if (!link_up || !tx_ready) begin
-            state      <= STATE_QUIET;
+            next_state = STATE_QUIET;
             wait_count <= '0;
           end
         end
@@ -365,14 +374,14 @@ module channel_ctrl
           thread_seen <= thread_seen | thread_busy;
 
           if (cause != '0) begin
-            state       <= STATE_ABORT;
+            next_state = STATE_ABORT;
             abort_flags <= cause;
           end else if (state == STATE_RUN && (stop_request || threads_ended)) begin
-            state        <= STATE_DRAIN;
+            next_state = STATE_DRAIN;
             thread_flush <= stop_request;
           end else if (state == STATE_DRAIN && scheduler_idle && table_empty
                        && (thread_busy & thread_enable) == '0) begin
-            state <= STATE_IDLE;
+            next_state = STATE_IDLE;
           end
         end
 
@@ -383,7 +392,7 @@ module channel_ctrl
           generation       <= ~generation;
           aborted          <= 1'b1;
           wait_count       <= '0;
-          state            <= STATE_RECOVER;
+          next_state = STATE_RECOVER;
         end
 
         STATE_RECOVER: begin
@@ -394,14 +403,21 @@ module channel_ctrl
             recover_waited <= (wait_count == 16'(RECOVER_WAIT - 1));
           end else if (link_up && tx_ready) begin
             wait_count <= '0;
-            state      <= STATE_QUIET;
+            next_state = STATE_QUIET;
           end else begin
             recover_waited <= 1'b1;
           end
         end
 
-        default: state <= STATE_QUIET;
+        default: next_state = STATE_QUIET;
       endcase
+
+      state       <= next_state;
+      state_quiet <= (next_state == STATE_QUIET);
+      state_idle  <= (next_state == STATE_IDLE);
+      state_run   <= (next_state == STATE_RUN);
+      state_abort <= (next_state == STATE_ABORT);
+      testing     <= (next_state == STATE_RUN) || (next_state == STATE_DRAIN);
     end
   end
 
@@ -423,21 +439,24 @@ module channel_ctrl
   // synthesis translate_off
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
+      if (state_quiet != (state == STATE_QUIET) || state_idle != (state == STATE_IDLE)
+          || state_run != (state == STATE_RUN) || state_abort != (state == STATE_ABORT)
+          || testing != ((state == STATE_RUN) || (state == STATE_DRAIN)))
+        $error("channel_ctrl: registered state decode differs from the state");
       if (recover_waited != ((state == STATE_RECOVER) && (wait_count >= 16'(RECOVER_WAIT))))
         $error("channel_ctrl: end of the recovery wait registered wrongly");
     end
   end
   // synthesis translate_on
 
-  assign accept_enable = (state == STATE_RUN);
-  assign issue_enable  = testing || (state == STATE_IDLE)
-                      || ((recover_issue || (state == STATE_QUIET)) && tx_ready);
+  assign accept_enable = state_run;
+  assign issue_enable  = testing || state_idle || ((recover_issue || state_quiet) && tx_ready);
   assign return_enable = testing;
 
   // The ASIC refreshes the device on its own while the transmit link is
   // down, so the scheduler forgets its open rows when the link goes.
   assign transmit_lost = !testing && !tx_ready;
-  assign flush         = (state == STATE_ABORT) || transmit_lost;
+  assign flush         = state_abort || transmit_lost;
   assign busy          = testing || (state == STATE_ABORT) || (state == STATE_RECOVER);
 
   // --------------------------------------------------------------------------
@@ -449,19 +468,25 @@ module channel_ctrl
   logic [COUNTERS-1:0] counter_event;
   logic                counter_clear;
 
-  assign counter_event = {count_log_drop, (state == STATE_ABORT), count_no_retry, count_pass_retry,
+  assign counter_event = {count_log_drop, state_abort, count_no_retry, count_pass_retry,
                           count_hard_fail, count_replay, count_write, count_read, count_first};
   assign counter_clear = write_chan && low == CHAN_CONTROL && reg_req.wdata[3];
 
+  // Events are registered first, which keeps the counters' adders out of the
+  // scheduler's and retry control's decision cycles.
+  logic [COUNTERS-1:0] event_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      event_held <= '0;
       for (int c = 0; c < COUNTERS; c++)
         counter[c] <= '0;
     end else begin
+      event_held <= counter_event;
       for (int c = 0; c < COUNTERS; c++)
         if (counter_clear)
           counter[c] <= '0;
-        else if (counter_event[c])
+        else if (event_held[c])
           counter[c] <= counter[c] + 32'd1;
     end
   end

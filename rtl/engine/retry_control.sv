@@ -290,9 +290,24 @@ module retry_control
     abort_record.tag   = {generation, {TAG_INDEX_BITS{1'b0}}};
   end
 
+  // The disposition is registered before the queue, which keeps the queue's
+  // write select out of the decision cycle.
+  logic     outcome_push;
+  log_req_t outcome_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outcome_push <= 1'b0;
+      outcome_held <= '0;
+    end else begin
+      outcome_push <= outcome_log && !clear;
+      outcome_held <= outcome;
+    end
+  end
+
   assign pop_record  = log_valid && log_ready;
   assign push_abort  = abort_log;
-  assign push_record = outcome_log && !clear;
+  assign push_record = outcome_push && !clear;
 
   assign log_valid = (record_count != '0);
   assign log_req   = records[0];
@@ -324,7 +339,7 @@ module retry_control
         next_count      = 1;
       end else if (push_record) begin
         if (next_count < (LOG_BITS+1)'(LOG_DEPTH)) begin
-          next_records[next_count[LOG_BITS-1:0]] = outcome;
+          next_records[next_count[LOG_BITS-1:0]] = outcome_held;
           next_count = next_count + 1'b1;
         end else begin
           count_log_drop <= 1'b1;
