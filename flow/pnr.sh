@@ -18,12 +18,12 @@ if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]
 fi
 rm -f "$out"/*
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+DELAYS_OUT="$out/delays.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json build/synth/gte_top.json --lpf constraints/gte_top.lpf \
     --placer "${PNR_PLACER:-static}" --seed "$seed" ${PNR_ROUTER:+--router "$PNR_ROUTER"} \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/gte_top.config" \
-    -l "$out/pnr.log" > /dev/null 2>&1
+    --post-route scripts/route_delays.py -l "$out/pnr.log" > /dev/null 2>&1
 echo $? > "$out/nextpnr.rc"
 
 # Hold, crossings and a placement picture from the routed netlist
@@ -33,6 +33,9 @@ if [ -f "$out/routed.json" ]; then
     python3 scripts/cdc_check.py "$out/routed.json" "$out/report.json" "$out/cdc.md" > "$out/cdc.txt" 2>&1
     echo $? > "$out/cdc.rc"
     python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" > /dev/null
+    python3 scripts/endpoint_slack.py "$out/routed.json" "$out/report.json" "$out/delays.tsv" \
+        clk_eng 11.111 "$out/slack_eng.txt" > /dev/null 2>&1
+    echo $? > "$out/slack.rc"
 fi
 
 # A run that misses timing writes no configuration, so there is nothing to pack
