@@ -70,7 +70,11 @@ an index shows as free two cycles after its entry is freed. A thread whose burst
 accepted in cycle c offers its next request in c+4 (Pattern Thread chapter, section 3),
 which is then accepted in c+7 at the earliest, while another thread's burst can be
 accepted in c+4. Acceptance allocates the tag index, sends issue_evt to the check path
-and raises req_ready. No burst is accepted in the three cycles after an acceptance, and
+and raises req_ready. A thread withdraws its request only when it is flushed, so the
+scheduler does not read req_valid at acceptance. Each thread reports a flush in the
+cycle it takes effect (req_drop), and the scheduler keeps a registered copy of whether
+the candidate is still offered. A simulation assertion checks the copy against req_valid
+in every cycle. No burst is accepted in the three cycles after an acceptance, and
 none while a replay request is pending or a replay group is being placed. A write is
 also not accepted in the four cycles after a write, because the check path takes five
 cycles to write a burst into the replay buffer through its one port (Check Path chapter,

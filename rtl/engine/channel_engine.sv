@@ -56,7 +56,7 @@ module channel_engine
   reg_rsp_t               thread_rsp   [NUM_THREADS];
   logic [NUM_THREADS-1:0] thread_start, thread_busy;
   logic                   thread_flush;
-  logic [NUM_THREADS-1:0] req_valid, req_ready, data_valid;
+  logic [NUM_THREADS-1:0] req_valid, req_ready, req_drop, data_valid;
   burst_req_t             req          [NUM_THREADS];
   eword_t                 thread_data  [NUM_THREADS];
 
@@ -77,6 +77,7 @@ module channel_engine
       .req_valid  (req_valid[t]),
       .req        (req[t]),
       .req_ready  (req_ready[t]),
+      .req_drop   (req_drop[t]),
       .data_valid (data_valid[t]),
       .data       (thread_data[t])
     );
@@ -147,6 +148,7 @@ module channel_engine
     .req_valid        (req_valid),
     .req              (req),
     .req_ready        (req_ready),
+    .req_drop         (req_drop),
     .accepted         (accepted),
     .accepted_write   (accepted_write),
     .flush            (flush),

@@ -40,6 +40,7 @@ module issue_path
   input  logic [NUM_THREADS-1:0]    req_valid,
   input  burst_req_t                req [NUM_THREADS],
   output logic [NUM_THREADS-1:0]    req_ready,
+  input  logic [NUM_THREADS-1:0]    req_drop,
   output logic                      accepted,
   output logic                      accepted_write,
 
@@ -414,6 +415,7 @@ module issue_path
     .req_valid        (req_valid),
     .req              (req),
     .req_ready        (req_ready),
+    .req_drop         (req_drop),
     .candidate        (candidate),
     .hazard           (hazard),
     .free_valid       (free_valid),

@@ -28,6 +28,7 @@ module issue_scheduler
   input  logic [NUM_THREADS-1:0]    req_valid,
   input  burst_req_t                req [NUM_THREADS],
   output logic [NUM_THREADS-1:0]    req_ready,
+  input  logic [NUM_THREADS-1:0]    req_drop,
 
   // In-flight table
   output burst_req_t                candidate,
@@ -193,6 +194,7 @@ module issue_scheduler
   // Acceptance
   // --------------------------------------------------------------------------
   logic                      cand_valid;
+  logic                      cand_live;
   logic [2:0]                cand_thread;
   burst_req_t                cand_req;
   logic [2:0]                last_thread;
@@ -229,9 +231,9 @@ module issue_scheduler
   logic spacing_ok;
 
   assign spacing_ok  = !cand_req.write || (write_gap == 3'd0);
-  assign accept      = cand_valid && hazard_known && req_valid[cand_thread] && accept_open && !hazard_q
+  assign accept      = cand_valid && hazard_known && cand_live && accept_open && !hazard_q
                     && spacing_ok;
-  assign cand_drop   = cand_valid && (!req_valid[cand_thread] || (hazard_known && accept_open && hazard_q));
+  assign cand_drop   = cand_valid && (!cand_live || (hazard_known && accept_open && hazard_q));
 
   // The in-flight table matches the candidate in one cycle and reduces the
   // match in the next, so the hazard is known when the candidate has been
@@ -277,6 +279,7 @@ module issue_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid  <= 1'b0;
+      cand_live   <= 1'b0;
       cand_thread <= '0;
       cand_req    <= '0;
       last_thread <= 3'd7;
@@ -303,8 +306,21 @@ module issue_scheduler
         cand_thread <= pick_thread;
         cand_req    <= req[pick_thread];
       end
+
+      if (!cand_valid)
+        cand_live <= !req_drop[pick_thread];
+      else if (req_drop[cand_thread])
+        cand_live <= 1'b0;
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && cand_valid && cand_live != req_valid[cand_thread])
+      $error("issue_scheduler: candidate of thread %0d live %0b but req_valid %0b",
+             cand_thread, cand_live, req_valid[cand_thread]);
+  end
+  // synthesis translate_on
 
   // Accepted bursts wait here for their commands
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,6 +22,7 @@ module pattern_thread
   output logic       req_valid,
   output burst_req_t req,
   input  logic       req_ready,
+  output logic       req_drop,
   output logic       data_valid,
   output eword_t     data
 );
@@ -159,6 +160,10 @@ module pattern_thread
   logic start_event;
 
   assign flush_event = flush || (write_any && access_offset == OFS_CONTROL && access_data[1]);
+
+  // A flush is the only way a request is withdrawn before its acceptance, so
+  // the scheduler follows its candidate from this level instead of req_valid.
+  assign req_drop = flush_event;
   assign start_event = !busy && !flush_event
                        && (start || (write_any && access_offset == OFS_CONTROL && access_data[0]));
 

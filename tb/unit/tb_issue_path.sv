@@ -72,7 +72,7 @@ module tb_issue_path;
   logic                      trig_in;
   logic [NUM_THREADS-1:0]    thread_busy, thread_start;
   logic                      thread_flush;
-  logic [NUM_THREADS-1:0]    req_valid, req_ready;
+  logic [NUM_THREADS-1:0]    req_valid, req_ready, req_drop;
   burst_req_t                req [NUM_THREADS];
   logic                      accepted, accepted_write;
   logic                      flush, return_enable;
@@ -191,6 +191,9 @@ module tb_issue_path;
   // --------------------------------------------------------------------------
   // Thread stand-ins
   // --------------------------------------------------------------------------
+  // A stand-in withdraws its request only on the channel's thread flush
+  assign req_drop = {NUM_THREADS{thread_flush}};
+
   // Each thread offers its next burst, and drops req_valid for the three
   // cycles after an acceptance as a pattern thread does.
   always_comb begin
