@@ -519,7 +519,9 @@ transmit link still carries traffic. Nothing is accepted and every replay is flu
 RECOVER and QUIET, so only the precharge-all of a cleared scheduler and the refreshes
 are placed there. When the transmit domain is lost outside a test, the channel flushes
 the scheduler as an abort does, because the ASIC then refreshes the device itself and
-closes its banks (Specification, section 9).
+closes its banks (Specification, section 9). Channel control takes tx_ready through
+one more register in the channel, so it acts on the level one cycle after the
+transmit crossing reports it.
 
 While link control sends a training or LINK sequence, the transmit crossing holds its
 ready port low and the scheduler places nothing (LVDS Link, section 7). The refresh

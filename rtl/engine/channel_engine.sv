@@ -122,6 +122,18 @@ module channel_engine
   log_req_t                  log_req;
   logic                      decided;
 
+  // The transmit ready level arrives from the link's crossing beside its
+  // bank. It is registered again here, because channel control turns it into
+  // the flush that clears every issue unit.
+  logic tx_ready_held;
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n)
+      tx_ready_held <= 1'b0;
+    else
+      tx_ready_held <= tx_ready;
+  end
+
   issue_path #(
     .BASE (BASE)
   ) issue_path (
@@ -139,7 +151,7 @@ module channel_engine
     .clock_lost       (clock_lost),
     .align_lost       (align_lost),
     .tx_underrun      (tx_underrun),
-    .tx_ready         (tx_ready),
+    .tx_ready         (tx_ready_held),
     .recovery_request (recovery_request),
     .trig_in          (trig_in),
     .thread_busy      (thread_busy),
