@@ -93,6 +93,11 @@ taken the comparators in either of its two cycles. No entry can become live or q
 between without one of them or an acceptance, and acceptances are at least four cycles
 apart, so the match holds for the state at acceptance.
 
+The entry at the free tag index takes the candidate's address in every cycle, whether
+or not the burst is accepted, so the 1,600 address flops do not wait for the acceptance.
+Only a live entry's address is compared or read, and a simulation assertion checks that
+every live entry holds the address of the burst accepted into it.
+
 2.2 Commands
 ~~~~~~~~~~~~
 

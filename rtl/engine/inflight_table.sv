@@ -510,11 +510,6 @@ module inflight_table
       queued        <= '0;
       is_write      <= '0;
       younger_write <= '0;
-      for (int i = 0; i < N; i++) begin
-        bank[i] <= '0;
-        row[i]  <= '0;
-        col[i]  <= '0;
-      end
     end else if (clear) begin
       valid         <= '0;
       queued        <= '0;
@@ -533,9 +528,6 @@ module inflight_table
           queued[i]        <= 1'b0;
           is_write[i]      <= candidate.write;
           younger_write[i] <= 1'b0;
-          bank[i]          <= candidate.bank;
-          row[i]           <= candidate.row;
-          col[i]           <= candidate.col;
         end else if (allocate && lookup_match[i] && !is_write[i] && candidate.write) begin
           younger_write[i] <= 1'b1;
         end
@@ -553,6 +545,39 @@ module inflight_table
       end
     end
   end
+
+  // The free entry takes the candidate's address in every cycle, so the
+  // address flops do not wait for the acceptance. Only a live entry's address
+  // is read, and the entry is live from the edge that writes its last copy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N; i++) begin
+        bank[i] <= '0;
+        row[i]  <= '0;
+        col[i]  <= '0;
+      end
+    end else begin
+      for (int i = 0; i < N; i++)
+        if (!valid[i] && free_index == TAG_INDEX_BITS'(i)) begin
+          bank[i] <= candidate.bank;
+          row[i]  <= candidate.row;
+          col[i]  <= candidate.col;
+        end
+    end
+  end
+
+  // synthesis translate_off
+  logic [BANK_BITS+ROW_BITS+COL_BITS-1:0] address_at_accept [N];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (allocate && !clear && free_index == TAG_INDEX_BITS'(i))
+        address_at_accept[i] <= {candidate.bank, candidate.row, candidate.col};
+      if (rst_n && valid[i] && {bank[i], row[i], col[i]} != address_at_accept[i])
+        $error("inflight_table: entry %0d holds an address other than its burst's", i);
+    end
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Views
