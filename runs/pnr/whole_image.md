@@ -458,3 +458,55 @@ routing).
 ### Not Run
 
 Only the worst path of each clock was read.
+
+## Run 12, Registered Channel State and Every Endpoint Timed
+
+The tree of commit 24c2c9b registers channel control's state decodes from the next state, its counter
+events, and retry control's disposition before the record queue. flow/pnr.sh of 8a41c25 adds the nextpnr
+hook scripts/route_delays.py, which writes the routed delay of every net sink, and scripts/endpoint_slack.py,
+which times every clk_eng endpoint from those delays and the speed-8 cell delays of the device database. Its
+worst path equals nextpnr's on every seed of this run (ratio 1.000). Seeds 1 to 3 were placed and routed with
+`PNR_OUT=build/pnr12a bash flow/pnr.sh N` side by side, and seed 4 was not run. The packed design has 75,571
+TRELLIS_COMB (90 %), 43,834 TRELLIS_FF and 79 DP16KD. The seeds ended 32, 41 and 51 minutes after the run
+began, synthesis included.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_eng | 90 | 76.4 | 74.9 | 76.0 |
+| clk_tx | 125 | 138.4 | 146.4 | 129.0 |
+| clk_sdr | 100 | 124.0 | 125.6 | 128.3 |
+| clk_usb | 60 | 149.7 | 136.8 | 130.6 |
+| clk_rx, channels A and B | 125 | 190.6, 192.1 | 196.4, 190.4 | 199.6, 156.4 |
+
+Every clock but clk_eng is met. The hold check finds no violation on 110,431 endpoints (worst slack 0.118
+ns), and all 120 crossings pass on every seed. Seed 1's placement is in run12_placement.png.
+
+The endpoint report counts the clk_eng endpoints that miss each rate. The following table gives the counts
+of 130,508 endpoints.
+
+| Endpoints slower than | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 80 MHz | 5 | 27 | 27 |
+| 85 MHz | 484 | 522 | 811 |
+| 90 MHz | 2,591 | 1,445 | 3,144 |
+| 100 MHz | 7,364 | 6,052 | 8,245 |
+
+The failing endpoints fall into a few groups. The largest is the acceptance loop. A thread's request reached
+the scheduler's acceptance through req_valid, and the acceptance fanned out to the in-flight table's address
+flops of the free entry (784 to 936 endpoints at -1.0 ns), the other threads' queue data and data_valid
+(64 a thread, to -2.0 ns), the group mask and the capture FIFO's clear. On seed 1 the same fan-out starts at
+the transmit crossing's ready level, which channel control turns into the flush. Channel control's state
+feeds the scheduler's step decode and receive fit (-2.0 ns), the check path's EDC sum feeds the calendar's
+ready_next (-0.9 to -1.4 ns), retry control's verdict feeds the in-flight table's group mask, and the timing
+checker's end-time writes miss by up to 1.05 ns.
+
+```
+Clock clk_eng, period 11.111 ns (90.0 MHz)
+Endpoints timed: 130508; failing: 1445
+Worst path, model: 13.356 ns; nextpnr: 13.356 ns (ratio 1.000)
+ERROR: Max frequency for clock                       '$glbnet$clk_eng': 74.87 MHz (FAIL at 90.00 MHz)
+```
+
+### Not Run
+
+Seed 4. The endpoint report times clk_eng paths only and takes clock skew as zero.
