@@ -270,6 +270,12 @@ module tb_issue_path;
     end
   end
 
+  // A first attempt's issue event always belongs to a request that its
+  // thread offered in that cycle
+  always @(posedge clk)
+    if (rst_n && issue_valid && !issue_evt.replay && (req_ready & req_valid) == '0)
+      fail($sformatf("burst of thread %0d accepted while no thread offered one", issue_evt.thread));
+
   function automatic word_t data_token(input int value, input int index, input int word);
     return {4'h5, 4'(word), 8'(index), 16'(value)};
   endfunction
@@ -438,6 +444,9 @@ module tb_issue_path;
   int           commands_seen;
   int           idle_words;
   int           data_words;
+  int           first_columns;
+  int           replay_columns;
+  int           write_columns;
 
   // Early answers to reads, in the cycle the RD is pushed or held until
   // the next column command is committed
@@ -515,6 +524,12 @@ module tb_issue_path;
         b       = tag_burst[index];
         address = address_of(b);
         tag_attempt[index]++;
+        if (tag_attempt[index] == 1)
+          first_columns++;
+        else
+          replay_columns++;
+        if (op == OP_WR)
+          write_columns++;
         check_replay_phase(index, phase, int'(w[23:20]));
         r = '{at: cycle + ROUND_TRIP, index: index, write: (op == OP_WR), edc_fail: 1'b0, data_fail: 1'b0};
         foreach (faults[f])
@@ -1080,6 +1095,179 @@ module tb_issue_path;
   endtask
 
   // --------------------------------------------------------------------------
+  // Channel stop in mid-traffic
+  // --------------------------------------------------------------------------
+  // A flush ends acceptance: a burst may be accepted in the cycle of the
+  // flush but never after it, until the next start.
+  bit flushed;
+  int flushes;
+  int stops_pending, stops_free, stops_accepting;
+
+  always @(posedge clk) begin
+    if (rst_n && flushed && issue_valid && !issue_evt.replay)
+      fail($sformatf("burst of thread %0d accepted after the flush", issue_evt.thread));
+    if (thread_flush) begin
+      flushed <= 1'b1;
+      flushes++;
+      if (scenario == "stop") begin
+        if (dut.issue_scheduler.cand_valid)
+          stops_pending++;
+        else
+          stops_free++;
+        if (issue_valid && !issue_evt.replay)
+          stops_accepting++;
+      end
+    end else if (thread_start != '0) begin
+      flushed <= 1'b0;
+    end
+  end
+
+  // Plans of write-read pairs on addresses of their own, with EDC errors on
+  // the first attempt of every fourth read and of every fourth write
+  task automatic stop_plans(input int round);
+    records.delete();
+    faults.delete();
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      plan[t].delete();
+      for (int n = 0; n < 40; n++) begin
+        int value;
+        value = round * 10000 + t * 1000 + n + 1;
+        plan[t].push_back(burst(1, n % 16, t * 4 + n / 16, round % 128, value));
+        plan[t].push_back(burst(0, n % 16, t * 4 + n / 16, round % 128, 0));
+        if (n % 4 == 1)
+          faults.push_back('{thread: t, position: 2 * n + 1, attempt: 1, write: 0});
+        if (n % 4 == 3)
+          faults.push_back('{thread: t, position: 2 * n, attempt: 1, write: 1});
+      end
+    end
+  endtask
+
+  task automatic expect_stopped(input int round, input int first_before, input int replay_before,
+                                input int writes_before, input int data_before);
+    int          accepted, reads, writes, faulted, found, retried;
+    logic [31:0] value;
+
+    accepted = 0; reads = 0; writes = 0; faulted = 0;
+    for (int t = 0; t < NUM_THREADS; t++)
+      for (int p = 0; p < taken[t]; p++) begin
+        accepted++;
+        if (plan[t][p].write) writes++; else reads++;
+      end
+    if (accepted == 0)
+      fail("nothing accepted before the stop");
+
+    // every accepted burst placed and final
+    if (first_columns - first_before != accepted)
+      fail($sformatf("%0d first attempts placed for %0d accepted bursts", first_columns - first_before, accepted));
+    if (returns.size() != 0)
+      fail($sformatf("%0d results still owed in IDLE", returns.size()));
+    retried = write_columns - writes_before;
+    if (data_words - data_before != 9 * retried)
+      fail($sformatf("%0d data words for %0d write commands", data_words - data_before, retried));
+    foreach (logical[address])
+      if (!device.exists(address) || device[address] != logical[address])
+        fail($sformatf("device holds %0d at %h, the accepted writes leave %0d",
+                       device.exists(address) ? device[address] : 0, address, logical[address]));
+
+    // each failing first attempt passes on its retry and nothing else is logged
+    foreach (faults[f])
+      if (faults[f].position < taken[faults[f].thread]) begin
+        faulted++;
+        found = 0;
+        foreach (records[r])
+          if (records[r].kind == REC_PASS_RETRY && records[r].thread == faults[f].thread
+              && records[r].position == faults[f].position && records[r].attempts == 2)
+            found++;
+        if (found != 1)
+          fail($sformatf("%0d pass records for t%0d.%0d", found, faults[f].thread, faults[f].position));
+      end
+    if (records.size() != faulted) begin
+      fail($sformatf("%0d records for %0d failing bursts", records.size(), faulted));
+      foreach (records[r])
+        $display("  record %s thread %0d position %0d attempts %0d", records[r].kind.name(),
+                 records[r].thread, records[r].position, records[r].attempts);
+    end
+
+    // counters against the accepted bursts
+    expect_counter(16'h08, accepted, "issued");
+    expect_counter(16'h09, reads, "reads");
+    expect_counter(16'h0A, writes, "writes");
+    expect_counter(16'h0B, replay_columns - replay_before, "retries");
+    expect_counter(16'h0C, 0, "hard fails");
+    expect_counter(16'h0D, faulted, "passes on retry");
+    expect_counter(16'h0E, 0, "fails not retried");
+    expect_counter(16'h0F, 0, "aborts");
+    expect_counter(16'h10, 0, "log drops");
+
+    // idle with nothing live
+    reg_read(REG_OFS_CHAN + 16'h01, value);
+    if (value[2:0] != 3'd1 || value[3] || value[15:8] != '0)
+      fail($sformatf("channel STATUS %h after the stop", value));
+    reg_read(REG_OFS_REPLAY + 16'h01, value);
+    if (value[6:0] != '0 || value[8])
+      fail($sformatf("replay STATUS %h after the stop", value));
+    if (errors != 0)
+      $display("channel stop: round %0d, %0d accepted, %0d failing", round, accepted, faulted);
+  endtask
+
+  task automatic channel_stop();
+    int first_before, replay_before, writes_before, data_before, flushes_before;
+    int total, reads, writes;
+
+    for (int round = 0; round < 80; round++) begin
+      stop_plans(round);
+      first_before   = first_columns;
+      replay_before  = replay_columns;
+      writes_before  = write_columns;
+      data_before    = data_words;
+      flushes_before = flushes;
+      reg_write(REG_OFS_CHAN + 16'h00, 32'h8);
+      start_threads(8'hFF);
+      repeat (90 + round) @(posedge clk);
+      if (int'(dut.channel_ctrl.state) != 2)
+        fail($sformatf("round %0d: channel state %0d before the stop", round, dut.channel_ctrl.state));
+      reg_write(REG_OFS_CHAN + 16'h00, 32'h2);
+      run_to_idle(50000);
+      if (flushes - flushes_before != 1)
+        fail($sformatf("round %0d: %0d thread flushes for one stop", round, flushes - flushes_before));
+      expect_stopped(round, first_before, replay_before, writes_before, data_before);
+      if (errors != 0)
+        break;
+    end
+    $display("channel stop: %0d stops with a candidate pending, %0d without, %0d with an acceptance in the flush cycle",
+             stops_pending, stops_free, stops_accepting);
+    if (stops_pending < 5 || stops_free < 5)
+      fail("too few stops with and without a pending candidate");
+
+    // restart and run a whole test
+    records.delete();
+    faults.delete();
+    total = 0; reads = 0; writes = 0;
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      plan[t].delete();
+      for (int n = 0; n < 30; n++) begin
+        bit w;
+        w = ($urandom_range(0, 1) == 1);
+        plan[t].push_back(burst(w, $urandom_range(0, 15), $urandom_range(0, 3),
+                                   $urandom_range(0, 3), 900000 + t * 1000 + n));
+        total++;
+        if (w) writes++; else reads++;
+      end
+    end
+    reg_write(REG_OFS_CHAN + 16'h00, 32'h8);
+    start_threads(8'hFF);
+    run_to_idle(200000);
+    for (int t = 0; t < NUM_THREADS; t++)
+      if (taken[t] != plan[t].size())
+        fail($sformatf("thread %0d: %0d of %0d bursts accepted after the restart", t, taken[t], plan[t].size()));
+    expect_records('{});
+    expect_counter(16'h08, total, "issued after the restart");
+    expect_counter(16'h09, reads, "reads after the restart");
+    expect_counter(16'h0A, writes, "writes after the restart");
+    expect_counter(16'h0B, 0, "retries after the restart");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Trace
   // --------------------------------------------------------------------------
   bit trace;
@@ -1143,6 +1331,14 @@ module tb_issue_path;
     release_thread = 0;
     release_offset = 0;
     commands_seen  = 0;
+    first_columns  = 0;
+    replay_columns = 0;
+    write_columns  = 0;
+    stops_pending  = 0;
+    stops_free     = 0;
+    stops_accepting = 0;
+    flushes        = 0;
+    flushed        = 1'b0;
     replays_checked = 0;
     data_words     = 0;
     idle_words     = 0;
@@ -1172,6 +1368,7 @@ module tb_issue_path;
       "clock_reset":   clock_abort_and_reset();
       "bypass":        failure_bypass();
       "same_cycle":    same_cycle();
+      "stop":          channel_stop();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 
