@@ -758,6 +758,16 @@ data the logical order says the device holds.
        after the write's result, so that it is placed in the cycle in which the write's
        group scan starts. A failing read with its own ACT. The test fails unless at
        least 10 reads reach each early case and one read the scan start
+   * - issue_stop
+     - eight threads offer write-read pairs, with an EDC error on the first attempt of
+       every fourth read and every fourth write, and the channel stop is written 90 to
+       169 cycles after the start, one offset in each of 80 rounds. No burst is accepted
+       after the cycle of the thread flush. Every accepted burst is placed, answered and
+       final, each failing one passes on its retry, the counters equal the accepted
+       bursts and the replay attempts placed, and the channel ends in IDLE with no live
+       entry. A full test follows the last round. The test fails unless at least five
+       stops find a candidate pending and five find none
 
 Every issue-path test also checks that bursts are accepted at least four cycles apart
-and writes at least five.
+and writes at least five, and that every first attempt belongs to a request that its
+thread offered in that cycle.

@@ -341,6 +341,16 @@ commands. The 10 % allowance covers refresh and the two ends of the run.
      - LED and trigger pins, one start for an armed edge only, every issued burst
        checked after a stop, trig_out on the abort and at the next start, the MRS word,
        REFpb at the device, clean tests
+   * - thread_stop
+     - four threads on each channel. In each of ten rounds one thread of each channel
+       is flushed through its own CONTROL register 6 to 13 us after the start while the
+       others run on. Then channel A is stopped 24 us into a test while channel B runs
+       on, and is started again
+     - the flushed thread offers nothing more (its req_valid is watched in the image)
+       and keeps its BURSTS count, ISSUED, READS and WRITES equal the bursts handed
+       over, the EDC and compare frame counts match them with no failure, no entry is
+       live, the device holds every write handed over, the channel ends in IDLE, no fail
+       record, a clean test after the restart
    * - reference_loss
      - unknown and no-operation command bytes, SDRAM and engine references stopped
      - status word counts, log read status 0x03, LOG_STATUS and RESET_STATUS, register

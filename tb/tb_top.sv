@@ -2227,11 +2227,199 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Threads and channels stopped in mid-traffic
+  // --------------------------------------------------------------------------
+  localparam int EDC_READ_ERRORS  = 'h403;
+  localparam int EDC_WRITE_ERRORS = 'h406;
+  localparam int STOP_COLUMNS     = 32;
+  localparam int STOP_ROUNDS      = 10;
+
+  // A flushed thread must not raise req_valid again until it is started
+  bit watch_stopped [2][8];
+  int offers_after_stop [2][8];
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_stop_watch
+    always @(posedge dut.clk_eng)
+      for (int t = 0; t < 8; t++)
+        if (watch_stopped[ch][t] && dut.g_channel[ch].u_engine.req_valid[t])
+          offers_after_stop[ch][t]++;
+  end
+
+  function automatic void stop_marches(input int channel, input logic [13:0] row);
+    background_t choice [4] = '{BG_PRBS, BG_CHECKER, BG_ADDRESS, BG_WALK_ZEROS};
+    for (int t = 0; t < 4; t++)
+      march(channel, t, choice[(t + channel) % 4], 4'(2 * t + channel), row + 14'(t), STOP_COLUMNS);
+  endfunction
+
+  task automatic clear_check_counters(input int channel);
+    for (int a = 'h402; a <= 'h406; a++) write_reg(channel_reg(channel, a), 32'h0);
+    for (int a = 'h502; a <= 'h507; a++) write_reg(channel_reg(channel, a), 32'h0);
+  endtask
+
+  // Flushes one thread through its own CONTROL register and returns the
+  // bursts it had handed over by then
+  task automatic stop_thread(input int channel, input int thread, output int taken);
+    logic [31:0] value;
+    write_reg(thread_reg(channel, thread, 'h000), 32'h2);
+    watch_stopped[channel][thread] = 1'b1;
+    read_value(thread_reg(channel, thread, 'h010), value);
+    taken = int'(value);
+    check(taken > 0 && taken < expected[channel][thread].size(),
+          $sformatf("channel %0d thread %0d stopped after %0d of %0d bursts", channel, thread, taken,
+                    expected[channel][thread].size()));
+    read_value(thread_reg(channel, thread, 'h001), value);
+    check(value[1:0] == 2'b00, $sformatf("channel %0d thread %0d neither busy nor done after its flush, STATUS %h",
+                                         channel, thread, value));
+  endtask
+
+  // Checks a channel in IDLE whose thread t handed over its first taken[t]
+  // bursts: counters, check counters, device contents, records elsewhere
+  task automatic check_taken(input int channel, input int taken [4], input string what);
+    logic [31:0]  values [string];
+    logic [31:0]  value;
+    burst_data_t  image [bit [24:0]];
+    ref_burst_t   handed [$];
+    int           bursts, reads, writes, errors;
+
+    bursts = 0; reads = 0; writes = 0; errors = 0;
+    for (int t = 0; t < 4; t++) begin
+      handed.delete();
+      for (int i = 0; i < taken[t]; i++) begin
+        handed.push_back(expected[channel][t][i]);
+        if (expected[channel][t][i].write) writes++; else reads++;
+      end
+      bursts += taken[t];
+      void'(apply(image, handed, '0));
+      read_value(thread_reg(channel, t, 'h010), value);
+      check(int'(value) == taken[t], $sformatf("%s: thread %0d BURSTS %0d, %0d expected", what, t, value, taken[t]));
+      read_value(thread_reg(channel, t, 'h001), value);
+      check(value[0] == 1'b0, $sformatf("%s: thread %0d not busy, STATUS %h", what, t, value));
+    end
+
+    counters(channel, values);
+    check(values["issued"] == bursts && values["reads"] == reads && values["writes"] == writes,
+          $sformatf("%s: ISSUED %0d READS %0d WRITES %0d for %0d bursts handed over, %0d reads, %0d writes",
+                    what, values["issued"], values["reads"], values["writes"], bursts, reads, writes));
+    check(values["retries"] == 0 && values["hard_fails"] == 0 && values["pass_retry"] == 0
+          && values["no_retry"] == 0 && values["aborts"] == 0 && values["log_drops"] == 0,
+          $sformatf("%s: no retry, failure, abort or drop", what));
+    expect_reg(channel_reg(channel, EDC_READ_FRAMES), 32'(reads), $sformatf("%s: EDC READ_FRAMES", what));
+    expect_reg(channel_reg(channel, EDC_WRITE_FRAMES), 32'(writes), $sformatf("%s: EDC WRITE_FRAMES", what));
+    expect_reg(channel_reg(channel, CMP_READ_FRAMES), 32'(reads), $sformatf("%s: compare READ_FRAMES", what));
+    expect_reg(channel_reg(channel, EDC_READ_ERRORS), 32'h0, $sformatf("%s: READ_EDC_ERRORS", what));
+    expect_reg(channel_reg(channel, EDC_WRITE_ERRORS), 32'h0, $sformatf("%s: WRITE_EDC_ERRORS", what));
+    expect_reg(channel_reg(channel, CMP_DATA_FAILS), 32'h0, $sformatf("%s: DATA_FAILS", what));
+    expect_reg(channel_reg(channel, CMP_DBI_FAILS), 32'h0, $sformatf("%s: DBI_FAILS", what));
+    expect_reg(channel_reg(channel, CMP_FRAME_ERRS), 32'h0, $sformatf("%s: FRAME_ERRORS", what));
+    expect_reg(channel_reg(channel, REPLAY_STATUS), 32'h0, $sformatf("%s: no live entry, no replay pending", what));
+    expect_reg(channel_reg(channel, CH_STATUS), 32'h11, $sformatf("%s: channel IDLE, no thread busy", what));
+
+    foreach (image[key]) begin
+      burst_data_t held = channel == 0 ? asic_a.device.peek(key[24:21], key[20:7], key[6:0])
+                                       : asic_b.device.peek(key[24:21], key[20:7], key[6:0]);
+      if (held != image[key]) begin
+        if (errors < 4) $display("channel %0d burst %h holds %h, %h expected", channel, key, held, image[key]);
+        errors++;
+      end
+    end
+    check(errors == 0, $sformatf("%s: device holds the writes handed over, %0d mismatches", what, errors));
+  endtask
+
+  // thread_stop: threads stopped through their own CONTROL registers while
+  // the others run on, then a channel stopped and restarted
+  task automatic test_thread_stop();
+    int          taken [2][4];
+    logic [31:0] later;
+    bit          reached;
+
+    bring_up();
+    wait_log_ready();
+
+    // one thread of each channel stopped at a different time in every round
+    stop_marches(0, 14'd300);
+    stop_marches(1, 14'd300);
+    load_all(2'b11, 8'h0F);
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      int victim [2];
+      victim[0] = round % 4;
+      victim[1] = (round + 2) % 4;
+      for (int c = 0; c < 2; c++) begin
+        clear_check_counters(c);
+        for (int t = 0; t < 4; t++) taken[c][t] = expected[c][t].size();
+      end
+      start_channel(0, 8'h0F);
+      start_channel(1, 8'h0F);
+      #(6000000 + round * 770000);
+      stop_thread(0, victim[0], taken[0][victim[0]]);
+      stop_thread(1, victim[1], taken[1][victim[1]]);
+      for (int c = 0; c < 2; c++) begin
+        wait_state(c, STATE_IDLE, 200, reached);
+        check(reached, $sformatf("round %0d: channel %0d returns to IDLE with thread %0d stopped",
+                                 round, c, victim[c]));
+        if (!reached) dump_channel(c);
+      end
+      for (int c = 0; c < 2; c++) begin
+        check(offers_after_stop[c][victim[c]] == 0,
+              $sformatf("round %0d: channel %0d thread %0d offered in %0d cycles after its flush",
+                        round, c, victim[c], offers_after_stop[c][victim[c]]));
+        watch_stopped[c][victim[c]] = 1'b0;
+        offers_after_stop[c][victim[c]] = 0;
+      end
+      check_taken(0, taken[0], $sformatf("round %0d, channel A thread %0d stopped", round, victim[0]));
+      check_taken(1, taken[1], $sformatf("round %0d, channel B thread %0d stopped", round, victim[1]));
+    end
+
+    // channel A stopped while channel B runs on
+    clear_programs();
+    stop_marches(0, 14'd320);
+    stop_marches(1, 14'd320);
+    load_all(2'b11, 8'h0F);
+    for (int c = 0; c < 2; c++) clear_check_counters(c);
+    start_channel(0, 8'h0F);
+    start_channel(1, 8'h0F);
+    #24000000;
+    write_reg(channel_reg(0, CH_CONTROL), 32'h2);
+    wait_state(0, STATE_IDLE, 100, reached);
+    check(reached, "channel A returns to IDLE after its stop");
+    for (int t = 0; t < 4; t++) begin
+      logic [31:0] value;
+      read_value(thread_reg(0, t, 'h010), value);
+      taken[0][t] = int'(value);
+      taken[1][t] = expected[1][t].size();
+    end
+    check(taken[0][0] + taken[0][1] + taken[0][2] + taken[0][3] < expected_bursts(0, 8'h0F),
+          "channel A stopped before its threads ended");
+    read_value(channel_reg(1, CH_STATUS), later);
+    check(later[2:0] == 3'd2 && later[15:8] != 8'h0, $sformatf("channel B runs on, STATUS %h", later));
+    wait_state(1, STATE_IDLE, 300, reached);
+    check(reached, "channel B returns to IDLE");
+    check_taken(0, taken[0], "channel A stopped");
+    check_taken(1, taken[1], "channel B beside the stop");
+
+    // channel A restarted
+    clear_programs();
+    stop_marches(0, 14'd340);
+    load_all(2'b01, 8'h0F);
+    clear_check_counters(0);
+    for (int t = 0; t < 4; t++) taken[0][t] = expected[0][t].size();
+    run_and_wait(2'b01, 8'h0F, 300);
+    check_taken(0, taken[0], "channel A restarted");
+
+    drain_log();
+    check(log_records[0].size() == 0 && log_records[1].size() == 0, "no fail record");
+    if (log_records[0].size() + log_records[1].size() != 0) begin
+      show_records(0);
+      show_records(1);
+    end
+    check_models();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -2442,6 +2630,12 @@ module tb_top;
   initial if (selected("stale_return_two_aborts")) begin
     #1;
     stale_case(1'b1);
+    finish_test();
+  end
+
+  initial if (selected("thread_stop")) begin
+    #1;
+    test_thread_stop();
     finish_test();
   end
 
