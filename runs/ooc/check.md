@@ -188,3 +188,16 @@ on dd99514. The full run (`python3 scripts/run_tests.py --jobs 5`, 11.5 minutes)
 d4f05c6, whose RTL is that of dd99514, ended with `97 passed, 2 failed`, the two being
 the listed top/mix_rate and mutant/M001. Seed 3 was not run out of context, hold was not
 analysed, and the whole image was not placed and routed.
+
+## Timed Again After the Counter Change
+
+edc_unit and read_compare were placed again out of context at the tree of commit 0c1402e, whose check path
+RTL is that of 2ebf36a (compare counters count only frames of the current generation). The command above
+was used with OUT=build/ooc/edc8_sN and build/ooc/rc8_sN on seeds 1 and 2.
+
+| Module | Seed 1 | Seed 2 | TRELLIS_COMB | FF | DP16KD |
+|---|---|---|---|---|---|
+| edc_unit | 164.7 MHz | 165.2 MHz | 1,532 | 864 | 1 |
+| read_compare | 142.8 MHz | 145.5 MHz | 2,653 | 2,242 | 9 |
+
+Both modules pass 120 MHz on both seeds. Seed 3 was not run.

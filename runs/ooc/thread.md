@@ -213,3 +213,21 @@ burst counter 40, the setting copy 32 and its flags 12. The PRBS takes about 93 
 words 64, the index counters with their compares 108, the address tables 56 and the queue's
 LUT RAM 92. Reaching the goal would need a change to the register map, the thread rates or
 the two EBRs a thread.
+
+## Timed Again After the Read-Copy and Request-Drop Changes
+
+The pattern thread was placed again out of context at the tree of commit 0c1402e, which holds the shared
+clear of the read copies (51c4f8d) and the req_drop output (9f4c740). The command of the first section was
+used with OUT=build/ooc/thread8_sN on seeds 1 and 2.
+
+| Seed | TRELLIS_COMB | TRELLIS_FF | DP16KD | Fmax |
+|---|---|---|---|---|
+| 1 | 1,443 | 1,066 | 2 | 140.4 MHz |
+| 2 | 1,443 | 1,066 | 2 | 133.0 MHz |
+
+```
+Info: Max frequency for clock 'clk': 140.41 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 132.98 MHz (PASS at 120.00 MHz)
+```
+
+Both seeds pass 120 MHz. Seed 3 was not run.
