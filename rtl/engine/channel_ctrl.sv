@@ -118,7 +118,7 @@ module channel_ctrl
 
   // One-bit decodes of the state are registered from its next value, since
   // they fan out to every issue unit.
-  logic state_quiet, state_idle, state_run, state_abort, testing;
+  logic state_quiet, state_idle, state_run, state_abort, testing, issue_run;
 
   // --------------------------------------------------------------------------
   // Register decode
@@ -315,6 +315,7 @@ module channel_ctrl
       state_run        <= 1'b0;
       state_abort      <= 1'b0;
       testing          <= 1'b0;
+      issue_run        <= 1'b0;
       wait_count       <= '0;
       recover_waited   <= 1'b0;
       generation       <= 1'b0;
@@ -418,6 +419,7 @@ module channel_ctrl
       state_run   <= (next_state == STATE_RUN);
       state_abort <= (next_state == STATE_ABORT);
       testing     <= (next_state == STATE_RUN) || (next_state == STATE_DRAIN);
+      issue_run   <= (next_state == STATE_RUN) || (next_state == STATE_DRAIN) || (next_state == STATE_IDLE);
     end
   end
 
@@ -441,7 +443,8 @@ module channel_ctrl
     if (rst_n) begin
       if (state_quiet != (state == STATE_QUIET) || state_idle != (state == STATE_IDLE)
           || state_run != (state == STATE_RUN) || state_abort != (state == STATE_ABORT)
-          || testing != ((state == STATE_RUN) || (state == STATE_DRAIN)))
+          || testing != ((state == STATE_RUN) || (state == STATE_DRAIN))
+          || issue_run != (testing || state_idle))
         $error("channel_ctrl: registered state decode differs from the state");
       if (recover_waited != ((state == STATE_RECOVER) && (wait_count >= 16'(RECOVER_WAIT))))
         $error("channel_ctrl: end of the recovery wait registered wrongly");
@@ -450,7 +453,7 @@ module channel_ctrl
   // synthesis translate_on
 
   assign accept_enable = state_run;
-  assign issue_enable  = testing || state_idle || ((recover_issue || state_quiet) && tx_ready);
+  assign issue_enable  = issue_run || ((recover_issue || state_quiet) && tx_ready);
   assign return_enable = testing;
 
   // The ASIC refreshes the device on its own while the transmit link is
