@@ -151,14 +151,23 @@ module inflight_table
   assign empty = (valid == '0);
 
   // Entries in use, counted rather than summed, because the 64-bit sum ran
-  // from the valid flags through the register read in one cycle
+  // from the valid flags through the register read in one cycle. Both
+  // neighbours of the count are formed from the register, so that the late
+  // retire only selects among them.
+  logic [TAG_INDEX_BITS:0] used_up, used_down;
+
+  assign used_up   = used + 1'b1;
+  assign used_down = used - 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       used <= '0;
     else if (clear)
       used <= '0;
-    else
-      used <= used + (TAG_INDEX_BITS+1)'(allocate) - (TAG_INDEX_BITS+1)'(retire);
+    else if (allocate && !retire)
+      used <= used_up;
+    else if (retire && !allocate)
+      used <= used_down;
   end
 
   // synthesis translate_off
@@ -306,6 +315,16 @@ module inflight_table
   order_t                    head_first, head_second;
   logic                      popped_last;
 
+  // The tail is compared with every pointer that the pop can choose, so the
+  // pop only selects a result
+  logic tail_at_head, tail_at_one, tail_at_two, tail_at_zero, tail_at_first;
+
+  assign tail_at_head  = (order_tail[ORDER_BITS-1:0] == order_head[ORDER_BITS-1:0]);
+  assign tail_at_one   = (order_tail[ORDER_BITS-1:0] == order_head_one[ORDER_BITS-1:0]);
+  assign tail_at_two   = (order_tail[ORDER_BITS-1:0] == order_head_two[ORDER_BITS-1:0]);
+  assign tail_at_zero  = (order_tail[ORDER_BITS-1:0] == '0);
+  assign tail_at_first = (order_tail[ORDER_BITS-1:0] == ORDER_BITS'(1));
+
   always_ff @(posedge clk) begin
     logic [ORDER_BITS-1:0] first, second;
 
@@ -313,9 +332,23 @@ module inflight_table
     second              = head_next_one[ORDER_BITS-1:0];
     head_read_first     <= order_for_head[first];
     head_read_second    <= order_for_next[second];
-    head_written_first  <= placed_valid && (order_tail[ORDER_BITS-1:0] == first);
-    head_written_second <= placed_valid && (order_tail[ORDER_BITS-1:0] == second);
+    head_written_first  <= placed_valid && (clear ? tail_at_zero : (pop_order ? tail_at_one : tail_at_head));
+    head_written_second <= placed_valid && (clear ? tail_at_first : (pop_order ? tail_at_two : tail_at_one));
   end
+
+  // synthesis translate_off
+  logic written_first_direct, written_second_direct;
+
+  always_ff @(posedge clk) begin
+    written_first_direct  <= placed_valid && (order_tail[ORDER_BITS-1:0] == head_next[ORDER_BITS-1:0]);
+    written_second_direct <= placed_valid && (order_tail[ORDER_BITS-1:0] == head_next_one[ORDER_BITS-1:0]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && (head_written_first != written_first_direct || head_written_second != written_second_direct))
+      $error("inflight_table: selected tail compare differs from the compare at the read pointers");
+  end
+  // synthesis translate_on
 
   assign head_first  = head_written_first  ? order_written : head_read_first;
   assign head_second = head_written_second ? order_written : head_read_second;
@@ -437,13 +470,10 @@ module inflight_table
 
   // When a write's result is kept, every other live entry to its address is
   // younger, because an older one has either returned or made this write a
-  // member of its own group. The group is therefore the whole match.
-  always_comb begin
-    group_mask = '0;
-    if (group_burst.write)
-      group_mask = lookup_match & queued;
-    group_mask[group_index] = 1'b1;
-  end
+  // member of its own group. The group is therefore the whole match. The
+  // leader's own bit is left as matched, because the scan skips the leader,
+  // and a read's group is never scanned.
+  assign group_mask = lookup_match & queued;
 
   // --------------------------------------------------------------------------
   // Free index
@@ -527,15 +557,20 @@ module inflight_table
         placed_here  = placed_valid && (placed.index == TAG_INDEX_BITS'(i));
         retired_here = retire && (decided_index == TAG_INDEX_BITS'(i));
 
+        // A free entry follows the candidate, so its address flops need no
+        // enable from the late acceptance
+        if (!valid[i]) begin
+          is_write[i] <= candidate.write;
+          bank[i]     <= candidate.bank;
+          row[i]      <= candidate.row;
+          col[i]      <= candidate.col;
+        end
+
         // Acceptance
         if (chosen) begin
           valid[i]         <= 1'b1;
           queued[i]        <= 1'b0;
-          is_write[i]      <= candidate.write;
           younger_write[i] <= 1'b0;
-          bank[i]          <= candidate.bank;
-          row[i]           <= candidate.row;
-          col[i]           <= candidate.col;
         end else if (allocate && lookup_match[i] && !is_write[i] && candidate.write) begin
           younger_write[i] <= 1'b1;
         end
@@ -578,20 +613,15 @@ module inflight_table
   // The attempt decided in the next cycle is the head of this one, so its
   // queued flag is registered from the head's flag with this cycle's updates
   // applied. A failing write also requeues the head when the head's address
-  // is its own. The head's address leaves block RAM late, so that compare is
-  // made in the next cycle, where the head's address is in the verdict.
-  logic                 queued_held, requeued_write;
-  logic [BANK_BITS-1:0] requeued_bank;
-  logic [ROW_BITS-1:0]  requeued_row;
-  logic [COL_BITS-1:0]  requeued_col;
+  // is its own. The verdict takes the head's address in every cycle, so the
+  // two addresses of the next decision are compared here and registered.
+  logic queued_held, requeued_write, same_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued_held    <= 1'b0;
       requeued_write <= 1'b0;
-      requeued_bank  <= '0;
-      requeued_row   <= '0;
-      requeued_col   <= '0;
+      same_address   <= 1'b0;
     end else begin
       logic queued_after, placed_head, retired_head;
 
@@ -610,21 +640,30 @@ module inflight_table
       queued_held    <= queued_after && !clear;
       requeued_write <= requeue && decided_write && valid[head_index] && !placed_head && !retired_head
                      && !clear;
-      requeued_bank  <= decided_bank;
-      requeued_row   <= decided_row;
-      requeued_col   <= decided_col;
+      same_address   <= (head_bank == decided_bank) && (head_row == decided_row) && (head_col == decided_col);
     end
   end
 
-  assign decided_queued = queued_held
-                       || (requeued_write && decided_bank == requeued_bank && decided_row == requeued_row
-                           && decided_col == requeued_col);
+  assign decided_queued = queued_held || (requeued_write && same_address);
 
   // synthesis translate_off
+  logic [BANK_BITS-1:0] requeued_bank;
+  logic [ROW_BITS-1:0]  requeued_row;
+  logic [COL_BITS-1:0]  requeued_col;
+
+  always_ff @(posedge clk) begin
+    requeued_bank <= decided_bank;
+    requeued_row  <= decided_row;
+    requeued_col  <= decided_col;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       if (decided_queued != queued[decided_index])
         $error("inflight_table: registered queued flag of the decided attempt is wrong");
+      if (requeued_write && same_address != (decided_bank == requeued_bank && decided_row == requeued_row
+                                             && decided_col == requeued_col))
+        $error("inflight_table: registered address compare of the decided attempt is wrong");
     end
   end
   // synthesis translate_on
@@ -708,14 +747,14 @@ module inflight_table
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
 
+  // While no scan runs the pointer follows the start of the pending group,
+  // so a scan starts without the scheduler's group_scan in the read address
   always_comb begin
     scan_at_next = scan_at;
-    if (!clear) begin
-      if (group_scan)
-        scan_at_next = scan_start;
-      else if (scan_active && scan_at != order_tail)
-        scan_at_next = scan_at + 1'b1;
-    end
+    if (!scan_active)
+      scan_at_next = scan_start;
+    else if (scan_at != order_tail)
+      scan_at_next = scan_at + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -865,6 +904,28 @@ module inflight_table
         else $error("inflight_table: issue-order queue overwrote part of a group's scan");
     if (group_scan && (group_index != group_index_last || scan_from_written))
       $error("inflight_table: scan start read for another group index");
+    if (group_scan && scan_at_next != scan_start)
+      $error("inflight_table: scan started away from its start pointer");
+  end
+
+  // Addresses as accepted, against the flops that follow the candidate
+  logic [BANK_BITS-1:0] accepted_bank [N];
+  logic [ROW_BITS-1:0]  accepted_row  [N];
+  logic [COL_BITS-1:0]  accepted_col  [N];
+  logic [N-1:0]         accepted_write;
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      accepted_bank[free_index]  <= candidate.bank;
+      accepted_row[free_index]   <= candidate.row;
+      accepted_col[free_index]   <= candidate.col;
+      accepted_write[free_index] <= candidate.write;
+    end
+    if (rst_n)
+      for (int i = 0; i < N; i++)
+        if (valid[i] && (bank[i] != accepted_bank[i] || row[i] != accepted_row[i] || col[i] != accepted_col[i]
+                         || is_write[i] != accepted_write[i]))
+          $error("inflight_table: address of entry %0d differs from its accepted burst", i);
   end
   // synthesis translate_on
 

@@ -237,15 +237,21 @@ module retry_control
   // group.
   logic [TAG_INDEX_BITS-1:0] replays [N];
   logic [TAG_INDEX_BITS:0]   replay_head, replay_tail;
-  logic [TAG_INDEX_BITS:0]   next_head, next_tail;
+  logic [TAG_INDEX_BITS:0]   next_head, tail_one;
+  logic                      pop_replay, left_tail, left_tail_one;
 
   always_ff @(posedge clk) begin
     if (requeue)
       replays[replay_tail[TAG_INDEX_BITS-1:0]] <= verdict.index;
   end
 
-  assign next_head = replay_head + (TAG_INDEX_BITS+1)'(replay_take && replay_valid);
-  assign next_tail = replay_tail + (TAG_INDEX_BITS+1)'(requeue);
+  // The requeue is decided late in its cycle, so both tails are compared
+  // with the next head beforehand and the requeue only selects
+  assign pop_replay    = replay_take && replay_valid;
+  assign next_head     = pop_replay ? replay_head + 1'b1 : replay_head;
+  assign tail_one      = replay_tail + 1'b1;
+  assign left_tail     = (next_head != replay_tail);
+  assign left_tail_one = (next_head != tail_one);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,15 +267,22 @@ module retry_control
       replay_ready <= 1'b0;
     end else begin
       replay_head  <= next_head;
-      replay_tail  <= next_tail;
-      replay_valid <= (next_head != next_tail);
-      replay_ready <= replay_valid && (next_head == replay_head) && (next_head != next_tail);
-      if (requeue && next_head == replay_tail)
+      replay_tail  <= requeue ? tail_one : replay_tail;
+      replay_valid <= requeue ? left_tail_one : left_tail;
+      replay_ready <= replay_valid && !pop_replay && (requeue ? left_tail_one : left_tail);
+      if (requeue && !left_tail)
         replay_index <= verdict.index;
       else
         replay_index <= replays[next_head[TAG_INDEX_BITS-1:0]];
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && replay_valid != (replay_head != replay_tail))
+      $error("retry_control: replay request flag differs from its pointers");
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Record queue
