@@ -651,6 +651,8 @@ module inflight_table
   logic [ROW_BITS-1:0]  requeued_row;
   logic [COL_BITS-1:0]  requeued_col;
 
+  logic                 requeued_known;
+
   always_ff @(posedge clk) begin
     requeued_bank <= decided_bank;
     requeued_row  <= decided_row;
@@ -658,10 +660,17 @@ module inflight_table
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      requeued_known <= 1'b0;
+    else
+      requeued_known <= 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       if (decided_queued != queued[decided_index])
         $error("inflight_table: registered queued flag of the decided attempt is wrong");
-      if (requeued_write && same_address != (decided_bank == requeued_bank && decided_row == requeued_row
+      if (requeued_known && same_address != (decided_bank == requeued_bank && decided_row == requeued_row
                                              && decided_col == requeued_col))
         $error("inflight_table: registered address compare of the decided attempt is wrong");
     end
