@@ -613,15 +613,20 @@ module inflight_table
   // The attempt decided in the next cycle is the head of this one, so its
   // queued flag is registered from the head's flag with this cycle's updates
   // applied. A failing write also requeues the head when the head's address
-  // is its own. The verdict takes the head's address in every cycle, so the
-  // two addresses of the next decision are compared here and registered.
-  logic queued_held, requeued_write, same_address;
+  // is its own. The head's address leaves block RAM late, so that compare is
+  // made in the next cycle, where the head's address is in the verdict.
+  logic                 queued_held, requeued_write;
+  logic [BANK_BITS-1:0] requeued_bank;
+  logic [ROW_BITS-1:0]  requeued_row;
+  logic [COL_BITS-1:0]  requeued_col;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued_held    <= 1'b0;
       requeued_write <= 1'b0;
-      same_address   <= 1'b0;
+      requeued_bank  <= '0;
+      requeued_row   <= '0;
+      requeued_col   <= '0;
     end else begin
       logic queued_after, placed_head, retired_head;
 
@@ -640,39 +645,21 @@ module inflight_table
       queued_held    <= queued_after && !clear;
       requeued_write <= requeue && decided_write && valid[head_index] && !placed_head && !retired_head
                      && !clear;
-      same_address   <= (head_bank == decided_bank) && (head_row == decided_row) && (head_col == decided_col);
+      requeued_bank  <= decided_bank;
+      requeued_row   <= decided_row;
+      requeued_col   <= decided_col;
     end
   end
 
-  assign decided_queued = queued_held || (requeued_write && same_address);
+  assign decided_queued = queued_held
+                       || (requeued_write && decided_bank == requeued_bank && decided_row == requeued_row
+                           && decided_col == requeued_col);
 
   // synthesis translate_off
-  logic [BANK_BITS-1:0] requeued_bank;
-  logic [ROW_BITS-1:0]  requeued_row;
-  logic [COL_BITS-1:0]  requeued_col;
-
-  logic                 requeued_known;
-
-  always_ff @(posedge clk) begin
-    requeued_bank <= decided_bank;
-    requeued_row  <= decided_row;
-    requeued_col  <= decided_col;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      requeued_known <= 1'b0;
-    else
-      requeued_known <= 1'b1;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       if (decided_queued != queued[decided_index])
         $error("inflight_table: registered queued flag of the decided attempt is wrong");
-      if (requeued_known && same_address != (decided_bank == requeued_bank && decided_row == requeued_row
-                                             && decided_col == requeued_col))
-        $error("inflight_table: registered address compare of the decided attempt is wrong");
     end
   end
   // synthesis translate_on
@@ -716,7 +703,7 @@ module inflight_table
   // command queue has drained, so every member has its attempt queued by
   // then. Members whose superseded results have returned are still found,
   // because the scan starts where the failing attempt was popped.
-  (* ram_style = "block" *)
+  (* ram_style = "distributed" *)
   logic [ORDER_BITS:0]       scan_from [N];
   logic [ORDER_BITS:0]       scan_start;
   scan_try_t                 scan_try;
@@ -733,9 +720,11 @@ module inflight_table
   logic                      scan_hit;
   member_t                   scan_member, leader_member;
 
-  // The start of a scan is read from block RAM in every cycle, so it holds
-  // the group index of the cycle before. The index is steady for a cycle
-  // before a scan starts, because the group's fields are read from it.
+  // The start of a scan is read in every cycle, so it holds the group index
+  // of the cycle before. The index is steady for a cycle before a scan
+  // starts, because the group's fields are read from it. The starts are kept
+  // in distributed RAM, because a block RAM output would lead the scan
+  // pointer into its compare with the tail.
   always_ff @(posedge clk) begin
     if (requeue)
       scan_from[decided_index] <= order_head;
