@@ -280,10 +280,32 @@ module channel_ctrl
   assign link_drop  = testing && !link_up;
   assign link_other = link_drop && !clock_lost && !align_lost && !tx_underrun && tx_ready;
 
+  // A return out of order is registered before it aborts the channel,
+  // because it comes from the return match late in its cycle. The abort
+  // follows it one cycle later than the link causes.
+  logic order_error_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      order_error_held <= 1'b0;
+    else
+      order_error_held <= order_error;
+  end
+
+  // synthesis translate_off
+  logic order_error_last;
+
+  always_ff @(posedge clk) begin
+    order_error_last <= order_error;
+    if (rst_n && order_error_held != (order_error_last === 1'b1))
+      $error("channel_ctrl: registered order error differs from the return match");
+  end
+  // synthesis translate_on
+
   always_comb begin
     cause                = '0;
     cause[FLAG_CLOCK]    = link_drop && clock_lost;
-    cause[FLAG_ALIGN]    = (link_drop && align_lost) || link_other || order_error;
+    cause[FLAG_ALIGN]    = (link_drop && align_lost) || link_other || order_error_held;
     cause[FLAG_TIMEOUT]  = timeout;
     cause[FLAG_RESET]    = tx_refused || !tx_ready;
     cause[FLAG_UNDERRUN] = (link_drop && tx_underrun) || data_late;

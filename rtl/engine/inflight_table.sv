@@ -151,34 +151,42 @@ module inflight_table
   assign empty = (valid == '0);
 
   // Entries in use, counted rather than summed, because the 64-bit sum ran
-  // from the valid flags through the register read in one cycle. Both
-  // neighbours of the count are formed from the register, so that the late
-  // retire only selects among them.
-  logic [TAG_INDEX_BITS:0] used_up, used_down;
-
-  assign used_up   = used + 1'b1;
-  assign used_down = used - 1'b1;
+  // from the valid flags through the register read in one cycle. The count
+  // only feeds a status register, so it follows the acceptances and
+  // retirements one cycle late, which keeps the late retire out of its
+  // adder.
+  logic allocated_last, retired_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      used <= '0;
-    else if (clear)
-      used <= '0;
-    else if (allocate && !retire)
-      used <= used_up;
-    else if (retire && !allocate)
-      used <= used_down;
+    if (!rst_n) begin
+      allocated_last <= 1'b0;
+      retired_last   <= 1'b0;
+      used           <= '0;
+    end else if (clear) begin
+      allocated_last <= 1'b0;
+      retired_last   <= 1'b0;
+      used           <= '0;
+    end else begin
+      allocated_last <= allocate;
+      retired_last   <= retire;
+      used           <= used + (TAG_INDEX_BITS+1)'(allocated_last) - (TAG_INDEX_BITS+1)'(retired_last);
+    end
   end
 
   // synthesis translate_off
+  int valid_count_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      valid_count_last <= 0;
+    end else begin
       int count;
       count = 0;
       for (int i = 0; i < N; i++)
         count += int'(valid[i]);
-      if (int'(used) != count)
-        $error("inflight_table: %0d entries counted in use, %0d valid", used, count);
+      valid_count_last <= clear ? 0 : count;
+      if (int'(used) != valid_count_last)
+        $error("inflight_table: %0d entries counted in use, %0d valid a cycle before", used, valid_count_last);
     end
   end
   // synthesis translate_on
@@ -651,9 +659,20 @@ module inflight_table
     end
   end
 
-  assign decided_queued = queued_held
-                       || (requeued_write && decided_bank == requeued_bank && decided_row == requeued_row
-                           && decided_col == requeued_col);
+  // Compared two bits to a LUT into kept nets, as the entries are, which
+  // keeps the compare three LUTs deep in front of the requeue
+  (* keep *) logic [PAIRS-1:0] decided_pair_equal;
+
+  always_comb begin
+    logic [2*PAIRS-1:0] decided_key, requeued_key;
+
+    decided_key  = (2*PAIRS)'({decided_bank, decided_row, decided_col});
+    requeued_key = (2*PAIRS)'({requeued_bank, requeued_row, requeued_col});
+    for (int k = 0; k < PAIRS; k++)
+      decided_pair_equal[k] = (decided_key[2*k +: 2] == requeued_key[2*k +: 2]);
+  end
+
+  assign decided_queued = queued_held || (requeued_write && (&decided_pair_equal));
 
   // synthesis translate_off
   always_ff @(posedge clk or negedge rst_n) begin
