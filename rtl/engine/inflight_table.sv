@@ -13,10 +13,13 @@ module inflight_table
 
   // One address lookup a cycle: a failing write's group when
   // decided_lookup, a replay group's members when group_lookup, otherwise
-  // the candidate of acceptance
+  // the candidate of acceptance. Both selects are also given for the next
+  // cycle, so that they can be registered beside the comparators.
   input  burst_req_t                candidate,
   input  logic                      decided_lookup,
   input  logic                      group_lookup,
+  input  logic                      decided_lookup_next,
+  input  logic                      group_lookup_next,
   output logic                      hazard,
 
   // Acceptance of the candidate
@@ -423,21 +426,42 @@ module inflight_table
     end
   end
 
-  always_comb begin
-    if (decided_lookup) begin
-      lookup_bank = decided_bank;
-      lookup_row  = decided_row;
-      lookup_col  = decided_col;
-    end else if (group_lookup) begin
-      lookup_bank = group_burst.place.bank;
-      lookup_row  = group_burst.place.row;
-      lookup_col  = group_burst.place.col;
+  // The selects are registered here from their next values, so that the
+  // candidate, which is looked up most, passes one LUT before the compare
+  logic lookup_decided, lookup_other;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_decided <= 1'b0;
+      lookup_other   <= 1'b0;
     end else begin
+      lookup_decided <= decided_lookup_next;
+      lookup_other   <= decided_lookup_next || group_lookup_next;
+    end
+  end
+
+  always_comb begin
+    if (!lookup_other) begin
       lookup_bank = candidate.bank;
       lookup_row  = candidate.row;
       lookup_col  = candidate.col;
+    end else if (lookup_decided) begin
+      lookup_bank = decided_bank;
+      lookup_row  = decided_row;
+      lookup_col  = decided_col;
+    end else begin
+      lookup_bank = group_burst.place.bank;
+      lookup_row  = group_burst.place.row;
+      lookup_col  = group_burst.place.col;
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && (lookup_decided != decided_lookup || lookup_other != (decided_lookup || group_lookup)))
+      $error("inflight_table: registered lookup select differs from the lookup requests");
+  end
+  // synthesis translate_on
 
   // Each entry compares its address two bits at a time into kept nets, one
   // LUT4 a pair, and ANDs the pairs. Mapped freely, ABC spent over 30 LUT4

@@ -80,6 +80,7 @@ module issue_path
   logic [6:0]              table_used;
   logic                    replay_valid;
   logic                    failing, failing_write;
+  logic                    failing_write_next, replay_valid_next;
   logic                    tx_refused, data_late, order_error, timeout;
   logic                    abort_log;
   logic                    allocate;
@@ -191,6 +192,8 @@ module issue_path
     .candidate          (candidate),
     .decided_lookup     (failing_write),
     .group_lookup       (replay_valid),
+    .decided_lookup_next (failing_write_next),
+    .group_lookup_next  (replay_valid_next),
     .hazard             (hazard),
     .free_valid         (free_valid),
     .free_index         (free_index),
@@ -539,6 +542,8 @@ module issue_path
     .decided            (decided),
     .failing            (failing),
     .failing_write      (failing_write),
+    .failing_write_next (failing_write_next),
+    .replay_valid_next  (replay_valid_next),
     .order_error        (order_error),
     .timeout            (timeout),
     .count_pass_retry   (count_pass_retry),

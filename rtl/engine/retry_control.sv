@@ -65,6 +65,8 @@ module retry_control
   output logic                      decided,
   output logic                      failing,
   output logic                      failing_write,
+  output logic                      failing_write_next,
+  output logic                      replay_valid_next,
   output logic                      order_error,
   output logic                      timeout,
   output logic                      count_pass_retry,
@@ -131,6 +133,9 @@ module retry_control
 
   assign head_pop    = held_valid && !stale && !unmatched;
   assign order_error = held_valid && unmatched;
+
+  // Value of failing_write in the next cycle
+  assign failing_write_next = kept && !clear && held_failed && head_write;
 
   // Every result, kept or discarded, is decided two cycles after it arrives
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,6 +257,9 @@ module retry_control
   assign tail_one      = replay_tail + 1'b1;
   assign left_tail     = (next_head != replay_tail);
   assign left_tail_one = (next_head != tail_one);
+
+  // Value of replay_valid in the next cycle
+  assign replay_valid_next = !clear && (requeue ? left_tail_one : left_tail);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
