@@ -537,20 +537,34 @@ module inflight_table
     end
   end
 
+  // The free index is also kept decoded, so that each entry takes the late
+  // acceptance through one AND rather than behind an index compare
+  logic [N-1:0] free_decoded;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_index <= '0;
+      free_valid   <= 1'b0;
+      free_index   <= '0;
+      free_decoded <= '0;
     end else begin
-      free_valid <= 1'b0;
-      free_index <= '0;
+      free_valid   <= 1'b0;
+      free_index   <= '0;
+      free_decoded <= '0;
       for (int b = BLOCKS - 1; b >= 0; b--)
         if (block_free[b]) begin
-          free_valid <= !clear;
-          free_index <= {3'(b), block_first[b]};
+          free_valid   <= !clear;
+          free_index   <= {3'(b), block_first[b]};
+          free_decoded <= N'(1) << {3'(b), block_first[b]};
         end
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && free_valid && free_decoded != (N'(1) << free_index))
+      $error("inflight_table: decoded free index differs from the free index");
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Entry updates
@@ -585,7 +599,7 @@ module inflight_table
       for (int i = 0; i < N; i++) begin
         logic chosen, placed_here, retired_here;
 
-        chosen       = allocate && (free_index == TAG_INDEX_BITS'(i));
+        chosen       = allocate && free_decoded[i];
         placed_here  = placed_valid && (placed.index == TAG_INDEX_BITS'(i));
         retired_here = retire && (decided_index == TAG_INDEX_BITS'(i));
 

@@ -377,21 +377,42 @@ module retry_control
   // Return timeout
   // --------------------------------------------------------------------------
   // The timer restarts at every return, so it measures the wait of the
-  // oldest attempt from the later of its issue and the previous return.
+  // oldest attempt from the later of its issue and the previous return. The
+  // pop comes late in the match cycle, so the count restarts from the pop
+  // registered, one cycle late, and no timeout is raised from the count of
+  // that cycle. A timeout is therefore seen one cycle later than the wait.
   logic [15:0] silent;
+  logic        popped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      popped <= 1'b0;
+    else
+      popped <= head_pop && !clear;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       silent  <= '0;
       timeout <= 1'b0;
-    end else if (clear || !head_valid || head_pop) begin
+    end else if (clear || !head_valid || popped) begin
       silent  <= '0;
       timeout <= 1'b0;
     end else begin
       if (silent != 16'hFFFF)
         silent <= silent + 16'd1;
-      timeout <= (return_timeout != 16'd0) && (silent >= return_timeout);
+      timeout <= (return_timeout != 16'd0) && (silent >= return_timeout) && !head_pop;
     end
   end
+
+  // synthesis translate_off
+  logic pop_last;
+
+  always_ff @(posedge clk) begin
+    pop_last <= head_pop && !clear;
+    if (rst_n && popped != (pop_last === 1'b1))
+      $error("retry_control: registered pop differs from the pop");
+  end
+  // synthesis translate_on
 
 endmodule
