@@ -89,6 +89,14 @@ taken the comparators in either of its two cycles. No entry can become live or q
 between without one of them or an acceptance, and acceptances are at least four cycles
 apart, so the match holds for the state at acceptance.
 
+The two lookup selects are registered beside the comparators from their values for the
+next cycle, which retry control gives, so the candidate's address passes one LUT before
+the compare. The address and write flag of a free entry follow the candidate in every
+cycle, so an acceptance only sets the entry's flags and the address flops carry no
+enable from it. A free entry's address is never compared, because every match includes
+the valid flag. The free index is also registered decoded, one flop per entry, so each
+entry takes the acceptance through one AND.
+
 2.2 Commands
 ~~~~~~~~~~~~
 
@@ -410,9 +418,12 @@ are then listed in slot order. The issue-order queue is read one entry a cycle, 
 attempt after the write's failing one to the last attempt placed, and an entry is listed
 when its burst is queued for replay to the write's address and the entry is that
 burst's latest attempt. The position after the failing attempt is kept for every
-replay request, so members whose superseded results have already returned are still
-found. The list holds each member's tag, address, tCK offset and original slot, and
-feeds the scheduler one member at a time. A read replays alone and needs no list. The
+replay request, in distributed RAM, so members whose superseded results have already
+returned are still found. While no scan runs, the scan pointer follows the kept position
+of the pending request, so a scan starts without the scheduler's start signal in the
+read address of the issue-order queue. The list holds each member's tag, address, tCK
+offset and original slot, and feeds the scheduler one member at a time. A read replays
+alone and needs no list. The
 column of a leader that is placed without the list, a read or a write whose group starts
 without an ACT of its own, comes from a column table in the scheduler, written with
 every accepted burst's column at its tag index. If
@@ -504,6 +515,18 @@ its slot (flag bit 6). The channel then flushes its scheduler, calendar, in-flig
 retry control and check path, flushes its threads, writes one abort record, toggles the
 generation bit and pulses recovery_request to link control. It waits 64 cycles, then for
 link_up and tx_ready, and then for the quiet period, during which returns are dropped.
+
+A return tag out of order is registered in channel control before it is taken as a
+cause, because it comes late in the match cycle. The channel therefore aborts one cycle
+later for it than for the link causes, and the scheduler may place one more command in
+that cycle. No result is decided in that cycle, because the unmatched result was not
+popped, and the flush of the abort discards the decision of any result matched in it.
+An out-of-order return in the last cycle of DRAIN does not abort the channel, which
+reaches IDLE, where returns are discarded.
+
+The return timer restarts from the registered pop of the oldest attempt, so it counts
+one cycle less after each return and raises FLAG_TIMEOUT one cycle later than the
+TIMEOUT value alone gives.
 The flush clears the calendar and the timing checker, while the ASIC still holds the
 data slots of the last writes and the device is still inside the rules of the last
 commands. The 64 cycles (89 slots) cover K + 9 slots at the largest K of 63 and every
@@ -674,7 +697,7 @@ The replay window (REG_OFS_REPLAY) holds the registers in the following table.
      - STATUS
      - R
      - 0
-     - bits 6:0 live in-flight entries, bit 8 replay pending
+     - bits 6:0 live in-flight entries, one cycle late, bit 8 replay pending
 
 8. EDC Loop
 -----------
@@ -691,8 +714,12 @@ is queued for replay is registered in the match cycle from the oldest attempt's 
 with the requeues, replay placements and retirements of that cycle applied. A failing
 write decided in the match cycle also queues the oldest attempt when their addresses
 agree, and that compare is made in the decision cycle against the verdict's address,
-because the oldest attempt's address leaves block RAM late. No 64-way read then lies
-between the verdict and the record queue. The disposition is registered once more before
+because the oldest attempt's address leaves block RAM late. It is made two bits to a
+LUT, three LUTs deep. No 64-way read then lies between the verdict and the record queue.
+The requeue and the retirement only select values that are formed before them. Both
+tails of the replay request queue are compared with its next head in advance, and the
+count of entries in use follows the acceptances and retirements one cycle late, because
+it feeds only the STATUS register. The disposition is registered once more before
 it enters the record queue, and channel control registers every counter event before its
 counter, so a record and a count follow their decision by one cycle. The issue-order queue keeps its head pointer
 plus one and plus two in registers, so a pop in the match cycle only selects the
