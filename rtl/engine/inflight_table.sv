@@ -717,6 +717,9 @@ module inflight_table
     if (rst_n) begin
       if (decided_queued != queued[decided_index])
         $error("inflight_table: registered queued flag of the decided attempt is wrong");
+      if ((&decided_pair_equal) != ({decided_bank, decided_row, decided_col}
+                                    == {requeued_bank, requeued_row, requeued_col}))
+        $error("inflight_table: paired compare of the decided address is wrong");
     end
   end
   // synthesis translate_on
