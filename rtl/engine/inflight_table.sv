@@ -48,6 +48,13 @@ module inflight_table
   output logic                      head_younger_write,
   input  logic                      head_pop,
 
+  // Both registered head candidates, for a tag compare ahead of the select
+  output logic [TAG_INDEX_BITS-1:0] head_index_first,
+  output logic [TAG_INDEX_BITS-1:0] head_index_second,
+  output logic                      head_write_first,
+  output logic                      head_write_second,
+  output logic                      head_on_second,
+
   // Decisions of retry control, one cycle after the head was matched
   input  logic                      retire,
   input  logic                      requeue,
@@ -387,6 +394,12 @@ module inflight_table
   logic head_parity;
 
   assign head_valid  = (order_head != order_tail);
+  assign head_index_first  = head_index_at[0];
+  assign head_index_second = head_index_at[1];
+  assign head_write_first  = head_write_at[0];
+  assign head_write_second = head_write_at[1];
+  assign head_on_second    = popped_last;
+
   assign head_index  = popped_last ? head_index_at[1]  : head_index_at[0];
   assign head_parity = popped_last ? head_parity_at[1] : head_parity_at[0];
   assign head_write  = popped_last ? head_write_at[1]  : head_write_at[0];

@@ -165,6 +165,8 @@ module issue_path
   logic [COL_BITS-1:0]       head_col;
   logic [3:0]                head_retries, head_attempts;
   logic                      head_latest, decided_queued;
+  logic [TAG_INDEX_BITS-1:0] head_index_first, head_index_second;
+  logic                      head_write_first, head_write_second, head_on_second;
   logic [3:0]                requeue_retries;
   logic [TAG_INDEX_BITS-1:0] replay_index;
   logic [11:0]               placed_lead_tck, group_act_lead_tck;
@@ -215,6 +217,11 @@ module issue_path
     .head_queued        (head_queued),
     .head_younger_write (head_younger_write),
     .head_pop           (head_pop),
+    .head_index_first   (head_index_first),
+    .head_index_second  (head_index_second),
+    .head_write_first   (head_write_first),
+    .head_write_second  (head_write_second),
+    .head_on_second     (head_on_second),
     .retire             (retire),
     .requeue            (requeue),
     .requeue_retries    (requeue_retries),
@@ -521,6 +528,11 @@ module issue_path
     .head_latest        (head_latest),
     .head_queued        (head_queued),
     .head_younger_write (head_younger_write),
+    .head_index_first   (head_index_first),
+    .head_index_second  (head_index_second),
+    .head_write_first   (head_write_first),
+    .head_write_second  (head_write_second),
+    .head_on_second     (head_on_second),
     .retire             (retire),
     .requeue            (requeue),
     .requeue_retries    (requeue_retries),

@@ -35,6 +35,11 @@ module retry_control
   input  logic                      head_latest,
   input  logic                      head_queued,
   input  logic                      head_younger_write,
+  input  logic [TAG_INDEX_BITS-1:0] head_index_first,
+  input  logic [TAG_INDEX_BITS-1:0] head_index_second,
+  input  logic                      head_write_first,
+  input  logic                      head_write_second,
+  input  logic                      head_on_second,
   input  logic                      decided_queued,
 
   output logic                      retire,
@@ -122,12 +127,26 @@ module retry_control
 
   assign held_failed = held.data_fail || held.dbi_fail || held.edc_fail || held.frame_fail;
 
+  // The tag is compared with both head candidates, and the head's select
+  // only picks a result
+  logic tag_first, tag_second, tag_at_head;
+
+  assign tag_first   = (held.tag[TAG_INDEX_BITS-1:0] == head_index_first) && (held.write == head_write_first);
+  assign tag_second  = (held.tag[TAG_INDEX_BITS-1:0] == head_index_second) && (held.write == head_write_second);
+  assign tag_at_head = head_on_second ? tag_second : tag_first;
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (rst_n && tag_at_head != (held.tag[TAG_INDEX_BITS-1:0] == head_index && held.write == head_write))
+      $error("retry_control: tag compare with the head candidates differs from the head");
+  end
+  // synthesis translate_on
+
   // A header that failed its check carries no usable tag and is charged to
   // the oldest attempt on the link.
   assign stale      = !held.frame_fail && (held.tag[TAG_BITS-1] != generation);
   assign unmatched  = !stale && (!head_valid
-                   || (!held.frame_fail && (held.tag[TAG_INDEX_BITS-1:0] != head_index
-                                            || held.write != head_write)));
+                   || (!held.frame_fail && !tag_at_head));
   assign superseded = !head_latest || head_queued;
   assign kept       = held_valid && !stale && !unmatched && !superseded;
 
