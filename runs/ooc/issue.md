@@ -623,3 +623,128 @@ Hold is not analysed by nextpnr-ecp5. Seed 3 was run only for the kept commit an
 seed 4 was not run. The whole image was neither synthesized, packed nor placed, so the removal of the frame
 start path is shown by the RTL and the simulation check only. The channel engine was not timed as one unit,
 and the pipeline model was not run again. The variants that were not kept were not run at the top level.
+
+## Table and Retry Paths
+
+The in-flight table, retry control, channel control and the issue path's own registers were reworked for the
+failing endpoints that end or start in them, and the issue path was timed out of context at 120 MHz on seeds
+1 to 3 before (24c2c9b) and after (dea42e9), with the command below. Endpoints were grouped by the source
+line of the end and start flip-flops in the routed netlist, because the cell names that Yosys derives from
+nets often name a signal of another module.
+
+```
+files=$(grep -v "^//" tests/unit/issue_order.f | grep -v "^tb/")
+SEED=N OUT=build/ooc/issue_sN bash flow/ooc.sh issue_path "clk_eng=120" $files
+python3 scripts/endpoint_slack.py build/ooc/issue_sN/routed.json build/ooc/issue_sN/report.json \
+  build/ooc/issue_sN/delays.tsv clk_eng 8.333 build/ooc/issue_sN/slack.txt
+```
+
+### Cause and Fix
+
+Four chains ran through these modules. The requeue came from the verdict through the 26-bit compare of the
+decided and requeued addresses, and then fed the adders of the replay request pointers and of the count of
+entries in use (replay pointers -2.38 to -2.90 ns). Both tails are now compared with the next head in
+advance, so the requeue only selects, and the count follows the acceptances and retirements one cycle late,
+because only the STATUS register reads it. The compare itself is made two bits to a LUT into kept nets.
+Registering it in the match cycle instead was tried and dropped, because the oldest attempt's address comes
+from block RAM and that compare failed at -2.32 ns.
+
+The address lookup ran from the lookup selects (failing_write, an AND of three verdict flops, and
+replay_valid) through the key multiplexer, the 64 comparators and the group mask into the entry flags (80
+to 286 endpoints, -1.45 to -2.04 ns). Retry control now gives both selects for the next cycle, and the table
+registers them beside the comparators. The group mask is the match and the queued flags only, because the
+scan skips the leader and a read's group is never scanned. The acceptance reached the same flags through
+the address flops' write enables and the index compare of every entry. The address and write flag of a
+free entry now follow the candidate in every cycle, and the free index is also kept decoded, so an entry
+takes the acceptance through one AND.
+
+The scan pointer was chosen by the scheduler's group_scan and then by the scan start, a block RAM output,
+in front of the issue-order queue's read address and its tail compare (-2.24 ns). The pointer now follows
+the pending request's start while no scan runs, and the starts are kept in distributed RAM. The return
+match ran from the head index multiplexer through the tag compare into the state machine as an order error
+and into the return timer's restart. The tag is now compared with both head candidates before their
+select, the order error is registered in channel control, and the timer restarts from the registered pop.
+
+Two abort causes therefore move by one cycle. A return tag out of order aborts the channel one cycle after
+its match, and a timeout is raised one cycle later than before. An out-of-order return in the last cycle of
+DRAIN does not abort, because the channel is in IDLE when it is seen. The running part of issue_enable is
+registered from the next state. The STATUS count of entries in use is read one cycle late. No other
+behaviour at the ports changes, and the EDC loop keeps its 7 of 8 cycles.
+
+### Checks
+
+Every registered copy or rewritten select has a simulation check against the value it stands for: the
+lookup selects, the decoded free index, the registered order error and pop, the tag compare with the head
+candidates, the paired address compare, the head-written compares, the replay request flag against its
+pointers, the late count against the valid flags of the cycle before, the address of every live entry
+against the burst as accepted, and the scan start. Each was seen to fail once on a fault planted in a copy
+of the tree and then removed, as the following table gives.
+
+| Planted fault | Check that stopped | Test |
+|---|---|---|
+| lookup select without the replay request | registered lookup select | unit/issue_write_group |
+| free index decoded one entry high | decoded free index | unit/issue_traffic |
+| order error register held at 0 | registered order error | unit/issue_order |
+| pop register held at 0 | registered pop | unit/issue_timeout, unit/issue_traffic |
+| tag of the second candidate compared with the first | tag compare with the head candidates | unit/issue_same_cycle |
+| lowest pair of the decided compare forced equal | paired compare of the decided address | unit/issue_traffic |
+| head-written compares swapped | selected tail compare | unit/issue_same_cycle |
+| replay flag from the wrong tail | replay request flag | unit/issue_read_retry |
+| count without the retirements | entries counted in use | unit/issue_traffic |
+| column flops not following the candidate | address of a live entry | unit/issue_traffic |
+| scan pointer not following the start | scan start | unit/issue_write_group |
+| issue_run without DRAIN | registered state decode | unit/issue_traffic |
+
+The forced lowest pair passed all 13 unit/issue tests against the older check of the decided queued flag,
+because no test decides a requeued write and a burst whose addresses differ only in those two column bits.
+The paired compare is now checked against the plain compare in every cycle.
+
+### Results
+
+The figures are given in the following table. Failing endpoints are counted for the groups that end in the
+in-flight table, retry control, channel control or the issue path, or start in one of the first three, and
+separately for the groups that start at the issue path's window registers and end in the timing checker,
+the scheduler or the calendar, whose logic lies in those modules.
+
+| Seed | Fmax 24c2c9b | Fmax dea42e9 | Failing, all | Table, retry and channel groups (worst) | From the window registers (worst) |
+|---|---|---|---|---|---|
+| 1 | 85.4 MHz | 91.0 MHz | 1,631 to 1,622 | 379 (-2.384 ns) to 271 (-1.985 ns) | 201 (-2.354 ns) to 258 (-1.820 ns) |
+| 2 | 86.5 MHz | 88.9 MHz | 1,810 to 1,623 | 663 (-3.233 ns) to 89 (-1.299 ns) | 229 (-2.803 ns) to 497 (-3.086 ns) |
+| 3 | 83.5 MHz | 91.1 MHz | 1,936 to 1,661 | 661 (-2.897 ns) to 109 (-1.292 ns) | 204 (-2.350 ns) to 505 (-2.487 ns) |
+
+dea42e9 reports:
+
+```
+seed 1  ERROR: Max frequency for clock 'clk_eng': 91.01 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 88.88 MHz (FAIL at 120.00 MHz)
+seed 3  ERROR: Max frequency for clock 'clk_eng': 91.14 MHz (FAIL at 120.00 MHz)
+```
+
+What remains in the four modules is the lookup (63 to 79 endpoints into the entry flags, -1.05 to -1.30
+ns, with two LUTs still in front of the comparators for the candidate), the pop into the issue-order
+queue's read address (-1.99 ns on seed 1), and the lookup select registers behind the result's match, whose
+superseded test reads the attempt count and the queued flag at the head index (-1.15 to -1.71 ns). The
+worst paths of seeds 2 and 3 run from the window registers into the timing checker's ahead_four sums and
+offered times. The four window sizes and tck_per_slot fix that sum a cycle ahead, so it can be registered
+in the issue path, but the timing checker would have to take it as a port.
+
+### Tests and Size
+
+The 13 unit/issue tests passed after each commit. The top-level smoke, read_retry, dr1_read_write,
+dr1_write_write_read, write_rate, read_rate and latency tests passed on the RTL of 8177acd before two of its
+simulation checks were added, at 3932985 and at dea42e9, with the rates of the main line (write_rate 10.73
+and 10.62 M bursts/s, read_rate 11.20 and 11.19 M bursts/s). A first run of them at dea42e9 failed to
+compile because the disk was full, and passed when run again.
+The issue path out of context grows from 15,136 to 15,218 LUT4 equivalents (11,292 to 11,352 LUT4, 1,562 to
+1,557 CCU2C, 180 to 188 DPR16X4), from 6,960 to 7,013 flip-flops, and from 12 to 11 EBRs. Synthesized
+alone, the in-flight table falls from 4,195 to 3,975 LUT4 equivalents, retry control rises from 612 to 654
+and channel control from 1,332 to 1,355. In context, the commit with the decoded free index and the
+registered pop added 99 LUT4 equivalents.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seed 4 was not run. Of the intermediate commits, 8177acd and
+3932985 were timed on seeds 1 and 2, f6a12e0 on seeds 1 to 3 and 9dbca5f on seed 2 only, its seed 1 being
+stopped during routing. The whole image was neither synthesized nor placed, and the channel engine was not timed as
+one unit. The pipeline model was not run again, although the return timer and the order-error abort each
+act one cycle later.
