@@ -295,8 +295,10 @@ module channel_ctrl
   // synthesis translate_off
   logic order_error_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     order_error_last <= order_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && order_error_held != (order_error_last === 1'b1))
       $error("channel_ctrl: registered order error differs from the return match");
   end

@@ -992,6 +992,9 @@ module inflight_table
       accepted_col[free_index]   <= candidate.col;
       accepted_write[free_index] <= candidate.write;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n)
       for (int i = 0; i < N; i++)
         if (valid[i] && (bank[i] != accepted_bank[i] || row[i] != accepted_row[i] || col[i] != accepted_col[i]

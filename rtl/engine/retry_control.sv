@@ -136,7 +136,7 @@ module retry_control
   assign tag_at_head = head_on_second ? tag_second : tag_first;
 
   // synthesis translate_off
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && tag_at_head != (held.tag[TAG_INDEX_BITS-1:0] == head_index && held.write == head_write))
       $error("retry_control: tag compare with the head candidates differs from the head");
   end
@@ -427,8 +427,10 @@ module retry_control
   // synthesis translate_off
   logic pop_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     pop_last <= head_pop && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && popped != (pop_last === 1'b1))
       $error("retry_control: registered pop differs from the pop");
   end
