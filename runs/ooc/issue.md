@@ -734,7 +734,13 @@ The 13 unit/issue tests passed after each commit. The top-level smoke, read_retr
 dr1_write_write_read, write_rate, read_rate and latency tests passed on the RTL of 8177acd before two of its
 simulation checks were added, at 3932985 and at dea42e9, with the rates of the main line (write_rate 10.73
 and 10.62 M bursts/s, read_rate 11.20 and 11.19 M bursts/s). A first run of them at dea42e9 failed to
-compile because the disk was full, and passed when run again.
+compile because the disk was full, and passed when run again. The full suite (`python3 scripts/run_tests.py
+--jobs 5`) at dea42e9 ended with `100 passed, 3 failed`: the listed mix_rate (13.20 and 13.21 M bursts/s in
+4,849 and 4,846 slots, as on the main line) and M001, and check/lint. Verilator reported SYNCASYNCNET,
+because four of the new simulation checks read rst_n in processes without the asynchronous reset. They
+were moved into processes with it at ca9cb8a, after which lint and the 13 unit/issue tests pass.
+The full suite at ca9cb8a ended with `101 passed, 2 failed`, both failures the listed mix_rate and M001.
+
 The issue path out of context grows from 15,136 to 15,218 LUT4 equivalents (11,292 to 11,352 LUT4, 1,562 to
 1,557 CCU2C, 180 to 188 DPR16X4), from 6,960 to 7,013 flip-flops, and from 12 to 11 EBRs. Synthesized
 alone, the in-flight table falls from 4,195 to 3,975 LUT4 equivalents, retry control rises from 612 to 654
