@@ -13,10 +13,13 @@ module inflight_table
 
   // One address lookup a cycle: a failing write's group when
   // decided_lookup, a replay group's members when group_lookup, otherwise
-  // the candidate of acceptance
+  // the candidate of acceptance. Both selects are also given for the next
+  // cycle, so that they can be registered beside the comparators.
   input  burst_req_t                candidate,
   input  logic                      decided_lookup,
   input  logic                      group_lookup,
+  input  logic                      decided_lookup_next,
+  input  logic                      group_lookup_next,
   output logic                      hazard,
 
   // Acceptance of the candidate
@@ -44,6 +47,13 @@ module inflight_table
   output logic                      head_queued,
   output logic                      head_younger_write,
   input  logic                      head_pop,
+
+  // Both registered head candidates, for a tag compare ahead of the select
+  output logic [TAG_INDEX_BITS-1:0] head_index_first,
+  output logic [TAG_INDEX_BITS-1:0] head_index_second,
+  output logic                      head_write_first,
+  output logic                      head_write_second,
+  output logic                      head_on_second,
 
   // Decisions of retry control, one cycle after the head was matched
   input  logic                      retire,
@@ -151,25 +161,42 @@ module inflight_table
   assign empty = (valid == '0);
 
   // Entries in use, counted rather than summed, because the 64-bit sum ran
-  // from the valid flags through the register read in one cycle
+  // from the valid flags through the register read in one cycle. The count
+  // only feeds a status register, so it follows the acceptances and
+  // retirements one cycle late, which keeps the late retire out of its
+  // adder.
+  logic allocated_last, retired_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      used <= '0;
-    else if (clear)
-      used <= '0;
-    else
-      used <= used + (TAG_INDEX_BITS+1)'(allocate) - (TAG_INDEX_BITS+1)'(retire);
+    if (!rst_n) begin
+      allocated_last <= 1'b0;
+      retired_last   <= 1'b0;
+      used           <= '0;
+    end else if (clear) begin
+      allocated_last <= 1'b0;
+      retired_last   <= 1'b0;
+      used           <= '0;
+    end else begin
+      allocated_last <= allocate;
+      retired_last   <= retire;
+      used           <= used + (TAG_INDEX_BITS+1)'(allocated_last) - (TAG_INDEX_BITS+1)'(retired_last);
+    end
   end
 
   // synthesis translate_off
+  int valid_count_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      valid_count_last <= 0;
+    end else begin
       int count;
       count = 0;
       for (int i = 0; i < N; i++)
         count += int'(valid[i]);
-      if (int'(used) != count)
-        $error("inflight_table: %0d entries counted in use, %0d valid", used, count);
+      valid_count_last <= clear ? 0 : count;
+      if (int'(used) != valid_count_last)
+        $error("inflight_table: %0d entries counted in use, %0d valid a cycle before", used, valid_count_last);
     end
   end
   // synthesis translate_on
@@ -306,6 +333,16 @@ module inflight_table
   order_t                    head_first, head_second;
   logic                      popped_last;
 
+  // The tail is compared with every pointer that the pop can choose, so the
+  // pop only selects a result
+  logic tail_at_head, tail_at_one, tail_at_two, tail_at_zero, tail_at_first;
+
+  assign tail_at_head  = (order_tail[ORDER_BITS-1:0] == order_head[ORDER_BITS-1:0]);
+  assign tail_at_one   = (order_tail[ORDER_BITS-1:0] == order_head_one[ORDER_BITS-1:0]);
+  assign tail_at_two   = (order_tail[ORDER_BITS-1:0] == order_head_two[ORDER_BITS-1:0]);
+  assign tail_at_zero  = (order_tail[ORDER_BITS-1:0] == '0);
+  assign tail_at_first = (order_tail[ORDER_BITS-1:0] == ORDER_BITS'(1));
+
   always_ff @(posedge clk) begin
     logic [ORDER_BITS-1:0] first, second;
 
@@ -313,9 +350,23 @@ module inflight_table
     second              = head_next_one[ORDER_BITS-1:0];
     head_read_first     <= order_for_head[first];
     head_read_second    <= order_for_next[second];
-    head_written_first  <= placed_valid && (order_tail[ORDER_BITS-1:0] == first);
-    head_written_second <= placed_valid && (order_tail[ORDER_BITS-1:0] == second);
+    head_written_first  <= placed_valid && (clear ? tail_at_zero : (pop_order ? tail_at_one : tail_at_head));
+    head_written_second <= placed_valid && (clear ? tail_at_first : (pop_order ? tail_at_two : tail_at_one));
   end
+
+  // synthesis translate_off
+  logic written_first_direct, written_second_direct;
+
+  always_ff @(posedge clk) begin
+    written_first_direct  <= placed_valid && (order_tail[ORDER_BITS-1:0] == head_next[ORDER_BITS-1:0]);
+    written_second_direct <= placed_valid && (order_tail[ORDER_BITS-1:0] == head_next_one[ORDER_BITS-1:0]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && (head_written_first != written_first_direct || head_written_second != written_second_direct))
+      $error("inflight_table: selected tail compare differs from the compare at the read pointers");
+  end
+  // synthesis translate_on
 
   assign head_first  = head_written_first  ? order_written : head_read_first;
   assign head_second = head_written_second ? order_written : head_read_second;
@@ -343,6 +394,12 @@ module inflight_table
   logic head_parity;
 
   assign head_valid  = (order_head != order_tail);
+  assign head_index_first  = head_index_at[0];
+  assign head_index_second = head_index_at[1];
+  assign head_write_first  = head_write_at[0];
+  assign head_write_second = head_write_at[1];
+  assign head_on_second    = popped_last;
+
   assign head_index  = popped_last ? head_index_at[1]  : head_index_at[0];
   assign head_parity = popped_last ? head_parity_at[1] : head_parity_at[0];
   assign head_write  = popped_last ? head_write_at[1]  : head_write_at[0];
@@ -382,21 +439,42 @@ module inflight_table
     end
   end
 
-  always_comb begin
-    if (decided_lookup) begin
-      lookup_bank = decided_bank;
-      lookup_row  = decided_row;
-      lookup_col  = decided_col;
-    end else if (group_lookup) begin
-      lookup_bank = group_burst.place.bank;
-      lookup_row  = group_burst.place.row;
-      lookup_col  = group_burst.place.col;
+  // The selects are registered here from their next values, so that the
+  // candidate, which is looked up most, passes one LUT before the compare
+  logic lookup_decided, lookup_other;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_decided <= 1'b0;
+      lookup_other   <= 1'b0;
     end else begin
+      lookup_decided <= decided_lookup_next;
+      lookup_other   <= decided_lookup_next || group_lookup_next;
+    end
+  end
+
+  always_comb begin
+    if (!lookup_other) begin
       lookup_bank = candidate.bank;
       lookup_row  = candidate.row;
       lookup_col  = candidate.col;
+    end else if (lookup_decided) begin
+      lookup_bank = decided_bank;
+      lookup_row  = decided_row;
+      lookup_col  = decided_col;
+    end else begin
+      lookup_bank = group_burst.place.bank;
+      lookup_row  = group_burst.place.row;
+      lookup_col  = group_burst.place.col;
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && (lookup_decided != decided_lookup || lookup_other != (decided_lookup || group_lookup)))
+      $error("inflight_table: registered lookup select differs from the lookup requests");
+  end
+  // synthesis translate_on
 
   // Each entry compares its address two bits at a time into kept nets, one
   // LUT4 a pair, and ANDs the pairs. Mapped freely, ABC spent over 30 LUT4
@@ -437,13 +515,10 @@ module inflight_table
 
   // When a write's result is kept, every other live entry to its address is
   // younger, because an older one has either returned or made this write a
-  // member of its own group. The group is therefore the whole match.
-  always_comb begin
-    group_mask = '0;
-    if (group_burst.write)
-      group_mask = lookup_match & queued;
-    group_mask[group_index] = 1'b1;
-  end
+  // member of its own group. The group is therefore the whole match. The
+  // leader's own bit is left as matched, because the scan skips the leader,
+  // and a read's group is never scanned.
+  assign group_mask = lookup_match & queued;
 
   // --------------------------------------------------------------------------
   // Free index
@@ -475,20 +550,34 @@ module inflight_table
     end
   end
 
+  // The free index is also kept decoded, so that each entry takes the late
+  // acceptance through one AND rather than behind an index compare
+  logic [N-1:0] free_decoded;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_index <= '0;
+      free_valid   <= 1'b0;
+      free_index   <= '0;
+      free_decoded <= '0;
     end else begin
-      free_valid <= 1'b0;
-      free_index <= '0;
+      free_valid   <= 1'b0;
+      free_index   <= '0;
+      free_decoded <= '0;
       for (int b = BLOCKS - 1; b >= 0; b--)
         if (block_free[b]) begin
-          free_valid <= !clear;
-          free_index <= {3'(b), block_first[b]};
+          free_valid   <= !clear;
+          free_index   <= {3'(b), block_first[b]};
+          free_decoded <= N'(1) << {3'(b), block_first[b]};
         end
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && free_valid && free_decoded != (N'(1) << free_index))
+      $error("inflight_table: decoded free index differs from the free index");
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Entry updates
@@ -518,15 +607,23 @@ module inflight_table
       for (int i = 0; i < N; i++) begin
         logic chosen, placed_here, retired_here;
 
-        chosen       = allocate && (free_index == TAG_INDEX_BITS'(i));
+        chosen       = allocate && free_decoded[i];
         placed_here  = placed_valid && (placed.index == TAG_INDEX_BITS'(i));
         retired_here = retire && (decided_index == TAG_INDEX_BITS'(i));
+
+        // A free entry follows the candidate, so its address flops need no
+        // enable from the late acceptance
+        if (!valid[i]) begin
+          is_write[i] <= candidate.write;
+          bank[i]     <= candidate.bank;
+          row[i]      <= candidate.row;
+          col[i]      <= candidate.col;
+        end
 
         // Acceptance
         if (chosen) begin
           valid[i]         <= 1'b1;
           queued[i]        <= 1'b0;
-          is_write[i]      <= candidate.write;
           younger_write[i] <= 1'b0;
         end else if (allocate && lookup_match[i] && !is_write[i] && candidate.write) begin
           younger_write[i] <= 1'b1;
@@ -546,36 +643,20 @@ module inflight_table
     end
   end
 
-  // The free entry takes the candidate's address in every cycle, so the
-  // address flops do not wait for the acceptance. Only a live entry's address
-  // is read, and the entry is live from the edge that writes its last copy.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < N; i++) begin
-        bank[i] <= '0;
-        row[i]  <= '0;
-        col[i]  <= '0;
-      end
-    end else begin
-      for (int i = 0; i < N; i++)
-        if (!valid[i] && free_index == TAG_INDEX_BITS'(i)) begin
-          bank[i] <= candidate.bank;
-          row[i]  <= candidate.row;
-          col[i]  <= candidate.col;
-        end
-    end
-  end
-
   // synthesis translate_off
   logic [BANK_BITS+ROW_BITS+COL_BITS-1:0] address_at_accept [N];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
+    for (int i = 0; i < N; i++)
       if (allocate && !clear && free_index == TAG_INDEX_BITS'(i))
         address_at_accept[i] <= {candidate.bank, candidate.row, candidate.col};
-      if (rst_n && valid[i] && {bank[i], row[i], col[i]} != address_at_accept[i])
-        $error("inflight_table: entry %0d holds an address other than its burst's", i);
-    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n)
+      for (int i = 0; i < N; i++)
+        if (valid[i] && {bank[i], row[i], col[i]} != address_at_accept[i])
+          $error("inflight_table: entry %0d holds an address other than its burst's", i);
   end
   // synthesis translate_on
 
@@ -641,15 +722,29 @@ module inflight_table
     end
   end
 
-  assign decided_queued = queued_held
-                       || (requeued_write && decided_bank == requeued_bank && decided_row == requeued_row
-                           && decided_col == requeued_col);
+  // Compared two bits to a LUT into kept nets, as the entries are, which
+  // keeps the compare three LUTs deep in front of the requeue
+  (* keep *) logic [PAIRS-1:0] decided_pair_equal;
+
+  always_comb begin
+    logic [2*PAIRS-1:0] decided_key, requeued_key;
+
+    decided_key  = (2*PAIRS)'({decided_bank, decided_row, decided_col});
+    requeued_key = (2*PAIRS)'({requeued_bank, requeued_row, requeued_col});
+    for (int k = 0; k < PAIRS; k++)
+      decided_pair_equal[k] = (decided_key[2*k +: 2] == requeued_key[2*k +: 2]);
+  end
+
+  assign decided_queued = queued_held || (requeued_write && (&decided_pair_equal));
 
   // synthesis translate_off
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       if (decided_queued != queued[decided_index])
         $error("inflight_table: registered queued flag of the decided attempt is wrong");
+      if ((&decided_pair_equal) != ({decided_bank, decided_row, decided_col}
+                                    == {requeued_bank, requeued_row, requeued_col}))
+        $error("inflight_table: paired compare of the decided address is wrong");
     end
   end
   // synthesis translate_on
@@ -693,7 +788,7 @@ module inflight_table
   // command queue has drained, so every member has its attempt queued by
   // then. Members whose superseded results have returned are still found,
   // because the scan starts where the failing attempt was popped.
-  (* ram_style = "block" *)
+  (* ram_style = "distributed" *)
   logic [ORDER_BITS:0]       scan_from [N];
   logic [ORDER_BITS:0]       scan_start;
   scan_try_t                 scan_try;
@@ -710,9 +805,11 @@ module inflight_table
   logic                      scan_hit;
   member_t                   scan_member, leader_member;
 
-  // The start of a scan is read from block RAM in every cycle, so it holds
-  // the group index of the cycle before. The index is steady for a cycle
-  // before a scan starts, because the group's fields are read from it.
+  // The start of a scan is read in every cycle, so it holds the group index
+  // of the cycle before. The index is steady for a cycle before a scan
+  // starts, because the group's fields are read from it. The starts are kept
+  // in distributed RAM, because a block RAM output would lead the scan
+  // pointer into its compare with the tail.
   always_ff @(posedge clk) begin
     if (requeue)
       scan_from[decided_index] <= order_head;
@@ -733,14 +830,14 @@ module inflight_table
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
 
+  // While no scan runs the pointer follows the start of the pending group,
+  // so a scan starts without the scheduler's group_scan in the read address
   always_comb begin
     scan_at_next = scan_at;
-    if (!clear) begin
-      if (group_scan)
-        scan_at_next = scan_start;
-      else if (scan_active && scan_at != order_tail)
-        scan_at_next = scan_at + 1'b1;
-    end
+    if (!scan_active)
+      scan_at_next = scan_start;
+    else if (scan_at != order_tail)
+      scan_at_next = scan_at + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -890,6 +987,31 @@ module inflight_table
         else $error("inflight_table: issue-order queue overwrote part of a group's scan");
     if (group_scan && (group_index != group_index_last || scan_from_written))
       $error("inflight_table: scan start read for another group index");
+    if (group_scan && scan_at_next != scan_start)
+      $error("inflight_table: scan started away from its start pointer");
+  end
+
+  // Addresses as accepted, against the flops that follow the candidate
+  logic [BANK_BITS-1:0] accepted_bank [N];
+  logic [ROW_BITS-1:0]  accepted_row  [N];
+  logic [COL_BITS-1:0]  accepted_col  [N];
+  logic [N-1:0]         accepted_write;
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      accepted_bank[free_index]  <= candidate.bank;
+      accepted_row[free_index]   <= candidate.row;
+      accepted_col[free_index]   <= candidate.col;
+      accepted_write[free_index] <= candidate.write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n)
+      for (int i = 0; i < N; i++)
+        if (valid[i] && (bank[i] != accepted_bank[i] || row[i] != accepted_row[i] || col[i] != accepted_col[i]
+                         || is_write[i] != accepted_write[i]))
+          $error("inflight_table: address of entry %0d differs from its accepted burst", i);
   end
   // synthesis translate_on
 

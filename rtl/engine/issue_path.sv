@@ -81,6 +81,7 @@ module issue_path
   logic [6:0]              table_used;
   logic                    replay_valid;
   logic                    failing, failing_write;
+  logic                    failing_write_next, replay_valid_next;
   logic                    tx_refused, data_late, order_error, timeout;
   logic                    abort_log;
   logic                    allocate;
@@ -165,6 +166,8 @@ module issue_path
   logic [COL_BITS-1:0]       head_col;
   logic [3:0]                head_retries, head_attempts;
   logic                      head_latest, decided_queued;
+  logic [TAG_INDEX_BITS-1:0] head_index_first, head_index_second;
+  logic                      head_write_first, head_write_second, head_on_second;
   logic [3:0]                requeue_retries;
   logic [TAG_INDEX_BITS-1:0] replay_index;
   logic [11:0]               placed_lead_tck, group_act_lead_tck;
@@ -192,6 +195,8 @@ module issue_path
     .candidate          (candidate),
     .decided_lookup     (failing_write),
     .group_lookup       (replay_valid),
+    .decided_lookup_next (failing_write_next),
+    .group_lookup_next  (replay_valid_next),
     .hazard             (hazard),
     .free_valid         (free_valid),
     .free_index         (free_index),
@@ -213,6 +218,11 @@ module issue_path
     .head_queued        (head_queued),
     .head_younger_write (head_younger_write),
     .head_pop           (head_pop),
+    .head_index_first   (head_index_first),
+    .head_index_second  (head_index_second),
+    .head_write_first   (head_write_first),
+    .head_write_second  (head_write_second),
+    .head_on_second     (head_on_second),
     .retire             (retire),
     .requeue            (requeue),
     .requeue_retries    (requeue_retries),
@@ -520,6 +530,11 @@ module issue_path
     .head_latest        (head_latest),
     .head_queued        (head_queued),
     .head_younger_write (head_younger_write),
+    .head_index_first   (head_index_first),
+    .head_index_second  (head_index_second),
+    .head_write_first   (head_write_first),
+    .head_write_second  (head_write_second),
+    .head_on_second     (head_on_second),
     .retire             (retire),
     .requeue            (requeue),
     .requeue_retries    (requeue_retries),
@@ -541,6 +556,8 @@ module issue_path
     .decided            (decided),
     .failing            (failing),
     .failing_write      (failing_write),
+    .failing_write_next (failing_write_next),
+    .replay_valid_next  (replay_valid_next),
     .order_error        (order_error),
     .timeout            (timeout),
     .count_pass_retry   (count_pass_retry),

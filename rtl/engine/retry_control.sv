@@ -35,6 +35,11 @@ module retry_control
   input  logic                      head_latest,
   input  logic                      head_queued,
   input  logic                      head_younger_write,
+  input  logic [TAG_INDEX_BITS-1:0] head_index_first,
+  input  logic [TAG_INDEX_BITS-1:0] head_index_second,
+  input  logic                      head_write_first,
+  input  logic                      head_write_second,
+  input  logic                      head_on_second,
   input  logic                      decided_queued,
 
   output logic                      retire,
@@ -65,6 +70,8 @@ module retry_control
   output logic                      decided,
   output logic                      failing,
   output logic                      failing_write,
+  output logic                      failing_write_next,
+  output logic                      replay_valid_next,
   output logic                      order_error,
   output logic                      timeout,
   output logic                      count_pass_retry,
@@ -120,17 +127,34 @@ module retry_control
 
   assign held_failed = held.data_fail || held.dbi_fail || held.edc_fail || held.frame_fail;
 
+  // The tag is compared with both head candidates, and the head's select
+  // only picks a result
+  logic tag_first, tag_second, tag_at_head;
+
+  assign tag_first   = (held.tag[TAG_INDEX_BITS-1:0] == head_index_first) && (held.write == head_write_first);
+  assign tag_second  = (held.tag[TAG_INDEX_BITS-1:0] == head_index_second) && (held.write == head_write_second);
+  assign tag_at_head = head_on_second ? tag_second : tag_first;
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && tag_at_head != (held.tag[TAG_INDEX_BITS-1:0] == head_index && held.write == head_write))
+      $error("retry_control: tag compare with the head candidates differs from the head");
+  end
+  // synthesis translate_on
+
   // A header that failed its check carries no usable tag and is charged to
   // the oldest attempt on the link.
   assign stale      = !held.frame_fail && (held.tag[TAG_BITS-1] != generation);
   assign unmatched  = !stale && (!head_valid
-                   || (!held.frame_fail && (held.tag[TAG_INDEX_BITS-1:0] != head_index
-                                            || held.write != head_write)));
+                   || (!held.frame_fail && !tag_at_head));
   assign superseded = !head_latest || head_queued;
   assign kept       = held_valid && !stale && !unmatched && !superseded;
 
   assign head_pop    = held_valid && !stale && !unmatched;
   assign order_error = held_valid && unmatched;
+
+  // Value of failing_write in the next cycle
+  assign failing_write_next = kept && !clear && held_failed && head_write;
 
   // Every result, kept or discarded, is decided two cycles after it arrives
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,15 +261,24 @@ module retry_control
   // group.
   logic [TAG_INDEX_BITS-1:0] replays [N];
   logic [TAG_INDEX_BITS:0]   replay_head, replay_tail;
-  logic [TAG_INDEX_BITS:0]   next_head, next_tail;
+  logic [TAG_INDEX_BITS:0]   next_head, tail_one;
+  logic                      pop_replay, left_tail, left_tail_one;
 
   always_ff @(posedge clk) begin
     if (requeue)
       replays[replay_tail[TAG_INDEX_BITS-1:0]] <= verdict.index;
   end
 
-  assign next_head = replay_head + (TAG_INDEX_BITS+1)'(replay_take && replay_valid);
-  assign next_tail = replay_tail + (TAG_INDEX_BITS+1)'(requeue);
+  // The requeue is decided late in its cycle, so both tails are compared
+  // with the next head beforehand and the requeue only selects
+  assign pop_replay    = replay_take && replay_valid;
+  assign next_head     = pop_replay ? replay_head + 1'b1 : replay_head;
+  assign tail_one      = replay_tail + 1'b1;
+  assign left_tail     = (next_head != replay_tail);
+  assign left_tail_one = (next_head != tail_one);
+
+  // Value of replay_valid in the next cycle
+  assign replay_valid_next = !clear && (requeue ? left_tail_one : left_tail);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,15 +294,22 @@ module retry_control
       replay_ready <= 1'b0;
     end else begin
       replay_head  <= next_head;
-      replay_tail  <= next_tail;
-      replay_valid <= (next_head != next_tail);
-      replay_ready <= replay_valid && (next_head == replay_head) && (next_head != next_tail);
-      if (requeue && next_head == replay_tail)
+      replay_tail  <= requeue ? tail_one : replay_tail;
+      replay_valid <= requeue ? left_tail_one : left_tail;
+      replay_ready <= replay_valid && !pop_replay && (requeue ? left_tail_one : left_tail);
+      if (requeue && !left_tail)
         replay_index <= verdict.index;
       else
         replay_index <= replays[next_head[TAG_INDEX_BITS-1:0]];
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && replay_valid != (replay_head != replay_tail))
+      $error("retry_control: replay request flag differs from its pointers");
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Record queue
@@ -356,21 +396,44 @@ module retry_control
   // Return timeout
   // --------------------------------------------------------------------------
   // The timer restarts at every return, so it measures the wait of the
-  // oldest attempt from the later of its issue and the previous return.
+  // oldest attempt from the later of its issue and the previous return. The
+  // pop comes late in the match cycle, so the count restarts from the pop
+  // registered, one cycle late, and no timeout is raised from the count of
+  // that cycle. A timeout is therefore seen one cycle later than the wait.
   logic [15:0] silent;
+  logic        popped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      popped <= 1'b0;
+    else
+      popped <= head_pop && !clear;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       silent  <= '0;
       timeout <= 1'b0;
-    end else if (clear || !head_valid || head_pop) begin
+    end else if (clear || !head_valid || popped) begin
       silent  <= '0;
       timeout <= 1'b0;
     end else begin
       if (silent != 16'hFFFF)
         silent <= silent + 16'd1;
-      timeout <= (return_timeout != 16'd0) && (silent >= return_timeout);
+      timeout <= (return_timeout != 16'd0) && (silent >= return_timeout) && !head_pop;
     end
   end
+
+  // synthesis translate_off
+  logic pop_last;
+
+  always_ff @(posedge clk)
+    pop_last <= head_pop && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && popped != (pop_last === 1'b1))
+      $error("retry_control: registered pop differs from the pop");
+  end
+  // synthesis translate_on
 
 endmodule
