@@ -276,6 +276,7 @@ module slot_calendar
   logic [TAG_INDEX_BITS-1:0] fetch_index, index_after, index_next;
   logic                      fetch_ready, ready_next;
   logic [POINTER_BITS:0]     fetch_after, fetch_next;
+  logic [POINTER_BITS-1:0]   fetch_later;
   logic                      advance, booked_next;
 
   assign room       = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
@@ -283,8 +284,23 @@ module slot_calendar
   assign fetch_go    = (fetch != tail) && fetch_ready && (room >= 2) && !clear;
   assign advance     = fetch_go && (fetch_word == 3'd4);
   assign fetch_after = fetch + 1'b1;
+  assign fetch_later = fetch[POINTER_BITS-1:0] + POINTER_BITS'(2);
   assign fetch_next  = advance ? fetch_after : fetch;
-  assign index_after = start_index[fetch_after[POINTER_BITS-1:0]];
+
+  // The index one past the fetch pointer is kept in a register for the
+  // pointer of the next cycle, with this cycle's booking bypassed into it,
+  // so the 64-way readiness select starts from a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      index_after <= '0;
+    else if (clear)
+      index_after <= start_index[1];
+    else if (book_valid && book_write
+             && tail_at == (advance ? fetch_later : fetch_after[POINTER_BITS-1:0]))
+      index_after <= book_index;
+    else if (advance)
+      index_after <= start_index[fetch_later];
+  end
 
   // The readiness of each candidate is selected from registers before the
   // fetch decides which one follows
@@ -361,5 +377,12 @@ module slot_calendar
       level <= level - taken + (fetch_pending ? (fetch_dbi ? LEVEL_BITS'(1) : LEVEL_BITS'(2)) : '0);
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && index_after != start_index[fetch_after[POINTER_BITS-1:0]])
+      $error("slot_calendar: registered index after the fetch pointer differs from the reservation");
+  end
+  // synthesis translate_on
 
 endmodule
