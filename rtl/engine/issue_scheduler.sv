@@ -138,6 +138,7 @@ module issue_scheduler
     logic [3:0]                offset;
     logic [5:0]                time_in_window;
     logic [5:0]                advance;
+    logic signed [6:0]         window_time;
     logic signed [7:0]         ahead;
     slot_t                     slot;
     logic [PHASE_BITS-1:0]     phase;
@@ -204,7 +205,9 @@ module issue_scheduler
   burst_req_t                queue_head;
   logic [2:0]                queue_thread [2];
   logic [BANK_BITS-1:0]      queue_bank   [2];
-  step_t                     step;
+  // The step is not recoded as a state machine, because recoding rebuilds
+  // its next state with the placement in front of every term
+  (* fsm_encoding = "none" *) step_t step;
   job_t                      job;
   logic                      accept_open, accept, cand_drop;
   logic                      job_select_burst;
@@ -342,7 +345,7 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   // Device timing
   // --------------------------------------------------------------------------
-  logic       place;
+  (* keep *) logic place;
   op_t        place_op, offer_op;
   logic [3:0] place_bank, offer_bank;
   logic [5:0] place_time;
@@ -840,6 +843,7 @@ module issue_scheduler
       commit.offset         <= place_offset;
       commit.time_in_window <= place_time;
       commit.advance        <= commit_advance_now;
+      commit.window_time    <= $signed({1'b0, place_time}) - $signed({1'b0, commit_advance_now});
       commit.ahead          <= $signed({2'b00, place_time}) - $signed(three_windows);
       commit.slot           <= slot_base + slot_t'(place_position);
       commit.phase          <= place_phase;
@@ -860,7 +864,9 @@ module issue_scheduler
     end
   end
 
-  assign commit_time = $signed({1'b0, commit.time_in_window}) - $signed({1'b0, commit.advance});
+  // Against the window after the placement, formed before the commit
+  // register so that no subtraction lies in front of the timing checker
+  assign commit_time = commit.window_time;
 
   always_comb begin
     case (commit.op)
@@ -969,6 +975,101 @@ module issue_scheduler
       replay_take <= group_done && !clear;
   end
 
+  // --------------------------------------------------------------------------
+  // Next step for each outcome
+  // --------------------------------------------------------------------------
+  // The step, its decode and the job's bank are formed from flops for an idle
+  // start, for a placement and for neither. The issue enable and the
+  // placement arrive late from the channel state, so they select last.
+  logic       scan_ready, idle_go;
+  logic       idle_write, idle_act_inside;
+  logic [3:0] idle_bank;
+
+  (* keep *) step_t        idle_step, placed_step, held_step;
+  (* keep *) step_decode_t idle_decode, placed_decode, held_decode;
+
+  assign scan_ready = replay_ready && !replay_take && !failing && (queue_count == 2'd0);
+  assign idle_go    = (step == STEP_IDLE) && issue_enable;
+
+  always_comb begin
+    idle_step       = STEP_IDLE;
+    idle_write      = job_write;
+    idle_act_inside = job_act_inside;
+    idle_bank       = job_bank;
+    if (rows_unknown) begin
+      idle_step = STEP_PREA;
+    end else if (scan_ready) begin
+      idle_step       = STEP_GROUP_SCAN;
+      idle_bank       = group_bank;
+      idle_write      = group_write;
+      idle_act_inside = group_with_act;
+    end else if (refresh_due) begin
+      if (cfg.refresh_per_bank) begin
+        idle_bank = refresh_bank;
+        idle_step = step_t'(open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB);
+      end else begin
+        idle_step = step_t'(any_open ? STEP_PREA : STEP_REFAB);
+      end
+    end else if (mrs_pending) begin
+      idle_step = step_t'(any_open ? STEP_PREA : STEP_MRS);
+    end else if (queue_count != 2'd0) begin
+      idle_bank       = queue_head.bank;
+      idle_write      = queue_head.write;
+      idle_act_inside = 1'b0;
+      if (open_hit_queue)
+        idle_step = STEP_COL;
+      else
+        idle_step = step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
+    end
+  end
+
+  always_comb begin
+    held_step = step;
+    case (step)
+      STEP_GROUP_SCAN:
+        if (scan_done) begin
+          if (job_act_inside)
+            held_step = step_t'(job_bank_open ? STEP_PRE : STEP_GROUP_START);
+          else if (job_open_hit)
+            held_step = STEP_GROUP_START;
+          else
+            held_step = step_t'(job_bank_open ? STEP_PRE : STEP_ACT);
+        end
+      STEP_IDLE, STEP_PREA, STEP_PRE, STEP_ACT, STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS,
+      STEP_GROUP_START, STEP_GROUP_RUN: ;
+      default:
+        held_step = STEP_IDLE;
+    endcase
+
+    // Idle and scan steps are never placed
+    placed_step = held_step;
+    case (step)
+      STEP_PREA:
+        case (job)
+          JOB_REFRESH: placed_step = STEP_REFAB;
+          JOB_MRS:     placed_step = STEP_MRS;
+          default:     placed_step = STEP_IDLE;
+        endcase
+      STEP_PRE:
+        case (job)
+          JOB_REFRESH: placed_step = STEP_REFPB;
+          JOB_GROUP:   placed_step = step_t'(job_act_inside ? STEP_GROUP_START : STEP_ACT);
+          default:     placed_step = STEP_ACT;
+        endcase
+      STEP_ACT:
+        placed_step = step_t'((job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL);
+      STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS:
+        placed_step = STEP_IDLE;
+      STEP_GROUP_START, STEP_GROUP_RUN:
+        placed_step = step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
+      default: ;
+    endcase
+  end
+
+  assign idle_decode   = decode_step(idle_step, idle_write, idle_act_inside);
+  assign placed_decode = decode_step(placed_step, job_write, job_act_inside);
+  assign held_decode   = decode_step(held_step, job_write, job_act_inside);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step              <= STEP_IDLE;
@@ -1017,15 +1118,6 @@ module issue_scheduler
       rows_unknown <= 1'b1;
       mrs_pending  <= 1'b0;
     end else begin
-      step_t      next_step;
-      logic       next_write, next_act_inside;
-      logic [3:0] next_job_bank;
-
-      next_step       = step;
-      next_write      = job_write;
-      next_act_inside = job_act_inside;
-      next_job_bank   = job_bank;
-
       if (mrs_request) begin
         mrs_pending       <= 1'b1;
         mrs_register_held <= mrs_register;
@@ -1040,22 +1132,23 @@ module issue_scheduler
         elapsed_tck = 13'(act_elapsed_tck) + 13'(commit_advance_now);
         act_elapsed     <= elapsed[8] ? 8'd255 : elapsed[7:0];
         act_elapsed_tck <= elapsed_tck[12] ? 12'hFFF : elapsed_tck[11:0];
-        if (place && place_op == OP_ACT) begin
+        if (place && offer_op == OP_ACT) begin
           act_elapsed     <= 8'(slot_n) - 8'(place_position);
           act_elapsed_tck <= 12'(commit_advance_now) - (place_position ? 12'(cfg.tck_per_slot) : 12'd0);
         end
       end
 
-      // Open rows
+      // Open rows, from the offered command, which a placement always is. An
+      // ACT or PRE is never a group member, so its bank and row are the job's.
       if (place) begin
-        case (place_op)
+        case (offer_op)
           OP_ACT: begin
-            open_valid[place_bank] <= 1'b1;
-            open_row[place_bank]   <= place_row;
-            act_offset             <= place_offset;
-            act_phase              <= place_phase;
+            open_valid[job_bank] <= 1'b1;
+            open_row[job_bank]   <= job_row;
+            act_offset           <= place_offset;
+            act_phase            <= place_phase;
           end
-          OP_PRE:   open_valid[place_bank] <= 1'b0;
+          OP_PRE:   open_valid[job_bank] <= 1'b0;
           OP_PREA:  begin
             open_valid   <= '0;
             rows_unknown <= 1'b0;
@@ -1075,117 +1168,69 @@ module issue_scheduler
         run_position <= !due[0];
       end
 
-      case (step)
-        STEP_IDLE: begin
-          job_had_act <= 1'b0;
-          if (issue_enable) begin
-            if (rows_unknown) begin
-              job  <= JOB_PREA;
-              next_step = STEP_PREA;
-            end else if (group_scan) begin
-              job            <= JOB_GROUP;
-              job_index      <= replay_index;
-              next_job_bank   = group_bank;
-              job_row        <= group_row;
-              job_col        <= column_of[replay_index];
-              next_write     = group_write;
-              job_offset     <= group_offset;
-              job_phase      <= group_phase;
-              job_slot       <= group_slot;
-              next_act_inside = group_with_act;
-              job_act_lead   <= group_act_lead;
-              job_lead_tck   <= 14'(group_act_lead_tck);
-              job_act_offset <= group_act_offset;
-              job_act_phase  <= group_act_phase;
-              job_open_hit   <= open_hit_group;
-              job_bank_open  <= open_valid[group_bank];
-              next_step      = STEP_GROUP_SCAN;
-            end else if (refresh_due) begin
-              job <= JOB_REFRESH;
-              if (cfg.refresh_per_bank) begin
-                next_job_bank = refresh_bank;
-                next_step = step_t'(open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB);
-              end else begin
-                next_step = step_t'(any_open ? STEP_PREA : STEP_REFAB);
-              end
-            end else if (mrs_pending) begin
-              job  <= JOB_MRS;
-              next_step = step_t'(any_open ? STEP_PREA : STEP_MRS);
-            end else if (queue_count != 2'd0) begin
-              job            <= JOB_BURST;
-              job_index      <= queue_index[0];
-              next_job_bank   = queue_head.bank;
-              job_row        <= queue_head.row;
-              job_col        <= queue_head.col;
-              next_write     = queue_head.write;
-              next_act_inside = 1'b0;
-              if (open_hit_queue)
-                next_step = STEP_COL;
-              else
-                next_step = step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
-            end
+      // Job fields
+      if (step == STEP_IDLE) begin
+        job_had_act <= 1'b0;
+        if (issue_enable) begin
+          if (rows_unknown) begin
+            job <= JOB_PREA;
+          end else if (scan_ready) begin
+            job            <= JOB_GROUP;
+            job_index      <= replay_index;
+            job_row        <= group_row;
+            job_col        <= column_of[replay_index];
+            job_offset     <= group_offset;
+            job_phase      <= group_phase;
+            job_slot       <= group_slot;
+            job_act_lead   <= group_act_lead;
+            job_lead_tck   <= 14'(group_act_lead_tck);
+            job_act_offset <= group_act_offset;
+            job_act_phase  <= group_act_phase;
+            job_open_hit   <= open_hit_group;
+            job_bank_open  <= open_valid[group_bank];
+          end else if (refresh_due) begin
+            job <= JOB_REFRESH;
+          end else if (mrs_pending) begin
+            job <= JOB_MRS;
+          end else if (queue_count != 2'd0) begin
+            job       <= JOB_BURST;
+            job_index <= queue_index[0];
+            job_row   <= queue_head.row;
+            job_col   <= queue_head.col;
           end
         end
+      end
 
-        STEP_PREA:
-          if (place)
-            case (job)
-              JOB_REFRESH: next_step = STEP_REFAB;
-              JOB_MRS:     next_step = STEP_MRS;
-              default:     next_step = STEP_IDLE;
-            endcase
+      if (step == STEP_ACT && place)
+        job_had_act <= 1'b1;
 
-        STEP_PRE:
-          if (place)
-            case (job)
-              JOB_REFRESH: next_step = STEP_REFPB;
-              JOB_GROUP:   next_step = step_t'(job_act_inside ? STEP_GROUP_START : STEP_ACT);
-              default:     next_step = STEP_ACT;
-            endcase
+      // The window after a group command never holds the next one
+      if (step == STEP_GROUP_START && place)
+        group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(place_position)
+                     - (job_act_inside ? SPAN_BITS'(job_act_lead) : '0);
 
-        STEP_ACT:
-          if (place) begin
-            job_had_act <= 1'b1;
-            next_step   = step_t'((job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL);
-          end
+      // Step, decode and bank, selected last
+      if (place) begin
+        step        <= placed_step;
+        step_decode <= placed_decode;
+      end else if (idle_go) begin
+        step        <= idle_step;
+        step_decode <= idle_decode;
+      end else begin
+        step        <= held_step;
+        step_decode <= held_decode;
+      end
 
-        STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS:
-          if (place)
-            next_step = STEP_IDLE;
-
-        STEP_GROUP_SCAN:
-          if (scan_done) begin
-            if (job_act_inside)
-              next_step = step_t'(job_bank_open ? STEP_PRE : STEP_GROUP_START);
-            else if (job_open_hit)
-              next_step = STEP_GROUP_START;
-            else
-              next_step = step_t'(job_bank_open ? STEP_PRE : STEP_ACT);
-          end
-
-        STEP_GROUP_START:
-          if (place) begin
-            // The window after a group command never holds the next one
-            group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(place_position)
-                         - (job_act_inside ? SPAN_BITS'(job_act_lead) : '0);
-            next_step   = step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
-          end
-
-        STEP_GROUP_RUN:
-          if (place && !members_after)
-            next_step = STEP_IDLE;
-
-        default:
-          next_step = STEP_IDLE;
-      endcase
-
-      step           <= next_step;
-      job_write      <= next_write;
-      job_act_inside <= next_act_inside;
-      job_bank       <= next_job_bank;
-      step_decode    <= decode_step(next_step, next_write, next_act_inside);
-      lookup_port    <= (earliest_bank_next[0] != next_job_bank);
-      lookup_hit     <= (earliest_bank_next[0] == next_job_bank) || (earliest_bank_next[1] == next_job_bank);
+      if (idle_go) begin
+        job_write      <= idle_write;
+        job_act_inside <= idle_act_inside;
+        job_bank       <= idle_bank;
+        lookup_port    <= (earliest_bank_next[0] != idle_bank);
+        lookup_hit     <= (earliest_bank_next[0] == idle_bank) || (earliest_bank_next[1] == idle_bank);
+      end else begin
+        lookup_port    <= (earliest_bank_next[0] != job_bank);
+        lookup_hit     <= (earliest_bank_next[0] == job_bank) || (earliest_bank_next[1] == job_bank);
+      end
     end
   end
 
@@ -1255,6 +1300,13 @@ module issue_scheduler
               || start_lead[i] != slot_t'(job_act_lead) + slot_t'(i))
             $error("issue_scheduler: group start terms not settled when the group starts");
         end
+      if (commit_valid
+          && commit.window_time != $signed({1'b0, commit.time_in_window}) - $signed({1'b0, commit.advance}))
+        $error("issue_scheduler: registered commit time differs from its window time");
+      if (place && (step == STEP_IDLE || step == STEP_GROUP_SCAN))
+        $error("issue_scheduler: placement in an idle or scan step");
+      if (place && (place_op != offer_op || place_bank != offer_bank))
+        $error("issue_scheduler: placed command differs from the offered one");
       if (lookup_port != (earliest_bank[0] != job_bank)
           || lookup_hit != ((earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank)))
         $error("issue_scheduler: registered result port differs from the job's bank");
