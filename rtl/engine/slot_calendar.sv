@@ -96,6 +96,34 @@ module slot_calendar
   logic       pop_head;
   logic [1:0] words_used;
 
+  // Start slots of the head reservation and the two after it, kept in
+  // registers for the head of the next cycle with this cycle's booking
+  // bypassed, so the distance compares start from flops
+  slot_t                   head_start [3];
+  logic [POINTER_BITS-1:0] head_at;
+  slot_t                   book_start;
+
+  assign head_at = head[POINTER_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++)
+        head_start[k] <= '0;
+    end else if (clear) begin
+      for (int k = 0; k < 3; k++)
+        head_start[k] <= start_slot[k];
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        logic [POINTER_BITS-1:0] at;
+        at = head_at + POINTER_BITS'(k) + POINTER_BITS'(pop_head);
+        if (book_valid && book_write && tail_at == at)
+          head_start[k] <= book_start;
+        else if (pop_head)
+          head_start[k] <= (k < 2) ? head_start[(k + 1) % 3] : start_slot[head_at + POINTER_BITS'(3)];
+      end
+    end
+  end
+
   // The reservations at the head and the two after it are compared first,
   // and this cycle's pop chooses among the results, so the pop is not in
   // front of the pointer's read.
@@ -117,7 +145,7 @@ module slot_calendar
         slot_t                 delta;
         at         = head + (POINTER_BITS+1)'(k);
         held[k]    = (at != tail);
-        delta      = slot_base_next - start_slot[at[POINTER_BITS-1:0]];
+        delta      = slot_base_next - head_start[k];
         near[0][k] = (delta < slot_t'(DATA_SLOTS));
         near[1][k] = (delta < slot_t'(DATA_SLOTS - 1)) || (delta == '1);
         word[0][k] = delta[3:0];
@@ -144,7 +172,6 @@ module slot_calendar
   // --------------------------------------------------------------------------
   // Booking
   // --------------------------------------------------------------------------
-  slot_t book_start;
   slot_t floor_slot;
   slot_t data_end_next;
   logic  spare_due;
@@ -264,6 +291,8 @@ module slot_calendar
   logic                  fetch_pending;
   logic                  fetch_dbi;
   logic [LEVEL_BITS:0]   room;
+  logic [LEVEL_BITS-1:0] level_next;
+  logic                  room_open;
   logic                  fetch_go;
   logic [LEVEL_BITS-1:0] taken;
   logic [WORD_BITS-1:0]  put;
@@ -281,7 +310,7 @@ module slot_calendar
 
   assign room       = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
                     - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
-  assign fetch_go    = (fetch != tail) && fetch_ready && (room >= 2) && !clear;
+  assign fetch_go    = (fetch != tail) && fetch_ready && room_open && !clear;
   assign advance     = fetch_go && (fetch_word == 3'd4);
   assign fetch_after = fetch + 1'b1;
   assign fetch_later = fetch[POINTER_BITS-1:0] + POINTER_BITS'(2);
@@ -338,6 +367,19 @@ module slot_calendar
   assign taken    = (level > LEVEL_BITS'(words_used)) ? LEVEL_BITS'(words_used) : level;
   assign put      = first + WORD_BITS'(level);
 
+  assign level_next = level - taken + (fetch_pending ? (fetch_dbi ? LEVEL_BITS'(1) : LEVEL_BITS'(2)) : '0);
+
+  // Room for two more words is registered from the level of the next cycle
+  // and this cycle's fetch, so no level arithmetic lies in front of the fetch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      room_open <= 1'b1;
+    else if (clear)
+      room_open <= 1'b1;
+    else
+      room_open <= fetch_go ? (level_next <= LEVEL_BITS'(WORD_DEPTH - 4)) : (level_next <= LEVEL_BITS'(WORD_DEPTH - 2));
+  end
+
   always_ff @(posedge clk) begin
     if (fetch_pending && !clear) begin
       ring[put] <= buffer_data[31:0];
@@ -374,14 +416,19 @@ module slot_calendar
       fetch_dbi     <= fetch_go && (fetch_word == 3'd4);
 
       first <= first + WORD_BITS'(taken);
-      level <= level - taken + (fetch_pending ? (fetch_dbi ? LEVEL_BITS'(1) : LEVEL_BITS'(2)) : '0);
+      level <= level_next;
     end
   end
 
   // synthesis translate_off
   always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && room_open != (room >= 2))
+      $error("slot_calendar: registered room differs from the word level");
     if (rst_n && index_after != start_index[fetch_after[POINTER_BITS-1:0]])
       $error("slot_calendar: registered index after the fetch pointer differs from the reservation");
+    for (int k = 0; k < 3; k++)
+      if (rst_n && head_start[k] != start_slot[head_at + POINTER_BITS'(k)])
+        $error("slot_calendar: registered start slot %0d after the head differs from the reservation", k);
   end
   // synthesis translate_on
 
