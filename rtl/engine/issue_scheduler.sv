@@ -183,10 +183,10 @@ module issue_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_phase[0] <= '0;
-      slot_phase[1] <= '0;
+      slot_phase[1] <= PHASE_BITS'(1);
     end else begin
       slot_phase[0] <= phase_first;
-      slot_phase[1] <= phase_add(phase_first, 2'd1);
+      slot_phase[1] <= frame_start_after ? PHASE_BITS'(1) : phase_add(slot_phase[0], slot_n_ahead[0] + 2'd1);
     end
   end
 
@@ -474,10 +474,28 @@ module issue_scheduler
   // member list
   logic [COL_BITS-1:0] column_of [INFLIGHT_DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (accept)
-      column_of[free_index] <= cand_req.col;
+  // The write is made a cycle after the acceptance, to keep the acceptance
+  // out of the RAM's write enable. A read of the entry in that cycle takes
+  // the held value.
+  logic                      column_write;
+  logic [TAG_INDEX_BITS-1:0] column_index;
+  logic [COL_BITS-1:0]       column_value, replay_col;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      column_write <= 1'b0;
+    else
+      column_write <= accept;
   end
+
+  always_ff @(posedge clk) begin
+    column_index <= free_index;
+    column_value <= cand_req.col;
+    if (column_write)
+      column_of[column_index] <= column_value;
+  end
+
+  assign replay_col = (column_write && column_index == replay_index) ? column_value : column_of[replay_index];
 
   // The bank of the job taken next, and of the one after it
 
@@ -1178,7 +1196,7 @@ module issue_scheduler
             job            <= JOB_GROUP;
             job_index      <= replay_index;
             job_row        <= group_row;
-            job_col        <= column_of[replay_index];
+            job_col        <= replay_col;
             job_offset     <= group_offset;
             job_phase      <= group_phase;
             job_slot       <= group_slot;
@@ -1286,8 +1304,19 @@ module issue_scheduler
   end
 
   // Flops set ahead of their use
+  logic [COL_BITS-1:0] column_model [INFLIGHT_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      column_model[free_index] <= cand_req.col;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
+      if (idle_go && !clear && !rows_unknown && scan_ready && replay_col != column_model[replay_index])
+        $error("issue_scheduler: column read behind the delayed write differs from the accepted one");
+      if (slot_phase[1] != phase_add(slot_phase[0], 2'd1))
+        $error("issue_scheduler: phase of the second slot differs from the first plus one");
       if (step_decode != decode_step(step, job_write, job_act_inside))
         $error("issue_scheduler: registered step decode differs from the step");
       if (step_decode.rule_start_act || step_decode.rule_start_column)
