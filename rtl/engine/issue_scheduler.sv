@@ -397,7 +397,7 @@ module issue_scheduler
   // Slot calendar
   // --------------------------------------------------------------------------
   logic [1:0]                data_slot, write_fits, after_data, rx_fits;
-  slot_t                     data_free;
+  slot_t                     data_free, data_lead;
   word_t                     data_word [2];
   logic                      calendar_underrun, calendar_idle;
   logic                      book;
@@ -421,6 +421,7 @@ module issue_scheduler
     .after_data      (after_data),
     .rx_fits         (rx_fits),
     .data_free       (data_free),
+    .data_lead       (data_lead),
     .book_valid      (book),
     .book_write      (book_write),
     .book_slot       (book_slot),
@@ -668,11 +669,6 @@ module issue_scheduler
       end
     end
   end
-
-  // Lead of the next window over the last reserved data slot
-  slot_t data_lead;
-
-  assign data_lead = slot_base_next - data_free;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -1322,6 +1318,10 @@ module issue_scheduler
       if (step_decode.rule_start_act || step_decode.rule_start_column)
         for (int i = 0; i < 2; i++) begin
           logic [13:0] limit;
+          slot_t       lead;
+          lead = slot_base_next + slot_t'(i) - data_free;
+          if (lead != data_lead + slot_t'(i) || after_data[i] != !lead[SLOT_BITS-1])
+            $error("issue_scheduler: registered data lead differs from the data end");
           limit = job_lead_tck + 14'(slot_start[i] + 7'(job_offset));
           if (start_act_at[i] != slot_start[i] + 7'(job_act_offset)
               || start_col_at[i] != slot_start[i] + 7'(job_offset)

@@ -28,6 +28,7 @@ module slot_calendar
   output logic [1:0]                after_data,
   output logic [1:0]                rx_fits,
   output slot_t                     data_free,
+  output slot_t                     data_lead,
 
   // Booking of a placed column command
   input  logic                      book_valid,
@@ -84,11 +85,9 @@ module slot_calendar
   // them, and the floors raised at the end of the cycle change none of them.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_t slot, data_lead;
+      slot_t slot;
 
       slot          = slot_base_next + slot_t'(i);
-      data_lead     = slot - data_end;
-      after_data[i] = !data_lead[SLOT_BITS-1];
       rx_fits[i]    = $signed(rx_free - slot) <= $signed({8'd0, rx_horizon});
     end
   end
@@ -190,6 +189,25 @@ module slot_calendar
     else
       data_end_next = data_end;
   end
+
+  // Lead of the next window over the data end, registered from the base of
+  // the window after it and the data end of the next cycle. The second slot
+  // is one further on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      data_lead <= '0;
+    else if (clear)
+      data_lead <= slot_base_after - slot_base;
+    else if (book_valid && book_write)
+      data_lead <= slot_base_after - slot_t'(write_offset) - slot_t'(DATA_SLOTS) - book_slot;
+    else if ($signed(data_end - floor_slot) < 0)
+      data_lead <= slot_base_after - floor_slot;
+    else
+      data_lead <= slot_base_after - data_end;
+  end
+
+  assign after_data[0] = !data_lead[SLOT_BITS-1];
+  assign after_data[1] = !data_lead[SLOT_BITS-1] || (data_lead == '1);
 
   // --------------------------------------------------------------------------
   // Write fit of the next window

@@ -25,7 +25,7 @@ module tb_issue_calendar;
   logic [7:0]                margin_reads;
   logic [7:0]                rx_horizon;
   logic [1:0]                data_slot, write_fits, after_data, rx_fits;
-  slot_t                     data_free;
+  slot_t                     data_free, data_lead;
   logic                      book_valid, book_write;
   slot_t                     book_slot;
   logic [TAG_INDEX_BITS-1:0] book_index;
