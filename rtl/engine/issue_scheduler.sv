@@ -964,7 +964,9 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   // Job sequencing
   // --------------------------------------------------------------------------
-  logic open_hit_group, open_hit_queue, any_open;
+  logic open_hit_group, any_open;
+
+  (* keep *) logic open_hit_queue;
 
   assign open_hit_group   = open_valid[group_bank] && (open_row[group_bank] == group_row);
   assign open_hit_queue   = open_valid[queue_head.bank] && (open_row[queue_head.bank] == queue_head.row);
@@ -999,7 +1001,9 @@ module issue_scheduler
   logic       idle_write, idle_act_inside;
   logic [3:0] idle_bank;
 
-  (* keep *) step_t        idle_step, placed_step, held_step;
+  step_t                   idle_step, other_step, burst_miss_step;
+  logic                    burst_taken;
+  (* keep *) step_t        placed_step, held_step;
   (* keep *) step_decode_t idle_decode, placed_decode, held_decode;
 
   assign scan_ready = replay_ready && !replay_take && !failing && (queue_count == 2'd0);
@@ -1026,16 +1030,19 @@ module issue_scheduler
       end
     end else if (mrs_pending) begin
       idle_step = step_t'(any_open ? STEP_PREA : STEP_MRS);
-    end else if (queue_count != 2'd0) begin
+    end
+    other_step = idle_step;
+    if (burst_taken) begin
       idle_bank       = queue_head.bank;
       idle_write      = queue_head.write;
       idle_act_inside = 1'b0;
-      if (open_hit_queue)
-        idle_step = STEP_COL;
-      else
-        idle_step = step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
+      idle_step       = open_hit_queue ? STEP_COL : burst_miss_step;
     end
   end
+
+  // The row hit of the queue head is the last input of a burst's decode
+  assign burst_taken     = !rows_unknown && !scan_ready && !refresh_due && !mrs_pending && (queue_count != 2'd0);
+  assign burst_miss_step = step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
 
   always_comb begin
     held_step = step;
@@ -1080,7 +1087,9 @@ module issue_scheduler
     endcase
   end
 
-  assign idle_decode   = decode_step(idle_step, idle_write, idle_act_inside);
+  assign idle_decode   = !burst_taken ? decode_step(other_step, idle_write, idle_act_inside)
+                       : open_hit_queue ? decode_step(STEP_COL, queue_head.write, 1'b0)
+                       : decode_step(burst_miss_step, queue_head.write, 1'b0);
   assign placed_decode = decode_step(placed_step, job_write, job_act_inside);
   assign held_decode   = decode_step(held_step, job_write, job_act_inside);
 
