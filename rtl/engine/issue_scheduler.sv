@@ -670,39 +670,48 @@ module issue_scheduler
     end
   end
 
+  // The terms of each slot rule that do not depend on the earliest time are
+  // kept as nets, so the compares with the earliest time enter the fit last.
+  // The decode sets at most one rule, so the rules are ORed.
+  (* keep *) logic [1:0] plain_ok, column_ok, start_act_ok, start_column_ok;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic  fits_normal, after_start;
+      logic  present;
       slot_t base_lead;
+
+      present            = (i == 0) || (slot_n_next == 2'd2);
+      base_lead          = data_lead + start_lead[i];
+      plain_ok[i]        = present && step_decode.rule_plain;
+      column_ok[i]       = present && step_decode.rule_column && rx_fits[i] && (!job_write || write_fits[i]);
+      start_act_ok[i]    = present && step_decode.rule_start_act && (slot_phase[i] == job_act_phase)
+                        && !base_lead[SLOT_BITS-1];
+      start_column_ok[i] = present && step_decode.rule_start_column && (slot_phase[i] == job_phase)
+                        && after_data[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic fits_normal, after_start;
 
       fits_normal    = !need_far && (need_near < slot_end[i]);
       after_start    = need_near > slot_start[i];
       slot_offset[i] = after_start ? 4'(need_near - slot_start[i]) : 4'd0;
       slot_time[i]   = after_start ? 6'(need_near) : 6'(slot_start[i]);
-      base_lead      = data_lead + start_lead[i];
+      slot_fits[i]   = ((plain_ok[i] || column_ok[i]) && fits_normal)
+                    || (start_act_ok[i] && !need_far && (need_near <= start_act_at[i])
+                        && (start_col_beyond[i] || col_earliest <= start_col_limit[i]))
+                    || (start_column_ok[i] && !need_far && (need_near <= start_col_at[i]));
 
-      if (step_decode.rule_plain) begin
-        slot_fits[i] = fits_normal;
-      end else if (step_decode.rule_column) begin
-        slot_fits[i] = fits_normal && rx_fits[i] && (!job_write || write_fits[i]);
-      end else if (step_decode.rule_start_act) begin
-        slot_fits[i] = (slot_phase[i] == job_act_phase)
-                    && !need_far && (need_near <= start_act_at[i])
-                    && (start_col_beyond[i] || col_earliest <= start_col_limit[i])
-                    && !base_lead[SLOT_BITS-1];
+      if (step_decode.rule_start_act) begin
         slot_offset[i] = job_act_offset;
         slot_time[i]   = 6'(start_act_at[i]);
       end else if (step_decode.rule_start_column) begin
-        slot_fits[i] = (slot_phase[i] == job_phase)
-                    && !need_far && (need_near <= start_col_at[i])
-                    && after_data[i];
         slot_offset[i] = job_offset;
         slot_time[i]   = 6'(start_col_at[i]);
-      end else begin
-        slot_fits[i] = 1'b0;
       end
     end
-    slot_fits[1] = slot_fits[1] && (slot_n_next == 2'd2);
   end
 
   logic                  prep_valid;
@@ -1324,6 +1333,9 @@ module issue_scheduler
         $error("issue_scheduler: phase of the second slot differs from the first plus one");
       if (step_decode != decode_step(step, job_write, job_act_inside))
         $error("issue_scheduler: registered step decode differs from the step");
+      if (!$onehot0({step_decode.rule_plain, step_decode.rule_column, step_decode.rule_start_act,
+                     step_decode.rule_start_column}))
+        $error("issue_scheduler: more than one slot rule decoded");
       if (step_decode.rule_start_act || step_decode.rule_start_column)
         for (int i = 0; i < 2; i++) begin
           logic [13:0] limit;
