@@ -94,6 +94,22 @@ module tb_issue_calendar;
     end
   end
 
+  // The registered lead of the next window over the data end, in every cycle
+  // but the first after reset, where the window bases are not yet its own
+  int cycles_run;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      cycles_run = 0;
+    end else begin
+      cycles_run++;
+      if (cycles_run > 1 && data_lead != slot_base_next - data_free) begin
+        $display("TEST FAILED: data lead %0d, expected %0d", data_lead, slot_base_next - data_free);
+        errors++;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Steps
   // --------------------------------------------------------------------------
