@@ -626,7 +626,7 @@ module issue_scheduler
   // the step's earliest time is compared in six bits, with one bit for all
   // that lies beyond. The slot's time is the later of the earliest time and
   // the slot start, so no sum is formed after the comparison.
-  (* keep *) logic need_far;
+  logic       need_far;
   logic [6:0] need_near;
   logic [6:0] slot_start [2];
   logic [6:0] slot_end   [2];
@@ -691,21 +691,18 @@ module issue_scheduler
     end
   end
 
-  // Each rule's fit is a net of its own, and the fit is their OR
-  (* keep *) logic [1:0] normal_fit, start_act_fit, start_column_fit;
-
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic after_start;
+      logic fits_normal, after_start;
 
-      after_start         = need_near > slot_start[i];
-      slot_offset[i]      = after_start ? 4'(need_near - slot_start[i]) : 4'd0;
-      slot_time[i]        = after_start ? 6'(need_near) : 6'(slot_start[i]);
-      normal_fit[i]       = (plain_ok[i] || column_ok[i]) && !need_far && (need_near < slot_end[i]);
-      start_act_fit[i]    = start_act_ok[i] && !need_far && (need_near <= start_act_at[i])
-                         && (start_col_beyond[i] || col_earliest <= start_col_limit[i]);
-      start_column_fit[i] = start_column_ok[i] && !need_far && (need_near <= start_col_at[i]);
-      slot_fits[i]        = normal_fit[i] || start_act_fit[i] || start_column_fit[i];
+      fits_normal    = !need_far && (need_near < slot_end[i]);
+      after_start    = need_near > slot_start[i];
+      slot_offset[i] = after_start ? 4'(need_near - slot_start[i]) : 4'd0;
+      slot_time[i]   = after_start ? 6'(need_near) : 6'(slot_start[i]);
+      slot_fits[i]   = ((plain_ok[i] || column_ok[i]) && fits_normal)
+                    || (start_act_ok[i] && !need_far && (need_near <= start_act_at[i])
+                        && (start_col_beyond[i] || col_earliest <= start_col_limit[i]))
+                    || (start_column_ok[i] && !need_far && (need_near <= start_col_at[i]));
 
       if (step_decode.rule_start_act) begin
         slot_offset[i] = job_act_offset;
