@@ -159,7 +159,27 @@ Simulation checks compare each of these registers with the value it stands for i
 cycle in which it is used. The calendar reads the bases of the next window and of the
 one after it from issue_path, which registers them with the slot pattern sums of the
 next cycle index. Its data slot search compares the reservations at the head pointer and
-the two after it, and the pop of the cycle chooses among the results.
+the two after it, and the pop of the cycle chooses among the results. The start slots of
+those three reservations are held in registers, which take the booking of the cycle when
+it lands on one of them, so each distance is one subtraction from flops. The lead of the
+next window over the last reserved data slot (data_lead) is registered in the calendar
+from the base of the window after it and the data end of the next cycle. The frame phase
+of the second slot is registered from the first slot's operands rather than from its
+result.
+
+The issue enable and the clear come from the channel state, and the placement follows
+from them. Both arrive late and fan out widely, so the next step, its decode and the
+job's bank are formed from flops for three outcomes (an idle step that starts a job, a
+placement, neither) and chosen last. A placement updates the open rows from the offered
+command, which equals the placed one, so the placement is only an enable there. A
+burst's first step is decoded for a row hit and for a miss of the queue head, and the
+open-row compare selects between them. The terms of each slot rule that do not depend
+on the earliest time are formed apart, and the comparisons with the earliest time enter
+the fit last. The commit register holds the placement's time against the next window
+already subtracted, so the timing checker takes it from a flop. Simulation checks compare
+every register of this and the previous paragraph with the value it stands for, and
+check that a placement never falls in an idle or scan step and always equals the offered
+command.
 
 A decision is committed in the next cycle, where the command word is built, the timing
 checker, calendar and in-flight table are updated and the transmit entry is formed. The
@@ -189,7 +209,9 @@ last (Check Path chapter, section 4), so the replay buffer marks a burst complet
 word 4 arrives. The calendar registers the tag index at its fetch pointer and whether
 that burst is complete, the latter from the replay buffer's flags together with the
 word 4 write of the same cycle, so a fetch can start in the cycle after the burst
-becomes complete. A data slot whose word is not there, or a push the link refuses, aborts
+becomes complete. The tag index one past the fetch pointer and the room in the word ring
+are registered as well, so neither the reservation read nor the level arithmetic lies in
+front of the fetch. A data slot whose word is not there, or a push the link refuses, aborts
 the channel. The data slots of each window are found in the cycle before, from the
 reservations left after that cycle. A reservation booked in that cycle starts at least
 K_MIN slots ahead and cannot fall in the window.
@@ -415,7 +437,8 @@ found. The list holds each member's tag, address, tCK offset and original slot, 
 feeds the scheduler one member at a time. A read replays alone and needs no list. The
 column of a leader that is placed without the list, a read or a write whose group starts
 without an ACT of its own, comes from a column table in the scheduler, written with
-every accepted burst's column at its tag index. If
+every accepted burst's column at its tag index a cycle after the acceptance. A read of
+that entry in the cycle of the write takes the held column. If
 the failing burst had an ACT of its own, the bank is precharged when open and the ACT is
 placed with its original offset, the original number of slots before the first column
 command. Every member's column command then follows at its original slot distance from
