@@ -324,7 +324,7 @@ module slot_calendar
   logic                      fetch_ready, ready_next;
   logic [POINTER_BITS:0]     fetch_after, fetch_next;
   logic [POINTER_BITS-1:0]   fetch_later;
-  logic                      advance;
+  logic                      advance, booked_next;
 
   assign room       = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
                     - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
@@ -334,48 +334,34 @@ module slot_calendar
   assign fetch_later = fetch[POINTER_BITS-1:0] + POINTER_BITS'(2);
   assign fetch_next  = advance ? fetch_after : fetch;
 
-  // A booking of this cycle lands at the fetch pointer, one past it or two
-  // past it. Each case is compared from flops, and the fetch's advance, which
-  // follows the clear, selects last.
-  logic booked_here, booked_after, booked_later;
-
-  assign booked_here  = book_valid && book_write && (fetch == tail);
-  assign booked_after = book_valid && book_write && (fetch_after == tail);
-  assign booked_later = book_valid && book_write && (tail_at == fetch_later);
-
   // The index one past the fetch pointer is kept in a register for the
   // pointer of the next cycle, with this cycle's booking bypassed into it,
   // so the 64-way readiness select starts from a flop
-  logic [TAG_INDEX_BITS-1:0] after_held, after_moved;
-
-  assign after_held  = (book_valid && book_write && tail_at == fetch_after[POINTER_BITS-1:0])
-                     ? book_index : index_after;
-  assign after_moved = booked_later ? book_index : start_index[fetch_later];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       index_after <= '0;
     else if (clear)
       index_after <= start_index[1];
-    else
-      index_after <= advance ? after_moved : after_held;
+    else if (book_valid && book_write
+             && tail_at == (advance ? fetch_later : fetch_after[POINTER_BITS-1:0]))
+      index_after <= book_index;
+    else if (advance)
+      index_after <= start_index[fetch_later];
   end
 
   // The readiness of each candidate is selected from registers before the
   // fetch decides which one follows
-  logic ready_book, ready_after, ready_here;
-
-  assign ready_book  = data_complete[book_index];
-  assign ready_after = data_complete[index_after];
-  assign ready_here  = data_complete[fetch_index];
-
   always_comb begin
-    if (advance) begin
-      index_next = booked_after ? book_index : index_after;
-      ready_next = booked_after ? ready_book : ready_after;
+    booked_next = book_valid && book_write && (advance ? (fetch_after == tail) : (fetch == tail));
+    if (booked_next) begin
+      index_next = book_index;
+      ready_next = data_complete[book_index];
+    end else if (advance) begin
+      index_next = index_after;
+      ready_next = data_complete[index_after];
     end else begin
-      index_next = booked_here ? book_index : fetch_index;
-      ready_next = booked_here ? ready_book : ready_here;
+      index_next = fetch_index;
+      ready_next = data_complete[fetch_index];
     end
   end
 
