@@ -623,3 +623,164 @@ Hold is not analysed by nextpnr-ecp5. Seed 3 was run only for the kept commit an
 seed 4 was not run. The whole image was neither synthesized, packed nor placed, so the removal of the frame
 start path is shown by the RTL and the simulation check only. The channel engine was not timed as one unit,
 and the pipeline model was not run again. The variants that were not kept were not run at the top level.
+
+## Scheduler Decision Paths
+
+The scheduler and the slot calendar were reworked for every failing group of the routed reports that ends in
+either module. Each change registers a value that is known a cycle ahead, or forms a result for every outcome
+of a late signal and lets that signal select last. The rates and slot counts of the top-level tests that were
+run are unchanged. On seeds 1 to 3 the issue path now reaches 97.5, 96.0 and 95.4 MHz, against 85.4, 86.5 and
+83.5 MHz at 24c2c9b, and the endpoints that fail in the two modules fall from 185, 326 and 301 to 68, 80 and
+73. The target of 120 MHz is still missed.
+
+Every run used the commands below, with each seed synthesized on its own. The endpoint report lists every
+failing endpoint of clk_eng. Its worst path agreed with nextpnr's within 3 % on every run but seeds 1 and 2 of
+ec8c766, where it was 3.0 % longer (10.565 against 10.253 ns and 10.727 against 10.412 ns). The script exited
+with status 1 on those two runs, so their endpoint counts are pessimistic by up to 0.3 ns of slack.
+
+```
+files=$(grep -v "^//" tests/unit/issue_order.f | grep -v "^tb/")
+SEED=N OUT=build/ooc/NAME bash flow/ooc.sh issue_path "clk_eng=120" $files
+python3 scripts/endpoint_slack.py build/ooc/NAME/routed.json build/ooc/NAME/report.json \
+    build/ooc/NAME/delays.tsv clk_eng 8.333 build/ooc/NAME/slack.txt
+```
+
+The runs are given in the following table. Sizes are those of the issue path's `synth_ecp5 -nowidelut`, every
+netlist has 180 DPR16X4 and 12 DP16KD, LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4, and Fmax is in MHz.
+
+| Commit | Change | LUT4 | CCU2C | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| 24c2c9b | start | 11,292 | 1,562 | 6,960 | 15,136 | 85.4 | 86.5 | 83.5 |
+| a35001d | step, decode and job bank selected last by issue enable and placement, commit time registered, open rows from the offered command, index after the fetch pointer registered (25d1b76) | 11,317 | 1,556 | 6,949 | 15,149 | not run | 93.5 | not run |
+| 96993ef | start slots at the head and room for a fetch registered (886fd3c), column table written a cycle late, second slot's phase from the first slot's operands | 11,234 | 1,557 | 6,999 | 15,068 | not run | 94.1 | not run |
+| b84d362 | data lead registered in the calendar (5c7ebd3), burst decode for row hit and miss | 11,360 | 1,563 | 7,017 | 15,206 | 94.0 | 89.1 | 93.7 |
+| ec8c766 | slot rule terms kept apart from the earliest-time compares | 11,389 | 1,565 | 7,016 | 15,239 | 97.5 | 96.0 | 95.4 |
+| not kept | each rule's fit and the far flag kept as nets | 12,213 | 1,575 | 7,025 | 16,083 | 93.1 | stopped | not run |
+| not kept | fetch's booking compares made from flops, advance selecting last | 12,108 | 1,577 | 7,025 | 15,982 | stopped | 89.0 | 93.4 |
+
+Seed 1 was also placed on the tree of a35001d with the changes of 96993ef but the room flag, and reached 95.3
+MHz. The kept netlist reports:
+
+```
+ERROR: Max frequency for clock 'clk_eng': 97.53 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 96.04 MHz (FAIL at 120.00 MHz)
+seed 3  ERROR: Max frequency for clock 'clk_eng': 95.44 MHz (FAIL at 120.00 MHz)
+Info:      Total DFFs:      7016/83640     8%
+```
+
+The failing endpoints of the two modules are given by group in the following table, as count and worst slack
+in ns on seeds 1, 2 and 3. Endpoints are assigned to a group by the source lines of their end and start flops,
+because the cell names that Yosys derives from nets do not name the register.
+
+| Group | 24c2c9b | ec8c766 |
+|---|---|---|
+| step and job registers from the channel state | 112 / 252 / 224, -0.65 / -3.23 / -2.17 | 0 / 5 / 0, - / -1.38 / - |
+| step registers from the command queue (open-row hit) | 20 / 8 / 14, -3.38 / -2.73 / -3.64 | 6 / 8 / 9, -1.63 / -1.39 / -1.28 |
+| slot fits from the step registers | 10 / 11 / 11, -2.45 / -2.76 / -2.27 | 11 / 11 / 11, -1.87 / -2.04 / -2.27 |
+| calendar data slot search | 4 / 4 / 4, -2.05 / -2.12 / -1.91 | 1 / 0 / 0, -0.07 / - / - |
+| calendar write fit | 1 / 1 / 1, -1.47 / -1.46 / -1.53 | 1 / 2 / 1, -0.30 / -1.11 / -1.31 |
+| calendar fetch (ready_next) | 13 / 12 / 2, -1.36 / -1.34 / -1.50 | 13 / 13 / 20, -0.92 / -0.83 / -1.75 |
+| other endpoints in the two modules | 25 / 38 / 45, -2.16 / -1.31 / -1.12 | 36 / 41 / 32, -1.05 / -0.51 / -1.18 |
+| total | 185 / 326 / 301 | 68 / 80 / 73 |
+
+### Cause and Fix
+
+At 24c2c9b the worst endpoints of the scheduler were its step registers. The issue enable and the flush come
+from channel control as LUTs of its state flags, reach the placement about 4 ns after the clock, and the
+placement then led eight more LUT levels into the step state machine, which Yosys had extracted and
+re-encoded. The step is now kept as it is written (fsm_encoding none). Its next value, decode and bank are
+formed from flops for an idle start, a placement and neither, held as kept nets, and chosen last by the issue
+enable and the placement. The open rows take the offered command, which
+equals the placed one in every placing cycle, so the placement is only their enable. This removed the group
+from seeds 1 and 3 and left 5 endpoints on seed 2.
+
+The step registers also failed from the command queue, through the 16-way read of the open rows and the row
+compare of the queue head. A burst's first step is now decoded for a hit and a miss, and the hit selects between
+them. The group now fails by 1.3 to 1.6 ns, against 2.7 to 3.6 ns at 24c2c9b. The open-row read and compare
+themselves are unchanged.
+
+The calendar's data slot search read each of the three start slots through an 8-way select of the reservation
+ring before its 16-bit distance. The three start slots are now registers that shift on a pop and take the
+booking of the cycle when it lands on one of them. The lead of the next window over the data end is registered
+in the calendar from the base of the window after it, one subtraction per case of the data end, and replaces the
+scheduler's subtraction in front of the group start's base compare. The fetch's room for two words is
+registered from the next level and the fetch of the cycle, and the index one past the fetch pointer is a
+register with the booking bypassed into it. The second slot's frame phase is the first slot's operands plus one
+instead of a second modulo add. The commit register holds the placement time against the next window, so the
+timing checker reads it from a flop, and the column table is written a cycle after the acceptance with a bypass
+for a read in that cycle.
+
+The slot fits are now the worst group of the two modules on every seed and the worst path of the whole issue
+path on seed 3 (10.5 ns, about three quarters of it routing). They run from the step decode through the
+select of the earliest time by command kind and result port (four LUT levels), a 12-bit compare and four more
+LUT levels into slot_fits. Keeping the rule terms that do not depend on the earliest time apart gained 1.7 to 6.9 MHz over
+b84d362 without moving this path. Keeping each rule's fit as a net as well made yosys-abc abort (code 134) on
+both syntheses, Yosys kept its fallback mapping with 824 more LUT4, and the change was taken back. The
+calendar fetch group still fails, now from the fetch's advance, which follows the flush, into the bypass
+compares of the booking. Comparing the booking at, one past and two past the fetch pointer from flops and
+selecting by the advance last removed the group on seeds 2 and 3, but yosys-abc aborted in the same way on all
+three syntheses (719 more LUT4), and that change was taken back too. Seed 2 of the first variant and seed 1
+of the second were stopped in routing.
+
+Groups that end in the timing checker or the in-flight table and start at the scheduler's commit or step
+registers are not in the table. Ending in the timing checker from the scheduler's flops there are 190, 221
+and 195 endpoints at 24c2c9b (worst -1.82, -2.69 and -2.10 ns) and 274, 242 and 281 at ec8c766 (worst -1.92,
+-2.39 and -1.79 ns). The worst of them run from the commit bank through the checker's bank compare into its
+held placement. Yosys merges a duplicated register with its original (tried with and without keep), so the
+commit fields were not copied.
+
+### Checks
+
+Each register that stands for another value and the delayed column write have a simulation check that
+compares them in every cycle in which they are used, and the calendar testbench compares the data lead with
+the data end in every cycle after the first out of reset. Each check was seen to fail once on a copy of the RTL
+with a planted fault, as given in the following table, and the fault was then removed.
+
+| Check | Fault planted | Tests that stopped |
+|---|---|---|
+| index after the fetch pointer against the reservation ring | booking bypass left out | unit/issue_calendar, unit/issue_traffic |
+| start slots at the head against the reservation ring | booking bypass left out | unit/issue_calendar, unit/issue_traffic |
+| room for a fetch against the word level | room taken from the present level | unit/issue_calendar, unit/issue_traffic |
+| data lead against the data end, at group starts | floor case taken from the base of the next window | 7 of the 13 unit/issue tests |
+| data lead against the data end, testbench | held case or booking case off by one window or one slot | unit/issue_calendar |
+| column behind the delayed write against the accepted column | write to the neighbouring tag index | unit/issue_read_retry, unit/issue_replay_hold |
+| commit time against the window time | advance of a one-slot window in every window | unit/issue_order, unit/issue_traffic |
+| second slot's phase against the first | one slot left out | unit/issue_order, unit/issue_traffic |
+| step decode against the step (existing) | row-hit decode with the previous job's write flag, or placed decode with the idle write flag | unit/issue_traffic |
+| placed command against the offered command | offered command ignoring the group run | unit/issue_superseded, unit/issue_write_group |
+
+The held case of the data lead was reached only by the calendar testbench. Planted there in the RTL check
+alone, it stopped none of the 13 unit/issue tests nor dr1_write_write_read, dr1_read_write and read_retry,
+so no group starts while write data are reserved past the next window in those tests. Writing the column
+table with the next cycle's free index or enabling it by the acceptance itself stopped nothing, because a
+candidate is held at least two cycles before it is accepted, so both faults are equivalent there. The check that
+no placement falls in an idle or scan step was not seen to fail on its own, because its planted fault stopped
+first at the older check of placements in consecutive windows.
+
+### Tests and Size
+
+The 13 unit/issue tests pass at every commit of the table. At the RTL of ec8c766, `python3 scripts/run_tests.py
+--only 'unit/issue|top/(smoke|read_retry|dr1|write_rate|read_rate|latency)' --jobs 4` ended with `20 passed, 0
+failed`, and the rates and slot counts are those of the main line: write_rate 10.73 and 10.62 M bursts/s (5,965
+and 6,025 slots), read_rate 11.20 and 11.19 M bursts/s (5,714 and 5,719 slots). The calendar testbench declares
+the new data_lead port of slot_calendar, which issue_path does not see.
+
+The issue path grows by 103 LUT4 equivalents, from 15,136 to 15,239, and by 56 flip-flops. Synthesized alone
+with `read_slang -I rtl ...; synth_ecp5 -nowidelut; stat`, the scheduler with its timing checker and calendar
+grows from 9,013 to 9,172 LUT4 equivalents and the calendar alone from 2,174 to 2,222, as given in the following
+table.
+
+| Block | Commit | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents |
+|---|---|---|---|---|---|---|
+| issue_scheduler with timing_checker and slot_calendar | 24c2c9b | 6,143 | 1,299 | 68 | 3,109 | 9,013 |
+| issue_scheduler with timing_checker and slot_calendar | ec8c766 | 6,284 | 1,308 | 68 | 3,178 | 9,172 |
+| slot_calendar | 24c2c9b | 1,660 | 257 | 0 | 517 | 2,174 |
+| slot_calendar | ec8c766 | 1,698 | 262 | 0 | 588 | 2,222 |
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seed 4 was not run, and seeds 1 and 3 were not run for the first two
+commits of the table. The whole image was neither synthesized, packed nor placed with these commits, so the
+paths from the channel state are shown out of context only, and the channel engine was not timed as one unit.
+The pipeline model was not run again. The variants that were not kept were not run at the top level.
+
