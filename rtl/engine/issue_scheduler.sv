@@ -205,8 +205,8 @@ module issue_scheduler
   burst_req_t                queue_head;
   logic [2:0]                queue_thread [2];
   logic [BANK_BITS-1:0]      queue_bank   [2];
-  // The step is not recoded as a state machine, because recoding rebuilds
-  // its next state with the placement in front of every term
+  // The step is not recoded as a state machine, because the recoded next
+  // state put the placement many LUT levels in front of the step register
   (* fsm_encoding = "none" *) step_t step;
   job_t                      job;
   logic                      accept_open, accept, cand_drop;
@@ -1045,7 +1045,7 @@ module issue_scheduler
       idle_bank       = queue_head.bank;
       idle_write      = queue_head.write;
       idle_act_inside = 1'b0;
-      idle_step       = open_hit_queue ? STEP_COL : burst_miss_step;
+      idle_step       = step_t'(open_hit_queue ? STEP_COL : burst_miss_step);
     end
   end
 
