@@ -765,6 +765,13 @@ failed`, and the rates and slot counts are those of the main line: write_rate 10
 and 6,025 slots), read_rate 11.20 and 11.19 M bursts/s (5,714 and 5,719 slots). The calendar testbench declares
 the new data_lead port of slot_calendar, which issue_path does not see.
 
+The full suite (`python3 scripts/run_tests.py --jobs 5`) was run three times. The first run stopped short when
+the disk filled ("No space left on device" in 22 compiles) and is not counted. The second, at the RTL of
+ec8c766, ended with `100 passed, 3 failed`. Besides the listed mix_rate and M001, top/xcheck.icarus failed to
+elaborate, because Icarus requires a cast on the burst's first step. The cast was added in cd60092, which
+changes no logic, and the third run ended with `101 passed, 2 failed`, both listed. mix_rate still measures
+13.20 and 13.21 M bursts/s (4,849 and 4,846 slots) and write_verify_rate 11.18 M bursts/s, as on the main line.
+
 The issue path grows by 103 LUT4 equivalents, from 15,136 to 15,239, and by 56 flip-flops. Synthesized alone
 with `read_slang -I rtl ...; synth_ecp5 -nowidelut; stat`, the scheduler with its timing checker and calendar
 grows from 9,013 to 9,172 LUT4 equivalents and the calendar alone from 2,174 to 2,222, as given in the following
@@ -782,5 +789,5 @@ table.
 Hold is not analysed by nextpnr-ecp5. Seed 4 was not run, and seeds 1 and 3 were not run for the first two
 commits of the table. The whole image was neither synthesized, packed nor placed with these commits, so the
 paths from the channel state are shown out of context only, and the channel engine was not timed as one unit.
-The pipeline model was not run again. The variants that were not kept were not run at the top level.
-
+The pipeline model was not run again. The variants that were not kept were not run at the top level. The out-of-context runs
+used the RTL of ec8c766, and cd60092 was not placed again, since a cast and a comment are its only changes.
