@@ -784,10 +784,18 @@ table.
 | slot_calendar | 24c2c9b | 1,660 | 257 | 0 | 517 | 2,174 |
 | slot_calendar | ec8c766 | 1,698 | 262 | 0 | 588 | 2,222 |
 
+The whole image, synthesized with flow/synth.sh and packed with `nextpnr-ecp5 ... --pack-only` by the
+synth_pack check, grows by 379 logic cells and 138 flip-flops for its two issue paths:
+
+```
+24c2c9b  TRELLIS_COMB     75571 /   83640   90.4 %     TRELLIS_FF       43834 /   83640   52.4 %
+cd60092  TRELLIS_COMB     75950 /   83640   90.8 %     TRELLIS_FF       43972 /   83640   52.6 %
+```
+
 ### Not run
 
 Hold is not analysed by nextpnr-ecp5. Seed 4 was not run, and seeds 1 and 3 were not run for the first two
-commits of the table. The whole image was neither synthesized, packed nor placed with these commits, so the
-paths from the channel state are shown out of context only, and the channel engine was not timed as one unit.
+commits of the table. The whole image was packed but not placed with these commits, so the paths from the
+channel state are shown out of context only, and the channel engine was not timed as one unit.
 The pipeline model was not run again. The variants that were not kept were not run at the top level. The out-of-context runs
 used the RTL of ec8c766, and cd60092 was not placed again, since a cast and a comment are its only changes.
