@@ -797,5 +797,6 @@ cd60092  TRELLIS_COMB     75950 /   83640   90.8 %     TRELLIS_FF       43972 / 
 Hold is not analysed by nextpnr-ecp5. Seed 4 was not run, and seeds 1 and 3 were not run for the first two
 commits of the table. The whole image was packed but not placed with these commits, so the paths from the
 channel state are shown out of context only, and the channel engine was not timed as one unit.
-The pipeline model was not run again. The variants that were not kept were not run at the top level. The out-of-context runs
-used the RTL of ec8c766, and cd60092 was not placed again, since a cast and a comment are its only changes.
+The pipeline model was not run again. The variants that were not kept were not run at the top level. The
+out-of-context runs used the RTL of ec8c766, and cd60092 was not placed again, since a cast and a comment are
+its only changes.
