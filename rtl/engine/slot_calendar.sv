@@ -28,6 +28,7 @@ module slot_calendar
   output logic [1:0]                after_data,
   output logic [1:0]                rx_fits,
   output slot_t                     data_free,
+  output slot_t                     data_lead,
 
   // Booking of a placed column command
   input  logic                      book_valid,
@@ -84,17 +85,43 @@ module slot_calendar
   // them, and the floors raised at the end of the cycle change none of them.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_t slot, data_lead;
+      slot_t slot;
 
       slot          = slot_base_next + slot_t'(i);
-      data_lead     = slot - data_end;
-      after_data[i] = !data_lead[SLOT_BITS-1];
       rx_fits[i]    = $signed(rx_free - slot) <= $signed({8'd0, rx_horizon});
     end
   end
 
   logic       pop_head;
   logic [1:0] words_used;
+
+  // Start slots of the head reservation and the two after it, kept in
+  // registers for the head of the next cycle with this cycle's booking
+  // bypassed, so the distance compares start from flops
+  slot_t                   head_start [3];
+  logic [POINTER_BITS-1:0] head_at;
+  slot_t                   book_start;
+
+  assign head_at = head[POINTER_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++)
+        head_start[k] <= '0;
+    end else if (clear) begin
+      for (int k = 0; k < 3; k++)
+        head_start[k] <= start_slot[k];
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        logic [POINTER_BITS-1:0] at;
+        at = head_at + POINTER_BITS'(k) + POINTER_BITS'(pop_head);
+        if (book_valid && book_write && tail_at == at)
+          head_start[k] <= book_start;
+        else if (pop_head)
+          head_start[k] <= (k < 2) ? head_start[(k + 1) % 3] : start_slot[head_at + POINTER_BITS'(3)];
+      end
+    end
+  end
 
   // The reservations at the head and the two after it are compared first,
   // and this cycle's pop chooses among the results, so the pop is not in
@@ -117,7 +144,7 @@ module slot_calendar
         slot_t                 delta;
         at         = head + (POINTER_BITS+1)'(k);
         held[k]    = (at != tail);
-        delta      = slot_base_next - start_slot[at[POINTER_BITS-1:0]];
+        delta      = slot_base_next - head_start[k];
         near[0][k] = (delta < slot_t'(DATA_SLOTS));
         near[1][k] = (delta < slot_t'(DATA_SLOTS - 1)) || (delta == '1);
         word[0][k] = delta[3:0];
@@ -144,7 +171,6 @@ module slot_calendar
   // --------------------------------------------------------------------------
   // Booking
   // --------------------------------------------------------------------------
-  slot_t book_start;
   slot_t floor_slot;
   slot_t data_end_next;
   logic  spare_due;
@@ -163,6 +189,25 @@ module slot_calendar
     else
       data_end_next = data_end;
   end
+
+  // Lead of the next window over the data end, registered from the base of
+  // the window after it and the data end of the next cycle. The second slot
+  // is one further on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      data_lead <= '0;
+    else if (clear)
+      data_lead <= slot_base_after - slot_base;
+    else if (book_valid && book_write)
+      data_lead <= slot_base_after - slot_t'(write_offset) - slot_t'(DATA_SLOTS) - book_slot;
+    else if ($signed(data_end - floor_slot) < 0)
+      data_lead <= slot_base_after - floor_slot;
+    else
+      data_lead <= slot_base_after - data_end;
+  end
+
+  assign after_data[0] = !data_lead[SLOT_BITS-1];
+  assign after_data[1] = !data_lead[SLOT_BITS-1] || (data_lead == '1);
 
   // --------------------------------------------------------------------------
   // Write fit of the next window
@@ -264,6 +309,8 @@ module slot_calendar
   logic                  fetch_pending;
   logic                  fetch_dbi;
   logic [LEVEL_BITS:0]   room;
+  logic [LEVEL_BITS-1:0] level_next;
+  logic                  room_open;
   logic                  fetch_go;
   logic [LEVEL_BITS-1:0] taken;
   logic [WORD_BITS-1:0]  put;
@@ -276,15 +323,31 @@ module slot_calendar
   logic [TAG_INDEX_BITS-1:0] fetch_index, index_after, index_next;
   logic                      fetch_ready, ready_next;
   logic [POINTER_BITS:0]     fetch_after, fetch_next;
+  logic [POINTER_BITS-1:0]   fetch_later;
   logic                      advance, booked_next;
 
   assign room       = (LEVEL_BITS+1)'(WORD_DEPTH) - (LEVEL_BITS+1)'(level)
                     - (fetch_pending ? (LEVEL_BITS+1)'(2) : '0);
-  assign fetch_go    = (fetch != tail) && fetch_ready && (room >= 2) && !clear;
+  assign fetch_go    = (fetch != tail) && fetch_ready && room_open && !clear;
   assign advance     = fetch_go && (fetch_word == 3'd4);
   assign fetch_after = fetch + 1'b1;
+  assign fetch_later = fetch[POINTER_BITS-1:0] + POINTER_BITS'(2);
   assign fetch_next  = advance ? fetch_after : fetch;
-  assign index_after = start_index[fetch_after[POINTER_BITS-1:0]];
+
+  // The index one past the fetch pointer is kept in a register for the
+  // pointer of the next cycle, with this cycle's booking bypassed into it,
+  // so the 64-way readiness select starts from a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      index_after <= '0;
+    else if (clear)
+      index_after <= start_index[1];
+    else if (book_valid && book_write
+             && tail_at == (advance ? fetch_later : fetch_after[POINTER_BITS-1:0]))
+      index_after <= book_index;
+    else if (advance)
+      index_after <= start_index[fetch_later];
+  end
 
   // The readiness of each candidate is selected from registers before the
   // fetch decides which one follows
@@ -322,6 +385,19 @@ module slot_calendar
   assign taken    = (level > LEVEL_BITS'(words_used)) ? LEVEL_BITS'(words_used) : level;
   assign put      = first + WORD_BITS'(level);
 
+  assign level_next = level - taken + (fetch_pending ? (fetch_dbi ? LEVEL_BITS'(1) : LEVEL_BITS'(2)) : '0);
+
+  // Room for two more words is registered from the level of the next cycle
+  // and this cycle's fetch, so no level arithmetic lies in front of the fetch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      room_open <= 1'b1;
+    else if (clear)
+      room_open <= 1'b1;
+    else
+      room_open <= fetch_go ? (level_next <= LEVEL_BITS'(WORD_DEPTH - 4)) : (level_next <= LEVEL_BITS'(WORD_DEPTH - 2));
+  end
+
   always_ff @(posedge clk) begin
     if (fetch_pending && !clear) begin
       ring[put] <= buffer_data[31:0];
@@ -358,8 +434,20 @@ module slot_calendar
       fetch_dbi     <= fetch_go && (fetch_word == 3'd4);
 
       first <= first + WORD_BITS'(taken);
-      level <= level - taken + (fetch_pending ? (fetch_dbi ? LEVEL_BITS'(1) : LEVEL_BITS'(2)) : '0);
+      level <= level_next;
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && room_open != (room >= 2))
+      $error("slot_calendar: registered room differs from the word level");
+    if (rst_n && index_after != start_index[fetch_after[POINTER_BITS-1:0]])
+      $error("slot_calendar: registered index after the fetch pointer differs from the reservation");
+    for (int k = 0; k < 3; k++)
+      if (rst_n && head_start[k] != start_slot[head_at + POINTER_BITS'(k)])
+        $error("slot_calendar: registered start slot %0d after the head differs from the reservation", k);
+  end
+  // synthesis translate_on
 
 endmodule

@@ -25,7 +25,7 @@ module tb_issue_calendar;
   logic [7:0]                margin_reads;
   logic [7:0]                rx_horizon;
   logic [1:0]                data_slot, write_fits, after_data, rx_fits;
-  slot_t                     data_free;
+  slot_t                     data_free, data_lead;
   logic                      book_valid, book_write;
   slot_t                     book_slot;
   logic [TAG_INDEX_BITS-1:0] book_index;
@@ -91,6 +91,22 @@ module tb_issue_calendar;
           seen[slot_base + slot_t'(i)] = data_word[i];
       if (underrun)
         underruns++;
+    end
+  end
+
+  // The registered lead of the next window over the data end, in every cycle
+  // but the first after reset, where the window bases are not yet its own
+  int cycles_run;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      cycles_run = 0;
+    end else begin
+      cycles_run++;
+      if (cycles_run > 1 && data_lead != slot_base_next - data_free) begin
+        $display("TEST FAILED: data lead %0d, expected %0d", data_lead, slot_base_next - data_free);
+        errors++;
+      end
     end
   end
 
