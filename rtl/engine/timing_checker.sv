@@ -91,8 +91,17 @@ module timing_checker
   // The origin of the next window serves the placement. The read pipeline
   // takes its entries against the origin four windows on, where its results
   // are used, and the tCK counter is never in front of a reading.
+  //
+  // The read origins are formed from the four windows registered a cycle
+  // before, which are this window and the three after it, plus the newest
+  // window size. The slot timer shifts its window sizes by one every cycle,
+  // so the sum equals that of the four windows after this one.
   time_t      read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
   logic [7:0] four_windows;
+  time_t      far_less [6];
+  logic [5:0] newest_window;
+
+  assign newest_window = window_tck(slot_n_ahead[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,20 +114,66 @@ module timing_checker
       origin_ccd_l <= '0;
       origin_faw   <= '0;
       four_windows <= '0;
+      for (int i = 0; i < 6; i++)
+        far_less[i] <= '0;
+    end else begin
+      time_t four_less;
+      four_less = time_t'(ahead_four) - AHEAD;
+      now          <= now_next;
+      origin       <= now_next + time_t'(window_tck(slot_n_ahead[0])) - AHEAD;
+      read_origin  <= (now + far_less[0]) + time_t'(newest_window);
+      origin_rd    <= (now + far_less[1]) + time_t'(newest_window);
+      origin_wr    <= (now + far_less[2]) + time_t'(newest_window);
+      origin_rrd_l <= (now + far_less[3]) + time_t'(newest_window);
+      origin_ccd_l <= (now + far_less[4]) + time_t'(newest_window);
+      origin_faw   <= (now + far_less[5]) + time_t'(newest_window);
+      four_windows <= ahead_four;
+      far_less[0]  <= four_less;
+      far_less[1]  <= four_less - time_t'(timing.trcd_rd);
+      far_less[2]  <= four_less - time_t'(timing.trcd_wr);
+      far_less[3]  <= four_less - time_t'(timing.trrd_l);
+      far_less[4]  <= four_less - time_t'(timing.tccd_l);
+      far_less[5]  <= four_less - time_t'(timing.tfaw);
+    end
+  end
+
+  // synthesis translate_off
+  // Read origins against the sum of the four windows after this one. The
+  // check waits out reset and any change of the timing or the slot length,
+  // after which the registered sums are a cycle late.
+  time_t      direct_origin [6];
+  logic [1:0] origins_settled;
+  timing_t    timing_seen;
+  logic [4:0] tck_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origins_settled <= '0;
+      timing_seen     <= '0;
+      tck_seen        <= '0;
     end else begin
       time_t far;
       far = now_next + time_t'(ahead_four) - AHEAD;
-      now          <= now_next;
-      origin       <= now_next + time_t'(window_tck(slot_n_ahead[0])) - AHEAD;
-      read_origin  <= far;
-      origin_rd    <= far - time_t'(timing.trcd_rd);
-      origin_wr    <= far - time_t'(timing.trcd_wr);
-      origin_rrd_l <= far - time_t'(timing.trrd_l);
-      origin_ccd_l <= far - time_t'(timing.tccd_l);
-      origin_faw   <= far - time_t'(timing.tfaw);
-      four_windows <= ahead_four;
+      direct_origin[0] <= far;
+      direct_origin[1] <= far - time_t'(timing.trcd_rd);
+      direct_origin[2] <= far - time_t'(timing.trcd_wr);
+      direct_origin[3] <= far - time_t'(timing.trrd_l);
+      direct_origin[4] <= far - time_t'(timing.tccd_l);
+      direct_origin[5] <= far - time_t'(timing.tfaw);
+      timing_seen      <= timing;
+      tck_seen         <= tck_per_slot;
+      if (timing != timing_seen || tck_per_slot != tck_seen)
+        origins_settled <= '0;
+      else if (origins_settled != 2'd3)
+        origins_settled <= origins_settled + 2'd1;
+      if (origins_settled == 2'd3
+          && {read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw}
+             != {direct_origin[0], direct_origin[1], direct_origin[2], direct_origin[3],
+                 direct_origin[4], direct_origin[5]})
+        $error("timing_checker: read origin differs from the sum of the windows ahead");
     end
   end
+  // synthesis translate_on
 
   function automatic reading_t reading(input time_t value, input time_t base, input logic live);
     reading_t r;
@@ -308,35 +363,109 @@ module timing_checker
 
   assign bank_live = bank_this_epoch | bank_last_epoch;
 
-  time_t    act_end_old, act_time_old, pre_end_old, act_time_age;
+  // The entries of the offered bank are read in the cycle before its commit
+  // and written back in the cycle after it. Placements are at least three
+  // cycles apart, so no write lies between the read and the commit.
+  time_t offer_act_end, offer_act_time, offer_pre_end;
+  logic  offer_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_act_end  <= '0;
+      offer_act_time <= '0;
+      offer_pre_end  <= '0;
+      offer_live     <= 1'b0;
+    end else begin
+      offer_act_end  <= act_end_ram[next_bank];
+      offer_act_time <= act_time_ram[next_bank];
+      offer_pre_end  <= pre_end_ram[next_bank];
+      offer_live     <= !clear && (epoch_turn ? bank_this_epoch[next_bank] : bank_live[next_bank]);
+    end
+  end
+
+  time_t    act_time_age;
   reading_t act_end_now, pre_end_now;
-  time_t act_end_write, act_time_write, pre_end_write;
-  logic  placed_live;
+  time_t    act_end_write, act_time_write, pre_end_write;
 
   always_comb begin
-    act_end_old = act_end_ram[place_bank];
-    act_time_old = act_time_ram[place_bank];
-    pre_end_old = pre_end_ram[place_bank];
-    placed_live = bank_live[place_bank];
-
-    act_end_now   = reading(act_end_old, origin, placed_live);
-    pre_end_now   = reading(pre_end_old, origin, placed_live);
-    act_end_write = (act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : act_end_old;
-    pre_end_write = (pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : pre_end_old;
+    act_end_now   = reading(offer_act_end, origin, offer_live);
+    pre_end_now   = reading(offer_pre_end, origin, offer_live);
+    act_end_write = (act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : offer_act_end;
+    pre_end_write = (pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : offer_pre_end;
     // An ACT time kept by the rewrite of a busy bank would otherwise age
     // past its epoch bound, so one older than the origin is moved up to it.
     // No tRCD reaches from there to the next window.
-    act_time_age   = act_time_old - origin;
-    act_time_write = is_act ? at : ((placed_live && !act_time_age[TIME_BITS-1]) ? act_time_old : origin);
+    act_time_age   = offer_act_time - origin;
+    act_time_write = is_act ? at : ((offer_live && !act_time_age[TIME_BITS-1]) ? offer_act_time : origin);
+  end
+
+  // Write a cycle after the commit
+  logic       write_valid;
+  logic [3:0] write_bank;
+  time_t      write_act_end, write_act_time, write_pre_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid    <= 1'b0;
+      write_bank     <= '0;
+      write_act_end  <= '0;
+      write_act_time <= '0;
+      write_pre_end  <= '0;
+    end else begin
+      write_valid    <= is_banked;
+      write_bank     <= place_bank;
+      write_act_end  <= act_end_write;
+      write_act_time <= act_time_write;
+      write_pre_end  <= pre_end_write;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (is_banked) begin
-      act_end_ram[place_bank] <= act_end_write;
-      act_time_ram[place_bank] <= act_time_write;
-      pre_end_ram[place_bank] <= pre_end_write;
+    if (write_valid) begin
+      act_end_ram[write_bank]  <= write_act_end;
+      act_time_ram[write_bank] <= write_act_time;
+      pre_end_ram[write_bank]  <= write_pre_end;
     end
   end
+
+  // The first stage reads a bank in the cycle of its write from the write
+  // registers
+  time_t watched_act_end [2], watched_act_time [2], watched_pre_end [2];
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic hit;
+      hit = write_valid && (watch_bank[w] == write_bank);
+      watched_act_end[w]  = hit ? write_act_end : act_end_ram[watch_bank[w]];
+      watched_act_time[w] = hit ? write_act_time : act_time_ram[watch_bank[w]];
+      watched_pre_end[w]  = hit ? write_pre_end : pre_end_ram[watch_bank[w]];
+    end
+  end
+
+  // synthesis translate_off
+  // Per-bank entries as written at once in the commit cycle
+  time_t shadow_act_end [NUM_BANKS], shadow_act_time [NUM_BANKS], shadow_pre_end [NUM_BANKS];
+
+  always_ff @(posedge clk) begin
+    if (is_banked) begin
+      shadow_act_end[place_bank]  <= act_end_write;
+      shadow_act_time[place_bank] <= act_time_write;
+      shadow_pre_end[place_bank]  <= pre_end_write;
+    end
+    if (rst_n && placing
+        && (offer_live != bank_live[place_bank]
+            || (bank_live[place_bank]
+                && {offer_act_end, offer_act_time, offer_pre_end}
+                   != {shadow_act_end[place_bank], shadow_act_time[place_bank], shadow_pre_end[place_bank]})))
+      $error("timing_checker: entries read at the offer differ from those at the commit");
+    for (int w = 0; w < 2; w++)
+      if (rst_n && bank_live[watch_bank[w]]
+          && {watched_act_end[w], watched_act_time[w], watched_pre_end[w]}
+             != {shadow_act_end[watch_bank[w]], shadow_act_time[watch_bank[w]],
+                 shadow_pre_end[watch_bank[w]]})
+        $error("timing_checker: watched bank misses its delayed write");
+  end
+  // synthesis translate_on
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -547,10 +676,10 @@ module timing_checker
         col_live = (col_group_this[group] || col_group_last[group]) && !clear;
 
         bank_q[w] <= bank;
-        entry_q[w][ENTRY_ACT_END]   <= remaining(reading(act_end_ram[bank], read_origin, live));
-        entry_q[w][ENTRY_PRE_END]   <= remaining(reading(pre_end_ram[bank], read_origin, live));
-        entry_q[w][ENTRY_RCD_RD]    <= remaining(reading(act_time_ram[bank], origin_rd, live));
-        entry_q[w][ENTRY_RCD_WR]    <= remaining(reading(act_time_ram[bank], origin_wr, live));
+        entry_q[w][ENTRY_ACT_END]   <= remaining(reading(watched_act_end[w], read_origin, live));
+        entry_q[w][ENTRY_PRE_END]   <= remaining(reading(watched_pre_end[w], read_origin, live));
+        entry_q[w][ENTRY_RCD_RD]    <= remaining(reading(watched_act_time[w], origin_rd, live));
+        entry_q[w][ENTRY_RCD_WR]    <= remaining(reading(watched_act_time[w], origin_wr, live));
         entry_q[w][ENTRY_ACT_GROUP] <= remaining(reading(act_group_ram[group], origin_rrd_l, act_live));
         entry_q[w][ENTRY_COL_GROUP] <= remaining(reading(col_group_ram[group], origin_ccd_l, col_live));
         entry_q[w][ENTRY_RD_GROUP]  <= remaining(reading(rd_group_ram[group], read_origin, col_live));
