@@ -88,20 +88,33 @@ module timing_checker
   assign ahead_two  = 7'(window_tck(slot_n_ahead[0])) + 7'(window_tck(slot_n_ahead[1]));
   assign ahead_four = 8'(ahead_two) + 8'(window_tck(slot_n_ahead[2])) + 8'(window_tck(slot_n_ahead[3]));
 
+  // This cycle's window and the one after, registered from the look-ahead
+  logic [5:0] advance_copy, second_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_copy  <= '0;
+      second_window <= '0;
+    end else begin
+      advance_copy  <= window_tck(slot_n_ahead[0]);
+      second_window <= window_tck(slot_n_ahead[2]);
+    end
+  end
+
   // The origin of the next window serves the placement. The read pipeline
   // takes its entries against the origin four windows on, where its results
   // are used, and the tCK counter is never in front of a reading.
   //
-  // The read origins are formed from the four windows registered a cycle
-  // before, which are this window and the three after it, plus the newest
+  // A read origin is the tCK count less its offset, registered a cycle
+  // ahead, plus the four windows registered a cycle before and the newest
   // window size. The slot timer shifts its window sizes by one every cycle,
-  // so the sum equals that of the four windows after this one.
+  // so that sum equals the four windows after this one.
   time_t      read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
   logic [7:0] four_windows;
-  time_t      far_less [6];
-  logic [5:0] newest_window;
+  time_t      now_less [6];
+  time_t      window_sum;
 
-  assign newest_window = window_tck(slot_n_ahead[3]);
+  assign window_sum = time_t'(four_windows) + time_t'(window_tck(slot_n_ahead[3]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,42 +128,45 @@ module timing_checker
       origin_faw   <= '0;
       four_windows <= '0;
       for (int i = 0; i < 6; i++)
-        far_less[i] <= '0;
+        now_less[i] <= '0;
     end else begin
-      time_t four_less;
-      four_less = time_t'(ahead_four) - AHEAD;
+      time_t count_less;
+      count_less = now + time_t'(advance_copy) - AHEAD;
       now          <= now_next;
       origin       <= now_next + time_t'(window_tck(slot_n_ahead[0])) - AHEAD;
-      read_origin  <= (now + far_less[0]) + time_t'(newest_window);
-      origin_rd    <= (now + far_less[1]) + time_t'(newest_window);
-      origin_wr    <= (now + far_less[2]) + time_t'(newest_window);
-      origin_rrd_l <= (now + far_less[3]) + time_t'(newest_window);
-      origin_ccd_l <= (now + far_less[4]) + time_t'(newest_window);
-      origin_faw   <= (now + far_less[5]) + time_t'(newest_window);
+      read_origin  <= now_less[0] + window_sum;
+      origin_rd    <= now_less[1] + window_sum;
+      origin_wr    <= now_less[2] + window_sum;
+      origin_rrd_l <= now_less[3] + window_sum;
+      origin_ccd_l <= now_less[4] + window_sum;
+      origin_faw   <= now_less[5] + window_sum;
       four_windows <= ahead_four;
-      far_less[0]  <= four_less;
-      far_less[1]  <= four_less - time_t'(timing.trcd_rd);
-      far_less[2]  <= four_less - time_t'(timing.trcd_wr);
-      far_less[3]  <= four_less - time_t'(timing.trrd_l);
-      far_less[4]  <= four_less - time_t'(timing.tccd_l);
-      far_less[5]  <= four_less - time_t'(timing.tfaw);
+      now_less[0]  <= count_less;
+      now_less[1]  <= count_less - time_t'(timing.trcd_rd);
+      now_less[2]  <= count_less - time_t'(timing.trcd_wr);
+      now_less[3]  <= count_less - time_t'(timing.trrd_l);
+      now_less[4]  <= count_less - time_t'(timing.tccd_l);
+      now_less[5]  <= count_less - time_t'(timing.tfaw);
     end
   end
 
   // synthesis translate_off
-  // Read origins against the sum of the four windows after this one. The
-  // check waits out reset and any change of the timing or the slot length,
-  // after which the registered sums are a cycle late.
+  // Registered look-ahead against the window sizes it stands for. The check
+  // waits out reset and any change of the timing or the slot length, after
+  // which the registered values are a cycle late.
   time_t      direct_origin [6];
-  logic [1:0] origins_settled;
+  logic [1:0] ahead_settled;
   timing_t    timing_seen;
   logic [4:0] tck_seen;
+  logic       ahead_steady;
+
+  assign ahead_steady = ahead_settled == 2'd3 && timing == timing_seen && tck_per_slot == tck_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      origins_settled <= '0;
-      timing_seen     <= '0;
-      tck_seen        <= '0;
+      ahead_settled <= '0;
+      timing_seen   <= '0;
+      tck_seen      <= '0;
     end else begin
       time_t far;
       far = now_next + time_t'(ahead_four) - AHEAD;
@@ -163,14 +179,17 @@ module timing_checker
       timing_seen      <= timing;
       tck_seen         <= tck_per_slot;
       if (timing != timing_seen || tck_per_slot != tck_seen)
-        origins_settled <= '0;
-      else if (origins_settled != 2'd3)
-        origins_settled <= origins_settled + 2'd1;
-      if (origins_settled == 2'd3
-          && {read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw}
-             != {direct_origin[0], direct_origin[1], direct_origin[2], direct_origin[3],
-                 direct_origin[4], direct_origin[5]})
-        $error("timing_checker: read origin differs from the sum of the windows ahead");
+        ahead_settled <= '0;
+      else if (ahead_settled != 2'd3)
+        ahead_settled <= ahead_settled + 2'd1;
+      if (ahead_steady) begin
+        if ({read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw}
+            != {direct_origin[0], direct_origin[1], direct_origin[2], direct_origin[3],
+                direct_origin[4], direct_origin[5]})
+          $error("timing_checker: read origin differs from the sum of the windows ahead");
+        if (advance_copy != advance || second_window != window_tck(slot_n_ahead[1]))
+          $error("timing_checker: registered window size differs from the slot timer");
+      end
     end
   end
   // synthesis translate_on
@@ -383,15 +402,24 @@ module timing_checker
     end
   end
 
-  time_t    act_time_age;
+  // A live end and a new one both read below 8192 against the origin, so
+  // the new one is later when their difference is positive. The difference
+  // less one is formed from flops, and only the placement time is added in
+  // the commit cycle.
+  time_t    act_time_age, act_end_margin, pre_end_margin, act_end_lead, pre_end_lead;
   reading_t act_end_now, pre_end_now;
   time_t    act_end_write, act_time_write, pre_end_write;
+
+  assign act_end_margin = end_base_bank + ~offer_act_end;
+  assign pre_end_margin = end_base_close + ~offer_pre_end;
 
   always_comb begin
     act_end_now   = reading(offer_act_end, origin, offer_live);
     pre_end_now   = reading(offer_pre_end, origin, offer_live);
-    act_end_write = (act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : offer_act_end;
-    pre_end_write = (pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : offer_pre_end;
+    act_end_lead  = act_end_margin + time_t'(place_time);
+    pre_end_lead  = pre_end_margin + time_t'(place_time);
+    act_end_write = (act_end_now.dead || !act_end_lead[TIME_BITS-1]) ? end_bank : offer_act_end;
+    pre_end_write = (pre_end_now.dead || !pre_end_lead[TIME_BITS-1]) ? end_close : offer_pre_end;
     // An ACT time kept by the rewrite of a busy bank would otherwise age
     // past its epoch bound, so one older than the origin is moved up to it.
     // No tRCD reaches from there to the next window.
@@ -443,6 +471,13 @@ module timing_checker
   end
 
   // synthesis translate_off
+  // The later-end choice against the readings it stands for
+  always_ff @(posedge clk)
+    if (rst_n && is_banked
+        && (act_end_write != ((act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : offer_act_end)
+            || pre_end_write != ((pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : offer_pre_end)))
+      $error("timing_checker: later end chosen from the difference differs from the readings");
+
   // Per-bank entries as written at once in the commit cycle
   time_t shadow_act_end [NUM_BANKS], shadow_act_time [NUM_BANKS], shadow_pre_end [NUM_BANKS];
 
@@ -569,7 +604,7 @@ module timing_checker
     limit_reading[LIMIT_PREA] = reading_close;
 
     for (int i = 0; i < NUM_LIMITS; i++) begin
-      limit_now[i] = reading(limit[i], time_t'(advance), limit_live[i]);
+      limit_now[i] = reading(limit[i], time_t'(advance_copy), limit_live[i]);
     end
   end
 
@@ -840,6 +875,14 @@ module timing_checker
     return spans.other;
   endfunction
 
+  function automatic time_t span_by(input spans_t spans, input logic same_bank, input logic same_group);
+    if (same_bank)
+      return spans.same_bank;
+    if (same_group)
+      return spans.same_group;
+    return spans.other;
+  endfunction
+
   // Spans of the offered command against the banks in the second stage,
   // which are the result's banks in the commit cycle
   time_t      offered_act_span [2], offered_rd_span [2], offered_wr_span [2], offered_pre_span [2];
@@ -850,6 +893,7 @@ module timing_checker
   logic       held_act;
   logic [1:0] held_age;
   time_t      held_time;
+  logic [1:0] place_same_bank, place_same_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -863,6 +907,8 @@ module timing_checker
       offered_prea    <= '0;
       offered_act     <= 1'b0;
       offered_spans_q <= '0;
+      place_same_bank  <= '0;
+      place_same_group <= '0;
     end else begin
       for (int w = 0; w < 2; w++) begin
         offered_act_span[w] <= span_for(offered.act, next_bank, bank_q[w]);
@@ -874,6 +920,11 @@ module timing_checker
       offered_prea    <= offered.prea;
       offered_act     <= (next_op == OP_ACT);
       offered_spans_q <= offered;
+      // The offered bank against the banks that enter the second stage
+      for (int w = 0; w < 2; w++) begin
+        place_same_bank[w]  <= (next_bank == watch_bank[w]);
+        place_same_group[w] <= (next_bank[3:2] == watch_bank[w][3:2]);
+      end
     end
   end
 
@@ -909,6 +960,10 @@ module timing_checker
   remain_t held_prea_q, held_refab_q;
   logic    held_valid, held_moved;
 
+  // The held time is kept against the next cycle's window, and the bank
+  // relations are registered from the banks of the cycle before
+  logic [1:0] held_same_bank, held_same_group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_spans <= '0;
@@ -917,6 +972,8 @@ module timing_checker
       held_age   <= '0;
       held_time  <= '0;
       held_valid <= 1'b0;
+      held_same_bank  <= '1;
+      held_same_group <= '1;
       held_moved <= 1'b0;
       for (int w = 0; w < 2; w++) begin
         held_act_q[w]   <= '0;
@@ -932,35 +989,69 @@ module timing_checker
       logic [3:0] bank;
       time_t      moment;
 
+      logic [1:0] same_bank, same_group;
+
       if (place_valid) begin
-        spans  = offered_spans_q;
-        bank   = place_bank;
-        moment = time_t'(place_ahead);
+        spans      = offered_spans_q;
+        bank       = place_bank;
+        moment     = time_t'(place_ahead) - time_t'(second_window);
+        same_bank  = place_same_bank;
+        same_group = place_same_group;
       end else begin
-        spans  = held_spans;
-        bank   = held_bank;
-        moment = held_time;
+        spans      = held_spans;
+        bank       = held_bank;
+        moment     = held_time;
+        same_bank  = held_same_bank;
+        same_group = held_same_group;
       end
-      moment = moment - time_t'(window_tck(slot_n_ahead[1]));
 
       held_spans <= spans;
       held_bank  <= bank;
-      held_time  <= moment;
+      held_time  <= moment - time_t'(window_tck(slot_n_ahead[2]));
+      for (int w = 0; w < 2; w++) begin
+        held_same_bank[w]  <= (bank == watch_bank[w]);
+        held_same_group[w] <= (bank[3:2] == watch_bank[w][3:2]);
+      end
       held_act   <= place_valid ? (place_op == OP_ACT) : held_act;
       held_age   <= clear ? 2'd0 : (placing ? 2'd2 : ((held_age != 2'd0) ? held_age - 2'd1 : 2'd0));
       held_valid <= !clear && (placing || held_age > 2'd1);
       held_moved <= place_valid ? (place_op == OP_ACT) : held_act;
       for (int w = 0; w < 2; w++) begin
-        held_act_q[w]   <= clamp(moment + span_for(spans.act, bank, bank_q[w]));
-        held_rd_q[w]    <= clamp(moment + span_for(spans.rd, bank, bank_q[w]));
-        held_wr_q[w]    <= clamp(moment + span_for(spans.wr, bank, bank_q[w]));
-        held_pre_q[w]   <= clamp(moment + span_for(spans.pre, bank, bank_q[w]));
+        held_act_q[w]   <= clamp(moment + span_by(spans.act, same_bank[w], same_group[w]));
+        held_rd_q[w]    <= clamp(moment + span_by(spans.rd, same_bank[w], same_group[w]));
+        held_wr_q[w]    <= clamp(moment + span_by(spans.wr, same_bank[w], same_group[w]));
+        held_pre_q[w]   <= clamp(moment + span_by(spans.pre, same_bank[w], same_group[w]));
         held_refpb_q[w] <= clamp(moment + spans.refresh);
       end
       held_prea_q  <= clamp(moment + spans.prea);
       held_refab_q <= clamp(moment + spans.refresh);
     end
   end
+
+  // synthesis translate_off
+  // Registered bank relations and held time against the values they stand for
+  time_t held_moment;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_moment <= '0;
+    end else begin
+      held_moment <= place_valid ? time_t'(place_ahead) - time_t'(second_window)
+                                 : held_moment - time_t'(second_window);
+      for (int w = 0; w < 2; w++) begin
+        if (placing && (place_same_bank[w] != (place_bank == bank_q[w])
+                        || place_same_group[w] != (place_bank[3:2] == bank_q[w][3:2])))
+          $error("timing_checker: registered relation of the placed bank is wrong");
+        if (held_same_bank[w] != (held_bank == bank_q[w])
+            || held_same_group[w] != (held_bank[3:2] == bank_q[w][3:2]))
+          $error("timing_checker: registered relation of the held bank is wrong");
+      end
+      if (held_valid && !place_valid && ahead_steady
+          && held_time != held_moment - time_t'(second_window))
+        $error("timing_checker: held time differs from the placement time");
+    end
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Results
@@ -1048,22 +1139,54 @@ module timing_checker
   // postponed refresh is made up rather than lost.
   logic signed [17:0] refresh_left;
 
+  // The step of this cycle without and with a refresh, registered a cycle ahead
+  logic signed [17:0] refresh_step, refresh_credit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refresh_left <= 18'sd0;
-    end else if (clear || !refresh_enable) begin
-      refresh_left <= $signed({2'b00, timing.trefi});
+      refresh_step   <= 18'sd0;
+      refresh_credit <= 18'sd0;
     end else begin
-      logic signed [17:0] next_left;
-      next_left = refresh_left - $signed(18'(advance));
-      if (is_refab || is_refpb)
-        next_left = next_left + $signed({2'b00, timing.trefi});
-      if (next_left < -18'sd65536)
-        next_left = -18'sd65536;
-      refresh_left <= next_left;
+      refresh_step   <= -$signed(18'(window_tck(slot_n_ahead[0])));
+      refresh_credit <= $signed({2'b00, timing.trefi}) - $signed(18'(window_tck(slot_n_ahead[0])));
     end
   end
 
-  assign refresh_due = refresh_enable && (refresh_left <= 18'sd0);
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (rst_n && ahead_steady
+        && (refresh_step != -$signed(18'(advance))
+            || refresh_credit != $signed({2'b00, timing.trefi}) - $signed(18'(advance))))
+      $error("timing_checker: registered refresh step differs from the window");
+  // synthesis translate_on
+
+  // The sign of the count is registered with it, because refresh_due feeds
+  // the scheduler's step choice
+  logic refresh_owed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_left <= 18'sd0;
+      refresh_owed <= 1'b1;
+    end else if (clear || !refresh_enable) begin
+      refresh_left <= $signed({2'b00, timing.trefi});
+      refresh_owed <= (timing.trefi == '0);
+    end else begin
+      logic signed [17:0] next_left;
+      next_left = refresh_left + ((is_refab || is_refpb) ? refresh_credit : refresh_step);
+      if (next_left < -18'sd65536)
+        next_left = -18'sd65536;
+      refresh_left <= next_left;
+      refresh_owed <= (next_left <= 18'sd0);
+    end
+  end
+
+  assign refresh_due = refresh_enable && refresh_owed;
+
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (rst_n && refresh_owed != (refresh_left <= 18'sd0))
+      $error("timing_checker: registered refresh sign differs from the count");
+  // synthesis translate_on
 
 endmodule
