@@ -1161,8 +1161,11 @@ module timing_checker
   // synthesis translate_on
 
   // The sign of the count is registered with it, because refresh_due feeds
-  // the scheduler's step choice
-  logic refresh_owed;
+  // the scheduler's step choice. The clear is kept out of the step select,
+  // because it reloads the count anyway.
+  logic refresh_owed, refreshing;
+
+  assign refreshing = place_valid && (place_op == OP_REFAB || place_op == OP_REFPB);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1173,7 +1176,7 @@ module timing_checker
       refresh_owed <= (timing.trefi == '0);
     end else begin
       logic signed [17:0] next_left;
-      next_left = refresh_left + ((is_refab || is_refpb) ? refresh_credit : refresh_step);
+      next_left = refresh_left + (refreshing ? refresh_credit : refresh_step);
       if (next_left < -18'sd65536)
         next_left = -18'sd65536;
       refresh_left <= next_left;
