@@ -331,6 +331,27 @@ module timing_checker
   time_t end_base_bank, end_base_close, end_base_short;
   time_t reading_base_bank, reading_base_close, reading_base_short, reading_base_read, reading_base_write;
 
+  // The channel limits take the span plus 4096, because a limit's reading
+  // against the next window and the new reading differ by that sum less the
+  // limit, plus the placement time
+  time_t ahead_bank, ahead_close, ahead_short, ahead_read, ahead_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_bank  <= '0;
+      ahead_close <= '0;
+      ahead_short <= '0;
+      ahead_read  <= '0;
+      ahead_write <= '0;
+    end else begin
+      ahead_bank  <= span_bank + AHEAD;
+      ahead_close <= span_close + AHEAD;
+      ahead_short <= span_short + AHEAD;
+      ahead_read  <= span_read + AHEAD;
+      ahead_write <= span_write + AHEAD;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_base_bank      <= '0;
@@ -586,6 +607,8 @@ module timing_checker
   reading_t              limit_now     [NUM_LIMITS];
   logic [NUM_LIMITS-1:0] limit_load;
   time_t                 limit_reading [NUM_LIMITS];
+  time_t                 limit_ahead   [NUM_LIMITS];
+  logic [NUM_LIMITS-1:0] limit_later;
 
   always_comb begin
     limit_load[LIMIT_ACT]  = is_act || is_prea || is_refab || is_mrs;
@@ -603,10 +626,30 @@ module timing_checker
     limit_reading[LIMIT_REF]  = reading_bank;
     limit_reading[LIMIT_PREA] = reading_close;
 
+    limit_ahead[LIMIT_ACT]  = ahead_short;
+    limit_ahead[LIMIT_RD]   = ahead_read;
+    limit_ahead[LIMIT_WR]   = ahead_write;
+    limit_ahead[LIMIT_PRE]  = ahead_bank;
+    limit_ahead[LIMIT_REF]  = ahead_bank;
+    limit_ahead[LIMIT_PREA] = ahead_close;
+
     for (int i = 0; i < NUM_LIMITS; i++) begin
-      limit_now[i] = reading(limit[i], time_t'(advance_copy), limit_live[i]);
+      time_t lead;
+      limit_now[i]   = reading(limit[i], time_t'(advance_copy), limit_live[i]);
+      lead           = (limit_ahead[i] + ~limit[i]) + time_t'(place_time);
+      limit_later[i] = !lead[TIME_BITS-1];
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    for (int i = 0; i < NUM_LIMITS; i++) begin
+      reading_t current;
+      current = limit_now[i];
+      if (rst_n && placing && !current.dead && limit_later[i] != (limit_reading[i] > current.value))
+        $error("timing_checker: later limit chosen from the difference differs from the readings");
+    end
+  // synthesis translate_on
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -621,7 +664,7 @@ module timing_checker
 
         // Copy the element first, because Icarus aborts on a member select of an array element
         current = limit_now[i];
-        if (limit_load[i] && (current.dead || limit_reading[i] > current.value)) begin
+        if (limit_load[i] && (current.dead || limit_later[i])) begin
           limit[i]      <= limit_reading[i];
           limit_live[i] <= 1'b1;
         end else begin
