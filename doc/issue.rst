@@ -286,7 +286,7 @@ at which the rule ends, and never counts anything down. A free-running tCK count
 advances by TCK_PER_SLOT for every slot of the window. A placement writes its own time
 plus the rule's span wherever that is later than what is held. The per-bank ends are
 held in LUT RAM, one copy for each watched bank and one for the read-modify-write of
-the placed bank, and so are the group entries. Channel rules are held in registers. The
+the offered bank, and so are the group entries. Channel rules are held in registers. The
 spans derived from the timing registers (tRC - tRP, write recovery and the like) are
 registered, so they follow a register write two cycles late, and the timing registers
 are written only while the channel is idle or quiet.
@@ -331,12 +331,24 @@ rewrites all three of its entries, and an ACT time older than the window is move
 to the window on that rewrite, because the rewrite keeps the bank's epoch current.
 Channel limits are held as readings and dropped as soon as they pass.
 
+The per-bank entries of a placement take three cycles. They are read at the offered
+bank (next_op, next_bank) in the cycle before the commit, compared with the new ends in
+the commit cycle and written from registers in the cycle after it. Placements are at
+least three cycles apart, so no write falls between the read and the commit. A new end
+replaces a live one when their difference is positive, which holds because both read
+below 8,192 against the origin. That difference less one is summed from flops, and only
+the placement time is added in the commit cycle. A channel limit is chosen the same way,
+from the span plus 4,096, registered in the cycle before, less the limit, plus the
+placement time, which is the new reading less the limit's reading against the next
+window.
+
 The results are formed in three registered stages. The first reads the entries of the
 two watched banks, which come from scheduler flops, in the cycle they are given, and
 keeps each entry's remaining tCK against the start of the window that the results
-serve, four windows on. The second takes the latest entry for every result. The third
-adds the placement that the RAMs do not yet show, because a placement is written in its
-commit cycle and is first read one cycle later. In its commit cycle it is added from
+serve, four windows on. A bank that is being written in that cycle is read from the
+write registers instead of the RAM. The second takes the latest entry for every result.
+The third adds the placement that the RAMs do not yet show, because its entries are
+first read one cycle after its commit. In its commit cycle it is added from
 spans chosen in the cycle before, when the scheduler offers the command
 (next_op, next_bank) and the banks of the second stage are known, and in the two
 cycles after it from registers. Each result is therefore one comparison of 11-bit
@@ -347,6 +359,39 @@ they follow a watched bank three cycles after it is given. They hold every place
 to the cycle in which they are formed, provided that placements are at least three
 cycles apart, which the scheduler keeps and a simulation assertion checks. The
 open-bank mask input is not used.
+
+Every window size that the checker adds in a cycle is registered from the slot timer's
+look-ahead one cycle before, because the timer's flops lie in the issue path and the
+decodes of their window sizes led the checker's slowest paths. The timer shifts its window sizes by one every
+cycle, so each copy equals the size it stands for from the third cycle after reset on.
+A copy is a cycle late after a write of the timing registers or TCK_PER_SLOT, which are
+written only while the channel is idle or quiet. The registered values are given in the
+following table, and a simulation check compares each with the value it stands for.
+
+.. list-table:: Values registered a cycle ahead
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Value
+     - Formed from
+   * - read origins
+     - tCK count less 4,096 and the rule's offset (tRCD_RD, tRCD_WR, tRRD_L, tCCD_L,
+       tFAW), plus the four windows of the cycle before and the newest window size
+   * - window sizes
+     - this cycle's window, for the channel limits, and the next one, for the held
+       placement
+   * - limit spans
+     - span of each channel limit plus 4,096, for the choice of the later limit
+   * - refresh steps
+     - minus the window, and tREFI less the window, so the interval count takes one
+       addition
+   * - refresh_due
+     - sign of the interval count, registered with the count
+   * - offered entries
+     - ACT end, ACT time and PRE end of the offered bank and its live bit
+   * - bank relations
+     - same bank and same group of the offered bank, and of the held placement, against
+       the banks that enter the second stage
 
 4. Ordering and Replay
 ----------------------
