@@ -337,10 +337,9 @@ the commit cycle and written from registers in the cycle after it. Placements ar
 least three cycles apart, so no write falls between the read and the commit. A new end
 replaces a live one when their difference is positive, which holds because both read
 below 8,192 against the origin. That difference less one is summed from flops, and only
-the placement time is added in the commit cycle. A channel limit is chosen the same way,
-from the span plus 4,096, registered in the cycle before, less the limit, plus the
-placement time, which is the new reading less the limit's reading against the next
-window.
+the placement time is added in the commit cycle. A channel limit is chosen the same way.
+The new reading less the limit's reading against the next window equals the span plus
+4,096, registered in the cycle before, less the limit, plus the placement time.
 
 The results are formed in three registered stages. The first reads the entries of the
 two watched banks, which come from scheduler flops, in the cycle they are given, and
@@ -362,8 +361,9 @@ open-bank mask input is not used.
 
 Every window size that the checker adds in a cycle is registered from the slot timer's
 look-ahead one cycle before, because the timer's flops lie in the issue path and the
-decodes of their window sizes led the checker's slowest paths. The timer shifts its window sizes by one every
-cycle, so each copy equals the size it stands for from the third cycle after reset on.
+decodes of their window sizes led the checker's slowest paths. The timer shifts its
+window sizes by one every cycle, so each copy equals the size it stands for from the
+third cycle after reset on.
 A copy is a cycle late after a write of the timing registers or TCK_PER_SLOT, which are
 written only while the channel is idle or quiet. The registered values are given in the
 following table, and a simulation check compares each with the value it stands for.
