@@ -159,7 +159,6 @@ module timing_checker
   timing_t    timing_seen;
   logic [4:0] tck_seen;
   logic       ahead_steady;
-  logic       running;
 
   assign ahead_steady = ahead_settled == 2'd3 && timing == timing_seen && tck_per_slot == tck_seen;
 
@@ -168,7 +167,6 @@ module timing_checker
       ahead_settled <= '0;
       timing_seen   <= '0;
       tck_seen      <= '0;
-      running       <= 1'b0;
     end else begin
       time_t far;
       far = now_next + time_t'(ahead_four) - AHEAD;
@@ -180,7 +178,6 @@ module timing_checker
       direct_origin[5] <= far - time_t'(timing.tfaw);
       timing_seen      <= timing;
       tck_seen         <= tck_per_slot;
-      running          <= 1'b1;
       if (timing != timing_seen || tck_per_slot != tck_seen)
         ahead_settled <= '0;
       else if (ahead_settled != 2'd3)
@@ -496,33 +493,39 @@ module timing_checker
 
   // synthesis translate_off
   // The later-end choice against the readings it stands for
-  always_ff @(posedge clk)
-    if (running && is_banked
-        && (act_end_write != ((act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : offer_act_end)
-            || pre_end_write != ((pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : offer_pre_end)))
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (is_banked
+                 && (act_end_write != ((act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : offer_act_end)
+                     || pre_end_write != ((pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : offer_pre_end)))
       $error("timing_checker: later end chosen from the difference differs from the readings");
 
   // Per-bank entries as written at once in the commit cycle
   time_t shadow_act_end [NUM_BANKS], shadow_act_time [NUM_BANKS], shadow_pre_end [NUM_BANKS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (is_banked) begin
       shadow_act_end[place_bank]  <= act_end_write;
       shadow_act_time[place_bank] <= act_time_write;
       shadow_pre_end[place_bank]  <= pre_end_write;
     end
-    if (running && placing
-        && (offer_live != bank_live[place_bank]
-            || (bank_live[place_bank]
-                && {offer_act_end, offer_act_time, offer_pre_end}
-                   != {shadow_act_end[place_bank], shadow_act_time[place_bank], shadow_pre_end[place_bank]})))
-      $error("timing_checker: entries read at the offer differ from those at the commit");
-    for (int w = 0; w < 2; w++)
-      if (running && bank_live[watch_bank[w]]
-          && {watched_act_end[w], watched_act_time[w], watched_pre_end[w]}
-             != {shadow_act_end[watch_bank[w]], shadow_act_time[watch_bank[w]],
-                 shadow_pre_end[watch_bank[w]]})
-        $error("timing_checker: watched bank misses its delayed write");
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (placing
+          && (offer_live != bank_live[place_bank]
+              || (bank_live[place_bank]
+                  && {offer_act_end, offer_act_time, offer_pre_end}
+                     != {shadow_act_end[place_bank], shadow_act_time[place_bank], shadow_pre_end[place_bank]})))
+        $error("timing_checker: entries read at the offer differ from those at the commit");
+      for (int w = 0; w < 2; w++)
+        if (bank_live[watch_bank[w]]
+            && {watched_act_end[w], watched_act_time[w], watched_pre_end[w]}
+               != {shadow_act_end[watch_bank[w]], shadow_act_time[watch_bank[w]],
+                   shadow_pre_end[watch_bank[w]]})
+          $error("timing_checker: watched bank misses its delayed write");
+    end
   end
   // synthesis translate_on
 
@@ -645,12 +648,15 @@ module timing_checker
   end
 
   // synthesis translate_off
-  always_ff @(posedge clk)
-    for (int i = 0; i < NUM_LIMITS; i++) begin
-      reading_t current;
-      current = limit_now[i];
-      if (running && placing && !current.dead && limit_later[i] != (limit_reading[i] > current.value))
-        $error("timing_checker: later limit chosen from the difference differs from the readings");
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else begin
+      for (int i = 0; i < NUM_LIMITS; i++) begin
+        reading_t current;
+        current = limit_now[i];
+        if (placing && !current.dead && limit_later[i] != (limit_reading[i] > current.value))
+          $error("timing_checker: later limit chosen from the difference differs from the readings");
+      end
     end
   // synthesis translate_on
 
@@ -1199,8 +1205,9 @@ module timing_checker
   end
 
   // synthesis translate_off
-  always_ff @(posedge clk)
-    if (running && ahead_steady
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (ahead_steady
         && (refresh_step != -$signed(18'(advance))
             || refresh_credit != $signed({2'b00, timing.trefi}) - $signed(18'(advance))))
       $error("timing_checker: registered refresh step differs from the window");
@@ -1233,8 +1240,9 @@ module timing_checker
   assign refresh_due = refresh_enable && refresh_owed;
 
   // synthesis translate_off
-  always_ff @(posedge clk)
-    if (running && refresh_owed != (refresh_left <= 18'sd0))
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (refresh_owed != (refresh_left <= 18'sd0))
       $error("timing_checker: registered refresh sign differs from the count");
   // synthesis translate_on
 
