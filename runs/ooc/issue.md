@@ -623,3 +623,135 @@ Hold is not analysed by nextpnr-ecp5. Seed 3 was run only for the kept commit an
 seed 4 was not run. The whole image was neither synthesized, packed nor placed, so the removal of the frame
 start path is shown by the RTL and the simulation check only. The channel engine was not timed as one unit,
 and the pipeline model was not run again. The variants that were not kept were not run at the top level.
+
+## Timing Checker Write and Offer Paths
+
+At 24c2c9b the issue path placed at 85.4, 86.5 and 83.5 MHz on seeds 1 to 3, and 1,161, 1,140 and 1,193 of its
+failing endpoints at 120 MHz ended or started in the timing checker. Four commits pipeline the checker's
+per-bank writes, its read origins, its channel limits, the held placement and the refresh count. The checker's
+failing endpoints fall to 362, 312 and 348, and those of the whole path from 1,631, 1,810 and 1,936 to 802,
+882 and 1,055. The issue path now places at 90.0, 86.9 and 88.2 MHz. The target of 120 MHz is still missed, and
+the checker grew by 321 LUT4 equivalents.
+
+Every run used `SEED=N OUT=build/ooc/NAME flow/ooc.sh issue_path "clk_eng=120" FILES...` with the RTL files of
+tests/unit/issue_order.f, followed by `scripts/endpoint_slack.py` on the same folder with clk_eng and 8.333 ns.
+The sizes are those of the issue path in the same synthesis. The runs are given in the following table. Fmax is
+in MHz, the last column gives the failing endpoints that end or start in timing_checker.sv on seeds 1, 2 and 3,
+and every netlist has 180 DPR16X4 and 12 DP16KD.
+
+| Commit | Change | LUT4 | CCU2C | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 | Checker endpoints |
+|---|---|---|---|---|---|---|---|---|---|
+| 24c2c9b | main line | 11,292 | 1,562 | 6,960 | 15,136 | 85.4 | 86.5 | 83.5 | 1,161, 1,140, 1,193 |
+| 7d05edd | offered bank read a cycle before its commit, written a cycle after it, first stage reads the write registers, read origins from the registered four windows | 11,557 | 1,593 | 7,120 | 15,463 | 90.2 | 83.8 | not run | 572, 641 |
+| b97aef4 | window sizes, refresh steps and refresh sign registered, origins from the count less each offset, later end from its difference, held bank relations registered | 11,376 | 1,612 | 7,190 | 15,320 | 92.1 | 85.6 | not run | 395, 422 |
+| e17704d | clear kept out of the refresh step select | 11,371 | 1,613 | 7,190 | 15,317 | 89.1 | 84.6 | not run | 429, 515 |
+| 2576e4f | later channel limit from the registered span plus 4,096 | 11,513 | 1,614 | 7,223 | 15,461 | 90.0 | 86.9 | 88.2 | 362, 312, 348 |
+| not kept | on b97aef4, spans registered alone with every sum formed in the commit cycle, and the limit choice of 2576e4f | 12,176 | 1,596 | 7,134 | 16,088 | 85.0 | 86.6 | not run | 424, 436 |
+| not kept | the same with the refresh select of e17704d | 12,249 | 1,593 | 7,134 | 16,155 | 92.4 | 92.1 | not run | 491, 426 |
+| not kept | on 2576e4f, spans registered alone, with the count less the old end read at the offer | 12,360 | 1,582 | 7,162 | 16,244 | 89.5 | 91.9 | 90.7 | 387, 346, 342 |
+
+The simulation checks were moved afterwards (03cc408, 92e6ff9), and the checker alone then synthesizes to the same
+cell counts. 2576e4f reports:
+
+```
+Info:     Total LUT4s:     15821/83640    18%
+Info:      Total DFFs:      7223/83640     8%
+ERROR: Max frequency for clock 'clk_eng': 90.00 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 86.85 MHz (FAIL at 120.00 MHz)
+seed 3  ERROR: Max frequency for clock 'clk_eng': 88.18 MHz (FAIL at 120.00 MHz)
+```
+
+The endpoint report names a flop after a net that it drives, so many flops of the scheduler carry checker
+names (slot_fits and slot_time behind ahead_four or offered, is_banked behind slot_fits). The groups below were
+therefore taken from the source line of each flop in the routed netlist. By that count, the failing endpoints
+of the checker fell as given in the following table, with the worst slack in ns. A distributed RAM cell counts
+20 endpoints, all with the slack of its worst input.
+
+| Group | 24c2c9b, seeds 1, 2, 3 | 2576e4f, seeds 1, 2, 3 |
+|---|---|---|
+| per-bank RAM writes, from the placement's time and bank | 700, 600, 720 (-2.90) | 0, 16, 0 (-0.31, now the write registers) |
+| read origins, from the slot timer's window sizes | 75, 76, 61 (-2.80) | 0, 1, 2 (-0.12) |
+| channel limits, from the placement time and the window size | 91, 91, 92 (-2.35) | 24, 68, 17 (-1.01) |
+| held placement, from commit_valid and the window size | 110, 110, 110 (-2.69) | 58, 0, 54 (-0.72) |
+| refresh count and refresh_due, from the window size and the flush | 19, 19, 18 (-2.34) | 1, 0, 0 (-1.25) |
+| results, from commit_valid and the held placement | 84, 120, 72 (-1.94) | 84, 87, 87 (-1.96) |
+| spans of the offered command, from the scheduler's offer | 41, 88, 75 (-2.00) | 71, 28, 87 (-2.00) |
+| first stage, from the watched banks | 0, 11, 0 (-0.32) | 87, 76, 42 (-1.36) |
+| other (ACT history, epoch bits, second stage, offered spans) | 41, 25, 45 (-1.21) | 37, 36, 59 (-1.07) |
+
+### Cause and Fix
+
+The per-bank write read the placed bank's entries, subtracted the origin, compared the result with the new
+reading and wrote the later end, all in the commit cycle, and the RAM write inputs failed by up to 2.9 ns. The
+entries are now read at the offered bank in the cycle before the commit, and the later end is the one whose
+difference from the old end is positive. That difference less one is summed from flops, so only the placement
+time is added in the commit cycle, and the write happens from registers a cycle later. A watched bank that is
+read in the cycle of its write takes the write registers instead of the RAM. This bypass put a 2:1 select in
+front of the first stage's subtraction, which now fails by up to 1.4 ns from the scheduler's watched-bank flops.
+
+The read origins and the limits, the held placement and the refresh count each decoded a window size from the
+slot timer's flops in the issue path. The timer shifts its window sizes by one every cycle, so each size is now
+registered a cycle ahead inside the checker, and the read origins add the four windows registered a cycle before
+and the newest size to the tCK count less each rule's offset. The held placement keeps its time against the
+next cycle's window and takes its bank relations from registers. The refresh count adds one registered step and
+registers its sign, which led the scheduler's step choice (-3.1 ns on seed 2 of 7d05edd). A channel limit is
+chosen from the span plus 4,096, registered from the offered command, less the limit, plus the placement time.
+
+The spans of the offered command still fail from the scheduler's offer through the span select into the sums
+with the tCK count. Registering the spans alone and forming every sum in the commit cycle removed all but 1 to 3
+of those endpoints. In all three such syntheses yosys-abc aborted in its &mfs step and Yosys kept the mapping
+written before it. The issue path grew by 770 to 840 LUT4 equivalents, and the checker's second stage then failed
+by 1.8 to 3.1 ns, so no variant was kept. The results still fail from
+commit_valid, whose fan-out covers every held and fresh term.
+
+### Checks
+
+Each registered value has a simulation check against the value it stands for: the read origins and the window
+sizes against the slot timer's look-ahead, the refresh steps and the refresh sign against the count, the
+offered entries and their live bit against the entries at the commit, the first stage's reads against entries
+written at once, the later-end and later-limit choices against the readings, the held time and the bank
+relations against the banks of the second stage, and the sums and the count less the old end in the variants
+not kept. The
+look-ahead checks wait out reset and any write of the timing registers or the slot length. Each check was seen
+to stop unit/issue_timing on a planted fault (the newest window taken from the window before, the bypass
+removed, the offered live bit without the epoch turn, the refresh step taken a window late, the later end with
+its sign inverted, the refresh sign taken strictly below zero, the held time moved by the wrong window, the
+offered group compared on the wrong bits, the limit difference without the less one), and the fault was removed.
+
+### Tests and Size
+
+`python3 scripts/run_tests.py --only 'unit/issue|top/(smoke|read_retry|dr1|write_rate|read_rate|latency)' --jobs 4`
+passed its 20 checks at b97aef4 and 2576e4f, each run on a copy of the tree. It passed at 7d05edd as well, but
+that run used the working tree, and its top-level tests may have been built while the next change was being
+edited. e17704d alone ran unit/issue_timing, unit/issue_traffic and
+unit/issue_order, which passed.
+
+The full suite (`python3 scripts/run_tests.py --jobs 5`) at 2576e4f ended with `100 passed, 3 failed`. Besides the
+listed mix_rate and M001, check/lint failed with SYNCASYNCNET on the engine reset, because the clocked blocks of
+the new simulation checks read rst_n. The checks were first put behind a flag set out of reset (03cc408). Its full
+suite again ended with `100 passed, 3 failed`, now with top/netlist_smoke failing instead of check/lint, because
+with random initial state the flag let the later-end check read the flops before the first reset reached them.
+The checks now run in the active branch of reset-clocked blocks (92e6ff9). Neither change alters the synthesized
+checker, which keeps the cell counts of 2576e4f. The full suite at 92e6ff9 ended with `101 passed, 2 failed`,
+both failures the listed mix_rate and M001. Every rate and slot count is that of the main line: write_rate
+10.73 and 10.62 M bursts/s (5,965 and 6,025 slots), read_rate 11.20 and 11.19 M bursts/s (5,714 and 5,719
+slots), write_verify_rate 11.18 M bursts/s and mix_rate 13.20 and 13.21 M bursts/s (4,849 and 4,846 slots).
+
+The checker alone, synthesized with `read_slang -I rtl rtl/gte_pkg.sv rtl/engine/issue_pkg.sv
+rtl/engine/timing_checker.sv --top timing_checker; synth_ecp5 -top timing_checker -nowidelut; stat`, is given
+in the following table. The first commit added 320 LUT4 equivalents, and its bypass alone has 84 two-input
+selects (three RAMs, 14 bits, two watched banks). The second took 99 off, and the limit choice added 96.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents |
+|---|---|---|---|---|---|
+| 24c2c9b | 2,724 | 898 | 60 | 1,655 | 4,760 |
+| 7d05edd | 2,984 | 928 | 60 | 1,816 | 5,080 |
+| b97aef4 | 2,841 | 950 | 60 | 1,885 | 4,981 |
+| 2576e4f | 2,941 | 950 | 60 | 1,920 | 5,081 |
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seed 3 was run only for 24c2c9b, 2576e4f and the second variant not kept,
+and seed 4 was not run. The whole image was neither synthesized, packed nor placed, so the effect on clk_eng in
+the image and on its fill is not known. The channel engine was not timed as one unit, and the pipeline model was
+not run again.
