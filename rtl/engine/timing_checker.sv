@@ -88,11 +88,33 @@ module timing_checker
   assign ahead_two  = 7'(window_tck(slot_n_ahead[0])) + 7'(window_tck(slot_n_ahead[1]));
   assign ahead_four = 8'(ahead_two) + 8'(window_tck(slot_n_ahead[2])) + 8'(window_tck(slot_n_ahead[3]));
 
+  // This cycle's window and the one after, registered from the look-ahead
+  logic [5:0] advance_copy, second_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_copy  <= '0;
+      second_window <= '0;
+    end else begin
+      advance_copy  <= window_tck(slot_n_ahead[0]);
+      second_window <= window_tck(slot_n_ahead[2]);
+    end
+  end
+
   // The origin of the next window serves the placement. The read pipeline
   // takes its entries against the origin four windows on, where its results
   // are used, and the tCK counter is never in front of a reading.
+  //
+  // A read origin is the tCK count less its offset, registered a cycle
+  // ahead, plus the four windows registered a cycle before and the newest
+  // window size. The slot timer shifts its window sizes by one every cycle,
+  // so that sum equals the four windows after this one.
   time_t      read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw;
   logic [7:0] four_windows;
+  time_t      now_less [6];
+  time_t      window_sum;
+
+  assign window_sum = time_t'(four_windows) + time_t'(window_tck(slot_n_ahead[3]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,20 +127,72 @@ module timing_checker
       origin_ccd_l <= '0;
       origin_faw   <= '0;
       four_windows <= '0;
+      for (int i = 0; i < 6; i++)
+        now_less[i] <= '0;
+    end else begin
+      time_t count_less;
+      count_less = now + time_t'(advance_copy) - AHEAD;
+      now          <= now_next;
+      origin       <= now_next + time_t'(window_tck(slot_n_ahead[0])) - AHEAD;
+      read_origin  <= now_less[0] + window_sum;
+      origin_rd    <= now_less[1] + window_sum;
+      origin_wr    <= now_less[2] + window_sum;
+      origin_rrd_l <= now_less[3] + window_sum;
+      origin_ccd_l <= now_less[4] + window_sum;
+      origin_faw   <= now_less[5] + window_sum;
+      four_windows <= ahead_four;
+      now_less[0]  <= count_less;
+      now_less[1]  <= count_less - time_t'(timing.trcd_rd);
+      now_less[2]  <= count_less - time_t'(timing.trcd_wr);
+      now_less[3]  <= count_less - time_t'(timing.trrd_l);
+      now_less[4]  <= count_less - time_t'(timing.tccd_l);
+      now_less[5]  <= count_less - time_t'(timing.tfaw);
+    end
+  end
+
+  // synthesis translate_off
+  // Registered look-ahead against the window sizes it stands for. The check
+  // waits out reset and any change of the timing or the slot length, after
+  // which the registered values are a cycle late.
+  time_t      direct_origin [6];
+  logic [1:0] ahead_settled;
+  timing_t    timing_seen;
+  logic [4:0] tck_seen;
+  logic       ahead_steady;
+
+  assign ahead_steady = ahead_settled == 2'd3 && timing == timing_seen && tck_per_slot == tck_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_settled <= '0;
+      timing_seen   <= '0;
+      tck_seen      <= '0;
     end else begin
       time_t far;
       far = now_next + time_t'(ahead_four) - AHEAD;
-      now          <= now_next;
-      origin       <= now_next + time_t'(window_tck(slot_n_ahead[0])) - AHEAD;
-      read_origin  <= far;
-      origin_rd    <= far - time_t'(timing.trcd_rd);
-      origin_wr    <= far - time_t'(timing.trcd_wr);
-      origin_rrd_l <= far - time_t'(timing.trrd_l);
-      origin_ccd_l <= far - time_t'(timing.tccd_l);
-      origin_faw   <= far - time_t'(timing.tfaw);
-      four_windows <= ahead_four;
+      direct_origin[0] <= far;
+      direct_origin[1] <= far - time_t'(timing.trcd_rd);
+      direct_origin[2] <= far - time_t'(timing.trcd_wr);
+      direct_origin[3] <= far - time_t'(timing.trrd_l);
+      direct_origin[4] <= far - time_t'(timing.tccd_l);
+      direct_origin[5] <= far - time_t'(timing.tfaw);
+      timing_seen      <= timing;
+      tck_seen         <= tck_per_slot;
+      if (timing != timing_seen || tck_per_slot != tck_seen)
+        ahead_settled <= '0;
+      else if (ahead_settled != 2'd3)
+        ahead_settled <= ahead_settled + 2'd1;
+      if (ahead_steady) begin
+        if ({read_origin, origin_rd, origin_wr, origin_rrd_l, origin_ccd_l, origin_faw}
+            != {direct_origin[0], direct_origin[1], direct_origin[2], direct_origin[3],
+                direct_origin[4], direct_origin[5]})
+          $error("timing_checker: read origin differs from the sum of the windows ahead");
+        if (advance_copy != advance || second_window != window_tck(slot_n_ahead[1]))
+          $error("timing_checker: registered window size differs from the slot timer");
+      end
     end
   end
+  // synthesis translate_on
 
   function automatic reading_t reading(input time_t value, input time_t base, input logic live);
     reading_t r;
@@ -257,6 +331,27 @@ module timing_checker
   time_t end_base_bank, end_base_close, end_base_short;
   time_t reading_base_bank, reading_base_close, reading_base_short, reading_base_read, reading_base_write;
 
+  // The channel limits take the span plus 4096, because a limit's reading
+  // against the next window and the new reading differ by that sum less the
+  // limit, plus the placement time
+  time_t ahead_bank, ahead_close, ahead_short, ahead_read, ahead_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_bank  <= '0;
+      ahead_close <= '0;
+      ahead_short <= '0;
+      ahead_read  <= '0;
+      ahead_write <= '0;
+    end else begin
+      ahead_bank  <= span_bank + AHEAD;
+      ahead_close <= span_close + AHEAD;
+      ahead_short <= span_short + AHEAD;
+      ahead_read  <= span_read + AHEAD;
+      ahead_write <= span_write + AHEAD;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_base_bank      <= '0;
@@ -308,35 +403,131 @@ module timing_checker
 
   assign bank_live = bank_this_epoch | bank_last_epoch;
 
-  time_t    act_end_old, act_time_old, pre_end_old, act_time_age;
+  // The entries of the offered bank are read in the cycle before its commit
+  // and written back in the cycle after it. Placements are at least three
+  // cycles apart, so no write lies between the read and the commit.
+  time_t offer_act_end, offer_act_time, offer_pre_end;
+  logic  offer_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_act_end  <= '0;
+      offer_act_time <= '0;
+      offer_pre_end  <= '0;
+      offer_live     <= 1'b0;
+    end else begin
+      offer_act_end  <= act_end_ram[next_bank];
+      offer_act_time <= act_time_ram[next_bank];
+      offer_pre_end  <= pre_end_ram[next_bank];
+      offer_live     <= !clear && (epoch_turn ? bank_this_epoch[next_bank] : bank_live[next_bank]);
+    end
+  end
+
+  // A live end and a new one both read below 8192 against the origin, so
+  // the new one is later when their difference is positive. The difference
+  // less one is formed from flops, and only the placement time is added in
+  // the commit cycle.
+  time_t    act_time_age, act_end_margin, pre_end_margin, act_end_lead, pre_end_lead;
   reading_t act_end_now, pre_end_now;
-  time_t act_end_write, act_time_write, pre_end_write;
-  logic  placed_live;
+  time_t    act_end_write, act_time_write, pre_end_write;
+
+  assign act_end_margin = end_base_bank + ~offer_act_end;
+  assign pre_end_margin = end_base_close + ~offer_pre_end;
 
   always_comb begin
-    act_end_old = act_end_ram[place_bank];
-    act_time_old = act_time_ram[place_bank];
-    pre_end_old = pre_end_ram[place_bank];
-    placed_live = bank_live[place_bank];
-
-    act_end_now   = reading(act_end_old, origin, placed_live);
-    pre_end_now   = reading(pre_end_old, origin, placed_live);
-    act_end_write = (act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : act_end_old;
-    pre_end_write = (pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : pre_end_old;
+    act_end_now   = reading(offer_act_end, origin, offer_live);
+    pre_end_now   = reading(offer_pre_end, origin, offer_live);
+    act_end_lead  = act_end_margin + time_t'(place_time);
+    pre_end_lead  = pre_end_margin + time_t'(place_time);
+    act_end_write = (act_end_now.dead || !act_end_lead[TIME_BITS-1]) ? end_bank : offer_act_end;
+    pre_end_write = (pre_end_now.dead || !pre_end_lead[TIME_BITS-1]) ? end_close : offer_pre_end;
     // An ACT time kept by the rewrite of a busy bank would otherwise age
     // past its epoch bound, so one older than the origin is moved up to it.
     // No tRCD reaches from there to the next window.
-    act_time_age   = act_time_old - origin;
-    act_time_write = is_act ? at : ((placed_live && !act_time_age[TIME_BITS-1]) ? act_time_old : origin);
+    act_time_age   = offer_act_time - origin;
+    act_time_write = is_act ? at : ((offer_live && !act_time_age[TIME_BITS-1]) ? offer_act_time : origin);
+  end
+
+  // Write a cycle after the commit
+  logic       write_valid;
+  logic [3:0] write_bank;
+  time_t      write_act_end, write_act_time, write_pre_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid    <= 1'b0;
+      write_bank     <= '0;
+      write_act_end  <= '0;
+      write_act_time <= '0;
+      write_pre_end  <= '0;
+    end else begin
+      write_valid    <= is_banked;
+      write_bank     <= place_bank;
+      write_act_end  <= act_end_write;
+      write_act_time <= act_time_write;
+      write_pre_end  <= pre_end_write;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (is_banked) begin
-      act_end_ram[place_bank] <= act_end_write;
-      act_time_ram[place_bank] <= act_time_write;
-      pre_end_ram[place_bank] <= pre_end_write;
+    if (write_valid) begin
+      act_end_ram[write_bank]  <= write_act_end;
+      act_time_ram[write_bank] <= write_act_time;
+      pre_end_ram[write_bank]  <= write_pre_end;
     end
   end
+
+  // The first stage reads a bank in the cycle of its write from the write
+  // registers
+  time_t watched_act_end [2], watched_act_time [2], watched_pre_end [2];
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic hit;
+      hit = write_valid && (watch_bank[w] == write_bank);
+      watched_act_end[w]  = hit ? write_act_end : act_end_ram[watch_bank[w]];
+      watched_act_time[w] = hit ? write_act_time : act_time_ram[watch_bank[w]];
+      watched_pre_end[w]  = hit ? write_pre_end : pre_end_ram[watch_bank[w]];
+    end
+  end
+
+  // synthesis translate_off
+  // The later-end choice against the readings it stands for
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (is_banked
+                 && (act_end_write != ((act_end_now.dead || reading_bank > act_end_now.value) ? end_bank : offer_act_end)
+                     || pre_end_write != ((pre_end_now.dead || reading_close > pre_end_now.value) ? end_close : offer_pre_end)))
+      $error("timing_checker: later end chosen from the difference differs from the readings");
+
+  // Per-bank entries as written at once in the commit cycle
+  time_t shadow_act_end [NUM_BANKS], shadow_act_time [NUM_BANKS], shadow_pre_end [NUM_BANKS];
+
+  always_ff @(posedge clk)
+    if (is_banked) begin
+      shadow_act_end[place_bank]  <= act_end_write;
+      shadow_act_time[place_bank] <= act_time_write;
+      shadow_pre_end[place_bank]  <= pre_end_write;
+    end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (placing
+          && (offer_live != bank_live[place_bank]
+              || (bank_live[place_bank]
+                  && {offer_act_end, offer_act_time, offer_pre_end}
+                     != {shadow_act_end[place_bank], shadow_act_time[place_bank], shadow_pre_end[place_bank]})))
+        $error("timing_checker: entries read at the offer differ from those at the commit");
+      for (int w = 0; w < 2; w++)
+        if (bank_live[watch_bank[w]]
+            && {watched_act_end[w], watched_act_time[w], watched_pre_end[w]}
+               != {shadow_act_end[watch_bank[w]], shadow_act_time[watch_bank[w]],
+                   shadow_pre_end[watch_bank[w]]})
+          $error("timing_checker: watched bank misses its delayed write");
+    end
+  end
+  // synthesis translate_on
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,6 +613,8 @@ module timing_checker
   reading_t              limit_now     [NUM_LIMITS];
   logic [NUM_LIMITS-1:0] limit_load;
   time_t                 limit_reading [NUM_LIMITS];
+  time_t                 limit_ahead   [NUM_LIMITS];
+  logic [NUM_LIMITS-1:0] limit_later;
 
   always_comb begin
     limit_load[LIMIT_ACT]  = is_act || is_prea || is_refab || is_mrs;
@@ -439,10 +632,33 @@ module timing_checker
     limit_reading[LIMIT_REF]  = reading_bank;
     limit_reading[LIMIT_PREA] = reading_close;
 
+    limit_ahead[LIMIT_ACT]  = ahead_short;
+    limit_ahead[LIMIT_RD]   = ahead_read;
+    limit_ahead[LIMIT_WR]   = ahead_write;
+    limit_ahead[LIMIT_PRE]  = ahead_bank;
+    limit_ahead[LIMIT_REF]  = ahead_bank;
+    limit_ahead[LIMIT_PREA] = ahead_close;
+
     for (int i = 0; i < NUM_LIMITS; i++) begin
-      limit_now[i] = reading(limit[i], time_t'(advance), limit_live[i]);
+      time_t lead;
+      limit_now[i]   = reading(limit[i], time_t'(advance_copy), limit_live[i]);
+      lead           = (limit_ahead[i] + ~limit[i]) + time_t'(place_time);
+      limit_later[i] = !lead[TIME_BITS-1];
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else begin
+      for (int i = 0; i < NUM_LIMITS; i++) begin
+        reading_t current;
+        current = limit_now[i];
+        if (placing && !current.dead && limit_later[i] != (limit_reading[i] > current.value))
+          $error("timing_checker: later limit chosen from the difference differs from the readings");
+      end
+    end
+  // synthesis translate_on
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -457,7 +673,7 @@ module timing_checker
 
         // Copy the element first, because Icarus aborts on a member select of an array element
         current = limit_now[i];
-        if (limit_load[i] && (current.dead || limit_reading[i] > current.value)) begin
+        if (limit_load[i] && (current.dead || limit_later[i])) begin
           limit[i]      <= limit_reading[i];
           limit_live[i] <= 1'b1;
         end else begin
@@ -547,10 +763,10 @@ module timing_checker
         col_live = (col_group_this[group] || col_group_last[group]) && !clear;
 
         bank_q[w] <= bank;
-        entry_q[w][ENTRY_ACT_END]   <= remaining(reading(act_end_ram[bank], read_origin, live));
-        entry_q[w][ENTRY_PRE_END]   <= remaining(reading(pre_end_ram[bank], read_origin, live));
-        entry_q[w][ENTRY_RCD_RD]    <= remaining(reading(act_time_ram[bank], origin_rd, live));
-        entry_q[w][ENTRY_RCD_WR]    <= remaining(reading(act_time_ram[bank], origin_wr, live));
+        entry_q[w][ENTRY_ACT_END]   <= remaining(reading(watched_act_end[w], read_origin, live));
+        entry_q[w][ENTRY_PRE_END]   <= remaining(reading(watched_pre_end[w], read_origin, live));
+        entry_q[w][ENTRY_RCD_RD]    <= remaining(reading(watched_act_time[w], origin_rd, live));
+        entry_q[w][ENTRY_RCD_WR]    <= remaining(reading(watched_act_time[w], origin_wr, live));
         entry_q[w][ENTRY_ACT_GROUP] <= remaining(reading(act_group_ram[group], origin_rrd_l, act_live));
         entry_q[w][ENTRY_COL_GROUP] <= remaining(reading(col_group_ram[group], origin_ccd_l, col_live));
         entry_q[w][ENTRY_RD_GROUP]  <= remaining(reading(rd_group_ram[group], read_origin, col_live));
@@ -711,6 +927,14 @@ module timing_checker
     return spans.other;
   endfunction
 
+  function automatic time_t span_by(input spans_t spans, input logic same_bank, input logic same_group);
+    if (same_bank)
+      return spans.same_bank;
+    if (same_group)
+      return spans.same_group;
+    return spans.other;
+  endfunction
+
   // Spans of the offered command against the banks in the second stage,
   // which are the result's banks in the commit cycle
   time_t      offered_act_span [2], offered_rd_span [2], offered_wr_span [2], offered_pre_span [2];
@@ -721,6 +945,7 @@ module timing_checker
   logic       held_act;
   logic [1:0] held_age;
   time_t      held_time;
+  logic [1:0] place_same_bank, place_same_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -734,6 +959,8 @@ module timing_checker
       offered_prea    <= '0;
       offered_act     <= 1'b0;
       offered_spans_q <= '0;
+      place_same_bank  <= '0;
+      place_same_group <= '0;
     end else begin
       for (int w = 0; w < 2; w++) begin
         offered_act_span[w] <= span_for(offered.act, next_bank, bank_q[w]);
@@ -745,6 +972,11 @@ module timing_checker
       offered_prea    <= offered.prea;
       offered_act     <= (next_op == OP_ACT);
       offered_spans_q <= offered;
+      // The offered bank against the banks that enter the second stage
+      for (int w = 0; w < 2; w++) begin
+        place_same_bank[w]  <= (next_bank == watch_bank[w]);
+        place_same_group[w] <= (next_bank[3:2] == watch_bank[w][3:2]);
+      end
     end
   end
 
@@ -780,6 +1012,10 @@ module timing_checker
   remain_t held_prea_q, held_refab_q;
   logic    held_valid, held_moved;
 
+  // The held time is kept against the next cycle's window, and the bank
+  // relations are registered from the banks of the cycle before
+  logic [1:0] held_same_bank, held_same_group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_spans <= '0;
@@ -788,6 +1024,8 @@ module timing_checker
       held_age   <= '0;
       held_time  <= '0;
       held_valid <= 1'b0;
+      held_same_bank  <= '1;
+      held_same_group <= '1;
       held_moved <= 1'b0;
       for (int w = 0; w < 2; w++) begin
         held_act_q[w]   <= '0;
@@ -803,35 +1041,69 @@ module timing_checker
       logic [3:0] bank;
       time_t      moment;
 
+      logic [1:0] same_bank, same_group;
+
       if (place_valid) begin
-        spans  = offered_spans_q;
-        bank   = place_bank;
-        moment = time_t'(place_ahead);
+        spans      = offered_spans_q;
+        bank       = place_bank;
+        moment     = time_t'(place_ahead) - time_t'(second_window);
+        same_bank  = place_same_bank;
+        same_group = place_same_group;
       end else begin
-        spans  = held_spans;
-        bank   = held_bank;
-        moment = held_time;
+        spans      = held_spans;
+        bank       = held_bank;
+        moment     = held_time;
+        same_bank  = held_same_bank;
+        same_group = held_same_group;
       end
-      moment = moment - time_t'(window_tck(slot_n_ahead[1]));
 
       held_spans <= spans;
       held_bank  <= bank;
-      held_time  <= moment;
+      held_time  <= moment - time_t'(window_tck(slot_n_ahead[2]));
+      for (int w = 0; w < 2; w++) begin
+        held_same_bank[w]  <= (bank == watch_bank[w]);
+        held_same_group[w] <= (bank[3:2] == watch_bank[w][3:2]);
+      end
       held_act   <= place_valid ? (place_op == OP_ACT) : held_act;
       held_age   <= clear ? 2'd0 : (placing ? 2'd2 : ((held_age != 2'd0) ? held_age - 2'd1 : 2'd0));
       held_valid <= !clear && (placing || held_age > 2'd1);
       held_moved <= place_valid ? (place_op == OP_ACT) : held_act;
       for (int w = 0; w < 2; w++) begin
-        held_act_q[w]   <= clamp(moment + span_for(spans.act, bank, bank_q[w]));
-        held_rd_q[w]    <= clamp(moment + span_for(spans.rd, bank, bank_q[w]));
-        held_wr_q[w]    <= clamp(moment + span_for(spans.wr, bank, bank_q[w]));
-        held_pre_q[w]   <= clamp(moment + span_for(spans.pre, bank, bank_q[w]));
+        held_act_q[w]   <= clamp(moment + span_by(spans.act, same_bank[w], same_group[w]));
+        held_rd_q[w]    <= clamp(moment + span_by(spans.rd, same_bank[w], same_group[w]));
+        held_wr_q[w]    <= clamp(moment + span_by(spans.wr, same_bank[w], same_group[w]));
+        held_pre_q[w]   <= clamp(moment + span_by(spans.pre, same_bank[w], same_group[w]));
         held_refpb_q[w] <= clamp(moment + spans.refresh);
       end
       held_prea_q  <= clamp(moment + spans.prea);
       held_refab_q <= clamp(moment + spans.refresh);
     end
   end
+
+  // synthesis translate_off
+  // Registered bank relations and held time against the values they stand for
+  time_t held_moment;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_moment <= '0;
+    end else begin
+      held_moment <= place_valid ? time_t'(place_ahead) - time_t'(second_window)
+                                 : held_moment - time_t'(second_window);
+      for (int w = 0; w < 2; w++) begin
+        if (placing && (place_same_bank[w] != (place_bank == bank_q[w])
+                        || place_same_group[w] != (place_bank[3:2] == bank_q[w][3:2])))
+          $error("timing_checker: registered relation of the placed bank is wrong");
+        if (held_same_bank[w] != (held_bank == bank_q[w])
+            || held_same_group[w] != (held_bank[3:2] == bank_q[w][3:2]))
+          $error("timing_checker: registered relation of the held bank is wrong");
+      end
+      if (held_valid && !place_valid && ahead_steady
+          && held_time != held_moment - time_t'(second_window))
+        $error("timing_checker: held time differs from the placement time");
+    end
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Results
@@ -919,22 +1191,59 @@ module timing_checker
   // postponed refresh is made up rather than lost.
   logic signed [17:0] refresh_left;
 
+  // The step of this cycle without and with a refresh, registered a cycle ahead
+  logic signed [17:0] refresh_step, refresh_credit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refresh_left <= 18'sd0;
-    end else if (clear || !refresh_enable) begin
-      refresh_left <= $signed({2'b00, timing.trefi});
+      refresh_step   <= 18'sd0;
+      refresh_credit <= 18'sd0;
     end else begin
-      logic signed [17:0] next_left;
-      next_left = refresh_left - $signed(18'(advance));
-      if (is_refab || is_refpb)
-        next_left = next_left + $signed({2'b00, timing.trefi});
-      if (next_left < -18'sd65536)
-        next_left = -18'sd65536;
-      refresh_left <= next_left;
+      refresh_step   <= -$signed(18'(window_tck(slot_n_ahead[0])));
+      refresh_credit <= $signed({2'b00, timing.trefi}) - $signed(18'(window_tck(slot_n_ahead[0])));
     end
   end
 
-  assign refresh_due = refresh_enable && (refresh_left <= 18'sd0);
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (ahead_steady
+        && (refresh_step != -$signed(18'(advance))
+            || refresh_credit != $signed({2'b00, timing.trefi}) - $signed(18'(advance))))
+      $error("timing_checker: registered refresh step differs from the window");
+  // synthesis translate_on
+
+  // The sign of the count is registered with it, because refresh_due feeds
+  // the scheduler's step choice. The clear is kept out of the step select,
+  // because it reloads the count anyway.
+  logic refresh_owed, refreshing;
+
+  assign refreshing = place_valid && (place_op == OP_REFAB || place_op == OP_REFPB);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_left <= 18'sd0;
+      refresh_owed <= 1'b1;
+    end else if (clear || !refresh_enable) begin
+      refresh_left <= $signed({2'b00, timing.trefi});
+      refresh_owed <= (timing.trefi == '0);
+    end else begin
+      logic signed [17:0] next_left;
+      next_left = refresh_left + (refreshing ? refresh_credit : refresh_step);
+      if (next_left < -18'sd65536)
+        next_left = -18'sd65536;
+      refresh_left <= next_left;
+      refresh_owed <= (next_left <= 18'sd0);
+    end
+  end
+
+  assign refresh_due = refresh_enable && refresh_owed;
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (refresh_owed != (refresh_left <= 18'sd0))
+      $error("timing_checker: registered refresh sign differs from the count");
+  // synthesis translate_on
 
 endmodule
