@@ -612,8 +612,10 @@ RECOVER and QUIET, so only the precharge-all of a cleared scheduler and the refr
 are placed there. When the transmit domain is lost outside a test, the channel flushes
 the scheduler as an abort does, because the ASIC then refreshes the device itself and
 closes its banks (Specification, section 9). Channel control takes tx_ready through
-one more register in the channel, so it acts on the level one cycle after the
-transmit crossing reports it.
+one more register in the channel, so its state machine acts on the level one cycle
+after the transmit crossing reports it. The flush and the issue enable are registered
+from the next state, so their tx_ready terms act one cycle later again, two cycles after
+the crossing. A simulation assertion compares both registered levels with the state.
 
 While link control sends a training or LINK sequence, the transmit crossing holds its
 ready port low and the scheduler places nothing (LVDS Link, section 7). The refresh

@@ -114,6 +114,7 @@ def comb_arcs(cell, out_port):
 sequential_types = {"TRELLIS_FF", "DP16KD"}
 arrival = {}
 origin = {}
+previous = {}
 unknown = Counter()
 
 def arrival_at_input(cname, port):
@@ -163,7 +164,7 @@ def arrival_out(cname, port):
                 if src is not None and src[0] not in arrival:
                     stack.append((src[0][0], src[0][1], 0))
             continue
-        best, best_o = None, None
+        best, best_o, best_p = None, None, None
         for ip, delay in arcs:
             src = driver_of.get((c, ip))
             if src is None:
@@ -174,8 +175,9 @@ def arrival_out(cname, port):
                 continue
             v = a + nd + delay
             if best is None or v > best:
-                best, best_o = v, origin[(dc, dp)]
+                best, best_o, best_p = v, origin[(dc, dp)], (dc, dp, ip)
         arrival[k], origin[k] = best, best_o
+        previous[k] = best_p
     a = arrival[key]
     return (None, None) if a == "pending" else (a, origin[key])
 
@@ -256,6 +258,32 @@ lines.append("")
 lines.append("Worst 20 endpoints:")
 for s, c, p, o in endpoints[:20]:
     lines.append(f"  {s:8.3f}  {c}.{p}  <-  {o}")
+def trace(cname, port):
+    # Cells from the endpoint back to its start point
+    steps = [f"{cname}.{port}"]
+    src = driver_of.get((cname, port))
+    while src is not None:
+        (dc, dp), _ = src
+        steps.append(f"{dc}.{dp}  {arrival[(dc, dp)]:.3f}")
+        p = previous.get((dc, dp))
+        if p is None:
+            break
+        src = driver_of.get((p[0], p[2]))
+    return steps
+
+lines.append("")
+lines.append("Worst path of each of the worst 15 groups, endpoint first, with arrival in ns:")
+shown = set()
+for s_, c, p, o in failing:
+    key = (unit(c), unit(o or "?"))
+    if key in shown:
+        continue
+    shown.add(key)
+    lines.append(f"  {s_:.3f}  {key[0]}  <-  {key[1]}")
+    for step in trace(c, p):
+        lines.append(f"      {step}")
+    if len(shown) == 15:
+        break
 if unknown:
     lines.append("")
     lines.append("Cell outputs with no delay model (paths through them not timed): " +

@@ -340,6 +340,8 @@ module channel_ctrl
       state_abort      <= 1'b0;
       testing          <= 1'b0;
       issue_run        <= 1'b0;
+      issue_enable     <= 1'b0;
+      flush            <= 1'b1;
       wait_count       <= '0;
       recover_waited   <= 1'b0;
       generation       <= 1'b0;
@@ -355,14 +357,15 @@ module channel_ctrl
       thread_seen      <= '0;
     end else begin
       state_t next_state;
+      logic   next_waited;
 
-      next_state = state;
+      next_state  = state;
+      next_waited = 1'b0;
       abort_log        <= 1'b0;
       thread_start     <= '0;
       thread_flush     <= 1'b0;
       recovery_request <= 1'b0;
       trigger_last     <= trig_in;
-      recover_waited   <= 1'b0;
 
       if (mrs_request)
         mrs_busy <= 1'b1;
@@ -425,12 +428,12 @@ module channel_ctrl
           // request, so link_up is trusted only after the wait.
           if (wait_count < 16'(RECOVER_WAIT)) begin
             wait_count     <= wait_count + 16'd1;
-            recover_waited <= (wait_count == 16'(RECOVER_WAIT - 1));
+            next_waited = (wait_count == 16'(RECOVER_WAIT - 1));
           end else if (link_up && tx_ready) begin
             wait_count <= '0;
             next_state = STATE_QUIET;
           end else begin
-            recover_waited <= 1'b1;
+            next_waited = 1'b1;
           end
         end
 
@@ -444,27 +447,43 @@ module channel_ctrl
       state_abort <= (next_state == STATE_ABORT);
       testing     <= (next_state == STATE_RUN) || (next_state == STATE_DRAIN);
       issue_run   <= (next_state == STATE_RUN) || (next_state == STATE_DRAIN) || (next_state == STATE_IDLE);
+
+      // The scheduler runs whenever the transmit link carries traffic, so the
+      // device is refreshed between tests and through a receive recovery. In
+      // RECOVER and QUIET nothing is accepted, so it places only refreshes.
+      // Nothing is placed for RECOVER_WAIT cycles (89 slots) after a flush,
+      // above K + 9 slots at the largest K and above every device rule. The
+      // ASIC refreshes the device on its own while the transmit link is down,
+      // so the scheduler forgets its open rows when the link goes. Both
+      // levels fan out to every issue unit and leave flops, so their tx_ready
+      // term acts one cycle later.
+      recover_waited <= next_waited;
+      issue_enable   <= (next_state == STATE_RUN) || (next_state == STATE_DRAIN) || (next_state == STATE_IDLE)
+                     || ((next_waited || next_state == STATE_QUIET) && tx_ready);
+      flush          <= (next_state == STATE_ABORT)
+                     || (!(next_state == STATE_RUN || next_state == STATE_DRAIN) && !tx_ready);
     end
   end
 
-  // The scheduler runs whenever the transmit link carries traffic, so the
-  // device is refreshed between tests and through a receive recovery. Its
-  // refresh interval restarts whenever it is stopped. In RECOVER and QUIET
-  // nothing is accepted, so it places only refreshes.
-  logic transmit_lost;
-  logic recover_issue;
-
-  // The flush forgets the calendar and the timing checker, while the ASIC
-  // still holds the data slots of the last writes and the device the last
-  // refresh. Nothing is placed for RECOVER_WAIT cycles (89 slots), above
-  // K + 9 slots at the largest K and above every device rule. The end of the
-  // wait is registered beside the count, which keeps the count compare out
-  // of the slot decision.
-  assign recover_issue = recover_waited;
-
   // synthesis translate_off
+  logic tx_ready_before, level_checks;
+
+  always_ff @(posedge clk)
+    tx_ready_before <= tx_ready;
+
+  // The registered levels hold their reset values until the first edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      level_checks <= 1'b0;
+    else
+      level_checks <= 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
+      if (level_checks && (flush != (state_abort || (!testing && !tx_ready_before))
+          || issue_enable != (issue_run || ((recover_waited || state_quiet) && tx_ready_before))))
+        $error("channel_ctrl: registered flush or issue enable differs from the state");
       if (state_quiet != (state == STATE_QUIET) || state_idle != (state == STATE_IDLE)
           || state_run != (state == STATE_RUN) || state_abort != (state == STATE_ABORT)
           || testing != ((state == STATE_RUN) || (state == STATE_DRAIN))
@@ -477,13 +496,8 @@ module channel_ctrl
   // synthesis translate_on
 
   assign accept_enable = state_run;
-  assign issue_enable  = issue_run || ((recover_issue || state_quiet) && tx_ready);
   assign return_enable = testing;
 
-  // The ASIC refreshes the device on its own while the transmit link is
-  // down, so the scheduler forgets its open rows when the link goes.
-  assign transmit_lost = !testing && !tx_ready;
-  assign flush         = state_abort || transmit_lost;
   assign busy          = testing || (state == STATE_ABORT) || (state == STATE_RECOVER);
 
   // --------------------------------------------------------------------------
