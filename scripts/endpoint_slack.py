@@ -14,7 +14,8 @@
 # database, rounded to the values nextpnr prints:
 #   flop clock to Q 0.395, LUT input to F 0.180, LUT input to OFX 0.306,
 #   FXA/FXB to OFX 0.180, M to OFX 0.193, carry input A/B to FCO 0.355,
-#   FCI to FCO 0.056, FCI to F 0.328, block RAM clock to data 4.263,
+#   FCI to FCO 0.056 (0 in a slice's second LUT), FCI to F 0.328 (0.293 in
+#   the second LUT), block RAM clock to data 4.263,
 #   LSR setup 0.287, block RAM input setup 0.444.
 # Paths start at a flop or block RAM clocked by CLOCK_NET and end at one;
 # paths from other clocks are left out (the crossing check covers those).
@@ -56,6 +57,7 @@ M_OFX = 0.193
 CARRY_IN = 0.355
 FCI_FCO = 0.056
 FCI_F = 0.328
+FCI_F_SECOND = 0.293
 RAM_CLK_DO = 4.263
 LSR_SETUP = 0.287
 RAM_SETUP = 0.444
@@ -97,15 +99,17 @@ def comb_arcs(cell, out_port):
     t = cell["type"]
     if t == "TRELLIS_COMB":
         mode = cell["parameters"].get("MODE", "LOGIC")
+        # The second LUT of a slice passes the carry on at no cost
+        second = cell["attributes"].get("NEXTPNR_BEL", "").endswith("K1")
         if out_port == "F":
             arcs = [(p, LUT_F) for p in "ABCD"]
             if mode == "CCU2":
-                arcs.append(("FCI", FCI_F))
+                arcs.append(("FCI", FCI_F_SECOND if second else FCI_F))
             return arcs
         if out_port == "OFX":
             return [(p, LUT_OFX) for p in "ABCD"] + [("FXA", FX_OFX), ("FXB", FX_OFX), ("M", M_OFX)]
         if out_port == "FCO":
-            return [("A", CARRY_IN), ("B", CARRY_IN), ("FCI", FCI_FCO)]
+            return [("A", CARRY_IN), ("B", CARRY_IN), ("FCI", 0.0 if second else FCI_FCO)]
         return []
     if t == "TRELLIS_RAMW":
         return [(p, 0.0) for p in ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1")]
@@ -264,7 +268,8 @@ def trace(cname, port):
     src = driver_of.get((cname, port))
     while src is not None:
         (dc, dp), _ = src
-        steps.append(f"{dc}.{dp}  {arrival[(dc, dp)]:.3f}")
+        a = arrival.get((dc, dp))
+        steps.append(f"{dc}.{dp}  " + (f"{a:.3f}" if isinstance(a, float) else "?"))
         p = previous.get((dc, dp))
         if p is None:
             break
