@@ -487,9 +487,12 @@ of 130,508 endpoints.
 | Endpoints slower than | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
 | 80 MHz | 5 | 27 | 27 |
-| 85 MHz | 484 | 522 | 811 |
-| 90 MHz | 2,591 | 1,445 | 3,144 |
-| 100 MHz | 7,364 | 6,052 | 8,245 |
+| 85 MHz | 484 | 442 | 690 |
+| 90 MHz | 2,170 | 1,197 | 3,033 |
+| 100 MHz | 7,313 | 5,997 | 8,095 |
+
+These counts come from the report of commit 983801e. The first report charged 0.056 ns for the carry
+through the second LUT of a slice, where nextpnr charges none, and counted up to a fifth more endpoints.
 
 The failing endpoints fall into a few groups. The largest is the acceptance loop. A thread's request reached
 the scheduler's acceptance through req_valid, and the acceptance fanned out to the in-flight table's address
@@ -502,7 +505,7 @@ checker's end-time writes miss by up to 1.05 ns.
 
 ```
 Clock clk_eng, period 11.111 ns (90.0 MHz)
-Endpoints timed: 130508; failing: 1445
+Endpoints timed: 130508; failing: 1197
 Worst path, model: 13.356 ns; nextpnr: 13.356 ns (ratio 1.000)
 ERROR: Max frequency for clock                       '$glbnet$clk_eng': 74.87 MHz (FAIL at 90.00 MHz)
 ```
