@@ -159,10 +159,10 @@ module link_tx
   slot_t     head_lead;
   logic      counting;
 
-  // The shared slot counter's ready level is registered twice, so that the
-  // placer can split its way from the counter. It rises once after the
+  // The shared slot counter's ready level is registered three times, so that
+  // the placer can split its way from the counter. It rises once after the
   // counter is aligned, well before any word can fall due.
-  logic      ready_local;
+  logic      ready_far, ready_local;
 
   // The next entry is also held in flops, so that neither the crossing
   // memory read nor its pointer is on the compare path. This costs one more
@@ -198,6 +198,7 @@ module link_tx
       late_flag     <= 1'b0;
       release_ahead <= '0;
       counting      <= 1'b0;
+      ready_far     <= 1'b0;
       ready_local   <= 1'b0;
     end else begin
       if (load) begin
@@ -207,7 +208,8 @@ module link_tx
       due_flag      <= load ? (next_lead == '0) : (head_lead == '0);
       late_flag     <= load ? next_lead[SLOT_BITS-1] : head_lead[SLOT_BITS-1];
       release_ahead <= slot_count + slot_t'(2) - slot_t'(RELEASE_DELAY);
-      ready_local   <= slot_ready;
+      ready_far     <= slot_ready;
+      ready_local   <= ready_far;
       counting      <= ready_local;
     end
   end
