@@ -513,3 +513,47 @@ ERROR: Max frequency for clock                       '$glbnet$clk_eng': 74.87 MH
 ### Not Run
 
 Seed 4. The endpoint report times clk_eng paths only and takes clock skew as zero.
+
+## Run 13, Registered Candidate and Transmit Ready
+
+The tree of commit a1381fb adds to run 12 the scheduler's registered candidate-live flag, fed by each
+thread's flush level (req_drop), in place of req_valid at acceptance, and a second register of tx_ready in
+each channel before channel control (Issue Path, sections 2.1 and 6). Seeds 1 and 3 were placed and routed
+with `PNR_OUT=build/pnr12b bash flow/pnr.sh N` side by side, and seeds 2 and 4 were not run. The packed design
+has 75,894 TRELLIS_COMB (90.7 %), 43,838 TRELLIS_FF and 79 DP16KD. Both seeds had ended 55 minutes after the
+run began. The disk of the machine filled while they placed, and the nextpnr logs lost their later lines, so
+the figures below come from the report files.
+
+| Clock | Target | Seed 1 | Seed 3 |
+|---|---|---|---|
+| clk_eng | 90 | 74.6 | 80.8 |
+| clk_tx | 125 | 149.2 | 123.5 |
+| clk_sdr | 100 | 123.6 | 131.3 |
+| clk_usb | 60 | 127.8 | 139.1 |
+| clk_rx, channels A and B | 125 | 193.6, 202.5 | 180.6, 174.6 |
+
+clk_eng reaches 80.8 MHz on seed 3, the highest of any run, but only 74.6 MHz on seed 1. clk_tx misses on
+seed 3 by 1.2 %. Its path starts at the second flop of slot_ready in channel B's link_tx, which the placer put
+at (88,62), 28 tiles from the rest of its unit, and runs through the word FIFO's read enable (8.1 ns, seven
+LUT levels). Commit ba60704 takes slot_ready through a third flop. The hold check finds no violation on
+110,441 endpoints (worst slack 0.118 ns), and all 120 crossings pass on both seeds. Seed 3's placement is in
+run13_placement.png.
+
+| Endpoints slower than | Seed 1 | Seed 3 |
+|---|---|---|
+| 80 MHz | 49 | 0 |
+| 85 MHz | 272 | 24 |
+| 90 MHz | 1,495 | 481 |
+| 100 MHz | 4,818 | 3,509 |
+
+The acceptance loop through the threads' req_valid is gone from the failing groups. What remains crosses
+units from scheduler flops: the acceptance into the check path's capture FIFO clear (64 endpoints, -2.3 ns on
+seed 1, through the issue event), the flush and issue enable into the scheduler's step decode and receive fit
+(-1.5 ns), the timing checker's end-time writes (-1.2 ns) and the in-flight table's head pointers (-1.2 ns).
+On seed 1 a thread's register write also runs through its flush into the address sequencer's index clear
+(96 endpoints, -1.8 ns), and the thread's request runs through the round-robin pick into the scheduler's
+candidate (-2.1 ns).
+
+### Not Run
+
+Seeds 2 and 4. The endpoint report times clk_eng paths only and takes clock skew as zero.
