@@ -381,7 +381,10 @@ still takes its sequence number.
 ~~~~~~~~~~~~~~~~
 
 A log request must come at least one cycle after the check result that made the burst
-final, so that the detail is marked present before the request samples it. The detail
+final, so that the detail is marked present before the request samples it. The first
+issue of a burst clears its index's present flag one cycle after the issue event, so
+no frame of that index may be checked in the cycle of its issue or the cycle after. A
+return takes far longer, and a simulation assertion checks the rule. The detail
 writer puts word 4 into the store in the result cycle and data words 0 to 3 in the four
 cycles after it, so the builder, which reads word 4 two cycles after the result at the
 earliest, always finds a complete detail. The builder reads the detail at most 45

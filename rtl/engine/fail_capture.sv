@@ -66,6 +66,22 @@ module fail_capture
   // --------------------------------------------------------------------------
   logic [INFLIGHT_DEPTH-1:0] present;
 
+  // The clear comes from the scheduler's acceptance, across the channel, so
+  // it is registered first. No frame of an index can be checked within a
+  // cycle of its first issue, which a simulation assertion checks.
+  logic                      clear_held;
+  logic [TAG_INDEX_BITS-1:0] clear_held_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_held       <= 1'b0;
+      clear_held_index <= '0;
+    end else begin
+      clear_held       <= clear_valid && !flush;
+      clear_held_index <= clear_index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present <= '0;
@@ -76,12 +92,21 @@ module fail_capture
         if (summary_valid) begin
           present[summary_index] <= 1'b1;
         end
-        if (clear_valid) begin
-          present[clear_index] <= 1'b0;
+        if (clear_held) begin
+          present[clear_held_index] <= 1'b0;
         end
       end
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && !flush && summary_valid
+        && ((clear_held && summary_index == clear_held_index)
+            || (clear_valid && summary_index == clear_index)))
+      $error("fail_capture: index %0d checked within a cycle of its issue", summary_index);
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Detail memories
