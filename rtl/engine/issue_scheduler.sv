@@ -266,18 +266,44 @@ module issue_scheduler
   logic       pick_valid;
   logic [2:0] pick_thread;
 
+  // Round robin as two find-first searches, one over the threads above the
+  // last one taken and one over all, so the pick is a few LUTs deep rather
+  // than a chain through eight threads.
+  logic [NUM_THREADS-1:0] above_last;
+  logic [NUM_THREADS-1:0] above_valid;
+  logic [2:0]             first_above, first_any;
+
   always_comb begin
-    pick_valid  = 1'b0;
-    pick_thread = '0;
-    for (int k = NUM_THREADS; k >= 1; k--) begin
-      logic [2:0] t;
-      t = last_thread + 3'(k);
-      if (req_valid[t]) begin
-        pick_valid  = 1'b1;
-        pick_thread = t;
-      end
+    for (int t = 0; t < NUM_THREADS; t++)
+      above_last[t] = 3'(t) > last_thread;
+    above_valid = req_valid & above_last;
+
+    first_above = '0;
+    first_any   = '0;
+    for (int t = NUM_THREADS - 1; t >= 0; t--) begin
+      if (above_valid[t])
+        first_above = 3'(t);
+      if (req_valid[t])
+        first_any = 3'(t);
+    end
+
+    pick_valid  = req_valid != '0;
+    pick_thread = (above_valid != '0) ? first_above : first_any;
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && pick_valid) begin
+      logic [2:0] expected;
+      expected = '0;
+      for (int k = NUM_THREADS; k >= 1; k--)
+        if (req_valid[3'(last_thread + 3'(k))])
+          expected = last_thread + 3'(k);
+      if (pick_thread != expected)
+        $error("issue_scheduler: round robin picked thread %0d, expected %0d", pick_thread, expected);
     end
   end
+  // synthesis translate_on
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
