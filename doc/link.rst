@@ -162,9 +162,10 @@ which their slot enters its window or earlier. The push port is ready only
 when the slot counter is aligned and the FIFO has room. In clk_tx the head
 entry is copied into a register, and its due and late flags are compared one
 cycle ahead, so that the release decision starts from flops. Each link_tx takes
-slot_ready through three flops of its own before it releases anything, because
-the shared slot counter sits far from both banks. slot_ready rises once, well
-before the engine can push a word, so the extra cycles delay no release. A word with
+slot_ready through two flops of its own and folds it into the registered due
+and late flags, because the shared slot counter sits far from both banks.
+slot_ready rises once, well before the engine can push a word, so the extra
+cycles delay no release. A word with
 stamp s is released into the output register when the slot count is
 s + RELEASE_DELAY, and the second word of a two-word entry follows in the
 next slot.

@@ -157,11 +157,11 @@ module link_tx
   slot_t     release_ahead;   // slot_count - RELEASE_DELAY of the next cycle
   slot_t     next_lead;
   slot_t     head_lead;
-  logic      counting;
 
-  // The shared slot counter's ready level is registered three times, so that
-  // the placer can split its way from the counter. It rises once after the
-  // counter is aligned, well before any word can fall due.
+  // The shared slot counter's ready level is registered twice, so that the
+  // placer can split its way from the counter, and then folded into the due
+  // and late flags, which makes them its third register. It rises once after
+  // the counter is aligned, well before any word can fall due.
   logic      ready_far, ready_local;
 
   // The next entry is also held in flops, so that neither the crossing
@@ -197,7 +197,6 @@ module link_tx
       due_flag      <= 1'b0;
       late_flag     <= 1'b0;
       release_ahead <= '0;
-      counting      <= 1'b0;
       ready_far     <= 1'b0;
       ready_local   <= 1'b0;
     end else begin
@@ -205,17 +204,16 @@ module link_tx
         head_valid <= next_valid;
         head       <= next_entry;
       end
-      due_flag      <= load ? (next_lead == '0) : (head_lead == '0);
-      late_flag     <= load ? next_lead[SLOT_BITS-1] : head_lead[SLOT_BITS-1];
+      due_flag      <= ready_local && (load ? (next_lead == '0) : (head_lead == '0));
+      late_flag     <= ready_local && (load ? next_lead[SLOT_BITS-1] : head_lead[SLOT_BITS-1]);
       release_ahead <= slot_count + slot_t'(2) - slot_t'(RELEASE_DELAY);
       ready_far     <= slot_ready;
       ready_local   <= ready_far;
-      counting      <= ready_local;
     end
   end
 
-  assign head_due  = counting && head_valid && due_flag;
-  assign head_late = counting && head_valid && late_flag;
+  assign head_due  = head_valid && due_flag;
+  assign head_late = head_valid && late_flag;
 
   // --------------------------------------------------------------------------
   // Training and LINK commands
