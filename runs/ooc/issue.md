@@ -1063,3 +1063,30 @@ Hold is not analysed by nextpnr-ecp5. Seed 3 was run only for 24c2c9b, 2576e4f a
 and seed 4 was not run. The whole image was neither synthesized, packed nor placed, so the effect on clk_eng in
 the image and on its fill is not known. The channel engine was not timed as one unit, and the pipeline model was
 not run again.
+
+## Merged Rework
+
+The three reworks above were merged at commit fb2cb0a, and the issue path and the timing checker were placed
+again out of context with the commands of those sections (OUT=build/ooc/issue14_sN and build/ooc/tc15_sN).
+Failing endpoints are counted by scripts/endpoint_slack.py at 120 MHz after its carry correction (983801e).
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| issue path, 24c2c9b | 11,292 | 1,562 | 180 | 6,960 | 15,136 | 85.4 | 86.5 | 83.5 |
+| issue path, fb2cb0a | 11,784 | 1,616 | 188 | 7,335 | 15,768 | 97.9 | 96.5 | 102.3 |
+| timing checker alone, fb2cb0a | 2,941 | 950 | 60 | 1,920 | 5,081 | 124.4 | 125.8 | not run |
+
+At fb2cb0a 687, 547 and 540 of the issue path's 15,854 endpoints miss 120 MHz on seeds 1 to 3, against
+about 1,800 at 24c2c9b. The timing checker alone now passes 120 MHz on both seeds, where a9e7226 reached
+115.3 and 121.9 MHz. The issue path still misses it by 15 % to 20 %.
+
+```
+ERROR: Max frequency for clock 'clk_eng': 97.85 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk_eng': 96.54 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk_eng': 102.29 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk': 124.35 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 125.79 MHz (PASS at 120.00 MHz)
+```
+
+The commits after fb2cb0a (registered flush and issue enable, round robin by find-first) were not placed out
+of context.
