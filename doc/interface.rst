@@ -869,6 +869,10 @@ reads a register back to see whether a write was taken.
    * - Start of one thread through its own CONTROL register while the channel is IDLE
      - The thread runs and offers bursts, which are accepted only once the channel is
        in RUN. A channel start leaves a busy thread running.
+   * - Stop of one thread through its own CONTROL register while the channel is in RUN
+     - The thread drops its queued bursts and goes idle. Its accepted bursts are
+       completed, and the other threads run on. The thread counts as ended, so the
+       channel enters DRAIN once every enabled thread has ended.
    * - Reset request through the bridge
      - As section 5.5 for the domains of the mask.
 
