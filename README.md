@@ -44,7 +44,12 @@ of their inputs, not their dates, and skip when nothing changed. Called by hand,
 one seed into another folder or with nextpnr's other placer or router; `make pnr` uses
 none of them. `scripts/pnr_dump.py` is a nextpnr hook that writes the placement and the
 flop groups, and `scripts/placement_report.py` reports from it (runs/pnr/whole_image.md,
-run 8).
+run 8). nextpnr prints only the worst path of each clock, so `flow/pnr.sh` and
+`flow/ooc.sh` also run the hook `scripts/route_delays.py`, which writes the routed delay
+of every net sink, and `flow/pnr.sh` then runs `scripts/endpoint_slack.py`, which times
+every clk_eng endpoint from those delays and lists the failing ones by group with the
+worst path of each (`slack_eng.txt` beside each seed). Its worst path must equal
+nextpnr's within 3 %, or it fails.
 
 ## Tools
 
