@@ -52,6 +52,16 @@ def seed_figures(folder):
         clocks[net] = (values["achieved"], values["constraint"])
     figures["clocks"] = clocks
     figures["utilization"] = {k: (v["used"], v["available"]) for k, v in report["utilization"].items()}
+    # Endpoint report: exit status and the count of failing clk_eng endpoints
+    slack_rc = folder / "slack.rc"
+    slack_text = folder / "slack_eng.txt"
+    if not slack_rc.exists() or not slack_text.exists():
+        figures["endpoints"] = "missing"
+    elif slack_rc.read_text().strip() != "0":
+        figures["endpoints"] = "failed (exit " + slack_rc.read_text().strip() + ")"
+    else:
+        found = re.search(r"failing: (\d+)", slack_text.read_text())
+        figures["endpoints"] = found.group(1) if found else "unparsed"
     hold_path = folder / "hold.json"
     if hold_path.exists():
         figures["hold"] = json.loads(hold_path.read_text())
@@ -94,8 +104,8 @@ def main():
             met = "yes" if achieved >= constraint else "no"
             print(f"| {seed} | {net} | {achieved:.1f} | {constraint:.1f} | {met} |")
     print()
-    print("| Seed | nextpnr exit | Packed | Worst hold slack (ns) | LUT4 | FF | EBR | Passes |")
-    print("|---|---|---|---|---|---|---|---|")
+    print("| Seed | nextpnr exit | Packed | Worst hold slack (ns) | LUT4 | FF | EBR | clk_eng endpoints failing | Passes |")
+    print("|---|---|---|---|---|---|---|---|---|")
     passing = []
     for seed, figures in results:
         if "clocks" not in figures:
@@ -110,7 +120,7 @@ def main():
         if ok:
             passing.append(seed)
         print(f"| {seed} | {figures['rc']} | {'yes' if figures['packed'] else 'no'} | {hold_text} "
-              f"| {lut} | {ff} | {ebr} | {'yes' if ok else 'no'} |")
+              f"| {lut} | {ff} | {ebr} | {figures['endpoints']} | {'yes' if ok else 'no'} |")
         for error in figures["errors"]:
             print(f"  seed {seed}: {error}")
     if missing:
