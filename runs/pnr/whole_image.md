@@ -557,3 +557,51 @@ candidate (-2.1 ns).
 ### Not Run
 
 Seeds 2 and 4. The endpoint report times clk_eng paths only and takes clock skew as zero.
+
+## Run 14, Merged Issue Path Rework
+
+The tree of commit fb2cb0a adds to run 13 the in-flight table, retry control, scheduler, calendar and timing
+checker rework (runs/ooc/issue.md, sections Table and Retry Paths, Scheduler Decision Paths, Timing Checker
+Write and Offer Paths and Merged Rework), and the in-flight table's free entries follow the candidate. Seeds
+1 to 4 were started with `PNR_OUT=build/pnr14 bash flow/pnr.sh N` side by side. Seeds 1 and 3 routed, 47 and
+64 minutes after the run began, synthesis included. Seeds 2 and 4 were stopped by hand 86 minutes after the run began,
+while router2 still had 47,306 and 94,151 overused wires, to free the machine for runs 15 and 16. The packed
+design has 76,349 TRELLIS_COMB (91.3 %), 44,614 TRELLIS_FF and 77 DP16KD.
+
+| Clock | Target | Seed 1 | Seed 3 |
+|---|---|---|---|
+| clk_eng | 90 | 81.5 | 82.0 |
+| clk_tx | 125 | 112.1 | 127.6 |
+| clk_sdr | 100 | 129.6 | 126.0 |
+| clk_usb | 60 | 131.0 | 135.9 |
+| clk_rx, channels A and B | 125 | 193.3, 169.5 | 179.8, 181.3 |
+
+clk_eng reaches 81.5 and 82.0 MHz, the highest of any run. clk_tx misses on seed 1 on the path of run 13: the
+second flop of slot_ready in channel A's link_tx sits at (59,63), 33 tiles from its loads, and the release
+logic behind it takes seven LUT levels (8.9 ns). Commit 0e7bf5c folds the ready level into the registered due
+and late flags, so no ready flop is left in front of that logic. Hold passes on 108,877 endpoints (worst
+slack 0.118 ns) and all 120 crossings pass on both seeds. Seed 3's placement is in run14_placement.png.
+
+| Endpoints slower than | Seed 1 | Seed 3 |
+|---|---|---|
+| 80 MHz | 0 | 0 |
+| 85 MHz | 75 | 30 |
+| 90 MHz | 516 | 348 |
+| 100 MHz | 2,288 | 2,691 |
+
+The failing groups are small now. The acceptance still reaches the threads' queues and the check path's
+capture clear from retry control's replay and failure flags (-0.9 ns), and the transmit ready level reaches
+them through the flush on seed 1 (-1.2 ns). Retry control's verdict feeds the in-flight table's decided
+write and group mask (-1.0 ns), the EDC unit feeds the calendar's ready_next (-1.0 ns), and a thread's
+register write runs through its flush into its address sequencer (-1.1 ns, thread 0 of a channel on both
+seeds).
+
+```
+Endpoints timed: 129338; failing: 348
+Worst path, model: 12.195 ns; nextpnr: 12.195 ns (ratio 1.000)
+```
+
+### Not Run
+
+Seeds 2 and 4 did not finish (above). The endpoint report times clk_eng paths only and takes clock skew as
+zero.
