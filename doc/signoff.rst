@@ -49,6 +49,9 @@ The runs and their entry points are given in the following table.
    * - Clock crossings
      - scripts/cdc_check.py from flow/pnr.sh, tests/checks/cdc_cases.sh
      - cases only, the whole image at release
+   * - Endpoint slack
+     - scripts/route_delays.py and scripts/endpoint_slack.py from flow/pnr.sh
+     - no, the whole image at release
 
 2. Four-state Run
 -----------------
@@ -680,7 +683,25 @@ with both faults reported. The bad case fails as it must. Before the change
 of section 7.5 the good case also exited 3, on the alive levels of its FIFO
 and handshake. With the change it exits 0.
 
-8. Not Covered
+8. Endpoint Slack
+-----------------
+
+nextpnr-ecp5 prints the worst path of each clock only. The hook
+scripts/route_delays.py runs after routing and writes the routed delay of
+every net sink. scripts/endpoint_slack.py then propagates arrival times over
+the routed netlist from every clk_eng flop and block RAM and reports each
+endpoint's setup slack, the count of endpoints slower than a list of rates,
+the failing endpoints grouped by signal, and the worst path of the worst
+groups. Cell delays are the slowest corner of the speed-8 cell timing of the
+device database, clock skew is taken as zero, and paths from other clocks are
+left out. The report fails (exit 1) when its worst path differs from
+nextpnr's by more than 3 %. It failed so once, on two out-of-context runs of
+the issue path, because it charged the carry through the second LUT of a
+slice, which nextpnr does not. With that corrected (commit 983801e) its worst
+path has equalled nextpnr's on every run read since. A missing or empty delay
+file or an unparsed line makes it exit 2.
+
+9. Not Covered
 --------------
 
 The four-state run covers reset and idle traffic only, and no traffic or
