@@ -605,3 +605,94 @@ Worst path, model: 12.195 ns; nextpnr: 12.195 ns (ratio 1.000)
 
 Seeds 2 and 4 did not finish (above). The endpoint report times clk_eng paths only and takes clock skew as
 zero.
+
+## Run 15, Registered Flush and Issue Enable
+
+The tree of commit f578ac1 adds to run 14 the flush and issue enable registered from channel control's next
+state, the third flop of slot_ready in each link_tx (since replaced, see run 16) and the in-flight table's
+address check. Seeds 1 to 4 were started with `PNR_OUT=build/pnr15 bash flow/pnr.sh N` side by side. Seeds 2
+and 3 routed, 56 and 67 minutes after the run began. Seed 1 was stopped by hand 86 minutes after the run
+began, with 45,143 overused wires left, and seed 4 as given below. The packed design has 76,293
+TRELLIS_COMB (91.2 %), 44,614 TRELLIS_FF and 77 DP16KD.
+
+| Clock | Target | Seed 2 | Seed 3 |
+|---|---|---|---|
+| clk_eng | 90 | 79.9 | 83.8 |
+| clk_tx | 125 | 134.5 | 128.6 |
+| clk_sdr | 100 | 133.0 | 115.6 |
+| clk_usb | 60 | 129.7 | 146.6 |
+| clk_rx, channels A and B | 125 | 192.2, 202.9 | 193.5, 199.0 |
+
+| Endpoints slower than | Seed 2 | Seed 3 |
+|---|---|---|
+| 80 MHz | 1 | 0 |
+| 85 MHz | 19 | 23 |
+| 90 MHz | 292 | 267 |
+| 100 MHz | 2,149 | 2,252 |
+
+Seed 3 reaches 83.8 MHz, the highest clk_eng of any run, and every other clock is met on both seeds. Hold
+passes on 108,877 endpoints (worst slack 0.118 ns) and all 120 crossings pass. Seed 3's placement is in
+run15_placement.png.
+
+### Not Run
+
+Seeds 1 and 4 did not finish. The endpoint report times clk_eng paths only and takes clock skew as zero.
+
+## Run 16, Final Tree of This Pass
+
+The tree of commit 0e7bf5c adds to run 15 the fail capture's registered clear, the round robin as two
+find-first searches, and link_tx's ready level folded into its due and late flags. Seeds 1 to 4 were placed
+and routed with `PNR_OUT=build/pnr16 bash flow/pnr.sh N` side by side, and they ended 54, 48, 40 and 47
+minutes after the run began, synthesis included. The packed design has 76,283 TRELLIS_COMB (91.2 %), 44,626
+TRELLIS_FF, 1,323 TRELLIS_RAMW and 77 DP16KD.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 80.0 | 74.7 | 79.7 | 73.8 |
+| clk_tx | 125 | 134.7 | 138.4 | 133.3 | 135.4 |
+| clk_sdr | 100 | 130.9 | 128.9 | 123.9 | 122.5 |
+| clk_usb | 60 | 138.8 | 127.2 | 130.2 | 131.2 |
+| clk_rx, channels A and B | 125 | 169.5, 175.9 | 195.5, 167.1 | 194.3, 183.4 | 189.9, 184.6 |
+
+| Endpoints slower than | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 80 MHz | 1 | 9 | 2 | 67 |
+| 85 MHz | 108 | 171 | 94 | 198 |
+| 90 MHz | 354 | 509 | 472 | 643 |
+| 100 MHz | 2,258 | 2,575 | 2,565 | 2,882 |
+
+Every clock but clk_eng is met on every seed, clk_tx with 7 % to 11 % to spare. The hold check finds no
+violation on 108,901 endpoints (worst slack 0.118 ns) and all 120 crossings pass on every seed. Seed 1's
+placement is in run16_placement.png.
+
+```
+| Seed | nextpnr exit | Packed | Worst hold slack (ns) | LUT4 | FF | EBR | clk_eng endpoints failing | Passes |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1 | yes | 0.435 | 76283 | 44626 | 77 | 354 | no |
+| 2 | 1 | yes | 0.118 | 76283 | 44626 | 77 | 509 | no |
+| 3 | 1 | yes | 0.435 | 76283 | 44626 | 77 | 472 | no |
+| 4 | 1 | yes | 0.118 | 76283 | 44626 | 77 | 643 | no |
+```
+
+clk_eng is 73.8 to 80.0 MHz, below run 15's two seeds. On every seed the worst group is one path: retry
+control's replay_valid flop feeds the scheduler's acceptance (3.3 ns of routing), and the acceptance runs to
+a thread's queue (4.7 ns) and into its data_valid and data enables, 12.5 to 13.6 ns in all. The other groups
+are that acceptance into the scheduler's own activate check and step decode and into the check path's bus
+capture, and a thread's register write into its address sequencer (-0.9 ns). A registered copy of the
+acceptance's hold terms beside the scheduler, or a registered request ready in the threads, would shorten
+this path. Neither was made in this pass.
+
+```
+seed 4 worst path (endpoint first, arrival in ns)
+  ch1.gen_thread[4].pattern_thread.queue.data_valid_TRELLIS_FF_Q_DI_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.CE
+  ch1.gen_thread[4].pattern_thread.queue.data_valid_TRELLIS_FF_Q_DI_LUT4_Z.F  12.985
+  ch1.gen_thread[4].pattern_thread.queue.accept_LUT4_Z.F  10.304
+  ch1.issue_path.issue_scheduler.accept_LUT4_Z.F  5.642
+  ch1.issue_path.issue_scheduler.free_valid_LUT4_A_Z_LUT4_D.F  3.727
+  ch1.issue_path.retry_control.replay_valid_TRELLIS_FF_Q.Q  0.395
+```
+
+### Not Run
+
+The endpoint report times clk_eng paths only and takes clock skew as zero. The bitstreams that the flow wrote
+for these seeds were not loaded into a device.
