@@ -38,7 +38,8 @@ if [ -f "$out/routed.json" ]; then
     echo $? > "$out/slack.rc"
 fi
 
-# A run that misses timing writes no configuration, so there is nothing to pack
+# nextpnr writes the configuration even when timing is missed, and it is packed
+# then too. The summary marks such a seed as failing.
 if [ -f "$out/gte_top.config" ]; then
     ecppack --compress "$out/gte_top.config" "$out/gte_top.bit"
     echo $? > "$out/ecppack.rc"

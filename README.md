@@ -33,7 +33,7 @@ Other targets are given in the following table.
 | `make synth` | whole-design synthesis into `build/synth/` (about 11 minutes) |
 | `make pack` | nextpnr packing of that netlist |
 | `make netlist-smoke` | the smoke test on that netlist in Verilator (about 5 minutes after synthesis) |
-| `make pnr` | place and route of seeds 1 to 4 side by side, hold and crossing checks, placement picture, bitstream where timing is met |
+| `make pnr` | place and route of seeds 1 to 4 side by side, hold, crossing and endpoint checks, placement picture and bitstream; the summary marks a seed that misses timing as failing |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make ooc` | out-of-context timing of each unit |
 | `make release` | all of the above from a clean tree |
