@@ -610,33 +610,35 @@ zero.
 
 The tree of commit f578ac1 adds to run 14 the flush and issue enable registered from channel control's next
 state, the third flop of slot_ready in each link_tx (since replaced, see run 16) and the in-flight table's
-address check. Seeds 1 to 4 were started with `PNR_OUT=build/pnr15 bash flow/pnr.sh N` side by side. Seeds 2
-and 3 routed, 56 and 67 minutes after the run began. Seed 1 was stopped by hand 86 minutes after the run
-began, with 45,143 overused wires left, and seed 4 as given below. The packed design has 76,293
+address check. Seeds 1 to 4 were started with `PNR_OUT=build/pnr15 bash flow/pnr.sh N` side by side. Seeds 2,
+3 and 4 routed, 56, 67 and 92 minutes after the run began. Seed 1 was stopped by hand 86 minutes after the
+run began, with 45,143 overused wires left. The packed design has 76,293
 TRELLIS_COMB (91.2 %), 44,614 TRELLIS_FF and 77 DP16KD.
 
-| Clock | Target | Seed 2 | Seed 3 |
+| Clock | Target | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_eng | 90 | 79.9 | 83.8 | 84.7 |
+| clk_tx | 125 | 134.5 | 128.6 | 129.1 |
+| clk_sdr | 100 | 133.0 | 115.6 | 121.5 |
+| clk_usb | 60 | 129.7 | 146.6 | 134.8 |
+| clk_rx, channels A and B | 125 | 192.2, 202.9 | 193.5, 199.0 | 186.6, 187.2 |
+
+| Endpoints slower than | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|
-| clk_eng | 90 | 79.9 | 83.8 |
-| clk_tx | 125 | 134.5 | 128.6 |
-| clk_sdr | 100 | 133.0 | 115.6 |
-| clk_usb | 60 | 129.7 | 146.6 |
-| clk_rx, channels A and B | 125 | 192.2, 202.9 | 193.5, 199.0 |
+| 80 MHz | 1 | 0 | 0 |
+| 85 MHz | 19 | 23 | 2 |
+| 90 MHz | 292 | 267 | 16 |
+| 100 MHz | 2,149 | 2,252 | 1,364 |
 
-| Endpoints slower than | Seed 2 | Seed 3 |
-|---|---|---|
-| 80 MHz | 1 | 0 |
-| 85 MHz | 19 | 23 |
-| 90 MHz | 292 | 267 |
-| 100 MHz | 2,149 | 2,252 |
-
-Seed 3 reaches 83.8 MHz, the highest clk_eng of any run, and every other clock is met on both seeds. Hold
-passes on 108,877 endpoints (worst slack 0.118 ns) and all 120 crossings pass. Seed 3's placement is in
-run15_placement.png.
+Seed 4 reaches 84.7 MHz, the highest clk_eng of any run, with 16 endpoints failing 90 MHz by at most 0.69
+ns. They are the scheduler's column check and step decode behind retry control's flags and the placement
+decode, the calendar's ready_next behind the EDC unit, a thread's data_valid behind the acceptance, and the
+capture's owner store. Every other clock is met on all three seeds. Hold passes on 108,877 endpoints (worst
+slack 0.118 ns) and all 120 crossings pass. Seed 4's placement is in run15_placement.png.
 
 ### Not Run
 
-Seeds 1 and 4 did not finish. The endpoint report times clk_eng paths only and takes clock skew as zero.
+Seed 1 did not finish. The endpoint report times clk_eng paths only and takes clock skew as zero.
 
 ## Run 16, Final Tree of This Pass
 
