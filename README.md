@@ -69,19 +69,19 @@ made on. Targets are those of the requirements and are not eased.
 | Clock structure places and routes | all clocks | met on the clock block alone | clk_eng 267, clk_tx 223, clk_sdr 410, clk_usb 386, rx 303/296 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails | doc/protocol.rst, 8bd4577 |
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
-| Pattern thread out of context | 120 MHz | met at b4db3dc | 132.0 MHz (seed 1), 131.4 MHz (seed 2); not timed again after the read-copy change of 51c4f8d | runs/ooc/thread.md, b4db3dc |
-| Check path out of context | 120 MHz | met at dd99514 | edc_unit 164.7, read_compare 142.7 MHz (seed 1), 141.9 (seed 2); 4,107 LUT4 equivalents a channel; not timed again after the counter change of 2ebf36a | runs/ooc/check.md, dd99514 |
+| Pattern thread out of context | 120 MHz | met | 140.4 MHz (seed 1), 133.0 MHz (seed 2) with the read-copy and request-drop changes | runs/ooc/thread.md, 0c1402e |
+| Check path out of context | 120 MHz | met | edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz (seeds 1 and 2) after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 87.5, 90.5 and 87.3 MHz (seeds 1 to 3) after the first cycle of the slot decision was shortened and the slot timer copied | runs/ooc/issue.md, 775d315 |
-| Timing checker out of context | 120 MHz | not met on seed 1 | 115.3 MHz (seed 1) and 121.9 MHz (seed 2) | runs/ooc/issue.md, a9e7226; the same figures on 1e6d5db |
-| Whole image fits the device | within 83,640 logic cells | met | 75,550 TRELLIS_COMB (90.3 %), 43,710 FF, 79 EBR | runs/pnr/whole_image.md, run 11, c3195a7 |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 11 (c3195a7): clk_eng 75.2, 76.5, 73.1 and 71.8 MHz on seeds 1 to 4, every other clock met on every seed (clk_tx 131.7 to 144.5 MHz), hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, routed in 21 to 62 minutes a seed; run 8 (51c4f8d): clk_eng 65.1 to 71.3; run 5 (9624ed2): clk_eng 58.7 to 61.1 | runs/pnr/whole_image.md, runs 5 and 8 to 11 |
-| Top-level tests | all pass | not met | 35 of 36 pass; mix_rate fails on rate | `make test`, c3195a7: 101 passed, 2 failed, both listed |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, c3195a7 |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, c3195a7; runs/signoff/netlist_smoke.md |
+| Issue path out of context | 120 MHz | not met | 97.9, 96.5 and 102.3 MHz (seeds 1 to 3), against 85.4 to 86.5 at 24c2c9b; 540 to 687 endpoints still fail; the later commits of 0e7bf5c were not placed out of context | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
+| Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
+| Whole image fits the device | within 83,640 logic cells | met | 76,283 TRELLIS_COMB (91.2 %), 44,626 FF, 77 EBR | runs/pnr/whole_image.md, run 16, 0e7bf5c |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 16 (0e7bf5c): clk_eng 80.0, 74.7, 79.7 and 73.8 MHz on seeds 1 to 4 with 354 to 643 of 129,362 endpoints failing, every other clock met on every seed (clk_tx 133.3 to 138.4 MHz), hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, seeds ended 40 to 54 minutes after the run began; run 15 (f578ac1): 79.9, 83.8 and 84.7 MHz on seeds 2 to 4 (16 endpoints failing on seed 4); run 14 (fb2cb0a): 81.5 and 82.0 MHz on seeds 1 and 3; run 11 (c3195a7): 71.8 to 76.5 | runs/pnr/whole_image.md, runs 11 to 16 |
+| Top-level tests | all pass | not met | 36 of 37 pass; mix_rate fails on rate | `make test`, 0e7bf5c: 103 passed, 2 failed, both listed |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 0e7bf5c |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 0e7bf5c; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 97.3 % of 4,683 lines by the top-level tests | runs/coverage.md, 1e6d5db |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, c3195a7 |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 0e7bf5c |
 
 
 ## Known issues
@@ -90,44 +90,46 @@ The misses below are open. Each has its reason, and the failing checks among the
 also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
 failing the run.
 
-1. **Engine clock not met in the whole image.** Run 11 (commit c3195a7) routes clk_eng at
-   75.2, 76.5, 73.1 and 71.8 MHz on seeds 1 to 4 against 90 MHz, the best of any run; run 10
-   reached 66.1 to 75.2 MHz, run 8 65.1 to 71.3 MHz and run 5 58.7 to 61.1 MHz
-   (runs/pnr/whole_image.md). The slot
-   decision's first cycle, which limited run 8, is now registered (runs/ooc/issue.md, sections
-   First Cycle of the Slot Decision and Slot Timer Copy), and the issue path reaches 87.5 and
-   90.5 MHz out of context on seeds 1 and 2 (commit 775d315) against 120 MHz, with its worst
-   paths in the step decode and the first cycle of the decision, about three quarters
-   routing. In the whole image the worst paths now cross units or spread within one, each with
-   11 to 12.6 ns of routing: a thread's request through the scheduler's hazard logic, the
-   accepted strobe and req_ready back into its queue, channel control's state into the
-   capture FIFO's clear and the scheduler's step decode and replay-group logic, and retry
-   control's verdict into its generation and log request logic. Run 7 (commit 4b2b40e) did not finish routing: the area cut of the
-   pattern thread had given its read copies and write data 4,156 flops in small clear groups,
-   which the legaliser spread over the die. Run 8 puts them in one group a thread.
-2. **Thin clock margins.** clk_tx is met on every routed seed of runs 3 to 6, with 2 % to
-   27 % to spare (127.8 MHz on seed 1 of run 6). One clk_tx domain still serves both sides of
-   the device (second review, decision 5), and nothing holds the slot counter and framers
-   next to their banks, so the margin depends on the placement. In run 8 it passes with 2 % to
-   13 % to spare (128.0 to 141.2 MHz). It fails on seeds 3 and 4 of run 9 (116.9 and 113.5
-   MHz) and on seed 1 of run 10 (121.1 MHz), each time from the flop in link_tx that
-   registers the shared slot counter's ready level, which the placer puts beside the slot
-   counter, up to 49 tiles from the rest of its link_tx. Commit c3195a7 registers that level
-   twice in each link_tx, and in run 11 clk_tx passes on all four seeds at 131.7 to 144.5 MHz.
-   The rest of the transmit side is still held next to its bank by nothing but the placer. clk_sdr
-   passed with 0.2 % to spare on seed 1 of run 5 and with 25 % or more in run 8.
-3. **Timing checker** reaches 115.3 and 121.9 MHz out of context on seeds 1 and 2 against
-   120 MHz in its three-stage version (commit a9e7226, runs/ooc/issue.md, section Slot
-   Decision over Two Cycles), at 4,812 LUT4 equivalents against a goal of 1,500.
-4. **Unit sizes above the estimates.** The image packs into 75,548 of 83,640 logic cells
-   (90.3 %) at 1223314, against 81,503 (97.4 %) at run 5, after the check path, the pattern
-   thread and the in-flight table were cut (runs/ooc/check.md, runs/ooc/thread.md,
-   runs/ooc/issue.md) and the two-cycle slot decision and three-stage timing checker were
-   added. In the whole-image synthesis, counted as LUT4 + 2 x CCU2C + 4 x DPR16X4, a pattern
-   thread is about 1,250 against the estimate of 1,400, the issue path of a channel about
-   15,200 with its channel control against 6,000 (timing checker 4,800, in-flight table
-   3,800, slot calendar 2,100, scheduler 2,100), and the check path about 4,100 against
-   4,000. The estimates are not targets; the size is recorded as it is.
+1. **Engine clock not met in the whole image.** Run 16 (commit 0e7bf5c) routes clk_eng at
+   80.0, 74.7, 79.7 and 73.8 MHz on seeds 1 to 4 against 90 MHz. Run 15 (f578ac1) reached
+   79.9, 83.8 and 84.7 MHz on the three seeds that finished, the last with only 16 endpoints
+   short by at most 0.69 ns, run 14 (fb2cb0a) 81.5 and 82.0 MHz, and run 11 (c3195a7) 71.8 to
+   76.5 MHz (runs/pnr/whole_image.md). The three changes of run 16 did not raise clk_eng on
+   its seeds. scripts/endpoint_slack.py
+   now times every endpoint: 354 to 643 of run 16's 129,362 clk_eng endpoints miss 90 MHz,
+   against 1,197 to 3,033 in run 12. In this pass the acceptance loop through the threads'
+   req_valid was broken (registered candidate-live flag), the flush, issue enable, state
+   decodes, counter events, disposition, transmit ready and capture clear were registered,
+   the in-flight table's free entries follow the candidate, the round robin became two
+   find-first searches, and the issue path's table, retry, scheduler, calendar and checker
+   paths were reworked (runs/ooc/issue.md). The worst path left, on every seed of run 16,
+   runs from retry control's replay flag through the scheduler's acceptance to a thread's
+   queue enables, with 8 ns of routing in two hops. A registered copy of the acceptance's
+   hold terms beside the scheduler, or a registered request ready in the threads, would
+   shorten it; neither was made. A thread's register write into its address sequencer
+   (-0.9 ns) and the acceptance into the check path's bus capture are the next groups.
+   Seeds scatter by about 6 MHz on one tree.
+2. **Thin clock margins.** clk_tx missed on seed 3 of run 13 (123.5 MHz) and seed 1 of run
+   14 (112.1 MHz), each time at a slot_ready flop in link_tx that the placer put 28 to 33
+   tiles from the release logic behind it. Commit 0e7bf5c folds the ready level into the
+   registered due and late flags, and in run 16 clk_tx passes on all four seeds at 133.3 to
+   138.4 MHz (7 % to 11 % to spare). One clk_tx domain still serves both sides of the device
+   (second review, decision 5), and the rest of the transmit side is held next to its bank
+   by nothing but the placer. clk_sdr passed with 0.2 % to spare on seed 1 of run 5 and
+   with 15 % or more in runs 14 to 16.
+3. **Issue path out of context** reaches 97.9, 96.5 and 102.3 MHz on seeds 1 to 3 at
+   fb2cb0a against 120 MHz, with 540 to 687 of its 15,854 endpoints failing
+   (runs/ooc/issue.md, section Merged Rework). The timing checker alone now passes at 124.4
+   and 125.8 MHz on seeds 1 and 2 (seed 3 not run). The registered flush, issue enable and
+   round robin of later commits were not placed out of context.
+4. **Unit sizes above the estimates.** The image packs into 76,283 of 83,640 logic cells
+   (91.2 %) at 0e7bf5c, up from 75,550 at run 11, because this pass registered and copied
+   values to shorten paths. Out of context the issue path is 15,768 LUT4 equivalents at
+   fb2cb0a (LUT4 + 2 x CCU2C + 4 x DPR16X4), against 15,136 at 24c2c9b and the estimate of
+   6,000 with its channel control; the timing checker alone is 5,081 against 1,500. A
+   pattern thread is about 1,250 against 1,400 and the check path about 4,100 against 4,000
+   (runs/ooc/thread.md, runs/ooc/check.md). The estimates are not targets; the size is
+   recorded as it is.
 5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M derived
    in the specification (runs/link_rate.md), after three attempts. The 13 slots a pair of the
    specification leave out two limits of the scheduler. Commands are placed at least four slots

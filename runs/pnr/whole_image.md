@@ -676,7 +676,7 @@ placement is in run16_placement.png.
 | 4 | 1 | yes | 0.118 | 76283 | 44626 | 77 | 643 | no |
 ```
 
-clk_eng is 73.8 to 80.0 MHz, below run 15's two seeds. On every seed the worst group is one path: retry
+clk_eng is 73.8 to 80.0 MHz, below run 15's seeds, so the last three changes did not raise it on these seeds. On every seed the worst group is one path: retry
 control's replay_valid flop feeds the scheduler's acceptance (3.3 ns of routing), and the acceptance runs to
 a thread's queue (4.7 ns) and into its data_valid and data enables, 12.5 to 13.6 ns in all. The other groups
 are that acceptance into the scheduler's own activate check and step decode and into the check path's bus
