@@ -205,4 +205,27 @@ failing the run.
     without a LUT of their own, and each module still inverts its reset locally, so the image
     has about 500 clock and reset groups (runs/pnr/whole_image.md, run 8). No check in
     `make test` watches these counts, so a change that splits them again is seen only in a
-    place-and-route run. In runs 8 to 11 a seed routed in 19 to 66 minutes. The heap placer did not finish legalising run 7's netlist in an hour.
+    place-and-route run. In runs 8 to 11 a seed routed in 19 to 66 minutes. At 91 % of the logic cells and
+    with up to twelve place-and-route jobs on the machine, four of the eight seeds of runs 14
+    and 15 were still routing 86 minutes after their run began and were stopped, and seed 4 of
+    run 15 took 92 minutes. The heap placer did not finish legalising run 7's netlist in an hour.
+19. **Cycles moved in this pass.** Registering for speed moved these by one cycle, as the
+    Issue Path chapter gives: a record and a counter event follow their decision one cycle
+    later; an out-of-order return aborts the channel one cycle later, and one seen in the last
+    cycle of DRAIN no longer aborts; FLAG_TIMEOUT rises one cycle later; the STATUS count of
+    in-flight entries is read one cycle late; channel control's state machine sees tx_ready one
+    cycle later, and the flush and issue enable two cycles after the transmit crossing. The
+    protocol models were not changed or run again for these. After a timing or TCK_PER_SLOT
+    write the timing checker's window copies are a cycle late, and their simulation checks skip
+    those cycles; the channel is idle then, but a refresh can be checked in that cycle.
+20. **Checks with a gap found by planted faults.** Dropping the DRAIN term of the registered
+    flush was not seen by top/reset_tx, because no test loses tx_ready in DRAIN. A round robin
+    that prefers the thread last taken passes every test, because a dropped candidate's thread
+    is not offered again in the next cycle in any test; reversing it is caught. The calendar's
+    held data_lead case is reached only by the calendar testbench, and the scheduler's "no
+    placement in the idle or scan step" check was not seen failing on its own. unit/issue_stop
+    never has an acceptance in the flush cycle, and most single-thread stops of
+    top/thread_stop fall in the write phase.
+21. **Machine disk.** The disk filled while run 13 placed and the nextpnr logs lost their later
+    lines; that run's figures come from its report files. A Verilator build of the tests failed
+    once for the same reason and passed when run again after cleaning.
