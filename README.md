@@ -22,9 +22,9 @@ and its bad tables, whole-design synthesis with packing, device fit and a smoke 
 the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
-`make test`. From a clean clone with an empty HOME, `.ci/run` took 12 minutes on a
-15-core machine, beside four place-and-route jobs, at commit 2101aaa (whose RTL and tests
-are those of c3195a7) and ended with `101 passed, 2 failed`, both listed.
+`make test`. From a clean clone with an empty HOME, `.ci/run` took 13 minutes on a
+15-core machine, beside two place-and-route jobs, at commit 07c6c79 (whose RTL and tests
+are those of 0e7bf5c) and ended with `103 passed, 2 failed`, both listed.
 
 Other targets are given in the following table.
 
