@@ -23,7 +23,7 @@ the netlist, and the planted faults) and ends with a line `N passed, N failed`. 
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
 `make test`. From a clean clone with an empty HOME, `.ci/run` took 13 minutes on a
-15-core machine, beside two place-and-route jobs, at commit 07c6c79 (whose RTL and tests
+15-core machine, with no place-and-route job beside it, at commit 07c6c79 (whose RTL and tests
 are those of 0e7bf5c) and ended with `103 passed, 2 failed`, both listed.
 
 Other targets are given in the following table.
