@@ -1090,3 +1090,25 @@ Info: Max frequency for clock 'clk': 125.79 MHz (PASS at 120.00 MHz)
 
 The commits after fb2cb0a (registered flush and issue enable, round robin by find-first) were not placed out
 of context.
+
+## Main Line at 7221934
+
+The issue path of commit 7221934, whose RTL is that of 0e7bf5c (registered flush and issue enable, round robin
+by find-first searches), was placed out of context on seeds 1 to 3 with the command of section Table and Retry
+Paths (OUT=build/ooc/issue17_sN).
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| issue path, fb2cb0a | 11,784 | 1,616 | 188 | 7,335 | 15,768 | 97.9 | 96.5 | 102.3 |
+| issue path, 7221934 | 11,696 | 1,612 | 188 | 7,333 | 15,672 | 93.2 | 100.4 | 94.5 |
+
+578, 520 and 438 of the 15,853 endpoints miss 120 MHz, against 540 to 687 at fb2cb0a. The registered flush and
+round robin removed their own groups, but the worst paths stayed in the scheduler's placement (slot_fits from
+slot_time, -2.4 ns; the timing checker's bank flags from the step decodes, -1.7 to -2.0 ns), in the in-flight
+table's order RAM reads, and in retry control's younger-write flag behind the address match.
+
+```
+clk_eng                                        93.2       120.0  FAIL
+clk_eng                                       100.4       120.0  FAIL
+clk_eng                                        94.5       120.0  FAIL
+```
