@@ -73,7 +73,7 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz (seeds 1 and 2) after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 97.9, 96.5 and 102.3 MHz (seeds 1 to 3), against 85.4 to 86.5 at 24c2c9b; 540 to 687 endpoints still fail; the later commits of 0e7bf5c were not placed out of context | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
+| Issue path out of context | 120 MHz | not met | 93.2, 100.4 and 94.5 MHz (seeds 1 to 3) at 7221934, whose RTL is that of 0e7bf5c, with 438 to 578 of 15,853 endpoints failing; 97.9, 96.5 and 102.3 MHz at fb2cb0a | runs/ooc/issue.md, sections Merged Rework and Main Line at 7221934 |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Whole image fits the device | within 83,640 logic cells | met | 76,283 TRELLIS_COMB (91.2 %), 44,626 FF, 77 EBR | runs/pnr/whole_image.md, run 16, 0e7bf5c |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 16 (0e7bf5c): clk_eng 80.0, 74.7, 79.7 and 73.8 MHz on seeds 1 to 4 with 354 to 643 of 129,362 endpoints failing, every other clock met on every seed (clk_tx 133.3 to 138.4 MHz), hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, seeds ended 40 to 54 minutes after the run began; run 15 (f578ac1): 79.9, 83.8 and 84.7 MHz on seeds 2 to 4 (16 endpoints failing on seed 4); run 14 (fb2cb0a): 81.5 and 82.0 MHz on seeds 1 and 3; run 11 (c3195a7): 71.8 to 76.5 | runs/pnr/whole_image.md, runs 11 to 16 |
@@ -106,7 +106,12 @@ failing the run.
    runs from retry control's replay flag through the scheduler's acceptance to a thread's
    queue enables, with 8 ns of routing in two hops. A registered copy of the acceptance's
    hold terms beside the scheduler, or a registered request ready in the threads, would
-   shorten it; neither was made. A thread's register write into its address sequencer
+   shorten it; neither was made. Registering req_ready has a hazard found by reading the
+   code: a thread stop that falls in the acceptance cycle flushes the thread queue before the
+   delayed ready arrives, so the in-flight entry and the check path's issue event would exist
+   for a burst whose data never come. The queue would have to hold its head slot for one
+   cycle on such a flush, and the round robin would have to mask the thread taken in the
+   cycle before. A thread's register write into its address sequencer
    (-0.9 ns) and the acceptance into the check path's bus capture are the next groups.
    Seeds scatter by about 6 MHz on one tree.
 2. **Thin clock margins.** clk_tx missed on seed 3 of run 13 (123.5 MHz) and seed 1 of run
@@ -117,11 +122,14 @@ failing the run.
    (second review, decision 5), and the rest of the transmit side is held next to its bank
    by nothing but the placer. clk_sdr passed with 0.2 % to spare on seed 1 of run 5 and
    with 15 % or more in runs 14 to 16.
-3. **Issue path out of context** reaches 97.9, 96.5 and 102.3 MHz on seeds 1 to 3 at
-   fb2cb0a against 120 MHz, with 540 to 687 of its 15,854 endpoints failing
-   (runs/ooc/issue.md, section Merged Rework). The timing checker alone now passes at 124.4
-   and 125.8 MHz on seeds 1 and 2 (seed 3 not run). The registered flush, issue enable and
-   round robin of later commits were not placed out of context.
+3. **Issue path out of context** reaches 93.2, 100.4 and 94.5 MHz on seeds 1 to 3 at 7221934
+   (RTL of 0e7bf5c) against 120 MHz, with 438 to 578 of its 15,853 endpoints failing, and 97.9,
+   96.5 and 102.3 MHz at fb2cb0a (runs/ooc/issue.md, sections Merged Rework and Main Line at
+   7221934). The registered flush and round robin of 0e7bf5c did not raise it. The worst groups
+   left are the scheduler's slot_fits from slot_time (-2.4 ns), the timing checker's bank flags
+   from the step decodes (-1.7 to -2.0 ns), the in-flight table's order RAM reads and retry
+   control's younger-write flag behind the address match. The timing checker alone passes at
+   124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3 not run).
 4. **Unit sizes above the estimates.** The image packs into 76,283 of 83,640 logic cells
    (91.2 %) at 0e7bf5c, up from 75,550 at run 11, because this pass registered and copied
    values to shorten paths. Out of context the issue path is 15,768 LUT4 equivalents at
