@@ -1112,3 +1112,12 @@ clk_eng                                        93.2       120.0  FAIL
 clk_eng                                       100.4       120.0  FAIL
 clk_eng                                        94.5       120.0  FAIL
 ```
+
+### Registered receive fit, not kept
+
+The calendar's receive fit (rx_fits) was computed a cycle ahead from the free slot, the floor and the booked
+slot, with the booking selecting last, to take its subtraction out of the scheduler's slot fits. The issue
+tests and the read, write and mix rate tests gave the same figures as before, and its simulation check failed
+on top/read_rate when the spare slot was dropped from the booked value. Out of context it was slower, at 77.3
+and 79.4 MHz on seeds 1 and 2 with 531 and 700 endpoints failing. Its worst paths ran from place_write to
+plain_ok and column_ok (-4.6 and -2.6 ns on seed 1), and their cause was not traced. It was not merged.
