@@ -156,16 +156,33 @@ module pattern_thread
   // --------------------------------------------------------------------------
   // Start and flush
   // --------------------------------------------------------------------------
+  // The CONTROL strobes are decoded from the bus and registered with the
+  // request, so they carry the same cycle as the access stage. A decode from
+  // access_offset would put six LUT inputs in front of every sequencer enable.
+  logic control_write;
+  logic control_start;
+  logic control_flush;
   logic flush_event;
   logic start_event;
 
-  assign flush_event = flush || (write_any && access_offset == OFS_CONTROL && access_data[1]);
+  assign control_write = request && reg_req.write && request_offset == OFS_CONTROL;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_start <= 1'b0;
+      control_flush <= 1'b0;
+    end else begin
+      control_start <= control_write && reg_req.wdata[0];
+      control_flush <= control_write && reg_req.wdata[1];
+    end
+  end
+
+  assign flush_event = flush || control_flush;
 
   // A flush is the only way a request is withdrawn before its acceptance, so
   // the scheduler follows its candidate from this level instead of req_valid.
-  assign req_drop = flush_event;
-  assign start_event = !busy && !flush_event
-                       && (start || (write_any && access_offset == OFS_CONTROL && access_data[0]));
+  assign req_drop    = flush_event;
+  assign start_event = !busy && !flush_event && (start || control_start);
 
   // --------------------------------------------------------------------------
   // Microcode RAM and pattern bank
@@ -552,6 +569,16 @@ module pattern_thread
         else $error("pattern_thread: microcode read port claimed twice");
       assert (!(pattern_read && ram_read_granted))
         else $error("pattern_thread: pattern read port claimed twice");
+    end
+  end
+
+  // Registered CONTROL strobes against the access stage
+  always @(posedge clk) begin
+    if (rst_n && !$isunknown(access)) begin
+      if (control_flush != (write_any && access_offset == OFS_CONTROL && access_data[1]))
+        $error("pattern_thread: registered flush strobe %b differs from the access decode", control_flush);
+      if (control_start != (write_any && access_offset == OFS_CONTROL && access_data[0]))
+        $error("pattern_thread: registered start strobe %b differs from the access decode", control_start);
     end
   end
 
