@@ -244,6 +244,7 @@ module pattern_thread
   logic                nest_init;
   logic                nest_load;
   logic                nest_step;
+  logic                nest_base_select;
   logic                nest_descending;
   logic [24:0]         nest_base;
   logic                nest_complete;
@@ -270,6 +271,7 @@ module pattern_thread
     .nest_init        (nest_init),
     .nest_load        (nest_load),
     .nest_step        (nest_step),
+    .nest_base_select (nest_base_select),
     .nest_descending  (nest_descending),
     .nest_base        (nest_base),
     .nest_complete    (nest_complete),
@@ -304,6 +306,7 @@ module pattern_thread
     .descending_in (nest_descending),
     .base_in       (nest_base),
     .step          (nest_step),
+    .base_select   (nest_base_select),
     .stride_write  (stride_write),
     .stride_level  (access_offset[2:1]),
     .stride_value  (access_data[24:0]),
@@ -573,7 +576,7 @@ module pattern_thread
   end
 
   // Registered CONTROL strobes against the access stage
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (rst_n && !$isunknown(access)) begin
       if (control_flush != (write_any && access_offset == OFS_CONTROL && access_data[1]))
         $error("pattern_thread: registered flush strobe %b differs from the access decode", control_flush);

@@ -12,6 +12,7 @@ module thread_address (
   input  logic                descending_in,
   input  logic [24:0]         base_in,
   input  logic                step,
+  input  logic                base_select,
 
   input  logic                stride_write,
   input  logic [1:0]          stride_level,
@@ -134,9 +135,12 @@ module thread_address (
       sum <= field_add(partial_table[read_word], stride_table[stride_word]);
   end
 
+  // Word and value are selected by base_select, which the sequencer holds
+  // high wherever an init or load can come and low wherever a step can, so
+  // the start and flush reach only the enables.
   assign write_enable = init || load || (step && !carry_level[2]);
-  assign write_word   = (init || load) ? 3'd4 : carry_level;
-  assign write_value  = (init || load) ? base_in ^ {25{descending_in}} : sum;
+  assign write_word   = base_select ? 3'd4 : carry_level;
+  assign write_value  = base_select ? base_in ^ {25{descending_in}} : sum;
 
   always_ff @(posedge clk) begin
     if (write_enable)
@@ -200,6 +204,8 @@ module thread_address (
         assert (since_change >= 3)
           else $error("thread_address: step %0d cycles after the last change", since_change);
       since_change <= (init || load || step) ? 1 : (since_change < 3 ? since_change + 1 : 3);
+      if ((init || load || step) && base_select != (init || load))
+        $error("thread_address: base select %b with init %b load %b step %b", base_select, init, load, step);
     end
   end
   // synthesis translate_on

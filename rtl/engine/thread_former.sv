@@ -73,26 +73,34 @@ module thread_former (
 
   // A computed job hands over on its last word. A pattern job hands over one
   // cycle later, so its last word and the next job's first word never meet at
-  // the word register.
-  assign ready = slot_free && (!active || (!from_pattern && step == 3'd3));
+  // the word register. The handover flag is set a cycle ahead from the next
+  // values of active, from_pattern and step, because ready lies on the path
+  // into every address sequencer enable.
+  logic handover;
+
+  assign ready = slot_free && handover;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      handover     <= 1'b1;
       active       <= 1'b0;
       from_pattern <= 1'b0;
       pattern_base <= '0;
       slot         <= '0;
       step         <= '0;
     end else if (flush) begin
-      active <= 1'b0;
+      handover <= 1'b1;
+      active   <= 1'b0;
     end else if (push) begin
+      handover     <= 1'b0;
       active       <= 1'b1;
       from_pattern <= (job_background == BG_PATTERN) || (job_background == BG_PATTERN_COLUMN);
       pattern_base <= (job_background == BG_PATTERN_COLUMN) ? {job_address[5:0], 3'b000} : job_pointer;
       slot         <= job_slot;
       step         <= '0;
     end else if (active) begin
-      step <= step + 3'd1;
+      handover <= (step == (from_pattern ? 3'd7 : 3'd3)) || (!from_pattern && step == 3'd2);
+      step     <= step + 3'd1;
       if (step == (from_pattern ? 3'd7 : 3'd3))
         active <= 1'b0;
     end
@@ -247,5 +255,15 @@ module thread_former (
       word_last  <= 1'b0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+  // synthesis translate_off
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && !$isunknown(active) && handover != (!active || (!from_pattern && step == 3'd3)))
+      $error("thread_former: handover %b with active %b, from_pattern %b, step %0d", handover, active, from_pattern, step);
+  end
+  // synthesis translate_on
 
 endmodule

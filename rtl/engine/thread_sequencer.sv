@@ -17,6 +17,7 @@ module thread_sequencer (
   output logic        nest_init,
   output logic        nest_load,
   output logic        nest_step,
+  output logic        nest_base_select,
   output logic        nest_descending,
   output logic [24:0] nest_base,
   input  logic        nest_complete,
@@ -93,9 +94,49 @@ module thread_sequencer (
 
   assign executing = (state == EXECUTE) && !flush;
   assign nest_init = (state == IDLE) && start && !flush;
-  assign nest_load = executing && (opcode == OP_ADDR);
-  assign push      = executing && (opcode == OP_BURST) && !bad_background && former_ready;
-  assign nest_step = (executing && (opcode == OP_NEXT)) || (push && flag);
+
+  // --------------------------------------------------------------------------
+  // Execute decode
+  // --------------------------------------------------------------------------
+  // Decoded from the microcode word as it is loaded and held through
+  // EXECUTE, so the push, step and load strobes need no opcode or state
+  // compare. A burst that waits for the former stays in EXECUTE with its
+  // flags held.
+  logic execute_next;
+  logic execute_address;
+  logic execute_burst;
+  logic execute_step_burst;
+  logic word_burst;
+
+  assign word_burst = instruction_word[31:28] == OP_BURST && instruction_word[24:21] <= LAST_BACKGROUND;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      execute_next       <= 1'b0;
+      execute_address    <= 1'b0;
+      execute_burst      <= 1'b0;
+      execute_step_burst <= 1'b0;
+    end else if (!flush && state == LOAD) begin
+      execute_next       <= instruction_word[31:28] == OP_NEXT;
+      execute_address    <= instruction_word[31:28] == OP_ADDR;
+      execute_burst      <= word_burst;
+      execute_step_burst <= word_burst && instruction_word[27];
+    end else if (flush || !execute_burst || former_ready) begin
+      execute_next       <= 1'b0;
+      execute_address    <= 1'b0;
+      execute_burst      <= 1'b0;
+      execute_step_burst <= 1'b0;
+    end
+  end
+
+  assign nest_load = execute_address && !flush;
+  assign push      = execute_burst && former_ready && !flush;
+  assign nest_step = !flush && (execute_next || (execute_step_burst && former_ready));
+
+  // The address sequencer writes its base word on init and load and a level
+  // word on a step. Init comes only in IDLE and load only from an ADDR, so
+  // this select needs neither the start nor the flush.
+  assign nest_base_select = (state == IDLE) || execute_address;
 
   // --------------------------------------------------------------------------
   // Repeat counters and pattern pointer
@@ -255,5 +296,24 @@ module thread_sequencer (
       endcase
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+  // synthesis translate_off
+  // Execute flags against the state and opcode decode
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && !$isunknown(state)) begin
+      if (execute_next != (state == EXECUTE && opcode == OP_NEXT))
+        $error("thread_sequencer: execute_next %b against state %0d opcode %h", execute_next, state, opcode);
+      if (execute_address != (state == EXECUTE && opcode == OP_ADDR))
+        $error("thread_sequencer: execute_address %b against state %0d opcode %h", execute_address, state, opcode);
+      if (execute_burst != (state == EXECUTE && opcode == OP_BURST && !bad_background))
+        $error("thread_sequencer: execute_burst %b against state %0d opcode %h", execute_burst, state, opcode);
+      if (execute_step_burst != (state == EXECUTE && opcode == OP_BURST && !bad_background && flag))
+        $error("thread_sequencer: execute_step_burst %b against state %0d opcode %h", execute_step_burst, state, opcode);
+    end
+  end
+  // synthesis translate_on
 
 endmodule
