@@ -38,6 +38,15 @@ The thread is built from five parts in the clk_eng domain.
   offsets 0x000 to 0x00F are kept a second time in LUT RAM for readback, cut
   to the field of their register as they are written.
 
+The decodes that lead from a register write or an instruction into the
+address sequencer's enables are made a cycle ahead and held in flops. The
+CONTROL strobes are decoded from the bus on entry, as the read selects are.
+The BURST, NEXT and ADDR decodes of an instruction are taken as its word is
+loaded and held through EXECUTE. The data former notes a cycle ahead whether
+it can take the next burst. Simulation assertions compare each flop with the
+decode it replaces in every cycle, and no cycle at the ports or registers
+moves.
+
 The microcode RAM (512 words of 32 bits) and the pattern bank (512 words of
 32 bits) take one EBR each. They are loaded through the register port while
 the thread is idle. The output register of each RAM is cleared in every cycle
