@@ -113,6 +113,10 @@ failing the run.
    cycle on such a flush, and the round robin would have to mask the thread taken in the
    cycle before. A thread's register write into its address sequencer
    (-0.9 ns) and the acceptance into the check path's bus capture are the next groups.
+   The thread's CONTROL strobes, execute decodes and former handover are now decoded a cycle
+   ahead, which takes the register stage and the opcode decode out of that path out of
+   context (runs/ooc/thread.md, section Register Write Path, f5419a6). The whole image was
+   not placed again with it.
    Seeds scatter by about 6 MHz on one tree.
 2. **Thin clock margins.** clk_tx missed on seed 3 of run 13 (123.5 MHz) and seed 1 of run
    14 (112.1 MHz), each time at a slot_ready flop in link_tx that the placer put 28 to 33

@@ -231,3 +231,111 @@ Info: Max frequency for clock 'clk': 132.98 MHz (PASS at 120.00 MHz)
 ```
 
 Both seeds pass 120 MHz. Seed 3 was not run.
+
+## Register Write Path
+
+In the whole image a thread's CONTROL write ran through its flush into the address sequencer's index
+clear and LUT RAM enables, about -0.9 ns at 90 MHz on every seed of run 16 (runs/pnr/whole_image.md). Out of
+context the thread passes, so its endpoints were listed against 6.0 ns with
+
+```
+python3 scripts/endpoint_slack.py build/ooc/thread_X.sN/routed.json build/ooc/thread_X.sN/report.json \
+  build/ooc/thread_X.sN/delays.tsv clk 6.0 build/ooc/thread_X.sN/slack6.txt
+```
+
+after `flow/ooc.sh pattern_thread "clk=120"` with the engine file list of runs/ooc/issue.md. At 3bd2c52, whose
+thread RTL is that of 0c1402e, the path left access_offset through two LUTs of the CONTROL decode and the
+flush, then the push and step LUTs, to the index clears (112 endpoints), the partial table's write port (168),
+the read word and the count enables. The same path was the longest start of most groups on both seeds.
+
+```
+     112   -0.881  address_sequencer.index  <-  access_offset
+      address_sequencer.index_TRELLIS_FF_Q_28.LSR
+      address_sequencer.step_LUT4_Z_C_LUT4_C_Z_LUT4_D_1.F  6.144
+      former.push_LUT4_Z.F  4.053
+      access_LUT4_C_D_LUT4_D_Z_LUT4_D.F  2.487
+      access_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F  1.424
+```
+
+### Cause and Fix
+
+Every enable of the loop nest waited for four decodes in series: the CONTROL write from the access stage, the
+sequencer's state and opcode, the former's step count, and the init or step select of the partial table's
+word. None of them depends on a value that is new in that cycle, so each is now taken one cycle earlier and
+held in a flop.
+
+1. The CONTROL start and flush strobes are decoded from the request and registered beside access_offset
+   (3ac7df3). flush_event is the flush port OR one flop, req_drop stays equal to it, and a CONTROL write takes
+   effect in the cycle after its request as before.
+2. The sequencer decodes NEXT, ADDR, a valid BURST and a stepping BURST as the microcode word is loaded and
+   holds the flags through EXECUTE, the former keeps its handover condition in a flop set from the next
+   values of its job counter, and the partial table's word and value are selected by a level that is high
+   in IDLE and on an ADDR, where init and load can come, and low where a step can (f5419a6). push is now the
+   burst flag, the flush and the former's ready, which is the queue level and one flop.
+
+No cycle at a port or register moved. Each new flop has a simulation assertion that compares it with the
+decode it replaces in every cycle.
+
+### Results
+
+The resources and frequencies are given in the following table. LUT4 equivalents are LUT4 + 2 x CCU2C +
+4 x DPR16X4 from the flat out-of-context synthesis (stat.txt), and the endpoint counts are those slower than
+6.0 ns.
+
+| Tree | LUT4 | CCU2C | DPR16X4 | FF | LUT4 eq. | TRELLIS_COMB | Seed 1 | Seed 2 | Over 6 ns, seeds 1/2 |
+|---|---|---|---|---|---|---|---|---|---|
+| 3bd2c52, before | 935 | 94 | 45 | 1,066 | 1,303 | 1,443 | 140.4 MHz | 133.0 MHz | 437 / 460 |
+| 3ac7df3, strobes | 919 | 94 | 45 | 1,068 | 1,287 | 1,427 | 133.4 MHz | 139.1 MHz | 379 / 296 |
+| f5419a6, decodes | 915 | 94 | 45 | 1,073 | 1,283 | 1,423 | 134.3 MHz | 145.2 MHz | 107 / 123 |
+
+The worst slack of the address sequencer's enables at 6.0 ns, from any start, is given in the following
+table.
+
+| Tree | Seed 1 | Seed 2 | Start of the worst path |
+|---|---|---|---|
+| 3bd2c52 | -1.083 ns | -1.211 ns | access_offset, through the CONTROL decode |
+| 3ac7df3 | -1.496 ns | -0.953 ns | the sequencer's instruction register, through the opcode decode |
+| f5419a6 | -0.304 ns | -0.457 ns | the queue level, through the former's ready and the init |
+
+After f5419a6 no group starts at the register stage or at the instruction register. Two or three LUT levels are
+left between the queue level and an index clear. The frequency is now set by paths this work did not touch. On
+seed 1 it is the LOOP compare from the instruction's counter flag into the program counter (7.448 ns), and on
+seed 2 the nest's sum from the carry level through the stride table (6.885 ns). The base tree placed the same
+LOOP path at 6.698 and 7.520 ns on seeds 1 and 2, so the frequency moves with the placement by about 6 MHz.
+
+```
+seed 1  Info: Max frequency for clock 'clk': 134.26 MHz (PASS at 120.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 145.24 MHz (PASS at 120.00 MHz)
+Endpoints timed: 3458; failing: 107
+Worst path, model: 7.448 ns; nextpnr: 7.448 ns (ratio 1.000)
+```
+
+A new path runs from the microcode RAM output through the opcode decode into the execute flags (6.7 to 7.0
+ns on seeds 1 to 3), because the block RAM's clock to data is 4.3 ns. It stays inside the thread and is short of the 11.1 ns
+of clk_eng.
+
+Seed 3 was also placed. The tree of f5419a6 reached 138.7 MHz with 175 endpoints over 6.0 ns. Its index
+clears miss 6.0 ns by 1.212 ns from the queue level through two LUTs, with 4.9 ns of routing on the last hop.
+The base tree reached 142.5 MHz, but its endpoint report failed its own check, because the model gave a worst
+path of 7.291 ns against nextpnr's 7.017 ns (ratio 1.039), so its groups are not used here.
+
+### Checks
+
+The nine thread unit tests pass on each commit, and so do top/thread_stop, top/all_threads, top/loops and
+top/smoke on 3ac7df3. On f5419a6 these, check/lint and top/xcheck.icarus gave 15 passed, 0 failed. Each assertion was seen to fail once on a fault planted in a scratch copy, as given in
+the following table.
+
+| Assertion | Planted fault | Stopped |
+|---|---|---|
+| CONTROL strobes against the access decode | start and flush decoded without the window match | unit/thread_flush, unit/thread_registers |
+| execute flags against state and opcode | ADDR flag loaded from the PTR opcode | unit/thread_march, backgrounds, random |
+| partial table select against init, load and step | select without the ADDR term | unit/thread_march, backgrounds, random |
+| former handover against active and step | handover without the early term of a computed job | unit/thread_march, backgrounds, random |
+
+The strobe check of 3ac7df3 sampled rst_n as a plain signal, which check/lint reports as a reset used both
+ways. It was put on the reset edge in f5419a6, after which the lint passes.
+
+### Not Run
+
+The whole image was not synthesized or placed with these changes, so the figure at 90 MHz is not known. Hold
+is not analysed out of context. The LOOP compare and the sum path were left as they are.
