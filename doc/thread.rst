@@ -43,9 +43,12 @@ address sequencer's enables are made a cycle ahead and held in flops. The
 CONTROL strobes are decoded from the bus on entry, as the read selects are.
 The BURST, NEXT and ADDR decodes of an instruction are taken as its word is
 loaded and held through EXECUTE. The data former notes a cycle ahead whether
-it can take the next burst. Simulation assertions compare each flop with the
-decode it replaces in every cycle, and no cycle at the ports or registers
-moves.
+it can take the next burst. The loop nest chooses between its base word
+and a level word without the start or flush, because an init or load can
+come only in IDLE or on an ADDR.
+Simulation assertions compare each flop with the decode it replaces in every
+cycle, and the base select with the init and load in every cycle that writes
+the nest. No cycle at the ports or registers moves.
 
 The microcode RAM (512 words of 32 bits) and the pattern bank (512 words of
 32 bits) take one EBR each. They are loaded through the register port while

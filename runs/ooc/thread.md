@@ -274,7 +274,8 @@ held in a flop.
    burst flag, the flush and the former's ready, which is the queue level and one flop.
 
 No cycle at a port or register moved. Each new flop has a simulation assertion that compares it with the
-decode it replaces in every cycle.
+decode it replaces in every cycle, and the word select is compared with the init and load in every cycle
+that writes the nest.
 
 ### Results
 
