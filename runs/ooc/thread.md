@@ -323,7 +323,9 @@ path of 7.291 ns against nextpnr's 7.017 ns (ratio 1.039), so its groups are not
 ### Checks
 
 The nine thread unit tests pass on each commit, and so do top/thread_stop, top/all_threads, top/loops and
-top/smoke on 3ac7df3. On f5419a6 these, check/lint and top/xcheck.icarus gave 15 passed, 0 failed. Each assertion was seen to fail once on a fault planted in a scratch copy, as given in
+top/smoke on 3ac7df3. On f5419a6 these, check/lint and top/xcheck.icarus gave 15 passed, 0 failed.
+The full suite on 3acc0ce, whose RTL is that of f5419a6, ended with `103 passed, 2 failed`, the two being
+the listed top/mix_rate and mutant/M001. Each assertion was seen to fail once on a fault planted in a scratch copy, as given in
 the following table.
 
 | Assertion | Planted fault | Stopped |
