@@ -566,7 +566,20 @@ module issue_path
     .count_log_drop     (count_log_drop)
   );
 
-  assign accepted       = allocate;
-  assign accepted_write = candidate.write;
+  // --------------------------------------------------------------------------
+  // Data bus direction
+  // --------------------------------------------------------------------------
+  // Registered with req_ready, so the direction reaches the data bus in the
+  // cycle the thread pops the burst, and holds from the next cycle on with
+  // its four words.
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      accepted       <= 1'b0;
+      accepted_write <= 1'b0;
+    end else begin
+      accepted       <= allocate;
+      accepted_write <= candidate.write;
+    end
+  end
 
 endmodule

@@ -255,10 +255,22 @@ module issue_scheduler
     end
   end
 
-  always_comb begin
-    req_ready = '0;
-    req_ready[cand_thread] = accept;
+  // req_ready is registered, because the threads sit far from the scheduler
+  // and the acceptance would otherwise drive their queue enables across the
+  // channel. A thread still offers the accepted request in the cycle its
+  // ready arrives, so the round robin leaves that thread out for a cycle.
+  logic [NUM_THREADS-1:0] offered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_ready <= '0;
+    end else begin
+      req_ready <= '0;
+      req_ready[cand_thread] <= accept;
+    end
   end
+
+  assign offered = req_valid & ~req_ready;
 
   assign allocate        = accept;
   assign allocate_thread = cand_thread;
@@ -276,18 +288,18 @@ module issue_scheduler
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++)
       above_last[t] = 3'(t) > last_thread;
-    above_valid = req_valid & above_last;
+    above_valid = offered & above_last;
 
     first_above = '0;
     first_any   = '0;
     for (int t = NUM_THREADS - 1; t >= 0; t--) begin
       if (above_valid[t])
         first_above = 3'(t);
-      if (req_valid[t])
+      if (offered[t])
         first_any = 3'(t);
     end
 
-    pick_valid  = req_valid != '0;
+    pick_valid  = offered != '0;
     pick_thread = (above_valid != '0) ? first_above : first_any;
   end
 
@@ -297,7 +309,7 @@ module issue_scheduler
       logic [2:0] expected;
       expected = '0;
       for (int k = NUM_THREADS; k >= 1; k--)
-        if (req_valid[3'(last_thread + 3'(k))])
+        if (offered[3'(last_thread + 3'(k))])
           expected = last_thread + 3'(k);
       if (pick_thread != expected)
         $error("issue_scheduler: round robin picked thread %0d, expected %0d", pick_thread, expected);
@@ -973,15 +985,24 @@ module issue_scheduler
     placed.act_phase  = commit.act_phase;
   end
 
-  // Replay attempts go to the check path when committed
-  always_comb begin
-    issue_valid = accept || (commit_column && commit.replay);
-    if (accept)
-      issue_evt = {cand_req.write, 1'b0, generation, free_index, cand_thread,
-                   cand_req.bank, cand_req.row, cand_req.col};
-    else
-      issue_evt = {commit.write, 1'b1, generation, commit.index, commit.thread,
-                   commit.bank, commit.row, commit.col};
+  // The issue event is registered with req_ready, so the check path sees a
+  // burst in the cycle its thread pops it. Replay attempts go to the check
+  // path a cycle after their commit. A clear in that cycle does not cancel
+  // the event. The check path's flush then overrides the bus capture and the
+  // present-flag clear, and the issued tag is written as for any burst.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_evt   <= '0;
+    end else begin
+      issue_valid <= accept || (commit_column && commit.replay);
+      if (accept)
+        issue_evt <= {cand_req.write, 1'b0, generation, free_index, cand_thread,
+                      cand_req.bank, cand_req.row, cand_req.col};
+      else
+        issue_evt <= {commit.write, 1'b1, generation, commit.index, commit.thread,
+                      commit.bank, commit.row, commit.col};
+    end
   end
 
   assign count_first  = commit_column && !commit.replay;

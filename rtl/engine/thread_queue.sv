@@ -66,21 +66,35 @@ module thread_queue
   // Pointers and counts
   // --------------------------------------------------------------------------
   // used counts slots from claim until their last word is driven, ready
-  // counts finished slots not yet accepted.
+  // counts finished slots not yet accepted. req_ready is registered in the
+  // scheduler, so it arrives in the cycle after the request was offered and
+  // is the acceptance by itself.
   logic [1:0] head;
   logic [2:0] used;
   logic [2:0] ready;
+  logic       held;
+  logic       hold;
   logic       draining;
   logic [1:0] drain_slot;
   logic [1:0] drain_word;
   logic       release_slot;
+  logic       release_held;
 
+  // The next request is offered in the cycle of the last word read, so a
+  // ready that follows it meets a finished drain
   assign slot_free    = (used != 3'd4);
   assign idle         = (used == 3'd0);
-  assign req_valid    = (ready != 3'd0) && !draining;
+  assign req_valid    = (ready != 3'd0) && (!draining || release_slot);
   assign req          = burst_req_t'(request[head]);
-  assign accept       = req_valid && req_ready;
+  assign accept       = req_ready;
   assign release_slot = draining && (drain_word == 2'd3);
+
+  // A flush may fall in the cycle the scheduler accepts the head, before
+  // its ready arrives. The head slot is then kept, unoffered, for one cycle,
+  // and is drained if the ready comes and dropped otherwise. An offer in the
+  // cycle of a ready is the request being taken, so it is not held.
+  assign hold         = flush && req_valid && !req_ready;
+  assign release_held = held && !req_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,18 +102,37 @@ module thread_queue
       head  <= '0;
       used  <= '0;
       ready <= '0;
+      held  <= 1'b0;
     end else if (flush) begin
-      slot  <= head + {1'b0, accept};
-      head  <= head + {1'b0, accept};
-      used  <= {2'b00, accept || (draining && !release_slot)};
+      slot  <= head + {1'b0, accept || held || hold};
+      head  <= head + {1'b0, accept || held};
+      used  <= {2'b00, accept || hold || (draining && !release_slot)};
       ready <= '0;
+      held  <= hold;
     end else begin
       slot  <= slot + {1'b0, claim};
-      head  <= head + {1'b0, accept};
-      used  <= used + {2'b00, claim} - {2'b00, release_slot};
-      ready <= ready + {2'b00, word_write[1] && word_last} - {2'b00, accept};
+      head  <= head + {1'b0, accept || held};
+      used  <= used + {2'b00, claim} - {2'b00, release_slot} - {2'b00, release_held};
+      ready <= ready + {2'b00, word_write[1] && word_last} - {2'b00, accept && !held};
+      held  <= 1'b0;
     end
   end
+
+  // synthesis translate_off
+  logic offered_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      offered_before <= 1'b0;
+    else
+      offered_before <= req_valid && !req_ready;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && req_ready && !(offered_before || held))
+      $error("thread_queue: req_ready without a request offered or held in the cycle before");
+  end
+  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Drain

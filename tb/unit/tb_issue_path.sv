@@ -194,8 +194,8 @@ module tb_issue_path;
   // A stand-in withdraws its request only on the channel's thread flush
   assign req_drop = {NUM_THREADS{thread_flush}};
 
-  // Each thread offers its next burst, and drops req_valid for the three
-  // cycles after an acceptance as a pattern thread does.
+  // Each thread offers its next burst, and drops req_valid for the two
+  // cycles after its req_ready as a pattern thread does.
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++) begin
       req_valid[t]   = running[t] && (plan[t].size() > taken[t]) && (holdoff[t] == 0)
@@ -221,7 +221,7 @@ module tb_issue_path;
         running[t] <= 1'b0;
       if (req_valid[t] && req_ready[t]) begin
         taken[t]   <= taken[t] + 1;
-        holdoff[t] <= 3;
+        holdoff[t] <= 2;
       end
     end
   end

@@ -70,11 +70,21 @@ module tb_thread_stream;
   // --------------------------------------------------------------------------
   // Scheduler stand-in
   // --------------------------------------------------------------------------
+  // The scheduler registers req_ready, so an acceptance of the request
+  // offered in cycle c shows in c+1, and the thread offered in c+1 is not
+  // taken again. ready_force takes the next acceptance from the case.
   int ready_percent [THREADS];
+  int ready_force   [THREADS];
 
-  always @(negedge clk) begin
-    for (int t = 0; t < THREADS; t++)
-      req_ready[t] <= ($urandom_range(0, 99) < ready_percent[t]);
+  always @(posedge clk or negedge rst_n) begin
+    for (int t = 0; t < THREADS; t++) begin
+      if (!rst_n)
+        req_ready[t] <= 1'b0;
+      else if (ready_force[t] >= 0)
+        req_ready[t] <= req_valid[t] && !req_ready[t] && ready_force[t] == 1;
+      else
+        req_ready[t] <= req_valid[t] && !req_ready[t] && ($urandom_range(0, 99) < ready_percent[t]);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -130,15 +140,17 @@ module tb_thread_stream;
           fail($sformatf("thread %0d: data outside a burst (%b %h)", t, data_valid[t], data[t]));
         end
 
-        if (req_valid[t] && since_accept < 3)
-          fail($sformatf("thread %0d: req_valid in cycle c+%0d", t, since_accept + 1));
+        // The next request may be offered in the third cycle after a ready
+        if (req_valid[t] && since_accept < 2)
+          fail($sformatf("thread %0d: req_valid %0d cycles after req_ready", t, since_accept + 1));
         if (last_valid && !last_accept && !last_flush && !hold_check[t]
             && (!req_valid[t] || req[t] !== last_req))
           fail($sformatf("thread %0d: request dropped or changed before acceptance", t));
 
-        if (req_valid[t] && req_ready[t]) begin
-          current.write   = req[t].write;
-          current.address = {req[t].bank, req[t].row, req[t].col};
+        // A ready takes the request offered in the cycle before
+        if (req_ready[t]) begin
+          current.write   = last_req.write;
+          current.address = {last_req.bank, last_req.row, last_req.col};
           current.data    = '0;
           pending        <= 4;
           since_accept   <= 0;
@@ -149,7 +161,7 @@ module tb_thread_stream;
 
         last_valid  <= req_valid[t];
         last_req    <= req[t];
-        last_accept <= req_valid[t] && req_ready[t];
+        last_accept <= req_ready[t];
         last_flush  <= flush[t];
       end
     end
@@ -809,6 +821,115 @@ module tb_thread_stream;
     end
   endtask
 
+  // A flush in the cycle of an acceptance, before its ready arrives, or in
+  // the cycle of the ready still drives the accepted burst. A flush of an
+  // offer that is not accepted drops it. Kind 4 flushes the offer made in
+  // the cycle of the last word read of the burst before.
+  task automatic case_hold(input int rounds);
+    thread_model m;
+    thread_model restart;
+    string       names [5] = '{"flush with the acceptance", "flush without acceptance",
+                               "flush with the ready", "flush with both",
+                               "flush with the last word read"};
+    int          popped;
+    int          want;
+    logic [31:0] count;
+    for (int r = 0; r < rounds; r++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        m = new();
+        random_registers(m);
+        for (int n = 0; n < 512; n++)
+          m.microcode[n] = i_end();
+        m.group_first  = 0;
+        m.last[0]      = 63;
+        m.stride[0]    = pack(0, 0, 7'd1);
+        for (int l = 1; l < 4; l++)
+          m.last[l] = 0;
+        m.microcode[0] = i_burst(1'((r + kind) % 2), 0, BG_PRBS, 1, 0);
+        m.microcode[1] = i_jump(0);
+        m.run(20000);
+        load_model(0, m);
+        observed[0].delete();
+        accept_cycle[0].delete();
+
+        // Queue filled with ready low, or running at full rate for kind 4
+        ready_force[0] = (kind == 4) ? 1 : 0;
+        pulse_start(0);
+        repeat (40 + r) @(negedge clk);
+        if (kind == 4) begin
+          while (!req_ready[0])
+            @(negedge clk);
+          repeat (3) @(negedge clk);
+          if (!req_valid[0] || !data_valid[0])
+            fail($sformatf("hold %s: no offer in the last word read", names[kind]));
+        end else if (!req_valid[0]) begin
+          fail($sformatf("hold %s: nothing offered", names[kind]));
+        end
+        popped = accept_cycle[0].size();
+        hold_check[0] = 1;
+
+        case (kind)
+          0, 4: begin
+            flush[0]       <= 1'b1;
+            ready_force[0]  = 1;
+            @(negedge clk);
+            flush[0]       <= 1'b0;
+            ready_force[0]  = 0;
+          end
+          1: begin
+            flush[0] <= 1'b1;
+            @(negedge clk);
+            flush[0] <= 1'b0;
+          end
+          2: begin
+            ready_force[0] = 1;
+            @(negedge clk);
+            ready_force[0] = 0;
+            flush[0]      <= 1'b1;
+            @(negedge clk);
+            flush[0]      <= 1'b0;
+          end
+          default: begin
+            flush[0]       <= 1'b1;
+            ready_force[0]  = 1;
+            @(negedge clk);
+            ready_force[0]  = 0;
+            @(negedge clk);
+            flush[0]       <= 1'b0;
+          end
+        endcase
+        want = popped + ((kind == 1) ? 0 : 1);
+
+        for (int n = 0; n < 4; n++) begin
+          if (req_valid[0])
+            fail($sformatf("hold %s: req_valid %0d cycles after the flush", names[kind], n));
+          @(negedge clk);
+        end
+        wait_idle(0, 20);
+        @(negedge clk);
+        hold_check[0]  = 0;
+        ready_force[0] = -1;
+        if (accept_cycle[0].size() != want || observed[0].size() != want)
+          fail($sformatf("hold %s: %0d acceptances and %0d bursts driven, %0d expected", names[kind],
+                         accept_cycle[0].size(), observed[0].size(), want));
+        compare(0, m, 1, $sformatf("hold %s", names[kind]));
+        reg_read(BASES[0] + 20'h010, count);
+        if (count != want)
+          fail($sformatf("hold %s: BURSTS reads %0d, %0d expected", names[kind], count, want));
+        $display("hold round %0d, %s: %0d bursts", r, names[kind], want);
+
+        // The queue pointers must be whole for the next program
+        restart = new();
+        random_registers(restart);
+        random_program(restart, 2);
+        load_model(0, restart);
+        ready_percent[0] = 70;
+        run_and_check(0, restart, $sformatf("hold %s restart", names[kind]));
+        ready_percent[0] = 100;
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -828,6 +949,7 @@ module tb_thread_stream;
       start[t]         = 1'b0;
       flush[t]         = 1'b0;
       ready_percent[t] = 100;
+      ready_force[t]   = -1;
       hold_check[t]    = 0;
     end
     repeat (3) @(negedge clk);
@@ -843,6 +965,7 @@ module tb_thread_stream;
       "reset":       case_reset(5);
       "fault":       case_fault();
       "restart":     case_restart(8);
+      "hold":        case_hold(3);
       "rate": begin
         case_rate();
         case_wait();
