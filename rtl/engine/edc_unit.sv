@@ -184,8 +184,9 @@ module edc_unit
   // --------------------------------------------------------------------------
   // Bus capture
   // --------------------------------------------------------------------------
-  // A new burst can be accepted in the cycle that carries the previous
-  // burst's word 3, so the word in that cycle still belongs to the old tag.
+  // A new burst's issue event can come in the cycle that carries the
+  // previous burst's word 3, so the word in that cycle still belongs to the
+  // old tag.
   logic [INDEX_BITS-1:0] bus_index;
   logic                  bus_write;
   logic                  bus_active;

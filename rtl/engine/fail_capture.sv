@@ -66,8 +66,8 @@ module fail_capture
   // --------------------------------------------------------------------------
   logic [INFLIGHT_DEPTH-1:0] present;
 
-  // The clear comes from the scheduler's acceptance, across the channel, so
-  // it is registered first. No frame of an index can be checked within a
+  // The clear comes from the issue event, across the channel, so it is
+  // registered first. No frame of an index can be checked within a
   // cycle of its first issue, which a simulation assertion checks.
   logic                      clear_held;
   logic [TAG_INDEX_BITS-1:0] clear_held_index;

@@ -990,20 +990,33 @@ module issue_scheduler
   // path a cycle after their commit. A clear in that cycle does not cancel
   // the event. The check path's flush then overrides the bus capture and the
   // present-flag clear, and the issued tag is written as for any burst.
+  // Nothing is accepted in the cycle of a replay commit, so the fields are
+  // selected by the commit and the acceptance drives only the valid flop.
+  logic replay_event;
+
+  assign replay_event = commit_column && commit.replay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_evt   <= '0;
     end else begin
-      issue_valid <= accept || (commit_column && commit.replay);
-      if (accept)
-        issue_evt <= {cand_req.write, 1'b0, generation, free_index, cand_thread,
-                      cand_req.bank, cand_req.row, cand_req.col};
-      else
+      issue_valid <= accept || replay_event;
+      if (replay_event)
         issue_evt <= {commit.write, 1'b1, generation, commit.index, commit.thread,
                       commit.bank, commit.row, commit.col};
+      else
+        issue_evt <= {cand_req.write, 1'b0, generation, free_index, cand_thread,
+                      cand_req.bank, cand_req.row, cand_req.col};
     end
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && accept && replay_event)
+      $error("issue_scheduler: acceptance in the cycle of a replay commit");
+  end
+  // synthesis translate_on
 
   assign count_first  = commit_column && !commit.replay;
   assign count_read   = commit_column && !commit.replay && !commit.write;
