@@ -317,12 +317,23 @@ module issue_scheduler
   end
   // synthesis translate_on
 
+  // The candidate's fields load in every cycle without a candidate, so the
+  // acceptance is not in their enable. Only cand_valid says whether they hold
+  // a request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_thread <= '0;
+      cand_req    <= '0;
+    end else if (!cand_valid) begin
+      cand_thread <= pick_thread;
+      cand_req    <= req[pick_thread];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid  <= 1'b0;
       cand_live   <= 1'b0;
-      cand_thread <= '0;
-      cand_req    <= '0;
       last_thread <= 3'd7;
       gap         <= '0;
       write_gap   <= '0;
@@ -344,8 +355,6 @@ module issue_scheduler
           write_gap <= 3'd4;
       end else if (!cand_valid && pick_valid && accept_enable) begin
         cand_valid  <= 1'b1;
-        cand_thread <= pick_thread;
-        cand_req    <= req[pick_thread];
       end
 
       if (!cand_valid)
