@@ -184,12 +184,14 @@ them in memory and exits with 3 when a committed file differs.
 4. Write and Expected Data
 --------------------------
 
-A burst accepted in cycle c has its four data words on the write-data bus (writes) or
-the expected-data bus (reads) in cycles c + 1 to c + 4. edc_unit registers each word,
-applies DBI with the enable of the burst's direction, registers the pin-level word and
-adds its partial CRCs. The events that follow are given in the following table.
+The issue event of a burst (issue_valid) arrives one cycle after the scheduler's
+acceptance, in the cycle in which its thread pops it (Issue Path chapter, section 2.1).
+A burst whose issue event is in cycle c has its four data words on the write-data bus
+(writes) or the expected-data bus (reads) in cycles c + 1 to c + 4. edc_unit registers
+each word, applies DBI with the enable of the burst's direction, registers the pin-level
+word and adds its partial CRCs. The events that follow are given in the following table.
 
-.. list-table:: Issue-side timing, acceptance in cycle c
+.. list-table:: Issue-side timing, issue event in cycle c
    :header-rows: 1
    :widths: 22 20 58
 
@@ -565,7 +567,8 @@ The ports of check_path are given in the following table. All are in clk_eng.
      - register bus, windows at CHANNEL_BASE + 0x400 and + 0x500
    * - issue_valid, issue_evt
      - in
-     - burst accepted in this cycle
+     - burst popped by its thread in this cycle, or replay attempt committed in the cycle
+       before
    * - wd_valid, wd_data
      - in
      - write data, words 0 to 3 in cycles c + 1 to c + 4

@@ -66,15 +66,25 @@ The candidate's address is matched against every live in-flight entry in one cyc
 entries that hold it are reduced in the next, and the result is used in the cycle after.
 The burst is accepted when no hold applies, a free tag index exists and the two-entry
 command queue has room. The lowest free tag index is found in two registered steps, so
-an index shows as free two cycles after its entry is freed. A thread whose burst is
-accepted in cycle c offers its next request in c+4 (Pattern Thread chapter, section 3),
-which is then accepted in c+7 at the earliest, while another thread's burst can be
-accepted in c+4. Acceptance allocates the tag index, sends issue_evt to the check path
-and raises req_ready. A thread withdraws its request only when it is flushed, so the
+an index shows as free two cycles after its entry is freed. Acceptance in cycle c
+allocates the tag index and enters the command queue in that cycle. req_ready and the
+issue event (issue_valid, issue_evt) leave flops, because the threads and the check
+path's bus capture are spread over the channel. The thread therefore sees its ready in
+c+1 and pops the burst, the check path sees the issue event in the same cycle, and the
+burst's data words follow in c+2 to c+5. In c+1 the thread still offers the request
+that was taken, so the round robin leaves out the thread whose ready is set. The thread
+offers its next request in c+4 (Pattern Thread chapter, section 3), which is then
+accepted in c+7 at the earliest, while another thread's burst can be accepted in c+4.
+A replay attempt's issue event also follows its commit by one cycle, so the events
+keep their order. A thread withdraws its request only when it is flushed, so the
 scheduler does not read req_valid at acceptance. Each thread reports a flush in the
 cycle it takes effect (req_drop), and the scheduler keeps a registered copy of whether
 the candidate is still offered. A simulation assertion checks the copy against req_valid
-in every cycle. No burst is accepted in the three cycles after an acceptance, and
+in every cycle. A thread flushed in the cycle of its acceptance keeps the burst for the
+ready of the next cycle and drives it (Pattern Thread chapter, section 8.1), so the
+in-flight entry and the issue event never lack their data. A channel flush in the cycle
+of an issue event does not cancel it, and the check path's own flush in that cycle
+discards the capture it would start. No burst is accepted in the three cycles after an acceptance, and
 none while a replay request is pending or a replay group is being placed. A write is
 also not accepted in the four cycles after a write, because the check path takes five
 cycles to write a burst into the replay buffer through its one port (Check Path chapter,
@@ -869,5 +879,5 @@ data the logical order says the device holds.
        stops find a candidate pending and five find none
 
 Every issue-path test also checks that bursts are accepted at least four cycles apart
-and writes at least five, and that every first attempt belongs to a request that its
-thread offered in that cycle.
+and writes at least five, and that every first attempt's issue event comes with the
+req_ready of a thread that still offers its request.

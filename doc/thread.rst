@@ -66,7 +66,7 @@ busy       out    logic        program running or bursts still queued
 done       out    logic        program ended by END
 req_valid  out    logic        a burst request is offered
 req        out    burst_req_t  the offered request
-req_ready  in     logic        the scheduler accepts the request
+req_ready  in     logic        the request offered in the cycle before is taken
 data_valid out    logic        data holds a word of the accepted burst
 data       out    eword_t      write data or expected data, zero when idle
 ========== ====== ============ ============================================
@@ -80,17 +80,20 @@ REG_OFS_THREAD plus ``id`` times 0x800. Channel 0 thus has its threads at
 3. Burst Interface
 ==================
 
-A request is offered with req_valid high and is accepted in the cycle c in
-which req_valid and req_ready are both high. The thread then drives
-data_valid high with word 0 in cycle c+1, word 1 in c+2, word 2 in c+3 and
-word 3 in c+4. Outside these cycles data_valid is low and data is zero, so
-the data of the sixteen threads can be combined with OR.
+A request is offered with req_valid high. The scheduler accepts it in some
+cycle c and registers req_ready, so req_ready is high in c+1 and takes the
+request offered in c without any further condition. The thread then drives
+data_valid high with word 0 in cycle c+2, word 1 in c+3, word 2 in c+4 and
+word 3 in c+5. Outside these cycles data_valid is low and data is zero, so
+the data of the sixteen threads can be combined with OR. req_ready is never
+high in two consecutive cycles.
 
-Once raised, req_valid stays high with the same request until the request is
-accepted or the thread is flushed. The one exception is the three cycles
-c+1 to c+3 after an acceptance, in which req_valid is low. The scheduler
-accepts no burst in those cycles anyway, and the next request can be
-accepted in cycle c+4.
+Once raised, req_valid stays high with the same request until its req_ready
+arrives or the thread is flushed, so it is still high in c+1. It is low in
+c+2 and c+3, and the next request can be offered in c+4, the cycle in which
+the last word of the burst is read. Its req_ready then comes in c+5 at the
+earliest, after the drain has ended, and the scheduler accepts no burst in
+c+1 to c+3 anyway.
 
 The request fields are the write flag and the device address after the bank
 mapping of section 6. The address in a request and the address used by the
@@ -340,10 +343,15 @@ and raises busy in the next cycle.
 A flush is the flush port high or a write of 1 to CONTROL bit 1. It stops
 the sequencer, discards every burst that is queued or being formed, drops
 req_valid in the next cycle and clears done and fault. A burst accepted in
-the cycle of the flush, or before it, still gets its four data words. Busy
-is low from the cycle that carries the last of those words, or from the
-cycle after the flush when no burst is being driven. A flush takes priority
-over a start in the same cycle.
+the cycle of the flush, or before it, still gets its four data words. The
+ready of a burst accepted in the cycle of the flush arrives after it, so a
+flush that meets an offered request keeps that request's slot for one
+cycle without offering it. The burst is drained as usual if its req_ready
+comes in that cycle, and the slot is freed otherwise. Busy is low from the
+cycle that carries the last word of a driven burst, from the second cycle
+after the flush when a kept slot is freed, or from the cycle after the
+flush when no burst is being driven. A flush takes priority over a start in
+the same cycle.
 
 Busy is high while the sequencer runs or while any burst is queued, being
 formed or being driven. Done is set when the program ends by END or by a

@@ -351,6 +351,14 @@ commands. The 10 % allowance covers refresh and the two ends of the run.
        over, the EDC and compare frame counts match them with no failure, no entry is
        live, the device holds every write handed over, the channel ends in IDLE, no fail
        record, a clean test after the restart
+   * - thread_stop_accept
+     - four threads on channel A. In each of eight rounds one thread is flushed in the
+       cycle in which the scheduler accepts one of its bursts (rounds 0 to 3) or in the
+       cycle after it (rounds 4 to 7), 3 to 26 us after the start. The flush is forced
+       where the thread's CONTROL write raises it, because a write through the bridge
+       cannot be placed on one cycle
+     - as thread_stop, so the burst accepted at the flush is issued, checked and final
+       with its data
    * - reference_loss
      - unknown and no-operation command bytes, SDRAM and engine references stopped
      - status word counts, log read status 0x03, LOG_STATUS and RESET_STATUS, register

@@ -2325,6 +2325,105 @@ module tb_top;
     check(errors == 0, $sformatf("%s: device holds the writes handed over, %0d mismatches", what, errors));
   endtask
 
+  // thread_stop_accept: a thread of channel A stopped in the cycle in which
+  // the scheduler accepts one of its bursts (delay 0), or in the cycle after
+  // it (delay 1), when its registered req_ready arrives. The stop is the
+  // thread's flush, forced where its CONTROL write would raise it, because a
+  // register write through the bridge cannot be placed on one cycle.
+  int stop_victim = -1;
+  int stop_delay;
+  int stop_countdown;
+  bit stop_forced;
+  int stop_applied;
+
+  task automatic force_thread_flush(input int thread, input bit on);
+    case (thread)
+      0: if (on) force dut.g_channel[0].u_engine.gen_thread[0].pattern_thread.flush_event = 1'b1;
+         else release dut.g_channel[0].u_engine.gen_thread[0].pattern_thread.flush_event;
+      1: if (on) force dut.g_channel[0].u_engine.gen_thread[1].pattern_thread.flush_event = 1'b1;
+         else release dut.g_channel[0].u_engine.gen_thread[1].pattern_thread.flush_event;
+      2: if (on) force dut.g_channel[0].u_engine.gen_thread[2].pattern_thread.flush_event = 1'b1;
+         else release dut.g_channel[0].u_engine.gen_thread[2].pattern_thread.flush_event;
+      default: if (on) force dut.g_channel[0].u_engine.gen_thread[3].pattern_thread.flush_event = 1'b1;
+               else release dut.g_channel[0].u_engine.gen_thread[3].pattern_thread.flush_event;
+    endcase
+  endtask
+
+  always @(negedge dut.clk_eng) begin
+    if (stop_forced) begin
+      force_thread_flush(stop_victim, 1'b0);
+      stop_forced  = 1'b0;
+      stop_victim  = -1;
+      stop_applied++;
+    end else if (stop_victim >= 0) begin
+      if (stop_countdown > 0) begin
+        stop_countdown--;
+        if (stop_countdown == 0) begin
+          force_thread_flush(stop_victim, 1'b1);
+          stop_forced = 1'b1;
+        end
+      end else if (dut.g_channel[0].u_engine.issue_path.issue_scheduler.accept
+                   && int'(dut.g_channel[0].u_engine.issue_path.issue_scheduler.cand_thread) == stop_victim) begin
+        if (stop_delay == 0) begin
+          force_thread_flush(stop_victim, 1'b1);
+          stop_forced = 1'b1;
+        end else begin
+          stop_countdown = stop_delay;
+        end
+      end
+    end
+  end
+
+  task automatic test_thread_stop_accept();
+    int          taken [2][4];
+    logic [31:0] value;
+    bit          reached;
+    realtime     limit;
+
+    bring_up();
+    wait_log_ready();
+    stop_marches(0, 14'd360);
+    load_all(2'b01, 8'h0F);
+    for (int round = 0; round < 8; round++) begin
+      int victim;
+      int applied;
+      victim = round % 4;
+      clear_check_counters(0);
+      for (int t = 0; t < 4; t++) taken[0][t] = expected[0][t].size();
+      start_channel(0, 8'h0F);
+      #(3000000 + round * 3300000);
+
+      applied        = stop_applied;
+      stop_delay     = (round / 4 == 0) ? 0 : 1;
+      stop_countdown = 0;
+      stop_victim    = victim;
+      limit = $realtime + 20.0e6;
+      while (stop_applied == applied && $realtime < limit)
+        #100000;
+      check(stop_applied != applied, $sformatf("round %0d: thread %0d stopped at an acceptance", round, victim));
+      watch_stopped[0][victim] = 1'b1;
+      read_value(thread_reg(0, victim, 'h010), value);
+      taken[0][victim] = int'(value);
+      check(taken[0][victim] > 0 && taken[0][victim] < expected[0][victim].size(),
+            $sformatf("round %0d: thread %0d stopped after %0d of %0d bursts, delay %0d", round, victim,
+                      taken[0][victim], expected[0][victim].size(), stop_delay));
+
+      wait_state(0, STATE_IDLE, 200, reached);
+      check(reached, $sformatf("round %0d: channel A returns to IDLE with thread %0d stopped", round, victim));
+      if (!reached) dump_channel(0);
+      check(offers_after_stop[0][victim] == 0,
+            $sformatf("round %0d: thread %0d offered in %0d cycles after its flush", round, victim,
+                      offers_after_stop[0][victim]));
+      watch_stopped[0][victim] = 1'b0;
+      offers_after_stop[0][victim] = 0;
+      check_taken(0, taken[0], $sformatf("round %0d, thread %0d stopped with delay %0d", round, victim,
+                                         stop_delay));
+    end
+
+    drain_log();
+    check(log_records[0].size() == 0, "no fail record");
+  endtask
+
   // thread_stop: threads stopped through their own CONTROL registers while
   // the others run on, then a channel stopped and restarted
   task automatic test_thread_stop();
@@ -2419,7 +2518,7 @@ module tb_top;
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop thread_stop_accept";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -2636,6 +2735,12 @@ module tb_top;
   initial if (selected("thread_stop")) begin
     #1;
     test_thread_stop();
+    finish_test();
+  end
+
+  initial if (selected("thread_stop_accept")) begin
+    #1;
+    test_thread_stop_accept();
     finish_test();
   end
 

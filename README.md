@@ -102,18 +102,16 @@ failing the run.
    decodes, counter events, disposition, transmit ready and capture clear were registered,
    the in-flight table's free entries follow the candidate, the round robin became two
    find-first searches, and the issue path's table, retry, scheduler, calendar and checker
-   paths were reworked (runs/ooc/issue.md). The worst path left, on every seed of run 16,
-   runs from retry control's replay flag through the scheduler's acceptance to a thread's
-   queue enables, with 8 ns of routing in two hops. A registered copy of the acceptance's
-   hold terms beside the scheduler, or a registered request ready in the threads, would
-   shorten it; neither was made. Registering req_ready has a hazard found by reading the
-   code: a thread stop that falls in the acceptance cycle flushes the thread queue before the
-   delayed ready arrives, so the in-flight entry and the check path's issue event would exist
-   for a burst whose data never come. The queue would have to hold its head slot for one
-   cycle on such a flush, and the round robin would have to mask the thread taken in the
-   cycle before. A thread's register write into its address sequencer
-   (-0.9 ns) and the acceptance into the check path's bus capture are the next groups.
-   Seeds scatter by about 6 MHz on one tree.
+   paths were reworked (runs/ooc/issue.md). The worst path left on every seed of run 16
+   ran from retry control's replay flag through the scheduler's acceptance to a thread's
+   queue enables, with 8 ns of routing in two hops, and the same acceptance reached the
+   check path's bus capture. req_ready, the issue event and the data bus direction are now
+   registered beside the scheduler (runs/ooc/issue.md, section Registered Acceptance). A
+   thread queue keeps its head slot for one cycle when a flush meets an acceptance, so the
+   burst accepted in the flush cycle is still driven, and the round robin leaves out the
+   thread whose ready is in flight. The whole image was not placed and routed again with
+   this change, so its effect on clk_eng is not known. A thread's register write into its
+   address sequencer (-0.9 ns) is the next group. Seeds scatter by about 6 MHz on one tree.
 2. **Thin clock margins.** clk_tx missed on seed 3 of run 13 (123.5 MHz) and seed 1 of run
    14 (112.1 MHz), each time at a slot_ready flop in link_tx that the placer put 28 to 33
    tiles from the release logic behind it. Commit 0e7bf5c folds the ready level into the
@@ -222,7 +220,10 @@ failing the run.
     later; an out-of-order return aborts the channel one cycle later, and one seen in the last
     cycle of DRAIN no longer aborts; FLAG_TIMEOUT rises one cycle later; the STATUS count of
     in-flight entries is read one cycle late; channel control's state machine sees tx_ready one
-    cycle later, and the flush and issue enable two cycles after the transmit crossing. The
+    cycle later, and the flush and issue enable two cycles after the transmit crossing; a
+    thread's req_ready and the check path's issue event come one cycle after the scheduler's
+    acceptance, and the burst's data words one cycle later than before (the thread still
+    offers its next request four cycles after the acceptance). The
     protocol models were not changed or run again for these. After a timing or TCK_PER_SLOT
     write the timing checker's window copies are a cycle late, and their simulation checks skip
     those cycles; the channel is idle then, but a refresh can be checked in that cycle.
@@ -233,7 +234,8 @@ failing the run.
     held data_lead case is reached only by the calendar testbench, and the scheduler's "no
     placement in the idle or scan step" check was not seen failing on its own. unit/issue_stop
     never has an acceptance in the flush cycle, and most single-thread stops of
-    top/thread_stop fall in the write phase.
+    top/thread_stop fall in the write phase. unit/thread_hold and top/thread_stop_accept
+    place a thread's flush in the cycle of its acceptance and in the cycle after it.
 21. **Machine disk.** The disk filled while run 13 placed and the nextpnr logs lost their later
     lines; that run's figures come from its report files. A Verilator build of the tests failed
     once for the same reason and passed when run again after cleaning.
