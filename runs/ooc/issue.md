@@ -1121,3 +1121,124 @@ tests and the read, write and mix rate tests gave the same figures as before, an
 on top/read_rate when the spare slot was dropped from the booked value. Out of context it was slower, at 77.3
 and 79.4 MHz on seeds 1 and 2 with 531 and 700 endpoints failing. Its worst paths ran from place_write to
 plain_ok and column_ok (-4.6 and -2.6 ns on seed 1), and their cause was not traced. It was not merged.
+
+## Registered Acceptance
+
+In run 16 of the whole image the worst clk_eng path on every seed ran from retry control's replay flag through
+the scheduler's acceptance to a thread queue's enables, and the same acceptance fed the check path's bus
+capture. req_ready, the issue event (issue_valid, issue_evt) and the data bus direction (accepted,
+accepted_write) now leave flops beside the scheduler. The issue event's fields are selected by the replay
+commit, and the candidate's fields load in every cycle without a candidate, so the acceptance drives neither
+of them. The issue path was placed out of context on seeds 1 to 3 and the pattern thread on seed 1, with the
+commands below.
+
+```
+engine="rtl/gte_pkg.sv rtl/engine/issue_pkg.sv $(echo rtl/cdc/*.sv) $(ls rtl/engine/*.sv | grep -v issue_pkg | tr '\n' ' ')"
+OUT=build/ooc/NAME SEED=N bash flow/ooc.sh issue_path "clk_eng=120" $engine
+OUT=build/ooc/NAME SEED=1 bash flow/ooc.sh pattern_thread "clk=120" $engine
+python3 scripts/endpoint_slack.py build/ooc/NAME/routed.json build/ooc/NAME/report.json \
+    build/ooc/NAME/delays.tsv clk_eng 8.333 build/ooc/NAME/slack.txt
+```
+
+The issue path runs are given in the following table. Sizes are those of `synth_ecp5 -nowidelut`, every
+netlist has 188 DPR16X4 and 11 DP16KD, LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4, and Fmax is in
+MHz with the failing endpoints of 120 MHz in parentheses. Seeds 2 and 3 of the first row are those of section
+Main Line at 7221934, whose RTL is the same. Seed 1 was placed again at 3bd2c52 and gave the same figures.
+
+| Commit | Change | LUT4 | CCU2C | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| 3bd2c52 | start (RTL of 0e7bf5c) | 11,696 | 1,612 | 7,333 | 15,672 | 93.2 (578) | 100.4 (520) | 94.5 (438) |
+| 3ed6e0a | req_ready, issue event and bus direction registered, thread queue hold | 11,699 | 1,617 | 7,380 | 15,685 | 102.9 (302) | 102.0 (541) | 100.5 (362) |
+| 64f307b | issue event fields selected by the replay commit | 11,719 | 1,620 | 7,379 | 15,711 | 101.8 (591) | 100.2 (342) | 103.3 (224) |
+| a1a7990 | candidate fields load without the acceptance | 11,723 | 1,615 | 7,379 | 15,705 | 101.7 (298) | 95.4 (381) | 99.6 (232) |
+
+```
+ERROR: Max frequency for clock 'clk_eng': 93.22 MHz (FAIL at 120.00 MHz)      3bd2c52, seed 1
+ERROR: Max frequency for clock 'clk_eng': 101.73 MHz (FAIL at 120.00 MHz)     a1a7990, seed 1
+ERROR: Max frequency for clock 'clk_eng': 95.38 MHz (FAIL at 120.00 MHz)      a1a7990, seed 2
+ERROR: Max frequency for clock 'clk_eng': 99.56 MHz (FAIL at 120.00 MHz)      a1a7990, seed 3
+```
+
+The pattern thread runs are given in the following table, in the same units. Both pass with no failing
+endpoint.
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 |
+|---|---|---|---|---|---|---|
+| 3bd2c52 | 935 | 94 | 45 | 1,066 | 1,303 | 140.4 |
+| a1a7990 | 920 | 94 | 45 | 1,067 | 1,288 | 137.8 |
+
+The acceptance's groups among the failing endpoints of the issue path are given in the following table, as
+count and worst slack in ns. The failing list of seeds 2 and 3 at the start was not kept, so only seed 1 is
+compared there.
+
+| Group | 3bd2c52, seed 1 | 64f307b, seeds 1 / 2 / 3 | a1a7990, seeds 1 / 2 / 3 |
+|---|---|---|---|
+| candidate fields (cand_thread, cand_req) | 28, -0.87 | 29 / 29 / 29, -0.62 / -0.55 / -0.62 | 0 / 0 / 0 |
+| candidate valid flag | 0 | 0 / 0 / 0 | 0 / 0 / 1, - / - / -0.02 |
+| data bus direction (accepted_write) | 1, -0.19 | 0 / 0 / 0 | 0 / 0 / 0 |
+
+### Cause and Fix
+
+The acceptance is decided from the hold terms of the scheduler, the in-flight table and retry control, and
+before this change it was also req_ready, the issue event and the enable of the candidate register. In the
+whole image the threads and the check path's capture flops are spread over the channel, so the acceptance
+reached them through two long routes in the cycle of its decision. With the registers, the thread pops the
+burst in the cycle after the acceptance, the check path sees the issue event in that cycle, and the data words
+follow in the four cycles after it, so the check path's bookkeeping is unchanged relative to the event. A
+thread still shows the request it had offered in that cycle, so the round robin leaves out the thread whose
+ready is set, and its simulation check uses the same offers. The thread offers its next request in the cycle of
+its last word read, so a thread is still taken at most every four cycles and the scheduler sees the next
+request in the same cycle as before.
+
+A thread flush in the cycle of an acceptance would have freed the head slot before the ready arrived, and the
+in-flight entry and the issue event would then have stood for a burst whose data never come. The thread queue
+now keeps that slot for one cycle without offering it, drains it when the ready comes and frees it otherwise.
+A replay attempt's issue event is one cycle later as well, and nothing is accepted in the cycle of a replay
+commit, so the events keep their order. A channel flush in the cycle of an issue event does not cancel it, and
+the check path's own flush in that cycle discards the capture that it would start, as it discarded one a cycle
+old before. The EDC loop and the issue-to-pin latency do not pass through the acceptance.
+
+Out of context the threads and the check path are not in the netlist, so the routes that cost most in the
+whole image are not seen here. What is seen is that the candidate group left the failing list, and that the
+registers cost 46 flip-flops and 33 LUT4 equivalents. Fmax rose on seeds 1 and 3 at every commit (by 8.5 to
+9.7 and 5.1 to 8.8 MHz) and fell on seed 2 at a1a7990 (95.4 against 100.4). The three commits differ by up to
+6.6 MHz on one seed, so the last two changes show no gain beyond the seed spread. The worst groups left are the
+timing checker's window flags from the step decodes (ahead_four, end_short, -1.1 to -2.2 ns), the scheduler's
+slot fits and the in-flight table's order RAM reads and group mask.
+
+### Checks
+
+A simulation assertion in the thread queue reports a req_ready that does not follow an offer or a kept slot of
+the cycle before. It stopped unit/thread_rate and unit/thread_random when the testbench's scheduler stand-in
+was planted to raise req_ready without an offer. The round robin's assertion stopped unit/issue_traffic and
+unit/issue_stop when the pick was planted to use the unmasked offers. A new assertion reports an acceptance in
+the cycle of a replay commit. Removing the commit term from the acceptance passed five issue tests, because a
+pending replay request blocks the same cycles, so the assertion was seen failing on unit/issue_traffic with the
+field select planted to take every column commit. With the thread queue's hold removed, unit/thread_hold and
+unit/thread_flush failed, and top/thread_stop_accept failed four checks in every round (offers after the flush,
+BURSTS, ISSUED and WRITE_FRAMES). Each fault was planted in a scratch copy.
+
+### Tests and Rates
+
+`python3 scripts/run_tests.py --jobs 6` at 820abb6 (RTL of a1a7990) ended with `105 passed, 2 failed`, the two
+being the listed top/mix_rate and mutant/M001. The two new checks are unit/thread_hold and top/thread_stop_accept.
+The rate tests place every burst in the same slots as before, because a thread is still offered and accepted
+in the same cycles. Their figures are given in the following table, in M bursts/s for channels 0 and 1.
+
+| Test | 3bd2c52 | 820abb6 |
+|---|---|---|
+| mix_rate (listed miss) | 13.37 / 13.33 | 13.37 / 13.33 |
+| read_rate | 11.20 / 11.19 | 11.20 / 11.19 |
+| write_rate | 10.73 / 10.62 | 10.73 / 10.62 |
+| write_verify_rate | 11.18 | 11.18 |
+
+Write data now reach the replay buffer one cycle later after the acceptance, which takes a cycle from the
+margin of a write placed at K_MIN. top/control was run on both commits with its K of 20 slots changed to 12, in
+a scratch copy, and passed on both with no underrun.
+
+### Not run
+
+The whole image was not placed and routed, so the effect on the routes between the scheduler, the threads and
+the check path, the cause of this change, is not measured. The issue path was not placed on a fourth seed, and
+the timing checker and the check path were not placed again. The protocol models were not changed or run, and
+hold was not analysed.
