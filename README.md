@@ -123,10 +123,14 @@ failing the run.
 3. **Issue path out of context** reaches 93.2, 100.4 and 94.5 MHz on seeds 1 to 3 at 7221934
    (RTL of 0e7bf5c) against 120 MHz, with 438 to 578 of its 15,853 endpoints failing, and 97.9,
    96.5 and 102.3 MHz at fb2cb0a (runs/ooc/issue.md, sections Merged Rework and Main Line at
-   7221934). The registered flush and round robin of 0e7bf5c did not raise it. The worst groups
-   left are the scheduler's slot_fits from slot_time (-2.4 ns), the timing checker's bank flags
-   from the step decodes (-1.7 to -2.0 ns), the in-flight table's order RAM reads and retry
-   control's younger-write flag behind the address match. The timing checker alone passes at
+   7221934). The registered flush and round robin of 0e7bf5c did not raise it. With the
+   registered acceptance (a1a7990) it reaches 101.7, 95.4 and 99.6 MHz with 298, 381 and
+   232 endpoints failing (section Registered Acceptance). At 7221934 the worst groups were
+   the scheduler's slot_fits from slot_time (-2.4 ns), the timing checker's bank flags from
+   the step decodes (-1.7 to -2.0 ns), the in-flight table's order RAM reads and retry
+   control's younger-write flag behind the address match. At a1a7990 they are the timing
+   checker's window flags from the step decodes (-1.1 to -2.2 ns), the scheduler's slot fits
+   and the in-flight table's order RAM reads and group mask. The timing checker alone passes at
    124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3 not run).
 4. **Unit sizes above the estimates.** The image packs into 76,283 of 83,640 logic cells
    (91.2 %) at 0e7bf5c, up from 75,550 at run 11, because this pass registered and copied

@@ -1232,8 +1232,8 @@ in the same cycles. Their figures are given in the following table, in M bursts/
 | write_rate | 10.73 / 10.62 | 10.73 / 10.62 |
 | write_verify_rate | 11.18 | 11.18 |
 
-Write data now reach the replay buffer one cycle later after the acceptance, which takes a cycle from the
-margin of a write placed at K_MIN. top/control was run on both commits with its K of 20 slots changed to 12, in
+Write data now reach the replay buffer one cycle later relative to the acceptance, which takes a cycle from
+the margin of a write placed at K_MIN. top/control was run on both commits with its K of 20 slots changed to 12, in
 a scratch copy, and passed on both with no underrun.
 
 ### Not run
