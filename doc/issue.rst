@@ -80,12 +80,14 @@ keep their order. A thread withdraws its request only when it is flushed, so the
 scheduler does not read req_valid at acceptance. Each thread reports a flush in the
 cycle it takes effect (req_drop), and the scheduler keeps a registered copy of whether
 the candidate is still offered. A simulation assertion checks the copy against req_valid
-in every cycle. A thread flushed in the cycle of its acceptance keeps the burst for the
-ready of the next cycle and drives it (Pattern Thread chapter, section 8.1), so the
-in-flight entry and the issue event never lack their data. A channel flush in the cycle
-of an issue event does not cancel it, and the check path's own flush in that cycle
-discards the capture it would start. No burst is accepted in the three cycles after an acceptance, and
-none while a replay request is pending or a replay group is being placed. A write is
+in every cycle. In c+1 the candidate register is always empty after an acceptance, so
+the stale offer of the thread taken is never compared. A thread flushed in the cycle of
+its acceptance keeps the burst for the ready of the next cycle and drives it (Pattern
+Thread chapter, section 8.1), so the in-flight entry and the issue event never lack
+their data. A channel flush in the cycle of an issue event does not cancel it, and the
+check path's own flush in that cycle discards the capture it would start. No burst is
+accepted in the three cycles after an acceptance, and none while a replay request is
+pending or a replay group is being placed. A write is
 also not accepted in the four cycles after a write, because the check path takes five
 cycles to write a burst into the replay buffer through its one port (Check Path chapter,
 section 4).
