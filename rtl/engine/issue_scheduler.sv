@@ -813,6 +813,7 @@ module issue_scheduler
   // Placement
   // --------------------------------------------------------------------------
   logic                      place_normal, place_run, place_position;
+  logic                      step_run;
   logic [3:0]                place_offset;
   logic                      place_column, place_replay;
   logic [TAG_INDEX_BITS-1:0] place_index;
@@ -821,15 +822,15 @@ module issue_scheduler
   logic                      place_write;
   logic [PHASE_BITS-1:0]     place_phase;
 
-  assign place_run    = (step == STEP_GROUP_RUN) && run_valid && (!run_position || slot_n == 2'd2)
+  assign place_run    = step_run && run_valid && (!run_position || slot_n == 2'd2)
                      && issue_open;
   assign place_normal = issue_open && (slot_ok != 2'b00);
   assign place        = (place_normal || place_run) && !clear;
 
   // The command that a placement in this cycle would be, from flops only. A
   // normal placement is never prepared in a group run.
-  assign offer_op   = op_t'((step == STEP_GROUP_RUN) ? (member_write ? OP_WR : OP_RD) : prep_op);
-  assign offer_bank = (step == STEP_GROUP_RUN) ? member_bank : job_bank;
+  assign offer_op   = op_t'(step_run ? (member_write ? OP_WR : OP_RD) : prep_op);
+  assign offer_bank = step_run ? member_bank : job_bank;
 
   always_comb begin
     place_position = place_run ? run_position : !slot_ok[0];
@@ -1147,6 +1148,7 @@ module issue_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step              <= STEP_IDLE;
+      step_run          <= 1'b0;
       step_decode       <= decode_step(STEP_IDLE, 1'b0, 1'b0);
       lookup_port       <= 1'b0;
       lookup_hit        <= 1'b1;
@@ -1184,6 +1186,7 @@ module issue_scheduler
         open_row[b] <= '0;
     end else if (clear) begin
       step         <= STEP_IDLE;
+      step_run     <= 1'b0;
       step_decode  <= decode_step(STEP_IDLE, job_write, job_act_inside);
       lookup_port  <= (earliest_bank_next[0] != job_bank);
       lookup_hit   <= (earliest_bank_next[0] == job_bank) || (earliest_bank_next[1] == job_bank);
@@ -1237,7 +1240,7 @@ module issue_scheduler
       // Group emission state
       group_clock <= group_clock + SPAN_BITS'(slot_n);
       run_valid   <= 1'b0;
-      if (step == STEP_GROUP_RUN && !place_run) begin
+      if (step_run && !place_run) begin
         run_valid    <= due[0] || due[1];
         run_position <= !due[0];
       end
@@ -1283,7 +1286,10 @@ module issue_scheduler
         group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(place_position)
                      - (job_act_inside ? SPAN_BITS'(job_act_lead) : '0);
 
-      // Step, decode and bank, selected last
+      // Step, decode and bank, selected last. An idle step never enters
+      // the group run, so the run flag needs only the placement.
+      step_run <= place ? ((step == STEP_GROUP_START || step == STEP_GROUP_RUN) && members_after)
+                        : (step == STEP_GROUP_RUN);
       if (place) begin
         step        <= placed_step;
         step_decode <= placed_decode;
@@ -1375,6 +1381,8 @@ module issue_scheduler
         $error("issue_scheduler: phase of the second slot differs from the first plus one");
       if (step_decode != decode_step(step, job_write, job_act_inside))
         $error("issue_scheduler: registered step decode differs from the step");
+      if (step_run != (step == STEP_GROUP_RUN))
+        $error("issue_scheduler: registered group run flag differs from the step");
       if (!$onehot0({step_decode.rule_plain, step_decode.rule_column, step_decode.rule_start_act,
                      step_decode.rule_start_column}))
         $error("issue_scheduler: more than one slot rule decoded");
