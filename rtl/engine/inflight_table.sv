@@ -513,6 +513,19 @@ module inflight_table
 
   assign hazard = |holding;
 
+  // Live reads to the candidate's address, for the younger-write flag. A
+  // candidate is looked up in the cycle before its acceptance as well, so
+  // the flag is set from this register rather than from the match behind
+  // the lookup select, whose key can come from the verdict.
+  logic [N-1:0] read_behind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_behind <= '0;
+    else
+      read_behind <= lookup_match & ~is_write & {N{candidate.write && !lookup_other}};
+  end
+
   // When a write's result is kept, every other live entry to its address is
   // younger, because an older one has either returned or made this write a
   // member of its own group. The group is therefore the whole match. The
@@ -625,7 +638,7 @@ module inflight_table
           valid[i]         <= 1'b1;
           queued[i]        <= 1'b0;
           younger_write[i] <= 1'b0;
-        end else if (allocate && lookup_match[i] && !is_write[i] && candidate.write) begin
+        end else if (allocate && read_behind[i] && valid[i]) begin
           younger_write[i] <= 1'b1;
         end
 
@@ -644,6 +657,12 @@ module inflight_table
   end
 
   // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && allocate && !clear
+        && (read_behind & valid) != (lookup_match & ~is_write & {N{candidate.write}}))
+      $error("inflight_table: registered reads behind the candidate differ from its match");
+  end
+
   logic [BANK_BITS+ROW_BITS+COL_BITS-1:0] address_at_accept [N];
 
   always_ff @(posedge clk) begin
