@@ -337,32 +337,44 @@ module slot_calendar
   // The index one past the fetch pointer is kept in a register for the
   // pointer of the next cycle, with this cycle's booking bypassed into it,
   // so the 64-way readiness select starts from a flop
+  logic                      book_data, book_at_fetch, book_at_after, book_at_later;
+  (* keep *) logic [TAG_INDEX_BITS-1:0] after_if_advance, after_if_held;
+
+  assign book_data     = book_valid && book_write;
+  assign book_at_fetch = book_data && (fetch == tail);
+  assign book_at_after = book_data && (fetch_after == tail);
+  assign book_at_later = book_data && (tail_at == fetch_later);
+
+  // Both outcomes of the fetch are formed from flops and the advance
+  // selects last, because it follows the fetch decision
+  assign after_if_advance = book_at_later ? book_index : start_index[fetch_later];
+  assign after_if_held    = (book_data && tail_at == fetch_after[POINTER_BITS-1:0]) ? book_index : index_after;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       index_after <= '0;
     else if (clear)
       index_after <= start_index[1];
-    else if (book_valid && book_write
-             && tail_at == (advance ? fetch_later : fetch_after[POINTER_BITS-1:0]))
-      index_after <= book_index;
-    else if (advance)
-      index_after <= start_index[fetch_later];
+    else
+      index_after <= advance ? after_if_advance : after_if_held;
   end
 
   // The readiness of each candidate is selected from registers before the
   // fetch decides which one follows
+  (* keep *) logic ready_if_advance, ready_if_held;
+
+  assign ready_if_advance = book_at_after ? data_complete[book_index] : data_complete[index_after];
+  assign ready_if_held    = book_at_fetch ? data_complete[book_index] : data_complete[fetch_index];
+
   always_comb begin
-    booked_next = book_valid && book_write && (advance ? (fetch_after == tail) : (fetch == tail));
-    if (booked_next) begin
+    booked_next = advance ? book_at_after : book_at_fetch;
+    if (booked_next)
       index_next = book_index;
-      ready_next = data_complete[book_index];
-    end else if (advance) begin
+    else if (advance)
       index_next = index_after;
-      ready_next = data_complete[index_after];
-    end else begin
+    else
       index_next = fetch_index;
-      ready_next = data_complete[fetch_index];
-    end
+    ready_next = advance ? ready_if_advance : ready_if_held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
