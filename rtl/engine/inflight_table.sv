@@ -209,17 +209,22 @@ module inflight_table
   // whose slow output would lead the address match. The head's address and
   // the scanned member's fields only reach registers, so they are kept in
   // block RAM and read at the index being loaded.
+  //
+  // No block RAM read here is used when it meets a write to its entry, or a
+  // copy of the write stands in for it, so the RAMs are marked no_rw_check.
+  // Synthesis otherwise compares the read address, which comes late from
+  // another block RAM, with the write address in front of a register.
   (* ram_style = "distributed" *)
   burst_t   burst_for_group  [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   burst_t   burst_for_member [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   place_t   place_for_head   [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   place_t   place_for_next   [N];
   logic     write_for_head   [N];
   attempt_t try_for_group    [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   scan_try_t try_for_member  [N];
   (* ram_style = "distributed" *)
   act_t     act_for_group    [N];
@@ -268,11 +273,11 @@ module inflight_table
   // One block RAM copy for each reader. Each is read at the pointer of the
   // next cycle, and a write to the same entry in the cycle of the read is
   // taken from a copy of the written entry.
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   order_t              order_for_head [2 * N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   order_t              order_for_next [2 * N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   order_t              order_for_scan [2 * N];
   order_t              order_new, order_written;
   logic [ORDER_BITS:0] order_head, order_tail, head_next;
@@ -390,6 +395,20 @@ module inflight_table
   end
 
   place_t head_place;
+
+  // synthesis translate_off
+  logic head_read_met_write [2];
+
+  always_ff @(posedge clk) begin
+    head_read_met_write[0] <= allocate && head_first.index == free_index;
+    head_read_met_write[1] <= allocate && head_second.index == free_index;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && head_pop && head_valid && head_read_met_write[popped_last ? 1 : 0])
+      $error("inflight_table: matched head's address read in the cycle of its entry's write");
+  end
+  // synthesis translate_on
 
   logic head_parity;
 
@@ -817,7 +836,7 @@ module inflight_table
   logic                      scan_parity;
   logic [N-1:0]              scan_mask;
   logic [TAG_INDEX_BITS-1:0] scan_leader;
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   member_t                   members [N];
   logic [TAG_INDEX_BITS:0]   list_write, list_read;
   member_t                   member;
