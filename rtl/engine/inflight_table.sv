@@ -230,6 +230,7 @@ module inflight_table
   act_t     act_for_group    [N];
   logic [3:0] attempts_for_place [N];
   logic [3:0] attempts_for_head  [N];
+  logic       parity_for_head    [N];
 
   burst_t burst_new;
 
@@ -260,6 +261,7 @@ module inflight_table
       try_for_member[placed.index]     <= {placed.offset, placed.slot[SPAN_BITS-1:0], attempts_new[0]};
       attempts_for_place[placed.index] <= attempts_new;
       attempts_for_head[placed.index]  <= attempts_new;
+      parity_for_head[placed.index]    <= attempts_new[0];
       if (!placed.replay)
         act_for_group[placed.index] <= act_new;
     end
@@ -676,6 +678,15 @@ module inflight_table
   end
 
   // synthesis translate_off
+  logic [3:0] retries_model [N];
+
+  always_ff @(posedge clk) begin
+    if (allocate)
+      retries_model[free_index] <= '0;
+    else if (requeue)
+      retries_model[decided_index] <= requeue_retries;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && allocate && !clear
         && (read_behind & valid) != (lookup_match & ~is_write & {N{candidate.write}}))
@@ -702,21 +713,60 @@ module inflight_table
   // Views
   // --------------------------------------------------------------------------
   // Retry counts are written at acceptance and at a requeue, which never
-  // meet, because no burst is accepted in the cycle of a kept failure.
+  // meet, because no burst is accepted in the cycle of a kept failure. The
+  // write is made a cycle later from registers, to keep the verdict and the
+  // acceptance out of the RAM's write port, and a read of the entry in that
+  // cycle takes the held value.
+  logic                      retries_write;
+  logic [TAG_INDEX_BITS-1:0] retries_index;
+  logic [3:0]                retries_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      retries_write <= 1'b0;
+    else
+      retries_write <= allocate || requeue;
+  end
+
   always_ff @(posedge clk) begin
-    if (allocate)
-      retries[free_index] <= '0;
-    else if (requeue)
-      retries[decided_index] <= requeue_retries;
+    retries_index <= allocate ? free_index : decided_index;
+    retries_value <= allocate ? 4'd0 : requeue_retries;
+    if (retries_write)
+      retries[retries_index] <= retries_value;
   end
 
   // An attempt is the latest of its burst when its attempt count bit 0 is
   // still the burst's. Two attempts at most are on the link, so one bit is
   // enough.
-  assign head_retries       = retries[head_index];
+  assign head_retries       = (retries_write && retries_index == head_index) ? retries_value
+                                                                            : retries[head_index];
   assign head_attempts      = attempts_for_head[head_index];
-  assign head_latest        = (head_parity == head_attempts[0]);
-  assign head_queued        = queued[head_index];
+
+  // Whether the head is its burst's latest attempt and whether it is queued
+  // are found for both head candidates, and the pop of the cycle before
+  // selects last, so the head's index select is not in front of the reads.
+  logic [1:0] latest_at, queued_at;
+
+  always_comb begin
+    latest_at[0] = (head_parity_at[0] == parity_for_head[head_index_at[0]]);
+    latest_at[1] = (head_parity_at[1] == parity_for_head[head_index_at[1]]);
+    queued_at[0] = queued[head_index_at[0]];
+    queued_at[1] = queued[head_index_at[1]];
+  end
+
+  assign head_latest = popped_last ? latest_at[1] : latest_at[0];
+  assign head_queued = popped_last ? queued_at[1] : queued_at[0];
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (head_pop && (head_latest != (head_parity == head_attempts[0]) || head_queued != queued[head_index]))
+        $error("inflight_table: head candidate flags differ from the flags at the head index");
+      if (head_pop && head_retries != retries_model[head_index])
+        $error("inflight_table: retry count read behind the delayed write differs from the count");
+    end
+  end
+  // synthesis translate_on
   assign head_younger_write = younger_write[head_index];
 
   // The attempt decided in the next cycle is the head of this one, so its
