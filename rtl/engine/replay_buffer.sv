@@ -62,6 +62,22 @@ module replay_buffer
 
   assign data_complete = data_ready | completing;
 
+  // The flag of an allocated index is cleared a cycle late from registers,
+  // which keeps the acceptance out of the 64 flag enables. Its burst is
+  // neither booked nor written in that cycle, so the stale flag is never read.
+  logic                      cleared;
+  logic [TAG_INDEX_BITS-1:0] cleared_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared       <= 1'b0;
+      cleared_index <= '0;
+    end else begin
+      cleared       <= allocate && !clear;
+      cleared_index <= allocate_index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_ready <= '0;
@@ -70,10 +86,39 @@ module replay_buffer
     end else begin
       logic [INFLIGHT_DEPTH-1:0] ready;
       ready = data_ready;
-      if (allocate)
-        ready[allocate_index] = 1'b0;
+      if (cleared)
+        ready[cleared_index] = 1'b0;
       data_ready <= ready | completing;
     end
   end
+
+  // synthesis translate_off
+  logic [INFLIGHT_DEPTH-1:0] ready_model;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_model <= '0;
+    end else if (clear) begin
+      ready_model <= '0;
+    end else begin
+      logic [INFLIGHT_DEPTH-1:0] ready;
+      ready = ready_model;
+      if (allocate)
+        ready[allocate_index] = 1'b0;
+      ready_model <= ready | completing;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      logic [INFLIGHT_DEPTH-1:0] late;
+      late = (data_ready ^ ready_model) & ~(cleared ? INFLIGHT_DEPTH'(1) << cleared_index : '0);
+      if (late != '0)
+        $error("replay_buffer: completion flags differ from those cleared at the allocation");
+      if (cleared && (completing[cleared_index] || (read && read_address[TAG_INDEX_BITS+2:3] == cleared_index)))
+        $error("replay_buffer: index written or read in the cycle after its allocation");
+    end
+  end
+  // synthesis translate_on
 
 endmodule

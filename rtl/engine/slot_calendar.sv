@@ -456,6 +456,10 @@ module slot_calendar
       $error("slot_calendar: registered room differs from the word level");
     if (rst_n && index_after != start_index[fetch_after[POINTER_BITS-1:0]])
       $error("slot_calendar: registered index after the fetch pointer differs from the reservation");
+    if (rst_n && ready_next != data_complete[(book_valid && book_write
+                                             && (advance ? (fetch_after == tail) : (fetch == tail)))
+                                            ? book_index : (advance ? index_after : fetch_index)])
+      $error("slot_calendar: readiness chosen by the advance differs from the readiness of the next index");
     for (int k = 0; k < 3; k++)
       if (rst_n && head_start[k] != start_slot[head_at + POINTER_BITS'(k)])
         $error("slot_calendar: registered start slot %0d after the head differs from the reservation", k);
