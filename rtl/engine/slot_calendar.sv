@@ -83,13 +83,13 @@ module slot_calendar
   // The write, data and receive compares are made for the next window, in
   // the cycle before its decision. Bookings from this cycle's commit are in
   // them, and the floors raised at the end of the cycle change none of them.
-  // The receive end less the horizon is registered with the end, so each
-  // receive fit is the sign of one subtraction.
-  slot_t rx_limit [2];
-
   always_comb begin
-    for (int i = 0; i < 2; i++)
-      rx_fits[i] = $signed(rx_limit[i] - slot_base_next) < 0;
+    for (int i = 0; i < 2; i++) begin
+      slot_t slot;
+
+      slot          = slot_base_next + slot_t'(i);
+      rx_fits[i]    = $signed(rx_free - slot) <= $signed({8'd0, rx_horizon});
+    end
   end
 
   logic       pop_head;
@@ -251,48 +251,12 @@ module slot_calendar
     end
   end
 
-  // Receive end of the next cycle
-  slot_t rx_free_next, rx_base;
-
-  always_comb begin
-    rx_base      = ($signed(rx_free - book_slot) < 0) ? book_slot : rx_free;
-    rx_free_next = rx_free;
-    if (clear)
-      rx_free_next = slot_base;
-    else if (book_valid && book_write)
-      rx_free_next = rx_base + slot_t'(WEDC_RX_SLOTS);
-    else if (book_valid && spare_due)
-      rx_free_next = rx_base + slot_t'(READ_RX_SLOTS + 1);
-    else if (book_valid)
-      rx_free_next = rx_base + slot_t'(READ_RX_SLOTS);
-    else if ($signed(rx_free - floor_slot) < 0)
-      rx_free_next = floor_slot;
-  end
-
-  // The horizon is a register setting, so its sums are registered
-  slot_t horizon_past [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_free <= '0;
-      for (int i = 0; i < 2; i++) begin
-        horizon_past[i] <= '0;
-        rx_limit[i]     <= '0;
-      end
-    end else begin
-      rx_free <= rx_free_next;
-      for (int i = 0; i < 2; i++) begin
-        horizon_past[i] <= slot_t'(rx_horizon) + slot_t'(1 + i);
-        rx_limit[i]     <= rx_free_next - horizon_past[i];
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head              <= '0;
       tail              <= '0;
       data_end          <= '0;
+      rx_free           <= '0;
       reads_since_spare <= '0;
       for (int r = 0; r < RESERVATIONS; r++) begin
         start_slot[r]  <= '0;
@@ -302,21 +266,30 @@ module slot_calendar
       head              <= '0;
       tail              <= '0;
       data_end          <= data_end_next;
+      rx_free           <= slot_base;
       reads_since_spare <= '0;
     end else begin
+      slot_t rx_base;
+
       if (pop_head)
         head <= head + 1'b1;
 
       data_end <= data_end_next;
+      if ($signed(rx_free - floor_slot) < 0)
+        rx_free <= floor_slot;
 
       if (book_valid) begin
+        rx_base = ($signed(rx_free - book_slot) < 0) ? book_slot : rx_free;
         if (book_write) begin
           start_slot[tail_at]  <= book_start;
           start_index[tail_at] <= book_index;
           tail                 <= tail + 1'b1;
+          rx_free              <= rx_base + slot_t'(WEDC_RX_SLOTS);
         end else if (spare_due) begin
+          rx_free           <= rx_base + slot_t'(READ_RX_SLOTS + 1);
           reads_since_spare <= '0;
         end else begin
+          rx_free           <= rx_base + slot_t'(READ_RX_SLOTS);
           reads_since_spare <= reads_since_spare + 8'd1;
         end
       end
@@ -478,23 +451,6 @@ module slot_calendar
   end
 
   // synthesis translate_off
-  logic [7:0] horizon_seen;
-  logic [1:0] horizon_age;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      horizon_seen <= '0;
-      horizon_age  <= '0;
-    end else begin
-      horizon_seen <= rx_horizon;
-      horizon_age  <= (rx_horizon != horizon_seen) ? 2'd0 : ((horizon_age == 2'd3) ? 2'd3 : horizon_age + 2'd1);
-      for (int i = 0; i < 2; i++)
-        if (horizon_age >= 2'd2
-            && rx_fits[i] != ($signed(rx_free - slot_base_next - slot_t'(i)) <= $signed({8'd0, rx_horizon})))
-          $error("slot_calendar: receive fit from the registered limit differs from the receive end");
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && room_open != (room >= 2))
       $error("slot_calendar: registered room differs from the word level");
