@@ -183,16 +183,18 @@ result.
 The issue enable and the clear come from the channel state, and the placement follows
 from them. Both arrive late and fan out widely, so the next step, its decode and the
 job's bank are formed from flops for three outcomes (an idle step that starts a job, a
-placement, neither) and chosen last. A placement updates the open rows from the offered
-command, which equals the placed one, so the placement is only an enable there. A
-burst's first step is decoded for a row hit and for a miss of the queue head, and the
-open-row compare selects between them. The terms of each slot rule that do not depend
-on the earliest time are formed apart, and the comparisons with the earliest time enter
-the fit last. The commit register holds the placement's time against the next window
-already subtracted, so the timing checker takes it from a flop. Simulation checks compare
-every register of this and the previous paragraph with the value it stands for, and
-check that a placement never falls in an idle or scan step and always equals the offered
-command.
+placement, neither) and chosen last. Whether the step is a group run is registered with
+the step, so the offered command, the run placement and the timing checker's span select
+read one flop rather than a decode of the step. A placement updates the open rows from
+the offered command, which equals the placed one, so the placement is only an enable
+there. A burst's first step is decoded for a row hit and for a miss of the queue head,
+and the open-row compare selects between them. The terms of each slot rule that do not
+depend on the earliest time are formed apart, and the comparisons with the earliest time
+enter the fit last. The commit register holds the placement's time against the next
+window already subtracted, so the timing checker takes it from a flop. Simulation checks
+compare every register of this and the previous paragraph with the value it stands for,
+and check that a placement never falls in an idle or scan step and always equals the
+offered command.
 
 A decision is committed in the next cycle, where the command word is built, the timing
 checker, calendar and in-flight table are updated and the transmit entry is formed. The
@@ -220,14 +222,19 @@ replay buffer ahead of their slots in reservation order, and a burst's words are
 only after the check path has written all five of them. The check path writes word 4
 last (Check Path chapter, section 4), so the replay buffer marks a burst complete when
 word 4 arrives. The calendar registers the tag index at its fetch pointer and whether
-that burst is complete, the latter from the replay buffer's flags together with the
-word 4 write of the same cycle, so a fetch can start in the cycle after the burst
-becomes complete. The tag index one past the fetch pointer and the room in the word ring
-are registered as well, so neither the reservation read nor the level arithmetic lies in
-front of the fetch. A data slot whose word is not there, or a push the link refuses, aborts
-the channel. The data slots of each window are found in the cycle before, from the
-reservations left after that cycle. A reservation booked in that cycle starts at least
-K_MIN slots ahead and cannot fall in the window.
+that burst is complete, the latter from the replay buffer's flags together with the word
+4 write of the same cycle, so a fetch can start in the cycle after the burst becomes
+complete. The tag index one past the fetch pointer and the room in the word ring are
+registered as well, so neither the reservation read nor the level arithmetic lies in
+front of the fetch. The index one past the fetch pointer and the readiness of the next
+fetch are formed for both outcomes of the fetch, and the advance selects last. The
+replay buffer clears the completion flag of an allocated index one cycle after the
+allocation, from registers, so the acceptance does not reach the 64 flags. That index is
+neither booked, fetched nor written in that cycle, and a simulation assertion checks it.
+A data slot whose word is not there, or a push the link refuses, aborts the channel. The
+data slots of each window are found in the cycle before, from the reservations left
+after that cycle. A reservation booked in that cycle starts at least K_MIN slots ahead
+and cannot fall in the window.
 
 2.5 Receive Booking
 ~~~~~~~~~~~~~~~~~~~
@@ -782,28 +789,37 @@ The replay window (REG_OFS_REPLAY) holds the registers in the following table.
 Retry control matches a result to the oldest attempt in the cycle after it arrives and
 decides it in the next, and the scheduler acts on the decision one cycle later. An
 attempt is on the link from the cycle in which its transmit entry is pushed, and its
-result may arrive in that cycle. With the
-check path's four cycles that is 7 of the D_EDC bound of 8 cycles. Retry counts, attempt
-counts and the replay request queue are held in distributed RAM. The thread and address
-of the oldest attempt come from block RAM and go only into retry control's verdict
-register, so nothing in the loop waits for a block RAM read. Whether the decided attempt
-is queued for replay is registered in the match cycle from the oldest attempt's flag,
-with the requeues, replay placements and retirements of that cycle applied. A failing
-write decided in the match cycle also queues the oldest attempt when their addresses
-agree, and that compare is made in the decision cycle against the verdict's address,
-because the oldest attempt's address leaves block RAM late. It is made two bits to a
-LUT, three LUTs deep. No 64-way read then lies between the verdict and the record queue.
-The requeue and the retirement only select values that are formed before them. Both
-tails of the replay request queue are compared with its next head in advance, and the
-count of entries in use follows the acceptances and retirements one cycle late, because
-it feeds only the STATUS register. The disposition is registered once more before
-it enters the record queue, and channel control registers every counter event before its
-counter, so a record and a count follow their decision by one cycle. The issue-order queue keeps its head pointer
-plus one and plus two in registers, so a pop in the match cycle only selects the
-addresses of the next reads. Whether a result belongs to the latest attempt of its burst
-is decided from bit 0 of the attempt count, which the issue-order queue keeps with every
-attempt. The listing of a replay group's members runs after the decision and outside the
-loop. channel_engine checks the bound on every frame with a simulation assertion.
+result may arrive in that cycle. With the check path's four cycles that is 7 of the
+D_EDC bound of 8 cycles. Retry counts, attempt counts and the replay request queue are
+held in distributed RAM. The thread and address of the oldest attempt come from block
+RAM and go only into retry control's verdict register, so nothing in the loop waits for
+a block RAM read. No block RAM read of the in-flight table is used when it meets a write
+to its entry, or a copy of the write stands in for it, so these RAMs carry the
+no_rw_check attribute and synthesis adds no read-address compare behind the order RAM
+outputs. Whether the decided attempt is queued for replay is registered in the match
+cycle from the oldest attempt's flag, with the requeues, replay placements and
+retirements of that cycle applied. A failing write decided in the match cycle also
+queues the oldest attempt when their addresses agree, and that compare is made in the
+decision cycle against the verdict's address, because the oldest attempt's address
+leaves block RAM late. It is made two bits to a LUT, three LUTs deep. No 64-way read
+then lies between the verdict and the record queue. The requeue and the retirement only
+select values that are formed before them. Retry counts are written one cycle after the
+acceptance or the requeue, from registers, and a read of the oldest attempt's count in
+that cycle takes the held value. Whether the oldest attempt is its burst's latest and
+whether it is queued are read for both head candidates, and the pop of the cycle before
+selects last. The younger-write flag of a live read is set from the candidate's match of
+the cycle before the acceptance, because a candidate is looked up for two cycles before
+it is accepted. Both tails of the replay request queue are compared with its next head
+in advance, and the count of entries in use follows the acceptances and retirements one
+cycle late, because it feeds only the STATUS register. The disposition is registered
+once more before it enters the record queue, and channel control registers every counter
+event before its counter, so a record and a count follow their decision by one cycle.
+The issue-order queue keeps its head pointer plus one and plus two in registers, so a
+pop in the match cycle only selects the addresses of the next reads. Whether a result
+belongs to the latest attempt of its burst is decided from bit 0 of the attempt count,
+which the issue-order queue keeps with every attempt. The listing of a replay group's
+members runs after the decision and outside the loop. channel_engine checks the bound on
+every frame with a simulation assertion.
 
 9. Verification
 ---------------
