@@ -767,6 +767,7 @@ module inflight_table
     end
   end
   // synthesis translate_on
+
   assign head_younger_write = younger_write[head_index];
 
   // The attempt decided in the next cycle is the head of this one, so its

@@ -115,7 +115,8 @@ module replay_buffer
       late = (data_ready ^ ready_model) & ~(cleared ? INFLIGHT_DEPTH'(1) << cleared_index : '0);
       if (late != '0)
         $error("replay_buffer: completion flags differ from those cleared at the allocation");
-      if (cleared && (completing[cleared_index] || (read && read_address[TAG_INDEX_BITS+2:3] == cleared_index)))
+      if (cleared && (completing[cleared_index]
+                      || (read && read_address[TAG_INDEX_BITS+2:3] == cleared_index)))
         $error("replay_buffer: index written or read in the cycle after its allocation");
     end
   end

@@ -1121,3 +1121,176 @@ tests and the read, write and mix rate tests gave the same figures as before, an
 on top/read_rate when the spare slot was dropped from the booked value. Out of context it was slower, at 77.3
 and 79.4 MHz on seeds 1 and 2 with 531 and 700 endpoints failing. Its worst paths ran from place_write to
 plain_ok and column_ok (-4.6 and -2.6 ns on seed 1), and their cause was not traced. It was not merged.
+
+## Placement and Table Paths
+
+The issue path of 3bd2c52, whose RTL is that of 0e7bf5c, was placed again out of context on seeds 1 and 2 and gave
+the figures of section Main Line at 7221934 to the last digit. Eight changes were then made to the scheduler's
+placement, the calendar, the in-flight table and the replay buffer, each for a group of the routed endpoint
+report, and timed in five runs. Seven were kept. The issue path now reaches 106.4 and 98.8 MHz on seeds 1 and 2,
+against 93.2 and 100.4 MHz, with 204 and 312 failing endpoints against 578 and 520, and it is 107 LUT4 equivalents
+smaller. The target of 120 MHz is still missed.
+
+Every run used the commands below, each seed synthesized on its own. Endpoints were grouped by the source line
+of their end and start flip-flops, taken from each cell's src attribute in the routed netlist, because the
+names that the endpoint report derives from nets often name a signal of another module.
+
+```
+engine="rtl/gte_pkg.sv rtl/engine/issue_pkg.sv $(echo rtl/cdc/*.sv) $(ls rtl/engine/*.sv | grep -v issue_pkg)"
+OUT=build/ooc/NAME SEED=N bash flow/ooc.sh issue_path "clk_eng=120" $engine
+python3 scripts/endpoint_slack.py build/ooc/NAME/routed.json build/ooc/NAME/report.json \
+    build/ooc/NAME/delays.tsv clk_eng 8.333 build/ooc/NAME/slack.txt
+```
+
+The runs are given in the following table. Sizes are those of the issue path's `synth_ecp5 -nowidelut`, every
+netlist has 11 DP16KD, LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4, Fmax is in MHz, and the endpoint
+report agreed with nextpnr's worst path to the picosecond on every run.
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 | Failing, seeds 1 and 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| 3bd2c52 | start | 11,696 | 1,612 | 188 | 7,333 | 15,672 | 93.2 | 100.4 | 578, 520 |
+| aa39e2a | group-run flag registered with the step (9e9858b), younger-write flag from the match of the cycle before (d34de81), calendar fetch outcomes formed before the advance | 11,766 | 1,625 | 188 | 7,400 | 15,768 | 97.7 | 98.9 | 332, 427 |
+| 163814e | in-flight block RAMs marked no_rw_check | 11,484 | 1,618 | 188 | 7,246 | 15,472 | 100.0 | 100.0 | 208, 301 |
+| 8e1a9ce | head candidates' latest and queued flags, retry counts written a cycle late | 11,564 | 1,623 | 192 | 7,257 | 15,578 | 99.0 | 103.0 | 462, 262 |
+| 4efb613 | completion flag of an allocated index cleared a cycle late | 11,567 | 1,615 | 192 | 7,264 | 15,565 | 106.4 | 98.8 | 204, 312 |
+| 35dafc9, not kept | receive end less the horizon registered with the end | 11,574 | 1,636 | 192 | 7,315 | 15,614 | 93.3 | 96.0 | 253, 297 |
+
+The kept netlist (4efb613, whose logic is that of the branch tip) was also placed on seed 3, where it reached
+98.7 MHz with 193 failing endpoints, against 94.5 MHz and 438 endpoints for the same RTL as 3bd2c52 in section
+Main Line at 7221934 (that seed was not placed again here). It reports:
+
+```
+Info:      Total DFFs:      7264/83640     8%
+ERROR: Max frequency for clock 'clk_eng': 106.36 MHz (FAIL at 120.00 MHz)
+seed 2  ERROR: Max frequency for clock 'clk_eng': 98.76 MHz (FAIL at 120.00 MHz)
+seed 3  ERROR: Max frequency for clock 'clk_eng': 98.70 MHz (FAIL at 120.00 MHz)
+```
+
+The failing endpoints are given by group in the following table, as count and worst slack in ns on seeds 1 and
+2. Groups are named by the flops they end in and, where it matters, start from.
+
+| Group | 3bd2c52 | 4efb613 |
+|---|---|---|
+| scheduler's prepared slot fits | 11 / 10, -2.39 / -1.56 | 5 / 5, -1.00 / -1.79 |
+| scheduler's step registers from the queue head (open-row hit) | 10 / 6, -1.71 / -0.47 | 9 / 0, -0.79 / - |
+| scheduler's step registers from other starts | 7 / 85, -0.58 / -0.76 | 14 / 28, -0.75 / -1.56 |
+| checker's span sums and offered spans from the step or member registers | 98 / 104, -0.95 / -1.37 | 0 / 7, - / -0.21 |
+| checker's results from the commit registers | 43 / 35, -1.11 / -0.77 | 28 / 32, -0.75 / -0.85 |
+| checker's first stage and group RAMs | 40 / 22, -0.75 / -0.34 | 0 / 80, - / -0.91 |
+| checker's epoch flags and ACT history from the window registers | 3 / 2, -0.37 / -0.24 | 56 / 4, -1.07 / -0.38 |
+| in-flight entry flags | 128 / 106, -1.37 / -1.02 | 32 / 72, -0.65 / -1.07 |
+| in-flight lookup select registers | 2 / 2, -0.64 / -1.11 | 2 / 1, -0.68 / -0.07 |
+| retry count RAM writes from the verdict | 112 / 4, -0.74 / -0.01 | 0 / 4, - / -0.11 |
+| replay buffer completion flags | 43 / 56, -0.64 / -1.54 | 0 / 0 |
+| calendar index after the fetch pointer | 12 / 0, -1.60 / - | 0 / 0 |
+| in-flight block RAM reads and writes | 9 / 8, -1.65 / -0.93 | 16 / 8, -0.97 / -1.65 |
+| acceptance registers (candidate and queue) | 29 / 50, -0.87 / -0.99 | 0 / 1, - / -0.03 |
+| other | 31 / 30, -0.49 / -1.63 | 42 / 70, -0.86 / -0.66 |
+| total | 578 / 520 | 204 / 312 |
+
+### Cause and Fix
+
+The timing checker's span sums (98 and 104 endpoints) started at the scheduler's step register. The offered
+command was chosen by a compare of the step with the group run, three LUTs deep, before the checker's span
+select and its 14-bit sums. Whether the step is a group run is now a flop, set with the step from the placement
+alone, because an idle step never enters the run. The offered command, the offered bank and the run placement
+read it, and the group left both seeds but for 7 endpoints at -0.21 ns.
+
+The in-flight table's younger-write flags were enabled through the lookup match, whose key can be the
+verdict's address, so the verdict led a 26-bit compare into 64 flag enables (-1.37 ns). A candidate is looked up
+in the cycle before its acceptance as well, because the hazard is known only after two clean lookups, so the
+flag is now set from the match of that cycle, registered with the entries' write flags. What is left of the
+entry group is the queued flags behind the requeue of a failing write, which must follow the verdict's compare
+in its own cycle.
+
+The worst path of seed 1 (-1.65 ns) and several near it ran from an order RAM output into a flop that Yosys
+added in front of another block RAM. Every block RAM of the table is read through a register while its write
+port runs in the same cycle, so synthesis emulated old data on an address collision with a compare of the read
+and write addresses, and the read address came from the order RAM. No such read is used when it meets a write:
+the order and member-list reads are replaced by the copies of their writes, the scanned fields are never
+written during a scan, and a head read at a freshly allocated index is not matched. The RAMs now carry
+no_rw_check, which removed the compares, 189 LUT4 and 166 flip-flops in the table alone.
+
+Whether the oldest attempt is its burst's latest and whether it is queued were read at the selected head index,
+so the pop of the cycle before chose the index in front of a 64-way read of the queued flags and of the attempt
+parity in distributed RAM (-1.90 ns into the lookup select on seed 1 of aa39e2a). Both flags are now read at
+both head candidates and the pop selects last, with a one-bit copy of the attempt parity for the second read.
+The retry counts were written at the verdict's index in the decision cycle (112 RAM inputs on seed 1). They are
+written a cycle later from registers, and a read of the head's count in that cycle takes the held value.
+
+The replay buffer cleared the completion flag of an allocated index in the acceptance cycle, so the acceptance
+reached 64 flags (-1.54 ns on seed 2). The flag is now cleared a cycle later from registers. The index is
+neither booked, fetched nor written in that cycle, which a simulation check confirms, so the late clear is never
+seen. The calendar's index after the fetch pointer and the readiness of the next fetch were selected behind the
+fetch's advance, and both are now formed for each outcome with the advance selecting last.
+
+Registering the receive end less the horizon with the end, so that each receive fit would be one subtraction,
+put the limit's subtraction behind the end's own next-value chain. That chain failed by 2.4 and 2.1 ns on
+42 and 38 endpoints, and the change was reverted (3e85d10).
+
+The worst paths of the kept netlist are the checker's ACT history and epoch flags from the window registers on
+seed 1 (-1.07 ns), which a registered epoch turn would remove, and the prepared slot fits from the receive fit
+on seed 2 (-1.79 ns). The scheduler's step registers, the checker's first stage and results, the queued flags
+behind the requeue and the member list's block RAM write behind the scan still fail by up to 1.65 ns. The acceptance group fell from 29 and 50 endpoints to 0 and 1, and
+the checker's first stage (seed 2) and epoch flags (seed 1) rose, with no change to that logic, so those moves
+come from the placement.
+
+### Checks
+
+Each value that is now registered or selected differently has a simulation check against the value computed
+the old way, and each check was seen to stop the tests given in the following table on a fault planted in a
+copy of the tree, which was then removed.
+
+| Check | Fault planted | Tests that stopped |
+|---|---|---|
+| group-run flag against the step | flag not held while the run waits | unit/issue_write_group |
+| registered reads behind the candidate against its match at the acceptance | write flags of the entries left out | unit/issue_clock_reset, issue_stop, issue_timeout, issue_traffic, issue_write_group |
+| index after the fetch pointer against the reservation (existing) | booking left out of the held outcome | unit/issue_calendar, unit/issue_traffic |
+| readiness chosen by the advance against the readiness of the next index | booking left out of the held outcome | unit/issue_calendar, unit/issue_traffic |
+| head candidates' flags against the flags at the head index | candidates swapped | unit/issue_same_cycle |
+| retry count behind the delayed write against the count | acceptance writing the requeue value | unit/issue_read_retry, issue_retry_limit, issue_superseded, issue_traffic, issue_write_group |
+| completion flags against those cleared at the allocation | cleared index one high | unit/issue_traffic |
+| receive fit from the registered limit (not kept) | horizon sum one low | unit/issue_calendar, unit/issue_traffic |
+
+Two faults stopped no test. The latest flag taken from the first head candidate alone is equivalent in the 14
+unit tests, because no result is matched right after a pop while the two candidates' flags differ, and removing
+the bypass of the retry counts is too, because no test reads the head's count in the cycle after its write. The
+check that no matched head reads an address in the cycle of its entry's allocation first covered every valid
+head and stopped unit/issue_stop, at a stale head index read in the cycle after the first placement into an
+empty issue-order queue and never matched. It was narrowed to matched heads, and no fault was planted for the
+narrowed form.
+
+### Tests and Size
+
+The 14 unit/issue tests passed at every kept commit and with the variant not kept. The rate tests were run on
+3bd2c52 and on 4efb613 and gave the same figures, as the following table shows.
+
+| Test | 3bd2c52 | 4efb613 |
+|---|---|---|
+| write_rate, channels 0 and 1 | 10.73 and 10.62 M bursts/s (5,965 and 6,025 slots) | 10.73 and 10.62 M bursts/s (5,965 and 6,025 slots) |
+| read_rate, channels 0 and 1 | 11.20 and 11.19 M bursts/s (5,714 and 5,719 slots) | 11.20 and 11.19 M bursts/s (5,714 and 5,719 slots) |
+| write_verify_rate | 11.18 M bursts/s | 11.18 M bursts/s |
+| mix_rate, channels 0 and 1 (fails, listed) | 13.37 and 13.33 M bursts/s (4,788 and 4,802 slots) | 13.37 and 13.33 M bursts/s (4,788 and 4,802 slots) |
+
+The full suite (`python3 scripts/run_tests.py --jobs 6`) at b4d878b, whose RTL is that of 4efb613, ended with
+`103 passed, 2 failed`, both failures the listed mix_rate and M001, with the rates of the table above. Lint, the
+four-state run and both netlist smoke tests passed.
+
+The issue path shrinks from 15,672 to 15,565 LUT4 equivalents and from 7,333 to 7,264 flip-flops. The group-run
+flag, the younger-write register and the calendar outcomes added 96, the no_rw_check attribute took 296 off, the
+head candidates and the late retry write added 106, and the late flag clear took 13 off. The whole image,
+synthesized and packed by check/synth_pack in that full suite, needs 76,143 logic cells (91.0 %) and 44,460
+flip-flops, against 76,283 and 44,626 at 0e7bf5c (Whole Image, Place and Route, run 16):
+
+```
+DP16KD              77 /     208   37.0 %
+TRELLIS_FF       44460 /   83640   53.2 %
+TRELLIS_COMB     76143 /   83640   91.0 %
+```
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seed 3 was run for the kept netlist only and seed 4 not at all, and the
+whole image was synthesized and packed but not placed, so the effect on clk_eng in the image is not known. The
+timing checker was not changed and was not placed alone. The variant not kept was not run at the top level. The
+channel engine was not timed as one unit, and the pipeline model was not run again.
