@@ -1157,7 +1157,8 @@ report agreed with nextpnr's worst path to the picosecond on every run.
 
 The kept netlist (4efb613, whose logic is that of the branch tip) was also placed on seed 3, where it reached
 98.7 MHz with 193 failing endpoints, against 94.5 MHz and 438 endpoints for the same RTL as 3bd2c52 in section
-Main Line at 7221934 (that seed was not placed again here). It reports:
+Main Line at 7221934 (that seed was not placed again here). The branch tip, 8e4545d, synthesized to the same
+cell counts and placed at 106.4 MHz on seed 1 again. The kept netlist reports:
 
 ```
 Info:      Total DFFs:      7264/83640     8%
