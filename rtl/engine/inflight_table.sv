@@ -209,22 +209,28 @@ module inflight_table
   // whose slow output would lead the address match. The head's address and
   // the scanned member's fields only reach registers, so they are kept in
   // block RAM and read at the index being loaded.
+  //
+  // No block RAM read here is used when it meets a write to its entry, or a
+  // copy of the write stands in for it, so the RAMs are marked no_rw_check.
+  // Synthesis otherwise compares the read address, which comes late from
+  // another block RAM, with the write address in front of a register.
   (* ram_style = "distributed" *)
   burst_t   burst_for_group  [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   burst_t   burst_for_member [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   place_t   place_for_head   [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   place_t   place_for_next   [N];
   logic     write_for_head   [N];
   attempt_t try_for_group    [N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   scan_try_t try_for_member  [N];
   (* ram_style = "distributed" *)
   act_t     act_for_group    [N];
   logic [3:0] attempts_for_place [N];
   logic [3:0] attempts_for_head  [N];
+  logic       parity_for_head    [N];
 
   burst_t burst_new;
 
@@ -255,6 +261,7 @@ module inflight_table
       try_for_member[placed.index]     <= {placed.offset, placed.slot[SPAN_BITS-1:0], attempts_new[0]};
       attempts_for_place[placed.index] <= attempts_new;
       attempts_for_head[placed.index]  <= attempts_new;
+      parity_for_head[placed.index]    <= attempts_new[0];
       if (!placed.replay)
         act_for_group[placed.index] <= act_new;
     end
@@ -268,11 +275,11 @@ module inflight_table
   // One block RAM copy for each reader. Each is read at the pointer of the
   // next cycle, and a write to the same entry in the cycle of the read is
   // taken from a copy of the written entry.
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   order_t              order_for_head [2 * N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   order_t              order_for_next [2 * N];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   order_t              order_for_scan [2 * N];
   order_t              order_new, order_written;
   logic [ORDER_BITS:0] order_head, order_tail, head_next;
@@ -390,6 +397,20 @@ module inflight_table
   end
 
   place_t head_place;
+
+  // synthesis translate_off
+  logic head_read_met_write [2];
+
+  always_ff @(posedge clk) begin
+    head_read_met_write[0] <= allocate && head_first.index == free_index;
+    head_read_met_write[1] <= allocate && head_second.index == free_index;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && head_pop && head_valid && head_read_met_write[popped_last ? 1 : 0])
+      $error("inflight_table: matched head's address read in the cycle of its entry's write");
+  end
+  // synthesis translate_on
 
   logic head_parity;
 
@@ -513,6 +534,19 @@ module inflight_table
 
   assign hazard = |holding;
 
+  // Live reads to the candidate's address, for the younger-write flag. A
+  // candidate is looked up in the cycle before its acceptance as well, so
+  // the flag is set from this register rather than from the match behind
+  // the lookup select, whose key can come from the verdict.
+  logic [N-1:0] read_behind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_behind <= '0;
+    else
+      read_behind <= lookup_match & ~is_write & {N{candidate.write && !lookup_other}};
+  end
+
   // When a write's result is kept, every other live entry to its address is
   // younger, because an older one has either returned or made this write a
   // member of its own group. The group is therefore the whole match. The
@@ -625,7 +659,7 @@ module inflight_table
           valid[i]         <= 1'b1;
           queued[i]        <= 1'b0;
           younger_write[i] <= 1'b0;
-        end else if (allocate && lookup_match[i] && !is_write[i] && candidate.write) begin
+        end else if (allocate && read_behind[i] && valid[i]) begin
           younger_write[i] <= 1'b1;
         end
 
@@ -644,6 +678,21 @@ module inflight_table
   end
 
   // synthesis translate_off
+  logic [3:0] retries_model [N];
+
+  always_ff @(posedge clk) begin
+    if (allocate)
+      retries_model[free_index] <= '0;
+    else if (requeue)
+      retries_model[decided_index] <= requeue_retries;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && allocate && !clear
+        && (read_behind & valid) != (lookup_match & ~is_write & {N{candidate.write}}))
+      $error("inflight_table: registered reads behind the candidate differ from its match");
+  end
+
   logic [BANK_BITS+ROW_BITS+COL_BITS-1:0] address_at_accept [N];
 
   always_ff @(posedge clk) begin
@@ -664,21 +713,61 @@ module inflight_table
   // Views
   // --------------------------------------------------------------------------
   // Retry counts are written at acceptance and at a requeue, which never
-  // meet, because no burst is accepted in the cycle of a kept failure.
+  // meet, because no burst is accepted in the cycle of a kept failure. The
+  // write is made a cycle later from registers, to keep the verdict and the
+  // acceptance out of the RAM's write port, and a read of the entry in that
+  // cycle takes the held value.
+  logic                      retries_write;
+  logic [TAG_INDEX_BITS-1:0] retries_index;
+  logic [3:0]                retries_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      retries_write <= 1'b0;
+    else
+      retries_write <= allocate || requeue;
+  end
+
   always_ff @(posedge clk) begin
-    if (allocate)
-      retries[free_index] <= '0;
-    else if (requeue)
-      retries[decided_index] <= requeue_retries;
+    retries_index <= allocate ? free_index : decided_index;
+    retries_value <= allocate ? 4'd0 : requeue_retries;
+    if (retries_write)
+      retries[retries_index] <= retries_value;
   end
 
   // An attempt is the latest of its burst when its attempt count bit 0 is
   // still the burst's. Two attempts at most are on the link, so one bit is
   // enough.
-  assign head_retries       = retries[head_index];
+  assign head_retries       = (retries_write && retries_index == head_index) ? retries_value
+                                                                            : retries[head_index];
   assign head_attempts      = attempts_for_head[head_index];
-  assign head_latest        = (head_parity == head_attempts[0]);
-  assign head_queued        = queued[head_index];
+
+  // Whether the head is its burst's latest attempt and whether it is queued
+  // are found for both head candidates, and the pop of the cycle before
+  // selects last, so the head's index select is not in front of the reads.
+  logic [1:0] latest_at, queued_at;
+
+  always_comb begin
+    latest_at[0] = (head_parity_at[0] == parity_for_head[head_index_at[0]]);
+    latest_at[1] = (head_parity_at[1] == parity_for_head[head_index_at[1]]);
+    queued_at[0] = queued[head_index_at[0]];
+    queued_at[1] = queued[head_index_at[1]];
+  end
+
+  assign head_latest = popped_last ? latest_at[1] : latest_at[0];
+  assign head_queued = popped_last ? queued_at[1] : queued_at[0];
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (head_pop && (head_latest != (head_parity == head_attempts[0]) || head_queued != queued[head_index]))
+        $error("inflight_table: head candidate flags differ from the flags at the head index");
+      if (head_pop && head_retries != retries_model[head_index])
+        $error("inflight_table: retry count read behind the delayed write differs from the count");
+    end
+  end
+  // synthesis translate_on
+
   assign head_younger_write = younger_write[head_index];
 
   // The attempt decided in the next cycle is the head of this one, so its
@@ -798,7 +887,7 @@ module inflight_table
   logic                      scan_parity;
   logic [N-1:0]              scan_mask;
   logic [TAG_INDEX_BITS-1:0] scan_leader;
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   member_t                   members [N];
   logic [TAG_INDEX_BITS:0]   list_write, list_read;
   member_t                   member;
