@@ -192,7 +192,9 @@ module tb_issue_path;
   // Thread stand-ins
   // --------------------------------------------------------------------------
   // A stand-in withdraws its request only on the channel's thread flush
-  assign req_drop = {NUM_THREADS{thread_flush}};
+  logic [NUM_THREADS-1:0] own_flush;
+
+  assign req_drop = {NUM_THREADS{thread_flush}} | own_flush;
 
   // Each thread offers its next burst, and drops req_valid for the three
   // cycles after an acceptance as a pattern thread does.
@@ -1288,6 +1290,268 @@ module tb_issue_path;
   end
 
   // --------------------------------------------------------------------------
+  // Round robin, stops at an acceptance, transmit loss in DRAIN
+  // --------------------------------------------------------------------------
+  int     accept_order [$];
+  longint accept_order_at [$];
+  longint flush_cycle;
+  longint first_drop_at [NUM_THREADS];
+  bit     after_abort;
+  int     words_after_abort;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int t = 0; t < NUM_THREADS; t++)
+        if (req_valid[t] && req_ready[t]) begin
+          accept_order.push_back(t);
+          accept_order_at.push_back(cycle);
+        end
+      if (dut.issue_scheduler.cand_drop && first_drop_at[dut.issue_scheduler.cand_thread] < 0)
+        first_drop_at[dut.issue_scheduler.cand_thread] = cycle;
+      if (thread_flush)
+        flush_cycle = cycle;
+    end
+  end
+
+  // Nothing of the aborted test may leave after the abort: no burst taken,
+  // no ACT or column command, until the next start
+  always @(posedge clk) begin
+    if (rst_n && int'(dut.channel_ctrl.state) == 4)
+      after_abort <= 1'b1;
+    else if (thread_start != '0)
+      after_abort <= 1'b0;
+    if (rst_n && after_abort) begin
+      if (issue_valid)
+        fail($sformatf("issue event of thread %0d after the abort", issue_evt.thread));
+      if (tx_push)
+        for (int i = 0; i < (tx_entry.two ? 2 : 1); i++) begin
+          word_t w;
+          w = (i == 0) ? tx_entry.word0 : tx_entry.word1;
+          if (cmd_word_ok(w) && op_t'(w[27:24]) inside {OP_ACT, OP_RD, OP_WR})
+            words_after_abort++;
+        end
+    end
+  end
+
+  task automatic clear_plans();
+    records.delete();
+    faults.delete();
+    accept_order.delete();
+    accept_order_at.delete();
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      plan[t].delete();
+      not_before[t]    = 0;
+      first_drop_at[t] = -1;
+    end
+  endtask
+
+  // A write to the address of a live read is held, so its candidate is
+  // dropped while the thread keeps offering. The pointer must move past it:
+  // the two other requesting threads are taken next in round-robin order,
+  // and the held write only after the read is final.
+  task automatic round_robin();
+    int rounds [3][4] = '{'{0, 1, 2, 3}, '{5, 6, 7, 2}, '{6, 7, 0, 4}};
+    for (int r = 0; r < 3; r++) begin
+      int          taker, held, first, second, waited;
+      int          want [$];
+      logic [7:0]  mask;
+      burst_s      shared;
+      taker  = rounds[r][0];
+      held   = rounds[r][1];
+      first  = rounds[r][2];
+      second = rounds[r][3];
+      clear_plans();
+      shared = burst(0, 8 + r, 40, r, 0);
+      plan[taker].push_back(shared);
+      plan[held].push_back(burst(1, 8 + r, 40, r, 500 + r));
+      plan[first].push_back(burst(0, 2, 41, r, 0));
+      plan[second].push_back(burst(1, 3, 42, r, 600 + r));
+      not_before[held]   = 64'h7FFF_FFFF_FFFF_FFFF;
+      not_before[first]  = 64'h7FFF_FFFF_FFFF_FFFF;
+      not_before[second] = 64'h7FFF_FFFF_FFFF_FFFF;
+      mask = '0;
+      mask[taker] = 1'b1; mask[held] = 1'b1; mask[first] = 1'b1; mask[second] = 1'b1;
+      start_threads(mask);
+
+      // the three others offer from one cycle once the read is taken
+      waited = 0;
+      while (accept_order.size() == 0 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      @(negedge clk);
+      not_before[held]   = cycle + 1;
+      not_before[first]  = cycle + 1;
+      not_before[second] = cycle + 1;
+      run_to_idle(50000);
+
+      want = '{taker, first, second, held};
+      if (accept_order != want)
+        fail($sformatf("round robin %0d: threads taken in order %p, expected %p", r, accept_order, want));
+      if (first_drop_at[held] < 0 || accept_order_at.size() < 2 || first_drop_at[held] > accept_order_at[1])
+        fail($sformatf("round robin %0d: the held write of thread %0d was not dropped before thread %0d was taken",
+                       r, held, first));
+      expect_records('{});
+      expect_device(shared, 500 + r);
+      $display("round robin %0d: order %p, thread %0d dropped first in cycle %0d", r, accept_order, held,
+               first_drop_at[held]);
+      if (errors != 0)
+        break;
+    end
+  endtask
+
+  // A stop timed so that the thread flush falls in the cycle of an
+  // acceptance or in the cycle after it, for reads and for writes. A channel
+  // stop raises the flush in the first DRAIN cycle, in which nothing is
+  // accepted, so only a thread's own flush (CONTROL bit 1 of the thread,
+  // the channel staying in RUN) can meet an acceptance in its cycle. The
+  // stop is swept over a whole acceptance period, and the test counts the
+  // cases it reached.
+  task automatic stop_at_accept();
+    int first_before, replay_before, writes_before, data_before;
+    int same [2][2], after [2][2];
+    same  = '{'{0, 0}, '{0, 0}};
+    after = '{'{0, 0}, '{0, 0}};
+    for (int own = 0; own < 2; own++)
+      for (int write = 0; write < 2; write++)
+        for (int offset = 0; offset < 16; offset++) begin
+          int round;
+          round = 200 + 32 * own + 16 * write + offset;
+          clear_plans();
+          for (int n = 0; n < 12; n++)
+            plan[3].push_back(burst(write, n % 16, 60 + 2 * own + write, offset, round * 100 + n + 1));
+          first_before  = first_columns;
+          replay_before = replay_columns;
+          writes_before = write_columns;
+          data_before   = data_words;
+          flush_cycle   = -1;
+          reg_write(REG_OFS_CHAN + 16'h00, 32'h8);
+          start_threads(8'h08);
+          repeat (40 + offset) @(posedge clk);
+          if (own) begin
+            @(negedge clk);
+            own_flush[3] = 1'b1;
+            flush_cycle  = cycle;
+            @(negedge clk);
+            own_flush[3] = 1'b0;
+            running[3]   = 1'b0;
+          end else begin
+            reg_write(REG_OFS_CHAN + 16'h00, 32'h2);
+          end
+          run_to_idle(50000);
+          foreach (accept_order_at[i]) begin
+            if (accept_order_at[i] == flush_cycle)
+              same[own][write]++;
+            if (accept_order_at[i] + 1 == flush_cycle)
+              after[own][write]++;
+            if (accept_order_at[i] > flush_cycle)
+              fail($sformatf("burst accepted in cycle %0d, after the flush in cycle %0d", accept_order_at[i],
+                             flush_cycle));
+          end
+          expect_stopped(round, first_before, replay_before, writes_before, data_before);
+          if (errors != 0) begin
+            $display("stop at acceptance: %s stop, %s, flush in cycle %0d, acceptances %p",
+                     own ? "thread" : "channel", write ? "writes" : "reads", flush_cycle, accept_order_at);
+            return;
+          end
+        end
+    for (int own = 0; own < 2; own++)
+      $display("stop at acceptance, %s stop: flush in the acceptance cycle %0d times for reads and %0d for writes, in the cycle after %0d and %0d",
+               own ? "thread" : "channel", same[own][0], same[own][1], after[own][0], after[own][1]);
+    for (int write = 0; write < 2; write++) begin
+      if (same[0][write] != 0)
+        fail("a channel stop met an acceptance in its flush cycle");
+      if (after[0][write] == 0)
+        fail($sformatf("no channel stop in the cycle after the acceptance of a %s", write ? "write" : "read"));
+      if (same[1][write] == 0)
+        fail($sformatf("no thread stop in the acceptance cycle of a %s", write ? "write" : "read"));
+      if (after[1][write] == 0)
+        fail($sformatf("no thread stop in the cycle after the acceptance of a %s", write ? "write" : "read"));
+    end
+  endtask
+
+  // Every enabled thread has ended and bursts are still in flight when the
+  // transmit domain drops its ready, as a transmit reset does
+  task automatic drain_abort();
+    logic [31:0] status;
+    int          first_before, placed, writes, total;
+    clear_plans();
+    first_before = first_columns;
+    for (int t = 0; t < 4; t++)
+      for (int n = 0; n < 6; n++)
+        plan[t].push_back(burst(n % 2, 4 * t + n % 4, 50, n, 700 + 10 * t + n));
+    reg_write(REG_OFS_CHAN + 16'h00, 32'h8);
+    start_threads(8'h0F);
+    wait_state(3, 20000, "drain with bursts in flight");
+    repeat (3) @(posedge clk);
+    if (int'(dut.channel_ctrl.state) != 3 || returns.size() == 0)
+      fail($sformatf("transmit loss not in DRAIN with results owed, state %0d, %0d results owed",
+                     dut.channel_ctrl.state, returns.size()));
+    @(negedge clk);
+    tx_ready = 1'b0;
+    wait_state(5, 20, "abort on the transmit loss in DRAIN");
+    repeat (5) @(posedge clk);
+    placed = first_columns - first_before;
+    if (records.size() != 1 || records[0].kind != REC_ABORT || records[0].position != (1 << FLAG_RESET))
+      fail("no single abort record with flag 11 alone");
+    reg_read(REG_OFS_CHAN + 16'h01, status);
+    if (status[2:0] != 3'd5 || !status[5] || status[27:16] != 12'(1 << FLAG_RESET))
+      fail($sformatf("channel STATUS %h while the transmit domain is down", status));
+    $display("drain abort: %0d bursts placed, %0d results owed at the loss, STATUS %h", placed,
+             returns.size(), status);
+    repeat (100) @(posedge clk);
+    if (int'(dut.channel_ctrl.state) != 5)
+      fail($sformatf("channel state %0d with the transmit domain down, RECOVER expected", dut.channel_ctrl.state));
+    @(negedge clk);
+    tx_ready = 1'b1;
+    wait_state(0, 2000, "quiet period after the abort");
+    wait_state(1, 5000, "idle after the quiet period");
+    reg_read(REG_OFS_CHAN + 16'h01, status);
+    if (status[2:0] != 3'd1 || !status[5] || status[27:16] != 12'(1 << FLAG_RESET))
+      fail($sformatf("channel STATUS %h in IDLE after the abort", status));
+    expect_counter(16'h08, placed, "issued before the abort");
+    if (first_columns - first_before != placed)
+      fail($sformatf("%0d first attempts placed after the abort", first_columns - first_before - placed));
+    expect_counter(16'h0F, 1, "aborts");
+    if (records.size() != 1)
+      fail($sformatf("%0d records after the abort, one expected", records.size()));
+    if (words_after_abort != 0)
+      fail($sformatf("%0d ACT or column commands after the abort", words_after_abort));
+    if (returns.size() != 0)
+      fail("results of the aborted test still owed at the restart");
+
+    // a clean test on new addresses
+    clear_plans();
+    total = 0;
+    writes = 0;
+    for (int t = 0; t < 4; t++)
+      for (int n = 0; n < 6; n++) begin
+        plan[t].push_back(burst(n % 2 == 0, 4 * t + n % 4, 51, n, 800 + 10 * t + n));
+        total++;
+        if (n % 2 == 0)
+          writes++;
+      end
+    data_words = 0;
+    reg_write(REG_OFS_CHAN + 16'h00, 32'h8);
+    start_threads(8'h0F);
+    run_to_idle(50000);
+    expect_records('{});
+    expect_counter(16'h08, total, "issued after the restart");
+    expect_counter(16'h0A, writes, "writes after the restart");
+    expect_counter(16'h0B, 0, "retries after the restart");
+    expect_counter(16'h0F, 0, "aborts after the restart");
+    reg_read(REG_OFS_CHAN + 16'h01, status);
+    if (status[2:0] != 3'd1 || status[5])
+      fail($sformatf("channel STATUS %h after the restart", status));
+    if (data_words != 9 * writes)
+      fail($sformatf("%0d data words for %0d writes after the restart", data_words, writes));
+    for (int t = 0; t < 4; t++)
+      foreach (plan[t][n])
+        if (plan[t][n].write)
+          expect_device(plan[t][n], plan[t][n].value);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -1328,6 +1592,10 @@ module tb_issue_path;
     early_alone    = 0;
     early_behind   = 0;
     scan_meets_placement = 0;
+    flush_cycle    = -1;
+    own_flush      = '0;
+    after_abort    = 1'b0;
+    words_after_abort = 0;
     release_thread = 0;
     release_offset = 0;
     commands_seen  = 0;
@@ -1369,6 +1637,9 @@ module tb_issue_path;
       "bypass":        failure_bypass();
       "same_cycle":    same_cycle();
       "stop":          channel_stop();
+      "round_robin":   round_robin();
+      "stop_accept":   stop_at_accept();
+      "drain_abort":   drain_abort();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 
