@@ -2415,11 +2415,107 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Transmit reset while a channel drains
+  // --------------------------------------------------------------------------
+  localparam int CH_TIMEOUT = 'h004;
+
+  // Channel A's returns are held back with its timeout off, so A stays in
+  // DRAIN with every burst in flight once its threads have ended, while B
+  // still runs a longer test. The transmit reset must abort both. A's
+  // threads only write, because a write waits for the result of an older
+  // read of its address.
+  task automatic test_drain_reset_tx();
+    byte unsigned status;
+    logic [31:0]  value, issued [2], channel_status [2];
+    int           state;
+    bit           reached, drained;
+    realtime      limit;
+
+    bring_up();
+    wait_log_ready();
+    load_marches(0, 8'h03, 8);
+    load_marches(1, 8'h0F, 64);
+    for (int t = 0; t < 2; t++) threads[0][t].microcode[2] = op_end();
+    load_all(2'b01, 8'h03);
+    load_all(2'b10, 8'h0F);
+    write_reg(channel_reg(0, CH_TIMEOUT), 32'h0);
+    asic_a.hold_returns = 1'b1;
+    start_channel(1, 8'h0F);
+    start_channel(0, 8'h03);
+
+    // A in DRAIN with no thread busy and nothing returned, B in RUN
+    drained = 1'b0;
+    limit   = $realtime + 200.0e6;
+    while (!drained && $realtime < limit) begin
+      read_reg(channel_reg(0, CH_STATUS), value);
+      drained = value[2:0] == 3'd3 && value[15:8] == 8'h0;
+    end
+    check(drained, $sformatf("channel A drains with its threads ended, STATUS %h", value));
+    read_value(channel_reg(0, CH_ISSUED), issued[0]);
+    check(issued[0] == 32'(expected_bursts(0, 8'h03)) && asic_a.held.size() > 0,
+          $sformatf("channel A placed all %0d bursts, %0d returns held", issued[0], asic_a.held.size()));
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[2:0] == 3'd3, $sformatf("channel A still in DRAIN before the reset, STATUS %h", value));
+    read_value(channel_reg(1, CH_STATUS), value);
+    check(value[2:0] == 3'd2, $sformatf("channel B in RUN before the reset, STATUS %h", value));
+
+    reset_request(8'h02, status);
+    check(status == 8'h00, $sformatf("transmit reset requested, status %h", status));
+    reg_read(REG_SCRATCH, value, status);
+    check(status == 8'h00, $sformatf("register read right after the reset, status %h", status));
+    read_value(channel_reg(1, CH_ISSUED), issued[1]);
+    for (int c = 0; c < 2; c++) begin
+      wait_state(c, STATE_IDLE, 500, reached);
+      check(reached, $sformatf("channel %0d back in IDLE", c));
+    end
+    asic_a.hold_returns = 1'b0;
+
+    // one abort record with flag 11 on each channel and nothing else
+    drain_log();
+    show_records(0);
+    show_records(1);
+    for (int c = 0; c < 2; c++) begin
+      check(log_records[c].size() == 1 && count_records(c, REC_ABORT) == 1 && abort_flags(c)[FLAG_RESET],
+            $sformatf("channel %0d logs one abort record with flag 11, flags %h", c, abort_flags(c)));
+      read_value(channel_reg(c, CH_STATUS), channel_status[c]);
+      check(channel_status[c][2:0] == 3'd1 && channel_status[c][5] && channel_status[c][27:16] == abort_flags(c),
+            $sformatf("channel %0d STATUS %h shows the abort and its flags", c, channel_status[c]));
+      read_value(REG_CHANNEL_A_STATUS + 20'(c), value);
+      check(value[1], $sformatf("channel %0d summary %h shows the abort", c, value));
+      read_value(channel_reg(c, CH_ABORTS), value);
+      check(value == 32'h1, $sformatf("channel %0d ABORTS %0d", c, value));
+      read_value(channel_reg(c, CH_ISSUED), value);
+      check(value == issued[c], $sformatf("channel %0d issued nothing after the abort, ISSUED %0d then %0d",
+                                          c, issued[c], value));
+    end
+
+    // both channels run a clean test afterwards
+    clear_programs();
+    load_marches(0, 8'h03, 8);
+    load_marches(1, 8'h03, 8);
+    load_all(2'b11, 8'h03);
+    run_and_wait(2'b11, 8'h03, 200);
+    check_clean(0, 8'h03);
+    check_clean(1, 8'h03);
+    for (int c = 0; c < 2; c++) begin
+      read_value(channel_reg(c, CH_STATUS), value);
+      check(!value[5], $sformatf("channel %0d STATUS %h, aborted cleared by the start", c, value));
+    end
+    check_models();
+  endtask
+
+  initial if (selected("drain_reset_tx")) begin
+    #1;
+    test_drain_reset_tx();
+    finish_test();
+  end
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop drain_reset_tx";
 
   function automatic bit selected(input string name);
     string chosen;
