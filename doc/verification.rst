@@ -294,6 +294,14 @@ that the SDRAM and bridge models saw no violation.
      - a register read at once after the reply, both channels back in IDLE, flag 11 on
        both channels after a transmit reset, no abort after an SDRAM reset, clean tests
        afterwards
+   * - drain_reset_tx
+     - channel A's two threads write eight bursts each with every return held and
+       TIMEOUT at 0, so the channel stays in DRAIN once they have ended, while channel B
+       runs four threads. A transmit reset through the bridge
+     - one REC_ABORT with flag 11 and no other record on each channel, STATUS state,
+       aborted bit and flags, the channel summary, ABORTS of 1, ISSUED unchanged from
+       before the reset, a register read at once after the reply, clean tests afterwards
+       with the aborted bit cleared
    * - reset_usb
      - clk_usb reset through RESET_REQUEST in mid-traffic
      - as reset_sdr
@@ -322,12 +330,6 @@ that the SDRAM and bridge models saw no violation.
    * - mix_rate
      - the same writes, then four threads read them while four write a new row
      - clean results, rate at least 90 % of 19.2 M bursts/s
-
-The three rate tests measure from the ASIC's command log between the first and last RD
-or WR of the run. They print the bursts per second, the share of each link in use (a
-command takes one transmit slot, a write nine more for its data and DBI and two receive
-slots for its EDC frame, a read 11 receive slots) and the spacing of consecutive column
-commands. The 10 % allowance covers refresh and the two ends of the run.
    * - registers
      - every register window read after bring-up, written and read back, accesses
        outside every window, settings and starts written in RUN
@@ -397,6 +399,12 @@ commands. The 10 % allowance covers refresh and the two ends of the run.
      - REC_ABORT records with flags 10, 8 and 9 in that order and no other record,
        recovery and a clean test afterwards
 
+The three rate tests measure from the ASIC's command log between the first and last RD
+or WR of the run. They print the bursts per second, the share of each link in use (a
+command takes one transmit slot, a write nine more for its data and DBI and two receive
+slots for its EDC frame, a read 11 receive slots) and the spacing of consecutive column
+commands. The 10 % allowance covers refresh and the two ends of the run.
+
 The latency test takes the stamp of every ACT, RD and WR word from the push port of
 each link_tx, counted when the slot counter runs, and the start of the stamped slot from
 the slot timer's frame_start and slot_base, with a signed difference. It then matches
@@ -423,6 +431,57 @@ order, a missing tRP check).
      - bridge echo, TXE# with the host not reading, SDRAM initialization, write and
        read bursts at CAS latency 3, tRP flagged
 
+4.1 Stops and Arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit tests in the following table check the stop, round-robin and DRAIN rules at
+single engine cycles, which the pins of tb_top do not resolve. The first three run in
+the issue-path testbench of the Issue Path chapter, section 9, and the last drives one
+pattern thread whose scheduler side the testbench plays cycle by cycle.
+
+.. list-table:: Unit tests of stops, arbitration and DRAIN
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Test
+     - Stimulus
+     - Checks
+   * - issue_round_robin
+     - one thread reads address X, then a write to X and two bursts of two other threads
+       are offered from one cycle, the write's thread first after the reader in
+       round-robin order. Three rounds, two of them wrapping from thread 7 to 0
+     - the write's candidate is dropped on its hold before the next thread is taken,
+       the two others are taken next in round-robin order and the write last, no record,
+       the device ends with the write (Issue Path, section 2.1)
+   * - issue_stop_accept
+     - one thread offers 12 reads or 12 writes. A channel stop, or a flush of that thread
+       alone with the channel in RUN, is placed at each of 16 successive cycles
+     - no acceptance after the flush cycle, and the checks of issue_stop on every
+       accepted burst. The test fails unless a thread's own flush meets an acceptance in
+       its cycle and in the cycle after for reads and for writes, and a channel stop
+       meets one in the cycle after
+   * - issue_drain_abort
+     - four threads end with results still to come, and tx_ready drops in DRAIN for 100
+       cycles
+     - abort within the cycle of the loss, one REC_ABORT with flag 11 alone, STATUS with
+       state RECOVER, the aborted bit and flags 0x800 while tx_ready is low, QUIET and
+       then IDLE, ABORTS of 1, no burst taken and no ACT, RD or WR after the abort, ISSUED
+       equal to the bursts placed before it, then a clean test with the aborted bit
+       cleared
+   * - thread_stop_accept
+     - a write and read loop. The testbench takes bursts one by one and places the flush
+       port or a CONTROL bit 1 write in the cycle of the acceptance of burst n or in the
+       cycle after, for a write and a read each
+     - the flush lands in the intended cycle, the burst has its four data words and every
+       burst equals the reference model, busy is high while word 2 is driven and low from
+       word 3 on, nothing is offered after the flush, BURSTS is n + 1, STATUS is 0
+       (Pattern Thread, section 8.1)
+
+A channel stop cannot meet an acceptance in its flush cycle, because the stop moves the
+channel to DRAIN in the cycle in which the thread flush is raised, and nothing is
+accepted in DRAIN. Only a thread's own flush can, so issue_stop_accept requires that
+case for thread flushes alone.
+
 5. Not Covered
 --------------
 
@@ -445,6 +504,16 @@ The following cases are not yet covered by a top-level test, for the reasons giv
   the tag index of the oldest attempt it is taken as that attempt's result. Only the
   quiet period, with the ASIC's assumed round trip, keeps it from arriving, so no test
   checks that case. stale_return_two_aborts covers the other indices.
+* No test flushes a real pattern thread beside the issue path and the check path in the
+  cycle of an acceptance. thread_stop_accept covers the thread and issue_stop_accept the
+  issue path with thread stand-ins, while top/thread_stop stops threads at times that
+  the bridge sets, which fall on an acceptance only by chance.
+* The flush term for a lost tx_ready in DRAIN cannot be seen by a test. A channel in RUN
+  or DRAIN takes a lost tx_ready as abort cause 11 in the same cycle, so its next state
+  is ABORT and the flush is raised for that reason alone. A Yosys equivalence check
+  (equiv_make, equiv_simple, equiv_induct) of channel_ctrl with and without the DRAIN
+  term, at the channel_ctrl of commit 3bd2c52, proved all 1,000 compared signal bits
+  equal. That check is not part of the test run.
 * The device model takes the write data of a WR when its data slots arrive and plays the
   command later, so a scheduler that reserves the wrong slots is caught by the data
   check and the overlap count, not by a device rule.

@@ -226,14 +226,22 @@ failing the run.
     protocol models were not changed or run again for these. After a timing or TCK_PER_SLOT
     write the timing checker's window copies are a cycle late, and their simulation checks skip
     those cycles; the channel is idle then, but a refresh can be checked in that cycle.
-20. **Checks with a gap found by planted faults.** Dropping the DRAIN term of the registered
-    flush was not seen by top/reset_tx, because no test loses tx_ready in DRAIN. A round robin
-    that prefers the thread last taken passes every test, because a dropped candidate's thread
-    is not offered again in the next cycle in any test; reversing it is caught. The calendar's
-    held data_lead case is reached only by the calendar testbench, and the scheduler's "no
-    placement in the idle or scan step" check was not seen failing on its own. unit/issue_stop
-    never has an acceptance in the flush cycle, and most single-thread stops of
-    top/thread_stop fall in the write phase.
+20. **Checks with a gap found by planted faults.** A transmit loss in DRAIN is now tested by
+    unit/issue_drain_abort and top/drain_reset_tx. Dropping the DRAIN term of the registered
+    flush still passes both, because it is an equivalent fault. A lost tx_ready is abort cause
+    11 in RUN and DRAIN, so the next state is ABORT and the flush is raised for that reason.
+    A Yosys equivalence check of channel_ctrl with and without the term proved them equal
+    (Verification, section 5), and a channel that aborts in RUN alone fails
+    unit/issue_drain_abort. A round robin that prefers the thread last taken, as a search that
+    starts at that thread or as a pointer moved only by acceptances, fails
+    unit/issue_round_robin. A thread queue that frees the head slot accepted in the flush cycle
+    fails unit/thread_stop_accept, and also unit/thread_flush and unit/thread_restart.
+    unit/issue_stop_accept flushes a thread in the cycle of an acceptance and in the cycle
+    after. A channel stop cannot meet an acceptance in its flush cycle, because the channel is
+    in DRAIN from that cycle. Still open: the calendar's held data_lead case is reached only by
+    the calendar testbench, the scheduler's "no placement in the idle or scan step" check was
+    not seen failing on its own, no test flushes a real thread beside the issue path in an
+    acceptance cycle, and most single-thread stops of top/thread_stop fall in the write phase.
 21. **Machine disk.** The disk filled while run 13 placed and the nextpnr logs lost their later
     lines; that run's figures come from its report files. A Verilator build of the tests failed
     once for the same reason and passed when run again after cleaning.
