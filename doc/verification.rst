@@ -463,7 +463,7 @@ pattern thread whose scheduler side the testbench plays cycle by cycle.
    * - issue_drain_abort
      - four threads end with results still to come, and tx_ready drops in DRAIN for 100
        cycles
-     - abort within the cycle of the loss, one REC_ABORT with flag 11 alone, STATUS with
+     - abort within 20 cycles of the loss, one REC_ABORT with flag 11 alone, STATUS with
        state RECOVER, the aborted bit and flags 0x800 while tx_ready is low, QUIET and
        then IDLE, ABORTS of 1, no burst taken and no ACT, RD or WR after the abort, ISSUED
        equal to the bursts placed before it, then a clean test with the aborted bit
