@@ -302,6 +302,17 @@ that the SDRAM and bridge models saw no violation.
        aborted bit and flags, the channel summary, ABORTS of 1, ISSUED unchanged from
        before the reset, a register read at once after the reply, clean tests afterwards
        with the aborted bit cleared
+   * - stop_at_accept
+     - thread 0 of channel A writes a row of 64 bursts and reads it back, alone, and is
+       stopped in each of 160 rounds, two of three times through its own CONTROL
+       register and otherwise through the channel's. The stop is sent 4 us after the
+       start in even rounds (writes) and 9 us in odd rounds (reads), 3.7 ns later in
+       each round
+     - the checks of thread_stop on the bursts handed over, BURSTS equal to the
+       acceptances seen in the image, no fail record. The test fails unless a thread
+       stop's flush (req_drop in the image) falls in the cycle of an acceptance and in
+       the cycle after, and a channel stop's in the cycle after, each for a read and
+       for a write
    * - reset_usb
      - clk_usb reset through RESET_REQUEST in mid-traffic
      - as reset_sdr
@@ -504,10 +515,10 @@ The following cases are not yet covered by a top-level test, for the reasons giv
   the tag index of the oldest attempt it is taken as that attempt's result. Only the
   quiet period, with the ASIC's assumed round trip, keeps it from arriving, so no test
   checks that case. stale_return_two_aborts covers the other indices.
-* No test flushes a real pattern thread beside the issue path and the check path in the
-  cycle of an acceptance. thread_stop_accept covers the thread and issue_stop_accept the
-  issue path with thread stand-ins, while top/thread_stop stops threads at times that
-  the bridge sets, which fall on an acceptance only by chance.
+* In stop_at_accept the bridge, not the testbench, sets the cycle of each stop, so the
+  cases it requires are reached by sweeping the stop time. A change of the bridge or
+  the register path that moves those cycles can leave a case unreached, and the test
+  then fails rather than passing without it.
 * The flush term for a lost tx_ready in DRAIN cannot be seen by a test. A channel in RUN
   or DRAIN takes a lost tx_ready as abort cause 11 in the same cycle, so its next state
   is ABORT and the flush is raised for that reason alone. A Yosys equivalence check

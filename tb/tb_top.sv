@@ -2511,11 +2511,111 @@ module tb_top;
   end
 
   // --------------------------------------------------------------------------
+  // Stops that meet an acceptance
+  // --------------------------------------------------------------------------
+  // Thread 0 of channel A runs alone and is stopped through its own CONTROL
+  // register or through the channel's, at a time that moves by a third of an
+  // engine cycle from round to round. The thread writes a row and then reads
+  // it, and the stops fall in the writes in even rounds and in the reads in
+  // odd ones. A write after a read of its address would wait for the read's
+  // result, which leaves few acceptances to meet. The bridge decides the cycle in which
+  // the stop lands, so the test counts the rounds whose flush fell in the
+  // cycle of an acceptance of the thread's burst or in the cycle after, and
+  // requires each case for a read and for a write.
+  localparam int ACCEPT_ROUNDS = 160;
+
+  longint engine_cycle;
+  longint stop_flush_at;
+  longint stop_accepts [$];
+  bit     stop_writes [$];
+
+  always @(posedge dut.clk_eng) begin
+    engine_cycle <= engine_cycle + 1;
+    if (dut.g_channel[0].u_engine.req_drop[0])
+      stop_flush_at = engine_cycle;
+    if (dut.g_channel[0].u_engine.req_valid[0] && dut.g_channel[0].u_engine.req_ready[0]) begin
+      stop_accepts.push_back(engine_cycle);
+      stop_writes.push_back(dut.g_channel[0].u_engine.req[0].write);
+    end
+  end
+
+  task automatic test_stop_at_accept();
+    int          taken [4];
+    int          hits [2][2][2];     // by channel stop, lag, write
+    logic [31:0] value;
+    bit          reached;
+
+    bring_up();
+    wait_log_ready();
+    for (int c = 0; c < 2; c++)
+      for (int lag = 0; lag < 2; lag++)
+        hits[c][lag] = '{0, 0};
+    march(0, 0, BG_PRBS, 4'd3, 14'd700, 64);
+    threads[0][0].microcode[2] = op_addr(1'b0, pack_address(4'd3, 14'd700, 7'd0));
+    threads[0][0].microcode[3] = op_burst(1'b0, BG_PRBS, 1'b0, 1'b1, 9'd3);
+    threads[0][0].microcode[4] = op_end();
+    threads[0][0].microcode[5] = op_end();
+    threads[0][0].microcode[6] = op_end();
+    load_thread(0, 0);
+
+    for (int round = 0; round < ACCEPT_ROUNDS; round++) begin
+      bit by_channel;
+      by_channel = (round % 3 == 2);
+      clear_check_counters(0);
+      stop_accepts.delete();
+      stop_writes.delete();
+      stop_flush_at = -1;
+      start_channel(0, 8'h01);
+      #((round % 2 == 0 ? 4000000 : 9000000) + round * 3700);
+      if (by_channel) write_reg(channel_reg(0, CH_CONTROL), 32'h2);
+      else            write_reg(thread_reg(0, 0, 'h000), 32'h2);
+      wait_state(0, STATE_IDLE, 100, reached);
+      check(reached, $sformatf("round %0d: channel A returns to IDLE after the stop", round));
+      if (!reached) begin
+        dump_channel(0);
+        break;
+      end
+
+      foreach (stop_accepts[i])
+        for (int lag = 0; lag < 2; lag++)
+          if (stop_accepts[i] + lag == stop_flush_at) hits[by_channel][lag][stop_writes[i]]++;
+      read_value(thread_reg(0, 0, 'h010), value);
+      taken = '{int'(value), 0, 0, 0};
+      check(taken[0] == stop_accepts.size(), $sformatf("round %0d: BURSTS %0d for %0d acceptances seen", round,
+                                                       taken[0], stop_accepts.size()));
+      check_taken(0, taken, $sformatf("round %0d, stop %0d", round, by_channel + 1));
+      if (failures != 0) break;
+    end
+
+    $display("thread stops: flush in the acceptance cycle of %0d reads and %0d writes, in the cycle after %0d and %0d",
+             hits[0][0][0], hits[0][0][1], hits[0][1][0], hits[0][1][1]);
+    $display("channel stops: flush in the acceptance cycle of %0d reads and %0d writes, in the cycle after %0d and %0d",
+             hits[1][0][0], hits[1][0][1], hits[1][1][0], hits[1][1][1]);
+    for (int write = 0; write < 2; write++) begin
+      string kind;
+      kind = "read";
+      if (write == 1) kind = "write";
+      check(hits[0][0][write] > 0, $sformatf("a thread stop met the acceptance cycle of a %s", kind));
+      check(hits[0][1][write] > 0, $sformatf("a thread stop fell in the cycle after the acceptance of a %s", kind));
+      check(hits[1][1][write] > 0, $sformatf("a channel stop fell in the cycle after the acceptance of a %s", kind));
+    end
+    drain_log();
+    check(log_records[0].size() == 0 && log_records[1].size() == 0, "no fail record");
+    check_models();
+  endtask
+
+  initial if (selected("stop_at_accept")) begin
+    #1;
+    test_stop_at_accept();
+    finish_test();
+  end
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop drain_reset_tx";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop drain_reset_tx stop_at_accept";
 
   function automatic bit selected(input string name);
     string chosen;

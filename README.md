@@ -237,11 +237,12 @@ failing the run.
     unit/issue_round_robin. A thread queue that frees the head slot accepted in the flush cycle
     fails unit/thread_stop_accept, and also unit/thread_flush and unit/thread_restart.
     unit/issue_stop_accept flushes a thread in the cycle of an acceptance and in the cycle
-    after. A channel stop cannot meet an acceptance in its flush cycle, because the channel is
-    in DRAIN from that cycle. Still open: the calendar's held data_lead case is reached only by
-    the calendar testbench, the scheduler's "no placement in the idle or scan step" check was
-    not seen failing on its own, no test flushes a real thread beside the issue path in an
-    acceptance cycle, and most single-thread stops of top/thread_stop fall in the write phase.
+    after, and top/stop_at_accept does so with real threads, issue path and check path through
+    the bridge. It fails on the same thread queue fault (channel A never returns to IDLE). A
+    channel stop cannot meet an acceptance in its flush cycle, because the channel is in DRAIN
+    from that cycle. Still open: the calendar's held data_lead case is reached only by the
+    calendar testbench, and the scheduler's "no placement in the idle or scan step" check was
+    not seen failing on its own.
 21. **Machine disk.** The disk filled while run 13 placed and the nextpnr logs lost their later
     lines; that run's figures come from its report files. A Verilator build of the tests failed
     once for the same reason and passed when run again after cleaning.
