@@ -238,7 +238,8 @@ failing the run.
     fails unit/thread_stop_accept, and also unit/thread_flush and unit/thread_restart.
     unit/issue_stop_accept flushes a thread in the cycle of an acceptance and in the cycle
     after, and top/stop_at_accept does so with real threads, issue path and check path through
-    the bridge. It fails on the same thread queue fault (channel A never returns to IDLE). A
+    the bridge. Its first version, with stops among writes alone, failed on the same thread
+    queue fault (channel A did not return to IDLE). A
     channel stop cannot meet an acceptance in its flush cycle, because the channel is in DRAIN
     from that cycle. Still open: the calendar's held data_lead case is reached only by the
     calendar testbench, and the scheduler's "no placement in the idle or scan step" check was
