@@ -2514,11 +2514,207 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Transmit reset while a channel drains
+  // --------------------------------------------------------------------------
+  localparam int CH_TIMEOUT = 'h004;
+
+  // Channel A's returns are held back with its timeout off, so A stays in
+  // DRAIN with every burst in flight once its threads have ended, while B
+  // still runs a longer test. The transmit reset must abort both. A's
+  // threads only write, because a write waits for the result of an older
+  // read of its address.
+  task automatic test_drain_reset_tx();
+    byte unsigned status;
+    logic [31:0]  value, issued [2], channel_status [2];
+    int           state;
+    bit           reached, drained;
+    realtime      limit;
+
+    bring_up();
+    wait_log_ready();
+    load_marches(0, 8'h03, 8);
+    load_marches(1, 8'h0F, 64);
+    for (int t = 0; t < 2; t++) threads[0][t].microcode[2] = op_end();
+    load_all(2'b01, 8'h03);
+    load_all(2'b10, 8'h0F);
+    write_reg(channel_reg(0, CH_TIMEOUT), 32'h0);
+    asic_a.hold_returns = 1'b1;
+    start_channel(1, 8'h0F);
+    start_channel(0, 8'h03);
+
+    // A in DRAIN with no thread busy and nothing returned, B in RUN
+    drained = 1'b0;
+    limit   = $realtime + 200.0e6;
+    while (!drained && $realtime < limit) begin
+      read_reg(channel_reg(0, CH_STATUS), value);
+      drained = value[2:0] == 3'd3 && value[15:8] == 8'h0;
+    end
+    check(drained, $sformatf("channel A drains with its threads ended, STATUS %h", value));
+    read_value(channel_reg(0, CH_ISSUED), issued[0]);
+    check(issued[0] == 32'(expected_bursts(0, 8'h03)) && asic_a.held.size() > 0,
+          $sformatf("channel A placed all %0d bursts, %0d returns held", issued[0], asic_a.held.size()));
+    read_value(channel_reg(0, CH_STATUS), value);
+    check(value[2:0] == 3'd3, $sformatf("channel A still in DRAIN before the reset, STATUS %h", value));
+    read_value(channel_reg(1, CH_STATUS), value);
+    check(value[2:0] == 3'd2, $sformatf("channel B in RUN before the reset, STATUS %h", value));
+
+    reset_request(8'h02, status);
+    check(status == 8'h00, $sformatf("transmit reset requested, status %h", status));
+    reg_read(REG_SCRATCH, value, status);
+    check(status == 8'h00, $sformatf("register read right after the reset, status %h", status));
+    read_value(channel_reg(1, CH_ISSUED), issued[1]);
+    for (int c = 0; c < 2; c++) begin
+      wait_state(c, STATE_IDLE, 500, reached);
+      check(reached, $sformatf("channel %0d back in IDLE", c));
+    end
+    asic_a.hold_returns = 1'b0;
+
+    // one abort record with flag 11 on each channel and nothing else
+    drain_log();
+    show_records(0);
+    show_records(1);
+    for (int c = 0; c < 2; c++) begin
+      check(log_records[c].size() == 1 && count_records(c, REC_ABORT) == 1 && abort_flags(c)[FLAG_RESET],
+            $sformatf("channel %0d logs one abort record with flag 11, flags %h", c, abort_flags(c)));
+      read_value(channel_reg(c, CH_STATUS), channel_status[c]);
+      check(channel_status[c][2:0] == 3'd1 && channel_status[c][5] && channel_status[c][27:16] == abort_flags(c),
+            $sformatf("channel %0d STATUS %h shows the abort and its flags", c, channel_status[c]));
+      read_value(REG_CHANNEL_A_STATUS + 20'(c), value);
+      check(value[1], $sformatf("channel %0d summary %h shows the abort", c, value));
+      read_value(channel_reg(c, CH_ABORTS), value);
+      check(value == 32'h1, $sformatf("channel %0d ABORTS %0d", c, value));
+      read_value(channel_reg(c, CH_ISSUED), value);
+      check(value == issued[c], $sformatf("channel %0d issued nothing after the abort, ISSUED %0d then %0d",
+                                          c, issued[c], value));
+    end
+
+    // both channels run a clean test afterwards
+    clear_programs();
+    load_marches(0, 8'h03, 8);
+    load_marches(1, 8'h03, 8);
+    load_all(2'b11, 8'h03);
+    run_and_wait(2'b11, 8'h03, 200);
+    check_clean(0, 8'h03);
+    check_clean(1, 8'h03);
+    for (int c = 0; c < 2; c++) begin
+      read_value(channel_reg(c, CH_STATUS), value);
+      check(!value[5], $sformatf("channel %0d STATUS %h, aborted cleared by the start", c, value));
+    end
+    check_models();
+  endtask
+
+  initial if (selected("drain_reset_tx")) begin
+    #1;
+    test_drain_reset_tx();
+    finish_test();
+  end
+
+  // --------------------------------------------------------------------------
+  // Stops that meet an acceptance
+  // --------------------------------------------------------------------------
+  // Thread 0 of channel A runs alone and is stopped through its own CONTROL
+  // register or through the channel's, at a time that moves by a third of an
+  // engine cycle from round to round. The thread writes a row and then reads
+  // it, and the stops fall in the writes in even rounds and in the reads in
+  // odd ones. A write after a read of its address would wait for the read's
+  // result, which leaves few acceptances to meet. The bridge decides the cycle in which
+  // the stop lands, so the test counts the rounds whose flush fell in the
+  // cycle of an acceptance of the thread's burst or in the cycle after, and
+  // requires each case for a read and for a write.
+  localparam int ACCEPT_ROUNDS = 160;
+
+  longint engine_cycle;
+  longint stop_flush_at;
+  longint stop_accepts [$];
+  bit     stop_writes [$];
+
+  always @(posedge dut.clk_eng) begin
+    engine_cycle <= engine_cycle + 1;
+    if (dut.g_channel[0].u_engine.req_drop[0])
+      stop_flush_at = engine_cycle;
+    if (dut.g_channel[0].u_engine.req_valid[0] && dut.g_channel[0].u_engine.req_ready[0]) begin
+      stop_accepts.push_back(engine_cycle);
+      stop_writes.push_back(dut.g_channel[0].u_engine.req[0].write);
+    end
+  end
+
+  task automatic test_stop_at_accept();
+    int          taken [4];
+    int          hits [2][2][2];     // by channel stop, lag, write
+    logic [31:0] value;
+    bit          reached;
+
+    bring_up();
+    wait_log_ready();
+    for (int c = 0; c < 2; c++)
+      for (int lag = 0; lag < 2; lag++)
+        hits[c][lag] = '{0, 0};
+    march(0, 0, BG_PRBS, 4'd3, 14'd700, 64);
+    threads[0][0].microcode[2] = op_addr(1'b0, pack_address(4'd3, 14'd700, 7'd0));
+    threads[0][0].microcode[3] = op_burst(1'b0, BG_PRBS, 1'b0, 1'b1, 9'd3);
+    threads[0][0].microcode[4] = op_end();
+    threads[0][0].microcode[5] = op_end();
+    threads[0][0].microcode[6] = op_end();
+    load_thread(0, 0);
+
+    for (int round = 0; round < ACCEPT_ROUNDS; round++) begin
+      bit by_channel;
+      by_channel = (round % 3 == 2);
+      clear_check_counters(0);
+      stop_accepts.delete();
+      stop_writes.delete();
+      stop_flush_at = -1;
+      start_channel(0, 8'h01);
+      #((round % 2 == 0 ? 4000000 : 9000000) + round * 3700);
+      if (by_channel) write_reg(channel_reg(0, CH_CONTROL), 32'h2);
+      else            write_reg(thread_reg(0, 0, 'h000), 32'h2);
+      wait_state(0, STATE_IDLE, 100, reached);
+      check(reached, $sformatf("round %0d: channel A returns to IDLE after the stop", round));
+      if (!reached) begin
+        dump_channel(0);
+        break;
+      end
+
+      foreach (stop_accepts[i])
+        for (int lag = 0; lag < 2; lag++)
+          if (stop_accepts[i] + lag == stop_flush_at) hits[by_channel][lag][stop_writes[i]]++;
+      read_value(thread_reg(0, 0, 'h010), value);
+      taken = '{int'(value), 0, 0, 0};
+      check(taken[0] == stop_accepts.size(), $sformatf("round %0d: BURSTS %0d for %0d acceptances seen", round,
+                                                       taken[0], stop_accepts.size()));
+      check_taken(0, taken, $sformatf("round %0d, stop %0d", round, by_channel + 1));
+      if (failures != 0) break;
+    end
+
+    $display("thread stops: flush in the acceptance cycle of %0d reads and %0d writes, in the cycle after %0d and %0d",
+             hits[0][0][0], hits[0][0][1], hits[0][1][0], hits[0][1][1]);
+    $display("channel stops: flush in the acceptance cycle of %0d reads and %0d writes, in the cycle after %0d and %0d",
+             hits[1][0][0], hits[1][0][1], hits[1][1][0], hits[1][1][1]);
+    for (int write = 0; write < 2; write++) begin
+      string kind;
+      kind = "read";
+      if (write == 1) kind = "write";
+      check(hits[0][0][write] > 0, $sformatf("a thread stop met the acceptance cycle of a %s", kind));
+      check(hits[0][1][write] > 0, $sformatf("a thread stop fell in the cycle after the acceptance of a %s", kind));
+      check(hits[1][1][write] > 0, $sformatf("a channel stop fell in the cycle after the acceptance of a %s", kind));
+    end
+    drain_log();
+    check(log_records[0].size() == 0 && log_records[1].size() == 0, "no fail record");
+    check_models();
+  endtask
+
+  initial if (selected("stop_at_accept")) begin
+    #1;
+    test_stop_at_accept();
+    finish_test();
+  end
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop thread_stop_accept";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop drain_reset_tx stop_at_accept thread_stop_accept";
 
   function automatic bit selected(input string name);
     string chosen;
