@@ -19,7 +19,7 @@ The test command is
 
 It runs every check side by side (lint, unit and top-level simulations, the pin check
 and its bad tables, whole-design synthesis with packing, device fit and a smoke test of
-the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
+the netlist, the floorplan regions against the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
 `make test`. From a clean clone with an empty HOME, `.ci/run` took 13 minutes on a
@@ -41,8 +41,10 @@ Other targets are given in the following table.
 `build/` may be a link to a folder outside the checkout. Flow stages compare the content
 of their inputs, not their dates, and skip when nothing changed. Called by hand,
 `PNR_OUT=folder PNR_PLACER=heap PNR_ROUTER=router2 bash flow/pnr.sh SEED` places and routes
-one seed into another folder or with nextpnr's other placer or router; `make pnr` uses
-none of them. `scripts/pnr_dump.py` is a nextpnr hook that writes the placement and the
+one seed into another folder or with nextpnr's other placer or router, and `PNR_FLOORPLAN=1`
+adds the floorplan of `scripts/floorplan.py` (Sign-off Runs, section 9); `make pnr` uses
+none of them, because the floorplan lowered clk_eng in its trial (Whole Image, Place and
+Route, section Floorplan Trial). `scripts/pnr_dump.py` is a nextpnr hook that writes the placement and the
 flop groups, and `scripts/placement_report.py` reports from it (runs/pnr/whole_image.md,
 run 8). nextpnr prints only the worst path of each clock, so `flow/pnr.sh` and
 `flow/ooc.sh` also run the hook `scripts/route_delays.py`, which writes the routed delay
