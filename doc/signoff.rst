@@ -14,8 +14,9 @@ Icarus looks for unknown values on the outputs of gte_top after reset. A smoke
 test drives the synthesized netlist through its pins. A coverage build measures
 the lines of rtl/ that the Verilator tests reach. Planted faults in copies of
 the tree show that the tests and checks catch real errors. A clock check
-compares the constraint file with the clock plan. Build products go to
-build/signoff/.
+compares the constraint file with the clock plan, and a floorplan check
+matches the placement regions against the synthesized netlist. Build
+products go to build/signoff/.
 
 The runs and their entry points are given in the following table.
 
@@ -52,6 +53,9 @@ The runs and their entry points are given in the following table.
    * - Endpoint slack
      - scripts/route_delays.py and scripts/endpoint_slack.py from flow/pnr.sh
      - no, the whole image at release
+   * - Floorplan regions
+     - tests/checks/floorplan.sh, bad_floorplan.sh
+     - yes
 
 2. Four-state Run
 -----------------
@@ -701,8 +705,126 @@ slice, which nextpnr does not. With that corrected (commit 983801e) its worst
 path has equalled nextpnr's on every run read since. A missing or empty delay
 file or an unparsed line makes it exit 2.
 
-9. Not Covered
---------------
+9. Floorplan
+------------
+
+The floorplan places channel A's engine on the left half of the device, next
+to its links in banks 6 and 7, and channel B's engine on the right half,
+next to banks 2 and 3. The host bridge, register bus, fail log and SDRAM
+controller sit at the top between the two engines, below banks 0 and 1. Each
+link unit is held beside the bank of its pins, the receive side with its
+link control beside bank 7 or 2 and the transmit side beside bank 6 or 3.
+Clocking, the slot timer and the transmit slot counter are left free.
+
+scripts/floorplan.py applies the floorplan as a nextpnr pre-place hook. It
+matches cells by the prefix of their hierarchical name, creates one
+rectangular region for each group and constrains every logic, flop,
+distributed RAM and block RAM cell of the group to it. I/O cells and clock
+primitives keep the places that the LPF gives them. The regions of the
+following table are in tiles (X 0 to 126, Y 0 to 95) and give the
+TRELLIS_COMB cells of each group against the LUT4 sites in its rectangle,
+as the hook printed them for the netlist of commit 67025dc.
+
+.. list-table:: Placement regions
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Tiles
+     - LUT4 cells
+     - LUT4 sites
+     - Fill
+   * - engine_a
+     - g_channel[0].u_engine
+     - X 0-68, Y 0-95
+     - 31,858
+     - 45,560
+     - 69.9 %
+   * - engine_b
+     - g_channel[1].u_engine
+     - X 58-126, Y 0-95
+     - 31,852
+     - 45,560
+     - 69.9 %
+   * - host
+     - u_host
+     - X 24-102, Y 0-26
+     - 4,297
+     - 14,536
+     - 29.6 %
+   * - link_a_rx
+     - g_channel[0].u_link_rx, g_channel[0].u_link_ctrl
+     - X 0-18, Y 12-52
+     - 1,859
+     - 5,168
+     - 36.0 %
+   * - link_a_tx
+     - g_channel[0].u_link_tx
+     - X 0-18, Y 50-95
+     - 464
+     - 5,576
+     - 8.3 %
+   * - link_b_rx
+     - g_channel[1].u_link_rx, g_channel[1].u_link_ctrl
+     - X 108-126, Y 12-52
+     - 1,862
+     - 5,168
+     - 36.0 %
+   * - link_b_tx
+     - g_channel[1].u_link_tx
+     - X 108-126, Y 50-95
+     - 464
+     - 5,576
+     - 8.3 %
+
+The image fills 91.4 % of the 83,640 LUT4 sites, so the regions cannot be
+disjoint. An engine takes 38 % of the device, and in one half it would fill
+76 % before the link and host cells beside it. Each engine region therefore
+spans 69 tile columns, 67 of them with logic, and the two share 11 columns
+in the middle, which fills each to 70 % on its own. The link
+regions span the rows of their bank's pins (20 to 44 for the receive banks,
+56 to 92 for the transmit banks) with about eight rows of margin. The host
+region covers the top 27 rows between columns 24 and 102, in the middle
+because its register bus and fail log reach both engines. The bridge pins
+(columns 4 to 20) lie left of it and the SDRAM pins (69 to 121) partly right
+of it, which clk_usb and clk_sdr can afford, with 22 % or more to spare in
+the free runs. A region binds only its own cells, and any other cell may be
+placed in it.
+
+The hook counts flop, distributed RAM and block RAM cells against their
+sites in the same way, and none of those fills exceeds 42 %. It stops the
+run with an error (nextpnr exit 125, cause in floorplan.txt beside the seed)
+when a region matches no cell, so that a renamed hierarchy cannot drop its
+region, or when a region holds more cells of a type than it has sites.
+
+tests/checks/floorplan.sh runs the hook on the packed netlist without
+placing it, so `make test` sees a rejected region long before a
+place-and-route run. It exits 3 when the hook rejects a region and 1 when
+the hook gives no report. bad_floorplan.sh hands it a copy of the hook with
+channel B's engine prefix misspelt and must see exit 3. A copy with
+engine_a cut to columns 0 to 30 was rejected as well (31,858 cells for
+19,720 sites).
+
+Note that the static placer of nextpnr-ecp5 0.11.1 solves its analytic
+placement without the regions and applies them only when it legalises and
+in the annealing that follows. A cell that the solver puts outside its
+region is moved to a legal site inside it, searched outward from the
+solver's position, so a region that disagrees with the solver costs
+wirelength at legalisation.
+
+nextpnr does not hold every cell to its region. In the trial 29 and 31 of
+the 118,650 constrained cells ended 1 to 9 tiles outside an edge.
+
+The floorplan is not part of `make pnr`. In its trial on seeds 1 and 2
+clk_eng reached 71.9 and 77.7 MHz with it, against 86.9 MHz on the one seed
+that routed without it, and clk_tx rose from 139.4 to 174.2 and 179.1 MHz
+(Whole Image, Place and Route, section Floorplan Trial). flow/pnr.sh adds
+the hook when PNR_FLOORPLAN is 1, writes the hook's table to floorplan.txt
+beside the seed and includes the hook in the seed's stamp, so a changed
+floorplan places the seed again.
+
+10. Not Covered
+---------------
 
 The four-state run covers reset and idle traffic only, and no traffic or
 domain reset. The smoke test reads one register and watches idle words, so

@@ -698,3 +698,101 @@ seed 4 worst path (endpoint first, arrival in ns)
 
 The endpoint report times clk_eng paths only and takes clock skew as zero. The bitstreams that the flow wrote
 for these seeds were not loaded into a device.
+
+## Floorplan Trial
+
+The tree of commit 67025dc, whose RTL is that of a15173b, was placed and routed with and without the
+floorplan of scripts/floorplan.py (Sign-off Runs, section 9) on seeds 1 and 2, four runs side by side, on a
+netlist synthesized from that tree. The runs without it used flow/pnr.sh as it stood
+(`PNR_OUT=build/pnr_free`), the runs with it the same script with `--pre-place scripts/floorplan.py` added
+(`PNR_OUT=build/pnr_floor`), which `PNR_FLOORPLAN=1` now gives. Six other place-and-route jobs ran on the
+machine at the same time. The packed design has 76,483 TRELLIS_COMB (91.4 %), 44,738 TRELLIS_FF, 1,323
+TRELLIS_RAMW and 77 DP16KD. The hook printed these fills (three of its seven rows shown).
+
+```
+region     tiles                         TRELLIS_COMB              TRELLIS_FF            TRELLIS_RAMW                  DP16KD
+link_a_rx  X0-18 Y12-52         1859 /   5168  36.0 %   1434 /   5168  27.7 %     27 /    646   4.2 %      0 /     14   0.0 %
+host       X24-102 Y0-26        4297 /  14536  29.6 %   2692 /  14536  18.5 %     37 /   1817   2.0 %      3 /     35   8.6 %
+engine_a   X0-68 Y0-95         31858 /  45560  69.9 %  19104 /  45560  41.9 %    595 /   5695  10.4 %     37 /    112  33.0 %
+```
+
+Seed 1 without the floorplan was stopped by hand 91 minutes after the run began, with 98,043 overused wires
+left after 4,025 s of routing. The other three seeds routed. The figures are given in the following table
+(MHz, endpoint counts from slack_eng.txt, router time from the router's own line in pnr.log).
+
+| Figure | Target | Free, seed 1 | Free, seed 2 | Floorplan, seed 1 | Floorplan, seed 2 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | not routed | 86.9 | 71.9 | 77.7 |
+| clk_tx | 125 | | 139.4 | 179.1 | 174.2 |
+| clk_sdr | 100 | | 136.0 | 125.6 | 129.8 |
+| clk_usb | 60 | | 140.4 | 141.6 | 143.2 |
+| clk_rx, channels A and B | 125 | | 196.6, 172.9 | 187.8, 172.2 | 194.7, 174.6 |
+| clk_eng endpoints slower than 80 MHz | | | 0 | 305 | 5 |
+| clk_eng endpoints slower than 85 MHz | | | 0 | 959 | 36 |
+| clk_eng endpoints slower than 90 MHz | | | 9 | 1,996 | 320 |
+| clk_eng endpoints slower than 100 MHz | | | 513 | 3,322 | 1,433 |
+| Annealing time (s) | | | 658 | 724 | 654 |
+| Router time (s) | | over 4,025 | 3,613 | 3,794 | 4,450 |
+| Ended after start (min) | | stopped at 91 | 81 | 85 | 94 |
+
+Of the 118,650 constrained cells, all but 29 (seed 1) and 31 (seed 2) were placed inside their regions. The
+others lie 1 to 9 tiles outside an edge of link_a_rx, link_b_rx, host or engine_b, and why the placer let
+them out was not found. Without the floorplan, 5,112 of the same cells lie outside the regions on seed 2.
+
+Hold passes on every routed seed (worst slack 0.118 ns over 109,205 endpoints with the assumed 0.30 ns skew
+allowance) and all 120 crossings pass. The floorplan lowered clk_eng by 9 to 15 MHz against the one free seed
+that routed and multiplied its failing endpoints by 35 to 220. It raised clk_tx from 139 to 174 and 179 MHz,
+with the transmit units held in 19 columns beside their banks, where the free seed spread them up to column
+70 along the bottom edge. Its two seeds differ by 5.8 MHz, about the 6 MHz scatter of run 16, so it did not make the
+result more repeatable. The floorplan therefore stays out of `make pnr`, and flow/pnr.sh adds it only with
+`PNR_FLOORPLAN=1`. Seed 1's placement with the floorplan is in floorplan_trial_placement.png. At the scale
+of the picture it hardly differs from the free placement, with channel A left, channel B right and the host
+across the top.
+
+The free seed 2 is the best clk_eng of any whole-image run so far, 86.9 MHz with 9 endpoints failing by at
+most 0.39 ns. Seven of them lie behind retry control's head_younger_write flag, in a thread's data_valid or
+the scheduler's column check, and two are the calendar's ready_next behind the EDC unit. The RTL differs from
+run 16's only in the pattern thread's register-write path (its CONTROL strobes and execute decodes), so the gain over run
+16 belongs to that change and to the seed, not to this trial.
+
+### Cause
+
+The static placer of nextpnr-ecp5 0.11.1 solves its analytic placement over the whole device and applies the
+regions only when it legalises and in the annealing that follows. The solver's layout already has the
+engines left and right and the host at the top, so the engine regions changed little. Inside each engine the
+issue scheduler's cells still centre near row 75 and the eight thread queues lie in rows 8 to 54, their
+centres 36 to 59 tiles from the scheduler's in both runs, and no region of this floorplan addresses that
+distance. The likely cause of the loss is the legaliser, which moves every cell that the solver left outside
+its region to a free site inside it and so displaces engine cells near the link and host regions; this was
+not measured. On floorplan seed 1 the path from retry control's replay_valid to the scheduler's acceptance
+took 4.3 ns against 2.7 ns on the free seed 2 (through the hazard and free_valid terms respectively), and
+the step from the scheduler's acceptance to the thread queue's 4.4 ns against 3.5 ns.
+
+```
+floorplan seed 1, worst path (endpoint first, arrival in ns)
+  g_channel[0].u_engine.gen_thread[5].pattern_thread.queue.data_valid_TRELLIS_FF_Q_DI_TRELLIS_FF_CE.CE
+  g_channel[0].u_engine.gen_thread[5].pattern_thread.queue.data_valid_TRELLIS_FF_Q_DI_LUT4_Z.F  13.600
+  g_channel[0].u_engine.gen_thread[5].pattern_thread.queue.accept_LUT4_Z.F  11.467
+  g_channel[0].u_engine.issue_path.issue_scheduler.accept_LUT4_Z.F  7.033
+  g_channel[0].u_engine.issue_path.issue_scheduler.hazard_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_Z.F  4.672
+  g_channel[0].u_engine.issue_path.retry_control.replay_valid_TRELLIS_FF_Q.Q  0.395
+
+free seed 2, worst path
+  g_channel[1].u_engine.gen_thread[3].pattern_thread.queue.data_valid_TRELLIS_FF_Q_DI_TRELLIS_FF_CE.CE
+  g_channel[1].u_engine.gen_thread[3].pattern_thread.queue.data_valid_TRELLIS_FF_Q_DI_LUT4_Z.F  10.910
+  g_channel[1].u_engine.gen_thread[3].pattern_thread.queue.accept_LUT4_Z.F  7.966
+  g_channel[1].u_engine.issue_path.issue_scheduler.accept_LUT4_Z.F  4.493
+  g_channel[1].u_engine.issue_path.issue_scheduler.free_valid_LUT4_A_Z_LUT4_D.F  3.057
+  g_channel[1].u_engine.issue_path.retry_control.replay_valid_TRELLIS_FF_Q.Q  0.395
+```
+
+A floorplan that helps clk_eng would have to act inside each engine, for example by holding the scheduler's
+acceptance and the thread queues in one band. The link regions alone might keep the clk_tx gain. Neither
+variant was run.
+
+### Not Run
+
+Seed 1 without the floorplan did not route, so the comparison rests on one free seed, and seeds 3 and 4 were
+not run. The tile distances and the counts of cells outside their regions were taken from the routed
+netlists with scripts that were not kept. The endpoint report times clk_eng paths only and takes clock skew as zero.
+The bitstreams were not loaded into a device.
