@@ -751,9 +751,9 @@ across the top.
 
 The free seed 2 is the best clk_eng of any whole-image run so far, 86.9 MHz with 9 endpoints failing by at
 most 0.39 ns. Seven of them lie behind retry control's head_younger_write flag, in a thread's data_valid or
-the scheduler's column check, and two are the calendar's ready_next behind the EDC unit. The RTL differs from
-run 16's only in the pattern thread's register-write path (its CONTROL strobes and execute decodes), so the gain over run
-16 belongs to that change and to the seed, not to this trial.
+the scheduler's column check, and two are the calendar's ready_next behind the EDC unit. The RTL differs
+from run 16's only in the pattern thread's register-write path (its CONTROL strobes and execute decodes), so
+the gain over run 16 belongs to that change and to the seed, not to this trial.
 
 ### Cause
 
