@@ -1416,3 +1416,31 @@ Hold is not analysed by nextpnr-ecp5. Seed 3 was run for the kept netlist only a
 whole image was synthesized and packed but not placed, so the effect on clk_eng in the image is not known. The
 timing checker was not changed and was not placed alone. The variant not kept was not run at the top level. The
 channel engine was not timed as one unit, and the pipeline model was not run again.
+
+## Merged Tree at bac580e
+
+The registered acceptance and the table and placement changes were timed apart, each on its own branch. The
+tree that holds both (bac580e) was placed out of context on seeds 1 and 2 with the commands of section
+Placement and Table Paths (OUT=build/ooc/issue_mN).
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| issue path, 7221934 | 11,696 | 1,612 | 188 | 7,333 | 15,672 | 93.2 (578) | 100.4 (520) |
+| registered acceptance, a1a7990 | | | | | | 101.7 (298) | 95.4 (381) |
+| table and placement paths, 4efb613 | | | | | 15,565 | 106.4 (204) | 98.8 (312) |
+| both, bac580e | 11,603 | 1,613 | 192 | 7,309 | 15,597 | 98.6 (287) | 98.0 (222) |
+
+Fmax is in MHz with the endpoints failing 120 MHz in parentheses. The two changes together fail fewer endpoints
+than either start, but the worst path stays between 98 and 106 MHz, and the target of 120 MHz is still missed.
+The worst groups are now a replay buffer read into the in-flight table's placed_valid (-1.8 ns), slot_fits and
+slot_time behind placed_valid and the calendar's data end, retry control's younger-write flag behind the list
+entry and the lookup, and the timing checker's group RAM writes behind watch_bank.
+
+```
+seed 1:  -1.809  inflight_table.placed_valid  <-  retry_control.replays.0.0_DO
+         -1.640  issue_scheduler.slot_fits  <-  issue_scheduler.slot_time
+seed 2:  -1.870  inflight_table.placed_valid  <-  retry_control.replays.0.0_DO
+         -1.082  issue_scheduler.start_act_ok  <-  issue_scheduler.place_op   (12 endpoints)
+```
+
+Seed 3 was not run on this tree.
