@@ -65,6 +65,7 @@ module tb_thread_accept;
   bit     offered_at [longint];
   int     pending;
   burst_t current;
+  burst_req_t offered;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -86,13 +87,18 @@ module tb_thread_accept;
         fail($sformatf("data outside a burst (%b %h)", data_valid, data));
       end
 
-      if (req_valid && req_ready) begin
-        current.write   = req.write;
-        current.address = {req.bank, req.row, req.col};
+      // req_ready is registered, so it marks the cycle after the acceptance
+      // and the request it takes was offered in the acceptance cycle
+      if (req_ready) begin
+        if (offered_at[cycle - 1] !== 1'b1)
+          fail("req_ready without a request offered in the cycle before");
+        current.write   = offered.write;
+        current.address = {offered.bank, offered.row, offered.col};
         current.data    = '0;
         pending         = 4;
-        accept_at.push_back(cycle);
+        accept_at.push_back(cycle - 1);
       end
+      offered = req;
     end
   end
 
@@ -162,7 +168,9 @@ module tb_thread_accept;
   // --------------------------------------------------------------------------
   // The thread runs and has its bursts taken one by one until burst index
   // target. That burst is accepted in the cycle of the flush (lag 0) or in
-  // the cycle before it (lag 1), by the flush port or a CONTROL write.
+  // the cycle before it (lag 1), by the flush port or a CONTROL write. The
+  // stand-in scheduler accepts an offered request in cycle c and raises
+  // req_ready in c+1, as the registered ready does.
   int control_delay;
 
   task automatic stop_case(input bit by_register, input int lag, input int target);
@@ -189,6 +197,7 @@ module tb_thread_accept;
     for (int n = 0; n < target; n++) begin
       while (!req_valid) @(negedge clk);
       repeat ($urandom_range(0, 2)) @(negedge clk);
+      @(negedge clk);
       req_ready <= 1'b1;
       @(negedge clk);
       req_ready <= 1'b0;
@@ -200,29 +209,26 @@ module tb_thread_accept;
     if (by_register) begin
       int lead;
       lead = control_delay - lag;
-      for (int k = 0; k <= lead + 1 || k <= 1; k++) begin
+      for (int k = 0; k <= lead + 2 || k <= 1; k++) begin
         if (k == 0)
           control_flush_request();
         if (k == 1)
           reg_req <= '0;
-        if (k == lead)
-          req_ready <= 1'b1;
         if (k == lead + 1)
+          req_ready <= 1'b1;
+        if (k == lead + 2)
           req_ready <= 1'b0;
         @(negedge clk);
       end
     end else begin
-      req_ready <= 1'b1;
       if (lag == 0)
         flush <= 1'b1;
       @(negedge clk);
+      req_ready <= 1'b1;
+      flush     <= lag == 1;
+      @(negedge clk);
       req_ready <= 1'b0;
       flush     <= 1'b0;
-      if (lag == 1) begin
-        flush <= 1'b1;
-        @(negedge clk);
-        flush <= 1'b0;
-      end
     end
     repeat (30) @(negedge clk);
 
@@ -237,7 +243,7 @@ module tb_thread_accept;
       return;
     end
 
-    // four data words, busy low from the last of them, nothing offered
+    // four data words from c+2, busy low from the last of them, nothing offered
     if (observed.size() != target + 1)
       fail($sformatf("%s: %0d bursts with all four words", what, observed.size()));
     for (int i = 0; i < observed.size(); i++)
@@ -246,9 +252,9 @@ module tb_thread_accept;
         $display("  seen     %s", show(observed[i]));
         $display("  expected %s", show(model.bursts[i]));
       end
-    if (busy_at[accepted + 3] !== 1'b1)
+    if (busy_at[accepted + 4] !== 1'b1)
       fail($sformatf("%s: busy low while word 2 is driven", what));
-    for (longint c = accepted + 4; c < accepted + 25; c++)
+    for (longint c = accepted + 5; c < accepted + 25; c++)
       if (busy_at[c] !== 1'b0) begin
         fail($sformatf("%s: busy high %0d cycles after the acceptance", what, c - accepted));
         break;
@@ -264,7 +270,7 @@ module tb_thread_accept;
     reg_read(11'h001, value);
     if (value[2:0] != 3'b000)
       fail($sformatf("%s: STATUS %h", what, value));
-    $display("%s: flush in cycle %0d, busy low from cycle %0d", what, flush_at, accepted + 4);
+    $display("%s: flush in cycle %0d, busy low from cycle %0d", what, flush_at, accepted + 5);
   endtask
 
   // --------------------------------------------------------------------------
