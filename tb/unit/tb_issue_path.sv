@@ -197,7 +197,9 @@ module tb_issue_path;
   assign req_drop = {NUM_THREADS{thread_flush}} | own_flush;
 
   // Each thread offers its next burst, and drops req_valid for the two
-  // cycles after its req_ready as a pattern thread does.
+  // cycles after its req_ready as a pattern thread does. req_ready comes in
+  // the cycle after the acceptance and is taken alone, because a thread
+  // flushed in the acceptance cycle no longer offers the burst it drives.
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++) begin
       req_valid[t]   = running[t] && (plan[t].size() > taken[t]) && (holdoff[t] == 0)
@@ -221,7 +223,7 @@ module tb_issue_path;
         running[t] <= 1'b1;
       if (thread_flush)
         running[t] <= 1'b0;
-      if (req_valid[t] && req_ready[t]) begin
+      if (req_ready[t]) begin
         taken[t]   <= taken[t] + 1;
         holdoff[t] <= 2;
       end
@@ -240,12 +242,12 @@ module tb_issue_path;
   longint        last_accept, last_write_accept;
 
   always @(posedge clk) begin
-    if ((req_ready & req_valid) != '0) begin
+    if (req_ready != '0) begin
       int t, index;
       burst_s b;
       t = 0;
       for (int k = 0; k < NUM_THREADS; k++)
-        if (req_ready[k] && req_valid[k])
+        if (req_ready[k])
           t = k;
       b = plan[t][taken[t]];
       if (!issue_valid || issue_evt.replay)
@@ -272,11 +274,25 @@ module tb_issue_path;
     end
   end
 
-  // A first attempt's issue event always belongs to a request that its
-  // thread offered in that cycle
-  always @(posedge clk)
-    if (rst_n && issue_valid && !issue_evt.replay && (req_ready & req_valid) == '0)
+  // A first attempt's issue event comes with its thread's req_ready, one
+  // cycle after the scheduler's allocate, and belongs to a request that the
+  // thread offered in the allocate cycle
+  logic [NUM_THREADS-1:0] offered_before;
+  logic                   allocate_before;
+  logic [2:0]             allocate_thread_before;
+
+  always @(posedge clk) begin
+    if (rst_n && issue_valid && !issue_evt.replay
+        && !(req_ready[issue_evt.thread] && offered_before[issue_evt.thread]))
       fail($sformatf("burst of thread %0d accepted while no thread offered one", issue_evt.thread));
+    if (rst_n && $countones(req_ready) > 1)
+      fail($sformatf("req_ready %b for more than one thread", req_ready));
+    if (rst_n && req_ready != '0 && !(allocate_before && req_ready[allocate_thread_before]))
+      fail($sformatf("req_ready %b without an allocate for that thread in the cycle before", req_ready));
+    offered_before         <= rst_n ? req_valid : '0;
+    allocate_before        <= rst_n && dut.issue_scheduler.allocate;
+    allocate_thread_before <= dut.issue_scheduler.allocate_thread;
+  end
 
   function automatic word_t data_token(input int value, input int index, input int word);
     return {4'h5, 4'(word), 8'(index), 16'(value)};
@@ -1301,10 +1317,11 @@ module tb_issue_path;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      // acceptance cycle, the one before req_ready
       for (int t = 0; t < NUM_THREADS; t++)
-        if (req_valid[t] && req_ready[t]) begin
+        if (req_ready[t]) begin
           accept_order.push_back(t);
-          accept_order_at.push_back(cycle);
+          accept_order_at.push_back(cycle - 1);
         end
       if (dut.issue_scheduler.cand_drop && first_drop_at[dut.issue_scheduler.cand_thread] < 0)
         first_drop_at[dut.issue_scheduler.cand_thread] = cycle;
