@@ -309,7 +309,8 @@ that the SDRAM and bridge models saw no violation.
        start in even rounds (writes) and 9 us in odd rounds (reads), 3.7 ns later in
        each round
      - the checks of thread_stop on the bursts handed over, BURSTS equal to the
-       acceptances seen in the image, no fail record. The test fails unless a thread
+       scheduler's allocates for thread 0, req_ready in the cycle after each allocate
+       and in no other cycle, no fail record. The test fails unless a thread
        stop's flush (req_drop in the image) falls in the cycle of an acceptance and in
        the cycle after, and a channel stop's in the cycle after, each for a read and
        for a write
@@ -488,13 +489,24 @@ pattern thread whose scheduler side the testbench plays cycle by cycle.
        equal to the bursts placed before it, then a clean test with the aborted bit
        cleared
    * - thread_stop_accept
-     - a write and read loop. The testbench takes bursts one by one and places the flush
-       port or a CONTROL bit 1 write in the cycle of the acceptance of burst n or in the
-       cycle after, for a write and a read each
-     - the flush lands in the intended cycle, the burst has its four data words and every
+     - a write and read loop. The testbench accepts bursts one by one, raising req_ready
+       in the cycle after each acceptance, and places the flush port or a CONTROL bit 1
+       write in the cycle of the acceptance of burst n or in the cycle after, for a write
+       and a read each
+     - the flush lands in the intended cycle, every req_ready follows a request offered
+       in the cycle before, the burst has its four data words and every
        burst equals the reference model, busy is high while word 2 is driven and low from
        word 3 on, nothing is offered after the flush, BURSTS is n + 1, STATUS is 0
        (Pattern Thread, section 8.1)
+
+In these tests the acceptance cycle is the cycle in which the scheduler allocates the
+burst (allocate in the issue scheduler). The thread sees its req_ready in the next cycle,
+and the issue event and the accepted flags come in that cycle too. A flush in the
+allocate cycle is in the acceptance cycle, and one in the cycle of req_ready is in the
+cycle after. A thread flushed in the acceptance cycle no longer offers the request when
+its req_ready arrives, so the thread stand-ins of the issue path testbench take req_ready
+alone as the acceptance, as the thread queue does. They check that it follows an
+allocate for that thread and a request offered in the cycle before.
 
 A channel stop cannot meet an acceptance in its flush cycle, because the stop moves the
 channel to DRAIN in the cycle in which the thread flush is raised, and nothing is

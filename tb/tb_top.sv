@@ -2628,11 +2628,23 @@ module tb_top;
   longint stop_accepts [$];
   bit     stop_writes [$];
 
+  // The acceptance cycle is the scheduler's allocate. The thread's
+  // registered req_ready follows in the next cycle, and a thread flushed in
+  // the allocate cycle no longer offers the request when it arrives.
+  longint stop_allocated_at = -2;
+  int     stop_ready_mismatches;
+
   always @(posedge dut.clk_eng) begin
     engine_cycle <= engine_cycle + 1;
     if (dut.g_channel[0].u_engine.req_drop[0])
       stop_flush_at = engine_cycle;
-    if (dut.g_channel[0].u_engine.req_valid[0] && dut.g_channel[0].u_engine.req_ready[0]) begin
+    if (dut.g_channel[0].u_engine.req_ready[0] != (stop_allocated_at == engine_cycle - 1))
+      stop_ready_mismatches++;
+    if (dut.g_channel[0].u_engine.issue_path.issue_scheduler.allocate
+        && dut.g_channel[0].u_engine.issue_path.issue_scheduler.allocate_thread == 3'd0) begin
+      if (!dut.g_channel[0].u_engine.req_valid[0])
+        stop_ready_mismatches++;
+      stop_allocated_at = engine_cycle;
       stop_accepts.push_back(engine_cycle);
       stop_writes.push_back(dut.g_channel[0].u_engine.req[0].write);
     end
@@ -2664,6 +2676,7 @@ module tb_top;
       stop_accepts.delete();
       stop_writes.delete();
       stop_flush_at = -1;
+      stop_allocated_at = -2;
       start_channel(0, 8'h01);
       #((round % 2 == 0 ? 4000000 : 9000000) + round * 3700);
       if (by_channel) write_reg(channel_reg(0, CH_CONTROL), 32'h2);
@@ -2698,6 +2711,8 @@ module tb_top;
       check(hits[0][1][write] > 0, $sformatf("a thread stop fell in the cycle after the acceptance of a %s", kind));
       check(hits[1][1][write] > 0, $sformatf("a channel stop fell in the cycle after the acceptance of a %s", kind));
     end
+    check(stop_ready_mismatches == 0, $sformatf("%0d cycles in which thread 0's req_ready did not follow its allocate",
+                                                stop_ready_mismatches));
     drain_log();
     check(log_records[0].size() == 0 && log_records[1].size() == 0, "no fail record");
     check_models();
