@@ -535,6 +535,10 @@ The following cases are not yet covered by a top-level test, for the reasons giv
   the tag index of the oldest attempt it is taken as that attempt's result. Only the
   quiet period, with the ASIC's assumed round trip, keeps it from arriving, so no test
   checks that case. stale_return_two_aborts covers the other indices.
+* issue_stop_accept drives the issue path from thread stand-ins, so it cannot see a
+  fault of the thread queue. A queue that frees its head slot on a flush in the
+  acceptance cycle passes it, and fails thread_stop_accept (busy, offers after the flush,
+  STATUS and burst data) and stop_at_accept (channel A does not return to IDLE).
 * In stop_at_accept the bridge, not the testbench, sets the cycle of each stop, so the
   cases it requires are reached by sweeping the stop time. A change of the bridge or
   the register path that moves those cycles can leave a case unreached, and the test
