@@ -71,19 +71,19 @@ made on. Targets are those of the requirements and are not eased.
 | Clock structure places and routes | all clocks | met on the clock block alone | clk_eng 267, clk_tx 223, clk_sdr 410, clk_usb 386, rx 303/296 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails | doc/protocol.rst, 8bd4577 |
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
-| Pattern thread out of context | 120 MHz | met | 140.4 MHz (seed 1), 133.0 MHz (seed 2) with the read-copy and request-drop changes | runs/ooc/thread.md, 0c1402e |
+| Pattern thread out of context | 120 MHz | met | 134.3 MHz (seed 1), 145.2 MHz (seed 2) with the registered CONTROL strobes and execute decodes; 137.8 MHz (seed 1) with the registered acceptance as well | runs/ooc/thread.md, section Register Write Path, f5419a6; runs/ooc/issue.md, section Registered Acceptance, a1a7990 |
 | Check path out of context | 120 MHz | met | edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz (seeds 1 and 2) after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 93.2, 100.4 and 94.5 MHz (seeds 1 to 3) at 7221934, whose RTL is that of 0e7bf5c, with 438 to 578 of 15,853 endpoints failing; 97.9, 96.5 and 102.3 MHz at fb2cb0a | runs/ooc/issue.md, sections Merged Rework and Main Line at 7221934 |
+| Issue path out of context | 120 MHz | not met | 98.6 and 98.0 MHz (seeds 1 and 2) at bac580e with 287 and 222 of 15,922 endpoints failing; 93.2, 100.4 and 94.5 MHz at 7221934 | runs/ooc/issue.md, sections Main Line at 7221934 and Merged Tree at bac580e |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
-| Whole image fits the device | within 83,640 logic cells | met | 76,283 TRELLIS_COMB (91.2 %), 44,626 FF, 77 EBR | runs/pnr/whole_image.md, run 16, 0e7bf5c |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng | run 16 (0e7bf5c): clk_eng 80.0, 74.7, 79.7 and 73.8 MHz on seeds 1 to 4 with 354 to 643 of 129,362 endpoints failing, every other clock met on every seed (clk_tx 133.3 to 138.4 MHz), hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, seeds ended 40 to 54 minutes after the run began; run 15 (f578ac1): 79.9, 83.8 and 84.7 MHz on seeds 2 to 4 (16 endpoints failing on seed 4); run 14 (fb2cb0a): 81.5 and 82.0 MHz on seeds 1 and 3; run 11 (c3195a7): 71.8 to 76.5 | runs/pnr/whole_image.md, runs 11 to 16 |
-| Top-level tests | all pass | not met | 36 of 37 pass; mix_rate fails on rate | `make test`, 0e7bf5c: 103 passed, 2 failed, both listed |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 0e7bf5c |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 0e7bf5c; runs/signoff/netlist_smoke.md |
+| Whole image fits the device | within 83,640 logic cells | met | 76,393 TRELLIS_COMB (91.3 %), 44,684 FF, 77 EBR | runs/pnr/whole_image.md, run 18, bac580e |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng and clk_tx | run 18 (bac580e): clk_eng 76.4 and 85.8 MHz on seeds 1 and 2 with 51 and 23 of 130,058 endpoints failing, clk_tx 134.1 and 102.9 MHz, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass; seeds 3 and 4 had not routed after 116 and 108 minutes of routing (28,646 and 68,844 wires overused) and were stopped, so they have no figures. run 17 (0bf11b8): clk_eng 82.5 MHz on seed 2 with 10 endpoints failing, every other clock met; run 16 (0e7bf5c): clk_eng 73.8 to 80.0 MHz on seeds 1 to 4, every other clock met; best earlier clk_eng 84.7 MHz (run 15, seed 4) | runs/pnr/whole_image.md, runs 15 to 18 |
+| Top-level tests | all pass | not met | 39 of 40 pass; mix_rate fails on rate (13.37 and 13.33 M bursts/s) | `make test`, a0ccf5a: 113 passed, 2 failed, both listed |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, a0ccf5a |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, a0ccf5a; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 97.3 % of 4,683 lines by the top-level tests | runs/coverage.md, 1e6d5db |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 0e7bf5c |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, a0ccf5a |
 
 
 ## Known issues
@@ -92,53 +92,51 @@ The misses below are open. Each has its reason, and the failing checks among the
 also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
 failing the run.
 
-1. **Engine clock not met in the whole image.** Run 16 (commit 0e7bf5c) routes clk_eng at
-   80.0, 74.7, 79.7 and 73.8 MHz on seeds 1 to 4 against 90 MHz. Run 15 (f578ac1) reached
-   79.9, 83.8 and 84.7 MHz on the three seeds that finished, the last with only 16 endpoints
-   short by at most 0.69 ns, run 14 (fb2cb0a) 81.5 and 82.0 MHz, and run 11 (c3195a7) 71.8 to
-   76.5 MHz (runs/pnr/whole_image.md). The three changes of run 16 did not raise clk_eng on
-   its seeds. scripts/endpoint_slack.py
-   now times every endpoint: 354 to 643 of run 16's 129,362 clk_eng endpoints miss 90 MHz,
-   against 1,197 to 3,033 in run 12. In this pass the acceptance loop through the threads'
-   req_valid was broken (registered candidate-live flag), the flush, issue enable, state
-   decodes, counter events, disposition, transmit ready and capture clear were registered,
-   the in-flight table's free entries follow the candidate, the round robin became two
-   find-first searches, and the issue path's table, retry, scheduler, calendar and checker
-   paths were reworked (runs/ooc/issue.md). The worst path left on every seed of run 16
-   ran from retry control's replay flag through the scheduler's acceptance to a thread's
-   queue enables, with 8 ns of routing in two hops, and the same acceptance reached the
-   check path's bus capture. req_ready, the issue event and the data bus direction are now
-   registered beside the scheduler (runs/ooc/issue.md, section Registered Acceptance). A
-   thread queue keeps its head slot for one cycle when a flush meets an acceptance, so the
-   burst accepted in the flush cycle is still driven, and the round robin leaves out the
-   thread whose ready is in flight. A thread's register write into its address sequencer
-   (-0.9 ns in run 16) is now decoded a cycle ahead: the CONTROL strobes, execute decodes
-   and former handover come from flops (runs/ooc/thread.md, section Register Write Path,
-   f5419a6). Seeds scatter by about 6 MHz on one tree.
-2. **Thin clock margins.** clk_tx missed on seed 3 of run 13 (123.5 MHz) and seed 1 of run
-   14 (112.1 MHz), each time at a slot_ready flop in link_tx that the placer put 28 to 33
-   tiles from the release logic behind it. Commit 0e7bf5c folds the ready level into the
-   registered due and late flags, and in run 16 clk_tx passes on all four seeds at 133.3 to
-   138.4 MHz (7 % to 11 % to spare). One clk_tx domain still serves both sides of the device
-   (second review, decision 5), and the rest of the transmit side is held next to its bank
-   by nothing but the placer. clk_sdr passed with 0.2 % to spare on seed 1 of run 5 and
-   with 15 % or more in runs 14 to 16.
-3. **Issue path out of context** reaches 93.2, 100.4 and 94.5 MHz on seeds 1 to 3 at 7221934
-   (RTL of 0e7bf5c) against 120 MHz, with 438 to 578 of its 15,853 endpoints failing, and 97.9,
-   96.5 and 102.3 MHz at fb2cb0a (runs/ooc/issue.md, sections Merged Rework and Main Line at
-   7221934). The registered flush and round robin of 0e7bf5c did not raise it. With the
-   registered acceptance (a1a7990) it reaches 101.7, 95.4 and 99.6 MHz with 298, 381 and
-   232 endpoints failing (section Registered Acceptance). At 7221934 the worst groups were
-   the scheduler's slot_fits from slot_time (-2.4 ns), the timing checker's bank flags from
-   the step decodes (-1.7 to -2.0 ns), the in-flight table's order RAM reads and retry
-   control's younger-write flag behind the address match. At a1a7990 they are the timing
-   checker's window flags from the step decodes (-1.1 to -2.2 ns), the scheduler's slot fits
-   and the in-flight table's order RAM reads and group mask. The timing checker alone passes at
-   124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3 not run).
-4. **Unit sizes above the estimates.** The image packs into 76,283 of 83,640 logic cells
-   (91.2 %) at 0e7bf5c, up from 75,550 at run 11, because this pass registered and copied
-   values to shorten paths. Out of context the issue path is 15,768 LUT4 equivalents at
-   fb2cb0a (LUT4 + 2 x CCU2C + 4 x DPR16X4), against 15,136 at 24c2c9b and the estimate of
+1. **Engine clock not met in the whole image.** Run 18 (commit bac580e) routes clk_eng at
+   76.4 and 85.8 MHz on seeds 1 and 2 against 90 MHz, with 51 and 23 of 130,058 endpoints
+   failing; seeds 3 and 4 had not routed after 116 and 108 minutes of routing (28,646 and
+   68,844 wires overused) and were stopped, so they have no figures. Run 17 (0bf11b8, the
+   registered acceptance without the table and placement changes) reached 82.5 MHz on seed 2
+   with 10 endpoints failing. Run 16 (0e7bf5c) gave 73.8 to 80.0 MHz with 354 to 643
+   endpoints failing, and the best before this pass was 84.7 MHz (run 15, seed 4). The
+   registered acceptance took out the worst chain of run 16, from retry control's replay
+   flag through the scheduler's acceptance to the thread queues and the check path's bus
+   capture (runs/ooc/issue.md, section Registered Acceptance): req_ready, the issue event
+   and the data bus direction now leave flops beside the scheduler, a thread queue keeps its
+   head slot for one cycle when a flush meets an acceptance, and the round robin leaves out
+   the thread whose ready is in flight. A thread's CONTROL strobes and execute decodes come
+   from flops (runs/ooc/thread.md, section Register Write Path). The groups left in run 18
+   are retry control's younger-write flag into the scheduler's step decode, activate check
+   and column check (-0.4 to -1.8 ns), the acceptance into the in-flight table's group_mask
+   enables (-0.5 ns), the candidate register loaded from the round robin's pick (-0.1 to
+   -0.9 ns), the EDC unit's chk_write into the calendar's ready_next, and on seed 1 a
+   pattern thread's repeat counter clear (-2.0 ns) with 5.9 ns of routing. Most of each
+   failing path is routing, and seeds scatter by about 10 MHz on one tree
+   (runs/pnr/whole_image.md, runs 17 and 18).
+2. **Thin clock margins.** clk_tx missed on seed 2 of run 18 (102.9 MHz), seed 3 of run 13
+   (123.5 MHz) and seed 1 of run 14 (112.1 MHz). In run 18 channel A's transmit word FIFO was
+   placed in the middle of the device and its pop logic beside bank 6, with two 50-column
+   hops; in runs 13 and 14 a slot_ready flop in link_tx lay 28 to 33 tiles from the release
+   logic behind it. The transmit side is held next to its bank by nothing but the placer. The
+   floorplan trial held the link units in regions beside their banks and raised clk_tx to 174
+   to 179 MHz, but the same floorplan cost clk_eng 9 to 15 MHz (runs/pnr/whole_image.md,
+   section Floorplan Trial), so `make pnr` runs without it, and link regions alone were not
+   run. One clk_tx domain still serves both sides of the device (second review, decision 5).
+   clk_sdr passed with 0.2 % to spare on seed 1 of run 5 and with 15 % or more in runs 14 to 18.
+3. **Issue path out of context** reaches 98.6 and 98.0 MHz on seeds 1 and 2 at bac580e against
+   120 MHz, with 287 and 222 of its 15,922 endpoints failing (runs/ooc/issue.md, section Merged
+   Tree at bac580e). The registered acceptance alone gave 101.7, 95.4 and 99.6 MHz (a1a7990), the
+   table and placement changes alone 106.4 and 98.8 MHz (4efb613), and the tree before them
+   93.2, 100.4 and 94.5 MHz with 438 to 578 endpoints failing (7221934). The worst groups left
+   are a replay buffer read into the in-flight table's placed_valid (-1.8 ns), the scheduler's
+   slot_fits and slot_time behind placed_valid and the calendar's data end (-1.0 to -1.6 ns),
+   retry control's younger-write flag behind the list entry and the lookup (-1.2 ns), and the
+   timing checker's group RAM writes behind watch_bank (-0.9 ns). The timing checker alone
+   passes at 124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3 not run).
+4. **Unit sizes above the estimates.** The image packs into 76,393 of 83,640 logic cells
+   (91.3 %) at bac580e, up from 75,550 at run 11, because registers and copies were added to
+   shorten paths. Out of context the issue path is 15,597 LUT4 equivalents at bac580e and
+   15,768 at fb2cb0a (LUT4 + 2 x CCU2C + 4 x DPR16X4), against 15,136 at 24c2c9b and the estimate of
    6,000 with its channel control; the timing checker alone is 5,081 against 1,500. A
    pattern thread is about 1,250 against 1,400 and the check path about 4,100 against 4,000
    (runs/ooc/thread.md, runs/ooc/check.md). The estimates are not targets; the size is
@@ -199,7 +197,11 @@ failing the run.
     on the host never writing and reading one in the same cycle. A wrong FED_BITS setting of
     a CRC tree would drop inputs silently, and only the check_edc vectors would catch it. The
     check counters clear on clock edges during reset, which relies on each reset lasting at
-    least two clock edges. yosys-abc aborted in a few out-of-context syntheses of the issue
+    least two clock edges. The in-flight table's block RAMs are marked no_rw_check, because
+    every read that meets a write to its entry is replaced by a copy or not used; one
+    simulation check covers the head's read in the cycle of its entry's write, and a later
+    read of one of these RAMs in the cycle of its write without a copy would simulate with
+    the old data but differ in the device. yosys-abc aborted in a few out-of-context syntheses of the issue
     path, and Yosys went on with its earlier mapping (runs/ooc/issue.md); the whole-image
     synthesis of run 7 had no such abort.
 16. **Bridge take guard.** unit/host_take_guard shows the guard acting: a log reply whose last
@@ -221,7 +223,10 @@ failing the run.
     place-and-route run. In runs 8 to 11 a seed routed in 19 to 66 minutes. At 91 % of the logic cells and
     with up to twelve place-and-route jobs on the machine, four of the eight seeds of runs 14
     and 15 were still routing 86 minutes after their run began and were stopped, and seed 4 of
-    run 15 took 92 minutes. The heap placer did not finish legalising run 7's netlist in an hour.
+    run 15 took 92 minutes. In run 18 seeds 1 and 2 routed in 33 and 62 minutes, and seeds 3 and
+    4 were stopped unrouted after 116 and 108 minutes of routing, with six to ten other jobs on
+    the machine.
+    The heap placer did not finish legalising run 7's netlist in an hour.
 19. **Cycles moved in this pass.** Registering for speed moved these by one cycle, as the
     Issue Path chapter gives: a record and a counter event follow their decision one cycle
     later; an out-of-order return aborts the channel one cycle later, and one seen in the last
@@ -243,7 +248,9 @@ failing the run.
     unit/issue_drain_abort. A round robin that prefers the thread last taken, as a search that
     starts at that thread or as a pointer moved only by acceptances, fails
     unit/issue_round_robin. A thread queue that frees the head slot accepted in the flush cycle
-    fails unit/thread_stop_accept, and also unit/thread_flush and unit/thread_restart.
+    (the hold of the registered acceptance taken out) fails unit/thread_stop_accept,
+    unit/thread_hold, unit/thread_flush and top/stop_at_accept; unit/issue_stop_accept cannot
+    see it, because its bench has stand-in threads.
     unit/issue_stop_accept flushes a thread in the cycle of an acceptance and in the cycle
     after, and top/stop_at_accept does so with real threads, issue path and check path through
     the bridge. Its first version, with stops among writes alone, failed on the same thread
@@ -252,7 +259,10 @@ failing the run.
     from that cycle. Still open: the calendar's held data_lead case is reached only by the
     calendar testbench, and the scheduler's "no placement in the idle or scan step" check was
     not seen failing on its own. unit/thread_hold and top/thread_stop_accept also place a
-    thread's flush in the cycle of its acceptance and in the cycle after it.
+    thread's flush in the cycle of its acceptance and in the cycle after it. Two faults planted
+    in the in-flight table stopped no test: the latest flag taken from the first head candidate
+    only, and the retry count read without its bypass in the cycle after its write. No unit
+    test reaches those cases.
 21. **Machine disk.** The disk filled while run 13 placed and the nextpnr logs lost their later
     lines; that run's figures come from its report files. A Verilator build of the tests failed
     once for the same reason and passed when run again after cleaning.

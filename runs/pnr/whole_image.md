@@ -796,3 +796,91 @@ Seed 1 without the floorplan did not route, so the comparison rests on one free 
 not run. The tile distances and the counts of cells outside their regions were taken from the routed
 netlists with scripts that were not kept. The endpoint report times clk_eng paths only and takes clock skew as zero.
 The bitstreams were not loaded into a device.
+
+## Run 17, Registered Acceptance and Thread Register Path
+
+The tree of commit 0bf11b8 adds to run 16 the thread's CONTROL strobes and execute decodes registered a cycle
+ahead (runs/ooc/thread.md, section Register Write Path) and the registered acceptance toward the threads and
+the check path (runs/ooc/issue.md, section Registered Acceptance). Seeds 1 and 2 were placed and routed with
+`PNR_OUT=build/pnr17 bash flow/pnr.sh N` while seven to ten other place-and-route and out-of-context jobs ran
+on the machine. Seed 2 routed in 4,785 s. Seed 1 still had 33,809 overused wires after about 100 minutes of
+routing and was stopped, so it has no figures.
+
+| Clock | Target | Seed 2 |
+|---|---|---|
+| clk_eng | 90 | 82.5 |
+| clk_tx | 125 | 160.0 |
+| clk_sdr | 100 | 129.1 |
+| clk_usb | 60 | 146.3 |
+| clk_rx, channels A and B | 125 | 189.6, 181.2 |
+
+Ten clk_eng endpoints miss 90 MHz, against 354 to 643 on the seeds of run 16, and none is slower than 80 MHz.
+The acceptance no longer reaches the thread queues: the worst groups are retry control's younger-write flag
+into the scheduler's step decode and activate check (-1.0 ns), the verdict into the in-flight table's
+decided_write, and the EDC unit's chk_write into the calendar's ready_next. Hold passes with 0.435 ns (own
+check, assumed skew) and all 120 crossings pass.
+
+```
+Endpoints timed: 129890; failing: 10
+  -1.008  ...issue_scheduler.step_decode  <-  ...retry_control.head_younger_write
+  -0.956  ...issue_scheduler.start_act_ok  <-  ...retry_control.head_younger_write
+  -0.274  ...inflight_table.decided_write  <-  ...retry_control.verdict
+  -0.258  ...slot_calendar.ready_next  <-  ...check_path.edc.chk_write
+```
+
+## Run 18, Table and Placement Paths Added
+
+The tree of commit bac580e adds to run 17 the in-flight table, calendar, replay buffer and scheduler changes of
+runs/ooc/issue.md, section Placement and Table Paths. Synthesis gave 52,071 LUT4, 6,337 CCU2C, 44,784 FF and
+77 DP16KD, and the packed design has 76,393 TRELLIS_COMB (91.3 %). Seeds 1 to 4 were started side by side with
+`PNR_OUT=build/pnr18 bash flow/pnr.sh N`, with up to six other jobs on the machine. Seeds 1 and 2 routed in
+1,989 s and 3,742 s.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 76.4 | 85.8 | not routed | not routed |
+| clk_tx | 125 | 134.1 | 102.9 | - | - |
+| clk_sdr | 100 | 128.9 | 127.5 | - | - |
+| clk_usb | 60 | 134.2 | 132.5 | - | - |
+| clk_rx, channels A and B | 125 | 183.1, 172.2 | 202.3, 170.6 | - | - |
+
+| Endpoints slower than | Seed 1 | Seed 2 |
+|---|---|---|
+| 80 MHz | 5 | 0 |
+| 85 MHz | 11 | 0 |
+| 90 MHz | 51 | 23 |
+| 100 MHz | 316 | 234 |
+
+Seed 2 reaches 85.8 MHz on clk_eng with 23 endpoints failing, the best routed clk_eng of the main line, but
+misses clk_tx at 102.9 MHz. Its clk_tx path runs from channel A's transmit word FIFO, which the placer put in
+the middle of the device (column 55), to the pop logic beside bank 6 (column 5) and back, with 8.1 ns of
+routing in two 50-column hops. This is the thin margin of README known issue 2 again. The Floorplan Trial kept
+the transmit units beside their banks and raised clk_tx to 174 to 179 MHz, so link regions alone are the next
+step; they were not run.
+
+On seed 1 the worst endpoint is inside a pattern thread (-2.0 ns), a repeat counter's synchronous clear behind
+the begin_program decode with 5.9 ns of routing. The other groups of seed 1 are those of run 17 and the
+candidate register, which is now loaded from the round robin's pick in every cycle without a candidate (-0.9
+ns, 24 endpoints). On seed 2 the worst group is the acceptance into the in-flight table's group_mask enables (-0.5
+ns). Hold passes on both (worst 0.118 ns, own check, assumed skew) and all 120 crossings pass on both.
+
+```
+seed 2, Endpoints timed: 130058; failing: 23
+  10   -0.545  ...inflight_table.group_mask  <-  ...retry_control.verdict
+   2   -0.450  ...issue_scheduler.start_act_ok  <-  ...retry_control.head_younger_write
+   5   -0.277  ...issue_scheduler.cand_req  <-  ...gen_thread[5].pattern_thread.queue.word_last
+seed 2, clk_tx
+  routing  2.52  4.43 Net g_channel[0].u_link_tx.fifo_valid (55,73) -> (5,72)
+  routing  2.84  7.44 Net g_channel[0].u_link_tx.fifo_pop (5,72) -> (55,83)
+```
+
+Seeds 3 and 4 were still routing 116 and 108 minutes after their routing began, with 28,646 and 68,844 wires
+overused, and were stopped, so they have no figures. Their placements had the longest router times of any run
+since run 7, and the cause was not looked into.
+
+Seed 1's placement is in run18_placement.png.
+
+### Not Run
+
+The endpoint report times clk_eng paths only and takes clock skew as zero. The bitstreams were not loaded into
+a device. Link regions alone were not placed.
