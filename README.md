@@ -22,9 +22,9 @@ and its bad tables, whole-design synthesis with packing, device fit and a smoke 
 the netlist, the floorplan regions against the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
-`make test`. From a clean clone with an empty HOME, `.ci/run` took 13 minutes on a
-15-core machine, with no place-and-route job beside it, at commit 07c6c79 (whose RTL and tests
-are those of 0e7bf5c) and ended with `103 passed, 2 failed`, both listed.
+`make test`. From a clean clone with an empty HOME, `.ci/run` took 21 minutes on a
+15-core machine, with one place-and-route job beside it, at commit 09f3231 (whose RTL and
+tests are those of a0ccf5a) and ended with `113 passed, 2 failed`, both listed.
 
 Other targets are given in the following table.
 
@@ -78,7 +78,7 @@ made on. Targets are those of the requirements and are not eased.
 | Issue path out of context | 120 MHz | not met | 98.6 and 98.0 MHz (seeds 1 and 2) at bac580e with 287 and 222 of 15,922 endpoints failing; 93.2, 100.4 and 94.5 MHz at 7221934 | runs/ooc/issue.md, sections Main Line at 7221934 and Merged Tree at bac580e |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Whole image fits the device | within 83,640 logic cells | met | 76,393 TRELLIS_COMB (91.3 %), 44,684 FF, 77 EBR | runs/pnr/whole_image.md, run 18, bac580e |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng and clk_tx | run 18 (bac580e): clk_eng 76.4 and 85.8 MHz on seeds 1 and 2 with 51 and 23 of 130,058 endpoints failing, clk_tx 134.1 and 102.9 MHz, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass; seeds 3 and 4 had not routed after 116 and 108 minutes of routing (28,646 and 68,844 wires overused) and were stopped, so they have no figures. run 17 (0bf11b8): clk_eng 82.5 MHz on seed 2 with 10 endpoints failing, every other clock met; run 16 (0e7bf5c): clk_eng 73.8 to 80.0 MHz on seeds 1 to 4, every other clock met; best earlier clk_eng 84.7 MHz (run 15, seed 4) | runs/pnr/whole_image.md, runs 15 to 18 |
+| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng and clk_tx | run 18 (bac580e): clk_eng 76.4 and 85.8 MHz on seeds 1 and 2 with 51 and 23 of 130,058 endpoints failing, clk_tx 134.1 and 102.9 MHz, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass; seeds 3 and 4 had not routed after 141 and 108 minutes of routing (18,281 and 68,844 wires overused) and were stopped, so they have no figures. run 17 (0bf11b8): clk_eng 82.5 MHz on seed 2 with 10 endpoints failing, every other clock met; run 16 (0e7bf5c): clk_eng 73.8 to 80.0 MHz on seeds 1 to 4, every other clock met; best earlier clk_eng 84.7 MHz (run 15, seed 4) | runs/pnr/whole_image.md, runs 15 to 18 |
 | Top-level tests | all pass | not met | 39 of 40 pass; mix_rate fails on rate (13.37 and 13.33 M bursts/s) | `make test`, a0ccf5a: 113 passed, 2 failed, both listed |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, a0ccf5a |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, a0ccf5a; runs/signoff/netlist_smoke.md |
@@ -94,7 +94,7 @@ failing the run.
 
 1. **Engine clock not met in the whole image.** Run 18 (commit bac580e) routes clk_eng at
    76.4 and 85.8 MHz on seeds 1 and 2 against 90 MHz, with 51 and 23 of 130,058 endpoints
-   failing; seeds 3 and 4 had not routed after 116 and 108 minutes of routing (28,646 and
+   failing; seeds 3 and 4 had not routed after 141 and 108 minutes of routing (18,281 and
    68,844 wires overused) and were stopped, so they have no figures. Run 17 (0bf11b8, the
    registered acceptance without the table and placement changes) reached 82.5 MHz on seed 2
    with 10 endpoints failing. Run 16 (0e7bf5c) gave 73.8 to 80.0 MHz with 354 to 643
@@ -224,7 +224,7 @@ failing the run.
     with up to twelve place-and-route jobs on the machine, four of the eight seeds of runs 14
     and 15 were still routing 86 minutes after their run began and were stopped, and seed 4 of
     run 15 took 92 minutes. In run 18 seeds 1 and 2 routed in 33 and 62 minutes, and seeds 3 and
-    4 were stopped unrouted after 116 and 108 minutes of routing, with six to ten other jobs on
+    4 were stopped unrouted after 141 and 108 minutes of routing, with six to ten other jobs on
     the machine.
     The heap placer did not finish legalising run 7's netlist in an hour.
 19. **Cycles moved in this pass.** Registering for speed moved these by one cycle, as the

@@ -874,7 +874,7 @@ seed 2, clk_tx
   routing  2.84  7.44 Net g_channel[0].u_link_tx.fifo_pop (5,72) -> (55,83)
 ```
 
-Seeds 3 and 4 were still routing 116 and 108 minutes after their routing began, with 28,646 and 68,844 wires
+Seeds 3 and 4 were still routing 141 and 108 minutes after their routing began, with 18,281 and 68,844 wires
 overused, and were stopped, so they have no figures. Their placements had the longest router times of any run
 since run 7, and the cause was not looked into.
 
