@@ -458,7 +458,7 @@ table.
    * - M004
      - issue_scheduler.sv, frame phase register stuck at 0
      - unit/issue_traffic, unit/issue_order, unit/issue_write_group
-     - not caught. The issue tests do not observe the slot phase
+     - caught by unit/issue_write_group
    * - M005
      - gte_top.lpf, ref_clk_tx frequency halved
      - check/clock_constraints

@@ -5,7 +5,8 @@
 # ============================================================================
 # usage: flow/pnr.sh SEED
 # PNR_OUT (folder), PNR_PLACER (static or heap), PNR_ROUTER (router1 or router2) and
-# PNR_FLOORPLAN (1 adds the floorplan hook) change the defaults
+# PNR_FLOORPLAN (1 adds the floorplan hook, link adds its link regions alone) change
+# the defaults
 set -uo pipefail
 cd "$(dirname "$0")/.."
 seed=$1
@@ -15,16 +16,22 @@ mkdir -p "$out"
 # The floorplan is left out of make pnr because it lowered clk_eng in its trial
 # (Whole Image, Place and Route, section Floorplan Trial). Its hook joins the stamp when used.
 hook=""
-[ "${PNR_FLOORPLAN:-0}" = 1 ] && hook=scripts/floorplan.py
+region_set=all
+case "${PNR_FLOORPLAN:-0}" in
+    0) ;;
+    1) hook=scripts/floorplan.py ;;
+    link) hook=scripts/floorplan.py; region_set=link ;;
+    *) echo "PNR_FLOORPLAN must be 0, 1 or link"; exit 1 ;;
+esac
 
-stamp=$(cat build/synth/gte_top.json constraints/gte_top.lpf flow/pnr.sh $hook | sha1sum | cut -c1-16)-$seed
+stamp=$( (cat build/synth/gte_top.json constraints/gte_top.lpf flow/pnr.sh $hook; echo "$region_set") | sha1sum | cut -c1-16)-$seed
 if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "seed $seed up to date ($stamp)"
     exit 0
 fi
 rm -f "$out"/*
 
-FLOORPLAN_REPORT="$out/floorplan.txt" DELAYS_OUT="$out/delays.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+FLOORPLAN_SET=$region_set FLOORPLAN_REPORT="$out/floorplan.txt" DELAYS_OUT="$out/delays.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json build/synth/gte_top.json --lpf constraints/gte_top.lpf ${hook:+--pre-place "$hook"} \
     --placer "${PNR_PLACER:-static}" --seed "$seed" ${PNR_ROUTER:+--router "$PNR_ROUTER"} \
     --report "$out/report.json" --detailed-timing-report \

@@ -3,7 +3,7 @@
 # Placement regions of the whole image
 # ============================================================================
 # Run as --pre-place. FLOORPLAN_REPORT, when set, names a file that receives
-# the region table as well.
+# the region table as well. FLOORPLAN_SET=link keeps the link regions alone.
 import os
 from collections import Counter
 
@@ -23,6 +23,13 @@ REGIONS = [
     ("engine_a",    0,   0,  68,  95, ["g_channel[0].u_engine."]),
     ("engine_b",   58,   0, 126,  95, ["g_channel[1].u_engine."]),
 ]
+
+# Region set
+region_set = os.environ.get("FLOORPLAN_SET", "all")
+if region_set == "link":
+    REGIONS = [region for region in REGIONS if region[0].startswith("link_")]
+elif region_set != "all":
+    raise RuntimeError(f"floorplan: unknown region set {region_set}")
 
 # Only logic, distributed RAM and block RAM are held to a region. I/O cells,
 # clock buffers and PLLs keep the places that the constraints file gives.
