@@ -321,6 +321,14 @@ with three runs in parallel on a machine shared with other jobs. Each run is far
 under the 300 s limit, so neither model had to be cut down beyond the sizes of
 sections 3 and 4.
 
+The models were run again at b72b2b9, after the registered acceptance and the
+other one-cycle moves of the Issue Path chapter, and every run gave the same
+verdict and state count as above. The models themselves were not changed for
+those moves. A thread's ready one cycle after the acceptance only slows the next
+request, which a model that accepts a burst every cycle already covers, and the
+records, counter events and abort cause that now come a cycle later are not
+part of either model.
+
 6 Findings and Choices
 ======================
 

@@ -69,7 +69,7 @@ made on. Targets are those of the requirements and are not eased.
 |---|---|---|---|---|
 | Pinout, banks, I/O standards | every port pinned and checked | met | 102 port bits, 14 bad tables rejected | `check/pins`, `check/pins_bad_cases`, commit 2b15ef6 |
 | Clock structure places and routes | all clocks | met on the clock block alone | clk_eng 267, clk_tx 223, clk_sdr 410, clk_usb 386, rx 303/296 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails | doc/protocol.rst, 8bd4577 |
+| Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails, same at b72b2b9 | doc/protocol.rst, 8bd4577, b72b2b9 |
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
 | Pattern thread out of context | 120 MHz | met | 134.3 MHz (seed 1), 145.2 MHz (seed 2) with the registered CONTROL strobes and execute decodes; 137.8 MHz (seed 1) with the registered acceptance as well | runs/ooc/thread.md, section Register Write Path, f5419a6; runs/ooc/issue.md, section Registered Acceptance, a1a7990 |
 | Check path out of context | 120 MHz | met | edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz (seeds 1 and 2) after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 0c1402e |
@@ -236,7 +236,8 @@ failing the run.
     thread's req_ready and the check path's issue event come one cycle after the scheduler's
     acceptance, and the burst's data words one cycle later than before (the thread still
     offers its next request four cycles after the acceptance). The
-    protocol models were not changed or run again for these. After a timing or TCK_PER_SLOT
+    protocol models were not changed for these; run again at b72b2b9 they gave the same
+    verdicts and state counts, and the moved cycles are not part of either model. After a timing or TCK_PER_SLOT
     write the timing checker's window copies are a cycle late, and their simulation checks skip
     those cycles; the channel is idle then, but a refresh can be checked in that cycle.
 20. **Checks with a gap found by planted faults.** A transmit loss in DRAIN is now tested by
