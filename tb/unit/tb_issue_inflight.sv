@@ -470,6 +470,10 @@ module tb_issue_inflight;
   bit           stamp_seen;
   int           round_trip;
   int           offers_late;
+  int           starts_behind_data;
+  longint       last_data;
+  longint       last_write;
+  bit           last_column_replay;
   int           data_words;
   int           write_columns;
   int           replay_columns;
@@ -540,6 +544,16 @@ module tb_issue_inflight;
         who = '{thread: tag_thread[index], position: tag_position[index], attempt: tag_attempt[index]};
         if ((op == OP_WR) != b.write)
           fail($sformatf("%s command for attempt %s", op.name(), attempt_name(who)));
+        // A group's commands are placed together, so a replay right after
+        // a first attempt starts a group
+        if (tag_attempt[index] > 1 && !last_column_replay) begin
+          if (last_data >= slot)
+            fail($sformatf("replay group of %s starts in slot %0d, before reserved data slot %0d",
+                           attempt_name(who), slot, last_data));
+          if (slot - 25 > last_write && slot - 25 < last_write + K)
+            starts_behind_data++;
+        end
+        last_column_replay = (tag_attempt[index] > 1);
         if (tag_attempt[index] > 1) begin
           replay_columns++;
           if (phase != tag_phase[index] || int'(w[23:20]) != tag_offset[index])
@@ -570,11 +584,14 @@ module tb_issue_inflight;
           end
         if (op == OP_WR) begin
           write_columns++;
+          last_write = slot;
           device[address] = r.edc_fail ? -1 : b.value;
           for (int d = 0; d < 9; d++) begin
             if (reserved.exists(slot + K + d))
               fail($sformatf("data slot %0d of %s already reserved", slot + K + d, attempt_name(who)));
             reserved[slot + K + d]      = '{index: index, value: b.value};
+            if (slot + K + d > last_data)
+              last_data = slot + K + d;
             reserved_word[slot + K + d] = d;
           end
         end else begin
@@ -948,6 +965,49 @@ module tb_issue_inflight;
   endtask
 
   // --------------------------------------------------------------------------
+  // Replay group behind reserved write data
+  // --------------------------------------------------------------------------
+  // A write of another address is accepted just before a write's failure
+  // reaches the decision and placed after it, so that its data are still
+  // reserved when the replay group is ready. The group must start after the
+  // last reserved data slot, at its original frame phase. The failing write
+  // is offered at every frame phase in turn, and the test fails unless the
+  // same-phase slot a frame before some group start lay between the other
+  // write's command and its data.
+  task automatic data_lead();
+    int seen;
+    seen = starts_behind_data;
+    for (int phase = 0; phase < 18; phase++)
+      for (int offset = -8; offset <= 1; offset++) begin
+        burst_s x, y;
+        clear_round();
+        x = burst(1, 4, 6, 8, 1000 * phase + 400 + offset);
+        y = burst(1, 9, 3, 2, 1000 * phase + 500 + offset);
+        x.not_before = cycle + 40 + phase;
+        plan[0].push_back(x);
+        plan[1].push_back(gated(y, AT_RETURN, attempt(0, 0, 1), offset));
+        faults.push_back(attempt(0, 0, 1));
+        run_round(8'h03, 20000);
+        expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 2}});
+        expect_link(x, '{"b0.0/1", "b0.0/2"});
+        expect_link(y, '{"b1.0/1"});
+        expect_device(x, 1000 * phase + 400 + offset);
+        expect_device(y, 1000 * phase + 500 + offset);
+        if (errors != 0) begin
+          $display("data lead: failing write delayed %0d cycles, other write offered %0d cycles from its return",
+                   phase, offset);
+          foreach (play_name[i])
+            $display("  played %s in slot %0d", play_name[i], play_slot[play_name[i]]);
+          return;
+        end
+      end
+    $display("data lead: %0d replay groups started a frame after a slot between a write and its data",
+             starts_behind_data - seen);
+    if (starts_behind_data - seen < 3)
+      fail("too few replay groups started behind reserved write data");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Protocol-model scenarios
   // --------------------------------------------------------------------------
   // A scenario of tests/cases/model_*.txt is read and run through the ports.
@@ -1247,6 +1307,10 @@ module tb_issue_inflight;
     replay_columns = 0;
     round_trip     = ROUND_TRIP;
     offers_late    = 0;
+    starts_behind_data = 0;
+    last_data          = -1;
+    last_write         = -1000;
+    last_column_replay = 1'b0;
     last_accept       = -100;
     last_write_accept = -100;
     last_result_at    = -100;
@@ -1281,6 +1345,7 @@ module tb_issue_inflight;
       "head_second": head_second();
       "retry_count": retry_count();
       "model":       model_scenario();
+      "data_lead":   data_lead();
       default:       fail($sformatf("unknown case %s", scenario));
     endcase
 
