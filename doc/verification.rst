@@ -513,15 +513,78 @@ channel to DRAIN in the cycle in which the thread flush is raised, and nothing i
 accepted in DRAIN. Only a thread's own flush can, so issue_stop_accept requires that
 case for thread flushes alone.
 
+4.2 In-Flight Ordering and Model Scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit tests in the following table run in tb_issue_inflight, which drives issue_path
+through its ports alone. Its thread, check-path and ASIC stand-ins are those of the
+issue-path testbench, and it reads the channel state from the STATUS register and the
+generation bit from the tag of each column command. Its ASIC stand-in answers each
+attempt 80 cycles (0.89 us) after its push, in issue order, and a test can hold a return
+until another attempt has its slot, or keep it back so that it comes one cycle before
+the next return. Every test checks the records, the attempts in them, the commands to
+each address in pin order, the device contents, the counters and the device rules, and
+that every replay keeps its frame phase and tCK offset and no data slot is reserved
+twice.
+
+.. list-table:: Unit tests of in-flight ordering
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Test
+     - Stimulus
+     - Checks
+   * - issue_head_second
+     - results in consecutive cycles, one of a superseded attempt and one of a latest
+       attempt, in both orders. A read of a failing write's address has its superseded
+       result held until the write's replay returns. A younger write of the group has
+       its superseded result held until its replay has a slot, and a read of another
+       address returns in the cycle before. Five offsets of the second burst
+     - one REC_PASS_RETRY of the failing write with 2 attempts, the group replayed in
+       order, the superseded results discarded, REPLAYS 2. The test fails unless each
+       order is reached in every round
+   * - issue_retry_count
+     - a read failing twice with its replays answered one cycle after their push, and a
+       write group at RETRY_LIMIT 1 whose leader fails on its replay while the
+       companion's replay fails in the next cycle
+     - REC_PASS_RETRY with 3 attempts for the read. For the group, REC_FAIL_HARD of the
+       leader with 2 attempts and REC_PASS_RETRY of the companion with 3, the companion
+       replayed alone, REPLAYS 3
+   * - issue_data_lead
+     - a write of another address accepted just before a failing write's result reaches
+       the decision and placed after it, at 10 offsets and all 18 frame phases of the
+       failing write
+     - the replay group starts after the last reserved data slot. The test fails
+       unless at least 3 groups start a frame after a same-phase slot that lay between
+       the other write's command and its data
+   * - issue_model_NAME
+     - the scenario tests/cases/model_NAME.txt of the Issue and Replay Protocol Models,
+       section 7, for chained_group, failure_bypass, group_replay, read_then_write,
+       replay_gap, replay_window, superseded_attempt and write_order, every sweep offset
+     - every expect statement of the scenario
+
+A scenario's issue event is the push of the attempt's column command, and its return
+event is the result less the check path's three cycles. An offer timed from a return
+is set when the attempt is placed, so one timed earlier than that placement is made at
+it (43 of the 120 offsets of chained_group). Addresses X and Y are bank 4, row 6,
+column 8 and bank 9, row 3, column 2.
+
 5. Not Covered
 --------------
 
 The following cases are not yet covered by a top-level test, for the reasons given.
 
-* The scenarios of the protocol models (tests/cases/model_*.txt) are not run. Their
-  events are single engine cycles after an issue or a return, which the pins do not
-  give, and no scenario runner has been written. The DR-1 tests cover two of them in
-  spirit.
+* The scenarios of the protocol models (tests/cases/model_*.txt) are run at the issue
+  path's ports (section 4.2), not at the pins, because their events are single engine
+  cycles. model_return_after_abort and model_transmit_slip need link faults and a held
+  return, which tb_issue_inflight does not model, and are not run. The DR-1 tests cover
+  two of the scenarios in spirit at the pins.
+* The retry count's read in the cycle after its write is not reached. The count is
+  written in the cycle after an acceptance or a requeue. An accepted index has no
+  attempt on the link yet, and a requeued index was decided on its latest attempt, so
+  its next attempt is a replay placed several cycles later. Over the issue unit tests
+  the nearest pop of an index after its count was written came 9 cycles later
+  (issue_same_cycle).
 * A full log is not reached. The log holds 1,048,576 records, which takes seconds of
   traffic. log_drops checks the accounting with the host not reading, but not refusal.
 * The D_EDC bound is checked only by the RTL's own assertion.

@@ -928,6 +928,7 @@ module tb_issue_inflight;
   // leader ends at the limit and the companion retries alone.
   task automatic retry_count();
     burst_s r, x;
+    int     seen;
 
     clear_round();
     round_trip = 1;
@@ -943,6 +944,7 @@ module tb_issue_inflight;
     expect_counter(16'h0D, 1, "passes on retry");
 
     clear_round();
+    seen = pairs_plain;
     reg_write(REG_OFS_REPLAY + 16'h00, 1);
     x = burst(1, 5, 2, 7, 300);
     plan[0].push_back(x);
@@ -959,7 +961,7 @@ module tb_issue_inflight;
     expect_counter(16'h0B, 3, "replay attempts");
     expect_counter(16'h0C, 1, "hard fails");
     expect_counter(16'h0D, 1, "passes on retry");
-    if (pairs_plain == 0)
+    if (pairs_plain == seen)
       fail("the group's replays were not answered in consecutive cycles");
     reg_write(REG_OFS_REPLAY + 16'h00, 3);
   endtask

@@ -98,3 +98,85 @@ only. Line coverage was not measured again. The head copies are reached only by 
 than the link and the ASIC can return them, so the unit test's early answers exercise a boundary of the issue
 path's ports rather than a case of the whole image. No test sends a stale frame while the channel is in QUIET,
 IDLE or RECOVER, where every return is dropped whatever its generation.
+
+## In-Flight Table Cases
+
+Faults planted in the in-flight table had shown cases that no unit test reached from the issue path's ports: a
+result matched against the second head candidate whose latest flag differs from the first one's, a retry count
+read in the cycle after its write, and a replay group held behind the calendar's held data end (data_lead). The
+protocol-model scenarios were not replayed at all. The new testbench tb_issue_inflight drives issue_path through
+its ports only. It reads the channel state from the STATUS register and the generation bit from each column
+command, and checks what the Interface chapter, section 5.1, and the Issue and Replay Protocol Models chapter,
+sections 2.3 to 2.5, give: the records and their attempt counts, the commands to each address in pin order, the
+device contents and the counters. The tests are in commits 3bf952d and 3a382e2. The RTL is that of b72b2b9 and
+was not changed. Each test is listed in the Verification chapter, section 4.2.
+
+### Stimulus
+
+The head is on its second candidate when the result before it was matched in the cycle before. At the link's
+rate two results come in consecutive cycles only when a one-entry frame (a write-EDC frame) follows the last entry
+of the frame before it (Check Path chapter, section 5), so the second result is a write's. For the latest flags
+to differ, one of the two results must belong to an attempt that a replay has superseded and whose burst is no
+longer queued, so its return must come after its replay has a slot. issue_head_second holds that return about 0.2
+to 0.5 us longer than the others, inside the 1.5 us round trip the ASIC is assumed to keep, and gives the other
+result in the adjacent cycle. The first order is a superseded read of a failing write's address followed by the
+write's replay, and the second is a read of another address followed by the superseded attempt of a younger write
+in the group, which also carries an EDC error. Both orders are reached in each of the five rounds.
+
+The retry count cannot be read in the cycle after its write through the ports. It is written one cycle after an
+acceptance or a requeue. An accepted index has no attempt on the link yet. A requeued index was decided on its
+latest attempt, so its next attempt is the replay, which is placed several cycles after the request and answered
+later still. A scratch copy of inflight_table.sv counted, in every unit/issue test, the pops of an index in the
+cycle its count was written and the nearest pop of an index after such a write:
+
+```
+issue_same_cycle  PROBE pops 226 bypass 0 nearest write to pop of its index 9 cycles
+issue_retry_count PROBE pops 9 bypass 0 nearest write to pop of its index 10 cycles
+issue_stop        PROBE pops 1128 bypass 0 nearest write to pop of its index 119 cycles
+```
+
+No test reached it. issue_retry_count still checks the counts at the closest spacing the ports give: a read
+failing twice with its replays answered one cycle after their push, and a write group at RETRY_LIMIT 1 whose
+leader fails at the limit while the companion's replay fails in the next cycle.
+
+issue_data_lead accepts a write of another address just before a failing write's result reaches the decision,
+so that it is placed after the result and its data are still reserved when the group is ready. The failing
+write is offered at each of the 18 frame phases, and the other write at 10 offsets. The testbench checks that
+every group starts after the last reserved data slot, taking a replay right after a first attempt as a group
+start. In 140 of the 180 rounds the same-phase slot a frame before the start lay between the other write's
+command and its data, which the test requires at least 3 times.
+
+The eight scenarios without link faults run as unit/issue_model_NAME, each over every offset of its sweep. The
+issue event is the push of the attempt's column command and the return event the result less the check path's
+three cycles. An offer timed from a return is set when the attempt is placed, so for 43 of the 120 offsets of
+model_chained_group, which lie before that placement, the offer is made at it.
+
+### Planted Faults
+
+Each fault was planted in a scratch copy of the tree under build/ and unit/issue was run there with
+`python3 scripts/run_tests.py --only 'unit/issue' --jobs 4`. The RTL's own assertions stop a simulation at
+their first error, so each failing new test was run again with `+verilator+error+limit+1000000`, to see that
+the testbench's checks fail as well. The results are given in the following table.
+
+| Fault | unit/issue (28 tests) | New tests failing | Testbench checks with the assertions passed over |
+|---|---|---|---|
+| none | 28 passed, 0 failed | none | |
+| latest flag from the first head candidate only | 27 passed, 1 failed | issue_head_second | first order: channel stays in DRAIN (STATUS 0x1B), no record, PASSES 0. Second order: the superseded failing write is kept and replayed, 2 records, device holds 104 for 204, REPLAYS 4 for 2 |
+| retry count read without its bypass | 28 passed, 0 failed | none | not reached, as above |
+| a failing write's companions not queued | 17 passed, 11 failed | head_second, retry_count, six model scenarios | group_replay, superseded_attempt and failure_bypass log 2 records, replay_gap replays b2 before b1, write_order and chained_group never drain. read_then_write and replay_window pass, because no companion is involved |
+| superseded results kept (retry_control.sv, at the match only) | 27 passed, 1 failed | issue_head_second | the decision's queued guard still discards a result whose burst is queued, so only a superseded attempt that is no longer queued shows the fault |
+| superseded results kept, at the match and the decision | 17 passed, 11 failed | head_second, retry_count, six model scenarios | superseded_attempt: the read is replayed a third time and a result is still owed in IDLE. write_order and chained_group send a wrong data word |
+| calendar data_lead taken from the floor instead of the held data end | 26 passed, 2 failed | issue_data_lead (and issue_calendar) | `replay group of t0.0/2 starts in slot 2670, before reserved data slot 2681` |
+| held data_lead one slot larger | 26 passed, 2 failed | issue_data_lead, by the scheduler's assertion alone | passes: the slot gained is a data slot, which the slot rule refuses anyway |
+
+Before this change the latest-flag fault passed all 17 issue tests and the data_lead fault was caught by unit/issue_calendar
+alone. The latest-flag fault is now caught by the testbench from the outcome, and the data_lead fault by
+issue_data_lead from the group start.
+
+### Not Run
+
+The retry-count bypass has no test, for the reason above, and its fault stays uncaught. model_return_after_abort
+and model_transmit_slip need link faults and a held return, which the testbench does not model. The scenarios
+are replayed at the issue path's ports, not at the pins. The scheduler's check that nothing is placed in an idle
+or scan step was not planted alone. No out-of-context or area run was made, because the RTL did not change, and
+line coverage was not measured again.
