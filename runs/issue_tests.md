@@ -173,6 +173,13 @@ Before this change the latest-flag fault passed all 17 issue tests and the data_
 alone. The latest-flag fault is now caught by the testbench from the outcome, and the data_lead fault by
 issue_data_lead from the group start.
 
+### Full Suite
+
+At 3a382e2 the full suite (`python3 scripts/run_tests.py --jobs 6`) ended with `124 passed, 2 failed` in 26
+minutes, with other jobs on the machine. The two failures are listed: mutant/M001 and top/mix_rate. The pair
+count of issue_retry_count was made relative to its own round in f49a2d6, after which unit/issue_retry_count
+was run again alone and passed.
+
 ### Not Run
 
 The retry-count bypass has no test, for the reason above, and its fault stays uncaught. model_return_after_abort
