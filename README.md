@@ -176,8 +176,12 @@ failing the run.
    pin setup time at the first clock edge, from random power-up values (runs/coverage.md).
 9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
    read); it stays listed and M006 was drawn in its place.
-10. **Protocol-model scenarios** in tests/cases/model_*.txt are not replayed by a testbench;
-    the issue unit tests cover their cases by hand (doc/issue.rst, section 9).
+10. **Protocol-model scenarios.** Eight of the ten scenarios in tests/cases/model_*.txt are
+    replayed at the issue path's ports by the unit/issue_model_* tests, not at the pins.
+    model_return_after_abort and model_transmit_slip need link faults that the unit testbench
+    does not model, and are not replayed (Verification, section 5). The in-flight testbench
+    copies its device checker and stand-ins from the issue-path testbench rather than sharing
+    them.
 11. **Full log.** The log of 1,048,576 records is not filled in simulation; top/log_drops
     checks logged plus dropped on 256 records with the host not reading.
 12. **Bridge refusal rule.** The bridge relies on the part holding TXE# high for two edges
@@ -257,13 +261,15 @@ failing the run.
     the bridge. Its first version, with stops among writes alone, failed on the same thread
     queue fault (channel A did not return to IDLE). A
     channel stop cannot meet an acceptance in its flush cycle, because the channel is in DRAIN
-    from that cycle. Still open: the calendar's held data_lead case is reached only by the
-    calendar testbench, and the scheduler's "no placement in the idle or scan step" check was
-    not seen failing on its own. unit/thread_hold and top/thread_stop_accept also place a
-    thread's flush in the cycle of its acceptance and in the cycle after it. Two faults planted
-    in the in-flight table stopped no test: the latest flag taken from the first head candidate
-    only, and the retry count read without its bypass in the cycle after its write. No unit
-    test reaches those cases.
+    from that cycle. unit/thread_hold and top/thread_stop_accept also place a
+    thread's flush in the cycle of its acceptance and in the cycle after it. A latest flag taken
+    from the first head candidate only now fails unit/issue_head_second, and a calendar that
+    ignores its held data end fails unit/issue_data_lead. The retry count read without its
+    bypass in the cycle after its write still stops no test, because no stimulus at the ports
+    reaches that read: over the issue unit tests the nearest read of an index came 9 cycles
+    after its count was written (runs/issue_tests.md, section In-Flight Table Cases). A held
+    data lead one slot larger is caught only by the scheduler's assertion, and the
+    scheduler's "no placement in the idle or scan step" check was not planted alone.
 21. **Machine disk.** The disk filled while run 13 placed and the nextpnr logs lost their later
     lines; that run's figures come from its report files. A Verilator build of the tests failed
     once for the same reason and passed when run again after cleaning.
