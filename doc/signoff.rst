@@ -815,13 +815,19 @@ wirelength at legalisation.
 nextpnr does not hold every cell to its region. In the trial 29 and 31 of
 the 118,650 constrained cells ended 1 to 9 tiles outside an edge.
 
-The floorplan is not part of `make pnr`. In its trial on seeds 1 and 2
-clk_eng reached 71.9 and 77.7 MHz with it, against 86.9 MHz on the one seed
-that routed without it, and clk_tx rose from 139.4 to 174.2 and 179.1 MHz
-(Whole Image, Place and Route, section Floorplan Trial). flow/pnr.sh adds
-the hook when PNR_FLOORPLAN is 1, writes the hook's table to floorplan.txt
-beside the seed and includes the hook in the seed's stamp, so a changed
-floorplan places the seed again.
+`make pnr` holds the four link regions alone. In the trial of the whole
+floorplan on seeds 1 and 2, clk_eng reached 71.9 and 77.7 MHz, against
+86.9 MHz on the one seed that routed without it, and clk_tx rose from 139.4
+to 174.2 and 179.1 MHz (Whole Image, Place and Route, section Floorplan
+Trial). With the link regions alone, on the netlist of run 18, clk_eng
+reached 80.1, 89.2 and 85.8 MHz on seeds 1 to 3 against 76.4 and 85.8 MHz
+without regions on seeds 1 and 2, every seed routed, and clk_tx stayed at
+159 MHz or more (run 19). flow/pnr.sh runs the hook with the link regions
+by default, with every region when PNR_FLOORPLAN is 1 and without it when
+PNR_FLOORPLAN is 0 (FLOORPLAN_SET=link or all in the hook). It writes the
+hook's table to floorplan.txt beside the seed and includes the hook and
+its region set in the seed's stamp, so a changed floorplan places the
+seed again.
 
 10. Not Covered
 ---------------

@@ -5,19 +5,19 @@
 # ============================================================================
 # usage: flow/pnr.sh SEED
 # PNR_OUT (folder), PNR_PLACER (static or heap), PNR_ROUTER (router1 or router2) and
-# PNR_FLOORPLAN (1 adds the floorplan hook, link adds its link regions alone) change
-# the defaults
+# PNR_FLOORPLAN (link, the default, holds the link units in their regions, 1 adds every
+# region of the floorplan and 0 none) change the defaults
 set -uo pipefail
 cd "$(dirname "$0")/.."
 seed=$1
 out=${PNR_OUT:-build/pnr}/seed$seed
 mkdir -p "$out"
 
-# The floorplan is left out of make pnr because it lowered clk_eng in its trial
-# (Whole Image, Place and Route, section Floorplan Trial). Its hook joins the stamp when used.
+# The engine regions are left out by default because they lowered clk_eng in their trial
+# (Whole Image, Place and Route, section Floorplan Trial). The hook joins the stamp when used.
 hook=""
 region_set=all
-case "${PNR_FLOORPLAN:-0}" in
+case "${PNR_FLOORPLAN:-link}" in
     0) ;;
     1) hook=scripts/floorplan.py ;;
     link) hook=scripts/floorplan.py; region_set=link ;;

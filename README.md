@@ -41,10 +41,11 @@ Other targets are given in the following table.
 `build/` may be a link to a folder outside the checkout. Flow stages compare the content
 of their inputs, not their dates, and skip when nothing changed. Called by hand,
 `PNR_OUT=folder PNR_PLACER=heap PNR_ROUTER=router2 bash flow/pnr.sh SEED` places and routes
-one seed into another folder or with nextpnr's other placer or router, and `PNR_FLOORPLAN=1`
-adds the floorplan of `scripts/floorplan.py` (Sign-off Runs, section 9); `make pnr` uses
-none of them, because the floorplan lowered clk_eng in its trial (Whole Image, Place and
-Route, section Floorplan Trial). `scripts/pnr_dump.py` is a nextpnr hook that writes the placement and the
+one seed into another folder or with nextpnr's other placer or router. By default the hook
+`scripts/floorplan.py` holds the link units in regions beside their banks (Sign-off Runs,
+section 9). `PNR_FLOORPLAN=1` adds the engine and host regions, which lowered clk_eng in
+their trial (Whole Image, Place and Route, section Floorplan Trial), and `PNR_FLOORPLAN=0`
+places without regions. `scripts/pnr_dump.py` is a nextpnr hook that writes the placement and the
 flop groups, and `scripts/placement_report.py` reports from it (runs/pnr/whole_image.md,
 run 8). nextpnr prints only the worst path of each clock, so `flow/pnr.sh` and
 `flow/ooc.sh` also run the hook `scripts/route_delays.py`, which writes the routed delay

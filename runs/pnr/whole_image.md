@@ -884,3 +884,50 @@ Seed 1's placement is in run18_placement.png.
 
 The endpoint report times clk_eng paths only and takes clock skew as zero. The bitstreams were not loaded into
 a device. Link regions alone were not placed.
+
+## Run 19, Link Regions Alone
+
+The netlist of run 18 (bac580e; the RTL of b72b2b9 is the same) was placed and routed on seeds 1 to 3 with
+only the four link regions of scripts/floorplan.py, `PNR_FLOORPLAN=link PNR_OUT=build/pnr19link bash
+flow/pnr.sh N`, three seeds side by side with up to eight other jobs on the machine. The hook held 1,859 and
+1,862 TRELLIS_COMB of the receive side and link control and 464 of each transmit side, as in the Floorplan
+Trial. Every seed routed, in 3,878 to 4,962 s of routing.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Run 18 free, seeds 1 and 2 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 80.1 | 89.2 | 85.8 | 76.4, 85.8 |
+| clk_tx | 125 | 162.2 | 162.8 | 159.3 | 134.1, 102.9 |
+| clk_sdr | 100 | 130.2 | 123.2 | 133.8 | 128.9, 127.5 |
+| clk_usb | 60 | 141.5 | 131.1 | 134.6 | 134.2, 132.5 |
+| clk_rx, channels A and B | 125 | 192.3, 183.8 | 178.6, 180.1 | 194.2, 200.2 | |
+
+| Endpoints slower than | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 85 MHz | 19 | 0 | 0 |
+| 90 MHz | 162 | 2 | 11 |
+| 100 MHz | 581 | 133 | 177 |
+
+The link regions kept clk_tx at 159 MHz or more on every seed, where the free run 18 missed it on seed 2,
+and they did not cost clk_eng: seed 2 reaches 89.2 MHz with 2 endpoints failing by 0.11 and 0.06 ns, the best
+routed clk_eng so far, and seed 3, which did not route in run 18, reaches 85.8 MHz. On one netlist the seeds
+still scatter by 9 MHz. `make pnr` now holds the link regions by default.
+
+```
+seed 2, Endpoints timed: 130058; failing: 2
+   1   -0.106  g_channel[0]...slot_calendar.ready_next  <-  g_channel[0]...check_path.edc.chk_write
+   1   -0.062  g_channel[1]...inflight_table.group_mask  <-  g_channel[1]...retry_control.verdict
+seed 1
+   1   -1.377  g_channel[0]...slot_calendar.ready_next  <-  g_channel[0]...check_path.edc.sum_valid
+ 103   -1.061  g_channel[1]...retry_control.generation  (7.7 ns route from a retry_control flop to its first LUT)
+  24   -0.937  g_channel[0]...inflight_table.lookup_match  <-  g_channel[0]...retry_control.verdict
+```
+
+The failing groups are those of run 18: the calendar's ready_next behind the EDC flags, the in-flight table's
+group_mask and lookup_match enables behind the verdict and the acceptance, and on seed 1 a retry_control flop
+placed far from its loads. Hold passes on every seed (worst 0.118 ns over 109,405 endpoints, own check,
+assumed skew) and all 120 crossings pass. Seed 2's placement is in run19_placement.png.
+
+### Not Run
+
+Seed 4 was not run. How many constrained cells ended outside their link regions was not counted. The
+bitstreams were not loaded into a device.
