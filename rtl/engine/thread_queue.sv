@@ -69,23 +69,19 @@ module thread_queue
   // counts finished slots not yet accepted. req_ready is registered in the
   // scheduler, so it arrives in the cycle after the request was offered and
   // is the acceptance by itself.
-  logic [1:0] head;
+  logic [1:0] head, head_next;
   logic [2:0] used;
-  logic [2:0] ready;
+  logic [2:0] ready, ready_next;
   logic       held;
   logic       hold;
-  logic       draining;
+  logic       draining, draining_next;
   logic [1:0] drain_slot;
-  logic [1:0] drain_word;
+  logic [1:0] drain_word, drain_word_next;
   logic       release_slot;
   logic       release_held;
 
-  // The next request is offered in the cycle of the last word read, so a
-  // ready that follows it meets a finished drain
   assign slot_free    = (used != 3'd4);
   assign idle         = (used == 3'd0);
-  assign req_valid    = (ready != 3'd0) && (!draining || release_slot);
-  assign req          = burst_req_t'(request[head]);
   assign accept       = req_ready;
   assign release_slot = draining && (drain_word == 2'd3);
 
@@ -96,6 +92,14 @@ module thread_queue
   assign hold         = flush && req_valid && !req_ready;
   assign release_held = held && !req_ready;
 
+  always_comb begin
+    head_next = head + {1'b0, accept || held};
+    if (flush)
+      ready_next = '0;
+    else
+      ready_next = ready + {2'b00, word_write[1] && word_last} - {2'b00, accept && !held};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot  <= '0;
@@ -105,16 +109,35 @@ module thread_queue
       held  <= 1'b0;
     end else if (flush) begin
       slot  <= head + {1'b0, accept || held || hold};
-      head  <= head + {1'b0, accept || held};
+      head  <= head_next;
       used  <= {2'b00, accept || hold || (draining && !release_slot)};
-      ready <= '0;
+      ready <= ready_next;
       held  <= hold;
     end else begin
       slot  <= slot + {1'b0, claim};
-      head  <= head + {1'b0, accept || held};
+      head  <= head_next;
       used  <= used + {2'b00, claim} - {2'b00, release_slot} - {2'b00, release_held};
-      ready <= ready + {2'b00, word_write[1] && word_last} - {2'b00, accept && !held};
+      ready <= ready_next;
       held  <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request registers
+  // --------------------------------------------------------------------------
+  // The offer is taken from the next values of the counts, so the
+  // scheduler's pick and multiplexer start at flops. The next request is
+  // offered in the cycle of the last word read, so a ready that follows it
+  // meets a finished drain. The head slot is read a cycle ahead of the offer,
+  // because the head moves on an acceptance and the next offer comes no
+  // sooner than three cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req       <= '0;
+    end else begin
+      req_valid <= (ready_next != 3'd0) && (!draining_next || drain_word_next == 2'd3);
+      req       <= burst_req_t'(request[head]);
     end
   end
 
@@ -132,23 +155,43 @@ module thread_queue
     if (rst_n && req_ready && !(offered_before || held))
       $error("thread_queue: req_ready without a request offered or held in the cycle before");
   end
+
+  // Request registers against the counts and the head slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (req_valid != ((ready != 3'd0) && (!draining || release_slot)))
+        $error("thread_queue: registered req_valid %b differs from the count decode", req_valid);
+      if (req_valid && req != burst_req_t'(request[head]))
+        $error("thread_queue: registered request differs from head slot %0d", head);
+    end
+  end
   // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Drain
   // --------------------------------------------------------------------------
+  always_comb begin
+    draining_next   = draining;
+    drain_word_next = drain_word;
+    if (accept) begin
+      draining_next   = 1'b1;
+      drain_word_next = 2'd1;
+    end else if (draining) begin
+      draining_next   = !release_slot;
+      drain_word_next = drain_word + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining   <= 1'b0;
       drain_slot <= '0;
       drain_word <= '0;
-    end else if (accept) begin
-      draining   <= 1'b1;
-      drain_slot <= head;
-      drain_word <= 2'd1;
-    end else if (draining) begin
-      draining   <= !release_slot;
-      drain_word <= drain_word + 2'd1;
+    end else begin
+      draining   <= draining_next;
+      drain_word <= drain_word_next;
+      if (accept)
+        drain_slot <= head;
     end
   end
 
