@@ -258,6 +258,7 @@ module pattern_thread
   logic                running;
   logic                fault;
   logic [1:0][15:0]    repeat_count;
+  logic [1:0]          repeat_clear;
 
   thread_sequencer sequencer (
     .clk              (clk),
@@ -285,7 +286,8 @@ module pattern_thread
     .running          (running),
     .done             (done),
     .fault            (fault),
-    .repeat_count     (repeat_count)
+    .repeat_count     (repeat_count),
+    .repeat_clear     (repeat_clear)
   );
 
   assign busy = running || !queue_idle;
@@ -494,6 +496,7 @@ module pattern_thread
   // OR of the copies and the RAM outputs. All copies share the one clear,
   // because the flops of one half tile must share their reset net. Reads are
   // never in consecutive cycles, so the copies not selected are still clear.
+  // A repeat counter whose clear is pending reads zero by not being loaded.
   logic [31:0] setting_view;
   logic        low_default;
   logic        high_default;
@@ -523,7 +526,8 @@ module pattern_thread
       if (read_bursts)    bursts_view  <= bursts;
       if (read_index01)   index01_view <= {index[1], index[0]};
       if (read_index23)   index23_view <= {index[3], index[2]};
-      if (read_repeat)    repeat_view  <= {repeat_count[1], repeat_count[0]};
+      if (read_repeat && !repeat_clear[0]) repeat_view[15:0]  <= repeat_count[0];
+      if (read_repeat && !repeat_clear[1]) repeat_view[31:16] <= repeat_count[1];
       if (read_origin)    origin_view  <= {descending, base};
       if (read_pointer)   pointer_view <= pointer;
     end
@@ -583,6 +587,26 @@ module pattern_thread
       if (control_start != (write_any && access_offset == OFS_CONTROL && access_data[0]))
         $error("pattern_thread: registered start strobe %b differs from the access decode", control_start);
     end
+  end
+
+  // REPEAT reads a counter as zero while its clear is pending
+  logic        repeat_checked;
+  logic [31:0] repeat_expected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      repeat_checked <= 1'b0;
+    else
+      repeat_checked <= read_any && read_repeat;
+  end
+
+  always_ff @(posedge clk) begin
+    repeat_expected <= {repeat_clear[1] ? 16'd0 : repeat_count[1], repeat_clear[0] ? 16'd0 : repeat_count[0]};
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && repeat_checked && repeat_view != repeat_expected)
+      $error("pattern_thread: REPEAT copy %h differs from the counters %h", repeat_view, repeat_expected);
   end
 
   // The read copies rely on one access at a time

@@ -33,7 +33,8 @@ module thread_sequencer (
   output logic        running,
   output logic        done,
   output logic        fault,
-  output logic [1:0][15:0] repeat_count
+  output logic [1:0][15:0] repeat_count,
+  output logic [1:0]  repeat_clear
 );
 
   // --------------------------------------------------------------------------
@@ -152,9 +153,22 @@ module thread_sequencer (
   assign loop_step     = executing && (opcode == OP_LOOP);
   assign repeat_next   = repeat_count[flag] + 16'd1;
 
+  // A counter is cleared one cycle late, from a flop of its own, so that
+  // neither the start decode nor the LOOP compare drives the reset net of
+  // its flops. A LOOP that has run its count first increments as any other
+  // and is cleared in the FETCH that follows, which compares no LOOP. The
+  // register block reads a counter as zero while its repeat_clear is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      repeat_clear <= '0;
+    else
+      for (int r = 0; r < 2; r++)
+        repeat_clear[r] <= begin_program || (loop_step && flag == r[0] && !loop_again);
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      if (begin_program || (loop_step && flag == r[0] && !loop_again))
+      if (repeat_clear[r])
         repeat_count[r] <= '0;
       else if (loop_step && flag == r[0])
         repeat_count[r] <= repeat_next;
@@ -313,6 +327,32 @@ module thread_sequencer (
       if (execute_step_burst != (state == EXECUTE && opcode == OP_BURST && !bad_background && flag))
         $error("thread_sequencer: execute_step_burst %b against state %0d opcode %h", execute_step_burst, state, opcode);
     end
+  end
+
+  // Repeat counters against the start clear and LOOP step in one edge
+  logic [1:0][15:0] repeat_model;
+  logic             model_started;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (begin_program || (loop_step && flag == r[0] && repeat_model[flag] == loop_count))
+        repeat_model[r] <= '0;
+      else if (loop_step && flag == r[0])
+        repeat_model[r] <= repeat_model[flag] + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      model_started <= 1'b0;
+    else if (begin_program)
+      model_started <= 1'b1;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && model_started && {repeat_clear[1] ? 16'd0 : repeat_count[1],
+                                   repeat_clear[0] ? 16'd0 : repeat_count[0]} != repeat_model)
+      $error("thread_sequencer: repeat counters %h differ from the model %h", repeat_count, repeat_model);
   end
   // synthesis translate_on
 

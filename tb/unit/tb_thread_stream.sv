@@ -494,6 +494,8 @@ module tb_thread_stream;
   task automatic case_random(input int rounds);
     thread_model m [THREADS];
     int          percents [4] = '{100, 70, 30, 5};
+    logic [31:0] value;
+    bit          finished;
     for (int r = 0; r < rounds; r++) begin
       for (int t = 0; t < THREADS; t++) begin
         m[t] = new();
@@ -508,14 +510,26 @@ module tb_thread_stream;
         pulse_start(0);
         pulse_start(1);
       join
-      for (int t = 0; t < THREADS; t++) begin
-        wait_idle(t, 1000000);
-        compare(t, m[t], 0, $sformatf("random round %0d thread %0d", r, t));
-        if (done[t] !== 1'b1)
-          fail($sformatf("random round %0d thread %0d: done not set", r, t));
-        $display("random round %0d thread %0d: %0d bursts, ready %0d%%", r, t,
-                 observed[t].size(), ready_percent[t]);
-      end
+      // REPEAT is read at random times while the threads run, so that the
+      // thread's own check of the read copy sees the cycles after a clear
+      finished = 0;
+      fork
+        begin
+          for (int t = 0; t < THREADS; t++) begin
+            wait_idle(t, 1000000);
+            compare(t, m[t], 0, $sformatf("random round %0d thread %0d", r, t));
+            if (done[t] !== 1'b1)
+              fail($sformatf("random round %0d thread %0d: done not set", r, t));
+            $display("random round %0d thread %0d: %0d bursts, ready %0d%%", r, t,
+                     observed[t].size(), ready_percent[t]);
+          end
+          finished = 1;
+        end
+        while (!finished) begin
+          reg_read(BASES[$urandom_range(0, THREADS - 1)] + 20'h013, value);
+          repeat ($urandom_range(0, 1)) @(negedge clk);
+        end
+      join
     end
   endtask
 
@@ -930,6 +944,40 @@ module tb_thread_stream;
     end
   endtask
 
+  // A LOOP with a count of zero restarts its counter, so a chain of them
+  // clears a counter every third cycle. REPEAT is read all the while, and the
+  // thread checks each read copy against the counters.
+  task automatic case_repeat();
+    thread_model m;
+    logic [31:0] value;
+    bit          finished;
+    m = new();
+    random_registers(m);
+    m.entry = 9'd0;
+    for (int n = 0; n < 500; n++)
+      m.microcode[n] = i_loop(n[0], 16'(n % 3), 9'(n));
+    m.microcode[500] = i_burst(1, 0, BG_CHECKER);
+    for (int n = 501; n < 512; n++)
+      m.microcode[n] = i_end();
+    load_model(0, m);
+    m.run(100000);
+    observed[0].delete();
+    accept_cycle[0].delete();
+    finished = 0;
+    fork
+      begin
+        pulse_start(0);
+        wait_idle(0, 100000);
+        finished = 1;
+      end
+      while (!finished)
+        reg_read(BASES[0] + 20'h013, value);
+    join
+    compare(0, m, 0, "repeat");
+    if (done[0] !== 1'b1)
+      fail("repeat: done not set");
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -966,6 +1014,7 @@ module tb_thread_stream;
       "fault":       case_fault();
       "restart":     case_restart(8);
       "hold":        case_hold(3);
+      "repeat":      case_repeat();
       "rate": begin
         case_rate();
         case_wait();
