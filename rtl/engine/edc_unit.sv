@@ -342,11 +342,31 @@ module edc_unit
   // --------------------------------------------------------------------------
   // Outputs toward replay buffer and read_compare
   // --------------------------------------------------------------------------
+  // The word 4 write of a burst also completes it in the replay buffer and
+  // feeds the calendar's readiness select. Its flag and index come from
+  // flops of their own, so that the placer can put them near the calendar,
+  // away from the loads of the sum flops here. The flag is the valid and the
+  // write in one, and the index loads only on a last word, because synthesis
+  // would merge exact copies of the sum flops back into them.
+  (* keep *) logic                  complete;
+  (* keep *) logic [INDEX_BITS-1:0] complete_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete       <= 1'b0;
+      complete_index <= '0;
+    end else begin
+      complete <= pin_valid && pin_write && pin_word == 2'd3 && !flush;
+      if (pin_valid && pin_word == 2'd3)
+        complete_index <= pin_index;
+    end
+  end
+
   // Writes reserve nine data slots each, so two are accepted at least six
   // cycles apart and a write's word 4 never meets the next write's word 0.
-  assign wb_valid  = (pin_valid && pin_write) || (sum_valid && sum_write);
-  assign wb_index  = sum_valid && sum_write ? sum_index : pin_index;
-  assign wb_word   = sum_valid && sum_write ? 3'd4 : {1'b0, pin_word};
+  assign wb_valid  = (pin_valid && pin_write) || complete;
+  assign wb_index  = complete ? complete_index : pin_index;
+  assign wb_word   = complete ? 3'd4 : {1'b0, pin_word};
   assign wb_data   = sum_valid && sum_write ? {sum_edc, issue_dbi_word} : pin_data;
 
   assign exp_valid = pin_valid && !pin_write;
@@ -363,6 +383,9 @@ module edc_unit
   always @(posedge clk or negedge rst_n) begin
     if (rst_n && pin_valid && pin_write && sum_valid && sum_write) begin
       $error("edc_unit: two writes accepted less than five cycles apart share the write port");
+    end
+    if (rst_n && (complete != (sum_valid && sum_write) || (complete && complete_index != sum_index))) begin
+      $error("edc_unit: completion flops differ from the sum flops");
     end
   end
   // synthesis translate_on
