@@ -215,6 +215,14 @@ nine data slots each, so they are accepted at least six cycles apart, and a simu
 assertion reports two writes closer than five cycles. The exp and chk ports take
 bursts at the minimum spacing of four cycles.
 
+The word 4 write also marks the burst complete in the replay buffer, and the slot
+calendar selects its readiness from that flag in the same cycle. wb_valid, wb_word and
+wb_index of word 4 are therefore driven from flops of their own rather than from the
+flops that hold the sum, its direction and its index, whose other loads lie in edc_unit
+and read_compare. The copies are kept as separate cells, so the placer can put them
+near the calendar. A simulation assertion compares them with the sum flops in every
+cycle.
+
 5. Return Check
 ---------------
 

@@ -46,9 +46,23 @@ loaded and held through EXECUTE. The data former notes a cycle ahead whether
 it can take the next burst. The loop nest chooses between its base word
 and a level word without the start or flush, because an init or load can
 come only in IDLE or on an ADDR.
+
+The request toward the scheduler leaves flops. req_valid is registered from
+the next values of the queue counts, and req is read from the head slot one
+cycle ahead of its offer. That is early enough, because the head moves only
+on an acceptance and the next offer comes three cycles after it at the
+earliest. Each repeat counter is cleared one cycle after the start or the
+LOOP that clears it, from a flop of its own, so that neither the start
+decode nor the LOOP compare reaches the reset net of the counter's flops. A
+LOOP that has run its count first increments the counter as any other, and
+the clear falls in the FETCH that follows, where no LOOP is compared. REPEAT
+reads a counter as zero while its clear is pending.
+
 Simulation assertions compare each flop with the decode it replaces in every
 cycle, and the base select with the init and load in every cycle that writes
-the nest. No cycle at the ports or registers moves.
+the nest. The request flops are compared with the count decode and the head
+slot, and the repeat counters with a model that clears them in the edge of
+the start or LOOP. No cycle at the ports or registers moves.
 
 The microcode RAM (512 words of 32 bits) and the pattern bank (512 words of
 32 bits) take one EBR each. They are loaded through the register port while

@@ -201,3 +201,59 @@ was used with OUT=build/ooc/edc8_sN and build/ooc/rc8_sN on seeds 1 and 2.
 | read_compare | 142.8 MHz | 145.5 MHz | 2,653 | 2,242 | 9 |
 
 Both modules pass 120 MHz on both seeds. Seed 3 was not run.
+
+## Completion Flops
+
+In run 18 of the whole image (runs/pnr/whole_image.md) the slot calendar's ready_next missed 90 MHz from
+edc_unit's sum flops on both channels, by 0.193 ns from chk_write on seed 2 of channel 0, 0.107 ns from
+sum_valid on channel 1, and 1.388 ns from chk_write on seed 1. The word 4 write of a burst marks it
+complete in the replay buffer, and the calendar selects its readiness from that flag in the same cycle.
+The write valid, word and index were decoded from the sum flops, which also drive the 64-bit word 4 data
+select, the expected EDC store, its written flags and read_compare, so the flops sat with the EDC unit and
+the route to the calendar was long (4.5 ns to 11.2 ns on one hop of seed 2).
+
+```
+  -0.193  ...issue_scheduler.slot_calendar.ready_next  <-  ...check_path.edc.chk_write
+      ...slot_calendar.ready_next_LUT4_Z.F  11.186
+      ...slot_calendar.buffer_read_LUT4_Z_D_LUT4_D.F  4.502
+```
+
+edc_unit now drives wb_valid, wb_word and wb_index of word 4 from flops of its own, a completion flag
+(valid and write in one) and an index that loads on a last word. Exact copies of sum_valid, sum_write
+and sum_index were merged back into them by synthesis, keep or not, so the copies differ in form and
+carry the keep attribute. wb_data keeps its select on the sum flops. A simulation assertion compares the
+completion flops with the sum flops in every cycle, and it failed on a planted fault that dropped the
+write term (unit/check_xprop, check_edc and check_path).
+
+check_path was placed out of context at 120 MHz with the engine file list of runs/ooc/issue.md,
+`flow/ooc.sh check_path "clk=120"`, before (b72b2b9) and after (9034bbb). LUT4 equivalents are LUT4 +
+2 x CCU2C + 4 x DPR16X4 from stat.txt, as given in the following table.
+
+| Tree | LUT4 | CCU2C | DPR16X4 | FF | LUT4 eq. | TRELLIS_COMB | Seed 1 | Seed 2 | Failing 120 MHz | Over 6 ns |
+|---|---|---|---|---|---|---|---|---|---|---|
+| b72b2b9, before | 3,308 | 265 | 47 | 3,012 | 4,026 | 4,222 | 139.3 MHz | 138.9 MHz | 0 / 0 | 436 / 406 |
+| 9034bbb, after | 3,295 | 265 | 47 | 3,019 | 4,013 | 4,209 | 138.1 MHz | 138.5 MHz | 0 / 0 | 440 / 471 |
+
+```
+seed 1  Info: Max frequency for clock 'clk': 138.08 MHz (PASS at 120.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 138.50 MHz (PASS at 120.00 MHz)
+```
+
+The change costs no logic and seven flops. Out of context the check path's outputs are not timed, so the
+route to the calendar was timed in one channel_engine placed out of context at 120 MHz on seed 1
+(runs/ooc/thread.md, section Request Flops and Sequencer Clear). There the calendar's ready_next failed
+by 1.728 ns from edc_unit on b72b2b9 and by 1.584 ns on 9034bbb. After the change the path leaves the
+completion flop and enters the calendar 2.1 ns later, and the rest is five LUTs of the calendar's own
+fetch select, which this change does not shorten.
+
+```
+  -1.584  issue_path.issue_scheduler.slot_calendar.ready_next  <-  check_path.edc.pin_index
+      issue_path.issue_scheduler.slot_calendar.ready_next_LUT4_Z.F  9.799
+      issue_path.issue_scheduler.slot_calendar.fetch_go_LUT4_Z_D_LUT4_D_Z_LUT4_Z.F  7.267
+      ...
+      issue_path.issue_scheduler.slot_calendar.fetch_go_..._LUT4_Z_D_LUT4_Z.F  2.487
+      check_path.edc.complete_TRELLIS_FF_Q.Q  0.395
+```
+
+The full set of check path unit tests passes (unit/check, 8 passed). The whole image was not placed, so
+the effect at 90 MHz is not known. Seed 3 was not run, and hold was not analysed.

@@ -342,3 +342,130 @@ ways. It was put on the reset edge in f5419a6, after which the lint passes.
 
 The whole image was not synthesized or placed with these changes, so the figure at 90 MHz is not known. Hold
 is not analysed out of context. The LOOP compare and the sum path were left as they are.
+
+## Request Flops and Sequencer Clear
+
+Two thread paths failed 90 MHz in the whole image of run 18 (runs/pnr/whole_image.md). On seed 2 the
+scheduler's candidate register was loaded through the round robin and its 8:1 multiplexer from a LUT in the
+thread queue that decoded req_valid from the ready count and the drain state (-0.28 ns, 5 endpoints, and
+-0.89 ns with 24 endpoints on seed 1). On seed 1 the clear of a repeat counter missed by 1.985 ns, with 5.9
+ns of routing. That clear is the flops' LSR, and one LUT drove it from the start decode and the LOOP compare.
+
+```
+  -1.985  ...pattern_thread.sequencer.repeat_count  <-  ...pattern_thread.sequencer.repeat_count
+      ...sequencer.repeat_count_TRELLIS_FF_Q_16.LSR
+      ...sequencer.begin_program_LUT4_B.F  8.392
+      ...sequencer.repeat_next_CCU2C_S1_6_B0_LUT4_D_Z_LUT4_Z.F  2.456
+      ...sequencer.instruction_TRELLIS_FF_Q_14.Q  0.395
+  -0.277  ...issue_scheduler.cand_req  <-  ...gen_thread[5].pattern_thread.queue.word_last
+      ...issue_scheduler.pick_thread_LUT4_Z_1_D_LUT4_D.F  7.448
+      ...gen_thread[5].pattern_thread.queue.req_valid_LUT4_Z.F  2.172
+```
+
+Out of context the same LSR path is the worst start of the repeat counter group at 6.0 ns on both seeds
+of the base tree (5.692 ns to the LSR LUT on seed 2, 2.388 ns of it the compare).
+
+### Cause and Fix
+
+The start decode combines the start port, the CONTROL strobe, busy and the flush, and the LOOP compare
+runs from the instruction register through 16 bits of equality. Both met in one LUT whose output was
+routed to the LSR of all 32 counter flops, so the placer could keep it near neither its inputs nor its
+loads. Each counter now has a clear flop (repeat_clear) set by the start or by a LOOP that has run its
+count, and the counter clears from that flop in the next edge. A LOOP that restarts its counter first
+increments it as a repeating LOOP does, so the LOOP step is only the counters' enable. The clear falls
+in the FETCH that follows, where no LOOP is compared, and the register block does not load a counter's
+half of the REPEAT copy while its clear is pending, so REPEAT reads zero as before.
+
+The queue now registers req_valid from the next values of the ready count, the drain flag and the drain
+word, and registers req from the head slot of the request LUT RAM. The head moves only on an acceptance,
+and the next offer comes three cycles after it at the earliest, so the head slot is read early enough.
+A claim never writes the slot that is offered next, because that slot has finished its words. Every
+output of the queue toward the scheduler is now a flop output. req_drop is still the flush port OR the
+CONTROL flush flop, as before.
+
+Two other forms were placed first and dropped. Deciding the LOOP as the word is loaded, from the microcode
+RAM output, gave 116.3 and 114.3 MHz, because the RAM's 4.3 ns clock to output was followed by the 16-bit
+compare. Restarting the counter by incrementing all ones met 142.8 and 142.5 MHz but took 38 LUT4 more
+than the base, as the compare could no longer share the incrementer's counter select. Neither was
+committed.
+
+### Results
+
+The resources and frequencies at 120 MHz are given in the following table. LUT4 equivalents are LUT4 +
+2 x CCU2C + 4 x DPR16X4 from stat.txt, and the endpoint counts are those failing 120 MHz and 6.0 ns,
+from scripts/endpoint_slack.py.
+
+| Tree | LUT4 | CCU2C | DPR16X4 | FF | LUT4 eq. | TRELLIS_COMB | Seed 1 | Seed 2 | Failing 120 MHz | Over 6 ns |
+|---|---|---|---|---|---|---|---|---|---|---|
+| b72b2b9, before | 913 | 94 | 45 | 1,074 | 1,281 | 1,421 | 138.2 MHz | 134.6 MHz | 0 / 0 | 82 / 129 |
+| a9a5f8c, after | 931 | 94 | 45 | 1,103 | 1,299 | 1,439 | 143.9 MHz | 147.8 MHz | 0 / 0 | 84 / 85 |
+
+The thread grows by 18 LUT4 equivalents and 29 flops (26 request bits, req_valid and the two clear
+flops). No repeat counter endpoint is left among those over 6.0 ns, against 9 and 16 before. The LOOP
+compare into the program counter is unchanged and did not reach 6.0 ns on either seed this time. The paths that set the
+frequency now are the microcode RAM output into the former's handover flag (6.948 ns, seed 1) and the
+access stage into the nest's write value (6.764 ns, seed 2).
+
+```
+seed 1  Info: Max frequency for clock 'clk': 143.93 MHz (PASS at 120.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 147.84 MHz (PASS at 120.00 MHz)
+Endpoints timed: 3452; failing: 0
+Worst path, model: 6.948 ns; nextpnr: 6.948 ns (ratio 1.000)
+```
+
+Out of context the thread's outputs are not timed, so the request path was timed in one channel_engine
+(eight threads, issue path and check path), placed out of context at 120 MHz on seed 1 with
+`flow/ooc.sh channel_engine "clk_eng=120"` and the same file list, on b72b2b9 and on 9034bbb. The
+failing endpoints of the groups touched here are given in the following table.
+
+| Group at 120 MHz, seed 1 | b72b2b9 | 9034bbb |
+|---|---|---|
+| channel_engine, clk_eng | 91.6 MHz, 924 failing | 93.4 MHz, 567 failing |
+| scheduler cand_req from a thread | 26, worst -1.648 ns | 15, worst -0.380 ns |
+| a thread's program counter or repeat counter | 57, worst -2.587 ns | 4, worst -0.294 ns |
+
+Before, the candidate path read the request LUT RAM of a thread and its req_valid decode inside the pick
+(`queue.request.0.1_DO_1_LUT4_B.F 8.033`). After, it starts at the queue's request flops, and what is
+left is the scheduler's pick and multiplexer. The program counter's LOOP compare is unchanged in the
+RTL, so its drop from 2.587 ns to 0.294 ns is placement. The 5 to 10 endpoints of each thread's PRBS
+state (-0.6 to -1.7 ns before, -0.6 to -1.1 ns after) are a path this work did not touch. Seed 2 of
+the channel was also started on 9034bbb (see below).
+
+### Checks
+
+Each new flop has a simulation assertion, and each was seen to fail once on a fault planted in a scratch
+copy of the tree, as given in the following table.
+
+| Assertion | Planted fault | Stopped |
+|---|---|---|
+| req_valid against the count decode | offer on drain word 2 instead of 3 | 10 of 12 thread unit tests |
+| req against the head slot while offered | request read at the claim slot | all 12 thread unit tests |
+| repeat counters against a model that clears in one edge | clear flop without the LOOP restart term | 7 of 12, among them thread_backgrounds and thread_repeat |
+| REPEAT copy against the counters with a pending clear | counter 0 half loaded during its clear | unit/thread_repeat |
+
+Reading the head slot one cycle ahead rather than at the next head was also planted, and no test
+failed, because the head moves only on an acceptance and the next offer is three cycles later, so the
+two forms are equal whenever req_valid is high. The committed form reads the head.
+
+A new test, unit/thread_repeat, runs a chain of 500 LOOPs with counts of 0 to 2 on both counters, so a
+counter is cleared every few cycles, and reads REPEAT throughout. No earlier test read REPEAT after a
+start, so the read-copy check had nothing to compare before it. unit/thread_random now also reads
+REPEAT at random while its threads run.
+
+`python3 scripts/run_tests.py --only 'unit/thread|unit/check|top/|check/lint' --jobs 4` on 9034bbb ended
+with `60 passed, 1 failed`, the failure being the listed top/mix_rate. The rate tests printed the
+following figures. The four rate tests run on b72b2b9 printed the same rates from the same slot counts
+(5,714 and 5,719 slots for the reads, 4,788 and 4,802 for the mix).
+
+| Test | Channel 0 | Channel 1 |
+|---|---|---|
+| top/read_rate | 11.20 M bursts/s | 11.19 M bursts/s |
+| top/write_rate | 10.73 M bursts/s | 10.62 M bursts/s |
+| top/write_verify_rate | 11.18 M bursts/s | |
+| top/mix_rate | 13.37 M bursts/s | 13.33 M bursts/s |
+
+### Not Run
+
+The whole image was not synthesized or placed, so the figure at 90 MHz is not known. Seed 3 was not
+run out of context, and hold was not analysed. The LOOP compare into the program counter, the nest's sum
+and the PRBS state were left as they are.
