@@ -402,9 +402,9 @@ from scripts/endpoint_slack.py.
 
 The thread grows by 18 LUT4 equivalents and 29 flops (26 request bits, req_valid and the two clear
 flops). No repeat counter endpoint is left among those over 6.0 ns, against 9 and 16 before. The LOOP
-compare into the program counter is unchanged and did not reach 6.0 ns on either seed this time. The paths that set the
-frequency now are the microcode RAM output into the former's handover flag (6.948 ns, seed 1) and the
-access stage into the nest's write value (6.764 ns, seed 2).
+compare into the program counter is unchanged and did not reach 6.0 ns on either seed this time. The
+paths that set the frequency now are the microcode RAM output into the former's handover flag (6.948
+ns, seed 1) and the access stage into the nest's write value (6.764 ns, seed 2).
 
 ```
 seed 1  Info: Max frequency for clock 'clk': 143.93 MHz (PASS at 120.00 MHz)
@@ -428,8 +428,12 @@ Before, the candidate path read the request LUT RAM of a thread and its req_vali
 (`queue.request.0.1_DO_1_LUT4_B.F 8.033`). After, it starts at the queue's request flops, and what is
 left is the scheduler's pick and multiplexer. The program counter's LOOP compare is unchanged in the
 RTL, so its drop from 2.587 ns to 0.294 ns is placement. The 5 to 10 endpoints of each thread's PRBS
-state (-0.6 to -1.7 ns before, -0.6 to -1.1 ns after) are a path this work did not touch. Seed 2 of
-the channel was also started on 9034bbb (see below).
+state (-0.6 to -1.7 ns before, -0.6 to -1.1 ns after) are a path this work did not touch.
+
+Seed 2 of the channel on 9034bbb reached 102.0 MHz with 573 endpoints failing 120 MHz. Its candidate
+group from the threads has 14 endpoints (worst -0.670 ns, again from the queue's request flops), and 3
+program counter endpoints of one thread fail by up to 0.643 ns through the LOOP compare. Seed 2 of
+b72b2b9 was started too late to be recorded here.
 
 ### Checks
 
@@ -443,9 +447,10 @@ copy of the tree, as given in the following table.
 | repeat counters against a model that clears in one edge | clear flop without the LOOP restart term | 7 of 12, among them thread_backgrounds and thread_repeat |
 | REPEAT copy against the counters with a pending clear | counter 0 half loaded during its clear | unit/thread_repeat |
 
-Reading the head slot one cycle ahead rather than at the next head was also planted, and no test
-failed, because the head moves only on an acceptance and the next offer is three cycles later, so the
-two forms are equal whenever req_valid is high. The committed form reads the head.
+A first form of the request register read the slot at the next value of the head. Reading the present
+head instead was planted as a fault, and no test failed, because the head moves only on an acceptance
+and the next offer is three cycles later, so the two forms are equal whenever req_valid is high. The
+committed form reads the present head, which keeps req_ready out of the LUT RAM's read address.
 
 A new test, unit/thread_repeat, runs a chain of 500 LOOPs with counts of 0 to 2 on both counters, so a
 counter is cleared every few cycles, and reads REPEAT throughout. No earlier test read REPEAT after a
@@ -463,6 +468,10 @@ following figures. The four rate tests run on b72b2b9 printed the same rates fro
 | top/write_rate | 10.73 M bursts/s | 10.62 M bursts/s |
 | top/write_verify_rate | 11.18 M bursts/s | |
 | top/mix_rate | 13.37 M bursts/s | 13.33 M bursts/s |
+
+The full suite (`python3 scripts/run_tests.py --jobs 6`) on 2277e7f, whose RTL is that of 9034bbb, ended
+with `114 passed, 2 failed`, the two being the listed top/mix_rate and mutant/M001. The count is one
+above that of 09f3231 because of unit/thread_repeat.
 
 ### Not Run
 
