@@ -244,8 +244,8 @@ route to the calendar was timed in one channel_engine placed out of context at 1
 (runs/ooc/thread.md, section Request Flops and Sequencer Clear). There the calendar's ready_next failed
 by 1.728 ns from edc_unit on b72b2b9 and by 1.584 ns on 9034bbb. After the change the path leaves the
 completion flop and enters the calendar 2.1 ns later, and the rest is five LUTs of the calendar's own
-fetch select, which this change does not shorten. On seed 2 of 9034bbb the same endpoint fails by 1.261
-ns from the completion flop.
+fetch select, which this change does not shorten. On seed 2 the endpoint failed by 1.603 ns on b72b2b9
+and by 1.261 ns on 9034bbb.
 
 ```
   -1.584  issue_path.issue_scheduler.slot_calendar.ready_next  <-  check_path.edc.pin_index

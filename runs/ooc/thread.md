@@ -414,26 +414,22 @@ Worst path, model: 6.948 ns; nextpnr: 6.948 ns (ratio 1.000)
 ```
 
 Out of context the thread's outputs are not timed, so the request path was timed in one channel_engine
-(eight threads, issue path and check path), placed out of context at 120 MHz on seed 1 with
+(eight threads, issue path and check path), placed out of context at 120 MHz on seeds 1 and 2 with
 `flow/ooc.sh channel_engine "clk_eng=120"` and the same file list, on b72b2b9 and on 9034bbb. The
 failing endpoints of the groups touched here are given in the following table.
 
-| Group at 120 MHz, seed 1 | b72b2b9 | 9034bbb |
-|---|---|---|
-| channel_engine, clk_eng | 91.6 MHz, 924 failing | 93.4 MHz, 567 failing |
-| scheduler cand_req from a thread | 26, worst -1.648 ns | 15, worst -0.380 ns |
-| a thread's program counter or repeat counter | 57, worst -2.587 ns | 4, worst -0.294 ns |
+| Group at 120 MHz | b72b2b9, seed 1 | 9034bbb, seed 1 | b72b2b9, seed 2 | 9034bbb, seed 2 |
+|---|---|---|---|---|
+| channel_engine, clk_eng | 91.6 MHz, 924 failing | 93.4 MHz, 567 failing | 93.8 MHz, 690 failing | 102.0 MHz, 573 failing |
+| scheduler cand_req from a thread | 26, worst -1.648 ns | 15, worst -0.380 ns | 26, worst -1.154 ns | 14, worst -0.670 ns |
+| a thread's program counter or repeat counter | 57, worst -2.587 ns | 4, worst -0.294 ns | 65, worst -2.325 ns | 3, worst -0.643 ns |
 
 Before, the candidate path read the request LUT RAM of a thread and its req_valid decode inside the pick
 (`queue.request.0.1_DO_1_LUT4_B.F 8.033`). After, it starts at the queue's request flops, and what is
-left is the scheduler's pick and multiplexer. The program counter's LOOP compare is unchanged in the
-RTL, so its drop from 2.587 ns to 0.294 ns is placement. The 5 to 10 endpoints of each thread's PRBS
-state (-0.6 to -1.7 ns before, -0.6 to -1.1 ns after) are a path this work did not touch.
-
-Seed 2 of the channel on 9034bbb reached 102.0 MHz with 573 endpoints failing 120 MHz. Its candidate
-group from the threads has 14 endpoints (worst -0.670 ns, again from the queue's request flops), and 3
-program counter endpoints of one thread fail by up to 0.643 ns through the LOOP compare. Seed 2 of
-b72b2b9 was started too late to be recorded here.
+left is the scheduler's pick and multiplexer. The LOOP compare into the program counter is unchanged
+in the RTL, but it no longer drives the reset net of 32 flops, and its endpoints fell from 57 and 65 to
+4 and 3. The 5 to 10 endpoints of each thread's PRBS state on seed 1 (-0.6 to -1.7 ns before, -0.6 to
+-1.1 ns after) are a path this work did not touch.
 
 ### Checks
 
