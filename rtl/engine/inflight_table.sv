@@ -136,8 +136,14 @@ module inflight_table
 
   typedef struct packed {
     logic [TAG_INDEX_BITS-1:0] index;
+    logic                      write;
     logic                      parity;    // attempt count bit 0
   } order_t;
+
+  typedef struct packed {
+    logic [TAG_INDEX_BITS-1:0] index;
+    logic                      parity;
+  } scan_order_t;
 
   typedef struct packed {
     logic [TAG_INDEX_BITS-1:0] index;
@@ -222,7 +228,7 @@ module inflight_table
   place_t   place_for_head   [N];
   (* ram_style = "block", no_rw_check *)
   place_t   place_for_next   [N];
-  logic     write_for_head   [N];
+  logic     write_for_place  [N];
   attempt_t try_for_group    [N];
   (* ram_style = "block", no_rw_check *)
   scan_try_t try_for_member  [N];
@@ -242,7 +248,7 @@ module inflight_table
       burst_for_member[free_index] <= burst_new;
       place_for_head[free_index]   <= burst_new.place;
       place_for_next[free_index]   <= burst_new.place;
-      write_for_head[free_index]   <= burst_new.write;
+      write_for_place[free_index]  <= burst_new.write;
     end
   end
 
@@ -280,7 +286,7 @@ module inflight_table
   (* ram_style = "block", no_rw_check *)
   order_t              order_for_next [2 * N];
   (* ram_style = "block", no_rw_check *)
-  order_t              order_for_scan [2 * N];
+  scan_order_t         order_for_scan [2 * N];
   order_t              order_new, order_written;
   logic [ORDER_BITS:0] order_head, order_tail, head_next;
   logic [ORDER_BITS:0] order_head_one, order_head_two, head_next_one;
@@ -288,7 +294,7 @@ module inflight_table
 
   // The head pointer plus one and plus two are kept in registers, so that
   // the pop chooses the read addresses without an add behind it
-  assign order_new     = {placed.index, attempts_new[0]};
+  assign order_new     = {placed.index, write_for_place[placed.index], attempts_new[0]};
   assign pop_order     = head_pop && head_valid;
   assign head_next     = clear ? '0 : (pop_order ? order_head_one : order_head);
   assign head_next_one = clear ? (ORDER_BITS+1)'(1) : (pop_order ? order_head_two : order_head_one);
@@ -297,7 +303,7 @@ module inflight_table
     if (placed_valid) begin
       order_for_head[order_tail[ORDER_BITS-1:0]] <= order_new;
       order_for_next[order_tail[ORDER_BITS-1:0]] <= order_new;
-      order_for_scan[order_tail[ORDER_BITS-1:0]] <= order_new;
+      order_for_scan[order_tail[ORDER_BITS-1:0]] <= {order_new.index, order_new.parity};
     end
     order_written <= order_new;
   end
@@ -330,7 +336,8 @@ module inflight_table
 
   // The head and the entry after it are read a cycle ahead. After a pop the
   // second one is the head, so results in consecutive cycles are matched
-  // without a distributed RAM read in front of the match.
+  // without a distributed RAM read in front of the match. The write flag is
+  // stored with each attempt for the same reason.
   logic [TAG_INDEX_BITS-1:0] head_index_at  [2];
   logic                      head_parity_at [2];
   logic                      head_write_at  [2];
@@ -383,8 +390,8 @@ module inflight_table
     head_index_at[1]  <= head_second.index;
     head_parity_at[0] <= head_first.parity;
     head_parity_at[1] <= head_second.parity;
-    head_write_at[0]  <= write_for_head[head_first.index];
-    head_write_at[1]  <= write_for_head[head_second.index];
+    head_write_at[0]  <= head_first.write;
+    head_write_at[1]  <= head_second.write;
     head_place_first  <= place_for_head[head_first.index];
     head_place_second <= place_for_next[head_second.index];
   end
@@ -420,6 +427,25 @@ module inflight_table
   assign head_write_first  = head_write_at[0];
   assign head_write_second = head_write_at[1];
   assign head_on_second    = popped_last;
+
+  // The head registers lag a placement at the head by a cycle, so the check
+  // skips that cycle, in which no result can be matched.
+  // synthesis translate_off
+  logic head_write_direct [2];
+  logic head_placed_last;
+
+  always_ff @(posedge clk) begin
+    head_write_direct[0] <= write_for_place[head_first.index];
+    head_write_direct[1] <= write_for_place[head_second.index];
+    head_placed_last     <= placed_valid && order_tail[ORDER_BITS-1:0] == head_next[ORDER_BITS-1:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && head_valid && !head_placed_last
+        && head_write != (popped_last ? head_write_direct[1] : head_write_direct[0]))
+      $error("inflight_table: head's write flag from the issue order differs from its burst's");
+  end
+  // synthesis translate_on
 
   assign head_index  = popped_last ? head_index_at[1]  : head_index_at[0];
   assign head_parity = popped_last ? head_parity_at[1] : head_parity_at[0];
@@ -914,7 +940,7 @@ module inflight_table
   // write. Neither acceptances nor placements are made while the scan runs,
   // so the fields' read never meets a write to its entry.
   logic [ORDER_BITS:0]       scan_at_next;
-  order_t                    scan_read, scan_entry;
+  scan_order_t               scan_read, scan_entry;
   logic                      scan_written;
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
@@ -934,7 +960,7 @@ module inflight_table
     scan_written <= placed_valid && (order_tail[ORDER_BITS-1:0] == scan_at_next[ORDER_BITS-1:0]);
   end
 
-  assign scan_entry = scan_written ? order_written : scan_read;
+  assign scan_entry = scan_written ? {order_written.index, order_written.parity} : scan_read;
   assign scan_next  = scan_entry.index;
 
   always_ff @(posedge clk) begin
@@ -1026,7 +1052,8 @@ module inflight_table
           if (scan_at == order_tail) begin
             scan_active <= 1'b0;
           end else begin
-            {scan_index, scan_parity} <= scan_entry;
+            scan_index  <= scan_entry.index;
+            scan_parity <= scan_entry.parity;
             scan_loaded <= 1'b1;
           end
         end
