@@ -192,8 +192,33 @@ module retry_control
 
   assign may_retry       = verdict.retries < retry_limit;
   assign requeue_retries = verdict.retries + 4'd1;
-  assign failing       = verdict_valid && verdict.failed;   // also when discarded
-  assign failing_write = failing && verdict.write;
+
+  // The failure flags leave flops of their own, because the scheduler reads
+  // them far from the verdict. Both are set also when the result is
+  // discarded at the decision.
+  (* keep *) logic failing_held;
+  (* keep *) logic failing_write_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failing_held       <= 1'b0;
+      failing_write_held <= 1'b0;
+    end else begin
+      failing_held       <= kept && !clear && held_failed;
+      failing_write_held <= failing_write_next;
+    end
+  end
+
+  assign failing       = failing_held;
+  assign failing_write = failing_write_held;
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && (failing != (verdict_valid && verdict.failed) || failing_write != (failing && verdict.write)))
+      $error("retry_control: registered failure flags differ from the verdict");
+  end
+  // synthesis translate_on
+
   assign decided_index = verdict.index;
   assign decided_write = verdict.write;
   assign decided_bank  = verdict.bank;
