@@ -529,7 +529,12 @@ module inflight_table
   localparam int ADDRESS_BITS = BANK_BITS + ROW_BITS + COL_BITS;
   localparam int PAIRS        = (ADDRESS_BITS + 1) / 2;
 
+  // The pairs are then ANDed four at a time into kept nets as well, which
+  // holds the match to two LUTs behind the pairs.
+  localparam int QUADS = (PAIRS + 1 + 3) / 4;
+
   (* keep *) logic [PAIRS-1:0] pair_equal [N];
+  (* keep *) logic [QUADS-1:0] quad_equal [N];
 
   always_comb begin
     logic [2*PAIRS-1:0] key;
@@ -537,11 +542,15 @@ module inflight_table
     key = (2*PAIRS)'({lookup_bank, lookup_row, lookup_col});
     for (int i = 0; i < N; i++) begin
       logic [2*PAIRS-1:0] stored;
+      logic [4*QUADS-1:0] terms;
 
       stored = (2*PAIRS)'({bank[i], row[i], col[i]});
       for (int k = 0; k < PAIRS; k++)
         pair_equal[i][k] = (stored[2*k +: 2] == key[2*k +: 2]);
-      lookup_match[i] = valid[i] && (&pair_equal[i]);
+      terms = {{(4*QUADS-PAIRS-1){1'b1}}, valid[i], pair_equal[i]};
+      for (int q = 0; q < QUADS; q++)
+        quad_equal[i][q] = &terms[4*q +: 4];
+      lookup_match[i] = &quad_equal[i];
     end
   end
 
@@ -642,14 +651,40 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Entry updates
   // --------------------------------------------------------------------------
-  logic [N-1:0] requeue_set;
+  // The decided index is also kept decoded, registered from the head index
+  // beside the verdict, so that the late retire and requeue reach each entry
+  // through one AND.
+  logic [N-1:0] decided_decoded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      decided_decoded <= N'(1);
+    else
+      decided_decoded <= N'(1) << head_index;
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && decided_decoded != (N'(1) << decided_index))
+      $error("inflight_table: decoded decided index differs from the decided index");
+  end
+  // synthesis translate_on
+
+  // A free entry is never queued, so the acceptance leaves the queued flags
+  // alone. The match of a failing write's group enters the last LUT in
+  // front of each flag, and the other updates are formed beside the match.
+  (* keep *) logic         group_requeue;
+  (* keep *) logic [N-1:0] queued_rest;
+  logic [N-1:0]            placed_replay_here, queued_next;
+
+  assign group_requeue = requeue && decided_write && !clear;
 
   always_comb begin
-    requeue_set = '0;
-    if (requeue) begin
-      if (decided_write)
-        requeue_set = lookup_match;
-      requeue_set[decided_index] = 1'b1;
+    for (int i = 0; i < N; i++) begin
+      placed_replay_here[i] = placed_valid && placed.replay && (placed.index == TAG_INDEX_BITS'(i));
+      queued_rest[i]        = !clear && !placed_replay_here[i]
+                           && ((requeue && decided_decoded[i]) || (queued[i] && !(retire && decided_decoded[i])));
+      queued_next[i]        = queued_rest[i] || (lookup_match[i] && group_requeue && !placed_replay_here[i]);
     end
   end
 
@@ -659,49 +694,87 @@ module inflight_table
       queued        <= '0;
       is_write      <= '0;
       younger_write <= '0;
-    end else if (clear) begin
-      valid         <= '0;
-      queued        <= '0;
-      younger_write <= '0;
     end else begin
+      queued <= queued_next;
+
       for (int i = 0; i < N; i++) begin
-        logic chosen, placed_here, retired_here;
+        logic chosen, retired_here;
 
         chosen       = allocate && free_decoded[i];
-        placed_here  = placed_valid && (placed.index == TAG_INDEX_BITS'(i));
-        retired_here = retire && (decided_index == TAG_INDEX_BITS'(i));
+        retired_here = retire && decided_decoded[i];
 
         // A free entry follows the candidate, so its address flops need no
         // enable from the late acceptance
-        if (!valid[i]) begin
+        if (!valid[i] && !clear) begin
           is_write[i] <= candidate.write;
           bank[i]     <= candidate.bank;
           row[i]      <= candidate.row;
           col[i]      <= candidate.col;
         end
 
-        // Acceptance
-        if (chosen) begin
-          valid[i]         <= 1'b1;
-          queued[i]        <= 1'b0;
+        valid[i] <= !clear && (chosen || valid[i]) && !retired_here;
+
+        // A free entry's flag is held clear, so an accepted entry starts
+        // without it
+        if (clear || !valid[i])
           younger_write[i] <= 1'b0;
-        end else if (allocate && read_behind[i] && valid[i]) begin
+        else if (allocate && read_behind[i])
           younger_write[i] <= 1'b1;
+      end
+    end
+  end
+
+  // synthesis translate_off
+  logic [N-1:0] valid_model, queued_model, younger_model;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_model   <= '0;
+      queued_model  <= '0;
+      younger_model <= '0;
+    end else if (clear) begin
+      valid_model   <= '0;
+      queued_model  <= '0;
+      younger_model <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        logic chosen, placed_here, retired_here, requeued_here;
+
+        chosen        = allocate && free_index == TAG_INDEX_BITS'(i);
+        placed_here   = placed_valid && placed.index == TAG_INDEX_BITS'(i);
+        retired_here  = retire && decided_index == TAG_INDEX_BITS'(i);
+        requeued_here = requeue && ((decided_write && lookup_match[i]) || decided_index == TAG_INDEX_BITS'(i));
+
+        if (chosen) begin
+          valid_model[i]   <= 1'b1;
+          queued_model[i]  <= 1'b0;
+          younger_model[i] <= 1'b0;
+        end else if (allocate && read_behind[i] && valid[i]) begin
+          younger_model[i] <= 1'b1;
         end
-
         if (placed_here && placed.replay)
-          queued[i] <= 1'b0;
-        else if (requeue_set[i])
-          queued[i] <= 1'b1;
-
-        // Final
+          queued_model[i] <= 1'b0;
+        else if (requeued_here)
+          queued_model[i] <= 1'b1;
         if (retired_here) begin
-          valid[i]  <= 1'b0;
-          queued[i] <= 1'b0;
+          valid_model[i]  <= 1'b0;
+          queued_model[i] <= 1'b0;
         end
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if ((queued & ~valid) != '0)
+        $error("inflight_table: free entry queued");
+      if (valid != valid_model || queued != queued_model)
+        $error("inflight_table: entry flags differ from their updates by index compare");
+      if (((younger_write ^ younger_model) & valid) != '0)
+        $error("inflight_table: younger-write flag of a live entry differs from the flag set at its acceptance");
+    end
+  end
+  // synthesis translate_on
 
   // synthesis translate_off
   logic [3:0] retries_model [N];
