@@ -670,9 +670,10 @@ module inflight_table
   end
   // synthesis translate_on
 
-  // A free entry is never queued, so the acceptance leaves the queued flags
-  // alone. The match of a failing write's group enters the last LUT in
-  // front of each flag, and the other updates are formed beside the match.
+  // A free entry is never queued and a queued one is never retired, so
+  // neither the acceptance nor the retirement reaches the queued flags. The
+  // match of a failing write's group enters the last LUT in front of each
+  // flag, and the other updates are formed beside the match.
   (* keep *) logic         group_requeue;
   (* keep *) logic [N-1:0] queued_rest;
   logic [N-1:0]            placed_replay_here, queued_next;
@@ -683,7 +684,7 @@ module inflight_table
     for (int i = 0; i < N; i++) begin
       placed_replay_here[i] = placed_valid && placed.replay && (placed.index == TAG_INDEX_BITS'(i));
       queued_rest[i]        = !clear && !placed_replay_here[i]
-                           && ((requeue && decided_decoded[i]) || (queued[i] && !(retire && decided_decoded[i])));
+                           && ((requeue && decided_decoded[i]) || queued[i]);
       queued_next[i]        = queued_rest[i] || (lookup_match[i] && group_requeue && !placed_replay_here[i]);
     end
   end
