@@ -54,8 +54,6 @@ module inflight_table
   output logic                      head_write_first,
   output logic                      head_write_second,
   output logic                      head_on_second,
-  output logic                      head_superseded_first,
-  output logic                      head_superseded_second,
 
   // Decisions of retry control, one cycle after the head was matched
   input  logic                      retire,
@@ -858,15 +856,6 @@ module inflight_table
 
   assign head_latest = popped_last ? latest_at[1] : latest_at[0];
   assign head_queued = popped_last ? queued_at[1] : queued_at[0];
-
-  // Whether each candidate's result would be discarded is also formed here
-  // into kept nets, so that retry control selects it in the last LUT of
-  // every register that it reaches
-  (* keep *) logic [1:0] superseded_at;
-
-  assign superseded_at          = ~latest_at | queued_at;
-  assign head_superseded_first  = superseded_at[0];
-  assign head_superseded_second = superseded_at[1];
 
   // synthesis translate_off
   always_ff @(posedge clk or negedge rst_n) begin

@@ -168,7 +168,6 @@ module issue_path
   logic                      head_latest, decided_queued;
   logic [TAG_INDEX_BITS-1:0] head_index_first, head_index_second;
   logic                      head_write_first, head_write_second, head_on_second;
-  logic                      head_superseded_first, head_superseded_second;
   logic [3:0]                requeue_retries;
   logic [TAG_INDEX_BITS-1:0] replay_index;
   logic [11:0]               placed_lead_tck, group_act_lead_tck;
@@ -224,8 +223,6 @@ module issue_path
     .head_write_first   (head_write_first),
     .head_write_second  (head_write_second),
     .head_on_second     (head_on_second),
-    .head_superseded_first  (head_superseded_first),
-    .head_superseded_second (head_superseded_second),
     .retire             (retire),
     .requeue            (requeue),
     .requeue_retries    (requeue_retries),
@@ -538,8 +535,6 @@ module issue_path
     .head_write_first   (head_write_first),
     .head_write_second  (head_write_second),
     .head_on_second     (head_on_second),
-    .head_superseded_first  (head_superseded_first),
-    .head_superseded_second (head_superseded_second),
     .retire             (retire),
     .requeue            (requeue),
     .requeue_retries    (requeue_retries),

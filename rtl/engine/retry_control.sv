@@ -40,8 +40,6 @@ module retry_control
   input  logic                      head_write_first,
   input  logic                      head_write_second,
   input  logic                      head_on_second,
-  input  logic                      head_superseded_first,
-  input  logic                      head_superseded_second,
   input  logic                      decided_queued,
 
   output logic                      retire,
@@ -107,7 +105,7 @@ module retry_control
   // the next. A failing write decided in the match cycle makes its younger
   // bursts replay members only at the end of that cycle, so a result that
   // finds its burst queued at the decision is discarded there.
-  logic held_failed, stale, unmatched, superseded;
+  logic held_failed, stale, unmatched, superseded, kept;
 
   typedef struct packed {
     logic                      failed;
@@ -149,29 +147,14 @@ module retry_control
   assign stale      = !held.frame_fail && (held.tag[TAG_BITS-1] != generation);
   assign unmatched  = !stale && (!head_valid
                    || (!held.frame_fail && !tag_at_head));
-  assign superseded = head_on_second ? head_superseded_second : head_superseded_first;
+  assign superseded = !head_latest || head_queued;
+  assign kept       = held_valid && !stale && !unmatched && !superseded;
 
   assign head_pop    = held_valid && !stale && !unmatched;
   assign order_error = held_valid && unmatched;
 
-  // synthesis translate_off
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && head_valid && superseded != (!head_latest || head_queued))
-      $error("retry_control: superseded flag of the head candidates differs from the head's flags");
-  end
-  // synthesis translate_on
-
-  // The superseded flags of both head candidates come late from 64-way
-  // reads, so every register behind the match takes them in its last LUT,
-  // behind the rest of its term in a kept net
-  (* keep *) logic live_match, live_failed, live_failed_write;
-
-  assign live_match        = held_valid && !stale && !unmatched && !clear;
-  assign live_failed       = live_match && held_failed;
-  assign live_failed_write = live_failed && head_write;
-
   // Value of failing_write in the next cycle
-  assign failing_write_next = live_failed_write && !superseded;
+  assign failing_write_next = kept && !clear && held_failed && head_write;
 
   // Every result, kept or discarded, is decided two cycles after it arrives
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,7 +164,7 @@ module retry_control
       decided       <= 1'b0;
     end else begin
       decided               <= held_valid && !clear;
-      verdict_valid         <= live_match && !superseded;
+      verdict_valid         <= kept && !clear;
       verdict.failed        <= held_failed;
       verdict.flags         <= '0;
       verdict.flags[FLAG_DATA]  <= held.data_fail;
@@ -221,7 +204,7 @@ module retry_control
       failing_held       <= 1'b0;
       failing_write_held <= 1'b0;
     end else begin
-      failing_held       <= live_failed && !superseded;
+      failing_held       <= kept && !clear && held_failed;
       failing_write_held <= failing_write_next;
     end
   end
