@@ -1046,21 +1046,17 @@ module inflight_table
   assign leader_member = {group_index, group_burst, group_try.offset, group_try.slot};
 
   // A group that places its own ACT first lists its leader's column command
-  // as the first member.
-  logic                      list_put;
+  // as the first member. Each group's list starts where the list before it
+  // ended, so the write address is list_write alone, and the scheduler's
+  // group_scan, which comes late, reaches only the write enable and data.
+  logic                      list_put, leader_put;
   logic [TAG_INDEX_BITS-1:0] list_at;
   member_t                   list_entry;
 
-  always_comb begin
-    list_put   = 1'b1;
-    list_at    = '0;
-    list_entry = leader_member;
-    if (!(group_scan && group_act.with_act)) begin
-      list_put   = scan_hit;
-      list_at    = list_write[TAG_INDEX_BITS-1:0];
-      list_entry = scan_member;
-    end
-  end
+  assign leader_put = group_scan && group_act.with_act;
+  assign list_put   = leader_put || scan_hit;
+  assign list_at    = list_write[TAG_INDEX_BITS-1:0];
+  assign list_entry = leader_put ? leader_member : scan_member;
 
   always_ff @(posedge clk) begin
     if (list_put)
@@ -1117,8 +1113,8 @@ module inflight_table
         scan_loaded  <= 1'b0;
         scan_mask    <= group_mask;
         scan_leader  <= group_index;
-        list_write   <= (TAG_INDEX_BITS+1)'(group_act.with_act);
-        list_read    <= '0;
+        list_write   <= list_write + (TAG_INDEX_BITS+1)'(group_act.with_act);
+        list_read    <= list_write;
         member_valid <= 1'b0;
       end else begin
         scan_loaded <= 1'b0;
@@ -1144,6 +1140,28 @@ module inflight_table
       end
     end
   end
+
+  // synthesis translate_off
+  // Members as listed from entry 0 for every group, against the list read
+  logic [TAG_INDEX_BITS:0] list_base;
+  member_t                 list_model [N];
+
+  always_ff @(posedge clk) begin
+    logic [TAG_INDEX_BITS-1:0] position;
+
+    position = TAG_INDEX_BITS'(list_write - (group_scan ? list_write : list_base));
+    if (group_scan)
+      list_base <= list_write;
+    if (list_put)
+      list_model[position] <= list_entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && !clear && !group_scan && !member_take && !member_valid && list_read != list_write
+        && !scan_active && !scan_loaded && list_next != list_model[TAG_INDEX_BITS'(list_read - list_base)])
+      $error("inflight_table: member taken from the list differs from the member listed at its position");
+  end
+  // synthesis translate_on
 
   assign scan_done     = !scan_active && !scan_loaded && !group_scan;
   assign member_more   = (list_read != list_write);
