@@ -1156,10 +1156,18 @@ module inflight_table
       list_model[position] <= list_entry;
   end
 
+  logic [TAG_INDEX_BITS-1:0] read_model;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && !clear && !group_scan && !member_take && !member_valid && list_read != list_write
-        && !scan_active && !scan_loaded && list_next != list_model[TAG_INDEX_BITS'(list_read - list_base)])
-      $error("inflight_table: member taken from the list differs from the member listed at its position");
+    if (!rst_n) begin
+      read_model <= '0;
+    end else if (clear || group_scan) begin
+      read_model <= '0;
+    end else if (!member_take && !member_valid && list_read != list_write && !scan_active && !scan_loaded) begin
+      read_model <= read_model + 1'b1;
+      if (list_next != list_model[read_model])
+        $error("inflight_table: member taken from the list differs from the member listed at its position");
+    end
   end
   // synthesis translate_on
 
