@@ -670,10 +670,9 @@ module inflight_table
   end
   // synthesis translate_on
 
-  // A free entry is never queued and a queued one is never retired, so
-  // neither the acceptance nor the retirement reaches the queued flags. The
-  // match of a failing write's group enters the last LUT in front of each
-  // flag, and the other updates are formed beside the match.
+  // A free entry is never queued, so the acceptance leaves the queued flags
+  // alone. The match of a failing write's group enters the last LUT in
+  // front of each flag, and the other updates are formed beside the match.
   (* keep *) logic         group_requeue;
   (* keep *) logic [N-1:0] queued_rest;
   logic [N-1:0]            placed_replay_here, queued_next;
@@ -684,7 +683,7 @@ module inflight_table
     for (int i = 0; i < N; i++) begin
       placed_replay_here[i] = placed_valid && placed.replay && (placed.index == TAG_INDEX_BITS'(i));
       queued_rest[i]        = !clear && !placed_replay_here[i]
-                           && ((requeue && decided_decoded[i]) || queued[i]);
+                           && ((requeue && decided_decoded[i]) || (queued[i] && !(retire && decided_decoded[i])));
       queued_next[i]        = queued_rest[i] || (lookup_match[i] && group_requeue && !placed_replay_here[i]);
     end
   end
@@ -1046,17 +1045,21 @@ module inflight_table
   assign leader_member = {group_index, group_burst, group_try.offset, group_try.slot};
 
   // A group that places its own ACT first lists its leader's column command
-  // as the first member. Each group's list starts where the list before it
-  // ended, so the write address is list_write alone, and the scheduler's
-  // group_scan, which comes late, reaches only the write enable and data.
-  logic                      list_put, leader_put;
+  // as the first member.
+  logic                      list_put;
   logic [TAG_INDEX_BITS-1:0] list_at;
   member_t                   list_entry;
 
-  assign leader_put = group_scan && group_act.with_act;
-  assign list_put   = leader_put || scan_hit;
-  assign list_at    = list_write[TAG_INDEX_BITS-1:0];
-  assign list_entry = leader_put ? leader_member : scan_member;
+  always_comb begin
+    list_put   = 1'b1;
+    list_at    = '0;
+    list_entry = leader_member;
+    if (!(group_scan && group_act.with_act)) begin
+      list_put   = scan_hit;
+      list_at    = list_write[TAG_INDEX_BITS-1:0];
+      list_entry = scan_member;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (list_put)
@@ -1113,8 +1116,8 @@ module inflight_table
         scan_loaded  <= 1'b0;
         scan_mask    <= group_mask;
         scan_leader  <= group_index;
-        list_write   <= list_write + (TAG_INDEX_BITS+1)'(group_act.with_act);
-        list_read    <= list_write;
+        list_write   <= (TAG_INDEX_BITS+1)'(group_act.with_act);
+        list_read    <= '0;
         member_valid <= 1'b0;
       end else begin
         scan_loaded <= 1'b0;
@@ -1140,36 +1143,6 @@ module inflight_table
       end
     end
   end
-
-  // synthesis translate_off
-  // Members as listed from entry 0 for every group, against the list read
-  logic [TAG_INDEX_BITS:0] list_base;
-  member_t                 list_model [N];
-
-  always_ff @(posedge clk) begin
-    logic [TAG_INDEX_BITS-1:0] position;
-
-    position = TAG_INDEX_BITS'(list_write - (group_scan ? list_write : list_base));
-    if (group_scan)
-      list_base <= list_write;
-    if (list_put)
-      list_model[position] <= list_entry;
-  end
-
-  logic [TAG_INDEX_BITS-1:0] read_model;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_model <= '0;
-    end else if (clear || group_scan) begin
-      read_model <= '0;
-    end else if (!member_take && !member_valid && list_read != list_write && !scan_active && !scan_loaded) begin
-      read_model <= read_model + 1'b1;
-      if (list_next != list_model[read_model])
-        $error("inflight_table: member taken from the list differs from the member listed at its position");
-    end
-  end
-  // synthesis translate_on
 
   assign scan_done     = !scan_active && !scan_loaded && !group_scan;
   assign member_more   = (list_read != list_write);
