@@ -93,10 +93,11 @@ cycles to write a burst into the replay buffer through its one port (Check Path 
 section 4).
 
 The in-flight table has one address comparator for each entry, shared by three lookups.
-Each comparator checks two address bits in one LUT4 and ANDs the 13 results with the
-entry's valid flag. A kept failure of a write uses it in the cycle of its decision to find the write's
-replay group, a replay group being prepared uses it while its request is pending, and
-the candidate uses it otherwise. No burst is accepted in the cycle in which a kept
+Each comparator checks two address bits in one LUT4 and ANDs the 13 results and the
+entry's valid flag four at a time, so the match lies two LUTs behind the pairs. A kept
+failure of a write uses it in the cycle of its decision to find the write's replay
+group, a replay group being prepared uses it while its request is pending, and the
+candidate uses it otherwise. No burst is accepted in the cycle in which a kept
 failure reaches the decision, whatever its address. The candidate's match is taken from
 two cycles before, which cannot see the failure, and a burst accepted in that cycle would
 join neither the replay group nor its hold (Issue and Replay Protocol Models,
@@ -112,7 +113,12 @@ cycle, so an acceptance only sets the entry's flags and the address flops carry 
 enable from it. A free entry's address is never compared, because every match includes
 the valid flag, and a simulation assertion checks that every live entry holds the
 address of the burst accepted into it. The free index is also registered decoded, one
-flop per entry, so each entry takes the acceptance through one AND.
+flop per entry, so each entry takes the acceptance through one AND. A free entry is never
+queued, so the acceptance does not reach the queued flags, and a failing write's group
+match enters the last LUT in front of each flag. A free entry's younger-write flag is held
+clear rather than cleared by the acceptance. A simulation check compares the live, queued
+and younger-write flags in every cycle with flags updated the earlier way, by index
+compare, and another reports a free entry that is queued.
 
 2.2 Commands
 ~~~~~~~~~~~~
@@ -559,8 +565,9 @@ rate of 19.2 M bursts/s. The derivations are given in the following table.
    * - Issue-order queue
      - 128 attempts
      - an index is on the link at most twice, a superseded attempt and its replay. Each
-       entry holds the tag index and bit 0 of the attempt count, in three EBRs, one for
-       each of the head, the entry after it and the group scan
+       entry holds the tag index, bit 0 of the attempt count and, in the two head copies,
+       the burst's write flag, in three EBRs, one for each of the head, the entry after it
+       and the group scan
    * - Replay buffer
      - 64 x 5 words of 64 bits
      - one record per tag index (4 data pairs, DBI and expected EDC), 2 EBRs
@@ -819,9 +826,12 @@ select values that are formed before them. Retry counts are written one cycle af
 acceptance or the requeue, from registers, and a read of the oldest attempt's count in
 that cycle takes the held value. Whether the oldest attempt is its burst's latest and
 whether it is queued are read for both head candidates, and the pop of the cycle before
-selects last. The younger-write flag of a live read is set from the candidate's match of
-the cycle before the acceptance, because a candidate is looked up for two cycles before
-it is accepted. Both tails of the replay request queue are compared with its next head
+selects last. failing and failing_write leave flops of their own rather than an AND of
+the verdict's flops, because the scheduler reads failing far from retry control. The
+decided index is also registered decoded beside the verdict, so a retirement or a
+requeue reaches each entry through one AND. The younger-write flag of a live read is set
+from the candidate's match of the cycle before the acceptance, because a candidate is
+looked up for two cycles before it is accepted. Both tails of the replay request queue are compared with its next head
 in advance, and the count of entries in use follows the acceptances and retirements one
 cycle late, because it feeds only the STATUS register. The disposition is registered
 once more before it enters the record queue, and channel control registers every counter
@@ -829,9 +839,10 @@ event before its counter, so a record and a count follow their decision by one c
 The issue-order queue keeps its head pointer plus one and plus two in registers, so a
 pop in the match cycle only selects the addresses of the next reads. Whether a result
 belongs to the latest attempt of its burst is decided from bit 0 of the attempt count,
-which the issue-order queue keeps with every attempt. The listing of a replay group's
-members runs after the decision and outside the loop. channel_engine checks the bound on
-every frame with a simulation assertion.
+which the issue-order queue keeps with every attempt, together with the burst's write
+flag, so the head candidates' write flags need no distributed RAM read behind the block
+RAM. The listing of a replay group's members runs after the decision and outside the
+loop. channel_engine checks the bound on every frame with a simulation assertion.
 
 9. Verification
 ---------------
