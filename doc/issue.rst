@@ -831,9 +831,9 @@ the verdict's flops, because the scheduler reads failing far from retry control.
 decided index is also registered decoded beside the verdict, so a retirement or a
 requeue reaches each entry through one AND. The younger-write flag of a live read is set
 from the candidate's match of the cycle before the acceptance, because a candidate is
-looked up for two cycles before it is accepted. Both tails of the replay request queue are compared with its next head
-in advance, and the count of entries in use follows the acceptances and retirements one
-cycle late, because it feeds only the STATUS register. The disposition is registered
+looked up for two cycles before it is accepted. Both tails of the replay request queue
+are compared with its next head in advance, and the count of entries in use follows the
+acceptances and retirements one cycle late, because it feeds only the STATUS register. The disposition is registered
 once more before it enters the record queue, and channel control registers every counter
 event before its counter, so a record and a count follow their decision by one cycle.
 The issue-order queue keeps its head pointer plus one and plus two in registers, so a

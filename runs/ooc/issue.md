@@ -1444,3 +1444,146 @@ seed 2:  -1.870  inflight_table.placed_valid  <-  retry_control.replays.0.0_DO
 ```
 
 Seed 3 was not run on this tree.
+
+## Replay Record and Table Enables
+
+The issue path was placed out of context on seeds 1 to 3 before and after a rework of the in-flight table
+and retry control, aimed at the groups that the net names of the endpoint report gave as the replay record
+read into placed_valid, the younger-write flag behind the lookup, the group mask enables and the head write
+flags. The commands are those of section Registered Acceptance, each netlist synthesized on its own. Failing
+endpoints were then grouped by the source line of their end and start flops, from each cell's src attribute,
+and the worst path of each group was traced cell by cell.
+
+### Cause
+
+The net names misled on the two largest groups. The worst path of the unit, reported as
+`inflight_table.placed_valid <- retry_control.replays.0.0_DO`, starts at a flop of the scheduler's command
+queue (issue_scheduler, `queue_index`) and ends at its step register, through ten LUTs of the scheduler's
+step decode. Its flops carry those names because Yosys named their nets from a chain that begins at the
+replay RAM. The replay record is already read into a register (replay_index), and no replay RAM output
+reaches a decision, so retry control's replay read was left as it was. The path listing in each
+slack.txt is also wrong after its first step, because scripts/endpoint_slack.py looks up the next driver
+on the driving cell rather than on the cell just passed. The paths here were traced again from the same
+arrival times with that lookup corrected in a scratch copy, and the script itself was not changed. The groups reported as
+`retry_control.head_younger_write` and `inflight_table.group_mask` end at the in-flight table's entry flags
+(valid, queued and younger_write), 76 and 40 endpoints on seeds 1 and 2. Their paths ran from the lookup key
+(the verdict's address, the replay group's address or the select registers) through the key multiplexer,
+the pair compares, three LUTs of the entry's AND and two more LUTs of the requeue and the enable into each
+queued flag. The head candidates' write flags were read from distributed RAM at an index that leaves the
+order RAM late (-1.06 and -0.97 ns).
+
+In run 18 of the whole image, seed 1's worst group in these modules ran from a verdict flop through a 3.6 ns
+route to the AND that forms `failing`, and on through the scheduler's scan readiness into its step register
+(-1.83 ns, 17 endpoints). Seed 2's ran from the verdict's address through the decided attempt's queued flag
+and the retirement, then the index compare of each entry, into the entry flags (-0.55 ns, 10 endpoints).
+
+### Fix
+
+The issue order now stores each attempt's write flag with its index and attempt parity, so the head
+candidates' write flags leave the block RAM through the same written-entry select as the index. The
+flag is read at the placed index from a distributed RAM when the attempt is written, and the read beside
+the head candidates was removed. Each entry's address compare ANDs its pairs four at a time into kept nets,
+two LUTs deep. A failing write's group match enters the last LUT in front of each queued flag, with the other
+updates formed beside it in kept nets. A free entry is never queued, so the acceptance no longer reaches the
+queued flags, and a free entry's younger-write flag is held clear instead of being cleared by the
+acceptance. The decided index is registered decoded beside the verdict, so the retirement and the requeue
+reach each entry through one AND. Retry control gives `failing` and `failing_write` from flops of their own,
+set from the match cycle's terms, so the placer can move them towards the scheduler. No cycle at the ports
+moves, and the EDC loop keeps its 7 of 8 cycles.
+
+### Results
+
+The netlists are given in the following table. Sizes are those of `synth_ecp5 -nowidelut`, each netlist has
+11 DP16KD, LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4, and Fmax is in MHz with the endpoints failing
+120 MHz in parentheses. The branch tip 43547fc has the RTL of 39296cd.
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| b72b2b9 | start (RTL of bac580e) | 11,603 | 1,613 | 192 | 7,309 | 15,597 | 98.6 (287) | 98.0 (222) | not run |
+| c9ebb8b | write flag in the issue order | 11,631 | 1,619 | 188 | 7,309 | 15,621 | 103.9 (305) | not run | not run |
+| 39296cd | failing flops (8c9fdf1), entry flags and decoded decided index | 11,662 | 1,624 | 188 | 7,375 | 15,662 | 105.2 (134) | 105.7 (114) | 105.2 (173) |
+| 5459983, not kept | queued flags without the retirement's clear | 11,661 | 1,625 | 188 | 7,374 | 15,663 | 99.0 (182) | not run | not run |
+| 81f2902, not kept | superseded flag of each head candidate selected in the last LUT | 11,717 | 1,625 | 192 | 7,375 | 15,735 | 100.2 (257) | 102.7 (120) | 101.6 (399) |
+| 80c0154, not kept | 5459983 and a member list that starts where the one before ended | 11,670 | 1,628 | 188 | 7,375 | 15,678 | 102.7 (133) | 104.4 (144) | 102.2 (210) |
+
+```
+ERROR: Max frequency for clock 'clk_eng': 98.60 MHz (FAIL at 120.00 MHz)     b72b2b9, seed 1
+ERROR: Max frequency for clock 'clk_eng': 98.01 MHz (FAIL at 120.00 MHz)     b72b2b9, seed 2
+ERROR: Max frequency for clock 'clk_eng': 105.23 MHz (FAIL at 120.00 MHz)    39296cd, seed 1
+ERROR: Max frequency for clock 'clk_eng': 105.70 MHz (FAIL at 120.00 MHz)    39296cd, seed 2
+ERROR: Max frequency for clock 'clk_eng': 105.19 MHz (FAIL at 120.00 MHz)    39296cd, seed 3
+```
+
+The start reproduced the figures of section Merged Tree at bac580e to the last digit. The endpoint report
+agreed with nextpnr's worst path to the picosecond on every run. The failing endpoints are given by group in
+the following table, as count and worst slack in ns.
+
+| Group | b72b2b9, seeds 1 / 2 | 39296cd, seeds 1 / 2 / 3 |
+|---|---|---|
+| entry flags behind the lookup, the requeue and the acceptance | 76 / 40, -1.25 / -0.97 | 2 / 5 / 28, -0.22 / -0.19 / -0.40 |
+| head candidates' write flags | 2 / 2, -1.06 / -0.97 | 0 / 0 / 0 |
+| lookup select, verdict and failing flops from the head index | 3 / 2, -0.84 / -0.70 | 3 / 2 / 2, -1.17 / -0.67 / -0.75 |
+| queued flag of the decided attempt from the head index | 1 / 1, -0.54 / -0.10 | 2 / 2 / 2, -0.84 / -0.57 / -0.63 |
+| member list byte enables behind the scan | 2 / 6, -0.30 / -0.68 | 6 / 4 / 6, -0.69 / -0.42 / -0.54 |
+| order RAM read addresses | 14 / 0, -0.54 / - | 2 / 7 / 3, -0.05 / -0.27 / -0.09 |
+| other ends in the table or retry control | 7 / 23, -0.36 / -0.39 | 7 / 4 / 3, -0.29 / -0.20 / -0.17 |
+| from the table or retry control into other units | 16 / 5, -0.48 / -0.65 | 3 / 2 / 4, -0.88 / -0.28 / -0.63 |
+| scheduler, timing checker and calendar | 166 / 143, -1.81 / -1.87 | 109 / 88 / 125, -0.88 / -1.13 / -1.17 |
+| total | 287 / 222 | 134 / 114 / 173 |
+
+The worst path of seed 1 at 39296cd is the new `failing` flop's input, from the head index through the
+64-way read of the queued flags and the superseded term (-1.17 ns). Out of context the placer puts that flop
+beside the scheduler, its reader, which is the purpose of the change in the whole image, where the clock is
+90 MHz. Selecting each head candidate's superseded flag in the last LUT (81f2902) took that group to -0.04 ns
+on seed 1, but the scheduler's and timing checker's groups rose with it and Fmax fell on all three seeds, so
+it was reverted. Dropping the retirement's clear of the queued flags (5459983) is an equivalent change,
+because a queued attempt is never retired, and removed one LUT4, yet seed 1 fell to 99.0 MHz. The member
+list change moved the list's write address off the scheduler's group_scan, but the failing inputs of that
+block RAM are ADA0 to ADA3, which act as byte enables in its data width, and they follow the write enable
+behind the scan's parity compare with try_for_member's output. Both were reverted. Netlists that differ by
+one LUT placed 6 MHz apart, so a seed's Fmax is a weak measure of a single change here.
+
+### Checks
+
+Each registered or restructured value has a simulation check against the value computed the old way, and
+each check was seen to stop the tests given in the following table on a fault planted in a scratch copy of
+the tree at 43547fc, which was then removed.
+
+| Check | Fault planted | Tests that stopped |
+|---|---|---|
+| head's write flag from the issue order against the flag at its burst's index | write flag stored as 0 | unit/issue_read_retry, issue_traffic |
+| registered failure flags against the verdict | failing set also for a superseded result | unit/issue_superseded |
+| decoded decided index against the decided index | decoded from the first head candidate alone | unit/issue_same_cycle, issue_traffic |
+| live and queued flags against updates by index compare | replay placement not clearing the queued flag | unit/issue_read_retry, issue_superseded, issue_write_group |
+| younger-write flag of a live entry against the flag set at its acceptance | flag set at every acceptance | unit/issue_traffic, issue_write_group |
+| no free entry queued | queued flag set at the retirement | unit/issue_traffic, issue_write_group |
+
+Holding a free entry's younger-write flag at its old value, rather than clear, passed every unit/issue test
+and top/dr1_read_write, top/dr1_write_write_read and top/read_retry, because no test reuses the index of a
+read whose flag was set. The write flag check skips the cycle after a placement at the head, in which the
+head registers still hold the entry read before it and no result can be matched. The member list check of
+80c0154 was seen failing on a list started one entry late, and was reverted with its change.
+
+### Tests and Size
+
+The 17 unit/issue tests passed after each commit. `python3 scripts/run_tests.py --only 'unit/issue|unit/thread|top/' --jobs 4`
+ended with `67 passed, 1 failed` at 80c0154 and again at 43547fc, the failure being the listed top/mix_rate.
+The rates are given in the following table in M bursts/s for channels 0 and 1, and each run took the same
+number of slots as at 3bd2c52.
+
+| Test | 3bd2c52 and 4efb613 | 80c0154 | 43547fc |
+|---|---|---|---|
+| mix_rate (listed miss) | 13.37 / 13.33 | 13.37 / 13.33 | 13.37 / 13.33 |
+| read_rate | 11.20 / 11.19 | 11.20 / 11.19 | 11.20 / 11.19 |
+| write_rate | 10.73 / 10.62 | 10.73 / 10.62 | 10.73 / 10.62 |
+| write_verify_rate | 11.18 | 11.18 | 11.18 |
+
+The issue path grows by 65 LUT4 equivalents and 66 flip-flops, from 15,597 to 15,662 and from 7,309 to
+7,375. The decoded decided index takes 64 flip-flops, and the write flag in the issue order removed four
+DPR16X4.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. The whole image was not synthesized or placed, so the effect of the
+failing flops on the route of run 18 is not measured. Seed 4 was not run, c9ebb8b and 5459983 were placed on
+seed 1 only, and the timing checker was not placed alone. The protocol models were not run again.
