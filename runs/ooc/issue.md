@@ -1578,12 +1578,24 @@ number of slots as at 3bd2c52.
 | write_rate | 10.73 / 10.62 | 10.73 / 10.62 | 10.73 / 10.62 |
 | write_verify_rate | 11.18 | 11.18 | 11.18 |
 
+The full suite (`python3 scripts/run_tests.py --jobs 6`) at 91f9410, whose RTL is that of 39296cd, ended
+with `113 passed, 2 failed`, both failures the listed top/mix_rate and mutant/M001. Lint, the four-state run
+and the netlist smoke test passed.
+
 The issue path grows by 65 LUT4 equivalents and 66 flip-flops, from 15,597 to 15,662 and from 7,309 to
 7,375. The decoded decided index takes 64 flip-flops, and the write flag in the issue order removed four
-DPR16X4.
+DPR16X4. The whole image, synthesized and packed by check/synth_pack in that suite, needs 76,292 logic
+cells (91.2 %) and 44,818 flip-flops, against 76,393 and 44,684 at bac580e (Whole Image, Place and Route,
+run 18):
+
+```
+DP16KD              77 /     208   37.0 %
+TRELLIS_FF       44818 /   83640   53.6 %
+TRELLIS_COMB     76292 /   83640   91.2 %
+```
 
 ### Not run
 
-Hold is not analysed by nextpnr-ecp5. The whole image was not synthesized or placed, so the effect of the
-failing flops on the route of run 18 is not measured. Seed 4 was not run, c9ebb8b and 5459983 were placed on
+Hold is not analysed by nextpnr-ecp5. The whole image was synthesized and packed but not placed, so the
+effect of the failing flops and the decoded decided index on the routes of run 18 is not measured. Seed 4 was not run, c9ebb8b and 5459983 were placed on
 seed 1 only, and the timing checker was not placed alone. The protocol models were not run again.
