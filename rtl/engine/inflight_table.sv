@@ -136,8 +136,14 @@ module inflight_table
 
   typedef struct packed {
     logic [TAG_INDEX_BITS-1:0] index;
+    logic                      write;
     logic                      parity;    // attempt count bit 0
   } order_t;
+
+  typedef struct packed {
+    logic [TAG_INDEX_BITS-1:0] index;
+    logic                      parity;
+  } scan_order_t;
 
   typedef struct packed {
     logic [TAG_INDEX_BITS-1:0] index;
@@ -222,7 +228,7 @@ module inflight_table
   place_t   place_for_head   [N];
   (* ram_style = "block", no_rw_check *)
   place_t   place_for_next   [N];
-  logic     write_for_head   [N];
+  logic     write_for_place  [N];
   attempt_t try_for_group    [N];
   (* ram_style = "block", no_rw_check *)
   scan_try_t try_for_member  [N];
@@ -242,7 +248,7 @@ module inflight_table
       burst_for_member[free_index] <= burst_new;
       place_for_head[free_index]   <= burst_new.place;
       place_for_next[free_index]   <= burst_new.place;
-      write_for_head[free_index]   <= burst_new.write;
+      write_for_place[free_index]  <= burst_new.write;
     end
   end
 
@@ -280,7 +286,7 @@ module inflight_table
   (* ram_style = "block", no_rw_check *)
   order_t              order_for_next [2 * N];
   (* ram_style = "block", no_rw_check *)
-  order_t              order_for_scan [2 * N];
+  scan_order_t         order_for_scan [2 * N];
   order_t              order_new, order_written;
   logic [ORDER_BITS:0] order_head, order_tail, head_next;
   logic [ORDER_BITS:0] order_head_one, order_head_two, head_next_one;
@@ -288,7 +294,7 @@ module inflight_table
 
   // The head pointer plus one and plus two are kept in registers, so that
   // the pop chooses the read addresses without an add behind it
-  assign order_new     = {placed.index, attempts_new[0]};
+  assign order_new     = {placed.index, write_for_place[placed.index], attempts_new[0]};
   assign pop_order     = head_pop && head_valid;
   assign head_next     = clear ? '0 : (pop_order ? order_head_one : order_head);
   assign head_next_one = clear ? (ORDER_BITS+1)'(1) : (pop_order ? order_head_two : order_head_one);
@@ -297,7 +303,7 @@ module inflight_table
     if (placed_valid) begin
       order_for_head[order_tail[ORDER_BITS-1:0]] <= order_new;
       order_for_next[order_tail[ORDER_BITS-1:0]] <= order_new;
-      order_for_scan[order_tail[ORDER_BITS-1:0]] <= order_new;
+      order_for_scan[order_tail[ORDER_BITS-1:0]] <= {order_new.index, order_new.parity};
     end
     order_written <= order_new;
   end
@@ -330,7 +336,8 @@ module inflight_table
 
   // The head and the entry after it are read a cycle ahead. After a pop the
   // second one is the head, so results in consecutive cycles are matched
-  // without a distributed RAM read in front of the match.
+  // without a distributed RAM read in front of the match. The write flag is
+  // stored with each attempt for the same reason.
   logic [TAG_INDEX_BITS-1:0] head_index_at  [2];
   logic                      head_parity_at [2];
   logic                      head_write_at  [2];
@@ -383,8 +390,8 @@ module inflight_table
     head_index_at[1]  <= head_second.index;
     head_parity_at[0] <= head_first.parity;
     head_parity_at[1] <= head_second.parity;
-    head_write_at[0]  <= write_for_head[head_first.index];
-    head_write_at[1]  <= write_for_head[head_second.index];
+    head_write_at[0]  <= head_first.write;
+    head_write_at[1]  <= head_second.write;
     head_place_first  <= place_for_head[head_first.index];
     head_place_second <= place_for_next[head_second.index];
   end
@@ -420,6 +427,25 @@ module inflight_table
   assign head_write_first  = head_write_at[0];
   assign head_write_second = head_write_at[1];
   assign head_on_second    = popped_last;
+
+  // The head registers lag a placement at the head by a cycle, so the check
+  // skips that cycle, in which no result can be matched.
+  // synthesis translate_off
+  logic head_write_direct [2];
+  logic head_placed_last;
+
+  always_ff @(posedge clk) begin
+    head_write_direct[0] <= write_for_place[head_first.index];
+    head_write_direct[1] <= write_for_place[head_second.index];
+    head_placed_last     <= placed_valid && order_tail[ORDER_BITS-1:0] == head_next[ORDER_BITS-1:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && head_valid && !head_placed_last
+        && head_write != (popped_last ? head_write_direct[1] : head_write_direct[0]))
+      $error("inflight_table: head's write flag from the issue order differs from its burst's");
+  end
+  // synthesis translate_on
 
   assign head_index  = popped_last ? head_index_at[1]  : head_index_at[0];
   assign head_parity = popped_last ? head_parity_at[1] : head_parity_at[0];
@@ -503,7 +529,12 @@ module inflight_table
   localparam int ADDRESS_BITS = BANK_BITS + ROW_BITS + COL_BITS;
   localparam int PAIRS        = (ADDRESS_BITS + 1) / 2;
 
+  // The pairs are then ANDed four at a time into kept nets as well, which
+  // holds the match to two LUTs behind the pairs.
+  localparam int QUADS = (PAIRS + 1 + 3) / 4;
+
   (* keep *) logic [PAIRS-1:0] pair_equal [N];
+  (* keep *) logic [QUADS-1:0] quad_equal [N];
 
   always_comb begin
     logic [2*PAIRS-1:0] key;
@@ -511,11 +542,15 @@ module inflight_table
     key = (2*PAIRS)'({lookup_bank, lookup_row, lookup_col});
     for (int i = 0; i < N; i++) begin
       logic [2*PAIRS-1:0] stored;
+      logic [4*QUADS-1:0] terms;
 
       stored = (2*PAIRS)'({bank[i], row[i], col[i]});
       for (int k = 0; k < PAIRS; k++)
         pair_equal[i][k] = (stored[2*k +: 2] == key[2*k +: 2]);
-      lookup_match[i] = valid[i] && (&pair_equal[i]);
+      terms = {{(4*QUADS-PAIRS-1){1'b1}}, valid[i], pair_equal[i]};
+      for (int q = 0; q < QUADS; q++)
+        quad_equal[i][q] = &terms[4*q +: 4];
+      lookup_match[i] = &quad_equal[i];
     end
   end
 
@@ -616,14 +651,40 @@ module inflight_table
   // --------------------------------------------------------------------------
   // Entry updates
   // --------------------------------------------------------------------------
-  logic [N-1:0] requeue_set;
+  // The decided index is also kept decoded, registered from the head index
+  // beside the verdict, so that the late retire and requeue reach each entry
+  // through one AND.
+  logic [N-1:0] decided_decoded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      decided_decoded <= N'(1);
+    else
+      decided_decoded <= N'(1) << head_index;
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && decided_decoded != (N'(1) << decided_index))
+      $error("inflight_table: decoded decided index differs from the decided index");
+  end
+  // synthesis translate_on
+
+  // A free entry is never queued, so the acceptance leaves the queued flags
+  // alone. The match of a failing write's group enters the last LUT in
+  // front of each flag, and the other updates are formed beside the match.
+  (* keep *) logic         group_requeue;
+  (* keep *) logic [N-1:0] queued_rest;
+  logic [N-1:0]            placed_replay_here, queued_next;
+
+  assign group_requeue = requeue && decided_write && !clear;
 
   always_comb begin
-    requeue_set = '0;
-    if (requeue) begin
-      if (decided_write)
-        requeue_set = lookup_match;
-      requeue_set[decided_index] = 1'b1;
+    for (int i = 0; i < N; i++) begin
+      placed_replay_here[i] = placed_valid && placed.replay && (placed.index == TAG_INDEX_BITS'(i));
+      queued_rest[i]        = !clear && !placed_replay_here[i]
+                           && ((requeue && decided_decoded[i]) || (queued[i] && !(retire && decided_decoded[i])));
+      queued_next[i]        = queued_rest[i] || (lookup_match[i] && group_requeue && !placed_replay_here[i]);
     end
   end
 
@@ -633,49 +694,87 @@ module inflight_table
       queued        <= '0;
       is_write      <= '0;
       younger_write <= '0;
-    end else if (clear) begin
-      valid         <= '0;
-      queued        <= '0;
-      younger_write <= '0;
     end else begin
+      queued <= queued_next;
+
       for (int i = 0; i < N; i++) begin
-        logic chosen, placed_here, retired_here;
+        logic chosen, retired_here;
 
         chosen       = allocate && free_decoded[i];
-        placed_here  = placed_valid && (placed.index == TAG_INDEX_BITS'(i));
-        retired_here = retire && (decided_index == TAG_INDEX_BITS'(i));
+        retired_here = retire && decided_decoded[i];
 
         // A free entry follows the candidate, so its address flops need no
         // enable from the late acceptance
-        if (!valid[i]) begin
+        if (!valid[i] && !clear) begin
           is_write[i] <= candidate.write;
           bank[i]     <= candidate.bank;
           row[i]      <= candidate.row;
           col[i]      <= candidate.col;
         end
 
-        // Acceptance
-        if (chosen) begin
-          valid[i]         <= 1'b1;
-          queued[i]        <= 1'b0;
+        valid[i] <= !clear && (chosen || valid[i]) && !retired_here;
+
+        // A free entry's flag is held clear, so an accepted entry starts
+        // without it
+        if (clear || !valid[i])
           younger_write[i] <= 1'b0;
-        end else if (allocate && read_behind[i] && valid[i]) begin
+        else if (allocate && read_behind[i])
           younger_write[i] <= 1'b1;
+      end
+    end
+  end
+
+  // synthesis translate_off
+  logic [N-1:0] valid_model, queued_model, younger_model;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_model   <= '0;
+      queued_model  <= '0;
+      younger_model <= '0;
+    end else if (clear) begin
+      valid_model   <= '0;
+      queued_model  <= '0;
+      younger_model <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        logic chosen, placed_here, retired_here, requeued_here;
+
+        chosen        = allocate && free_index == TAG_INDEX_BITS'(i);
+        placed_here   = placed_valid && placed.index == TAG_INDEX_BITS'(i);
+        retired_here  = retire && decided_index == TAG_INDEX_BITS'(i);
+        requeued_here = requeue && ((decided_write && lookup_match[i]) || decided_index == TAG_INDEX_BITS'(i));
+
+        if (chosen) begin
+          valid_model[i]   <= 1'b1;
+          queued_model[i]  <= 1'b0;
+          younger_model[i] <= 1'b0;
+        end else if (allocate && read_behind[i] && valid[i]) begin
+          younger_model[i] <= 1'b1;
         end
-
         if (placed_here && placed.replay)
-          queued[i] <= 1'b0;
-        else if (requeue_set[i])
-          queued[i] <= 1'b1;
-
-        // Final
+          queued_model[i] <= 1'b0;
+        else if (requeued_here)
+          queued_model[i] <= 1'b1;
         if (retired_here) begin
-          valid[i]  <= 1'b0;
-          queued[i] <= 1'b0;
+          valid_model[i]  <= 1'b0;
+          queued_model[i] <= 1'b0;
         end
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if ((queued & ~valid) != '0)
+        $error("inflight_table: free entry queued");
+      if (valid != valid_model || queued != queued_model)
+        $error("inflight_table: entry flags differ from their updates by index compare");
+      if (((younger_write ^ younger_model) & valid) != '0)
+        $error("inflight_table: younger-write flag of a live entry differs from the flag set at its acceptance");
+    end
+  end
+  // synthesis translate_on
 
   // synthesis translate_off
   logic [3:0] retries_model [N];
@@ -914,7 +1013,7 @@ module inflight_table
   // write. Neither acceptances nor placements are made while the scan runs,
   // so the fields' read never meets a write to its entry.
   logic [ORDER_BITS:0]       scan_at_next;
-  order_t                    scan_read, scan_entry;
+  scan_order_t               scan_read, scan_entry;
   logic                      scan_written;
   logic [TAG_INDEX_BITS-1:0] scan_next;
   burst_t                    scan_burst;
@@ -934,7 +1033,7 @@ module inflight_table
     scan_written <= placed_valid && (order_tail[ORDER_BITS-1:0] == scan_at_next[ORDER_BITS-1:0]);
   end
 
-  assign scan_entry = scan_written ? order_written : scan_read;
+  assign scan_entry = scan_written ? {order_written.index, order_written.parity} : scan_read;
   assign scan_next  = scan_entry.index;
 
   always_ff @(posedge clk) begin
@@ -1026,7 +1125,8 @@ module inflight_table
           if (scan_at == order_tail) begin
             scan_active <= 1'b0;
           end else begin
-            {scan_index, scan_parity} <= scan_entry;
+            scan_index  <= scan_entry.index;
+            scan_parity <= scan_entry.parity;
             scan_loaded <= 1'b1;
           end
         end
