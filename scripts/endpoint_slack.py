@@ -273,7 +273,7 @@ def trace(cname, port):
         p = previous.get((dc, dp))
         if p is None:
             break
-        src = driver_of.get((p[0], p[2]))
+        src = ((p[0], p[1]), None)
     return steps
 
 lines.append("")

@@ -927,6 +927,12 @@ group_mask and lookup_match enables behind the verdict and the acceptance, and o
 placed far from its loads. Hold passes on every seed (worst 0.118 ns over 109,405 endpoints, own check,
 assumed skew) and all 120 crossings pass. Seed 2's placement is in run19_placement.png.
 
+The path listings of scripts/endpoint_slack.py skipped every second cell before this run, because its trace
+looked up the next driver on the wrong cell. The endpoints, slacks and start points of earlier records are
+right, but the cells listed along their paths are not complete. The trace is fixed and the listings of run 19
+were made again with it. They show that seed 2's worst path runs from chk_write through the replay buffer's
+data_complete and seven LUT levels of the calendar's ready_if_advance into ready_next.
+
 ### Not Run
 
 Seed 4 was not run. How many constrained cells ended outside their link regions was not counted. The
