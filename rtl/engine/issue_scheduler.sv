@@ -207,6 +207,12 @@ module issue_scheduler
   burst_req_t                queue_head;
   logic [2:0]                queue_thread [2];
   logic [BANK_BITS-1:0]      queue_bank   [2];
+  logic [ROW_BITS-1:0]       queue_row    [2];
+  logic                      queue_hit    [2];
+  logic                      queue_open   [2];
+  logic                      cand_hit, cand_open;
+  logic [1:0]                queue_rows_next [2];
+  logic [1:0]                cand_rows_next;
   // The step is not recoded as a state machine, because the recoded next
   // state put the placement many LUT levels in front of the step register
   (* fsm_encoding = "none" *) step_t step;
@@ -381,17 +387,28 @@ module issue_scheduler
         queue_req[q]    <= '0;
         queue_thread[q] <= '0;
         queue_bank[q]   <= '0;
+        queue_row[q]    <= '0;
+        queue_hit[q]    <= 1'b0;
+        queue_open[q]   <= 1'b0;
       end
     end else if (clear) begin
       queue_count <= '0;
+      for (int q = 0; q < 2; q++) begin
+        queue_hit[q]  <= 1'b0;
+        queue_open[q] <= 1'b0;
+      end
     end else begin
       logic [1:0] count;
       count = queue_count;
+      for (int q = 0; q < 2; q++)
+        {queue_open[q], queue_hit[q]} <= queue_rows_next[q];
       if (job_select_burst) begin
         queue_index[0]  <= queue_index[1];
         queue_req[0]    <= queue_req[1];
         queue_thread[0] <= queue_thread[1];
         queue_bank[0]   <= queue_bank[1];
+        queue_row[0]    <= queue_row[1];
+        {queue_open[0], queue_hit[0]} <= queue_rows_next[1];
         count = count - 2'd1;
       end
       if (accept) begin
@@ -399,6 +416,8 @@ module issue_scheduler
         queue_req[count[0]]    <= cand_req;
         queue_thread[count[0]] <= cand_thread;
         queue_bank[count[0]]   <= cand_req.bank;
+        queue_row[count[0]]    <= cand_req.row;
+        {queue_open[count[0]], queue_hit[count[0]]} <= cand_rows_next;
         count = count + 2'd1;
       end
       queue_count <= count;
@@ -654,20 +673,27 @@ module issue_scheduler
   step_decode_t step_decode;
   op_t          step_op;
   logic         lookup_port, lookup_hit;
-  remain_t      step_earliest, col_earliest;
+  remain_t      step_earliest;
+  remain_t      port_earliest [2];
+  remain_t      column_earliest [2];
 
   assign step_op = step_decode.op;
 
+  // The step's result is selected on both result ports, and the port
+  // selects after the slot compares
   always_comb begin
-    step_earliest = ({REMAIN_BITS{step_decode.use_prea}}  & earliest_prea)
-                  | ({REMAIN_BITS{step_decode.use_refab}} & earliest_refab)
-                  | ({REMAIN_BITS{step_decode.use_mrs}}   & earliest_mrs)
-                  | ({REMAIN_BITS{step_decode.use_pre}}   & earliest_pre[lookup_port])
-                  | ({REMAIN_BITS{step_decode.use_act}}   & earliest_act[lookup_port])
-                  | ({REMAIN_BITS{step_decode.use_refpb}} & earliest_refpb[lookup_port])
-                  | ({REMAIN_BITS{step_decode.use_wr}}    & earliest_wr[lookup_port])
-                  | ({REMAIN_BITS{step_decode.use_rd}}    & earliest_rd[lookup_port]);
-    col_earliest  = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
+    for (int w = 0; w < 2; w++) begin
+      port_earliest[w]   = ({REMAIN_BITS{step_decode.use_prea}}  & earliest_prea)
+                         | ({REMAIN_BITS{step_decode.use_refab}} & earliest_refab)
+                         | ({REMAIN_BITS{step_decode.use_mrs}}   & earliest_mrs)
+                         | ({REMAIN_BITS{step_decode.use_pre}}   & earliest_pre[w])
+                         | ({REMAIN_BITS{step_decode.use_act}}   & earliest_act[w])
+                         | ({REMAIN_BITS{step_decode.use_refpb}} & earliest_refpb[w])
+                         | ({REMAIN_BITS{step_decode.use_wr}}    & earliest_wr[w])
+                         | ({REMAIN_BITS{step_decode.use_rd}}    & earliest_rd[w]);
+      column_earliest[w] = job_write ? earliest_wr[w] : earliest_rd[w];
+    end
+    step_earliest = lookup_port ? port_earliest[1] : port_earliest[0];
   end
 
   // --------------------------------------------------------------------------
@@ -735,8 +761,10 @@ module issue_scheduler
 
   // The terms of each slot rule that do not depend on the earliest time are
   // kept as nets, so the compares with the earliest time enter the fit last.
-  // The decode sets at most one rule, so the rules are ORed.
-  (* keep *) logic [1:0] plain_ok, column_ok, start_act_ok, start_column_ok;
+  // The decode sets at most one rule, so the rules are ORed. The receive fit
+  // comes from the calendar's subtraction and is applied after everything else.
+  (* keep *) logic [1:0] plain_ok, column_write_ok, start_act_ok, start_column_ok;
+  logic [1:0]            column_ok;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -746,7 +774,8 @@ module issue_scheduler
       present            = (i == 0) || (slot_n_next == 2'd2);
       base_lead          = data_lead + start_lead[i];
       plain_ok[i]        = present && step_decode.rule_plain;
-      column_ok[i]       = present && step_decode.rule_column && rx_fits[i] && (!job_write || write_fits[i]);
+      column_write_ok[i] = present && step_decode.rule_column && (!job_write || write_fits[i]);
+      column_ok[i]       = column_write_ok[i] && rx_fits[i];
       start_act_ok[i]    = present && step_decode.rule_start_act && (slot_phase[i] == job_act_phase)
                         && !base_lead[SLOT_BITS-1];
       start_column_ok[i] = present && step_decode.rule_start_column && (slot_phase[i] == job_phase)
@@ -754,18 +783,53 @@ module issue_scheduler
     end
   end
 
+  // The latest time at which the step's command fits each slot, chosen by
+  // its rule from flops. Every bound lies below 64 tCK, so one compare of
+  // the whole result covers the far bit as well.
+  logic [6:0] slot_last [2];
+  logic [6:0] fit_bound [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_last[0] <= '0;
+      slot_last[1] <= '0;
+    end else begin
+      slot_last[0] <= slot_end[0] - 7'd1;
+      slot_last[1] <= slot_end[1] - 7'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      if (step_decode.rule_start_act)
+        fit_bound[i] = start_act_at[i];
+      else if (step_decode.rule_start_column)
+        fit_bound[i] = start_col_at[i];
+      else
+        fit_bound[i] = slot_last[i];
+  end
+
+  (* keep *) logic [1:0] fits_before_receive, column_room;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic fits_normal, after_start;
+      logic after_start;
+      logic port_fits [2], port_room [2];
 
-      fits_normal    = !need_far && (need_near < slot_end[i]);
+      for (int w = 0; w < 2; w++) begin
+        logic early_enough, start_fits;
+        early_enough = port_earliest[w] <= REMAIN_BITS'(fit_bound[i]);
+        start_fits   = start_col_beyond[i] || column_earliest[w] <= start_col_limit[i];
+        port_fits[w] = early_enough && (plain_ok[i] || start_column_ok[i] || (start_act_ok[i] && start_fits));
+        port_room[w] = early_enough && column_write_ok[i];
+      end
+      fits_before_receive[i] = lookup_port ? port_fits[1] : port_fits[0];
+      column_room[i]         = lookup_port ? port_room[1] : port_room[0];
+      slot_fits[i]           = fits_before_receive[i] || (column_room[i] && rx_fits[i]);
+
       after_start    = need_near > slot_start[i];
       slot_offset[i] = after_start ? 4'(need_near - slot_start[i]) : 4'd0;
       slot_time[i]   = after_start ? 6'(need_near) : 6'(slot_start[i]);
-      slot_fits[i]   = ((plain_ok[i] || column_ok[i]) && fits_normal)
-                    || (start_act_ok[i] && !need_far && (need_near <= start_act_at[i])
-                        && (start_col_beyond[i] || col_earliest <= start_col_limit[i]))
-                    || (start_column_ok[i] && !need_far && (need_near <= start_col_at[i]));
 
       if (step_decode.rule_start_act) begin
         slot_offset[i] = job_act_offset;
@@ -1057,14 +1121,66 @@ module issue_scheduler
   end
 
   // --------------------------------------------------------------------------
+  // Open rows of the waiting bursts
+  // --------------------------------------------------------------------------
+  // Whether the bank of the candidate and of each queued burst is open, and
+  // open at its row, is kept in flops, so the 16-way open-row read and the
+  // row compare are not in front of the step. The flags hold the open rows
+  // before the command in the commit register, which is applied from flops
+  // as the flags move, so the late placement is not in their cone. The
+  // candidate is read from the open rows a cycle after it loads, and it is
+  // held at least two cycles before its acceptance.
+  function automatic logic [1:0] rows_after_commit(input logic [BANK_BITS-1:0] bank,
+                                                   input logic [ROW_BITS-1:0]  row,
+                                                   input logic [1:0]           held);
+    logic [1:0] state;
+    state = held;
+    if (commit_valid)
+      case (commit.op)
+        OP_ACT:            if (bank == commit.bank) state = {1'b1, row == commit.row};
+        OP_PRE:            if (bank == commit.bank) state = 2'b00;
+        OP_PREA, OP_REFAB: state = 2'b00;
+        default: ;
+      endcase
+    return state;
+  endfunction
+
+  always_comb begin
+    queue_rows_next[0] = rows_after_commit(queue_head.bank, queue_head.row, {queue_open[0], queue_hit[0]});
+    queue_rows_next[1] = rows_after_commit(queue_bank[1], queue_row[1], {queue_open[1], queue_hit[1]});
+    cand_rows_next     = rows_after_commit(cand_req.bank, cand_req.row, {cand_open, cand_hit});
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_open <= 1'b0;
+      cand_hit  <= 1'b0;
+    end else if (clear) begin
+      cand_open <= 1'b0;
+      cand_hit  <= 1'b0;
+    end else begin
+      cand_open <= open_valid[cand_req.bank];
+      cand_hit  <= open_valid[cand_req.bank] && (open_row[cand_req.bank] == cand_req.row);
+    end
+  end
+
+  // The head is taken only in an idle step, which never follows the commit
+  // of an ACT or a PRE, so only a PREA or REFab in the commit register is
+  // applied to its flags
+  logic             commit_closes_all;
+  (* keep *) logic  open_hit_queue;
+  step_t            burst_miss_step;
+
+  assign commit_closes_all = commit_valid && (commit.op == OP_PREA || commit.op == OP_REFAB);
+  assign open_hit_queue    = queue_hit[0] && !commit_closes_all;
+  assign burst_miss_step   = step_t'((queue_open[0] && !commit_closes_all) ? STEP_PRE : STEP_ACT);
+
+  // --------------------------------------------------------------------------
   // Job sequencing
   // --------------------------------------------------------------------------
   logic open_hit_group, any_open;
 
-  (* keep *) logic open_hit_queue;
-
   assign open_hit_group   = open_valid[group_bank] && (open_row[group_bank] == group_row);
-  assign open_hit_queue   = open_valid[queue_head.bank] && (open_row[queue_head.bank] == queue_head.row);
   assign any_open         = (open_valid != '0);
   assign job_select_burst = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown
                          && !(replay_ready && queue_count == 2'd0) && !refresh_due && !mrs_pending
@@ -1091,19 +1207,26 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   // The step, its decode and the job's bank are formed from flops for an idle
   // start, for a placement and for neither. The issue enable and the
-  // placement arrive late from the channel state, so they select last.
+  // placement arrive late from the channel state, so they select last. A
+  // replay group scan is formed apart, because the failing flag arrives late
+  // from retry control and selects it with only the placement behind it.
   logic       scan_ready, idle_go;
   logic       idle_write, idle_act_inside;
   logic [3:0] idle_bank;
 
-  step_t                   idle_step, other_step, burst_miss_step;
+  step_t                   idle_step, other_step;
   logic                    burst_taken;
-  (* keep *) step_t        placed_step, held_step;
-  (* keep *) step_decode_t idle_decode, placed_decode, held_decode;
+  (* keep *) logic         scan_ahead;
+  logic                    scan_go;
+  (* keep *) step_t        placed_step, held_step, rest_step;
+  (* keep *) step_decode_t idle_decode, placed_decode, held_decode, rest_decode, scan_decode;
 
   assign scan_ready = replay_ready && !replay_take && !failing && (queue_count == 2'd0);
   assign idle_go    = (step == STEP_IDLE) && issue_enable;
+  assign scan_ahead = idle_go && !rows_unknown && replay_ready && !replay_take && (queue_count == 2'd0);
+  assign scan_go    = scan_ahead && !failing;
 
+  // Idle start without a scan
   always_comb begin
     idle_step       = STEP_IDLE;
     idle_write      = job_write;
@@ -1111,11 +1234,6 @@ module issue_scheduler
     idle_bank       = job_bank;
     if (rows_unknown) begin
       idle_step = STEP_PREA;
-    end else if (scan_ready) begin
-      idle_step       = STEP_GROUP_SCAN;
-      idle_bank       = group_bank;
-      idle_write      = group_write;
-      idle_act_inside = group_with_act;
     end else if (refresh_due) begin
       if (cfg.refresh_per_bank) begin
         idle_bank = refresh_bank;
@@ -1136,8 +1254,8 @@ module issue_scheduler
   end
 
   // The row hit of the queue head is the last input of a burst's decode
-  assign burst_taken     = !rows_unknown && !scan_ready && !refresh_due && !mrs_pending && (queue_count != 2'd0);
-  assign burst_miss_step = step_t'(open_valid[queue_head.bank] ? STEP_PRE : STEP_ACT);
+  // A scan needs an empty queue, so the scan is left out of a burst's start
+  assign burst_taken     = !rows_unknown && !refresh_due && !mrs_pending && (queue_count != 2'd0);
 
   always_comb begin
     held_step = step;
@@ -1187,6 +1305,9 @@ module issue_scheduler
                        : decode_step(burst_miss_step, queue_head.write, 1'b0);
   assign placed_decode = decode_step(placed_step, job_write, job_act_inside);
   assign held_decode   = decode_step(held_step, job_write, job_act_inside);
+  assign scan_decode   = decode_step(STEP_GROUP_SCAN, group_write, group_with_act);
+  assign rest_step     = step_t'(idle_go ? idle_step : held_step);
+  assign rest_decode   = idle_go ? idle_decode : held_decode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1291,23 +1412,23 @@ module issue_scheduler
       // Job fields
       if (step == STEP_IDLE) begin
         job_had_act <= 1'b0;
-        if (issue_enable) begin
+        if (scan_go) begin
+          job            <= JOB_GROUP;
+          job_index      <= replay_index;
+          job_row        <= group_row;
+          job_col        <= replay_col;
+          job_offset     <= group_offset;
+          job_phase      <= group_phase;
+          job_slot       <= group_slot;
+          job_act_lead   <= group_act_lead;
+          job_lead_tck   <= 14'(group_act_lead_tck);
+          job_act_offset <= group_act_offset;
+          job_act_phase  <= group_act_phase;
+          job_open_hit   <= open_hit_group;
+          job_bank_open  <= open_valid[group_bank];
+        end else if (issue_enable) begin
           if (rows_unknown) begin
             job <= JOB_PREA;
-          end else if (scan_ready) begin
-            job            <= JOB_GROUP;
-            job_index      <= replay_index;
-            job_row        <= group_row;
-            job_col        <= replay_col;
-            job_offset     <= group_offset;
-            job_phase      <= group_phase;
-            job_slot       <= group_slot;
-            job_act_lead   <= group_act_lead;
-            job_lead_tck   <= 14'(group_act_lead_tck);
-            job_act_offset <= group_act_offset;
-            job_act_phase  <= group_act_phase;
-            job_open_hit   <= open_hit_group;
-            job_bank_open  <= open_valid[group_bank];
           end else if (refresh_due) begin
             job <= JOB_REFRESH;
           end else if (mrs_pending) begin
@@ -1336,15 +1457,21 @@ module issue_scheduler
       if (place) begin
         step        <= placed_step;
         step_decode <= placed_decode;
-      end else if (idle_go) begin
-        step        <= idle_step;
-        step_decode <= idle_decode;
+      end else if (scan_go) begin
+        step        <= STEP_GROUP_SCAN;
+        step_decode <= scan_decode;
       end else begin
-        step        <= held_step;
-        step_decode <= held_decode;
+        step        <= rest_step;
+        step_decode <= rest_decode;
       end
 
-      if (idle_go) begin
+      if (scan_go) begin
+        job_write      <= group_write;
+        job_act_inside <= group_with_act;
+        job_bank       <= group_bank;
+        lookup_port    <= (earliest_bank_next[0] != group_bank);
+        lookup_hit     <= (earliest_bank_next[0] == group_bank) || (earliest_bank_next[1] == group_bank);
+      end else if (idle_go) begin
         job_write      <= idle_write;
         job_act_inside <= idle_act_inside;
         job_bank       <= idle_bank;
@@ -1443,6 +1570,18 @@ module issue_scheduler
               || start_lead[i] != slot_t'(job_act_lead) + slot_t'(i))
             $error("issue_scheduler: group start terms not settled when the group starts");
         end
+      for (int i = 0; i < 2; i++) begin
+        remain_t column_earliest_at;
+        logic    fits_normal, fits_direct;
+        column_earliest_at = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
+        fits_normal = !need_far && (need_near < slot_end[i]);
+        fits_direct = ((plain_ok[i] || column_ok[i]) && fits_normal)
+                   || (start_act_ok[i] && !need_far && (need_near <= start_act_at[i])
+                       && (start_col_beyond[i] || column_earliest_at <= start_col_limit[i]))
+                   || (start_column_ok[i] && !need_far && (need_near <= start_col_at[i]));
+        if (slot_fits[i] != fits_direct)
+          $error("issue_scheduler: slot %0d fit from both ports differs from the fit of the job's port", i);
+      end
       if (commit_valid
           && commit.window_time != $signed({1'b0, commit.time_in_window}) - $signed({1'b0, commit.advance}))
         $error("issue_scheduler: registered commit time differs from its window time");
@@ -1453,6 +1592,28 @@ module issue_scheduler
       if (lookup_port != (earliest_bank[0] != job_bank)
           || lookup_hit != ((earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank)))
         $error("issue_scheduler: registered result port differs from the job's bank");
+    end
+  end
+
+  // Open-row flags against the open rows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      logic head_open, head_hit, second_open, second_hit;
+      head_open   = open_valid[queue_head.bank];
+      head_hit    = head_open && open_row[queue_head.bank] == queue_head.row;
+      second_open = open_valid[queue_bank[1]];
+      second_hit  = second_open && open_row[queue_bank[1]] == queue_row[1];
+      if (queue_count != 2'd0 && queue_rows_next[0] != {head_open, head_hit})
+        $error("issue_scheduler: open-row flags of the queue head differ from the open rows");
+      if (queue_count == 2'd2 && queue_rows_next[1] != {second_open, second_hit})
+        $error("issue_scheduler: open-row flags of the second queued burst differ from the open rows");
+      if (idle_go && burst_taken
+          && (open_hit_queue != head_hit || burst_miss_step != (head_open ? STEP_PRE : STEP_ACT)))
+        $error("issue_scheduler: row hit of the burst taken differs from the open rows");
+      if (accept && cand_rows_next
+                    != {open_valid[cand_req.bank],
+                        open_valid[cand_req.bank] && open_row[cand_req.bank] == cand_req.row})
+        $error("issue_scheduler: open-row flags of the accepted candidate differ from the open rows");
     end
   end
   // synthesis translate_on
