@@ -352,29 +352,6 @@ module timing_checker
     end
   end
 
-  // The tCK count of the next window and the reading base of the commit
-  // cycle are registered a cycle ahead from the slot timer's look-ahead, so
-  // each base below is one addition behind the offered command's span
-  time_t now_after, next_reading;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      now_after    <= '0;
-      next_reading <= AHEAD;
-    end else begin
-      now_after    <= now_next + time_t'(window_tck(slot_n_ahead[0]));
-      next_reading <= AHEAD - time_t'(window_tck(slot_n_ahead[1]));
-    end
-  end
-
-  // synthesis translate_off
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-    end else if (ahead_steady
-                 && (now_after != now_next || next_reading != AHEAD - time_t'(window_tck(slot_n_ahead[0]))))
-      $error("timing_checker: registered window count differs from the slot timer");
-  // synthesis translate_on
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_base_bank      <= '0;
@@ -386,9 +363,12 @@ module timing_checker
       reading_base_read  <= '0;
       reading_base_write <= '0;
     end else begin
-      end_base_bank      <= now_after + span_bank;
-      end_base_close     <= now_after + span_close;
-      end_base_short     <= now_after + span_short;
+      time_t next_reading;
+      // The commit cycle's time and window
+      next_reading = AHEAD - time_t'(window_tck(slot_n_ahead[0]));
+      end_base_bank      <= now_next + span_bank;
+      end_base_close     <= now_next + span_close;
+      end_base_short     <= now_next + span_short;
       reading_base_bank  <= next_reading + span_bank;
       reading_base_close <= next_reading + span_close;
       reading_base_short <= next_reading + span_short;
@@ -500,14 +480,14 @@ module timing_checker
   // The first stage reads a bank in the cycle of its write from the write
   // registers
   time_t watched_act_end [2], watched_act_time [2], watched_pre_end [2];
-  logic  watched_write [2];
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      watched_write[w]    = write_valid && (watch_bank[w] == write_bank);
-      watched_act_end[w]  = act_end_ram[watch_bank[w]];
-      watched_act_time[w] = act_time_ram[watch_bank[w]];
-      watched_pre_end[w]  = pre_end_ram[watch_bank[w]];
+      logic hit;
+      hit = write_valid && (watch_bank[w] == write_bank);
+      watched_act_end[w]  = hit ? write_act_end : act_end_ram[watch_bank[w]];
+      watched_act_time[w] = hit ? write_act_time : act_time_ram[watch_bank[w]];
+      watched_pre_end[w]  = hit ? write_pre_end : pre_end_ram[watch_bank[w]];
     end
   end
 
@@ -541,8 +521,7 @@ module timing_checker
         $error("timing_checker: entries read at the offer differ from those at the commit");
       for (int w = 0; w < 2; w++)
         if (bank_live[watch_bank[w]]
-            && (watched_write[w] ? {write_act_end, write_act_time, write_pre_end}
-                                 : {watched_act_end[w], watched_act_time[w], watched_pre_end[w]})
+            && {watched_act_end[w], watched_act_time[w], watched_pre_end[w]}
                != {shadow_act_end[watch_bank[w]], shadow_act_time[watch_bank[w]],
                    shadow_pre_end[watch_bank[w]]})
           $error("timing_checker: watched bank misses its delayed write");
@@ -760,37 +739,6 @@ module timing_checker
   remain_t    four_act_q, four_act_next_q;
   logic [3:0] bank_q    [2];
 
-  // The entries of a bank written in this cycle are read from the write
-  // registers. Both readings are formed and the bypass selects last, so the
-  // bank compare is not in front of the subtraction.
-  remain_t written_act_end, written_pre_end, written_rcd_rd, written_rcd_wr;
-  remain_t first_act_end [2], first_pre_end [2], first_rcd_rd [2], first_rcd_wr [2];
-
-  always_comb begin
-    written_act_end = remaining(reading(write_act_end, read_origin, 1'b1));
-    written_pre_end = remaining(reading(write_pre_end, read_origin, 1'b1));
-    written_rcd_rd  = remaining(reading(write_act_time, origin_rd, 1'b1));
-    written_rcd_wr  = remaining(reading(write_act_time, origin_wr, 1'b1));
-    for (int w = 0; w < 2; w++) begin
-      if (!(bank_live[watch_bank[w]] && !clear)) begin
-        first_act_end[w] = '0;
-        first_pre_end[w] = '0;
-        first_rcd_rd[w]  = '0;
-        first_rcd_wr[w]  = '0;
-      end else if (watched_write[w]) begin
-        first_act_end[w] = written_act_end;
-        first_pre_end[w] = written_pre_end;
-        first_rcd_rd[w]  = written_rcd_rd;
-        first_rcd_wr[w]  = written_rcd_wr;
-      end else begin
-        first_act_end[w] = remaining(reading(watched_act_end[w], read_origin, 1'b1));
-        first_pre_end[w] = remaining(reading(watched_pre_end[w], read_origin, 1'b1));
-        first_rcd_rd[w]  = remaining(reading(watched_act_time[w], origin_rd, 1'b1));
-        first_rcd_wr[w]  = remaining(reading(watched_act_time[w], origin_wr, 1'b1));
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int w = 0; w < 2; w++) begin
@@ -806,18 +754,19 @@ module timing_checker
       for (int w = 0; w < 2; w++) begin
         logic [3:0] bank;
         logic [1:0] group;
-        logic       act_live, col_live;
+        logic       live, act_live, col_live;
 
         bank     = watch_bank[w];
         group    = bank[3:2];
+        live     = bank_live[bank] && !clear;
         act_live = (act_group_this[group] || act_group_last[group]) && !clear;
         col_live = (col_group_this[group] || col_group_last[group]) && !clear;
 
         bank_q[w] <= bank;
-        entry_q[w][ENTRY_ACT_END]   <= first_act_end[w];
-        entry_q[w][ENTRY_PRE_END]   <= first_pre_end[w];
-        entry_q[w][ENTRY_RCD_RD]    <= first_rcd_rd[w];
-        entry_q[w][ENTRY_RCD_WR]    <= first_rcd_wr[w];
+        entry_q[w][ENTRY_ACT_END]   <= remaining(reading(watched_act_end[w], read_origin, live));
+        entry_q[w][ENTRY_PRE_END]   <= remaining(reading(watched_pre_end[w], read_origin, live));
+        entry_q[w][ENTRY_RCD_RD]    <= remaining(reading(watched_act_time[w], origin_rd, live));
+        entry_q[w][ENTRY_RCD_WR]    <= remaining(reading(watched_act_time[w], origin_wr, live));
         entry_q[w][ENTRY_ACT_GROUP] <= remaining(reading(act_group_ram[group], origin_rrd_l, act_live));
         entry_q[w][ENTRY_COL_GROUP] <= remaining(reading(col_group_ram[group], origin_ccd_l, col_live));
         entry_q[w][ENTRY_RD_GROUP]  <= remaining(reading(rd_group_ram[group], read_origin, col_live));
@@ -831,27 +780,6 @@ module timing_checker
                                            (act_history_this[2] || act_history_last[2]) && !clear));
     end
   end
-
-  // synthesis translate_off
-  // Readings with the bypass selected last against those of the bypassed entries
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-    end else begin
-      for (int w = 0; w < 2; w++) begin
-        logic  live;
-        time_t act_end, act_time, pre_end;
-        live     = bank_live[watch_bank[w]] && !clear;
-        act_end  = watched_write[w] ? write_act_end : watched_act_end[w];
-        act_time = watched_write[w] ? write_act_time : watched_act_time[w];
-        pre_end  = watched_write[w] ? write_pre_end : watched_pre_end[w];
-        if (first_act_end[w] != remaining(reading(act_end, read_origin, live))
-            || first_pre_end[w] != remaining(reading(pre_end, read_origin, live))
-            || first_rcd_rd[w] != remaining(reading(act_time, origin_rd, live))
-            || first_rcd_wr[w] != remaining(reading(act_time, origin_wr, live)))
-          $error("timing_checker: first stage reading with the late bypass differs from the bypassed entry");
-      end
-    end
-  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Watched banks, second stage
@@ -1196,14 +1124,11 @@ module timing_checker
       earliest_refab <= '0;
     end else begin
       for (int w = 0; w < 2; w++) begin
-        remain_t act, act_placed;
-        // The ACT result for a placement in this cycle is chosen from flops,
-        // so place_valid only selects among finished results
-        act        = (held_valid && held_moved) ? stored_act_moved[w] : stored_act[w];
-        act_placed = offered_act ? stored_act_moved[w] : stored_act[w];
+        remain_t act;
+        act = (place_valid ? offered_act : (held_valid && held_moved)) ? stored_act_moved[w] : stored_act[w];
         earliest_bank[w] <= bank_qq[w];
         if (place_valid) begin
-          earliest_act[w]   <= most(act_placed, fresh_act[w]);
+          earliest_act[w]   <= most(act, fresh_act[w]);
           earliest_rd[w]    <= most(stored_rd[w], fresh_rd[w]);
           earliest_wr[w]    <= most(stored_wr[w], fresh_wr[w]);
           earliest_pre[w]   <= most(stored_pre[w], fresh_pre[w]);
