@@ -785,9 +785,7 @@ module issue_scheduler
 
   // The latest time at which the step's command fits each slot, chosen by
   // its rule from flops. Every bound lies below 64 tCK, so one compare of
-  // the whole result covers the far bit as well. The last tCK of each slot
-  // is registered, and it is a cycle late after a write of TCK_PER_SLOT,
-  // which is written only while the channel is idle or quiet.
+  // the whole result covers the far bit as well.
   logic [6:0] slot_last [2];
   logic [6:0] fit_bound [2];
 
@@ -1383,16 +1381,11 @@ module issue_scheduler
 
       // Open rows, from the offered command, which a placement always is. An
       // ACT or PRE is never a group member, so its bank and row are the job's.
-      // An ACT goes only to a closed bank, and it is still offered in the
-      // cycle after its placement with the same row, so its row is written
-      // whenever it is offered, which keeps the placement out of the 224 row
-      // enables.
-      if (offer_op == OP_ACT)
-        open_row[job_bank] <= job_row;
       if (place) begin
         case (offer_op)
           OP_ACT: begin
             open_valid[job_bank] <= 1'b1;
+            open_row[job_bank]   <= job_row;
             act_offset           <= place_offset;
             act_phase            <= place_phase;
           end
@@ -1606,8 +1599,6 @@ module issue_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       logic head_open, head_hit, second_open, second_hit;
-      if (offer_op == OP_ACT && open_valid[job_bank] && open_row[job_bank] != job_row)
-        $error("issue_scheduler: row written ahead for an ACT to bank %0d, open at another row", job_bank);
       head_open   = open_valid[queue_head.bank];
       head_hit    = head_open && open_row[queue_head.bank] == queue_head.row;
       second_open = open_valid[queue_bank[1]];
