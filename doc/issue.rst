@@ -195,18 +195,36 @@ result.
 The issue enable and the clear come from the channel state, and the placement follows
 from them. Both arrive late and fan out widely, so the next step, its decode and the
 job's bank are formed from flops for three outcomes (an idle step that starts a job, a
-placement, neither) and chosen last. Whether the step is a group run is registered with
-the step, so the offered command, the run placement and the timing checker's span select
-read one flop rather than a decode of the step. A placement updates the open rows from
-the offered command, which equals the placed one, so the placement is only an enable
-there. A burst's first step is decoded for a row hit and for a miss of the queue head,
-and the open-row compare selects between them. The terms of each slot rule that do not
-depend on the earliest time are formed apart, and the comparisons with the earliest time
-enter the fit last. The commit register holds the placement's time against the next
-window already subtracted, so the timing checker takes it from a flop. Simulation checks
-compare every register of this and the previous paragraph with the value it stands for,
-and check that a placement never falls in an idle or scan step and always equals the
-offered command.
+placement, neither) and chosen last. The start of a replay group scan is formed as a
+fourth outcome, because retry control's failing flag arrives late as well, and only the
+placement lies behind it. Whether the step is a group run is registered with the step,
+so the offered command, the run placement and the timing checker's span select read one
+flop rather than a decode of the step. A placement updates the open rows from the
+offered command, which equals the placed one, so the placement is only an enable there.
+The commit register holds the placement's time against the next window already
+subtracted, so the timing checker takes it from a flop.
+
+Whether the bank of the candidate and of each queued burst is open, and open at its row,
+is held in flops, so neither the 16-way open-row read nor the row compare lies in front
+of the step. The candidate's flags are read from the open rows in the cycle after it
+loads, and a candidate is held at least two cycles before its acceptance. The flags of
+the queued bursts leave out the command in the commit register and apply it from flops
+as they move, so the placement is not in their cone. A burst is taken only in an idle
+step, which never follows the commit of an ACT or a PRE, so the queue head's flags are
+used with only a PREA or REFab in the commit register applied. A burst's first step is
+decoded for a row hit and for a miss, and the head's flag selects between them.
+
+The terms of each slot rule that do not depend on the earliest time are formed apart.
+The step's result is selected on both result ports of the timing checker and compared,
+whole, with the last tCK at which the step's command fits the slot (the slot's last tCK,
+or a group start's slot time). That bound is chosen by the rule from flops, and every
+bound lies below 64 tCK, so the one compare also covers results beyond the window. The
+result port of the job's bank then selects between the two outcomes, and the receive fit,
+which follows the calendar's subtraction, is applied last. No visible cycle moves with
+any of these forms. Simulation checks compare every register of this and the two
+previous paragraphs with the value it stands for and the fit with the fit of the job's
+port formed the earlier way, and check that a placement never falls in an idle or scan
+step and always equals the offered command.
 
 A decision is committed in the next cycle, where the command word is built, the timing
 checker, calendar and in-flight table are updated and the transmit entry is formed. The

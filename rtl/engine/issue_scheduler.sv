@@ -785,7 +785,9 @@ module issue_scheduler
 
   // The latest time at which the step's command fits each slot, chosen by
   // its rule from flops. Every bound lies below 64 tCK, so one compare of
-  // the whole result covers the far bit as well.
+  // the whole result covers the far bit as well. The last tCK of each slot
+  // is registered, and it is a cycle late after a write of TCK_PER_SLOT,
+  // which is written only while the channel is idle or quiet.
   logic [6:0] slot_last [2];
   logic [6:0] fit_bound [2];
 

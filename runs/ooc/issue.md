@@ -1444,3 +1444,150 @@ seed 2:  -1.870  inflight_table.placed_valid  <-  retry_control.replays.0.0_DO
 ```
 
 Seed 3 was not run on this tree.
+
+## Scheduler Decision Paths after the Merged Tree
+
+The scheduler's step, slot fit and placement paths of the merged tree were reworked out of context. The queue
+head's open-row compare left the step registers, and the slot fit now compares the step's result on both
+result ports of the timing checker before the port selects. The issue path places at 103.6, 105.2 and 103.1
+MHz on seeds 1 to 3 at b1d5f5f, against 98.6, 98.0 and 99.3 MHz at b72b2b9 (whose RTL is that of bac580e).
+The target of 120 MHz is still missed, and more endpoints fail than before (418 to 439 against 222 to 335),
+almost all of them the open-row enables behind the placement. The kept changes are all in the scheduler and
+add 181 LUT4 equivalents. Every run used the commands below, and the endpoint report agreed with nextpnr's
+worst path within 3 % on every run.
+
+```
+engine="rtl/gte_pkg.sv rtl/engine/issue_pkg.sv $(echo rtl/cdc/*.sv) $(ls rtl/engine/*.sv | grep -v issue_pkg | tr '\n' ' ')"
+OUT=build/ooc/NAME SEED=N bash flow/ooc.sh issue_path "clk_eng=120" $engine
+python3 scripts/endpoint_slack.py build/ooc/NAME/routed.json build/ooc/NAME/report.json \
+    build/ooc/NAME/delays.tsv clk_eng 8.333 build/ooc/NAME/slack.txt
+```
+
+The runs are given in the following table. Sizes are those of the issue path's `synth_ecp5 -nowidelut`, every
+netlist has 192 DPR16X4 and 11 DP16KD, LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4, and Fmax is in
+MHz with the endpoints failing 120 MHz in parentheses. The rows marked as working tree were run on b72b2b9 with
+the change uncommitted.
+
+| Commit | Change | LUT4 | CCU2C | FF | LUT4 equivalents | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| b72b2b9 | start | 11,603 | 1,613 | 7,309 | 15,597 | 98.6 (287) | 98.0 (222) | 99.3 (335) |
+| working tree, not kept | open-row flags of the queued bursts with the placement applied | 11,640 | 1,617 | 7,314 | 15,642 | 98.8 (299) | 100.1 (252) | not run |
+| working tree, not kept | first form of 9678873 without the scan select; yosys-abc aborted | 12,517 | 1,682 | 7,351 | 16,649 | 92.5 (339) | 90.8 (354) | not run |
+| working tree | the same with the scan select, yosys-abc completed | 11,829 | 1,670 | 7,342 | 15,937 | 99.1 (282) | 98.6 (501) | not run |
+| 9678873 | the same with the receive fit applied last | 11,817 | 1,665 | 7,341 | 15,915 | 103.1 (187) | 100.8 (384) | 101.4 (192) |
+| b1d5f5f | timing checker changes of 9678873 taken back | 11,744 | 1,633 | 7,326 | 15,778 | 103.6 (439) | 105.2 (437) | 103.1 (418) |
+| bcd3a69, not kept | open row written whenever an ACT is offered | 11,788 | 1,642 | 7,326 | 15,840 | 99.4 (234) | 98.1 (264) | 100.8 (270) |
+
+The kept netlist reports:
+
+```
+ERROR: Max frequency for clock 'clk_eng': 103.63 MHz (FAIL at 120.00 MHz)     b1d5f5f, seed 1
+ERROR: Max frequency for clock 'clk_eng': 105.20 MHz (FAIL at 120.00 MHz)     b1d5f5f, seed 2
+ERROR: Max frequency for clock 'clk_eng': 103.15 MHz (FAIL at 120.00 MHz)     b1d5f5f, seed 3
+Info:      Total DFFs:      7326/83640     8%
+```
+
+The failing endpoints of the groups that end in the scheduler or the timing checker are given in the following
+table, as count and worst slack in ns on seeds 1, 2 and 3. A group is named by the source lines of its end and
+start flops in the routed netlist, because the endpoint report names a flop after a net that it drives.
+
+| Group | b72b2b9 | b1d5f5f |
+|---|---|---|
+| step and job registers from the queue head | 8, -1.81 / 7, -1.87 / 7, -1.26 | 0 / 0 / 0 |
+| slot fits from the checker's results | 6, -1.64 / 0 / 9, -1.37 | 0 / 0 / 3, -1.36 |
+| slot fits from the step and job registers | 0 / 6, -1.30 / 2, -1.74 | 2, -1.10 / 8, -1.17 / 0 |
+| slot fits from the slot timer (receive fit) | 1, -1.36 / 1, -0.98 / 0 | 0 / 0 / 0 |
+| checker results from the commit register | 29, -0.98 / 34, -0.79 / 37, -0.76 | 24, -0.75 / 47, -0.80 / 6, -0.27 |
+| checker results from the held placement | 0 / 16, -1.08 / 6, -0.25 | 0 / 10, -0.87 / 2, -0.08 |
+| checker first stage from the watched banks | 31, -0.94 / 0 / 66, -1.36 | 62, -0.78 / 1, -0.12 / 20, -0.55 |
+| checker first stage from the write registers | 33, -0.72 / 32, -0.53 / 0 | 0 / 0 / 39, -0.62 |
+| checker end and reading bases from the prepared command | 20, -0.64 / 19, -0.69 / 0 | 23, -0.92 / 10, -0.24 / 1, -0.31 |
+| step and job enables from the calendar's data slots | 26, -0.58 / 0 / 28, -0.39 | 226, -1.12 / 233, -1.03 / 195, -0.87 |
+
+### Cause and Fix
+
+The worst path on seeds 1 and 2 ran from the queue head through the 16-way read of the open rows, the 14-bit
+row compare and the burst decode into the step registers (-1.8 ns). Whether the bank of the candidate and of
+each queued burst is open, and open at its row, is now held in flops. The candidate reads the open rows in
+the cycle after it loads, which is early enough because a candidate waits at least two cycles for its hazard
+lookups. The queued flags leave out the command in the commit register and apply it from flops as they move.
+A first form applied the placement itself to the flags, and the placement then led the queue registers
+(-1.44 ns on seed 1), so it was not kept. The head is taken only in an idle step, which never follows the
+commit of an ACT or a PRE, so the head's flags are used with only a PREA or REFab of the commit register
+applied.
+
+The slot fits ran from the checker's result registers through the select of the step's result by command
+kind and result port, a 7-bit compare and two more LUT levels (-1.3 to -1.7 ns). The result is now selected on
+both ports, each is compared whole with a bound chosen by the rule from flops (the slot's last tCK, registered,
+or a group start's slot time), and the port of the job's bank selects after the compares. The receive fit,
+which follows the calendar's 16-bit subtraction and signed compare, is applied at the last LUT. Both fit groups
+from the results and from the slot timer are gone on seeds 1 and 2, and the fit now fails from the step
+registers by up to 1.17 ns.
+
+Retry control's failing flag reached the step decode through four LUT levels of the idle choice in run 18 of
+the whole image (-0.45 ns on seed 2). The start of a replay group scan is now formed as an outcome of its own
+and is selected by the failing flag with only the placement behind it. This path does not fail out of context,
+so the change is not measured here.
+
+The timing checker's first stage selected the write registers of a bank written in the same cycle in front of
+each reading. Forming the readings from the RAM and from the write registers and letting the bypass select
+last removed both first-stage groups on seeds 1 and 2 (9678873), but it added 113 LUT4 equivalents to the
+checker. The next window's tCK count registered for the end bases and the ACT result of a placement chosen from
+flops added 44 more without a measured gain, since the base and result groups still failed at 9678873. These
+three changes were taken back (b1d5f5f) to stay near the area allowance of the issue path, and the checker is
+unchanged. Registering the prepared command's spans for the end bases was tried as well. It needs the offered
+command one cycle earlier at the checker, and the testbench of the timing checker offers for one cycle only.
+Holding its offers for two cycles made the unchanged checker fail one of its checks ("tFAW: OP_ACT bank 13
+earliest 13, expected 10"), so that change was not run further and the cause of that failure was not found.
+
+At b1d5f5f the open rows' 224 enables behind the placement are the largest group (195 to 233 endpoints, up to
+-1.12 ns). An ACT goes only to a closed bank and is still offered with the same row in the cycle after its
+placement, so writing its row whenever it is offered takes the placement out of those enables. That change
+(bcd3a69) removed the group and lowered the failing endpoints to 234, 264 and 270 on seeds 1 to 3, but the
+issue path placed at 99.4, 98.1 and 100.8 MHz, with the receive fit failing by 1.86 ns on seed 2, so it was
+taken back (ae35b58).
+
+### Checks
+
+Each new register has a simulation check against the value computed the earlier way, and the fit is compared
+with the fit of the job's port formed as before. Each check was seen to fail on a fault planted in a copy of
+the tree, as given in the following table, and the copy was then discarded.
+
+| Check | Fault planted | Tests that stopped |
+|---|---|---|
+| open-row flags of the queued bursts against the open rows | ACT's row compare left out where the commit is applied | unit/issue_traffic, unit/issue_stop |
+| open-row flags of the accepted candidate against the open rows | candidate's hit flag without the row compare | unit/issue_traffic |
+| slot fit from both ports against the fit of the job's port | slot's last tCK registered one tCK late | the 7 unit/issue tests run |
+
+Two faults stopped nothing. Leaving a REFab out of the commit applied to the head's flags passed the 17
+unit/issue tests and top/smoke and top/latency. It is equivalent, because a REFab is placed only when no bank
+is open, after a PREA whose commit has already cleared the flags. Taking a group start's ACT bound from its
+column time passed the 17 unit/issue tests and top/read_retry, dr1_read_write and dr1_write_write_read, so no
+test places a group start with its ACT at a slot where the two times decide the fit differently.
+
+### Tests and Rates
+
+`python3 scripts/run_tests.py --only 'unit/issue|top/' --jobs 4` on the RTL of b1d5f5f ended with `56 passed,
+1 failed`, the failure being the listed top/mix_rate. The 17 unit/issue tests, lint and top/xcheck.icarus
+also passed at 9678873 and b1d5f5f. The rate tests place every burst in the same slots as before, because no
+visible cycle moved. They were run on b72b2b9 in a copy of the tree and on b1d5f5f, with the figures given in
+the following table, in M bursts/s for channels 0 and 1.
+
+| Test | b72b2b9 | b1d5f5f |
+|---|---|---|
+| mix_rate (listed miss) | 13.37 / 13.33 (4,788 and 4,802 slots) | 13.37 / 13.33 (4,788 and 4,802 slots) |
+| read_rate | 11.20 / 11.19 (5,714 and 5,719 slots) | 11.20 / 11.19 (5,714 and 5,719 slots) |
+| write_rate | 10.73 / 10.62 (5,965 and 6,025 slots) | 10.73 / 10.62 (5,965 and 6,025 slots) |
+| write_verify_rate | 11.18 | 11.18 |
+
+The issue path grows by 181 LUT4 equivalents and 17 flip-flops, from 15,597 to 15,778, all in the scheduler.
+
+### Not run
+
+Hold is not analysed by nextpnr-ecp5. Seed 4 was not run, seed 3 was not run for the working-tree rows, and the
+whole image was neither synthesized, packed nor placed, so the effect on clk_eng in the image and on its fill is
+not known. The scan select was aimed at a path of the whole image and is not measured. The timing checker and
+the slot calendar were not placed alone, the channel engine was not timed as one unit, and the pipeline model
+was not run again. The calendar's readiness of the next fetch behind the EDC unit's write (run 18) was not
+changed, because separating the late completion from the flags needs a port of the replay buffer. The round
+robin's pick into the candidate register and the replay flag in front of the acceptance were not changed.
