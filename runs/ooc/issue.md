@@ -1568,7 +1568,8 @@ test places a group start with its ACT at a slot where the two times decide the 
 ### Tests and Rates
 
 `python3 scripts/run_tests.py --only 'unit/issue|top/' --jobs 4` on the RTL of b1d5f5f ended with `56 passed,
-1 failed`, the failure being the listed top/mix_rate. The 17 unit/issue tests, lint and top/xcheck.icarus
+1 failed`, the failure being the listed top/mix_rate, and the full suite (`python3 scripts/run_tests.py --jobs
+6`) on the same RTL ended with `113 passed, 2 failed`, both listed (mix_rate and M001). The 17 unit/issue tests, lint and top/xcheck.icarus
 also passed at 9678873 and b1d5f5f. The rate tests place every burst in the same slots as before, because no
 visible cycle moved. They were run on b72b2b9 in a copy of the tree and on b1d5f5f, with the figures given in
 the following table, in M bursts/s for channels 0 and 1.
@@ -1581,12 +1582,19 @@ the following table, in M bursts/s for channels 0 and 1.
 | write_verify_rate | 11.18 | 11.18 |
 
 The issue path grows by 181 LUT4 equivalents and 17 flip-flops, from 15,597 to 15,778, all in the scheduler.
+The whole image, synthesized and packed by check/synth_pack in the full suite on the RTL of b1d5f5f, needs 466
+more logic cells for its two issue paths than in run 18 (76,393 at bac580e):
+
+```
+DP16KD              77 /     208   37.0 %
+TRELLIS_FF       44722 /   83640   53.5 %
+TRELLIS_COMB     76859 /   83640   91.9 %
+```
 
 ### Not run
 
 Hold is not analysed by nextpnr-ecp5. Seed 4 was not run, seed 3 was not run for the working-tree rows, and the
-whole image was neither synthesized, packed nor placed, so the effect on clk_eng in the image and on its fill is
-not known. The scan select was aimed at a path of the whole image and is not measured. The timing checker and
+whole image was synthesized and packed but not placed, so the effect on clk_eng in the image is not known. The scan select was aimed at a path of the whole image and is not measured. The timing checker and
 the slot calendar were not placed alone, the channel engine was not timed as one unit, and the pipeline model
 was not run again. The calendar's readiness of the next fetch behind the EDC unit's write (run 18) was not
 changed, because separating the late completion from the flags needs a port of the replay buffer. The round
