@@ -402,7 +402,9 @@ module issue_path
   // Scheduler
   // --------------------------------------------------------------------------
   logic                      replay_take;
-  logic [N-1:0]              data_complete;
+  logic [N-1:0]              data_ready;
+  logic                      complete_now;
+  logic [TAG_INDEX_BITS-1:0] complete_index;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -466,7 +468,9 @@ module issue_path
     .member_slot      (member_slot),
     .issue_valid      (issue_valid),
     .issue_evt        (issue_evt),
-    .data_complete    (data_complete),
+    .data_ready       (data_ready),
+    .complete_now     (complete_now),
+    .complete_index   (complete_index),
     .buffer_read      (buffer_read),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
@@ -502,7 +506,9 @@ module issue_path
     .read           (buffer_read),
     .read_address   (buffer_address),
     .read_data      (buffer_data),
-    .data_complete  (data_complete)
+    .data_ready     (data_ready),
+    .complete_now   (complete_now),
+    .complete_index (complete_index)
   );
 
   // --------------------------------------------------------------------------
