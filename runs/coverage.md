@@ -62,3 +62,31 @@ Total 97.3 % against 90 %: not met
 The run exits 3 because top/mix_rate fails on rate, as listed, and its lines are still
 counted. The larger line count comes from the three-stage timing checker and the block
 RAM views of the in-flight table. The uncovered lines were not sorted by cause again.
+
+## Coverage at 857f402
+
+Coverage was measured again on commit 857f402, the tree of whole-image run 21, with
+`JOBS=6 bash flow/coverage.sh` (tests/top only, the same as `make coverage`). The unit
+tests were not added.
+
+| Tests | 1e6d5db | 857f402 |
+|---|---|---|
+| tests/top | 4,557 of 4,683, 97.3 % | 5,371 of 5,495, 97.7 % |
+
+```
+| rtl/engine/crc8_lane.sv | 28 | 3 | 10.7 |
+| rtl/engine/channel_ctrl.sv | 269 | 247 | 91.8 |
+| rtl/link/slot_timer.sv | 16 | 14 | 87.5 |
+| Total | 5495 | 5371 | 97.7 |
+Failed runs: top.mix_rate
+Total 97.7 % against 90 %: not met
+```
+
+The run exits 3 because top/mix_rate fails on rate, as listed, and its lines are still
+counted. The two largest uncovered regions are functions that are evaluated only for
+constants: crc8_lane's feed_position (lines 24 to 56, 25 lines), which places the CRC
+inputs when the XOR trees are built, and channel_ctrl's timing_reset (lines 184 to 204,
+21 lines), which gives the reset values of the timing registers. Of the other 78
+uncovered lines, none was sorted by cause. The line count grew by 812 since 1e6d5db with
+the registered acceptance, the copies and flags added for timing, and the assertions'
+companion logic outside the translate_off regions.
