@@ -87,6 +87,5 @@ counted. The two largest uncovered regions are functions that are evaluated only
 constants: crc8_lane's feed_position (lines 24 to 56, 25 lines), which places the CRC
 inputs when the XOR trees are built, and channel_ctrl's timing_reset (lines 184 to 204,
 21 lines), which gives the reset values of the timing registers. Of the other 78
-uncovered lines, none was sorted by cause. The line count grew by 812 since 1e6d5db with
-the registered acceptance, the copies and flags added for timing, and the assertions'
-companion logic outside the translate_off regions.
+uncovered lines, none was sorted by cause. The line count grew by 812 since 1e6d5db, and
+the growth was not sorted by file.
