@@ -1754,3 +1754,32 @@ the slot calendar were not placed alone, the channel engine was not timed as one
 was not run again. The calendar's readiness of the next fetch behind the EDC unit's write (run 18) was not
 changed, because separating the late completion from the flags needs a port of the replay buffer. The round
 robin's pick into the candidate register and the replay flag in front of the acceptance were not changed.
+
+## Merged Tree at 857f402
+
+The tree of whole-image run 21 (857f402) holds the replay record and table enables, the scheduler decision
+paths, the thread and EDC completion flops, and the calendar's readiness with the word 4 write compared after the
+flag select. The issue path was placed out of context on seeds 1 and 2 with the commands of section Placement
+and Table Paths (OUT=build/ooc/issue_r21sN), with eight whole-image jobs on the machine.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| both, bac580e | 11,603 | 1,613 | 192 | 7,309 | 15,597 | 98.6 (287) | 98.0 (222) |
+| table enables alone, 39296cd | | | | | 15,662 | 105.2 (134) | 105.7 (114) |
+| scheduler decision alone, b1d5f5f | | | | | 15,778 | 103.6 (439) | 105.2 (437) |
+| merged, 857f402 | 11,706 | 1,644 | 188 | 7,392 | 15,746 | 106.3 (158) | 105.6 (183) |
+
+Fmax is in MHz with the endpoints failing 120 MHz in parentheses. The merged tree is the fastest of the main
+line on both seeds, and 120 MHz is still missed by about 1.1 ns. The worst groups are the slot fit behind the
+calendar's data end (-1.08 and -1.13 ns), the scheduler's idle_decode and slot_time behind the step decode and
+the replay placement (-0.6 to -0.95 ns), the timing checker's first-stage RAMs behind watch_bank (-0.58 to
+-0.80 ns), and the member list behind the scan (-0.8 to -0.95 ns).
+
+```
+seed 1:  -1.078  issue_scheduler.slot_fits  <-  issue_scheduler.slot_calendar.data_end_next
+         -0.966  retry_control.head_younger_write  <-  inflight_table.head_index_at[0]
+seed 2:  -1.134  issue_scheduler.slot_fits  <-  issue_scheduler.slot_calendar.data_end_next
+   16    -0.954  issue_scheduler.idle_decode  <-  issue_scheduler.step_decode
+```
+
+Seed 3 was not run on this tree.
