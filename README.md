@@ -274,3 +274,15 @@ failing the run.
 21. **Machine disk.** The disk filled while run 13 placed and the nextpnr logs lost their later
     lines; that run's figures come from its report files. A Verilator build of the tests failed
     once for the same reason and passed when run again after cleaning.
+22. **Timing checker corners.** unit/issue_timing_act_age and unit/issue_timing_write_read
+    fail and are listed. An ACT time that a RD, WR, PRE or REFpb keeps or moves up to the
+    window origin lies up to 4,096 tCK behind its commit, while the bank's entries stay live
+    for two epochs of 4,096 tCK. Near the end of that life the 14-bit reading wraps, and the
+    bank's RD and WR results read 2,047 tCK for one or two cycles. When a second such command
+    meets the bank in its last window, the age compare wraps as well, keeps the old time, and
+    the bank's RD and WR results then count down from 2,047 over about 4,096 tCK. Both are
+    later than the rules require, never earlier, and need a bank left open without a banked
+    command for about 8,190 tCK (refresh off, or per-bank refresh). The rule table of the
+    Issue Path chapter, section 3, also applies tCCD_S from WR to RD, which the checker leaves
+    out. That binds only when tCCD_S exceeds WRITE_LATENCY + 4 + tWTR_S (runs/issue_tests.md,
+    section Held Offers in the Timing Checker).
