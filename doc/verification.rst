@@ -569,6 +569,50 @@ is set when the attempt is placed, so one timed earlier than that placement is m
 it (43 of the 120 offsets of chained_group). Addresses X and Y are bank 4, row 6,
 column 8 and bank 9, row 3, column 2.
 
+4.3 Timing Checker Offers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit tests in the following table run in tb_issue_timing_held, which drives the
+timing checker alone as the scheduler does. The scheduler offers the command of its step
+in every cycle in which it waits, and the checker needs the offer only in the cycle before
+the commit. The testbench holds an offer from 1 to more than 8 cycles, or replaces offers
+of random commands only in the last one or two cycles, lets a fitting placement be refused
+up to six times, and commits most placements with a negative time in the window before the
+commit, as the scheduler does. In every cycle it compares each result of both watched
+banks, the channel results and refresh_due with a reference model written from the rule
+table of the Issue Path chapter, section 3, in which PREA counts as a PRE of every bank.
+A result later than the model's is lost rate, and an earlier one is a violation.
+
+.. list-table:: Unit tests of the timing checker with held offers
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Test
+     - Stimulus
+     - Checks
+   * - issue_timing_held
+     - ACTs to banks 0, 4, 8 and 12 at 7, 8 and 9 cycles apart, each offered for 1 to 4
+       cycles, with banks 13 and 1 watched. Then 24 streams of 300 commands each, most at
+       the checker's own earliest time, with random registers, ACT-dense streams with a long
+       tFAW, refresh on in some streams, clears and long gaps
+     - every result and refresh_due in every cycle, and each placement against the model.
+       The test fails unless tFAW binds bank 13 in one case and tRRD_L in another, at least
+       100 ACTs are placed at the checker's time and 20 at the tFAW bound, and offers of 1,
+       2 and more than 8 cycles, 100 refusals and 100 negative times are reached
+   * - issue_timing_act_age
+     - with the reset values of the registers, a RD to bank 3 whose ACT time has expired,
+       then another 8,190 tCK later in 2,100 rounds, and 8,200 tCK later in 520 rounds.
+       The rounds step through the phase of the commits against the epochs of 4,096 tCK
+     - every result in every cycle against the model, as in issue_timing_held
+   * - issue_timing_write_read
+     - streams of RD and WR with tCCD_S above WRITE_LATENCY + 4 + tWTR_S
+     - every result in every cycle against the model, including tCCD_S from WR to RD
+
+The register values of issue_timing_held keep tCCD_S at or below WRITE_LATENCY + 4 +
+tWTR_S, because above it the rule table and the checker differ, which is the case of
+issue_timing_write_read. issue_timing_act_age and issue_timing_write_read fail and are
+listed in tests/known_issues.tsv.
+
 5. Not Covered
 --------------
 

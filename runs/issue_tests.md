@@ -187,3 +187,122 @@ and model_transmit_slip need link faults and a held return, which the testbench 
 are replayed at the issue path's ports, not at the pins. The scheduler's check that nothing is placed in an idle
 or scan step was not planted alone. No out-of-context or area run was made, because the RTL did not change, and
 line coverage was not measured again.
+
+## Held Offers in the Timing Checker
+
+With tb_issue_timing changed in a scratch copy to offer each command for two cycles instead of one, the
+unchanged timing checker failed the testbench's four-ACT case with `tFAW: OP_ACT bank 13 earliest 13, expected
+10`. The checker was right, and the failure came from the case itself. It places ACTs to banks 0, 4, 8 and 12
+and expects the ACT of bank 13 at the first ACT plus tFAW (90 tCK). That expected value is typed into the case
+and does not come from the reference model. Bank 13 shares bank group 3 with bank 12, so tRRD_L (17 tCK) from
+the fourth ACT holds it as well. Each held offer moves its placement a cycle later, the four ACTs then span 76
+tCK instead of 66, and tRRD_L ends 3 tCK after tFAW. The two runs of the case are given in the following table,
+in tCK of the testbench, with the results read against the window that follows the fourth ACT.
+
+| Offers | ACTs at | tFAW ends | tRRD_L ends | Checker | Case expects |
+|---|---|---|---|---|---|
+| one cycle | 296, 314, 334, 362 | 386 (18) | 379 (11) | 18 | 18 |
+| two cycles | 320, 342, 364, 396 | 410 (10) | 413 (13) | 13 | 10 |
+
+The timing checker loads every register that follows next_op and next_bank (the spans of the offered command,
+the entries and live bit of the offered bank, its relation to the watched banks, and whether it is an ACT for
+the four-ACT window) in every cycle. A commit therefore uses the offer of the cycle before it alone, and the
+results do not depend on the offer until the commit. The new testbench checks this at the checker's ports.
+
+### Stimulus
+
+tb_issue_timing_held drives the timing checker as the scheduler does and changes its inputs on the falling
+edge only. A command's bank is watched from three cycles before its results are used. The offer is held from
+the watch, or after one to six cycles of decoys, for 1 to 8 cycles or more before the commit, or decoys that
+change every cycle are replaced by the command one or two cycles before the commit. When the checker's result
+fits the next window, the placement can be refused up to six times. Three of four placements read the results
+two cycles before their commit and lie in the window before the commit's, with a negative time, as the
+scheduler commits. The others lie in the commit's own window, as in tb_issue_timing. Most placements are made at
+the checker's own time and some later. The streams are those of tb_issue_timing in kind, with random registers
+up to 40 or 1,023 tCK, ACT-dense streams with a long tFAW, refresh on in some streams, clears and long gaps.
+The four-ACT case runs at 7, 8 and 9 cycles between ACTs with offers of 1 to 4 cycles.
+
+### Checks
+
+In every cycle after a clear every result of both watched banks, the PREA, REFab and MRS results and
+refresh_due are compared with a reference model written from the rule table of the Issue Path chapter, section
+3, with PREA taken as a PRE of every bank. A result later than the model's is counted as lost rate and an
+earlier one as a violation. Each placement is also checked against the model, which flags a placement before
+its rules end and one at the checker's own time that the rules would have allowed earlier. issue_timing_held
+fails unless both regimes of the four-ACT case, 100 ACTs at the checker's time, 20 at the tFAW bound, offers of
+1, 2 and more than 8 cycles, 100 refusals and 100 negative times are reached.
+
+### Outcome
+
+At 311eb70, on the RTL of c1cf074, issue_timing_held passes with 7,248 placements and 4,650,112 result checks.
+942 placements were offered one cycle before their commit, 1,163 two cycles and 2,406 nine or more, with 8,549
+refusals and 5,359 negative times. 500 ACTs were placed at the checker's time, 84 of them at the tFAW bound. In
+the four-ACT case tFAW holds bank 13 at 7 and 8 cycles apart and tRRD_L at 9, for every offer length, and both
+match the model. No result for an ACT was later or earlier than the model's.
+
+Run with 60 streams on six simulator seeds, the testbench found one result on seed 2 that was not a held offer
+at all: `OP_RD bank 3 port 0 earliest 2047, model 0`, 8,256 tCK after the last command to that bank. When a RD,
+WR, PRE or REFpb rewrites a bank whose ACT time is older than the window origin, it writes the origin, which lies
+4,096 tCK before the next window, and it keeps an ACT time that is not older. A bank's entries count while its
+last command lies in the current or the previous epoch of 4,096 tCK, and a commit in the cycle that crosses an
+epoch turn counts in the new one. Near the end of those two epochs such an ACT time can lie more than 8,192 tCK
+before the tRCD read origin, which is 4,096 tCK plus tRCD behind the window four on. The 14-bit difference
+wraps into the range that reads as ahead, and the bank's RD and WR results read 2,047. When a second such
+command meets the bank in its last window, the age compare wraps the same way and keeps the old time, and the
+bank's RD and WR results then count down from 2,047 over about 4,096 tCK. Both are lost rate, never a
+violation, because an ACT time is only ever moved later than the real one, and the wrap reads it as ahead.
+
+issue_timing_act_age makes the case with the reset values of the registers. A RD to bank 3 with no ACT is
+followed by another 8,190 tCK later in 2,100 rounds, and 8,200 tCK later in 520 rounds, which steps the commits
+through the epoch phase. It fails:
+
+```
+ACT time age, RDs 8190 tCK apart: 13 of 2100 rounds with results other than the model's, at most 738 such results in one round
+ACT time age, RDs 8200 tCK apart: 3 of 520 rounds with results other than the model's, at most 3 such results in one round
+OP_RD later than the model in 382 checks
+OP_WR later than the model in 391 checks
+```
+
+The round with 738 results is the kept time, with RD and WR of bank 3 at 2,047 and then counting down for 369
+cycles. In the scheduler the case needs a row left open for about 8,190 tCK without a command to its bank,
+which refresh off or per-bank refresh allows. The proposed fix counts a commit in the cycle of an epoch turn in
+the epoch that ends, so no bank lives more than 8,192 tCK past the start of its commit window, and compares and
+moves up the ACT time against that window's start less 4,096 plus 160 tCK instead of the origin. The 160 tCK
+cover four windows of 32 tCK with room to spare, and the moved-up time still lies more than the longest tRCD
+before the window. A scratch copy of timing_checker.sv with that fix passes issue_timing_act_age,
+issue_timing_held (also on the six seeds with 60 streams) and issue_timing. The RTL was not changed.
+
+A model written from the rule table also applies tCCD_S from WR to RD, since the table leaves out only tCCD_L
+there. The checker does not, and neither does the reference model of tb_issue_timing or the device model of the
+Verification chapter. That binds only when tCCD_S exceeds WRITE_LATENCY + 4 + tWTR_S, so issue_timing_held keeps
+its registers below that, and issue_timing_write_read draws them above it. It fails with 2,833 RD results
+earlier than the model's, and 76 of its 800 placements lie up to 17 tCK before the rule's end. Either the table or the checker must
+change. A scratch copy of the checker with tCCD_S added to the RD spans of a WR passes issue_timing_write_read
+and fails issue_timing, whose model leaves the rule out. Both tests are listed in tests/known_issues.tsv.
+
+### Planted Faults
+
+Each fault below was planted alone in a scratch copy of timing_checker.sv, and both testbenches were run on it.
+The results are given in the following table.
+
+| Fault | issue_timing | issue_timing_held |
+|---|---|---|
+| none | passes | passes |
+| tFAW over the last three ACTs | fails, `tFAW: OP_ACT bank 13 earliest 36, expected 18` | fails, 28,003 ACT results later than the model, first `OP_ACT bank 13 port 0 earliest 46, model 5` |
+| offered bank's entries loaded only when the offer changes | fails on the checker's assertion that the entries read at the offer equal those at the commit | fails on the same assertion |
+| ends of the offered command loaded only when the offer changes | fails, PRE results earlier than the model, then the checker's later-end assertion | fails, RD results earlier than the model (`earliest 64, model 66`), then the same assertion |
+| placement time taken without its sign | passes | fails, 80,172 ACT, 30,469 RD and 57,899 WR results later than the model |
+| ACT flag of the four-ACT window taken from the offer two cycles before the commit | passes | fails, 60 ACT results earlier than the model (`earliest 2, model 12`) and 3 later |
+
+The last two faults pass tb_issue_timing, because it never commits a placement in the window before the commit,
+and every offer it makes reaches the checker two or more cycles before its commit.
+
+### Not Run
+
+The RTL was not changed, so no out-of-context, area or whole-image run was made. The proposed fixes were run
+only in scratch copies against these unit tests, not in the issue path or the top-level tests, and their timing
+was not checked. The scheduler was not run with a bank left open for 8,190 tCK, so the stall of about 4,096
+tCK is shown at the checker's ports only. The checker's window copies, which are a cycle late after a write of
+the timing registers or TCK_PER_SLOT, were not tested with a placement close to such a write, because every
+stream here clears the checker and waits eight cycles after setting its registers. The new tests ran under
+Verilator only.
