@@ -297,9 +297,15 @@ The results are given in the following table.
 The last two faults pass tb_issue_timing, because it never commits a placement in the window before the commit,
 and every offer it makes reaches the checker two or more cycles before its commit.
 
+### Unit Tests
+
+At 9d76f49 the unit tests (`python3 scripts/run_tests.py --only 'unit/' --jobs 3`) ended with `70 passed, 2
+failed`. The two failures are issue_timing_act_age and issue_timing_write_read, both listed.
+
 ### Not Run
 
-The RTL was not changed, so no out-of-context, area or whole-image run was made. The proposed fixes were run
+The RTL was not changed, so no out-of-context, area or whole-image run was made, and the full suite, which
+synthesizes the whole design, was not run. The top-level tests were not run. The proposed fixes were run
 only in scratch copies against these unit tests, not in the issue path or the top-level tests, and their timing
 was not checked. The scheduler was not run with a bank left open for 8,190 tCK, so the stall of about 4,096
 tCK is shown at the checker's ports only. The checker's window copies, which are a cycle late after a write of
