@@ -72,19 +72,19 @@ made on. Targets are those of the requirements and are not eased.
 | Clock structure places and routes | all clocks | met on the clock block alone | clk_eng 267, clk_tx 223, clk_sdr 410, clk_usb 386, rx 303/296 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Protocol models | rules checked, under 5 minutes each | met | 878,955 and 488,091 states; every plan rule and wrong rule fails, same at b72b2b9 | doc/protocol.rst, 8bd4577, b72b2b9 |
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
-| Pattern thread out of context | 120 MHz | met | 134.3 MHz (seed 1), 145.2 MHz (seed 2) with the registered CONTROL strobes and execute decodes; 137.8 MHz (seed 1) with the registered acceptance as well | runs/ooc/thread.md, section Register Write Path, f5419a6; runs/ooc/issue.md, section Registered Acceptance, a1a7990 |
-| Check path out of context | 120 MHz | met | edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz (seeds 1 and 2) after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 0c1402e |
+| Pattern thread out of context | 120 MHz | met | 143.9 MHz (seed 1), 147.8 MHz (seed 2) with the request flops and the delayed repeat counter clear | runs/ooc/thread.md, section Request Flops and Sequencer Clear, a9a5f8c |
+| Check path out of context | 120 MHz | met | check_path 138.1 and 138.5 MHz (seeds 1 and 2) with the completion flops; edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 9034bbb and 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 98.6 and 98.0 MHz (seeds 1 and 2) at bac580e with 287 and 222 of 15,922 endpoints failing; 93.2, 100.4 and 94.5 MHz at 7221934 | runs/ooc/issue.md, sections Main Line at 7221934 and Merged Tree at bac580e |
+| Issue path out of context | 120 MHz | not met | 106.3 and 105.6 MHz (seeds 1 and 2) at 857f402 with 158 and 183 of 15,784 endpoints failing; 98.6 and 98.0 MHz at bac580e | runs/ooc/issue.md, section Merged Tree at 857f402 |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Whole image fits the device | within 83,640 logic cells | met | 76,393 TRELLIS_COMB (91.3 %), 44,684 FF, 77 EBR | runs/pnr/whole_image.md, run 18, bac580e |
 | Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng and clk_tx | run 18 (bac580e): clk_eng 76.4 and 85.8 MHz on seeds 1 and 2 with 51 and 23 of 130,058 endpoints failing, clk_tx 134.1 and 102.9 MHz, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass; seeds 3 and 4 had not routed after 141 and 108 minutes of routing (18,281 and 68,844 wires overused) and were stopped, so they have no figures. run 17 (0bf11b8): clk_eng 82.5 MHz on seed 2 with 10 endpoints failing, every other clock met; run 16 (0e7bf5c): clk_eng 73.8 to 80.0 MHz on seeds 1 to 4, every other clock met; best earlier clk_eng 84.7 MHz (run 15, seed 4) | runs/pnr/whole_image.md, runs 15 to 18 |
-| Top-level tests | all pass | not met | 39 of 40 pass; mix_rate fails on rate (13.37 and 13.33 M bursts/s) | `make test`, a0ccf5a: 113 passed, 2 failed, both listed |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, a0ccf5a |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, a0ccf5a; runs/signoff/netlist_smoke.md |
-| Line coverage | 90 % | met | 97.3 % of 4,683 lines by the top-level tests | runs/coverage.md, 1e6d5db |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, a0ccf5a |
+| Top-level tests | all pass | not met | 39 of 40 pass; mix_rate fails on rate (13.37 and 13.33 M bursts/s) | `make test`, 17b5c76: 126 passed, 4 failed, all listed (mix_rate, M001 and two timing checker unit tests) |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 17b5c76 |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 17b5c76; runs/signoff/netlist_smoke.md |
+| Line coverage | 90 % | met | 97.7 % of 5,495 lines by the top-level tests | runs/coverage.md, 857f402 |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 17b5c76 |
 
 
 ## Known issues
@@ -124,24 +124,27 @@ failing the run.
    section Floorplan Trial), so `make pnr` runs without it, and link regions alone were not
    run. One clk_tx domain still serves both sides of the device (second review, decision 5).
    clk_sdr passed with 0.2 % to spare on seed 1 of run 5 and with 15 % or more in runs 14 to 18.
-3. **Issue path out of context** reaches 98.6 and 98.0 MHz on seeds 1 and 2 at bac580e against
-   120 MHz, with 287 and 222 of its 15,922 endpoints failing (runs/ooc/issue.md, section Merged
-   Tree at bac580e). The registered acceptance alone gave 101.7, 95.4 and 99.6 MHz (a1a7990), the
-   table and placement changes alone 106.4 and 98.8 MHz (4efb613), and the tree before them
-   93.2, 100.4 and 94.5 MHz with 438 to 578 endpoints failing (7221934). The worst groups left
-   are a replay buffer read into the in-flight table's placed_valid (-1.8 ns), the scheduler's
-   slot_fits and slot_time behind placed_valid and the calendar's data end (-1.0 to -1.6 ns),
-   retry control's younger-write flag behind the list entry and the lookup (-1.2 ns), and the
-   timing checker's group RAM writes behind watch_bank (-0.9 ns). The timing checker alone
-   passes at 124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3 not run).
-4. **Unit sizes above the estimates.** The image packs into 76,393 of 83,640 logic cells
-   (91.3 %) at bac580e, up from 75,550 at run 11, because registers and copies were added to
-   shorten paths. Out of context the issue path is 15,597 LUT4 equivalents at bac580e and
-   15,768 at fb2cb0a (LUT4 + 2 x CCU2C + 4 x DPR16X4), against 15,136 at 24c2c9b and the estimate of
-   6,000 with its channel control; the timing checker alone is 5,081 against 1,500. A
-   pattern thread is about 1,250 against 1,400 and the check path about 4,100 against 4,000
-   (runs/ooc/thread.md, runs/ooc/check.md). The estimates are not targets; the size is
-   recorded as it is.
+3. **Issue path out of context** reaches 106.3 and 105.6 MHz on seeds 1 and 2 at 857f402
+   against 120 MHz, with 158 and 183 of its 15,784 endpoints failing (runs/ooc/issue.md,
+   section Merged Tree at 857f402), after 98.6 and 98.0 MHz at bac580e and 93.2, 100.4 and
+   94.5 MHz at 7221934. The in-flight table's enables and flags alone gave 105.2, 105.7 and
+   105.2 MHz (39296cd) and the scheduler's open-row flags and slot fit alone 103.6, 105.2 and
+   103.1 MHz (b1d5f5f). The worst groups left are the slot fit behind the calendar's data
+   end (-1.1 ns), the scheduler's idle_decode and slot_time behind the step decode and the
+   replay placement (-0.6 to -0.95 ns), the timing checker's first-stage RAMs behind
+   watch_bank (-0.6 to -0.8 ns), which a bypass after the readings removed at a cost of 113
+   LUT4 equivalents that was not kept, and the member list behind the scan (-0.8 to
+   -0.95 ns). Netlists that differ by one LUT place up to 6 MHz apart, so single-seed
+   comparisons decide little. The timing checker alone passes at 124.4 and 125.8 MHz on seeds
+   1 and 2 at fb2cb0a (seed 3 not run).
+4. **Unit sizes above the estimates.** The image packs into 76,731 of 83,640 logic cells
+   (91.7 %) at 857f402, up from 76,393 at bac580e and 75,550 at run 11, because registers
+   and copies were added to shorten paths. Out of context the issue path is 15,746 LUT4
+   equivalents at 857f402 (LUT4 + 2 x CCU2C + 4 x DPR16X4), against 15,597 at bac580e and
+   the estimate of 6,000 with its channel control; the timing checker alone is 5,081 against
+   1,500. A pattern thread is about 1,300 against 1,400 (1,299 at a9a5f8c) and the check path
+   about 4,100 against 4,000 (runs/ooc/thread.md, runs/ooc/check.md). The estimates are not
+   targets; the size is recorded as it is.
 5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M derived
    in the specification (runs/link_rate.md), after three attempts. The 13 slots a pair of the
    specification leave out two limits of the scheduler. Commands are placed at least four slots
@@ -171,9 +174,10 @@ failing the run.
    reads one register through the bridge and watches idle words on both transmit links. The
    engines, the receive path and the SDRAM are not exercised on the netlist, and the
    simulation is two-state, so unknown values and bus contention are not seen.
-8. **Coverage run status.** `make coverage` exits 3 while listed tests fail. At 1e6d5db the
-   top-level tests cover 97.3 % of 4,683 lines, and the uncovered lines were not sorted by
-   cause again. In an earlier build with the unit tests, unit/host_log failed once on a bridge
+8. **Coverage run status.** `make coverage` exits 3 while listed tests fail. At 857f402 the
+   top-level tests cover 97.7 % of 5,495 lines. The two largest uncovered regions are
+   functions evaluated only for constants, and the other 78 uncovered lines were not sorted
+   by cause. In an earlier build with the unit tests, unit/host_log failed once on a bridge
    pin setup time at the first clock edge, from random power-up values (runs/coverage.md).
 9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
    read); it stays listed and M006 was drawn in its place.
