@@ -216,7 +216,7 @@ assertion reports two writes closer than five cycles. The exp and chk ports take
 bursts at the minimum spacing of four cycles.
 
 The word 4 write also marks the burst complete in the replay buffer, and the slot
-calendar compares its index with the bursts it may fetch next in the same cycle. wb_valid, wb_word and
+calendar selects its readiness from that flag in the same cycle. wb_valid, wb_word and
 wb_index of word 4 are therefore driven from flops of their own rather than from the
 flops that hold the sum, its direction and its index, whose other loads lie in edc_unit
 and read_compare. The copies are kept as separate cells, so the placer can put them

@@ -263,9 +263,7 @@ that burst is complete, the latter from the replay buffer's flags together with 
 complete. The tag index one past the fetch pointer and the room in the word ring are
 registered as well, so neither the reservation read nor the level arithmetic lies in
 front of the fetch. The index one past the fetch pointer and the readiness of the next
-fetch are formed for both outcomes of the fetch, and the advance selects last. The word
-4 write reaches the calendar as an index beside the flags, and each candidate index
-compares it after its 64-way flag select, because it arrives late from the check path. The
+fetch are formed for both outcomes of the fetch, and the advance selects last. The
 replay buffer clears the completion flag of an allocated index one cycle after the
 allocation, from registers, so the acceptance does not reach the 64 flags. That index is
 neither booked, fetched nor written in that cycle, and a simulation assertion checks it.

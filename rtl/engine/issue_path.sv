@@ -402,9 +402,7 @@ module issue_path
   // Scheduler
   // --------------------------------------------------------------------------
   logic                      replay_take;
-  logic [N-1:0]              data_ready;
-  logic                      complete_now;
-  logic [TAG_INDEX_BITS-1:0] complete_index;
+  logic [N-1:0]              data_complete;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -468,9 +466,7 @@ module issue_path
     .member_slot      (member_slot),
     .issue_valid      (issue_valid),
     .issue_evt        (issue_evt),
-    .data_ready       (data_ready),
-    .complete_now     (complete_now),
-    .complete_index   (complete_index),
+    .data_complete    (data_complete),
     .buffer_read      (buffer_read),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
@@ -506,9 +502,7 @@ module issue_path
     .read           (buffer_read),
     .read_address   (buffer_address),
     .read_data      (buffer_data),
-    .data_ready     (data_ready),
-    .complete_now   (complete_now),
-    .complete_index (complete_index)
+    .data_complete  (data_complete)
   );
 
   // --------------------------------------------------------------------------

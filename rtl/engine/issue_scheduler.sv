@@ -77,9 +77,7 @@ module issue_scheduler
   output issue_evt_t                issue_evt,
 
   // Replay buffer
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready,
-  input  logic                      complete_now,
-  input  logic [TAG_INDEX_BITS-1:0] complete_index,
+  input  logic [INFLIGHT_DEPTH-1:0] data_complete,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -512,9 +510,7 @@ module issue_scheduler
     .book_index      (book_index),
     .data_word       (data_word),
     .underrun        (calendar_underrun),
-    .data_ready      (data_ready),
-    .complete_now    (complete_now),
-    .complete_index  (complete_index),
+    .data_complete   (data_complete),
     .buffer_read     (buffer_read),
     .buffer_address  (buffer_address),
     .buffer_data     (buffer_data),

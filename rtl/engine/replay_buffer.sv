@@ -25,10 +25,8 @@ module replay_buffer
   input  logic [TAG_INDEX_BITS+2:0] read_address,
   output eword_t                    read_data,
 
-  // Complete bursts, and the burst completed in this cycle
-  output logic [INFLIGHT_DEPTH-1:0] data_ready,
-  output logic                      complete_now,
-  output logic [TAG_INDEX_BITS-1:0] complete_index
+  // Bursts complete by the next cycle
+  output logic [INFLIGHT_DEPTH-1:0] data_complete
 );
 
   // --------------------------------------------------------------------------
@@ -51,20 +49,18 @@ module replay_buffer
   // --------------------------------------------------------------------------
   // The check path writes word 4 last, so a burst is complete once word 4
   // of its index is written (Check Path chapter, section 4). The word 4
-  // write is passed on in its own cycle as an index, not merged into the
-  // flags, so the calendar compares it after its 64-way flag select. An
-  // allocation is not passed on, because no reservation holds an index
-  // while it is allocated again.
-  logic [INFLIGHT_DEPTH-1:0] completing;
-
-  assign complete_now   = wb_valid && wb_word == 3'd4;
-  assign complete_index = wb_index;
+  // write is passed on in its own cycle, so the calendar can register the
+  // readiness of the burst it fetches next. An allocation is not, because
+  // no reservation holds an index while it is allocated again.
+  logic [INFLIGHT_DEPTH-1:0] data_ready, completing;
 
   always_comb begin
     completing = '0;
-    if (complete_now)
-      completing[complete_index] = 1'b1;
+    if (wb_valid && wb_word == 3'd4)
+      completing[wb_index] = 1'b1;
   end
+
+  assign data_complete = data_ready | completing;
 
   // The flag of an allocated index is cleared a cycle late from registers,
   // which keeps the acceptance out of the 64 flag enables. Its burst is

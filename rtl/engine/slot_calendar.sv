@@ -41,9 +41,7 @@ module slot_calendar
   output logic                      underrun,
 
   // Replay buffer read
-  input  logic [INFLIGHT_DEPTH-1:0] data_ready,
-  input  logic                      complete_now,
-  input  logic [TAG_INDEX_BITS-1:0] complete_index,
+  input  logic [INFLIGHT_DEPTH-1:0] data_complete,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -365,17 +363,8 @@ module slot_calendar
   // fetch decides which one follows
   (* keep *) logic ready_if_advance, ready_if_held;
 
-  // The completion of this cycle arrives late from the check path, so it is
-  // compared with each candidate index beside the flag select, not merged
-  // into the flags in front of it
-  logic ready_book, ready_after, ready_fetch;
-
-  assign ready_book  = data_ready[book_index]  || (complete_now && complete_index == book_index);
-  assign ready_after = data_ready[index_after] || (complete_now && complete_index == index_after);
-  assign ready_fetch = data_ready[fetch_index] || (complete_now && complete_index == fetch_index);
-
-  assign ready_if_advance = book_at_after ? ready_book : ready_after;
-  assign ready_if_held    = book_at_fetch ? ready_book : ready_fetch;
+  assign ready_if_advance = book_at_after ? data_complete[book_index] : data_complete[index_after];
+  assign ready_if_held    = book_at_fetch ? data_complete[book_index] : data_complete[fetch_index];
 
   always_comb begin
     booked_next = advance ? book_at_after : book_at_fetch;
@@ -462,10 +451,6 @@ module slot_calendar
   end
 
   // synthesis translate_off
-  logic [INFLIGHT_DEPTH-1:0] data_complete;
-
-  assign data_complete = data_ready | (complete_now ? INFLIGHT_DEPTH'(1) << complete_index : '0);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && room_open != (room >= 2))
       $error("slot_calendar: registered room differs from the word level");

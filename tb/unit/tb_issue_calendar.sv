@@ -31,9 +31,7 @@ module tb_issue_calendar;
   logic [TAG_INDEX_BITS-1:0] book_index;
   word_t                     data_word [2];
   logic                      underrun;
-  logic [INFLIGHT_DEPTH-1:0] data_ready;
-  logic                      complete_now;
-  logic [TAG_INDEX_BITS-1:0] complete_index;
+  logic [INFLIGHT_DEPTH-1:0] data_complete;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -180,9 +178,7 @@ module tb_issue_calendar;
     book_write   = 1'b0;
     book_slot    = '0;
     book_index   = '0;
-    data_ready      = '1;
-    complete_now    = 1'b0;
-    complete_index  = '0;
+    data_complete   = '1;
     errors       = 0;
     underruns    = 0;
 
@@ -260,26 +256,9 @@ module tb_issue_calendar;
     end
     repeat (200) @(posedge clk);
 
-    // Data completed while the fetch waits on it, passed in its own cycle
-    // as the replay buffer does, then held in the flags
-    data_ready[34] = 1'b0;
-    underruns      = 0;
-    book(1'b1, 34, slot_base + 16'd60, s0);
-    repeat (4) @(negedge clk);
-    complete_now   = 1'b1;
-    complete_index = 34;
-    @(negedge clk);
-    complete_now   = 1'b0;
-    data_ready[34] = 1'b1;
-    repeat (80) @(posedge clk);
-    if (underruns != 0) begin
-      $display("TEST FAILED: data completed in time reported missing");
-      errors++;
-    end
-
     // Data not yet written reaches its slot late
-    data_ready     = '1;
-    data_ready[33] = 1'b0;
+    data_complete     = '1;
+    data_complete[33] = 1'b0;
     underruns      = 0;
     book(1'b1, 33, slot_base + 16'd1, s0);
     repeat (30) @(posedge clk);
@@ -290,7 +269,7 @@ module tb_issue_calendar;
     clear = 1'b1;
     @(negedge clk);
     clear = 1'b0;
-    data_ready = '1;
+    data_complete = '1;
     @(negedge clk);
     if (!idle) begin
       $display("TEST FAILED: clear left reservations");
