@@ -8,7 +8,7 @@ TOP        := gte_top
 DEVICE     := --85k --package CABGA554 --speed 8
 LPF        := constraints/gte_top.lpf
 SEEDS      := 1 2 3 4
-SEED       := 1
+SEED       := 4
 BUILD      := build
 
 .PHONY: all test lint synth pack pnr pins model ooc coverage netlist-smoke release clean

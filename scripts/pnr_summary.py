@@ -26,7 +26,15 @@ CLOCK_TARGETS = {
 }
 
 
+# The receive clocks are named inside each channel's link_rx
+RECEIVE_CLOCKS = {"g_channel[0].u_link_rx.clk_rx": "clk_rx_a",
+                  "g_channel[1].u_link_rx.clk_rx": "clk_rx_b"}
+
+
 def clock_name(net):
+    for path, name in RECEIVE_CLOCKS.items():
+        if net.endswith(path):
+            return name
     for name in CLOCK_TARGETS:
         if name in net:
             return name
