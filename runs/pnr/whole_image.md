@@ -937,3 +937,79 @@ data_complete and seven LUT levels of the calendar's ready_if_advance into ready
 
 Seed 4 was not run. How many constrained cells ended outside their link regions was not counted. The
 bitstreams were not loaded into a device.
+
+## Run 20, Table, Scheduler and Thread Paths with Link Regions
+
+The tree of commit c1cf074 adds to run 18 the in-flight table's enables and flags, the scheduler's open-row
+flags and slot fit, the thread queue's request flops, the delayed repeat counter clear and the EDC unit's
+completion flops (runs/ooc/issue.md, sections Replay Record and Table Enables and Scheduler Decision Paths after
+the Merged Tree; runs/ooc/thread.md, section Request Flops and Sequencer Clear). Synthesis gave 52,529 LUT4,
+6,375 CCU2C, 45,434 FF and 77 DP16KD, and the packed design has 76,895 TRELLIS_COMB (91.9 %). Seeds 1 to 4 ran
+side by side with `PNR_OUT=build/pnr20 bash flow/pnr.sh N`, the link regions on by default, with up to twelve
+other jobs on the machine.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | not routed | 80.6 | 84.5 | 90.9 |
+| clk_tx | 125 | - | 154.7 | 159.3 | 148.2 |
+| clk_sdr | 100 | - | 131.1 | 125.3 | 131.5 |
+| clk_usb | 60 | - | 112.7 | 126.7 | 129.9 |
+| clk_rx, channels A and B | 125 | - | 203.0, 199.7 | 189.2, 188.7 | 191.8, 184.5 |
+| clk_eng endpoints failing | | - | 14 | 5 | 0 |
+| Router time (s) | | over 5,496 | 3,440 | 4,535 | 3,991 |
+
+Seed 4 meets every clock, the first whole-image seed to reach 90 MHz on clk_eng, with the worst clk_eng endpoint
+at +0.110 ns (the calendar's ready_next behind the EDC unit). Hold passes (worst 0.118 ns over 110,429 endpoints,
+own check, assumed skew), all 120 crossings pass and the bitstream packs. scripts/pnr_summary.py marks it as
+passing once its receive clock names were corrected (section Not Run below). Seed 1 was stopped after 5,496 s of
+routing with 49,427 wires overused, a count that had fallen by under 1,000 in the last 30 minutes.
+
+The failing endpoints of seeds 2 and 3 lie in one chain of the scheduler. It runs from the step flops through
+the issue enable, the scan look-ahead, the in-flight table's scan_done, the held step and its decode and the idle
+decode into rest_decode, group_write and step_decode, about thirteen LUT levels, with -1.30 and -0.73 ns as the
+worst.
+
+```
+seed 4, Endpoints timed: 130890; failing: 0
+   0.110  ...slot_calendar.ready_next  <-  ...check_path.edc.pin_index
+   0.261  ...issue_scheduler.rest_decode  <-  ...issue_scheduler.group_write
+seed 2, Endpoints timed: 130890; failing: 14
+   3   -1.298  ...issue_scheduler.rest_decode  <-  ...issue_scheduler.group_write
+   4   -1.126  ...issue_scheduler.group_write  <-  ...issue_scheduler.place_index
+```
+
+Seed 4's placement is in run20_placement.png.
+
+## Run 21, Calendar Readiness Compared after the Flag Select
+
+Commit 857f402 changed run 20's tree in the slot calendar alone. The word 4 write reached the calendar as an index
+beside the completion flags and was compared after the 64-way flag select, which took the EDC unit's write out of
+the flag select (15 LUT levels on run 19's seed 2) and saved 160 LUT4. The packed design had 76,731
+TRELLIS_COMB (91.7 %). Seeds 1 to 4 ran side by side with run 20.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 81.6 | not placed | 85.3 | 85.0 |
+| clk_tx | 125 | 149.2 | - | 150.7 | 163.6 |
+| clk_sdr | 100 | 131.4 | - | 135.6 | 127.7 |
+| clk_usb | 60 | 128.8 | - | 130.6 | 137.8 |
+| clk_rx, channels A and B | 125 | 181.5, 194.5 | - | 187.5, 190.1 | 190.2, 193.5 |
+| clk_eng endpoints failing | | 8 | - | 5 | 7 |
+
+Seed 2 stayed in the static placer's strict legalisation for 54 minutes and was stopped, so it has no figures.
+Why it did not finish was not examined. The failing endpoints of seeds 1, 3 and 4 are the scheduler chain of run
+20 again, ending in place, step_decode and group_write (-0.19 to -1.15 ns), and the calendar's readiness no
+longer appears among them. Hold passes on the three routed seeds (0.118 ns) and all 120 crossings pass.
+
+No seed of run 21 closed, while seed 4 of run 20 did, and the two runs' seeds scatter over 80.6 to 90.9 MHz. The
+change was therefore taken back, and the main line keeps run 20's tree, whose seed 4 closes every clock. The
+committed seed of `make pnr` is 4.
+
+### Not Run
+
+scripts/pnr_summary.py never marked a seed as passing before this run, because it looked for clk_rx_a and clk_rx_b
+in net names that carry the receive clocks as g_channel[0].u_link_rx.clk_rx and g_channel[1].u_link_rx.clk_rx. It
+now maps those names, marks seed 4 of run 20 as passing, and fails it when one receive clock is taken out of the
+report. Only seed 4 of run 20 meets every clock, so the release rule of the committed seed and one of three others
+is not met. The endpoint report times clk_eng alone and takes clock skew as zero. The bitstreams were not loaded
+into a device.
