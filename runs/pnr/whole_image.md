@@ -945,8 +945,8 @@ flags and slot fit, the thread queue's request flops, the delayed repeat counter
 completion flops (runs/ooc/issue.md, sections Replay Record and Table Enables and Scheduler Decision Paths after
 the Merged Tree; runs/ooc/thread.md, section Request Flops and Sequencer Clear). Synthesis gave 52,529 LUT4,
 6,375 CCU2C, 45,434 FF and 77 DP16KD, and the packed design has 76,895 TRELLIS_COMB (91.9 %). Seeds 1 to 4 ran
-side by side with `PNR_OUT=build/pnr20 bash flow/pnr.sh N`, the link regions on by default, with up to twelve
-other jobs on the machine.
+side by side with `PNR_OUT=build/pnr20 bash flow/pnr.sh N`, the link regions on by default, beside run 21, two
+out-of-context runs and test runs on the machine.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
