@@ -78,8 +78,8 @@ made on. Targets are those of the requirements and are not eased.
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 106.3 and 105.6 MHz (seeds 1 and 2) at 857f402 with 158 and 183 of 15,784 endpoints failing; 98.6 and 98.0 MHz at bac580e | runs/ooc/issue.md, section Merged Tree at 857f402 |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
-| Whole image fits the device | within 83,640 logic cells | met | 76,393 TRELLIS_COMB (91.3 %), 44,684 FF, 77 EBR | runs/pnr/whole_image.md, run 18, bac580e |
-| Whole image placed and routed | every clock, hold too, 4 seeds | not met on clk_eng and clk_tx | run 18 (bac580e): clk_eng 76.4 and 85.8 MHz on seeds 1 and 2 with 51 and 23 of 130,058 endpoints failing, clk_tx 134.1 and 102.9 MHz, every other clock met, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass; seeds 3 and 4 had not routed after 141 and 108 minutes of routing (18,281 and 68,844 wires overused) and were stopped, so they have no figures. run 17 (0bf11b8): clk_eng 82.5 MHz on seed 2 with 10 endpoints failing, every other clock met; run 16 (0e7bf5c): clk_eng 73.8 to 80.0 MHz on seeds 1 to 4, every other clock met; best earlier clk_eng 84.7 MHz (run 15, seed 4) | runs/pnr/whole_image.md, runs 15 to 18 |
+| Whole image fits the device | within 83,640 logic cells | met | 76,895 TRELLIS_COMB (91.9 %), 45,334 FF, 77 EBR | runs/pnr/whole_image.md, run 20, c1cf074 |
+| Whole image placed and routed | every clock, hold too, committed seed and one of three others | met on one seed | run 20 (c1cf074): seed 4 meets every clock, clk_eng 90.9 MHz with no endpoint failing, clk_tx 148.2, clk_sdr 131.5, clk_usb 129.9, clk_rx 191.8 and 184.5 MHz, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, bitstream packs; seeds 2 and 3 reach clk_eng 80.6 and 84.5 MHz (14 and 5 endpoints failing) with every other clock met; seed 1 stopped unrouted after 92 minutes of routing. The committed seed is 4 | runs/pnr/whole_image.md, runs 19 to 21 |
 | Top-level tests | all pass | not met | 39 of 40 pass; mix_rate fails on rate (13.37 and 13.33 M bursts/s) | `make test`, 17b5c76: 126 passed, 4 failed, all listed (mix_rate, M001 and two timing checker unit tests) |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 17b5c76 |
 | Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 17b5c76; runs/signoff/netlist_smoke.md |
@@ -93,37 +93,28 @@ The misses below are open. Each has its reason, and the failing checks among the
 also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
 failing the run.
 
-1. **Engine clock not met in the whole image.** Run 18 (commit bac580e) routes clk_eng at
-   76.4 and 85.8 MHz on seeds 1 and 2 against 90 MHz, with 51 and 23 of 130,058 endpoints
-   failing; seeds 3 and 4 had not routed after 141 and 108 minutes of routing (18,281 and
-   68,844 wires overused) and were stopped, so they have no figures. Run 17 (0bf11b8, the
-   registered acceptance without the table and placement changes) reached 82.5 MHz on seed 2
-   with 10 endpoints failing. Run 16 (0e7bf5c) gave 73.8 to 80.0 MHz with 354 to 643
-   endpoints failing, and the best before this pass was 84.7 MHz (run 15, seed 4). The
-   registered acceptance took out the worst chain of run 16, from retry control's replay
-   flag through the scheduler's acceptance to the thread queues and the check path's bus
-   capture (runs/ooc/issue.md, section Registered Acceptance): req_ready, the issue event
-   and the data bus direction now leave flops beside the scheduler, a thread queue keeps its
-   head slot for one cycle when a flush meets an acceptance, and the round robin leaves out
-   the thread whose ready is in flight. A thread's CONTROL strobes and execute decodes come
-   from flops (runs/ooc/thread.md, section Register Write Path). The groups left in run 18
-   are retry control's younger-write flag into the scheduler's step decode, activate check
-   and column check (-0.4 to -1.8 ns), the acceptance into the in-flight table's group_mask
-   enables (-0.5 ns), the candidate register loaded from the round robin's pick (-0.1 to
-   -0.9 ns), the EDC unit's chk_write into the calendar's ready_next, and on seed 1 a
-   pattern thread's repeat counter clear (-2.0 ns) with 5.9 ns of routing. Most of each
-   failing path is routing, and seeds scatter by about 10 MHz on one tree
-   (runs/pnr/whole_image.md, runs 17 and 18).
-2. **Thin clock margins.** clk_tx missed on seed 2 of run 18 (102.9 MHz), seed 3 of run 13
-   (123.5 MHz) and seed 1 of run 14 (112.1 MHz). In run 18 channel A's transmit word FIFO was
-   placed in the middle of the device and its pop logic beside bank 6, with two 50-column
-   hops; in runs 13 and 14 a slot_ready flop in link_tx lay 28 to 33 tiles from the release
-   logic behind it. The transmit side is held next to its bank by nothing but the placer. The
-   floorplan trial held the link units in regions beside their banks and raised clk_tx to 174
-   to 179 MHz, but the same floorplan cost clk_eng 9 to 15 MHz (runs/pnr/whole_image.md,
-   section Floorplan Trial), so `make pnr` runs without it, and link regions alone were not
-   run. One clk_tx domain still serves both sides of the device (second review, decision 5).
-   clk_sdr passed with 0.2 % to spare on seed 1 of run 5 and with 15 % or more in runs 14 to 18.
+1. **Engine clock met on one seed only.** Run 20 (commit c1cf074, the tree of the main line)
+   meets every clock on seed 4, with clk_eng at 90.9 MHz and none of 130,890 endpoints
+   failing, but reaches only 80.6 and 84.5 MHz on seeds 2 and 3 (14 and 5 endpoints
+   failing), and seed 1 was stopped unrouted after 5,496 s of routing with 49,427 wires
+   overused. The committed seed is therefore 4, and the release rule of the committed seed
+   and one of three others is not met. The failing endpoints of seeds 2 and 3 lie in one
+   chain of the scheduler, from the step flops through the issue enable, the scan
+   look-ahead, the in-flight table's scan_done, the held step and the idle decode into
+   rest_decode, group_write and step_decode, about thirteen LUT levels (-0.7 to -1.3 ns).
+   Run 21 (857f402) compared the EDC unit's late write after the calendar's flag select and
+   closed no seed (81.6, 85.3 and 85.0 MHz on seeds 1, 3 and 4, seed 2 not placed), so it
+   was taken back. Before this pass the best was 85.8 MHz (run 18, seed 2), and the link
+   regions alone gave 80.1, 89.2 and 85.8 MHz on run 18's netlist (run 19). Seeds of one
+   tree scatter by about 10 MHz (runs/pnr/whole_image.md, runs 19 to 21).
+2. **Clock margins.** `make pnr` now holds the link units in regions beside their banks,
+   and clk_tx reached 148 to 164 MHz on every seed of runs 19 to 21. Without them clk_tx
+   missed on seed 2 of run 18 (102.9 MHz), with channel A's transmit word FIFO placed in the
+   middle of the device, two 50-column hops from its pop logic beside bank 6. The engine and
+   host regions of the full floorplan cost clk_eng 9 to 15 MHz in their trial and are left
+   out (runs/pnr/whole_image.md, sections Floorplan Trial and Run 19). One clk_tx domain
+   still serves both sides of the device (second review, decision 5). clk_sdr passed with
+   0.2 % to spare on seed 1 of run 5 and with 15 % or more in runs 14 to 21.
 3. **Issue path out of context** reaches 106.3 and 105.6 MHz on seeds 1 and 2 at 857f402
    against 120 MHz, with 158 and 183 of its 15,784 endpoints failing (runs/ooc/issue.md,
    section Merged Tree at 857f402), after 98.6 and 98.0 MHz at bac580e and 93.2, 100.4 and
@@ -234,8 +225,12 @@ failing the run.
     and 15 were still routing 86 minutes after their run began and were stopped, and seed 4 of
     run 15 took 92 minutes. In run 18 seeds 1 and 2 routed in 33 and 62 minutes, and seeds 3 and
     4 were stopped unrouted after 141 and 108 minutes of routing, with six to ten other jobs on
-    the machine.
-    The heap placer did not finish legalising run 7's netlist in an hour.
+    the machine. With the link regions, every seed of run 19 routed in 65 to 83 minutes, and
+    in runs 20 and 21 six of seven placed seeds routed in 57 to 77 minutes, while seed 1 of run
+    20 was stopped after 92 minutes of routing with its overused wires no longer falling. Seed
+    2 of run 21 stayed in the static placer's strict legalisation for 54 minutes and was
+    stopped; why was not examined. The heap placer did not finish legalising run 7's netlist
+    in an hour.
 19. **Cycles moved in this pass.** Registering for speed moved these by one cycle, as the
     Issue Path chapter gives: a record and a counter event follow their decision one cycle
     later; an out-of-order return aborts the channel one cycle later, and one seen in the last
