@@ -23,8 +23,9 @@ the netlist, the floorplan regions against the netlist, and the planted faults) 
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
 `make test`. From a clean clone with an empty HOME, `.ci/run` took 21 minutes on a
-15-core machine, with one place-and-route job beside it, at commit 09f3231 (whose RTL and
-tests are those of a0ccf5a) and ended with `113 passed, 2 failed`, both listed.
+15-core machine, with eight place-and-route jobs beside it, at commit 17b5c76 and ended
+with `126 passed, 4 failed`, all listed. `make test` at 1e975b2, whose RTL is that of run
+20 (c1cf074), ended the same way.
 
 Other targets are given in the following table.
 
@@ -80,11 +81,11 @@ made on. Targets are those of the requirements and are not eased.
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Whole image fits the device | within 83,640 logic cells | met | 76,895 TRELLIS_COMB (91.9 %), 45,334 FF, 77 EBR | runs/pnr/whole_image.md, run 20, c1cf074 |
 | Whole image placed and routed | every clock, hold too, committed seed and one of three others | met on one seed | run 20 (c1cf074): seed 4 meets every clock, clk_eng 90.9 MHz with no endpoint failing, clk_tx 148.2, clk_sdr 131.5, clk_usb 129.9, clk_rx 191.8 and 184.5 MHz, hold slack 0.118 ns (own check, assumed skew), 120 crossings pass, bitstream packs; seeds 2 and 3 reach clk_eng 80.6 and 84.5 MHz (14 and 5 endpoints failing) with every other clock met; seed 1 stopped unrouted after 92 minutes of routing. The committed seed is 4 | runs/pnr/whole_image.md, runs 19 to 21 |
-| Top-level tests | all pass | not met | 39 of 40 pass; mix_rate fails on rate (13.37 and 13.33 M bursts/s) | `make test`, 17b5c76: 126 passed, 4 failed, all listed (mix_rate, M001 and two timing checker unit tests) |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 17b5c76 |
-| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 17b5c76; runs/signoff/netlist_smoke.md |
+| Top-level tests | all pass | not met | 39 of 40 pass; mix_rate fails on rate (13.37 and 13.33 M bursts/s) | `make test`, 1e975b2: 126 passed, 4 failed, all listed (mix_rate, M001 and two timing checker unit tests) |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X for 30 us after reset | top/xcheck in `make test`, 1e975b2 |
+| Netlist smoke test | passes | met | passes on the synthesized netlist in Verilator | `check/netlist_smoke` in `make test`, 1e975b2; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 97.7 % of 5,495 lines by the top-level tests | runs/coverage.md, 857f402 |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 17b5c76 |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `make test`, 1e975b2 |
 
 
 ## Known issues
