@@ -104,7 +104,7 @@ failing the run.
    look-ahead, the in-flight table's scan_done, the held step and the idle decode into
    rest_decode, group_write and step_decode, about thirteen LUT levels (-0.7 to -1.3 ns).
    Run 21 (857f402) compared the EDC unit's late write after the calendar's flag select and
-   closed no seed (81.6, 85.3 and 85.0 MHz on seeds 1, 3 and 4, seed 2 not placed), so it
+   closed no seed (81.6, 85.3, 85.0 and 74.0 MHz on seeds 1, 3, 4 and 5, seed 2 not placed), so it
    was taken back. Before this pass the best was 85.8 MHz (run 18, seed 2), and the link
    regions alone gave 80.1, 89.2 and 85.8 MHz on run 18's netlist (run 19). Seeds of one
    tree scatter by about 10 MHz (runs/pnr/whole_image.md, runs 19 to 21).

@@ -997,11 +997,13 @@ TRELLIS_COMB (91.7 %). Seeds 1 to 4 ran side by side with run 20.
 | clk_eng endpoints failing | | 8 | - | 5 | 7 |
 
 Seed 2 stayed in the static placer's strict legalisation for 54 minutes and was stopped, so it has no figures.
-Why it did not finish was not examined. The failing endpoints of seeds 1, 3 and 4 are the scheduler chain of run
+Why it did not finish was not examined. Seed 5 was started in its place and routed in 3,258 s, with clk_eng at
+74.0 MHz (15 endpoints failing, worst -2.41 ns into place), clk_tx 155.8, clk_sdr 113.2, clk_usb 135.5 and
+clk_rx 186.8 and 205.0 MHz. The failing endpoints of seeds 1, 3, 4 and 5 are the scheduler chain of run
 20 again, ending in place, step_decode and group_write (-0.19 to -1.15 ns), and the calendar's readiness no
-longer appears among them. Hold passes on the three routed seeds (0.118 ns) and all 120 crossings pass.
+longer appears among them. Hold passes on the four routed seeds (0.118 ns) and all 120 crossings pass.
 
-No seed of run 21 closed, while seed 4 of run 20 did, and the two runs' seeds scatter over 80.6 to 90.9 MHz. The
+No seed of run 21 closed, while seed 4 of run 20 did, and the two runs' seeds scatter over 74.0 to 90.9 MHz. The
 change was therefore taken back, and the main line keeps run 20's tree, whose seed 4 closes every clock. The
 committed seed of `make pnr` is 4.
 
