@@ -23,9 +23,8 @@ the netlist, the floorplan regions against the netlist, and the planted faults) 
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
 `make test`. From a clean clone with an empty HOME, `.ci/run` took 21 minutes on a
-15-core machine, with eight place-and-route jobs beside it, at commit 17b5c76 and ended
-with `126 passed, 4 failed`, all listed. `make test` at 1e975b2, whose RTL is that of run
-20 (c1cf074), ended the same way.
+15-core machine, with one place-and-route job beside it, at commit c9bb8c1, whose RTL is
+that of run 20 (c1cf074), and ended with `126 passed, 4 failed`, all listed.
 
 Other targets are given in the following table.
 
