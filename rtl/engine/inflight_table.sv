@@ -1146,7 +1146,9 @@ module inflight_table
     end
   end
 
-  assign scan_done     = !scan_active && !scan_loaded && !group_scan;
+  // The scheduler reads scan_done only in its scan step, where group_scan is
+  // low, so the start of a scan is kept out of the flag
+  assign scan_done     = !scan_active && !scan_loaded;
   assign member_more   = (list_read != list_write);
   assign member_index  = member.index;
   assign member_write  = member.burst.write;

@@ -403,6 +403,8 @@ module issue_path
   // --------------------------------------------------------------------------
   logic                      replay_take;
   logic [N-1:0]              data_complete;
+  logic                      completing_valid;
+  logic [TAG_INDEX_BITS-1:0] completing_index;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
@@ -467,6 +469,8 @@ module issue_path
     .issue_valid      (issue_valid),
     .issue_evt        (issue_evt),
     .data_complete    (data_complete),
+    .completing_valid (completing_valid),
+    .completing_index (completing_index),
     .buffer_read      (buffer_read),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
@@ -490,19 +494,21 @@ module issue_path
   // Replay buffer
   // --------------------------------------------------------------------------
   replay_buffer replay_buffer (
-    .clk            (clk_eng),
-    .rst_n          (rst_eng_n),
-    .clear          (flush),
-    .wb_valid       (wb_valid),
-    .wb_index       (wb_index),
-    .wb_word        (wb_word),
-    .wb_data        (wb_data),
-    .allocate       (allocate),
-    .allocate_index (free_index),
-    .read           (buffer_read),
-    .read_address   (buffer_address),
-    .read_data      (buffer_data),
-    .data_complete  (data_complete)
+    .clk              (clk_eng),
+    .rst_n            (rst_eng_n),
+    .clear            (flush),
+    .wb_valid         (wb_valid),
+    .wb_index         (wb_index),
+    .wb_word          (wb_word),
+    .wb_data          (wb_data),
+    .allocate         (allocate),
+    .allocate_index   (free_index),
+    .read             (buffer_read),
+    .read_address     (buffer_address),
+    .read_data        (buffer_data),
+    .data_complete    (data_complete),
+    .completing_valid (completing_valid),
+    .completing_index (completing_index)
   );
 
   // --------------------------------------------------------------------------

@@ -78,6 +78,8 @@ module issue_scheduler
 
   // Replay buffer
   input  logic [INFLIGHT_DEPTH-1:0] data_complete,
+  input  logic                      completing_valid,
+  input  logic [TAG_INDEX_BITS-1:0] completing_index,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -511,6 +513,8 @@ module issue_scheduler
     .data_word       (data_word),
     .underrun        (calendar_underrun),
     .data_complete   (data_complete),
+    .completing_valid(completing_valid),
+    .completing_index(completing_index),
     .buffer_read     (buffer_read),
     .buffer_address  (buffer_address),
     .buffer_data     (buffer_data),
@@ -1589,6 +1593,8 @@ module issue_scheduler
         $error("issue_scheduler: registered commit time differs from its window time");
       if (place && (step == STEP_IDLE || step == STEP_GROUP_SCAN))
         $error("issue_scheduler: placement in an idle or scan step");
+      if (step == STEP_GROUP_SCAN && group_scan)
+        $error("issue_scheduler: group scan started in the scan step, where scan_done leaves it out");
       if (place && (place_op != offer_op || place_bank != offer_bank))
         $error("issue_scheduler: placed command differs from the offered one");
       if (lookup_port != (earliest_bank[0] != job_bank)

@@ -25,8 +25,10 @@ module replay_buffer
   input  logic [TAG_INDEX_BITS+2:0] read_address,
   output eword_t                    read_data,
 
-  // Bursts complete by the next cycle
-  output logic [INFLIGHT_DEPTH-1:0] data_complete
+  // Bursts complete, and the one completed in this cycle
+  output logic [INFLIGHT_DEPTH-1:0] data_complete,
+  output logic                      completing_valid,
+  output logic [TAG_INDEX_BITS-1:0] completing_index
 );
 
   // --------------------------------------------------------------------------
@@ -49,9 +51,11 @@ module replay_buffer
   // --------------------------------------------------------------------------
   // The check path writes word 4 last, so a burst is complete once word 4
   // of its index is written (Check Path chapter, section 4). The word 4
-  // write is passed on in its own cycle, so the calendar can register the
-  // readiness of the burst it fetches next. An allocation is not, because
-  // no reservation holds an index while it is allocated again.
+  // write is passed on in its own cycle, apart from the flags, so the
+  // calendar can register the readiness of the burst it fetches next with
+  // only an index compare behind the check path. An allocation is not
+  // passed on, because no reservation holds an index while it is allocated
+  // again.
   logic [INFLIGHT_DEPTH-1:0] data_ready, completing;
 
   always_comb begin
@@ -60,7 +64,9 @@ module replay_buffer
       completing[wb_index] = 1'b1;
   end
 
-  assign data_complete = data_ready | completing;
+  assign data_complete    = data_ready;
+  assign completing_valid = wb_valid && (wb_word == 3'd4);
+  assign completing_index = wb_index;
 
   // The flag of an allocated index is cleared a cycle late from registers,
   // which keeps the acceptance out of the 64 flag enables. Its burst is

@@ -42,6 +42,8 @@ module slot_calendar
 
   // Replay buffer read
   input  logic [INFLIGHT_DEPTH-1:0] data_complete,
+  input  logic                      completing_valid,
+  input  logic [TAG_INDEX_BITS-1:0] completing_index,
   output logic                      buffer_read,
   output logic [TAG_INDEX_BITS+2:0] buffer_address,
   input  eword_t                    buffer_data,
@@ -363,8 +365,17 @@ module slot_calendar
   // fetch decides which one follows
   (* keep *) logic ready_if_advance, ready_if_held;
 
-  assign ready_if_advance = book_at_after ? data_complete[book_index] : data_complete[index_after];
-  assign ready_if_held    = book_at_fetch ? data_complete[book_index] : data_complete[fetch_index];
+  // The word 4 write of this cycle is compared with each index rather than
+  // merged into the flags, so it stays out of the 64-way selects
+  logic completes_book, completes_after, completes_fetch;
+
+  assign completes_book   = completing_valid && (completing_index == book_index);
+  assign completes_after  = completing_valid && (completing_index == index_after);
+  assign completes_fetch  = completing_valid && (completing_index == fetch_index);
+  assign ready_if_advance = book_at_after ? (data_complete[book_index] || completes_book)
+                                          : (data_complete[index_after] || completes_after);
+  assign ready_if_held    = book_at_fetch ? (data_complete[book_index] || completes_book)
+                                          : (data_complete[fetch_index] || completes_fetch);
 
   always_comb begin
     booked_next = advance ? book_at_after : book_at_fetch;
@@ -451,12 +462,20 @@ module slot_calendar
   end
 
   // synthesis translate_off
+  logic [INFLIGHT_DEPTH-1:0] complete_model;
+
+  always_comb begin
+    complete_model = data_complete;
+    if (completing_valid)
+      complete_model[completing_index] = 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && room_open != (room >= 2))
       $error("slot_calendar: registered room differs from the word level");
     if (rst_n && index_after != start_index[fetch_after[POINTER_BITS-1:0]])
       $error("slot_calendar: registered index after the fetch pointer differs from the reservation");
-    if (rst_n && ready_next != data_complete[(book_valid && book_write
+    if (rst_n && ready_next != complete_model[(book_valid && book_write
                                              && (advance ? (fetch_after == tail) : (fetch == tail)))
                                             ? book_index : (advance ? index_after : fetch_index)])
       $error("slot_calendar: readiness chosen by the advance differs from the readiness of the next index");

@@ -32,6 +32,8 @@ module tb_issue_calendar;
   word_t                     data_word [2];
   logic                      underrun;
   logic [INFLIGHT_DEPTH-1:0] data_complete;
+  logic                      completing_valid = 1'b0;
+  logic [TAG_INDEX_BITS-1:0] completing_index = '0;
   logic                      buffer_read;
   logic [TAG_INDEX_BITS+2:0] buffer_address;
   eword_t                    buffer_data;
