@@ -19,7 +19,8 @@ module inflight_table
   input  logic                      decided_lookup,
   input  logic                      group_lookup,
   input  logic                      decided_lookup_next,
-  input  logic                      group_lookup_next,
+  input  logic                      group_lookup_if_queued,
+  input  logic                      group_lookup_if_unqueued,
   output logic                      hazard,
 
   // Acceptance of the candidate
@@ -487,8 +488,12 @@ module inflight_table
   end
 
   // The selects are registered here from their next values, so that the
-  // candidate, which is looked up most, passes one LUT before the compare
-  logic lookup_decided, lookup_other;
+  // candidate, which is looked up most, passes one LUT before the compare.
+  // The group lookup follows retry control's requeue, which waits for the
+  // queued flag of the decided attempt, so the flag selects last.
+  logic lookup_decided, lookup_other, group_lookup_next;
+
+  assign group_lookup_next = decided_queued ? group_lookup_if_queued : group_lookup_if_unqueued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1006,8 +1011,11 @@ module inflight_table
     scan_start <= scan_from[group_index];
   end
 
-  assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
-                 && (scan_parity == scan_try.parity);
+  // The mask bit of a scanned entry is registered as the entry loads. The
+  // mask and the leader are set as the scan starts and held until it ends.
+  logic scan_in_group;
+
+  assign scan_hit = scan_loaded && scan_in_group && (scan_parity == scan_try.parity);
 
   // The scan reads the issue order and then the scanned entry's fields from
   // block RAM, each at the pointer or index of the next cycle. An entry
@@ -1099,6 +1107,7 @@ module inflight_table
       scan_loaded  <= 1'b0;
       scan_index   <= '0;
       scan_parity  <= 1'b0;
+      scan_in_group <= 1'b0;
       scan_mask    <= '0;
       scan_leader  <= '0;
       list_write   <= '0;
@@ -1127,9 +1136,10 @@ module inflight_table
           if (scan_at == order_tail) begin
             scan_active <= 1'b0;
           end else begin
-            scan_index  <= scan_entry.index;
-            scan_parity <= scan_entry.parity;
-            scan_loaded <= 1'b1;
+            scan_index    <= scan_entry.index;
+            scan_parity   <= scan_entry.parity;
+            scan_in_group <= scan_mask[scan_entry.index] && (scan_entry.index != scan_leader);
+            scan_loaded   <= 1'b1;
           end
         end
         if (scan_hit)
@@ -1158,6 +1168,13 @@ module inflight_table
   assign member_col    = member.burst.place.col;
   assign member_offset = member.offset;
   assign member_slot   = member.slot;
+
+  // synthesis translate_off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && scan_loaded && scan_in_group != (scan_mask[scan_index] && scan_index != scan_leader))
+      $error("inflight_table: registered group bit of the scanned entry differs from the mask");
+  end
+  // synthesis translate_on
 
   // synthesis translate_off
   logic [TAG_INDEX_BITS-1:0] group_index_last;

@@ -81,7 +81,7 @@ module issue_path
   logic [6:0]              table_used;
   logic                    replay_valid;
   logic                    failing, failing_write;
-  logic                    failing_write_next, replay_valid_next;
+  logic                    failing_write_next, replay_valid_if_queued, replay_valid_if_unqueued;
   logic                    tx_refused, data_late, order_error, timeout;
   logic                    abort_log;
   logic                    allocate;
@@ -196,7 +196,8 @@ module issue_path
     .decided_lookup     (failing_write),
     .group_lookup       (replay_valid),
     .decided_lookup_next (failing_write_next),
-    .group_lookup_next  (replay_valid_next),
+    .group_lookup_if_queued   (replay_valid_if_queued),
+    .group_lookup_if_unqueued (replay_valid_if_unqueued),
     .hazard             (hazard),
     .free_valid         (free_valid),
     .free_index         (free_index),
@@ -563,7 +564,8 @@ module issue_path
     .failing            (failing),
     .failing_write      (failing_write),
     .failing_write_next (failing_write_next),
-    .replay_valid_next  (replay_valid_next),
+    .replay_valid_if_queued   (replay_valid_if_queued),
+    .replay_valid_if_unqueued (replay_valid_if_unqueued),
     .order_error        (order_error),
     .timeout            (timeout),
     .count_pass_retry   (count_pass_retry),

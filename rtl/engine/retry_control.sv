@@ -71,7 +71,8 @@ module retry_control
   output logic                      failing,
   output logic                      failing_write,
   output logic                      failing_write_next,
-  output logic                      replay_valid_next,
+  output logic                      replay_valid_if_queued,
+  output logic                      replay_valid_if_unqueued,
   output logic                      order_error,
   output logic                      timeout,
   output logic                      count_pass_retry,
@@ -272,6 +273,8 @@ module retry_control
 
   // synthesis translate_off
   always_ff @(posedge clk) begin
+    if (requeue != (requeue_if_unqueued && !decided_queued))
+      $error("retry_control: requeue differs from its form ahead of the queued flag");
     if (verdict_valid && verdict.failed && !verdict.write)
       assert (!verdict.younger_write)
         else $error("retry_control: failing read of tag %0d with a younger write to its address", verdict.index);
@@ -302,8 +305,15 @@ module retry_control
   assign left_tail     = (next_head != replay_tail);
   assign left_tail_one = (next_head != tail_one);
 
-  // Value of replay_valid in the next cycle
-  assign replay_valid_next = !clear && (requeue ? left_tail_one : left_tail);
+  // Value of replay_valid in the next cycle, for both values of the queued
+  // flag. The flag is formed in the in-flight table, which selects there
+  // rather than sending it here and back.
+  logic requeue_if_unqueued;
+
+  assign requeue_if_unqueued      = verdict_valid && !clear && verdict.failed
+                                 && !(!verdict.write && verdict.younger_write) && may_retry;
+  assign replay_valid_if_queued   = !clear && left_tail;
+  assign replay_valid_if_unqueued = !clear && (requeue_if_unqueued ? left_tail_one : left_tail);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
