@@ -57,9 +57,10 @@ flow/pnr.sh runs the script on every routed seed and writes the budgets to
 io_budget.txt and the extract to io_extract.tsv beside the seed. scripts/pnr_summary.py
 fails a seed whose budgets exit 3, whose script crashed or did not run, or whose report
 is missing or lacks its count of findings (Sign-off Runs, section 11). The extract of
-run 20 seed 4 gives one negative margin, the bridge input hold of -1.011 ns. On run 23
-seed 4 the script exits 3 for one finding, the clk_eng miss, and no margin is negative.
-A seed that misses a clock is therefore also marked with an I/O budget violation.
+run 20 seed 4 gives one negative margin, the bridge input hold of -1.011 ns. A finding is a
+negative margin. The clock figures of the seed are printed but are not findings, because the
+margins use the nominal periods and the seed summary judges the clocks. On run 23 seed 4 no
+margin is negative and the script exits 0.
 The committed extract is replaced with the following command, where SEED is the folder
 of the committed seed.
 
@@ -364,8 +365,8 @@ txe_high_edges        2               edges for which TXE# stays high once it ri
 8. Findings
 -----------
 
-The budgets of run 23 seed 4 leave no negative margin, and the script reports one
-finding, the clk_eng miss of the seed. The margins that rest on one or two assumed
+The budgets of run 23 seed 4 leave no negative margin, so the script reports no
+finding. The margins that rest on one or two assumed
 figures are given in the following table.
 
 =============================== ========= ====================================================================

@@ -1203,8 +1203,11 @@ cause. The summary of commit b7c0cd7 gave exit 0 on six of the seven bad cases a
 exit 3 only on the hold report without its figure, and the check failed on it.
 
 On run 23 the summary fails every seed on clk_eng. It also names the I/O
-budget check on each, because scripts/io_budget.py exits 3 on the clk_eng
-finding that it repeats. The hold and crossing checks pass on every seed, no
+budget check on each, because scripts/io_budget.py then exited 3 on the clk_eng
+miss, which it repeated as a finding. A finding is now a negative margin only, so a
+seed that misses a clock fails on the clock alone, and tests/checks/io_budget_cases.sh
+requires exit 0 on the committed extract and exit 3 with the bridge input hold named on a
+copy whose bridge PLL output is 1 ns late. The hold and crossing checks pass on every seed, no
 I/O margin is negative, and the bridge input hold
 that failed run 20 seed 4 is 0.143 ns on each (I/O Timing Budgets).
 

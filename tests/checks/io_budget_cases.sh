@@ -23,14 +23,24 @@ for title in "Channel A transmit link" "Channel B transmit link" "Channel A rece
     fi
 done
 
-# Exit 3 goes with findings only, and exit 0 with none
+# No margin of the committed extract is negative
 findings=$(grep -c '^finding: ' "$out/committed.txt")
-case "$rc:$findings" in
-    0:0) ;;
-    3:0) echo "io_budget: exit 3 without a finding"; status=1 ;;
-    3:*) echo "io_budget: $findings findings, listed in the I/O Timing Budgets chapter" ;;
-    *)   echo "io_budget: exit $rc on the committed extract"; status=1 ;;
-esac
+if [ "$rc" != 0 ] || [ "$findings" != 0 ]; then
+    echo "io_budget: exit $rc with $findings findings on the committed extract"
+    status=1
+fi
+
+# The bridge PLL output 1 ns late, which leaves the bridge input hold negative
+awk 'BEGIN { FS = OFS = "\t" } $1 == "clock" && $2 == "u_clocks.usb_pll" { $9 += 1.0 } { print }' \
+    runs/pnr/run23_seed4_io.tsv > "$out/late_usb_clock.tsv"
+python3 scripts/io_budget.py --extract "$out/late_usb_clock.tsv" > "$out/late_usb_clock.txt"
+rc=$?
+tail -2 "$out/late_usb_clock.txt"
+if [ "$rc" != 3 ] || ! grep -q '^finding: negative margin, USB FIFO bridge at 60 MHz: D, RXF#, TXE# hold' \
+        "$out/late_usb_clock.txt"; then
+    echo "io_budget: the late bridge clock was not reported as a negative hold margin (exit $rc)"
+    status=1
+fi
 
 # A pin missing from the extract
 python3 scripts/io_budget.py --extract tests/cases/io_budget_missing_pin.tsv > "$out/missing_pin.txt"
