@@ -108,7 +108,9 @@ apart, so the match holds for the state at acceptance.
 
 The two lookup selects are registered beside the comparators from their values for the
 next cycle, which retry control gives, so the candidate's address passes one LUT before
-the compare. The address and write flag of a free entry follow the candidate in every
+the compare. Retry control gives the group select's value for both states of the decided
+attempt's queued flag, and the in-flight table, which forms the flag, chooses between
+them, so the flag does not travel to retry control and back in one cycle. The address and write flag of a free entry follow the candidate in every
 cycle, so an acceptance only sets the entry's flags and the address flops carry no
 enable from it. A free entry's address is never compared, because every match includes
 the valid flag, and a simulation assertion checks that every live entry holds the
@@ -263,7 +265,8 @@ last (Check Path chapter, section 4), so the replay buffer marks a burst complet
 word 4 arrives. The calendar registers the tag index at its fetch pointer and whether
 that burst is complete, the latter from the replay buffer's flags together with the word
 4 write of the same cycle, so a fetch can start in the cycle after the burst becomes
-complete. The tag index one past the fetch pointer and the room in the word ring are
+complete. The word 4 write is compared with each candidate index rather than merged into
+the flags, so only an index compare lies behind the check path. The tag index one past the fetch pointer and the room in the word ring are
 registered as well, so neither the reservation read nor the level arithmetic lies in
 front of the fetch. The index one past the fetch pointer and the readiness of the next
 fetch are formed for both outcomes of the fetch, and the advance selects last. The
@@ -587,7 +590,10 @@ burst's latest attempt. The position after the failing attempt is kept for every
 replay request, in distributed RAM, so members whose superseded results have already
 returned are still found. While no scan runs, the scan pointer follows the kept position
 of the pending request, so a scan starts without the scheduler's start signal in the
-read address of the issue-order queue. The list holds each member's tag, address, tCK
+read address of the issue-order queue. Whether a scanned entry belongs to the group is
+registered as the entry is read, from the group's match and its leader, which are set as
+the scan starts and held until it ends. The scheduler reads the scan's done flag only in
+its scan step, which never meets a scan start, so the flag leaves the start out. The list holds each member's tag, address, tCK
 offset and original slot, and feeds the scheduler one member at a time. A read replays
 alone and needs no list. The
 column of a leader that is placed without the list, a read or a write whose group starts
