@@ -590,9 +590,7 @@ burst's latest attempt. The position after the failing attempt is kept for every
 replay request, in distributed RAM, so members whose superseded results have already
 returned are still found. While no scan runs, the scan pointer follows the kept position
 of the pending request, so a scan starts without the scheduler's start signal in the
-read address of the issue-order queue. Whether a scanned entry belongs to the group is
-registered as the entry is read, from the group's match and its leader, which are set as
-the scan starts and held until it ends. The scheduler reads the scan's done flag only in
+read address of the issue-order queue. The scheduler reads the scan's done flag only in
 its scan step, which never meets a scan start, so the flag leaves the start out. The list holds each member's tag, address, tCK
 offset and original slot, and feeds the scheduler one member at a time. A read replays
 alone and needs no list. The

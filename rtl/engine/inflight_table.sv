@@ -1011,11 +1011,8 @@ module inflight_table
     scan_start <= scan_from[group_index];
   end
 
-  // The mask bit of a scanned entry is registered as the entry loads. The
-  // mask and the leader are set as the scan starts and held until it ends.
-  logic scan_in_group;
-
-  assign scan_hit = scan_loaded && scan_in_group && (scan_parity == scan_try.parity);
+  assign scan_hit = scan_loaded && scan_mask[scan_index] && (scan_index != scan_leader)
+                 && (scan_parity == scan_try.parity);
 
   // The scan reads the issue order and then the scanned entry's fields from
   // block RAM, each at the pointer or index of the next cycle. An entry
@@ -1107,7 +1104,6 @@ module inflight_table
       scan_loaded  <= 1'b0;
       scan_index   <= '0;
       scan_parity  <= 1'b0;
-      scan_in_group <= 1'b0;
       scan_mask    <= '0;
       scan_leader  <= '0;
       list_write   <= '0;
@@ -1136,10 +1132,9 @@ module inflight_table
           if (scan_at == order_tail) begin
             scan_active <= 1'b0;
           end else begin
-            scan_index    <= scan_entry.index;
-            scan_parity   <= scan_entry.parity;
-            scan_in_group <= scan_mask[scan_entry.index] && (scan_entry.index != scan_leader);
-            scan_loaded   <= 1'b1;
+            scan_index  <= scan_entry.index;
+            scan_parity <= scan_entry.parity;
+            scan_loaded <= 1'b1;
           end
         end
         if (scan_hit)
@@ -1168,13 +1163,6 @@ module inflight_table
   assign member_col    = member.burst.place.col;
   assign member_offset = member.offset;
   assign member_slot   = member.slot;
-
-  // synthesis translate_off
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && scan_loaded && scan_in_group != (scan_mask[scan_index] && scan_index != scan_leader))
-      $error("inflight_table: registered group bit of the scanned entry differs from the mask");
-  end
-  // synthesis translate_on
 
   // synthesis translate_off
   logic [TAG_INDEX_BITS-1:0] group_index_last;
