@@ -1098,3 +1098,58 @@ the placement, which the changes elsewhere move. The bridge input hold margin is
 -1.011 ns in run 20, and the trigger output margin 5.800 ns, against -0.002 and -0.364 ns on run 20's seeds 3
 and 2 (I/O Timing Budgets). Seed 4's placement is in run23_placement.png, and its routed I/O extract is
 run23_seed4_io.tsv.
+
+## Run 24, Scan Flag and Fetch Readiness off the Late Inputs
+
+The tree of commit 5b8ef4b is run 23's with two changes to the chains that failed there. The scan's done flag no
+longer takes the scan start, because the scheduler reads it only in its scan step, which never meets a start.
+That takes the issue enable, the scan look-ahead and the group scan out of the front of the held and placed
+steps. The replay buffer passes the word 4 write of the cycle apart from its completion flags, and the
+calendar compares its index with each candidate, so the check path no longer leads the 64-way readiness
+selects. Synthesis gave 52,276 LUT4, 6,385 CCU2C, 45,442 FF, 1,307 DPR16X4 and 77 DP16KD, and the packed design
+has 76,574 TRELLIS_COMB (91.6 %). `make -j4 pnr` placed and routed seeds 1 to 4 side by side, with a second
+whole-image run and test runs on the machine. The committed seed is 4, set in the Makefile before the run.
+
+The make and pnr.sh processes were stopped by mistake while nextpnr routed, and nextpnr went on to the end on
+every seed. The checks that flow/pnr.sh runs after nextpnr (hold, crossings, placement picture, endpoints, I/O
+budgets and ecppack) were then run on each seed with the commands of flow/pnr.sh, the nextpnr exit was taken
+from the closing line of its log, and scripts/pnr_summary.py was run on the four folders. The I/O budget script
+was that of aaa2b85, which counts only negative margins as findings.
+
+The routed figures are given in the following table, in MHz unless marked.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 93.19 | 92.77 | 95.10 | 95.53 |
+| clk_tx | 125 | 159.74 | 171.79 | 161.58 | 166.69 |
+| clk_sdr | 100 | 125.45 | 127.98 | 129.45 | 125.55 |
+| clk_usb | 60 | 128.58 | 126.58 | 140.63 | 133.14 |
+| clk_rx, channels A and B | 125 | 194.29, 204.54 | 194.55, 181.26 | 182.98, 183.55 | 183.05, 180.25 |
+| clk_eng endpoints failing | | 0 | 0 | 0 | 0 |
+| Hold worst slack (ns) | | 0.083 | 0.083 | 0.083 | 0.083 |
+| Crossings, failing | | 120/0 | 120/0 | 120/0 | 120/0 |
+| Bridge input hold margin (ns) | | 0.143 | 0.143 | 0.143 | 0.143 |
+| Trigger output margin (ns) | | 5.800 | 5.800 | 5.800 | 5.800 |
+| Router time (s) | | 3,393 | 4,018 | 4,309 | 4,422 |
+
+Every seed meets every clock, hold passes by the project's check (the assumed 0.30 ns allowance), all 120
+crossings pass, no I/O margin is negative and the bitstream packs. The summary exits 0:
+
+```
+| 4 | 0 | yes | 0.083 | 76574 | 45340 | 77 | 0 | hold pass, crossings pass, endpoints pass, I/O budget pass | yes |
+committed seed 4: met; other seeds met: [1, 2, 3]
+```
+
+The chains of run 23 are gone from every seed. scripts/endpoint_slack.py at 100 MHz, run by hand on the routed
+seeds, gives the groups that are now closest, with slack at 100 MHz:
+
+```
+seed 1:  -0.731  ch1 inflight_table.group_lookup_next  <-  ch1 retry_control.verdict
+seed 2:  -0.779  ch1 inflight_table.group_lookup_next  <-  ch1 retry_control.verdict
+seed 3:  -0.515  ch0 inflight_table.group_lookup_next  <-  ch0 retry_control.verdict
+seed 4:  -0.468  ch0 inflight_table.group_lookup_next  <-  ch0 inflight_table.head_index_at[0]
+```
+
+That group runs from the verdict through the decided attempt's queued flag into retry control's requeue and
+back to the in-flight table's lookup select, and 86f5497 removed the round trip. Seed 4's placement is in
+run24_placement.png. The run does not stand for the main line's head, which also holds 86f5497 (run 26).
