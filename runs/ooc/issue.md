@@ -1783,3 +1783,31 @@ seed 2:  -1.134  issue_scheduler.slot_fits  <-  issue_scheduler.slot_calendar.da
 ```
 
 Seed 3 was not run on this tree.
+
+## Main Line at a070e43
+
+The main line at a070e43 holds the timing checker corners, the scan done flag without the scan start, the
+calendar's word 4 compare against each candidate index and the group lookup select formed in the in-flight
+table (whole-image runs 24 and 26). The issue path was placed out of context on seeds 1 and 2 with
+`OUT=build/ooc_head/issue_path.seedN SEED=N bash flow/ooc.sh issue_path "clk_eng=120"` and the engine files of
+flow/ooc_all.sh, with two whole-image runs on the machine.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| merged, 857f402 | 11,706 | 1,644 | 188 | 7,392 | 15,746 | 106.3 (158) | 105.6 (183) |
+| 2bae31b, scan group bit registered | | | | | | 80.7 | 86.2 |
+| a070e43 | 11,754 | 1,655 | 188 | 7,392 | 15,816 | 103.7 (115) | 104.1 (414) |
+
+At 2bae31b the scanned entry's group bit was registered as the entry loaded, which put the 64-way mask read
+behind the issue-order block RAM output (inflight_table.list_put behind order_for_scan, -4.06 ns on seed 1), so
+a070e43 reads it after the scan index again. The worst groups at a070e43 are those of 857f402, the slot fit behind
+the calendar's data end and the first-stage RAMs of the timing checker:
+
+```
+seed 1:  -1.309  issue_scheduler.slot_fits  <-  issue_scheduler.slot_calendar.data_end_next
+   22    -0.686  issue_scheduler.timing_checker.rd_group_ram.1.2_DO  <-  issue_scheduler.watch_bank
+seed 2:  -1.271  issue_scheduler.slot_fits  <-  issue_scheduler.idle_decode
+   10    -1.093  issue_scheduler.timing_checker.end_short  <-  issue_scheduler.step_decode
+```
+
+120 MHz is missed by about 1.3 ns on both seeds. Seed 3 was not run.
