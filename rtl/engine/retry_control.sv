@@ -190,6 +190,7 @@ module retry_control
   // --------------------------------------------------------------------------
   rec_kind_t outcome_kind;
   logic      outcome_log;
+  logic      requeue_if_unqueued;
 
   assign may_retry       = verdict.retries < retry_limit;
   assign requeue_retries = verdict.retries + 4'd1;
@@ -308,8 +309,6 @@ module retry_control
   // Value of replay_valid in the next cycle, for both values of the queued
   // flag. The flag is formed in the in-flight table, which selects there
   // rather than sending it here and back.
-  logic requeue_if_unqueued;
-
   assign requeue_if_unqueued      = verdict_valid && !clear && verdict.failed
                                  && !(!verdict.write && verdict.younger_write) && may_retry;
   assign replay_valid_if_queued   = !clear && left_tail;
