@@ -43,7 +43,7 @@ scripts/io_budget.py reads routed.json, delays.tsv, report.json and pnr.log of o
 writes the routed I/O figures of every port to an extract, and prints the budgets of
 this chapter from it. It stops with an error when an input file is missing or a line
 does not parse, and when a port of the pin table has no pad in the routed design. It
-exits with 3 when a margin is negative or a clock of the seed misses its target. The
+exits with 3 when a margin is negative. The
 extract of run 23 seed 4 is runs/pnr/run23_seed4_io.tsv, and the tables below were
 printed from it with the following command. Its source line names the build folder of
 the seed (build/pnr/seed4) and not the run, because it was written without --label.
@@ -70,9 +70,11 @@ of the committed seed.
         --write-extract runs/pnr/runN_seedS_io.tsv
 
 check/io_budget_cases in `make test` runs the script on the committed extract, on
-tests/cases/io_budget_missing_pin.tsv (the run 20 extract without usb_txe_n) and on a
-missing seed folder. The first must find every table of this chapter unchanged
-(option --check-doc), and the last two must fail with the pin or the file named. With
+tests/cases/io_budget_missing_pin.tsv (the run 20 extract without usb_txe_n), on a
+missing seed folder and on a copy of the committed extract whose bridge PLL output is
+1 ns late. The first must find every table of this chapter unchanged (option
+--check-doc) and exit 0, the next two must fail with the pin or the file named, and the
+last must exit 3 with the bridge input hold named as a negative margin. With
 the pin check taken out of a copy of the script, the bad case was passed through and
 the check failed. A copy of this chapter with the bridge input hold changed from 0.143
 to 0.142 ns was rejected by --check-doc against the run 23 extract.
