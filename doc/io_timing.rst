@@ -14,8 +14,8 @@ adds up the delays from one launching register to one capturing register across 
 pins and the board, and ends with the margin left on each side of the capture window.
 The figures come from three sources, named in the Source column of every table.
 
-* Routed figures are taken from run 23, seed 4, the committed seed (tree of commit
-  802a442, nextpnr-ecp5 0.11.1).
+* Routed figures are taken from run 26, seed 4, the committed seed (tree of commit
+  a070e43, nextpnr-ecp5 0.11.1).
 * Device figures are the I/O cell and buffer delays of the speed-8 timing database of
   Project Trellis (cells.json). The database gives three values for each delay, and the
   budgets take the smallest and the largest. The database gives one buffer delay for
@@ -25,10 +25,11 @@ The figures come from three sources, named in the Source column of every table.
 * Figures marked ASSUMED belong to other parts, to the board, or to the device where
   neither source gives them. Section 7 lists them all.
 
-Seed 4 of run 23 misses clk_eng, at 85.83 MHz against 90 MHz, and meets every other
-clock, so the I/O figures of this chapter come from a seed that does not meet every
-clock. Run 20 seed 4 (commit c1cf074), which met every clock and gave this chapter its
-earlier figures, had the earlier clock RTL. Its bridge PLL closed the loop ahead of the
+Seed 4 of run 26 meets every clock, clk_eng at 92.30 MHz. Run 23 seed 4 (commit
+802a442), which missed clk_eng at 85.83 MHz, gave the same figures but for the trigger
+inputs, LEDs and reset button, whose fabric routes differ by seed. Run 20 seed 4 (commit
+c1cf074), which met every clock and gave this chapter its earlier figures, had the
+earlier clock RTL. Its bridge PLL closed the loop ahead of the
 global buffer of clk_usb, and its trigger outputs left from fabric flops. The transmit,
 receive and SDRAM budgets are the same in both runs, and sections 5 and 6 give the
 bridge and trigger figures of run 20 where they differ.
@@ -44,14 +45,13 @@ writes the routed I/O figures of every port to an extract, and prints the budget
 this chapter from it. It stops with an error when an input file is missing or a line
 does not parse, and when a port of the pin table has no pad in the routed design. It
 exits with 3 when a margin is negative. The
-extract of run 23 seed 4 is runs/pnr/run23_seed4_io.tsv, and the tables below were
-printed from it with the following command. Its source line names the build folder of
-the seed (build/pnr/seed4) and not the run, because it was written without --label.
-The extract of run 20 seed 4 is kept as runs/pnr/run20_seed4_io.tsv.
+extract of run 26 seed 4 is runs/pnr/run26_seed4_io.tsv, and the tables below were
+printed from it with the following command. The extracts of run 23 and run 20 seed 4
+are kept as runs/pnr/run23_seed4_io.tsv and runs/pnr/run20_seed4_io.tsv.
 
 ::
 
-    python3 scripts/io_budget.py --extract runs/pnr/run23_seed4_io.tsv --rst
+    python3 scripts/io_budget.py --extract runs/pnr/run26_seed4_io.tsv --rst
 
 flow/pnr.sh runs the script on every routed seed and writes the budgets to
 io_budget.txt and the extract to io_extract.tsv beside the seed. scripts/pnr_summary.py
@@ -59,7 +59,7 @@ fails a seed whose budgets exit 3, whose script crashed or did not run, or whose
 is missing or lacks its count of findings (Sign-off Runs, section 11). The extract of
 run 20 seed 4 gives one negative margin, the bridge input hold of -1.011 ns. A finding is a
 negative margin. The clock figures of the seed are printed but are not findings, because the
-margins use the nominal periods and the seed summary judges the clocks. On run 23 seed 4 no
+margins use the nominal periods and the seed summary judges the clocks. On run 26 seed 4 no
 margin is negative and the script exits 0.
 The committed extract is replaced with the following command, where SEED is the folder
 of the committed seed.
@@ -77,7 +77,8 @@ missing seed folder and on a copy of the committed extract whose bridge PLL outp
 last must exit 3 with the bridge input hold named as a negative margin. With
 the pin check taken out of a copy of the script, the bad case was passed through and
 the check failed. A copy of this chapter with the bridge input hold changed from 0.143
-to 0.142 ns was rejected by --check-doc against the run 23 extract.
+to 0.142 ns was rejected by --check-doc against the run 23 extract, whose bridge figures
+are those of run 26.
 
 2. Transmit Links
 -----------------
@@ -276,7 +277,7 @@ the global insertion assumed at 1.0 to 2.0 ns, and the input hold was -1.011 ns.
 margins of both runs are given in the following table.
 
 ============================== ========= ========
-Margin                         Run 20    Run 23
+Margin                         Run 20    Runs 23, 26
 ============================== ========= ========
 output setup at the part       1.538 ns  2.692 ns
 output hold at the part        5.462 ns  4.708 ns
@@ -301,10 +302,10 @@ and the spread of each group. The figures are given in the following table.
 ====================================== ================= ================
 Figure                                 Value             Source
 ====================================== ================= ================
-trig_in pad to first synchronizer flop 4.767 to 5.418 ns routed
+trig_in pad to first synchronizer flop 4.861 to 5.165 ns routed
 trig_out IOLDO to pad                  0.100 ns          routed
-led flop to pad                        5.544 to 6.952 ns routed
-rst_btn_n pad to reset hold logic      5.682 to 7.362 ns routed
+led flop to pad                        5.601 to 6.125 ns routed
+rst_btn_n pad to reset hold logic      5.223 to 6.565 ns routed
 OREG CLK to IOLDO                      1.018 ns          device
 LVCMOS33 PADDO to pad                  1.819 to 2.193 ns device
 clk_eng global insertion               1.000 to 2.000 ns ASSUMED
@@ -317,7 +318,7 @@ The margins are given in the following table.
 ================================================= ========= ============================
 Margin                                            Value     Derivation
 ================================================= ========= ============================
-trig_in pulse of 2 T beyond one sampling cycle    10.160 ns 2T - T - route spread - skew
+trig_in pulse of 2 T beyond one sampling cycle    10.507 ns 2T - T - route spread - skew
 trig_out valid within its engine cycle            5.800 ns  T - slowest clock to pad
 trig_out[0] to trig_out[1] skew against one cycle 10.811 ns T - pad route spread - skew
 ================================================= ========= ============================
@@ -367,7 +368,7 @@ txe_high_edges        2               edges for which TXE# stays high once it ri
 8. Findings
 -----------
 
-The budgets of run 23 seed 4 leave no negative margin, so the script reports no
+The budgets of run 26 seed 4 leave no negative margin, so the script reports no
 finding. The margins that rest on one or two assumed
 figures are given in the following table.
 

@@ -10,7 +10,7 @@ mkdir -p "$out"
 status=0
 
 # Every budget from the committed extract, and every table of it in the chapter
-python3 scripts/io_budget.py --extract runs/pnr/run23_seed4_io.tsv --check-doc doc/io_timing.rst \
+python3 scripts/io_budget.py --extract runs/pnr/run26_seed4_io.tsv --check-doc doc/io_timing.rst \
     > "$out/committed.txt"
 rc=$?
 cat "$out/committed.txt"
@@ -32,7 +32,7 @@ fi
 
 # The bridge PLL output 1 ns late, which leaves the bridge input hold negative
 awk 'BEGIN { FS = OFS = "\t" } $1 == "clock" && $2 == "u_clocks.usb_pll" { $9 += 1.0 } { print }' \
-    runs/pnr/run23_seed4_io.tsv > "$out/late_usb_clock.tsv"
+    runs/pnr/run26_seed4_io.tsv > "$out/late_usb_clock.tsv"
 python3 scripts/io_budget.py --extract "$out/late_usb_clock.tsv" > "$out/late_usb_clock.txt"
 rc=$?
 tail -2 "$out/late_usb_clock.txt"
