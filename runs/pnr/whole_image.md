@@ -1153,3 +1153,65 @@ seed 4:  -0.468  ch0 inflight_table.group_lookup_next  <-  ch0 inflight_table.he
 That group runs from the verdict through the decided attempt's queued flag into retry control's requeue and
 back to the in-flight table's lookup select, and 86f5497 removed the round trip. Seed 4's placement is in
 run24_placement.png. The run does not stand for the main line's head, which also holds 86f5497 (run 26).
+
+## Run 26, Group Lookup Select in the In-Flight Table
+
+The tree of commit a070e43 is run 24's with the group lookup select of 86f5497. Retry control gives the next
+replay_valid for both states of the decided attempt's queued flag, and the in-flight table, which forms the
+flag, chooses, so the flag no longer travels to retry control and back in one cycle. 86f5497 also registered the
+scanned entry's group bit, which the out-of-context run showed to put a 64-way read behind a block RAM output
+(runs/ooc/issue.md, section Main Line at a070e43), and a070e43 took that part back, so run 25 on 2bae31b was
+stopped during routing and its figures are not used. The later commits of the main line move one declaration and
+change scripts and documents only. Synthesis gave 52,272 LUT4, 6,393 CCU2C, 45,442 FF, 1,307 DPR16X4 and 77 DP16KD,
+and the packed design has 76,594 TRELLIS_COMB (91.6 %). `make -j4 pnr` ran in a second worktree of the same
+commit, with the end of run 24 and out-of-context and test runs on the machine. The committed seed is 4.
+
+The routed figures are given in the following table, in MHz unless marked.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 97.30 | 95.90 | 89.48 | 92.30 |
+| clk_tx | 125 | 144.22 | 162.92 | 168.01 | 154.66 |
+| clk_sdr | 100 | 130.06 | 110.62 | 129.40 | 126.23 |
+| clk_usb | 60 | 136.59 | 130.46 | 119.45 | 125.58 |
+| clk_rx, channels A and B | 125 | 188.93, 188.36 | 190.66, 181.42 | 175.19, 198.97 | 180.31, 193.80 |
+| clk_eng endpoints failing | | 0 | 0 | 1 | 0 |
+| Hold worst slack (ns) | | 0.083 | 0.083 | 0.088 | 0.083 |
+| Crossings, failing | | 120/0 | 120/0 | 120/0 | 120/0 |
+| Bridge input hold margin (ns) | | 0.143 | 0.143 | 0.143 | 0.143 |
+| Trigger output margin (ns) | | 5.800 | 5.800 | 5.800 | 5.800 |
+| Router time (s) | | 2,460 | 2,899 | 3,038 | 3,841 |
+
+The committed seed 4 and seeds 1 and 2 meet every clock, with hold passing by the project's check (the assumed
+0.30 ns allowance), all 120 crossings, no negative I/O margin and the bitstream packed. Seed 3 misses clk_eng by
+one endpoint at -0.065 ns, and nextpnr exits 1 on it. The summary exits 0, because the committed seed and at
+least one other pass:
+
+```
+| 3 | 1 | yes | 0.088 | 76594 | 45340 | 77 | 1 | hold pass, crossings pass, endpoints pass, I/O budget pass | no |
+| 4 | 0 | yes | 0.083 | 76594 | 45340 | 77 | 0 | hold pass, crossings pass, endpoints pass, I/O budget pass | yes |
+committed seed 4: met; other seeds met: [1, 2]
+```
+
+Seed 3's endpoint is the decided lookup select, from the in-flight table's head index through the 64-way read of
+the queued flags (head_queued) and retry control's failing_write_next:
+
+```
+  -0.065  g_channel[1]...inflight_table.group_lookup_if_queued  <-  g_channel[1]...inflight_table.head_index_at[0]
+      ...inflight_table.head_queued_LUT4_Z...  (six LUTs, 2.550 to 7.772 ns)
+      ...retry_control.head_queued_LUT4_D.F  9.246
+      ...retry_control.failing_write_next_LUT4_Z.F  9.902
+```
+
+The groups closest to failing at 100 MHz on each seed, from scripts/endpoint_slack.py run by hand, are given below.
+The group lookup select of run 24 is gone from seeds 1, 2 and 4.
+
+```
+seed 1:  -0.278  ch0 timing_checker.end_short  <-  ch0 inflight_table.member_write
+seed 2:  -0.428  ch1 inflight_table.group_mask  <-  ch1 inflight_table.decided_pair_equal
+seed 3:  -1.176  ch1 inflight_table.group_lookup_if_queued  <-  ch1 inflight_table.head_index_at[0]
+seed 4:  -1.012  ch0 retry_control.replays.0.5  <-  ch0 retry_control.verdict
+```
+
+Seed 4's placement is in run26_placement.png, and its routed I/O extract is run26_seed4_io.tsv, from which the
+I/O Timing Budgets chapter is now printed.
