@@ -126,7 +126,8 @@ Runs, section 9). The hook printed the same link fills for run 20.
      - no
      - as engine_a, in the right half
 
-The image fills 91.9 % of the 83,640 LUT4 sites in run 20 and 91.7 % in run 23, so the
+The image fills 91.9 % of the 83,640 LUT4 sites in run 20, 91.7 % in run 23 and 91.6 % in
+run 26, so the
 engine regions cannot be disjoint. A region binds only its own cells, and any other cell may be placed in it.
 The hook stops the run (nextpnr exit 125, cause in floorplan.txt beside the seed) when a
 region matches no cell, so that a renamed hierarchy cannot drop its region, and when a
@@ -159,10 +160,11 @@ regions since.
 5. Placement of Runs 20 and 23
 ------------------------------
 
-Run 23 seed 4 (tree of commit 802a442) is the committed seed of the current tree, placed
-with the link regions alone. It misses clk_eng, at 85.83 MHz against 90 MHz. Its
-placement is in runs/pnr/run23_placement.png, with channel A blue, channel B red, the
-host green and clocking and I/O grey. Run 20 seed 4 (commit c1cf074), which met every
+Run 26 seed 4 (tree of commit a070e43) is the committed seed of the current tree, placed
+with the link regions alone. It meets every clock, clk_eng at 92.30 MHz. Its placement
+is in runs/pnr/run26_placement.png, with channel A blue, channel B red, the host green
+and clocking and I/O grey. Run 23 seed 4 (commit 802a442), which missed clk_eng at
+85.83 MHz, is in runs/pnr/run23_placement.png. Run 20 seed 4 (commit c1cf074), which met every
 clock with the earlier clock RTL, is in runs/pnr/run20_placement.png in the same
 colours.
 
@@ -204,7 +206,9 @@ channel B  66 to 121     9 to 90       66 to 122     8 to 90
 host       48 to 121     2 to 24       42 to 92      2 to 21
 ========== ============= ============= ============= =============
 
-The channels keep their halves in run 23. The host keeps to the top rows, and 90 % of its
+The spread of run 26 was not measured. Its picture shows the channels in the same halves
+and the host along the top rows, reaching about a quarter of the height down the middle
+of the device, further than in run 23. The channels keep their halves in run 23. The host keeps to the top rows, and 90 % of its
 tiles lie between X 42 and 92, inside its rectangle (X 24 to 102). In run 20 they reached
 X 121.
 
