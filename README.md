@@ -77,15 +77,15 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | check_path 139.7 and 140.7 MHz (seeds 1 and 2) with the detail owner in the summary store, 3,978 LUT4 equivalents flattened (runs/ooc/area.md, FAILCAP); 138.1 and 138.5 MHz with the completion flops; edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 9034bbb and 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 106.3 and 105.6 MHz (seeds 1 and 2) at 857f402 with 158 and 183 of 15,784 endpoints failing; the rebuilt slot decision, taken back, 24.9 and 24.1 MHz at ed8824e | runs/ooc/issue.md, section Merged Tree at 857f402; runs/issue_rebuild.md |
+| Issue path out of context | 120 MHz | not met | 103.7 and 104.1 MHz (seeds 1 and 2) at a070e43 with 115 and 414 of 15,784 endpoints failing; best 106.3 and 105.6 MHz at 857f402; the rebuilt slot decision, taken back, 24.9 and 24.1 MHz at ed8824e | runs/ooc/issue.md, sections Merged Tree at 857f402 and Main Line at a070e43; runs/issue_rebuild.md |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Timing checker corners | ACT time without wrap, tCCD_S from WR to RD as the device standard | met | unit/issue_timing_act_age and unit/issue_timing_write_read pass as written; the chapter, the checker and the device model apply the same rule | Issue Path, sections 3 and 3.1; 5ba33dc, d26dd47 |
-| Whole image fits the device | within 83,640 logic cells | met | 76,714 TRELLIS_COMB (91.7 %), 45,340 FF, 77 EBR; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, run 23, 802a442 |
-| Whole image placed and routed | every clock, hold too, committed seed and one of three others | not met | run 23 (802a442): clk_eng 85.83 MHz on the committed seed 4 (3 endpoints failing), 83.19, 83.84 and 81.60 MHz on seeds 2, 3 and 1; every seed routes and meets every other clock (clk_tx 143.3 to 170.9, clk_sdr 125.7 to 131.5, clk_usb 130.3 to 141.8, clk_rx 190.2 to 198.7 MHz); hold 0.083 ns by the project's check with 0.30 ns assumed, 120 crossings pass, I/O budgets without a negative margin, bitstreams pack. Run 20 (c1cf074) met every clock on seed 4 only | runs/pnr/whole_image.md, runs 20 to 23 |
+| Whole image fits the device | within 83,640 logic cells | met | 76,594 TRELLIS_COMB (91.6 %), 45,340 FF, 77 EBR; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, run 26, a070e43 |
+| Whole image placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26 |
 | Top-level tests | all pass | not met | 39 of 42 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `make test` at c453abd: 157 passed, 7 failed, all listed (three top-level rate tests, three slot decision tests, M001), 504 s |
-| I/O timing budgets | one per external interface, assumed figures marked | met, on a seed that misses clk_eng | transmit and receive links, SDRAM, bridge and trigger pins from run 23 seed 4, no negative margin; bridge input hold 0.143 ns on assumed skew and part figures | doc/io_timing.rst, runs/pnr/run23_seed4_io.tsv, 802a442 |
+| I/O timing budgets | one per external interface, assumed figures marked | met | transmit and receive links, SDRAM, bridge and trigger pins from run 26 seed 4, which meets every clock, no negative margin; bridge input hold 0.143 ns on assumed skew and part figures | doc/io_timing.rst, runs/pnr/run26_seed4_io.tsv, a070e43 |
 | Full-length runs | stated rates in Verilator | not met | `make long`: mixed traffic 13.15 M bursts/s over 1.25 ms (miss, listed), 100,352 reads a channel against 200 ppm slow return clocks with a flat round trip (pass), fail log filled to 1,048,576 records while drained (pass) | runs/long_runs.md, 109361a and da816a6 |
-| Release 1.0 | `make release` from a clean checkout | not cut | the revised slot decision has not landed and clk_eng is not met on any seed | known issues 1 and 5 |
+| Release 1.0 | `make release` from a clean checkout | not cut | the revised slot decision has not landed, after two of its three attempts | known issue 5 |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/coverage.md, 1bbca44 |
 | Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, 777 s | `check/netlist_smoke`, runs/signoff/netlist_smoke.md, fdeda57 |
 | Line coverage | 90 % | met | 97.8 % of 5,539 lines by the top-level tests (the run exits 3 on the three rate tests that were listed misses then) | runs/coverage.md, 1bbca44 |
@@ -98,18 +98,16 @@ The misses below are open. Each has its reason, and the failing checks among the
 also listed in `tests/known_issues.tsv`, so that `make test` counts them as failed without
 failing the run.
 
-1. **Engine clock not met.** Run 23 (commit 802a442, the RTL of the main line) reaches
-   clk_eng 85.83, 83.19 and 83.84 MHz on seeds 4, 2 and 3, with 3, 11 and 7 of 130,514
-   endpoints failing (-0.54 to -0.91 ns), and 81.60 MHz on seed 1 (one endpoint, -1.14 ns);
-   every seed routes and meets every other clock. The release rule of the committed seed and one of three others is not met.
-   The failing endpoints lie in the scheduler chain of runs 20 and 21, from the issue enable,
-   the step flops and group_write through about thirteen LUT levels into rest_decode,
-   step_decode, group_write and the calendar's ready_next. Run 20 (c1cf074), whose scheduler
-   is the same, met every clock on seed 4 at 90.9 MHz and reached 80.6 and 84.5 MHz on seeds
-   2 and 3, so the scatter between seeds and trees (about 10 MHz) decides more than the
-   changes elsewhere. Run 21 (857f402) closed no seed, and the rebuilt slot decision meant to
-   remove the chain did not fit the device (item 5). The committed seed stays 4
-   (runs/pnr/whole_image.md, runs 19 to 23).
+1. **Engine clock margin.** Run 26 (commit a070e43, the RTL of the main line) meets
+   clk_eng on the committed seed 4 at 92.30 MHz and on seeds 1 and 2 at 97.30 and 95.90
+   MHz, but seed 3 reaches 89.48 MHz, one endpoint failing by -0.065 ns. That endpoint is
+   the in-flight table's decided lookup select, behind the 64-way read of the queued flags
+   and retry control's failing_write_next. Run 24 (5b8ef4b) met clk_eng on all four seeds
+   at 93.19 to 95.53 MHz. Both runs follow two changes to run 23's chain: the scan's done
+   flag without the scan start, and the calendar's word 4 compare against each candidate
+   index. The margin on the committed seed is 2.5 %, against the third that the out-of-context
+   rule asks (item 3), so a change elsewhere in the engine can move a seed below 90 MHz
+   again (runs/pnr/whole_image.md, runs 24 and 26).
 2. **Clock margins.** `make pnr` now holds the link units in regions beside their banks,
    and clk_tx reached 148 to 164 MHz on every seed of runs 19 to 21 and 143 to 171 MHz on
    every seed of run 23. Without them clk_tx
@@ -119,20 +117,22 @@ failing the run.
    out (runs/pnr/whole_image.md, sections Floorplan Trial and Run 19). One clk_tx domain
    still serves both sides of the device (second review, decision 5). clk_sdr passed with
    0.2 % to spare on seed 1 of run 5 and with 15 % or more in runs 14 to 23.
-3. **Issue path out of context** reaches 106.3 and 105.6 MHz on seeds 1 and 2 at 857f402
-   against 120 MHz, with 158 and 183 of its 15,784 endpoints failing (runs/ooc/issue.md,
-   section Merged Tree at 857f402), after 98.6 and 98.0 MHz at bac580e and 93.2, 100.4 and
-   94.5 MHz at 7221934. The worst groups left are the slot fit behind the calendar's data
-   end (-1.1 ns), the scheduler's idle_decode and slot_time behind the step decode and the
-   replay placement (-0.6 to -0.95 ns), the timing checker's first-stage RAMs behind
-   watch_bank (-0.6 to -0.8 ns) and the member list behind the scan (-0.8 to -0.95 ns).
-   Netlists that differ by one LUT place up to 6 MHz apart, so single-seed comparisons decide
-   little. The timing checker alone passes at 124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a
-   (seed 3 not run). The rebuilt issue path of the revised slot decision (item 5) reached only
-   24.9 and 24.1 MHz at ed8824e, because its decision stage is not yet registered as the Issue
-   Path chapter, section 10.10, describes (runs/issue_rebuild.md).
-4. **Unit sizes above the estimates, and the 85 % aim.** The image packs into 76,714 of
-   83,640 logic cells (91.7 %) with 77 EBRs at 802a442 (run 23), against the aim of 85 %.
+3. **Issue path out of context** reaches 103.7 and 104.1 MHz on seeds 1 and 2 at a070e43
+   against 120 MHz, with 115 and 414 of its 15,784 endpoints failing, and its best figures
+   are 106.3 and 105.6 MHz at 857f402 (runs/ooc/issue.md, sections Merged Tree at 857f402
+   and Main Line at a070e43), after 98.6 and 98.0 MHz at bac580e and 93.2, 100.4 and 94.5
+   MHz at 7221934. The worst groups left are the slot fit behind the calendar's data end
+   (-1.3 ns), the timing checker's first-stage RAMs behind watch_bank (-0.6 to -0.7 ns),
+   the checker's end_short behind the step decode (-1.1 ns on seed 2) and the member list
+   behind the scan. Registering the scanned entry's group bit put a 64-way read behind a
+   block RAM output and cost 20 MHz, so it was taken back (a070e43). Netlists that differ
+   by one LUT place up to 6 MHz apart, so single-seed comparisons decide little. The
+   timing checker alone passes at 124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3
+   not run). The rebuilt issue path of the revised slot decision (item 5) reached only
+   24.9 and 24.1 MHz at ed8824e, because its decision stage is not yet registered as the
+   Issue Path chapter, section 10.10, describes (runs/issue_rebuild.md).
+4. **Unit sizes above the estimates, and the 85 % aim.** The image packs into 76,594 of
+   83,640 logic cells (91.6 %) with 77 EBRs at a070e43 (run 26), against the aim of 85 %.
    Out of context the issue path is 15,746 LUT4 equivalents at 857f402 (LUT4 + 2 x CCU2C +
    4 x DPR16X4), against the estimate of 6,000 with its channel control; the timing checker
    alone is 5,081 against 1,500. A pattern thread is about 1,300 against 1,400 (1,299 at
@@ -170,7 +170,8 @@ failing the run.
    not in the project's sources. Run 20's seeds 2 to 4, reloaded at 41e859f, pass with 0.083
    to 0.086 ns, and would pass up to 0.383 to 0.386 ns of allowance; at 0.60 ns they report
    7,945 to 8,560 violations (runs/signoff/hold.md). Every seed of run 23 (802a442) passes at
-   0.083 ns, and seed 4 reports 7,839 violations at 0.60 ns (Sign-off Runs, section 10.4). Clock crossings are listed and bounded by
+   0.083 ns, and seed 4 reports 7,839 violations at 0.60 ns (Sign-off Runs, section 10.4). Every seed of runs 24 and 26 passes at 0.083 to 0.088 ns, and run 26 seed 4 reports
+   8,173 violations at 0.60 ns and passes at 0.291 ns without an allowance (section 10.5). Clock crossings are listed and bounded by
    scripts/cdc_check.py from the routed delays (Sign-off Runs, section 7). Nine pass as listed
    exceptions with written reasons, and the receive tree reset, one of them, has its
    simulation assertion in link_rx (eb1c857).
@@ -322,8 +323,3 @@ failing the run.
     twice (gap 3), and at gap 3 the MRS register reads 0 for two cycles while the repeated
     command still waits, so a start taken then can leave before it (unit/issue_mrs_repeat,
     Interface, section 6).
-25. **Seed verdict labels.** scripts/io_budget.py repeats a missed clk_eng as a finding and
-    exits 3, so scripts/pnr_summary.py names an I/O budget violation on every seed of run 23
-    although no I/O margin is negative; the seed fails on clk_eng either way.
-    check/io_budget_cases accepts exit 3 with any number of findings and relies on the
-    chapter check (--check-doc) to catch a new negative margin.
