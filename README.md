@@ -241,7 +241,10 @@ failing the run.
     the old data but differ in the device. yosys-abc aborted in a few out-of-context syntheses of the issue
     path, and Yosys went on with its earlier mapping (runs/ooc/issue.md); it aborted again
     (code 134) in the issue path's synthesis at e163216, so that run's figures are not used. The
-    whole-image synthesis of run 7 had no such abort.
+    whole-image synthesis of run 7 had no such abort. The leader compare of the replay group scan
+    (scan_hit in inflight_table.sv) is reached by no test, because a scan starts after the
+    leader's failing attempt; with it left out, 18 group and retry tests still passed
+    (runs/issue_tests.md, section Assertions of the Closure Changes).
 17. **Bridge take guard.** unit/host_take_guard shows the guard acting: a log reply whose last
     byte is held by the part across a clk_sdr reset, with further commands queued behind it,
     takes nothing from the new log (Host and Fail Log, section 9). Its check that the case

@@ -365,3 +365,21 @@ at most two attempts on the link, and the scheduler takes a burst from the comma
 its acceptance. No equivalence check of the table with and without the bypass was made. No whole-image run was
 made.
 
+
+## Assertions of the Closure Changes
+
+The closure changes of runs 24 and 26 each came with a simulation assertion. Each was seen to fire once on a
+planted fault in a scratch copy of the tree under build/, with `python3 scripts/run_tests.py --only REGEX`, as
+given in the following table.
+
+| Assertion | Planted fault | Tests | Result |
+|---|---|---|---|
+| no scan start in the scan step, where scan_done leaves it out (issue_scheduler) | group_scan also raised in the scan step | unit/issue_write_group | fired, once the scan pointer assertion that stopped the run first was removed from the copy |
+| readiness chosen by the advance against the merged completion flags (slot_calendar) | word 4 write compared with the fetch index in place of the index after it | unit/issue_traffic, issue_order, issue_calendar | fired: `readiness chosen by the advance differs from the readiness of the next index` |
+| requeue against its form ahead of the queued flag (retry_control) | retry limit left out of the early form | unit/issue_retry, issue_read_retry, top/read_retry | fired in top/read_retry: `requeue differs from its form ahead of the queued flag` |
+| registered group bit of the scanned entry (inflight_table, 86f5497, since taken back) | bit read at the old scan index | unit/issue_write_group, issue_model_chained_group | fired |
+
+With the leader compare left out of the registered group bit, 18 tests passed (unit/issue_model_*,
+issue_slot_group_*, issue_slot_queue_behind_group, issue_retry*, top/dr1_* and top/read_retry). A scan starts at
+the attempt after the leader's failing one, so no test scans the leader's own entry, and the compare in
+scan_hit is not reached by any test. That is listed with the other paths without a test in the README.
