@@ -29,10 +29,11 @@ issue_path next to the eight pattern threads and the check path.
    * - issue_path
      - one channel's issue path, wiring of the modules below
    * - issue_scheduler
-     - thread arbitration, command sequencing, slot choice, replay group emission, slot
-       filling
+     - acceptance of reads and writes in turn, job queue, select, decision and commit
+       stages of the row and column lanes, replay group placement, slot filling
    * - timing_checker
-     - earliest legal tCK of every command over 16 banks, refresh interval
+     - countdown counter of every device rule over 16 banks, 4 bank groups and the
+       channel, refresh interval
    * - slot_calendar
      - write-data reservations, data word prefetch, receive booking
    * - inflight_table
@@ -52,20 +53,21 @@ issue_path next to the eight pattern threads and the check path.
 2.1 Acceptance
 ~~~~~~~~~~~~~~
 
-The candidate is the first requesting thread after the one last taken as candidate,
-counting up from it and wrapping from thread 7 to thread 0. A candidate that is dropped,
-because its thread withdrew the request or its address is held, also moves the pointer.
-Reads and writes are taken alike, so bursts are accepted in round-robin order over the
-requesting threads and, because the command queue keeps that order, placed in it. The
-pointer starts at thread 7 after reset. Reads and writes are not taken in turn, because
-each read would then take the one free slot that the write calendar leaves after a data
-block (section 2.3), and the mixed rate test ran slower that way (12.2 against 13.3 M
-bursts/s).
+Reads and writes are taken in turn while both are offered (section 10.2). The kind of the
+candidate alternates with every candidate, taken or dropped, and the candidate is the
+first thread offering that kind after the last candidate of the kind, counting up and
+wrapping from thread 7 to thread 0. When only one kind is offered, that kind is taken.
+A candidate that is dropped, because its thread withdrew the request or its address is
+held, also moves the pointer of its kind. When the other kind was not offered at the
+pick, its pointer moves to the candidate as well, so a thread that starts to offer later
+is reached in thread order from the last one taken, as with one pointer. Both pointers
+start at thread 7 after reset. Bursts enter the four-entry job queue in acceptance
+order.
 
 The candidate's address is matched against every live in-flight entry in one cycle, the
 entries that hold it are reduced in the next, and the result is used in the cycle after.
-The burst is accepted when no hold applies, a free tag index exists and the two-entry
-command queue has room. The lowest free tag index is found in two registered steps, so
+The burst is accepted when no hold applies, a free tag index exists and the job queue
+has room. The lowest free tag index is found in two registered steps, so
 an index shows as free two cycles after its entry is freed. Acceptance in cycle c
 allocates the tag index and enters the command queue in that cycle. req_ready and the
 issue event (issue_valid, issue_evt) leave flops, because the threads and the check
@@ -123,133 +125,79 @@ compare, and another reports a free entry that is queued.
 2.2 Commands
 ~~~~~~~~~~~~
 
-Each accepted burst is taken from the command queue in order. A burst to the open row of
+Every accepted burst waits in the job queue for its commands. A burst to the open row of
 its bank issues its column command alone. A burst to a closed bank issues ACT and the
-column command, and a burst to another row issues PRE, ACT and the column command. Rows
-stay open until another row of the bank, a refresh or a mode register write needs the
-bank closed. After a reset or an abort the row state is unknown, so PREA is issued
-first. A refresh is inserted between bursts when the refresh interval has run out
-(PREA if any bank is open, then REFab, or PRE and REFpb of the next bank in turn when
-per-bank refresh is selected). Owed refreshes are made up one after another.
+column command, and a burst to another row issues PRE, ACT and the column command. The
+commands of one bank are placed in acceptance order, and those of different banks in any
+order (section 10.2). Rows stay open until another row of the bank, a refresh or a mode
+register write needs the bank closed. After a reset or an abort the row state is
+unknown, so PREA is issued first. Refreshes are owed as the refresh interval runs out
+and are placed in groups: PREA if any bank is open, then REFab until none is owed, once
+four are owed (section 10.7). With per-bank refresh selected, PRE when the bank is open
+and REFpb of the next bank in turn follow each interval.
 
 2.3 Slot Choice
 ~~~~~~~~~~~~~~~
 
-The scheduler will be rebuilt to the revised slot decision of section 10, which replaces
-this section and section 3.1 and changes sections 2.4 and 2.5.
+The scheduler implements the revised slot decision of section 10 (job queue, row and
+column lanes, select, decision and commit stages, countdown timing checker, stream write
+fit and all-bank refreshes in groups of four). This section gives the points where the
+RTL fills in or departs from that section.
 
-The scheduler decides for the window of the next engine cycle, which it derives with the
-slot pattern of the slot timer (slot k of a frame starts in cycle floor(18k/25)). The
-issue path does not take slot_base, slot_n and frame_start into its logic. It keeps its
-own cycle index, slot base and slot count, registered a cycle ahead, because the slot
-timer shares the engine reset and runs with a fixed period. The timer's frame start is
-a decode that is routed to both channels, and it would otherwise lead the window adds.
-Simulation assertions compare the copies with the timer's outputs in every cycle, and
-each predicted window with the one that follows. Working one window ahead puts every word on the
-transmit crossing in the cycle after its slot has started, which is what the release
-margin of the LVDS Link chapter, section 4.2 assumes.
+The select stage decides for the window after the next one, whose base and size come from
+issue_path a cycle ahead, and the decision stage for the window of the next cycle
+(slot_base). The frame phase of that window is a registered copy of the phase kept for
+the select stage. The job queue holds its four entries in fixed places with an age
+matrix, so a candidate keeps its queue index from select to decision. The open and hit
+flags of each entry are flops, updated at the end of every decision from the row
+command it places, and an accepted burst takes them from the open rows with the same
+update applied. The first flag is formed from the age matrix and four bank compares
+when it is used.
 
-Time is counted in tCK with TCK_PER_SLOT tCK in every slot. The timing checker reports,
-for the bank of the current command, how many tCK after the start of the window each
-command kind becomes legal. A command is placed in the first slot of the window in
-which it fits, with the tCK offset that makes it legal, so its spacing to the command it
-waited for is exact. The slot must not hold write data, and a RD or WR needs the
-receive booking to be no more than RX_HORIZON slots ahead. A WR in slot s also needs its
-nine data slots (s + K to s + K + 8) to fit the calendar in one of the following ways.
+The decision reads every counter of the timing checker with the placements of the commit
+stage already applied, not only the group and channel counters that B1 names. The bank
+counters of a bypassed placement are never needed while S1 holds, and including them
+leaves the decision correct should S1 be relaxed. The ACT window is read at its second
+oldest end when the commit stage holds an ACT.
 
-* The data start one slot after the last reserved data slot, or a multiple of 10 slots
-  later.
-* The WR lies at least 10 slots before the end of the reserved data.
+A write-only stream at pitch P stays below the write rate of top/write_rate, because P
+is at least 13. While no read is queued, offered by a thread or held as the acceptance
+candidate, the stream therefore continues at the shortest pitch whose gap holds only the
+WR (9 + G for the smallest G of at least 1 with K modulo 9 + G between 1 and G, 11 slots
+at K = 56). A read brings pitch P back for the next WR. Every pitch leaves the new block
+after the end of the last one, and the decision stage never places a command on a data
+slot, so the change of pitch breaks no reservation.
 
-The slot left free after each block of nine then takes the WR of a later write. With K
-one more than a multiple of 10, a stream of row hits places a WR every 10 slots, each
-in the free slot after an earlier write's data. Data placed directly behind the last
-block would instead cover the WR slots of the writes that follow, so a stream of writes
-would stall until the reserved data had passed (two writes in 34 slots at K = 16). A
-WR placed 10 slots or more before the end of the reserved data starts a new stream,
-whose later WRs all fall after that data. The reset value of
-K is 61, the largest such value below 64, because after a refresh the ACTs that reopen
-the banks find free slots until the data of the first writes arrive, K slots later.
+Two rules of section 10 are not built. A stream keeps the pitch that applied when its
+last WR was placed, rather than the pitch it started with (section 10.6), so a stream can
+change pitch without starting again. A WR continued at the other pitch that falls on a
+data slot does not fit and waits for the next stream start. A burst still queued when an
+older write to its address fails is placed before the group and replayed in it, as
+section 4.2 describes, rather than held until after the group (section 10.8, S6).
 
-The decision takes two cycles. In the first, the timing checker's results and the
-calendar's write, data and receive fits, all for the window of the next cycle, are
-compared with that window's slots, and the fit, tCK offset, time and frame phase of each
-slot are registered. In the second, the data slots of the window and the transmit state
-are applied and the first fitting slot is taken, so the command fields and the next step
-are set from registers. The calendar registers each write fit two windows ahead, and a
-booking of the same cycle is compared against the slot it books. The data and receive
-fits are formed in the first cycle from the calendar's registers. No commit falls in the
-first cycle of a decision, so every booking is in the fits, and the floors raised at the
-end of that cycle change none of them.
+A replay group's scan starts while the last job may still be in the commit stage, and
+the group's PRE, ACT or first command is selected only once the select, decision and
+commit stages are empty, so the counters hold that job's rules when it is decided. The
+effect is that of S6, and a younger read placed in the cycle of the scan start is still
+listed (unit/issue_same_cycle). The first command of a group is tried in every cycle,
+because it must fall in a slot of its original frame phase, and a try every second cycle
+would meet only half the phases. It also waits for the end of the last reserved data
+block, which the decision stage keeps as the start of the last block (stream register).
 
-Values that are known a cycle ahead are registered, so the first cycle starts its
-compares from flops. The command kind, the result that limits it and the slot rule are
-decoded from the next step and registered with the step. The result port of the job's
-bank is registered from the banks that the timing checker's results will follow in the
-next cycle. The group start's slot times, column limit and data lead are registered from
-the job fields of the cycle before. These fields are set as a group enters its scan,
-which lasts at least a cycle, so they have settled when its first command is prepared.
-Simulation checks compare each of these registers with the value it stands for in every
-cycle in which it is used. The calendar reads the bases of the next window and of the
-one after it from issue_path, which registers them with the slot pattern sums of the
-next cycle index. Its data slot search compares the reservations at the head pointer and
-the two after it, and the pop of the cycle chooses among the results. The start slots of
-those three reservations are held in registers, which take the booking of the cycle when
-it lands on one of them, so each distance is one subtraction from flops. The lead of the
-next window over the last reserved data slot (data_lead) is registered in the calendar
-from the base of the window after it and the data end of the next cycle. The frame phase
-of the second slot is registered from the first slot's operands rather than from its
-result.
+PREA, REFab and MRS are selected while the decision or commit stage holds another PREA,
+REFab or MRS, though not a command of one bank or a column command (S8). No bank rule
+lies between two of them and their channel counters are read bypassed, so the next one
+is tried in every cycle. A PREA or MRS placed in the cycle holds the select back, so that
+it is not placed twice. Tried every second cycle, a PREA behind a write stream at pitch
+11 missed the free slot of up to five gaps in a row. The slot that continues the write
+stream is kept for a WR (S5) only while the column lane runs, so a refresh group can use
+it while the data of the last writes drain.
 
-The issue enable and the clear come from the channel state, and the placement follows
-from them. Both arrive late and fan out widely, so the next step, its decode and the
-job's bank are formed from flops for three outcomes (an idle step that starts a job, a
-placement, neither) and chosen last. The start of a replay group scan is formed as a
-fourth outcome, because retry control's failing flag arrives late as well, and only the
-placement lies behind it. Whether the step is a group run is registered with the step,
-so the offered command, the run placement and the timing checker's span select read one
-flop rather than a decode of the step. A placement updates the open rows from the
-offered command, which equals the placed one, so the placement is only an enable there.
-The commit register holds the placement's time against the next window already
-subtracted, so the timing checker takes it from a flop.
-
-Whether the bank of the candidate and of each queued burst is open, and open at its row,
-is held in flops, so neither the 16-way open-row read nor the row compare lies in front
-of the step. The candidate's flags are read from the open rows in the cycle after it
-loads, and a candidate is held at least two cycles before its acceptance. The flags of
-the queued bursts leave out the command in the commit register and apply it from flops
-as they move, so the placement is not in their cone. A burst is taken only in an idle
-step, which never follows the commit of an ACT or a PRE, so the queue head's flags are
-used with only a PREA or REFab in the commit register applied. A burst's first step is
-decoded for a row hit and for a miss, and the head's flag selects between them.
-
-The terms of each slot rule that do not depend on the earliest time are formed apart.
-The step's result is selected on both result ports of the timing checker and compared,
-whole, with the last tCK at which the step's command fits the slot (the slot's last tCK,
-or a group start's slot time). That bound is chosen by the rule from flops, and every
-bound lies below 64 tCK, so the one compare also covers results beyond the window. The
-result port of the job's bank then selects between the two outcomes, and the receive fit,
-which follows the calendar's subtraction, is applied last. No visible cycle moves with
-any of these forms. Simulation checks compare every register of this and the two
-previous paragraphs with the value it stands for and the fit with the fit of the job's
-port formed the earlier way, and check that a placement never falls in an idle or scan
-step and always equals the offered command.
-
-A decision is committed in the next cycle, where the command word is built, the timing
-checker, calendar and in-flight table are updated and the transmit entry is formed. The
-timing checker's results hold every placement up to the cycle in which they are formed,
-and the first cycle of a decision uses the results formed in the cycle before. Nothing
-prepared in the cycle of a decision or of its commit is taken, so placements are at
-least three engine cycles apart. A burst with ACT therefore takes six cycles and a row
-hit three, against the four cycles per burst that the thread interface allows.
-
-The three-cycle spacing also bounds mixed traffic. Three cycles span at least four
-slots, and a command must sit in a free slot, so a gap of g free slots between two
-blocks of write data holds at most 1 + (g - 1) / 4 commands. A read and a write need two
-commands for every nine data slots, so a 1:1 mix of row hits needs at least 14 slots a
-pair (17.9 M bursts/s) before refresh, against the 13 slots a pair of the Specification,
-section 3. At K = 61 the write fit above gives a round of four writes and four reads at
-least 60 slots, or 15 slots a pair (16.7 M bursts/s).
+With per-bank refresh every job waits in both lanes while a REFpb is owed, and the row
+lane selects nothing at all while the refresh bank is under decision (sections 10.3 and
+10.4, S4). The receive horizon is checked against a booking end that the decision stage
+keeps, so two column commands in consecutive windows book in slot order. The calendar's
+own booking end, write fit and data lead outputs are no longer read by the scheduler.
 
 2.4 Slot Filling
 ~~~~~~~~~~~~~~~~
@@ -287,11 +235,10 @@ without the horizon check, because their spacing is fixed.
 The horizon bounds the receive backlog, so it adds up to 8 ns a slot to the round trip.
 The default of 24 adds 192 ns and is the largest value that keeps a read's round trip
 below the 1.7 us that the ppm_slow test of DR-7 allows (1.69 us with the return clock
-200 ppm slow, 1.70 us at 25). A round of four reads and four writes at K = 61 needs
-more. The reads book 44 receive slots from the slot after the first read, and the first
-write after them fits the calendar 20 slots after that read, when the booking leads its
-slot by 25 slots, or 26 when a spare slot falls among the reads. At 24 the write waits
-for the next fitting slot 10 slots later, so such rounds take 60 and 70 slots in turn.
+200 ppm slow, 1.70 us at 25). Those figures were made with the earlier slot choice, which
+placed commands at least three cycles apart. The rebuilt decision places reads in
+consecutive windows, so the booking meets the horizon exactly, and the round trip of that
+test reaches 1,700.3 ns (runs/issue_rebuild.md).
 
 3. Timing Rules
 ---------------
@@ -379,148 +326,51 @@ state after a reset or an abort is unknown.
 3.1 Timing Checker
 ~~~~~~~~~~~~~~~~~~
 
-The timing checker keeps, for every bank, bank group and channel rule, the absolute tCK
-at which the rule ends, and never counts anything down. A free-running tCK counter
-advances by TCK_PER_SLOT for every slot of the window. A placement writes its own time
-plus the rule's span wherever that is later than what is held. The per-bank ends are
-held in LUT RAM, one copy for each watched bank and one for the read-modify-write of
-the offered bank, and so are the group entries. Channel rules are held in registers. The
-spans derived from the timing registers (tRC - tRP, write recovery, the later of
-WRITE_LATENCY + 4 + tWTR_S and tCCD_S for a RD after a WR, and the like) are
-registered, so they follow a register write two cycles late, and the timing registers
-are written only while the channel is idle or quiet.
+The timing checker holds the countdown counters of section 10.5, 12 bits each: ACT, RD,
+WR and PRE of each of the 16 banks, ACT, RD and WR of each of the 4 bank groups, the five
+channel counters, a channel counter that takes the PRE end of every bank, and the four
+ends of the ACT window with a pointer to the oldest. PREA reads that one counter, which
+equals the latest of the 16 bank PRE counters, because the latest of sixteen 12-bit values
+formed a chain of 153 cells out of context. In
+every cycle a counter counts down by the size of the window decided in that cycle and
+takes the later of that and the end of a rule that a placement of the commit stage
+loads. Both lanes commit in one cycle, so the checker has two placement ports, and the
+end of each port is counted from the start of its window (section 10.5). The spans are
+registered from the timing registers (tRC - tRP against tRAS, WRITE_LATENCY + 4 + tWR,
+the later of WRITE_LATENCY + 4 + tWTR_S and tCCD_S, the later of tRTW and tCCD_S and
+the plain registers), so they follow a register write two cycles late.
 
-The storage is given in the following table.
+Each counter is given out twice: as held, and with the ends of the placements of its
+cycle applied, which the decision stage reads (B1). A command waits for the counters in
+the following table.
 
-.. list-table:: Timing checker storage
+.. list-table:: Counters of each command
    :header-rows: 1
-   :widths: 26 18 56
+   :widths: 20 80
 
-   * - Entry
-     - Count
-     - Content
-   * - ACT end
-     - 16 banks
-     - next ACT or REFpb of the bank (tRC, tRP, tRFCpb)
-   * - ACT time
-     - 16 banks
-     - last ACT of the bank, read with tRCD_RD or tRCD_WR added
-   * - PRE end
-     - 16 banks
-     - next PRE of the bank (tRAS or tRC - tRP, tRTP, write recovery)
-   * - group ACT, column times
-     - 4 groups
-     - last ACT and last RD or WR of the group, read with tRRD_L or tCCD_L added
-   * - group read end
-     - 4 groups
-     - next RD of the group (tCCD_L after RD, tWTR_L after WR)
-   * - channel limits
-     - 6
-     - next ACT, RD, WR, PRE, REFab (also REFpb and MRS) and PREA of any bank
-   * - ACT history
-     - 4
-     - last four ACT times for tFAW
+   * - Command
+     - Counters
+   * - ACT
+     - bank ACT, group ACT, channel ACT, oldest ACT window end
+   * - RD, WR
+     - bank RD or WR, group RD or WR, channel RD or WR
+   * - PRE
+     - bank PRE, channel PRE
+   * - PREA
+     - PRE end of every bank (one counter), channel PRE
+   * - REFpb
+     - bank ACT, channel refresh
+   * - REFab, MRS
+     - channel refresh
 
-Times are 14 bits wide and are read against the start of a window plus 4,096, so a
-reading from 4,096 to 8,191 lies ahead and the result is the reading less 4,096,
-saturated at 2,047. A bank or group entry counts only if it was written in the current
-or the previous epoch of 4,096 tCK, so it is dropped after its longest rule (2,050 tCK)
-has run out and before its time can wrap back into the window. Every command to a bank
-rewrites all three of its entries. Because the rewrite keeps the bank's epoch current,
-an ACT time that lies more than 2,048 tCK before the window of the rewrite is moved up
-to that floor, and a later one is kept. A bank command in the cycle of an epoch turn
-counts in the epoch that ends, so a bank's entries die less than 8,192 tCK after the
-start of the window of its last command. Channel limits are held as readings and
-dropped as soon as they pass.
+The refresh interval count is the one of the earlier checker. It falls by every window,
+rises by TREFI with every REFab or REFpb, and its sign is registered as refresh_due. A
+second registered flag is set while the count is at or below -3 x TREFI, which is four
+refreshes owed and starts a group of all-bank refreshes.
 
-The floor and the epoch rule bound the ACT time of a bank that stays open without a
-banked command, as the following table derives. A window is at most 32 tCK
-(TCK_PER_SLOT of 16), and tRCD is at most 1,023 tCK.
-
-.. list-table:: ACT time bounds
-   :header-rows: 1
-   :widths: 44 16 40
-
-   * - Quantity
-     - tCK
-     - Derivation
-   * - floor before any later window
-     - 2,048
-     - above the longest tRCD, so the floor reads as passed
-   * - last reading after the last command
-     - 8,319
-     - 8,191 of life plus four windows of 32
-   * - kept or moved time behind that reading
-     - 10,367
-     - 8,319 plus the floor's 2,048
-   * - limit before the reading wraps
-     - 12,288
-     - 4,096 of the reading's offset plus 8,192
-   * - floors of one bank's life apart
-     - 8,191
-     - below 8,192, so the age compare against the floor does not wrap
-
-The per-bank entries of a placement take three cycles. They are read at the offered
-bank (next_op, next_bank) in the cycle before the commit, compared with the new ends in
-the commit cycle and written from registers in the cycle after it. Placements are at
-least three cycles apart, so no write falls between the read and the commit. A new end
-replaces a live one when their difference is positive, which holds because both read
-below 8,192 against the origin. That difference less one is summed from flops, and only
-the placement time is added in the commit cycle. A channel limit is chosen the same way.
-The new reading less the limit's reading against the next window equals the span plus
-4,096, registered in the cycle before, less the limit, plus the placement time.
-
-The results are formed in three registered stages. The first reads the entries of the
-two watched banks, which come from scheduler flops, in the cycle they are given, and
-keeps each entry's remaining tCK against the start of the window that the results
-serve, four windows on. A bank that is being written in that cycle is read from the
-write registers instead of the RAM. The second takes the latest entry for every result.
-The third adds the placement that the RAMs do not yet show, because its entries are
-first read one cycle after its commit. In its commit cycle it is added from
-spans chosen in the cycle before, when the scheduler offers the command
-(next_op, next_bank) and the banks of the second stage are known, and in the two
-cycles after it from registers. Each result is therefore one comparison of 11-bit
-values in the last stage.
-
-The results are read against the start of the window decided in the next cycle, and
-they follow a watched bank three cycles after it is given. They hold every placement up
-to the cycle in which they are formed, provided that placements are at least three
-cycles apart, which the scheduler keeps and a simulation assertion checks. The
-open-bank mask input is not used.
-
-Every window size that the checker adds in a cycle is registered from the slot timer's
-look-ahead one cycle before, because the timer's flops lie in the issue path and the
-decodes of their window sizes led the checker's slowest paths. The timer shifts its
-window sizes by one every cycle, so each copy equals the size it stands for from the
-third cycle after reset on.
-A copy is a cycle late after a write of the timing registers or TCK_PER_SLOT, which are
-written only while the channel is idle or quiet. The registered values are given in the
-following table, and a simulation check compares each with the value it stands for.
-
-.. list-table:: Values registered a cycle ahead
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Value
-     - Formed from
-   * - read origins
-     - tCK count less 4,096 and the rule's offset (tRCD_RD, tRCD_WR, tRRD_L, tCCD_L,
-       tFAW), plus the four windows of the cycle before and the newest window size
-   * - window sizes
-     - this cycle's window, for the channel limits, and the next one, for the held
-       placement
-   * - limit spans
-     - span of each channel limit plus 4,096, for the choice of the later limit
-   * - refresh steps
-     - minus the window, and tREFI less the window, so the interval count takes one
-       addition
-   * - refresh_due
-     - sign of the interval count, registered with the count
-   * - offered entries
-     - ACT end, ACT time and PRE end of the offered bank and its live bit
-   * - bank relations
-     - same bank and same group of the offered bank, and of the held placement, against
-       the banks that enter the second stage
+The timing testbenches drive the checker at its ports. Their harness forms, from the
+counters, the earliest tCK of every command on the two watched banks as the earlier
+checker reported it, so their scenarios and expected results are unchanged.
 
 4. Ordering and Replay
 ----------------------
@@ -714,9 +564,9 @@ the crossing. A simulation assertion compares both registered levels with the st
 
 While link control sends a training or LINK sequence, the transmit crossing holds its
 ready port low and the scheduler places nothing (LVDS Link, section 7). The refresh
-interval keeps running, so a refresh that falls due then is postponed and placed as
-soon as the queue opens, followed by any other that is owed, each tRFC after the one
-before. The number owed is bounded as the following table derives from the defaults.
+interval keeps running, so the refreshes that fall due then are owed and placed in the
+next group of all-bank refreshes, each tRFCab after the one before (section 10.7). The
+number owed is bounded as the following table derives from the defaults.
 GDDR6 allows eight refreshes to be postponed, and the device model flags a bank left
 unrefreshed for nine intervals.
 
@@ -734,9 +584,9 @@ unrefreshed for nine intervals.
    * - queue closed in one stretch
      - about 294 slots, 1.24 tREFI
    * - refreshes owed when the queue opens
-     - 2 at most, against 8 allowed
+     - 2 from the closed queue on top of at most 4 owed before it, 6 against 8 allowed
    * - longest interval without a refresh
-     - about 2.3 tREFI, against 9
+     - about 5.3 tREFI (4 intervals to a group plus the closed queue), against 9
 
 A receive-only recovery (a stopped return clock, a receive slip or a receive reset)
 therefore keeps the device refreshed from the FPGA. After a transmit slip or a transmit
@@ -814,7 +664,7 @@ timing registers are in tCK and their reset values assume 8 tCK per slot.
    * - 0x01
      - WRITE_OFFSET
      - RW
-     - 61
+     - 56
      - K in slots, writes below K_MIN = 12 give 12
    * - 0x02
      - MARGIN_READS
@@ -993,6 +843,15 @@ data the logical order says the device holds.
 Every issue-path test also checks that bursts are accepted at least four cycles apart
 and writes at least five, and that every first attempt's issue event comes with the
 req_ready of a thread that still offers its request.
+
+The scheduler itself checks in simulation every committed command against the device
+rules of section 3 and the commands before it, which covers the bypass of B1 and the ACT
+window. It also checks that the job flags agree with the open rows and that no ACT is
+decided for an open bank or PRE for a closed one (B2, S1), that PREA, REFab and MRS are
+decided with no other command in the pipeline (S8), that the commands of one bank keep
+acceptance order (S3), that every write block starts behind the last one, and that a
+replay group starts with no column rule running (R8). The four-state run under Icarus
+leaves the device rule check out.
 
 10. Revised Slot Decision
 -------------------------

@@ -25,7 +25,7 @@ module asic_model #(
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
-  int  write_offset     = 61;       // K, slots from WR to its first data word
+  int  write_offset     = 56;       // K, slots from WR to its first data word
   int  tck_per_slot     = 8;
   int  round_trip_ns    = 1000;     // link input of a command to link output of its header
   real return_ppm       = 0.0;      // positive is slow

@@ -11,7 +11,8 @@ package issue_pkg;
   // Sizes
   // --------------------------------------------------------------------------
   localparam int PARAM_BITS    = 10;   // device timing registers, tCK
-  localparam int REMAIN_BITS   = 11;   // timing countdowns, tCK
+  localparam int REMAIN_BITS   = 11;   // earliest tCK of a command, saturated
+  localparam int COUNT_BITS    = 12;   // timing countdowns, tCK
   localparam int NUM_BANKS     = 16;
   localparam int NUM_GROUPS    = 4;
   localparam int DATA_SLOTS    = BURST_LINK_WORDS + 1;   // 8 data words and DBI
@@ -23,6 +24,7 @@ package issue_pkg;
 
   typedef logic [PARAM_BITS-1:0]  param_t;
   typedef logic [REMAIN_BITS-1:0] remain_t;
+  typedef logic [COUNT_BITS-1:0]  count_t;
 
   // --------------------------------------------------------------------------
   // Device timing registers
@@ -88,7 +90,7 @@ package issue_pkg;
 
   localparam sched_cfg_t SCHED_DEFAULT = {
     5'd8,    // tck_per_slot
-    6'd61,   // write_offset
+    6'd56,   // write_offset
     8'd64,   // margin_reads
     8'd24,   // rx_horizon
     1'b1,    // refresh_enable

@@ -103,70 +103,29 @@ module issue_scheduler
   output logic                      count_replay
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     STEP_IDLE,
-    STEP_PREA,
+    STEP_GROUP_SCAN,
     STEP_PRE,
     STEP_ACT,
-    STEP_COL,
-    STEP_REFAB,
-    STEP_REFPB,
-    STEP_MRS,
-    STEP_GROUP_SCAN,
     STEP_GROUP_START,
     STEP_GROUP_RUN
   } step_t;
 
-  typedef enum logic [2:0] {
-    JOB_PREA,
-    JOB_BURST,
-    JOB_GROUP,
-    JOB_REFRESH,
-    JOB_MRS
-  } job_t;
+  localparam int JOBS = 4;
 
-  typedef struct packed {
-    op_t                       op;
-    logic [BANK_BITS-1:0]      bank;
-    logic [ROW_BITS-1:0]       row;
-    logic [COL_BITS-1:0]       col;
-    logic [TAG_INDEX_BITS-1:0] index;
-    logic [2:0]                thread;
-    logic                      write;
-    logic                      column;
-    logic                      replay;
-    logic                      position;
-    logic [3:0]                offset;
-    logic [5:0]                time_in_window;
-    logic [5:0]                advance;
-    logic signed [6:0]         window_time;
-    logic signed [7:0]         ahead;
-    slot_t                     slot;
-    logic [PHASE_BITS-1:0]     phase;
-    logic                      with_act;
-    logic [7:0]                act_lead;
-    logic [11:0]               act_lead_tck;
-    logic [3:0]                act_offset;
-    logic [PHASE_BITS-1:0]     act_phase;
-    logic [NUM_BANKS-1:0]      open_mask;
-  } commit_t;
-
-  // Replay groups span at most one loop, plus K and the data slots of their
-  // last write (Issue and Replay Protocol Models, section 6)
+  // Replay groups span at most one loop, plus K, the data slots of their
+  // last write and the wait of a member still queued when the leader failed
   localparam int REPLAY_SPAN = 512;
 
-  // Placement in its commit cycle
-  commit_t commit;
-  logic    commit_valid;
-
-  logic [1:0] slot_n_next;
-
-  assign slot_n_next = slot_n_ahead[0];
+  // Blocks of write data end this many slots before the window at most, or
+  // the stream register is raised to that floor
+  localparam int STREAM_FLOOR = 80;
 
   // --------------------------------------------------------------------------
   // Slot phase within the frame
   // --------------------------------------------------------------------------
-  logic [PHASE_BITS-1:0] slot_phase [2];   // of the next window
+  logic [PHASE_BITS-1:0] slot_phase [2];   // of the window after the next
 
   function automatic logic [PHASE_BITS-1:0] phase_add(input logic [PHASE_BITS-1:0] phase,
                                                       input logic [1:0] step);
@@ -191,43 +150,125 @@ module issue_scheduler
     end
   end
 
+  // Phase of the window under decision
+  logic [PHASE_BITS-1:0] decide_phase [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_phase[0] <= '0;
+      decide_phase[1] <= '0;
+    end else begin
+      decide_phase[0] <= slot_phase[0];
+      decide_phase[1] <= slot_phase[1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage registers
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic                      valid;
+    logic [1:0]                job;
+    logic                      write;
+    logic [BANK_BITS-1:0]      bank;
+  } column_pick_t;
+
+  typedef struct packed {
+    logic                      valid;
+    op_t                       op;
+    logic                      banked;
+    logic                      from_job;
+    logic                      group;
+    logic [1:0]                job;
+    logic [BANK_BITS-1:0]      bank;
+    logic [ROW_BITS-1:0]       row;
+  } row_pick_t;
+
+  typedef struct packed {
+    logic                      valid;
+    op_t                       op;
+    logic                      position;
+    logic [3:0]                offset;
+    logic [5:0]                time_in_window;
+    logic [BANK_BITS-1:0]      bank;
+    logic [ROW_BITS-1:0]       row;
+    logic [COL_BITS-1:0]       col;
+    logic [TAG_INDEX_BITS-1:0] index;
+    logic [2:0]                thread;
+    logic                      write;
+    logic                      replay;
+    slot_t                     slot;
+    logic [PHASE_BITS-1:0]     phase;
+    logic                      with_act;
+    logic [7:0]                act_lead;
+    logic [11:0]               act_lead_tck;
+    logic [3:0]                act_offset;
+    logic [PHASE_BITS-1:0]     act_phase;
+  } commit_t;
+
+  column_pick_t column_pick;
+  row_pick_t    row_pick;
+  logic         start_pick, start_place, row_place;
+  commit_t      commit_column, commit_row;
+  logic         commit_two;
+
+  // --------------------------------------------------------------------------
+  // Job queue
+  // --------------------------------------------------------------------------
+  logic [JOBS-1:0]           job_valid;
+  logic [JOBS-1:0]           job_write;
+  logic [BANK_BITS-1:0]      job_bank    [JOBS];
+  logic [ROW_BITS-1:0]       job_row     [JOBS];
+  logic [COL_BITS-1:0]       job_col     [JOBS];
+  logic [TAG_INDEX_BITS-1:0] job_index   [JOBS];
+  logic [JOBS-1:0]           job_open;
+  logic [JOBS-1:0]           job_hit;
+  logic [JOBS-1:0]           job_had_act;
+  slot_t                     job_act_slot   [JOBS];
+  logic [3:0]                job_act_offset [JOBS];
+  logic [PHASE_BITS-1:0]     job_act_phase  [JOBS];
+  // older[i][j]: job j was accepted before job i
+  logic [JOBS-1:0]           older [JOBS];
+
+  logic [JOBS-1:0] job_first;
+  logic            queue_full, queue_empty, write_queued;
+  logic [1:0]      free_job;
+
+  always_comb begin
+    for (int i = 0; i < JOBS; i++) begin
+      job_first[i] = job_valid[i];
+      for (int j = 0; j < JOBS; j++)
+        if (j != i && job_valid[j] && older[i][j] && job_bank[j] == job_bank[i])
+          job_first[i] = 1'b0;
+    end
+    queue_full   = &job_valid;
+    queue_empty  = ~|job_valid;
+    write_queued = |(job_valid & job_write);
+    free_job     = '0;
+    for (int i = JOBS - 1; i >= 0; i--)
+      if (!job_valid[i])
+        free_job = 2'(i);
+  end
+
   // --------------------------------------------------------------------------
   // Acceptance
   // --------------------------------------------------------------------------
   logic                      cand_valid;
   logic                      cand_live;
   logic [2:0]                cand_thread;
+  logic                      cand_alone;
   burst_req_t                cand_req;
-  logic [2:0]                last_thread;
   logic [1:0]                gap;
   logic [2:0]                write_gap;
-  logic [1:0]                queue_count;
-  logic [TAG_INDEX_BITS-1:0] queue_index  [2];
-  burst_req_t                queue_req    [2];
-  burst_req_t                queue_head;
-  logic [2:0]                queue_thread [2];
-  logic [BANK_BITS-1:0]      queue_bank   [2];
-  logic [ROW_BITS-1:0]       queue_row    [2];
-  logic                      queue_hit    [2];
-  logic                      queue_open   [2];
-  logic                      cand_hit, cand_open;
-  logic [1:0]                queue_rows_next [2];
-  logic [1:0]                cand_rows_next;
-  // The step is not recoded as a state machine, because the recoded next
-  // state put the placement many LUT levels in front of the step register
-  (* fsm_encoding = "none" *) step_t step;
-  job_t                      job;
   logic                      accept_open, accept, cand_drop;
-  logic                      job_select_burst;
+  (* fsm_encoding = "none" *) step_t step;
+  logic                      rows_unknown;
 
   assign candidate   = cand_req;
-
-  // Read the head through a copy, because Icarus aborts on a member select of an array element
-  assign queue_head  = queue_req[0];
   assign accept_open = accept_enable && !clear && (gap == 2'd0) && free_valid
-                    && !(commit_valid && commit.replay)
-                    && (queue_count != 2'd2) && !replay_valid && !failing
-                    && (job != JOB_GROUP || step == STEP_IDLE);
+                    && !(commit_column.valid && commit_column.replay)
+                    && !queue_full && !replay_valid && !failing && (step == STEP_IDLE);
+
   // The address hazard is taken from two cycles before, so it cannot see a
   // failure decided in this cycle. No burst is accepted in that cycle,
   // because it would join neither the replay group nor its hold. From the
@@ -244,9 +285,6 @@ module issue_scheduler
                     && spacing_ok;
   assign cand_drop   = cand_valid && (!cand_live || (hazard_known && accept_open && hazard_q));
 
-  // The in-flight table matches the candidate in one cycle and reduces the
-  // match in the next, so the hazard is known when the candidate has been
-  // looked up for two cycles in a row.
   assign hazard_clean = cand_valid && !replay_valid && !failing && !accept && !cand_drop && !clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,11 +299,10 @@ module issue_scheduler
     end
   end
 
-  // req_ready is registered, because the threads sit far from the scheduler
-  // and the acceptance would otherwise drive their queue enables across the
-  // channel. A thread still offers the accepted request in the cycle its
-  // ready arrives, so the round robin leaves that thread out for a cycle.
-  logic [NUM_THREADS-1:0] offered;
+  // req_ready is registered, because the threads sit far from the scheduler.
+  // A thread still offers the accepted request in the cycle its ready
+  // arrives, so the round robin leaves that thread out for a cycle.
+  logic [NUM_THREADS-1:0] offered, offered_write, offered_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,91 +313,124 @@ module issue_scheduler
     end
   end
 
-  assign offered = req_valid & ~req_ready;
+  // The kind is read through a copy, because Icarus aborts on a member
+  // select of an array element
+  logic [NUM_THREADS-1:0] req_write;
+
+  always_comb begin
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      burst_req_t request;
+      request      = req[t];
+      req_write[t] = request.write;
+    end
+    offered       = req_valid & ~req_ready;
+    offered_write = offered & req_write;
+    offered_read  = offered & ~req_write;
+  end
 
   assign allocate        = accept;
   assign allocate_thread = cand_thread;
 
-  logic       pick_valid;
+  // Reads and writes are taken in turn while both are offered, each kind in
+  // round-robin order over its threads. The pointer of a kind that was not
+  // offered when a candidate was picked follows that candidate, so a thread
+  // that starts to offer is reached in thread order from the last one taken.
+  logic       last_write;
+  logic [2:0] read_pointer, write_pointer;
+  logic       pick_valid, pick_write, pick_alone;
   logic [2:0] pick_thread;
 
-  // Round robin as two find-first searches, one over the threads above the
-  // last one taken and one over all, so the pick is a few LUTs deep rather
-  // than a chain through eight threads.
-  logic [NUM_THREADS-1:0] above_last;
-  logic [NUM_THREADS-1:0] above_valid;
-  logic [2:0]             first_above, first_any;
-
-  always_comb begin
+  function automatic logic [2:0] first_after(input logic [NUM_THREADS-1:0] mask, input logic [2:0] last);
+    logic [NUM_THREADS-1:0] above;
+    logic [2:0]             first_above, first_any;
     for (int t = 0; t < NUM_THREADS; t++)
-      above_last[t] = 3'(t) > last_thread;
-    above_valid = offered & above_last;
-
+      above[t] = mask[t] && (3'(t) > last);
     first_above = '0;
     first_any   = '0;
     for (int t = NUM_THREADS - 1; t >= 0; t--) begin
-      if (above_valid[t])
+      if (above[t])
         first_above = 3'(t);
-      if (offered[t])
+      if (mask[t])
         first_any = 3'(t);
     end
+    return (above != '0) ? first_above : first_any;
+  endfunction
 
-    pick_valid  = offered != '0;
-    pick_thread = (above_valid != '0) ? first_above : first_any;
+  always_comb begin
+    logic any_read, any_write;
+    any_read    = offered_read != '0;
+    any_write   = offered_write != '0;
+    pick_valid  = any_read || any_write;
+    pick_write  = (any_read && any_write) ? !last_write : any_write;
+    pick_alone  = !(any_read && any_write);
+    pick_thread = pick_write ? first_after(offered_write, write_pointer)
+                             : first_after(offered_read, read_pointer);
   end
 
   // synthesis translate_off
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && pick_valid) begin
-      logic [2:0] expected;
+      logic [2:0] expected, pointer;
+      logic       found;
+      pointer  = pick_write ? write_pointer : read_pointer;
       expected = '0;
-      for (int k = NUM_THREADS; k >= 1; k--)
-        if (offered[3'(last_thread + 3'(k))])
-          expected = last_thread + 3'(k);
-      if (pick_thread != expected)
+      found    = 1'b0;
+      for (int k = 1; k <= NUM_THREADS; k++)
+        if (!found && offered[3'(pointer + 3'(k))] && req_write[3'(pointer + 3'(k))] == pick_write) begin
+          expected = pointer + 3'(k);
+          found    = 1'b1;
+        end
+      if (!found || pick_thread != expected)
         $error("issue_scheduler: round robin picked thread %0d, expected %0d", pick_thread, expected);
     end
   end
   // synthesis translate_on
 
   // The candidate's fields load in every cycle without a candidate, so the
-  // acceptance is not in their enable. Only cand_valid says whether they hold
-  // a request.
+  // acceptance is not in their enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_thread <= '0;
       cand_req    <= '0;
+      cand_alone  <= 1'b0;
     end else if (!cand_valid) begin
       cand_thread <= pick_thread;
       cand_req    <= req[pick_thread];
+      cand_alone  <= pick_alone;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand_valid  <= 1'b0;
-      cand_live   <= 1'b0;
-      last_thread <= 3'd7;
-      gap         <= '0;
-      write_gap   <= '0;
+      cand_valid    <= 1'b0;
+      cand_live     <= 1'b0;
+      last_write    <= 1'b1;
+      read_pointer  <= 3'd7;
+      write_pointer <= 3'd7;
+      gap           <= '0;
+      write_gap     <= '0;
     end else if (clear) begin
-      cand_valid  <= 1'b0;
-      gap         <= '0;
-      write_gap   <= '0;
+      cand_valid <= 1'b0;
+      gap        <= '0;
+      write_gap  <= '0;
     end else begin
       if (gap != 2'd0)
         gap <= gap - 2'd1;
       if (write_gap != 3'd0)
         write_gap <= write_gap - 3'd1;
       if (accept || cand_drop) begin
-        cand_valid  <= 1'b0;
-        last_thread <= cand_thread;
+        cand_valid <= 1'b0;
+        last_write <= cand_req.write;
+        if (cand_req.write || cand_alone)
+          write_pointer <= cand_thread;
+        if (!cand_req.write || cand_alone)
+          read_pointer <= cand_thread;
         if (accept)
           gap <= 2'd3;
         if (accept && cand_req.write)
           write_gap <= 3'd4;
       end else if (!cand_valid && pick_valid && accept_enable) begin
-        cand_valid  <= 1'b1;
+        cand_valid <= 1'b1;
       end
 
       if (!cand_valid)
@@ -378,108 +448,85 @@ module issue_scheduler
   end
   // synthesis translate_on
 
-  // Accepted bursts wait here for their commands
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_count <= '0;
-      for (int q = 0; q < 2; q++) begin
-        queue_index[q]  <= '0;
-        queue_req[q]    <= '0;
-        queue_thread[q] <= '0;
-        queue_bank[q]   <= '0;
-        queue_row[q]    <= '0;
-        queue_hit[q]    <= 1'b0;
-        queue_open[q]   <= 1'b0;
-      end
-    end else if (clear) begin
-      queue_count <= '0;
-      for (int q = 0; q < 2; q++) begin
-        queue_hit[q]  <= 1'b0;
-        queue_open[q] <= 1'b0;
-      end
-    end else begin
-      logic [1:0] count;
-      count = queue_count;
-      for (int q = 0; q < 2; q++)
-        {queue_open[q], queue_hit[q]} <= queue_rows_next[q];
-      if (job_select_burst) begin
-        queue_index[0]  <= queue_index[1];
-        queue_req[0]    <= queue_req[1];
-        queue_thread[0] <= queue_thread[1];
-        queue_bank[0]   <= queue_bank[1];
-        queue_row[0]    <= queue_row[1];
-        {queue_open[0], queue_hit[0]} <= queue_rows_next[1];
-        count = count - 2'd1;
-      end
-      if (accept) begin
-        queue_index[count[0]]  <= free_index;
-        queue_req[count[0]]    <= cand_req;
-        queue_thread[count[0]] <= cand_thread;
-        queue_bank[count[0]]   <= cand_req.bank;
-        queue_row[count[0]]    <= cand_req.row;
-        {queue_open[count[0]], queue_hit[count[0]]} <= cand_rows_next;
-        count = count + 2'd1;
-      end
-      queue_count <= count;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Device timing
   // --------------------------------------------------------------------------
-  (* keep *) logic place;
-  op_t        place_op, offer_op;
-  logic [3:0] place_bank, offer_bank;
-  logic [5:0] place_time;
-  logic signed [6:0] commit_time;
-  logic [3:0] watch_bank [2];
-  logic [3:0] earliest_bank [2];
-  logic [3:0] earliest_bank_next [2];
-  remain_t    earliest_act [2];
-  remain_t    earliest_rd [2];
-  remain_t    earliest_wr [2];
-  remain_t    earliest_pre [2];
-  remain_t    earliest_refpb [2];
-  remain_t    earliest_prea, earliest_refab, earliest_mrs;
-  logic       refresh_due;
-  logic [NUM_BANKS-1:0] open_valid;
+  logic              check_valid [2];
+  op_t               check_op    [2];
+  logic [3:0]        check_bank  [2];
+  logic signed [6:0] check_time  [2];
+  count_t            bank_act  [NUM_BANKS], bank_rd  [NUM_BANKS], bank_wr [NUM_BANKS], bank_pre [NUM_BANKS];
+  count_t            group_act [NUM_GROUPS], group_rd [NUM_GROUPS], group_wr [NUM_GROUPS];
+  count_t            chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_window;
+  count_t            view_bank_act  [NUM_BANKS], view_bank_rd  [NUM_BANKS];
+  count_t            view_bank_wr   [NUM_BANKS], view_bank_pre [NUM_BANKS];
+  count_t            view_group_act [NUM_GROUPS], view_group_rd [NUM_GROUPS], view_group_wr [NUM_GROUPS];
+  count_t            view_chan_act, view_chan_rd, view_chan_wr, view_chan_ref, view_chan_pre, view_chan_close;
+  count_t            view_act_window;
+  logic              refresh_due, refresh_four;
+
+  assign check_valid[0] = commit_column.valid && !clear;
+  assign check_op[0]    = commit_column.op;
+  assign check_bank[0]  = commit_column.bank;
+  assign check_time[0]  = 7'(commit_column.time_in_window);
+  assign check_valid[1] = commit_row.valid && !clear;
+  assign check_op[1]    = commit_row.op;
+  assign check_bank[1]  = commit_row.bank;
+  assign check_time[1]  = 7'(commit_row.time_in_window);
 
   timing_checker timing_checker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .timing         (timing),
-    .tck_per_slot   (cfg.tck_per_slot),
-    .refresh_enable (cfg.refresh_enable && issue_enable),
-    .slot_n         (slot_n),
-    .slot_n_ahead   (slot_n_ahead),
-    .clear          (clear),
-    .next_op        (offer_op),
-    .next_bank      (offer_bank),
-    .place_valid    (commit_valid),
-    .place_op       (commit.op),
-    .place_bank     (commit.bank),
-    .place_time     (commit_time),
-    .place_ahead    (commit.ahead),
-    .open_banks     (commit.open_mask),
-    .watch_bank     (watch_bank),
-    .earliest_bank  (earliest_bank),
-    .earliest_bank_next (earliest_bank_next),
-    .earliest_act   (earliest_act),
-    .earliest_rd    (earliest_rd),
-    .earliest_wr    (earliest_wr),
-    .earliest_pre   (earliest_pre),
-    .earliest_refpb (earliest_refpb),
-    .earliest_prea  (earliest_prea),
-    .earliest_refab (earliest_refab),
-    .earliest_mrs   (earliest_mrs),
-    .refresh_due    (refresh_due)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .timing          (timing),
+    .tck_per_slot    (cfg.tck_per_slot),
+    .refresh_enable  (cfg.refresh_enable && issue_enable),
+    .clear           (clear),
+    .slot_n          (commit_two ? 2'd2 : 2'd1),
+    .slot_n_next     (slot_n),
+    .place_valid     (check_valid),
+    .place_op        (check_op),
+    .place_bank      (check_bank),
+    .place_time      (check_time),
+    .bank_act        (bank_act),
+    .bank_rd         (bank_rd),
+    .bank_wr         (bank_wr),
+    .bank_pre        (bank_pre),
+    .group_act       (group_act),
+    .group_rd        (group_rd),
+    .group_wr        (group_wr),
+    .chan_act        (chan_act),
+    .chan_rd         (chan_rd),
+    .chan_wr         (chan_wr),
+    .chan_ref        (chan_ref),
+    .chan_pre        (chan_pre),
+    .chan_close      (chan_close),
+    .act_window      (act_window),
+    .view_bank_act   (view_bank_act),
+    .view_bank_rd    (view_bank_rd),
+    .view_bank_wr    (view_bank_wr),
+    .view_bank_pre   (view_bank_pre),
+    .view_group_act  (view_group_act),
+    .view_group_rd   (view_group_rd),
+    .view_group_wr   (view_group_wr),
+    .view_chan_act   (view_chan_act),
+    .view_chan_rd    (view_chan_rd),
+    .view_chan_wr    (view_chan_wr),
+    .view_chan_ref   (view_chan_ref),
+    .view_chan_pre   (view_chan_pre),
+    .view_chan_close (view_chan_close),
+    .view_act_window (view_act_window),
+    .refresh_due     (refresh_due),
+    .refresh_four    (refresh_four)
   );
 
   // --------------------------------------------------------------------------
   // Slot calendar
   // --------------------------------------------------------------------------
-  logic [1:0]                data_slot, write_fits, after_data, rx_fits;
+  logic [1:0]                data_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                write_fits, after_data, rx_fits;
   slot_t                     data_free, data_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
   word_t                     data_word [2];
   logic                      calendar_underrun, calendar_idle;
   logic                      book;
@@ -494,7 +541,7 @@ module issue_scheduler
     .slot_base       (slot_base),
     .slot_base_next  (slot_base_next),
     .slot_base_after (slot_base_after),
-    .slot_n_next     (slot_n_next),
+    .slot_n_next     (slot_n_ahead[0]),
     .write_offset    (cfg.write_offset),
     .margin_reads    (cfg.margin_reads),
     .rx_horizon      (cfg.rx_horizon),
@@ -518,48 +565,119 @@ module issue_scheduler
   );
 
   // --------------------------------------------------------------------------
-  // Job registers
+  // Stream pitch
   // --------------------------------------------------------------------------
-  logic [BANK_BITS-1:0]      job_bank;
-  logic [ROW_BITS-1:0]       job_row;
-  logic [COL_BITS-1:0]       job_col;
-  logic                      job_write;
-  logic [TAG_INDEX_BITS-1:0] job_index;
-  logic                      job_act_inside;
-  logic [3:0]                job_offset;
-  logic [PHASE_BITS-1:0]     job_phase;
-  logic [SPAN_BITS-1:0]      job_slot;
-  logic [7:0]                job_act_lead;
-  logic [13:0]               job_lead_tck;
-  logic [3:0]                job_act_offset;
-  logic [PHASE_BITS-1:0]     job_act_phase;
-  logic                      job_had_act;
-  logic                      job_open_hit;
-  logic                      job_bank_open;
-  logic [7:0]                act_elapsed;
-  logic [11:0]               act_elapsed_tck;
-  logic [3:0]                act_offset;
-  logic [PHASE_BITS-1:0]     act_phase;
+  // P = 9 + G, with G the smallest gap of at least 4 slots for which K
+  // modulo P lies between 1 and G, so the WR of a block P slots after the
+  // last one falls in the gap after an earlier block
+  function automatic logic [6:0] pitch_of(input logic [5:0] offset, input int least_gap);
+    logic [6:0] pitch;
+    logic       found;
+    pitch = 7'(DATA_SLOTS) + 7'(offset);
+    found = 1'b0;
+    for (int g = 1; g <= 63; g++) begin
+      int remainder;
+      remainder = int'(offset) % (DATA_SLOTS + g);
+      if (!found && g >= least_gap && remainder >= 1 && remainder <= g) begin
+        pitch = 7'(DATA_SLOTS + g);
+        found = 1'b1;
+      end
+    end
+    return pitch;
+  endfunction
+
+  // While no read is queued, offered or a candidate, the stream runs at the
+  // shortest pitch whose gap holds the WR alone, because a write-only stream
+  // at pitch P would stay below the write rate of the link. A read ends it at
+  // the next WR, which then starts a new stream at pitch P.
+  logic [6:0] pitch, pitch_alone, pitch_now;
+  logic       writes_alone;
+  slot_t      stream_lead;   // pitch less K
+  slot_t      restart_lead;  // P + 10 - K
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pitch        <= 7'd13;
+      pitch_alone  <= 7'd13;
+      writes_alone <= 1'b0;
+      stream_lead  <= '0;
+      restart_lead <= '0;
+    end else begin
+      pitch        <= pitch_of(cfg.write_offset, 4);
+      pitch_alone  <= pitch_of(cfg.write_offset, 1);
+      writes_alone <= !(|(job_valid & ~job_write)) && offered_read == '0
+                   && !(cand_valid && !cand_req.write);
+      stream_lead  <= slot_t'(writes_alone ? pitch_alone : pitch) - slot_t'(cfg.write_offset);
+      restart_lead <= slot_t'(pitch) + slot_t'(10) - slot_t'(cfg.write_offset);
+    end
+  end
+
+  assign pitch_now = 7'(stream_lead + slot_t'(cfg.write_offset));
+
+  // --------------------------------------------------------------------------
+  // Decision registers read by both stages
+  // --------------------------------------------------------------------------
+  logic [ROW_BITS-1:0]   open_row [NUM_BANKS];
+  logic [NUM_BANKS-1:0]  open_valid;
+  slot_t                 stream_last;   // start of the last reserved block
+  slot_t                 rx_end;
+  logic [7:0]            reads_since_spare;
+  logic [3:0]            refresh_bank;
+  logic                  refresh_group;
+  logic                  mrs_pending;
+  logic [3:0]            mrs_register_held;
+  logic [11:0]           mrs_value_held;
+
+  // A group of all-bank refreshes runs from four owed to none owed
+  logic all_bank_refresh, per_bank_refresh, refresh_step;
+
+  assign all_bank_refresh = !cfg.refresh_per_bank && refresh_group && refresh_due;
+  assign per_bank_refresh = cfg.refresh_per_bank && refresh_due;
+  assign refresh_step     = all_bank_refresh || per_bank_refresh;
+
+  // --------------------------------------------------------------------------
+  // Transmit queue open
+  // --------------------------------------------------------------------------
+  // The transmit crossing refuses new words while the link sends a training
+  // or LINK sequence. Words already placed are still pushed and taken, so
+  // the refresh interval keeps running and owed refreshes follow at once.
+  logic transmit_open, issue_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      transmit_open <= 1'b0;
+    else
+      transmit_open <= tx_ready;
+  end
+
+  assign issue_open = issue_enable && transmit_open;
+
+  // --------------------------------------------------------------------------
+  // Replay group
+  // --------------------------------------------------------------------------
+  logic                      group_write_held;
+  logic                      group_act_inside;
+  logic [BANK_BITS-1:0]      group_bank_held;
+  logic [ROW_BITS-1:0]       group_row_held;
+  logic [COL_BITS-1:0]       group_col_held;
+  logic [TAG_INDEX_BITS-1:0] group_index_held;
+  logic [3:0]                group_offset_held;
+  logic [PHASE_BITS-1:0]     group_phase_held;
+  logic [SPAN_BITS-1:0]      group_slot_held;
+  logic [7:0]                group_act_lead_held;
+  logic [3:0]                group_act_offset_held;
+  logic [PHASE_BITS-1:0]     group_act_phase_held;
+  logic                      group_open_hit;
+  logic                      group_bank_open;
   logic [SPAN_BITS-1:0]      group_clock;
   logic                      run_valid;
   logic                      run_position;
-
-  logic [ROW_BITS-1:0]       open_row [NUM_BANKS];
-  logic                      rows_unknown;
-  logic [3:0]                refresh_bank;
-  logic                      mrs_pending;
-  logic [3:0]                mrs_register_held;
-  logic [11:0]               mrs_value_held;
-
-  logic [3:0] next_bank, follow_bank;
+  logic                      step_run;
 
   // Column of every accepted burst, for a replay leader placed without the
-  // member list
-  logic [COL_BITS-1:0] column_of [INFLIGHT_DEPTH];
-
-  // The write is made a cycle after the acceptance, to keep the acceptance
-  // out of the RAM's write enable. A read of the entry in that cycle takes
-  // the held value.
+  // member list. The write is made a cycle after the acceptance, and a read
+  // of the entry in that cycle takes the held value.
+  logic [COL_BITS-1:0]       column_of [INFLIGHT_DEPTH];
   logic                      column_write;
   logic [TAG_INDEX_BITS-1:0] column_index;
   logic [COL_BITS-1:0]       column_value, replay_col;
@@ -580,433 +698,702 @@ module issue_scheduler
 
   assign replay_col = (column_write && column_index == replay_index) ? column_value : column_of[replay_index];
 
-  // The bank of the job taken next, and of the one after it
+  // Group commands are found one window ahead. A group starts on the frame
+  // phase of its original slots, so its commands fall in windows exactly as
+  // before.
+  logic [SPAN_BITS-1:0] window_ahead;
+  logic                 due [2];
+  logic                 members_after;
 
   always_comb begin
-    if (replay_valid && queue_count == 2'd0)
-      next_bank = group_bank;
-    else if (queue_count != 2'd0)
-      next_bank = queue_head.bank;
+    window_ahead = group_slot_held + group_clock + SPAN_BITS'(slot_n);
+    for (int i = 0; i < 2; i++)
+      due[i] = member_valid && (member_slot == window_ahead + SPAN_BITS'(i));
+    if (step == STEP_GROUP_START)
+      members_after = member_valid || member_more || group_act_inside;
     else
-      next_bank = cand_req.bank;
-    follow_bank = (queue_count == 2'd2) ? queue_bank[1] : cand_req.bank;
-  end
-
-  // The watched banks are registered, so the timing checker's RAM address
-  // comes straight from flops. Its results follow a bank three cycles
-  // later, so while a job is taken the bank of the one after it is watched.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      watch_bank[0] <= '0;
-      watch_bank[1] <= '0;
-    end else if (step == STEP_IDLE) begin
-      watch_bank[0] <= next_bank;
-      watch_bank[1] <= follow_bank;
-    end else begin
-      watch_bank[0] <= job_bank;
-      watch_bank[1] <= next_bank;
-    end
+      members_after = member_more;
   end
 
   // --------------------------------------------------------------------------
-  // Earliest time of the step's command
+  // Select stage, window after the next
   // --------------------------------------------------------------------------
-  // The slot decision takes two cycles. In the first, the timing checker's
-  // results and the calendar's fits, both for the next window, are compared
-  // with its slots and the outcome is registered. In the second, the window's
-  // data slots and the transmit state are applied and the slot is taken.
-  typedef struct packed {
-    op_t  op;
-    logic banked;
-    // Result that limits the command
-    logic use_prea;
-    logic use_refab;
-    logic use_mrs;
-    logic use_pre;
-    logic use_act;
-    logic use_refpb;
-    logic use_wr;
-    logic use_rd;
-    // Slot rule
-    logic rule_plain;
-    logic rule_column;
-    logic rule_start_act;
-    logic rule_start_column;
-  } step_decode_t;
+  logic stages_empty;
+  logic column_stop, row_stop;
+  logic any_open;
 
-  function automatic step_decode_t decode_step(input step_t target, input logic write,
-                                               input logic act_inside);
-    step_decode_t decode;
-    decode = '0;
-    case (target)
-      STEP_PREA:        decode.op = OP_PREA;
-      STEP_PRE:         decode.op = OP_PRE;
-      STEP_ACT:         decode.op = OP_ACT;
-      STEP_REFAB:       decode.op = OP_REFAB;
-      STEP_REFPB:       decode.op = OP_REFPB;
-      STEP_MRS:         decode.op = OP_MRS;
-      STEP_GROUP_START: decode.op = op_t'(act_inside ? OP_ACT : (write ? OP_WR : OP_RD));
-      default:          decode.op = op_t'(write ? OP_WR : OP_RD);
-    endcase
-    decode.banked = !(target == STEP_PREA || target == STEP_REFAB || target == STEP_MRS);
+  assign stages_empty = !column_pick.valid && !row_pick.valid && !start_pick
+                     && !commit_column.valid && !commit_row.valid;
 
-    decode.use_prea  = (decode.op == OP_PREA);
-    decode.use_refab = (decode.op == OP_REFAB);
-    decode.use_mrs   = (decode.op == OP_MRS);
-    decode.use_pre   = (decode.op == OP_PRE);
-    decode.use_act   = (decode.op == OP_ACT);
-    decode.use_refpb = (decode.op == OP_REFPB);
-    decode.use_wr    = (decode.op == OP_WR);
-    decode.use_rd    = (decode.op == OP_RD);
+  // S8 for PREA, REFab and MRS. Another command of every bank in a later
+  // stage is allowed, because no bank rule lies between two of them and the
+  // decision reads their channel counters bypassed, so the next one is tried
+  // in every cycle rather than every second one. Only a PREA or MRS placed in
+  // this cycle holds the select back, so that it is not placed twice. Tried
+  // every second cycle, a PREA behind a write stream at pitch 11 missed the
+  // free slots of up to five gaps in a row.
+  logic banked_in_flight, all_bank_ready;
 
-    decode.rule_plain        = (target == STEP_PREA) || (target == STEP_PRE) || (target == STEP_ACT)
-                            || (target == STEP_REFAB) || (target == STEP_REFPB) || (target == STEP_MRS);
-    decode.rule_column       = (target == STEP_COL);
-    decode.rule_start_act    = (target == STEP_GROUP_START) && act_inside;
-    decode.rule_start_column = (target == STEP_GROUP_START) && !act_inside;
-    return decode;
+  function automatic logic every_bank(input op_t op);
+    return op == OP_PREA || op == OP_REFAB || op == OP_MRS;
   endfunction
 
-  // The step is decoded when it is set, and the result port of the job's
-  // bank is found from the checker's banks of the next cycle, so the first
-  // cycle of the slot choice starts from flops
-  step_decode_t step_decode;
-  op_t          step_op;
-  logic         lookup_port, lookup_hit;
-  remain_t      step_earliest;
-  remain_t      port_earliest [2];
-  remain_t      column_earliest [2];
+  assign banked_in_flight = (row_pick.valid && row_pick.banked)
+                         || (commit_row.valid && !every_bank(commit_row.op));
+  assign all_bank_ready   = !column_pick.valid && !start_pick && !commit_column.valid && !banked_in_flight
+                         && !(row_place && (row_pick.op == OP_PREA || row_pick.op == OP_MRS));
+  assign column_stop  = (step != STEP_IDLE) || rows_unknown || refresh_step || mrs_pending;
+  assign row_stop     = (step != STEP_IDLE) || rows_unknown || refresh_step || mrs_pending;
+  assign any_open     = open_valid != '0;
 
-  assign step_op = step_decode.op;
+  function automatic logic held_in_decision(input logic [BANK_BITS-1:0] bank);
+    return (column_pick.valid && column_pick.bank == bank)
+        || (row_pick.valid && row_pick.banked && row_pick.bank == bank);
+  endfunction
 
-  // The step's result is selected on both result ports, and the port
-  // selects after the slot compares
+  // Slot that continues the write stream, and the first slot at which a new
+  // stream may start. The stream slot is kept for a WR only while the column
+  // lane runs, so a refresh group or a mode register write can use it while
+  // the data of the last writes drain.
+  slot_t stream_slot, restart_slot;
+
+  assign stream_slot  = stream_last + stream_lead;
+  assign restart_slot = stream_last + restart_lead;
+
+  // A write is offered only for a window that holds the stream slot or a
+  // slot where a new stream can start
+  logic select_stream, select_restart;
+
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      port_earliest[w]   = ({REMAIN_BITS{step_decode.use_prea}}  & earliest_prea)
-                         | ({REMAIN_BITS{step_decode.use_refab}} & earliest_refab)
-                         | ({REMAIN_BITS{step_decode.use_mrs}}   & earliest_mrs)
-                         | ({REMAIN_BITS{step_decode.use_pre}}   & earliest_pre[w])
-                         | ({REMAIN_BITS{step_decode.use_act}}   & earliest_act[w])
-                         | ({REMAIN_BITS{step_decode.use_refpb}} & earliest_refpb[w])
-                         | ({REMAIN_BITS{step_decode.use_wr}}    & earliest_wr[w])
-                         | ({REMAIN_BITS{step_decode.use_rd}}    & earliest_rd[w]);
-      column_earliest[w] = job_write ? earliest_wr[w] : earliest_rd[w];
-    end
-    step_earliest = lookup_port ? port_earliest[1] : port_earliest[0];
+    slot_t lead;
+    lead           = stream_slot - slot_base_next;
+    select_stream  = (lead == '0) || (slot_n_ahead[0] == 2'd2 && lead == slot_t'(1));
+    select_restart = $signed(slot_base_next + slot_t'(slot_n_ahead[0]) - slot_t'(1) - restart_slot) >= 0;
   end
 
-  // --------------------------------------------------------------------------
-  // Slot choice, first cycle
-  // --------------------------------------------------------------------------
-  // The results hold every placement up to the previous cycle. A placement
-  // in this cycle or the one before is not in them, so nothing prepared now
-  // is taken, and placements are at least three cycles apart.
-  logic [1:0]  slot_fits;
-  logic [3:0]  slot_offset [2];
-  logic [5:0]  slot_time   [2];
-  logic        prepare;
+  column_pick_t next_column;
+  row_pick_t    next_row;
+  logic         next_start;
 
-  assign prepare = (step_decode.rule_plain || step_decode.rule_column || step_decode.rule_start_act
-                   || step_decode.rule_start_column)
-                && (lookup_hit || !step_decode.banked);
+  logic [JOBS-1:0] column_ok, write_ok, row_ok;
+  logic [JOBS-1:0] column_oldest, write_oldest, row_oldest;
 
-  // A slot of the window ends at most 2 x 16 tCK after the window starts, so
-  // the step's earliest time is compared in six bits, with one bit for all
-  // that lies beyond. The slot's time is the later of the earliest time and
-  // the slot start, so no sum is formed after the comparison.
-  logic       need_far;
-  logic [6:0] need_near;
-  logic [6:0] slot_start [2];
-  logic [6:0] slot_end   [2];
+  function automatic logic [1:0] job_of(input logic [JOBS-1:0] one_hot);
+    logic [1:0] index;
+    index = '0;
+    for (int i = 0; i < JOBS; i++)
+      if (one_hot[i])
+        index = 2'(i);
+    return index;
+  endfunction
 
-  assign need_far  = (step_earliest[10:6] != '0);
-  assign need_near = 7'(step_earliest[5:0]);
-
-  assign slot_start[0] = 7'd0;
-  assign slot_start[1] = 7'(cfg.tck_per_slot);
-  assign slot_end[0]   = 7'(cfg.tck_per_slot);
-  assign slot_end[1]   = 7'({cfg.tck_per_slot, 1'b0});
-
-  // Group start terms are registered from the job fields of the cycle
-  // before. A group's fields are set as it enters its scan, which lasts at
-  // least a cycle, so they are settled when its first command is prepared.
-  logic [6:0]  start_act_at     [2];
-  logic [6:0]  start_col_at     [2];
-  logic [10:0] start_col_limit  [2];
-  logic        start_col_beyond [2];
-  slot_t       start_lead       [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        start_act_at[i]     <= '0;
-        start_col_at[i]     <= '0;
-        start_col_limit[i]  <= '0;
-        start_col_beyond[i] <= 1'b0;
-        start_lead[i]       <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        logic [13:0] limit;
-        limit = job_lead_tck + 14'(slot_start[i] + 7'(job_offset));
-        start_act_at[i]     <= slot_start[i] + 7'(job_act_offset);
-        start_col_at[i]     <= slot_start[i] + 7'(job_offset);
-        start_col_limit[i]  <= limit[10:0];
-        start_col_beyond[i] <= (limit[13:11] != '0);
-        start_lead[i]       <= slot_t'(job_act_lead) + slot_t'(i);
-      end
+  // Eligible jobs, and the oldest of each set by the age matrix
+  always_comb begin
+    for (int i = 0; i < JOBS; i++) begin
+      column_ok[i] = job_first[i] && job_hit[i] && !held_in_decision(job_bank[i])
+                  && !column_stop && (!job_write[i] || select_stream || select_restart);
+      write_ok[i]  = column_ok[i] && job_write[i] && select_stream;
+      row_ok[i]    = job_first[i] && !job_hit[i] && !held_in_decision(job_bank[i]) && !row_stop;
+    end
+    for (int i = 0; i < JOBS; i++) begin
+      column_oldest[i] = column_ok[i] && ((column_ok & older[i]) == '0);
+      write_oldest[i]  = write_ok[i] && ((write_ok & older[i]) == '0);
+      row_oldest[i]    = row_ok[i] && ((row_ok & older[i]) == '0);
     end
   end
 
-  // The terms of each slot rule that do not depend on the earliest time are
-  // kept as nets, so the compares with the earliest time enter the fit last.
-  // The decode sets at most one rule, so the rules are ORed. The receive fit
-  // comes from the calendar's subtraction and is applied after everything else.
-  (* keep *) logic [1:0] plain_ok, column_write_ok, start_act_ok, start_column_ok;
-  logic [1:0]            column_ok;
+  // Column lane, the oldest write for the stream slot, else the oldest job
+  always_comb begin
+    logic [1:0] job;
+    job = (write_oldest != '0) ? job_of(write_oldest) : job_of(column_oldest);
+    next_column       = '0;
+    next_column.valid = (column_oldest != '0);
+    next_column.job   = job;
+    next_column.write = job_write[job];
+    next_column.bank  = job_bank[job];
+  end
+
+  // Row lane, the refresh step first, then the oldest job that needs its row
+  always_comb begin
+    logic [1:0] job;
+    job      = job_of(row_oldest);
+    next_row = '0;
+    if (step == STEP_IDLE && (rows_unknown || all_bank_refresh || (mrs_pending && !refresh_step))) begin
+      if (all_bank_ready) begin
+        next_row.valid = 1'b1;
+        if (any_open || rows_unknown)
+          next_row.op = OP_PREA;
+        else if (all_bank_refresh)
+          next_row.op = OP_REFAB;
+        else
+          next_row.op = OP_MRS;
+      end
+    end else if (step == STEP_IDLE && per_bank_refresh) begin
+      if (!held_in_decision(refresh_bank)) begin
+        next_row.valid  = 1'b1;
+        next_row.banked = 1'b1;
+        next_row.bank   = refresh_bank;
+        next_row.op     = op_t'(open_valid[refresh_bank] ? OP_PRE : OP_REFPB);
+      end
+    end else if ((step == STEP_PRE || step == STEP_ACT) && stages_empty) begin
+      next_row.valid  = 1'b1;
+      next_row.banked = 1'b1;
+      next_row.group  = 1'b1;
+      next_row.bank   = group_bank_held;
+      next_row.row    = group_row_held;
+      next_row.op     = op_t'((step == STEP_PRE) ? OP_PRE : OP_ACT);
+    end else if (row_oldest != '0) begin
+      next_row.valid    = 1'b1;
+      next_row.banked   = 1'b1;
+      next_row.from_job = 1'b1;
+      next_row.job      = job;
+      next_row.bank     = job_bank[job];
+      next_row.row      = job_row[job];
+      next_row.op       = op_t'(job_open[job] ? OP_PRE : OP_ACT);
+    end
+  end
+
+  // The start is tried in every cycle, because a group starts only in a
+  // slot of its original frame phase
+  assign next_start = (step == STEP_GROUP_START) && !start_place && !column_pick.valid && !row_pick.valid
+                   && !commit_column.valid && !commit_row.valid;
+
+  // --------------------------------------------------------------------------
+  // Decision stage, next window
+  // --------------------------------------------------------------------------
+  function automatic count_t latest(input count_t a, input count_t b, input count_t c, input count_t d);
+    count_t most;
+    most = a;
+    if (b > most) most = b;
+    if (c > most) most = c;
+    if (d > most) most = d;
+    return most;
+  endfunction
+
+  logic [6:0] slot_first [2];
+  logic [6:0] slot_last  [2];
+  logic [1:0] present;
+  slot_t      window_slot [2];
+  logic [1:0] stream_here;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic  present;
-      slot_t base_lead;
-
-      present            = (i == 0) || (slot_n_next == 2'd2);
-      base_lead          = data_lead + start_lead[i];
-      plain_ok[i]        = present && step_decode.rule_plain;
-      column_write_ok[i] = present && step_decode.rule_column && (!job_write || write_fits[i]);
-      column_ok[i]       = column_write_ok[i] && rx_fits[i];
-      start_act_ok[i]    = present && step_decode.rule_start_act && (slot_phase[i] == job_act_phase)
-                        && !base_lead[SLOT_BITS-1];
-      start_column_ok[i] = present && step_decode.rule_start_column && (slot_phase[i] == job_phase)
-                        && after_data[i];
+      slot_first[i]  = i ? 7'(cfg.tck_per_slot) : 7'd0;
+      slot_last[i]   = (i ? 7'({cfg.tck_per_slot, 1'b0}) : 7'(cfg.tck_per_slot)) - 7'd1;
+      present[i]     = (i == 0) || (slot_n == 2'd2);
+      window_slot[i] = slot_base + slot_t'(i);
+      stream_here[i] = (window_slot[i] == stream_slot) && write_queued && !column_stop;
     end
   end
 
-  // The latest time at which the step's command fits each slot, chosen by
-  // its rule from flops. Every bound lies below 64 tCK, so one compare of
-  // the whole result covers the far bit as well. The last tCK of each slot
-  // is registered, and it is a cycle late after a write of TCK_PER_SLOT,
-  // which is written only while the channel is idle or quiet.
-  logic [6:0] slot_last [2];
-  logic [6:0] fit_bound [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_last[0] <= '0;
-      slot_last[1] <= '0;
-    end else begin
-      slot_last[0] <= slot_end[0] - 7'd1;
-      slot_last[1] <= slot_end[1] - 7'd1;
-    end
-  end
+  // Column candidate
+  logic [TAG_INDEX_BITS-1:0] column_index_at;
+  logic [ROW_BITS-1:0]       column_row_at;
+  logic [COL_BITS-1:0]       column_col_at;
+  count_t                    column_need;
+  logic [1:0]                column_fits;
+  logic                      column_place;
+  logic                      column_position;
 
   always_comb begin
+    logic [1:0] job;
+    logic [1:0] g;
+    job             = column_pick.job;
+    g               = column_pick.bank[3:2];
+    column_index_at = job_index[job];
+    column_row_at   = job_row[job];
+    column_col_at   = job_col[job];
+    if (column_pick.write)
+      column_need = latest(view_bank_wr[column_pick.bank], view_group_wr[g], view_chan_wr, '0);
+    else
+      column_need = latest(view_bank_rd[column_pick.bank], view_group_rd[g], view_chan_rd, '0);
+    for (int i = 0; i < 2; i++) begin
+      slot_t write_lead;
+      logic  rx_ok, write_fit;
+      write_lead = window_slot[i] + slot_t'(cfg.write_offset) - stream_last;
+      write_fit  = (write_lead == slot_t'(pitch_now)) || $signed(write_lead - slot_t'(pitch) - slot_t'(10)) >= 0;
+      rx_ok      = $signed(rx_end - window_slot[i]) <= $signed({8'd0, cfg.rx_horizon});
+      column_fits[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok
+                    && column_need <= count_t'(slot_last[i])
+                    && (column_pick.write ? write_fit : !stream_here[i]);
+    end
+    column_place    = issue_open && !clear && (column_fits != 2'b00);
+    column_position = !column_fits[0];
+  end
+
+  // Row candidate, in a slot the column lane left
+  count_t     row_need;
+  logic [1:0] row_fits;
+  logic       row_position;
+
+  always_comb begin
+    logic [1:0] g;
+    g = row_pick.bank[3:2];
+    case (row_pick.op)
+      OP_ACT:   row_need = latest(view_bank_act[row_pick.bank], view_group_act[g], view_chan_act, view_act_window);
+      OP_PRE:   row_need = latest(view_bank_pre[row_pick.bank], view_chan_pre, '0, '0);
+      OP_REFPB: row_need = latest(view_bank_act[row_pick.bank], view_chan_ref, '0, '0);
+      OP_PREA:  row_need = view_chan_close;
+      default:  row_need = view_chan_ref;
+    endcase
     for (int i = 0; i < 2; i++)
-      if (step_decode.rule_start_act)
-        fit_bound[i] = start_act_at[i];
-      else if (step_decode.rule_start_column)
-        fit_bound[i] = start_col_at[i];
-      else
-        fit_bound[i] = slot_last[i];
+      row_fits[i] = row_pick.valid && present[i] && !data_slot[i] && !stream_here[i]
+                 && row_need <= count_t'(slot_last[i])
+                 && !(column_place && column_position == 1'(i));
+    row_place    = issue_open && !clear && (row_fits != 2'b00);
+    row_position = !row_fits[0];
   end
 
-  (* keep *) logic [1:0] fits_before_receive, column_room;
+  // Group start at the original frame phase and tCK offset, behind the last
+  // reserved data slot, once no rule of an earlier column command is left
+  logic [1:0] start_fits;
+  logic       start_position;
+  logic [6:0] start_time [2];
 
   always_comb begin
+    logic [1:0] g;
+    count_t     need;
+    logic       column_clear;
+    g = group_bank_held[3:2];
+    column_clear = view_chan_rd == '0 && view_chan_wr == '0 && view_group_rd[g] == '0
+                && view_group_wr[g] == '0;
+    if (group_act_inside)
+      need = latest(view_bank_act[group_bank_held], view_group_act[g], view_chan_act, view_act_window);
+    else if (group_write_held)
+      need = view_bank_wr[group_bank_held];
+    else
+      need = view_bank_rd[group_bank_held];
     for (int i = 0; i < 2; i++) begin
-      logic after_start;
-      logic port_fits [2], port_room [2];
-
-      for (int w = 0; w < 2; w++) begin
-        logic early_enough, start_fits;
-        early_enough = port_earliest[w] <= REMAIN_BITS'(fit_bound[i]);
-        start_fits   = start_col_beyond[i] || column_earliest[w] <= start_col_limit[i];
-        port_fits[w] = early_enough && (plain_ok[i] || start_column_ok[i] || (start_act_ok[i] && start_fits));
-        port_room[w] = early_enough && column_write_ok[i];
-      end
-      fits_before_receive[i] = lookup_port ? port_fits[1] : port_fits[0];
-      column_room[i]         = lookup_port ? port_room[1] : port_room[0];
-      slot_fits[i]           = fits_before_receive[i] || (column_room[i] && rx_fits[i]);
-
-      after_start    = need_near > slot_start[i];
-      slot_offset[i] = after_start ? 4'(need_near - slot_start[i]) : 4'd0;
-      slot_time[i]   = after_start ? 6'(need_near) : 6'(slot_start[i]);
-
-      if (step_decode.rule_start_act) begin
-        slot_offset[i] = job_act_offset;
-        slot_time[i]   = 6'(start_act_at[i]);
-      end else if (step_decode.rule_start_column) begin
-        slot_offset[i] = job_offset;
-        slot_time[i]   = 6'(start_col_at[i]);
-      end
+      slot_t                 column_slot;
+      logic [PHASE_BITS-1:0] phase;
+      column_slot   = window_slot[i] + (group_act_inside ? slot_t'(group_act_lead_held) : '0);
+      phase         = group_act_inside ? group_act_phase_held : group_phase_held;
+      start_time[i] = slot_first[i] + 7'(group_act_inside ? group_act_offset_held : group_offset_held);
+      start_fits[i] = start_pick && (step == STEP_GROUP_START) && present[i] && !data_slot[i] && column_clear
+                   && decide_phase[i] == phase && need <= count_t'(start_time[i])
+                   && $signed(column_slot - stream_last - slot_t'(DATA_SLOTS)) >= 0;
     end
+    start_place    = issue_open && !clear && (start_fits != 2'b00);
+    start_position = !start_fits[0];
   end
 
-  logic                  prep_valid;
-  logic [1:0]            prep_fits;
-  logic [3:0]            prep_offset [2];
-  logic [5:0]            prep_time   [2];
-  logic [PHASE_BITS-1:0] prep_phase  [2];
-  op_t                   prep_op;
+  // Group run, one member a window at its original distance
+  logic place_run;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prep_valid <= 1'b0;
-      prep_fits  <= '0;
-      prep_op    <= OP_NOP;
-      for (int i = 0; i < 2; i++) begin
-        prep_offset[i] <= '0;
-        prep_time[i]   <= '0;
-        prep_phase[i]  <= '0;
-      end
-    end else begin
-      prep_valid <= prepare && !place && !commit_valid && !clear;
-      prep_fits  <= slot_fits;
-      prep_op    <= step_op;
-      for (int i = 0; i < 2; i++) begin
-        prep_offset[i] <= slot_offset[i];
-        prep_time[i]   <= slot_time[i];
-        prep_phase[i]  <= slot_phase[i];
-      end
+  assign place_run = step_run && run_valid && (!run_position || slot_n == 2'd2) && issue_open && !clear;
+
+  // Any placement in this cycle, for the trace and the counters of the test
+  (* keep *) logic place;
+  op_t        place_op;
+  logic [3:0] place_bank;
+  logic [3:0] place_offset;
+
+  assign place = column_place || row_place || start_place || place_run;
+
+  // --------------------------------------------------------------------------
+  // Placements of this cycle
+  // --------------------------------------------------------------------------
+  commit_t column_next, row_next;
+
+  function automatic logic [6:0] later_time(input count_t need, input logic [6:0] first);
+    return (need > count_t'(first)) ? 7'(need) : first;
+  endfunction
+
+  // Every local of this block is set before its branches, because synthesis
+  // keeps a block's locals as static variables, and one set only in some
+  // branches came out as a combinational loop
+  always_comb begin
+    logic [6:0] at;
+    logic [1:0] job;
+    slot_t      lead;
+    at          = '0;
+    job         = column_pick.job;
+    lead        = window_slot[column_position] - job_act_slot[job];
+    column_next = '0;
+    row_next    = '0;
+
+    if (place_run) begin
+      at = (run_position ? 7'(cfg.tck_per_slot) : 7'd0) + 7'(member_offset);
+      column_next.valid          = 1'b1;
+      column_next.op             = op_t'(member_write ? OP_WR : OP_RD);
+      column_next.position       = run_position;
+      column_next.offset         = member_offset;
+      column_next.time_in_window = 6'(at);
+      column_next.bank           = member_bank;
+      column_next.row            = member_row;
+      column_next.col            = member_col;
+      column_next.index          = member_index;
+      column_next.thread         = member_thread;
+      column_next.write          = member_write;
+      column_next.replay         = 1'b1;
+    end else if (start_place && !group_act_inside) begin
+      at = start_time[start_position];
+      column_next.valid          = 1'b1;
+      column_next.op             = op_t'(group_write_held ? OP_WR : OP_RD);
+      column_next.position       = start_position;
+      column_next.offset         = group_offset_held;
+      column_next.time_in_window = 6'(at);
+      column_next.bank           = group_bank_held;
+      column_next.row            = group_row_held;
+      column_next.col            = group_col_held;
+      column_next.index          = group_index_held;
+      column_next.write          = group_write_held;
+      column_next.replay         = 1'b1;
+    end else if (column_place) begin
+      at = later_time(column_need, slot_first[column_position]);
+      column_next.valid          = 1'b1;
+      column_next.op             = op_t'(column_pick.write ? OP_WR : OP_RD);
+      column_next.position       = column_position;
+      column_next.offset         = 4'(at - slot_first[column_position]);
+      column_next.time_in_window = 6'(at);
+      column_next.bank           = column_pick.bank;
+      column_next.row            = column_row_at;
+      column_next.col            = column_col_at;
+      column_next.index          = column_index_at;
+      column_next.write          = column_pick.write;
+      column_next.with_act       = job_had_act[job];
+      column_next.act_lead       = (lead > slot_t'(255)) ? 8'd255 : 8'(lead);
+      column_next.act_lead_tck   = (lead > slot_t'(255)) ? 12'hFFF : 12'(lead[7:0]) * 12'(cfg.tck_per_slot);
+      column_next.act_offset     = job_act_offset[job];
+      column_next.act_phase      = job_act_phase[job];
     end
+    column_next.slot  = window_slot[column_next.position];
+    column_next.phase = decide_phase[column_next.position];
+
+    if (start_place && group_act_inside) begin
+      at = start_time[start_position];
+      row_next.valid          = 1'b1;
+      row_next.op             = OP_ACT;
+      row_next.position       = start_position;
+      row_next.offset         = group_act_offset_held;
+      row_next.time_in_window = 6'(at);
+      row_next.bank           = group_bank_held;
+      row_next.row            = group_row_held;
+    end else if (row_place) begin
+      at = later_time(row_need, slot_first[row_position]);
+      row_next.valid          = 1'b1;
+      row_next.op             = row_pick.op;
+      row_next.position       = row_position;
+      row_next.offset         = 4'(at - slot_first[row_position]);
+      row_next.time_in_window = 6'(at);
+      row_next.bank           = row_pick.bank;
+      row_next.row            = row_pick.row;
+    end
+    row_next.slot  = window_slot[row_next.position];
+    row_next.phase = decide_phase[row_next.position];
+
+    place_op   = op_t'(column_next.valid ? column_next.op : row_next.op);
+    place_bank = column_next.valid ? column_next.bank : row_next.bank;
+    place_offset   = column_next.valid ? column_next.offset : row_next.offset;
   end
 
   // --------------------------------------------------------------------------
-  // Slot choice, second cycle
+  // Stage registers and decision state
   // --------------------------------------------------------------------------
-  logic [1:0] slot_ok;
+  function automatic logic [1:0] rows_after(input logic [BANK_BITS-1:0] bank,
+                                            input logic [ROW_BITS-1:0]  row,
+                                            input logic [1:0]           held);
+    logic [1:0] state;
+    state = held;
+    if (row_next.valid)
+      case (row_next.op)
+        OP_ACT:            if (bank == row_next.bank) state = {1'b1, row == row_next.row};
+        OP_PRE:            if (bank == row_next.bank) state = 2'b00;
+        OP_PREA, OP_REFAB: state = 2'b00;
+        default: ;
+      endcase
+    return state;
+  endfunction
 
-  assign slot_ok = {2{prep_valid}} & prep_fits & ~data_slot;
+  // A group's scan may start while the last job commits. Its first command
+  // is selected only once the commit stage is empty, so the counters hold
+  // that job's rules when the group's PRE, ACT or first column is decided.
+  logic group_done, scan_go, group_placed;
 
-  // --------------------------------------------------------------------------
-  // Transmit queue open
-  // --------------------------------------------------------------------------
-  // The transmit crossing refuses new words while the link sends a training
-  // or LINK sequence. Words already placed are still pushed and taken, so
-  // the refresh interval keeps running and owed refreshes follow at once.
-  logic transmit_open, issue_open;
+  assign group_placed = start_place || place_run;
+  assign group_done   = (step == STEP_GROUP_RUN || step == STEP_GROUP_START) && group_placed && !members_after;
+  assign member_take  = place_run;
+  assign scan_go      = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown && !refresh_step
+                     && !mrs_pending && replay_ready && !replay_take && !failing && queue_empty
+                     && !column_pick.valid && !row_pick.valid;
+  assign group_scan   = scan_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      transmit_open <= 1'b0;
+      replay_take <= 1'b0;
     else
-      transmit_open <= tx_ready;
+      replay_take <= group_done && !clear;
   end
 
-  assign issue_open = issue_enable && transmit_open;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_pick   <= '0;
+      row_pick      <= '0;
+      start_pick    <= 1'b0;
+      commit_column <= '0;
+      commit_row    <= '0;
+      commit_two    <= 1'b0;
+    end else if (clear) begin
+      column_pick   <= '0;
+      row_pick      <= '0;
+      start_pick    <= 1'b0;
+      commit_column <= '0;
+      commit_row    <= '0;
+      commit_two    <= slot_n == 2'd2;
+    end else begin
+      column_pick   <= next_column;
+      row_pick      <= next_row;
+      start_pick    <= next_start;
+      commit_column <= column_next;
+      commit_row    <= row_next;
+      commit_two    <= slot_n == 2'd2;
+    end
+  end
 
-  // --------------------------------------------------------------------------
-  // Placement
-  // --------------------------------------------------------------------------
-  logic                      place_normal, place_run, place_position;
-  logic                      step_run;
-  logic [3:0]                place_offset;
-  logic                      place_column, place_replay;
-  logic [TAG_INDEX_BITS-1:0] place_index;
-  logic [COL_BITS-1:0]       place_col;
-  logic [ROW_BITS-1:0]       place_row;
-  logic                      place_write;
-  logic [PHASE_BITS-1:0]     place_phase;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid   <= '0;
+      job_write   <= '0;
+      job_open    <= '0;
+      job_hit     <= '0;
+      job_had_act <= '0;
+      for (int i = 0; i < JOBS; i++) begin
+        job_bank[i]       <= '0;
+        job_row[i]        <= '0;
+        job_col[i]        <= '0;
+        job_index[i]      <= '0;
+        job_act_slot[i]   <= '0;
+        job_act_offset[i] <= '0;
+        job_act_phase[i]  <= '0;
+        older[i]          <= '0;
+      end
+    end else if (clear) begin
+      job_valid <= '0;
+    end else begin
+      // Flags follow this cycle's row command
+      for (int i = 0; i < JOBS; i++)
+        {job_open[i], job_hit[i]} <= rows_after(job_bank[i], job_row[i], {job_open[i], job_hit[i]});
 
-  assign place_run    = step_run && run_valid && (!run_position || slot_n == 2'd2)
-                     && issue_open;
-  assign place_normal = issue_open && (slot_ok != 2'b00);
-  assign place        = (place_normal || place_run) && !clear;
+      // ACT of the job's own
+      if (row_place && row_pick.from_job && row_pick.op == OP_ACT) begin
+        job_had_act[row_pick.job]    <= 1'b1;
+        job_act_slot[row_pick.job]   <= row_next.slot;
+        job_act_offset[row_pick.job] <= row_next.offset;
+        job_act_phase[row_pick.job]  <= row_next.phase;
+      end
 
-  // The command that a placement in this cycle would be, from flops only. A
-  // normal placement is never prepared in a group run.
-  assign offer_op   = op_t'(step_run ? (member_write ? OP_WR : OP_RD) : prep_op);
-  assign offer_bank = step_run ? member_bank : job_bank;
+      // A job leaves the queue when its column command is decided
+      if (column_place && !place_run && !start_place)
+        job_valid[column_pick.job] <= 1'b0;
 
-  always_comb begin
-    place_position = place_run ? run_position : !slot_ok[0];
-    place_offset   = place_run ? member_offset : prep_offset[place_position];
-    place_op       = op_t'(place_run ? (member_write ? OP_WR : OP_RD) : prep_op);
-    place_bank     = place_run ? member_bank : job_bank;
-    place_write    = place_run ? member_write : job_write;
-    place_index    = place_run ? member_index : job_index;
-    place_col      = place_run ? member_col : job_col;
-    place_row      = place_run ? member_row : job_row;
-    place_time     = place_run ? (run_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(member_offset)
-                               : prep_time[place_position];
-    place_phase    = prep_phase[place_position];
-    place_column   = place && (place_op == OP_RD || place_op == OP_WR);
-    place_replay   = place_run || (step == STEP_GROUP_START);
+      if (accept) begin
+        logic                 held_open, held_hit;
+        held_open = open_valid[cand_req.bank];
+        held_hit  = held_open && open_row[cand_req.bank] == cand_req.row;
+        job_valid[free_job]      <= 1'b1;
+        job_write[free_job]      <= cand_req.write;
+        job_bank[free_job]       <= cand_req.bank;
+        job_row[free_job]        <= cand_req.row;
+        job_col[free_job]        <= cand_req.col;
+        job_index[free_job]      <= free_index;
+        job_had_act[free_job]    <= 1'b0;
+        {job_open[free_job], job_hit[free_job]} <= rows_after(cand_req.bank, cand_req.row,
+                                                              {held_open, held_hit});
+        for (int j = 0; j < JOBS; j++) begin
+          older[free_job][j] <= job_valid[j] && !(column_place && !place_run && !start_place
+                                                   && column_pick.job == 2'(j));
+          older[j][free_job] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid        <= '0;
+      rows_unknown      <= 1'b1;
+      stream_last       <= '0;
+      rx_end            <= '0;
+      reads_since_spare <= '0;
+      refresh_bank      <= '0;
+      refresh_group     <= 1'b0;
+      mrs_pending       <= 1'b0;
+      mrs_register_held <= '0;
+      mrs_value_held    <= '0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        open_row[b] <= '0;
+    end else if (clear) begin
+      open_valid        <= '0;
+      rows_unknown      <= 1'b1;
+      stream_last       <= slot_base - slot_t'(STREAM_FLOOR);
+      rx_end            <= slot_base;
+      reads_since_spare <= '0;
+      refresh_group     <= 1'b0;
+      mrs_pending       <= 1'b0;
+    end else begin
+      if (mrs_request) begin
+        mrs_pending       <= 1'b1;
+        mrs_register_held <= mrs_register;
+        mrs_value_held    <= mrs_value;
+      end
+
+      if (cfg.refresh_per_bank || !refresh_due)
+        refresh_group <= 1'b0;
+      else if (refresh_four)
+        refresh_group <= 1'b1;
+
+      // Open rows
+      if (row_next.valid)
+        case (row_next.op)
+          OP_ACT: begin
+            open_valid[row_next.bank] <= 1'b1;
+            open_row[row_next.bank]   <= row_next.row;
+          end
+          OP_PRE:   open_valid[row_next.bank] <= 1'b0;
+          OP_PREA: begin
+            open_valid   <= '0;
+            rows_unknown <= 1'b0;
+          end
+          OP_REFAB: open_valid <= '0;
+          OP_REFPB: refresh_bank <= refresh_bank + 4'd1;
+          OP_MRS:   mrs_pending <= mrs_request;
+          default: ;
+        endcase
+
+      // Data end and stream, raised to a floor once the last block has passed
+      if (column_next.valid && column_next.write)
+        stream_last <= column_next.slot + slot_t'(cfg.write_offset);
+      else if ($signed(slot_base - stream_last) > STREAM_FLOOR)
+        stream_last <= slot_base - slot_t'(STREAM_FLOOR);
+
+      // Receive booking
+      if (column_next.valid) begin
+        slot_t rx_base;
+        logic  spare_due;
+        rx_base   = ($signed(rx_end - column_next.slot) < 0) ? column_next.slot : rx_end;
+        spare_due = (cfg.margin_reads != 8'd0) && (reads_since_spare + 8'd1 >= cfg.margin_reads);
+        if (column_next.write) begin
+          rx_end <= rx_base + slot_t'(WEDC_RX_SLOTS);
+        end else if (spare_due) begin
+          rx_end            <= rx_base + slot_t'(READ_RX_SLOTS + 1);
+          reads_since_spare <= '0;
+        end else begin
+          rx_end            <= rx_base + slot_t'(READ_RX_SLOTS);
+          reads_since_spare <= reads_since_spare + 8'd1;
+        end
+      end else if ($signed(rx_end - slot_base) < 0) begin
+        rx_end <= slot_base;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Commit of a placement, one cycle after its window
+  // Replay group steps
   // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step                  <= STEP_IDLE;
+      step_run              <= 1'b0;
+      group_write_held      <= 1'b0;
+      group_act_inside      <= 1'b0;
+      group_bank_held       <= '0;
+      group_row_held        <= '0;
+      group_col_held        <= '0;
+      group_index_held      <= '0;
+      group_offset_held     <= '0;
+      group_phase_held      <= '0;
+      group_slot_held       <= '0;
+      group_act_lead_held   <= '0;
+      group_act_offset_held <= '0;
+      group_act_phase_held  <= '0;
+      group_open_hit        <= 1'b0;
+      group_bank_open       <= 1'b0;
+      group_clock           <= '0;
+      run_valid             <= 1'b0;
+      run_position          <= 1'b0;
+    end else if (clear) begin
+      step      <= STEP_IDLE;
+      step_run  <= 1'b0;
+      run_valid <= 1'b0;
+    end else begin
+      group_clock <= group_clock + SPAN_BITS'(slot_n);
+      run_valid   <= 1'b0;
+      if (step_run && !place_run) begin
+        run_valid    <= due[0] || due[1];
+        run_position <= !due[0];
+      end
 
-  word_t      commit_word;
-  logic [5:0] commit_advance_now;
+      case (step)
+        STEP_IDLE:
+          if (scan_go) begin
+            step                  <= STEP_GROUP_SCAN;
+            group_write_held      <= group_write;
+            group_act_inside      <= group_with_act;
+            group_bank_held       <= group_bank;
+            group_row_held        <= group_row;
+            group_col_held        <= replay_col;
+            group_index_held      <= replay_index;
+            group_offset_held     <= group_offset;
+            group_phase_held      <= group_phase;
+            group_slot_held       <= group_slot;
+            group_act_lead_held   <= group_act_lead;
+            group_act_offset_held <= group_act_offset;
+            group_act_phase_held  <= group_act_phase;
+            group_open_hit        <= open_valid[group_bank] && open_row[group_bank] == group_row;
+            group_bank_open       <= open_valid[group_bank];
+          end
+        STEP_GROUP_SCAN:
+          if (scan_done) begin
+            if (group_act_inside)
+              step <= step_t'(group_bank_open ? STEP_PRE : STEP_GROUP_START);
+            else if (group_open_hit)
+              step <= STEP_GROUP_START;
+            else
+              step <= step_t'(group_bank_open ? STEP_PRE : STEP_ACT);
+          end
+        STEP_PRE:
+          if (row_place && row_pick.group)
+            step <= step_t'(group_act_inside ? STEP_GROUP_START : STEP_ACT);
+        STEP_ACT:
+          if (row_place && row_pick.group)
+            step <= STEP_GROUP_START;
+        STEP_GROUP_START:
+          if (start_place) begin
+            step     <= step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
+            step_run <= members_after;
+            group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(start_position)
+                         - (group_act_inside ? SPAN_BITS'(group_act_lead_held) : '0);
+          end
+        STEP_GROUP_RUN:
+          if (place_run && !members_after) begin
+            step     <= STEP_IDLE;
+            step_run <= 1'b0;
+          end
+        default:
+          step <= STEP_IDLE;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Commit stage
+  // --------------------------------------------------------------------------
+  word_t      column_word, row_word;
   slot_t      window_base;
   logic       window_two;
   logic       window_push;
   logic [1:0] window_data;
   word_t      window_word [2];
 
-  assign commit_advance_now = (slot_n == 2'd2) ? 6'({cfg.tck_per_slot, 1'b0}) : 6'(cfg.tck_per_slot);
-
-  // tCK of this window and the two after it, registered a cycle ahead, so a
-  // placement's time against the timing checker's result window is one
-  // short subtraction
-  logic [7:0] three_windows;
-
-  function automatic logic [7:0] slots_tck(input logic [1:0] slots);
-    return (slots == 2'd2) ? 8'({cfg.tck_per_slot, 1'b0}) : 8'(cfg.tck_per_slot);
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      three_windows <= '0;
-    else
-      three_windows <= slots_tck(slot_n_ahead[0]) + slots_tck(slot_n_ahead[1])
-                     + slots_tck(slot_n_ahead[2]);
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      commit_valid <= 1'b0;
-      commit       <= '0;
-      window_base  <= '0;
-      window_two   <= 1'b0;
-      window_push  <= 1'b0;
-      window_data  <= '0;
+      window_base    <= '0;
+      window_two     <= 1'b0;
+      window_push    <= 1'b0;
+      window_data    <= '0;
       window_word[0] <= '0;
       window_word[1] <= '0;
     end else begin
-      logic [8:0]  lead;
-      logic [12:0] lead_tck;
-      lead     = 9'(act_elapsed) + 9'(place_position);
-      lead_tck = 13'(act_elapsed_tck) + (place_position ? 13'(cfg.tck_per_slot) : 13'd0);
-
-      commit_valid          <= place;
-      commit.op             <= place_op;
-      commit.bank           <= place_bank;
-      commit.row            <= place_row;
-      commit.col            <= place_col;
-      commit.index          <= place_index;
-      commit.thread         <= place_run ? member_thread : 3'd0;
-      commit.write          <= place_write;
-      commit.column         <= place_column;
-      commit.replay         <= place_replay;
-      commit.position       <= place_position;
-      commit.offset         <= place_offset;
-      commit.time_in_window <= place_time;
-      commit.advance        <= commit_advance_now;
-      commit.window_time    <= $signed({1'b0, place_time}) - $signed({1'b0, commit_advance_now});
-      commit.ahead          <= $signed({2'b00, place_time}) - $signed(three_windows);
-      commit.slot           <= slot_base + slot_t'(place_position);
-      commit.phase          <= place_phase;
-      commit.with_act       <= job_had_act;
-      commit.act_lead       <= lead[8] ? 8'd255 : lead[7:0];
-      commit.act_lead_tck   <= lead_tck[12] ? 12'hFFF : lead_tck[11:0];
-      commit.act_offset     <= act_offset;
-      commit.act_phase      <= act_phase;
-      commit.open_mask      <= open_valid;
-
       window_base    <= slot_base;
       window_two     <= (slot_n == 2'd2);
       window_push    <= issue_open && !clear;
@@ -1017,60 +1404,50 @@ module issue_scheduler
     end
   end
 
-  // Against the window after the placement, formed before the commit
-  // register so that no subtraction lies in front of the timing checker
-  assign commit_time = commit.window_time;
-
   always_comb begin
-    case (commit.op)
-      OP_ACT:  commit_word = cmd_word(OP_ACT, commit.offset, commit.bank, args_act(commit.row));
-      OP_RD,
-      OP_WR:   commit_word = cmd_word(commit.op, commit.offset, commit.bank,
-                                      args_rdwr({generation, commit.index}, commit.col));
+    column_word = cmd_word(commit_column.op, commit_column.offset, commit_column.bank,
+                           args_rdwr({generation, commit_column.index}, commit_column.col));
+    case (commit_row.op)
+      OP_ACT:   row_word = cmd_word(OP_ACT, commit_row.offset, commit_row.bank, args_act(commit_row.row));
       OP_PRE,
-      OP_REFPB: commit_word = cmd_word(commit.op, commit.offset, commit.bank, '0);
-      OP_MRS:  commit_word = cmd_word(OP_MRS, commit.offset, mrs_register_held,
-                                      {mrs_value_held, 2'b00});
-      default: commit_word = cmd_word(commit.op, commit.offset, 4'd0, '0);
+      OP_REFPB: row_word = cmd_word(commit_row.op, commit_row.offset, commit_row.bank, '0);
+      OP_MRS:   row_word = cmd_word(OP_MRS, commit_row.offset, mrs_register_held, {mrs_value_held, 2'b00});
+      default:  row_word = cmd_word(commit_row.op, commit_row.offset, 4'd0, '0);
     endcase
   end
 
-  logic commit_column;
+  logic commit_placed;
 
-  assign commit_column = commit_valid && commit.column && !clear;
+  assign commit_placed = commit_column.valid && !clear;
 
-  // The calendar drops a booking under clear itself, which keeps the clear
-  // out of its fetch pointer's look-ahead
-  assign book       = commit_valid && commit.column;
-  assign book_write = commit.write;
-  assign book_slot  = commit.slot;
-  assign book_index = commit.index;
+  // The calendar drops a booking under clear itself
+  assign book       = commit_column.valid;
+  assign book_write = commit_column.write;
+  assign book_slot  = commit_column.slot;
+  assign book_index = commit_column.index;
 
   // Placed column command to the in-flight table
   always_comb begin
-    placed_valid      = commit_column;
-    placed.index      = commit.index;
-    placed.replay     = commit.replay;
-    placed.slot       = commit.slot;
-    placed.offset     = commit.offset;
-    placed.phase      = commit.phase;
-    placed.with_act   = commit.with_act;
-    placed.act_lead   = commit.act_lead;
-    placed_lead_tck   = commit.act_lead_tck;
-    placed.act_offset = commit.act_offset;
-    placed.act_phase  = commit.act_phase;
+    placed_valid      = commit_placed;
+    placed.index      = commit_column.index;
+    placed.replay     = commit_column.replay;
+    placed.slot       = commit_column.slot;
+    placed.offset     = commit_column.offset;
+    placed.phase      = commit_column.phase;
+    placed.with_act   = commit_column.with_act;
+    placed.act_lead   = commit_column.act_lead;
+    placed_lead_tck   = commit_column.act_lead_tck;
+    placed.act_offset = commit_column.act_offset;
+    placed.act_phase  = commit_column.act_phase;
   end
 
   // The issue event is registered with req_ready, so the check path sees a
   // burst in the cycle its thread pops it. Replay attempts go to the check
-  // path a cycle after their commit. A clear in that cycle does not cancel
-  // the event. The check path's flush then overrides the bus capture and the
-  // present-flag clear, and the issued tag is written as for any burst.
-  // Nothing is accepted in the cycle of a replay commit, so the fields are
-  // selected by the commit and the acceptance drives only the valid flop.
+  // path a cycle after their commit. Nothing is accepted in the cycle of a
+  // replay commit.
   logic replay_event;
 
-  assign replay_event = commit_column && commit.replay;
+  assign replay_event = commit_placed && commit_column.replay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1079,412 +1456,19 @@ module issue_scheduler
     end else begin
       issue_valid <= accept || replay_event;
       if (replay_event)
-        issue_evt <= {commit.write, 1'b1, generation, commit.index, commit.thread,
-                      commit.bank, commit.row, commit.col};
+        issue_evt <= {commit_column.write, 1'b1, generation, commit_column.index, commit_column.thread,
+                      commit_column.bank, commit_column.row, commit_column.col};
       else
         issue_evt <= {cand_req.write, 1'b0, generation, free_index, cand_thread,
                       cand_req.bank, cand_req.row, cand_req.col};
     end
   end
 
-  // synthesis translate_off
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && accept && replay_event)
-      $error("issue_scheduler: acceptance in the cycle of a replay commit");
-  end
-  // synthesis translate_on
-
-  assign count_first  = commit_column && !commit.replay;
-  assign count_read   = commit_column && !commit.replay && !commit.write;
-  assign count_write  = commit_column && !commit.replay && commit.write;
-  assign count_replay = commit_column && commit.replay;
-  assign mrs_done     = commit_valid && (commit.op == OP_MRS);
-
-  // --------------------------------------------------------------------------
-  // Replay group emission
-  // --------------------------------------------------------------------------
-  // Group commands are found one window ahead. A group starts on the frame
-  // phase of its original slots, so its commands fall in windows exactly as
-  // before and never two in one window.
-  logic [SPAN_BITS-1:0] window_ahead;
-  logic                 due [2];
-  logic                 members_after;
-
-  // A command placed now sits in this window, never in the next, so the
-  // next member is compared with the window ahead before it is taken.
-  always_comb begin
-    window_ahead = job_slot + group_clock + SPAN_BITS'(slot_n);
-    for (int i = 0; i < 2; i++)
-      due[i] = member_valid && (member_slot == window_ahead + SPAN_BITS'(i));
-    if (step == STEP_GROUP_START)
-      members_after = member_valid || member_more || job_act_inside;
-    else
-      members_after = member_more;
-  end
-
-  // --------------------------------------------------------------------------
-  // Open rows of the waiting bursts
-  // --------------------------------------------------------------------------
-  // Whether the bank of the candidate and of each queued burst is open, and
-  // open at its row, is kept in flops, so the 16-way open-row read and the
-  // row compare are not in front of the step. The flags hold the open rows
-  // before the command in the commit register, which is applied from flops
-  // as the flags move, so the late placement is not in their cone. The
-  // candidate is read from the open rows a cycle after it loads, and it is
-  // held at least two cycles before its acceptance.
-  function automatic logic [1:0] rows_after_commit(input logic [BANK_BITS-1:0] bank,
-                                                   input logic [ROW_BITS-1:0]  row,
-                                                   input logic [1:0]           held);
-    logic [1:0] state;
-    state = held;
-    if (commit_valid)
-      case (commit.op)
-        OP_ACT:            if (bank == commit.bank) state = {1'b1, row == commit.row};
-        OP_PRE:            if (bank == commit.bank) state = 2'b00;
-        OP_PREA, OP_REFAB: state = 2'b00;
-        default: ;
-      endcase
-    return state;
-  endfunction
-
-  always_comb begin
-    queue_rows_next[0] = rows_after_commit(queue_head.bank, queue_head.row, {queue_open[0], queue_hit[0]});
-    queue_rows_next[1] = rows_after_commit(queue_bank[1], queue_row[1], {queue_open[1], queue_hit[1]});
-    cand_rows_next     = rows_after_commit(cand_req.bank, cand_req.row, {cand_open, cand_hit});
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cand_open <= 1'b0;
-      cand_hit  <= 1'b0;
-    end else if (clear) begin
-      cand_open <= 1'b0;
-      cand_hit  <= 1'b0;
-    end else begin
-      cand_open <= open_valid[cand_req.bank];
-      cand_hit  <= open_valid[cand_req.bank] && (open_row[cand_req.bank] == cand_req.row);
-    end
-  end
-
-  // The head is taken only in an idle step, which never follows the commit
-  // of an ACT or a PRE, so only a PREA or REFab in the commit register is
-  // applied to its flags
-  logic             commit_closes_all;
-  (* keep *) logic  open_hit_queue;
-  step_t            burst_miss_step;
-
-  assign commit_closes_all = commit_valid && (commit.op == OP_PREA || commit.op == OP_REFAB);
-  assign open_hit_queue    = queue_hit[0] && !commit_closes_all;
-  assign burst_miss_step   = step_t'((queue_open[0] && !commit_closes_all) ? STEP_PRE : STEP_ACT);
-
-  // --------------------------------------------------------------------------
-  // Job sequencing
-  // --------------------------------------------------------------------------
-  logic open_hit_group, any_open;
-
-  assign open_hit_group   = open_valid[group_bank] && (open_row[group_bank] == group_row);
-  assign any_open         = (open_valid != '0);
-  assign job_select_burst = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown
-                         && !(replay_ready && queue_count == 2'd0) && !refresh_due && !mrs_pending
-                         && (queue_count != 2'd0);
-  // The replay queue is popped a cycle after the group's last placement, so
-  // its pointers are not in the placement path. The request still reads
-  // ready in that cycle and must not start a second group.
-  logic group_done;
-
-  assign group_done       = (step == STEP_GROUP_RUN || step == STEP_GROUP_START) && place && !members_after;
-  assign member_take      = place_run;
-  assign group_scan       = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown
-                         && replay_ready && !replay_take && !failing && (queue_count == 2'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      replay_take <= 1'b0;
-    else
-      replay_take <= group_done && !clear;
-  end
-
-  // --------------------------------------------------------------------------
-  // Next step for each outcome
-  // --------------------------------------------------------------------------
-  // The step, its decode and the job's bank are formed from flops for an idle
-  // start, for a placement and for neither. The issue enable and the
-  // placement arrive late from the channel state, so they select last. A
-  // replay group scan is formed apart, because the failing flag arrives late
-  // from retry control and selects it with only the placement behind it.
-  logic       scan_ready, idle_go;
-  logic       idle_write, idle_act_inside;
-  logic [3:0] idle_bank;
-
-  step_t                   idle_step, other_step;
-  logic                    burst_taken;
-  (* keep *) logic         scan_ahead;
-  logic                    scan_go;
-  (* keep *) step_t        placed_step, held_step, rest_step;
-  (* keep *) step_decode_t idle_decode, placed_decode, held_decode, rest_decode, scan_decode;
-
-  assign scan_ready = replay_ready && !replay_take && !failing && (queue_count == 2'd0);
-  assign idle_go    = (step == STEP_IDLE) && issue_enable;
-  assign scan_ahead = idle_go && !rows_unknown && replay_ready && !replay_take && (queue_count == 2'd0);
-  assign scan_go    = scan_ahead && !failing;
-
-  // Idle start without a scan
-  always_comb begin
-    idle_step       = STEP_IDLE;
-    idle_write      = job_write;
-    idle_act_inside = job_act_inside;
-    idle_bank       = job_bank;
-    if (rows_unknown) begin
-      idle_step = STEP_PREA;
-    end else if (refresh_due) begin
-      if (cfg.refresh_per_bank) begin
-        idle_bank = refresh_bank;
-        idle_step = step_t'(open_valid[refresh_bank] ? STEP_PRE : STEP_REFPB);
-      end else begin
-        idle_step = step_t'(any_open ? STEP_PREA : STEP_REFAB);
-      end
-    end else if (mrs_pending) begin
-      idle_step = step_t'(any_open ? STEP_PREA : STEP_MRS);
-    end
-    other_step = idle_step;
-    if (burst_taken) begin
-      idle_bank       = queue_head.bank;
-      idle_write      = queue_head.write;
-      idle_act_inside = 1'b0;
-      idle_step       = step_t'(open_hit_queue ? STEP_COL : burst_miss_step);
-    end
-  end
-
-  // The row hit of the queue head is the last input of a burst's decode
-  // A scan needs an empty queue, so the scan is left out of a burst's start
-  assign burst_taken     = !rows_unknown && !refresh_due && !mrs_pending && (queue_count != 2'd0);
-
-  always_comb begin
-    held_step = step;
-    case (step)
-      STEP_GROUP_SCAN:
-        if (scan_done) begin
-          if (job_act_inside)
-            held_step = step_t'(job_bank_open ? STEP_PRE : STEP_GROUP_START);
-          else if (job_open_hit)
-            held_step = STEP_GROUP_START;
-          else
-            held_step = step_t'(job_bank_open ? STEP_PRE : STEP_ACT);
-        end
-      STEP_IDLE, STEP_PREA, STEP_PRE, STEP_ACT, STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS,
-      STEP_GROUP_START, STEP_GROUP_RUN: ;
-      default:
-        held_step = STEP_IDLE;
-    endcase
-
-    // Idle and scan steps are never placed
-    placed_step = held_step;
-    case (step)
-      STEP_PREA:
-        case (job)
-          JOB_REFRESH: placed_step = STEP_REFAB;
-          JOB_MRS:     placed_step = STEP_MRS;
-          default:     placed_step = STEP_IDLE;
-        endcase
-      STEP_PRE:
-        case (job)
-          JOB_REFRESH: placed_step = STEP_REFPB;
-          JOB_GROUP:   placed_step = step_t'(job_act_inside ? STEP_GROUP_START : STEP_ACT);
-          default:     placed_step = STEP_ACT;
-        endcase
-      STEP_ACT:
-        placed_step = step_t'((job == JOB_GROUP) ? STEP_GROUP_START : STEP_COL);
-      STEP_COL, STEP_REFAB, STEP_REFPB, STEP_MRS:
-        placed_step = STEP_IDLE;
-      STEP_GROUP_START, STEP_GROUP_RUN:
-        placed_step = step_t'(members_after ? STEP_GROUP_RUN : STEP_IDLE);
-      default: ;
-    endcase
-  end
-
-  assign idle_decode   = !burst_taken ? decode_step(other_step, idle_write, idle_act_inside)
-                       : open_hit_queue ? decode_step(STEP_COL, queue_head.write, 1'b0)
-                       : decode_step(burst_miss_step, queue_head.write, 1'b0);
-  assign placed_decode = decode_step(placed_step, job_write, job_act_inside);
-  assign held_decode   = decode_step(held_step, job_write, job_act_inside);
-  assign scan_decode   = decode_step(STEP_GROUP_SCAN, group_write, group_with_act);
-  assign rest_step     = step_t'(idle_go ? idle_step : held_step);
-  assign rest_decode   = idle_go ? idle_decode : held_decode;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step              <= STEP_IDLE;
-      step_run          <= 1'b0;
-      step_decode       <= decode_step(STEP_IDLE, 1'b0, 1'b0);
-      lookup_port       <= 1'b0;
-      lookup_hit        <= 1'b1;
-      job               <= JOB_PREA;
-      job_bank          <= '0;
-      job_row           <= '0;
-      job_col           <= '0;
-      job_write         <= 1'b0;
-      job_index         <= '0;
-      job_act_inside    <= 1'b0;
-      job_offset        <= '0;
-      job_phase         <= '0;
-      job_slot          <= '0;
-      job_act_lead      <= '0;
-      job_lead_tck      <= '0;
-      job_act_offset    <= '0;
-      job_act_phase     <= '0;
-      job_had_act       <= 1'b0;
-      job_open_hit      <= 1'b0;
-      job_bank_open     <= 1'b0;
-      act_elapsed       <= '0;
-      act_elapsed_tck   <= '0;
-      act_offset        <= '0;
-      act_phase         <= '0;
-      group_clock       <= '0;
-      run_valid         <= 1'b0;
-      run_position      <= 1'b0;
-      open_valid        <= '0;
-      rows_unknown      <= 1'b1;
-      refresh_bank      <= '0;
-      mrs_pending       <= 1'b0;
-      mrs_register_held <= '0;
-      mrs_value_held    <= '0;
-      for (int b = 0; b < NUM_BANKS; b++)
-        open_row[b] <= '0;
-    end else if (clear) begin
-      step         <= STEP_IDLE;
-      step_run     <= 1'b0;
-      step_decode  <= decode_step(STEP_IDLE, job_write, job_act_inside);
-      lookup_port  <= (earliest_bank_next[0] != job_bank);
-      lookup_hit   <= (earliest_bank_next[0] == job_bank) || (earliest_bank_next[1] == job_bank);
-      run_valid    <= 1'b0;
-      open_valid   <= '0;
-      rows_unknown <= 1'b1;
-      mrs_pending  <= 1'b0;
-    end else begin
-      if (mrs_request) begin
-        mrs_pending       <= 1'b1;
-        mrs_register_held <= mrs_register;
-        mrs_value_held    <= mrs_value;
-      end
-
-      // Distance from the last ACT to the next window, in slots and in tCK
-      begin
-        logic [8:0]  elapsed;
-        logic [12:0] elapsed_tck;
-        elapsed     = 9'(act_elapsed) + 9'(slot_n);
-        elapsed_tck = 13'(act_elapsed_tck) + 13'(commit_advance_now);
-        act_elapsed     <= elapsed[8] ? 8'd255 : elapsed[7:0];
-        act_elapsed_tck <= elapsed_tck[12] ? 12'hFFF : elapsed_tck[11:0];
-        if (place && offer_op == OP_ACT) begin
-          act_elapsed     <= 8'(slot_n) - 8'(place_position);
-          act_elapsed_tck <= 12'(commit_advance_now) - (place_position ? 12'(cfg.tck_per_slot) : 12'd0);
-        end
-      end
-
-      // Open rows, from the offered command, which a placement always is. An
-      // ACT or PRE is never a group member, so its bank and row are the job's.
-      if (place) begin
-        case (offer_op)
-          OP_ACT: begin
-            open_valid[job_bank] <= 1'b1;
-            open_row[job_bank]   <= job_row;
-            act_offset           <= place_offset;
-            act_phase            <= place_phase;
-          end
-          OP_PRE:   open_valid[job_bank] <= 1'b0;
-          OP_PREA:  begin
-            open_valid   <= '0;
-            rows_unknown <= 1'b0;
-          end
-          OP_REFAB: open_valid <= '0;
-          OP_REFPB: refresh_bank <= refresh_bank + 4'd1;
-          OP_MRS:   mrs_pending <= mrs_request;
-          default: ;
-        endcase
-      end
-
-      // Group emission state
-      group_clock <= group_clock + SPAN_BITS'(slot_n);
-      run_valid   <= 1'b0;
-      if (step_run && !place_run) begin
-        run_valid    <= due[0] || due[1];
-        run_position <= !due[0];
-      end
-
-      // Job fields
-      if (step == STEP_IDLE) begin
-        job_had_act <= 1'b0;
-        if (scan_go) begin
-          job            <= JOB_GROUP;
-          job_index      <= replay_index;
-          job_row        <= group_row;
-          job_col        <= replay_col;
-          job_offset     <= group_offset;
-          job_phase      <= group_phase;
-          job_slot       <= group_slot;
-          job_act_lead   <= group_act_lead;
-          job_lead_tck   <= 14'(group_act_lead_tck);
-          job_act_offset <= group_act_offset;
-          job_act_phase  <= group_act_phase;
-          job_open_hit   <= open_hit_group;
-          job_bank_open  <= open_valid[group_bank];
-        end else if (issue_enable) begin
-          if (rows_unknown) begin
-            job <= JOB_PREA;
-          end else if (refresh_due) begin
-            job <= JOB_REFRESH;
-          end else if (mrs_pending) begin
-            job <= JOB_MRS;
-          end else if (queue_count != 2'd0) begin
-            job       <= JOB_BURST;
-            job_index <= queue_index[0];
-            job_row   <= queue_head.row;
-            job_col   <= queue_head.col;
-          end
-        end
-      end
-
-      if (step == STEP_ACT && place)
-        job_had_act <= 1'b1;
-
-      // The window after a group command never holds the next one
-      if (step == STEP_GROUP_START && place)
-        group_clock <= SPAN_BITS'(slot_n) - SPAN_BITS'(place_position)
-                     - (job_act_inside ? SPAN_BITS'(job_act_lead) : '0);
-
-      // Step, decode and bank, selected last. An idle step never enters
-      // the group run, so the run flag needs only the placement.
-      step_run <= place ? ((step == STEP_GROUP_START || step == STEP_GROUP_RUN) && members_after)
-                        : (step == STEP_GROUP_RUN);
-      if (place) begin
-        step        <= placed_step;
-        step_decode <= placed_decode;
-      end else if (scan_go) begin
-        step        <= STEP_GROUP_SCAN;
-        step_decode <= scan_decode;
-      end else begin
-        step        <= rest_step;
-        step_decode <= rest_decode;
-      end
-
-      if (scan_go) begin
-        job_write      <= group_write;
-        job_act_inside <= group_with_act;
-        job_bank       <= group_bank;
-        lookup_port    <= (earliest_bank_next[0] != group_bank);
-        lookup_hit     <= (earliest_bank_next[0] == group_bank) || (earliest_bank_next[1] == group_bank);
-      end else if (idle_go) begin
-        job_write      <= idle_write;
-        job_act_inside <= idle_act_inside;
-        job_bank       <= idle_bank;
-        lookup_port    <= (earliest_bank_next[0] != idle_bank);
-        lookup_hit     <= (earliest_bank_next[0] == idle_bank) || (earliest_bank_next[1] == idle_bank);
-      end else begin
-        lookup_port    <= (earliest_bank_next[0] != job_bank);
-        lookup_hit     <= (earliest_bank_next[0] == job_bank) || (earliest_bank_next[1] == job_bank);
-      end
-    end
-  end
+  assign count_first  = commit_placed && !commit_column.replay;
+  assign count_read   = commit_placed && !commit_column.replay && !commit_column.write;
+  assign count_write  = commit_placed && !commit_column.replay && commit_column.write;
+  assign count_replay = commit_placed && commit_column.replay;
+  assign mrs_done     = commit_row.valid && !clear && (commit_row.op == OP_MRS);
 
   // --------------------------------------------------------------------------
   // Slot filling
@@ -1498,8 +1482,10 @@ module issue_scheduler
       for (int i = 0; i < 2; i++) begin
         if (window_data[i])
           word[i] = window_word[i];
-        else if (commit_valid && commit.position == 1'(i))
-          word[i] = commit_word;
+        else if (commit_column.valid && commit_column.position == 1'(i))
+          word[i] = column_word;
+        else if (commit_row.valid && commit_row.position == 1'(i))
+          word[i] = row_word;
         else
           word[i] = IDLE_WORD;
       end
@@ -1521,23 +1507,198 @@ module issue_scheduler
     end
   end
 
-  assign idle = (step == STEP_IDLE) && (queue_count == 2'd0) && calendar_idle && !replay_valid;
+  assign idle = (step == STEP_IDLE) && queue_empty && stages_empty && calendar_idle && !replay_valid;
 
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
   // synthesis translate_off
-  logic placed_last;
 
-  always_ff @(posedge clk) begin
-    placed_last <= place && !clear;
-    if (place && placed_last)
-      $error("issue_scheduler: commands placed in consecutive windows");
-    if (place_run && data_slot[place_position])
-      $error("issue_scheduler: replay command on a data slot");
-    if (place_run && SPAN_BITS'(member_slot - job_slot) >= SPAN_BITS'(REPLAY_SPAN - 9 - 1 - 32'(cfg.write_offset)))
-      $error("issue_scheduler: replay group spans %0d slots, more than the calendar allows",
-             SPAN_BITS'(member_slot - job_slot));
+  // Icarus has no unpacked structs, so the four-state run leaves this check
+  // out. Every Verilator run has it.
+`ifndef __ICARUS__
+  // Device rules of every committed command against the commands before it.
+  // This covers the bypass of the placement in its commit stage (B1), which
+  // the counters read by a decision do not yet hold, and the ACT window.
+  typedef struct {
+    op_t    op;
+    int     bank;
+    longint at;
+  } shadow_t;
+
+  shadow_t shadow [$];
+  longint  shadow_acts [$];
+  longint  window_start;
+
+  function automatic longint shadow_later(input longint a, input longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic longint shadow_end(input shadow_t first, input op_t op, input int bank);
+    bit     same_bank, same_group, closes, refreshes;
+    longint written, most;
+    same_bank  = (first.bank == bank) || op == OP_PREA;
+    same_group = (first.bank / 4 == bank / 4);
+    closes     = op == OP_PRE || op == OP_PREA;
+    refreshes  = op == OP_REFAB || op == OP_REFPB || op == OP_MRS;
+    written    = first.at + longint'(timing.write_latency) + longint'(BURST_TCK);
+    most       = -1;
+    case (first.op)
+      OP_ACT: begin
+        if (op == OP_RD && same_bank) most = first.at + timing.trcd_rd;
+        if (op == OP_WR && same_bank) most = first.at + timing.trcd_wr;
+        if (closes && same_bank)
+          most = shadow_later(first.at + timing.tras, first.at + longint'(timing.trc) - longint'(timing.trp));
+        if (op == OP_ACT) begin
+          most = first.at + timing.trrd_s;
+          if (same_group) most = shadow_later(most, first.at + timing.trrd_l);
+          if (same_bank)  most = shadow_later(most, first.at + timing.trc);
+        end
+        if (refreshes) most = first.at + timing.trc;
+      end
+      OP_PRE:
+        if ((op == OP_ACT && first.bank == bank) || refreshes) most = first.at + timing.trp;
+      OP_PREA:
+        if (op == OP_ACT || refreshes) most = first.at + timing.trp;
+      OP_REFAB:
+        if (op == OP_ACT || refreshes) most = first.at + timing.trfc_ab;
+      OP_REFPB:
+        if ((op == OP_ACT && first.bank == bank) || refreshes) most = first.at + timing.trfc_pb;
+      OP_RD: begin
+        if (op == OP_RD || op == OP_WR) begin
+          most = first.at + timing.tccd_s;
+          if (same_group) most = shadow_later(most, first.at + timing.tccd_l);
+        end
+        if (op == OP_WR) most = shadow_later(most, first.at + timing.trtw);
+        if (closes && same_bank) most = first.at + timing.trtp;
+      end
+      OP_WR: begin
+        if (op == OP_WR) begin
+          most = first.at + timing.tccd_s;
+          if (same_group) most = shadow_later(most, first.at + timing.tccd_l);
+        end
+        if (op == OP_RD) begin
+          most = written + timing.twtr_s;
+          if (same_group) most = shadow_later(most, written + timing.twtr_l);
+          most = shadow_later(most, first.at + timing.tccd_s);
+        end
+        if (closes && same_bank) most = written + timing.twr;
+      end
+      OP_MRS:
+        most = first.at + timing.tmrd;
+      default: ;
+    endcase
+    return most;
+  endfunction
+
+  task automatic shadow_check(input commit_t placed_command);
+    longint at, due;
+    shadow_t entry;
+    at  = window_start + longint'(placed_command.time_in_window);
+    due = 0;
+    foreach (shadow[i])
+      due = shadow_later(due, shadow_end(shadow[i], placed_command.op, int'(placed_command.bank)));
+    if (placed_command.op == OP_ACT && shadow_acts.size() >= 4)
+      due = shadow_later(due, shadow_acts[shadow_acts.size() - 4] + timing.tfaw);
+    if (at < due && !placed_command.replay)
+      $error("issue_scheduler: %s bank %0d committed at tCK %0d, its rules end at %0d",
+             placed_command.op.name(), placed_command.bank, at, due);
+    entry.op   = placed_command.op;
+    entry.bank = int'(placed_command.bank);
+    entry.at   = at;
+    shadow.push_back(entry);
+    if (placed_command.op == OP_ACT)
+      shadow_acts.push_back(at);
+    while (shadow.size() > 0 && shadow[0].at < at - 2200)
+      void'(shadow.pop_front());
+    while (shadow_acts.size() > 4)
+      void'(shadow_acts.pop_front());
+  endtask
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_start <= 0;
+      shadow.delete();
+      shadow_acts.delete();
+    end else begin
+      if (clear) begin
+        shadow.delete();
+        shadow_acts.delete();
+      end else begin
+        if (commit_row.valid)
+          shadow_check(commit_row);
+        if (commit_column.valid)
+          shadow_check(commit_column);
+      end
+      window_start <= window_start + longint'(commit_two ? 2 * cfg.tck_per_slot : cfg.tck_per_slot);
+    end
   end
 
-  // Flops set ahead of their use
+`endif
+
+  // The select stage reads the open rows without the decision of its own
+  // cycle, so S1 keeps the banks under decision out of it, and the decision
+  // reads them with every earlier decision applied (B2)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && !clear) begin
+      if (row_next.valid && !start_place) begin
+        if (row_next.op == OP_ACT && open_valid[row_next.bank])
+          $error("issue_scheduler: ACT decided for open bank %0d", row_next.bank);
+        if (row_next.op == OP_PRE && !open_valid[row_next.bank])
+          $error("issue_scheduler: PRE decided for closed bank %0d", row_next.bank);
+        if (row_next.op == OP_REFAB && any_open)
+          $error("issue_scheduler: REFab decided with a bank open");
+        if (row_next.op == OP_MRS && any_open)
+          $error("issue_scheduler: MRS decided with a bank open");
+      end
+      if (column_next.valid && !column_next.replay
+          && !(open_valid[column_next.bank] && open_row[column_next.bank] == column_next.row))
+        $error("issue_scheduler: column command decided for bank %0d, not open at its row", column_next.bank);
+      for (int i = 0; i < JOBS; i++)
+        if (job_valid[i] && {job_open[i], job_hit[i]}
+            != {open_valid[job_bank[i]], open_valid[job_bank[i]] && open_row[job_bank[i]] == job_row[i]})
+          $error("issue_scheduler: flags of job %0d differ from the open rows", i);
+    end
+  end
+
+  // S8: commands of every bank meet no other command in the pipeline
+  op_t row_pick_op;
+
+  always_comb row_pick_op = row_pick.op;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && row_place && (row_pick.op == OP_PREA || row_pick.op == OP_REFAB || row_pick.op == OP_MRS)
+        && (column_pick.valid || commit_column.valid
+            || (commit_row.valid && !every_bank(commit_row.op))))
+      $error("issue_scheduler: %s decided with another command in the pipeline", row_pick_op.name());
+  end
+
+  // Commands of one bank in acceptance order (S3), and every write block
+  // behind the last one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && !clear) begin
+      if (column_place && !place_run && !start_place && !job_first[column_pick.job])
+        $error("issue_scheduler: column command of job %0d ahead of an older job of its bank", column_pick.job);
+      if (row_place && row_pick.from_job && !job_first[row_pick.job])
+        $error("issue_scheduler: row command of job %0d ahead of an older job of its bank", row_pick.job);
+      if (column_next.valid && column_next.write
+          && $signed(column_next.slot + slot_t'(cfg.write_offset) - stream_last - slot_t'(DATA_SLOTS)) < 0)
+        $error("issue_scheduler: write data at slot %0d inside the block at %0d",
+               column_next.slot + slot_t'(cfg.write_offset), stream_last);
+      if (start_place && !(view_chan_rd == '0 && view_chan_wr == '0))
+        $error("issue_scheduler: replay group started with a column rule still running");
+    end
+  end
+
+  // Group members keep their distance and never meet write data
+  always_ff @(posedge clk) begin
+    if (place_run && data_slot[run_position])
+      $error("issue_scheduler: replay command on a data slot");
+    if (place_run && SPAN_BITS'(member_slot - group_slot_held) >= SPAN_BITS'(REPLAY_SPAN - 9 - 1 - 32'(cfg.write_offset)))
+      $error("issue_scheduler: replay group spans %0d slots, more than the calendar allows",
+             SPAN_BITS'(member_slot - group_slot_held));
+  end
+
   logic [COL_BITS-1:0] column_model [INFLIGHT_DEPTH];
 
   always_ff @(posedge clk) begin
@@ -1547,75 +1708,12 @@ module issue_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
-      if (idle_go && !clear && !rows_unknown && scan_ready && replay_col != column_model[replay_index])
+      if (scan_go && replay_col != column_model[replay_index])
         $error("issue_scheduler: column read behind the delayed write differs from the accepted one");
       if (slot_phase[1] != phase_add(slot_phase[0], 2'd1))
         $error("issue_scheduler: phase of the second slot differs from the first plus one");
-      if (step_decode != decode_step(step, job_write, job_act_inside))
-        $error("issue_scheduler: registered step decode differs from the step");
-      if (step_run != (step == STEP_GROUP_RUN))
-        $error("issue_scheduler: registered group run flag differs from the step");
-      if (!$onehot0({step_decode.rule_plain, step_decode.rule_column, step_decode.rule_start_act,
-                     step_decode.rule_start_column}))
-        $error("issue_scheduler: more than one slot rule decoded");
-      if (step_decode.rule_start_act || step_decode.rule_start_column)
-        for (int i = 0; i < 2; i++) begin
-          logic [13:0] limit;
-          slot_t       lead;
-          lead = slot_base_next + slot_t'(i) - data_free;
-          if (lead != data_lead + slot_t'(i) || after_data[i] != !lead[SLOT_BITS-1])
-            $error("issue_scheduler: registered data lead differs from the data end");
-          limit = job_lead_tck + 14'(slot_start[i] + 7'(job_offset));
-          if (start_act_at[i] != slot_start[i] + 7'(job_act_offset)
-              || start_col_at[i] != slot_start[i] + 7'(job_offset)
-              || start_col_limit[i] != limit[10:0] || start_col_beyond[i] != (limit[13:11] != '0)
-              || start_lead[i] != slot_t'(job_act_lead) + slot_t'(i))
-            $error("issue_scheduler: group start terms not settled when the group starts");
-        end
-      for (int i = 0; i < 2; i++) begin
-        remain_t column_earliest_at;
-        logic    fits_normal, fits_direct;
-        column_earliest_at = job_write ? earliest_wr[lookup_port] : earliest_rd[lookup_port];
-        fits_normal = !need_far && (need_near < slot_end[i]);
-        fits_direct = ((plain_ok[i] || column_ok[i]) && fits_normal)
-                   || (start_act_ok[i] && !need_far && (need_near <= start_act_at[i])
-                       && (start_col_beyond[i] || column_earliest_at <= start_col_limit[i]))
-                   || (start_column_ok[i] && !need_far && (need_near <= start_col_at[i]));
-        if (slot_fits[i] != fits_direct)
-          $error("issue_scheduler: slot %0d fit from both ports differs from the fit of the job's port", i);
-      end
-      if (commit_valid
-          && commit.window_time != $signed({1'b0, commit.time_in_window}) - $signed({1'b0, commit.advance}))
-        $error("issue_scheduler: registered commit time differs from its window time");
-      if (place && (step == STEP_IDLE || step == STEP_GROUP_SCAN))
-        $error("issue_scheduler: placement in an idle or scan step");
-      if (place && (place_op != offer_op || place_bank != offer_bank))
-        $error("issue_scheduler: placed command differs from the offered one");
-      if (lookup_port != (earliest_bank[0] != job_bank)
-          || lookup_hit != ((earliest_bank[0] == job_bank) || (earliest_bank[1] == job_bank)))
-        $error("issue_scheduler: registered result port differs from the job's bank");
-    end
-  end
-
-  // Open-row flags against the open rows
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      logic head_open, head_hit, second_open, second_hit;
-      head_open   = open_valid[queue_head.bank];
-      head_hit    = head_open && open_row[queue_head.bank] == queue_head.row;
-      second_open = open_valid[queue_bank[1]];
-      second_hit  = second_open && open_row[queue_bank[1]] == queue_row[1];
-      if (queue_count != 2'd0 && queue_rows_next[0] != {head_open, head_hit})
-        $error("issue_scheduler: open-row flags of the queue head differ from the open rows");
-      if (queue_count == 2'd2 && queue_rows_next[1] != {second_open, second_hit})
-        $error("issue_scheduler: open-row flags of the second queued burst differ from the open rows");
-      if (idle_go && burst_taken
-          && (open_hit_queue != head_hit || burst_miss_step != (head_open ? STEP_PRE : STEP_ACT)))
-        $error("issue_scheduler: row hit of the burst taken differs from the open rows");
-      if (accept && cand_rows_next
-                    != {open_valid[cand_req.bank],
-                        open_valid[cand_req.bank] && open_row[cand_req.bank] == cand_req.row})
-        $error("issue_scheduler: open-row flags of the accepted candidate differ from the open rows");
+      if (accept && replay_event)
+        $error("issue_scheduler: acceptance in the cycle of a replay commit");
     end
   end
   // synthesis translate_on

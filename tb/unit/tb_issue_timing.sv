@@ -41,7 +41,81 @@ module tb_issue_timing;
   remain_t    earliest_prea, earliest_refab, earliest_mrs;
   logic       refresh_due;
 
-  timing_checker dut (.*);
+  // --------------------------------------------------------------------------
+  // Checker and its counters read as earliest times
+  // --------------------------------------------------------------------------
+  // The checker keeps one countdown per rule. The harness forms the earliest
+  // tCK of each command on the watched banks from them, and drives the one
+  // placement of this testbench on the first placement port.
+  logic              port_valid [2];
+  op_t               port_op    [2];
+  logic [3:0]        port_bank  [2];
+  logic signed [6:0] port_time  [2];
+  count_t            bank_act [16], bank_rd [16], bank_wr [16], bank_pre [16];
+  count_t            group_act [4], group_rd [4], group_wr [4];
+  count_t            chan_act, chan_rd, chan_wr, chan_ref, chan_pre, act_window;
+  count_t            view_bank_act [16], view_bank_rd [16], view_bank_wr [16], view_bank_pre [16];
+  count_t            view_group_act [4], view_group_rd [4], view_group_wr [4];
+  count_t            view_chan_act, view_chan_rd, view_chan_wr, view_chan_ref, view_chan_pre;
+  count_t            view_act_window;
+  logic              refresh_four;
+
+  assign port_valid[0] = place_valid;
+  assign port_op[0]    = place_op;
+  assign port_bank[0]  = place_bank;
+  assign port_time[0]  = 7'(place_time);
+  assign port_valid[1] = 1'b0;
+  assign port_op[1]    = OP_NOP;
+  assign port_bank[1]  = '0;
+  assign port_time[1]  = '0;
+
+  timing_checker dut (
+    .clk, .rst_n, .timing, .tck_per_slot, .refresh_enable, .clear,
+    .slot_n          (slot_n),
+    .slot_n_next     (slot_n_ahead[0]),
+    .place_valid     (port_valid),
+    .place_op        (port_op),
+    .place_bank      (port_bank),
+    .place_time      (port_time),
+    .bank_act, .bank_rd, .bank_wr, .bank_pre, .group_act, .group_rd, .group_wr,
+    .chan_act, .chan_rd, .chan_wr, .chan_ref, .chan_pre, .act_window,
+    .view_bank_act, .view_bank_rd, .view_bank_wr, .view_bank_pre,
+    .view_group_act, .view_group_rd, .view_group_wr,
+    .view_chan_act, .view_chan_rd, .view_chan_wr, .view_chan_ref, .view_chan_pre,
+    .view_act_window, .refresh_due, .refresh_four
+  );
+
+  function automatic remain_t saturate(input count_t a, input count_t b, input count_t c, input count_t d);
+    count_t most;
+    most = a;
+    if (b > most) most = b;
+    if (c > most) most = c;
+    if (d > most) most = d;
+    return (most > count_t'(2047)) ? '1 : remain_t'(most);
+  endfunction
+
+  always_comb begin
+    count_t all_pre;
+    for (int p = 0; p < 2; p++) begin
+      int b, g;
+      b = int'(watch_bank[p]);
+      g = b / 4;
+      earliest_bank[p]      = watch_bank[p];
+      earliest_bank_next[p] = watch_bank[p];
+      earliest_act[p]   = saturate(bank_act[b], group_act[g], chan_act, act_window);
+      earliest_rd[p]    = saturate(bank_rd[b], group_rd[g], chan_rd, '0);
+      earliest_wr[p]    = saturate(bank_wr[b], group_wr[g], chan_wr, '0);
+      earliest_pre[p]   = saturate(bank_pre[b], chan_pre, '0, '0);
+      earliest_refpb[p] = saturate(bank_act[b], chan_ref, '0, '0);
+    end
+    all_pre = chan_pre;
+    for (int b = 0; b < 16; b++)
+      if (bank_pre[b] > all_pre)
+        all_pre = bank_pre[b];
+    earliest_prea  = saturate(all_pre, '0, '0, '0);
+    earliest_refab = saturate(chan_ref, '0, '0, '0);
+    earliest_mrs   = saturate(chan_ref, '0, '0, '0);
+  end
 
   int      cycle_index;
   longint  now;          // tCK at the start of this cycle's window

@@ -116,23 +116,3 @@ examined. A burst queued behind a failing write is still placed before the group
 synthesized or placed, and the other top-level tests were not run again at ed8824e. make long and make model were
 not run. The R8 assertion and the open-row assertion were not seen to fire. Per-bank refresh was not run at
 full traffic. The abort that the strict horizon compare caused in unit/issue_same_cycle was not examined.
-
-## Whole Image and Decision
-
-The rebuilt tree, with the timing checker's ends formed once per kind of counter and shared by every bank
-(0854a68, merged at 62a0941), was synthesized as the whole image and packed. That form of the checker is 8,208
-LUT4 equivalents alone against 13,359 at ed8824e, and unit/issue_timing, order, traffic, write_group,
-round_robin, read_retry, retry, superseded and the model cases passed on the merged tree (20 passed, 0 failed).
-
-```
-Info: 	        TRELLIS_COMB:   90456/  83640   108%
-Info: 	              DP16KD:      77/    208    37%
-```
-
-The image does not fit the device, 6,816 logic cells over it and 19,362 over the 85 % aim, and the issue path
-misses 120 MHz by a factor of five. The main line therefore keeps the scheduler of sections 2.3 to 3.1, and the
-rebuilt RTL was taken back in the commit after 62a0941, so that its history stays on the main line. Bringing it
-back needs the decision stage registered as section 10.10 describes and about 7,000 LUT4 equivalents a channel
-removed from the checker and the scheduler. The slot decision tests showed two faults of the rebuilt scheduler
-that are not fixed: a replay member placed 1,024 slots late in model_slot_late_member, and no PREA ahead of a
-refresh group when every bank is closed (runs/issue_slot_tests.md).
