@@ -27,6 +27,27 @@ package issue_pkg;
   typedef logic [COUNT_BITS-1:0]  count_t;
 
   // --------------------------------------------------------------------------
+  // Bypass of the placement in its commit stage
+  // --------------------------------------------------------------------------
+  // Reach of a committing placement's rule past the start of the window
+  // under decision, in tCK, saturated at 127
+  typedef logic signed [7:0] reach_t;
+
+  localparam reach_t REACH_NONE  = 8'sh80;
+  localparam int     ROW_REACHES = 32;
+
+  typedef enum logic [1:0] {
+    ROW_ACT_SAME,
+    ROW_ACT_OTHER,
+    ROW_REFRESH,
+    ROW_FREE
+  } row_class_t;
+
+  function automatic logic [4:0] row_reach_index(input op_t op, input row_class_t kind);
+    return {op[2:0], kind};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Device timing registers
   // --------------------------------------------------------------------------
   typedef struct packed {

@@ -201,7 +201,6 @@ module issue_scheduler
     logic [PHASE_BITS-1:0]     phase;
     logic                      with_act;
     logic [7:0]                act_lead;
-    logic [11:0]               act_lead_tck;
     logic [3:0]                act_offset;
     logic [PHASE_BITS-1:0]     act_phase;
   } commit_t;
@@ -451,72 +450,50 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   // Device timing
   // --------------------------------------------------------------------------
-  logic              check_valid [2];
-  op_t               check_op    [2];
-  logic [3:0]        check_bank  [2];
-  logic signed [6:0] check_time  [2];
-  count_t            bank_act  [NUM_BANKS], bank_rd  [NUM_BANKS], bank_wr [NUM_BANKS], bank_pre [NUM_BANKS];
-  count_t            group_act [NUM_GROUPS], group_rd [NUM_GROUPS], group_wr [NUM_GROUPS];
-  count_t            chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_window;
-  count_t            view_bank_act  [NUM_BANKS], view_bank_rd  [NUM_BANKS];
-  count_t            view_bank_wr   [NUM_BANKS], view_bank_pre [NUM_BANKS];
-  count_t            view_group_act [NUM_GROUPS], view_group_rd [NUM_GROUPS], view_group_wr [NUM_GROUPS];
-  count_t            view_chan_act, view_chan_rd, view_chan_wr, view_chan_ref, view_chan_pre, view_chan_close;
-  count_t            view_act_window;
-  logic              refresh_due, refresh_four;
-
-  assign check_valid[0] = commit_column.valid && !clear;
-  assign check_op[0]    = commit_column.op;
-  assign check_bank[0]  = commit_column.bank;
-  assign check_time[0]  = 7'(commit_column.time_in_window);
-  assign check_valid[1] = commit_row.valid && !clear;
-  assign check_op[1]    = commit_row.op;
-  assign check_bank[1]  = commit_row.bank;
-  assign check_time[1]  = 7'(commit_row.time_in_window);
+  count_t bank_act  [NUM_BANKS], bank_rd  [NUM_BANKS], bank_wr [NUM_BANKS], bank_pre [NUM_BANKS];
+  count_t group_act [NUM_GROUPS], group_rd [NUM_GROUPS], group_wr [NUM_GROUPS];
+  count_t chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_first, act_second;
+  reach_t column_reach [8];
+  reach_t row_reach    [ROW_REACHES];
+  logic   refresh_due, refresh_four;
 
   timing_checker timing_checker (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .timing          (timing),
-    .tck_per_slot    (cfg.tck_per_slot),
-    .refresh_enable  (cfg.refresh_enable && issue_enable),
-    .clear           (clear),
-    .slot_n          (commit_two ? 2'd2 : 2'd1),
-    .slot_n_next     (slot_n),
-    .place_valid     (check_valid),
-    .place_op        (check_op),
-    .place_bank      (check_bank),
-    .place_time      (check_time),
-    .bank_act        (bank_act),
-    .bank_rd         (bank_rd),
-    .bank_wr         (bank_wr),
-    .bank_pre        (bank_pre),
-    .group_act       (group_act),
-    .group_rd        (group_rd),
-    .group_wr        (group_wr),
-    .chan_act        (chan_act),
-    .chan_rd         (chan_rd),
-    .chan_wr         (chan_wr),
-    .chan_ref        (chan_ref),
-    .chan_pre        (chan_pre),
-    .chan_close      (chan_close),
-    .act_window      (act_window),
-    .view_bank_act   (view_bank_act),
-    .view_bank_rd    (view_bank_rd),
-    .view_bank_wr    (view_bank_wr),
-    .view_bank_pre   (view_bank_pre),
-    .view_group_act  (view_group_act),
-    .view_group_rd   (view_group_rd),
-    .view_group_wr   (view_group_wr),
-    .view_chan_act   (view_chan_act),
-    .view_chan_rd    (view_chan_rd),
-    .view_chan_wr    (view_chan_wr),
-    .view_chan_ref   (view_chan_ref),
-    .view_chan_pre   (view_chan_pre),
-    .view_chan_close (view_chan_close),
-    .view_act_window (view_act_window),
-    .refresh_due     (refresh_due),
-    .refresh_four    (refresh_four)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .timing         (timing),
+    .tck_per_slot   (cfg.tck_per_slot),
+    .refresh_enable (cfg.refresh_enable && issue_enable),
+    .clear          (clear),
+    .slot_n         (slot_n),
+    .commit_n_next  (slot_n),
+    .after_n_next   (slot_n_ahead[0]),
+    .column_valid   (commit_column.valid && !clear),
+    .column_write   (commit_column.write),
+    .column_bank    (commit_column.bank),
+    .column_time    (7'(commit_column.time_in_window)),
+    .row_valid      (commit_row.valid && !clear),
+    .row_op         (commit_row.op),
+    .row_bank       (commit_row.bank),
+    .row_time       (7'(commit_row.time_in_window)),
+    .bank_act       (bank_act),
+    .bank_rd        (bank_rd),
+    .bank_wr        (bank_wr),
+    .bank_pre       (bank_pre),
+    .group_act      (group_act),
+    .group_rd       (group_rd),
+    .group_wr       (group_wr),
+    .chan_act       (chan_act),
+    .chan_rd        (chan_rd),
+    .chan_wr        (chan_wr),
+    .chan_ref       (chan_ref),
+    .chan_pre       (chan_pre),
+    .chan_close     (chan_close),
+    .act_first      (act_first),
+    .act_second     (act_second),
+    .column_reach   (column_reach),
+    .row_reach      (row_reach),
+    .refresh_due    (refresh_due),
+    .refresh_four   (refresh_four)
   );
 
   // --------------------------------------------------------------------------
@@ -590,7 +567,7 @@ module issue_scheduler
   // shortest pitch whose gap holds the WR alone, because a write-only stream
   // at pitch P would stay below the write rate of the link. A read ends it at
   // the next WR, which then starts a new stream at pitch P.
-  logic [6:0] pitch, pitch_alone, pitch_now;
+  logic [6:0] pitch, pitch_alone;
   logic       writes_alone;
   slot_t      stream_lead;   // pitch less K
   slot_t      restart_lead;  // P + 10 - K
@@ -612,7 +589,6 @@ module issue_scheduler
     end
   end
 
-  assign pitch_now = 7'(stream_lead + slot_t'(cfg.write_offset));
 
   // --------------------------------------------------------------------------
   // Decision registers read by both stages
@@ -624,6 +600,7 @@ module issue_scheduler
   logic [7:0]            reads_since_spare;
   logic [3:0]            refresh_bank;
   logic                  refresh_group;
+  logic                  group_closed;   // PREA of this refresh group decided
   logic                  mrs_pending;
   logic [3:0]            mrs_register_held;
   logic [11:0]           mrs_value_held;
@@ -673,6 +650,7 @@ module issue_scheduler
   logic                      run_valid;
   logic                      run_position;
   logic                      step_run;
+  logic                      place_run;
 
   // Column of every accepted burst, for a replay leader placed without the
   // member list. The write is made a cycle after the acceptance, and a read
@@ -701,19 +679,69 @@ module issue_scheduler
   // Group commands are found one window ahead. A group starts on the frame
   // phase of its original slots, so its commands fall in windows exactly as
   // before.
+  //
+  // The member list gives a member two cycles after the last one was taken,
+  // and two members of one address can lie two windows apart. The member to
+  // place is therefore held here, the list's next member is taken as the
+  // held one is placed, and the window search looks at that next member in
+  // the cycle of the placement. Without the hold a member due two windows on
+  // was missed and played a full count of the group clock, 1,024 slots, late.
+  logic                      held_valid;
+  logic [TAG_INDEX_BITS-1:0] held_index;
+  logic                      held_write;
+  logic [2:0]                held_thread;
+  logic [BANK_BITS-1:0]      held_bank;
+  logic [ROW_BITS-1:0]       held_row;
+  logic [COL_BITS-1:0]       held_col;
+  logic [3:0]                held_offset;
+  logic [SPAN_BITS-1:0]      held_slot;
+  logic                      take_next;
+
   logic [SPAN_BITS-1:0] window_ahead;
   logic                 due [2];
   logic                 members_after;
 
   always_comb begin
+    logic                 from_list;
+    logic                 next_valid;
+    logic [SPAN_BITS-1:0] next_slot;
+    from_list  = place_run || !held_valid;
+    next_valid = from_list ? member_valid : held_valid;
+    next_slot  = from_list ? member_slot : held_slot;
+    take_next  = from_list && member_valid && (step == STEP_GROUP_START || step == STEP_GROUP_RUN);
+
     window_ahead = group_slot_held + group_clock + SPAN_BITS'(slot_n);
     for (int i = 0; i < 2; i++)
-      due[i] = member_valid && (member_slot == window_ahead + SPAN_BITS'(i));
+      due[i] = next_valid && (next_slot == window_ahead + SPAN_BITS'(i));
     if (step == STEP_GROUP_START)
-      members_after = member_valid || member_more || group_act_inside;
+      members_after = held_valid || member_valid || member_more || group_act_inside;
     else
-      members_after = member_more;
+      members_after = member_valid || member_more;
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (clear) begin
+      held_valid <= 1'b0;
+    end else if (take_next) begin
+      held_valid <= 1'b1;
+    end else if (place_run) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (take_next) begin
+      held_index  <= member_index;
+      held_write  <= member_write;
+      held_thread <= member_thread;
+      held_bank   <= member_bank;
+      held_row    <= member_row;
+      held_col    <= member_col;
+      held_offset <= member_offset;
+      held_slot   <= member_slot;
+    end
 
   // --------------------------------------------------------------------------
   // Select stage, window after the next
@@ -755,10 +783,9 @@ module issue_scheduler
   // stream may start. The stream slot is kept for a WR only while the column
   // lane runs, so a refresh group or a mode register write can use it while
   // the data of the last writes drain.
+  // Both are registered beside stream_last, with the leads that apply in
+  // the next cycle, so the decision compares them from flops.
   slot_t stream_slot, restart_slot;
-
-  assign stream_slot  = stream_last + stream_lead;
-  assign restart_slot = stream_last + restart_lead;
 
   // A write is offered only for a window that holds the stream slot or a
   // slot where a new stream can start
@@ -821,7 +848,8 @@ module issue_scheduler
     if (step == STEP_IDLE && (rows_unknown || all_bank_refresh || (mrs_pending && !refresh_step))) begin
       if (all_bank_ready) begin
         next_row.valid = 1'b1;
-        if (any_open || rows_unknown)
+        // Every refresh group opens with a PREA, even with every bank closed
+        if (any_open || rows_unknown || (all_bank_refresh && !group_closed))
           next_row.op = OP_PREA;
         else if (all_bank_refresh)
           next_row.op = OP_REFAB;
@@ -861,13 +889,45 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   // Decision stage, next window
   // --------------------------------------------------------------------------
-  function automatic count_t latest(input count_t a, input count_t b, input count_t c, input count_t d);
-    count_t most;
-    most = a;
-    if (b > most) most = b;
-    if (c > most) most = c;
-    if (d > most) most = d;
+  // The counters read here hold every commit before this cycle. The one
+  // placement in its commit stage is bypassed for its group and channel
+  // rules only (B1), as one reach per lane taken from the checker's tables,
+  // because S1 keeps its bank out of this decision. Every fit compares a
+  // counter, or the bypassed placement's time against a registered limit,
+  // with the slot's last tCK, and the placement time is the latest of six
+  // bit values formed beside the fits.
+  typedef logic [5:0] near_t;
+
+  function automatic near_t near(input count_t count);
+    return (count[COUNT_BITS-1:6] != '0) ? 6'd63 : count[5:0];
+  endfunction
+
+  function automatic near_t near_reach(input logic signed [8:0] value);
+    return (value < 0) ? 6'd0 : (value > 9'sd63) ? 6'd63 : value[5:0];
+  endfunction
+
+  // Latest of four, each compared with the others at once
+  function automatic near_t latest(input near_t a, input near_t b, input near_t c, input near_t d);
+    near_t      value [4];
+    logic [3:0] wins;
+    near_t      most;
+    value = '{a, b, c, d};
+    for (int j = 0; j < 4; j++) begin
+      wins[j] = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (k < j && value[k] >= value[j])
+          wins[j] = 1'b0;
+        else if (k > j && value[k] > value[j])
+          wins[j] = 1'b0;
+    end
+    most = '0;
+    for (int j = 0; j < 4; j++)
+      most |= wins[j] ? value[j] : '0;
     return most;
+  endfunction
+
+  function automatic near_t later_near(input near_t a, input near_t b);
+    return (a > b) ? a : b;
   endfunction
 
   logic [6:0] slot_first [2];
@@ -875,6 +935,7 @@ module issue_scheduler
   logic [1:0] present;
   slot_t      window_slot [2];
   logic [1:0] stream_here;
+  slot_t      rx_limit [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -886,35 +947,55 @@ module issue_scheduler
     end
   end
 
+  // Receive horizon of each slot, registered a window ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_limit[0] <= '0;
+      rx_limit[1] <= '0;
+    end else begin
+      rx_limit[0] <= slot_base_next + slot_t'(cfg.rx_horizon);
+      rx_limit[1] <= slot_base_next + slot_t'(cfg.rx_horizon) + slot_t'(1);
+    end
+  end
+
   // Column candidate
   logic [TAG_INDEX_BITS-1:0] column_index_at;
   logic [ROW_BITS-1:0]       column_row_at;
   logic [COL_BITS-1:0]       column_col_at;
-  count_t                    column_need;
+  near_t                     column_need;
   logic [1:0]                column_fits;
   logic                      column_place;
   logic                      column_position;
 
   always_comb begin
-    logic [1:0] job;
-    logic [1:0] g;
+    logic [1:0]        job;
+    logic [1:0]        g;
+    count_t            bank_count, group_count, chan_count;
+    logic              same_group;
+    reach_t            reach;
+    logic signed [8:0] bypass_end;
     job             = column_pick.job;
     g               = column_pick.bank[3:2];
     column_index_at = job_index[job];
     column_row_at   = job_row[job];
     column_col_at   = job_col[job];
-    if (column_pick.write)
-      column_need = latest(view_bank_wr[column_pick.bank], view_group_wr[g], view_chan_wr, '0);
-    else
-      column_need = latest(view_bank_rd[column_pick.bank], view_group_rd[g], view_chan_rd, '0);
+
+    bank_count  = column_pick.write ? bank_wr[column_pick.bank] : bank_rd[column_pick.bank];
+    group_count = column_pick.write ? group_wr[g] : group_rd[g];
+    chan_count  = column_pick.write ? chan_wr : chan_rd;
+    same_group  = commit_column.bank[3:2] == g;
+    reach       = commit_column.valid ? column_reach[{column_pick.write, commit_column.write, same_group}]
+                                      : REACH_NONE;
+    bypass_end  = 9'(signed'({1'b0, commit_column.time_in_window})) + 9'(reach);
+    column_need = latest(near(bank_count), near(group_count), near(chan_count), near_reach(bypass_end));
+
     for (int i = 0; i < 2; i++) begin
-      slot_t write_lead;
-      logic  rx_ok, write_fit;
-      write_lead = window_slot[i] + slot_t'(cfg.write_offset) - stream_last;
-      write_fit  = (write_lead == slot_t'(pitch_now)) || $signed(write_lead - slot_t'(pitch) - slot_t'(10)) >= 0;
-      rx_ok      = $signed(rx_end - window_slot[i]) <= $signed({8'd0, cfg.rx_horizon});
-      column_fits[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok
-                    && column_need <= count_t'(slot_last[i])
+      logic rx_ok, write_fit, rules_ok;
+      write_fit = (window_slot[i] == stream_slot) || $signed(window_slot[i] - restart_slot) >= 0;
+      rx_ok     = $signed(rx_end - rx_limit[i]) <= 0;
+      rules_ok  = bank_count <= count_t'(slot_last[i]) && group_count <= count_t'(slot_last[i])
+               && chan_count <= count_t'(slot_last[i]) && bypass_end <= $signed(9'(slot_last[i]));
+      column_fits[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok && rules_ok
                     && (column_pick.write ? write_fit : !stream_here[i]);
     end
     column_place    = issue_open && !clear && (column_fits != 2'b00);
@@ -922,47 +1003,89 @@ module issue_scheduler
   end
 
   // Row candidate, in a slot the column lane left
-  count_t     row_need;
+  near_t      row_need;
   logic [1:0] row_fits;
   logic       row_position;
 
   always_comb begin
-    logic [1:0] g;
+    logic [1:0]        g;
+    count_t            bank_count, group_count, chan_count, window_count;
+    row_class_t        kind;
+    reach_t            reach;
+    logic signed [8:0] bypass_end;
     g = row_pick.bank[3:2];
+
+    bank_count   = '0;
+    group_count  = '0;
+    window_count = '0;
+    kind         = ROW_FREE;
     case (row_pick.op)
-      OP_ACT:   row_need = latest(view_bank_act[row_pick.bank], view_group_act[g], view_chan_act, view_act_window);
-      OP_PRE:   row_need = latest(view_bank_pre[row_pick.bank], view_chan_pre, '0, '0);
-      OP_REFPB: row_need = latest(view_bank_act[row_pick.bank], view_chan_ref, '0, '0);
-      OP_PREA:  row_need = view_chan_close;
-      default:  row_need = view_chan_ref;
+      OP_ACT: begin
+        bank_count   = bank_act[row_pick.bank];
+        group_count  = group_act[g];
+        chan_count   = chan_act;
+        window_count = (commit_row.valid && commit_row.op == OP_ACT) ? act_second : act_first;
+        kind         = (commit_row.bank[3:2] == g) ? ROW_ACT_SAME : ROW_ACT_OTHER;
+      end
+      OP_PRE: begin
+        bank_count = bank_pre[row_pick.bank];
+        chan_count = chan_pre;
+      end
+      OP_REFPB: begin
+        bank_count = bank_act[row_pick.bank];
+        chan_count = chan_ref;
+        kind       = ROW_REFRESH;
+      end
+      OP_PREA:
+        chan_count = chan_close;
+      default: begin
+        chan_count = chan_ref;
+        kind       = ROW_REFRESH;
+      end
     endcase
-    for (int i = 0; i < 2; i++)
-      row_fits[i] = row_pick.valid && present[i] && !data_slot[i] && !stream_here[i]
-                 && row_need <= count_t'(slot_last[i])
+    reach      = (commit_row.valid && kind != ROW_FREE) ? row_reach[row_reach_index(commit_row.op, kind)]
+                                                        : REACH_NONE;
+    bypass_end = 9'(signed'({1'b0, commit_row.time_in_window})) + 9'(reach);
+    row_need   = latest(later_near(near(bank_count), near(window_count)), near(group_count),
+                        near(chan_count), near_reach(bypass_end));
+
+    for (int i = 0; i < 2; i++) begin
+      logic rules_ok;
+      rules_ok    = bank_count <= count_t'(slot_last[i]) && group_count <= count_t'(slot_last[i])
+                 && chan_count <= count_t'(slot_last[i]) && window_count <= count_t'(slot_last[i])
+                 && bypass_end <= $signed(9'(slot_last[i]));
+      row_fits[i] = row_pick.valid && present[i] && !data_slot[i] && !stream_here[i] && rules_ok
                  && !(column_place && column_position == 1'(i));
+    end
     row_place    = issue_open && !clear && (row_fits != 2'b00);
     row_position = !row_fits[0];
   end
 
   // Group start at the original frame phase and tCK offset, behind the last
-  // reserved data slot, once no rule of an earlier column command is left
+  // reserved data slot, once no rule of an earlier column command is left.
+  // The start is selected with the decision and commit stages empty, so it
+  // reads the counters without a bypass.
   logic [1:0] start_fits;
   logic       start_position;
   logic [6:0] start_time [2];
 
   always_comb begin
     logic [1:0] g;
-    count_t     need;
+    count_t     need, window_count;
     logic       column_clear;
     g = group_bank_held[3:2];
-    column_clear = view_chan_rd == '0 && view_chan_wr == '0 && view_group_rd[g] == '0
-                && view_group_wr[g] == '0;
-    if (group_act_inside)
-      need = latest(view_bank_act[group_bank_held], view_group_act[g], view_chan_act, view_act_window);
-    else if (group_write_held)
-      need = view_bank_wr[group_bank_held];
+    column_clear = chan_rd == '0 && chan_wr == '0 && group_rd[g] == '0 && group_wr[g] == '0;
+    window_count = act_first;
+    need = '0;
+    if (group_act_inside) begin
+      need = bank_act[group_bank_held];
+      if (group_act[g] > need)   need = group_act[g];
+      if (chan_act > need)       need = chan_act;
+      if (window_count > need)   need = window_count;
+    end else if (group_write_held)
+      need = bank_wr[group_bank_held];
     else
-      need = view_bank_rd[group_bank_held];
+      need = bank_rd[group_bank_held];
     for (int i = 0; i < 2; i++) begin
       slot_t                 column_slot;
       logic [PHASE_BITS-1:0] phase;
@@ -978,8 +1101,6 @@ module issue_scheduler
   end
 
   // Group run, one member a window at its original distance
-  logic place_run;
-
   assign place_run = step_run && run_valid && (!run_position || slot_n == 2'd2) && issue_open && !clear;
 
   // Any placement in this cycle, for the trace and the counters of the test
@@ -995,9 +1116,12 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   commit_t column_next, row_next;
 
-  function automatic logic [6:0] later_time(input count_t need, input logic [6:0] first);
-    return (need > count_t'(first)) ? 7'(need) : first;
-  endfunction
+  // ACT lead of the column candidate for either slot, from flops
+  slot_t column_lead [2];
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      column_lead[i] = window_slot[i] - job_act_slot[column_pick.job];
 
   // Every local of this block is set before its branches, because synthesis
   // keeps a block's locals as static variables, and one set only in some
@@ -1006,25 +1130,32 @@ module issue_scheduler
     logic [6:0] at;
     logic [1:0] job;
     slot_t      lead;
+    near_t      column_at [2], row_at [2];
     at          = '0;
     job         = column_pick.job;
-    lead        = window_slot[column_position] - job_act_slot[job];
+    lead        = column_lead[column_position];
     column_next = '0;
     row_next    = '0;
 
+    // The latest value against each slot's first tCK, chosen by the position
+    column_at[0] = column_need;
+    column_at[1] = later_near(column_need, near_t'(cfg.tck_per_slot));
+    row_at[0]    = row_need;
+    row_at[1]    = later_near(row_need, near_t'(cfg.tck_per_slot));
+
     if (place_run) begin
-      at = (run_position ? 7'(cfg.tck_per_slot) : 7'd0) + 7'(member_offset);
+      at = (run_position ? 7'(cfg.tck_per_slot) : 7'd0) + 7'(held_offset);
       column_next.valid          = 1'b1;
-      column_next.op             = op_t'(member_write ? OP_WR : OP_RD);
+      column_next.op             = op_t'(held_write ? OP_WR : OP_RD);
       column_next.position       = run_position;
-      column_next.offset         = member_offset;
+      column_next.offset         = held_offset;
       column_next.time_in_window = 6'(at);
-      column_next.bank           = member_bank;
-      column_next.row            = member_row;
-      column_next.col            = member_col;
-      column_next.index          = member_index;
-      column_next.thread         = member_thread;
-      column_next.write          = member_write;
+      column_next.bank           = held_bank;
+      column_next.row            = held_row;
+      column_next.col            = held_col;
+      column_next.index          = held_index;
+      column_next.thread         = held_thread;
+      column_next.write          = held_write;
       column_next.replay         = 1'b1;
     end else if (start_place && !group_act_inside) begin
       at = start_time[start_position];
@@ -1040,7 +1171,7 @@ module issue_scheduler
       column_next.write          = group_write_held;
       column_next.replay         = 1'b1;
     end else if (column_place) begin
-      at = later_time(column_need, slot_first[column_position]);
+      at = 7'(column_at[column_position]);
       column_next.valid          = 1'b1;
       column_next.op             = op_t'(column_pick.write ? OP_WR : OP_RD);
       column_next.position       = column_position;
@@ -1053,7 +1184,6 @@ module issue_scheduler
       column_next.write          = column_pick.write;
       column_next.with_act       = job_had_act[job];
       column_next.act_lead       = (lead > slot_t'(255)) ? 8'd255 : 8'(lead);
-      column_next.act_lead_tck   = (lead > slot_t'(255)) ? 12'hFFF : 12'(lead[7:0]) * 12'(cfg.tck_per_slot);
       column_next.act_offset     = job_act_offset[job];
       column_next.act_phase      = job_act_phase[job];
     end
@@ -1070,7 +1200,7 @@ module issue_scheduler
       row_next.bank           = group_bank_held;
       row_next.row            = group_row_held;
     end else if (row_place) begin
-      at = later_time(row_need, slot_first[row_position]);
+      at = 7'(row_at[row_position]);
       row_next.valid          = 1'b1;
       row_next.op             = row_pick.op;
       row_next.position       = row_position;
@@ -1085,6 +1215,33 @@ module issue_scheduler
     place_op   = op_t'(column_next.valid ? column_next.op : row_next.op);
     place_bank = column_next.valid ? column_next.bank : row_next.bank;
     place_offset   = column_next.valid ? column_next.offset : row_next.offset;
+  end
+
+  // Both slots' results of the data end, stream and receive booking are
+  // formed from flops beside the decision, which then only chooses one
+  slot_t      stream_floor, stream_lead_next, restart_lead_next;
+  slot_t      stream_from_slot [2], stream_next_slot [2], restart_next_slot [2];
+  logic       stream_passed;
+  logic [1:0] rx_behind;
+  slot_t      rx_booked_write [3], rx_booked_read [3];
+  logic       spare_due;
+
+  always_comb begin
+    stream_floor      = slot_base - slot_t'(STREAM_FLOOR);
+    stream_passed     = $signed(slot_base - stream_last) > STREAM_FLOOR;
+    stream_lead_next  = slot_t'(writes_alone ? pitch_alone : pitch) - slot_t'(cfg.write_offset);
+    restart_lead_next = slot_t'(pitch) + slot_t'(10) - slot_t'(cfg.write_offset);
+    spare_due         = (cfg.margin_reads != 8'd0) && (reads_since_spare + 8'd1 >= cfg.margin_reads);
+    for (int i = 0; i < 2; i++) begin
+      stream_from_slot[i]  = window_slot[i] + slot_t'(cfg.write_offset);
+      stream_next_slot[i]  = window_slot[i] + slot_t'(writes_alone ? pitch_alone : pitch);
+      restart_next_slot[i] = window_slot[i] + slot_t'(pitch) + slot_t'(10);
+      rx_behind[i]         = $signed(rx_end - window_slot[i]) < 0;
+      rx_booked_write[i]   = window_slot[i] + slot_t'(WEDC_RX_SLOTS);
+      rx_booked_read[i]    = window_slot[i] + (spare_due ? slot_t'(READ_RX_SLOTS + 1) : slot_t'(READ_RX_SLOTS));
+    end
+    rx_booked_write[2] = rx_end + slot_t'(WEDC_RX_SLOTS);
+    rx_booked_read[2]  = rx_end + (spare_due ? slot_t'(READ_RX_SLOTS + 1) : slot_t'(READ_RX_SLOTS));
   end
 
   // --------------------------------------------------------------------------
@@ -1112,7 +1269,7 @@ module issue_scheduler
 
   assign group_placed = start_place || place_run;
   assign group_done   = (step == STEP_GROUP_RUN || step == STEP_GROUP_START) && group_placed && !members_after;
-  assign member_take  = place_run;
+  assign member_take  = take_next;
   assign scan_go      = (step == STEP_IDLE) && issue_enable && !clear && !rows_unknown && !refresh_step
                      && !mrs_pending && replay_ready && !replay_take && !failing && queue_empty
                      && !column_pick.valid && !row_pick.valid;
@@ -1213,10 +1370,13 @@ module issue_scheduler
       open_valid        <= '0;
       rows_unknown      <= 1'b1;
       stream_last       <= '0;
+      stream_slot       <= '0;
+      restart_slot      <= '0;
       rx_end            <= '0;
       reads_since_spare <= '0;
       refresh_bank      <= '0;
       refresh_group     <= 1'b0;
+      group_closed      <= 1'b0;
       mrs_pending       <= 1'b0;
       mrs_register_held <= '0;
       mrs_value_held    <= '0;
@@ -1225,10 +1385,13 @@ module issue_scheduler
     end else if (clear) begin
       open_valid        <= '0;
       rows_unknown      <= 1'b1;
-      stream_last       <= slot_base - slot_t'(STREAM_FLOOR);
+      stream_last       <= stream_floor;
+      stream_slot       <= stream_floor + stream_lead_next;
+      restart_slot      <= stream_floor + restart_lead_next;
       rx_end            <= slot_base;
       reads_since_spare <= '0;
       refresh_group     <= 1'b0;
+      group_closed      <= 1'b0;
       mrs_pending       <= 1'b0;
     end else begin
       if (mrs_request) begin
@@ -1241,6 +1404,11 @@ module issue_scheduler
         refresh_group <= 1'b0;
       else if (refresh_four)
         refresh_group <= 1'b1;
+
+      if (!all_bank_refresh)
+        group_closed <= 1'b0;
+      else if (row_next.valid && row_next.op == OP_PREA)
+        group_closed <= 1'b1;
 
       // Open rows
       if (row_next.valid)
@@ -1261,24 +1429,31 @@ module issue_scheduler
         endcase
 
       // Data end and stream, raised to a floor once the last block has passed
-      if (column_next.valid && column_next.write)
-        stream_last <= column_next.slot + slot_t'(cfg.write_offset);
-      else if ($signed(slot_base - stream_last) > STREAM_FLOOR)
-        stream_last <= slot_base - slot_t'(STREAM_FLOOR);
+      if (column_next.valid && column_next.write) begin
+        stream_last  <= stream_from_slot[column_next.position];
+        stream_slot  <= stream_next_slot[column_next.position];
+        restart_slot <= restart_next_slot[column_next.position];
+      end else if (stream_passed) begin
+        stream_last  <= stream_floor;
+        stream_slot  <= stream_floor + stream_lead_next;
+        restart_slot <= stream_floor + restart_lead_next;
+      end else begin
+        stream_slot  <= stream_last + stream_lead_next;
+        restart_slot <= stream_last + restart_lead_next;
+      end
 
       // Receive booking
       if (column_next.valid) begin
-        slot_t rx_base;
-        logic  spare_due;
-        rx_base   = ($signed(rx_end - column_next.slot) < 0) ? column_next.slot : rx_end;
-        spare_due = (cfg.margin_reads != 8'd0) && (reads_since_spare + 8'd1 >= cfg.margin_reads);
+        logic [1:0] position;
+        position = 2'(column_next.position);
+        if (column_next.write)
+          rx_end <= rx_booked_write[rx_behind[column_next.position] ? position : 2'd2];
+        else
+          rx_end <= rx_booked_read[rx_behind[column_next.position] ? position : 2'd2];
         if (column_next.write) begin
-          rx_end <= rx_base + slot_t'(WEDC_RX_SLOTS);
         end else if (spare_due) begin
-          rx_end            <= rx_base + slot_t'(READ_RX_SLOTS + 1);
           reads_since_spare <= '0;
         end else begin
-          rx_end            <= rx_base + slot_t'(READ_RX_SLOTS);
           reads_since_spare <= reads_since_spare + 8'd1;
         end
       end else if ($signed(rx_end - slot_base) < 0) begin
@@ -1318,7 +1493,7 @@ module issue_scheduler
     end else begin
       group_clock <= group_clock + SPAN_BITS'(slot_n);
       run_valid   <= 1'b0;
-      if (step_run && !place_run) begin
+      if (step_run) begin
         run_valid    <= due[0] || due[1];
         run_position <= !due[0];
       end
@@ -1436,7 +1611,8 @@ module issue_scheduler
     placed.phase      = commit_column.phase;
     placed.with_act   = commit_column.with_act;
     placed.act_lead   = commit_column.act_lead;
-    placed_lead_tck   = commit_column.act_lead_tck;
+    placed_lead_tck   = (commit_column.act_lead == 8'd255) ? 12'hFFF
+                                                          : 12'(commit_column.act_lead) * 12'(cfg.tck_per_slot);
     placed.act_offset = commit_column.act_offset;
     placed.act_phase  = commit_column.act_phase;
   end
@@ -1685,8 +1861,59 @@ module issue_scheduler
           && $signed(column_next.slot + slot_t'(cfg.write_offset) - stream_last - slot_t'(DATA_SLOTS)) < 0)
         $error("issue_scheduler: write data at slot %0d inside the block at %0d",
                column_next.slot + slot_t'(cfg.write_offset), stream_last);
-      if (start_place && !(view_chan_rd == '0 && view_chan_wr == '0))
+      if (start_place && !(chan_rd == '0 && chan_wr == '0))
         $error("issue_scheduler: replay group started with a column rule still running");
+    end
+  end
+
+  // Bypass limits of the decision. The placement in its commit stage is
+  // never of a candidate's bank, never a MRS beside a candidate, and never
+  // loads the rule of a PREA or a group start.
+  function automatic logic bank_command(input op_t op);
+    return op == OP_ACT || op == OP_PRE || op == OP_REFPB || op == OP_RD || op == OP_WR;
+  endfunction
+
+  logic       decided_column, decided_row;
+  logic       limit_known;
+  logic [7:0] horizon_before;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      limit_known    <= 1'b0;
+      horizon_before <= '0;
+    end else begin
+      limit_known    <= !clear && slot_base_next == slot_base + slot_t'(slot_n);
+      horizon_before <= cfg.rx_horizon;
+    end
+
+  assign decided_column = column_place && !place_run && !start_place;
+  assign decided_row    = row_place && !(start_place && group_act_inside);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && !clear) begin
+      if (decided_column && ((commit_column.valid && commit_column.bank == column_pick.bank)
+          || (commit_row.valid && bank_command(commit_row.op) && commit_row.bank == column_pick.bank)))
+        $error("issue_scheduler: column candidate of bank %0d decided beside its bank's commit", column_pick.bank);
+      if (decided_row && row_pick.banked && ((commit_column.valid && commit_column.bank == row_pick.bank)
+          || (commit_row.valid && bank_command(commit_row.op) && commit_row.bank == row_pick.bank)))
+        $error("issue_scheduler: row candidate of bank %0d decided beside its bank's commit", row_pick.bank);
+      if ((decided_column || decided_row) && commit_row.valid && commit_row.op == OP_MRS)
+        $error("issue_scheduler: candidate decided beside a committing MRS");
+      if (decided_row && row_pick.op == OP_PREA
+          && (commit_column.valid || (commit_row.valid && commit_row.op == OP_ACT)))
+        $error("issue_scheduler: PREA decided beside a commit that loads its rule");
+      if (start_place && (commit_column.valid || commit_row.valid))
+        $error("issue_scheduler: replay group started beside a commit");
+      if (stream_slot != stream_last + stream_lead || restart_slot != stream_last + restart_lead)
+        $error("issue_scheduler: registered stream slots differ from the data end");
+      if (limit_known && (rx_limit[0] != slot_base + slot_t'(horizon_before)
+          || rx_limit[1] != slot_base + slot_t'(horizon_before) + slot_t'(1)))
+        $error("issue_scheduler: registered receive horizon differs from the window");
+      if (column_next.valid && !column_next.replay && column_next.offset >= 4'(cfg.tck_per_slot - 5'd1) + 4'd1
+          && cfg.tck_per_slot != 5'd16)
+        $error("issue_scheduler: column command placed past its slot");
+      if (row_next.valid && row_next.offset >= 4'(cfg.tck_per_slot - 5'd1) + 4'd1 && cfg.tck_per_slot != 5'd16)
+        $error("issue_scheduler: row command placed past its slot");
     end
   end
 
@@ -1694,9 +1921,12 @@ module issue_scheduler
   always_ff @(posedge clk) begin
     if (place_run && data_slot[run_position])
       $error("issue_scheduler: replay command on a data slot");
-    if (place_run && SPAN_BITS'(member_slot - group_slot_held) >= SPAN_BITS'(REPLAY_SPAN - 9 - 1 - 32'(cfg.write_offset)))
+    if (place_run && SPAN_BITS'(held_slot - group_slot_held) >= SPAN_BITS'(REPLAY_SPAN - 9 - 1 - 32'(cfg.write_offset)))
       $error("issue_scheduler: replay group spans %0d slots, more than the calendar allows",
-             SPAN_BITS'(member_slot - group_slot_held));
+             SPAN_BITS'(held_slot - group_slot_held));
+    if (rst_n && !clear && step_run && held_valid && !place_run
+        && SPAN_BITS'(held_slot - group_slot_held - group_clock) >= SPAN_BITS'(REPLAY_SPAN))
+      $error("issue_scheduler: replay member of slot %0d missed its window", held_slot);
   end
 
   logic [COL_BITS-1:0] column_model [INFLIGHT_DEPTH];

@@ -14,17 +14,22 @@ module timing_checker
   input  logic              refresh_enable,
   input  logic              clear,
 
-  // Window committed in this cycle, and the one decided in it
+  // Window decided in this cycle, and the two windows of the next commit
   input  logic [1:0]        slot_n,
-  input  logic [1:0]        slot_n_next,
+  input  logic [1:0]        commit_n_next,
+  input  logic [1:0]        after_n_next,
 
-  // Placements committed in this cycle, tCK from the start of its window
-  input  logic              place_valid [2],
-  input  op_t               place_op    [2],
-  input  logic [3:0]        place_bank  [2],
-  input  logic signed [6:0] place_time  [2],
+  // Placements committed in this cycle, tCK from the start of their window
+  input  logic              column_valid,
+  input  logic              column_write,
+  input  logic [3:0]        column_bank,
+  input  logic signed [6:0] column_time,
+  input  logic              row_valid,
+  input  op_t               row_op,
+  input  logic [3:0]        row_bank,
+  input  logic signed [6:0] row_time,
 
-  // Counters, tCK from the start of the next window
+  // Counters, tCK from the start of the window decided in this cycle
   output count_t            bank_act  [NUM_BANKS],
   output count_t            bank_rd   [NUM_BANKS],
   output count_t            bank_wr   [NUM_BANKS],
@@ -38,23 +43,13 @@ module timing_checker
   output count_t            chan_ref,
   output count_t            chan_pre,
   output count_t            chan_close,
-  output count_t            act_window,
+  output count_t            act_first,
+  output count_t            act_second,
 
-  // The same with this cycle's placements bypassed in
-  output count_t            view_bank_act  [NUM_BANKS],
-  output count_t            view_bank_rd   [NUM_BANKS],
-  output count_t            view_bank_wr   [NUM_BANKS],
-  output count_t            view_bank_pre  [NUM_BANKS],
-  output count_t            view_group_act [NUM_GROUPS],
-  output count_t            view_group_rd  [NUM_GROUPS],
-  output count_t            view_group_wr  [NUM_GROUPS],
-  output count_t            view_chan_act,
-  output count_t            view_chan_rd,
-  output count_t            view_chan_wr,
-  output count_t            view_chan_ref,
-  output count_t            view_chan_pre,
-  output count_t            view_chan_close,
-  output count_t            view_act_window,
+  // Reach of the next commit's placements past the start of the window
+  // after it, for the decision's bypass
+  output reach_t            column_reach [8],
+  output reach_t            row_reach    [ROW_REACHES],
 
   output logic              refresh_due,
   output logic              refresh_four
@@ -67,10 +62,12 @@ module timing_checker
     return (slots == 2'd2) ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot};
   endfunction
 
-  logic [5:0] size_now, size_next;
+  logic [5:0] size_decided, size_commit_next;
+  logic [6:0] size_pair_next;
 
-  assign size_now  = window_tck(slot_n);
-  assign size_next = window_tck(slot_n_next);
+  assign size_decided     = window_tck(slot_n);
+  assign size_commit_next = window_tck(commit_n_next);
+  assign size_pair_next   = 7'(window_tck(commit_n_next)) + 7'(window_tck(after_n_next));
 
   // --------------------------------------------------------------------------
   // Spans
@@ -135,210 +132,186 @@ module timing_checker
   end
 
   // --------------------------------------------------------------------------
-  // Ends of this cycle's placements
+  // Offsets of the next commit
   // --------------------------------------------------------------------------
-  // Each end counts from the start of the next window and is clipped at 0, so
-  // a rule that no placement loads has an end of 0 and leaves its counter as
-  // it is. The ends of a placement are formed once for each kind of counter
-  // and shared by every bank and group.
+  // Each span less the sizes of the commit window and the window after it is
+  // registered a cycle ahead, so a commit forms an end with one add from
+  // flops. The result counts from the start of the window two after the
+  // commit, as the counters do after their step.
   typedef logic signed [13:0] end_t;
 
+  function automatic end_t offset_of(input span_t span);
+    return end_t'(span) - end_t'(size_pair_next);
+  endfunction
+
+  end_t off_trc, off_trp, off_trfc_pb, off_trfc_ab, off_tmrd;
+  end_t off_trcd_rd, off_trcd_wr, off_pre_hold, off_trtp, off_write_pre;
+  end_t off_trrd_l, off_trrd_s, off_tccd_l, off_tccd_s;
+  end_t off_write_read_l, off_write_read_s, off_read_write, off_tfaw;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {off_trc, off_trp, off_trfc_pb, off_trfc_ab, off_tmrd}                  <= '0;
+      {off_trcd_rd, off_trcd_wr, off_pre_hold, off_trtp, off_write_pre}       <= '0;
+      {off_trrd_l, off_trrd_s, off_tccd_l, off_tccd_s}                        <= '0;
+      {off_write_read_l, off_write_read_s, off_read_write, off_tfaw}          <= '0;
+    end else begin
+      off_trc          <= offset_of(span_trc);
+      off_trp          <= offset_of(span_trp);
+      off_trfc_pb      <= offset_of(span_trfc_pb);
+      off_trfc_ab      <= offset_of(span_trfc_ab);
+      off_tmrd         <= offset_of(span_tmrd);
+      off_trcd_rd      <= offset_of(span_trcd_rd);
+      off_trcd_wr      <= offset_of(span_trcd_wr);
+      off_pre_hold     <= offset_of(span_pre_hold);
+      off_trtp         <= offset_of(span_trtp);
+      off_write_pre    <= offset_of(span_write_pre);
+      off_trrd_l       <= offset_of(span_trrd_l);
+      off_trrd_s       <= offset_of(span_trrd_s);
+      off_tccd_l       <= offset_of(span_tccd_l);
+      off_tccd_s       <= offset_of(span_tccd_s);
+      off_write_read_l <= offset_of(span_write_read_l);
+      off_write_read_s <= offset_of(span_write_read_s);
+      off_read_write   <= offset_of(span_read_write);
+      off_tfaw         <= offset_of(span_tfaw);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reach tables for the decision
+  // --------------------------------------------------------------------------
+  // A placement in its commit stage reaches span less its own window size
+  // past the start of the window under decision. Column entries are indexed
+  // by {candidate write, commit write, same group} and hold the later of the
+  // group and channel rule. Row entries are indexed by the commit's row
+  // operation and the candidate's class (row_reach_index). A rule that the
+  // commit does not load reaches REACH_NONE.
+  function automatic reach_t reach_of(input span_t span);
+    logic signed [13:0] value;
+    value = 14'(span) - 14'(size_commit_next);
+    return (value > 14'sd127) ? reach_t'(127) : reach_t'(value);
+  endfunction
+
+  function automatic span_t later_span(input span_t a, input span_t b);
+    return (a > b) ? a : b;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++)
+        column_reach[k] <= REACH_NONE;
+      for (int k = 0; k < ROW_REACHES; k++)
+        row_reach[k] <= REACH_NONE;
+    end else begin
+      // Read candidate: group RD and channel RD
+      column_reach[3'b000] <= reach_of(span_tccd_s);
+      column_reach[3'b001] <= reach_of(later_span(span_tccd_l, span_tccd_s));
+      column_reach[3'b010] <= reach_of(span_write_read_s);
+      column_reach[3'b011] <= reach_of(later_span(span_write_read_l, span_write_read_s));
+      // Write candidate: group WR and channel WR
+      column_reach[3'b100] <= reach_of(span_read_write);
+      column_reach[3'b101] <= reach_of(later_span(span_tccd_l, span_read_write));
+      column_reach[3'b110] <= reach_of(span_tccd_s);
+      column_reach[3'b111] <= reach_of(later_span(span_tccd_l, span_tccd_s));
+
+      for (int k = 0; k < ROW_REACHES; k++)
+        row_reach[k] <= REACH_NONE;
+      row_reach[row_reach_index(OP_ACT,   ROW_ACT_SAME)]  <= reach_of(later_span(span_trrd_l, span_trrd_s));
+      row_reach[row_reach_index(OP_ACT,   ROW_ACT_OTHER)] <= reach_of(span_trrd_s);
+      row_reach[row_reach_index(OP_ACT,   ROW_REFRESH)]   <= reach_of(span_trc);
+      row_reach[row_reach_index(OP_PRE,   ROW_REFRESH)]   <= reach_of(span_trp);
+      row_reach[row_reach_index(OP_PREA,  ROW_ACT_SAME)]  <= reach_of(span_trp);
+      row_reach[row_reach_index(OP_PREA,  ROW_ACT_OTHER)] <= reach_of(span_trp);
+      row_reach[row_reach_index(OP_PREA,  ROW_REFRESH)]   <= reach_of(span_trp);
+      row_reach[row_reach_index(OP_REFAB, ROW_ACT_SAME)]  <= reach_of(span_trfc_ab);
+      row_reach[row_reach_index(OP_REFAB, ROW_ACT_OTHER)] <= reach_of(span_trfc_ab);
+      row_reach[row_reach_index(OP_REFAB, ROW_REFRESH)]   <= reach_of(span_trfc_ab);
+      row_reach[row_reach_index(OP_REFPB, ROW_REFRESH)]   <= reach_of(span_trfc_pb);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ends of this cycle's placements
+  // --------------------------------------------------------------------------
   function automatic count_t clip(input end_t value);
     return (value < 0) ? '0 : count_t'(value);
   endfunction
 
-  function automatic count_t end_of(input logic signed [6:0] at, input span_t span);
-    return clip(end_t'(at) + end_t'(span) - end_t'(size_now));
+  function automatic count_t end_at(input logic signed [6:0] at, input end_t offset);
+    return clip(end_t'(at) + offset);
+  endfunction
+
+  // Column lane, RD or WR
+  count_t col_pre, col_grd, col_gwr, col_crd, col_cwr;
+
+  always_comb begin
+    col_pre = end_at(column_time, column_write ? off_write_pre    : off_trtp);
+    col_grd = end_at(column_time, column_write ? off_write_read_l : off_tccd_l);
+    col_gwr = end_at(column_time, off_tccd_l);
+    col_crd = end_at(column_time, column_write ? off_write_read_s : off_tccd_s);
+    col_cwr = end_at(column_time, column_write ? off_tccd_s       : off_read_write);
+  end
+
+  // Row lane
+  logic   row_act, row_mrs, row_loads_bank_act, row_loads_chan_act, row_loads_ref;
+  count_t row_bact, row_brd, row_bwr, row_pre, row_gact, row_cact, row_cref, row_cmrs, row_window;
+
+  always_comb begin
+    end_t bank_offset, chan_offset;
+    row_act = row_valid && row_op == OP_ACT;
+    row_mrs = row_valid && row_op == OP_MRS;
+    row_loads_bank_act = row_valid && (row_op == OP_ACT || row_op == OP_PRE || row_op == OP_REFPB);
+    row_loads_chan_act = row_valid && (row_op == OP_ACT || row_op == OP_PREA || row_op == OP_REFAB
+                                       || row_op == OP_MRS);
+    row_loads_ref      = row_valid && row_op != OP_NOP;
+
+    case (row_op)
+      OP_PRE:   bank_offset = off_trp;
+      OP_REFPB: bank_offset = off_trfc_pb;
+      default:  bank_offset = off_trc;
+    endcase
+    case (row_op)
+      OP_PREA:  chan_offset = off_trp;
+      OP_REFAB: chan_offset = off_trfc_ab;
+      OP_MRS:   chan_offset = off_tmrd;
+      default:  chan_offset = off_trrd_s;
+    endcase
+
+    row_bact   = end_at(row_time, bank_offset);
+    row_brd    = end_at(row_time, off_trcd_rd);
+    row_bwr    = end_at(row_time, off_trcd_wr);
+    row_pre    = end_at(row_time, off_pre_hold);
+    row_gact   = end_at(row_time, off_trrd_l);
+    row_cact   = end_at(row_time, chan_offset);
+    row_cmrs   = end_at(row_time, off_tmrd);
+    row_window = end_at(row_time, off_tfaw);
+    case (row_op)
+      OP_ACT:          row_cref = end_at(row_time, off_trc);
+      OP_PRE, OP_PREA: row_cref = end_at(row_time, off_trp);
+      OP_REFAB:        row_cref = end_at(row_time, off_trfc_ab);
+      OP_REFPB:        row_cref = end_at(row_time, off_trfc_pb);
+      default:         row_cref = end_at(row_time, off_tmrd);
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+  // Every counter counts down by the window decided in this cycle. A rule
+  // that only one kind of command loads with one span (bank RD and WR, group
+  // ACT and WR) is overwritten by the new end, because commands of one lane
+  // are committed in time order and the new end can never be the earlier.
+  // The other counters keep the later of their count and the new end.
+  function automatic count_t step(input count_t count);
+    return (count > count_t'(size_decided)) ? count - count_t'(size_decided) : '0;
   endfunction
 
   function automatic count_t later(input count_t a, input count_t b);
     return (a > b) ? a : b;
   endfunction
 
-  count_t end_act [2], end_rd [2], end_wr [2], end_pre [2];
-  count_t end_gact [2], end_grd [2], end_gwr [2];
-  count_t end_cact [2], end_crd [2], end_cwr [2], end_cref [2], end_cpre [2], end_cclose [2];
-  count_t end_window;
-  logic   act_placed;
-
-  always_comb begin
-    act_placed = 1'b0;
-    end_window = '0;
-    for (int p = 0; p < 2; p++) begin
-      span_t s_act, s_rd, s_wr, s_pre, s_gact, s_grd, s_gwr;
-      span_t s_cact, s_crd, s_cwr, s_cref, s_cpre, s_cclose;
-      logic  l_act, l_rd, l_wr, l_pre, l_gact, l_grd, l_gwr;
-      logic  l_cact, l_crd, l_cwr, l_cref, l_cpre, l_cclose;
-      {s_act, s_rd, s_wr, s_pre, s_gact, s_grd, s_gwr} = '0;
-      {s_cact, s_crd, s_cwr, s_cref, s_cpre, s_cclose} = '0;
-      {l_act, l_rd, l_wr, l_pre, l_gact, l_grd, l_gwr} = '0;
-      {l_cact, l_crd, l_cwr, l_cref, l_cpre, l_cclose} = '0;
-
-      case (place_op[p])
-        OP_ACT: begin
-          s_act  = span_trc;      l_act  = 1'b1;
-          s_rd   = span_trcd_rd;  l_rd   = 1'b1;
-          s_wr   = span_trcd_wr;  l_wr   = 1'b1;
-          s_pre  = span_pre_hold; l_pre  = 1'b1;
-          s_cclose = span_pre_hold; l_cclose = 1'b1;
-          s_gact = span_trrd_l;   l_gact = 1'b1;
-          s_cact = span_trrd_s;   l_cact = 1'b1;
-          s_cref = span_trc;      l_cref = 1'b1;
-        end
-        OP_PRE: begin
-          s_act  = span_trp;      l_act  = 1'b1;
-          s_cref = span_trp;      l_cref = 1'b1;
-        end
-        OP_PREA: begin
-          s_cact = span_trp;      l_cact = 1'b1;
-          s_cref = span_trp;      l_cref = 1'b1;
-        end
-        OP_REFAB: begin
-          s_cact = span_trfc_ab;  l_cact = 1'b1;
-          s_cref = span_trfc_ab;  l_cref = 1'b1;
-        end
-        OP_REFPB: begin
-          s_act  = span_trfc_pb;  l_act  = 1'b1;
-          s_cref = span_trfc_pb;  l_cref = 1'b1;
-        end
-        OP_RD: begin
-          s_pre  = span_trtp;     l_pre  = 1'b1;
-          s_cclose = span_trtp;   l_cclose = 1'b1;
-          s_grd  = span_tccd_l;   l_grd  = 1'b1;
-          s_gwr  = span_tccd_l;   l_gwr  = 1'b1;
-          s_crd  = span_tccd_s;   l_crd  = 1'b1;
-          s_cwr  = span_read_write; l_cwr = 1'b1;
-        end
-        OP_WR: begin
-          s_pre  = span_write_pre;    l_pre = 1'b1;
-          s_cclose = span_write_pre;  l_cclose = 1'b1;
-          s_grd  = span_write_read_l; l_grd = 1'b1;
-          s_gwr  = span_tccd_l;       l_gwr = 1'b1;
-          s_crd  = span_write_read_s; l_crd = 1'b1;
-          s_cwr  = span_tccd_s;       l_cwr = 1'b1;
-        end
-        OP_MRS: begin
-          s_cact = span_tmrd;     l_cact = 1'b1;
-          s_crd  = span_tmrd;     l_crd  = 1'b1;
-          s_cwr  = span_tmrd;     l_cwr  = 1'b1;
-          s_cref = span_tmrd;     l_cref = 1'b1;
-          s_cpre = span_tmrd;     l_cpre = 1'b1;
-          s_cclose = span_tmrd;   l_cclose = 1'b1;
-        end
-        default: ;
-      endcase
-
-      end_act[p]  = (place_valid[p] && l_act)  ? end_of(place_time[p], s_act)  : '0;
-      end_rd[p]   = (place_valid[p] && l_rd)   ? end_of(place_time[p], s_rd)   : '0;
-      end_wr[p]   = (place_valid[p] && l_wr)   ? end_of(place_time[p], s_wr)   : '0;
-      end_pre[p]  = (place_valid[p] && l_pre)  ? end_of(place_time[p], s_pre)  : '0;
-      end_gact[p] = (place_valid[p] && l_gact) ? end_of(place_time[p], s_gact) : '0;
-      end_grd[p]  = (place_valid[p] && l_grd)  ? end_of(place_time[p], s_grd)  : '0;
-      end_gwr[p]  = (place_valid[p] && l_gwr)  ? end_of(place_time[p], s_gwr)  : '0;
-      end_cact[p] = (place_valid[p] && l_cact) ? end_of(place_time[p], s_cact) : '0;
-      end_crd[p]  = (place_valid[p] && l_crd)  ? end_of(place_time[p], s_crd)  : '0;
-      end_cwr[p]  = (place_valid[p] && l_cwr)  ? end_of(place_time[p], s_cwr)  : '0;
-      end_cref[p] = (place_valid[p] && l_cref) ? end_of(place_time[p], s_cref) : '0;
-      end_cpre[p] = (place_valid[p] && l_cpre) ? end_of(place_time[p], s_cpre) : '0;
-      end_cclose[p] = (place_valid[p] && l_cclose) ? end_of(place_time[p], s_cclose) : '0;
-
-      if (place_valid[p] && place_op[p] == OP_ACT) begin
-        act_placed = 1'b1;
-        end_window = end_of(place_time[p], span_tfaw);
-      end
-    end
-  end
-
-  // End that a group takes: the later of the two placements when both touch
-  // it, so one compare serves every group
-  function automatic count_t taken(input logic hit0, input logic hit1,
-                                   input count_t end0, input count_t end1, input count_t both);
-    return (hit0 && hit1) ? both : hit0 ? end0 : hit1 ? end1 : '0;
-  endfunction
-
-  count_t both_act, both_rd, both_wr, both_pre, both_gact, both_grd, both_gwr;
-  count_t end_group_act [NUM_GROUPS];
-  count_t end_group_rd  [NUM_GROUPS];
-  count_t end_group_wr  [NUM_GROUPS];
-  count_t end_chan_act, end_chan_rd, end_chan_wr, end_chan_ref, end_chan_pre, end_chan_close;
-  assign both_act  = later(end_act[0], end_act[1]);
-  assign both_rd   = later(end_rd[0], end_rd[1]);
-  assign both_wr   = later(end_wr[0], end_wr[1]);
-  assign both_pre  = later(end_pre[0], end_pre[1]);
-  assign both_gact = later(end_gact[0], end_gact[1]);
-  assign both_grd  = later(end_grd[0], end_grd[1]);
-  assign both_gwr  = later(end_gwr[0], end_gwr[1]);
-
-  assign end_chan_act = later(end_cact[0], end_cact[1]);
-  assign end_chan_rd  = later(end_crd[0], end_crd[1]);
-  assign end_chan_wr  = later(end_cwr[0], end_cwr[1]);
-  assign end_chan_ref = later(end_cref[0], end_cref[1]);
-  assign end_chan_pre = later(end_cpre[0], end_cpre[1]);
-  assign end_chan_close = later(end_cclose[0], end_cclose[1]);
-
-  always_comb begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      logic hit0, hit1;
-      hit0 = place_bank[0][3:2] == 2'(g);
-      hit1 = place_bank[1][3:2] == 2'(g);
-      end_group_act[g] = taken(hit0, hit1, end_gact[0], end_gact[1], both_gact);
-      end_group_rd[g]  = taken(hit0, hit1, end_grd[0], end_grd[1], both_grd);
-      end_group_wr[g]  = taken(hit0, hit1, end_gwr[0], end_gwr[1], both_gwr);
-    end
-  end
-
-  count_t end_bank_act [NUM_BANKS];
-  count_t end_bank_rd  [NUM_BANKS];
-  count_t end_bank_wr  [NUM_BANKS];
-  count_t end_bank_pre [NUM_BANKS];
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      logic hit0, hit1;
-      hit0 = place_bank[0] == 4'(b);
-      hit1 = place_bank[1] == 4'(b);
-      end_bank_act[b] = taken(hit0, hit1, end_act[0], end_act[1], both_act);
-      end_bank_rd[b]  = taken(hit0, hit1, end_rd[0], end_rd[1], both_rd);
-      end_bank_wr[b]  = taken(hit0, hit1, end_wr[0], end_wr[1], both_wr);
-      end_bank_pre[b] = taken(hit0, hit1, end_pre[0], end_pre[1], both_pre);
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Counters
-  // --------------------------------------------------------------------------
-  // The bypassed view of a counter is the later of its count and this cycle's
-  // end, and the counter takes that view less the next window. The ACT window
-  // keeps the last four tFAW ends, and an ACT waits for the oldest.
-  // chan_close takes the PRE end of every bank, so PREA reads one counter
-  // rather than the latest of sixteen.
   count_t     act_ends [4];
   logic [1:0] act_oldest;
-
-  function automatic count_t step(input count_t seen);
-    return (seen > count_t'(size_next)) ? seen - count_t'(size_next) : '0;
-  endfunction
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      view_bank_act[b] = later(bank_act[b], end_bank_act[b]);
-      view_bank_rd[b]  = later(bank_rd[b], end_bank_rd[b]);
-      view_bank_wr[b]  = later(bank_wr[b], end_bank_wr[b]);
-      view_bank_pre[b] = later(bank_pre[b], end_bank_pre[b]);
-    end
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      view_group_act[g] = later(group_act[g], end_group_act[g]);
-      view_group_rd[g]  = later(group_rd[g], end_group_rd[g]);
-      view_group_wr[g]  = later(group_wr[g], end_group_wr[g]);
-    end
-    view_chan_act   = later(chan_act, end_chan_act);
-    view_chan_rd    = later(chan_rd, end_chan_rd);
-    view_chan_wr    = later(chan_wr, end_chan_wr);
-    view_chan_ref   = later(chan_ref, end_chan_ref);
-    view_chan_pre   = later(chan_pre, end_chan_pre);
-    view_chan_close = later(chan_close, end_chan_close);
-    view_act_window = act_placed ? act_ends[act_oldest + 2'd1] : act_ends[act_oldest];
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,36 +357,68 @@ module timing_checker
       for (int k = 0; k < 4; k++)
         act_ends[k] <= '0;
     end else begin
+      // Banks
       for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_act[b] <= step(view_bank_act[b]);
-        bank_rd[b]  <= step(view_bank_rd[b]);
-        bank_wr[b]  <= step(view_bank_wr[b]);
-        bank_pre[b] <= step(view_bank_pre[b]);
+        logic row_hit, column_hit;
+        row_hit    = row_bank == 4'(b);
+        column_hit = column_valid && column_bank == 4'(b);
+
+        bank_act[b] <= later(step(bank_act[b]), (row_loads_bank_act && row_hit) ? row_bact : '0);
+        bank_rd[b]  <= (row_act && row_hit) ? row_brd : step(bank_rd[b]);
+        bank_wr[b]  <= (row_act && row_hit) ? row_bwr : step(bank_wr[b]);
+        bank_pre[b] <= later(step(bank_pre[b]), column_hit ? col_pre : (row_act && row_hit) ? row_pre : '0);
       end
+
+      // Bank groups
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        group_act[g] <= step(view_group_act[g]);
-        group_rd[g]  <= step(view_group_rd[g]);
-        group_wr[g]  <= step(view_group_wr[g]);
+        logic row_hit, column_hit;
+        row_hit    = row_bank[3:2] == 2'(g);
+        column_hit = column_valid && column_bank[3:2] == 2'(g);
+
+        group_act[g] <= (row_act && row_hit) ? row_gact : step(group_act[g]);
+        group_rd[g]  <= later(step(group_rd[g]), column_hit ? col_grd : '0);
+        group_wr[g]  <= column_hit ? col_gwr : step(group_wr[g]);
       end
-      chan_act <= step(view_chan_act);
-      chan_rd  <= step(view_chan_rd);
-      chan_wr  <= step(view_chan_wr);
-      chan_ref <= step(view_chan_ref);
-      chan_pre <= step(view_chan_pre);
-      chan_close <= step(view_chan_close);
+
+      // Channel
+      chan_act   <= later(step(chan_act), row_loads_chan_act ? row_cact : '0);
+      chan_rd    <= later(step(chan_rd), column_valid ? col_crd : row_mrs ? row_cmrs : '0);
+      chan_wr    <= later(step(chan_wr), column_valid ? col_cwr : row_mrs ? row_cmrs : '0);
+      chan_ref   <= later(step(chan_ref), row_loads_ref ? row_cref : '0);
+      chan_pre   <= later(step(chan_pre), row_mrs ? row_cmrs : '0);
+      chan_close <= later(later(step(chan_close), column_valid ? col_pre : '0),
+                          row_act ? row_pre : row_mrs ? row_cmrs : '0);
+
+      // ACT window, the last four tFAW ends
       for (int k = 0; k < 4; k++)
-        act_ends[k] <= step((act_placed && act_oldest == 2'(k)) ? end_window : act_ends[k]);
-      if (act_placed)
+        act_ends[k] <= (row_act && act_oldest == 2'(k)) ? row_window : step(act_ends[k]);
+      if (row_act)
         act_oldest <= act_oldest + 2'd1;
     end
   end
 
-  assign act_window = act_ends[act_oldest];
+  assign act_first  = act_ends[act_oldest];
+  assign act_second = act_ends[act_oldest + 2'd1];
 
   // synthesis translate_off
+  // Overwritten counters never lose a later end, and one bank is never
+  // touched by both lanes in one window
   always_ff @(posedge clk)
-    if (rst_n && place_valid[0] && place_valid[1] && place_op[0] == OP_ACT && place_op[1] == OP_ACT)
-      $error("timing_checker: two ACTs committed in one window");
+    if (rst_n && !clear) begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (row_act && row_bank == 4'(b) && (row_brd < step(bank_rd[b]) || row_bwr < step(bank_wr[b])))
+          $error("timing_checker: ACT of bank %0d ends its RD or WR rule before the count", b);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (row_act && row_bank[3:2] == 2'(g) && row_gact < step(group_act[g]))
+          $error("timing_checker: ACT of group %0d ends its ACT rule before the count", g);
+        if (column_valid && column_bank[3:2] == 2'(g) && col_gwr < step(group_wr[g]))
+          $error("timing_checker: column command of group %0d ends its WR rule before the count", g);
+      end
+      if (column_valid && row_act && column_bank == row_bank)
+        $error("timing_checker: both lanes committed bank %0d in one window", row_bank);
+      if (column_valid && row_mrs)
+        $error("timing_checker: MRS committed beside a column command");
+    end
   // synthesis translate_on
 
   // --------------------------------------------------------------------------
@@ -430,20 +435,15 @@ module timing_checker
       refresh_credit <= 18'sd0;
       refresh_three  <= 18'sd0;
     end else begin
-      refresh_step   <= -$signed(18'(window_tck(slot_n_next)));
-      refresh_credit <= $signed({2'b00, timing.trefi}) - $signed(18'(window_tck(slot_n_next)));
+      refresh_step   <= -$signed(18'(size_decided));
+      refresh_credit <= $signed({2'b00, timing.trefi}) - $signed(18'(size_decided));
       refresh_three  <= -$signed(18'(timing.trefi) * 18'sd3);
     end
   end
 
   logic refresh_owed, refresh_owed_four, refreshing;
 
-  always_comb begin
-    refreshing = 1'b0;
-    for (int p = 0; p < 2; p++)
-      if (place_valid[p] && (place_op[p] == OP_REFAB || place_op[p] == OP_REFPB))
-        refreshing = 1'b1;
-  end
+  assign refreshing = row_valid && (row_op == OP_REFAB || row_op == OP_REFPB);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

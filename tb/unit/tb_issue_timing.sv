@@ -46,43 +46,37 @@ module tb_issue_timing;
   // --------------------------------------------------------------------------
   // The checker keeps one countdown per rule. The harness forms the earliest
   // tCK of each command on the watched banks from them, and drives the one
-  // placement of this testbench on the first placement port.
-  logic              port_valid [2];
-  op_t               port_op    [2];
-  logic [3:0]        port_bank  [2];
-  logic signed [6:0] port_time  [2];
+  // placement of this testbench on the port of its lane.
+  logic              column_port, row_port;
   count_t            bank_act [16], bank_rd [16], bank_wr [16], bank_pre [16];
   count_t            group_act [4], group_rd [4], group_wr [4];
-  count_t            chan_act, chan_rd, chan_wr, chan_ref, chan_pre, act_window;
-  count_t            view_bank_act [16], view_bank_rd [16], view_bank_wr [16], view_bank_pre [16];
-  count_t            view_group_act [4], view_group_rd [4], view_group_wr [4];
-  count_t            view_chan_act, view_chan_rd, view_chan_wr, view_chan_ref, view_chan_pre;
-  count_t            view_act_window;
+  count_t            chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_window, act_second;
+  reach_t            column_reach [8];
+  reach_t            row_reach [ROW_REACHES];
   logic              refresh_four;
 
-  assign port_valid[0] = place_valid;
-  assign port_op[0]    = place_op;
-  assign port_bank[0]  = place_bank;
-  assign port_time[0]  = 7'(place_time);
-  assign port_valid[1] = 1'b0;
-  assign port_op[1]    = OP_NOP;
-  assign port_bank[1]  = '0;
-  assign port_time[1]  = '0;
+  // RD and WR go to the column port, every other command to the row port
+  assign column_port = place_valid && (place_op == OP_RD || place_op == OP_WR);
+  assign row_port    = place_valid && !(place_op == OP_RD || place_op == OP_WR);
 
   timing_checker dut (
     .clk, .rst_n, .timing, .tck_per_slot, .refresh_enable, .clear,
-    .slot_n          (slot_n),
-    .slot_n_next     (slot_n_ahead[0]),
-    .place_valid     (port_valid),
-    .place_op        (port_op),
-    .place_bank      (port_bank),
-    .place_time      (port_time),
+    .slot_n          (slot_n_ahead[0]),
+    .commit_n_next   (slot_n_ahead[0]),
+    .after_n_next    (slot_n_ahead[1]),
+    .column_valid    (column_port),
+    .column_write    (place_op == OP_WR),
+    .column_bank     (place_bank),
+    .column_time     (7'(place_time)),
+    .row_valid       (row_port),
+    .row_op          (place_op),
+    .row_bank        (place_bank),
+    .row_time        (7'(place_time)),
     .bank_act, .bank_rd, .bank_wr, .bank_pre, .group_act, .group_rd, .group_wr,
-    .chan_act, .chan_rd, .chan_wr, .chan_ref, .chan_pre, .act_window,
-    .view_bank_act, .view_bank_rd, .view_bank_wr, .view_bank_pre,
-    .view_group_act, .view_group_rd, .view_group_wr,
-    .view_chan_act, .view_chan_rd, .view_chan_wr, .view_chan_ref, .view_chan_pre,
-    .view_act_window, .refresh_due, .refresh_four
+    .chan_act, .chan_rd, .chan_wr, .chan_ref, .chan_pre, .chan_close,
+    .act_first       (act_window),
+    .act_second      (act_second),
+    .column_reach, .row_reach, .refresh_due, .refresh_four
   );
 
   function automatic remain_t saturate(input count_t a, input count_t b, input count_t c, input count_t d);
