@@ -450,7 +450,8 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   // Device timing
   // --------------------------------------------------------------------------
-  count_t bank_act  [NUM_BANKS], bank_rd  [NUM_BANKS], bank_wr [NUM_BANKS], bank_pre [NUM_BANKS];
+  logic [3:0] column_read [1], row_read [1];
+  count_t bank_rd [1], bank_wr [1], bank_act [1], bank_pre_act [1], bank_pre_rd [1], bank_pre_wr [1];
   count_t group_act [NUM_GROUPS], group_rd [NUM_GROUPS], group_wr [NUM_GROUPS];
   count_t chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_first, act_second;
   reach_t column_reach [8];
@@ -475,10 +476,14 @@ module issue_scheduler
     .row_op         (commit_row.op),
     .row_bank       (commit_row.bank),
     .row_time       (7'(commit_row.time_in_window)),
-    .bank_act       (bank_act),
+    .column_read    (column_read),
+    .row_read       (row_read),
     .bank_rd        (bank_rd),
     .bank_wr        (bank_wr),
-    .bank_pre       (bank_pre),
+    .bank_act       (bank_act),
+    .bank_pre_act   (bank_pre_act),
+    .bank_pre_rd    (bank_pre_rd),
+    .bank_pre_wr    (bank_pre_wr),
     .group_act      (group_act),
     .group_rd       (group_rd),
     .group_wr       (group_wr),
@@ -958,6 +963,11 @@ module issue_scheduler
     end
   end
 
+  // Bank rules are read by the candidates' registered banks, or by the
+  // group's bank while a replay group runs
+  assign column_read[0] = (step == STEP_IDLE) ? column_pick.bank : group_bank_held;
+  assign row_read[0]    = (step == STEP_IDLE) ? row_pick.bank : group_bank_held;
+
   // Column candidate
   logic [TAG_INDEX_BITS-1:0] column_index_at;
   logic [ROW_BITS-1:0]       column_row_at;
@@ -980,7 +990,7 @@ module issue_scheduler
     column_row_at   = job_row[job];
     column_col_at   = job_col[job];
 
-    bank_count  = column_pick.write ? bank_wr[column_pick.bank] : bank_rd[column_pick.bank];
+    bank_count  = column_pick.write ? bank_wr[0] : bank_rd[0];
     group_count = column_pick.write ? group_wr[g] : group_rd[g];
     chan_count  = column_pick.write ? chan_wr : chan_rd;
     same_group  = commit_column.bank[3:2] == g;
@@ -1021,18 +1031,20 @@ module issue_scheduler
     kind         = ROW_FREE;
     case (row_pick.op)
       OP_ACT: begin
-        bank_count   = bank_act[row_pick.bank];
+        bank_count   = bank_act[0];
         group_count  = group_act[g];
         chan_count   = chan_act;
         window_count = (commit_row.valid && commit_row.op == OP_ACT) ? act_second : act_first;
         kind         = (commit_row.bank[3:2] == g) ? ROW_ACT_SAME : ROW_ACT_OTHER;
       end
       OP_PRE: begin
-        bank_count = bank_pre[row_pick.bank];
-        chan_count = chan_pre;
+        bank_count   = bank_pre_act[0];
+        group_count  = bank_pre_rd[0];
+        window_count = bank_pre_wr[0];
+        chan_count   = chan_pre;
       end
       OP_REFPB: begin
-        bank_count = bank_act[row_pick.bank];
+        bank_count = bank_act[0];
         chan_count = chan_ref;
         kind       = ROW_REFRESH;
       end
@@ -1078,14 +1090,14 @@ module issue_scheduler
     window_count = act_first;
     need = '0;
     if (group_act_inside) begin
-      need = bank_act[group_bank_held];
+      need = bank_act[0];
       if (group_act[g] > need)   need = group_act[g];
       if (chan_act > need)       need = chan_act;
       if (window_count > need)   need = window_count;
     end else if (group_write_held)
-      need = bank_wr[group_bank_held];
+      need = bank_wr[0];
     else
-      need = bank_rd[group_bank_held];
+      need = bank_rd[0];
     for (int i = 0; i < 2; i++) begin
       slot_t                 column_slot;
       logic [PHASE_BITS-1:0] phase;

@@ -6,6 +6,9 @@
 module timing_checker
   import gte_pkg::*;
   import issue_pkg::*;
+#(
+  parameter int READS = 1
+)
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -29,11 +32,18 @@ module timing_checker
   input  logic [3:0]        row_bank,
   input  logic signed [6:0] row_time,
 
-  // Counters, tCK from the start of the window decided in this cycle
-  output count_t            bank_act  [NUM_BANKS],
-  output count_t            bank_rd   [NUM_BANKS],
-  output count_t            bank_wr   [NUM_BANKS],
-  output count_t            bank_pre  [NUM_BANKS],
+  // Bank rules of the banks read, tCK from the start of the window decided
+  // in this cycle
+  input  logic [3:0]        column_read [READS],
+  input  logic [3:0]        row_read    [READS],
+  output count_t            bank_rd     [READS],
+  output count_t            bank_wr     [READS],
+  output count_t            bank_act    [READS],
+  output count_t            bank_pre_act [READS],
+  output count_t            bank_pre_rd  [READS],
+  output count_t            bank_pre_wr  [READS],
+
+  // Group and channel counters, from the same window start
   output count_t            group_act [NUM_GROUPS],
   output count_t            group_rd  [NUM_GROUPS],
   output count_t            group_wr  [NUM_GROUPS],
@@ -298,10 +308,10 @@ module timing_checker
   // Counters
   // --------------------------------------------------------------------------
   // Every counter counts down by the window decided in this cycle. A rule
-  // that only one kind of command loads with one span (bank RD and WR, group
-  // ACT and WR) is overwritten by the new end, because commands of one lane
-  // are committed in time order and the new end can never be the earlier.
-  // The other counters keep the later of their count and the new end.
+  // that only one kind of command loads with one span (group ACT and WR) is
+  // overwritten by the new end, because commands of one lane are committed
+  // in time order and the new end can never be the earlier. The other
+  // counters keep the later of their count and the new end.
   function automatic count_t step(input count_t count);
     return (count > count_t'(size_decided)) ? count - count_t'(size_decided) : '0;
   endfunction
@@ -315,12 +325,6 @@ module timing_checker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_act[b] <= '0;
-        bank_rd[b]  <= '0;
-        bank_wr[b]  <= '0;
-        bank_pre[b] <= '0;
-      end
       for (int g = 0; g < NUM_GROUPS; g++) begin
         group_act[g] <= '0;
         group_rd[g]  <= '0;
@@ -336,12 +340,6 @@ module timing_checker
       for (int k = 0; k < 4; k++)
         act_ends[k] <= '0;
     end else if (clear) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_act[b] <= '0;
-        bank_rd[b]  <= '0;
-        bank_wr[b]  <= '0;
-        bank_pre[b] <= '0;
-      end
       for (int g = 0; g < NUM_GROUPS; g++) begin
         group_act[g] <= '0;
         group_rd[g]  <= '0;
@@ -357,18 +355,6 @@ module timing_checker
       for (int k = 0; k < 4; k++)
         act_ends[k] <= '0;
     end else begin
-      // Banks
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        logic row_hit, column_hit;
-        row_hit    = row_bank == 4'(b);
-        column_hit = column_valid && column_bank == 4'(b);
-
-        bank_act[b] <= later(step(bank_act[b]), (row_loads_bank_act && row_hit) ? row_bact : '0);
-        bank_rd[b]  <= (row_act && row_hit) ? row_brd : step(bank_rd[b]);
-        bank_wr[b]  <= (row_act && row_hit) ? row_bwr : step(bank_wr[b]);
-        bank_pre[b] <= later(step(bank_pre[b]), column_hit ? col_pre : (row_act && row_hit) ? row_pre : '0);
-      end
-
       // Bank groups
       for (int g = 0; g < NUM_GROUPS; g++) begin
         logic row_hit, column_hit;
@@ -405,9 +391,6 @@ module timing_checker
   // touched by both lanes in one window
   always_ff @(posedge clk)
     if (rst_n && !clear) begin
-      for (int b = 0; b < NUM_BANKS; b++)
-        if (row_act && row_bank == 4'(b) && (row_brd < step(bank_rd[b]) || row_bwr < step(bank_wr[b])))
-          $error("timing_checker: ACT of bank %0d ends its RD or WR rule before the count", b);
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (row_act && row_bank[3:2] == 2'(g) && row_gact < step(group_act[g]))
           $error("timing_checker: ACT of group %0d ends its ACT rule before the count", g);
@@ -419,6 +402,189 @@ module timing_checker
       if (column_valid && row_mrs)
         $error("timing_checker: MRS committed beside a column command");
     end
+  // synthesis translate_on
+
+
+  // --------------------------------------------------------------------------
+  // Bank rules in distributed RAM
+  // --------------------------------------------------------------------------
+  // Each bank rule is kept as the absolute tCK of its end, written by the
+  // commit and read by bank index, so no bank holds a counter of its own.
+  // Every kind is loaded by one command with one span (bank ACT by ACT, PRE
+  // and REFpb, whose ends each fall after the one they replace under the
+  // device rules), so a write replaces the entry. The simulation check below
+  // compares every read with countdown counters that keep the later end.
+  //
+  // A 16-bit end wraps after 32,768 tCK. A scrub reads one entry of every
+  // kind in each cycle and marks it dead once it has passed, so every entry
+  // is seen at least every 16 cycles, long before it could wrap.
+  typedef logic [15:0] stamp_t;
+  localparam int KINDS = 6;   // RD, WR, ACT, PRE after ACT, RD, WR
+
+  stamp_t now_tck;   // start of the window decided in this cycle
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      now_tck <= '0;
+    else
+      now_tck <= now_tck + stamp_t'(size_decided);
+
+  // Base of each end for the next commit, whose window starts at now_tck
+  stamp_t base_trcd_rd, base_trcd_wr, base_trc, base_trp, base_trfc_pb;
+  stamp_t base_pre_hold, base_trtp, base_write_pre;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {base_trcd_rd, base_trcd_wr, base_trc, base_trp} <= '0;
+      {base_trfc_pb, base_pre_hold, base_trtp, base_write_pre} <= '0;
+    end else begin
+      base_trcd_rd   <= now_tck + stamp_t'(span_trcd_rd);
+      base_trcd_wr   <= now_tck + stamp_t'(span_trcd_wr);
+      base_trc       <= now_tck + stamp_t'(span_trc);
+      base_trp       <= now_tck + stamp_t'(span_trp);
+      base_trfc_pb   <= now_tck + stamp_t'(span_trfc_pb);
+      base_pre_hold  <= now_tck + stamp_t'(span_pre_hold);
+      base_trtp      <= now_tck + stamp_t'(span_trtp);
+      base_write_pre <= now_tck + stamp_t'(span_write_pre);
+    end
+  end
+
+  // Writes of this cycle's commit
+  logic        kind_write [KINDS];
+  logic [3:0]  kind_bank  [KINDS];
+  stamp_t      kind_end   [KINDS];
+
+  always_comb begin
+    stamp_t at, act_base;
+    at = stamp_t'(signed'(row_time));
+    case (row_op)
+      OP_PRE:   act_base = base_trp;
+      OP_REFPB: act_base = base_trfc_pb;
+      default:  act_base = base_trc;
+    endcase
+    kind_write[0] = row_act;
+    kind_bank[0]  = row_bank;
+    kind_end[0]   = base_trcd_rd + at;
+    kind_write[1] = row_act;
+    kind_bank[1]  = row_bank;
+    kind_end[1]   = base_trcd_wr + at;
+    kind_write[2] = row_loads_bank_act;
+    kind_bank[2]  = row_bank;
+    kind_end[2]   = act_base + at;
+    kind_write[3] = row_act;
+    kind_bank[3]  = row_bank;
+    kind_end[3]   = base_pre_hold + at;
+    kind_write[4] = column_valid && !column_write;
+    kind_bank[4]  = column_bank;
+    kind_end[4]   = base_trtp + stamp_t'(signed'(column_time));
+    kind_write[5] = column_valid && column_write;
+    kind_bank[5]  = column_bank;
+    kind_end[5]   = base_write_pre + stamp_t'(signed'(column_time));
+  end
+
+  // Time left to an end, 0 once passed or dead
+  function automatic count_t left_of(input stamp_t stamp, input logic dead);
+    logic signed [15:0] left;
+    left = signed'(stamp - now_tck);
+    return (dead || left < 0) ? '0 : (left > 16'sd4095) ? '1 : count_t'(left);
+  endfunction
+
+  logic [3:0] scrub_at;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      scrub_at <= '0;
+    else
+      scrub_at <= scrub_at + 4'd1;
+
+  count_t kind_left [KINDS][READS];
+
+  for (genvar k = 0; k < KINDS; k++) begin : kind
+    stamp_t                ends  [NUM_BANKS];
+    stamp_t                scrub [NUM_BANKS];
+    logic [NUM_BANKS-1:0]  dead;
+
+    always_ff @(posedge clk)
+      if (kind_write[k]) begin
+        ends[kind_bank[k]]  <= kind_end[k];
+        scrub[kind_bank[k]] <= kind_end[k];
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        dead <= '1;
+      else if (clear)
+        dead <= '1;
+      else begin
+        if (signed'(scrub[scrub_at] - now_tck) < 0)
+          dead[scrub_at] <= 1'b1;
+        if (kind_write[k])
+          dead[kind_bank[k]] <= 1'b0;
+      end
+
+    // One read copy for each port, column kinds by the column address
+    for (genvar r = 0; r < READS; r++) begin : port
+      stamp_t     copy [NUM_BANKS];
+      logic [3:0] address;
+
+      assign address = (k < 2) ? column_read[r] : row_read[r];
+
+      always_ff @(posedge clk)
+        if (kind_write[k])
+          copy[kind_bank[k]] <= kind_end[k];
+
+      assign kind_left[k][r] = left_of(copy[address], dead[address]);
+    end
+  end
+
+  for (genvar r = 0; r < READS; r++) begin : read
+    assign bank_rd[r]      = kind_left[0][r];
+    assign bank_wr[r]      = kind_left[1][r];
+    assign bank_act[r]     = kind_left[2][r];
+    assign bank_pre_act[r] = kind_left[3][r];
+    assign bank_pre_rd[r]  = kind_left[4][r];
+    assign bank_pre_wr[r]  = kind_left[5][r];
+  end
+
+  // synthesis translate_off
+  // Countdown counters that keep the later end, as the reference for every
+  // read of the RAM
+  count_t reference [KINDS][NUM_BANKS];
+  count_t reference_end [KINDS];
+
+  assign reference_end[0] = row_brd;
+  assign reference_end[1] = row_bwr;
+  assign reference_end[2] = row_bact;
+  assign reference_end[3] = row_pre;
+  assign reference_end[4] = col_pre;
+  assign reference_end[5] = col_pre;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int k = 0; k < KINDS; k++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          reference[k][b] <= '0;
+    end else if (clear) begin
+      for (int k = 0; k < KINDS; k++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          reference[k][b] <= '0;
+    end else begin
+      for (int k = 0; k < KINDS; k++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          reference[k][b] <= later(step(reference[k][b]),
+                                   (kind_write[k] && kind_bank[k] == 4'(b)) ? reference_end[k] : '0);
+    end
+
+  always_ff @(posedge clk)
+    if (rst_n && !clear)
+      for (int k = 0; k < KINDS; k++)
+        for (int r = 0; r < READS; r++) begin
+          logic [3:0] address;
+          address = (k < 2) ? column_read[r] : row_read[r];
+          if (kind_left[k][r] != reference[k][address])
+            $error("timing_checker: bank %0d rule %0d reads %0d, the counter gives %0d",
+                   address, k, kind_left[k][r], reference[k][address]);
+        end
   // synthesis translate_on
 
   // --------------------------------------------------------------------------

@@ -48,7 +48,8 @@ module tb_issue_timing;
   // tCK of each command on the watched banks from them, and drives the one
   // placement of this testbench on the port of its lane.
   logic              column_port, row_port;
-  count_t            bank_act [16], bank_rd [16], bank_wr [16], bank_pre [16];
+  count_t            bank_act [2], bank_rd [2], bank_wr [2];
+  count_t            bank_pre_act [2], bank_pre_rd [2], bank_pre_wr [2];
   count_t            group_act [4], group_rd [4], group_wr [4];
   count_t            chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_window, act_second;
   reach_t            column_reach [8];
@@ -59,7 +60,7 @@ module tb_issue_timing;
   assign column_port = place_valid && (place_op == OP_RD || place_op == OP_WR);
   assign row_port    = place_valid && !(place_op == OP_RD || place_op == OP_WR);
 
-  timing_checker dut (
+  timing_checker #(.READS(2)) dut (
     .clk, .rst_n, .timing, .tck_per_slot, .refresh_enable, .clear,
     .slot_n          (slot_n_ahead[0]),
     .commit_n_next   (slot_n_ahead[0]),
@@ -72,7 +73,10 @@ module tb_issue_timing;
     .row_op          (place_op),
     .row_bank        (place_bank),
     .row_time        (7'(place_time)),
-    .bank_act, .bank_rd, .bank_wr, .bank_pre, .group_act, .group_rd, .group_wr,
+    .column_read     (watch_bank),
+    .row_read        (watch_bank),
+    .bank_rd, .bank_wr, .bank_act, .bank_pre_act, .bank_pre_rd, .bank_pre_wr,
+    .group_act, .group_rd, .group_wr,
     .chan_act, .chan_rd, .chan_wr, .chan_ref, .chan_pre, .chan_close,
     .act_first       (act_window),
     .act_second      (act_second),
@@ -89,24 +93,19 @@ module tb_issue_timing;
   endfunction
 
   always_comb begin
-    count_t all_pre;
     for (int p = 0; p < 2; p++) begin
-      int b, g;
-      b = int'(watch_bank[p]);
-      g = b / 4;
+      int g;
+      g = int'(watch_bank[p]) / 4;
       earliest_bank[p]      = watch_bank[p];
       earliest_bank_next[p] = watch_bank[p];
-      earliest_act[p]   = saturate(bank_act[b], group_act[g], chan_act, act_window);
-      earliest_rd[p]    = saturate(bank_rd[b], group_rd[g], chan_rd, '0);
-      earliest_wr[p]    = saturate(bank_wr[b], group_wr[g], chan_wr, '0);
-      earliest_pre[p]   = saturate(bank_pre[b], chan_pre, '0, '0);
-      earliest_refpb[p] = saturate(bank_act[b], chan_ref, '0, '0);
+      earliest_act[p]   = saturate(bank_act[p], group_act[g], chan_act, act_window);
+      earliest_rd[p]    = saturate(bank_rd[p], group_rd[g], chan_rd, '0);
+      earliest_wr[p]    = saturate(bank_wr[p], group_wr[g], chan_wr, '0);
+      earliest_pre[p]   = saturate(bank_pre_act[p], bank_pre_rd[p], bank_pre_wr[p], chan_pre);
+      earliest_refpb[p] = saturate(bank_act[p], chan_ref, '0, '0);
     end
-    all_pre = chan_pre;
-    for (int b = 0; b < 16; b++)
-      if (bank_pre[b] > all_pre)
-        all_pre = bank_pre[b];
-    earliest_prea  = saturate(all_pre, '0, '0, '0);
+    // chan_close holds the PRE end of every bank and the MRS hold of chan_pre
+    earliest_prea  = saturate(chan_close, '0, '0, '0);
     earliest_refab = saturate(chan_ref, '0, '0, '0);
     earliest_mrs   = saturate(chan_ref, '0, '0, '0);
   end
