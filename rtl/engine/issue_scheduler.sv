@@ -1083,29 +1083,28 @@ module issue_scheduler
 
   always_comb begin
     logic [1:0] g;
-    count_t     need, window_count;
     logic       column_clear;
     g = group_bank_held[3:2];
     column_clear = chan_rd == '0 && chan_wr == '0 && group_rd[g] == '0 && group_wr[g] == '0;
-    window_count = act_first;
-    need = '0;
-    if (group_act_inside) begin
-      need = bank_act[0];
-      if (group_act[g] > need)   need = group_act[g];
-      if (chan_act > need)       need = chan_act;
-      if (window_count > need)   need = window_count;
-    end else if (group_write_held)
-      need = bank_wr[0];
-    else
-      need = bank_rd[0];
     for (int i = 0; i < 2; i++) begin
       slot_t                 column_slot;
       logic [PHASE_BITS-1:0] phase;
+      logic                  rules_ok;
       column_slot   = window_slot[i] + (group_act_inside ? slot_t'(group_act_lead_held) : '0);
       phase         = group_act_inside ? group_act_phase_held : group_phase_held;
       start_time[i] = slot_first[i] + 7'(group_act_inside ? group_act_offset_held : group_offset_held);
+
+      // Each rule against the start time on its own, not the latest of them
+      if (group_act_inside)
+        rules_ok = bank_act[0] <= count_t'(start_time[i]) && group_act[g] <= count_t'(start_time[i])
+                && chan_act <= count_t'(start_time[i]) && act_first <= count_t'(start_time[i]);
+      else if (group_write_held)
+        rules_ok = bank_wr[0] <= count_t'(start_time[i]);
+      else
+        rules_ok = bank_rd[0] <= count_t'(start_time[i]);
+
       start_fits[i] = start_pick && (step == STEP_GROUP_START) && present[i] && !data_slot[i] && column_clear
-                   && decide_phase[i] == phase && need <= count_t'(start_time[i])
+                   && decide_phase[i] == phase && rules_ok
                    && $signed(column_slot - stream_last - slot_t'(DATA_SLOTS)) >= 0;
     end
     start_place    = issue_open && !clear && (start_fits != 2'b00);
