@@ -154,11 +154,32 @@ command it places, and an accepted burst takes them from the open rows with the 
 update applied. The first flag is formed from the age matrix and four bank compares
 when it is used.
 
-The decision reads every counter of the timing checker with the placements of the commit
-stage already applied, not only the group and channel counters that B1 names. The bank
-counters of a bypassed placement are never needed while S1 holds, and including them
-leaves the decision correct should S1 be relaxed. The ACT window is read at its second
-oldest end when the commit stage holds an ACT.
+The decision reads the bank rules of its candidates without a bypass, because S1 keeps
+the bank of the placement in its commit stage out of the decision. The group and channel
+rules of that placement are applied as one reach for each lane, the tCK by which its
+rule extends past the start of the window under decision. The timing checker registers
+the reach of every pair of committing command and candidate a cycle ahead, so the
+decision adds it to the placement's time and compares the sum with each slot's last tCK.
+Only the commit stage of a candidate's own lane can load its rules, and a MRS never
+commits beside a candidate, so no other pair is formed. A candidate fits a slot when
+every counter and the reach fit, each compared on its own, and its placement time is
+the latest of those values taken over six bits beside the fits. The ACT window is read
+at its second oldest end when the commit stage holds an ACT. The group start reads the
+counters without a bypass, because it is selected only with the decision and commit
+stages empty.
+
+The data end, the slot that continues the write stream, the first slot of a new stream
+and the receive booking end are registered together, and the results for either slot
+of the window are formed from flops, so the decision only chooses one. The receive
+horizon of each slot is registered a cycle ahead. Simulation assertions check each of
+these registers against its direct form and every bypass limit named above.
+
+Every group of REFab starts with a PREA, also when every bank is closed, as sections
+10.7 and 10.11 give it. The group run holds the member to be placed in a register and
+takes the next one from the member list in the cycle of the placement. The list gives
+a member two cycles after the last one was taken, and two members of one address lie
+as little as two windows apart, so a member was missed without the hold and played a
+full turn of the group clock, 1,024 slots, late.
 
 A write-only stream at pitch P stays below the write rate of top/write_rate, because P
 is at least 13. While no read is queued, offered by a thread or held as the acceptance
@@ -326,23 +347,32 @@ state after a reset or an abort is unknown.
 3.1 Timing Checker
 ~~~~~~~~~~~~~~~~~~
 
-The timing checker holds the countdown counters of section 10.5, 12 bits each: ACT, RD,
-WR and PRE of each of the 16 banks, ACT, RD and WR of each of the 4 bank groups, the five
-channel counters, a channel counter that takes the PRE end of every bank, and the four
-ends of the ACT window with a pointer to the oldest. PREA reads that one counter, which
-equals the latest of the 16 bank PRE counters, because the latest of sixteen 12-bit values
-formed a chain of 153 cells out of context. In
-every cycle a counter counts down by the size of the window decided in that cycle and
-takes the later of that and the end of a rule that a placement of the commit stage
-loads. Both lanes commit in one cycle, so the checker has two placement ports, and the
-end of each port is counted from the start of its window (section 10.5). The spans are
+The timing checker keeps the bank rules as absolute tCK ends in distributed RAM, one
+16-entry memory for each kind (RD, WR, ACT, and PRE after ACT, RD and WR), indexed by
+bank. The commit writes the end of each rule that its placement loads, and the decision
+reads the entry of its candidate's registered bank and subtracts the start of the window
+under decision. Every kind is loaded by one command with one span, or for the bank ACT
+rule by ACT, PRE and REFpb, whose ends under the device rules never fall before the one
+they replace, so a write replaces the entry and no read of the old value is needed. A
+16-bit end would wrap after 32,768 tCK. A scrub reads one entry of every kind in each
+cycle and marks it dead once its end has passed, so each entry is seen every 16 cycles.
+A clear marks every entry dead. In simulation the checker also keeps the countdown form
+of every bank rule and compares each read with it.
+
+The group and channel rules stay countdown counters of 12 bits: ACT, RD and WR of each
+of the 4 bank groups, the five channel counters, a channel counter that takes the PRE
+end of every bank, and the four ends of the ACT window with a pointer to the oldest.
+PREA reads that one counter. In every cycle a counter counts down by the size of the
+window decided in that cycle. The group ACT and WR counters are loaded by one span only
+and take the new end, and the others keep the later of their count and the new end. Both
+lanes commit in one cycle, so the checker has a column and a row placement port. Each
+span less the sizes of the commit window and the window after it is registered a cycle
+ahead, so an end is one add of the placement time to a register. The spans are
 registered from the timing registers (tRC - tRP against tRAS, WRITE_LATENCY + 4 + tWR,
 the later of WRITE_LATENCY + 4 + tWTR_S and tCCD_S, the later of tRTW and tCCD_S and
 the plain registers), so they follow a register write two cycles late.
 
-Each counter is given out twice: as held, and with the ends of the placements of its
-cycle applied, which the decision stage reads (B1). A command waits for the counters in
-the following table.
+A command waits for the rules in the following table.
 
 .. list-table:: Counters of each command
    :header-rows: 1
@@ -355,7 +385,7 @@ the following table.
    * - RD, WR
      - bank RD or WR, group RD or WR, channel RD or WR
    * - PRE
-     - bank PRE, channel PRE
+     - bank PRE after ACT, RD and WR, channel PRE
    * - PREA
      - PRE end of every bank (one counter), channel PRE
    * - REFpb
