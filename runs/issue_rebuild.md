@@ -179,9 +179,9 @@ in the following table, with the 11 DP16KD and 2 MULT18X18D of every run left ou
 | df6e72a, restored (smaller checker) | 15,367 | 2,091 | 120 | 6,815 | 20,029 | 25.7 MHz | not run |
 | ffb9eb7, registered decision | 14,043 | 2,199 | 120 | 7,211 | 18,921 | not routed | not run |
 | 655a80b, bank rules in RAM | 11,358 | 1,892 | 168 | 6,664 | 15,814 | 32.3 MHz | not run |
-| 8bd1166, group start compares | 11,413 | 1,943 | 168 | 6,667 | 15,971 | 39.5 MHz | SEED2_FMAX |
+| 8bd1166, group start compares | 11,413 | 1,943 | 168 | 6,667 | 15,971 | 39.5 MHz | 38.6 MHz |
 
-The route of ffb9eb7 was stopped after 20 minutes without converging, beside other place and route
+The route of ffb9eb7 was stopped after about 20 minutes, still congested,, beside other place and route
 jobs on the machine. scripts/endpoint_slack.py at 8bd1166, seed 1:
 
 ```
@@ -194,7 +194,8 @@ Worst path, model: 25.289 ns; nextpnr: 25.289 ns (ratio 1.000)
      355   -4.981  issue_scheduler.row_next  <-  cycle_next
 ```
 
-The worst path now starts at a bank PRE end in RAM (the WR kind), forms the time left with a 16-bit
+Seed 2 gives the same groups in the same order, worst 25.902 ns, 1,850 endpoints failing, and the
+first group at -17.569 ns. The worst path now starts at a bank PRE end in RAM (the WR kind), forms the time left with a 16-bit
 subtract, saturates it, compares it with the slot's last tCK and the other PRE kinds, and runs through
 the row lane's fits and placement into row_next, 25.3 ns. The next cut is to compare each RAM end with
 the registered absolute last tCK of each slot (one carry chain from the RAM output), and to give the
@@ -218,7 +219,8 @@ Rates are per channel, in M bursts/s. The last column gave the same figures at f
 
 unit/issue_* gives 57 passed and 0 failed, among them the 25 unit/issue_slot_* tests.
 issue_slot_late_member and issue_slot_refresh_group pass after the two fixes, issue_slot_two_slot and
-issue_slot_turn pass on the rebuilt scheduler, and unit/issue_stop passes (5 stops of each kind). Their
+issue_slot_turn pass on the rebuilt scheduler, and unit/issue_stop passes (75 stops with a candidate pending and 5 without). Why its count rose from 4
+to 5 was not examined. Their
 lines leave tests/known_issues.tsv. The top-level run of 21 tests (the rates, ppm_slow, registers,
 dr1_read_write, dr1_write_write_read, read_retry, stale_return, stale_return_two_aborts, reset_eng,
 reset_rx_a, reset_tx, clock_stop_a, smoke, latency, stop_at_accept, thread_stop) gave 18 passed and 3
