@@ -1461,12 +1461,8 @@ module issue_scheduler
           rx_end <= rx_booked_write[rx_behind[column_next.position] ? position : 2'd2];
         else
           rx_end <= rx_booked_read[rx_behind[column_next.position] ? position : 2'd2];
-        if (column_next.write) begin
-        end else if (spare_due) begin
-          reads_since_spare <= '0;
-        end else begin
-          reads_since_spare <= reads_since_spare + 8'd1;
-        end
+        if (!column_next.write)
+          reads_since_spare <= spare_due ? 8'd0 : reads_since_spare + 8'd1;
       end else if ($signed(rx_end - slot_base) < 0) begin
         rx_end <= slot_base;
       end
