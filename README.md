@@ -77,7 +77,7 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | check_path 139.7 and 140.7 MHz (seeds 1 and 2) with the detail owner in the summary store, 3,978 LUT4 equivalents flattened (runs/ooc/area.md, FAILCAP); 138.1 and 138.5 MHz with the completion flops; edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 9034bbb and 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 106.3 and 105.6 MHz (seeds 1 and 2) at 857f402 with 158 and 183 of 15,784 endpoints failing; the rebuilt slot decision, taken back, 24.9 and 24.1 MHz at ed8824e | runs/ooc/issue.md, section Merged Tree at 857f402; runs/issue_rebuild.md |
+| Issue path out of context | 120 MHz | not met | 106.3 and 105.6 MHz (seeds 1 and 2) at 857f402 with 158 and 183 of 15,784 endpoints failing; the rebuilt slot decision 24.9 and 24.1 MHz at ed8824e, and with its decision registered and its bank rules in RAM 39.5 and 38.6 MHz at 8bd1166 (15,971 LUT4 equivalents) | runs/ooc/issue.md, section Merged Tree at 857f402; runs/issue_rebuild.md, section Second Attempt |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Timing checker corners | ACT time without wrap, tCCD_S from WR to RD as the device standard | met | unit/issue_timing_act_age and unit/issue_timing_write_read pass as written; the chapter, the checker and the device model apply the same rule | Issue Path, sections 3 and 3.1; 5ba33dc, d26dd47 |
 | Whole image fits the device | within 83,640 logic cells | met | 76,714 TRELLIS_COMB (91.7 %), 45,340 FF, 77 EBR; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, run 23, 802a442 |
@@ -129,8 +129,11 @@ failing the run.
    Netlists that differ by one LUT place up to 6 MHz apart, so single-seed comparisons decide
    little. The timing checker alone passes at 124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a
    (seed 3 not run). The rebuilt issue path of the revised slot decision (item 5) reached only
-   24.9 and 24.1 MHz at ed8824e, because its decision stage is not yet registered as the Issue
-   Path chapter, section 10.10, describes (runs/issue_rebuild.md).
+   24.9 and 24.1 MHz at ed8824e, because its decision stage was not registered as the Issue
+   Path chapter, section 10.10, describes. With the decision registered and the bank rules in
+   distributed RAM it reaches 39.5 and 38.6 MHz at 8bd1166, and its worst path runs from a
+   bank PRE end in RAM through the row lane's fit into row_next, 25.3 ns (runs/issue_rebuild.md,
+   section Second Attempt).
 4. **Unit sizes above the estimates, and the 85 % aim.** The image packs into 76,714 of
    83,640 logic cells (91.7 %) with 77 EBRs at 802a442 (run 23), against the aim of 85 %.
    Out of context the issue path is 15,746 LUT4 equivalents at 857f402 (LUT4 + 2 x CCU2C +
@@ -193,10 +196,11 @@ failing the run.
    of a window and in consecutive windows, reads and writes accepted in turn, and refreshes
    placed as a PREA and a group of four REFab. The scheduler of sections 2.3 to 3.1 places
    commands at least three cycles apart, accepts in round-robin order and places refreshes
-   in pairs, so the three fail. On the rebuilt scheduler of item 5, since taken back,
-   two_slot and turn passed, while refresh_group (no PREA ahead of a group when every bank is
-   closed) and issue_slot_late_member (a replay member placed 1,024 slots late) failed
-   (runs/issue_slot_tests.md).
+   in pairs, so the three fail there. On the rebuilt scheduler, brought back with its
+   decision registered, all 25 slot tests pass at 8bd1166, after refresh_group (no PREA ahead
+   of a group when every bank is closed) and issue_slot_late_member (a replay member placed
+   1,024 slots late) were fixed in the RTL, so the three lines left tests/known_issues.tsv
+   (runs/issue_slot_tests.md, runs/issue_rebuild.md).
 11. **Protocol-model scenarios.** Eight of the ten scenarios in tests/cases/model_*.txt are
     replayed at the issue path's ports by the unit/issue_model_* tests, not at the pins.
     model_return_after_abort and model_transmit_slip need link faults that the unit testbench
