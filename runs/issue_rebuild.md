@@ -224,7 +224,8 @@ to 5 was not examined. Their
 lines leave tests/known_issues.tsv. The top-level run of 21 tests (the rates, ppm_slow, registers,
 dr1_read_write, dr1_write_write_read, read_retry, stale_return, stale_return_two_aborts, reset_eng,
 reset_rx_a, reset_tx, clock_stop_a, smoke, latency, stop_at_accept, thread_stop) gave 18 passed and 3
-failed, all listed. ppm_slow still reaches 1,699.3 and 1,700.3 ns against 1,700 ns, for the cause listed
+failed, all listed. At ae8e5f8, which only rewrites the spare count, unit/issue_* again gave 57 passed
+and mix_rate, read_rate and ppm_slow gave the same figures. ppm_slow still reaches 1,699.3 and 1,700.3 ns against 1,700 ns, for the cause listed
 (reads meet RX_HORIZON in consecutive windows). registers still reads WRITE_OFFSET 56, the reset value
 of section 10.11, where the test expects 61. The test was not changed.
 
