@@ -116,7 +116,6 @@ examined. A burst queued behind a failing write is still placed before the group
 synthesized or placed, and the other top-level tests were not run again at ed8824e. make long and make model were
 not run. The R8 assertion and the open-row assertion were not seen to fire. Per-bank refresh was not run at
 full traffic. The abort that the strict horizon compare caused in unit/issue_same_cycle was not examined.
-
 ## Whole Image and Decision
 
 The rebuilt tree, with the timing checker's ends formed once per kind of counter and shared by every bank
@@ -136,3 +135,133 @@ back needs the decision stage registered as section 10.10 describes and about 7,
 removed from the checker and the scheduler. The slot decision tests showed two faults of the rebuilt scheduler
 that are not fixed: a replay member placed 1,024 slots late in model_slot_late_member, and no PREA ahead of a
 refresh group when every bank is closed (runs/issue_slot_tests.md).
+
+## Second Attempt
+
+The rebuilt tree was brought back by reverting the take-back (df6e72a) and the decision stage was
+registered as the Issue Path chapter, section 10.10, describes (ffb9eb7, 655a80b, 8bd1166). No stage
+gained a cycle, so the stalls and bypasses of section 10.4 and the rate bound of section 10.9 are
+unchanged.
+
+### Cause and Fix
+
+Out of context at df6e72a, the worst path ran from the commit stage's placement through the ends of
+every counter kind, the bypassed views of all 86 counters, a 16 to 1 select of the bypassed bank view,
+the latest of four 12-bit values and the slot compare into the receive booking end, 25.7 MHz on seed 1.
+The decision now reads the bank rules without a bypass, because S1 keeps the committing bank out of it,
+and takes the group and channel rules of the committing placement as one registered reach per lane
+(Issue Path, section 2.3). Every rule is compared with the slot's last tCK on its own, and the placement
+time is the latest of six-bit values beside the fits. The checker forms each end with one add from a
+span offset registered a cycle ahead. The stream slots, the receive horizon and both slots' booking ends
+are registered or formed from flops, so the decision only chooses one.
+
+For size, the 64 bank countdowns with their steps, later-of compares and selects were replaced by
+absolute tCK ends in distributed RAM, one 16-entry memory per kind read by the candidate's registered
+bank, with a scrub that marks passed entries dead before a 16-bit end can wrap (Issue Path, section 3.1).
+At 655a80b the worst path was then the group start's chain of three 12-bit latest compares, 31.0 ns,
+which 8bd1166 replaced by one compare per rule.
+
+The two faults of the slot tests were fixed. The group run took the next member two cycles after the
+last one, and two members of one address can lie two windows apart, so the second was missed and played
+1,024 slots late (model_slot_late_member). The member to place is now held and the next one taken in the
+cycle of the placement. A refresh group now always starts with a PREA, as sections 10.7 and 10.11 state.
+
+### Out of Context
+
+`OUT=build/ooc_issue_sN SEED=N bash flow/ooc.sh issue_path "clk_eng=120" FILES` with the RTL files of
+tests/unit/issue_order.f. LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4. The netlists are given
+in the following table, with the 11 DP16KD and 2 MULT18X18D of every run left out.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 857f402, old scheduler | not read | not read | not read | not read | 15,746 | 106.3 MHz | 105.6 MHz |
+| ed8824e, first attempt | 17,008 | 3,002 | 120 | 6,814 | 23,492 | 24.9 MHz | 24.1 MHz |
+| df6e72a, restored (smaller checker) | 15,367 | 2,091 | 120 | 6,815 | 20,029 | 25.7 MHz | not run |
+| ffb9eb7, registered decision | 14,043 | 2,199 | 120 | 7,211 | 18,921 | not routed | not run |
+| 655a80b, bank rules in RAM | 11,358 | 1,892 | 168 | 6,664 | 15,814 | 32.3 MHz | not run |
+| 8bd1166, group start compares | 11,413 | 1,943 | 168 | 6,667 | 15,971 | 39.5 MHz | 38.6 MHz |
+
+The route of ffb9eb7 was stopped after about 20 minutes, still congested,, beside other place and route
+jobs on the machine. scripts/endpoint_slack.py at 8bd1166, seed 1:
+
+```
+Endpoints timed: 14598; failing: 1847
+Worst path, model: 25.289 ns; nextpnr: 25.289 ns (ratio 1.000)
+     237  -16.956  issue_scheduler.row_next  <-  issue_scheduler.place
+      37  -16.557  issue_scheduler.data_slot  <-  issue_scheduler.place
+     507  -15.459  issue_scheduler.place  <-  issue_scheduler.place
+      10   -8.125  issue_scheduler.row_next  <-  issue_scheduler.row_next
+     355   -4.981  issue_scheduler.row_next  <-  cycle_next
+```
+
+Seed 2 gives the same groups in the same order, worst 25.902 ns, 1,850 endpoints failing, and the
+first group at -17.569 ns. The worst path now starts at a bank PRE end in RAM (the WR kind), forms the time left with a 16-bit
+subtract, saturates it, compares it with the slot's last tCK and the other PRE kinds, and runs through
+the row lane's fits and placement into row_next, 25.3 ns. The next cut is to compare each RAM end with
+the registered absolute last tCK of each slot (one carry chain from the RAM output), and to give the
+six-bit time from the low bits of the same subtract. After that the row lane's dependence on the column
+lane's slot (row_fits waits for column_place) and the job flag update from row_next are the longer
+paths. The issue path is far from 120 MHz, so the work stopped there as planned.
+
+### Rates and Tests
+
+The rate tests were run with `python3 scripts/run_tests.py --only 'top/(...)\.' --jobs 3` at 8bd1166.
+Rates are per channel, in M bursts/s. The last column gave the same figures at ffb9eb7.
+
+| Test | Needed | First attempt (17013f2, ed8824e) | 8bd1166 |
+|---|---|---|---|
+| top/mix_rate | 17.28 | 17.75 / 17.39 | 17.75 / 17.39 |
+| top/write_rate | 10.26 | 10.27 / 10.42 | 10.27 / 10.42 |
+| top/read_rate | 10.26 | 10.99 / 10.99 | 10.99 / 10.99 |
+| top/write_verify_rate | 9.5 | passes | 16.67 |
+| top/march_rate | 6.89 | 7.03 / 7.05 | 7.03 / 7.05 |
+| top/march_rate_ahead | 17.28 | 17.10 / 17.14 | 17.10 / 17.14, listed |
+
+unit/issue_* gives 57 passed and 0 failed, among them the 25 unit/issue_slot_* tests.
+issue_slot_late_member and issue_slot_refresh_group pass after the two fixes, issue_slot_two_slot and
+issue_slot_turn pass on the rebuilt scheduler, and unit/issue_stop passes (75 stops with a candidate pending and 5 without). Why its count rose from 4
+to 5 was not examined. Their
+lines leave tests/known_issues.tsv. The top-level run of 21 tests (the rates, ppm_slow, registers,
+dr1_read_write, dr1_write_write_read, read_retry, stale_return, stale_return_two_aborts, reset_eng,
+reset_rx_a, reset_tx, clock_stop_a, smoke, latency, stop_at_accept, thread_stop) gave 18 passed and 3
+failed, all listed. At ae8e5f8, which only rewrites the spare count, unit/issue_* again gave 57 passed
+and mix_rate, read_rate and ppm_slow gave the same figures. ppm_slow still reaches 1,699.3 and 1,700.3 ns against 1,700 ns, for the cause listed
+(reads meet RX_HORIZON in consecutive windows). registers still reads WRITE_OFFSET 56, the reset value
+of section 10.11, where the test expects 61. The test was not changed.
+
+### Simulation Assertions
+
+Each new assertion was run once on a planted fault in a scratch copy under build/ with the tests named.
+
+| Assertion | Planted fault | Tests | Result |
+|---|---|---|---|
+| bank rule in RAM against the countdown reference | scrub marks an entry dead 64 tCK early | order, traffic | fired: `bank 8 rule 2 reads 0, the counter gives 2` |
+| commit stage reach (B1), through the device rule check | column reach never applied | order, traffic | fired: `OP_WR bank 7 committed at tCK 3440, its rules end at 3442` |
+| registered stream slots against the data end | new-stream slot one slot early | order, traffic | fired |
+| replay member missed its window | held member never found due | issue_slot_late_member | fired: `replay member of slot 416 missed its window` |
+| command placed past its slot | second slot's time without its first tCK | order, traffic | fired |
+| group WR counter overwritten by an earlier end | group WR end 40 tCK short | timing, timing_held | not fired, the testbenches' own checks failed first |
+| candidate beside its bank's commit | S1 of the refresh step removed | slot_refpb_write, slot_refresh_pair | not fired, "PRE decided for closed bank" fired in the same cycle |
+| PREA beside a commit that loads its rule | PREA without the column commit wait | order, traffic, slot_refresh_group, slot_refab_write | not fired, the case did not arise |
+| group start beside a commit | start without its pipeline waits | write_group, read_retry and four slot group tests | not fired, the case did not arise |
+
+The MRS assertion and the registered receive horizon assertion were not planted.
+
+### Not Run or Not Checked
+
+The whole image was not synthesized or placed. The other top-level tests, make long and make model were
+not run. flow/ooc.sh stops at the failing timing summary, so its hold check did not run. Seed 2 was run
+at 8bd1166 only. No table moved to block RAM, because every table read in the decision needs an
+asynchronous read. The burst queued behind a failing write is still placed before the group (R9).
+
+### Decision
+
+The second attempt brought the rebuilt issue path back to the size of the main line's (15,971 against
+15,746 LUT4 equivalents) with the rates of the first attempt, but it runs at 39.5 and 38.6 MHz out of
+context against 120 MHz, and its worst path still crosses the row lane's fit and placement in one cycle
+at -17 ns. The main line's scheduler meanwhile met clk_eng in the whole image on the committed seed and on
+two others (Whole Image, Place and Route, run 26). The branch was therefore merged into the history with
+its tree left out (4604ac7), and the main line keeps the scheduler of sections 2.3 to 3.1. This is the
+second of three attempts at the revised decision. A third needs the RAM ends compared with the registered
+last tCK of each slot, and the row lane's wait on the column lane's slot choice taken off the decision
+cycle, before a whole-image run is worth making.
