@@ -116,6 +116,7 @@ examined. A burst queued behind a failing write is still placed before the group
 synthesized or placed, and the other top-level tests were not run again at ed8824e. make long and make model were
 not run. The R8 assertion and the open-row assertion were not seen to fire. Per-bank refresh was not run at
 full traffic. The abort that the strict horizon compare caused in unit/issue_same_cycle was not examined.
+
 ## Whole Image and Decision
 
 The rebuilt tree, with the timing checker's ends formed once per kind of counter and shared by every bank
@@ -150,14 +151,14 @@ every counter kind, the bypassed views of all 86 counters, a 16 to 1 select of t
 the latest of four 12-bit values and the slot compare into the receive booking end, 25.7 MHz on seed 1.
 The decision now reads the bank rules without a bypass, because S1 keeps the committing bank out of it,
 and takes the group and channel rules of the committing placement as one registered reach per lane
-(Issue Path, section 2.3). Every rule is compared with the slot's last tCK on its own, and the placement
+(Issue Path chapter, section 2.3, of commit 1cf9e4b). Every rule is compared with the slot's last tCK on its own, and the placement
 time is the latest of six-bit values beside the fits. The checker forms each end with one add from a
 span offset registered a cycle ahead. The stream slots, the receive horizon and both slots' booking ends
 are registered or formed from flops, so the decision only chooses one.
 
 For size, the 64 bank countdowns with their steps, later-of compares and selects were replaced by
 absolute tCK ends in distributed RAM, one 16-entry memory per kind read by the candidate's registered
-bank, with a scrub that marks passed entries dead before a 16-bit end can wrap (Issue Path, section 3.1).
+bank, with a scrub that marks passed entries dead before a 16-bit end can wrap (Issue Path chapter, section 3.1, of commit 1cf9e4b).
 At 655a80b the worst path was then the group start's chain of three 12-bit latest compares, 31.0 ns,
 which 8bd1166 replaced by one compare per rule.
 
@@ -181,7 +182,7 @@ in the following table, with the 11 DP16KD and 2 MULT18X18D of every run left ou
 | 655a80b, bank rules in RAM | 11,358 | 1,892 | 168 | 6,664 | 15,814 | 32.3 MHz | not run |
 | 8bd1166, group start compares | 11,413 | 1,943 | 168 | 6,667 | 15,971 | 39.5 MHz | 38.6 MHz |
 
-The route of ffb9eb7 was stopped after about 20 minutes, still congested,, beside other place and route
+The route of ffb9eb7 was stopped after about 20 minutes, still congested, beside other place and route
 jobs on the machine. scripts/endpoint_slack.py at 8bd1166, seed 1:
 
 ```
