@@ -130,7 +130,8 @@ failing the run.
    timing checker alone passes at 124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3
    not run). The rebuilt issue path of the revised slot decision (item 5) reached only
    24.9 and 24.1 MHz at ed8824e, because its decision stage is not yet registered as the
-   Issue Path chapter, section 10.10, describes (runs/issue_rebuild.md).
+   Issue Path chapter, section 10.10, describes, and its second attempt, with that stage
+   registered, 39.5 and 38.6 MHz at 8bd1166 (runs/issue_rebuild.md).
 4. **Unit sizes above the estimates, and the 85 % aim.** The image packs into 76,594 of
    83,640 logic cells (91.6 %) with 77 EBRs at a070e43 (run 26), against the aim of 85 %.
    Out of context the issue path is 15,746 LUT4 equivalents at 857f402 (LUT4 + 2 x CCU2C +
@@ -159,7 +160,15 @@ failing the run.
    17.39 M on mix_rate, 10.27 and 10.42 M on write_rate and 7.03 M on march_rate, but it did not
    fit the device or its clock (items 3 and 4), and ppm_slow, registers, issue_stop and
    issue_slot_late_member failed on it, so the main line keeps the old scheduler
-   (runs/issue_rebuild.md). This is the first attempt at the revised decision.
+   (runs/issue_rebuild.md). That was the first attempt at the revised decision. The second
+   (df6e72a to f426fa5, merged into the history only at 4604ac7) registered the decision
+   stage and moved the bank rules into distributed RAM. It kept the rates (mix_rate 17.75
+   and 17.39 M), passed every unit/issue test and came to 15,971 LUT4 equivalents against
+   15,746, but it reached only 39.5 and 38.6 MHz out of context, its worst path still running
+   from a bank end in RAM through the row lane's fit and placement in one cycle (-17 ns).
+   ppm_slow (1,700.3 ns against 1,700) and registers (WRITE_OFFSET reset 56 against 61)
+   still failed on it (runs/issue_rebuild.md, section Second Attempt). A third attempt is
+   open.
 6. **Hold allowance assumed.** nextpnr-ecp5 does not analyse hold. scripts/hold_check.py
    takes the launch and capture clock arrivals of each same-clock pair from the routed global
    trees, which scripts/route_delays.py walks pip by pip into sinks.tsv, and the earliest
@@ -197,7 +206,8 @@ failing the run.
    in pairs, so the three fail. On the rebuilt scheduler of item 5, since taken back,
    two_slot and turn passed, while refresh_group (no PREA ahead of a group when every bank is
    closed) and issue_slot_late_member (a replay member placed 1,024 slots late) failed
-   (runs/issue_slot_tests.md).
+   (runs/issue_slot_tests.md). Its second attempt fixed both, and all 25 slot tests passed on
+   it at 8bd1166 (runs/issue_rebuild.md, section Second Attempt).
 11. **Protocol-model scenarios.** Eight of the ten scenarios in tests/cases/model_*.txt are
     replayed at the issue path's ports by the unit/issue_model_* tests, not at the pins.
     model_return_after_abort and model_transmit_slip need link faults that the unit testbench
