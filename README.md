@@ -110,14 +110,14 @@ failing the run.
    rule asks (item 3), so a change elsewhere in the engine can move a seed below 90 MHz
    again (runs/pnr/whole_image.md, runs 24 and 26).
 2. **Clock margins.** `make pnr` now holds the link units in regions beside their banks,
-   and clk_tx reached 148 to 164 MHz on every seed of runs 19 to 21 and 143 to 171 MHz on
-   every seed of run 23. Without them clk_tx
+   and clk_tx reached 148 to 164 MHz on every seed of runs 19 to 21, 143 to 171 MHz on
+   every seed of run 23 and 144 to 172 MHz on every seed of runs 24 and 26. Without them clk_tx
    missed on seed 2 of run 18 (102.9 MHz), with channel A's transmit word FIFO placed in the
    middle of the device, two 50-column hops from its pop logic beside bank 6. The engine and
    host regions of the full floorplan cost clk_eng 9 to 15 MHz in their trial and are left
    out (runs/pnr/whole_image.md, sections Floorplan Trial and Run 19). One clk_tx domain
    still serves both sides of the device (second review, decision 5). clk_sdr passed with
-   0.2 % to spare on seed 1 of run 5 and with 15 % or more in runs 14 to 23.
+   0.2 % to spare on seed 1 of run 5 and with 15 % or more in runs 14 to 24, and with 10.6 % on seed 2 of run 26 (110.62 MHz).
 3. **Issue path out of context** reaches 103.7 and 104.1 MHz on seeds 1 and 2 at a070e43
    against 120 MHz, with 115 and 414 of its 15,784 endpoints failing, and its best figures
    are 106.3 and 105.6 MHz at 857f402 (runs/ooc/issue.md, sections Merged Tree at 857f402
