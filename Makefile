@@ -64,8 +64,11 @@ ooc:
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one failed, unless it needs that one's
 # result. The last line judges them all and fails on any failed or skipped step.
+# The netlist smoke test, the full-length runs and coverage share the machine
+# with place and route, which takes one core a seed, to keep the release under
+# two hours.
 STEP          := bash flow/release_step.sh
-RELEASE_STEPS := clean_start lint test synth netlist_smoke pnr pnr_summary pack long coverage xcheck
+RELEASE_STEPS := clean_start lint test synth netlist_smoke long coverage pnr pnr_summary pack xcheck
 
 release:
 	rm -rf $(BUILD)/release
@@ -73,13 +76,14 @@ release:
 	$(STEP) lint -- bash tests/checks/lint.sh
 	$(STEP) test -- python3 scripts/run_tests.py
 	$(STEP) synth -- bash flow/synth.sh
-	$(STEP) netlist_smoke --needs synth -- bash flow/netlist.sh
-	$(STEP) pnr --needs synth -- bash -c 'for s in $(SEEDS); do bash flow/pnr.sh $$s & done; wait'
+	$(STEP) netlist_smoke --needs synth -- bash flow/netlist.sh & \
+	$(STEP) long -- python3 scripts/long_runs.py & \
+	$(STEP) coverage -- env JOBS=4 bash flow/coverage.sh & \
+	$(STEP) pnr --needs synth -- bash -c 'for s in $(SEEDS); do bash flow/pnr.sh $$s & done; wait'; \
+	wait
 	$(STEP) pnr_summary --needs pnr -- python3 scripts/pnr_summary.py --committed $(SEED) \
 	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(STEP) pack --needs pnr -- bash -c 'grep -qx 0 $(BUILD)/pnr/seed$(SEED)/ecppack.rc && test -s $(BUILD)/pnr/seed$(SEED)/gte_top.bit'
-	$(STEP) long -- python3 scripts/long_runs.py
-	$(STEP) coverage -- bash flow/coverage.sh
 	$(STEP) xcheck -- python3 scripts/run_tests.py --only '^top/xcheck\.icarus$$'
 	python3 scripts/release_summary.py $(BUILD)/release/steps.tsv $(RELEASE_STEPS)
 

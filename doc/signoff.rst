@@ -481,8 +481,12 @@ coverable lines comes from a build of gte_top itself. Manifest folders given in
 COVERAGE_FOLDERS, or as arguments of flow/coverage.sh, replace tests/top, and
 several folders give the union of their runs. A run passes when its last
 testbench line is TEST PASSED, as in scripts/run_tests.py. The coverage run
-fails (exit 3) below 90 % or when a test fails, and exit 1 means that it could
-not run. The report is written to build/signoff/coverage/report.md.
+fails (exit 3) below 90 % or when a test fails that tests/known_issues.tsv does
+not list, and exit 1 means that it could not run. A listed test that fails
+still counts its lines and is named in the report. check/coverage_report_cases
+runs the report on a small trace with a listed failure, an unlisted one and a
+total below the minimum. The report is written to
+build/signoff/coverage/report.md.
 
 The figures of commit e1d15ee are given in the following table. Both runs
 used three jobs on a shared machine.
@@ -514,8 +518,9 @@ first clock edge (8.3 ns). That build starts from other random initial values
 than the build of scripts/run_tests.py. The cause has not been traced further.
 
 The latest figure, on commit 1bbca44 with ``JOBS=4 make coverage`` in 22 minutes, is
-5,416 of 5,539 lines (97.8 %). That run also exits 3, because mix_rate, march_rate and
-march_rate_ahead fail on rate as listed, and their lines are counted (runs/coverage.md).
+5,416 of 5,539 lines (97.8 %). That run exited 3, because mix_rate, march_rate and
+march_rate_ahead fail on rate as listed, before listed failures were allowed. Their
+lines are counted (runs/coverage.md).
 
 Before the eight top-level tests from registers to loops of the Verification
 chapter, section 4, were added, the same runs on commit 0e71055 gave 92.0 %

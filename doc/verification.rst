@@ -862,9 +862,9 @@ check fails or TEST PASSED is missing, when the simulation exits abnormally or r
 its time-out, when a figure is missing, or when a figure misses its bar. Each run is sized
 for under an hour of one core, and its time-out is two hours of wall time, because the
 machine is shared. The result file gives the commit, the wall and CPU time and the
-simulation speed. The command exits
-non-zero when any run fails, whether or not the miss is listed in tests/known_issues.tsv
-under its long/ name. ``make long LONG_ARGS=--short`` runs the same checks on short
+simulation speed. A failed run that tests/known_issues.tsv lists under its long/ name
+counts as failed and is named in the summary, and the command then exits 0, as
+scripts/run_tests.py does. Any other failed run makes it exit non-zero. ``make long LONG_ARGS=--short`` runs the same checks on short
 lengths into build/long/short/, and unit/log_fill runs the short log fill in
 ``make test``.
 

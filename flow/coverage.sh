@@ -112,4 +112,4 @@ verilator_coverage --write "$out/merged.dat" "$out"/runs/*.dat
 verilator_coverage --write-info "$out/merged.info" "$out/merged.dat"
 python3 scripts/coverage_report.py --tests "$out/merged.info" \
     --baseline "$out/baseline.info" --minimum 90 --folder "${folders[*]}" \
-    --results "$out/results.txt" --output "$out/report.md"
+    --results "$out/results.txt" --known tests/known_issues.tsv --output "$out/report.md"

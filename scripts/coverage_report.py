@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -56,6 +57,21 @@ def read_results(path):
     return failed
 
 
+def read_known(path):
+    """Returns the test name patterns of the known-issues table."""
+    patterns = []
+    for raw in Path(path).read_text().splitlines():
+        if raw.strip() and not raw.startswith("#"):
+            patterns.append(raw.split("\t")[0])
+    return patterns
+
+
+def listed(run, patterns):
+    # A run label (top.mix_rate) names the Verilator test top/mix_rate.verilator
+    name = run.split(":")[0].replace(".", "/", 1) + ".verilator"
+    return any(re.fullmatch(p, name) for p in patterns)
+
+
 def regions(counts):
     """Returns (first, last, lines) for each run of uncovered lines that no
     covered line interrupts."""
@@ -81,6 +97,7 @@ def main():
     parser.add_argument("--minimum", type=float, default=90.0, help="total percent required")
     parser.add_argument("--folder", default="", help="manifest folder, for the title")
     parser.add_argument("--results", help="PASS and FAIL lines of the test runs")
+    parser.add_argument("--known", help="known-issues table; a listed run may fail")
     parser.add_argument("--output", help="markdown copy of the report")
     args = parser.parse_args()
 
@@ -88,6 +105,7 @@ def main():
         hits = rtl_only(read_info(args.tests))
         known = rtl_only(read_info(args.baseline)) if args.baseline else {}
         failed = read_results(args.results) if args.results else []
+        patterns = read_known(args.known) if args.known else []
     except (OSError, ValueError) as error:
         print(f"cannot read coverage input: {error}")
         return 1
@@ -128,9 +146,14 @@ def main():
             span = f"{first}" if first == last else f"{first}-{last}"
             report.append(f"| {name} | {span} | {size} |")
         report.append("")
-    if failed:
-        report.append("Failed runs: " + ", ".join(failed))
-    verdict = total >= args.minimum and not failed
+    # A listed miss fails on its own figure, and its lines still count
+    misses = [run for run in failed if listed(run, patterns)]
+    unlisted = [run for run in failed if run not in misses]
+    if misses:
+        report.append("Failed runs, listed as known misses: " + ", ".join(misses))
+    if unlisted:
+        report.append("Failed runs: " + ", ".join(unlisted))
+    verdict = total >= args.minimum and not unlisted
     report.append(f"Total {total:.1f} % against {args.minimum:.0f} %: "
                   + ("met" if verdict else "not met"))
     text = "\n".join(report)

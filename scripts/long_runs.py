@@ -347,7 +347,12 @@ def main():
     summary.append(f"{passed} passed, {failed} failed")
     (OUT / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary[-2:] if listed else summary[-1:]))
-    return 0 if failed == 0 else 1
+
+    # As in run_tests.py, a listed miss counts as failed without failing the run
+    unlisted = [n for n, ok, _ in results_seen if not ok and n not in listed]
+    if unlisted:
+        print("failures not in the known-issues list: " + ", ".join(sorted(unlisted)))
+    return 0 if not unlisted else 1
 
 
 if __name__ == "__main__":

@@ -38,7 +38,7 @@ Other targets are given in the following table.
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make long` | the full-length Verilator runs: 1.25 ms of mixed traffic on both channels, 100,352 reads a channel against return clocks 200 ppm slow, and the fail log filled to 1,048,576 records while drained |
 | `make ooc` | out-of-context timing of each unit |
-| `make release` | from a clean checkout and an empty build folder: lint, every test, synthesis, the netlist smoke test, the four seeds with their checks, the committed seed's bitstream, `make long`, coverage and the four-state run, each step logged and timed, ending in one summary that fails on any failed or skipped step |
+| `make release` | from a clean checkout and an empty build folder: lint, every test, synthesis, then the netlist smoke test, `make long` and coverage beside the four seeds with their checks, the committed seed's bitstream and the four-state run, each step logged and timed, ending in one summary that fails on any failed or skipped step. As in `make test`, a failure listed in `tests/known_issues.tsv` counts as failed without failing `make long` or coverage |
 
 `build/` may be a link to a folder outside the checkout. Flow stages compare the content
 of their inputs, not their dates, and skip when nothing changed. Called by hand,
