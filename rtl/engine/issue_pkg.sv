@@ -26,6 +26,15 @@ package issue_pkg;
   typedef logic [REMAIN_BITS-1:0] remain_t;
   typedef logic [COUNT_BITS-1:0]  count_t;
 
+  // Bank rule kinds in the checker's RAM
+  localparam int BANK_KINDS  = 6;
+  localparam int KIND_RD     = 0;
+  localparam int KIND_WR     = 1;
+  localparam int KIND_ACT    = 2;
+  localparam int KIND_PRE_ACT = 3;
+  localparam int KIND_PRE_RD = 4;
+  localparam int KIND_PRE_WR = 5;
+
   // --------------------------------------------------------------------------
   // Bypass of the placement in its commit stage
   // --------------------------------------------------------------------------

@@ -452,6 +452,8 @@ module issue_scheduler
   // --------------------------------------------------------------------------
   logic [3:0] column_read [1], row_read [1];
   count_t bank_rd [1], bank_wr [1], bank_act [1], bank_pre_act [1], bank_pre_rd [1], bank_pre_wr [1];
+  logic [BANK_KINDS-1:0][1:0] bank_fits [1];
+  logic [BANK_KINDS-1:0][5:0] bank_near [1];
   count_t group_act [NUM_GROUPS], group_rd [NUM_GROUPS], group_wr [NUM_GROUPS];
   count_t chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_first, act_second;
   reach_t column_reach [8];
@@ -484,6 +486,8 @@ module issue_scheduler
     .bank_pre_act   (bank_pre_act),
     .bank_pre_rd    (bank_pre_rd),
     .bank_pre_wr    (bank_pre_wr),
+    .bank_fits      (bank_fits),
+    .bank_near      (bank_near),
     .group_act      (group_act),
     .group_rd       (group_rd),
     .group_wr       (group_wr),
@@ -980,7 +984,9 @@ module issue_scheduler
   always_comb begin
     logic [1:0]        job;
     logic [1:0]        g;
-    count_t            bank_count, group_count, chan_count;
+    logic [1:0]        bank_ok;
+    near_t             bank_time;
+    count_t            group_count, chan_count;
     logic              same_group;
     reach_t            reach;
     logic signed [8:0] bypass_end;
@@ -990,20 +996,21 @@ module issue_scheduler
     column_row_at   = job_row[job];
     column_col_at   = job_col[job];
 
-    bank_count  = column_pick.write ? bank_wr[0] : bank_rd[0];
+    bank_ok     = column_pick.write ? bank_fits[0][KIND_WR] : bank_fits[0][KIND_RD];
+    bank_time   = column_pick.write ? bank_near[0][KIND_WR] : bank_near[0][KIND_RD];
     group_count = column_pick.write ? group_wr[g] : group_rd[g];
     chan_count  = column_pick.write ? chan_wr : chan_rd;
     same_group  = commit_column.bank[3:2] == g;
     reach       = commit_column.valid ? column_reach[{column_pick.write, commit_column.write, same_group}]
                                       : REACH_NONE;
     bypass_end  = 9'(signed'({1'b0, commit_column.time_in_window})) + 9'(reach);
-    column_need = latest(near(bank_count), near(group_count), near(chan_count), near_reach(bypass_end));
+    column_need = latest(bank_time, near(group_count), near(chan_count), near_reach(bypass_end));
 
     for (int i = 0; i < 2; i++) begin
       logic rx_ok, write_fit, rules_ok;
       write_fit = (window_slot[i] == stream_slot) || $signed(window_slot[i] - restart_slot) >= 0;
       rx_ok     = $signed(rx_end - rx_limit[i]) <= 0;
-      rules_ok  = bank_count <= count_t'(slot_last[i]) && group_count <= count_t'(slot_last[i])
+      rules_ok  = bank_ok[i] && group_count <= count_t'(slot_last[i])
                && chan_count <= count_t'(slot_last[i]) && bypass_end <= $signed(9'(slot_last[i]));
       column_fits[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok && rules_ok
                     && (column_pick.write ? write_fit : !stream_here[i]);
@@ -1019,32 +1026,37 @@ module issue_scheduler
 
   always_comb begin
     logic [1:0]        g;
-    count_t            bank_count, group_count, chan_count, window_count;
+    logic [1:0]        bank_ok;
+    near_t             bank_time, group_time, window_time;
+    count_t            group_count, chan_count, window_count;
     row_class_t        kind;
     reach_t            reach;
     logic signed [8:0] bypass_end;
     g = row_pick.bank[3:2];
 
-    bank_count   = '0;
+    bank_ok      = 2'b11;
+    bank_time    = '0;
     group_count  = '0;
+    chan_count   = '0;
     window_count = '0;
     kind         = ROW_FREE;
     case (row_pick.op)
       OP_ACT: begin
-        bank_count   = bank_act[0];
+        bank_ok      = bank_fits[0][KIND_ACT];
+        bank_time    = bank_near[0][KIND_ACT];
         group_count  = group_act[g];
         chan_count   = chan_act;
         window_count = (commit_row.valid && commit_row.op == OP_ACT) ? act_second : act_first;
         kind         = (commit_row.bank[3:2] == g) ? ROW_ACT_SAME : ROW_ACT_OTHER;
       end
       OP_PRE: begin
-        bank_count   = bank_pre_act[0];
-        group_count  = bank_pre_rd[0];
-        window_count = bank_pre_wr[0];
-        chan_count   = chan_pre;
+        bank_ok    = bank_fits[0][KIND_PRE_ACT] & bank_fits[0][KIND_PRE_RD] & bank_fits[0][KIND_PRE_WR];
+        bank_time  = bank_near[0][KIND_PRE_ACT];
+        chan_count = chan_pre;
       end
       OP_REFPB: begin
-        bank_count = bank_act[0];
+        bank_ok    = bank_fits[0][KIND_ACT];
+        bank_time  = bank_near[0][KIND_ACT];
         chan_count = chan_ref;
         kind       = ROW_REFRESH;
       end
@@ -1058,12 +1070,13 @@ module issue_scheduler
     reach      = (commit_row.valid && kind != ROW_FREE) ? row_reach[row_reach_index(commit_row.op, kind)]
                                                         : REACH_NONE;
     bypass_end = 9'(signed'({1'b0, commit_row.time_in_window})) + 9'(reach);
-    row_need   = latest(later_near(near(bank_count), near(window_count)), near(group_count),
-                        near(chan_count), near_reach(bypass_end));
+    group_time  = (row_pick.op == OP_PRE) ? bank_near[0][KIND_PRE_RD] : near(group_count);
+    window_time = (row_pick.op == OP_PRE) ? bank_near[0][KIND_PRE_WR] : near(window_count);
+    row_need    = latest(later_near(bank_time, window_time), group_time, near(chan_count), near_reach(bypass_end));
 
     for (int i = 0; i < 2; i++) begin
       logic rules_ok;
-      rules_ok    = bank_count <= count_t'(slot_last[i]) && group_count <= count_t'(slot_last[i])
+      rules_ok    = bank_ok[i] && group_count <= count_t'(slot_last[i])
                  && chan_count <= count_t'(slot_last[i]) && window_count <= count_t'(slot_last[i])
                  && bypass_end <= $signed(9'(slot_last[i]));
       row_fits[i] = row_pick.valid && present[i] && !data_slot[i] && !stream_here[i] && rules_ok

@@ -43,6 +43,11 @@ module timing_checker
   output count_t            bank_pre_rd  [READS],
   output count_t            bank_pre_wr  [READS],
 
+  // The same rules as a fit for each slot of that window and as tCK past
+  // its start over six bits, valid where a slot fits
+  output logic [BANK_KINDS-1:0][1:0] bank_fits [READS],
+  output logic [BANK_KINDS-1:0][5:0] bank_near [READS],
+
   // Group and channel counters, from the same window start
   output count_t            group_act [NUM_GROUPS],
   output count_t            group_rd  [NUM_GROUPS],
@@ -419,7 +424,7 @@ module timing_checker
   // kind in each cycle and marks it dead once it has passed, so every entry
   // is seen at least every 16 cycles, long before it could wrap.
   typedef logic [15:0] stamp_t;
-  localparam int KINDS = 6;   // RD, WR, ACT, PRE after ACT, RD, WR
+  localparam int KINDS = BANK_KINDS;
 
   stamp_t now_tck;   // start of the window decided in this cycle
 
@@ -428,6 +433,19 @@ module timing_checker
       now_tck <= '0;
     else
       now_tck <= now_tck + stamp_t'(size_decided);
+
+  // Last tCK of each slot of the window decided in this cycle, absolute, so
+  // a RAM end is compared with a flop in one carry chain
+  stamp_t slot_end_tck [2];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_end_tck[0] <= '0;
+      slot_end_tck[1] <= '0;
+    end else begin
+      slot_end_tck[0] <= now_tck + stamp_t'(size_decided) + stamp_t'(tck_per_slot) - stamp_t'(1);
+      slot_end_tck[1] <= now_tck + stamp_t'(size_decided) + stamp_t'({tck_per_slot, 1'b0}) - stamp_t'(1);
+    end
 
   // Base of each end for the next commit, whose window starts at now_tck
   stamp_t base_trcd_rd, base_trcd_wr, base_trc, base_trp, base_trfc_pb;
@@ -534,6 +552,16 @@ module timing_checker
           copy[kind_bank[k]] <= kind_end[k];
 
       assign kind_left[k][r] = left_of(copy[address], dead[address]);
+
+      // Fits and six-bit time straight from the RAM output
+      stamp_t ahead;
+      assign ahead = copy[address] - now_tck;
+      assign bank_near[r][k] = (dead[address] || ahead[15]) ? 6'd0 : ahead[5:0];
+      for (genvar i = 0; i < 2; i++) begin : slot
+        stamp_t spare;
+        assign spare = slot_end_tck[i] - copy[address];
+        assign bank_fits[r][k][i] = dead[address] || !spare[15];
+      end
     end
   end
 
@@ -585,6 +613,26 @@ module timing_checker
             $error("timing_checker: bank %0d rule %0d reads %0d, the counter gives %0d",
                    address, k, kind_left[k][r], reference[k][address]);
         end
+
+  // Registered slot ends and the RAM fits against the saturated form
+  always_ff @(posedge clk)
+    if (rst_n && !clear) begin
+      for (int i = 0; i < 2; i++)
+        if (slot_end_tck[i] != now_tck + stamp_t'(i ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot}) - stamp_t'(1))
+          $error("timing_checker: slot %0d last tCK %0d, window start %0d", i, slot_end_tck[i], now_tck);
+      for (int k = 0; k < KINDS; k++)
+        for (int r = 0; r < READS; r++) begin
+          logic [6:0] last;
+          for (int i = 0; i < 2; i++) begin
+            last = (i ? 7'({tck_per_slot, 1'b0}) : 7'(tck_per_slot)) - 7'd1;
+            if (bank_fits[r][k][i] != (kind_left[k][r] <= count_t'(last)))
+              $error("timing_checker: rule %0d fit of slot %0d is %0b, %0d tCK left", k, i,
+                     bank_fits[r][k][i], kind_left[k][r]);
+          end
+          if (bank_fits[r][k] != 2'b00 && count_t'(bank_near[r][k]) != kind_left[k][r])
+            $error("timing_checker: rule %0d time %0d, %0d tCK left", k, bank_near[r][k], kind_left[k][r]);
+        end
+    end
   // synthesis translate_on
 
   // --------------------------------------------------------------------------
