@@ -454,6 +454,8 @@ module issue_scheduler
   count_t bank_rd [1], bank_wr [1], bank_act [1], bank_pre_act [1], bank_pre_rd [1], bank_pre_wr [1];
   logic [BANK_KINDS-1:0][1:0] bank_fits [1];
   logic [BANK_KINDS-1:0][5:0] bank_near [1];
+  logic [BANK_KINDS-1:0][1:0] bank_start_fits [1];
+  logic [6:0]                 start_time_next [2];
   count_t group_act [NUM_GROUPS], group_rd [NUM_GROUPS], group_wr [NUM_GROUPS];
   count_t chan_act, chan_rd, chan_wr, chan_ref, chan_pre, chan_close, act_first, act_second;
   reach_t column_reach [8];
@@ -488,6 +490,8 @@ module issue_scheduler
     .bank_pre_wr    (bank_pre_wr),
     .bank_fits      (bank_fits),
     .bank_near      (bank_near),
+    .start_time_next (start_time_next),
+    .bank_start_fits (bank_start_fits),
     .group_act      (group_act),
     .group_rd       (group_rd),
     .group_wr       (group_wr),
@@ -846,7 +850,7 @@ module issue_scheduler
     next_column.valid = (column_oldest != '0);
     next_column.job   = job;
     next_column.write = job_write[job];
-    next_column.bank  = job_bank[job];
+    next_column.bank  = next_column.valid ? job_bank[job] : group_bank_held;
   end
 
   // Row lane, the refresh step first, then the oldest job that needs its row
@@ -854,6 +858,7 @@ module issue_scheduler
     logic [1:0] job;
     job      = job_of(row_oldest);
     next_row = '0;
+    next_row.bank = group_bank_held;
     if (step == STEP_IDLE && (rows_unknown || all_bank_refresh || (mrs_pending && !refresh_step))) begin
       if (all_bank_ready) begin
         next_row.valid = 1'b1;
@@ -967,17 +972,18 @@ module issue_scheduler
     end
   end
 
-  // Bank rules are read by the candidates' registered banks, or by the
-  // group's bank while a replay group runs
-  assign column_read[0] = (step == STEP_IDLE) ? column_pick.bank : group_bank_held;
-  assign row_read[0]    = (step == STEP_IDLE) ? row_pick.bank : group_bank_held;
+  // Bank rules are read by the candidates' registered banks. A lane with no
+  // candidate carries the group's bank in its pick, so the group start reads
+  // it with no select in front of the RAM.
+  assign column_read[0] = column_pick.bank;
+  assign row_read[0]    = row_pick.bank;
 
   // Column candidate
   logic [TAG_INDEX_BITS-1:0] column_index_at;
   logic [ROW_BITS-1:0]       column_row_at;
   logic [COL_BITS-1:0]       column_col_at;
   near_t                     column_need;
-  logic [1:0]                column_fits;
+  logic [1:0]                column_open, column_fits;
   logic                      column_place;
   logic                      column_position;
 
@@ -1012,8 +1018,9 @@ module issue_scheduler
       rx_ok     = $signed(rx_end - rx_limit[i]) <= 0;
       rules_ok  = bank_ok[i] && group_count <= count_t'(slot_last[i])
                && chan_count <= count_t'(slot_last[i]) && bypass_end <= $signed(9'(slot_last[i]));
-      column_fits[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok && rules_ok
+      column_open[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok
                     && (column_pick.write ? write_fit : !stream_here[i]);
+      column_fits[i] = column_open[i] && rules_ok;
     end
     column_place    = issue_open && !clear && (column_fits != 2'b00);
     column_position = !column_fits[0];
@@ -1107,14 +1114,15 @@ module issue_scheduler
       phase         = group_act_inside ? group_act_phase_held : group_phase_held;
       start_time[i] = slot_first[i] + 7'(group_act_inside ? group_act_offset_held : group_offset_held);
 
-      // Each rule against the start time on its own, not the latest of them
+      // Each rule against the start time on its own, the bank rule as a fit
+      // from the RAM end against the start tCK registered a cycle ahead
       if (group_act_inside)
-        rules_ok = bank_act[0] <= count_t'(start_time[i]) && group_act[g] <= count_t'(start_time[i])
+        rules_ok = bank_start_fits[0][KIND_ACT][i] && group_act[g] <= count_t'(start_time[i])
                 && chan_act <= count_t'(start_time[i]) && act_first <= count_t'(start_time[i]);
       else if (group_write_held)
-        rules_ok = bank_wr[0] <= count_t'(start_time[i]);
+        rules_ok = bank_start_fits[0][KIND_WR][i];
       else
-        rules_ok = bank_rd[0] <= count_t'(start_time[i]);
+        rules_ok = bank_start_fits[0][KIND_RD][i];
 
       start_fits[i] = start_pick && (step == STEP_GROUP_START) && present[i] && !data_slot[i] && column_clear
                    && decide_phase[i] == phase && rules_ok
@@ -1123,6 +1131,10 @@ module issue_scheduler
     start_place    = issue_open && !clear && (start_fits != 2'b00);
     start_position = !start_fits[0];
   end
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      start_time_next[i] = slot_first[i] + 7'(group_act_inside ? group_act_offset_held : group_offset_held);
 
   // Group run, one member a window at its original distance
   assign place_run = step_run && run_valid && (!run_position || slot_n == 2'd2) && issue_open && !clear;
@@ -1883,6 +1895,8 @@ module issue_scheduler
                column_next.slot + slot_t'(cfg.write_offset), stream_last);
       if (start_place && !(chan_rd == '0 && chan_wr == '0))
         $error("issue_scheduler: replay group started with a column rule still running");
+      if (column_next.valid && row_next.valid && column_next.position == row_next.position)
+        $error("issue_scheduler: row and column commands decided for slot %0d", column_next.slot);
     end
   end
 
@@ -1924,6 +1938,14 @@ module issue_scheduler
         $error("issue_scheduler: PREA decided beside a commit that loads its rule");
       if (start_place && (commit_column.valid || commit_row.valid))
         $error("issue_scheduler: replay group started beside a commit");
+      if (start_pick && (column_read[0] != group_bank_held || row_read[0] != group_bank_held))
+        $error("issue_scheduler: group start reads bank %0d, its bank is %0d", column_read[0], group_bank_held);
+      if (start_pick)
+        for (int i = 0; i < 2; i++)
+          if (bank_start_fits[0][KIND_ACT][i] != (bank_act[0] <= count_t'(start_time[i]))
+              || bank_start_fits[0][KIND_WR][i] != (bank_wr[0] <= count_t'(start_time[i]))
+              || bank_start_fits[0][KIND_RD][i] != (bank_rd[0] <= count_t'(start_time[i])))
+            $error("issue_scheduler: registered group start tCK of slot %0d differs from the rules", i);
       if (stream_slot != stream_last + stream_lead || restart_slot != stream_last + restart_lead)
         $error("issue_scheduler: registered stream slots differ from the data end");
       if (limit_known && (rx_limit[0] != slot_base + slot_t'(horizon_before)

@@ -44,9 +44,12 @@ module timing_checker
   output count_t            bank_pre_wr  [READS],
 
   // The same rules as a fit for each slot of that window and as tCK past
-  // its start over six bits, valid where a slot fits
+  // its start over six bits, valid where a slot fits, and as a fit at a
+  // start time of each slot given a cycle ahead
   output logic [BANK_KINDS-1:0][1:0] bank_fits [READS],
   output logic [BANK_KINDS-1:0][5:0] bank_near [READS],
+  input  logic [6:0]                 start_time_next [2],
+  output logic [BANK_KINDS-1:0][1:0] bank_start_fits [READS],
 
   // Group and channel counters, from the same window start
   output count_t            group_act [NUM_GROUPS],
@@ -436,13 +439,18 @@ module timing_checker
 
   // Last tCK of each slot of the window decided in this cycle, absolute, so
   // a RAM end is compared with a flop in one carry chain
-  stamp_t slot_end_tck [2];
+  stamp_t slot_end_tck   [2];
+  stamp_t slot_start_tck [2];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      slot_end_tck[0] <= '0;
-      slot_end_tck[1] <= '0;
+      slot_end_tck[0]   <= '0;
+      slot_end_tck[1]   <= '0;
+      slot_start_tck[0] <= '0;
+      slot_start_tck[1] <= '0;
     end else begin
+      slot_start_tck[0] <= now_tck + stamp_t'(size_decided) + stamp_t'(start_time_next[0]);
+      slot_start_tck[1] <= now_tck + stamp_t'(size_decided) + stamp_t'(start_time_next[1]);
       slot_end_tck[0] <= now_tck + stamp_t'(size_decided) + stamp_t'(tck_per_slot) - stamp_t'(1);
       slot_end_tck[1] <= now_tck + stamp_t'(size_decided) + stamp_t'({tck_per_slot, 1'b0}) - stamp_t'(1);
     end
@@ -561,6 +569,10 @@ module timing_checker
         stamp_t spare;
         assign spare = slot_end_tck[i] - copy[address];
         assign bank_fits[r][k][i] = dead[address] || !spare[15];
+
+        stamp_t start_spare;
+        assign start_spare = slot_start_tck[i] - copy[address];
+        assign bank_start_fits[r][k][i] = dead[address] || !start_spare[15];
       end
     end
   end
@@ -615,8 +627,20 @@ module timing_checker
         end
 
   // Registered slot ends and the RAM fits against the saturated form
+  logic       slot_end_known;
+  logic [4:0] tck_before;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_end_known <= 1'b0;
+      tck_before     <= '0;
+    end else begin
+      slot_end_known <= 1'b1;
+      tck_before     <= tck_per_slot;
+    end
+
   always_ff @(posedge clk)
-    if (rst_n && !clear) begin
+    if (rst_n && !clear && slot_end_known && tck_per_slot == tck_before) begin
       for (int i = 0; i < 2; i++)
         if (slot_end_tck[i] != now_tck + stamp_t'(i ? {tck_per_slot, 1'b0} : {1'b0, tck_per_slot}) - stamp_t'(1))
           $error("timing_checker: slot %0d last tCK %0d, window start %0d", i, slot_end_tck[i], now_tck);
