@@ -1016,17 +1016,18 @@ module issue_scheduler
       logic rx_ok, write_fit, rules_ok;
       write_fit = (window_slot[i] == stream_slot) || $signed(window_slot[i] - restart_slot) >= 0;
       rx_ok     = $signed(rx_end - rx_limit[i]) <= 0;
-      rules_ok  = bank_ok[i] && group_count <= count_t'(slot_last[i])
-               && chan_count <= count_t'(slot_last[i]) && bypass_end <= $signed(9'(slot_last[i]));
-      column_open[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok
+      rules_ok  = bank_ok[i] && group_count <= count_t'(slot_last[i]) && chan_count <= count_t'(slot_last[i]);
+      column_open[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok && rules_ok
                     && (column_pick.write ? write_fit : !stream_here[i]);
-      column_fits[i] = column_open[i] && rules_ok;
+      column_fits[i] = column_open[i] && bypass_end <= $signed(9'(slot_last[i]));
     end
     column_place    = issue_open && !clear && (column_fits != 2'b00);
     column_position = !column_fits[0];
   end
 
-  // Row candidate, in a slot the column lane left
+  // Row candidate. It keeps off every slot that the column candidate could
+  // take before the commit stage's reach is applied, rather than wait for
+  // the column lane's choice, so the two lanes decide side by side.
   near_t      row_need;
   logic [1:0] row_fits;
   logic       row_position;
@@ -1087,7 +1088,7 @@ module issue_scheduler
                  && chan_count <= count_t'(slot_last[i]) && window_count <= count_t'(slot_last[i])
                  && bypass_end <= $signed(9'(slot_last[i]));
       row_fits[i] = row_pick.valid && present[i] && !data_slot[i] && !stream_here[i] && rules_ok
-                 && !(column_place && column_position == 1'(i));
+                 && !column_open[i];
     end
     row_place    = issue_open && !clear && (row_fits != 2'b00);
     row_position = !row_fits[0];
