@@ -166,7 +166,12 @@ every counter and the reach fit, each compared on its own, and its placement tim
 the latest of those values taken over six bits beside the fits. The ACT window is read
 at its second oldest end when the commit stage holds an ACT. The group start reads the
 counters without a bypass, because it is selected only with the decision and commit
-stages empty.
+stages empty. The bank rules are read from the registered bank of each lane's pick. A
+lane with no candidate carries the group's bank in its pick, so the group start needs no
+select in front of the RAM.
+
+The row lane keeps off every slot in which the column candidate fits all but the commit
+stage's reach (section 10.3), so neither lane waits for the other's choice.
 
 The data end, the slot that continues the write stream, the first slot of a new stream
 and the receive booking end are registered together, and the results for either slot
@@ -350,14 +355,22 @@ state after a reset or an abort is unknown.
 The timing checker keeps the bank rules as absolute tCK ends in distributed RAM, one
 16-entry memory for each kind (RD, WR, ACT, and PRE after ACT, RD and WR), indexed by
 bank. The commit writes the end of each rule that its placement loads, and the decision
-reads the entry of its candidate's registered bank and subtracts the start of the window
-under decision. Every kind is loaded by one command with one span, or for the bank ACT
-rule by ACT, PRE and REFpb, whose ends under the device rules never fall before the one
-they replace, so a write replaces the entry and no read of the old value is needed. A
-16-bit end would wrap after 32,768 tCK. A scrub reads one entry of every kind in each
-cycle and marks it dead once its end has passed, so each entry is seen every 16 cycles.
-A clear marks every entry dead. In simulation the checker also keeps the countdown form
-of every bank rule and compares each read with it.
+reads the entry of its candidate's registered bank. Each end is compared with the
+absolute last tCK of each slot of the window under decision, registered a cycle ahead,
+in one carry chain from the RAM output. The six-bit placement time is the low six bits
+of the end less the window start, or 0 when that difference is negative. A rule that
+fits a slot ends at most 31 tCK after the window start, so the six bits are exact
+wherever the time is used. The group start compares the ends in the same way with the
+absolute start tCK of each slot, formed from its held offsets a cycle ahead. These
+registers follow a change of tCK a slot one cycle late.
+
+Every kind is loaded by one command with one span, or for the bank ACT rule by ACT, PRE
+and REFpb, whose ends under the device rules never fall before the one they replace, so
+a write replaces the entry and no read of the old value is needed. A 16-bit end would
+wrap after 32,768 tCK. A scrub reads one entry of every kind in each cycle and marks it
+dead once its end has passed, so each entry is seen every 16 cycles. A clear marks every
+entry dead. In simulation the checker also keeps the countdown form of every bank rule
+and compares each read, fit and six-bit time with it.
 
 The group and channel rules stay countdown counters of 12 bits: ACT, RD and WR of each
 of the 4 bank groups, the five channel counters, a channel counter that takes the PRE
@@ -976,8 +989,14 @@ The decision stage places each candidate in the first slot of the window in whic
 fits. A slot fits when every counter of the command is at most the slot's last tCK
 against the window start, the slot holds no write data and the other lane does not take
 it. A RD or WR also needs the receive booking no more than RX_HORIZON slots ahead of the
-slot, and a WR needs the write fit of section 10.6. The column lane chooses first and the
-row lane takes a slot that the column lane left. Neither lane takes the slot that
+slot, and a WR needs the write fit of section 10.6. The row lane does not wait for the
+column lane's choice. It keeps off every slot in which the column candidate fits its
+bank, group and channel rules, its receive horizon and its write fit or S5, before the
+reach of the placement in the commit stage (B1) is applied. That set contains every slot
+the column lane can take, so the lanes never meet in a slot and are decided side by side.
+A row command loses a slot that the column lane would have left in two cases: the column
+candidate fits both slots of a window and takes the first, or only the commit stage's
+reach keeps it out of a slot. Neither lane takes the slot that
 continues the write stream for anything but a WR while a write is queued. The decision
 stage is given in the following table.
 
@@ -1351,7 +1370,11 @@ arithmetic.
      - 68.0 x 2 / (4 x 1.9 us) = 17.89 M bursts/s, 3.5 % above 17.28 M
 
 The receive booking keeps running through the stop, so the receive link loses at most
-the 65 slots. The reopening ACTs take free slots after the group, and every bank's first
+the 65 slots. The row lane's exclusion of the column candidate's slots (section 10.3)
+costs nothing here, because the row lane places no command between refreshes with row
+hits, and the column lane is stopped from the PREA to the last REFab (S4). Only the
+reopening ACTs after the group can lose a window to it, while a column candidate of an
+already open bank fits both slots. The reopening ACTs take free slots after the group, and every bank's first
 column command waits tRCD_RD, which the last line of the stop already counts.
 
 With writes alone, as top/write_rate runs them at 90 % of 11.4 M, or 10.26 M writes/s,
@@ -1514,10 +1537,10 @@ CCU2C carry cells counts as two levels.
        (2), candidate field select (1)
      - 5
    * - Decide
-     - counter select by registered bank (2, with the PFUMX and L6MUX cells), counter
-       against the slot's last tCK (2), AND of the command's fits (1), first slot and
-       the column lane's choice (1), row lane's slot after it (1)
-     - 7
+     - bank rule from distributed RAM by registered bank (1), its end against the
+       slot's registered last tCK (2), AND of the command's fits and of the column
+       candidate's slots (2), first slot (1)
+     - 6
    * - Commit
      - count less the window against the new end (2), choice of the later (1), bank
        decode into the load enables (1)

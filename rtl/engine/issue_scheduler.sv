@@ -949,6 +949,7 @@ module issue_scheduler
   logic [1:0] present;
   slot_t      window_slot [2];
   logic [1:0] stream_here;
+  logic [1:0] stream_at, restart_passed;
   slot_t      rx_limit [2];
 
   always_comb begin
@@ -957,7 +958,7 @@ module issue_scheduler
       slot_last[i]   = (i ? 7'({cfg.tck_per_slot, 1'b0}) : 7'(cfg.tck_per_slot)) - 7'd1;
       present[i]     = (i == 0) || (slot_n == 2'd2);
       window_slot[i] = slot_base + slot_t'(i);
-      stream_here[i] = (window_slot[i] == stream_slot) && write_queued && !column_stop;
+      stream_here[i] = stream_at[i] && write_queued && !column_stop;
     end
   end
 
@@ -1014,7 +1015,7 @@ module issue_scheduler
 
     for (int i = 0; i < 2; i++) begin
       logic rx_ok, write_fit, rules_ok;
-      write_fit = (window_slot[i] == stream_slot) || $signed(window_slot[i] - restart_slot) >= 0;
+      write_fit = stream_at[i] || restart_passed[i];
       rx_ok     = $signed(rx_end - rx_limit[i]) <= 0;
       rules_ok  = bank_ok[i] && group_count <= count_t'(slot_last[i]) && chan_count <= count_t'(slot_last[i]);
       column_open[i] = column_pick.valid && present[i] && !data_slot[i] && rx_ok && rules_ok
@@ -1025,9 +1026,10 @@ module issue_scheduler
     column_position = !column_fits[0];
   end
 
-  // Row candidate. It keeps off every slot that the column candidate could
-  // take before the commit stage's reach is applied, rather than wait for
-  // the column lane's choice, so the two lanes decide side by side.
+  // Row candidate. It keeps off the first slot whenever the column candidate
+  // fits it before the commit stage's reach is applied, and the second
+  // unless the column candidate takes the first, rather than wait for the
+  // column lane's choice of slot.
   near_t      row_need;
   logic [1:0] row_fits;
   logic       row_position;
@@ -1088,7 +1090,7 @@ module issue_scheduler
                  && chan_count <= count_t'(slot_last[i]) && window_count <= count_t'(slot_last[i])
                  && bypass_end <= $signed(9'(slot_last[i]));
       row_fits[i] = row_pick.valid && present[i] && !data_slot[i] && !stream_here[i] && rules_ok
-                 && !column_open[i];
+                 && !(column_open[i] && (i == 0 || !column_fits[0]));
     end
     row_place    = issue_open && !clear && (row_fits != 2'b00);
     row_position = !row_fits[0];
@@ -1279,6 +1281,31 @@ module issue_scheduler
     end
     rx_booked_write[2] = rx_end + slot_t'(WEDC_RX_SLOTS);
     rx_booked_read[2]  = rx_end + (spare_due ? slot_t'(READ_RX_SLOTS + 1) : slot_t'(READ_RX_SLOTS));
+  end
+
+  // The stream slot and the write fit of each slot of the next window are
+  // formed a cycle ahead for every way the stream registers can move, and
+  // chosen with them. A WR placed now moves both at least P slots past the
+  // next window, so neither can match there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_at      <= '0;
+      restart_passed <= '0;
+    end else
+      for (int i = 0; i < 2; i++) begin
+        slot_t next_window;
+        next_window = slot_base_next + slot_t'(i);
+        if (clear || (!(column_next.valid && column_next.write) && stream_passed)) begin
+          stream_at[i]      <= next_window == stream_floor + stream_lead_next;
+          restart_passed[i] <= $signed(next_window - stream_floor - restart_lead_next) >= 0;
+        end else if (column_next.valid && column_next.write) begin
+          stream_at[i]      <= 1'b0;
+          restart_passed[i] <= 1'b0;
+        end else begin
+          stream_at[i]      <= next_window == stream_last + stream_lead_next;
+          restart_passed[i] <= $signed(next_window - stream_last - restart_lead_next) >= 0;
+        end
+      end
   end
 
   // --------------------------------------------------------------------------
@@ -1949,6 +1976,10 @@ module issue_scheduler
             $error("issue_scheduler: registered group start tCK of slot %0d differs from the rules", i);
       if (stream_slot != stream_last + stream_lead || restart_slot != stream_last + restart_lead)
         $error("issue_scheduler: registered stream slots differ from the data end");
+      for (int i = 0; i < 2; i++)
+        if (limit_known && (stream_at[i] != (window_slot[i] == stream_slot)
+            || restart_passed[i] != ($signed(window_slot[i] - restart_slot) >= 0)))
+          $error("issue_scheduler: stream slot or write fit of slot %0d formed ahead differs", i);
       if (limit_known && (rx_limit[0] != slot_base + slot_t'(horizon_before)
           || rx_limit[1] != slot_base + slot_t'(horizon_before) + slot_t'(1)))
         $error("issue_scheduler: registered receive horizon differs from the window");
