@@ -170,8 +170,12 @@ stages empty. The bank rules are read from the registered bank of each lane's pi
 lane with no candidate carries the group's bank in its pick, so the group start needs no
 select in front of the RAM.
 
-The row lane keeps off every slot in which the column candidate fits all but the commit
-stage's reach (section 10.3), so neither lane waits for the other's choice.
+The row lane keeps off the slots that the column candidate may take, as section 10.3
+gives them, so it does not wait for the column lane's choice. The slot that continues
+the write stream and the write fit of each slot are registered a cycle ahead. They are
+formed for every way the stream registers can move in that cycle and chosen with them.
+A WR placed in the cycle moves both at least P slots past the next window, so neither
+can match there.
 
 The data end, the slot that continues the write stream, the first slot of a new stream
 and the receive booking end are registered together, and the results for either slot
@@ -990,13 +994,14 @@ fits. A slot fits when every counter of the command is at most the slot's last t
 against the window start, the slot holds no write data and the other lane does not take
 it. A RD or WR also needs the receive booking no more than RX_HORIZON slots ahead of the
 slot, and a WR needs the write fit of section 10.6. The row lane does not wait for the
-column lane's choice. It keeps off every slot in which the column candidate fits its
-bank, group and channel rules, its receive horizon and its write fit or S5, before the
-reach of the placement in the commit stage (B1) is applied. That set contains every slot
-the column lane can take, so the lanes never meet in a slot and are decided side by side.
-A row command loses a slot that the column lane would have left in two cases: the column
-candidate fits both slots of a window and takes the first, or only the commit stage's
-reach keeps it out of a slot. Neither lane takes the slot that
+column lane's choice. It keeps off the first slot whenever the column candidate fits it
+before the reach of the placement in the commit stage (B1) is applied, that is by its
+bank, group and channel rules, its receive horizon and its write fit or S5. It keeps off
+the second slot on the same terms unless the column candidate fits the first slot with
+the reach, which the decision forms from flops beside the rules. The excluded slots
+contain every slot the column lane can take, so the lanes never meet in a slot. A row
+command loses a slot that the column lane would have left only when the reach alone
+keeps the column candidate out of the first slot. Neither lane takes the slot that
 continues the write stream for anything but a WR while a write is queued. The decision
 stage is given in the following table.
 
@@ -1372,9 +1377,9 @@ arithmetic.
 The receive booking keeps running through the stop, so the receive link loses at most
 the 65 slots. The row lane's exclusion of the column candidate's slots (section 10.3)
 costs nothing here, because the row lane places no command between refreshes with row
-hits, and the column lane is stopped from the PREA to the last REFab (S4). Only the
-reopening ACTs after the group can lose a window to it, while a column candidate of an
-already open bank fits both slots. The reopening ACTs take free slots after the group, and every bank's first
+hits, and the column lane is stopped from the PREA to the last REFab (S4). Only a
+reopening ACT after the group can lose the first slot of a window to it, when the reach
+of the column command in the commit stage alone holds the column candidate back. The reopening ACTs take free slots after the group, and every bank's first
 column command waits tRCD_RD, which the last line of the stop already counts.
 
 With writes alone, as top/write_rate runs them at 90 % of 11.4 M, or 10.26 M writes/s,
