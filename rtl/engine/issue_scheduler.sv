@@ -940,6 +940,28 @@ module issue_scheduler
     return most;
   endfunction
 
+  // Latest of six in one level of compares, for the placement time of each
+  // slot with the slot's first tCK as one of the values
+  function automatic near_t latest_six(input near_t a, input near_t b, input near_t c,
+                                       input near_t d, input near_t e, input near_t f);
+    near_t      value [6];
+    logic [5:0] wins;
+    near_t      most;
+    value = '{a, b, c, d, e, f};
+    for (int j = 0; j < 6; j++) begin
+      wins[j] = 1'b1;
+      for (int k = 0; k < 6; k++)
+        if (k < j && value[k] >= value[j])
+          wins[j] = 1'b0;
+        else if (k > j && value[k] > value[j])
+          wins[j] = 1'b0;
+    end
+    most = '0;
+    for (int j = 0; j < 6; j++)
+      most |= wins[j] ? value[j] : '0;
+    return most;
+  endfunction
+
   function automatic near_t later_near(input near_t a, input near_t b);
     return (a > b) ? a : b;
   endfunction
@@ -983,7 +1005,7 @@ module issue_scheduler
   logic [TAG_INDEX_BITS-1:0] column_index_at;
   logic [ROW_BITS-1:0]       column_row_at;
   logic [COL_BITS-1:0]       column_col_at;
-  near_t                     column_need;
+  near_t                     column_need, column_late;
   logic [1:0]                column_open, column_fits;
   logic                      column_place;
   logic                      column_position;
@@ -1012,6 +1034,8 @@ module issue_scheduler
                                       : REACH_NONE;
     bypass_end  = 9'(signed'({1'b0, commit_column.time_in_window})) + 9'(reach);
     column_need = latest(bank_time, near(group_count), near(chan_count), near_reach(bypass_end));
+    column_late = latest_six(bank_time, near(group_count), near(chan_count), near_reach(bypass_end),
+                              near_t'(cfg.tck_per_slot), near_t'(0));
 
     for (int i = 0; i < 2; i++) begin
       logic rx_ok, write_fit, rules_ok;
@@ -1030,7 +1054,7 @@ module issue_scheduler
   // fits it before the commit stage's reach is applied, and the second
   // unless the column candidate takes the first, rather than wait for the
   // column lane's choice of slot.
-  near_t      row_need;
+  near_t      row_need, row_late;
   logic [1:0] row_fits;
   logic       row_position;
 
@@ -1082,7 +1106,10 @@ module issue_scheduler
     bypass_end = 9'(signed'({1'b0, commit_row.time_in_window})) + 9'(reach);
     group_time  = (row_pick.op == OP_PRE) ? bank_near[0][KIND_PRE_RD] : near(group_count);
     window_time = (row_pick.op == OP_PRE) ? bank_near[0][KIND_PRE_WR] : near(window_count);
-    row_need    = latest(later_near(bank_time, window_time), group_time, near(chan_count), near_reach(bypass_end));
+    row_need    = latest_six(bank_time, window_time, group_time, near(chan_count), near_reach(bypass_end),
+                              near_t'(0));
+    row_late    = latest_six(bank_time, window_time, group_time, near(chan_count), near_reach(bypass_end),
+                              near_t'(cfg.tck_per_slot));
 
     for (int i = 0; i < 2; i++) begin
       logic rules_ok;
@@ -1176,11 +1203,12 @@ module issue_scheduler
     column_next = '0;
     row_next    = '0;
 
-    // The latest value against each slot's first tCK, chosen by the position
+    // The latest value of each slot, its first tCK among them, chosen by the
+    // position
     column_at[0] = column_need;
-    column_at[1] = later_near(column_need, near_t'(cfg.tck_per_slot));
+    column_at[1] = column_late;
     row_at[0]    = row_need;
-    row_at[1]    = later_near(row_need, near_t'(cfg.tck_per_slot));
+    row_at[1]    = row_late;
 
     if (place_run) begin
       at = (run_position ? 7'(cfg.tck_per_slot) : 7'd0) + 7'(held_offset);
@@ -1966,6 +1994,9 @@ module issue_scheduler
         $error("issue_scheduler: PREA decided beside a commit that loads its rule");
       if (start_place && (commit_column.valid || commit_row.valid))
         $error("issue_scheduler: replay group started beside a commit");
+      if (column_late != later_near(column_need, near_t'(cfg.tck_per_slot))
+          || row_late != later_near(row_need, near_t'(cfg.tck_per_slot)))
+        $error("issue_scheduler: second slot time %0d and %0d differs from the latest", column_late, row_late);
       if (start_pick && (column_read[0] != group_bank_held || row_read[0] != group_bank_held))
         $error("issue_scheduler: group start reads bank %0d, its bank is %0d", column_read[0], group_bank_held);
       if (start_pick)

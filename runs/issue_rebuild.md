@@ -253,3 +253,61 @@ The whole image was not synthesized or placed. The other top-level tests, make l
 not run. flow/ooc.sh stops at the failing timing summary, so its hold check did not run. Seed 2 was run
 at 8bd1166 only. No table moved to block RAM, because every table read in the decision needs an
 asynchronous read. The burst queued behind a failing write is still placed before the group (R9).
+
+## Third Attempt
+
+The decision stage of the second attempt was cut at the bank rule RAM ends, at the row
+lane's wait for the column lane's slot choice and at the window slot arithmetic of the
+write fit (4a4a79a, 63d0b10, 4b259ff, ded37ba). No stage gained a cycle, so the stalls and
+bypasses of the Issue Path chapter, section 10.4, are unchanged. The row lane's exclusion
+of the column candidate's slots is stated in sections 10.3 and 10.9.
+
+### Cause and Fix
+
+At 8bd1166 the worst path read a bank PRE end from RAM, subtracted the window start,
+saturated the difference to 12 bits and compared it with the slot's last tCK before the
+row lane's fits. The checker now registers the absolute last tCK of each slot a cycle
+ahead, and every RAM end is compared with it in one carry chain (4a4a79a). The six-bit
+placement time is the low six bits of the end less the window start, or 0 when the sign
+is set. A rule that fits a slot ends at most 31 tCK after the window start, so the six
+bits are exact wherever the time is used. Seed 1 reached 41.3 MHz. Its worst path then
+started at the group step register, went through the select in front of the RAM read
+address and through the group start's subtract, saturate and compare with its start
+time:
+
+```
+Worst path, model: 24.211 ns; nextpnr: 24.211 ns (ratio 1.000)
+      89  -15.878  retry_control.failing_held  <-  inflight_table.member_take
+     175  -14.691  issue_scheduler.row_next  <-  inflight_table.member_take
+     476  -14.555  issue_scheduler.place  <-  inflight_table.member_take
+```
+
+The group names of scripts/endpoint_slack.py come from net aliases and did not name the
+real registers here. The source attributes of the routed cells gave the start (the step
+register) and the end (the stream and receive booking registers). A lane with no
+candidate now carries the group's bank in its pick, so the RAM is read by a registered
+bank alone, and the group start compares the RAM ends with an absolute start tCK of each
+slot registered a cycle ahead (63d0b10).
+
+The row lane waited for the column lane's slot choice. At 4b259ff it kept off every slot
+that the column candidate fitted before the commit stage's reach. That gave 51.5 MHz and
+kept mix_rate, but unit/issue_slot_two_slot failed (`7 windows held two commands, at
+least 10 expected`), because a row command lost the second slot whenever the column
+candidate fitted both. At ded37ba the row lane keeps off the first slot on the same terms,
+and the second slot only unless the column candidate fits the first with the reach,
+which is formed from flops beside the rules. The worst path of 4b259ff then ran from the
+window base through the add of the second slot and the write fit compare with the
+restart slot into the column lane's fits:
+
+```
+Worst path, model: 19.429 ns; nextpnr: 19.429 ns (ratio 1.000)
+      40  -11.096  aborted  <-  cycle_next
+       5  -11.040  issue_scheduler.timing_checker.kind_end  <-  issue_scheduler.commit_column
+     496   -9.566  channel_ctrl.mrs_request  <-  cycle_next
+     186   -9.364  issue_scheduler.row_next  <-  cycle_next
+```
+
+ded37ba registers the stream slot match and the write fit of each slot of the next
+window a cycle ahead, formed for every way the stream registers move and chosen with
+them. A WR placed in the cycle moves both at least P slots past the next window, so its
+case is a constant.
