@@ -162,8 +162,9 @@ the reach of every pair of committing command and candidate a cycle ahead, so th
 decision adds it to the placement's time and compares the sum with each slot's last tCK.
 Only the commit stage of a candidate's own lane can load its rules, and a MRS never
 commits beside a candidate, so no other pair is formed. A candidate fits a slot when
-every counter and the reach fit, each compared on its own, and its placement time is
-the latest of those values taken over six bits beside the fits. The ACT window is read
+every counter and the reach fit, each compared on its own. Its placement time in each
+slot is the latest of those values and the slot's first tCK, taken over six bits in one
+level of compares beside the fits. The ACT window is read
 at its second oldest end when the commit stage holds an ACT. The group start reads the
 counters without a bypass, because it is selected only with the decision and commit
 stages empty. The bank rules are read from the registered bank of each lane's pick. A
