@@ -1998,7 +1998,8 @@ module issue_scheduler
           || row_late != later_near(row_need, near_t'(cfg.tck_per_slot)))
         $error("issue_scheduler: second slot time %0d and %0d differs from the latest", column_late, row_late);
       if (start_pick && (column_read[0] != group_bank_held || row_read[0] != group_bank_held))
-        $error("issue_scheduler: group start reads bank %0d, its bank is %0d", column_read[0], group_bank_held);
+        $error("issue_scheduler: group start reads banks %0d and %0d, its bank is %0d",
+               column_read[0], row_read[0], group_bank_held);
       if (start_pick)
         for (int i = 0; i < 2; i++)
           if (bank_start_fits[0][KIND_ACT][i] != (bank_act[0] <= count_t'(start_time[i]))
