@@ -393,3 +393,32 @@ reset and, in issue_timing, in the cycle after the testbench changes the tCK of 
 63d0b10 changed the assertion only, and those four passed on it.
 unit/issue_stop still gives 75 stops with a candidate pending and 5 without. top/march_rate,
 march_rate_ahead, ppm_slow, registers and the other top-level tests were not run.
+
+### Simulation Assertions
+
+Each new assertion was run once on a planted fault in a scratch copy of 3867ee3 under
+build/, with the tests named, as given in the following table. The group start read
+assertion printed only the column lane's bank, so its message was widened at a96baac.
+
+| Assertion | Planted fault | Tests | Result |
+|---|---|---|---|
+| RAM fit and six-bit time against the countdown reference | time taken without the sign of the subtract | order | fired: `rule 1 time 60, 0 tCK left` |
+| registered last tCK of each slot | second slot's end one tCK late | order | fired: `slot 1 last tCK 24, window start 8` |
+| registered group start tCK against the rules | start tCK formed without the window size | read_retry, slot_late_member, write_group | fired in read_retry and slot_late_member, write_group passed |
+| group start reads its own bank | idle row pick without the group's bank | read_retry, slot_late_member, write_group | fired in all three: `group start reads bank 3, its bank is 3` (row bank not printed then) |
+| row and column commands in one slot | row lane without the exclusion of the column candidate's slots | order, traffic, slot_two_slot | fired in traffic and slot_two_slot: `row and column commands decided for slot 388`, order passed |
+| stream slot and write fit formed ahead | stream match one slot late | order, traffic | fired in traffic, order passed |
+| latest of six against the latest and the first tCK | second slot's first tCK left out | order | fired: `second slot time 0 and 8 differs from the latest` |
+
+### Not Run or Not Checked
+
+The whole image was not synthesized or placed. top/march_rate, march_rate_ahead,
+ppm_slow, registers, the other top-level tests, make long and make model were not run.
+flow/ooc.sh stops at the failing timing summary, so its hold check did not run on any
+commit. 63d0b10 was not run out of context on its own, and seed 2 was run at ded37ba and
+3867ee3 only. a96baac and the document commits change no synthesized line. The ABC9 abort
+in the synthesis of 4a4a79a and ded37ba was not examined. The row lane's exclusion was
+measured for the rate tests above only, and its cost with row misses (march_rate) was not.
+The slot model of Issue and Replay Protocol Models, section 9, was not updated for the
+exclusion and was not run. The registered slot ends and start tCK follow a change of tCK
+a slot one cycle late, and no test changes it while commands are placed.
