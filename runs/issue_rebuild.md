@@ -258,9 +258,9 @@ asynchronous read. The burst queued behind a failing write is still placed befor
 
 The decision stage of the second attempt was cut at the bank rule RAM ends, at the row
 lane's wait for the column lane's slot choice and at the window slot arithmetic of the
-write fit (4a4a79a, 63d0b10, 4b259ff, ded37ba, 3867ee3). No stage gained a cycle, so the stalls and
-bypasses of the Issue Path chapter, section 10.4, are unchanged. The row lane's exclusion
-of the column candidate's slots is stated in sections 10.3 and 10.9.
+write fit (4a4a79a, 63d0b10, 4b259ff, ded37ba, 3867ee3). No stage gained a cycle, so the
+stalls and bypasses of the Issue Path chapter, section 10.4, are unchanged. The row
+lane's exclusion of the column candidate's slots is stated in sections 2.3, 10.3 and 10.9.
 
 ### Cause and Fix
 
@@ -283,9 +283,9 @@ Worst path, model: 24.211 ns; nextpnr: 24.211 ns (ratio 1.000)
 ```
 
 The group names of scripts/endpoint_slack.py come from net aliases and did not name the
-real registers here. The source attributes of the routed cells gave the start (the group step
-register) and the end (the block of open rows, stream and receive booking registers). A lane with no
-candidate now carries the group's bank in its pick, so the RAM is read by a registered
+real registers here. The source attributes of the routed cells gave the start (the group
+step register) and the end (the block of open rows, stream and receive booking
+registers). A lane with no candidate now carries the group's bank in its pick, so the RAM is read by a registered
 bank alone, and the group start compares the RAM ends with an absolute start tCK of each
 slot registered a cycle ahead (63d0b10). 63d0b10 was not run out of context on its own.
 
@@ -294,8 +294,8 @@ that the column candidate fitted before the commit stage's reach. That gave 51.5
 kept mix_rate, but unit/issue_slot_two_slot failed (`7 windows held two commands, at
 least 10 expected`), because a row command lost the second slot whenever the column
 candidate fitted both. At ded37ba the row lane keeps off the first slot on the same terms,
-and the second slot only unless the column candidate fits the first with the reach,
-which is formed from flops beside the rules. The worst path of 4b259ff then ran from the
+and the second slot on the same terms unless the column candidate fits the first with
+the reach, which is formed from flops beside the rules. The worst path of 4b259ff then ran from the
 window base through the add of the second slot and the write fit compare with the
 restart slot into the column lane's fits:
 
@@ -315,7 +315,8 @@ case is a constant.
 At ded37ba seed 1 reached 48.5 MHz and seed 2 49.0 MHz, below the 51.5 MHz of 4b259ff.
 The worst path now starts at the commit stage's row placement, adds its reach to its
 time, saturates the sum, takes the latest of the row lane's values and the later of that
-and the second slot's first tCK, and ends in the job's ACT offset and row_next:
+and the second slot's first tCK, and ends in the job queue's registers (the job's ACT
+offset) and row_next:
 
 ```
 Worst path, model: 20.625 ns; nextpnr: 20.625 ns (ratio 1.000)
