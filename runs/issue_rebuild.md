@@ -392,8 +392,10 @@ gave 53 passed and 4 failed (issue_timing, timing_act_age, timing_held and
 timing_write_read), because the new slot end assertion fired in the first cycle after
 reset and, in issue_timing, in the cycle after the testbench changes the tCK of a slot.
 63d0b10 changed the assertion only, and those four passed on it.
-unit/issue_stop still gives 75 stops with a candidate pending and 5 without. top/march_rate,
-march_rate_ahead, ppm_slow, registers and the other top-level tests were not run.
+unit/issue_stop still gives 75 stops with a candidate pending and 5 without. top/march_rate
+was run at a96baac, whose netlist is that of 3867ee3, and gave 7.03 / 7.05 M against
+6.89 M, as at 8bd1166. top/march_rate_ahead, ppm_slow, registers and the other top-level
+tests were not run.
 
 ### Simulation Assertions
 
@@ -413,13 +415,13 @@ assertion printed only the column lane's bank, so its message was widened at a96
 
 ### Not Run or Not Checked
 
-The whole image was not synthesized or placed. top/march_rate, march_rate_ahead,
-ppm_slow, registers, the other top-level tests, make long and make model were not run.
+The whole image was not synthesized or placed. top/march_rate_ahead, ppm_slow, registers, the other top-level tests, make long and make model were not run.
 flow/ooc.sh stops at the failing timing summary, so its hold check did not run on any
 commit. 63d0b10 was not run out of context on its own, and seed 2 was run at ded37ba and
 3867ee3 only. a96baac and the document commits change no synthesized line. The ABC9 abort
 in the synthesis of 4a4a79a and ded37ba was not examined. The row lane's exclusion was
-measured for the rate tests above only, and its cost with row misses (march_rate) was not.
+measured with the rate tests above and march_rate only, not with row misses at full rate
+or per-bank refresh.
 The slot model of Issue and Replay Protocol Models, section 9, was not updated for the
 exclusion and was not run. The registered slot ends and start tCK follow a change of tCK
 a slot one cycle late, and no test changes it while commands are placed.
