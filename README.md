@@ -78,7 +78,7 @@ made on. Targets are those of the requirements and are not eased.
 | Check path out of context | 120 MHz | met | check_path 139.7 and 140.7 MHz (seeds 1 and 2) with the detail owner in the summary store, 3,978 LUT4 equivalents flattened (runs/ooc/area.md, FAILCAP); 138.1 and 138.5 MHz with the completion flops; edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 9034bbb and 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
-| Issue path out of context | 120 MHz | not met | 103.7 and 104.1 MHz (seeds 1 and 2) at a070e43 with 115 and 414 of 15,784 endpoints failing; best 106.3 and 105.6 MHz at 857f402; the rebuilt slot decision, taken back, 24.9 and 24.1 MHz at ed8824e | runs/ooc/issue.md, sections Merged Tree at 857f402 and Main Line at a070e43; runs/issue_rebuild.md |
+| Issue path out of context | 120 MHz | not met | 103.7 and 104.1 MHz (seeds 1 and 2) at a070e43 with 115 and 414 of 15,784 endpoints failing; best 106.3 and 105.6 MHz at 857f402; the rebuilt slot decision, kept off the main line, 24.9 and 24.1 MHz at ed8824e, 39.5 and 38.6 MHz at 8bd1166 and 54.5 and 56.1 MHz at 3867ee3 in its three attempts | runs/ooc/issue.md, sections Merged Tree at 857f402 and Main Line at a070e43; runs/issue_rebuild.md |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Timing checker corners | ACT time without wrap, tCCD_S from WR to RD as the device standard | met | unit/issue_timing_act_age and unit/issue_timing_write_read pass as written; the chapter, the checker and the device model apply the same rule | Issue Path, sections 3 and 3.1; 5ba33dc, d26dd47 |
 | Whole image fits the device | within 83,640 logic cells | met | 76,594 TRELLIS_COMB (91.6 %), 45,340 FF, 77 EBR; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, run 26, a070e43 |
@@ -131,8 +131,9 @@ failing the run.
    timing checker alone passes at 124.4 and 125.8 MHz on seeds 1 and 2 at fb2cb0a (seed 3
    not run). The rebuilt issue path of the revised slot decision (item 5) reached only
    24.9 and 24.1 MHz at ed8824e, because its decision stage is not yet registered as the
-   Issue Path chapter, section 10.10, describes, and its second attempt, with that stage
-   registered, 39.5 and 38.6 MHz at 8bd1166 (runs/issue_rebuild.md).
+   Issue Path chapter, section 10.10, describes, its second attempt, with that stage
+   registered, 39.5 and 38.6 MHz at 8bd1166, and its third 54.5 and 56.1 MHz at 3867ee3
+   (runs/issue_rebuild.md).
 4. **Unit sizes above the estimates, and the 85 % aim.** The image packs into 76,594 of
    83,640 logic cells (91.6 %) with 77 EBRs at a070e43 (run 26), against the aim of 85 %.
    Out of context the issue path is 15,746 LUT4 equivalents at 857f402 (LUT4 + 2 x CCU2C +
@@ -168,8 +169,14 @@ failing the run.
    15,746, but it reached only 39.5 and 38.6 MHz out of context, its worst path still running
    from a bank end in RAM through the row lane's fit and placement in one cycle (-17 ns).
    ppm_slow (1,700.3 ns against 1,700) and registers (WRITE_OFFSET reset 56 against 61)
-   still failed on it (runs/issue_rebuild.md, section Second Attempt). A third attempt is
-   open.
+   still failed on it (runs/issue_rebuild.md, section Second Attempt). The third (4a4a79a to
+   629ff27, merged into the history only at f5f8af6) compared the RAM ends with registered slot
+   ends, let the row lane keep off the column candidate's slots instead of waiting for its
+   choice and formed the stream fit a cycle ahead. It kept the rates and the unit/issue tests
+   and reached 54.5 and 56.1 MHz out of context at 16,338 LUT4 equivalents (3867ee3), its worst
+   path now the column lane's reach bypass in series with the queue removal (-10 ns). After
+   three attempts the revised decision stays off the main line, and its best figure is
+   17.75 and 17.39 M at 56.1 MHz out of context (runs/issue_rebuild.md, section Third Attempt).
 6. **Hold allowance assumed.** nextpnr-ecp5 does not analyse hold. scripts/hold_check.py
    takes the launch and capture clock arrivals of each same-clock pair from the routed global
    trees, which scripts/route_delays.py walks pip by pip into sinks.tsv, and the earliest
@@ -208,7 +215,8 @@ failing the run.
    two_slot and turn passed, while refresh_group (no PREA ahead of a group when every bank is
    closed) and issue_slot_late_member (a replay member placed 1,024 slots late) failed
    (runs/issue_slot_tests.md). Its second attempt fixed both, and all 25 slot tests passed on
-   it at 8bd1166 (runs/issue_rebuild.md, section Second Attempt).
+   it at 8bd1166 and on the third at 3867ee3 (runs/issue_rebuild.md, sections Second Attempt
+   and Third Attempt).
 11. **Protocol-model scenarios.** Eight of the ten scenarios in tests/cases/model_*.txt are
     replayed at the issue path's ports by the unit/issue_model_* tests, not at the pins.
     model_return_after_abort and model_transmit_slip need link faults that the unit testbench

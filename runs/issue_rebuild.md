@@ -266,3 +266,188 @@ its tree left out (4604ac7), and the main line keeps the scheduler of sections 2
 second of three attempts at the revised decision. A third needs the RAM ends compared with the registered
 last tCK of each slot, and the row lane's wait on the column lane's slot choice taken off the decision
 cycle, before a whole-image run is worth making.
+
+## Third Attempt
+
+The decision stage of the second attempt was cut at the bank rule RAM ends, at the row
+lane's wait for the column lane's slot choice and at the window slot arithmetic of the
+write fit (4a4a79a, 63d0b10, 4b259ff, ded37ba, 3867ee3). No stage gained a cycle, so the
+stalls and bypasses of the Issue Path chapter, section 10.4, are unchanged. The row
+lane's exclusion of the column candidate's slots is stated in the Issue Path chapter,
+sections 2.3, 10.3 and 10.9, of commit 37f5671.
+
+### Cause and Fix
+
+At 8bd1166 the worst path read a bank PRE end from RAM, subtracted the window start,
+saturated the difference to 12 bits and compared it with the slot's last tCK before the
+row lane's fits. The checker now registers the absolute last tCK of each slot a cycle
+ahead, and every RAM end is compared with it in one carry chain (4a4a79a). The six-bit
+placement time is the low six bits of the end less the window start, or 0 when the sign
+is set. A rule that fits a slot ends at most 31 tCK after the window start, so the six
+bits are exact wherever the time is used. Seed 1 reached 41.3 MHz. Its worst path then
+started at the group step register, went through the select in front of the RAM read
+address and through the group start's subtract, saturate and compare with its start
+time:
+
+```
+Worst path, model: 24.211 ns; nextpnr: 24.211 ns (ratio 1.000)
+      89  -15.878  retry_control.failing_held  <-  inflight_table.member_take
+     175  -14.691  issue_scheduler.row_next  <-  inflight_table.member_take
+     476  -14.555  issue_scheduler.place  <-  inflight_table.member_take
+```
+
+The group names of scripts/endpoint_slack.py come from net aliases and did not name the
+real registers here. The source attributes of the routed cells gave the start (the group
+step register) and the end (the block of open rows, stream and receive booking
+registers). A lane with no candidate now carries the group's bank in its pick, so the RAM is read by a registered
+bank alone, and the group start compares the RAM ends with an absolute start tCK of each
+slot registered a cycle ahead (63d0b10). 63d0b10 was not run out of context on its own.
+
+The row lane waited for the column lane's slot choice. At 4b259ff it kept off every slot
+that the column candidate fitted before the commit stage's reach. That gave 51.5 MHz and
+kept mix_rate, but unit/issue_slot_two_slot failed (`7 windows held two commands, at
+least 10 expected`), because a row command lost the second slot whenever the column
+candidate fitted both. At ded37ba the row lane keeps off the first slot on the same terms,
+and the second slot on the same terms unless the column candidate fits the first with
+the reach, which is formed from flops beside the rules. The worst path of 4b259ff then ran from the
+window base through the add of the second slot and the write fit compare with the
+restart slot into the column lane's fits:
+
+```
+Worst path, model: 19.429 ns; nextpnr: 19.429 ns (ratio 1.000)
+      40  -11.096  aborted  <-  cycle_next
+       5  -11.040  issue_scheduler.timing_checker.kind_end  <-  issue_scheduler.commit_column
+     496   -9.566  channel_ctrl.mrs_request  <-  cycle_next
+     186   -9.364  issue_scheduler.row_next  <-  cycle_next
+```
+
+ded37ba registers the stream slot match and the write fit of each slot of the next
+window a cycle ahead, formed for every way the stream registers move and chosen with
+them. A WR placed in the cycle moves both at least P slots past the next window, so its
+case is a constant.
+
+At ded37ba seed 1 reached 48.5 MHz and seed 2 49.0 MHz, below the 51.5 MHz of 4b259ff.
+The worst path now starts at the commit stage's row placement, adds its reach to its
+time, saturates the sum, takes the latest of the row lane's values and the later of that
+and the second slot's first tCK, and ends in the job queue's registers (the job's ACT
+offset) and row_next:
+
+```
+Worst path, model: 20.625 ns; nextpnr: 20.625 ns (ratio 1.000)
+     206  -12.292  issue_scheduler.row_next  <-  issue_scheduler.commit_row
+      19  -12.107  channel_ctrl.generation  <-  issue_scheduler.commit_row
+      16  -11.706  issue_scheduler.place  <-  issue_scheduler.commit_row
+     491  -11.184  channel_ctrl.mrs_request  <-  issue_scheduler.commit_row
+       4  -10.786  issue_scheduler.commit_column  <-  issue_scheduler.column_pick
+```
+
+3867ee3 forms the time of each slot as the latest of six values, the slot's first tCK
+among them, so the two compares in series after the latest of four are gone.
+
+At 3867ee3 seed 1 reached 54.5 MHz and seed 2 56.1 MHz. The worst path of seed 1, 18.4 ns,
+now starts at the column placement in the commit stage, adds its reach to its time,
+compares the sum with the slot's last tCK, and runs through the column lane's fits and
+placement into the job queue's valid and age flags. The source attributes of the routed
+cells give its start and end, while the group names below come from net aliases.
+
+```
+Worst path, model: 18.353 ns; nextpnr: 18.353 ns (ratio 1.000)
+      24  -10.020  retry_control.failing_held  <-  issue_scheduler.column_pick
+      30   -9.819  inflight_table.member_take  <-  issue_scheduler.column_pick
+     706   -9.738  issue_scheduler.held_write  <-  issue_scheduler.column_pick
+      46   -9.366  issue_scheduler.commit_column  <-  issue_scheduler.column_pick
+```
+
+The issue path is still far from 120 MHz, so restructuring stopped there. The job flag
+update from row_next no longer leads the failing groups. What limits the decision is
+now the column lane's reach bypass (B1) in series with the queue removal, and beside it
+the job queue, the group run's member hold and the stage registers, each about 9 ns over
+8.33 ns. The next cut would form the column reach compare for each slot a cycle ahead,
+for each way the column commit can move, as was done for the stream slot.
+
+### Out of Context
+
+`OUT=build/ooc_issue_sN SEED=N bash flow/ooc.sh issue_path "clk_eng=120" FILES` with the RTL
+files of tests/unit/issue_order.f. LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x DPR16X4.
+The netlists are given in the following table, with the 11 DP16KD and 2 MULT18X18D of
+every run left out.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT4 equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 8bd1166, second attempt | 11,413 | 1,943 | 168 | 6,667 | 15,971 | 39.5 MHz | 38.6 MHz |
+| 4a4a79a, RAM ends against registered slot ends | 11,903 | 2,143 | 168 | 6,706 | 16,861 | 41.3 MHz | not run |
+| 4b259ff, registered read bank, start fits, row lane exclusion | 11,309 | 2,022 | 168 | 6,728 | 16,025 | 51.5 MHz | not run |
+| ded37ba, second slot for the row lane, stream fit ahead | 11,865 | 2,172 | 168 | 6,742 | 16,881 | 48.5 MHz | 49.0 MHz |
+| 3867ee3, latest of six | 11,540 | 2,063 | 168 | 6,732 | 16,338 | 54.5 MHz | 56.1 MHz |
+
+In the synthesis of 4a4a79a and ded37ba, ABC9 stopped on an internal assertion in its
+`&mfs` step (`Assertion 'Lit >= 0' failed`, return code 134), and Yosys went on with a
+warning. Both netlists are about 850 LUT4 equivalents larger than their neighbours, so
+their figures are likely worse than the RTL alone would give. The cause was not examined.
+flow/ooc.sh stops at the failing timing summary, so its hold check did not run.
+
+### Rates and Tests
+
+The tests were run with `python3 scripts/run_tests.py --only '^unit/issue_|^top/(mix_rate|write_rate|read_rate|write_verify_rate)\.' --jobs 3`
+from a clean export of each commit. Rates are per channel, in M bursts/s.
+
+| Test | Needed | 8bd1166 | 4b259ff | ded37ba | 3867ee3 |
+|---|---|---|---|---|---|
+| top/mix_rate | 17.28 | 17.75 / 17.39 | 17.75 / 17.39 | 17.75 / 17.39 | 17.75 / 17.39 |
+| top/write_rate | 10.26 | 10.27 / 10.42 | 10.27 / 10.42 | 10.27 / 10.42 | 10.27 / 10.42 |
+| top/read_rate | 10.26 | 10.99 / 10.99 | 10.99 / 10.99 | 10.99 / 10.99 | 10.99 / 10.99 |
+| top/write_verify_rate | 9.5 | 16.67 | 16.67 | 16.67 | 16.67 |
+| unit/issue_* | 57 | 57 passed | 56 passed, 1 failed | 57 passed | 57 passed |
+
+The rates did not move with the row lane's exclusion, as section 10.9 expects for row
+hits. At 4b259ff unit/issue_slot_two_slot failed with 7 windows holding two commands
+against the 10 it requires, and ded37ba fixed that with 22. At 4a4a79a unit/issue_*
+gave 53 passed and 4 failed (issue_timing, timing_act_age, timing_held and
+timing_write_read), because the new slot end assertion fired in the first cycle after
+reset and, in issue_timing, in the cycle after the testbench changes the tCK of a slot.
+63d0b10 changed the assertion only, and those four passed on it.
+unit/issue_stop still gives 75 stops with a candidate pending and 5 without. top/march_rate
+was run at a96baac, whose netlist is that of 3867ee3, and gave 7.03 / 7.05 M against
+6.89 M, as at 8bd1166. top/march_rate_ahead, ppm_slow, registers and the other top-level
+tests were not run.
+
+### Simulation Assertions
+
+Each new assertion was run once on a planted fault in a scratch copy of 3867ee3 under
+build/, with the tests named, as given in the following table. The group start read
+assertion printed only the column lane's bank, so its message was widened at a96baac.
+
+| Assertion | Planted fault | Tests | Result |
+|---|---|---|---|
+| RAM fit and six-bit time against the countdown reference | time taken without the sign of the subtract | order | fired: `rule 1 time 60, 0 tCK left` |
+| registered last tCK of each slot | second slot's end one tCK late | order | fired: `slot 1 last tCK 24, window start 8` |
+| registered group start tCK against the rules | start tCK formed without the window size | read_retry, slot_late_member, write_group | fired in read_retry and slot_late_member, write_group passed |
+| group start reads its own bank | idle row pick without the group's bank | read_retry, slot_late_member, write_group | fired in all three: `group start reads bank 3, its bank is 3` (row bank not printed then) |
+| row and column commands in one slot | row lane without the exclusion of the column candidate's slots | order, traffic, slot_two_slot | fired in traffic and slot_two_slot: `row and column commands decided for slot 388`, order passed |
+| stream slot and write fit formed ahead | stream match one slot late | order, traffic | fired in traffic, order passed |
+| latest of six against the latest and the first tCK | second slot's first tCK left out | order | fired: `second slot time 0 and 8 differs from the latest` |
+
+### Not Run or Not Checked
+
+The whole image was not synthesized or placed. top/march_rate_ahead, ppm_slow, registers, the other top-level tests, make long and make model were not run.
+flow/ooc.sh stops at the failing timing summary, so its hold check did not run on any
+commit. 63d0b10 was not run out of context on its own, and seed 2 was run at ded37ba and
+3867ee3 only. a96baac and the document commits change no synthesized line. The ABC9 abort
+in the synthesis of 4a4a79a and ded37ba was not examined. The row lane's exclusion was
+measured with the rate tests above and march_rate only, not with row misses at full rate
+or per-bank refresh.
+The slot model of Issue and Replay Protocol Models, section 9, was not updated for the
+exclusion and was not run. The registered slot ends and start tCK follow a change of tCK
+a slot one cycle late, and no test changes it while commands are placed.
+
+### Decision
+
+The third attempt raised the rebuilt issue path from 39.5 and 38.6 MHz to 54.5 and 56.1 MHz
+out of context, at 16,338 LUT4 equivalents, with the rates and the 57 unit/issue tests of
+the second. That is less than half of 120 MHz, and each cut moved the worst path to the next
+lane stage at about 18 ns, while the main line's scheduler meets clk_eng in the whole image
+(Whole Image, Place and Route, run 26). The branch was therefore merged into the history with
+its tree left out (f5f8af6), and the main line keeps the scheduler of sections 2.3 to 3.1.
+This was the third of three attempts at the revised decision. top/mix_rate stays listed with
+the main line's 13.37 and 13.33 M bursts/s and its cause, and the best figure of the
+revised decision is 17.75 and 17.39 M at 54.5 and 56.1 MHz out of context (3867ee3).
