@@ -157,13 +157,14 @@ displace others. The link regions alone were then placed on the netlist of run 1
 which reached 80.1, 89.2 and 85.8 MHz on seeds 1 to 3. `make pnr` has held the link
 regions since.
 
-5. Placement of Runs 20 and 23
-------------------------------
+5. Placement of the Release and Earlier Runs
+--------------------------------------------
 
-Run 26 seed 4 (tree of commit a070e43) is the committed seed of the current tree, placed
-with the link regions alone. It meets every clock, clk_eng at 92.30 MHz. Its placement
-is in runs/pnr/run26_placement.png, with channel A blue, channel B red, the host green
-and clocking and I/O grey. Run 23 seed 4 (commit 802a442), which missed clk_eng at
+Seed 4 of the release run (tree of commit 8d3d95a) is the committed seed, placed with the
+link regions alone. It meets every clock, clk_eng at 92.30 MHz. Its placement is in
+runs/pnr/release_1.0_placement.png, with channel A blue, channel B red, the host green
+and clocking and I/O grey. Its netlist equals that of run 26 seed 4 (commit a070e43) but
+for source attributes, and the two placements are the same. Run 23 seed 4 (commit 802a442), which missed clk_eng at
 85.83 MHz, is in runs/pnr/run23_placement.png. Run 20 seed 4 (commit c1cf074), which met every
 clock with the earlier clock RTL, is in runs/pnr/run20_placement.png in the same
 colours.
@@ -206,11 +207,21 @@ channel B  66 to 121     9 to 90       66 to 122     8 to 90
 host       48 to 121     2 to 24       42 to 92      2 to 21
 ========== ============= ============= ============= =============
 
-The spread of run 26 was not measured. Its picture shows the channels in the same halves
-and the host along the top rows, reaching about a quarter of the height down the middle
-of the device, further than in run 23. The channels keep their halves in run 23. The host keeps to the top rows, and 90 % of its
-tiles lie between X 42 and 92, inside its rectangle (X 24 to 102). In run 20 they reached
-X 121.
+The spread of the release run's seed 4 is given in the following table, as 5th to 95th
+percentiles of the tile coordinates of every placed cell of each block, read from the
+routed netlist with the block colours of its picture.
+
+========== ====== =========== ==========
+Block      Cells  X           Y
+========== ====== =========== ==========
+channel A  56,212 4 to 56     6 to 89
+channel B  56,173 65 to 122   9 to 90
+host       6,994  54 to 121   2 to 26
+========== ====== =========== ==========
+
+The channels keep their halves in every one of these runs. In run 23 the host kept to the
+top rows with 90 % of its tiles between X 42 and 92, inside its rectangle (X 24 to 102).
+In run 20 and the release run it reaches X 121, past the right edge of the rectangle.
 
 6. Checks
 ---------

@@ -15,7 +15,8 @@ pins and the board, and ends with the margin left on each side of the capture wi
 The figures come from three sources, named in the Source column of every table.
 
 * Routed figures are taken from run 26, seed 4, the committed seed (tree of commit
-  a070e43, nextpnr-ecp5 0.11.1).
+  a070e43, nextpnr-ecp5 0.11.1). Seed 4 of the release run (commit 8d3d95a) gave the
+  same extract, byte for byte.
 * Device figures are the I/O cell and buffer delays of the speed-8 timing database of
   Project Trellis (cells.json). The database gives three values for each delay, and the
   budgets take the smallest and the largest. The database gives one buffer delay for

@@ -7,6 +7,10 @@ link to a pin-electronics ASIC. One SDRAM fail log and one USB FIFO bridge with 
 register bus serve both. The RTL is SystemVerilog, built with Yosys (read_slang,
 synth_ecp5), nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
 
+Version 1.0 is the tree of commit 8d3d95a, on which `make release` passed every step from a
+clean checkout (runs/release_1.0.md). The commits after it change run records and documents
+only. What it meets and what stays open are given under Status and Known issues.
+
 The documents are in `doc/`, starting at `doc/index.rst`. The specification is
 `doc/specification.rst`; `doc/interface.rst` gives what is seen at the ports and
 registers.
@@ -82,14 +86,14 @@ made on. Targets are those of the requirements and are not eased.
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Timing checker corners | ACT time without wrap, tCCD_S from WR to RD as the device standard | met | unit/issue_timing_act_age and unit/issue_timing_write_read pass as written; the chapter, the checker and the device model apply the same rule | Issue Path, sections 3 and 3.1; 5ba33dc, d26dd47 |
 | Whole image fits the device | within 83,640 logic cells | met | 76,594 TRELLIS_COMB (91.6 %), 45,340 FF, 77 EBR; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, run 26, a070e43 |
-| Whole image placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26 |
+| Whole image placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26; the release run at 8d3d95a gave run 26's figures on every seed (runs/release_1.0.md) |
 | Top-level tests | all pass | not met | 39 of 42 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at 77eaace: 157 passed, 7 failed, all listed (three top-level rate tests, three slot decision tests, M001), 824 s |
 | I/O timing budgets | one per external interface, assumed figures marked | met | transmit and receive links, SDRAM, bridge and trigger pins from run 26 seed 4, which meets every clock, no negative margin; bridge input hold 0.143 ns on assumed skew and part figures | doc/io_timing.rst, runs/pnr/run26_seed4_io.tsv, a070e43 |
-| Full-length runs | stated rates in Verilator | not met | `make long`: mixed traffic 13.15 M bursts/s over 1.25 ms (miss, listed), 100,352 reads a channel against 200 ppm slow return clocks with a flat round trip (pass), fail log filled to 1,048,576 records while drained (pass) | runs/long_runs.md, 109361a and da816a6 |
-| Release 1.0 | `make release` from a clean checkout | not cut | the revised slot decision has not landed, after two of its three attempts | known issue 5 |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/coverage.md, 1bbca44 |
-| Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, 777 s | `check/netlist_smoke`, runs/signoff/netlist_smoke.md, fdeda57 |
-| Line coverage | 90 % | met | 97.8 % of 5,539 lines by the top-level tests (the run exits 3 on the three rate tests that were listed misses then) | runs/coverage.md, 1bbca44 |
+| Full-length runs | stated rates in Verilator | not met | mixed traffic 13.149 and 13.144 M bursts/s over 1.25 ms (miss, listed); 100,352 reads a channel against 200 ppm slow return clocks, round trip 1,692.7 ns at most and flat (pass); fail log filled to 1,048,576 records while drained at 39.99 MB/s, every failing burst logged or refused (pass) | runs/release_1.0.md, section 2, 8d3d95a |
+| Release 1.0 | `make release` from a clean checkout | cut at 8d3d95a | every step passed in 2 h 20 min: lint, 158 of 165 checks with the 7 failures listed, synthesis, the netlist smoke test, the four seeds (committed seed 4 and seeds 1 and 2 meet every clock), the bitstream, `make long` with mix_traffic listed, 97.8 % coverage and the four-state run; the targets of items 1, 3, 4, 5, 6 and 23 stay open | runs/release_1.0.md |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/release_1.0.md, section 3, 8d3d95a |
+| Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, 691 s | `make release`, runs/release_1.0.md, 8d3d95a; runs/signoff/netlist_smoke.md |
+| Line coverage | 90 % | met | 97.8 % of 5,533 lines by the top-level tests, with the three listed rate tests failing on rate and counted | runs/release_1.0.md, section 3, 8d3d95a |
 | Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `.ci/run` at 77eaace |
 
 
@@ -195,14 +199,14 @@ failing the run.
 7. **Netlist smoke test scope.** The test on the synthesized netlist runs one march thread per
    channel (32 bursts each) through the link pins with the ASIC, device, SDRAM and bridge
    models, retries one corrupted read on channel B and reads its record back from the log
-   through the bridge (runs/signoff/netlist_smoke.md; passed in 777 s at fdeda57). It does
+   through the bridge (runs/signoff/netlist_smoke.md; passed in 777 s at fdeda57 and in 691 s
+   in the release run at 8d3d95a). It does
    not cover aborts, link recovery, domain resets or a full log, and the simulation is
    two-state, so unknown values and bus contention are not seen.
-8. **Coverage run status.** `make coverage` exits 3 while listed tests fail. At 1bbca44 the
-   top-level tests cover 97.8 % of 5,539 lines in 22 minutes; the three listed rate tests
-   failed on rate in that run (runs/coverage.md). The largest uncovered regions are
-   functions evaluated only for constants, and the other uncovered lines were not sorted by
-   cause.
+8. **Coverage scope.** The release run covers 97.8 % of 5,533 lines with the top-level
+   tests alone (runs/release_1.0.md, section 3). The largest uncovered regions are functions
+   evaluated only for constants, and the other uncovered lines were not sorted by cause. A
+   listed test that fails still counts its lines, and an unlisted failure fails the run.
 9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
    read); it stays listed and M006 was drawn in its place.
 10. **Slot decision tests ahead of the scheduler.** unit/issue_slot_two_slot,
@@ -228,7 +232,8 @@ failing the run.
     unit/log_wrap reads it across the wrap of a 256-record log. `make long` fills the full
     log of 1,048,576 records at 1.25 M records/s while the host drains it at 40 MB/s, on the
     log path alone (tb_log_fill), and passed at da816a6 in 1,192 s with logged plus refused
-    equal to the failing bursts of each channel (runs/long_runs.md). The engines do not fill
+    equal to the failing bursts of each channel (runs/long_runs.md), and again in the release
+    run at 8d3d95a in 1,543 s (runs/release_1.0.md, section 2). The engines do not fill
     the log in any run.
 13. **Bridge refusal rule.** The bridge relies on the part holding TXE# high for two edges
     once it rises; a part that breaks this hangs the bridge until the reset button

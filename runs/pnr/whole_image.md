@@ -1215,3 +1215,12 @@ seed 4:  -1.012  ch0 retry_control.replays.0.5  <-  ch0 retry_control.verdict
 
 Seed 4's placement is in run26_placement.png, and its routed I/O extract is run26_seed4_io.tsv, from which the
 I/O Timing Budgets chapter is now printed.
+
+## Release Run
+
+`make release` placed and routed the four seeds again at commit 8d3d95a (runs/release_1.0.md).
+Its netlist equals run 26's but for source attributes, and every seed gave run 26's figures
+above, clk_eng 97.30, 95.90, 89.48 and 92.30 MHz on seeds 1 to 4, with the same placement,
+hold, crossing and I/O results. The routers took 3,586 to 5,706 s, longer than run 26,
+because the release's netlist smoke test, long runs and coverage shared the machine. Seed 4's placement is in
+release_1.0_placement.png, and its I/O extract is byte for byte run26_seed4_io.tsv.
