@@ -27,9 +27,8 @@ the netlist, the floorplan regions against the netlist, and the planted faults) 
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
 `make test`. From a clean clone with an empty HOME, `.ci/run` took 14 minutes on a
-15-core machine with one other simulation job running, at commit 77eaace, whose RTL is that
-of run 26 (a070e43) with one declaration moved, and ended with `157 passed, 7 failed`, all
-listed.
+15-core machine at commit eb65ebf, whose RTL is that of the release, and ended with
+`158 passed, 7 failed`, all listed.
 
 Other targets are given in the following table.
 
@@ -87,14 +86,14 @@ made on. Targets are those of the requirements and are not eased.
 | Timing checker corners | ACT time without wrap, tCCD_S from WR to RD as the device standard | met | unit/issue_timing_act_age and unit/issue_timing_write_read pass as written; the chapter, the checker and the device model apply the same rule | Issue Path, sections 3 and 3.1; 5ba33dc, d26dd47 |
 | Whole image fits the device | within 83,640 logic cells | met | 76,594 TRELLIS_COMB (91.6 %), 45,340 FF, 77 EBR; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, run 26, a070e43 |
 | Whole image placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26; the release run at 8d3d95a gave run 26's figures on every seed (runs/release_1.0.md) |
-| Top-level tests | all pass | not met | 39 of 42 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at 77eaace: 157 passed, 7 failed, all listed (three top-level rate tests, three slot decision tests, M001), 824 s |
+| Top-level tests | all pass | not met | 39 of 42 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at eb65ebf: 158 passed, 7 failed, all listed (three top-level rate tests, three slot decision tests, M001), 845 s |
 | I/O timing budgets | one per external interface, assumed figures marked | met | transmit and receive links, SDRAM, bridge and trigger pins from run 26 seed 4, which meets every clock, no negative margin; bridge input hold 0.143 ns on assumed skew and part figures | doc/io_timing.rst, runs/pnr/run26_seed4_io.tsv, a070e43 |
 | Full-length runs | stated rates in Verilator | not met | mixed traffic 13.149 and 13.144 M bursts/s over 1.25 ms (miss, listed); 100,352 reads a channel against 200 ppm slow return clocks, round trip 1,692.7 ns at most and flat (pass); fail log filled to 1,048,576 records while drained at 39.99 MB/s, every failing burst logged or refused (pass) | runs/release_1.0.md, section 2, 8d3d95a |
-| Release 1.0 | `make release` from a clean checkout | cut at 8d3d95a | every step passed in 2 h 20 min: lint, 158 of 165 checks with the 7 failures listed, synthesis, the netlist smoke test, the four seeds (committed seed 4 and seeds 1 and 2 meet every clock), the bitstream, `make long` with mix_traffic listed, 97.8 % coverage and the four-state run; the targets of items 1, 3, 4, 5, 6 and 23 stay open | runs/release_1.0.md |
+| Release 1.0 | `make release` from a clean checkout | cut at 8d3d95a | every step passed in 2 h 20 min: lint, 158 of 165 checks with the 7 failures listed, synthesis, the netlist smoke test, the four seeds (committed seed 4 and seeds 1 and 2 meet every clock), the bitstream, `make long` with mix_traffic listed, 97.8 % coverage and the four-state run; the targets of known issues 1, 3, 4, 5, 6, 10 and 23 stay open | runs/release_1.0.md |
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/release_1.0.md, section 3, 8d3d95a |
 | Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, 691 s | `make release`, runs/release_1.0.md, 8d3d95a; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 97.8 % of 5,533 lines by the top-level tests, with the three listed rate tests failing on rate and counted | runs/release_1.0.md, section 3, 8d3d95a |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `.ci/run` at 77eaace |
+| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `.ci/run` at eb65ebf |
 
 
 ## Known issues
