@@ -40,6 +40,8 @@ instantiates check_path, which holds the other modules and ORs their register re
    * - fail_capture
      - detail store, record builder with the DBI fold and failing-bit count, capture FIFO
        and record stream
+   * - fail_histogram
+     - failing UIs of each device pin, section 6.5
    * - check_counter
      - saturating event counter cleared by a register write
 
@@ -405,6 +407,90 @@ record whose index is written while it is built is written again without detail.
 newer burst can only be issued after the older one is final, so the case needs a round
 trip under 45 cycles.
 
+6.5 Fail Histogram
+~~~~~~~~~~~~~~~~~~
+
+The fail histogram of a channel counts the failing UIs of each device pin of the
+channel over every checked attempt. It has one 48-bit bin per pin, as given in the
+following table. Engine words, DBI words and EDC words are in device terms (section 2),
+so a bin belongs to its pin whatever the link lane map and bit order of the LVDS Link
+chapter and the CRC order parameters of section 3.1 are set to.
+
+.. list-table:: Histogram bins
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bin
+     - Pin
+     - Failing UI
+   * - 0 to 15
+     - DQ0 to DQ15
+     - the logical data bit of DQ d differs from the expected bit, after the DBI of both
+       sides has been undone as in section 5.2, and DQ d is not masked by DQ_MASK
+   * - 16, 17
+     - DBI0, DBI1
+     - the received DBI bit differs from the expected DBI bit
+   * - 18, 19
+     - EDC0, EDC1
+     - the received EDC bit differs from the computed EDC bit, the CRC of the received
+       data for a read and the expected write EDC for a write
+
+A pin's UIs are counted only when the check result of the frame sets the fail flag of
+that pin's compare, which makes the enables of section 7.2 and DQ_MASK apply to the
+histogram exactly as they apply to the compare. The frames that count are given in the
+following table.
+
+.. list-table:: Frames counted
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Frame
+     - Bins
+     - Condition
+   * - Read frame, intact, of the latest issue at its index
+     - DQ, DBI and EDC
+     - DQ bins with data_fail, DBI bins with dbi_fail, EDC bins with edc_fail
+   * - Write-EDC frame of the latest issue at its index
+     - EDC
+     - edc_fail
+   * - Read frame not intact, stray frame, RXK_ERROR frame
+     - none
+     - frame_fail is set, and the entries of such a frame cannot be placed on UIs
+   * - Frame of an older issue at its index
+     - none
+     - the frame is discarded without a compare (section 7.2)
+
+Every attempt of a burst has its own check result, so the first issue and each retry are
+counted alike up to the retry limit. The count does not depend on the log request, the
+request queue or the capture FIFO, so bursts that are dropped, refused or never logged
+are counted in full. A passing frame adds nothing.
+
+The histogram takes registered copies of the check result, the DBI XOR, the received and
+computed EDC and read DBI enable and mask of section 6.1 in the result cycle, and the
+four data words of the detail writer in the four cycles after it. It is not on the path
+from the return to retry control and adds no cycle to D_EDC. DBI and EDC bins take up to
+16 UIs in the cycle after the result, and each DQ bin up to 4 UIs in each of the four
+cycles after that.
+
+The highest rates of failing UIs on one pin occur with every bit of every burst failing.
+A read frame takes 11 receive slots (88 ns), so a DQ or DBI pin fails at most 16 UIs
+every 88 ns, or 181.8 M UIs/s. Mixed traffic returns a read frame and a write-EDC frame
+every 13 slots (104 ns), so an EDC pin fails at most 32 UIs every 104 ns, or
+307.7 M UIs/s. A 48-bit bin therefore wraps after 2^48 / 307.7 M = 9.15 x 10^5 s at the
+earliest, which is 10.6 days for an EDC bin and 17.9 days for a DQ or DBI bin. A test of
+up to 10 days never wraps a bin. Bins do not saturate, and after that length they wrap
+to 0.
+
+Each bin is held as a low part in flip-flops beside the compare and a high part in
+distributed RAM. The low part is 7 bits for DQ and DBI bins and 9 bits for EDC bins. A
+carry out of a low part sets the carry flag of its bin, and one incrementer visits the
+20 bins in turn, one a cycle, and adds the flag to the high part. A register read takes
+the visit of its bin in the cycle of the request, so a bin is visited at least once in
+every 24 cycles. A low part needs at least 32 cycles to carry twice: a DQ bin takes at
+most 4 UIs a cycle (128 / 4), a DBI bin 16 UIs a read frame at least 5 cycles apart
+(8 frames), and an EDC bin at most 16 UIs a cycle (512 / 16). No carry is therefore
+lost at the highest rate.
+
 7. Registers
 ------------
 
@@ -539,18 +625,91 @@ count it.
 Every register answers one cycle after the request. A read in the cycle of an update
 returns the value before it.
 
+7.3 Fail Histogram
+~~~~~~~~~~~~~~~~~~
+
+The histogram registers share the compare window at channel base + 0x500. They are
+given in the following table. Every register answers one cycle after the request.
+
+.. list-table:: Histogram registers
+   :header-rows: 1
+   :widths: 12 18 14 9 47
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x10
+     - HIST_CONTROL
+     - RW
+     - 0x1
+     - bit 0 enable
+   * - 0x11
+     - HIST_CLEAR
+     - W
+     - 0
+     - a write of any value clears every bin, reads 0
+   * - 0x12
+     - HIST_HIGH
+     - R
+     - 0
+     - bits 15:0 bits 47:32 of the latest snapshot, bits 20:16 its bin number
+   * - 0x20 to 0x33
+     - HIST_BIN0 to HIST_BIN19
+     - R
+     - 0
+     - bits 31:0 of bin 0 to 19, and a snapshot of the whole bin
+
+A read of HIST_BINn takes a snapshot of all 48 bits of bin n in the cycle of the request
+and returns its low 32 bits. HIST_HIGH returns the upper 16 bits of that same snapshot
+until the next read of a bin, so a bin is read as HIST_BINn followed by HIST_HIGH, and
+the two words are consistent. The outcomes where requests meet are given in the
+following table.
+
+.. list-table:: Histogram requests that meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Frame result and enable write
+     - A frame is counted in full when the enable is set in its result cycle and not at
+       all when it is clear. A write takes effect in the next cycle.
+   * - Frame result and HIST_CLEAR write in cycle c
+     - Frames whose result came in cycle c or earlier are not counted, including the
+       UIs of such frames still in the histogram's pipeline. Frames whose result comes
+       in cycle c + 1 or later are counted in full. Every bin reads 0 from cycle c + 1
+       until its first new UI.
+   * - Bin read while the bin is incremented
+     - The snapshot holds every UI of the frames whose result came at least 8 cycles
+       before the request and none of the frames whose result came after it. A frame
+       in between can be partly in it, and its other UIs appear in a later read. Once
+       the channel has had no result for 8 cycles, every read returns the final count.
+   * - Channel abort (flush)
+     - Counts are kept. A frame whose result came before the flush is counted in
+       full, because the detail writer finishes the frame's four data words through
+       the flush. Frames still in the receive pipeline give no result and are not
+       counted.
+   * - HIST_HIGH read without a bin read since the last snapshot
+     - Returns the upper word of the latest snapshot again.
+
 8. Flush and Reset
 ------------------
 
 flush (the channel's abort) clears the receive and issue pipelines, the frame in
 progress and the detail presence of every index. Results of frames still in the pipeline
 are lost, which is what an abort needs. The request queue, the capture FIFO, the
-counters and the registers are kept, so records already handed over still reach the log.
+counters, the histogram and the registers are kept, so records already handed over still
+reach the log. The detail writer finishes the data words of a frame whose result came
+before the flush, so its detail and its histogram counts are complete.
 The reset of clk_eng clears everything, the capture FIFO and the time stamp included.
 While it is asserted, log_ready, rec_valid, result_valid, wb_valid and the register
 acknowledge are low. The counters clear on the clock edges during the reset, of which
 the reset synchronizer gives at least two. The first cycle after its release accepts a
-request on every port.
+request on every port. The histogram's high parts are cleared in the 20 cycles after the
+release, and every bin reads 0 from the first cycle. The histogram in a reset of each
+other domain is given in the Interface chapter, section 5.8.
 
 9. Ports
 --------

@@ -339,8 +339,8 @@ table. Channel A has its base at 0x10000 and channel B at 0x20000.
      - DBI and EDC
      - Check Path, section 7.1
    * - channel + 0x0500 to 0x05FF
-     - compare and fail capture
-     - Check Path, section 7.2
+     - compare, fail capture and fail histogram
+     - Check Path, sections 7.2 and 7.3
    * - channel + 0x8000 + 0x800 t
      - pattern thread t, 0 to 7
      - Pattern Thread, section 4
@@ -1114,6 +1114,38 @@ following table.
        values once STATUS bit 4 (trained) is set.
    * - PLL_LOCK, TRIGGER_STATUS, RESET_STATUS
      - The state two to three engine cycles earlier, through a two-flop synchronizer.
+
+5.8 Fail Histogram
+~~~~~~~~~~~~~~~~~~
+
+Each channel counts the failing UIs of its 20 device pins in the bins of the Check Path
+chapter, section 6.5, read through the registers of its section 7.3. The two channels'
+histograms share nothing, so traffic, aborts and register accesses of one channel never
+change the other's bins. The histogram is in clk_eng. The outcome of a reset of one
+domain alone is given in the following table.
+
+.. list-table:: Fail histogram in a reset of one domain
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Domain
+     - Outcome
+   * - clk_eng
+     - Every bin, HIST_HIGH and HIST_CONTROL return to their reset values. The
+       registers give no acknowledge while the reset is asserted. An access in the first
+       cycle after the release completes, and every bin reads 0.
+   * - clk_tx
+     - Both channels abort. Each keeps its counts, including every frame whose result
+       came before the abort, and counts again when its test restarts.
+   * - clk_rx_a or clk_rx_b
+     - That channel aborts and keeps its counts. Entries lost in its receive crossing
+       give no result and are not counted. The other channel counts on.
+   * - clk_sdr
+     - No change. Records lost by the log are counted in the bins as any other
+       failing burst.
+   * - clk_usb
+     - No change to the bins. A register access in flight is dropped, and a snapshot
+       already taken stays in HIST_HIGH.
 
 6. Open Points
 --------------
