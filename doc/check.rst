@@ -458,12 +458,21 @@ following table.
      - frame_fail is set, and the entries of such a frame cannot be placed on UIs
    * - Frame of an older issue at its index
      - none
-     - the frame is discarded without a compare (section 7.2)
+     - the frame gives no record and no compare count (section 7.2), and its flags are
+       ignored here too
+   * - Frame whose result comes in the cycle of a flush
+     - none
+     - retry control does not take the result (section 8)
 
 Every attempt of a burst has its own check result, so the first issue and each retry are
-counted alike up to the retry limit. The count does not depend on the log request, the
-request queue or the capture FIFO, so bursts that are dropped, refused or never logged
-are counted in full. A passing frame adds nothing.
+counted alike. A read that is replayed in the group of a failing write is counted on
+every return, including those whose results retry control discards, so one burst can
+add more attempts than RETRY_LIMIT allows its own failures. The count does not depend on
+the log request, the request queue or the capture FIFO, so bursts that are dropped,
+refused or never logged are counted in full. A passing frame adds nothing. The UIs
+compared on one pin are 16 for each read frame in READ_FRAMES of section 7.2, for the DQ
+and DBI bins, and 16 for each read or write-EDC frame of the latest issue, for the EDC
+bins.
 
 The histogram takes registered copies of the check result, the DBI XOR, the received and
 computed EDC and read DBI enable and mask of section 6.1 in the result cycle, and the
@@ -472,21 +481,26 @@ from the return to retry control and adds no cycle to D_EDC. DBI and EDC bins ta
 16 UIs in the cycle after the result, and each DQ bin up to 4 UIs in each of the four
 cycles after that.
 
-The highest rates of failing UIs on one pin occur with every bit of every burst failing.
-A read frame takes 11 receive slots (88 ns), so a DQ or DBI pin fails at most 16 UIs
-every 88 ns, or 181.8 M UIs/s. Mixed traffic returns a read frame and a write-EDC frame
-every 13 slots (104 ns), so an EDC pin fails at most 32 UIs every 104 ns, or
-307.7 M UIs/s. A 48-bit bin therefore wraps after 2^48 / 307.7 M = 9.15 x 10^5 s at the
-earliest, which is 10.6 days for an EDC bin and 17.9 days for a DQ or DBI bin. A test of
-up to 10 days never wraps a bin. Bins do not saturate, and after that length they wrap
-to 0.
+The highest rates of failing UIs on one pin occur with every bit of every burst failing,
+and they are bounded by the links alone. A read frame takes 11 receive slots (88 ns), so
+a DQ or DBI pin fails at most 16 UIs every 88 ns, or 181.8 M UIs/s. An EDC pin fails on
+reads and writes alike. With row hits a read takes 1 transmit and 11 receive slots and a
+write 10 transmit and 2 receive slots, so at most 1/6 burst a slot (4 reads to 5 writes)
+fits both links, which is 20.8 M bursts/s and 333.3 M UIs/s on an EDC pin. The
+scheduler's placement rule gives less (Issue Path chapter, section 2.3), but the
+width does not rest on it. A 48-bit bin therefore wraps after 2^48 / 333.3 M =
+8.44 x 10^5 s at the earliest, which is 9.8 days for an EDC bin and 17.9 days for a DQ
+or DBI bin. A test of up to 9 days never wraps a bin. Bins do not saturate, and after
+that length they wrap to 0.
 
 Each bin is held as a low part in flip-flops beside the compare and a high part in
 distributed RAM. The low part is 7 bits for DQ and DBI bins and 9 bits for EDC bins. A
 carry out of a low part sets the carry flag of its bin, and one incrementer visits the
 20 bins in turn, one a cycle, and adds the flag to the high part. A register read takes
-the visit of its bin in the cycle of the request, so a bin is visited at least once in
-every 24 cycles. A low part needs at least 32 cycles to carry twice: a DQ bin takes at
+the visit of its bin in the cycle of the request, and the turn of the others then waits
+a cycle. A register read command is at least 4 bytes at one byte a clk_usb cycle, which
+is at least 6 engine cycles, so at most 4 reads fall in any 24 cycles and a bin is
+visited at least once in every 24 cycles. A low part needs at least 32 cycles to carry twice: a DQ bin takes at
 most 4 UIs a cycle (128 / 4), a DBI bin 16 UIs a read frame at least 5 cycles apart
 (8 frames), and an EDC bin at most 16 UIs a cycle (512 / 16). No carry is therefore
 lost at the highest rate.
@@ -680,7 +694,8 @@ following table.
      - Frames whose result came in cycle c or earlier are not counted, including the
        UIs of such frames still in the histogram's pipeline. Frames whose result comes
        in cycle c + 1 or later are counted in full. Every bin reads 0 from cycle c + 1
-       until its first new UI.
+       until its first new UI. HIST_HIGH keeps the snapshot taken before the clear until
+       the next bin read.
    * - Bin read while the bin is incremented
      - The snapshot holds every UI of the frames whose result came at least 8 cycles
        before the request and none of the frames whose result came after it. A frame
@@ -689,8 +704,8 @@ following table.
    * - Channel abort (flush)
      - Counts are kept. A frame whose result came before the flush is counted in
        full, because the detail writer finishes the frame's four data words through
-       the flush. Frames still in the receive pipeline give no result and are not
-       counted.
+       the flush. A result in the cycle of the flush is not counted, and frames still
+       in the receive pipeline give no result.
    * - HIST_HIGH read without a bin read since the last snapshot
      - Returns the upper word of the latest snapshot again.
 

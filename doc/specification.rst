@@ -386,7 +386,7 @@ address windows are given in the following table. Each unit chapter lists its re
      - EDC (Check Path)
    * - channel + 0x0500
      - 0x100
-     - compare and fail capture (Check Path)
+     - compare, fail capture and fail histogram (Check Path)
    * - channel + 0x8000 + 0x800 x thread
      - 0x800
      - pattern thread (Pattern Threads)
