@@ -412,7 +412,8 @@ module read_compare
   // Word 4 (DBI XOR, read DBI enable and mask) goes out in the result cycle,
   // because the builder reads it first. Data words 0 to 3 follow in the four
   // cycles after it. The next intact read frame refills the detail buffer
-  // five cycles later at the earliest.
+  // five cycles later at the earliest. A flush lets the writer finish, so the
+  // detail and the histogram counts of a frame checked before it are whole.
   logic                  writer_active;
   logic [1:0]            writer_word;
   logic [INDEX_BITS-1:0] writer_index;
@@ -427,9 +428,7 @@ module read_compare
       writer_word   <= '0;
       writer_index  <= '0;
     end else begin
-      if (flush) begin
-        writer_active <= 1'b0;
-      end else if (record_start && checked_read) begin
+      if (record_start && checked_read) begin
         writer_active <= 1'b1;
         writer_word   <= 2'd0;
         writer_index  <= checked_tag[INDEX_BITS-1:0];
