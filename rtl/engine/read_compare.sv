@@ -81,6 +81,7 @@ module read_compare
   logic        record_dropped;
   logic [15:0] sequence_number;
   logic [15:0] capture_level;
+  logic [31:0] histogram_rdata;
 
   assign reg_hit    = reg_req.req && reg_req.addr[REG_ADDR_BITS-1:8] == BASE[REG_ADDR_BITS-1:8];
   assign reg_offset = reg_req.addr[7:0];
@@ -127,7 +128,7 @@ module read_compare
           8'h07:   reg_rsp.rdata <= dropped;
           8'h08:   reg_rsp.rdata <= {16'd0, capture_level};
           8'h09:   reg_rsp.rdata <= {16'd0, sequence_number};
-          default: reg_rsp.rdata <= '0;
+          default: reg_rsp.rdata <= histogram_rdata;
         endcase
       end
     end
@@ -483,6 +484,33 @@ module read_compare
     .record_dropped,
     .sequence_number,
     .capture_level
+  );
+
+  // --------------------------------------------------------------------------
+  // Fail histogram
+  // --------------------------------------------------------------------------
+  fail_histogram histogram (
+    .clk,
+    .rst_n,
+    .reg_hit,
+    .reg_write         (reg_req.write),
+    .reg_offset,
+    .reg_wdata         (reg_req.wdata[0]),
+    .reg_rdata         (histogram_rdata),
+    .result_start      (record_start),
+    .result_read       (checked_read),
+    .result_frame_fail (checked_frame_fail),
+    .result_data_fail  (checked_data_fail),
+    .result_dbi_fail   (checked_dbi_fail),
+    .result_edc_fail   (edc_fail_masked),
+    .result_dbi_xor    (checked_dbi_xor),
+    .result_dbi_enable (checked_dbi_enable),
+    .result_mask       (checked_mask),
+    .edc_received,
+    .edc_computed,
+    .word_valid        (writer_active),
+    .word_index        (writer_word),
+    .word_data         (detail_data)
   );
 
   // --------------------------------------------------------------------------
