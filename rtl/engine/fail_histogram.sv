@@ -314,17 +314,21 @@ module fail_histogram
     end
   end
 
-  always_comb begin
-    reg_rdata = '0;
-    if (reg_hit && !reg_write) begin
-      if (reg_offset == 8'h10) begin
-        reg_rdata = {31'd0, enable};
-      end
-      if (reg_offset == 8'h12) begin
-        reg_rdata = {11'd0, high_bin, high_word};
-      end
-      if (bin_read) begin
-        reg_rdata = snapshot[31:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= '0;
+      if (reg_hit && !reg_write) begin
+        if (reg_offset == 8'h10) begin
+          reg_rdata <= {31'd0, enable};
+        end
+        if (reg_offset == 8'h12) begin
+          reg_rdata <= {11'd0, high_bin, high_word};
+        end
+        if (bin_read) begin
+          reg_rdata <= snapshot[31:0];
+        end
       end
     end
   end

@@ -110,25 +110,29 @@ module read_compare
     end
   end
 
+  reg_rsp_t compare_rsp;
+
+  assign reg_rsp = '{ack: compare_rsp.ack, rdata: compare_rsp.rdata | histogram_rdata};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_rsp <= '0;
+      compare_rsp <= '0;
     end else begin
-      reg_rsp.ack   <= reg_hit;
-      reg_rsp.rdata <= '0;
+      compare_rsp.ack   <= reg_hit;
+      compare_rsp.rdata <= '0;
       if (reg_hit && !reg_req.write) begin
         case (reg_offset)
-          8'h00:   reg_rsp.rdata <= {29'd0, edc_enable, dbi_enable, data_enable};
-          8'h01:   reg_rsp.rdata <= {16'd0, dq_mask};
-          8'h02:   reg_rsp.rdata <= read_frames;
-          8'h03:   reg_rsp.rdata <= data_fails;
-          8'h04:   reg_rsp.rdata <= dbi_fails;
-          8'h05:   reg_rsp.rdata <= frame_errors;
-          8'h06:   reg_rsp.rdata <= records;
-          8'h07:   reg_rsp.rdata <= dropped;
-          8'h08:   reg_rsp.rdata <= {16'd0, capture_level};
-          8'h09:   reg_rsp.rdata <= {16'd0, sequence_number};
-          default: reg_rsp.rdata <= histogram_rdata;
+          8'h00:   compare_rsp.rdata <= {29'd0, edc_enable, dbi_enable, data_enable};
+          8'h01:   compare_rsp.rdata <= {16'd0, dq_mask};
+          8'h02:   compare_rsp.rdata <= read_frames;
+          8'h03:   compare_rsp.rdata <= data_fails;
+          8'h04:   compare_rsp.rdata <= dbi_fails;
+          8'h05:   compare_rsp.rdata <= frame_errors;
+          8'h06:   compare_rsp.rdata <= records;
+          8'h07:   compare_rsp.rdata <= dropped;
+          8'h08:   compare_rsp.rdata <= {16'd0, capture_level};
+          8'h09:   compare_rsp.rdata <= {16'd0, sequence_number};
+          default: compare_rsp.rdata <= '0;
         endcase
       end
     end
