@@ -81,16 +81,16 @@ module fail_histogram
   // --------------------------------------------------------------------------
   // Frame copies
   // --------------------------------------------------------------------------
-  logic   counted;
-  logic   detail_start;
-  logic   data_frame;
-  logic   dbi_frame;
-  logic   edc_take;
-  word_t  dbi_xor;
-  logic   dbi_enable;
-  logic   [15:0] mask;
-  word_t  received;
-  word_t  computed;
+  logic        counted;
+  logic        detail_start;
+  logic        data_frame;
+  logic        dbi_frame;
+  logic        edc_take;
+  word_t       dbi_xor;
+  logic        dbi_enable;
+  logic [15:0] mask;
+  word_t       received;
+  word_t       computed;
 
   assign counted      = result_start && !result_frame_fail && enable && !clear_request;
   assign detail_start = result_start && result_read;
