@@ -112,7 +112,8 @@ module read_compare
 
   reg_rsp_t compare_rsp;
 
-  assign reg_rsp = '{ack: compare_rsp.ack, rdata: compare_rsp.rdata | histogram_rdata};
+  assign reg_rsp.ack   = compare_rsp.ack;
+  assign reg_rsp.rdata = compare_rsp.rdata | histogram_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
