@@ -127,8 +127,9 @@ module fail_histogram
   // --------------------------------------------------------------------------
   logic       data_word;
   logic       dbi_word;
-  logic [1:0] word;
   eword_t     data;
+  logic [7:0] dbi_bits;
+  logic [7:0] inversion;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,9 +141,12 @@ module fail_histogram
     end
   end
 
+  // The DBI bits of the word's four UIs are picked here, one cycle ahead of
+  // the count, to keep the select out of the low part adders.
   always_ff @(posedge clk) begin
-    word <= word_index;
-    data <= word_data;
+    data      <= word_data;
+    dbi_bits  <= dbi_xor[8*word_index +: 8];
+    inversion <= dbi_enable ? dbi_xor[8*word_index +: 8] : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -151,16 +155,12 @@ module fail_histogram
   // The DBI bits of the word's four UIs both undo the inversion of the data
   // and feed the DBI bins, which therefore count four UIs a cycle beside the
   // DQ bins instead of all 16 in the result cycle.
-  logic [7:0]  dbi_bits;
-  logic [7:0]  inversion;
   logic [2:0]  dq_count  [DQ_BINS];
   logic [2:0]  dbi_count [2];
   logic [4:0]  edc_count [2];
   word_t       edc_xor;
 
-  assign dbi_bits  = dbi_xor[8*word +: 8];
-  assign inversion = dbi_enable ? dbi_bits : '0;
-  assign edc_xor   = received ^ computed;
+  assign edc_xor = received ^ computed;
 
   always_comb begin
     for (int d = 0; d < DQ_BINS; d++) begin
