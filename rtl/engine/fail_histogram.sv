@@ -157,7 +157,9 @@ module fail_histogram
   // DQ bins instead of all 16 in the result cycle.
   logic [2:0]  dq_count  [DQ_BINS];
   logic [2:0]  dbi_count [2];
+  logic [4:0]  edc_ones  [2];
   logic [4:0]  edc_count [2];
+  logic        edc_add;
   word_t       edc_xor;
 
   assign edc_xor = received ^ computed;
@@ -171,14 +173,28 @@ module fail_histogram
     end
     for (int p = 0; p < 2; p++) begin
       dbi_count[p] = '0;
-      edc_count[p] = '0;
+      edc_ones[p]  = '0;
       for (int ui = 0; ui < 4; ui++) begin
         dbi_count[p] += 3'(dbi_bits[2*ui + p]);
       end
       for (int ui = 0; ui < 16; ui++) begin
-        edc_count[p] += 5'(edc_xor[2*ui + p]);
+        edc_ones[p] += 5'(edc_xor[2*ui + p]);
       end
     end
+  end
+
+  // The EDC counts take a cycle of their own, because the 16-bit count and the
+  // 9-bit add do not fit in one cycle at 120 MHz.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edc_add <= 1'b0;
+    end else begin
+      edc_add <= edc_take && !clear_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    edc_count <= edc_ones;
   end
 
   // --------------------------------------------------------------------------
@@ -197,7 +213,7 @@ module fail_histogram
     end
     for (int p = 0; p < 2; p++) begin
       bin_add[DBI_BIN + p] = dbi_word;
-      bin_add[EDC_BIN + p] = edc_take;
+      bin_add[EDC_BIN + p] = edc_add;
     end
   end
 
@@ -253,15 +269,22 @@ module fail_histogram
   logic [4:0]           pointer;
   logic [4:0]           visit;
   logic                 sweeping;
-  logic                 carry_in;
-  logic                 edc_visit;
+  logic                 read_visit;
+  logic                 dq_carry;
+  logic                 edc_carry;
 
-  assign visit     = bin_read && !sweeping ? bin : pointer;
-  assign high_read = sweeping ? '0 : high_store[visit];
-  assign carry_in  = carry[visit] && !sweeping;
-  assign edc_visit = visit >= 5'(EDC_BIN);
-  assign high_next = high_read + {{(HIGH_BITS-3){1'b0}}, carry_in && edc_visit, 1'b0,
-                                  carry_in && !edc_visit};
+  assign read_visit = bin_read && !sweeping;
+  assign visit      = read_visit ? bin : pointer;
+  assign high_read  = sweeping ? '0 : high_store[visit];
+
+  // The flags at the read address and at the pointer are picked side by side,
+  // which keeps the read select out of the flag multiplexer ahead of the
+  // incrementer.
+  assign dq_carry  = read_visit ? carry[bin] && bin < 5'(EDC_BIN)
+                                : carry[pointer] && !sweeping && pointer < 5'(EDC_BIN);
+  assign edc_carry = read_visit ? carry[bin] && bin >= 5'(EDC_BIN)
+                                : carry[pointer] && !sweeping && pointer >= 5'(EDC_BIN);
+  assign high_next = high_read + {{(HIGH_BITS-3){1'b0}}, edc_carry, 1'b0, dq_carry};
 
   always_ff @(posedge clk) begin
     high_store[visit] <= high_next;
@@ -289,7 +312,7 @@ module fail_histogram
       carry <= '0;
     end else begin
       for (int j = 0; j < BINS; j++) begin
-        carry[j] <= overflow[j] || (carry[j] && !(carry_in && visit == 5'(j)));
+        carry[j] <= overflow[j] || (carry[j] && (sweeping || visit != 5'(j)));
       end
     end
   end
