@@ -194,7 +194,9 @@ module fail_histogram
   end
 
   always_ff @(posedge clk) begin
-    edc_count <= edc_ones;
+    for (int p = 0; p < 2; p++) begin
+      edc_count[p] <= edc_ones[p];
+    end
   end
 
   // --------------------------------------------------------------------------
