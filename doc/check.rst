@@ -460,14 +460,12 @@ following table.
      - none
      - the frame gives no record and no compare count (section 7.2), and its flags are
        ignored here too
-   * - Frame whose result comes in the cycle of a flush
-     - none
-     - retry control does not take the result (section 8)
 
 Every attempt of a burst has its own check result, so the first issue and each retry are
 counted alike. A read that is replayed in the group of a failing write is counted on
 every return, including those whose results retry control discards, so one burst can
-add more attempts than RETRY_LIMIT allows its own failures. The count does not depend on
+add more attempts than RETRY_LIMIT allows its own failures. A result in the cycle of a
+flush is counted as well. The count does not depend on
 the log request, the request queue or the capture FIFO, so bursts that are dropped,
 refused or never logged are counted in full. A passing frame adds nothing. The UIs
 compared on one pin are 16 for each read frame in READ_FRAMES of section 7.2, for the DQ
@@ -704,7 +702,8 @@ following table.
    * - Channel abort (flush)
      - Counts are kept. A frame whose result came before the flush is counted in
        full, because the detail writer finishes the frame's four data words through
-       the flush. A result in the cycle of the flush is not counted, and frames still
+       the flush. A result in the cycle of the flush is counted in full, as the
+       compare counters count it, although retry control does not take it. Frames still
        in the receive pipeline give no result.
    * - HIST_HIGH read without a bin read since the last snapshot
      - Returns the upper word of the latest snapshot again.
