@@ -495,8 +495,8 @@ Each bin is held as a low part in flip-flops beside the compare and a high part 
 distributed RAM. The low part is 7 bits for DQ and DBI bins and 9 bits for EDC bins. A
 carry out of a low part sets the carry flag of its bin, and one incrementer visits the
 20 bins in turn, one a cycle, and adds the flag to the high part. A register read takes
-the visit of its bin in the cycle of the request, and the turn of the others then waits
-a cycle. A register read command is at least 4 bytes at one byte a clk_usb cycle, which
+the visit of its bin in the cycle after the request, and the turn of the others then
+waits a cycle. A register read command is at least 4 bytes at one byte a clk_usb cycle, which
 is at least 6 engine cycles, so at most 4 reads fall in any 24 cycles and a bin is
 visited at least once in every 24 cycles. A low part needs at least 32 cycles to carry twice: a DQ bin takes at
 most 4 UIs a cycle (128 / 4), a DBI bin 16 UIs a read frame at least 5 cycles apart
@@ -641,7 +641,8 @@ returns the value before it.
 ~~~~~~~~~~~~~~~~~~
 
 The histogram registers share the compare window at channel base + 0x500. They are
-given in the following table. Every register answers one cycle after the request.
+given in the following table. HIST_CONTROL, HIST_CLEAR and HIST_HIGH answer one cycle
+after the request and HIST_BINn two cycles after it.
 
 .. list-table:: Histogram registers
    :header-rows: 1
@@ -673,8 +674,9 @@ given in the following table. Every register answers one cycle after the request
      - 0
      - bits 31:0 of bin 0 to 19, and a snapshot of the whole bin
 
-A read of HIST_BINn takes a snapshot of all 48 bits of bin n in the cycle of the request
-and returns its low 32 bits. HIST_HIGH returns the upper 16 bits of that same snapshot
+A read of HIST_BINn takes a snapshot of all 48 bits of bin n in the cycle after the
+request and returns its low 32 bits. The cycle between keeps the path from the register
+bus, which comes from the host corner of the device, out of the incrementer. HIST_HIGH returns the upper 16 bits of that same snapshot
 until the next read of a bin, so a bin is read as HIST_BINn followed by HIST_HIGH, and
 the two words are consistent. The outcomes where requests meet are given in the
 following table.

@@ -14,6 +14,8 @@ module fail_histogram
   input  logic        reg_write,
   input  logic [7:0]  reg_offset,
   input  logic        reg_wdata,
+  output logic        reg_bin,
+  output logic        reg_ack,
   output logic [31:0] reg_rdata,
 
   // Check result, registered here in its own cycle
@@ -55,6 +57,28 @@ module fail_histogram
   assign clear_request = reg_hit && reg_write && reg_offset == 8'h11;
   assign bin_read      = reg_hit && !reg_write && reg_offset[7:5] == 3'b001
                          && bin < 5'(BINS);
+  assign reg_bin       = bin_read;
+
+  // A bin read and the wide part of a clear act a cycle after the request,
+  // because the register bus comes from the host corner of the device and
+  // the incrementer path behind it would not fit in the same cycle.
+  logic       bin_held;
+  logic [4:0] read_bin;
+  logic       clear_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_held   <= 1'b0;
+      read_bin   <= '0;
+      clear_held <= 1'b0;
+      reg_ack    <= 1'b0;
+    end else begin
+      bin_held   <= bin_read;
+      read_bin   <= bin;
+      clear_held <= clear_request;
+      reg_ack    <= bin_held;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,7 +100,9 @@ module fail_histogram
     end
   end
 
-  assign clearing = resetting || clear_request;
+  // Adds are already stopped in the cycle of the request, so the low parts
+  // can clear a cycle later.
+  assign clearing = resetting || clear_held;
 
   // --------------------------------------------------------------------------
   // Frame copies
@@ -275,16 +301,16 @@ module fail_histogram
   logic                 dq_carry;
   logic                 edc_carry;
 
-  assign read_visit = bin_read && !sweeping;
-  assign visit      = read_visit ? bin : pointer;
+  assign read_visit = bin_held && !sweeping;
+  assign visit      = read_visit ? read_bin : pointer;
   assign high_read  = sweeping ? '0 : high_store[visit];
 
   // The flags at the read address and at the pointer are picked side by side,
   // which keeps the read select out of the flag multiplexer ahead of the
   // incrementer.
-  assign dq_carry  = read_visit ? carry[bin] && bin < 5'(EDC_BIN)
+  assign dq_carry  = read_visit ? carry[read_bin] && read_bin < 5'(EDC_BIN)
                                 : carry[pointer] && !sweeping && pointer < 5'(EDC_BIN);
-  assign edc_carry = read_visit ? carry[bin] && bin >= 5'(EDC_BIN)
+  assign edc_carry = read_visit ? carry[read_bin] && read_bin >= 5'(EDC_BIN)
                                 : carry[pointer] && !sweeping && pointer >= 5'(EDC_BIN);
   assign high_next = high_read + {{(HIGH_BITS-3){1'b0}}, edc_carry, 1'b0, dq_carry};
 
@@ -296,10 +322,10 @@ module fail_histogram
     if (!rst_n) begin
       pointer  <= '0;
       sweeping <= 1'b1;
-    end else if (clear_request) begin
+    end else if (clear_held) begin
       pointer  <= '0;
       sweeping <= 1'b1;
-    end else if (sweeping || !bin_read) begin
+    end else if (sweeping || !bin_held) begin
       pointer <= pointer == 5'(BINS - 1) ? '0 : pointer + 1'b1;
       if (pointer == 5'(BINS - 1)) begin
         sweeping <= 1'b0;
@@ -310,7 +336,7 @@ module fail_histogram
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry <= '0;
-    end else if (clear_request) begin
+    end else if (clear_held) begin
       carry <= '0;
     end else begin
       for (int j = 0; j < BINS; j++) begin
@@ -326,16 +352,16 @@ module fail_histogram
   logic [15:0] high_word;
   logic [4:0]  high_bin;
 
-  assign snapshot = {high_next, low[bin][LOW_BITS-1:0]}
-                    | {39'd0, low[bin][EDC_LOW-1:LOW_BITS], 7'd0};
+  assign snapshot = {high_next, low[read_bin][LOW_BITS-1:0]}
+                    | {39'd0, low[read_bin][EDC_LOW-1:LOW_BITS], 7'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       high_word <= '0;
       high_bin  <= '0;
-    end else if (bin_read) begin
+    end else if (bin_held) begin
       high_word <= snapshot[47:32];
-      high_bin  <= bin;
+      high_bin  <= read_bin;
     end
   end
 
@@ -351,9 +377,9 @@ module fail_histogram
         if (reg_offset == 8'h12) begin
           reg_rdata <= {11'd0, high_bin, high_word};
         end
-        if (bin_read) begin
-          reg_rdata <= snapshot[31:0];
-        end
+      end
+      if (bin_held) begin
+        reg_rdata <= snapshot[31:0];
       end
     end
   end

@@ -82,6 +82,8 @@ module read_compare
   logic [15:0] sequence_number;
   logic [15:0] capture_level;
   logic [31:0] histogram_rdata;
+  logic        histogram_bin;
+  logic        histogram_ack;
 
   assign reg_hit    = reg_req.req && reg_req.addr[REG_ADDR_BITS-1:8] == BASE[REG_ADDR_BITS-1:8];
   assign reg_offset = reg_req.addr[7:0];
@@ -112,14 +114,14 @@ module read_compare
 
   reg_rsp_t compare_rsp;
 
-  assign reg_rsp.ack   = compare_rsp.ack;
+  assign reg_rsp.ack   = compare_rsp.ack || histogram_ack;
   assign reg_rsp.rdata = compare_rsp.rdata | histogram_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_rsp <= '0;
     end else begin
-      compare_rsp.ack   <= reg_hit;
+      compare_rsp.ack   <= reg_hit && !histogram_bin;
       compare_rsp.rdata <= '0;
       if (reg_hit && !reg_req.write) begin
         case (reg_offset)
@@ -501,6 +503,8 @@ module read_compare
     .reg_write         (reg_req.write),
     .reg_offset,
     .reg_wdata         (reg_req.wdata[0]),
+    .reg_bin           (histogram_bin),
+    .reg_ack           (histogram_ack),
     .reg_rdata         (histogram_rdata),
     .result_start      (record_start),
     .result_read       (checked_read),
