@@ -1682,6 +1682,197 @@ module tb_issue_slot;
   endtask
 
   // --------------------------------------------------------------------------
+  // Refresh limit
+  // --------------------------------------------------------------------------
+  // Limits of the Issue Path chapter, section 2.6, at the reset values of the
+  // timing registers. +owed_most, +ahead_most, +wait_most and +gap_most set
+  // another limit for a run that must fail.
+  int     owed_most, ahead_most, gap_most, wait_most;
+  bit     limit_watch;
+  int     owed_seen, ahead_seen, wait_seen, stretch_wait;
+  int     dues, dues_busy, dues_placed;
+  longint due_cycle;
+  logic   owed_before;
+
+  // The interval count is read in the timing checker, because only it tells
+  // a refresh owed from one placed ahead
+  always @(posedge clk) begin
+    if (rst_n && limit_watch) begin
+      int left, owed, ahead;
+      logic owed_now;
+      left     = int'(dut.issue_scheduler.timing_checker.refresh_left);
+      owed     = (left <= 0) ? (-left) / TREFI + 1 : 0;
+      ahead    = (left > TREFI) ? (left - 1) / TREFI : 0;
+      owed_now = dut.issue_scheduler.timing_checker.refresh_owed;
+      if (owed > owed_seen)   owed_seen  = owed;
+      if (ahead > ahead_seen) ahead_seen = ahead;
+      if (owed_now && !owed_before) begin
+        dues++;
+        due_cycle = cycle;
+        if (dut.issue_scheduler.queue_count != 0)
+          dues_busy++;
+      end
+      if (owed_before && !owed_now && due_cycle >= 0) begin
+        dues_placed++;
+        if (int'(cycle - due_cycle) > wait_seen)
+          wait_seen = int'(cycle - due_cycle);
+        if (int'(cycle - due_cycle) > stretch_wait)
+          stretch_wait = int'(cycle - due_cycle);
+        due_cycle = -1;
+      end
+      owed_before = owed_now;
+    end
+  end
+
+  // One stretch of traffic: reads, writes or a mix over eight banks, or row
+  // misses in every bank group
+  task automatic limit_traffic(input string kind, input int bursts, input int seed, output int busy);
+    int banks [8] = '{0, 1, 2, 4, 5, 8, 12, 13};
+    int state, dues_before, busy_before;
+    longint start;
+    close_banks();
+    clear_round();
+    state = seed;
+    for (int t = 0; t < NUM_THREADS; t++)
+      for (int p = 0; p < bursts; p++) begin
+        burst_s b;
+        bit     write;
+        state = state * 1103515245 + 12345;
+        case (kind)
+          "read":  write = 1'b0;
+          "write": write = 1'b1;
+          default: write = state[16];
+        endcase
+        if (kind == "miss")
+          b = burst(write, 4 * (t % 4) + (p % 2), 1 + (p + t) % 5, state[24:22], 10000 * t + p + 1);
+        else
+          b = burst(write, banks[state[20:18]], 1 + state[22], state[25:24], 10000 * t + p + 1);
+        b.not_before = 0;
+        plan[t].push_back(b);
+      end
+    dues_before  = dues;
+    busy_before  = dues_busy;
+    stretch_wait = 0;
+    @(negedge clk);
+    prepare_round(8'hFF);
+    start = cycle + 30;
+    run_round(8'hFF, start, 200000);
+    order_check();
+    busy = dues_busy - busy_before;
+    $display("refresh limit: %s, %0d bursts, %0d refreshes fell due, %0d with bursts queued, longest wait %0d cycles",
+             kind, 8 * bursts, dues - dues_before, busy, stretch_wait);
+  endtask
+
+  task automatic refresh_limit_case();
+    longint refabs [$], enable_tck, to_tck, long_gap, first_most, wait_tck;
+    int     busy, pairs, wrong, apart_most;
+    string  kinds [4] = '{"read", "write", "mix", "miss"};
+
+    owed_most  = 1;
+    ahead_most = 1;
+    wait_most  = TREFI / 4;
+    gap_most   = 2 * TREFI + TREFI / 4;
+    void'($value$plusargs("owed_most=%d", owed_most));
+    void'($value$plusargs("ahead_most=%d", ahead_most));
+    void'($value$plusargs("gap_most=%d", gap_most));
+    void'($value$plusargs("wait_most=%d", wait_most));
+
+    // Refresh is turned off and on again, so the interval count starts from
+    // a known tCK
+    close_banks();
+    refresh_mode(0);
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    enable_tck = slot_count * TPS;
+    refresh_mode(1);
+    refresh_check_from_now(TREFI);
+    owed_seen   = 0;
+    ahead_seen  = 0;
+    wait_seen   = 0;
+    dues        = 0;
+    dues_busy   = 0;
+    dues_placed = 0;
+    due_cycle   = -1;
+    owed_before = 1'b0;
+    limit_watch = 1'b1;
+
+    foreach (kinds[k]) begin
+      limit_traffic(kinds[k], 60, 17 + k, busy);
+      if (busy < 5)
+        fail($sformatf("only %0d refreshes fell due with %s bursts queued, at least 5 expected", busy, kinds[k]));
+    end
+    repeat (1000) @(posedge clk);
+    limit_watch = 1'b0;
+    to_tck = slot_count * TPS;
+    device.finish(to_tck);
+
+    // REFab pairs and the gaps between them on the link
+    foreach (commands[i])
+      if (commands[i].op == OP_REFAB && commands[i].tck >= enable_tck)
+        refabs.push_back(commands[i].tck);
+    pairs      = 0;
+    wrong      = 0;
+    apart_most = 0;
+    long_gap   = 0;
+    for (int i = 0; i < refabs.size(); i++) begin
+      if (i + 1 < refabs.size() && refabs[i + 1] - refabs[i] < TREFI / 2) begin
+        int apart;
+        apart = int'(refabs[i + 1] - refabs[i]);
+        if (apart < device.timing.rfc_all) begin
+          wrong++;
+          $display("REFab pair %0d tCK apart at tCK %0d", apart, refabs[i]);
+        end
+        if (apart > apart_most)
+          apart_most = apart;
+        pairs++;
+        if (i + 2 < refabs.size() && refabs[i + 2] - refabs[i + 1] < TREFI / 2) begin
+          wrong++;
+          $display("three REFab within half an interval at tCK %0d", refabs[i]);
+        end
+        i++;
+      end else begin
+        wrong++;
+        $display("REFab alone at tCK %0d", refabs[i]);
+      end
+    end
+    for (int i = 1; i < refabs.size(); i++)
+      if (refabs[i] - refabs[i - 1] > long_gap)
+        long_gap = refabs[i] - refabs[i - 1];
+
+    first_most = TREFI + wait_most;
+    wait_tck   = (wait_seen * 25 * TPS + 17) / 18;
+    if (refabs.size() == 0)
+      fail("no REFab after the refresh enable");
+    else
+      $display("refresh limit: first REFab %0d tCK after the enable (limit %0d)", refabs[0] - enable_tck, first_most);
+    if (refabs.size() != 0 && refabs[0] - enable_tck > first_most)
+      fail($sformatf("first REFab %0d tCK after the enable, at most %0d allowed", refabs[0] - enable_tck, first_most));
+    $display("refresh limit: %0d REFab in %0d pairs over %0d tCK (%0d intervals), pairs %0d tCK apart at most",
+             refabs.size(), pairs, to_tck - enable_tck, (to_tck - enable_tck) / TREFI, apart_most);
+    $display("refresh limit: %0d refreshes owed at most (limit %0d), %0d ahead at most (limit %0d)", owed_seen,
+             owed_most, ahead_seen, ahead_most);
+    $display("refresh limit: longest gap between REFab %0d tCK, %0.2f tREFI (limit %0d tCK, %0.2f tREFI)", long_gap,
+             real'(long_gap) / TREFI, gap_most, real'(gap_most) / TREFI);
+    $display("refresh limit: %0d refreshes fell due, %0d with bursts queued, longest wait %0d cycles, %0d tCK (limit %0d)",
+             dues, dues_busy, wait_seen, wait_tck, wait_most);
+
+    if (wrong != 0)
+      fail($sformatf("%0d REFab outside a pair tRFCab or more apart", wrong));
+    if (owed_seen > owed_most)
+      fail($sformatf("%0d refreshes owed, at most %0d allowed", owed_seen, owed_most));
+    if (ahead_seen > ahead_most)
+      fail($sformatf("%0d refreshes placed ahead, at most %0d allowed", ahead_seen, ahead_most));
+    if (long_gap > gap_most)
+      fail($sformatf("REFab %0d tCK apart, at most %0d allowed", long_gap, gap_most));
+    if (wait_tck > wait_most)
+      fail($sformatf("a refresh waited %0d tCK after it fell due, at most %0d allowed", wait_tck, wait_most));
+    if (dues_placed < dues - 1)
+      fail($sformatf("%0d of %0d refreshes that fell due were placed", dues_placed, dues));
+    if (refabs.size() < (to_tck - enable_tck) / TREFI - 1 || refabs.size() > (to_tck - enable_tck) / TREFI + 2)
+      fail($sformatf("%0d REFab over %0d intervals", refabs.size(), (to_tck - enable_tck) / TREFI));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -1740,6 +1931,7 @@ module tb_issue_slot;
       "turn":          turn_case();
       "act_window":    act_window_case();
       "refresh_group": refresh_group_case();
+      "refresh_limit": refresh_limit_case();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 
