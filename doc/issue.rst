@@ -132,13 +132,14 @@ stay open until another row of the bank, a refresh or a mode register write need
 bank closed. After a reset or an abort the row state is unknown, so PREA is issued
 first. A refresh is inserted between bursts when the refresh interval has run out
 (PREA if any bank is open, then REFab, or PRE and REFpb of the next bank in turn when
-per-bank refresh is selected). Owed refreshes are made up one after another.
+per-bank refresh is selected). Owed refreshes are made up one after another, and a due
+refresh is placed as a pair (section 2.6).
 
 2.3 Slot Choice
 ~~~~~~~~~~~~~~~
 
-The scheduler will be rebuilt to the revised slot decision of section 10, which replaces
-this section and section 3.1 and changes sections 2.4 and 2.5.
+The revised slot decision of section 10 would replace this section and section 3.1 and
+change sections 2.4 to 2.6. The release RTL does not implement it.
 
 The scheduler decides for the window of the next engine cycle, which it derives with the
 slot pattern of the slot timer (slot k of a frame starts in cycle floor(18k/25)). The
@@ -295,6 +296,66 @@ more. The reads book 44 receive slots from the slot after the first read, and th
 write after them fits the calendar 20 slots after that read, when the booking leads its
 slot by 25 slots, or 26 when a spare slot falls among the reads. At 24 the write waits
 for the next fitting slot 10 slots later, so such rounds take 60 and 70 slots in turn.
+
+2.6 Refresh
+~~~~~~~~~~~
+
+The interval count of the timing checker (section 3.1) holds TREFI while refresh is off,
+the issue enable is low or the scheduler is cleared. It then loses the tCK of every
+window and gains TREFI for every REFab, and a refresh is owed while the count is at or
+below zero. When a refresh is owed, the scheduler finishes the step in progress, places
+PREA if any bank is open and then REFab, tRP after the PREA. The scheduler returns to
+its idle step in the commit cycle of the REFab, and the owed flag, which is registered
+with the count, shows the REFab only in the cycle after. The idle step therefore still
+finds the refresh owed and places a second REFab, tRFCab after the first or in the next
+free slot when write data hold that slot. Every due refresh is placed as such a pair,
+and one more REFab follows the last of any owed refreshes that are made up together. The count runs on while a refresh waits, so pairs
+fall due exactly two intervals apart.
+
+The first REFab of a pair is placed after a wait, and the second is placed one interval
+ahead of its due time. The device sees two REFab every two intervals, which is the same
+as every second refresh postponed by one interval and made up with the next. GDDR6
+allows eight refreshes to be postponed, and the device model of the testbenches flags a
+bank left unrefreshed for nine intervals. Per-bank refresh (REFRESH bit 1) places REFpb
+of the next bank in turn in pairs the same way, with TREFI the interval between two
+REFpb.
+
+Outside a recovery a refresh waits only for the step in progress, the PREA and tRP. The
+longest steps are column commands that wait for their receive booking and write fit
+(sections 2.3 and 2.5). No rule of the RTL bounds that wait, so a quarter interval is
+taken as its limit, and the other limits follow from it. The limits in the following table hold with all-bank refresh at
+the reset values of the timing registers (tREFI 1,900 tCK, tRFCab 120 tCK, 8 tCK a
+slot). unit/issue_slot_refresh_limit checks each of them under reads, writes, a mix
+and row misses. A recovery postpones refreshes further (section 6).
+
+.. list-table:: Refresh limits outside a recovery
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Quantity
+     - Limit
+     - Derivation
+   * - wait from owed to the first REFab
+     - 475 tCK (59 slots, 42 engine cycles)
+     - a quarter interval
+   * - refreshes owed by the count
+     - 1
+     - the wait is shorter than one interval
+   * - refreshes ahead of the count
+     - 1
+     - the second REFab of each pair
+   * - REFab of a pair apart
+     - 120 tCK at least
+     - tRFCab
+   * - first REFab after the count starts
+     - 2,375 tCK (1.25 tREFI)
+     - one interval and the wait
+   * - interval between two REFab
+     - 4,155 tCK (2.19 tREFI)
+     - two intervals less tRFCab, plus the wait
+   * - REFab over n intervals
+     - n - 1 to n + 2
+     - one pair every two intervals
 
 3. Timing Rules
 ---------------
@@ -719,10 +780,13 @@ the crossing. A simulation assertion compares both registered levels with the st
 While link control sends a training or LINK sequence, the transmit crossing holds its
 ready port low and the scheduler places nothing (LVDS Link, section 7). The refresh
 interval keeps running, so a refresh that falls due then is postponed and placed as
-soon as the queue opens, followed by any other that is owed, each tRFC after the one
-before. The number owed is bounded as the following table derives from the defaults.
-GDDR6 allows eight refreshes to be postponed, and the device model flags a bank left
-unrefreshed for nine intervals.
+soon as the queue opens, followed by any other that is owed and by the one more of
+section 2.6, each tRFC after the one before. The abort that starts a recovery in a test
+flushes the scheduler, and the issue enable stays low for the 64 cycles that follow, so
+the interval count holds TREFI until they have passed (section 2.6). A refresh owed at
+the abort is dropped, and the first one falls due 1.37 tREFI after the abort, when the
+queue is open again. The following table derives both cases from the defaults and the
+limits of section 2.6. They are derived from the RTL and are not checked by a test.
 
 .. list-table:: Refreshes postponed by a recovery
    :header-rows: 1
@@ -737,10 +801,14 @@ unrefreshed for nine intervals.
      - about 20 slots
    * - queue closed in one stretch
      - about 294 slots, 1.24 tREFI
-   * - refreshes owed when the queue opens
-     - 2 at most, against 8 allowed
-   * - longest interval without a refresh
-     - about 2.3 tREFI, against 9
+   * - refreshes owed when the queue opens, without an abort
+     - 2 at most, placed as 3 REFab, against 8 allowed
+   * - longest interval without a refresh, without an abort
+     - about 3.4 tREFI (2.19 and 1.24), against 9
+   * - first refresh due after an abort
+     - 89 + 237.5 = 327 slots, 1.37 tREFI
+   * - longest interval without a refresh, with an abort
+     - about 3.6 tREFI (2.19 before the abort and 1.37 after it), against 9
 
 A receive-only recovery (a stopped return clock, a receive slip or a receive reset)
 therefore keeps the device refreshed from the FPGA. After a transmit slip or a transmit
@@ -1001,10 +1069,13 @@ req_ready of a thread that still offers its request.
 10. Revised Slot Decision
 -------------------------
 
-The RTL still implements sections 2.3 to 2.5 and 3.1 until the scheduler is rebuilt to
-this section. It replaces the slot choice of section 2.3 and the timing checker of
-section 3.1, and keeps sections 2.4 and 2.5 with the changes given below. Acceptance
-(section 2.1) takes reads and writes in turn (section 10.2). The command sequence of a
+The release RTL does not implement this section. The rebuilt scheduler missed the issue
+path's clock target in three attempts and was kept off the main line (Issue Path
+Rebuild, Revised Slot Decision record, section Third Attempt and its subsection
+Decision), so the RTL implements sections 2.3 to 2.6 and 3.1. The revised decision
+replaces the slot choice of section 2.3, the refresh rule of section 2.6 and the timing
+checker of section 3.1, and keeps sections 2.4 and 2.5 with the changes given below.
+Acceptance (section 2.1) takes reads and writes in turn (section 10.2). The command sequence of a
 burst (section 2.2), the device rules (section 3), the ordering and replay rules (section
 4), channel control and the EDC loop stay as they are, except that a burst still queued
 when an older write to its address fails is placed after the replay group rather than

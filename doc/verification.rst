@@ -751,8 +751,9 @@ chapter, sections 2.3 to 3.1).
      - device rules (tRTW), REC_PASS_RETRY with 2 attempts, the write in the device
 
 The traffic tests in the following table check the promises of the Issue Path chapter,
-section 10.11, that can be seen at the ports, and the ACT window of R7. Their ASIC
-stand-in answers every attempt 80 cycles after its push.
+section 10.11, that can be seen at the ports, the ACT window of R7 and the refresh
+limits of the Issue Path chapter, section 2.6. Their ASIC stand-in answers every attempt
+80 cycles after its push.
 
 .. list-table:: Unit tests of the slot decision, traffic
    :header-rows: 1
@@ -785,6 +786,13 @@ stand-in answers every attempt 80 cycles after its push.
      - every refresh is a PREA followed by exactly four REFab with no other command
        between them, no bank left unrefreshed for nine intervals (device model), and the
        REFab count within eight below and one above the intervals passed
+   * - issue_slot_refresh_limit
+     - all-bank refresh turned off and on, then 480 reads, 480 writes, 480 random reads
+       and writes and 480 row misses over eight banks, each stretch from eight threads
+     - every REFab in a pair at least tRFCab apart, and each limit of the Issue Path
+       chapter, section 2.6, with the owed and ahead counts read from the timing
+       checker's interval count in every cycle. The test fails unless at least 5
+       refreshes of each stretch fall due with bursts in the command queue
 
 issue_slot_two_slot, issue_slot_turn and issue_slot_refresh_group test behaviour that
 only the revised slot decision has. They fail on the scheduler of sections 2.3 to 3.1 and

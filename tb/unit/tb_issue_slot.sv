@@ -1771,7 +1771,7 @@ module tb_issue_slot;
     owed_most  = 1;
     ahead_most = 1;
     wait_most  = TREFI / 4;
-    gap_most   = 2 * TREFI + TREFI / 4;
+    gap_most   = 2 * TREFI - device.timing.rfc_all + TREFI / 4;
     void'($value$plusargs("owed_most=%d", owed_most));
     void'($value$plusargs("ahead_most=%d", ahead_most));
     void'($value$plusargs("gap_most=%d", gap_most));
