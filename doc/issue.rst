@@ -786,7 +786,8 @@ flushes the scheduler, and the issue enable stays low for the 64 cycles that fol
 the interval count holds TREFI until they have passed (section 2.6). A refresh owed at
 the abort is dropped, and the first one falls due 1.37 tREFI after the abort, when the
 queue is open again. The following table derives both cases from the defaults and the
-limits of section 2.6. They are derived from the RTL and are not checked by a test.
+limits of section 2.6. unit/issue_slot_refresh_recovery checks the two figures with an
+abort, and no test closes the queue without one.
 
 .. list-table:: Refreshes postponed by a recovery
    :header-rows: 1
@@ -804,11 +805,13 @@ limits of section 2.6. They are derived from the RTL and are not checked by a te
    * - refreshes owed when the queue opens, without an abort
      - 2 at most, placed as 3 REFab, against 8 allowed
    * - longest interval without a refresh, without an abort
-     - about 3.4 tREFI (2.19 and 1.24), against 9
+     - 3.68 tREFI at most (2.19, 1.24 and the wait), against 9
    * - first refresh due after an abort
      - 89 + 237.5 = 327 slots, 1.37 tREFI
+   * - first REFab after an abort
+     - 3,087 tCK (1.62 tREFI) at most, with the wait
    * - longest interval without a refresh, with an abort
-     - about 3.6 tREFI (2.19 before the abort and 1.37 after it), against 9
+     - 7,242 tCK (3.81 tREFI) at most (2.19 before the abort, 1.62 after it), against 9
 
 A receive-only recovery (a stopped return clock, a receive slip or a receive reset)
 therefore keeps the device refreshed from the FPGA. After a transmit slip or a transmit

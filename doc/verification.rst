@@ -793,6 +793,13 @@ limits of the Issue Path chapter, section 2.6. Their ASIC stand-in answers every
        chapter, section 2.6, with the owed and ahead counts read from the timing
        checker's interval count in every cycle. The test fails unless at least 5
        refreshes of each stretch fall due with bursts in the command queue
+   * - issue_slot_refresh_recovery
+     - eight threads of 200 row misses, reads and writes in turn, an abort by clock_lost
+       in the cycle in which the third refresh of the test falls due, the transmit queue
+       closed for 212 cycles and link_up low meanwhile
+     - one abort record, the channel back in IDLE, no device rule broken, the first REFab
+       after the abort and the interval without a REFab across it within the limits of
+       the Issue Path chapter, section 6
 
 issue_slot_two_slot, issue_slot_turn and issue_slot_refresh_group test behaviour that
 only the revised slot decision has. They fail on the scheduler of sections 2.3 to 3.1 and

@@ -1872,6 +1872,108 @@ module tb_issue_slot;
       fail($sformatf("%0d REFab over %0d intervals", refabs.size(), (to_tck - enable_tck) / TREFI));
   endtask
 
+  // Receive recovery in mid-traffic. The abort is raised in the cycle in
+  // which a refresh falls due, and the transmit queue is closed for 212
+  // cycles (294 slots) from it, as the training of a recovery closes it.
+  task automatic refresh_recovery_case();
+    longint start, abort_cycle, abort_tck, refab_before, refab_after, first_most, gap_most;
+    int     due_target, waited;
+    logic [31:0] status;
+
+    close_banks();
+    clear_round();
+    refresh_mode(1);
+    refresh_check_from_now(TREFI);
+    for (int t = 0; t < NUM_THREADS; t++)
+      for (int p = 0; p < 200; p++) begin
+        burst_s b;
+        b = burst(p % 2 == 1, 4 * (t % 4) + (p % 2), 1 + (p + t) % 3, t, 10000 * t + p + 1);
+        b.not_before = 0;
+        plan[t].push_back(b);
+      end
+    dues        = 0;
+    due_cycle   = -1;
+    owed_before = 1'b0;
+    limit_watch = 1'b1;
+    prepare_round(8'hFF);
+    @(negedge clk);
+    start = cycle + 30;
+    for (int t = 0; t < NUM_THREADS; t++)
+      foreach (plan[t][p])
+        plan[t][p].not_before = start;
+    reg_write_at(REG_OFS_CHAN + 16'h00, 32'h1, start);
+
+    // Abort in the cycle of the third due refresh of the round
+    due_target = 3;
+    waited     = 0;
+    while (dues < due_target && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (dues < due_target) begin
+      fail("no refresh fell due in the round");
+      return;
+    end
+    abort_cycle = cycle;
+    abort_tck   = slot_count * TPS;
+    clock_lost  = 1'b1;
+    repeat (2) @(negedge clk);
+    tx_entry_ready = 1'b0;
+    link_up        = 1'b0;
+
+    // The ASIC stand-in loses its returns and data slots with the link
+    returns.delete();
+    reserved.delete();
+    reserved_word.delete();
+    buffer_writes.delete();
+    repeat (8) @(negedge clk);
+    clock_lost = 1'b0;
+    while (cycle < abort_cycle + 212)
+      @(negedge clk);
+    tx_entry_ready = 1'b1;
+    link_up        = 1'b1;
+    wait_idle(4000);
+    repeat (3 * 171) @(posedge clk);
+    limit_watch = 1'b0;
+
+    refab_before = -1;
+    refab_after  = -1;
+    foreach (commands[i])
+      if (commands[i].op == OP_REFAB) begin
+        if (commands[i].cycle <= abort_cycle)
+          refab_before = commands[i].tck;
+        else if (refab_after < 0)
+          refab_after = commands[i].tck;
+      end
+    reg_read(REG_OFS_CHAN + 16'h01, status);
+    $display("refresh recovery: abort at cycle %0d, tCK %0d, STATUS %h", abort_cycle, abort_tck, status);
+    begin
+      int aborts;
+      aborts = 0;
+      foreach (records[r])
+        if (records[r].kind == REC_ABORT)
+          aborts++;
+      if (aborts != 1)
+        fail($sformatf("%0d abort records, expected one", aborts));
+    end
+    if (refab_before < 0 || refab_after < 0) begin
+      fail("no REFab on both sides of the abort");
+      return;
+    end
+    // The count holds TREFI for the 64 cycles (89 slots) after the abort
+    first_most = 89 * TPS + TREFI + TREFI / 4;
+    gap_most   = 2 * TREFI - device.timing.rfc_all + TREFI / 4 + first_most;
+    $display("refresh recovery: last REFab %0d tCK before the abort, first %0d tCK (%0.2f tREFI) after it (limit %0d)",
+             abort_tck - refab_before, refab_after - abort_tck, real'(refab_after - abort_tck) / TREFI, first_most);
+    $display("refresh recovery: %0d tCK (%0.2f tREFI) without a REFab (limit %0d, %0.2f tREFI)", refab_after - refab_before,
+             real'(refab_after - refab_before) / TREFI, gap_most, real'(gap_most) / TREFI);
+    if ($test$plusargs("show")) show_commands(abort_cycle - 200);
+    if (refab_after - abort_tck > first_most)
+      fail($sformatf("first REFab %0d tCK after the abort, at most %0d allowed", refab_after - abort_tck, first_most));
+    if (refab_after - refab_before > gap_most)
+      fail($sformatf("%0d tCK without a REFab across the abort, at most %0d allowed", refab_after - refab_before, gap_most));
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -1932,6 +2034,7 @@ module tb_issue_slot;
       "act_window":    act_window_case();
       "refresh_group": refresh_group_case();
       "refresh_limit": refresh_limit_case();
+      "refresh_recovery": refresh_recovery_case();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 
