@@ -138,8 +138,8 @@ refresh is placed as a pair (section 2.6).
 2.3 Slot Choice
 ~~~~~~~~~~~~~~~
 
-The revised slot decision of section 10 would replace this section and section 3.1 and
-change sections 2.4 to 2.6. The release RTL does not implement it.
+The revised slot decision of section 10 would replace this section and sections 2.6 and
+3.1 and change sections 2.4 and 2.5. The release RTL does not implement it.
 
 The scheduler decides for the window of the next engine cycle, which it derives with the
 slot pattern of the slot timer (slot k of a frame starts in cycle floor(18k/25)). The
@@ -309,8 +309,8 @@ its idle step in the commit cycle of the REFab, and the owed flag, which is regi
 with the count, shows the REFab only in the cycle after. The idle step therefore still
 finds the refresh owed and places a second REFab, tRFCab after the first or in the next
 free slot when write data hold that slot. Every due refresh is placed as such a pair,
-and one more REFab follows the last of any owed refreshes that are made up together. The count runs on while a refresh waits, so pairs
-fall due exactly two intervals apart.
+and one more REFab follows the last of any owed refreshes that are made up together.
+The count runs on while a refresh waits, so pairs fall due exactly two intervals apart.
 
 The first REFab of a pair is placed after a wait, and the second is placed one interval
 ahead of its due time. The device sees two REFab every two intervals, which is the same
@@ -323,10 +323,11 @@ REFpb.
 Outside a recovery a refresh waits only for the step in progress, the PREA and tRP. The
 longest steps are column commands that wait for their receive booking and write fit
 (sections 2.3 and 2.5). No rule of the RTL bounds that wait, so a quarter interval is
-taken as its limit, and the other limits follow from it. The limits in the following table hold with all-bank refresh at
-the reset values of the timing registers (tREFI 1,900 tCK, tRFCab 120 tCK, 8 tCK a
-slot). unit/issue_slot_refresh_limit checks each of them under reads, writes, a mix
-and row misses. A recovery postpones refreshes further (section 6).
+taken as its limit, and the other limits follow from it. The limits in the following
+table hold with all-bank refresh at the reset values of the timing registers (tREFI
+1,900 tCK, tRFCab 120 tCK, 8 tCK a slot). unit/issue_slot_refresh_limit checks each of
+them under reads, writes, a mix and row misses. A recovery postpones refreshes further
+(section 6).
 
 .. list-table:: Refresh limits outside a recovery
    :header-rows: 1
@@ -784,10 +785,10 @@ soon as the queue opens, followed by any other that is owed and by the one more 
 section 2.6, each tRFC after the one before. The abort that starts a recovery in a test
 flushes the scheduler, and the issue enable stays low for the 64 cycles that follow, so
 the interval count holds TREFI until they have passed (section 2.6). A refresh owed at
-the abort is dropped, and the first one falls due 1.37 tREFI after the abort, when the
-queue is open again. The following table derives both cases from the defaults and the
-limits of section 2.6. unit/issue_slot_refresh_recovery checks the two figures with an
-abort, and no test closes the queue without one.
+the abort is dropped, and the first one falls due only after the queue has opened
+again. The following table derives both cases from the defaults and the limits of
+section 2.6. unit/issue_slot_refresh_recovery checks the two figures with an abort, and
+no test closes the queue without one.
 
 .. list-table:: Refreshes postponed by a recovery
    :header-rows: 1
@@ -1078,11 +1079,11 @@ Rebuild, Revised Slot Decision record, section Third Attempt and its subsection
 Decision), so the RTL implements sections 2.3 to 2.6 and 3.1. The revised decision
 replaces the slot choice of section 2.3, the refresh rule of section 2.6 and the timing
 checker of section 3.1, and keeps sections 2.4 and 2.5 with the changes given below.
-Acceptance (section 2.1) takes reads and writes in turn (section 10.2). The command sequence of a
-burst (section 2.2), the device rules (section 3), the ordering and replay rules (section
-4), channel control and the EDC loop stay as they are, except that a burst still queued
-when an older write to its address fails is placed after the replay group rather than
-before it (section 10.8).
+Acceptance (section 2.1) takes reads and writes in turn (section 10.2). The command
+sequence of a burst (section 2.2), the device rules (section 3), the ordering and replay
+rules (section 4), channel control and the EDC loop stay as they are, except that a
+burst still queued when an older write to its address fails is placed after the replay
+group rather than before it (section 10.8).
 
 10.1 Design
 ~~~~~~~~~~~
