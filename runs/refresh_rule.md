@@ -38,8 +38,9 @@ channel 0 mix: 256 reads, 256 writes in 4788 slots, 13.37 M bursts/s (19.20 M de
 At 6b8874f `python3 scripts/run_tests.py --only '^unit/issue_|^top/(write_rate|read_rate|write_verify_rate|mix_rate)\.'`
 ended with `59 passed, 4 failed` (`58 passed, 4 failed` at 7e051d9, before the recovery case). The four failures
 are the listed misses top/mix_rate, unit/issue_slot_refresh_group (19 pairs over 38 intervals),
-unit/issue_slot_turn (93 of 124) and unit/issue_slot_two_slot. unit/issue_slot_refresh_limit passed and printed
-the following.
+unit/issue_slot_turn (93 of 124) and unit/issue_slot_two_slot. The whole suite, `python3 scripts/run_tests.py`
+at 29231d3, ended with `160 passed, 7 failed` in 15 min 12 s, the seven failures those listed in
+tests/known_issues.tsv. unit/issue_slot_refresh_limit passed and printed the following.
 
 ```
 refresh limit: write, 480 bursts, 22 refreshes fell due, 22 with bursts queued, longest wait 30 cycles
