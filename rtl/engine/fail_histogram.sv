@@ -295,42 +295,48 @@ module fail_histogram
   logic [HIGH_BITS-1:0] high_next;
   logic [BINS-1:0]      carry;
   logic [4:0]           pointer;
-  logic [4:0]           visit;
+  logic [4:0]           pointer_next;
   logic                 sweeping;
-  logic                 read_visit;
+  logic                 sweeping_next;
+  logic [4:0]           visit;
   logic                 dq_carry;
   logic                 edc_carry;
 
-  assign read_visit = bin_held && !sweeping;
-  assign visit      = read_visit ? read_bin : pointer;
-  assign high_read  = sweeping ? '0 : high_store[visit];
-
-  // The flags at the read address and at the pointer are picked side by side,
-  // which keeps the read select out of the flag multiplexer ahead of the
-  // incrementer.
-  assign dq_carry  = read_visit ? carry[read_bin] && read_bin < 5'(EDC_BIN)
-                                : carry[pointer] && !sweeping && pointer < 5'(EDC_BIN);
-  assign edc_carry = read_visit ? carry[read_bin] && read_bin >= 5'(EDC_BIN)
-                                : carry[pointer] && !sweeping && pointer >= 5'(EDC_BIN);
-  assign high_next = high_read + {{(HIGH_BITS-3){1'b0}}, edc_carry, 1'b0, dq_carry};
-
-  always_ff @(posedge clk) begin
-    high_store[visit] <= high_next;
+  always_comb begin
+    pointer_next  = pointer;
+    sweeping_next = sweeping;
+    if (clear_held) begin
+      pointer_next  = '0;
+      sweeping_next = 1'b1;
+    end else if (sweeping || !bin_held) begin
+      pointer_next = pointer == 5'(BINS - 1) ? '0 : pointer + 1'b1;
+      if (pointer == 5'(BINS - 1)) begin
+        sweeping_next = 1'b0;
+      end
+    end
   end
 
+  // The bin of the next visit is registered, so the store address comes
+  // straight from a flop and the incrementer starts a LUT earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer  <= '0;
       sweeping <= 1'b1;
-    end else if (clear_held) begin
-      pointer  <= '0;
-      sweeping <= 1'b1;
-    end else if (sweeping || !bin_held) begin
-      pointer <= pointer == 5'(BINS - 1) ? '0 : pointer + 1'b1;
-      if (pointer == 5'(BINS - 1)) begin
-        sweeping <= 1'b0;
-      end
+      visit    <= '0;
+    end else begin
+      pointer  <= pointer_next;
+      sweeping <= sweeping_next;
+      visit    <= bin_read && !sweeping_next ? bin : pointer_next;
     end
+  end
+
+  assign high_read = sweeping ? '0 : high_store[visit];
+  assign dq_carry  = carry[visit] && !sweeping && visit < 5'(EDC_BIN);
+  assign edc_carry = carry[visit] && !sweeping && visit >= 5'(EDC_BIN);
+  assign high_next = high_read + {{(HIGH_BITS-3){1'b0}}, edc_carry, 1'b0, dq_carry};
+
+  always_ff @(posedge clk) begin
+    high_store[visit] <= high_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
