@@ -857,6 +857,15 @@ builder reads that word at the head's index in the cycle the request leaves the 
 so the owner is registered in time for step 0. The issued tags and the request queue
 are LUT RAM, because both are read in the cycle their value is used.
 
+The fail histogram adds one module to each channel. In the same synthesis, fail_histogram
+has 552 LUT4, 112 CCU2C and 22 DPR16X4, 864 LUT4 equivalents, with 447 flip-flops and no
+EBR. Its bar is a tenth of the 2,244 LUT4 equivalents that read_compare and fail_capture
+had at release 1.0, that is 224, so the histogram misses it by a factor of 3.9. The 20
+low parts and their adders take a pin's UIs as fast as they arrive, up to 64 a cycle,
+and the high parts, their incrementer and the read of a low part for a snapshot take the
+rest. A narrower structure would lose counts at the highest rate of section 6.5 or
+count fewer pins.
+
 Each module was timed alone out of context at 120 MHz on seeds 1 and 2. The figures of
 the check path's out-of-context run record are summarized in the following table, with
 the lower frequency of the two. The out-of-context synthesis flattens each module, so

@@ -17,7 +17,8 @@ findings P1 to P6, which are those of the Issue and Replay Protocol Models chapt
 section 6. Each finding is a concrete case that the plan handled wrongly.
 
 Section 6 gives the review of the revised slot decision of the Issue Path chapter,
-section 10, with findings R1 to R11.
+section 10, with findings R1 to R11. Section 7 gives the review of the fail histogram
+of the Check Path chapter, section 6.5, with findings H1 to H10.
 
 Every row gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. A test is named as the runner names it, and a model run as
@@ -605,4 +606,105 @@ that was made, with its commit.
        87.6 %" and "about 2,300 cells" reads "about 2,200 cells". Done at c63bbaf in
        sections 10.7 and 10.10. TREFI 118 is the register value, so section 10.7 keeps
        118 and gives 118.75 tCK beside it.
+     - not applicable
+
+7. Review of the Fail Histogram
+-------------------------------
+
+The fail histogram of the Check Path chapter, sections 6.5, 7.3 and 8, and the Interface
+chapter, section 5.8, was reviewed against the requirements before its RTL was read,
+with the rates of the Specification, section 3, and the RTL of read_compare and
+fail_capture as they stood at release 1.0. Cases were worked by hand, the CRC syndrome
+weights were computed from the definition of Check Path section 3.1, and a reduced
+datapath of the histogram was synthesized to check its size. The following cases gave no
+fault. The rates of 181.8 M and 307.7 M failing UIs/s and the 32-cycle carry argument
+hold, the EDC bins follow the device pins under EDC_LANE_SWAP and both output orders,
+broken, stray and error frames carry frame_fail, returns outside a test never reach the
+check path, and the two channels share nothing.
+
+The findings are given in the following table.
+
+.. list-table:: Review of the fail histogram
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The bar of 224 LUT4 equivalents cannot be met by the structure of section 6.5.
+       A reduced datapath without registers, clear, enable or pipeline copies gave
+       846 LUT4 equivalents, of which the 20 low-part adders are about 194.
+     - serious
+     - None within the specification. The bins, their count rule and the no-loss rate
+       are fixed by it, and every UI of up to 64 a cycle must reach its own pin's count.
+       The bar stays, the histogram is built at its measured size, and the miss is
+       listed with its figure and cause.
+     - runs/histogram.md, section 2
+   * - H2
+     - The flush stopped the detail writer. A flush two cycles after a failing result
+       left words 2 and 3 unwritten, so each DQ bin took 8 of the frame's 16 UIs.
+     - moderate
+     - The writer finishes the four words of a frame checked before the flush, as
+       section 8 states.
+     - unit/check_histogram (flush with data words in progress)
+   * - H3
+     - A result in the cycle of the flush had no stated outcome. Retry control ignores
+       it, while the compare counters count it.
+     - moderate
+     - The histogram counts it in full, as the compare counters do, so READ_FRAMES stays
+       its divisor. Stated in sections 6.5 and 7.3.
+     - unit/check_histogram (result in the flush cycle)
+   * - H4
+     - With read DBI on, one DBI pin error at one UI adds 1 to DBI0, 1 to each of DQ0 to
+       DQ7 and up to 7 to EDC0 (syndrome weight of input bit 8), 16 counts in 10 bins. An
+       EDC bin counts CRC mismatches, not errors on its own pin.
+     - moderate
+     - None. The bins follow the compare's own flags and its logical data, so they add
+       up with DATA_FAILS, DBI_FAILS and the record's failing-bit count. Counting at pin
+       level is not built, and the case is listed in the README's known issues.
+     - top/histogram (DBI errors with read DBI on)
+   * - H5
+     - "Counted alike up to the retry limit" was wrong. A read replayed in a failing
+       write's group is counted on every return, so with RETRY_LIMIT 3 one read can add
+       7 attempts, and no counter gave the divisor.
+     - moderate
+     - Section 6.5 states that every attempt is counted, including results that retry
+       control discards, and gives the divisor of each bin.
+     - top/histogram (retries to the limit)
+   * - H6
+     - A stale read frame carries fail flags in check_result_t, although section 7.2
+       says it is discarded without a compare.
+     - minor
+     - Every count is gated by the frame being of the latest issue at its index, as the
+       compare counters are, and the frames table says so.
+     - unit/check_histogram (frames of an older issue)
+   * - H7
+     - The 24-cycle visit bound did not follow from the text. If a register read
+       advanced the scan pointer, the skipped bin would wait 40 cycles, and an EDC bin
+       at 16 UIs a cycle would lose a carry of 512 UIs.
+     - minor
+     - The pointer holds in a read's visit, and at most 4 reads fall in 24 cycles,
+       derived from the command spacing of the bridge. Stated in section 6.5.
+     - unit/check_histogram (bin reads during all-fail traffic)
+   * - H8
+     - The peak EDC rate of 307.7 M UIs/s rests on the scheduler's placement rule. With
+       row hits the links alone allow 4 reads to 5 writes, 333.3 M UIs/s, which wraps a
+       bin in 9.8 days, inside the stated 10.
+     - minor
+     - The width is derived from the link bound, and the stated test length is 9 days.
+     - not applicable
+   * - H9
+     - A DQ_MASK write in mid-frame can count a UI of a pin that was masked when its
+       entry was compared.
+     - minor
+     - None. The Interface chapter, section 5.3, allows DQ_MASK writes in IDLE only.
+     - not yet covered
+   * - H10
+     - The Specification still named the compare window without the histogram.
+       HIST_HIGH after a clear was not stated.
+     - minor
+     - Both stated.
      - not applicable
