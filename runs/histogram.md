@@ -28,3 +28,61 @@ The figures equal those of section 10, so the bar of the histogram is fixed from
 record: one channel's histogram is under a tenth of 2,244, that is at most 224 LUT4
 equivalents, and it adds no EBR, because a tenth of the unit's 9 EBRs is less than one.
 Spare bits of the unit's own EBRs may be used. The bar is not moved afterwards.
+
+## 2 Size and Out-of-Context Timing
+
+The histogram was synthesized by the same command at commit 95d8e8c, with
+rtl/engine/fail_histogram.sv added to the file list. Its counts and those of the two
+modules it sits beside are given in the following table.
+
+| Module | LUT4 | CCU2C | DPR16X4 | LUT4 eq. | FF | EBR |
+|---|---|---|---|---|---|---|
+| fail_histogram | 552 | 112 | 22 | 864 | 447 | 0 |
+| read_compare | 1,006 | 0 | 8 | 1,038 | 1,175 | 3 |
+| fail_capture | 969 | 75 | 31 | 1,243 | 885 | 6 |
+| Unit with the histogram | 2,527 | 187 | 61 | 3,145 | 2,507 | 9 |
+
+The bar of section 1 is 224 LUT4 equivalents and no EBR. The histogram adds no EBR, but
+it is 864 LUT4 equivalents, 3.9 times the bar, and the unit grows by 901. read_compare
+grows by 32 for the OR of the two register responses. fail_capture's source did not
+change, and its 5 more LUT4 come from ABC's mapping of the whole run.
+
+The first form of the module (3c5acec) was 907 LUT4 equivalents. Taking one part out at a
+time gave the shares of the following table, which are approximate because ABC maps the
+rest again each time.
+
+| Part | Share |
+|---|---|
+| 16 DQ bins, the DBI undo, their 4-UI counts and 7-bit adders | about 130 LUT4 and 64 CCU2C |
+| high parts: 22 DPR16X4 in two banks, the 41-bit incrementer, bank select, sweep and carry select | about 226 |
+| the 20-to-1 select of a low part for the snapshot | about 122 LUT4 |
+| EDC XOR, 16-UI counts and their adders | about 105 |
+
+A reduced datapath written from the chapter alone, without registers, clear, enable or
+pipeline copies, gave 846, so the cost is in what the chapter asks for and not in this
+RTL. The bin count, the count rule and counting without loss at the highest rate fix
+the low parts, and their adders alone are about 194.
+
+check_path was placed out of context at 120 MHz, `SEED=N OUT=build/ooc/check_path_sN
+flow/ooc.sh check_path "clk=120" FILES`, with the file list above. The results are given
+in the following table.
+
+| Commit | Change | Seed 1 | Seed 2 | Hold |
+|---|---|---|---|---|
+| 3c5acec | first form | 134.6 MHz | 131.0 MHz | 0.057 ns, 0 violations |
+| eaa1902 | bin read and clear a cycle after the request | 116.6 MHz | 132.2 MHz | 0.057 ns, 0 violations |
+| 95d8e8c | visit bin registered | 139.3 MHz | 137.2 MHz | 0.057 ns, 0 violations |
+
+```
+seed 1  clk   139.3   120.0
+seed 2  clk   137.2   120.0
+```
+
+Out of context the register bus arrives with no input delay. In the whole image it comes
+from the register master in the host corner, so eaa1902 takes the bin read and the wide
+part of a clear a cycle after the request, and HIST_BINn answers in two cycles. On seed 1
+that left the store address behind a select of the read bin and the pointer, five LUTs
+into the 41-bit incrementer (8.58 ns). 95d8e8c registers the bin of the next visit, so
+the address comes from a flop. The worst paths of the final form start at block RAM
+outputs outside the histogram, the expected-data store into the data compare on seed 1
+and the summary store into the record builder on seed 2.
