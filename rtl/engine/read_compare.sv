@@ -81,6 +81,7 @@ module read_compare
   logic        record_dropped;
   logic [15:0] sequence_number;
   logic [15:0] capture_level;
+  logic [31:0] histogram_rdata;
 
   assign reg_hit    = reg_req.req && reg_req.addr[REG_ADDR_BITS-1:8] == BASE[REG_ADDR_BITS-1:8];
   assign reg_offset = reg_req.addr[7:0];
@@ -109,25 +110,30 @@ module read_compare
     end
   end
 
+  reg_rsp_t compare_rsp;
+
+  assign reg_rsp.ack   = compare_rsp.ack;
+  assign reg_rsp.rdata = compare_rsp.rdata | histogram_rdata;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_rsp <= '0;
+      compare_rsp <= '0;
     end else begin
-      reg_rsp.ack   <= reg_hit;
-      reg_rsp.rdata <= '0;
+      compare_rsp.ack   <= reg_hit;
+      compare_rsp.rdata <= '0;
       if (reg_hit && !reg_req.write) begin
         case (reg_offset)
-          8'h00:   reg_rsp.rdata <= {29'd0, edc_enable, dbi_enable, data_enable};
-          8'h01:   reg_rsp.rdata <= {16'd0, dq_mask};
-          8'h02:   reg_rsp.rdata <= read_frames;
-          8'h03:   reg_rsp.rdata <= data_fails;
-          8'h04:   reg_rsp.rdata <= dbi_fails;
-          8'h05:   reg_rsp.rdata <= frame_errors;
-          8'h06:   reg_rsp.rdata <= records;
-          8'h07:   reg_rsp.rdata <= dropped;
-          8'h08:   reg_rsp.rdata <= {16'd0, capture_level};
-          8'h09:   reg_rsp.rdata <= {16'd0, sequence_number};
-          default: reg_rsp.rdata <= '0;
+          8'h00:   compare_rsp.rdata <= {29'd0, edc_enable, dbi_enable, data_enable};
+          8'h01:   compare_rsp.rdata <= {16'd0, dq_mask};
+          8'h02:   compare_rsp.rdata <= read_frames;
+          8'h03:   compare_rsp.rdata <= data_fails;
+          8'h04:   compare_rsp.rdata <= dbi_fails;
+          8'h05:   compare_rsp.rdata <= frame_errors;
+          8'h06:   compare_rsp.rdata <= records;
+          8'h07:   compare_rsp.rdata <= dropped;
+          8'h08:   compare_rsp.rdata <= {16'd0, capture_level};
+          8'h09:   compare_rsp.rdata <= {16'd0, sequence_number};
+          default: compare_rsp.rdata <= '0;
         endcase
       end
     end
@@ -412,7 +418,8 @@ module read_compare
   // Word 4 (DBI XOR, read DBI enable and mask) goes out in the result cycle,
   // because the builder reads it first. Data words 0 to 3 follow in the four
   // cycles after it. The next intact read frame refills the detail buffer
-  // five cycles later at the earliest.
+  // five cycles later at the earliest. A flush lets the writer finish, so the
+  // detail and the histogram counts of a frame checked before it are whole.
   logic                  writer_active;
   logic [1:0]            writer_word;
   logic [INDEX_BITS-1:0] writer_index;
@@ -427,9 +434,7 @@ module read_compare
       writer_word   <= '0;
       writer_index  <= '0;
     end else begin
-      if (flush) begin
-        writer_active <= 1'b0;
-      end else if (record_start && checked_read) begin
+      if (record_start && checked_read) begin
         writer_active <= 1'b1;
         writer_word   <= 2'd0;
         writer_index  <= checked_tag[INDEX_BITS-1:0];
@@ -484,6 +489,33 @@ module read_compare
     .record_dropped,
     .sequence_number,
     .capture_level
+  );
+
+  // --------------------------------------------------------------------------
+  // Fail histogram
+  // --------------------------------------------------------------------------
+  fail_histogram histogram (
+    .clk,
+    .rst_n,
+    .reg_hit,
+    .reg_write         (reg_req.write),
+    .reg_offset,
+    .reg_wdata         (reg_req.wdata[0]),
+    .reg_rdata         (histogram_rdata),
+    .result_start      (record_start),
+    .result_read       (checked_read),
+    .result_frame_fail (checked_frame_fail),
+    .result_data_fail  (checked_data_fail),
+    .result_dbi_fail   (checked_dbi_fail),
+    .result_edc_fail   (edc_fail_masked),
+    .result_dbi_xor    (checked_dbi_xor),
+    .result_dbi_enable (checked_dbi_enable),
+    .result_mask       (checked_mask),
+    .edc_received,
+    .edc_computed,
+    .word_valid        (writer_active),
+    .word_index        (writer_word),
+    .word_data         (detail_data)
   );
 
   // --------------------------------------------------------------------------
