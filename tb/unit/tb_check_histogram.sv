@@ -1090,10 +1090,9 @@ module tb_check_histogram;
   // --------------------------------------------------------------------------
   // Flush
   // --------------------------------------------------------------------------
-  // A frame whose result came before the flush counts in full, its DQ UIs
-  // still on their way included. A result in the flush cycle still reaches
-  // the port but counts nothing, and a frame still in the receive pipeline
-  // gives no result.
+  // A frame whose result came before the flush or in its cycle counts in
+  // full, its DQ UIs still on their way included. A frame still in the
+  // receive pipeline gives no result.
   task automatic pulse_flush();
     flush = 1'b1;
     step();
@@ -1106,7 +1105,6 @@ module tb_check_histogram;
       issue_all();
       due = cycle + 7;
       send_read_all_fail(tag_at(32));
-      if (offset == 0) void'(hist_events.pop_back());
       wait_until(due + offset);
       pulse_flush();
       settle();
