@@ -919,6 +919,17 @@ check has held and stops with an error otherwise.
        masks and enables, flush, the detail replaced before or during a build, the FIFO
        full with the stream stalled, queue overrun, and a reset in mid-record with a
        request and a register access in the first cycle after release
+   * - check_histogram
+     - Verilator
+     - check_path with lanes swapped and both orders LSB first against a model of the
+       bins written from sections 6.5 and 7.3. It covers every frame kind of the frames
+       counted, DQ_MASK and the enables, read DBI on and off, every bit failing with
+       read frames back to back and write-EDC frames in every cycle, the clear and the
+       enable written in and beside a result cycle, bin reads from 2 cycles before to 9
+       cycles after a result against the 8-cycle bound, a flush from the result cycle to
+       5 cycles after it and in the receive pipeline, HIST_HIGH read again, and six
+       clk_eng resets in mid-traffic with every bin read in the 20 cycles after a release.
+       Register requests are kept 6 cycles apart, the closest the bridge allows
 
 The commands ``python3 scripts/run_tests.py --only check_`` and
 ``python3 scripts/crc8_vectors.py --verify`` run them. Together check_edc and check_path
