@@ -853,9 +853,9 @@ The following cases are not yet covered by a top-level test, for the reasons giv
 6. Full-Length Runs
 -------------------
 
-``make long`` runs three simulations that are too long for ``make test``, with the bars
+``make long`` runs five simulations that are too long for ``make test``, with the bars
 of the following table. scripts/long_runs.py builds each testbench once under
-Verilator, with C++ at -O2 and one thread, runs the three side by side and writes one
+Verilator, with C++ at -O2 and one thread, runs three at a time and writes one
 result file per run and a summary to build/long/. It reads the figures from the lines
 that the testbenches print and judges every bar itself. A run fails when a testbench
 check fails or TEST PASSED is missing, when the simulation exits abnormally or runs past
@@ -899,10 +899,24 @@ lengths into build/long/short/, and unit/log_fill runs the short log fill in
        it, LOG_COUNT read at 1,048,576 at least once with the write index wrapped and the
        read index not, the full flag seen, records refused, the write rate within 0.1 % of
        1.25 M records/s, and every record bit-exact and in order
+   * - hist_read
+     - RETRY_LIMIT 0, eight threads of each channel read one row each 125 times, 64,000
+       reads a channel, and the ASIC model inverts the DBI word and the CRC of every
+       read frame, so every DQ, DBI and EDC bit fails
+     - every bin of both channels equal to 16 UIs for each failing read frame that the
+       ASIC sent, READ_FRAMES equal to that count, every bin at least 10^6 UIs, the
+       receive link at least 95 % in use, and the device timing checks of check_models
+   * - hist_mix
+     - RETRY_LIMIT 0, the stimulus of mix_traffic with 248 rows a thread, and the ASIC
+       model fails every bit of every read frame and every write-EDC frame
+     - every DQ and DBI bin equal to 16 UIs for each failing read frame and every EDC bin
+       to 16 for each failing read or write-EDC frame, READ_FRAMES and WRITE_FRAMES equal
+       to those counts, as many reads as writes, every bin at least 10^6 UIs, and the
+       device timing checks of check_models
 
 The round trip is measured by the ASIC model from a command's arrival to the first word
 of its return frame, for every frame. The mixed-traffic and read runs take the board,
-its models and host tasks of tb_top. long_traffic instantiates tb_top and runs it with
+its models and host tasks of tb_top, and so do the two histogram runs. long_traffic instantiates tb_top and runs it with
 +test=idle, which matches part of the name idle_word and selects none of its tests, so
 that only long_traffic drives the board.
 

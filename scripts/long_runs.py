@@ -30,6 +30,8 @@ SLOT_NS = 8.0
 MIX_BAR = 0.9 * 19.2           # M bursts/s, Specification section 3
 ROUND_TRIP_BOUND_NS = 1700.0   # Issue Path, section 2.5
 LOG_WRITE_RATE = 1.25          # M records/s, Specification section 3
+HIST_MIN_UIS = 1000000         # UIs in every bin, about 7,800 carries of a DQ low part
+HIST_RECEIVE_PCT = 95.0        # receive link use of the read run
 
 
 # ----------------------------------------------------------------------------
@@ -61,6 +63,20 @@ RUNS = {
                               "+limit_us=30000"], "reads": 100000},
         "short": {"plusargs": ["+test=idle", "+threads_first", "+long=ppm", "+reads=4096",
                                "+limit_us=3000"], "reads": 4096},
+    },
+    "long/hist_read": {
+        "bench": "traffic", "timeout": 7200,
+        "full": {"plusargs": ["+test=idle", "+threads_first", "+long=hist_read", "+rounds=125",
+                              "+limit_us=20000"], "min_uis": HIST_MIN_UIS, "mix": False},
+        "short": {"plusargs": ["+test=idle", "+threads_first", "+long=hist_read", "+rounds=4",
+                               "+limit_us=3000"], "min_uis": 16 * 2048, "mix": False},
+    },
+    "long/hist_mix": {
+        "bench": "traffic", "timeout": 7200,
+        "full": {"plusargs": ["+test=idle", "+threads_first", "+long=hist_mix", "+rows=248",
+                              "+limit_us=40000"], "min_uis": HIST_MIN_UIS, "mix": True},
+        "short": {"plusargs": ["+test=idle", "+threads_first", "+long=hist_mix", "+rows=2",
+                               "+limit_us=3000"], "min_uis": 16 * 512, "mix": True},
     },
     "long/log_fill": {
         "bench": "log_fill", "timeout": 7200,
@@ -252,7 +268,34 @@ def bars_log(rows, length):
     return misses, figures
 
 
-BARS = {"long/mix_traffic": bars_mix, "long/ppm_slow": bars_ppm, "long/log_fill": bars_log}
+def bars_hist(rows, length):
+    misses, figures = [], []
+    counts = channel_fields(rows, "hist_reads")
+    use = channel_fields(rows, "rate_m")
+    if sorted(counts) != [0, 1] or sorted(use) != [0, 1]:
+        raise KeyError("histogram counts and rates of both channels")
+    for channel in (0, 1):
+        count, link = counts[channel], use[channel]
+        reads, writes = int(count["hist_reads"]), int(count["hist_writes"])
+        smallest = int(count["smallest_bin"])
+        receive = float(link["receive_pct"])
+        figures.append(f"channel {channel}: {reads} read and {writes} write-EDC frames failing, "
+                       f"DQ and DBI bins {count['dq_uis']} UIs, EDC bins {count['edc_uis']} UIs, "
+                       f"smallest bin {smallest}, {link['rate_m']} M bursts/s, "
+                       f"receive {link['receive_pct']} %, transmit {link['transmit_pct']} %")
+        if smallest < length["min_uis"]:
+            misses.append(f"channel {channel} smallest bin {smallest} UIs, fewer than {length['min_uis']}")
+        if length["mix"] and (reads != writes or reads == 0):
+            misses.append(f"channel {channel} reads {reads} and writes {writes} not 1:1")
+        if not length["mix"] and (writes != 0 or reads == 0):
+            misses.append(f"channel {channel} {reads} reads and {writes} writes in the read run")
+        if not length["mix"] and receive < HIST_RECEIVE_PCT:
+            misses.append(f"channel {channel} receive link {receive:.1f} % below {HIST_RECEIVE_PCT:.0f} %")
+    return misses, figures
+
+
+BARS = {"long/mix_traffic": bars_mix, "long/ppm_slow": bars_ppm, "long/log_fill": bars_log,
+        "long/hist_read": bars_hist, "long/hist_mix": bars_hist}
 
 
 def judge(name, length, binary, timeout):

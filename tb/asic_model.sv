@@ -37,6 +37,7 @@ module asic_model #(
   bit  answer_training  = 1'b1;     // send training words on LINK_RX_TRAIN_START
   bit  own_refresh      = 1'b1;     // refresh the device while the transmit link is lost
   int  refresh_tck      = 1900;     // interval of those refreshes
+  bit  fail_every_bit   = 1'b0;     // every data, DBI and EDC bit of every return fails
 
   localparam int  SLOT_PS       = 8000;
   localparam real UI_PS_NOMINAL = 2000.0;
@@ -112,6 +113,8 @@ module asic_model #(
   int     transmit_losses;
   int     own_refreshes;
   int     frames_sent;
+  int     failed_reads;
+  int     failed_writes;
   int     frames_dropped;
   int     commands_dropped;
   realtime max_round_trip;
@@ -460,6 +463,14 @@ module asic_model #(
       if (flip >= 0) frame.words[9][flip % 32] ^= 1'b1;
       flip = take_injection(INJECT_READ_EDC, bank, row, col);
       if (flip >= 0) frame.words[10][flip % 32] ^= 1'b1;
+
+      // Inverting DBI alone inverts every logical bit where read DBI is on
+      if (fail_every_bit) begin
+        pins.dbi        = ~pins.dbi;
+        frame.words[9]  = pins.dbi;
+        frame.words[10] = ~edc_of(pins, device.crc_order);
+        failed_reads++;
+      end
     end else begin
       pins = entry.pins;
       flip = take_injection(INJECT_WRITE_DATA, bank, row, col);
@@ -471,6 +482,10 @@ module asic_model #(
 
       flip = take_injection(INJECT_WRITE_EDC, bank, row, col);
       if (flip >= 0) frame.words[1][flip % 32] ^= 1'b1;
+      if (fail_every_bit) begin
+        frame.words[1] = ~frame.words[1];
+        failed_writes++;
+      end
     end
 
     flip = take_injection(INJECT_HEADER, bank, row, col);

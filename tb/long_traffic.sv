@@ -33,6 +33,10 @@ module long_traffic;
   localparam int EDC_WRITE_ERRORS   = 'h406;
   localparam int CMP_READ_FRAMES    = 'h502;
   localparam int CMP_DATA_FAILS     = 'h503;
+  localparam int RETRY_LIMIT        = 'h300;
+  localparam int HIST_CLEAR         = 'h511;
+  localparam int HIST_HIGH          = 'h512;
+  localparam int HIST_BIN0          = 'h520;
 
   // ==========================================================================
   // Thread programs
@@ -263,6 +267,102 @@ module long_traffic;
   endtask
 
   // ==========================================================================
+  // Fail histogram with every bit failing
+  // ==========================================================================
+  // Reads at the full receive-link rate (+long=hist_read) or a 1:1 mix of
+  // reads and writes (+long=hist_mix) on both channels, with every DQ, DBI
+  // and EDC bit of every return failing. RETRY_LIMIT 0 makes each burst fail
+  // hard at once, so no replay slows the stream. Every read frame adds 16 UIs
+  // to each bin and every write-EDC frame 16 to each EDC bin.
+  task automatic test_hist(input string kind);
+    int          rounds = 125;
+    int          rows = 124;
+    int          limit_us;
+    int          reads [2];
+    int          writes [2];
+    logic [31:0] low, high, value;
+    longint      bin, expected, smallest;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("rows=%d", rows));
+
+    board.bring_up();
+    board.wait_log_ready();
+    for (int c = 0; c < 2; c++) board.write_reg(board.channel_reg(c, RETRY_LIMIT), 32'd0);
+    board.clear_programs();
+    if (kind == "hist_mix") begin
+      limit_us = rows * COLUMNS * 8 / 5 + 500;
+      for (int c = 0; c < 2; c++)
+        for (int t = 0; t < 4; t++) sweep(c, t, 1'b1, 14'd300, rows);
+      board.load_all(2'b11, 8'h0F);
+      for (int c = 0; c < 2; c++) board.start_channel(c, 8'h0F);
+      for (int c = 0; c < 2; c++) begin
+        bit reached;
+        board.wait_state(c, STATE_IDLE, limit_us, reached);
+        board.check(reached, $sformatf("channel %0d writes the rows to be read", c));
+      end
+      board.clear_programs();
+      for (int c = 0; c < 2; c++)
+        for (int t = 0; t < 8; t++)
+          if (t < 4) sweep(c, t, 1'b0, 14'd300, rows);
+          else       sweep(c, t, 1'b1, 14'd400, rows);
+    end else begin
+      limit_us = rounds * 8 * COLUMNS / 10 + 500;
+      for (int c = 0; c < 2; c++)
+        for (int t = 0; t < 8; t++) read_loop(c, t, rounds);
+    end
+    board.load_all(2'b11, 8'hFF);
+    board.asic_a.command_log.delete();
+    board.asic_b.command_log.delete();
+    for (int c = 0; c < 2; c++) begin
+      board.clear_check_counters(c);
+      board.write_reg(board.channel_reg(c, HIST_CLEAR), 32'h0);
+    end
+
+    board.asic_a.failed_reads   = 0;
+    board.asic_a.failed_writes  = 0;
+    board.asic_b.failed_reads   = 0;
+    board.asic_b.failed_writes  = 0;
+    board.asic_a.frames_dropped = 0;
+    board.asic_b.frames_dropped = 0;
+    board.asic_a.fail_every_bit = 1'b1;
+    board.asic_b.fail_every_bit = 1'b1;
+    run_both(limit_us);
+    board.asic_a.fail_every_bit = 1'b0;
+    board.asic_b.fail_every_bit = 1'b0;
+    reads[0]  = board.asic_a.failed_reads;
+    writes[0] = board.asic_a.failed_writes;
+    reads[1]  = board.asic_b.failed_reads;
+    writes[1] = board.asic_b.failed_writes;
+    board.check(board.asic_a.frames_dropped == 0 && board.asic_b.frames_dropped == 0,
+                "no return frame dropped by the ASICs");
+
+    // Every frame checked, then every bin against its count
+    for (int c = 0; c < 2; c++) begin
+      board.read_reg(board.channel_reg(c, CMP_READ_FRAMES), value);
+      board.check(value == 32'(reads[c]), $sformatf("channel %0d compare READ_FRAMES %0d of %0d failing reads",
+                                                    c, value, reads[c]));
+      board.read_reg(board.channel_reg(c, EDC_WRITE_FRAMES), value);
+      board.check(value == 32'(writes[c]), $sformatf("channel %0d EDC WRITE_FRAMES %0d of %0d failing writes",
+                                                     c, value, writes[c]));
+      smallest = -1;
+      for (int b = 0; b < 20; b++) begin
+        board.read_reg(board.channel_reg(c, HIST_BIN0 + b), low);
+        board.read_reg(board.channel_reg(c, HIST_HIGH), high);
+        bin      = longint'({high[15:0], low});
+        expected = 16 * longint'(reads[c]) + (b >= 18 ? 16 * longint'(writes[c]) : 0);
+        board.check(bin == expected && high[20:16] == 5'(b),
+                    $sformatf("channel %0d bin %0d holds %0d UIs (HIST_HIGH %h), expected %0d", c, b, bin,
+                              high, expected));
+        if (smallest < 0 || bin < smallest) smallest = bin;
+      end
+      $display("RESULT channel %0d hist_reads %0d hist_writes %0d dq_uis %0d edc_uis %0d smallest_bin %0d",
+               c, reads[c], writes[c], 16 * longint'(reads[c]), 16 * longint'(reads[c] + writes[c]), smallest);
+      link_use(c);
+    end
+    board.check_models();
+  endtask
+
+  // ==========================================================================
   // Selection
   // ==========================================================================
   initial begin
@@ -272,6 +372,7 @@ module long_traffic;
     case (run)
       "mix":   test_mix();
       "ppm":   test_ppm();
+      "hist_read", "hist_mix": test_hist(run);
       default: board.check(1'b0, $sformatf("known run selected, +long=%s", run));
     endcase
     $display("RESULT device_us %0.1f", $realtime / 1.0e6);
