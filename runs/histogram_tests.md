@@ -17,18 +17,17 @@ TEST PASSED
 A bin read is checked against two sums of the model, the frames whose result came 8
 cycles or more before the request and the frames whose result came up to the request,
 so the two are equal wherever the chapter gives one answer. Register requests are kept
-6 engine cycles apart, the closest that a register command over the bridge allows, and
-that spacing is what the visits of the high parts rely on. Requests every second cycle
-were used in a first version of the testbench, before that rule was written down.
+6 engine cycles apart, the closest that a register command over the bridge allows,
+because the visits of the high parts rely on that spacing.
 
 ## 2 Full-Length Runs
 
 `python3 scripts/long_runs.py --only hist` ran both histogram runs at b48965a side by
-side, in 7 min 3 s of wall time, on a machine with a load of 11 to 16 on its 15 cores.
-The ASIC model inverts the DBI word of every read frame, which inverts every logical bit
-with read DBI on, and sends the inverse of the CRC of what it sends, so every DQ, DBI and
-EDC bit of every return fails. RETRY_LIMIT is 0 on both channels, so every burst fails
-hard at its first attempt.
+side, in 7 min 3 s of wall time, on a machine shared with other builds. The ASIC model
+inverts the DBI word of every read frame, which inverts every logical bit with read DBI
+on, and sends the inverse of the CRC of what it sends, so every DQ, DBI and EDC bit of
+every return fails. RETRY_LIMIT is 0 on both channels, so every burst fails hard at its
+first attempt.
 
 ```
 run      long/hist_read
@@ -41,10 +40,13 @@ figure   channel 0: 63488 read and 63488 write-EDC frames failing, DQ and DBI bi
 
 Channel 1 gave the same counts. Every one of the 40 bins of each run read back exactly
 16 UIs for each failing read frame that the ASIC sent, plus 16 for each write-EDC frame
-in the EDC bins, so a DQ low part carried 8,000 times and an EDC low part 3,968 times
-with no count lost. The mix reaches 12.84 M bursts/s, below the 13.15 M of mix_traffic
-because of the prewrite of 248 rows and the refreshes of the longer run. The two runs add
-about 7 min of wall time to `make long` when they run beside the other three.
+in the EDC bins. A DQ low part of the read run therefore carried 8,000 times and an EDC
+low part of the mix 3,968 times, with no count lost. The mix reaches 12.84 M bursts/s,
+below the 13.15 M of mix_traffic, and the cause was not examined.
+
+`make long` was not run as a whole. With three runs at a time, the two new runs fit
+beside the 20 min of log_fill (runs/long_runs.md), so the total stays near 20 min plus
+the build of long_traffic, which took 21 min here on the loaded machine.
 
 ## 3 Planted Faults
 
@@ -74,7 +76,7 @@ design was changed, or with plusargs that break the run.
 
 | Check | Bad input | Result |
 |---|---|---|
-| unit test, all bins | the RTL before the histogram (1310d67) | 3,770 errors, TEST FAILED |
+| unit test, all bins | the testbench of 1310d67 on the RTL before the histogram | 3,686 errors, TEST FAILED |
 | clear in the result cycle | `counted` without `!clear_request` | bins 18 and 19 too high after the clear, TEST FAILED |
 | clear of UIs in the pipeline | the DQ word flag without `!clear_request` | DQ bins 20 instead of 16, TEST FAILED |
 | HIST_HIGH kept | the snapshot's upper word taken in every cycle | HIST_HIGH after bin 1 reads 00000000, TEST FAILED |
