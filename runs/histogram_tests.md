@@ -82,6 +82,7 @@ design was changed, or with plusargs that break the run.
 | HIST_HIGH kept | the snapshot's upper word taken in every cycle | HIST_HIGH after bin 1 reads 00000000, TEST FAILED |
 | bins 0 after reset | no sweep of the high parts after reset | bin 0 reads 272829027164288 in the first cycle, TEST FAILED |
 | planted faults | M008 and M010 | caught |
+| long run, exact bins | `--short --only hist_read` with a carry flag kept for one cycle only (`carry[j] <= overflow[j];`) | channel 0 bin 0 holds 1536 UIs, expected 32768, TEST FAILED |
 | long run, 10^6 UIs | `--short --extra +rounds=1 +rows=1` | smallest bin 8192 UIs, fewer than 32768 |
 | read run kind and receive link | `--short --only hist_read --extra +long=hist_mix` | 512 writes in the read run, receive 68.6 % below 95 % |
 | mix 1:1 | `--short --only hist_mix --extra +long=hist_read` | reads 2048 and writes 0 not 1:1 |
