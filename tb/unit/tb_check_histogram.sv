@@ -272,10 +272,15 @@ module tb_check_histogram;
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
-  // Both windows answer exactly one cycle after the request. Requests are
-  // kept ACCESS_SPACING cycles apart, the closest that a register command over
-  // the bridge allows, because the visits of the high parts rely on it.
+  // HIST_BINn answers exactly two cycles after the request and every other
+  // register exactly one cycle after it. Requests are kept ACCESS_SPACING
+  // cycles apart, the closest that a register command over the bridge allows,
+  // because the visits of the high parts rely on it.
   int last_request;
+
+  function automatic logic is_bin_register(input logic [REG_ADDR_BITS-1:0] address);
+    return address >= HIST_BIN0 && address < HIST_BIN0 + REG_ADDR_BITS'(BINS);
+  endfunction
 
   task automatic reg_access(input logic write, input logic [REG_ADDR_BITS-1:0] address,
                             input logic [31:0] wdata, output logic [31:0] rdata);
@@ -288,7 +293,13 @@ module tb_check_histogram;
     reg_req.wdata = wdata;
     step();
     reg_req = '0;
-    if (reg_rsp.ack !== 1'b1) fail($sformatf("register %h: no acknowledge one cycle after", address));
+    if (is_bin_register(address)) begin
+      if (reg_rsp.ack !== 1'b0) fail($sformatf("register %h: acknowledge one cycle after", address));
+      step();
+      if (reg_rsp.ack !== 1'b1) fail($sformatf("register %h: no acknowledge two cycles after", address));
+    end else begin
+      if (reg_rsp.ack !== 1'b1) fail($sformatf("register %h: no acknowledge one cycle after", address));
+    end
     rdata = reg_rsp.rdata;
     step();
     if (reg_rsp.ack !== 1'b0) fail($sformatf("register %h: acknowledge held", address));
@@ -322,9 +333,10 @@ module tb_check_histogram;
                                            value, expected, expected));
   endtask
 
-  // A bin read takes the snapshot in its request cycle. It must hold every
-  // frame whose result came SNAPSHOT_LAG cycles before or earlier and no frame
-  // whose result came later. HIST_HIGH must then give the rest of it.
+  // A bin read takes the snapshot in the cycle after its request. It must hold
+  // every frame whose result came SNAPSHOT_LAG cycles before the request or
+  // earlier and no frame whose result came after the request. HIST_HIGH must
+  // then give the rest of it.
   task automatic bin_read(input int bin, input logic exact = 1'b0, input logic with_high = 1'b1);
     int          request;
     logic [47:0] low_bound;
