@@ -416,13 +416,21 @@ module asic_model #(
   // Device playback and return frames
   // --------------------------------------------------------------------------
   typedef struct {
-    word_t   words [READ_FRAME_WORDS];
-    int      length;
-    realtime ready;
-    realtime arrival;
+    word_t               words [READ_FRAME_WORDS];
+    int                  length;
+    realtime             ready;
+    realtime             arrival;
+    logic                write;
+    logic [3:0]          bank;
+    logic [ROW_BITS-1:0] row;
+    logic [COL_BITS-1:0] col;
   } frame_t;
 
   frame_t returns [$];
+
+  // Frames as they leave on the return link, kept while keep_sent is set
+  bit     keep_sent = 1'b0;
+  frame_t sent [$];
 
   // Frames held back while hold_returns is set, sent later by release_held
   bit     hold_returns = 1'b0;
@@ -445,6 +453,10 @@ module asic_model #(
     device.command(op, bank, entry.word, entry.tck);
     if (op != OP_RD && op != OP_WR) return;
     row = device.banks[bank].row;
+    frame.write = (op == OP_WR);
+    frame.bank  = bank;
+    frame.row   = row;
+    frame.col   = col;
 
     if (op == OP_RD) begin
       device.read_burst(bank, col, pins, edc);
@@ -542,6 +554,7 @@ module asic_model #(
       if (last_round_trip > max_round_trip) max_round_trip = last_round_trip;
       for (int i = 0; i < frame.length; i++) frame_words.push_back(frame.words[i]);
       frames_sent++;
+      if (keep_sent) sent.push_back(frame);
       w = frame_words.pop_front();
     end else w = IDLE_WORD;
     if (!return_training) train_toggle = 1'b0;

@@ -275,4 +275,89 @@ package ref_model;
     return mismatches;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Fail histogram
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic        write_dbi;
+    logic        read_dbi;
+    logic [2:0]  enable;        // data, DBI and EDC compare
+    logic [15:0] dq_mask;
+    logic        counting;      // HIST_CONTROL bit 0
+  } compare_settings_t;
+
+  localparam compare_settings_t COMPARE_DEFAULT = '{write_dbi: 1'b1, read_dbi: 1'b1, enable: 3'h7,
+                                                    dq_mask: 16'h0, counting: 1'b1};
+
+  // Failing UIs of the 20 pins of one channel: DQ0 to DQ15, DBI0, DBI1,
+  // EDC0 and EDC1, from the frames at the pins and the data the threads expect.
+  class histogram_model;
+    longint     counts [20];
+    crc_order_t order;
+    int         read_frames;
+    int         write_frames;
+    int         failing_frames;
+
+    function new(input crc_order_t order);
+      this.order = order;
+      clear();
+    endfunction
+
+    function automatic void clear();
+      foreach (counts[n]) counts[n] = 0;
+      read_frames    = 0;
+      write_frames   = 0;
+      failing_frames = 0;
+    endfunction
+
+    function automatic void add_pin_pair(input burst_pins2_t difference, input int first_bin);
+      for (int ui = 0; ui < 16; ui++)
+        for (int pin = 0; pin < 2; pin++)
+          if (difference[2*ui + pin]) counts[first_bin + pin]++;
+    endfunction
+
+    function automatic void read_frame(input pin_burst_t received, input burst_pins2_t received_edc,
+                                       input burst_data_t expected, input compare_settings_t settings);
+      pin_burst_t   want           = dbi_encode(expected, settings.read_dbi);
+      burst_data_t  difference     = received.data ^ want.data;
+      burst_pins2_t dbi_difference = received.dbi ^ want.dbi;
+      burst_pins2_t edc_difference = received_edc ^ edc_of(received, order);
+      logic         failed         = 1'b0;
+      read_frames++;
+      if (!settings.counting) return;
+
+      // logical difference, masked
+      for (int ui = 0; ui < 16; ui++) begin
+        for (int b = 0; b < 2; b++)
+          if (settings.read_dbi && dbi_difference[2*ui + b])
+            difference[16*ui + 8*b +: 8] = ~difference[16*ui + 8*b +: 8];
+        difference[16*ui +: 16] &= ~settings.dq_mask;
+      end
+
+      if (settings.enable[0] && difference != '0) begin
+        for (int j = 0; j < 256; j++) if (difference[j]) counts[j % 16]++;
+        failed = 1'b1;
+      end
+      if (settings.enable[1] && dbi_difference != '0) begin
+        add_pin_pair(dbi_difference, 16);
+        failed = 1'b1;
+      end
+      if (settings.enable[2] && edc_difference != '0) begin
+        add_pin_pair(edc_difference, 18);
+        failed = 1'b1;
+      end
+      if (failed) failing_frames++;
+    endfunction
+
+    function automatic void write_frame(input burst_pins2_t received_edc, input burst_data_t written,
+                                        input compare_settings_t settings);
+      burst_pins2_t edc_difference = received_edc ^ edc_of(dbi_encode(written, settings.write_dbi), order);
+      write_frames++;
+      if (settings.counting && settings.enable[2] && edc_difference != '0) begin
+        add_pin_pair(edc_difference, 18);
+        failing_frames++;
+      end
+    endfunction
+  endclass
+
 endpackage
