@@ -21,6 +21,12 @@ module tb_top;
   localparam logic        MSB_FIRST = 1'b0;
   localparam int          INIT_WAIT = 2000;     // 20 us of SDRAM power-up wait
 
+`ifdef CRC_ORDER_SWAPPED
+  localparam crc_order_t  CRC_ORDER = '{input_msb_first: 1'b1, output_msb_first: 1'b0, lane_swap: 1'b1};
+`else
+  localparam crc_order_t  CRC_ORDER = CRC_ORDER_DEFAULT;
+`endif
+
   // --------------------------------------------------------------------------
   // Board
   // --------------------------------------------------------------------------
@@ -57,6 +63,9 @@ module tb_top;
     .LANE_MAP_B_TX   (MAP_B_TX),
     .LANE_MAP_B_RX   (MAP_B_RX),
     .LANE_MSB_FIRST  (MSB_FIRST),
+    .CRC_INPUT_MSB   (CRC_ORDER.input_msb_first),
+    .CRC_OUTPUT_MSB  (CRC_ORDER.output_msb_first),
+    .EDC_LANE_SWAP   (CRC_ORDER.lane_swap),
     .SDRAM_INIT_WAIT (INIT_WAIT)
   ) dut (
     .ref_clk_eng (ref_clk_eng),
@@ -2889,11 +2898,521 @@ module tb_top;
   end
 
   // --------------------------------------------------------------------------
+  // Fail histogram
+  // --------------------------------------------------------------------------
+  localparam int HIST_CONTROL = 'h510;
+  localparam int HIST_CLEAR   = 'h511;
+  localparam int HIST_HIGH    = 'h512;
+  localparam int HIST_BIN0    = 'h520;
+  localparam int HIST_BINS    = 20;
+
+  histogram_model    hist_model    [2];
+  compare_settings_t hist_settings [2];
+  burst_data_t       hist_reads    [2][bit [24:0]];
+  burst_data_t       hist_writes   [2][bit [24:0]];
+  int                hist_conflicts;
+  int                hist_unknown;
+  logic [47:0]       hist_bins     [2][HIST_BINS];
+
+  initial begin
+    for (int c = 0; c < 2; c++) begin
+      hist_model[c]    = new(CRC_ORDER);
+      hist_settings[c] = COMPARE_DEFAULT;
+    end
+    hist_conflicts = 0;
+    hist_unknown   = 0;
+  end
+
+  // Thread writes a row of its own bank, stalls, reads it up and then down
+  function automatic void hist_program(input int channel, input int thread, input background_t background,
+                                       input logic [3:0] bank, input logic [13:0] row, input int columns);
+    thread_model t     = threads[channel][thread];
+    logic [24:0] first = pack_address(bank, row, 7'd0);
+    t.microcode[0] = op_addr(1'b0, first);
+    t.microcode[1] = op_burst(1'b1, background, 1'b0, 1'b1, 9'd1);
+    t.microcode[2] = op_wait(24'd300);
+    t.microcode[3] = op_addr(1'b0, first);
+    t.microcode[4] = op_burst(1'b0, background, 1'b0, 1'b1, 9'd4);
+    t.microcode[5] = op_addr(1'b1, pack_address(bank, row, 7'(columns - 1)));
+    t.microcode[6] = op_burst(1'b0, background, 1'b0, 1'b1, 9'd6);
+    t.microcode[7] = op_end();
+    t.stride[0] = 25'd1;
+    t.last[0]   = 16'(columns - 1);
+    t.seed      = 31'h1357_9BDF ^ 31'(thread * 613 + channel * 71 + int'(row));
+    t.fill      = 32'h6C39_A50F ^ 32'(thread + int'(row));
+  endfunction
+
+  // Data that each address is written with and read against. An address
+  // that two bursts use with different data is an error of the test.
+  function automatic void hist_expect(input int channel, input logic [7:0] mask);
+    for (int t = 0; t < 8; t++)
+      if (mask[t])
+        foreach (expected[channel][t][i]) begin
+          ref_burst_t burst = expected[channel][t][i];
+          bit [24:0]  key   = {burst.bank, burst.row, burst.col};
+          if (burst.write) begin
+            if (hist_writes[channel].exists(key) && hist_writes[channel][key] != burst.data) hist_conflicts++;
+            hist_writes[channel][key] = burst.data;
+          end else begin
+            if (hist_reads[channel].exists(key) && hist_reads[channel][key] != burst.data) hist_conflicts++;
+            hist_reads[channel][key] = burst.data;
+          end
+        end
+  endfunction
+
+  // Every DQ of a burst fails at one UI, DQ d at UI (d + shift) % 16
+  function automatic burst_data_t hist_diagonal(input int shift);
+    burst_data_t flip = '0;
+    for (int d = 0; d < 16; d++) flip[16 * ((d + shift) % 16) + d] = 1'b1;
+    return flip;
+  endfunction
+
+  function automatic void hist_inject(input int channel, input inject_kind_t kind, input logic [3:0] bank,
+                                      input logic [13:0] row, input int col, input int bit_index,
+                                      input int count);
+    if (channel == 0) asic_a.inject(kind, 1'b0, bank, row, 7'(col), bit_index, count);
+    else              asic_b.inject(kind, 1'b0, bank, row, 7'(col), bit_index, count);
+  endfunction
+
+  function automatic void hist_fault(input int channel, input logic [3:0] bank, input logic [13:0] row,
+                                     input int col, input burst_data_t flip);
+    if (channel == 0) asic_a.device.add_cell_fault(bank, row, 7'(col), flip);
+    else              asic_b.device.add_cell_fault(bank, row, 7'(col), flip);
+  endfunction
+
+  // Settings of one channel in the image, the device model and the reference
+  task automatic hist_apply(input int channel, input compare_settings_t settings);
+    write_reg(channel_reg(channel, EDC_DBI), {30'd0, settings.read_dbi, settings.write_dbi});
+    write_reg(channel_reg(channel, CMP_ENABLE), {29'd0, settings.enable});
+    write_reg(channel_reg(channel, CMP_DQ_MASK), {16'd0, settings.dq_mask});
+    write_reg(channel_reg(channel, HIST_CONTROL), {31'd0, settings.counting});
+    if (channel == 0) begin
+      asic_a.device.dbi_write = settings.write_dbi;
+      asic_a.device.dbi_read  = settings.read_dbi;
+    end else begin
+      asic_b.device.dbi_write = settings.write_dbi;
+      asic_b.device.dbi_read  = settings.read_dbi;
+    end
+    hist_settings[channel] = settings;
+  endtask
+
+  function automatic int hist_sent(input int channel);
+    return channel == 0 ? asic_a.sent.size() : asic_b.sent.size();
+  endfunction
+
+  // Adds the frames that left the ASIC to the reference, or drops them
+  function automatic void hist_collect(input int channel, input bit count);
+    for (int i = 0; i < hist_sent(channel); i++) begin
+      word_t      words [READ_FRAME_WORDS];
+      logic       write;
+      bit [24:0]  key;
+      pin_burst_t pins;
+      if (channel == 0) begin
+        words = asic_a.sent[i].words;
+        write = asic_a.sent[i].write;
+        key   = {asic_a.sent[i].bank, asic_a.sent[i].row, asic_a.sent[i].col};
+      end else begin
+        words = asic_b.sent[i].words;
+        write = asic_b.sent[i].write;
+        key   = {asic_b.sent[i].bank, asic_b.sent[i].row, asic_b.sent[i].col};
+      end
+
+      // a damaged header gives an RXK_ERROR entry, which counts nothing
+      if (!count || !hdr_word_ok(words[0])) continue;
+
+      if (write) begin
+        if (hist_writes[channel].exists(key))
+          hist_model[channel].write_frame(words[1], hist_writes[channel][key], hist_settings[channel]);
+        else hist_unknown++;
+      end else begin
+        for (int w = 0; w < 8; w++) pins.data[32*w +: 32] = words[1 + w];
+        pins.dbi = words[9];
+        if (hist_reads[channel].exists(key))
+          hist_model[channel].read_frame(pins, words[10], hist_reads[channel][key], hist_settings[channel]);
+        else hist_unknown++;
+      end
+    end
+    if (channel == 0) asic_a.sent.delete();
+    else              asic_b.sent.delete();
+  endfunction
+
+  // One bin through HIST_BINn and HIST_HIGH
+  task automatic hist_read_bin(input int channel, input int bin, output logic [47:0] value);
+    logic [31:0] low, high;
+    read_value(channel_reg(channel, HIST_BIN0 + bin), low);
+    read_value(channel_reg(channel, HIST_HIGH), high);
+    if (high[31:16] != 16'(bin))
+      check(1'b0, $sformatf("channel %0d HIST_HIGH %h after a read of bin %0d names bin %0d", channel, high,
+                            bin, high[20:16]));
+    value = {high[15:0], low};
+  endtask
+
+  task automatic hist_read_all(input int channel);
+    for (int n = 0; n < HIST_BINS; n++) hist_read_bin(channel, n, hist_bins[channel][n]);
+  endtask
+
+  function automatic string hist_text(input int channel, input bit image);
+    string text = "";
+    for (int n = 0; n < HIST_BINS; n++)
+      text = {text, $sformatf(" %0d", image ? longint'(hist_bins[channel][n]) : hist_model[channel].counts[n])};
+    return text;
+  endfunction
+
+  // Every bin of the channel read and compared with the reference
+  task automatic hist_compare(input int channel, input string what);
+    int wrong = 0;
+    hist_collect(channel, 1'b1);
+    hist_read_all(channel);
+    for (int n = 0; n < HIST_BINS; n++)
+      if (longint'(hist_bins[channel][n]) != hist_model[channel].counts[n]) wrong++;
+    $display("channel %0d bins      %s", channel, hist_text(channel, 1'b1));
+    $display("channel %0d reference %s (%0d read, %0d write-EDC frames, %0d failing)", channel,
+             hist_text(channel, 1'b0), hist_model[channel].read_frames, hist_model[channel].write_frames,
+             hist_model[channel].failing_frames);
+    check(wrong == 0, $sformatf("channel %0d %s: all 20 bins equal the reference, %0d differ", channel,
+                                what, wrong));
+    check(hist_conflicts == 0 && hist_unknown == 0,
+          $sformatf("reference has the data of every frame, %0d conflicts, %0d unknown addresses",
+                    hist_conflicts, hist_unknown));
+  endtask
+
+  // The reference takes the bins as read, after an abort whose cut the
+  // testbench cannot place on a frame. Counts must lie between the bins
+  // before the test and the reference of every frame sent.
+  task automatic hist_bounded(input int channel, input logic [47:0] earlier [HIST_BINS], input string what);
+    int outside = 0;
+    hist_collect(channel, 1'b1);
+    hist_read_all(channel);
+    for (int n = 0; n < HIST_BINS; n++)
+      if (hist_bins[channel][n] < earlier[n] || longint'(hist_bins[channel][n]) > hist_model[channel].counts[n])
+        outside++;
+    $display("channel %0d bins      %s", channel, hist_text(channel, 1'b1));
+    $display("channel %0d reference %s, every frame sent", channel, hist_text(channel, 1'b0));
+    check(outside == 0, $sformatf("channel %0d %s: every bin kept its count and at most the reference, %0d outside",
+                                  channel, what, outside));
+    for (int n = 0; n < HIST_BINS; n++) hist_model[channel].counts[n] = longint'(hist_bins[channel][n]);
+  endtask
+
+  function automatic longint hist_total(input int channel, input int first, input int last);
+    longint total = 0;
+    for (int n = first; n <= last; n++) total += hist_model[channel].counts[n];
+    return total;
+  endfunction
+
+  // histogram: per-pin errors on both channels against the reference model
+  task automatic test_histogram();
+    compare_settings_t settings;
+    logic [31:0]       value, first_high, dropped, records, log_drops;
+    logic [47:0]       held [HIST_BINS];
+    logic [31:0]       values [string];
+    int                hit;
+
+    asic_a.return_ppm = 200.0;
+    asic_b.return_ppm = -120.0;
+    asic_a.keep_sent  = 1'b1;
+    asic_b.keep_sent  = 1'b1;
+    bring_up();
+    wait_log_ready();
+
+    // reset values
+    for (int c = 0; c < 2; c++) begin
+      expect_reg(channel_reg(c, EDC_CRC_ORDER), {16'd0, 8'h07, 5'd0, CRC_ORDER.lane_swap,
+                 CRC_ORDER.output_msb_first, CRC_ORDER.input_msb_first}, "CRC_ORDER");
+      expect_reg(channel_reg(c, HIST_CONTROL), 32'h1, "HIST_CONTROL after reset");
+      expect_reg(channel_reg(c, HIST_HIGH), 32'h0, "HIST_HIGH after reset");
+      expect_reg(channel_reg(c, HIST_CLEAR), 32'h0, "HIST_CLEAR");
+      hist_compare(c, "after bring-up");
+    end
+
+    // Pin errors on both channels at once, retry limit 5 on B
+    clear_programs();
+    for (int c = 0; c < 2; c++) begin
+      logic [3:0]  bank = 4'(c);
+      logic [13:0] row  = 14'd40;
+      hist_program(c, 0, BG_PRBS, bank, row, 16);
+      hist_program(c, 1, BG_CHECKER, 4'(2 + c), row, 8);
+      hist_inject(c, INJECT_READ_DATA, bank, row, 1, 16 * 3 + 5 + c, 1);
+      hist_inject(c, INJECT_READ_DATA, bank, row, 2, 16 * 14 + 15 - c, 2);
+      hist_inject(c, INJECT_READ_DBI, bank, row, 3, 2 * 7 + 1 - c, 1);
+      hist_inject(c, INJECT_READ_EDC, bank, row, 4, 2 * 9 + c, 1);
+      hist_inject(c, INJECT_WRITE_EDC, bank, row, 5, 2 * 2 + 1 - c, 1);
+      hist_inject(c, INJECT_WRITE_DATA, bank, row, 6, 100 + c, 1);
+      hist_inject(c, INJECT_HEADER, bank, row, 7, 3, 1);
+      hist_fault(c, bank, row, 9, hist_diagonal(5 + c));
+      hist_inject(c, INJECT_READ_DBI, bank, row, 10, 2 * 12 + c, 1);
+      hist_inject(c, INJECT_READ_EDC, bank, row, 11, 2 * 15 + 1 - c, 1);
+      hist_fault(c, 4'(2 + c), row, 4, 256'hFF << (16 * 6 + 8 * c));
+    end
+    write_reg(channel_reg(1, RETRY_LIMIT), 32'd5);
+    load_all(2'b11, 8'h03);
+    hist_expect(0, 8'h03);
+    hist_expect(1, 8'h03);
+    run_and_wait(2'b11, 8'h03, 400);
+    for (int c = 0; c < 2; c++) begin
+      hist_compare(c, "pin errors, retries to the limit, drifting receive clocks");
+      hit = 0;
+      for (int n = 0; n < HIST_BINS; n++) if (hist_model[c].counts[n] > 0) hit++;
+      check(hit == HIST_BINS, $sformatf("channel %0d stimulus reaches %0d of the 20 bins", c, hit));
+      counters(c, values);
+      check(values["hard_fails"] == 4 && values["pass_retry"] > 0,
+            $sformatf("channel %0d %0d hard failures, %0d passes on retry", c, values["hard_fails"],
+                      values["pass_retry"]));
+    end
+    // DQ0 counts the diagonal and the stuck byte once an attempt, and one DBI error
+    check(hist_model[0].counts[0] == 17 && hist_model[1].counts[0] == 13,
+          $sformatf("DQ0 reference %0d and %0d, 17 and 13 expected", hist_model[0].counts[0], hist_model[1].counts[0]));
+    check(asic_a.injected == 10 && asic_b.injected == 10,
+          $sformatf("injections used, %0d and %0d", asic_a.injected, asic_b.injected));
+    write_reg(channel_reg(1, RETRY_LIMIT), 32'd3);
+
+    // HIST_HIGH repeats its snapshot until the next bin read
+    read_value(channel_reg(0, HIST_HIGH), first_high);
+    read_value(channel_reg(0, CMP_DQ_MASK), value);
+    expect_reg(channel_reg(0, HIST_HIGH), first_high, "HIST_HIGH read again");
+    check(first_high[20:16] == 5'd19, $sformatf("HIST_HIGH %h holds the snapshot of bin 19", first_high));
+
+    // DBI off, DQ_MASK and the EDC compare off
+    clear_programs();
+    asic_a.device.clear_cell_faults();
+    asic_b.device.clear_cell_faults();
+    settings = COMPARE_DEFAULT;
+    settings.write_dbi = 1'b0;
+    settings.read_dbi  = 1'b0;
+    settings.dq_mask   = 16'h00F0;
+    hist_apply(0, settings);
+    settings = COMPARE_DEFAULT;
+    settings.enable  = 3'h3;
+    settings.dq_mask = 16'h8001;
+    hist_apply(1, settings);
+    for (int c = 0; c < 2; c++) begin
+      logic [3:0]  bank = 4'(4 + c);
+      logic [13:0] row  = 14'd41;
+      hist_program(c, 0, BG_ADDRESS, bank, row, 12);
+      hist_inject(c, INJECT_READ_DATA, bank, row, 1, 16 * 2 + 5, 1);
+      hist_inject(c, INJECT_READ_DATA, bank, row, 2, 16 * 9 + 15, 1);
+      hist_inject(c, INJECT_READ_DATA, bank, row, 3, 16 * 4 + 9, 1);
+      hist_inject(c, INJECT_READ_DBI, bank, row, 4, 2 * 3 + c, 1);
+      hist_inject(c, INJECT_READ_EDC, bank, row, 5, 2 * 6 + 1, 1);
+      hist_inject(c, INJECT_WRITE_EDC, bank, row, 6, 2 * 8, 1);
+      hist_fault(c, bank, row, 7, hist_diagonal(c));
+    end
+    load_all(2'b11, 8'h01);
+    hist_expect(0, 8'h01);
+    hist_expect(1, 8'h01);
+    run_and_wait(2'b11, 8'h01, 400);
+    hist_compare(0, "DBI off, DQ4 to DQ7 masked");
+    hist_compare(1, "EDC compare off, DQ0 and DQ15 masked");
+
+    // HIST_CONTROL off on A, DBI compare off on B
+    clear_programs();
+    asic_a.device.clear_cell_faults();
+    asic_b.device.clear_cell_faults();
+    for (int n = 0; n < HIST_BINS; n++) held[n] = hist_bins[0][n];
+    settings = COMPARE_DEFAULT;
+    settings.enable   = 3'h6;
+    settings.counting = 1'b0;
+    hist_apply(0, settings);
+    expect_reg(channel_reg(0, HIST_CONTROL), 32'h0, "HIST_CONTROL written 0");
+    settings = COMPARE_DEFAULT;
+    settings.enable = 3'h5;
+    hist_apply(1, settings);
+    for (int c = 0; c < 2; c++) begin
+      logic [3:0]  bank = 4'(6 + c);
+      logic [13:0] row  = 14'd42;
+      hist_program(c, 0, BG_WALK_ZEROS, bank, row, 8);
+      hist_inject(c, INJECT_READ_DATA, bank, row, 1, 16 * 7 + 3, 1);
+      hist_inject(c, INJECT_READ_DBI, bank, row, 2, 2 * 5 + 1, 1);
+      hist_inject(c, INJECT_READ_EDC, bank, row, 3, 2 * 1, 1);
+      hist_fault(c, bank, row, 4, hist_diagonal(9));
+    end
+    load_all(2'b11, 8'h01);
+    hist_expect(0, 8'h01);
+    hist_expect(1, 8'h01);
+    run_and_wait(2'b11, 8'h01, 400);
+    hist_compare(0, "histogram off");
+    hit = 0;
+    for (int n = 0; n < HIST_BINS; n++) if (hist_bins[0][n] != held[n]) hit++;
+    check(hit == 0, $sformatf("channel A bins unchanged while off, %0d changed", hit));
+    hist_compare(1, "DBI compare off");
+
+    // Failing reads beyond the log rate, with the host stalled
+    clear_programs();
+    asic_a.device.clear_cell_faults();
+    asic_b.device.clear_cell_faults();
+    hist_apply(0, COMPARE_DEFAULT);
+    hist_apply(1, COMPARE_DEFAULT);
+    write_reg(channel_reg(0, RETRY_LIMIT), 32'd0);
+    for (int c = 0; c < 2; c++)
+      for (int t = 0; t < 4; t++) begin
+        logic [3:0]  bank = 4'(8 + 2 * t + c);
+        logic [13:0] row  = 14'd43;
+        hist_program(c, t, background_t'(t), bank, row, 32);
+        for (int col = 0; col < 32; col++) hist_fault(c, bank, row, col, hist_diagonal(col + t));
+      end
+    for (int c = 0; c < 2; c++) for (int a = 'h506; a <= 'h507; a++) write_reg(channel_reg(c, a), 32'h0);
+    load_all(2'b11, 8'h0F);
+    hist_expect(0, 8'h0F);
+    hist_expect(1, 8'h0F);
+    start_channel(0, 8'h0F);
+    start_channel(1, 8'h0F);
+    usb.host_reading = 1'b0;
+    #60000000;
+    usb.host_reading = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      bit reached;
+      wait_state(c, STATE_IDLE, 600, reached);
+      check(reached, $sformatf("channel %0d returns to IDLE", c));
+    end
+    read_value(channel_reg(0, CMP_DROPPED), dropped);
+    read_value(channel_reg(0, CMP_RECORDS), records);
+    read_value(channel_reg(0, CH_LOG_DROPS), log_drops);
+    check(dropped + log_drops > 0, $sformatf("channel A drops records beyond the log rate, %0d records, %0d dropped, %0d log drops",
+                                             records, dropped, log_drops));
+    hist_compare(0, "failing reads beyond the log rate, retry limit 0");
+    hist_compare(1, "failing reads beyond the log rate");
+    write_reg(channel_reg(0, RETRY_LIMIT), 32'd3);
+
+    // HIST_CLEAR on A alone, then a test that counts from zero
+    write_reg(channel_reg(0, HIST_CLEAR), 32'h5A5A_0001);
+    expect_reg(channel_reg(0, HIST_CLEAR), 32'h0, "HIST_CLEAR after a write");
+    hist_model[0].clear();
+    hist_compare(0, "after HIST_CLEAR");
+    hist_compare(1, "after HIST_CLEAR of the other channel");
+    check(hist_total(1, 0, HIST_BINS - 1) > 0, "channel B keeps nonzero bins");
+    clear_programs();
+    asic_a.device.clear_cell_faults();
+    asic_b.device.clear_cell_faults();
+    hist_program(0, 2, BG_COL_STRIPE, 4'd12, 14'd44, 8);
+    hist_inject(0, INJECT_READ_DATA, 4'd12, 14'd44, 5, 16 * 11 + 12, 1);
+    hist_fault(0, 4'd12, 14'd44, 6, hist_diagonal(3));
+    load_all(2'b01, 8'h04);
+    hist_expect(0, 8'h04);
+    run_and_wait(2'b01, 8'h04, 300);
+    hist_compare(0, "a test after HIST_CLEAR");
+    hist_compare(1, "while the other channel runs");
+    check(hist_model[0].counts[12] == 9, $sformatf("DQ12 counts 8 stuck UIs and one link error, %0d",
+                                                 hist_model[0].counts[12]));
+    check_models();
+  endtask
+
+  // histogram_resets: each domain reset alone while both channels count
+  // failures, and a histogram access at once after the release
+  task automatic hist_round(input string domain);
+    byte unsigned status;
+    logic [31:0]  value, snapshot_low, snapshot_high;
+    logic [47:0]  earlier [2][HIST_BINS];
+    bit           reached;
+    bit           bounded [2];
+
+    bounded[0] = domain == "tx" || domain == "rx_a";
+    bounded[1] = domain == "tx" || domain == "rx_b";
+    for (int c = 0; c < 2; c++) for (int n = 0; n < HIST_BINS; n++) earlier[c][n] = hist_bins[c][n];
+    if (domain == "eng") write_reg(channel_reg(1, HIST_CONTROL), 32'h0);
+    start_channel(0, 8'h0F);
+    start_channel(1, 8'h0F);
+    #22000000;
+
+    // live snapshot of DQ3 on A
+    read_value(channel_reg(0, HIST_BIN0 + 3), snapshot_low);
+    read_value(channel_reg(0, HIST_HIGH), snapshot_high);
+    check(snapshot_low > earlier[0][3][31:0], $sformatf("%s: channel A counts before the reset, DQ3 %0d", domain,
+                                                      snapshot_low));
+
+    case (domain)
+      "eng": reset_request(8'h01, status);
+      "tx":  reset_request(8'h02, status);
+      "sdr": reset_request(8'h04, status);
+      "usb": begin
+        write_reg(REG_RESET_REQUEST, 32'h8);
+        #40000000;
+        status = 8'h00;
+      end
+      "rx_a": begin
+        write_reg(channel_reg(0, LINK_CONTROL), 32'h3);
+        status = 8'h00;
+      end
+      "rx_b": begin
+        write_reg(channel_reg(1, LINK_CONTROL), 32'h3);
+        status = 8'h00;
+      end
+      default: status = 8'hEE;
+    endcase
+    check(status == 8'h00, $sformatf("reset of %s requested, status %h", domain, status));
+
+    // first access after the release
+    if (domain == "usb") begin
+      reg_read(channel_reg(0, HIST_HIGH), value, status);
+      check(status == 8'h00 && value == snapshot_high && value[20:16] == 5'd3,
+            $sformatf("usb: HIST_HIGH at once after the reset %h, status %h, snapshot %h", value, status,
+                      snapshot_high));
+    end else begin
+      reg_read(channel_reg(0, HIST_BIN0 + 3), value, status);
+      check(status == 8'h00 && (domain == "eng" ? value == 0 : value >= snapshot_low),
+            $sformatf("%s: HIST_BIN3 at once after the reset %0d, status %h, %0d before", domain, value, status,
+                      snapshot_low));
+    end
+    if (domain == "eng") begin
+      expect_reg(channel_reg(1, HIST_HIGH), 32'h0, "eng: HIST_HIGH of B after the reset");
+      expect_reg(channel_reg(1, HIST_CONTROL), 32'h1, "eng: HIST_CONTROL of B after the reset");
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      wait_state(c, STATE_IDLE, 500, reached);
+      check(reached, $sformatf("%s: channel %0d back in IDLE", domain, c));
+    end
+    #5000000;
+
+    if (domain == "eng") begin
+      for (int c = 0; c < 2; c++) begin
+        hist_collect(c, 1'b0);
+        hist_model[c].clear();
+        hist_compare(c, "eng: after the reset");
+      end
+      return;
+    end
+    for (int c = 0; c < 2; c++)
+      if (bounded[c]) hist_bounded(c, earlier[c], {domain, ": aborted"});
+      else            hist_compare(c, {domain, ": counts on"});
+  endtask
+
+  task automatic test_histogram_resets();
+    asic_a.keep_sent = 1'b1;
+    asic_b.keep_sent = 1'b1;
+    bring_up();
+    wait_log_ready();
+    for (int c = 0; c < 2; c++)
+      for (int t = 0; t < 4; t++) begin
+        logic [3:0]  bank = 4'(2 * t + c);
+        logic [13:0] row  = 14'(60 + t);
+        hist_program(c, t, background_t'(t + 4), bank, row, 32);
+        for (int col = 0; col < 32; col += 4) hist_fault(c, bank, row, col, hist_diagonal(col + t + c));
+      end
+    load_all(2'b11, 8'h0F);
+    hist_expect(0, 8'h0F);
+    hist_expect(1, 8'h0F);
+    for (int c = 0; c < 2; c++) hist_compare(c, "after bring-up");
+
+    // an aborted channel is counted exactly again in the round after
+    hist_round("tx");
+    hist_round("sdr");
+    hist_round("rx_a");
+    hist_round("rx_b");
+    hist_round("usb");
+    hist_round("eng");
+
+    // thread settings return to reset values with clk_eng
+    load_all(2'b11, 8'h0F);
+    run_and_wait(2'b11, 8'h0F, 400);
+    for (int c = 0; c < 2; c++) hist_compare(c, "a test after the engine reset");
+    check_models();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate march_rate march_rate_ahead registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop drain_reset_tx stop_at_accept thread_stop_accept";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate march_rate march_rate_ahead registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop drain_reset_tx stop_at_accept thread_stop_accept histogram histogram_resets";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -2917,8 +3436,10 @@ module tb_top;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     threads_first = $test$plusargs("threads_first");
     clear_programs();
-    asic_a.device.verbose = 1'b1;
-    asic_b.device.verbose = 1'b1;
+    asic_a.device.verbose   = 1'b1;
+    asic_b.device.verbose   = 1'b1;
+    asic_a.device.crc_order = CRC_ORDER;
+    asic_b.device.crc_order = CRC_ORDER;
     for (int i = 0; i + test_name.len() <= TEST_NAMES.len(); i++)
       if (TEST_NAMES.substr(i, i + test_name.len() - 1) == test_name) known = 1'b1;
     if (!known) begin
@@ -3134,6 +3655,18 @@ module tb_top;
   initial if (selected("idle_word")) begin
     #1;
     test_idle_word();
+    finish_test();
+  end
+
+  initial if (selected("histogram")) begin
+    #1;
+    test_histogram();
+    finish_test();
+  end
+
+  initial if (selected("histogram_resets")) begin
+    #1;
+    test_histogram_resets();
     finish_test();
   end
 
