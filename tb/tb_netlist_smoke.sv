@@ -147,6 +147,8 @@ module tb_netlist_smoke;
   localparam int CMP_DBI_FAILS   = 'h504;
   localparam int CMP_RECORDS     = 'h506;
   localparam int CMP_DROPPED     = 'h507;
+  localparam int HIST_HIGH       = 'h512;
+  localparam int HIST_BIN0       = 'h520;
 
   localparam int STATE_IDLE = 1;
 
@@ -355,6 +357,35 @@ module tb_netlist_smoke;
     check(memory_mismatches(channel) == 0, $sformatf("channel %0d device contents bit-exact", channel));
   endtask
 
+  // The failing channel's bins hold the flipped data bit once and the EDC
+  // bits that it changes in the CRC of the received data. The other
+  // channel's DQ bin of that bit stays 0.
+  task automatic check_histogram();
+    pin_burst_t   flip  = '0;
+    burst_pins2_t edc;
+    longint       want [20];
+    logic [31:0]  low, high;
+    int           wrong = 0;
+    flip.data[FAIL_BIT] = 1'b1;
+    edc = edc_of(flip, CRC_ORDER_DEFAULT);
+    foreach (want[n]) want[n] = 0;
+    want[FAIL_BIT % 16] = 1;
+    for (int ui = 0; ui < 16; ui++)
+      for (int pin = 0; pin < 2; pin++) want[18 + pin] += longint'(edc[2*ui + pin]);
+    for (int n = 0; n < 20; n++) begin
+      read_reg(channel_reg(FAIL_CHANNEL, HIST_BIN0 + n), low);
+      read_reg(channel_reg(FAIL_CHANNEL, HIST_HIGH), high);
+      if (high[31:16] != 16'(n) || longint'({high[15:0], low}) != want[n]) begin
+        $display("channel %0d bin %0d reads %h %h, %0d expected", FAIL_CHANNEL, n, high, low, want[n]);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("channel %0d histogram, DQ%0d 1, EDC0 %0d, EDC1 %0d, every other bin 0, %0d differ",
+                                FAIL_CHANNEL, FAIL_BIT % 16, want[18], want[19], wrong));
+    read_reg(channel_reg(1 - FAIL_CHANNEL, HIST_BIN0 + FAIL_BIT % 16), low);
+    check(low == 0, $sformatf("channel %0d DQ%0d bin %0d", 1 - FAIL_CHANNEL, FAIL_BIT % 16, low));
+  endtask
+
   // The record fields are those of the fail record table of the Check Path
   // chapter, section 6.2.
   task automatic check_record(input fail_record_t record);
@@ -432,6 +463,7 @@ module tb_netlist_smoke;
         check(reached[c], $sformatf("channel %0d back in IDLE after its frame", c));
       end
       for (int c = 0; c < 2; c++) check_counters(c);
+      check_histogram();
     end
 
     // Log through the bridge

@@ -3275,6 +3275,8 @@ module tb_top;
     // HIST_CLEAR on A alone, then a test that counts from zero
     write_reg(channel_reg(0, HIST_CLEAR), 32'h5A5A_0001);
     expect_reg(channel_reg(0, HIST_CLEAR), 32'h0, "HIST_CLEAR after a write");
+    expect_reg(channel_reg(0, HIST_HIGH), {11'd0, 5'd19, hist_bins[0][19][47:32]},
+               "HIST_HIGH keeps the snapshot of bin 19 through the clear");
     hist_model[0].clear();
     hist_compare(0, "after HIST_CLEAR");
     hist_compare(1, "after HIST_CLEAR of the other channel");
