@@ -286,6 +286,13 @@ fields those of the Check Path chapter, section 6.2.
    * - record w13 and w14
      - no record
      - received EDC differs from the CRC of the received data
+   * - fail histogram, through HIST_BINn and HIST_HIGH
+     - DQ5 bin 0
+     - DQ5 1, EDC0 7, EDC1 0, every other bin 0
+
+The histogram of channel B follows from the flip alone. DBI is unchanged, and the EDC
+bins count the ones of the CRC of a single 1 at bit 23 of the 72 bits fed for lane 0,
+half 0, which is 0xDF. Of channel A only the DQ5 bin is read.
 
 The run also requires idle words on both transmit links, no bad control word
 at either ASIC model, exactly one injection used, no device timing violation,

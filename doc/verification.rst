@@ -243,9 +243,13 @@ source file a line.
      - extra Verilator options
    * - ``// timeout: 900``
      - seconds for the run
+   * - ``// define: CRC_ORDER_SWAPPED``
+     - Verilog defines of the build
 
-Manifests with the same sources, top and flags share one build, so the tb_top tests are
-compiled once. The plusarg +threads_first starts every thread of a test through its own
+Manifests with the same sources, top, defines and flags share one build, so the tb_top
+tests are compiled once, apart from histogram. Its define CRC_ORDER_SWAPPED builds tb_top
+with the CRC order parameters at their other values, in the image and in both device
+models. The plusarg +threads_first starts every thread of a test through its own
 CONTROL register before the channel start, which the Interface chapter, section 5.3,
 allows. The smoke test starts the channel alone. A test prints TEST PASSED as its last
 line only when every check held.
@@ -426,6 +430,31 @@ that the SDRAM and bridge models saw no violation.
        tag index that no burst of the third test has in flight
      - REC_ABORT records with flags 10, 8 and 9 in that order and no other record,
        recovery and a clean test afterwards
+   * - histogram
+     - built with CRC_INPUT_MSB 1, CRC_OUTPUT_MSB 0 and EDC_LANE_SWAP 1, return clocks
+       200 ppm slow on A and 120 ppm fast on B. Five tests on both channels at once:
+       read data, DBI and EDC errors, write-EDC and write-data errors, a damaged header
+       and stuck bits with RETRY_LIMIT 3 on A and 5 on B; DBI off and DQ_MASK 0x00F0 on
+       A with the EDC compare off and DQ_MASK 0x8001 on B; HIST_CONTROL 0 on A with the
+       data compare off, and the DBI compare off on B; 256 failing reads a channel with
+       RETRY_LIMIT 0 on A while the host stops reading for 60 us; HIST_CLEAR on A and a
+       test on A alone
+     - all 20 bins of both channels after each test, read as HIST_BINn and HIST_HIGH,
+       equal the reference, which computes them from the frames that the ASIC models
+       send and the data that the threads expect. Reset values, CRC_ORDER, HIST_HIGH
+       read twice and through a clear, every bin reached in the first test, A's bins
+       unchanged while off, records dropped beyond the log rate
+   * - histogram_resets
+     - four threads a channel read rows with stuck bits on every fourth column. Each
+       domain is reset alone in mid-traffic in the order clk_tx, clk_sdr, clk_rx_a,
+       clk_rx_b, clk_usb, clk_eng, with a histogram register read as the first access
+       after the release, then a test after the engine reset
+     - the outcomes of the Interface chapter, section 5.8. A channel that runs on has
+       all 20 bins equal to the reference. An aborted channel's bins lie between its
+       bins before the test and the reference of every frame sent, and the next test
+       adds exactly its reference. After the clk_usb reset HIST_HIGH returns the
+       snapshot of bin 3 taken before it, and after the clk_eng reset every bin,
+       HIST_HIGH and HIST_CONTROL read their reset values
 
 The three rate tests measure from the ASIC's command log between the first and last RD
 or WR of the run. They print the bursts per second, the share of each link in use (a
