@@ -2914,6 +2914,10 @@ module tb_top;
   int                hist_unknown;
   logic [47:0]       hist_bins     [2][HIST_BINS];
 
+  // Loops over the bins run to a variable bound, so Verilator does not unroll
+  // the register reads at every call site into one oversized C++ function.
+  int                hist_last_bin = HIST_BINS - 1;
+
   initial begin
     for (int c = 0; c < 2; c++) begin
       hist_model[c]    = new(CRC_ORDER);
@@ -2946,9 +2950,11 @@ module tb_top;
   // that two bursts use with different data is an error of the test.
   function automatic void hist_expect(input int channel, input logic [7:0] mask);
     for (int t = 0; t < 8; t++)
-      if (mask[t])
-        foreach (expected[channel][t][i]) begin
-          ref_burst_t burst = expected[channel][t][i];
+      if (mask[t]) begin
+        // a copy, because foreach would take channel and t as loop variables
+        ref_burst_t bursts [$] = expected[channel][t];
+        foreach (bursts[i]) begin
+          ref_burst_t burst = bursts[i];
           bit [24:0]  key   = {burst.bank, burst.row, burst.col};
           if (burst.write) begin
             if (hist_writes[channel].exists(key) && hist_writes[channel][key] != burst.data) hist_conflicts++;
@@ -2958,10 +2964,12 @@ module tb_top;
             hist_reads[channel][key] = burst.data;
           end
         end
+      end
   endfunction
 
   // Every DQ of a burst fails at one UI, DQ d at UI (d + shift) % 16
   function automatic burst_data_t hist_diagonal(input int shift);
+    /* verilator no_inline_task */
     burst_data_t flip = '0;
     for (int d = 0; d < 16; d++) flip[16 * ((d + shift) % 16) + d] = 1'b1;
     return flip;
@@ -3039,8 +3047,8 @@ module tb_top;
   // One bin through HIST_BINn and HIST_HIGH
   task automatic hist_read_bin(input int channel, input int bin, output logic [47:0] value);
     logic [31:0] low, high;
-    read_value(channel_reg(channel, HIST_BIN0 + bin), low);
-    read_value(channel_reg(channel, HIST_HIGH), high);
+    read_reg(channel_reg(channel, HIST_BIN0 + bin), low);
+    read_reg(channel_reg(channel, HIST_HIGH), high);
     if (high[31:16] != 16'(bin))
       check(1'b0, $sformatf("channel %0d HIST_HIGH %h after a read of bin %0d names bin %0d", channel, high,
                             bin, high[20:16]));
@@ -3048,12 +3056,12 @@ module tb_top;
   endtask
 
   task automatic hist_read_all(input int channel);
-    for (int n = 0; n < HIST_BINS; n++) hist_read_bin(channel, n, hist_bins[channel][n]);
+    for (int n = 0; n <= hist_last_bin; n++) hist_read_bin(channel, n, hist_bins[channel][n]);
   endtask
 
   function automatic string hist_text(input int channel, input bit image);
     string text = "";
-    for (int n = 0; n < HIST_BINS; n++)
+    for (int n = 0; n <= hist_last_bin; n++)
       text = {text, $sformatf(" %0d", image ? longint'(hist_bins[channel][n]) : hist_model[channel].counts[n])};
     return text;
   endfunction
@@ -3063,7 +3071,7 @@ module tb_top;
     int wrong = 0;
     hist_collect(channel, 1'b1);
     hist_read_all(channel);
-    for (int n = 0; n < HIST_BINS; n++)
+    for (int n = 0; n <= hist_last_bin; n++)
       if (longint'(hist_bins[channel][n]) != hist_model[channel].counts[n]) wrong++;
     $display("channel %0d bins      %s", channel, hist_text(channel, 1'b1));
     $display("channel %0d reference %s (%0d read, %0d write-EDC frames, %0d failing)", channel,
@@ -3083,14 +3091,14 @@ module tb_top;
     int outside = 0;
     hist_collect(channel, 1'b1);
     hist_read_all(channel);
-    for (int n = 0; n < HIST_BINS; n++)
+    for (int n = 0; n <= hist_last_bin; n++)
       if (hist_bins[channel][n] < earlier[n] || longint'(hist_bins[channel][n]) > hist_model[channel].counts[n])
         outside++;
     $display("channel %0d bins      %s", channel, hist_text(channel, 1'b1));
     $display("channel %0d reference %s, every frame sent", channel, hist_text(channel, 1'b0));
     check(outside == 0, $sformatf("channel %0d %s: every bin kept its count and at most the reference, %0d outside",
                                   channel, what, outside));
-    for (int n = 0; n < HIST_BINS; n++) hist_model[channel].counts[n] = longint'(hist_bins[channel][n]);
+    for (int n = 0; n <= hist_last_bin; n++) hist_model[channel].counts[n] = longint'(hist_bins[channel][n]);
   endtask
 
   function automatic longint hist_total(input int channel, input int first, input int last);
@@ -3301,7 +3309,7 @@ module tb_top;
   // failures, and a histogram access at once after the release
   task automatic hist_round(input string domain);
     byte unsigned status;
-    logic [31:0]  value, snapshot_low, snapshot_high;
+    logic [31:0]  value, snapshot_low, snapshot_high, other_low;
     logic [47:0]  earlier [2][HIST_BINS];
     bit           reached;
     bit           bounded [2];
@@ -3314,11 +3322,15 @@ module tb_top;
     start_channel(1, 8'h0F);
     #22000000;
 
-    // live snapshot of DQ3 on A
+    // live snapshots of DQ3, B first
+    read_value(channel_reg(1, HIST_BIN0 + 3), other_low);
     read_value(channel_reg(0, HIST_BIN0 + 3), snapshot_low);
     read_value(channel_reg(0, HIST_HIGH), snapshot_high);
     check(snapshot_low > earlier[0][3][31:0], $sformatf("%s: channel A counts before the reset, DQ3 %0d", domain,
                                                       snapshot_low));
+    if (domain != "eng")
+      check(other_low > earlier[1][3][31:0], $sformatf("%s: channel B counts before the reset, DQ3 %0d", domain,
+                                                      other_low));
 
     case (domain)
       "eng": reset_request(8'h01, status);
@@ -3375,6 +3387,9 @@ module tb_top;
     for (int c = 0; c < 2; c++)
       if (bounded[c]) hist_bounded(c, earlier[c], {domain, ": aborted"});
       else            hist_compare(c, {domain, ": counts on"});
+    check(hist_bins[0][3] >= 48'(snapshot_low) && hist_bins[1][3] >= 48'(other_low),
+          $sformatf("%s: DQ3 kept what the snapshots before the reset held, %0d and %0d", domain,
+                    hist_bins[0][3], hist_bins[1][3]));
   endtask
 
   task automatic test_histogram_resets();
