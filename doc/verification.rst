@@ -432,7 +432,7 @@ that the SDRAM and bridge models saw no violation.
        recovery and a clean test afterwards
    * - histogram
      - built with CRC_INPUT_MSB 1, CRC_OUTPUT_MSB 0 and EDC_LANE_SWAP 1, return clocks
-       200 ppm slow on A and 120 ppm fast on B. Five tests on both channels at once:
+       200 ppm slow on A and 120 ppm fast on B. Five tests, the first four on both channels:
        read data, DBI and EDC errors, write-EDC and write-data errors, a damaged header
        and stuck bits with RETRY_LIMIT 3 on A and 5 on B; DBI off and DQ_MASK 0x00F0 on
        A with the EDC compare off and DQ_MASK 0x8001 on B; HIST_CONTROL 0 on A with the
