@@ -2951,17 +2951,17 @@ module tb_top;
   function automatic void hist_expect(input int channel, input logic [7:0] mask);
     for (int t = 0; t < 8; t++)
       if (mask[t]) begin
-        // a copy, because foreach would take channel and t as loop variables
         ref_burst_t bursts [$] = expected[channel][t];
         foreach (bursts[i]) begin
-          ref_burst_t burst = bursts[i];
-          bit [24:0]  key   = {burst.bank, burst.row, burst.col};
-          if (burst.write) begin
-            if (hist_writes[channel].exists(key) && hist_writes[channel][key] != burst.data) hist_conflicts++;
-            hist_writes[channel][key] = burst.data;
+          bit [24:0] key = {bursts[i].bank, bursts[i].row, bursts[i].col};
+          if (bursts[i].write) begin
+            if (hist_writes[channel].exists(key))
+              if (hist_writes[channel][key] != bursts[i].data) hist_conflicts++;
+            hist_writes[channel][key] = bursts[i].data;
           end else begin
-            if (hist_reads[channel].exists(key) && hist_reads[channel][key] != burst.data) hist_conflicts++;
-            hist_reads[channel][key] = burst.data;
+            if (hist_reads[channel].exists(key))
+              if (hist_reads[channel][key] != bursts[i].data) hist_conflicts++;
+            hist_reads[channel][key] = bursts[i].data;
           end
         end
       end
