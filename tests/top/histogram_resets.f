@@ -20,6 +20,7 @@ rtl/engine/crc8_lane.sv
 rtl/engine/dbi_codec.sv
 rtl/engine/edc_unit.sv
 rtl/engine/fail_capture.sv
+rtl/engine/fail_histogram.sv
 rtl/engine/inflight_table.sv
 rtl/engine/issue_path.sv
 rtl/engine/issue_scheduler.sv
