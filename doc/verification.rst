@@ -437,13 +437,14 @@ that the SDRAM and bridge models saw no violation.
        and stuck bits with RETRY_LIMIT 3 on A and 5 on B; DBI off and DQ_MASK 0x00F0 on
        A with the EDC compare off and DQ_MASK 0x8001 on B; HIST_CONTROL 0 on A with the
        data compare off, and the DBI compare off on B; 256 failing reads a channel with
-       RETRY_LIMIT 0 on A while the host stops reading for 60 us; HIST_CLEAR on A and a
-       test on A alone
+       RETRY_LIMIT 0 on A and an EDC bit flipped in every read frame of B, while the host
+       stops reading for 60 us; HIST_CLEAR on A and a test on A alone
      - all 20 bins of both channels after each test, read as HIST_BINn and HIST_HIGH,
        equal the reference, which computes them from the frames that the ASIC models
        send and the data that the threads expect. Reset values, CRC_ORDER, HIST_HIGH
        read twice and through a clear, every bin reached in the first test, A's bins
-       unchanged while off, records dropped beyond the log rate
+       unchanged while off, records dropped beyond the log rate, B's EDC1, DBI1 and DQ3
+       bins past their low parts. Bits 47:32 of a bin stay 0 in a run of this length
    * - histogram_resets
      - four threads a channel read rows with stuck bits on every fourth column. Each
        domain is reset alone in mid-traffic in the order clk_tx, clk_sdr, clk_rx_a,

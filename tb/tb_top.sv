@@ -3257,6 +3257,8 @@ module tb_top;
         hist_program(c, t, background_t'(t), bank, row, 32);
         for (int col = 0; col < 32; col++) hist_fault(c, bank, row, col, hist_diagonal(col + t));
       end
+    // B's EDC1 bin passes its 9-bit low part, because every read frame also flips an EDC bit
+    asic_b.inject(INJECT_READ_EDC, 1'b1, '0, '0, '0, 2 * 5 + 1, -1);
     for (int c = 0; c < 2; c++) for (int a = 'h506; a <= 'h507; a++) write_reg(channel_reg(c, a), 32'h0);
     load_all(2'b11, 8'h0F);
     hist_expect(0, 8'h0F);
@@ -3278,6 +3280,10 @@ module tb_top;
                                              records, dropped, log_drops));
     hist_compare(0, "failing reads beyond the log rate, retry limit 0");
     hist_compare(1, "failing reads beyond the log rate");
+    check(hist_model[1].counts[19] > 1024 && hist_model[1].counts[17] > 512 && hist_model[1].counts[3] > 512,
+          $sformatf("channel B EDC1, DBI1 and DQ3 beyond their low parts, %0d, %0d and %0d",
+                    hist_model[1].counts[19], hist_model[1].counts[17], hist_model[1].counts[3]));
+    asic_b.injections.delete();
     write_reg(channel_reg(0, RETRY_LIMIT), 32'd3);
 
     // HIST_CLEAR on A alone, then a test that counts from zero
