@@ -14,6 +14,8 @@ module fail_histogram
   input  logic        reg_write,
   input  logic [7:0]  reg_offset,
   input  logic        reg_wdata,
+  output logic        reg_bin,
+  output logic        reg_ack,
   output logic [31:0] reg_rdata,
 
   // Check result, registered here in its own cycle
@@ -55,6 +57,28 @@ module fail_histogram
   assign clear_request = reg_hit && reg_write && reg_offset == 8'h11;
   assign bin_read      = reg_hit && !reg_write && reg_offset[7:5] == 3'b001
                          && bin < 5'(BINS);
+  assign reg_bin       = bin_read;
+
+  // A bin read and the wide part of a clear act a cycle after the request,
+  // because the register bus comes from the host corner of the device and
+  // the incrementer path behind it would not fit in the same cycle.
+  logic       bin_held;
+  logic [4:0] read_bin;
+  logic       clear_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_held   <= 1'b0;
+      read_bin   <= '0;
+      clear_held <= 1'b0;
+      reg_ack    <= 1'b0;
+    end else begin
+      bin_held   <= bin_read;
+      read_bin   <= bin;
+      clear_held <= clear_request;
+      reg_ack    <= bin_held;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,7 +100,9 @@ module fail_histogram
     end
   end
 
-  assign clearing = resetting || clear_request;
+  // Adds are already stopped in the cycle of the request, so the low parts
+  // can clear a cycle later.
+  assign clearing = resetting || clear_held;
 
   // --------------------------------------------------------------------------
   // Frame copies
@@ -269,23 +295,44 @@ module fail_histogram
   logic [HIGH_BITS-1:0] high_next;
   logic [BINS-1:0]      carry;
   logic [4:0]           pointer;
-  logic [4:0]           visit;
+  logic [4:0]           pointer_next;
   logic                 sweeping;
-  logic                 read_visit;
+  logic                 sweeping_next;
+  logic [4:0]           visit;
   logic                 dq_carry;
   logic                 edc_carry;
 
-  assign read_visit = bin_read && !sweeping;
-  assign visit      = read_visit ? bin : pointer;
-  assign high_read  = sweeping ? '0 : high_store[visit];
+  always_comb begin
+    pointer_next  = pointer;
+    sweeping_next = sweeping;
+    if (clear_held) begin
+      pointer_next  = '0;
+      sweeping_next = 1'b1;
+    end else if (sweeping || !bin_held) begin
+      pointer_next = pointer == 5'(BINS - 1) ? '0 : pointer + 1'b1;
+      if (pointer == 5'(BINS - 1)) begin
+        sweeping_next = 1'b0;
+      end
+    end
+  end
 
-  // The flags at the read address and at the pointer are picked side by side,
-  // which keeps the read select out of the flag multiplexer ahead of the
-  // incrementer.
-  assign dq_carry  = read_visit ? carry[bin] && bin < 5'(EDC_BIN)
-                                : carry[pointer] && !sweeping && pointer < 5'(EDC_BIN);
-  assign edc_carry = read_visit ? carry[bin] && bin >= 5'(EDC_BIN)
-                                : carry[pointer] && !sweeping && pointer >= 5'(EDC_BIN);
+  // The bin of the next visit is registered, so the store address comes
+  // straight from a flop and the incrementer starts a LUT earlier.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer  <= '0;
+      sweeping <= 1'b1;
+      visit    <= '0;
+    end else begin
+      pointer  <= pointer_next;
+      sweeping <= sweeping_next;
+      visit    <= bin_read && !sweeping_next ? bin : pointer_next;
+    end
+  end
+
+  assign high_read = sweeping ? '0 : high_store[visit];
+  assign dq_carry  = carry[visit] && !sweeping && visit < 5'(EDC_BIN);
+  assign edc_carry = carry[visit] && !sweeping && visit >= 5'(EDC_BIN);
   assign high_next = high_read + {{(HIGH_BITS-3){1'b0}}, edc_carry, 1'b0, dq_carry};
 
   always_ff @(posedge clk) begin
@@ -294,23 +341,8 @@ module fail_histogram
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer  <= '0;
-      sweeping <= 1'b1;
-    end else if (clear_request) begin
-      pointer  <= '0;
-      sweeping <= 1'b1;
-    end else if (sweeping || !bin_read) begin
-      pointer <= pointer == 5'(BINS - 1) ? '0 : pointer + 1'b1;
-      if (pointer == 5'(BINS - 1)) begin
-        sweeping <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       carry <= '0;
-    end else if (clear_request) begin
+    end else if (clear_held) begin
       carry <= '0;
     end else begin
       for (int j = 0; j < BINS; j++) begin
@@ -326,16 +358,16 @@ module fail_histogram
   logic [15:0] high_word;
   logic [4:0]  high_bin;
 
-  assign snapshot = {high_next, low[bin][LOW_BITS-1:0]}
-                    | {39'd0, low[bin][EDC_LOW-1:LOW_BITS], 7'd0};
+  assign snapshot = {high_next, low[read_bin][LOW_BITS-1:0]}
+                    | {39'd0, low[read_bin][EDC_LOW-1:LOW_BITS], 7'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       high_word <= '0;
       high_bin  <= '0;
-    end else if (bin_read) begin
+    end else if (bin_held) begin
       high_word <= snapshot[47:32];
-      high_bin  <= bin;
+      high_bin  <= read_bin;
     end
   end
 
@@ -351,9 +383,9 @@ module fail_histogram
         if (reg_offset == 8'h12) begin
           reg_rdata <= {11'd0, high_bin, high_word};
         end
-        if (bin_read) begin
-          reg_rdata <= snapshot[31:0];
-        end
+      end
+      if (bin_held) begin
+        reg_rdata <= snapshot[31:0];
       end
     end
   end
