@@ -38,6 +38,12 @@ channel 0 bins       38 38 38 38 38 38 38 38 38 38 38 38 38 38 38 38 25 36 0 0
 channel 0 reference  44 44 44 44 44 44 44 44 44 44 44 44 44 44 44 44 28 38 0 0, every frame sent
 ```
 
+The same three tests and flow/netlist.sh were run again after the merge of the RTL of
+commit 95d8e8c (bin of the next visit registered), with the testbench of de04276. All
+passed: histogram in 45.9 s (828 us simulated), histogram_resets in 46.2 s, the RTL
+smoke test, and the netlist smoke test on the synthesis stamped 054bf1b120653edb
+(build 531 s, run 69 s, total 910 s), with the same histogram lines as above.
+
 ## 2 Checks Seen to Fail
 
 Before the RTL was merged, both top-level tests ran on an image without the histogram,
