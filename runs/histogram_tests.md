@@ -20,6 +20,19 @@ so the two are equal wherever the chapter gives one answer. Register requests ar
 6 engine cycles apart, the closest that a register command over the bridge allows,
 because the visits of the high parts rely on that spacing.
 
+The RTL then moved the bin read a cycle later (eaa1902), and HIST_BINn answers two
+cycles after the request, as section 7.3 now gives. The test failed on it with 5,850
+errors, the first `register 10520: no acknowledge one cycle after`. The test was changed
+where the text changed (3b235b7): a bin read must have no acknowledge in the cycle after
+the request and one two cycles after it, and the model takes the snapshot in the cycle
+after the request, with the 8-cycle bound as before. It then passed in 64 s with the
+same counts. Four scratch copies of the RTL, not committed, each failed it: a bin read
+answered in one cycle (4,090 errors), read_compare acknowledging a bin read as well
+(2,045), the low part of the snapshot taken in the request cycle (5 bins out of bounds)
+and the RTL before eaa1902 (5,850). The snapshot cycle itself is seen only through such
+disagreements across a carry, because a design that took the whole snapshot a cycle
+early would still lie inside the 8-cycle bound.
+
 ## 2 Full-Length Runs
 
 `python3 scripts/long_runs.py --only hist` ran both histogram runs at b48965a side by
