@@ -37,9 +37,9 @@ Other targets are given in the following table.
 | `make synth` | whole-design synthesis into `build/synth/` (about 11 minutes) |
 | `make pack` | nextpnr packing of that netlist |
 | `make netlist-smoke` | the smoke test on that netlist in Verilator, one march frame a channel with a retried read and its log record (about 13 minutes after synthesis) |
-| `make pnr` | place and route of seeds 1 to 4 side by side, hold, crossing, endpoint and I/O budget checks, placement picture and bitstream; the summary fails a seed that misses timing or whose check fails, crashes or leaves no report |
+| `make -j4 pnr` | place and route of seeds 1 to 4 side by side (plain `make pnr` runs them one after another), hold, crossing, endpoint and I/O budget checks, placement picture and bitstream; the summary fails a seed that misses timing or whose check fails, crashes or leaves no report |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
-| `make long` | the full-length Verilator runs: 1.25 ms of mixed traffic on both channels, 100,352 reads a channel against return clocks 200 ppm slow, and the fail log filled to 1,048,576 records while drained |
+| `make long` | the full-length Verilator runs: 1.25 ms of mixed traffic on both channels, 100,352 reads a channel against return clocks 200 ppm slow, the fail log filled to 1,048,576 records while drained, and every bit of every return failing on both channels at the full read rate (hist_read) and in a 1:1 mix (hist_mix), with every histogram bin read back |
 | `make ooc` | out-of-context timing of each unit |
 | `make release` | from a clean checkout and an empty build folder: lint, every test, synthesis, then the netlist smoke test, `make long` and coverage beside the four seeds with their checks, the committed seed's bitstream and the four-state run, each step logged and timed, ending in one summary that fails on any failed or skipped step. As in `make test`, a failure listed in `tests/known_issues.tsv` counts as failed without failing `make long` or coverage |
 
@@ -157,9 +157,12 @@ failing the run.
    Path chapter, sections 2.3 to 3.1. Commands are placed at least four slots apart and never on
    a write-data slot, which needs at least 14 slots a pair, the write fit at K = 61 gives a round
    of four reads and four writes at least 60 slots, and each refresh pair costs 50 to 80 slots
-   more. A due refresh is placed as two REFab 15 slots apart every second interval, because the
-   timing checker counts a refresh a cycle late; the average rate of refreshes is unchanged and
-   the device model flags no rule, but the pairing is not intended. The revised slot decision
+   more. A due all-bank refresh is placed as two REFab, tRFCab or more apart, once in two
+   intervals, because the timing checker's count reaches the scheduler a cycle late. This is
+   now the stated rule of the Issue Path chapter, section 2.6, kept so as not to touch the
+   issue path's clock margin (item 1), and unit/issue_slot_refresh_limit and
+   unit/issue_slot_refresh_recovery check its limits (runs/refresh_rule.md). The four rate
+   tests print the same figures as at the release of 8d3d95a. The revised slot decision
    (Issue Path, section 10, reviewed in Design Review, section 6, and model-checked in Protocol
    Models, section 9) derives 17.89 M. It was built (9ed5c33 to 3bdf016) and reached 17.75 and
    17.39 M on mix_rate, 10.27 and 10.42 M on write_rate and 7.03 M on march_rate, but it did not
@@ -207,7 +210,11 @@ failing the run.
    evaluated only for constants, and the other uncovered lines were not sorted by cause. A
    listed test that fails still counts its lines, and an unlisted failure fails the run.
 9. **Planted faults.** M001 is an equivalent fault (a CRC state bit that is never set or
-   read); it stays listed and M006 was drawn in its place.
+   read); it stays listed and M006 was drawn in its place. Of the four rows drawn on the fail
+   histogram, M008 and M010 are caught by unit/check_histogram, and M007 (a reset value
+   written as '0 in place of 1'b0) and M009 (a mask copy one bit wider, the bit never read)
+   are equivalent, proved by a Yosys induction; both stay listed, and M009 and M010 were
+   drawn in their places (runs/histogram_tests.md, section 3).
 10. **Slot decision tests ahead of the scheduler.** unit/issue_slot_two_slot,
    unit/issue_slot_turn and unit/issue_slot_refresh_group test behaviour that only the
    revised slot decision of the Issue Path chapter, section 10, has: commands in both slots
@@ -349,3 +356,24 @@ failing the run.
     twice (gap 3), and at gap 3 the MRS register reads 0 for two cycles while the repeated
     command still waits, so a start taken then can leave before it (unit/issue_mrs_repeat,
     Interface, section 6).
+25. **Fail histogram size.** The histogram of one channel is 864 LUT4 equivalents (552
+    LUT4, 112 CCU2C, 22 DPR16X4) with 447 flip-flops and no EBR at 95d8e8c, against the bar
+    of 224, a tenth of the 2,244 of read_compare and fail_capture at release 1.0
+    (runs/histogram.md). This is the first attempt. Its 20 low parts take up to 64 UIs a
+    cycle without loss, and their adders alone are about 194; a reduced datapath written
+    from the chapter alone, without registers, clear or enable, was 846 (Design Review,
+    section 7, H1). With both channels the packed image grows by 2,069 logic cells to 78,663
+    (94.0 %) in the release run of 76c9457 (runs/release_1.1.md).
+26. **Fail histogram counting and tests.** DQ bins count the logical data compare, so with
+    read DBI on one DBI pin error at one UI adds 1 to each DQ bin of its byte and the EDC bin
+    counts the CRC mismatch it causes (Design Review, section 7, H4); pin-level counting is
+    not built. A DQ_MASK write in mid-frame, which the Interface chapter allows only in IDLE,
+    can count a masked UI (H9), and no test covers it. The 24-cycle visit bound rests on the
+    bridge spacing register commands at least 6 engine cycles apart, which the histogram does
+    not enforce. Bits 47:32 of a bin are only read as 0 in simulation, and the 48-bit wrap
+    is never reached. Same-cycle meetings of a result with a clear, an enable write or a
+    flush are tested in unit/check_histogram only, on one channel and one order setting. In
+    top/histogram_resets an aborted channel's bins are checked against bounds, the counts
+    before the reset and every frame sent, not exactly. A read replayed in a failing
+    write's group (H5) is not known to be exercised at the top level
+    (runs/histogram_tests.md).
