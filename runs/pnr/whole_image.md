@@ -1224,3 +1224,15 @@ above, clk_eng 97.30, 95.90, 89.48 and 92.30 MHz on seeds 1 to 4, with the same 
 hold, crossing and I/O results. The routers took 3,586 to 5,706 s, longer than run 26,
 because the release's netlist smoke test, long runs and coverage shared the machine. Seed 4's placement is in
 release_1.0_placement.png, and its I/O extract is byte for byte run26_seed4_io.tsv.
+
+## Run 27, Release 1.1 Attempt with the Fail Histogram
+
+`make release` placed the netlist of commit 76c9457, which adds the fail histogram to both
+channels, on seeds 1 to 4 (runs/release_1.1.md). The packed design has 78,663
+TRELLIS_COMB (94.0 %), 2,069 more than run 26. Seeds 1 and 4 stayed in the static
+placer's strict legalisation for 1 h 24 min and were stopped. Seeds 2 and 3 placed with
+clk_eng estimated at 69.50 and 67.23 MHz and clk_tx at 113.66 and 106.88 MHz, and router1
+still had 49,237 and 47,227 arcs to route after about 4,150 s, when they were stopped. Run
+26's seeds routed completely in 2,460 to 3,841 s. No seed gave routed figures, so the run
+has no placement picture. The cause was not examined beyond the fill; the placement was not
+dumped.
