@@ -8,8 +8,14 @@ register bus serve both. The RTL is SystemVerilog, built with Yosys (read_slang,
 synth_ecp5), nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
 
 Version 1.0 is the tree of commit 8d3d95a, on which `make release` passed every step from a
-clean checkout (runs/release_1.0.md). The commits after it change run records and documents
-only. What it meets and what stays open are given under Status and Known issues.
+clean checkout (runs/release_1.0.md), and it is the released image. The main line has since
+added a per-pin fail histogram to each channel's fail capture (Check Path, sections 6.5 and
+7.3) and states the refresh postponement as a rule (Issue Path, section 2.6). Its release
+run at 76c9457 passed every step up to coverage and `make long`, but no seed placed and
+routed within the session, so version 1.1 is not cut and closure on the release pins and
+clocks is not shown for the main line (runs/release_1.1.md, known issue 27). The commits
+after 76c9457 change run records and documents only. What is met and what stays open are
+given under Status and Known issues.
 
 The documents are in `doc/`, starting at `doc/index.rst`. The specification is
 `doc/specification.rst`; `doc/interface.rst` gives what is seen at the ports and
@@ -26,9 +32,9 @@ and its bad tables, whole-design synthesis with packing, device fit and a smoke 
 the netlist, the floorplan regions against the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
-`make test`. From a clean clone with an empty HOME, `.ci/run` took 14 minutes on a
-15-core machine at commit eb65ebf, whose RTL is that of the release, and ended with
-`158 passed, 7 failed`, all listed.
+`make test`. From a clean clone with an empty HOME, `.ci/run` took 17 minutes on a
+15-core machine shared with four place-and-route runs, at commit 71b84cc, whose RTL and
+tests are those of 76c9457, and ended with `165 passed, 9 failed`, all listed.
 
 Other targets are given in the following table.
 
@@ -78,22 +84,28 @@ made on. Targets are those of the requirements and are not eased.
 | Protocol models | rules checked, under 5 minutes each | met | message and issue pipeline models as before (878,955 and 488,091 states); slot pipeline model of the revised decision, slot_decided 308,783 states in 16 s, every wrong rule fails as stated, whole `make model` 5 min 51 s | doc/protocol.rst, section 9, b7fe9b9 |
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
 | Pattern thread out of context | 120 MHz | met | 143.9 MHz (seed 1), 147.8 MHz (seed 2) with its tables in LUT RAM; the block RAM form (140.4 and 146.8 MHz, 4601536) was taken back after run 22 | runs/ooc/thread.md, a9a5f8c; runs/ooc/area.md |
-| Check path out of context | 120 MHz | met | check_path 139.7 and 140.7 MHz (seeds 1 and 2) with the detail owner in the summary store, 3,978 LUT4 equivalents flattened (runs/ooc/area.md, FAILCAP); 138.1 and 138.5 MHz with the completion flops; edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 9034bbb and 0c1402e |
+| Check path with the fail histogram out of context | 120 MHz | met | check_path 139.3 and 137.2 MHz (seeds 1 and 2), hold 0.057 ns | runs/histogram.md, section 2, 95d8e8c |
+| Fail histogram size | under 224 LUT4 equivalents, no EBR (a tenth of read_compare and fail_capture) | not met | 864 LUT4 equivalents (552 LUT4, 112 CCU2C, 22 DPR16X4), 447 FF, no EBR, a channel | runs/histogram.md, 95d8e8c; known issue 25 |
+| Fail histogram function | bins of every pin exact, no count lost at the highest rate | met in simulation | unit/check_histogram, top/histogram and top/histogram_resets pass; hist_read and hist_mix read 1,024,000 and up to 2,031,616 UIs a bin back exactly | runs/histogram_tests.md; runs/release_1.1.md, section 2, 76c9457 |
+| Refresh rule of the main line | limits of Issue Path section 2.6 | met | 1 owed, 1 ahead, 2.02 tREFI between REFab against 2.19; after an abort 1.44 and 3.28 tREFI against 1.62 and 3.81; the four rate tests unchanged | runs/refresh_rule.md, 6b8874f |
+| Check path out of context, release 1.0 | 120 MHz | met | check_path 139.7 and 140.7 MHz (seeds 1 and 2) with the detail owner in the summary store, 3,978 LUT4 equivalents flattened (runs/ooc/area.md, FAILCAP); 138.1 and 138.5 MHz with the completion flops; edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 9034bbb and 0c1402e |
 | Host and SDRAM out of context | a third above each clock | met on seeds 1 to 3 | clk_usb 148.5, clk_eng 154.6, clk_sdr 142.5 MHz (seed 1); clk_sdr 134.6 and 136.6 (seeds 2 and 3) | runs/ooc/host.md, 6a8f64c |
 | Crossing cells out of context | 167 MHz | met | FIFOs 182 to 243 MHz, handshake 378 MHz | runs/ooc/clocking.md, 2b15ef6 |
 | Issue path out of context | 120 MHz | not met | 103.7 and 104.1 MHz (seeds 1 and 2) at a070e43 with 115 and 414 of 15,784 endpoints failing; best 106.3 and 105.6 MHz at 857f402; the rebuilt slot decision, kept off the main line, 24.9 and 24.1 MHz at ed8824e, 39.5 and 38.6 MHz at 8bd1166 and 54.5 and 56.1 MHz at 3867ee3 in its three attempts | runs/ooc/issue.md, sections Merged Tree at 857f402 and Main Line at a070e43; runs/issue_rebuild.md |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Timing checker corners | ACT time without wrap, tCCD_S from WR to RD as the device standard | met | unit/issue_timing_act_age and unit/issue_timing_write_read pass as written; the chapter, the checker and the device model apply the same rule | Issue Path, sections 3 and 3.1; 5ba33dc, d26dd47 |
-| Whole image fits the device | within 83,640 logic cells | met | 76,594 TRELLIS_COMB (91.6 %), 45,340 FF, 77 EBR; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, run 26, a070e43 |
-| Whole image placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26; the release run at 8d3d95a gave run 26's figures on every seed (runs/release_1.0.md) |
-| Top-level tests | all pass | not met | 39 of 42 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at eb65ebf: 158 passed, 7 failed, all listed (three top-level rate tests, three slot decision tests, M001), 845 s |
+| Whole image fits the device | within 83,640 logic cells | met | 78,663 TRELLIS_COMB (94.0 %) with the histogram at 76c9457; 76,594 (91.6 %), 45,340 FF, 77 EBR at release 1.0; the 85 % aim is not met (item 4) | runs/release_1.1.md, 76c9457; runs/pnr/whole_image.md, run 26, a070e43 |
+| Whole image with the histogram placed and routed | every clock, hold too, committed seed and one of three others | not met | run 27 (76c9457): seeds 1 and 4 did not leave the strict legaliser in 1 h 24 min, seeds 2 and 3 placed at clk_eng 69.50 and 67.23 MHz estimated and were stopped with about 48,000 arcs unrouted (known issue 27) | runs/release_1.1.md, section 1 |
+| Whole image of release 1.0 placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26; the release run at 8d3d95a gave run 26's figures on every seed (runs/release_1.0.md) |
+| Top-level tests | all pass | not met | 41 of 44 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at 71b84cc: 165 passed, 9 failed, all listed (three top-level rate tests, three slot decision tests, M001, M007, M009), 1,018 s |
 | I/O timing budgets | one per external interface, assumed figures marked | met | transmit and receive links, SDRAM, bridge and trigger pins from run 26 seed 4, which meets every clock, no negative margin; bridge input hold 0.143 ns on assumed skew and part figures | doc/io_timing.rst, runs/pnr/run26_seed4_io.tsv, a070e43 |
-| Full-length runs | stated rates in Verilator | not met | mixed traffic 13.149 and 13.144 M bursts/s over 1.25 ms (miss, listed); 100,352 reads a channel against 200 ppm slow return clocks, round trip 1,692.7 ns at most and flat (pass); fail log filled to 1,048,576 records while drained at 39.99 MB/s, every failing burst logged or refused (pass) | runs/release_1.0.md, section 2, 8d3d95a |
+| Full-length runs | stated rates in Verilator | not met | release run at 76c9457 as below, with hist_read and hist_mix passing (runs/release_1.1.md, section 2); at 8d3d95a: mixed traffic 13.149 and 13.144 M bursts/s over 1.25 ms (miss, listed); 100,352 reads a channel against 200 ppm slow return clocks, round trip 1,692.7 ns at most and flat (pass); fail log filled to 1,048,576 records while drained at 39.99 MB/s, every failing burst logged or refused (pass) | runs/release_1.0.md, section 2, 8d3d95a |
 | Release 1.0 | `make release` from a clean checkout | cut at 8d3d95a | every step passed in 2 h 20 min: lint, 158 of 165 checks with the 7 failures listed, synthesis, the netlist smoke test, the four seeds (committed seed 4 and seeds 1 and 2 meet every clock), the bitstream, `make long` with mix_traffic listed, 97.8 % coverage and the four-state run; the targets of known issues 1, 3, 4, 5, 6, 10 and 23 stay open | runs/release_1.0.md |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/release_1.0.md, section 3, 8d3d95a |
-| Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, 691 s | `make release`, runs/release_1.0.md, 8d3d95a; runs/signoff/netlist_smoke.md |
-| Line coverage | 90 % | met | 97.8 % of 5,533 lines by the top-level tests, with the three listed rate tests failing on rate and counted | runs/release_1.0.md, section 3, 8d3d95a |
-| Planted faults | each caught | met but for one equivalent fault | 5 of 6 caught, M001 equivalent | tests/mutations.tsv, `.ci/run` at eb65ebf |
+| Release 1.1 | `make release` from a clean checkout | not cut | at 76c9457 lint, 165 of 174 checks with the 9 failures listed, synthesis, the netlist smoke test, `make long` with mix_traffic listed and 97.9 % coverage passed; place and route was stopped unrouted on all four seeds (known issue 27), so the summary, pack and four-state steps did not run | runs/release_1.1.md |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/release_1.0.md, section 3, 8d3d95a; top/xcheck also passed in the test step of the release run at 76c9457 (51 s) |
+| Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, and channel B's histogram bins read back after its injected failure, 569 s at 76c9457 (runs/release_1.1.md); 691 s at 8d3d95a | `make release`, runs/release_1.0.md, 8d3d95a; runs/signoff/netlist_smoke.md |
+| Line coverage | 90 % | met | 97.9 % of 5,684 lines at 76c9457, every line of fail_histogram.sv (runs/release_1.1.md, section 3); 97.8 % of 5,533 lines by the top-level tests, with the three listed rate tests failing on rate and counted | runs/release_1.0.md, section 3, 8d3d95a |
+| Planted faults | each caught | met but for three equivalent faults | 7 of 10 caught, M001, M007 and M009 equivalent | tests/mutations.tsv, `.ci/run` at 71b84cc |
 
 
 ## Known issues
@@ -377,3 +389,14 @@ failing the run.
     before the reset and every frame sent, not exactly. A read replayed in a failing
     write's group (H5) is not known to be exercised at the top level
     (runs/histogram_tests.md).
+27. **Closure lost with the fail histogram.** The release run at 76c9457 packed 78,663 logic
+    cells (94.0 %), 2,069 more than release 1.0. Seeds 1 and 4, the committed seed, stayed in
+    the static placer's strict legalisation for 1 h 24 min, and seeds 2 and 3 placed at
+    clk_eng 69.50 and 67.23 MHz and clk_tx 113.66 and 106.88 MHz estimated, with router1
+    still 49,237 and 47,227 arcs short after about 4,150 s, against complete routes in 2,460
+    to 3,841 s for release 1.0. The run was stopped unrouted, so no routed figure, hold,
+    crossing or I/O check or bitstream exists for the main line, and version 1.1 is not cut
+    (runs/release_1.1.md). This was one attempt. The pins, constraints, clocks and PLL
+    settings are those of 8d3d95a, and out of context the changed check path meets 120 MHz.
+    The placement was not dumped, so where the congestion lies is not known; the fill and the
+    histogram's size (item 25) are the changes against 1.0.
