@@ -24,7 +24,7 @@ case "${PNR_FLOORPLAN:-link}" in
     *) echo "PNR_FLOORPLAN must be 0, 1 or link"; exit 1 ;;
 esac
 
-stamp=$( (cat build/synth/gte_top.json constraints/gte_top.lpf flow/pnr.sh $hook; echo "$region_set") | sha1sum | cut -c1-16)-$seed
+stamp=$( (cat build/synth/gte_top.json constraints/gte_top.lpf flow/pnr.sh $hook; echo "$region_set ${PNR_PLACER:-static} ${PNR_ROUTER:-}") | sha1sum | cut -c1-16)-$seed
 if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "seed $seed up to date ($stamp)"
     exit 0

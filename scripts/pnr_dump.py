@@ -20,7 +20,12 @@ for name, cell in ctx.cells:
             if port in cell.ports and cell.ports[port].net is not None:
                 return cell.ports[port].net.name
             return ""
-        data = cell.ports["DI"].net
+        # A flop fed from the slice's M input has no DI port
+        data = None
+        for port in ("DI", "M"):
+            if port in cell.ports and cell.ports[port].net is not None:
+                data = cell.ports[port].net
+                break
         source = ""
         if data is not None and data.driver.cell is not None:
             source = data.driver.cell.type

@@ -86,3 +86,42 @@ into the 41-bit incrementer (8.58 ns). 95d8e8c registers the bin of the next vis
 the address comes from a flop. The worst paths of the final form start at block RAM
 outputs outside the histogram, the expected-data store into the data compare on seed 1
 and the summary store into the record builder on seed 2.
+
+## 3 Second and Third Attempts at the Bar
+
+Two further forms of fail_histogram.sv were written from the module of 30fe627 and
+measured by the command of section 1. Neither is on the main line, and the module of
+section 2 stays. Their figures are given in the following table.
+
+| Form | LUT4 | CCU2C | DPR16X4 | FF | LUT4 eq. | check_path at 120 MHz, seeds 1 and 2 |
+|---|---|---|---|---|---|---|
+| Section 2, carry flags into 41-bit high parts | 552 | 112 | 22 | 447 | 864 | 139.3, 137.2 MHz |
+| Drain visits, low part restarts at each visit | 612 | 117 | 24 | 427 | 942 | not run |
+| Drain visits, low parts run on, a 9-bit mark per bin | 441 | 122 | 30 | 427 | 805 | 98.7, 99.4 MHz |
+| As above, next visit registered one-hot | 453 | 122 | 30 | 449 | 817 | 104.9, 108.1 MHz |
+| Pin-level DQ count, mask taken from the detail words | 439 | 112 | 22 | 406 | 751 | 132.9, 134.3 MHz |
+
+The drain form adds each bin's whole gain since its last visit to a 48-bit stored count,
+which removes the carry flags, the overflow compares and the snapshot select. The low
+parts must then hold the whole gain between two visits, at most 24 x 4 = 96 UIs for a DQ
+bin and 24 x 16 = 384 for an EDC bin, so their widths stay 7 and 9 bits. Restarting a low
+part at its visit cost 180 LUT4 in 20 selects, and the form that keeps a mark per bin
+instead needs a 20-to-1 select, a 9-bit subtract and the 48-bit add in one cycle, which
+misses 120 MHz out of context by 10 to 15 MHz. The restart form and the final drain form
+passed unit/check_histogram, top/histogram, top/histogram_resets, top/registers,
+top/read_retry and both histogram long runs.
+
+The pin-level form counts a DQ UI when the received level differs from the expected one,
+without undoing DBI, which changes the count rule of Check Path section 6.5. It saves the
+DBI inversion of the count and the mask gate, 113 LUT4 equivalents in all. It is not
+adopted, because the device model places a fault on the logical data and encodes DBI
+afterwards, as a device does. A one-bit fault that turns the DBI decision of its byte
+then shows on up to seven other DQ pins, and a whole-byte fault can show on none, so the
+bins would no longer point at the failing bits. unit/check_histogram and top/histogram
+fail on that form in their DQ bins only.
+
+With the first form these are three attempts, and the smallest, at 751, is still 3.4
+times the bar of 224. The low parts and their adders, which the count rule and counting
+without loss at the highest rate fix, are about 378 LUT4 equivalents in the drain form,
+so no form of the specified function reaches the bar. The bar stays as it is and is
+listed as missed.
