@@ -32,11 +32,11 @@ The thread is built from five parts in the clk_eng domain.
 * The register block decodes the host window of section 4. Each readable
   value is loaded into a register of its own when it is read, and every such
   copy is cleared in each cycle without a read, so the response is an OR of
-  these copies and the three RAM outputs. The copies share one clear because
+  these copies and the two RAM outputs. The copies share one clear because
   the flops of a half tile share their reset net, and reads come at least
   two cycles apart, which a simulation assertion checks. The settings at
-  offsets 0x000 to 0x00F are kept a second time in block RAM for readback,
-  cut to the field of their register as they are written.
+  offsets 0x000 to 0x00F are kept a second time in LUT RAM for readback, cut
+  to the field of their register as they are written.
 
 The decodes that lead from a register write or an instruction into the
 address sequencer's enables are made a cycle ahead and held in flops. The
@@ -69,17 +69,6 @@ The microcode RAM (512 words of 32 bits) and the pattern bank (512 words of
 the thread is idle. The output register of each RAM is cleared in every cycle
 without a read. The pattern word thus meets the other terms of the data former
 without a multiplexer, and the host read data of both RAMs share one path.
-
-The setting copy and the two halves of the queue's data words take one EBR
-each, so a thread has five. Each is read into its output register, which is
-cleared in every cycle without a read as above. The queue's word register is
-the output register of its two RAMs, so its words reach the channel's data bus
-from the RAM output. Neither RAM is read in the cycle of a write to the same
-word, because the register port takes one access a cycle and a queue slot is
-drained only after its last word is written and is claimed again only after
-the drain. Synthesis therefore adds no read-during-write compare
-(no_rw_check), and a simulation assertion in each module stops on such a
-read.
 
 Because the data of a burst are formed before its request is offered, the
 thread always has all four words ready when the scheduler accepts it, and

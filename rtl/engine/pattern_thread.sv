@@ -451,11 +451,9 @@ module pattern_thread
   // Setting readback
   // --------------------------------------------------------------------------
   // Offsets 0x000 to 0x00F are written only while idle, so a copy of every
-  // write, already cut to its field, is kept in block RAM for the host to
-  // read back. An offset not written since reset reads its reset value. The
-  // port takes one access a cycle, so a read never meets a write and the RAM
-  // is marked no_rw_check.
-  (* ram_style = "block", no_rw_check *)
+  // write, already cut to its field, is kept in LUT RAM for the host to read
+  // back. An offset not written since reset reads its reset value.
+  (* ram_style = "distributed" *)
   logic [31:0] setting_table [16];
   logic [15:0] setting_written;
   logic        setting_area;
@@ -489,13 +487,6 @@ module pattern_thread
   end
 
   assign setting_stored = read_setting && setting_written[access_offset[3:0]];
-
-  // synthesis translate_off
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && write_setup && setting_area && read_setting)
-      $error("pattern_thread: setting table read in the cycle it is written");
-  end
-  // synthesis translate_on
 
   // --------------------------------------------------------------------------
   // Read response

@@ -38,14 +38,10 @@ module thread_queue
   logic [25:0] request [4];
 
   // Each half has its own write enable, so a pattern word can be written
-  // one link word at a time. The words are in block RAM, with the data
-  // register as its output register. A slot is read only after its last word
-  // is written and is not claimed again before its drain ends, so no read
-  // meets a write to its word and the RAMs are marked no_rw_check (checked
-  // by an assertion below).
-  (* ram_style = "block", no_rw_check *)
+  // one link word at a time
+  (* ram_style = "distributed" *)
   logic [31:0] words_low [16];
-  (* ram_style = "block", no_rw_check *)
+  (* ram_style = "distributed" *)
   logic [31:0] words_high [16];
 
   always_ff @(posedge clk) begin
@@ -210,17 +206,9 @@ module thread_queue
       data_valid <= accept || draining;
   end
 
-  // synthesis translate_off
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && (accept || draining) && word_write != '0 && word_address == read_address)
-      $error("thread_queue: word %0d read in the cycle it is written", read_address);
-  end
-  // synthesis translate_on
-
-  // The word register is the output register of the RAMs and has no reset of
-  // its own. It clears on the first edge in which no word is driven, which
-  // reset forces, so the zero comes from the RAMs' synchronous output reset
-  // rather than from a gate on each bit.
+  // The word register has no reset of its own. It clears on the first edge
+  // in which no word is driven, which reset forces, so the zero comes from
+  // the flop's synchronous clear rather than from a gate on each bit.
   always_ff @(posedge clk) begin
     if (!(accept || draining))
       data <= '0;
