@@ -1236,3 +1236,56 @@ still had 49,237 and 47,227 arcs to route after about 4,150 s, when they were st
 26's seeds routed completely in 2,460 to 3,841 s. No seed gave routed figures, so the run
 has no placement picture. The cause was not examined beyond the fill; the placement was not
 dumped.
+
+## Run 28, Thread Queue and Setting Copy in Block RAM
+
+Run 27 left the static placer's legalisation as the first step to fail. Each run below was
+placed with the options of flow/pnr.sh (static placer, link regions) by the same nextpnr
+command, into scratch folders, on a machine shared with tests and other runs. The
+estimates are those that nextpnr prints after placement. Run 26's netlist (8d3d95a) was
+placed again on seed 4 as the reference.
+
+The tree of 92b983c moved the pattern thread's queue words and setting copy from LUT RAM
+into block RAM, with no_rw_check and an assertion in each module that stops on a read in
+the cycle of a write to its word. Both assertions were seen to stop on a scratch bad input,
+and `make test` passed as before (165 passed, 9 failed, all listed). Synthesis gave 53,446
+LUT4, 6,617 CCU2C, 44,800 FF, 967 DPR16X4 and 125 DP16KD, and the packed design has 76,368
+TRELLIS_COMB (91.3 %), 2,295 fewer than run 27.
+
+The placement figures are given in the following table. The static placer legalises twice,
+and both half-perimeter wire figures are listed.
+
+| Netlist | Seed | Cells | Wire after first legalisation | Wire after strict legalisation | clk_eng estimate | clk_tx estimate |
+|---|---|---|---|---|---|---|
+| Run 26 (8d3d95a) | 4 | 91.6 % | 249,544 | 718,177 | 78.00 MHz | 140.39 MHz |
+| Run 27 (76c9457) | 2 | 94.0 % | 273,254 | 790,671 | 69.50 MHz | 113.66 MHz |
+| Run 27 (76c9457) | 3 | 94.0 % | 267,151 | 788,100 | 67.23 MHz | 106.88 MHz |
+| 92b983c | 1 | 91.3 % | 542,884 | 915,907 | 72.33 MHz | 114.47 MHz |
+| 92b983c | 2 | 91.3 % | 494,449 | 885,261 | 65.54 MHz | 99.62 MHz |
+| 92b983c | 3 | 91.3 % | 491,787 | 892,083 | 74.37 MHz | 100.24 MHz |
+| 92b983c | 4 | 91.3 % | 503,379 | 882,487 | 74.36 MHz | 106.88 MHz |
+| 8d3d95a with the block RAM change | 4 | 88.9 % | 510,900 | 796,420 | 71.02 MHz | 139.16 MHz |
+| 92b983c without the histogram | 4 | 89.1 % | 499,107 | 804,852 | 68.08 MHz | 115.29 MHz |
+
+The block RAM change doubles the wire after the first legalisation with or without the
+histogram, and costs release 1.0's netlist 7 MHz of estimated clk_eng, although it frees
+2,304 cells. scripts/placement_report.py gives seed 4 of 92b983c 706,494 of placed wire, a
+tile demand of 149.9 at the 95th percentile and 339.9 at most, against 580,795, 123.4 and
+187.8 for run 26's netlist. In both, nets of the pattern threads carry over 70 % of the
+demand in the busiest 5 % of tiles. The 48 new EBRs hold each thread to the fixed EBR rows,
+as the thread tables did in run 22. Router1 still had 136,078 to 218,344 arcs queued after 3,182 to 3,524 s on
+the four seeds, and they were stopped. Run 26's netlist had 89,945 queued after 1,863 s on
+the same machine. 4437bf9 took the change back, so the main line's netlist is again that
+of run 27.
+
+Two other attempts did not reach a routing. nextpnr's heap placer stopped on run 27's
+netlist with "Unable to find legal placement" for a flop of the receive framer or the
+crossing cells on all four seeds with the link regions, and for a LUT of the EDC unit on
+seeds 1 and 2 without them. With its placement time-out removed, seed 1 ran in the heap
+placer for over an hour and was stopped. Synthesis without -nowidelut gave 62,114 LUT4,
+11,534 PFUMX and 3,118 L6MUX21, which pack into 87,320 TRELLIS_COMB (104 %), so that form
+does not fit.
+
+Of run 27's 78,663 cells, 3,884 are CCU2C halves that nextpnr adds to bring a carry out
+into the fabric, one CCU2C for each chain whose carry out is used. The timing checkers hold
+616 of the 1,942 such cells and the histograms 96.
