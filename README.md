@@ -85,7 +85,7 @@ made on. Targets are those of the requirements and are not eased.
 | Link units out of context | 167 MHz | met | link_tx 174.8 MHz, link_rx 202.7 MHz (seed 1) | runs/ooc/link.md, 857fd5d and 2e62066 |
 | Pattern thread out of context | 120 MHz | met | 143.9 MHz (seed 1), 147.8 MHz (seed 2) with its tables in LUT RAM; the block RAM form (140.4 and 146.8 MHz, 4601536) was taken back after run 22 | runs/ooc/thread.md, a9a5f8c; runs/ooc/area.md |
 | Check path with the fail histogram out of context | 120 MHz | met | check_path 139.3 and 137.2 MHz (seeds 1 and 2), hold 0.057 ns | runs/histogram.md, section 2, 95d8e8c |
-| Fail histogram size | under 224 LUT4 equivalents, no EBR (a tenth of read_compare and fail_capture) | not met | 864 LUT4 equivalents (552 LUT4, 112 CCU2C, 22 DPR16X4), 447 FF, no EBR, a channel | runs/histogram.md, 95d8e8c; known issue 25 |
+| Fail histogram size | under 224 LUT4 equivalents, no EBR (a tenth of read_compare and fail_capture) | not met after three attempts | 864 LUT4 equivalents (552 LUT4, 112 CCU2C, 22 DPR16X4), 447 FF, no EBR, a channel, on the main line; the drain form 805 to 942 and short of 120 MHz, the pin-level form 751 with a changed count rule, neither adopted | runs/histogram.md, sections 2 and 3, 95d8e8c and 4c6cb19; known issue 25 |
 | Fail histogram function | bins of every pin exact, no count lost at the highest rate | met in simulation | unit/check_histogram, top/histogram and top/histogram_resets pass; hist_read and hist_mix read 1,024,000 and up to 2,031,616 UIs a bin back exactly | runs/histogram_tests.md; runs/release_1.1.md, section 2, 76c9457 |
 | Refresh rule of the main line | limits of Issue Path section 2.6 | met | 1 owed, 1 ahead, 2.02 tREFI between REFab against 2.19; after an abort 1.44 and 3.28 tREFI against 1.62 and 3.81; the four rate tests unchanged | runs/refresh_rule.md, 6b8874f |
 | Check path out of context, release 1.0 | 120 MHz | met | check_path 139.7 and 140.7 MHz (seeds 1 and 2) with the detail owner in the summary store, 3,978 LUT4 equivalents flattened (runs/ooc/area.md, FAILCAP); 138.1 and 138.5 MHz with the completion flops; edc_unit 164.7 and 165.2 MHz, read_compare 142.8 and 145.5 MHz after the counter change; 4,107 LUT4 equivalents a channel at dd99514 | runs/ooc/check.md, 9034bbb and 0c1402e |
@@ -159,7 +159,9 @@ failing the run.
    (72,598, 86.8 %), but the 96 extra EBRs stretched each thread towards the fixed EBR rows,
    the placement had 46 % more wire and no seed routed within an hour (run 22), so the tables
    were taken back to LUT RAM (42ce301); the fail capture's owner moved into spare block RAM
-   bits and stays. The rebuilt issue path of item 5 was 23,492 LUT4 equivalents, and with its
+   bits and stays. Moving only the queue words and setting copy (48 EBRs) freed 2,304 cells
+   with the histogram in, but again doubled the wire after the first legalisation, and it was
+   taken back too (runs/pnr/whole_image.md, run 28). The rebuilt issue path of item 5 was 23,492 LUT4 equivalents, and with its
    checker reduced to 8,208 the image packed into 90,456 cells (108 %), so it was taken back
    (runs/issue_rebuild.md). Of the 1,307 DPR16X4 left, the in-flight tables hold 224, read in
    the cycle of use on the issue path, and the threads 720. The estimates are not targets; the
@@ -371,11 +373,18 @@ failing the run.
 25. **Fail histogram size.** The histogram of one channel is 864 LUT4 equivalents (552
     LUT4, 112 CCU2C, 22 DPR16X4) with 447 flip-flops and no EBR at 95d8e8c, against the bar
     of 224, a tenth of the 2,244 of read_compare and fail_capture at release 1.0
-    (runs/histogram.md). This is the first attempt. Its 20 low parts take up to 64 UIs a
-    cycle without loss, and their adders alone are about 194; a reduced datapath written
-    from the chapter alone, without registers, clear or enable, was 846 (Design Review,
-    section 7, H1). With both channels the packed image grows by 2,069 logic cells to 78,663
-    (94.0 %) in the release run of 76c9457 (runs/release_1.1.md).
+    (runs/histogram.md, sections 1 and 2). Three attempts have missed it. The second form
+    adds each bin's gain to a 48-bit stored count at its visit, without carry flags; it came
+    to 942, or 805 and 817 with a mark per bin, which missed 120 MHz out of context at 98.7
+    to 108.1 MHz. The third counts DQ UIs at pin level, without undoing DBI, and came to 751,
+    but it changes the count rule and charges one faulty bit to up to seven other pins with
+    read DBI on, so it is not adopted (runs/histogram.md, section 3). The 20 low parts and
+    their adders, fixed by the count rule and by counting without loss at the highest rate,
+    are about 378 of the drain form, so the bar is out of reach of the specified function,
+    and the main line keeps the first form. With both channels the packed image grows by
+    2,069 logic cells to 78,663 (94.0 %) at 76c9457 (runs/release_1.1.md), of which 192 are
+    the 96 CCU2C that nextpnr adds to bring the histograms' carry outputs into the fabric
+    (runs/pnr/whole_image.md, run 28).
 26. **Fail histogram counting and tests.** DQ bins count the logical data compare, so with
     read DBI on one DBI pin error at one UI adds 1 to each DQ bin of its byte and the EDC bin
     counts the CRC mismatch it causes (Design Review, section 7, H4); pin-level counting is
