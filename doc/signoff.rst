@@ -1244,16 +1244,23 @@ only when nextpnr and ecppack exited 0, every clock of the image meets its targe
 worst hold slack is not negative, no clk_eng endpoint fails, and each of the four checks
 exited 0 with its report in place and its result line readable. A check that found a
 violation (exit 3), crashed or exited otherwise, did not run, or left no report or an
-unreadable one fails its seed, and the summary names the check and the cause. The
-summary exits 0 when the committed seed and one other pass and 3 otherwise.
+unreadable one fails its seed, and the summary names the check and the cause. A seed
+that nextpnr stopped with an error of its own before any report, such as a placement it
+could not legalise, fails with nextpnr's exit status and error line. A seed folder with no
+report and no nextpnr exit status means the run never happened, and the summary then exits
+1 without a verdict. Otherwise the summary exits 0 when the committed seed and one other
+pass and 3 otherwise.
 
 check/pnr_summary_cases in ``make test`` builds seed folders from tests/cases/pnr_seed/
-and runs the summary on eight cases: both seeds passing, which must exit 0, and a
+and runs the summary on eleven cases. Eight of them are both seeds passing, which must exit 0, and a
 negative I/O margin, a missing I/O budget report, an I/O budget check that never ran, a
 crashed crossing check, a crashed endpoint script on the second seed, a hold report
 without its figure and a cut I/O budget report, each of which must exit 3 and name its
 cause. The summary of commit b7c0cd7 gave exit 0 on six of the seven bad cases and
-exit 3 only on the hold report without its figure, and the check failed on it.
+exit 3 only on the hold report without its figure, and the check failed on it. Three
+later cases cover a committed seed that nextpnr stopped (exit 3), a seed folder without a
+run (exit 1), and a third seed stopped beside two that pass (exit 0, the other seed met).
+The summary before that change gave exit 1 on the first, and the check failed on it.
 
 On run 23 the summary fails every seed on clk_eng. It also names the I/O
 budget check on each, because scripts/io_budget.py then exited 3 on the clk_eng

@@ -74,7 +74,19 @@ def seed_figures(folder):
     figures = {"folder": str(folder), "errors": []}
     report_path = folder / "report.json"
     if not report_path.exists():
-        figures["errors"].append("no report.json")
+        # nextpnr ran and stopped with an error of its own, such as a placement
+        # it could not legalise, so the seed is reported as failing. Without an
+        # exit status the run never happened, which fails the whole summary.
+        rc_path = folder / "nextpnr.rc"
+        code = rc_path.read_text().strip() if rc_path.exists() else ""
+        log_path = folder / "pnr.log"
+        log = log_path.read_text(errors="replace") if log_path.exists() else ""
+        found = re.search(r"^ERROR: (.*)$", log, re.M)
+        if code not in ("", "0") and found:
+            figures["failed"] = f"nextpnr exit {code}: {found.group(1)}"
+            figures["errors"].append(figures["failed"])
+        else:
+            figures["errors"].append("no report.json")
         return figures
     report = json.loads(report_path.read_text())
     if "fmax" not in report or "utilization" not in report:
@@ -144,7 +156,8 @@ def main():
     for seed, figures in results:
         if figures["errors"] and "clocks" not in figures:
             print(f"| {seed} | - | - | - | {'; '.join(figures['errors'])} |")
-            missing = True
+            if "failed" not in figures:
+                missing = True
             continue
         for net, (achieved, constraint) in sorted(figures["clocks"].items()):
             met = "yes" if achieved >= constraint else "no"
@@ -155,6 +168,9 @@ def main():
     print("|---|---|---|---|---|---|---|---|---|---|")
     passing = []
     for seed, figures in results:
+        if "failed" in figures:
+            print(f"| {seed} | {figures['failed']} | no | not checked | - | - | - | - | not run | no |")
+            continue
         if "clocks" not in figures:
             continue
         hold = figures.get("hold", {}).get("worst_slack_ns")

@@ -85,4 +85,35 @@ make_seed budget_cut 1
 echo "Channel A transmit link" > "$out/budget_cut/seed4/io_budget.txt"
 expect budget_cut 3 "I/O budget: report io_budget.txt unparsed"
 
+# Committed seed stopped by nextpnr before any report
+make_seed not_placed 4
+make_seed not_placed 1
+rm "$out"/not_placed/seed4/*
+echo 125 > "$out/not_placed/seed4/nextpnr.rc"
+echo "ERROR: Unable to find legal placement for all cells." > "$out/not_placed/seed4/pnr.log"
+expect not_placed 3 "nextpnr exit 125: Unable to find legal placement"
+
+# Seed folder without a run at all
+make_seed not_run 4
+make_seed not_run 1
+rm "$out"/not_run/seed1/*
+expect not_run 1 "no report.json"
+
+# A third seed stopped by nextpnr beside two that pass
+make_seed third_not_placed 4
+make_seed third_not_placed 1
+mkdir -p "$out/third_not_placed/seed2"
+echo 125 > "$out/third_not_placed/seed2/nextpnr.rc"
+echo "ERROR: Unable to find legal placement for all cells." > "$out/third_not_placed/seed2/pnr.log"
+python3 scripts/pnr_summary.py --committed 4 "$out/third_not_placed/seed4" "$out/third_not_placed/seed1" \
+    "$out/third_not_placed/seed2" > "$out/third_not_placed.txt" 2>&1
+rc=$?
+if [ "$rc" != 0 ] || ! grep -q "committed seed 4: met; other seeds met: \[1\]" "$out/third_not_placed.txt"; then
+    echo "pnr_summary: case third_not_placed gave exit $rc, expected 0 with seed 1 met"
+    cat "$out/third_not_placed.txt"
+    status=1
+else
+    echo "pnr_summary: case third_not_placed, exit 0 as expected"
+fi
+
 exit $status
