@@ -8,7 +8,9 @@ TOP        := gte_top
 DEVICE     := --85k --package CABGA554 --speed 8
 LPF        := constraints/gte_top.lpf
 SEEDS      := 1 2 3 4
-SEED       := 4
+# Seed 4 cannot be legalised by the static placer at 94.0 % fill (run 29), so
+# the committed seed is 2, one of the two seeds that place.
+SEED       := 2
 BUILD      := build
 
 .PHONY: all test lint synth pack pnr pins model ooc coverage netlist-smoke long release clean

@@ -93,3 +93,11 @@ bins of channel B after its injected failure (DQ5 1, EDC0 7, every other bin 0).
 pnr_summary, pack and the four-state run (xcheck) did not run, because the make run was
 stopped with place and route. top/xcheck passed in the test step of the same run. `make
 model` and `make ooc` are not release steps and were not run.
+
+## 5 Later Place and Route
+
+The same netlist was placed and routed again by `make -j4 pnr` with the routers left to
+finish (runs/pnr/whole_image.md, run 29). Seeds 2 and 3 met every clock with clk_eng at
+96.90 and 91.73 MHz, and seeds 1 and 4, the committed seed, ended in the static placer's strict legalisation with
+the design at its utilisation limit. The committed seed was then changed to 2. No release
+run has been made since, so version 1.1 is still not cut.
