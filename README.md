@@ -33,10 +33,9 @@ and its bad tables, whole-design synthesis with packing, device fit and a smoke 
 the netlist, the floorplan regions against the netlist, and the planted faults) and ends with a line `N passed, N failed`. A
 failure listed in `tests/known_issues.tsv` counts as failed but does not fail the run;
 any other failure does. CI runs `bash .ci/run`, which checks for the tools and calls
-`make test`. From a clean clone with an empty HOME, `.ci/run` took 20 minutes (1,207 s) on
-a 15-core machine shared with six place-and-route runs, at commit e8d7266, whose RTL and
-tests are those of 76c9457, and ended with `165 passed, 9 failed`, all listed. Later commits
-change the committed seed, run records and documents only.
+`make test`. From a clean clone with an empty HOME, `.ci/run` took 15 minutes (918 s) on an
+otherwise idle 15-core machine at commit b6f2692, whose RTL is that of 76c9457, and ended
+with `165 passed, 9 failed`, all listed, and exit 0.
 
 Other targets are given in the following table.
 
@@ -99,7 +98,7 @@ made on. Targets are those of the requirements and are not eased.
 | Whole image fits the device | within 83,640 logic cells | met | 78,663 TRELLIS_COMB (94.0 %) with the histogram at 76c9457 and 4437bf9, against 91.6 % at release 1.0; 76,594 (91.6 %), 45,340 FF, 77 EBR at release 1.0; the 85 % aim is not met (item 4) | runs/release_1.1.md, 76c9457; runs/pnr/whole_image.md, run 26, a070e43 |
 | Whole image with the histogram placed and routed | every clock, hold too, committed seed and one of three others | not met | run 29 (4437bf9, RTL of 76c9457, committed seed 4): seed 2 meets every clock (clk_eng 96.90, clk_tx 147.89, clk_sdr 134.95 MHz), hold 0.083 ns, 120 crossings, no negative I/O margin, bitstream packed; seed 3 also (clk_eng 91.73 MHz, hold 0.088 ns); seeds 1 and 4 end in the static placer's strict legalisation ("design is probably at utilisation limit"), so the committed seed is not placed. Committed seed changed to 2 afterwards, not yet judged (known issue 27) | runs/pnr/whole_image.md, runs 27 to 29 |
 | Whole image of release 1.0 placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26; the release run at 8d3d95a gave run 26's figures on every seed (runs/release_1.0.md) |
-| Top-level tests | all pass | not met | 41 of 44 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at e8d7266: 165 passed, 9 failed, all listed (three top-level rate tests, three slot decision tests, M001, M007, M009), 1,207 s |
+| Top-level tests | all pass | not met | 41 of 44 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at b6f2692: 165 passed, 9 failed, all listed (three top-level rate tests, three slot decision tests, M001, M007, M009), 918 s |
 | I/O timing budgets | one per external interface, assumed figures marked | met | transmit and receive links, SDRAM, bridge and trigger pins from run 26 seed 4, which meets every clock, no negative margin; bridge input hold 0.143 ns on assumed skew and part figures | doc/io_timing.rst, runs/pnr/run26_seed4_io.tsv, a070e43 |
 | Full-length runs | stated rates in Verilator | not met | release run at 76c9457 as below, with hist_read and hist_mix passing (runs/release_1.1.md, section 2); at 8d3d95a: mixed traffic 13.149 and 13.144 M bursts/s over 1.25 ms (miss, listed); 100,352 reads a channel against 200 ppm slow return clocks, round trip 1,692.7 ns at most and flat (pass); fail log filled to 1,048,576 records while drained at 39.99 MB/s, every failing burst logged or refused (pass) | runs/release_1.0.md, section 2, 8d3d95a |
 | Release 1.0 | `make release` from a clean checkout | cut at 8d3d95a | every step passed in 2 h 20 min: lint, 158 of 165 checks with the 7 failures listed, synthesis, the netlist smoke test, the four seeds (committed seed 4 and seeds 1 and 2 meet every clock), the bitstream, `make long` with mix_traffic listed, 97.8 % coverage and the four-state run; the targets of known issues 1, 3, 4, 5, 6, 10 and 23 stay open | runs/release_1.0.md |
@@ -107,7 +106,7 @@ made on. Targets are those of the requirements and are not eased.
 | Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/release_1.0.md, section 3, 8d3d95a; top/xcheck also passed in the test step of the release run at 76c9457 (51 s) |
 | Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, and channel B's histogram bins read back after its injected failure, 569 s at 76c9457 (runs/release_1.1.md); 691 s at 8d3d95a | `make release`, runs/release_1.0.md, 8d3d95a; runs/signoff/netlist_smoke.md |
 | Line coverage | 90 % | met | 97.9 % of 5,684 lines at 76c9457, every line of fail_histogram.sv (runs/release_1.1.md, section 3); 97.8 % of 5,533 lines by the top-level tests, with the three listed rate tests failing on rate and counted | runs/release_1.0.md, section 3, 8d3d95a |
-| Planted faults | each caught | met but for three equivalent faults | 7 of 10 caught, M001, M007 and M009 equivalent | tests/mutations.tsv, `.ci/run` at e8d7266 |
+| Planted faults | each caught | met but for three equivalent faults | 7 of 10 caught, M001, M007 and M009 equivalent | tests/mutations.tsv, `.ci/run` at b6f2692 |
 
 
 ## Known issues
