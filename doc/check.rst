@@ -360,6 +360,22 @@ given in the following table, w0 first, as gte_pkg defines them.
    * - w15
      - bits 31:16 failing data bits, bits 15:9 tag, bits 8:0 zero
 
+The codes of the kind, flags and op fields are given in the following table.
+
+.. list-table:: Record codes
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Field
+     - Values
+   * - kind
+     - 0x1 REC_FAIL_HARD, 0x2 REC_PASS_RETRY, 0x3 REC_FAIL_NORETRY, 0xA REC_ABORT
+   * - flags
+     - bit 0 data, bit 1 DBI, bit 2 EDC, bit 3 frame, bit 4 write; in a REC_ABORT
+       record the abort cause of Interface, section 4.3 (bits 6, 8, 9, 10 and 11)
+   * - w3 op
+     - the command op of Interface, section 2.4 (RD 0x2, WR 0x3)
+
 The builder forms w4 to w11 and the failing-bit count of w15 from the detail. It reads
 detail word 4 (DBI XOR, enable and mask) in the cycle the request leaves the queue and
 the four data words in the next four cycles. Each data word has the bytes whose DBI

@@ -238,7 +238,8 @@ window that are not listed read zero.
    * - 0x00003
      - PLL_LOCK
      - read
-     - bits 3:0, pll_lock as given by the clock and reset block
+     - bits 3:0, pll_lock as given by the clock and reset block, bit 0 engine, bit 1
+       transmit, bit 2 SDRAM and bit 3 bridge PLL
    * - 0x00004
      - RESET_STATUS
      - read, write 1 to clear
@@ -248,7 +249,7 @@ window that are not listed read zero.
      - RESET_REQUEST
      - read, write
      - writing 1 to bit 3 requests a clk_usb reset (rst_req[3]). It asserts 1,024
-       cycles after the write and lasts 1,024 cycles. Bit 3 reads 1 until it ends
+       clk_eng cycles after the write and lasts 1,024 clk_eng cycles. Bit 3 reads 1 until it ends
    * - 0x00006
      - TRIGGER_CONTROL
      - read, write

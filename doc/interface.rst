@@ -211,8 +211,8 @@ alternately for 256 slots, starting with A, and then a LINK_TX_TRAIN_NEXT comman
 
 The ASIC returns its own forwarded clock, edge-aligned with the data, at the same bit
 rate and lane format as the transmit link. The image trains a delay for every pair and
-finds the word boundary on the training words, so the pairs may be skewed by up to 7 UIs
-against each other (LVDS Link, section 5).
+finds the word boundary on the training words, so the pairs of one link may be skewed by
+a spread of at most 3 UIs (LVDS Link, section 5).
 
 The ASIC is assumed to answer every RD with a read frame of 11 words (header, data
 word 0 to data word 7, DBI word, EDC word) and every WR with a write-EDC frame of 2
@@ -295,7 +295,8 @@ A register address is a 20-bit word address. The register master in clk_eng make
 access at a time, in the order the host's commands arrive, so two accesses never meet
 on the bus. A write takes effect within 15 engine cycles of its request and before its
 reply leaves the bridge. Inside a unit's window an unmapped address reads 0 and ignores
-writes, and a write to a read-only register is ignored. An access outside every window
+writes, and a write to a read-only register is ignored. Bits outside a register's fields
+read 0. An access outside every window
 is not acknowledged and ends with status 0x01 after 16 cycles. A clk_eng reset returns
 every setting and counter to its reset value and leaves the microcode and pattern
 memories of the threads as they were. Section 3.7 gives the values of the host
@@ -710,7 +711,9 @@ count from the same clk_eng reset.
 A channel in RUN or DRAIN aborts when one of the causes in the following table is seen.
 The abort stops issue at once, frees every in-flight entry without a record, toggles the
 generation bit and writes one REC_ABORT record, whose flags carry the cause. The link
-then recovers, and the channel passes QUIET before it can start again. The other channel
+then recovers, and the channel passes QUIET before it can start again. Data slots of
+earlier writes that fall due after the abort can carry other words, so the device
+contents at those addresses are undefined. The other channel
 is not affected, except by a transmit reset, which both channels see.
 
 .. list-table:: Abort causes
@@ -825,7 +828,7 @@ The outcomes of link events and irregular returns are given in the following tab
        counted in the link's HEADER_ERRORS and, during a test, in FRAME_ERRORS. The
        fourth within 256 slots is an alignment loss.
    * - A return arrives while the channel is in QUIET, IDLE, ABORT or RECOVER
-     - It is discarded.
+     - It is discarded ahead of the check path, so no counter or bin counts it.
    * - A traffic word falls due while the transmit link sends training
      - The word is dropped and the underrun flag set. Training runs only during
        recovery, after the channel has aborted.

@@ -246,13 +246,15 @@ prepared in the cycle of a decision or of its commit is taken, so placements are
 least three engine cycles apart. A burst with ACT therefore takes six cycles and a row
 hit three, against the four cycles per burst that the thread interface allows.
 
-The three-cycle spacing also bounds mixed traffic. Three cycles span at least four
-slots, and a command must sit in a free slot, so a gap of g free slots between two
-blocks of write data holds at most 1 + (g - 1) / 4 commands. A read and a write need two
-commands for every nine data slots, so a 1:1 mix of row hits needs at least 14 slots a
-pair (17.9 M bursts/s) before refresh, against the 13 slots a pair of the Specification,
-section 3. At K = 61 the write fit above gives a round of four writes and four reads at
-least 60 slots, or 15 slots a pair (16.7 M bursts/s).
+The three-cycle spacing also bounds mixed traffic. Placements three cycles apart are at
+least three slots apart, 4.17 on average, because the last slot of a two-slot window can
+be followed three cycles later by the first slot of another. A command must sit in a
+free slot, so a gap of g free slots between two blocks of write data holds at most
+1 + (g - 1) / 3 commands. A read and a write need two commands for every nine data
+slots, so a 1:1 mix of row hits needs at least the 13 slots a pair of the Specification,
+section 3, and two commands fit a gap of four free slots only at the window phases that
+place them three slots apart. At K = 61 the write fit above gives a round of four writes
+and four reads at least 60 slots, or 15 slots a pair (16.7 M bursts/s).
 
 2.4 Slot Filling
 ~~~~~~~~~~~~~~~~
@@ -660,9 +662,10 @@ column of a leader that is placed without the list, a read or a write whose grou
 without an ACT of its own, comes from a column table in the scheduler, written with
 every accepted burst's column at its tag index a cycle after the acceptance. A read of
 that entry in the cycle of the write takes the held column. If
-the failing burst had an ACT of its own, the bank is precharged when open and the ACT is
-placed with its original offset, the original number of slots before the first column
-command. Every member's column command then follows at its original slot distance from
+the burst's first issue had an ACT of its own, the bank is precharged when open and the
+ACT is placed with that issue's offset and distance, the number of slots it lay before
+the first column command. Otherwise, when the bank has been closed since, an ACT is
+placed where the device rules allow, ahead of the group. Every member's column command then follows at its original slot distance from
 the first one, with its original tCK offset. The distance from the ACT is kept in slots
 and in tCK when the column command is placed, so no product is formed when the group
 starts. The group starts only in a slot of the same

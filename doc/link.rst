@@ -334,7 +334,7 @@ another. The UIs of the pair being aligned are copied into an 11-UI history
 of its own, and after 6 cycles the trainer keeps, for 16 cycles, the offsets
 whose nibble shows the A pattern in even cycles and the B pattern in odd
 cycles. Exactly one offset must remain for every pair, or training fails.
-The chosen offsets correct any skew up to 7 UIs between pairs and put UI0 of
+The chosen offsets correct a spread of at most 3 UIs between pairs and put UI0 of
 every pair in the same slot, so the assembled word is the transmitted word.
 The lane map and bit order are then applied to form the logical word.
 

@@ -408,6 +408,9 @@ The figures below belong to other parts. Each budget that uses one marks it as a
    * - ASIC
      - sends the training words on request and realigns on the transmit training words
    * - ASIC
+     - sends only training words from LINK_RX_TRAIN_START to LINK_RX_TRAIN_STOP, and may
+       drop the returns it holds or send them after the stop
+   * - ASIC
      - at most 1.5 us from its link input to its link output
    * - ASIC
      - return clock slow against the reference by up to 200 ppm

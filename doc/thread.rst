@@ -389,7 +389,8 @@ fault and is held until the next start or flush.
 BURSTS counts accepted requests since the last start. INDEX01, INDEX23,
 REPEAT, ORIGIN and POINTER show the live state of the loop nest, the repeat
 counters, the base address and the pattern pointer. STATUS shows the program
-counter of the instruction being fetched or executed.
+counter of the instruction being fetched or executed. While a WAIT waits, STATUS
+shows the address after the WAIT.
 
 8.3 Reset
 ---------

@@ -344,7 +344,8 @@ that the SDRAM and bridge models saw no violation.
      - the same writes, then eight threads read them back
      - clean reads, rate at least 90 % of 11.4 M bursts/s
    * - mix_rate
-     - the same writes, then four threads read them while four write a new row
+     - the same writes, then threads 0 to 3 read them while threads 4 to 7 write a new
+       row, each thread in a bank of its own
      - clean results, rate at least 90 % of 19.2 M bursts/s
    * - march_rate
      - ASIC round trip 1.5 us, eight threads of each channel write 256 addresses of

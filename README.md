@@ -167,12 +167,12 @@ failing the run.
    (runs/issue_rebuild.md). Of the 1,307 DPR16X4 left, the in-flight tables hold 224, read in
    the cycle of use on the issue path, and the threads 720. The estimates are not targets; the
    size is recorded as it is.
-5. **Mixed link rate.** top/mix_rate reaches 13.3 M bursts/s against 90 % of the 19.2 M derived
+5. **Mixed link rate.** top/mix_rate, in which threads 0 to 3 read and threads 4 to 7 write,
+   each thread in a bank of its own, reaches 13.3 M bursts/s against 90 % of the 19.2 M derived
    in the specification (runs/link_rate.md), after three attempts on the scheduler of the Issue
-   Path chapter, sections 2.3 to 3.1. Commands are placed at least four slots apart and never on
-   a write-data slot, which needs at least 14 slots a pair, the write fit at K = 61 gives a round
-   of four reads and four writes at least 60 slots, and each refresh pair costs 50 to 80 slots
-   more. A due all-bank refresh is placed as two REFab, tRFCab or more apart, once in two
+   Path chapter, sections 2.3 to 3.1. Commands are placed at least three slots apart, 4.17 on
+   average, and never on a write-data slot. The write fit at K = 61 gives a round of four reads
+   and four writes at least 60 slots, and each refresh pair costs 50 to 80 slots more. A due all-bank refresh is placed as two REFab, tRFCab or more apart, once in two
    intervals, because the timing checker's count reaches the scheduler a cycle late. This is
    now the stated rule of the Issue Path chapter, section 2.6, kept so as not to touch the
    issue path's clock margin (item 1), and unit/issue_slot_refresh_limit and
