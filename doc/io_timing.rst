@@ -134,7 +134,7 @@ PCLKT2_0 and drives edge clock 0 of its bank through an ECLKSYNCB, and each data
 passes a DELAYF into an IDDRX2F on that edge clock. Training sweeps every DELAYF over
 its 128 taps and places each pair in the middle of its own eye (LVDS Link, section
 5.2), so the offset between the clock and data paths and the skew below one UI drop out.
-Word alignment then absorbs whole UIs of skew, up to 7, between pairs.
+Word alignment then absorbs whole UIs of skew, a spread of at most 3 between the pairs.
 
 The budget of channel A is given in the following table. Channel B gives the same
 figures.
@@ -165,7 +165,7 @@ Margin                                      Value     Derivation
 eye beyond the sampling window and one step 1.188 ns  UI - eye loss - setup - hold - largest step
 eye beyond the aligned window and one step  0.882 ns  UI - eye loss - aligned window - largest step
 delay range beyond one UI and the window    0.158 ns  127 x smallest step - UI - setup - hold
-skew that word alignment absorbs (7 UIs)    13.250 ns 7 UI - ASIC skew - board mismatch - FPGA lane spread
+skew that word alignment absorbs (3 UIs)    5.250 ns  3 UI - ASIC skew - board mismatch - FPGA lane spread
 =========================================== ========= ====================================================
 
 The sweep must cover one whole UI and the sampling window, so that every pair sees one

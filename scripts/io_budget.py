@@ -523,9 +523,9 @@ def receive_budget(extract, device, channel):
                   "UI - eye loss - aligned window - largest step")
     budget.margin("delay range beyond one UI and the window", delay_range - ui - setup - hold,
                   "127 x smallest step - UI - setup - hold")
-    whole = 7 * ui - (assumed("asic_skew") + assumed("board_skew") + lane_spread)
-    budget.margin("skew that word alignment absorbs (7 UIs)", whole,
-                  "7 UI - ASIC skew - board mismatch - FPGA lane spread")
+    whole = 3 * ui - (assumed("asic_skew") + assumed("board_skew") + lane_spread)
+    budget.margin("skew that word alignment absorbs (3 UIs)", whole,
+                  "3 UI - ASIC skew - board mismatch - FPGA lane spread")
     return budget
 
 
