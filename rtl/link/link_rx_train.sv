@@ -86,7 +86,7 @@ module link_rx_train
   // --------------------------------------------------------------------------
   typedef enum logic [3:0] {
     T_IDLE, T_LOAD, T_SETTLE, T_MEASURE, T_STEP, T_DRAIN, T_FINAL,
-    T_PLACE_LOAD, T_PLACE_MOVE, T_ALIGN_SETTLE, T_ALIGN, T_CHECK, T_DONE, T_FAIL
+    T_PLACE_LOAD, T_PLACE_MOVE, T_ALIGN_SETTLE, T_ALIGN, T_CHECK, T_SPREAD, T_DONE, T_FAIL
   } train_state_t;
 
   train_state_t         state;
@@ -411,6 +411,40 @@ module link_rx_train
   end
 
   // --------------------------------------------------------------------------
+  // Common word boundary
+  // --------------------------------------------------------------------------
+  // A pair aligned alone knows its offset only modulo 8, the pattern period,
+  // and one later than offset 7 would wrap to the word before. The pairs are
+  // therefore placed together. Within a spread of 3 UIs exactly one found
+  // offset has none of the four below it (modulo 8) taken, which marks the
+  // earliest pairs. They keep their offset modulo 4 and every other pair
+  // follows at its distance from them, so the offsets run from 0 to 6. A wider
+  // spread has no such offset and keeps the offsets found alone.
+  logic [7:0]           occupied;        // offsets found, one bit each
+  logic [7:0]           earliest_fit;
+  logic [1:0]           earliest;
+  logic                 spread_ok;
+
+  always_comb
+    for (int s = 0; s < 8; s++)
+      earliest_fit[s] = occupied[s] && !(occupied[(s + 4) % 8] || occupied[(s + 5) % 8]
+                                         || occupied[(s + 6) % 8] || occupied[(s + 7) % 8]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      earliest  <= '0;
+      spread_ok <= 1'b0;
+    end else begin
+      logic [1:0] low;
+      low = '0;
+      for (int s = 0; s < 8; s++)
+        low = low | ({2{earliest_fit[s]}} & 2'(s));
+      earliest  <= low;
+      spread_ok <= |earliest_fit;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -422,6 +456,7 @@ module link_rx_train
       eye_too_small <= 1'b0;
       placed        <= '0;
       offset_mask   <= '0;
+      occupied      <= '0;
       delay_loadn   <= '1;
       delay_move    <= '0;
       taps          <= '0;
@@ -497,6 +532,7 @@ module link_rx_train
         // placement
         T_PLACE_LOAD: begin
           placed      <= '0;
+          occupied    <= '0;
           delay_loadn <= '0;
           tap         <= '0;
           count       <= '0;
@@ -543,17 +579,29 @@ module link_rx_train
         end
 
         T_CHECK: begin
-          count <= '0;
+          count    <= '0;
+          occupied <= occupied | offset_mask;
           for (int p = 0; p < NUM_LANES; p++)
             if (align_pick[p])
               offsets[p] <= offset_found;
           if (!one_hot(offset_mask))
             state <= T_FAIL;
           else if (align_pick[NUM_LANES-1])
-            state <= T_DONE;
+            state <= T_SPREAD;
           else begin
             align_pick <= align_pick << 1;
             state      <= T_ALIGN_SETTLE;
+          end
+        end
+
+        // earliest and spread_ok take a cycle to follow the last pair
+        T_SPREAD: begin
+          count[0] <= 1'b1;
+          if (count[0]) begin
+            if (spread_ok)
+              for (int p = 0; p < NUM_LANES; p++)
+                offsets[p][2] <= (offsets[p][1:0] < earliest);
+            state <= T_DONE;
           end
         end
 
