@@ -175,6 +175,10 @@ module tb_link_asic
   endtask
 
   bit         train_phase = 1'b0;
+  logic [7:0] pair_sent [8];         // bit 0 is the newest UI
+  int         ui_skew [8];           // whole UIs that a pair lags, set by the test
+  bit         a_slot      = 1'b0;
+  realtime    a_slot_time = 0.0;     // UI0 of the latest word in an A slot, at the pins
   logic [7:0] pins = '0;
   logic       clock_out = 1'b0;
   realtime    start_time;
@@ -193,9 +197,12 @@ module tb_link_asic
         ui_count   = 0;
       end
       next_word(word);
+      a_slot      = !train_phase;
       train_phase = ~train_phase;
       for (int k = 0; k < 4; k++) begin
         send_ui(word, k);
+        if (k == 0 && a_slot)
+          a_slot_time = $realtime;
         if (slip_request > 0 && k == 1) begin
           slip_request--;
           send_ui(word, k);
@@ -210,26 +217,33 @@ module tb_link_asic
       #(edge_time - $realtime);
     for (int lane = 0; lane < 8; lane++) begin
       int pair = int'(RX_LANE_MAP[3*lane +: 3]);
-      pins[pair] = RX_LANE_MSB_FIRST ? word[4*lane + 3 - k] : word[4*lane + k];
+      pair_sent[pair] = {pair_sent[pair][6:0],
+                         RX_LANE_MSB_FIRST ? word[4*lane + 3 - k] : word[4*lane + k]};
+      pins[pair]      = pair_sent[pair][ui_skew[pair]];
     end
     // the clock keeps its rhythm through a slip, the data move by one UI
     clock_out = (ui_count % 2 == 0);
     ui_count++;
   endtask
 
-  // Lane skew on the return pairs, 0 to 0.7 ns
+  // Lane skew on the return pairs, 0 to 0.7 ns unless the test sets it. A
+  // delay past one UI would drop edges, so whole UIs are added in ui_skew.
   function automatic int pair_skew_ps(input int pair);
     return ((pair * 211) + (SKEW_SEED * 97)) % 700;
   endfunction
 
   int skew_ps [8];
 
-  initial for (int p = 0; p < 8; p++) skew_ps[p] = pair_skew_ps(p);
+  initial
+    for (int p = 0; p < 8; p++) begin
+      skew_ps[p]   = pair_skew_ps(p);
+      ui_skew[p]   = 0;
+      pair_sent[p] = '0;
+    end
 
   for (genvar p = 0; p < 8; p++) begin : g_skew
-    localparam int SKEW_PS = pair_skew_ps(p);
     logic delayed = 1'b0;
-    always @(pins[p]) delayed <= #(real'(SKEW_PS) / 1000.0) pins[p];
+    always @(pins[p]) delayed <= #(real'(skew_ps[p]) / 1000.0) pins[p];
     assign rx_data[p] = delayed;
   end
 

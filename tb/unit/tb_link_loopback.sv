@@ -28,12 +28,13 @@ module tb_link_loopback;
   localparam int  CENTRE_SLACK  = 2 * TAP_PS;
   localparam real TRAIN_LIMIT   = 27_500.0;   // eye training, LVDS Link section 5.2
 
-  int errors = 0;
+  int errors      = 0;
+  int error_limit = 10;
 
   task automatic fail(input string why);
     errors++;
     $display("TEST FAILED: %s at %0t", why, $realtime);
-    if (errors > 10)
+    if (errors > error_limit)
       $fatal(1, "TEST FAILED: too many errors");
   endtask
 
@@ -219,6 +220,16 @@ module tb_link_loopback;
   logic       push_late [2] = '{1'b0, 1'b0};
   realtime    train_longest [2]   = '{0.0, 0.0};
   int         sweeps [2]          = '{0, 0};
+
+  // Word skew sweep
+  bit         word_skew           = 1'b0;
+  int         frames_checked [2]  = '{0, 0};
+  int         entries_wrong [2]   = '{0, 0};
+  string      first_wrong [2]     = '{"", ""};
+  int         link_drops [2]      = '{0, 0};
+  int         pattern_place [2]   = '{-1, -1};
+
+  initial word_skew = $test$plusargs("word_skew");
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_channel
     logic       push = 1'b0;
@@ -450,10 +461,37 @@ module tb_link_loopback;
           fail($sformatf("channel %0d: entry that the ASIC never sent", ch));
         end else begin
           expected = asic.expected_entry.pop_front();
-          if (rx_entry != expected)
+          // The word skew sweep reports wrong entries with each case
+          if (rx_entry != expected && word_skew) begin
+            if (entries_wrong[ch]++ == 0)
+              first_wrong[ch] = $sformatf("entry %h, expected %h", rx_entry, expected);
+          end else if (rx_entry != expected) begin
             fail($sformatf("channel %0d: entry %h, expected %h", ch, rx_entry, expected));
+          end else if (expected.last) begin
+            frames_checked[ch]++;
+          end
           entries_checked[ch]++;
         end
+      end
+    end
+
+    always @(negedge link_up[ch])
+      if (rst_eng_n)
+        link_drops[ch]++;
+
+    // Place in the 8-UI training pattern of the UI at the earliest pair's
+    // pins, taken on every even receive cycle. Each place stands for one word
+    // offset of the earliest pair, so the places show which offsets were reached.
+    always @(posedge receive.clk_rx) begin : pattern_probe
+      int lead_ps;
+      int place;
+      if (word_skew && receive.rst_rx_n && !receive.phase) begin
+        lead_ps = asic.skew_ps[0] + UI_PS * asic.ui_skew[0];
+        for (int p = 1; p < 8; p++)
+          if (asic.skew_ps[p] + UI_PS * asic.ui_skew[p] < lead_ps)
+            lead_ps = asic.skew_ps[p] + UI_PS * asic.ui_skew[p];
+        place = int'($floor(($realtime - asic.a_slot_time - real'(lead_ps) / 1000.0) / 2.0));
+        pattern_place[ch] = ((place % 8) + 8) % 8;
       end
     end
 
@@ -691,7 +729,7 @@ module tb_link_loopback;
     return centre;
   endfunction
 
-  initial begin : eye_trials
+  initial if (!$test$plusargs("word_skew")) begin : eye_trials
     for (int trial = 0; trial < EYE_TRIALS; trial++) begin
       bit      narrow;
       bit      too_small;
@@ -738,7 +776,7 @@ module tb_link_loopback;
 
   localparam realtime UP_LIMIT = 120_000.0;
 
-  initial begin
+  initial if (!$test$plusargs("word_skew")) begin : loopback_steps
     logic [31:0] value;
     int          b_before;
 
@@ -918,8 +956,189 @@ module tb_link_loopback;
     $finish;
   end
 
+  // --------------------------------------------------------------------------
+  // Word skew sweep
+  // --------------------------------------------------------------------------
+  // The return pairs are skewed by whole UIs at one sub-UI phase. Each case
+  // retrains both links from a request placed a multiple of four engine
+  // cycles after a 400 ns boundary, where the engine clock, the transmit clock
+  // and the ASIC's training pattern all repeat. The request time sets the
+  // divider start and the receive reset against the pattern, and a shift of
+  // every pair by one UI gives the odd offsets, so the earliest pair's offset
+  // takes every value 0 to 7.
+  localparam int      SKEW_PATTERNS  = 4;
+  localparam int      SKEW_UI [SKEW_PATTERNS][8] = '{
+    '{0, 1, 0, 1, 0, 1, 0, 1},
+    '{0, 2, 0, 2, 0, 2, 0, 2},
+    '{0, 3, 0, 3, 0, 3, 0, 3},
+    '{1, 3, 0, 2, 2, 0, 3, 1}
+  };
+  localparam int      SUB_UI_PS      = 300;
+  localparam int      REQUEST_STEPS  = 9;
+  localparam realtime PATTERN_REPEAT = 400.0;
+  localparam realtime CASE_TRAFFIC   = 3000.0;
+  localparam int      CASE_FRAMES    = 8;
+  localparam string   CHANNEL_NAME [2] = '{"A", "B"};
+
+  bit places_seen [2][SKEW_PATTERNS][8];
+  int cases_run    = 0;
+  int cases_failed = 0;
+
+  function automatic string skew_list(input int pattern);
+    string text = "";
+    for (int p = 0; p < 8; p++)
+      text = {text, (p == 0) ? "" : " ", $sformatf("%0d", SKEW_UI[pattern][p])};
+    return text;
+  endfunction
+
+  task automatic skew_case(input int pattern, input int shift, input int step);
+    logic [31:0] offsets [2];
+    int          places [2];
+    int          frames_before [2];
+    int          drops_before [2];
+    realtime     into;
+    int          lead;
+    bit          case_failed;
+
+    // Idle words only, so a link that comes up stays up until the request
+    traffic_on = '{1'b0, 1'b0};
+    wait_link(0, 1'b1, UP_LIMIT);
+    wait_link(1, 1'b1, UP_LIMIT);
+    #1000;
+
+    // retrain request at a set point of the repeat
+    into = $realtime - PATTERN_REPEAT * $floor($realtime / PATTERN_REPEAT);
+    #(PATTERN_REPEAT - into + 1.0);
+    repeat (4 * step) @(posedge clk_eng);
+    reg_write(0, LINK_CONTROL, 32'h3);
+    reg_write(1, LINK_CONTROL, 32'h3);
+
+    // skews changed while each receive domain is held
+    wait (rx_hold[0]);
+    for (int p = 0; p < 8; p++) begin
+      g_channel[0].asic.skew_ps[p] = SUB_UI_PS;
+      g_channel[0].asic.ui_skew[p] = SKEW_UI[pattern][p] + shift;
+    end
+    wait (rx_hold[1]);
+    for (int p = 0; p < 8; p++) begin
+      g_channel[1].asic.skew_ps[p] = SUB_UI_PS;
+      g_channel[1].asic.ui_skew[p] = SKEW_UI[pattern][p] + shift;
+    end
+
+    wait_link(0, 1'b1, UP_LIMIT);
+    wait_link(1, 1'b1, UP_LIMIT);
+    for (int ch = 0; ch < 2; ch++) begin
+      reg_read(ch, LINK_OFFSETS, offsets[ch]);
+      check_taps(ch);
+      places[ch] = pattern_place[ch];
+      if (places[ch] >= 0)
+        places_seen[ch][pattern][places[ch]] = 1'b1;
+      frames_before[ch] = frames_checked[ch];
+      drops_before[ch]  = link_drops[ch];
+      entries_wrong[ch] = 0;
+      first_wrong[ch]   = "";
+    end
+
+    // return frames over the trained links
+    traffic_on = '{1'b1, 1'b1};
+    #(CASE_TRAFFIC);
+    traffic_on = '{1'b0, 1'b0};
+    #500;
+
+    lead = 0;
+    for (int p = 1; p < 8; p++)
+      if (SKEW_UI[pattern][p] < SKEW_UI[pattern][lead])
+        lead = p;
+
+    case_failed = 1'b0;
+    for (int ch = 0; ch < 2; ch++) begin
+      int    frames = frames_checked[ch] - frames_before[ch];
+      int    drops  = link_drops[ch] - drops_before[ch];
+      int    lead_offset = int'(offsets[ch][4*lead +: 3]);
+      bit    offsets_ok = 1'b1;
+      string figures;
+
+      for (int p = 0; p < 8; p++)
+        if (((int'(offsets[ch][4*p +: 3]) - lead_offset) & 7)
+            != SKEW_UI[pattern][p] - SKEW_UI[pattern][lead])
+          offsets_ok = 1'b0;
+
+      figures = {$sformatf("channel %s, pairs 0 to 7 skewed %s UI, shift %0d UI, request %0d: ",
+                           CHANNEL_NAME[ch], skew_list(pattern), shift, step),
+                 $sformatf("earliest pair %0d at offset %0d (pattern place %0d), OFFSETS %08h, ",
+                           lead, lead_offset, places[ch], offsets[ch]),
+                 $sformatf("%0d frames checked, %0d wrong entries, %0d link drops", frames,
+                           entries_wrong[ch], drops)};
+      if (drops > 0 && cause_align[ch])
+        figures = {figures, " for alignment loss"};
+      if (entries_wrong[ch] > 0)
+        figures = {figures, ", first ", first_wrong[ch]};
+
+      if (!offsets_ok) begin
+        fail({"word offsets do not differ by the pair skew (LVDS Link, section 5.3): ", figures});
+        case_failed = 1'b1;
+      end
+      if (drops > 0 || entries_wrong[ch] > 0 || frames < CASE_FRAMES || !link_up[ch]) begin
+        fail({"aligned word is not the transmitted word (LVDS Link, section 5.3): ", figures});
+        case_failed = 1'b1;
+      end else begin
+        $display("case held: %s", figures);
+      end
+    end
+    cases_run++;
+    if (case_failed)
+      cases_failed++;
+  endtask
+
+  initial if ($test$plusargs("word_skew")) begin : word_skew_steps
+    error_limit = 1000;
+
+    #100;
+    @(posedge clk_eng);
+    eng_reset_request = 1'b0;
+    @(posedge rst_eng_n);
+    reg_write(0, LINK_CLOCK_WAIT, 32'd64);
+    reg_write(1, LINK_CLOCK_WAIT, 32'd64);
+    wait_link(0, 1'b1, UP_LIMIT);
+    wait_link(1, 1'b1, UP_LIMIT);
+
+    for (int pattern = 0; pattern < SKEW_PATTERNS; pattern++) begin
+      $display("%0t: pairs 0 to 7 skewed %s UI", $realtime, skew_list(pattern));
+      for (int shift = 0; shift < 2; shift++)
+        for (int step = 0; step < REQUEST_STEPS; step++)
+          skew_case(pattern, shift, step);
+    end
+
+    // every offset of the earliest pair reached
+    for (int ch = 0; ch < 2; ch++)
+      for (int pattern = 0; pattern < SKEW_PATTERNS; pattern++) begin
+        string reached;
+        int    count;
+        reached = "";
+        count   = 0;
+        for (int place = 0; place < 8; place++)
+          if (places_seen[ch][pattern][place]) begin
+            reached = {reached, $sformatf(" %0d", place)};
+            count++;
+          end
+        $display("channel %s, pairs skewed %s UI: pattern places reached%s", CHANNEL_NAME[ch],
+                 skew_list(pattern), reached);
+        if (count != 8)
+          fail({$sformatf("word skew sweep reached %0d of the 8 offsets of the earliest pair, ",
+                          count),
+                $sformatf("channel %s, pairs skewed %s UI", CHANNEL_NAME[ch], skew_list(pattern))});
+      end
+
+    $display("%0d word skew cases, %0d failed", cases_run, cases_failed);
+    if (errors == 0)
+      $display("TEST PASSED");
+    else
+      $fatal(1, "TEST FAILED: %0d errors", errors);
+    $finish;
+  end
+
   initial begin
-    #2_000_000;
+    #($test$plusargs("word_skew") ? 5_000_000 : 2_000_000);
     $fatal(1, "TEST FAILED: time limit");
   end
 
