@@ -769,5 +769,20 @@ copy whose scorer skips the last pair, on one that centres a bounded run at
 its far end, on one that ignores the eye margin, and on the previous trainer,
 which took 28.9 us.
 
+The word skew test (link_word_skew) runs the same testbench with the return
+pairs of both channels skewed by whole UIs at one sub-UI phase (0.3 ns). Four
+patterns are used: the odd pairs 1, 2 or 3 UIs behind the even pairs, and a
+spread of 0 to 3 UIs over all eight pairs. Each pattern is trained 18 times.
+The retrain request is placed at nine points, four engine cycles apart, after
+a 400 ns boundary at which the engine clock and the ASIC's training pattern
+repeat, and in half of the trainings every pair is shifted by one more UI.
+The earliest pair's offset therefore takes every value 0 to 7. The testbench
+takes the place of the training pattern at the earliest pair on the even
+receive cycles, and the test fails unless all eight places are reached for
+every pattern on both channels. After each training the links carry return
+frames for 3 us. The trained offsets must differ by the skew modulo 8, at
+least 8 frames must arrive with every entry as the echo sent it, and the link
+must not drop. A skew that combines whole and fractional UIs is not covered.
+
 The test does not cover real silicon delays, jitter, or the ASIC's own
 transmit alignment, which it models. It runs in Verilator only.
