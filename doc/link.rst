@@ -334,9 +334,18 @@ another. The UIs of the pair being aligned are copied into an 11-UI history
 of its own, and after 6 cycles the trainer keeps, for 16 cycles, the offsets
 whose nibble shows the A pattern in even cycles and the B pattern in odd
 cycles. Exactly one offset must remain for every pair, or training fails.
-The chosen offsets correct a spread of at most 3 UIs between pairs and put UI0 of
-every pair in the same slot, so the assembled word is the transmitted word.
-The lane map and bit order are then applied to form the logical word.
+
+The pattern repeats every 8 UIs, so each offset is known only modulo 8, and a
+pair later than offset 7 would show the offset 8 UIs earlier. The offsets of
+all pairs are therefore placed together after the last pair. Within a spread
+of 3 UIs exactly one found offset has none of the four offsets below it
+(modulo 8) taken, and it marks the earliest pairs. They keep their offset
+modulo 4, and every other pair follows at its distance from them, so the
+offsets lie between 0 and 6 and the 11-UI history holds every pair. The
+chosen offsets correct a spread of at most 3 UIs between pairs and put UI0 of
+every pair in the same slot, so the assembled word is the transmitted word. A
+wider spread keeps the offsets found for each pair alone. The lane map and
+bit order are then applied to form the logical word.
 
 5.4 Frame Parser
 ----------------
