@@ -319,8 +319,10 @@ following table, in cycles of clk_rx.
      - 257
    * - word alignment, 8 pairs of 23 cycles
      - 184
+   * - placement of the offsets together
+     - 2
    * - total
-     - 3,412 (27.3 us at 125 MHz)
+     - 3,414 (27.3 us at 125 MHz)
 
 A training that includes the crossings of the request and of done to clk_eng
 must end within 27.5 us.
