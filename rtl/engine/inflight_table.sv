@@ -675,21 +675,43 @@ module inflight_table
   end
   // synthesis translate_on
 
+  // A write group decided while the group of its address is still being
+  // placed claims that group's remaining members. Their replays in the
+  // earlier group then leave them queued, which discards their results and
+  // lets the later scan list them. One flag holds the claim on every entry,
+  // because every replay is placed between two group scans and every member
+  // has its group's address.
+  (* keep *) logic         group_requeue;
+  logic                    group_address_decided, members_claimed, placed_release;
+
+  assign group_requeue         = requeue && decided_write && !clear;
+  assign group_address_decided = group_burst.write
+                              && {decided_bank, decided_row, decided_col}
+                                 == {group_burst.place.bank, group_burst.place.row, group_burst.place.col};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      members_claimed <= 1'b0;
+    else
+      members_claimed <= (members_claimed && !group_scan && !clear) || (group_requeue && group_address_decided);
+  end
+
+  assign placed_release = placed_valid && placed.replay && !members_claimed;
+
   // A free entry is never queued, so the acceptance leaves the queued flags
   // alone. The match of a failing write's group enters the last LUT in
   // front of each flag, and the other updates are formed beside the match.
-  (* keep *) logic         group_requeue;
+  // The match also wins over a replay of the entry placed in its cycle,
+  // because that replay belongs to the earlier group.
   (* keep *) logic [N-1:0] queued_rest;
-  logic [N-1:0]            placed_replay_here, queued_next;
-
-  assign group_requeue = requeue && decided_write && !clear;
+  logic [N-1:0]            released_here, queued_next;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      placed_replay_here[i] = placed_valid && placed.replay && (placed.index == TAG_INDEX_BITS'(i));
-      queued_rest[i]        = !clear && !placed_replay_here[i]
-                           && ((requeue && decided_decoded[i]) || (queued[i] && !(retire && decided_decoded[i])));
-      queued_next[i]        = queued_rest[i] || (lookup_match[i] && group_requeue && !placed_replay_here[i]);
+      released_here[i] = placed_release && (placed.index == TAG_INDEX_BITS'(i));
+      queued_rest[i]   = !clear && !released_here[i]
+                      && ((requeue && decided_decoded[i]) || (queued[i] && !(retire && decided_decoded[i])));
+      queued_next[i]   = queued_rest[i] || (lookup_match[i] && group_requeue);
     end
   end
 
@@ -730,40 +752,50 @@ module inflight_table
   end
 
   // synthesis translate_off
-  logic [N-1:0] valid_model, queued_model, younger_model;
+  // Claims are modelled per entry
+  logic [N-1:0] valid_model, queued_model, claimed_model, younger_model;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_model   <= '0;
       queued_model  <= '0;
+      claimed_model <= '0;
       younger_model <= '0;
     end else if (clear) begin
       valid_model   <= '0;
       queued_model  <= '0;
+      claimed_model <= '0;
       younger_model <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
-        logic chosen, placed_here, retired_here, requeued_here;
+        logic chosen, replayed_here, retired_here, requeued_here, claimed_here;
 
         chosen        = allocate && free_index == TAG_INDEX_BITS'(i);
-        placed_here   = placed_valid && placed.index == TAG_INDEX_BITS'(i);
+        replayed_here = placed_valid && placed.replay && placed.index == TAG_INDEX_BITS'(i);
         retired_here  = retire && decided_index == TAG_INDEX_BITS'(i);
         requeued_here = requeue && ((decided_write && lookup_match[i]) || decided_index == TAG_INDEX_BITS'(i));
+        claimed_here  = requeue && decided_write && lookup_match[i] && queued_model[i] && !replayed_here;
 
         if (chosen) begin
           valid_model[i]   <= 1'b1;
           queued_model[i]  <= 1'b0;
+          claimed_model[i] <= 1'b0;
           younger_model[i] <= 1'b0;
         end else if (allocate && read_behind[i] && valid[i]) begin
           younger_model[i] <= 1'b1;
         end
-        if (placed_here && placed.replay)
-          queued_model[i] <= 1'b0;
-        else if (requeued_here)
+        if (requeued_here)
           queued_model[i] <= 1'b1;
-        if (retired_here) begin
-          valid_model[i]  <= 1'b0;
+        else if (replayed_here && !claimed_model[i])
           queued_model[i] <= 1'b0;
+        if (replayed_here)
+          claimed_model[i] <= 1'b0;
+        else if (claimed_here)
+          claimed_model[i] <= 1'b1;
+        if (retired_here) begin
+          valid_model[i]   <= 1'b0;
+          queued_model[i]  <= 1'b0;
+          claimed_model[i] <= 1'b0;
         end
       end
     end
@@ -775,6 +807,16 @@ module inflight_table
         $error("inflight_table: free entry queued");
       if (valid != valid_model || queued != queued_model)
         $error("inflight_table: entry flags differ from their updates by index compare");
+      if ((claimed_model & ~queued_model) != '0)
+        $error("inflight_table: claimed entry not queued");
+      if (placed_valid && placed.replay && members_claimed != claimed_model[placed.index])
+        $error("inflight_table: group claim flag differs from the claim on replayed entry %0d", placed.index);
+      if (retire && claimed_model[decided_index])
+        $error("inflight_table: retirement of claimed entry %0d", decided_index);
+      if (group_scan && claimed_model != '0)
+        $error("inflight_table: claimed entries left at a group scan");
+      if (group_scan && group_requeue)
+        $error("inflight_table: group scan in the cycle of a write group's decision");
       if (((younger_write ^ younger_model) & valid) != '0)
         $error("inflight_table: younger-write flag of a live entry differs from the flag set at its acceptance");
     end
@@ -894,14 +936,14 @@ module inflight_table
       requeued_row   <= '0;
       requeued_col   <= '0;
     end else begin
-      logic queued_after, placed_head, retired_head;
+      logic queued_after, released_head, retired_head;
 
-      placed_head  = placed_valid && placed.replay && placed.index == head_index;
-      retired_head = retire && decided_index == head_index;
-      queued_after = head_queued;
+      released_head = placed_release && placed.index == head_index;
+      retired_head  = retire && decided_index == head_index;
+      queued_after  = head_queued;
       if (allocate && free_index == head_index)
         queued_after = 1'b0;
-      if (placed_head)
+      if (released_head)
         queued_after = 1'b0;
       else if (requeue && decided_index == head_index)
         queued_after = 1'b1;
@@ -909,8 +951,7 @@ module inflight_table
         queued_after = 1'b0;
 
       queued_held    <= queued_after && !clear;
-      requeued_write <= requeue && decided_write && valid[head_index] && !placed_head && !retired_head
-                     && !clear;
+      requeued_write <= requeue && decided_write && valid[head_index] && !retired_head && !clear;
       requeued_bank  <= decided_bank;
       requeued_row   <= decided_row;
       requeued_col   <= decided_col;
