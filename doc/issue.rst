@@ -1065,6 +1065,17 @@ data the logical order says the device holds.
        bursts and the replay attempts placed, and the channel ends in IDLE with no live
        entry. A full test follows the last round. The test fails unless at least five
        stops find a candidate pending and five find none
+   * - issue_replay_regroup
+     - a write that fails again on its replay, at a retry limit of 2, with a younger
+       write and a younger read to its address held in the command queue behind reads
+       of other rows of its bank. Their release is swept over 51 cycles around the
+       write's result at three start phases, first without and then with failures on
+       the members' superseded first-group attempts. Each group must hold every younger
+       burst not final at its decision, at the spacing last played, every superseded
+       result must be discarded, and the device and the younger reads must end with
+       the youngest data. The test fails unless a second decision finds both members
+       still waiting in the first group and one meets the placement of a member's
+       replay
 
 Every issue-path test also checks that bursts are accepted at least four cycles apart
 and writes at least five, and that every first attempt's issue event comes with the

@@ -140,9 +140,28 @@ module tb_issue_path;
   int      device  [int];     // value by address in command order
   int      played  [$];       // addresses and ops as the device saw them, for order checks
   string   play_log [$];
+  int      played_keys [$];
+  int      played_attempts [$];
 
   function automatic int address_of(input burst_s b);
     return (b.bank << 24) | (b.row << 8) | b.col;
+  endfunction
+
+  // Tag index and acceptance cycle of each burst of the current test, the
+  // cycle being that of the scheduler's allocate
+  int      index_of    [int];
+  longint  accepted_at [int];
+
+  function automatic int burst_key(input int thread, input int position);
+    return thread * 1000 + position;
+  endfunction
+
+  // Column slot and read data of every attempt, by burst
+  longint  column_slot [int];
+  int      read_value  [int];
+
+  function automatic int attempt_key(input int key, input int attempt);
+    return key * 16 + attempt;
   endfunction
 
   task automatic fail(input string why);
@@ -264,6 +283,7 @@ module tb_issue_path;
       tag_thread[index]   = t;
       tag_position[index] = taken[t];
       tag_attempt[index]  = 0;
+      index_of[burst_key(t, taken[t])] = index;
       if (b.write) begin
         logical[address_of(b)] = b.value;
         for (int w = 0; w < 5; w++)
@@ -442,12 +462,24 @@ module tb_issue_path;
     bit     write;
     bit     edc_fail;
     bit     data_fail;
+    int     attempt;
   } return_s;
 
   typedef struct {
     int index;
     int value;
   } reservation_s;
+
+  // Results in the order presented, for the decision that follows each
+  typedef struct {
+    int index;
+    int attempt;
+    bit failed;
+    bit write;
+  } presented_s;
+
+  bit           watch_decisions;
+  presented_s   presented [$];
 
   return_s      returns [$];
   reservation_s reserved [longint];
@@ -551,13 +583,17 @@ module tb_issue_path;
         if (op == OP_WR)
           write_columns++;
         check_replay_phase(index, phase, int'(w[23:20]));
-        r = '{at: cycle + ROUND_TRIP, index: index, write: (op == OP_WR), edc_fail: 1'b0, data_fail: 1'b0};
+        column_slot[attempt_key(burst_key(tag_thread[index], tag_position[index]), tag_attempt[index])] = slot;
+        r = '{at: cycle + ROUND_TRIP, index: index, write: (op == OP_WR), edc_fail: 1'b0, data_fail: 1'b0,
+              attempt: tag_attempt[index]};
         foreach (faults[f])
           if (faults[f].thread == tag_thread[index] && faults[f].position == tag_position[index]
               && faults[f].attempt == tag_attempt[index])
             r.edc_fail = 1'b1;
         play_log.push_back($sformatf("%s t%0d.%0d a%0d", op == OP_WR ? "W" : "R",
                                      tag_thread[index], tag_position[index], tag_attempt[index]));
+        played_keys.push_back(burst_key(tag_thread[index], tag_position[index]));
+        played_attempts.push_back(tag_attempt[index]);
         if (release_on_issue && tag_thread[index] != release_thread) begin
           not_before[release_thread] = cycle + ROUND_TRIP + longint'(release_offset);
           release_on_issue = 1'b0;
@@ -574,6 +610,7 @@ module tb_issue_path;
           int held;
           held        = device.exists(address) ? device[address] : 0;
           r.data_fail = (held != tag_expected[index]);
+          read_value[attempt_key(burst_key(tag_thread[index], tag_position[index]), tag_attempt[index])] = held;
         end
         if (early_reads && op != OP_RD)
           fail("write command while reads are answered early");
@@ -667,6 +704,9 @@ module tb_issue_path;
         result.write      = r.write;
         result.edc_fail   = r.edc_fail;
         result.data_fail  = r.data_fail;
+        if (watch_decisions)
+          presented.push_back('{index: r.index, attempt: r.attempt, failed: r.edc_fail || r.data_fail,
+                                write: r.write});
         if (release_armed && r.edc_fail) begin
           not_before[release_thread] = cycle + longint'(release_offset);
           release_armed = 1'b0;
@@ -1627,6 +1667,402 @@ module tb_issue_path;
   endtask
 
   // --------------------------------------------------------------------------
+  // Second failure of a replayed write
+  // --------------------------------------------------------------------------
+  // X1 and X2 read other rows of the bank of A, so W3 and R4, which follow
+  // them to A, can be accepted before the failure of W1 is decided and placed
+  // after it. The first group keeps that spacing, so the failure of W1's
+  // replay is then decided while W3 and R4 still wait in that group.
+  localparam int REGROUP_BANK = 14, REGROUP_ROW = 'hA39, REGROUP_COL = 'h32;
+  localparam int REGROUP_FIRST = 60, REGROUP_LAST = 110;
+  localparam int REGROUP_LIMIT = 2;
+
+  string  regroup_names [int];
+  int     regroup_address [int];
+  int     regroup_pass;
+  int     group_count;
+  longint group_at [8];
+  int     group_members [8][$];
+  int     groups_of [int];
+  int     own_failures [int];
+  bit     final_burst [int];
+  int     replays_placed [INFLIGHT_DEPTH];
+  int     waiting_at_second, placed_at_second;
+
+  function automatic int key_of(input int index);
+    return burst_key(tag_thread[index], tag_position[index]);
+  endfunction
+
+  function automatic string name_of(input int key);
+    return regroup_names.exists(key) ? regroup_names[key] : $sformatf("t%0d.%0d", key / 1000, key % 1000);
+  endfunction
+
+  function automatic string names_of(input int keys [$]);
+    string text;
+    text = "";
+    foreach (keys[i])
+      text = {text, i == 0 ? "" : " ", name_of(keys[i])};
+    return text;
+  endfunction
+
+  // Replay group of a failing write: the write and every younger burst to
+  // its address accepted ahead of the decision and not final
+  task automatic form_group(input int leader);
+    int younger [$];
+    if (group_count == 8) begin
+      fail("more than 8 replay groups in one run");
+      return;
+    end
+    foreach (accepted_at[key])
+      if (key != leader && regroup_address[key] == regroup_address[leader]
+          && accepted_at[key] > accepted_at[leader] && accepted_at[key] < cycle && !final_burst.exists(key))
+        younger.push_back(key);
+    younger.sort() with (accepted_at[item]);
+    group_members[group_count] = '{leader};
+    foreach (younger[i])
+      group_members[group_count].push_back(younger[i]);
+    group_at[group_count] = cycle;
+    foreach (group_members[group_count][i])
+      groups_of[group_members[group_count][i]]++;
+    group_count++;
+  endtask
+
+  // Every decision against the rules. A result is kept only from the
+  // latest attempt of a burst that no replay group has claimed since, and a
+  // kept failure below the limit requeues. Sampled at the falling edge, so
+  // a wrong outcome is reported ahead of the in-flight table's own
+  // assertions on the next rising edge.
+  always @(negedge clk) begin
+    if (rst_n && watch_decisions && decided) begin
+      if (presented.size() == 0) begin
+        fail("decision without a presented result");
+      end else begin
+        presented_s p;
+        int         key, expected_attempt;
+        string      outcome, expected;
+        p        = presented.pop_front();
+        key      = key_of(p.index);
+        outcome  = dut.retire ? "retired" : dut.requeue ? "requeued" : "discarded";
+        expected_attempt = 1 + (groups_of.exists(key) ? groups_of[key] : 0);
+        if (p.attempt != expected_attempt)
+          expected = "discarded";
+        else if (p.failed && (own_failures.exists(key) ? own_failures[key] : 0) < REGROUP_LIMIT)
+          expected = "requeued";
+        else
+          expected = "retired";
+        if (int'(dut.decided_index) != p.index)
+          fail($sformatf("decision on tag %0d where tag %0d was presented", dut.decided_index, p.index));
+        if (outcome != expected) begin
+          if (expected == "discarded")
+            fail($sformatf("result of %s attempt %0d (%s) %s, but %s is queued to replay as attempt %0d, so the result must be discarded (Issue Path, section 4.1)",
+                           name_of(key), p.attempt, p.failed ? "fail" : "pass",
+                           outcome == "retired" ? $sformatf("retired %s", name_of(key)) : "was kept and requeued",
+                           name_of(key), expected_attempt));
+          else
+            fail($sformatf("result of %s attempt %0d (%s) was %s, but it is the latest attempt and must be %s (Issue and Replay Protocol Models, section 2.3)",
+                           name_of(key), p.attempt, p.failed ? "fail" : "pass", outcome, expected));
+        end
+
+        // Model follows the rules, not the outcome seen
+        if (expected == "requeued") begin
+          own_failures[key] = (own_failures.exists(key) ? own_failures[key] : 0) + 1;
+          if (p.write) begin
+            form_group(key);
+            // R5 and R6 are offered after the first decision, and in the
+            // second pass the first-group attempts of the members fail too
+            if (group_count == 1) begin
+              not_before[2] = cycle + 20;
+              if (regroup_pass == 1)
+                foreach (group_members[0][i])
+                  if (i != 0) begin
+                    int thread, position;
+                    thread   = group_members[0][i] / 1000;
+                    position = group_members[0][i] % 1000;
+                    faults.push_back('{thread: thread, position: position, attempt: 2,
+                                       write: plan[thread][position].write});
+                  end
+            end
+            if (group_count == 2)
+              foreach (group_members[0][i])
+                if (i != 0 && index_of.exists(group_members[0][i])) begin
+                  int index;
+                  index = index_of[group_members[0][i]];
+                  if (dut.placed_valid && dut.placed.replay && int'(dut.placed.index) == index)
+                    placed_at_second++;
+                  else if (replays_placed[index] == 0)
+                    waiting_at_second++;
+                end
+          end else begin
+            groups_of[key] = (groups_of.exists(key) ? groups_of[key] : 0) + 1;
+          end
+        end else if (expected == "retired") begin
+          final_burst[key] = 1'b1;
+        end
+      end
+    end
+    if (rst_n && watch_decisions && dut.placed_valid && dut.placed.replay)
+      replays_placed[dut.placed.index]++;
+    if (rst_n && watch_decisions && dut.issue_scheduler.allocate)
+      accepted_at[burst_key(dut.issue_scheduler.allocate_thread, taken[dut.issue_scheduler.allocate_thread])] = cycle;
+  end
+
+  function automatic longint slot_of(input int key, input int attempt);
+    if (index_of.exists(key) && column_slot.exists(attempt_key(key, attempt)))
+      return column_slot[attempt_key(key, attempt)];
+    return -1;
+  endfunction
+
+  function automatic string writer_of(input int value);
+    foreach (regroup_address[key])
+      if (index_of.exists(key) && plan[key / 1000][key % 1000].write && plan[key / 1000][key % 1000].value == value)
+        return name_of(key);
+    return value == -1 ? "a failing write" : $sformatf("no write (%0d)", value);
+  endfunction
+
+  task automatic regroup_checks();
+    int    order [$], plays [int], want_keys [$], want_attempts [$];
+    int    g, replays, leader;
+    string want_text, got_text;
+
+    // Device order: first plays in acceptance order, each group after the
+    // bursts accepted ahead of its decision, members in slot order
+    foreach (accepted_at[key])
+      order.push_back(key);
+    order.sort() with (accepted_at[item]);
+    g = 0;
+    for (int i = 0; i <= order.size(); i++) begin
+      while (g < group_count && (i == order.size() || group_at[g] < accepted_at[order[i]])) begin
+        foreach (group_members[g][m]) begin
+          int key;
+          key = group_members[g][m];
+          plays[key] = (plays.exists(key) ? plays[key] : 0) + 1;
+          want_keys.push_back(key);
+          want_attempts.push_back(plays[key]);
+        end
+        g++;
+      end
+      if (i < order.size()) begin
+        plays[order[i]] = 1;
+        want_keys.push_back(order[i]);
+        want_attempts.push_back(1);
+      end
+    end
+
+    // Groups against what was played
+    for (int n = 0; n < group_count; n++) begin
+      int leader, attempt, at, held [$];
+      leader  = group_members[n][0];
+      attempt = 0;
+      for (int k = 0; k <= n; k++)
+        foreach (group_members[k][m])
+          if (group_members[k][m] == leader)
+            attempt++;
+      attempt++;
+      at = -1;
+      foreach (played_keys[i])
+        if (played_keys[i] == leader && played_attempts[i] == attempt)
+          at = i;
+      if (at >= 0)
+        for (int i = at; i < played_keys.size() && (i == at || played_attempts[i] > 1)
+                          && !(played_keys[i] == leader && i != at); i++)
+          held.push_back(played_keys[i]);
+      if (names_of(held) != names_of(group_members[n]))
+        fail($sformatf("replay group %0d of %s holds %s, expected %s, every younger burst to its address not final when the failure was decided (Issue and Replay Protocol Models, section 2.3)",
+                       n + 1, name_of(leader), held.size() == 0 ? "nothing" : names_of(held),
+                       names_of(group_members[n])));
+    end
+
+    want_text = "";
+    foreach (want_keys[i])
+      want_text = {want_text, i == 0 ? "" : ", ", $sformatf("%s a%0d", name_of(want_keys[i]), want_attempts[i])};
+    got_text = "";
+    foreach (played_keys[i])
+      got_text = {got_text, i == 0 ? "" : ", ", $sformatf("%s a%0d", name_of(played_keys[i]), played_attempts[i])};
+    if (got_text != want_text)
+      fail($sformatf("device saw %s, expected %s (Interface, section 5.1)", got_text, want_text));
+
+    // Spacing as last played
+    for (int n = 0; n < group_count; n++) begin
+      int leader, lead_attempt;
+      leader = group_members[n][0];
+      lead_attempt = 1;
+      for (int k = 0; k < n; k++)
+        foreach (group_members[k][m])
+          if (group_members[k][m] == leader)
+            lead_attempt++;
+      foreach (group_members[n][m]) begin
+        int     key, attempt;
+        longint now, earlier;
+        key = group_members[n][m];
+        if (m == 0)
+          continue;
+        attempt = 1;
+        for (int k = 0; k < n; k++)
+          foreach (group_members[k][j])
+            if (group_members[k][j] == key)
+              attempt++;
+        if (slot_of(key, attempt + 1) < 0 || slot_of(leader, lead_attempt + 1) < 0)
+          continue;
+        now     = slot_of(key, attempt + 1) - slot_of(leader, lead_attempt + 1);
+        earlier = slot_of(key, attempt) - slot_of(leader, lead_attempt);
+        if (now != earlier)
+          fail($sformatf("replay group %0d of %s: %s %0d slots behind it, expected %0d as last played (Issue and Replay Protocol Models, section 2.4)",
+                         n + 1, name_of(leader), name_of(key), now, earlier));
+      end
+    end
+
+    // Records and counters
+    leader  = burst_key(0, 0);
+    replays = 0;
+    foreach (groups_of[key])
+      replays += groups_of[key];
+    if (own_failures.size() != 1 || !own_failures.exists(leader) || !final_burst.exists(leader))
+      fail($sformatf("%0d bursts with kept failures, where only W1 fails and then passes", own_failures.size()));
+    expect_records('{'{kind: REC_PASS_RETRY, thread: 0, position: 0, attempts: 1 + groups_of[leader]}});
+    expect_counter(16'h08, accepted_at.size(), "issued");
+    expect_counter(16'h0B, replays, "retries");
+    expect_counter(16'h0C, 0, "hard fails");
+    expect_counter(16'h0D, 1, "passes on retry");
+
+    // Data at A and what the younger reads returned
+    begin
+      int address, held;
+      address = regroup_address[leader];
+      held    = device.exists(address) ? device[address] : 0;
+      if (held != logical[address])
+        fail($sformatf("device ends with the data of %s at A, expected the younger data of %s (Interface, section 5.1)",
+                       writer_of(held), writer_of(logical[address])));
+      foreach (accepted_at[key])
+        if (regroup_address[key] == address && !plan[key / 1000][key % 1000].write) begin
+          int kept, want, newest;
+          kept   = 1 + (groups_of.exists(key) ? groups_of[key] : 0);
+          want   = 0;
+          newest = -1;
+          foreach (accepted_at[other])
+            if (regroup_address[other] == address && plan[other / 1000][other % 1000].write
+                && accepted_at[other] < accepted_at[key] && accepted_at[other] > newest) begin
+              want   = plan[other / 1000][other % 1000].value;
+              newest = accepted_at[other];
+            end
+          if (!read_value.exists(attempt_key(key, kept)))
+            fail($sformatf("%s never read A on attempt %0d", name_of(key), kept));
+          else if (read_value[attempt_key(key, kept)] != want)
+            fail($sformatf("%s attempt %0d read the data of %s at A, expected %s's", name_of(key), kept,
+                           writer_of(read_value[attempt_key(key, kept)]), writer_of(want)));
+        end
+    end
+  endtask
+
+  task automatic regroup_point(input int pass, input int phase, input int offset);
+    int base;
+
+    clear_plans();
+    play_log.delete();
+    played_keys.delete();
+    played_attempts.delete();
+    device.delete();
+    logical.delete();
+    index_of.delete();
+    accepted_at.delete();
+    column_slot.delete();
+    read_value.delete();
+    presented.delete();
+    regroup_address.delete();
+    groups_of.delete();
+    own_failures.delete();
+    final_burst.delete();
+    for (int i = 0; i < INFLIGHT_DEPTH; i++)
+      replays_placed[i] = 0;
+    for (int g = 0; g < 8; g++)
+      group_members[g].delete();
+    group_count       = 0;
+    regroup_pass      = pass;
+    waiting_at_second = 0;
+    placed_at_second  = 0;
+
+    // Plans
+    base = 100000 * (pass + 1) + 1000 * phase + 10 * offset;
+    plan[0].push_back(burst(1, REGROUP_BANK, REGROUP_ROW, REGROUP_COL, base + 1));
+    plan[0].push_back(burst(1, REGROUP_BANK, REGROUP_ROW, REGROUP_COL, base + 2));
+    plan[1].push_back(burst(0, REGROUP_BANK, REGROUP_ROW + 1, REGROUP_COL, 0));
+    plan[1].push_back(burst(0, REGROUP_BANK, REGROUP_ROW + 2, REGROUP_COL, 0));
+    plan[1].push_back(burst(1, REGROUP_BANK, REGROUP_ROW, REGROUP_COL, base + 3));
+    plan[1].push_back(burst(0, REGROUP_BANK, REGROUP_ROW, REGROUP_COL, 0));
+    plan[2].push_back(burst(0, REGROUP_BANK, REGROUP_ROW, REGROUP_COL, 0));
+    plan[2].push_back(burst(0, REGROUP_BANK, REGROUP_ROW + 1, REGROUP_COL, 0));
+    for (int t = 0; t < 3; t++)
+      foreach (plan[t][p])
+        regroup_address[burst_key(t, p)] = address_of(plan[t][p]);
+
+    // W1 fails on its first attempt and on its replay
+    faults.push_back('{thread: 0, position: 0, attempt: 1, write: 1});
+    faults.push_back('{thread: 0, position: 0, attempt: 2, write: 1});
+
+    // X1 to R4 from offset cycles after W1's WR, R5 and R6 after the first decision
+    not_before[1]    = 64'h7FFF_FFFF_FFFF_FFFF;
+    not_before[2]    = 64'h7FFF_FFFF_FFFF_FFFF;
+    release_thread   = 1;
+    release_offset   = offset - ROUND_TRIP;
+    release_on_issue = 1'b1;
+    reg_write(REG_OFS_CHAN + 16'h00, 32'h8);
+    repeat (phase) @(posedge clk);
+    start_threads(8'h07);
+    run_to_idle(50000);
+    release_on_issue = 1'b0;
+
+    regroup_checks();
+    if (errors != 0)
+      $display("replay regroup: pass %0d, phase %0d, offset %0d, groups %s / %s, at the second decision %0d members wait in the first group and %0d are placed",
+               pass, phase, offset, names_of(group_members[0]), names_of(group_members[1]), waiting_at_second,
+               placed_at_second);
+  endtask
+
+  task automatic replay_regroup();
+    int runs, runs_waiting, runs_same_cycle, runs_two_members;
+    runs             = 0;
+    runs_waiting     = 0;
+    runs_same_cycle  = 0;
+    runs_two_members = 0;
+    regroup_names[burst_key(0, 0)] = "W1";
+    regroup_names[burst_key(0, 1)] = "W2";
+    regroup_names[burst_key(1, 0)] = "X1";
+    regroup_names[burst_key(1, 1)] = "X2";
+    regroup_names[burst_key(1, 2)] = "W3";
+    regroup_names[burst_key(1, 3)] = "R4";
+    regroup_names[burst_key(2, 0)] = "R5";
+    regroup_names[burst_key(2, 1)] = "R6";
+    reg_write(REG_OFS_REPLAY + 16'h00, REGROUP_LIMIT);
+    watch_decisions = 1'b1;
+
+    // Release of X1 swept over the cycles around W1's result, at three
+    // phases of the start, without and then with failing superseded attempts
+    for (int pass = 0; pass < 2; pass++)
+      for (int phase = 0; phase < 3; phase++)
+        for (int offset = REGROUP_FIRST; offset <= REGROUP_LAST; offset++) begin
+          regroup_point(pass, phase, offset);
+          runs++;
+          if (waiting_at_second != 0)
+            runs_waiting++;
+          if (waiting_at_second + placed_at_second >= 2)
+            runs_two_members++;
+          if (placed_at_second != 0)
+            runs_same_cycle++;
+          if (errors != 0) begin
+            foreach (play_log[k])
+              $display("  played %s", play_log[k]);
+            return;
+          end
+        end
+
+    $display("replay regroup: %0d runs, %0d with members of the first group still waiting at the second decision (%0d with two), %0d with a member's replay placed in that cycle",
+             runs, runs_waiting, runs_two_members, runs_same_cycle);
+    if (runs_two_members == 0)
+      fail("no run reached the second decision with W3 and R4 both still in the first group");
+    if (runs_same_cycle == 0)
+      fail("no run placed a member's replay in the cycle of the second decision");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -1661,6 +2097,7 @@ module tb_issue_path;
     release_armed  = 1'b0;
     release_on_issue = 1'b0;
     early_reads    = 1'b0;
+    watch_decisions = 1'b0;
     early_held     = -1;
     early_held_at  = 0;
     commit_behind_held = 1'b0;
@@ -1716,6 +2153,7 @@ module tb_issue_path;
       "stop_accept":   stop_at_accept();
       "drain_abort":   drain_abort();
       "mrs_repeat":    mrs_repeat();
+      "replay_regroup": replay_regroup();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 
