@@ -683,6 +683,14 @@ is placed once before the group and replayed in it, and its first result is disc
 The message model instead holds such a burst in the command queue until the group has
 issued.
 
+A write group decided while an earlier group to the same address is still being placed
+claims the members of that group that are not yet placed. Their replays in the earlier
+group leave them queued for replay, so those results are discarded, and the later group
+replays every member at the spacing last played. A decision's match also keeps an entry
+queued when the entry's replay is placed in the same cycle. One flag holds the claim for
+the whole table, because every replay is placed between two group scans and every member
+has its group's address, and a simulation model of the claim on each entry checks it.
+
 5. Sizes
 --------
 
