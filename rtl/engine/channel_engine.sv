@@ -118,6 +118,7 @@ module channel_engine
   eword_t                    wb_data;
   logic                      result_valid;
   check_result_t             result;
+  logic                      header_fail;
   logic                      log_valid, log_ready;
   log_req_t                  log_req;
   logic                      decided;
@@ -173,6 +174,7 @@ module channel_engine
     .wb_data          (wb_data),
     .result_valid     (result_valid),
     .result           (result),
+    .header_fail      (header_fail),
     .log_valid        (log_valid),
     .log_req          (log_req),
     .log_ready        (log_ready),
@@ -216,6 +218,7 @@ module channel_engine
     .wb_data      (wb_data),
     .result_valid (result_valid),
     .result       (result),
+    .header_fail  (header_fail),
     .log_valid    (log_valid),
     .log_req      (log_req),
     .log_ready    (log_ready),

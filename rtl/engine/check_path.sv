@@ -36,6 +36,7 @@ module check_path
 
   output logic                      result_valid,
   output check_result_t             result,
+  output logic                      header_fail,
 
   input  logic                      log_valid,
   input  log_req_t                  log_req,
@@ -137,6 +138,7 @@ module check_path
     .read_dbi_enable,
     .result_valid,
     .result,
+    .header_fail,
     .log_valid,
     .log_req,
     .log_ready,

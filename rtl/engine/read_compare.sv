@@ -48,6 +48,7 @@ module read_compare
   // Check result to retry control
   output logic                      result_valid,
   output check_result_t             result,
+  output logic                      header_fail,
 
   // Final dispositions and the record stream
   input  logic                      log_valid,
@@ -397,6 +398,10 @@ module read_compare
   assign result.dbi_fail   = checked_dbi_fail;
   assign result.edc_fail   = edc_fail_masked;
   assign result.frame_fail = checked_frame_fail;
+
+  // Only an RXK_ERROR entry has a tag that cannot be trusted. A stray or a
+  // broken read frame also sets frame_fail, but its header passed its check.
+  assign header_fail = checked_error;
 
   assign failing       = checked_data_fail || checked_dbi_fail || edc_fail_masked
                          || checked_frame_fail;

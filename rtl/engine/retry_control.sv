@@ -20,6 +20,7 @@ module retry_control
   // Results from the check path
   input  logic                      result_valid,
   input  check_result_t             result,
+  input  logic                      header_fail,
 
   // In-flight table
   input  logic                      head_valid,
@@ -88,14 +89,17 @@ module retry_control
   // --------------------------------------------------------------------------
   logic          held_valid;
   check_result_t held;
+  logic          held_header_fail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
-      held       <= '0;
+      held_valid       <= 1'b0;
+      held             <= '0;
+      held_header_fail <= 1'b0;
     end else begin
-      held_valid <= result_valid && !clear;
-      held       <= result;
+      held_valid       <= result_valid && !clear;
+      held             <= result;
+      held_header_fail <= header_fail;
     end
   end
 
@@ -144,10 +148,11 @@ module retry_control
   // synthesis translate_on
 
   // A header that failed its check carries no usable tag and is charged to
-  // the oldest attempt on the link.
-  assign stale      = !held.frame_fail && (held.tag[TAG_BITS-1] != generation);
+  // the oldest attempt on the link. Every other frame failure keeps both
+  // compares, because its header passed.
+  assign stale      = !held_header_fail && (held.tag[TAG_BITS-1] != generation);
   assign unmatched  = !stale && (!head_valid
-                   || (!held.frame_fail && !tag_at_head));
+                   || (!held_header_fail && !tag_at_head));
   assign superseded = !head_latest || head_queued;
   assign kept       = held_valid && !stale && !unmatched && !superseded;
 

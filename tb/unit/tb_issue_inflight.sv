@@ -91,8 +91,9 @@ module tb_issue_inflight;
   logic                      decided, busy, aborted;
 
   issue_path #(.BASE(BASE)) dut (
-    .clk_eng   (clk),
-    .rst_eng_n (rst_n),
+    .clk_eng     (clk),
+    .rst_eng_n   (rst_n),
+    .header_fail (1'b0),
     .*
   );
 
