@@ -309,9 +309,13 @@ matching EDC.
 A write-EDC frame sets write and, with the EDC compare enabled, sets edc_fail when the
 returned EDC differs from the expected write EDC stored at its tag index. An RXK_ERROR
 entry gives a result with only frame_fail set and the tag field of the entry, which may
-be corrupt. Retry control attributes it to the oldest attempt on the link. A frame whose
-tag index has not been issued since reset is a stray and gives only frame_fail, and the
-EDC counters skip a write-EDC frame whose index holds no expected EDC yet.
+be corrupt, and asserts header_fail with it. Only such a result is charged to the oldest
+attempt on the link. A frame whose tag index has not been issued since reset is a stray
+and gives only frame_fail, and the EDC counters skip a write-EDC frame whose index holds
+no expected EDC yet. A stray or a broken read frame leaves header_fail low, because its
+header passed its check, so retry control still compares its generation and tag. With
+the other generation bit it is discarded, and with a tag other than the oldest attempt's
+it aborts the channel with flag 9 (Interface, section 5.2).
 
 6. Fail Detail and Records
 --------------------------
@@ -783,6 +787,9 @@ The ports of check_path are given in the following table. All are in clk_eng.
    * - result_valid, result
      - out
      - check_result_t, 3 cycles after the frame's last entry
+   * - header_fail
+     - out
+     - the result comes from an RXK_ERROR entry, with result
    * - log_valid, log_req, log_ready
      - in, in, out
      - final dispositions, section 6.3

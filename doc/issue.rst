@@ -618,7 +618,7 @@ table gives each rule with the model finding that shaped it.
      - decision 2, runs "plan" and "no decision 2"
    * - A result whose tag has the other generation is dropped. A frame that failed its
        header check is charged to the oldest attempt. A valid tag other than the oldest
-       attempt's aborts the channel with FLAG_ALIGN.
+       attempt's aborts the channel with FLAG_ALIGN, whatever else the frame failed.
      - choices on return matching
    * - A result is discarded without a record when its entry has a later attempt on the
        link or is queued for replay. An entry that a failing write queues in the cycle
