@@ -548,6 +548,57 @@ module asic_model #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Stray frames
+  // --------------------------------------------------------------------------
+  // Each of these leaves the header check valid, so the frame is parsed as a
+  // return of the given tag.
+  int strays_queued;
+
+  function automatic word_t retagged_header(input word_t header, input tag_t tag);
+    return hdr_word(header[31:28], tag, header[20:8]);
+  endfunction
+
+  // The next frame to be sent goes out with another tag, in place of its own
+  function automatic logic retag_next(input tag_t tag, output tag_t own, output logic write);
+    if (returns.size() == 0) return 1'b0;
+    own   = frame_tag(returns[0]);
+    write = returns[0].write;
+    returns[0].words[0] = retagged_header(returns[0].words[0], tag);
+    strays_queued++;
+    return 1'b1;
+  endfunction
+
+  // A copy of the next frame, with another tag, is sent at once ahead of it
+  function automatic logic copy_ahead(input tag_t tag, output tag_t own);
+    frame_t frame;
+    if (returns.size() == 0) return 1'b0;
+    frame          = returns[0];
+    own            = frame_tag(frame);
+    frame.words[0] = retagged_header(frame.words[0], tag);
+    frame.ready    = $realtime;
+    frame.arrival  = $realtime;
+    returns.push_front(frame);
+    strays_queued++;
+    return 1'b1;
+  endfunction
+
+  // A read frame of zero words goes out at once, ahead of every queued frame
+  function automatic void send_read_frame(input tag_t tag);
+    frame_t frame;
+    frame.words    = '{default: '0};
+    frame.words[0] = hdr_word(KIND_HDR_READ, tag, '0);
+    frame.length   = READ_FRAME_WORDS;
+    frame.ready    = $realtime;
+    frame.arrival  = $realtime;
+    frame.write    = 1'b0;
+    frame.bank     = '0;
+    frame.row      = '0;
+    frame.col      = '0;
+    returns.push_front(frame);
+    strays_queued++;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Return link serializer
   // --------------------------------------------------------------------------
   logic    return_training;
@@ -679,6 +730,8 @@ module asic_model #(
     $display("%s: %0d transmit losses, %0d own refreshes", NAME, transmit_losses, own_refreshes);
     if (frames_held != 0)
       $display("%s: %0d frames held back, %0d released", NAME, frames_held, frames_released);
+    if (strays_queued != 0)
+      $display("%s: %0d stray frames queued", NAME, strays_queued);
     device.report();
   endfunction
 
