@@ -424,6 +424,20 @@ that the SDRAM and bridge models saw no violation.
        Compare READ_FRAMES equals the test's reads with no DATA_FAILS, DBI_FAILS or
        FRAME_ERRORS, and the EDC counters exceed the test's frames by at most the
        stale ones
+   * - stray_return
+     - on channel B, the oldest attempt's write-EDC frame returns with a valid header, its
+       own generation bit and tag index 0x2D, which is never issued. In the next test a
+       frame with the other generation bit and that index is sent ahead of the oldest
+       attempt's frame. Last, a read frame with an issued index and the current
+       generation is sent across a trigger start of a one-write test, moved by 5 ns a
+       test from 260 ns ahead of the trigger edge until it is taken whole, so its first
+       entries are dropped in IDLE and the rest are taken in RUN
+     - an abort with flag 9 and no retry for the first frame. The second is discarded,
+       with no abort or retry, every burst issued and the device contents bit-exact. For
+       the read frame, nothing when every entry was dropped, otherwise an abort with flag 9
+       and no retry, and at least one test that takes the frame in part. STATUS shows
+       each abort with flags 0x200, and the log holds one REC_ABORT with flag 9 for each
+       abort and no other record
    * - stale_return_two_aborts
      - as stale_return, with a second test aborted by a stopped return clock, so the
        generation bit is back at that of the held frames. One held frame is sent at a
@@ -866,6 +880,11 @@ The following cases are not yet covered by a top-level test, for the reasons giv
   the tag index of the oldest attempt it is taken as that attempt's result. Only the
   quiet period, with the ASIC's assumed round trip, keeps it from arriving, so no test
   checks that case. stale_return_two_aborts covers the other indices.
+* A read frame with a valid header whose entries are not intact reaches the check path
+  only across a start, because the parser always writes the five entries of a read
+  frame. stray_return reports, for every test of its sweep, the result of that frame and
+  the first attempt on the link, both counted from the start. The first attempt comes
+  later (122 ns against 89 ns at most), so the frame never meets an attempt on the link.
 * issue_stop_accept drives the issue path from thread stand-ins, so it cannot see a
   fault of the thread queue. A queue that frees its head slot on a flush in the
   acceptance cycle passes it, and fails thread_stop_accept (busy, offers after the flush,

@@ -2400,6 +2400,276 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Returns with a tag other than the oldest attempt's
+  // --------------------------------------------------------------------------
+  localparam logic [TAG_INDEX_BITS-1:0] STRAY_INDEX    = 6'h2D;
+  localparam int                        STRAY_FIRST_PS = -260000;
+  localparam int                        STRAY_STEP_PS  = 5000;
+  localparam int                        STRAY_PHASES   = 64;
+
+  // Entries and result of the stray read frame on channel B, and whether an
+  // attempt is on the link when retry control takes that result
+  bit      stray_watch = 1'b0;
+  tag_t    stray_tag;
+  int      stray_kept, stray_dropped;
+  bit      stray_result, stray_matched, stray_head;
+  realtime stray_run_at, stray_head_at, stray_result_at;
+
+  always @(negedge dut.clk_eng)
+    if (stray_watch) begin
+      if (dut.g_channel[1].u_engine.rx_valid && dut.g_channel[1].u_engine.rx_entry.kind == RXK_READ &&
+          dut.g_channel[1].u_engine.rx_entry.tag == stray_tag) begin
+        if (dut.g_channel[1].u_engine.return_enable) stray_kept++;
+        else                                         stray_dropped++;
+      end
+      if (dut.g_channel[1].u_engine.return_enable && stray_run_at == 0) stray_run_at = $realtime;
+      if (dut.g_channel[1].u_engine.issue_path.head_valid && stray_head_at == 0) stray_head_at = $realtime;
+
+      // retry control holds the result one cycle after the check path gives it
+      if (stray_matched) begin
+        stray_head    = dut.g_channel[1].u_engine.issue_path.head_valid;
+        stray_matched = 1'b0;
+      end
+      if (dut.g_channel[1].u_engine.result_valid && dut.g_channel[1].u_engine.return_enable &&
+          dut.g_channel[1].u_engine.result.tag == stray_tag && !stray_result) begin
+        stray_result    = 1'b1;
+        stray_matched   = 1'b1;
+        stray_result_at = $realtime;
+      end
+    end
+
+  // Tag of the first or the latest RD or WR in channel B's command log from entry `from` on
+  function automatic logic command_tag(input int from, input bit latest, output tag_t tag);
+    for (int n = 0; n < asic_b.command_log.size() - from; n++) begin
+      int   i  = latest ? asic_b.command_log.size() - 1 - n : from + n;
+      op_t  op = cmd_op(asic_b.command_log[i].word);
+      if (op == OP_RD || op == OP_WR) begin
+        tag = cmd_tag(asic_b.command_log[i].word);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic index_issued(input logic [TAG_INDEX_BITS-1:0] index);
+    foreach (asic_b.command_log[i]) begin
+      op_t  op  = cmd_op(asic_b.command_log[i].word);
+      tag_t tag = cmd_tag(asic_b.command_log[i].word);
+      if ((op == OP_RD || op == OP_WR) && tag[TAG_INDEX_BITS-1:0] == index) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [TAG_INDEX_BITS-1:0] highest_index();
+    logic [TAG_INDEX_BITS-1:0] highest = '0;
+    foreach (asic_b.command_log[i]) begin
+      op_t  op  = cmd_op(asic_b.command_log[i].word);
+      tag_t tag = cmd_tag(asic_b.command_log[i].word);
+      if ((op == OP_RD || op == OP_WR) && tag[TAG_INDEX_BITS-1:0] > highest) highest = tag[TAG_INDEX_BITS-1:0];
+    end
+    return highest;
+  endfunction
+
+  // Waits until channel B has sent `frames` more return frames and has another queued
+  task automatic wait_frames(input int frames, input bit write, output bit found);
+    int      target = asic_b.frames_sent + frames;
+    realtime limit  = $realtime + 20.0e6;
+    found = 1'b0;
+    while (!found && $realtime < limit) begin
+      #2000;
+      found = asic_b.frames_sent >= target && asic_b.returns.size() > 0 && (!write || asic_b.returns[0].write);
+    end
+  endtask
+
+  // Channel B runs a march on one thread. A return frame with a valid header
+  // and an index never issued first replaces the oldest attempt's write-EDC
+  // frame, then, with the other generation bit, goes ahead of the oldest
+  // attempt's frame. Last, a read frame with an issued index is sent across a
+  // trigger start, so its first entries are dropped before the test and the
+  // rest are taken in it. The sweep moves the frame against the trigger edge
+  // until the whole frame is taken.
+  task automatic test_stray_return();
+    logic [31:0] values [string];
+    logic [31:0] status, retries, frame_errors;
+    logic [TAG_INDEX_BITS-1:0] index;
+    tag_t        own, stray, first, last;
+    bit          found, write, reached, generation, first_seen;
+    int          bursts, from, aborts_expected, whole, partial, hits, phases, offset;
+    string       rule, rule_idle, seen, first_text;
+    thread_model t;
+    bring_up();
+    wait_log_ready();
+
+    // one thread marches over 12 columns
+    clear_programs();
+    march(1, 0, BG_CHECKER, 4'd3, 14'd300, 12);
+    load_all(2'b10, 8'h01);
+    bursts = expected_bursts(1, 8'h01);
+    aborts_expected = 0;
+
+    // Stray in place of the oldest write-EDC frame
+    from = asic_b.command_log.size();
+    start_channel(1, 8'h01);
+    wait_frames(6, 1'b1, found);
+    if (found) begin
+      own   = asic_b.returns[0].words[0][27:21];
+      stray = {own[TAG_BITS-1], STRAY_INDEX};
+      found = asic_b.retag_next(stray, own, write);
+    end
+    check(found && write, $sformatf("write-EDC frame of tag %h sent with tag %h", own, stray));
+    wait_state(1, STATE_IDLE, 300, reached);
+    check(reached, "channel B returns to IDLE after the first stray frame");
+    read_value(channel_reg(1, CH_STATUS), status);
+    counters(1, values);
+    check(!index_issued(STRAY_INDEX), $sformatf("index %h not issued on channel B since reset", STRAY_INDEX));
+    rule = "Interface, section 5.2: a valid header with an index never issued aborts with flag 9";
+    seen = $sformatf("STATUS %h (aborted %b, flags %h), ABORTS %0d, RETRIES %0d, HARD_FAILS %0d, PASS_RETRY %0d",
+                     status, status[5], status[27:16], values["aborts"], values["retries"], values["hard_fails"],
+                     values["pass_retry"]);
+    check(status[5] && status[27:16] == 12'(1 << FLAG_ALIGN) && values["aborts"] == 1 && values["retries"] == 0 &&
+          values["hard_fails"] == 0 && values["pass_retry"] == 0,
+          $sformatf("%s; tag %h in place of the oldest attempt, WR tag %h; seen %s", rule, stray, own, seen));
+    aborts_expected++;
+    if (command_tag(from, 1'b1, last)) generation = last[TAG_BITS-1];
+    generation ^= status[5];
+
+    // Stray of the other generation ahead of the oldest attempt's frame
+    from = asic_b.command_log.size();
+    start_channel(1, 8'h01);
+    wait_frames(6, 1'b0, found);
+    if (found) begin
+      own   = asic_b.returns[0].words[0][27:21];
+      stray = {!own[TAG_BITS-1], STRAY_INDEX};
+      found = asic_b.copy_ahead(stray, own);
+    end
+    check(found, $sformatf("frame of tag %h sent ahead of the frame of tag %h", stray, own));
+    wait_state(1, STATE_IDLE, 300, reached);
+    check(reached, "channel B returns to IDLE after the second stray frame");
+    read_value(channel_reg(1, CH_STATUS), status);
+    counters(1, values);
+    check(!index_issued(STRAY_INDEX), $sformatf("index %h not issued on channel B since reset", STRAY_INDEX));
+    rule = "Interface, section 5.2: a return with the other generation bit is discarded";
+    seen = $sformatf("STATUS %h (aborted %b, flags %h), ABORTS %0d, RETRIES %0d, HARD_FAILS %0d, ISSUED %0d of %0d",
+                     status, status[5], status[27:16], values["aborts"], values["retries"], values["hard_fails"],
+                     values["issued"], bursts);
+    check(!status[5] && values["aborts"] == 0 && values["retries"] == 0 && values["hard_fails"] == 0 &&
+          values["pass_retry"] == 0 && values["issued"] == bursts,
+          $sformatf("%s; tag %h ahead of the oldest attempt, tag %h; seen %s", rule, stray, own, seen));
+    check(memory_mismatches(1, 8'h01) == 0, "channel B device contents bit-exact after the discarded return");
+    if (command_tag(from, 1'b1, last)) generation = last[TAG_BITS-1];
+    generation ^= status[5];
+
+    // One write of thread 1 for each trigger start
+    clear_programs();
+    t = threads[1][1];
+    t.microcode[0] = op_addr(1'b0, pack_address(4'd5, 14'd310, 7'd0));
+    t.microcode[1] = op_burst(1'b1, BG_CHECKER, 1'b0, 1'b0, 9'd0);
+    t.microcode[2] = op_end();
+    load_thread(1, 1);
+    write_reg(channel_reg(1, CH_THREADS), 32'h02);
+    write_reg(REG_TRIGGER_CONTROL, 32'h0008_0000);
+    index = highest_index();
+    check(index != '0, $sformatf("index %h issued on channel B, the highest so far", index));
+
+    rule      = "Interface, section 5.2: a read frame with a valid header and another tag aborts with flag 9";
+    rule_idle = "Interface, section 5.2: a return received wholly in IDLE is discarded";
+    whole     = 0;
+    partial   = 0;
+    hits      = 0;
+    phases    = 0;
+    for (int p = 0; p < STRAY_PHASES && whole < 2; p++) begin
+      offset = STRAY_FIRST_PS + p * STRAY_STEP_PS;
+
+      // The thread offers its write ahead of the start
+      write_reg(channel_reg(1, CH_CONTROL), 32'h8);
+      write_reg(channel_reg(1, CMP_FRAME_ERRS), 32'h0);
+      write_reg(thread_reg(1, 1, 'h000), 32'h1);
+      write_reg(channel_reg(1, CH_CONTROL), 32'h4);
+
+      // stray frame and trigger edge, offset apart
+      from            = asic_b.command_log.size();
+      stray           = {generation, index};
+      stray_tag       = stray;
+      stray_kept      = 0;
+      stray_dropped   = 0;
+      stray_result    = 1'b0;
+      stray_matched   = 1'b0;
+      stray_head      = 1'b0;
+      stray_run_at    = 0;
+      stray_head_at   = 0;
+      stray_result_at = 0;
+      stray_watch     = 1'b1;
+      @(posedge dut.clk_eng);
+      #1000;
+      if (offset < 0) begin
+        asic_b.send_read_frame(stray);
+        #(longint'(-offset));
+        trig_in[1] = 1'b1;
+      end else begin
+        trig_in[1] = 1'b1;
+        #(longint'(offset));
+        asic_b.send_read_frame(stray);
+      end
+      #30000;
+      trig_in[1] = 1'b0;
+      #3000000;
+      wait_state(1, STATE_IDLE, 300, reached);
+      stray_watch = 1'b0;
+      check(reached, $sformatf("stray at %0d ns: channel B returns to IDLE", offset / 1000));
+      read_value(channel_reg(1, CH_STATUS), status);
+      read_value(channel_reg(1, CH_RETRIES), retries);
+      read_value(channel_reg(1, CMP_FRAME_ERRS), frame_errors);
+      first_seen = command_tag(from, 1'b0, first);
+      first_text = first_seen ? $sformatf("tag %h", first) : "none";
+      phases++;
+
+      $display("stray at %0d ns: result %0.1f ns and first attempt on the link %0.1f ns after the start",
+               offset / 1000, stray_result ? (stray_result_at - stray_run_at) / 1000.0 : -1.0,
+               stray_head_at != 0 ? (stray_head_at - stray_run_at) / 1000.0 : -1.0);
+      check(stray_kept + stray_dropped == 5 && (stray_kept > 0 || first_seen) &&
+            (!first_seen || (first[TAG_BITS-1] == generation && first[TAG_INDEX_BITS-1:0] != index)),
+            $sformatf("stray at %0d ns: %0d entries taken and %0d dropped of tag %h, first burst of the test %s",
+                      offset / 1000, stray_kept, stray_dropped, stray, first_text));
+      if (p == 0)
+        check(stray_kept == 0, "the sweep begins with the stray frame dropped whole before the start");
+
+      seen = $sformatf("STATUS %h (aborted %b, flags %h), RETRIES %0d, FRAME_ERRORS %0d", status, status[5],
+                       status[27:16], retries, frame_errors);
+      if (stray_kept == 0) begin
+        whole = 0;
+        check(!status[5] && retries == 0,
+              $sformatf("%s; stray at %0d ns, tag %h; seen %s", rule_idle, offset / 1000, stray, seen));
+      end else begin
+        whole = stray_kept == 5 ? whole + 1 : 0;
+        if (stray_kept < 5) partial++;
+        if (stray_kept < 5 && stray_head) hits++;
+        aborts_expected++;
+        check(status[5] && status[27:16] == 12'(1 << FLAG_ALIGN) && retries == 0,
+              $sformatf("%s; stray at %0d ns, tag %h, %0d of 5 entries taken, %s on the link; seen %s", rule,
+                        offset / 1000, stray, stray_kept, stray_head ? $sformatf("oldest attempt %s", first_text)
+                                                                      : "no attempt", seen));
+      end
+
+      if (command_tag(from, 1'b1, last)) generation = last[TAG_BITS-1];
+      generation ^= status[5];
+    end
+    check(whole >= 2, $sformatf("the sweep ends with the stray frame taken whole, after %0d phases", phases));
+    check(partial > 0, $sformatf("%0d of %0d phases took the stray frame in part", partial, phases));
+    $display("%0d of %0d phases took the stray frame in part while an attempt was on the link", hits, phases);
+
+    // one abort record with flag 9 for each abort
+    wait_log_ready();
+    drain_log();
+    show_records(1);
+    check(log_records[1].size() == aborts_expected && count_records(1, REC_ABORT) == aborts_expected &&
+          abort_flags(1) == 12'(1 << FLAG_ALIGN),
+          $sformatf("channel B logs %0d records, %0d aborts with flags %h; %0d aborts with flag 9 expected",
+                    log_records[1].size(), count_records(1, REC_ABORT), abort_flags(1), aborts_expected));
+    check(log_records[0].size() == 0, "no record on channel A");
+    check_models();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Threads and channels stopped in mid-traffic
   // --------------------------------------------------------------------------
   localparam int EDC_READ_ERRORS  = 'h403;
@@ -3435,7 +3705,7 @@ module tb_top;
   // --------------------------------------------------------------------------
   // Each test has its own initial block. Called from one sequence, the inlined
   // tasks of all tests form one C++ function that takes the compiler an hour.
-  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate march_rate march_rate_ahead registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stale_return_two_aborts thread_stop drain_reset_tx stop_at_accept thread_stop_accept histogram histogram_resets";
+  localparam string TEST_NAMES = "smoke all_threads read_retry dr1_read_write dr1_write_write_read clock_stop_a receive_slip_b transmit_slip_a reset_eng reset_tx reset_sdr reset_usb reset_rx_a reset_rx_b ppm_slow latency log_drops write_verify_rate write_rate read_rate mix_rate march_rate march_rate_ahead registers control reference_loss log_read_reset idle_word train_failure compare_settings loops stale_return stray_return stale_return_two_aborts thread_stop drain_reset_tx stop_at_accept thread_stop_accept histogram histogram_resets";
 
   function automatic bit selected(input string name);
     string chosen;
@@ -3654,6 +3924,12 @@ module tb_top;
   initial if (selected("stale_return")) begin
     #1;
     stale_case(1'b0);
+    finish_test();
+  end
+
+  initial if (selected("stray_return")) begin
+    #1;
+    test_stray_return();
     finish_test();
   end
 
