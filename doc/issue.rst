@@ -1065,10 +1065,20 @@ data the logical order says the device holds.
        bursts and the replay attempts placed, and the channel ends in IDLE with no live
        entry. A full test follows the last round. The test fails unless at least five
        stops find a candidate pending and five find none
+   * - issue_tck_per_slot
+     - TCK_PER_SLOT written in IDLE from each of 1, 8 and 16 to each other, in two
+       rounds over every distance from the time at which the second REFab of an idle
+       pair becomes legal, one distance for every pair. A window takes the TCK_PER_SLOT
+       of the cycle in which it is placed, and every command's tCK offset must lie below
+       it. No scheduler assertion may fire. A refresh placed in the cycle after the write
+       or in the two after it must meet its rules timed at either length. The test fails
+       unless every change meets a REFab that is legal between the old and the new end
+       of the first slot of the window placed or decided in the cycle after the write
 
 Every issue-path test also checks that bursts are accepted at least four cycles apart
-and writes at least five, and that every first attempt's issue event comes with the
-req_ready of a thread that still offers its request.
+and writes at least five, that every first attempt's issue event comes with the
+req_ready of a thread that still offers its request, and that every command's tCK offset
+lies below the TCK_PER_SLOT of its window.
 
 10. Revised Slot Decision
 -------------------------

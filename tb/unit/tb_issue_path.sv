@@ -449,7 +449,13 @@ module tb_issue_path;
     int value;
   } reservation_s;
 
+  typedef struct {
+    longint tck;
+    int     length;
+  } refab_s;
+
   return_s      returns [$];
+  refab_s       refabs_seen [$];
   reservation_s reserved [longint];
   int           reserved_word [longint];
   longint       slot_count;
@@ -495,6 +501,56 @@ module tb_issue_path;
   always @(negedge clk)
     stamp_phase[int'(slot_base)] = frame_phase_at(cycle_index);
 
+  // --------------------------------------------------------------------------
+  // Slot length of every window
+  // --------------------------------------------------------------------------
+  // A TCK_PER_SLOT write takes effect before its reply, one cycle after the
+  // request. The window placed in the reply cycle is the first of the new
+  // length, and a slot starts at the sum of the slot lengths before it.
+  localparam logic [15:0] SCHED_TCK_PER_SLOT = REG_OFS_SCHED + 16'h00;
+
+  int     slot_length;
+  int     length_written;
+  int     length_before;
+  bit     length_changed;
+  slot_t  held_stamp [3];
+  longint held_tck   [3];
+  longint window_tck;
+  int     stamp_length [int];
+  longint stamp_tck    [int];
+
+  function automatic int clamped_length(input logic [31:0] value);
+    if (value[4:0] == 5'd0)
+      return 1;
+    return (value[4:0] > 5'd16) ? 16 : int'(value[4:0]);
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && reg_req.req && reg_req.write && reg_req.addr == BASE + REG_ADDR_BITS'(SCHED_TCK_PER_SLOT)
+        && int'(dut.channel_ctrl.state) inside {0, 1})
+      length_written = clamped_length(reg_req.wdata);
+
+  always @(negedge clk) begin
+    stamp_length[int'(slot_base)] = slot_length;
+    stamp_tck[int'(slot_base)]    = window_tck;
+    window_tck += longint'(slot_n) * longint'(slot_length);
+    if (!rst_n) begin
+      slot_length    = 8;
+      length_written = 0;
+    end else if (reg_rsp.ack && length_written != 0) begin
+      length_before  = slot_length;
+      length_changed = 1'b1;
+      held_stamp[0]  = slot_base + slot_t'(slot_n);
+      held_tck[0]    = window_tck;
+      for (int k = 1; k < 3; k++) begin
+        held_stamp[k] = held_stamp[k - 1] + slot_t'(slots_in((cycle_index + k) % 18));
+        held_tck[k]   = held_tck[k - 1] + longint'(slots_in((cycle_index + k) % 18)) * longint'(slot_length);
+      end
+      slot_length    = length_written;
+      length_written = 0;
+    end
+  end
+
   // Column slot phase and offset per tag
   int tag_column_phase  [INFLIGHT_DEPTH];
   int tag_column_offset [INFLIGHT_DEPTH];
@@ -516,7 +572,8 @@ module tb_issue_path;
     tag_column_offset[index] = offset;
   endtask
 
-  task automatic take_word(input word_t w, input longint slot, input int phase);
+  task automatic take_word(input word_t w, input longint slot, input int phase, input int stamp,
+                           input int position);
     if (reserved.exists(slot)) begin
       reservation_s r;
       int           word;
@@ -531,11 +588,27 @@ module tb_issue_path;
       idle_words++;
     end else if (cmd_word_ok(w)) begin
       longint t;
-      int     index;
+      int     index, length, offset;
       op_t    op;
-      t  = slot * TPS + longint'(w[23:20]);
-      op = op_t'(w[27:24]);
+      length = stamp_length.exists(stamp) ? stamp_length[stamp] : TPS;
+      offset = int'(w[23:20]);
+      op     = op_t'(w[27:24]);
+      if (offset >= length)
+        fail($sformatf("%s in slot %0d has tCK offset %0d, not below the TCK_PER_SLOT of %0d in force for it",
+                       op.name().substr(3, op.name().len() - 1), slot, offset, length));
+      t = stamp_tck[stamp] + longint'(position * length + offset);
+
+      // The timing checker holds the old slot length in the cycle after a
+      // TCK_PER_SLOT write, and its results reach placements two cycles
+      // later. A refresh placed in that cycle or the two after it therefore
+      // meets its rules when timed at either length.
+      if (length_changed && op inside {OP_REFAB, OP_REFPB})
+        for (int k = 0; k < 3; k++)
+          if (slot_t'(stamp) == held_stamp[k] && held_tck[k] + longint'(position * length_before + offset) > t)
+            t = held_tck[k] + longint'(position * length_before + offset);
       commands_seen++;
+      if (op == OP_REFAB)
+        refabs_seen.push_back('{tck: t, length: length});
       play(w, t, slot, index);
       if (index >= 0) begin
         burst_s b;
@@ -600,9 +673,9 @@ module tb_issue_path;
         slot_count = slot_count + longint'(slot_t'(tx_entry.stamp - last_stamp));
       end
       last_stamp = tx_entry.stamp;
-      take_word(tx_entry.word0, slot_count, phase);
+      take_word(tx_entry.word0, slot_count, phase, int'(tx_entry.stamp), 0);
       if (tx_entry.two)
-        take_word(tx_entry.word1, slot_count + 1, phase + 1);
+        take_word(tx_entry.word1, slot_count + 1, phase + 1, int'(tx_entry.stamp), 1);
     end
   end
 
@@ -1627,6 +1700,155 @@ module tb_issue_path;
   endtask
 
   // --------------------------------------------------------------------------
+  // Slot length written against a due refresh
+  // --------------------------------------------------------------------------
+  // The second REFab of an idle pair becomes legal tRFCab after the first.
+  // For every change among 1, 8 and 16 tCK a slot, TCK_PER_SLOT is written
+  // so that the new length comes into force at each distance from that
+  // time, one distance for every pair. Between pairs the slot length is 16,
+  // which passes the refresh interval in the fewest cycles.
+  localparam int LENGTH_LEAD   = 300;   // tCK before the next pair at which the swept length returns
+  localparam int LENGTH_ROUNDS = 2;
+
+  typedef struct {
+    int from;
+    int to;
+  } length_change_s;
+
+  task automatic slot_length_request(input int value);
+    reg_req = '{req: 1'b1, write: 1'b1, addr: BASE + REG_ADDR_BITS'(SCHED_TCK_PER_SLOT), wdata: 32'(value)};
+    @(negedge clk);
+    #1;
+    reg_req.req = 1'b0;
+  endtask
+
+  task automatic slot_length_set(input int value);
+    if (slot_length != value) begin
+      @(negedge clk);
+      #1;
+      slot_length_request(value);
+      if (slot_length != value)
+        fail($sformatf("TCK_PER_SLOT %0d not in force in the cycle of its reply", value));
+    end
+  endtask
+
+  function automatic bit refab_after(input longint last);
+    return refabs_seen.size() != 0 && refabs_seen[$].tck > last;
+  endfunction
+
+  // First REFab of a pair placed under the given slot length
+  task automatic pair_start(input int length, output refab_s first);
+    longint last;
+    int     waited;
+    forever begin
+      last = (refabs_seen.size() != 0) ? refabs_seen[$].tck : window_tck - 2 * TREFI;
+      slot_length_set(16);
+      while (window_tck < last + 2 * TREFI - LENGTH_LEAD && !refab_after(last)) begin
+        @(negedge clk);
+        #1;
+      end
+      slot_length_set(length);
+      waited = 0;
+      while (!refab_after(last) && waited < 20000) begin
+        @(negedge clk);
+        #1;
+        waited++;
+      end
+      if (!refab_after(last)) begin
+        fail($sformatf("no REFab in %0d idle cycles", waited));
+        return;
+      end
+      first = refabs_seen[$];
+      if (first.length == length && first.tck - last > 2 * TRFC_AB)
+        return;
+    end
+  endtask
+
+  // The write is requested in cycle W - 1 and the new length is in force
+  // from cycle W. Window W + 1, placed in W, is the first of the new length,
+  // and window W + 2 is the first decided in W. The corner is a REFab legal
+  // between the old and the new end of the first slot of either window.
+  task automatic tck_per_slot_sweep();
+    length_change_s changes [6] = '{'{16, 8}, '{16, 1}, '{8, 1}, '{1, 8}, '{1, 16}, '{8, 16}};
+    int points, corners;
+    points  = 0;
+    corners = 0;
+    foreach (changes[c]) begin
+      int from, to, shorter, longer, lowest, highest, hits;
+      bit phases [int];
+      bit reached [int];
+      from    = changes[c].from;
+      to      = changes[c].to;
+      shorter = (from < to) ? from : to;
+      longer  = (from < to) ? to : from;
+      highest = 2 * from + 2 * to + longer + 4;
+      lowest  = -longer - 4;
+      hits    = 0;
+      for (int round = 0; round < LENGTH_ROUNDS; round++)
+        for (int target = highest; target >= lowest; target--) begin
+          refab_s first;
+          longint due, distance;
+          int     into_first, into_second, second;
+
+          pair_start(from, first);
+          if (errors != 0)
+            return;
+          due = first.tck + TRFC_AB;
+
+          // Request in the cycle whose next window starts at most target
+          // tCK before the due time
+          forever begin
+            @(negedge clk);
+            #1;
+            distance = due - window_tck;
+            if (distance <= target)
+              break;
+          end
+          into_first  = int'(distance) - int'(slots_in((cycle_index + 1) % 18)) * from;
+          into_second = into_first - int'(slots_in((cycle_index + 2) % 18)) * to;
+          reached[int'(distance)] = 1'b1;
+          if ((into_first >= shorter && into_first < longer) || (into_second >= shorter && into_second < longer)) begin
+            hits++;
+            phases[(cycle_index + 1) % 18] = 1'b1;
+            $display("tck_per_slot: %0d to %0d tCK a slot from cycle %0d, REFab legal %0d tCK into window W + 1, %0d into W + 2",
+                     from, to, cycle + 1, into_first, into_second);
+          end
+          slot_length_request(to);
+          points++;
+
+          // Second REFab of the pair
+          second = -1;
+          for (int waited = 0; waited < 4000 && second < 0; waited++) begin
+            @(negedge clk);
+            #1;
+            foreach (refabs_seen[k])
+              if (refabs_seen[k].tck > first.tck && refabs_seen[k].tck < first.tck + 1000)
+                second = k;
+          end
+          if (second < 0) begin
+            fail($sformatf("%0d to %0d tCK a slot: second REFab of the pair after tCK %0d not placed", from, to,
+                           first.tck));
+            return;
+          end
+          if (refabs_seen[second].tck < due)
+            fail($sformatf("%0d to %0d tCK a slot: REFab at tCK %0d, %0d after the first, tRFCab is %0d", from, to,
+                           refabs_seen[second].tck, refabs_seen[second].tck - first.tck, TRFC_AB));
+          if (int'(dut.channel_ctrl.state) != 1)
+            fail($sformatf("%0d to %0d tCK a slot: channel left IDLE", from, to));
+          if (refabs_seen.size() > 64)
+            refabs_seen = refabs_seen[refabs_seen.size() - 8:$];
+        end
+      corners += hits;
+      $display("tck_per_slot: %0d to %0d tCK a slot, %0d writes at %0d distances from the due REFab, %0d in the corner at %0d frame phases",
+               from, to, LENGTH_ROUNDS * (highest - lowest + 1), reached.num(), hits, phases.num());
+      if (hits == 0)
+        fail($sformatf("%0d to %0d tCK a slot: no write came into force with the REFab legal between the two slot ends",
+                       from, to));
+    end
+    $display("tck_per_slot: %0d writes against a due REFab, %0d in the corner", points, corners);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -1716,6 +1938,7 @@ module tb_issue_path;
       "stop_accept":   stop_at_accept();
       "drain_abort":   drain_abort();
       "mrs_repeat":    mrs_repeat();
+      "tck_per_slot":  tck_per_slot_sweep();
       default:         fail($sformatf("unknown case %s", scenario));
     endcase
 

@@ -1,0 +1,16 @@
+// top: tb_issue_path
+// sim: verilator
+// plusargs: +case=tck_per_slot
+// flags: --assert
+// timeout: 600
+rtl/gte_pkg.sv
+rtl/engine/issue_pkg.sv
+rtl/engine/timing_checker.sv
+rtl/engine/slot_calendar.sv
+rtl/engine/issue_scheduler.sv
+rtl/engine/inflight_table.sv
+rtl/engine/retry_control.sv
+rtl/engine/replay_buffer.sv
+rtl/engine/channel_ctrl.sv
+rtl/engine/issue_path.sv
+tb/unit/tb_issue_path.sv
