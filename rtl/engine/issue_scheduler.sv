@@ -194,6 +194,33 @@ module issue_scheduler
   end
 
   // --------------------------------------------------------------------------
+  // Slot length in force
+  // --------------------------------------------------------------------------
+  // The scheduler and the timing checker take a new TCK_PER_SLOT a cycle
+  // after the register, and every copy registered a cycle ahead is formed
+  // from the register, so each copy equals the length in force. The slot
+  // decisions of the cycle in which the register changes and of the five
+  // after it are dropped, because the checker's results in them still count
+  // the windows ahead at the old length.
+  logic [4:0] slot_tck;
+  logic       slot_tck_new;
+  logic [2:0] slot_tck_hold;
+
+  assign slot_tck_new = (cfg.tck_per_slot != slot_tck);
+
+  always_ff @(posedge clk)
+    slot_tck <= cfg.tck_per_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_tck_hold <= '0;
+    else if (slot_tck_new)
+      slot_tck_hold <= 3'd5;
+    else if (slot_tck_hold != '0)
+      slot_tck_hold <= slot_tck_hold - 3'd1;
+  end
+
+  // --------------------------------------------------------------------------
   // Acceptance
   // --------------------------------------------------------------------------
   logic                      cand_valid;
@@ -446,6 +473,8 @@ module issue_scheduler
   logic       refresh_due;
   logic [NUM_BANKS-1:0] open_valid;
 
+  // The checker registers its window sizes from TCK_PER_SLOT a cycle ahead
+  // and steps its tCK count by them
   timing_checker timing_checker (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -728,9 +757,9 @@ module issue_scheduler
   assign need_near = 7'(step_earliest[5:0]);
 
   assign slot_start[0] = 7'd0;
-  assign slot_start[1] = 7'(cfg.tck_per_slot);
-  assign slot_end[0]   = 7'(cfg.tck_per_slot);
-  assign slot_end[1]   = 7'({cfg.tck_per_slot, 1'b0});
+  assign slot_start[1] = 7'(slot_tck);
+  assign slot_end[0]   = 7'(slot_tck);
+  assign slot_end[1]   = 7'({slot_tck, 1'b0});
 
   // Group start terms are registered from the job fields of the cycle
   // before. A group's fields are set as it enters its scan, which lasts at
@@ -752,10 +781,12 @@ module issue_scheduler
       end
     end else begin
       for (int i = 0; i < 2; i++) begin
+        logic [6:0]  start;
         logic [13:0] limit;
-        limit = job_lead_tck + 14'(slot_start[i] + 7'(job_offset));
-        start_act_at[i]     <= slot_start[i] + 7'(job_act_offset);
-        start_col_at[i]     <= slot_start[i] + 7'(job_offset);
+        start = (i == 1) ? 7'(cfg.tck_per_slot) : 7'd0;
+        limit = job_lead_tck + 14'(start + 7'(job_offset));
+        start_act_at[i]     <= start + 7'(job_act_offset);
+        start_col_at[i]     <= start + 7'(job_offset);
         start_col_limit[i]  <= limit[10:0];
         start_col_beyond[i] <= (limit[13:11] != '0);
         start_lead[i]       <= slot_t'(job_act_lead) + slot_t'(i);
@@ -790,8 +821,7 @@ module issue_scheduler
   // The latest time at which the step's command fits each slot, chosen by
   // its rule from flops. Every bound lies below 64 tCK, so one compare of
   // the whole result covers the far bit as well. The last tCK of each slot
-  // is registered, and it is a cycle late after a write of TCK_PER_SLOT,
-  // which is written only while the channel is idle or quiet.
+  // is registered from TCK_PER_SLOT, a cycle ahead of slot_tck.
   logic [6:0] slot_last [2];
   logic [6:0] fit_bound [2];
 
@@ -800,8 +830,8 @@ module issue_scheduler
       slot_last[0] <= '0;
       slot_last[1] <= '0;
     end else begin
-      slot_last[0] <= slot_end[0] - 7'd1;
-      slot_last[1] <= slot_end[1] - 7'd1;
+      slot_last[0] <= 7'(cfg.tck_per_slot) - 7'd1;
+      slot_last[1] <= 7'({cfg.tck_per_slot, 1'b0}) - 7'd1;
     end
   end
 
@@ -865,7 +895,8 @@ module issue_scheduler
         prep_phase[i]  <= '0;
       end
     end else begin
-      prep_valid <= prepare && !place && !commit_valid && !clear;
+      prep_valid <= prepare && !place && !commit_valid && !clear
+                 && !slot_tck_new && (slot_tck_hold == '0);
       prep_fits  <= slot_fits;
       prep_op    <= step_op;
       for (int i = 0; i < 2; i++) begin
@@ -932,7 +963,7 @@ module issue_scheduler
     place_index    = place_run ? member_index : job_index;
     place_col      = place_run ? member_col : job_col;
     place_row      = place_run ? member_row : job_row;
-    place_time     = place_run ? (run_position ? 6'(cfg.tck_per_slot) : 6'd0) + 6'(member_offset)
+    place_time     = place_run ? (run_position ? 6'(slot_tck) : 6'd0) + 6'(member_offset)
                                : prep_time[place_position];
     place_phase    = prep_phase[place_position];
     place_column   = place && (place_op == OP_RD || place_op == OP_WR);
@@ -951,7 +982,7 @@ module issue_scheduler
   logic [1:0] window_data;
   word_t      window_word [2];
 
-  assign commit_advance_now = (slot_n == 2'd2) ? 6'({cfg.tck_per_slot, 1'b0}) : 6'(cfg.tck_per_slot);
+  assign commit_advance_now = (slot_n == 2'd2) ? 6'({slot_tck, 1'b0}) : 6'(slot_tck);
 
   // tCK of this window and the two after it, registered a cycle ahead, so a
   // placement's time against the timing checker's result window is one
@@ -984,7 +1015,7 @@ module issue_scheduler
       logic [8:0]  lead;
       logic [12:0] lead_tck;
       lead     = 9'(act_elapsed) + 9'(place_position);
-      lead_tck = 13'(act_elapsed_tck) + (place_position ? 13'(cfg.tck_per_slot) : 13'd0);
+      lead_tck = 13'(act_elapsed_tck) + (place_position ? 13'(slot_tck) : 13'd0);
 
       commit_valid          <= place;
       commit.op             <= place_op;
@@ -1381,7 +1412,7 @@ module issue_scheduler
         act_elapsed_tck <= elapsed_tck[12] ? 12'hFFF : elapsed_tck[11:0];
         if (place && offer_op == OP_ACT) begin
           act_elapsed     <= 8'(slot_n) - 8'(place_position);
-          act_elapsed_tck <= 12'(commit_advance_now) - (place_position ? 12'(cfg.tck_per_slot) : 12'd0);
+          act_elapsed_tck <= 12'(commit_advance_now) - (place_position ? 12'(slot_tck) : 12'd0);
         end
       end
 

@@ -76,7 +76,6 @@ module timing_checker
   endfunction
 
   assign advance    = window_tck(slot_n);
-  assign now_next   = now + time_t'(advance);
   assign at         = now + time_t'(place_time);
   assign epoch_turn = now_next[EPOCH_BIT] != now[EPOCH_BIT];
 
@@ -100,6 +99,11 @@ module timing_checker
       second_window <= window_tck(slot_n_ahead[2]);
     end
   end
+
+  // The count steps by the registered size, as the channel limits and the
+  // scheduler do, so all three take the window after a write of TCK_PER_SLOT
+  // at the same length
+  assign now_next = now + time_t'(advance_copy);
 
   // The origin of the next window serves the placement. The read pipeline
   // takes its entries against the origin four windows on, where its results
