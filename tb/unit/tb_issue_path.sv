@@ -536,17 +536,15 @@ module tb_issue_path;
   // --------------------------------------------------------------------------
   // Slot length of every window
   // --------------------------------------------------------------------------
-  // A TCK_PER_SLOT write takes effect before its reply, one cycle after the
-  // request. The window placed in the reply cycle is the first of the new
-  // length, and a slot starts at the sum of the slot lengths before it.
+  // A TCK_PER_SLOT write reaches the register in the reply cycle, and the
+  // scheduler takes it a cycle later (Interface, section 5.3). The window
+  // placed in the cycle after the reply is the first of the new length, and a
+  // slot starts at the sum of the slot lengths before it.
   localparam logic [15:0] SCHED_TCK_PER_SLOT = REG_OFS_SCHED + 16'h00;
 
   int     slot_length;
   int     length_written;
-  int     length_before;
-  bit     length_changed;
-  slot_t  held_stamp [3];
-  longint held_tck   [3];
+  int     length_taken;
   longint window_tck;
   int     stamp_length [int];
   longint stamp_tck    [int];
@@ -569,17 +567,16 @@ module tb_issue_path;
     if (!rst_n) begin
       slot_length    = 8;
       length_written = 0;
-    end else if (reg_rsp.ack && length_written != 0) begin
-      length_before  = slot_length;
-      length_changed = 1'b1;
-      held_stamp[0]  = slot_base + slot_t'(slot_n);
-      held_tck[0]    = window_tck;
-      for (int k = 1; k < 3; k++) begin
-        held_stamp[k] = held_stamp[k - 1] + slot_t'(slots_in((cycle_index + k) % 18));
-        held_tck[k]   = held_tck[k - 1] + longint'(slots_in((cycle_index + k) % 18)) * longint'(slot_length);
+      length_taken   = 0;
+    end else begin
+      if (length_taken != 0) begin
+        slot_length  = length_taken;
+        length_taken = 0;
       end
-      slot_length    = length_written;
-      length_written = 0;
+      if (reg_rsp.ack && length_written != 0) begin
+        length_taken   = length_written;
+        length_written = 0;
+      end
     end
   end
 
@@ -629,15 +626,6 @@ module tb_issue_path;
         fail($sformatf("%s in slot %0d has tCK offset %0d, not below the TCK_PER_SLOT of %0d in force for it",
                        op.name().substr(3, op.name().len() - 1), slot, offset, length));
       t = stamp_tck[stamp] + longint'(position * length + offset);
-
-      // The timing checker holds the old slot length in the cycle after a
-      // TCK_PER_SLOT write, and its results reach placements two cycles
-      // later. A refresh placed in that cycle or the two after it therefore
-      // meets its rules when timed at either length.
-      if (length_changed && op inside {OP_REFAB, OP_REFPB})
-        for (int k = 0; k < 3; k++)
-          if (slot_t'(stamp) == held_stamp[k] && held_tck[k] + longint'(position * length_before + offset) > t)
-            t = held_tck[k] + longint'(position * length_before + offset);
       commands_seen++;
       if (op == OP_REFAB)
         refabs_seen.push_back('{tck: t, length: length});
@@ -2133,6 +2121,9 @@ module tb_issue_path;
       fail("no run reached the second decision with W3 and R4 both still in the first group");
     if (runs_same_cycle == 0)
       fail("no run placed a member's replay in the cycle of the second decision");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Slot length written against a due refresh
   // --------------------------------------------------------------------------
   // The second REFab of an idle pair becomes legal tRFCab after the first.
@@ -2160,6 +2151,8 @@ module tb_issue_path;
       @(negedge clk);
       #1;
       slot_length_request(value);
+      @(negedge clk);
+      #1;
       if (slot_length != value)
         fail($sformatf("TCK_PER_SLOT %0d not in force in the cycle of its reply", value));
     end
@@ -2197,10 +2190,10 @@ module tb_issue_path;
     end
   endtask
 
-  // The write is requested in cycle W - 1 and the new length is in force
-  // from cycle W. Window W + 1, placed in W, is the first of the new length,
-  // and window W + 2 is the first decided in W. The corner is a REFab legal
-  // between the old and the new end of the first slot of either window.
+  // The write reaches the register in the cycle after its request and is in
+  // force a cycle later. The corner is a REFab legal between the old and the
+  // new end of the first slot of the second or third window after the
+  // request, which lie at the change.
   task automatic tck_per_slot_sweep();
     length_change_s changes [6] = '{'{16, 8}, '{16, 1}, '{8, 1}, '{1, 8}, '{1, 16}, '{8, 16}};
     int points, corners;
@@ -2243,8 +2236,8 @@ module tb_issue_path;
           if ((into_first >= shorter && into_first < longer) || (into_second >= shorter && into_second < longer)) begin
             hits++;
             phases[(cycle_index + 1) % 18] = 1'b1;
-            $display("tck_per_slot: %0d to %0d tCK a slot from cycle %0d, REFab legal %0d tCK into window W + 1, %0d into W + 2",
-                     from, to, cycle + 1, into_first, into_second);
+            $display("tck_per_slot: %0d to %0d tCK a slot, request in cycle %0d, REFab legal %0d tCK into the second window after it, %0d into the third",
+                     from, to, cycle, into_first, into_second);
           end
           slot_length_request(to);
           points++;
