@@ -865,9 +865,13 @@ reads a register back to see whether a write was taken.
        is free. In the last case MRS reads 0 while the repeated MRS waits, so a start
        can be taken then, and the MRS is placed ahead of the test's first burst.
    * - Write to a timing register or TCK_PER_SLOT in QUIET or IDLE
-     - Takes effect for the next command. In the cycle after the write the timing
-       checker still holds the old value, and a refresh placed in that cycle is checked
-       against it.
+     - Takes effect for the next command. The scheduler takes a new TCK_PER_SLOT one
+       engine cycle after the register, so a command placed in the cycle in which the
+       register changes still has the old slot length. No command is placed in the six
+       cycles that follow, and a refresh or MRS that falls due meanwhile is placed after
+       them with an offset below the new value and its spacing kept in tCK across the
+       change. A timing register reaches the timing checker a cycle after its write, so
+       a refresh placed in that cycle holds later commands by the old value.
    * - Write to a thread register other than CONTROL while the thread is busy
      - Ignored. Reads of its microcode and pattern memories return 0 meanwhile, and
        reads of its settings return the last value written.

@@ -560,8 +560,13 @@ look-ahead one cycle before, because the timer's flops lie in the issue path and
 decodes of their window sizes led the checker's slowest paths. The timer shifts its
 window sizes by one every cycle, so each copy equals the size it stands for from the
 third cycle after reset on.
-A copy is a cycle late after a write of the timing registers or TCK_PER_SLOT, which are
-written only while the channel is idle or quiet. The registered values are given in the
+The scheduler and the checker take a new TCK_PER_SLOT one cycle after the register, and
+every copy that depends on it is registered from the register, so each equals the slot
+length in force. Their channel limits step by the registered window length, as their tCK
+count does. No slot decision is taken in the cycle in which the register changes or in
+the five after it, because the checker's results then still count the windows ahead at
+the old length. A copy of a timing register is a cycle late after its write, which is
+allowed only while the channel is idle or quiet. The registered values are given in the
 following table, and a simulation check compares each with the value it stands for.
 
 .. list-table:: Values registered a cycle ahead
@@ -1090,12 +1095,13 @@ data the logical order says the device holds.
    * - issue_tck_per_slot
      - TCK_PER_SLOT written in IDLE from each of 1, 8 and 16 to each other, in two
        rounds over every distance from the time at which the second REFab of an idle
-       pair becomes legal, one distance for every pair. A window takes the TCK_PER_SLOT
-       of the cycle in which it is placed, and every command's tCK offset must lie below
-       it. No scheduler assertion may fire. A refresh placed in the cycle after the write
-       or in the two after it must meet its rules timed at either length. The test fails
-       unless every change meets a REFab that is legal between the old and the new end
-       of the first slot of the window placed or decided in the cycle after the write
+       pair becomes legal, one distance for every pair. A window placed in the cycle after
+       the register changes is the first of the new length (Interface, section 5.3),
+       every command's tCK offset must lie below the length of its window, and every
+       refresh must meet its rules in tCK summed over the slot lengths. No scheduler
+       assertion may fire. The test fails unless every change meets a REFab that is legal
+       between the old and the new end of the first slot of the second or third window
+       after the request
 
 Every issue-path test also checks that bursts are accepted at least four cycles apart
 and writes at least five, that every first attempt's issue event comes with the
