@@ -870,8 +870,9 @@ reads a register back to see whether a write was taken.
        register changes still has the old slot length. No command is placed in the six
        cycles that follow, and a refresh or MRS that falls due meanwhile is placed after
        them with an offset below the new value and its spacing kept in tCK across the
-       change. A timing register reaches the timing checker a cycle after its write, so
-       a refresh placed in that cycle holds later commands by the old value.
+       change. A timing register reaches the spans of the timing checker two cycles after
+       its write, so a refresh placed in those two cycles holds later commands by the
+       old value.
    * - Write to a thread register other than CONTROL while the thread is busy
      - Ignored. Reads of its microcode and pattern memories return 0 meanwhile, and
        reads of its settings return the last value written.

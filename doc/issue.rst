@@ -565,7 +565,7 @@ every copy that depends on it is registered from the register, so each equals th
 length in force. Their channel limits step by the registered window length, as their tCK
 count does. No slot decision is taken in the cycle in which the register changes or in
 the five after it, because the checker's results then still count the windows ahead at
-the old length. A copy of a timing register is a cycle late after its write, which is
+the old length. A copy of a timing register is up to two cycles late after its write, which is
 allowed only while the channel is idle or quiet. The registered values are given in the
 following table, and a simulation check compares each with the value it stands for.
 
