@@ -159,14 +159,14 @@ UI/2), which the technical note gives for a fixed input delay at the highest rat
 is larger than the setup and hold of the IDDRX2F alone, so both are given. The margins
 are given in the following table.
 
-=========================================== ========= ====================================================
-Margin                                      Value     Derivation
-=========================================== ========= ====================================================
-eye beyond the sampling window and one step 1.188 ns  UI - eye loss - setup - hold - largest step
-eye beyond the aligned window and one step  0.882 ns  UI - eye loss - aligned window - largest step
-delay range beyond one UI and the window    0.158 ns  127 x smallest step - UI - setup - hold
-skew that word alignment absorbs (3 UIs)    5.250 ns  3 UI - ASIC skew - board mismatch - FPGA lane spread
-=========================================== ========= ====================================================
+=========================================== ======== ====================================================
+Margin                                      Value    Derivation
+=========================================== ======== ====================================================
+eye beyond the sampling window and one step 1.188 ns UI - eye loss - setup - hold - largest step
+eye beyond the aligned window and one step  0.882 ns UI - eye loss - aligned window - largest step
+delay range beyond one UI and the window    0.158 ns 127 x smallest step - UI - setup - hold
+skew that word alignment absorbs (3 UIs)    5.250 ns 3 UI - ASIC skew - board mismatch - FPGA lane spread
+=========================================== ======== ====================================================
 
 The sweep must cover one whole UI and the sampling window, so that every pair sees one
 eye bounded on both sides. With the smallest assumed step the range exceeds this by

@@ -599,8 +599,13 @@ module link_rx_train
           count[0] <= 1'b1;
           if (count[0]) begin
             if (spread_ok)
-              for (int p = 0; p < NUM_LANES; p++)
-                offsets[p][2] <= (offsets[p][1:0] < earliest);
+              for (int p = 0; p < NUM_LANES; p++) begin
+                /* verilator lint_off UNUSEDSIGNAL */
+                logic [2:0] found;
+                /* verilator lint_on UNUSEDSIGNAL */
+                found      = offsets[p];
+                offsets[p] <= {found[1:0] < earliest, found[1:0]};
+              end
             state <= T_DONE;
           end
         end

@@ -328,9 +328,10 @@ failing the run.
     acceptance, and the burst's data words one cycle later than before (the thread still
     offers its next request four cycles after the acceptance). The
     protocol models were not changed for these; run again at b72b2b9 they gave the same
-    verdicts and state counts, and the moved cycles are not part of either model. After a timing or TCK_PER_SLOT
-    write the timing checker's window copies are a cycle late, and their simulation checks skip
-    those cycles; the channel is idle then, but a refresh can be checked in that cycle.
+    verdicts and state counts, and the moved cycles are not part of either model. The scheduler takes a new
+    TCK_PER_SLOT a cycle after the register and places nothing in the six cycles that follow.
+    A timing register reaches the checker's spans up to two cycles after its write, so a
+    refresh placed then holds later commands by the old value (Interface, section 5.3).
 21. **Checks with a gap found by planted faults.** A transmit loss in DRAIN is now tested by
     unit/issue_drain_abort and top/drain_reset_tx. Dropping the DRAIN term of the registered
     flush still passes both, because it is an equivalent fault. A lost tx_ready is abort cause
