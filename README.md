@@ -421,3 +421,15 @@ failing the run.
     %). nextpnr adds two CCU2C to each of the 971 carry chains, 3,884 cells in all. The pins,
     constraints, clocks and PLL settings are those of 8d3d95a, and out of context the
     changed check path meets 120 MHz (runs/pnr/whole_image.md, runs 27 to 29).
+28. **Gaps in the tests of the four RTL mends.** The replay group claim, the joint offsets of
+    the return pairs, the stray return rule and the slot length change each have a test that
+    fails on the RTL of f212ad8 and passes on the main line (runs/rtl_faults.md). The third
+    case of top/stray_return, a read frame with a valid header whose entries are not intact
+    while an attempt is on the link, cannot be made at the ports, because the parser writes
+    every entry of a read frame, so no committed test reaches it. Before its mend,
+    unit/issue_tck_per_slot fails on the scheduler's fit assertion at 8 to 1 tCK a slot, and
+    the REFab of the first case found (16 to 8) falls, under the cycle of effect stated in
+    Interface, section 5.3, in the last window of the old length. The hold of six cycles after
+    a slot length change and the in-flight table's single claim flag rest on simulation
+    checks, not on a proof. A spread of more than 3 UIs between return pairs is not reported,
+    and FRAME_ERRORS counts a stray with the other generation bit, which is then discarded.
