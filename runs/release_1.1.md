@@ -101,3 +101,31 @@ finish (runs/pnr/whole_image.md, run 29). Seeds 2 and 3 met every clock with clk
 96.90 and 91.73 MHz, and seeds 1 and 4, the committed seed, ended in the static placer's strict legalisation with
 the design at its utilisation limit. The committed seed was then changed to 2. No release
 run has been made since, so version 1.1 is still not cut.
+
+## Second Attempt at b1aaed8
+
+`make release` was run again at b1aaed8, in a fresh clone with an empty build folder,
+after the replay group, return-pair alignment, stray return and slot length mends
+(runs/rtl_faults.md). Every step passed except the seed summary, because clk_eng is met on
+no seed (runs/pnr/whole_image.md, run 30). Version 1.1 is therefore not cut. The steps and
+their verdicts are given in the following table.
+
+| Step | Verdict | Seconds | Notes |
+|---|---|---|---|
+| clean_start | pass | 0 | |
+| lint | pass | 13 | |
+| test | pass | 1,054 | 169 passed, 9 failed, all listed |
+| synth | pass | 0 | up to date from the test step's synthesis |
+| netlist_smoke | pass | 644 | build 557 s, run 78 s |
+| long | pass | 2,805 | 4 passed, 1 failed, listed: long/mix_traffic at 13.149 and 13.144 M bursts/s |
+| coverage | pass | 2,423 | 97.9 % of 5,741 lines against 90 % |
+| pnr | pass | 7,428 | seeds 1 and 3 not placed, seeds 2 and 4 routed |
+| pnr_summary | FAIL | 2 | committed seed 2: not met (clk_eng 80.21 MHz); other seeds met: none (seed 4 84.08 MHz) |
+| pack | pass | 0 | seed 2's bitstream |
+| xcheck | pass | 26 | |
+
+An earlier start at 31ee695 was stopped during place and route, because its test step had
+failed on top/xcheck (Icarus could not elaborate a part select of the offset placement) and
+on check/io_budget_cases (the receive table of the I/O budget chapter did not match the
+script's output). Both were mended in b1aaed8, which changes the written form of the
+offset placement and not its logic.

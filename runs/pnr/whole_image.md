@@ -1356,3 +1356,41 @@ The committed seed is changed to 2 in the Makefile after this run, because seeds
 cannot be legalised at this fill. It is one of the two seeds that place, and it was chosen
 after its result was seen. The next full run judges it, with one of seeds 1, 3 and 4
 still required to pass.
+
+## Run 30, Release Run with the Four RTL Mends
+
+`make release` ran from a fresh clone at b1aaed8 with an empty build folder, on the 15-core
+machine, with a CI run beside it for 18 minutes. Synthesis gave 53,627 LUT4, 6,594 CCU2C,
+46,356 FF, 1,351 DPR16X4 and 77 DP16KD, and the packed design has 78,787 TRELLIS_COMB
+(94.2 %), 124 more than run 29. Seeds 1 and 3 ended in the static placer's strict
+legalisation with the error of run 29. Seeds 2 (committed) and 4 placed and routed, and the
+place and route step took 7,428 s. Their figures are given in the following table, in MHz
+unless marked.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | not placed | 80.21 | not placed | 84.08 |
+| clk_tx | 125 | | 162.95 | | 158.48 |
+| clk_sdr | 100 | | 123.95 | | 120.64 |
+| clk_usb | 60 | | 140.08 | | 139.39 |
+| clk_rx, channels A and B | 125 | | 165.51, 177.09 | | 164.64, 191.09 |
+| clk_eng endpoints failing | | | 4 of 133,390 | | 5 of 133,390 |
+| Hold worst slack (ns) | | | 0.083 | | 0.083 |
+
+Every failing endpoint is the in-flight table's head_queued flag or its group mask behind
+retry control's verdict, on both seeds:
+
+```
+-1.357  g_channel[0].u_engine.issue_path.inflight_table.head_queued  <-  g_channel[0].u_engine.issue_path.retry_control.verdict
+-0.535  g_channel[0].u_engine.issue_path.inflight_table.group_mask  <-  g_channel[0].u_engine.issue_path.retry_control.verdict
+-0.446  g_channel[1].u_engine.issue_path.inflight_table.head_queued  <-  g_channel[1].u_engine.issue_path.retry_control.verdict
+```
+
+The worst path (seed 2, 12.468 ns) runs from the verdict through decided_queued, requeue
+and group_requeue into the list entry compare and the head's queued flag, 14 LUT levels.
+In run 29 the group mask behind the verdict had 0.823 ns to spare. The claim mend of the
+in-flight table changed the logic in front of these flags (runs/rtl_faults.md), and the
+run does not separate its cost from the placement's. Hold, the crossings and the I/O
+budgets pass on both seeds, and seed 2's bitstream packs. The summary gives "committed
+seed 2: not met; other seeds met: none", so the run does not meet the release rule.
+Seed 2's placement is in run30_placement.png.
