@@ -37,8 +37,13 @@ issue_path next to the eight pattern threads and the check path.
      - write-data reservations, data word prefetch, receive booking
    * - inflight_table
      - bursts from acceptance to final, address match, issue order of attempts
+   * - inflight_flag_select
+     - last LUT of the queued flags and the group claim, behind the decided attempt's
+       queued flag (section 8)
    * - retry_control
      - return match, replay decisions, replay requests, record queue, return timeout
+   * - late_select
+     - last LUT of the replay request flags, behind the decided attempt's queued flag
    * - replay_buffer
      - pin-level write data, DBI word and expected write EDC of every in-flight burst
    * - channel_ctrl
@@ -983,7 +988,17 @@ queues the oldest attempt when their addresses agree, and that compare is made i
 decision cycle against the verdict's address, because the oldest attempt's address
 leaves block RAM late. It is made two bits to a LUT, three LUTs deep. No 64-way read
 then lies between the verdict and the record queue. The requeue and the retirement only
-select values that are formed before them. Retry counts are written one cycle after the
+select values that are formed before them. Retry control gives both to the in-flight
+table in the form they take for an attempt that is not queued. The entries' queued
+flags and the registered flag of the next decision follow that form, because the
+decided attempt's queued flag is its entry's own, so a retirement never meets a queued
+entry and a withheld requeue would only set a flag that is already set. Only the match
+of a failing write's group and the claim of section 4.2 wait for the decided
+attempt's queued flag, one LUT behind it, and the claim's address compare is made
+beside it. Synthesis keeps the hierarchy and maps each module alone, so that LUT and
+the last LUT of retry control's replay request flags are modules of their own
+(inflight_flag_select and late_select), which keeps the late flag out of the logic in
+front of them. Retry counts are written one cycle after the
 acceptance or the requeue, from registers. The oldest attempt's count is read from the RAM
 without a bypass, because retry control never pops an index in the cycle of its count's
 write. A popped attempt has had its transmit entry pushed in a cycle after its commit, its

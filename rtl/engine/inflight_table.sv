@@ -56,9 +56,10 @@ module inflight_table
   output logic                      head_write_second,
   output logic                      head_on_second,
 
-  // Decisions of retry control, one cycle after the head was matched
-  input  logic                      retire,
-  input  logic                      requeue,
+  // Decisions of retry control, one cycle after the head was matched, for
+  // an attempt that is not queued
+  input  logic                      retire_if_unqueued,
+  input  logic                      requeue_if_unqueued,
   input  logic [3:0]                requeue_retries,
   input  logic [TAG_INDEX_BITS-1:0] decided_index,
   input  logic                      decided_write,
@@ -166,6 +167,9 @@ module inflight_table
   logic [3:0]           retries [N];
 
   assign empty = (valid == '0);
+
+  // The decision itself, once the decided attempt's queued flag is known
+  logic retire, requeue;
 
   // Entries in use, counted rather than summed, because the 64-bit sum ran
   // from the valid flags through the register read in one cycle. The count
@@ -675,16 +679,23 @@ module inflight_table
   end
   // synthesis translate_on
 
+  // A failing write's group. decided_queued comes late, so every flag that
+  // the group sets takes it in its last LUT, which is a module of its own,
+  // because synthesis keeps the hierarchy and so cannot pull the late terms
+  // back into the logic in front of it.
+  logic group_requeue_if_unqueued, group_requeue;
+
+  assign group_requeue_if_unqueued = requeue_if_unqueued && decided_write;
+  assign group_requeue             = group_requeue_if_unqueued && !decided_queued;
+
   // A write group decided while the group of its address is still being
   // placed claims that group's remaining members. Their replays in the
   // earlier group then leave them queued, which discards their results and
   // lets the later scan list them. One flag holds the claim on every entry,
   // because every replay is placed between two group scans and every member
   // has its group's address.
-  (* keep *) logic         group_requeue;
-  logic                    group_address_decided, members_claimed, placed_release;
+  logic group_address_decided, members_claimed, claimed_next, placed_release;
 
-  assign group_requeue         = requeue && decided_write && !clear;
   assign group_address_decided = group_burst.write
                               && {decided_bank, decided_row, decided_col}
                                  == {group_burst.place.bank, group_burst.place.row, group_burst.place.col};
@@ -693,27 +704,36 @@ module inflight_table
     if (!rst_n)
       members_claimed <= 1'b0;
     else
-      members_claimed <= (members_claimed && !group_scan && !clear) || (group_requeue && group_address_decided);
+      members_claimed <= claimed_next;
   end
 
   assign placed_release = placed_valid && placed.replay && !members_claimed;
 
   // A free entry is never queued, so the acceptance leaves the queued flags
-  // alone. The match of a failing write's group enters the last LUT in
-  // front of each flag, and the other updates are formed beside the match.
-  // The match also wins over a replay of the entry placed in its cycle,
-  // because that replay belongs to the earlier group.
-  (* keep *) logic [N-1:0] queued_rest;
-  logic [N-1:0]            released_here, queued_next;
+  // alone. decided_queued is the decided entry's own flag, so a retirement
+  // never meets a queued entry, and a requeue of a queued attempt, which
+  // retry control withholds, would set a flag that is already set. Each
+  // flag therefore follows the requeue in the form it takes for an attempt
+  // that is not queued, and only the match of a failing write's group waits
+  // for decided_queued. The match wins over a replay of the entry placed in
+  // its cycle, because that replay belongs to the earlier group.
+  logic [N-1:0] released_here, queued_rest, queued_next;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       released_here[i] = placed_release && (placed.index == TAG_INDEX_BITS'(i));
       queued_rest[i]   = !clear && !released_here[i]
-                      && ((requeue && decided_decoded[i]) || (queued[i] && !(retire && decided_decoded[i])));
-      queued_next[i]   = queued_rest[i] || (lookup_match[i] && group_requeue);
+                      && (queued[i] || (requeue_if_unqueued && decided_decoded[i]));
     end
   end
+
+  inflight_flag_select #(.N(N)) queued_select (
+    .hold            (queued_rest),
+    .match           (lookup_match),
+    .set_if_unqueued (group_requeue_if_unqueued),
+    .decided_queued  (decided_queued),
+    .flag_next       (queued_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -923,7 +943,9 @@ module inflight_table
   // applied. A failing write also requeues the head when the head's address
   // is its own. The head's address leaves block RAM late, so that compare is
   // made in the next cycle, where the head's address is in the verdict.
-  logic                 queued_held, requeued_write;
+  // The head's flag follows the requeue in the form it takes for an attempt
+  // that is not queued, for the reason given at the entry flags.
+  logic                 queued_held, requeued_write, requeued_write_next;
   logic [BANK_BITS-1:0] requeued_bank;
   logic [ROW_BITS-1:0]  requeued_row;
   logic [COL_BITS-1:0]  requeued_col;
@@ -936,27 +958,28 @@ module inflight_table
       requeued_row   <= '0;
       requeued_col   <= '0;
     end else begin
-      logic queued_after, released_head, retired_head;
+      logic decided_head, released_head, kept_queued;
 
+      decided_head  = (decided_index == head_index);
       released_head = placed_release && placed.index == head_index;
-      retired_head  = retire && decided_index == head_index;
-      queued_after  = head_queued;
-      if (allocate && free_index == head_index)
-        queued_after = 1'b0;
-      if (released_head)
-        queued_after = 1'b0;
-      else if (requeue && decided_index == head_index)
-        queued_after = 1'b1;
-      if (retired_head)
-        queued_after = 1'b0;
+      kept_queued   = head_queued && !(allocate && free_index == head_index);
 
-      queued_held    <= queued_after && !clear;
-      requeued_write <= requeue && decided_write && valid[head_index] && !retired_head && !clear;
+      queued_held    <= !clear && !released_head && ((requeue_if_unqueued && decided_head) || kept_queued);
+      requeued_write <= requeued_write_next;
       requeued_bank  <= decided_bank;
       requeued_row   <= decided_row;
       requeued_col   <= decided_col;
     end
   end
+
+  // Group claim and the write requeue of the next cycle
+  inflight_flag_select #(.N(2)) claim_select (
+    .hold            ({members_claimed && !group_scan && !clear, 1'b0}),
+    .match           ({group_address_decided, valid[head_index]}),
+    .set_if_unqueued (group_requeue_if_unqueued),
+    .decided_queued  (decided_queued),
+    .flag_next       ({claimed_next, requeued_write_next})
+  );
 
   // Compared two bits to a LUT into kept nets, as the entries are, which
   // keeps the compare three LUTs deep in front of the requeue
@@ -972,6 +995,8 @@ module inflight_table
   end
 
   assign decided_queued = queued_held || (requeued_write && (&decided_pair_equal));
+  assign requeue        = requeue_if_unqueued && !decided_queued;
+  assign retire         = retire_if_unqueued && !decided_queued;
 
   // synthesis translate_off
   always_ff @(posedge clk or negedge rst_n) begin

@@ -153,7 +153,7 @@ module issue_path
   placed_t                   placed;
   logic                      head_valid, head_pop;
   logic [TAG_INDEX_BITS-1:0] head_index;
-  logic                      retire, requeue;
+  logic                      retire_if_unqueued, requeue_if_unqueued;
   logic [TAG_INDEX_BITS-1:0] decided_index;
   logic                      decided_write;
   logic [BANK_BITS-1:0]      decided_bank;
@@ -225,8 +225,8 @@ module issue_path
     .head_write_first   (head_write_first),
     .head_write_second  (head_write_second),
     .head_on_second     (head_on_second),
-    .retire             (retire),
-    .requeue            (requeue),
+    .retire_if_unqueued  (retire_if_unqueued),
+    .requeue_if_unqueued (requeue_if_unqueued),
     .requeue_retries    (requeue_retries),
     .decided_index      (decided_index),
     .decided_write      (decided_write),
@@ -544,8 +544,8 @@ module issue_path
     .head_write_first   (head_write_first),
     .head_write_second  (head_write_second),
     .head_on_second     (head_on_second),
-    .retire             (retire),
-    .requeue            (requeue),
+    .retire_if_unqueued  (retire_if_unqueued),
+    .requeue_if_unqueued (requeue_if_unqueued),
     .requeue_retries    (requeue_retries),
     .decided_index      (decided_index),
     .decided_write      (decided_write),

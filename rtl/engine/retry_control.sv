@@ -43,8 +43,8 @@ module retry_control
   input  logic                      head_on_second,
   input  logic                      decided_queued,
 
-  output logic                      retire,
-  output logic                      requeue,
+  output logic                      retire_if_unqueued,
+  output logic                      requeue_if_unqueued,
   output logic [3:0]                requeue_retries,
   output logic [TAG_INDEX_BITS-1:0] decided_index,
   output logic                      decided_write,
@@ -195,7 +195,7 @@ module retry_control
   // --------------------------------------------------------------------------
   rec_kind_t outcome_kind;
   logic      outcome_log;
-  logic      requeue_if_unqueued;
+  logic      retire, requeue;
 
   assign may_retry       = verdict.retries < retry_limit;
   assign requeue_retries = verdict.retries + 4'd1;
@@ -281,6 +281,8 @@ module retry_control
   always_ff @(posedge clk) begin
     if (requeue != (requeue_if_unqueued && !decided_queued))
       $error("retry_control: requeue differs from its form ahead of the queued flag");
+    if (retire != (retire_if_unqueued && !decided_queued))
+      $error("retry_control: retirement differs from its form ahead of the queued flag");
     if (verdict_valid && verdict.failed && !verdict.write)
       assert (!verdict.younger_write)
         else $error("retry_control: failing read of tag %0d with a younger write to its address", verdict.index);
@@ -313,29 +315,50 @@ module retry_control
 
   // Value of replay_valid in the next cycle, for both values of the queued
   // flag. The flag is formed in the in-flight table, which selects there
-  // rather than sending it here and back.
+  // rather than sending it here and back. The table takes the decision in
+  // the same two forms.
   assign requeue_if_unqueued      = verdict_valid && !clear && verdict.failed
                                  && !(!verdict.write && verdict.younger_write) && may_retry;
+  assign retire_if_unqueued       = verdict_valid && !clear && !requeue_if_unqueued;
   assign replay_valid_if_queued   = !clear && left_tail;
   assign replay_valid_if_unqueued = !clear && (requeue_if_unqueued ? left_tail_one : left_tail);
+
+  // Both flags take the queued flag in their last LUT, which is a module of
+  // its own, because synthesis keeps the hierarchy and so cannot pull the
+  // late select back into the logic in front of it
+  logic ready_if_queued, ready_if_unqueued, valid_next, ready_next;
+
+  assign ready_if_queued   = replay_valid && !pop_replay && replay_valid_if_queued;
+  assign ready_if_unqueued = replay_valid && !pop_replay && replay_valid_if_unqueued;
+
+  late_select #(.W(2)) replay_select (
+    .select   (decided_queued),
+    .if_set   ({replay_valid_if_queued, ready_if_queued}),
+    .if_clear ({replay_valid_if_unqueued, ready_if_unqueued}),
+    .value    ({valid_next, ready_next})
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+      replay_ready <= 1'b0;
+    end else begin
+      replay_valid <= valid_next;
+      replay_ready <= ready_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_head  <= '0;
       replay_tail  <= '0;
-      replay_valid <= 1'b0;
-      replay_ready <= 1'b0;
       replay_index <= '0;
     end else if (clear) begin
       replay_head  <= '0;
       replay_tail  <= '0;
-      replay_valid <= 1'b0;
-      replay_ready <= 1'b0;
     end else begin
       replay_head  <= next_head;
       replay_tail  <= requeue ? tail_one : replay_tail;
-      replay_valid <= requeue ? left_tail_one : left_tail;
-      replay_ready <= replay_valid && !pop_replay && (requeue ? left_tail_one : left_tail);
       if (requeue && !left_tail)
         replay_index <= verdict.index;
       else

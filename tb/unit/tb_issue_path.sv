@@ -1803,7 +1803,7 @@ module tb_issue_path;
         string      outcome, expected;
         p        = presented.pop_front();
         key      = key_of(p.index);
-        outcome  = dut.retire ? "retired" : dut.requeue ? "requeued" : "discarded";
+        outcome  = dut.retry_control.retire ? "retired" : dut.retry_control.requeue ? "requeued" : "discarded";
         expected_attempt = 1 + (groups_of.exists(key) ? groups_of[key] : 0);
         if (p.attempt != expected_attempt)
           expected = "discarded";

@@ -21,12 +21,14 @@ rtl/engine/dbi_codec.sv
 rtl/engine/edc_unit.sv
 rtl/engine/fail_capture.sv
 rtl/engine/fail_histogram.sv
+rtl/engine/inflight_flag_select.sv
 rtl/engine/inflight_table.sv
 rtl/engine/issue_path.sv
 rtl/engine/issue_scheduler.sv
 rtl/engine/pattern_thread.sv
 rtl/engine/read_compare.sv
 rtl/engine/replay_buffer.sv
+rtl/engine/late_select.sv
 rtl/engine/retry_control.sv
 rtl/engine/slot_calendar.sv
 rtl/engine/thread_address.sv
