@@ -13,11 +13,14 @@ added a per-pin fail histogram to each channel's fail capture (Check Path, secti
 7.3), states the refresh postponement as a rule (Issue Path, section 2.6), and mends four
 faults found at the ports: replay groups of a write whose replay fails again, the joint
 word alignment of skewed return pairs, stray returns with a valid header, and refreshes
-placed around a TCK_PER_SLOT write (runs/rtl_faults.md). Its release run at b1aaed8 passed
-every step but the seed summary: seeds 2 (committed) and 4 routed with clk_eng at 80.21 and
-84.08 MHz, every failing endpoint on the in-flight table's queued flags, and seeds 1 and 3
-could not be legalised at the fill of 94.2 % (runs/release_1.1.md, runs/pnr/whole_image.md,
-run 30). Version 1.1 is therefore not cut (known issue 27).
+placed around a TCK_PER_SLOT write (runs/rtl_faults.md). Its release run at b1aaed8 missed
+clk_eng on both seeds that placed, every failing endpoint on the in-flight table's queued
+flags behind retry control's decision. ff111fd takes that decision out of the logic in
+front of those flags (Issue Path, section 8), and its release run passed every step but
+the seed summary and the committed seed's bitstream: seeds 1 and 3 meet every clock, clk_eng
+at 97.80 and 96.85 MHz, but the committed seed 2 and seed 4 could not be legalised at the
+fill of 94.06 % (runs/release_1.1.md, runs/pnr/whole_image.md, runs 30 and 31). Version 1.1
+is therefore not cut (known issue 27).
 What is met and what stays open are given under Status and Known issues.
 
 The documents are in `doc/`, starting at `doc/index.rst`. The specification is
@@ -97,18 +100,18 @@ made on. Targets are those of the requirements and are not eased.
 | Issue path out of context | 120 MHz | not met | 103.7 and 104.1 MHz (seeds 1 and 2) at a070e43 with 115 and 414 of 15,784 endpoints failing; best 106.3 and 105.6 MHz at 857f402; the rebuilt slot decision, kept off the main line, 24.9 and 24.1 MHz at ed8824e, 39.5 and 38.6 MHz at 8bd1166 and 54.5 and 56.1 MHz at 3867ee3 in its three attempts | runs/ooc/issue.md, sections Merged Tree at 857f402 and Main Line at a070e43; runs/issue_rebuild.md |
 | Timing checker out of context | 120 MHz | met on seeds 1 and 2 | 124.4 and 125.8 MHz; seed 3 not run | runs/ooc/issue.md, section Merged Rework, fb2cb0a |
 | Timing checker corners | ACT time without wrap, tCCD_S from WR to RD as the device standard | met | unit/issue_timing_act_age and unit/issue_timing_write_read pass as written; the chapter, the checker and the device model apply the same rule | Issue Path, sections 3 and 3.1; 5ba33dc, d26dd47 |
-| Whole image fits the device | within 83,640 logic cells | met | 78,787 TRELLIS_COMB (94.2 %), 46,356 FF, 77 EBR at b1aaed8 (run 30); 78,663 (94.0 %) at 76c9457; 76,594 (91.6 %) at release 1.0; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, runs 26 and 30; runs/release_1.1.md |
-| Whole image of the main line placed and routed | every clock, hold too, committed seed and one of three others | not met | run 30 (b1aaed8, committed seed 2): seeds 2 and 4 miss clk_eng at 80.21 and 84.08 MHz with 4 and 5 of 133,390 endpoints failing, all on the in-flight table's queued flags behind retry control's verdict; every other clock met (clk_tx 162.95 and 158.48, clk_sdr 123.95 and 120.64 MHz), hold 0.083 ns, crossings and I/O budgets pass, bitstream packed; seeds 1 and 3 not legalised. Run 29 (4437bf9, RTL of 76c9457, before the four mends) met every clock on seeds 2 and 3 (clk_eng 96.90 and 91.73 MHz) with seeds 1 and 4 not legalised (known issue 27) | runs/pnr/whole_image.md, runs 27 to 30 |
+| Whole image fits the device | within 83,640 logic cells | met | 78,671 TRELLIS_COMB (94.06 %), 46,254 FF, 77 EBR at ff111fd (run 31); 78,787 (94.2 %) at b1aaed8 (run 30); 78,663 (94.0 %) at 76c9457; 76,594 (91.6 %) at release 1.0; the 85 % aim is not met (item 4) | runs/pnr/whole_image.md, runs 26, 30 and 31; runs/release_1.1.md |
+| Whole image of the main line placed and routed | every clock, hold too, committed seed and one of three others | not met | run 31 (ff111fd, committed seed 2): seeds 1 and 3 meet every clock, clk_eng at 97.80 and 96.85 MHz with no endpoint failing, clk_tx 147.78 and 166.17, clk_sdr 128.02 and 131.46 MHz, hold 0.083 ns, crossings and I/O budgets pass, bitstreams packed; the committed seed 2 and seed 4 could not be legalised at 94.06 %. Run 30 (b1aaed8): seeds 2 and 4 miss clk_eng at 80.21 and 84.08 MHz with 4 and 5 of 133,390 endpoints failing, all on the in-flight table's queued flags behind retry control's verdict; every other clock met (clk_tx 162.95 and 158.48, clk_sdr 123.95 and 120.64 MHz), hold 0.083 ns, crossings and I/O budgets pass, bitstream packed; seeds 1 and 3 not legalised. Run 29 (4437bf9, RTL of 76c9457, before the four mends) met every clock on seeds 2 and 3 (clk_eng 96.90 and 91.73 MHz) with seeds 1 and 4 not legalised (known issue 27) | runs/pnr/whole_image.md, runs 27 to 31 |
 | Whole image of release 1.0 placed and routed | every clock, hold too, committed seed and one of three others | met | run 26 (a070e43): the committed seed 4 meets every clock (clk_eng 92.30 MHz), and so do seeds 1 and 2 (97.30 and 95.90 MHz); seed 3 reaches 89.48 MHz with one endpoint at -0.065 ns. Every other clock is met on every seed (clk_tx 144.2 to 168.0, clk_sdr 110.6 to 130.1, clk_usb 119.5 to 136.6, clk_rx 175.2 to 199.0 MHz); hold 0.083 to 0.088 ns by the project's check with 0.30 ns assumed (item 6), 120 crossings pass, no negative I/O margin, bitstreams pack; the summary exits 0. Run 24 (5b8ef4b) met every clock on all four seeds, clk_eng 93.19 to 95.53 MHz | runs/pnr/whole_image.md, runs 24 and 26; the release run at 8d3d95a gave run 26's figures on every seed (runs/release_1.0.md) |
-| Top-level tests | all pass | not met | 42 of 45 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at a3293ad (RTL of b1aaed8): 169 passed, 9 failed, all listed (three top-level rate tests, three slot decision tests, M001, M007, M009), 1,083 s |
-| Replay groups, return-pair alignment, stray returns, TCK_PER_SLOT writes | each rule of its chapter at the ports | met in simulation, with gaps (known issue 28) | unit/issue_replay_regroup, unit/link_word_skew, top/stray_return and unit/issue_tck_per_slot fail on the RTL of f212ad8 and pass at b1aaed8 | runs/rtl_faults.md; `.ci/run` at a3293ad |
+| Top-level tests | all pass | not met | 42 of 45 pass; mix_rate (13.37 and 13.33 M bursts/s), march_rate and march_rate_ahead fail on rate, all listed | `.ci/run` from a clean clone at ff111fd: 169 passed, 9 failed, all listed (three top-level rate tests, three slot decision tests, M001, M007, M009), 1,194 s beside the release run |
+| Replay groups, return-pair alignment, stray returns, TCK_PER_SLOT writes | each rule of its chapter at the ports | met in simulation, with gaps (known issue 28) | unit/issue_replay_regroup, unit/link_word_skew, top/stray_return and unit/issue_tck_per_slot fail on the RTL of f212ad8 and pass at b1aaed8 and ff111fd | runs/rtl_faults.md; `.ci/run` at a3293ad and ff111fd |
 | I/O timing budgets | one per external interface, assumed figures marked | met | transmit and receive links, SDRAM, bridge and trigger pins from run 26 seed 4, which meets every clock, no negative margin; bridge input hold 0.143 ns on assumed skew and part figures | doc/io_timing.rst, runs/pnr/run26_seed4_io.tsv, a070e43 |
 | Full-length runs | stated rates in Verilator | not met | release run at 76c9457 as below, with hist_read and hist_mix passing (runs/release_1.1.md, section 2); at 8d3d95a: mixed traffic 13.149 and 13.144 M bursts/s over 1.25 ms (miss, listed); 100,352 reads a channel against 200 ppm slow return clocks, round trip 1,692.7 ns at most and flat (pass); fail log filled to 1,048,576 records while drained at 39.99 MB/s, every failing burst logged or refused (pass) | runs/release_1.0.md, section 2, 8d3d95a |
 | Release 1.0 | `make release` from a clean checkout | cut at 8d3d95a | every step passed in 2 h 20 min: lint, 158 of 165 checks with the 7 failures listed, synthesis, the netlist smoke test, the four seeds (committed seed 4 and seeds 1 and 2 meet every clock), the bitstream, `make long` with mix_traffic listed, 97.8 % coverage and the four-state run; the targets of known issues 1, 3, 4, 5, 6, 10 and 23 stay open | runs/release_1.0.md |
-| Release 1.1 | `make release` from a clean checkout | not cut | at b1aaed8 every step passed but the seed summary: lint, 169 of 178 checks with the 9 failures listed, synthesis, the netlist smoke test, `make long` with mix_traffic listed, 97.9 % coverage, place and route, the bitstream and the four-state run; clk_eng is met on no seed (known issue 27). The attempt at 76c9457 was stopped during routing | runs/release_1.1.md; runs/pnr/whole_image.md, runs 29 and 30 |
-| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/release_1.0.md, section 3, 8d3d95a; top/xcheck also passed in the release runs at 76c9457 (51 s) and b1aaed8 (26 s) |
-| Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, and channel B's histogram bins read back after its injected failure, 644 s at b1aaed8, 569 s at 76c9457, 691 s at 8d3d95a | `make release`, runs/release_1.1.md; runs/release_1.0.md; runs/signoff/netlist_smoke.md |
-| Line coverage | 90 % | met | 97.9 % of 5,741 lines at b1aaed8 and of 5,684 at 76c9457 (runs/release_1.1.md); 97.8 % of 5,533 lines at 8d3d95a, with the three listed rate tests failing on rate and counted | runs/release_1.1.md; runs/release_1.0.md, section 3 |
+| Release 1.1 | `make release` from a clean checkout | not cut | at ff111fd every step passed but the seed summary and the committed seed's bitstream, which has no placement: lint, 169 of 178 checks with the 9 failures listed, synthesis, the netlist smoke test, `make long` with mix_traffic listed, 97.9 % coverage, place and route and the four-state run; seeds 1 and 3 meet every clock, the committed seed 2 and seed 4 did not place (known issue 27). At b1aaed8 every step passed but the seed summary: lint, 169 of 178 checks with the 9 failures listed, synthesis, the netlist smoke test, `make long` with mix_traffic listed, 97.9 % coverage, place and route, the bitstream and the four-state run; clk_eng is met on no seed (known issue 27). The attempt at 76c9457 was stopped during routing | runs/release_1.1.md; runs/pnr/whole_image.md, runs 29 to 31 |
+| Four-state run (Icarus) | no unknown control output | met | 21 outputs free of X or Z for 30 us after a release at 3,237 ns | top/xcheck, runs/release_1.0.md, section 3, 8d3d95a; top/xcheck also passed in the release runs at 76c9457 (51 s), b1aaed8 (26 s) and ff111fd (26 s) |
+| Netlist smoke test | passes, with traffic | met | one march frame a channel through the link pins, a retried read logged and read back, and channel B's histogram bins read back after its injected failure, 830 s at ff111fd, 644 s at b1aaed8, 569 s at 76c9457, 691 s at 8d3d95a | `make release`, runs/release_1.1.md; runs/release_1.0.md; runs/signoff/netlist_smoke.md |
+| Line coverage | 90 % | met | 97.9 % of 5,735 lines at ff111fd, of 5,741 at b1aaed8 and of 5,684 at 76c9457 (runs/release_1.1.md); 97.8 % of 5,533 lines at 8d3d95a, with the three listed rate tests failing on rate and counted | runs/release_1.1.md; runs/release_1.0.md, section 3 |
 | Planted faults | each caught | met but for three equivalent faults | 7 of 10 caught, M001, M007 and M009 equivalent | tests/mutations.tsv, `.ci/run` at b6f2692 |
 
 
@@ -403,28 +406,29 @@ failing the run.
     before the reset and every frame sent, not exactly. A read replayed in a failing
     write's group (H5) is not known to be exercised at the top level
     (runs/histogram_tests.md).
-27. **Closure of the main line.** The packed image has 78,787 logic cells (94.2 %) at b1aaed8,
-    2,193 more than release 1.0 (91.6 %). At this fill nextpnr's static placer cannot
-    legalise two of the four seeds ("Unable to find legal placement for all cells, design is
-    probably at utilisation limit"): seeds 1 and 4 in run 29 (4437bf9, RTL of 76c9457) and
-    seeds 1 and 3 in run 30 (b1aaed8). In run 29, before the four RTL mends, seeds 2 and 3
-    met every clock, clk_eng at 96.90 and 91.73 MHz, while the committed seed 4 did not
-    place; the committed seed was then changed to 2, with that reason, after the result was
-    seen. In run 30, the release run with the mends, the committed seed 2 and seed 4 routed
-    with clk_eng at 80.21 and 84.08 MHz, 4 and 5 of 133,390 endpoints failing, every one on
-    the in-flight table's head_queued flag or group mask behind retry control's verdict (worst
-    -1.357 ns, 14 LUT levels through decided_queued, requeue and group_requeue), where the
-    claim mend changed the logic; in run 29 the group mask had 0.823 ns to spare. Every other
-    clock, hold, the crossings, the I/O budgets and the bitstream pass on both seeds. No
-    layout change was tried after run 30, so this counts no attempt against the target, and
-    version 1.1 is not cut. Earlier attempts to lower the fill or ease the placement did not
-    help: the thread queue words and setting copy in block RAM (2,304 fewer cells, but twice
-    the wire after legalisation and estimates of 65.5 to 74.4 MHz, run 28), nextpnr's heap
-    placer (no legal placement on any seed), and regions for the pattern threads (strict
-    legalisation did not end in 80 minutes); synthesis without -nowidelut does not fit (104
-    %). nextpnr adds two CCU2C to each of the 971 carry chains, 3,884 cells in all. The pins,
-    constraints, clocks and PLL settings are those of 8d3d95a (runs/pnr/whole_image.md, runs
-    27 to 30).
+27. **Closure of the main line.** The packed image has 78,671 logic cells (94.06 %) at
+    ff111fd, 2,077 more than release 1.0 (91.6 %). At this fill nextpnr's static placer
+    cannot legalise every seed ("Unable to find legal placement for all cells, design is
+    probably at utilisation limit"): seeds 1 and 4 in run 29 (4437bf9, RTL of 76c9457), seeds
+    1 and 3 in run 30 (b1aaed8) and the committed seed 2 and seed 4 in run 31 (ff111fd). In
+    run 29, before the four RTL mends, seeds 2 and 3 met every clock, clk_eng at 96.90 and
+    91.73 MHz, while the committed seed 4 did not place; the committed seed was then changed
+    to 2, with that reason, after the result was seen. In run 30, with the mends, seeds 2 and
+    4 routed with clk_eng at 80.21 and 84.08 MHz, every failing endpoint on the in-flight
+    table's queued flags and group claim behind retry control's decision (worst -1.357 ns, 14
+    LUT levels). ff111fd moved that decision out of the logic in front of those flags, and in
+    run 31 seeds 1 and 3 meet every clock, clk_eng at 97.80 and 96.85 MHz, with hold,
+    crossings, I/O budgets and bitstreams passing, but the committed seed does not place, so
+    the release rule is not met and version 1.1 is not cut. The seed was not changed after
+    this result. Run 31 is the first attempt against this target after run 30, and it closed
+    the timing but not the legalisation. Earlier attempts to lower the fill or ease the
+    placement did not help: the thread queue words and setting copy in block RAM (2,304 fewer
+    cells, but twice the wire after legalisation and estimates of 65.5 to 74.4 MHz, run 28),
+    nextpnr's heap placer (no legal placement on any seed), and regions for the pattern
+    threads (strict legalisation did not end in 80 minutes); synthesis without -nowidelut
+    does not fit (104 %). nextpnr adds two CCU2C to each of the 971 carry chains, 3,884 cells
+    in all, which is the next place to look for room. The pins, constraints, clocks and PLL
+    settings are those of 8d3d95a (runs/pnr/whole_image.md, runs 27 to 31).
 28. **Gaps in the tests of the four RTL mends.** The replay group claim, the joint offsets of
     the return pairs, the stray return rule and the slot length change each have a test that
     fails on the RTL of f212ad8 and passes on the main line (runs/rtl_faults.md). The third
@@ -437,3 +441,11 @@ failing the run.
     a slot length change and the in-flight table's single claim flag rest on simulation
     checks, not on a proof. A spread of more than 3 UIs between return pairs is not reported,
     and FRAME_ERRORS counts a stray with the other generation bit, which is then discarded.
+    The decided attempt's queued flag gates a write group's set of the queued flags, and a
+    copy of the RTL at ff111fd without that gate passed unit/issue_replay_regroup,
+    unit/issue_write_group, unit/issue_read_retry, unit/issue_retry_limit,
+    unit/issue_model_group_replay and unit/issue_superseded. By reasoning the gate changes
+    nothing, because a failing write's result is kept only from an unqueued attempt, an
+    attempt queued in its match cycle was queued by a group of its own address, and the
+    hazard holds every new burst to that address, so every entry that the set reaches is
+    already queued. This is not proven, and the gate is kept.

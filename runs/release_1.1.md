@@ -129,3 +129,30 @@ failed on top/xcheck (Icarus could not elaborate a part select of the offset pla
 on check/io_budget_cases (the receive table of the I/O budget chapter did not match the
 script's output). Both were mended in b1aaed8, which changes the written form of the
 offset placement and not its logic.
+
+## Third Attempt at ff111fd
+
+ff111fd takes retry control's decision out of the logic in front of the in-flight table's
+queued flags and group claim, on which every failing endpoint of the second attempt lay
+(runs/pnr/whole_image.md, run 31). `make release` was run at ff111fd in a fresh clone with
+an empty build folder. Seeds 1 and 3 meet every clock, but the committed seed 2 and seed 4
+could not be legalised, so the seed summary fails and the committed seed has no bitstream.
+Version 1.1 is therefore not cut. The steps and their verdicts are given in the following
+table.
+
+| Step | Verdict | Seconds | Notes |
+|---|---|---|---|
+| clean_start | pass | 0 | |
+| lint | pass | 13 | |
+| test | pass | 1,037 | 169 passed, 9 failed, all listed |
+| synth | pass | 0 | up to date from the test step's synthesis |
+| netlist_smoke | pass | 830 | build 757 s, run 65 s |
+| long | pass | 2,720 | 4 passed, 1 failed, listed: long/mix_traffic at 13.149 and 13.144 M bursts/s |
+| coverage | pass | 2,533 | 97.9 % of 5,735 lines against 90 % |
+| pnr | pass | 8,773 | seeds 2 and 4 not placed, seeds 1 and 3 routed |
+| pnr_summary | FAIL | 2 | committed seed 2: not met; other seeds met: [1, 3] (clk_eng 97.80 and 96.85 MHz) |
+| pack | FAIL | 0 | seed 2 has no placement, so no ecppack result |
+| xcheck | pass | 26 | |
+
+The CI script ran from a fresh clone at ff111fd beside the release run and gave 169 passed,
+9 failed, all listed, in 1,194 s.

@@ -1394,3 +1394,71 @@ run does not separate its cost from the placement's. Hold, the crossings and the
 budgets pass on both seeds, and seed 2's bitstream packs. The summary gives "committed
 seed 2: not met; other seeds met: none", so the run does not meet the release rule.
 Seed 2's placement is in run30_placement.png.
+
+## Run 31, Release Run with the Decision Moved Behind the Queued Flag
+
+Run 30's failing endpoints were traced in its synthesized netlist with
+scripts/logic_depth.py, which counts LUT levels from a net to the flops of one module. The
+flop that nextpnr named after head_queued is the in-flight table's members_claimed flag, and
+those named after the group mask are the entries' queued flags. Synthesis keeps the
+hierarchy, so ABC maps each module alone and takes every module input as early. In the
+in-flight table it put retry control's requeue at the start of the claim's 25-bit address
+compare, a chain of six LUTs in front of the claim flag. The queued flags took the requeue
+and the retirement, which retry control forms two LUTs behind decided_queued, so the loop
+ran from the verdict through the table to retry control and back.
+
+ff111fd hands the table the requeue and the retirement in the form they take for an
+unqueued attempt. The queued flags and the head's registered flag follow that form, because
+the decided attempt's queued flag is its entry's own, so only a write group's set waits for
+decided_queued. The last LUT of that set, of the claim flag, of the write requeue register
+and of retry control's two replay request flags is a module of its own
+(inflight_flag_select, late_select), which ABC cannot merge into the logic in front of it.
+The levels counted in the whole-image netlist are given in the following table.
+
+| From | To | b1aaed8 (run 30) | ff111fd (run 31) |
+|---|---|---|---|
+| requeue input of the in-flight table | members_claimed | 7 | input removed |
+| group_requeue | members_claimed | 6 | not a net in synthesis |
+| decided_row | any flop of the in-flight table | 6 | 6 (hazard and group mask) |
+| decided_queued | any flop of the in-flight table | 1 (the lookup select only) | 2 |
+| decided_queued | any flop of retry control | 4 | 3 |
+| verdict | any flop of retry control | 5 | 4 |
+| LUT4 of the whole design | | 53,627 | 53,511 |
+
+`make release` then ran from a fresh clone at ff111fd with an empty build folder, with a CI
+run beside it for 20 minutes. The packed design has 78,671 TRELLIS_COMB (94.06 %), 116
+fewer than run 30. Seeds 2 (committed) and 4 stayed in the static placer's strict
+legalisation, and they ended there 84 and 138 minutes after their placement began, with the
+error of runs 29 and 30:
+
+```
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+Seeds 1 and 3 placed and routed, and the place and route step took 8,773 s. Their figures
+are given in the following table, in MHz unless marked.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 90 | 97.80 | not placed | 96.85 | not placed |
+| clk_tx | 125 | 147.78 | | 166.17 | |
+| clk_sdr | 100 | 128.02 | | 131.46 | |
+| clk_usb | 60 | 137.70 | | 145.71 | |
+| clk_rx, channels A and B | 125 | 184.03, 194.36 | | 165.40, 194.29 | |
+| clk_eng endpoints failing | | 0 of 133,390 | | 0 of 133,390 | |
+| Hold worst slack (ns) | | 0.083 | | 0.083 | |
+| Crossings, failing | | 120/0 | | 120/0 | |
+| Router1 time (s) | | 4,224 | | 5,047 | |
+
+On seeds 1 and 3 every clock is met, clk_eng with 8.7 % and 7.6 % to spare, hold passes by
+the project's check (0.30 ns assumed), all 120 crossings pass, the I/O budget check
+passes and the bitstreams pack. No path behind retry control's verdict is among seed 1's worst endpoints. Its worst
+is channel B's accept enable in channel control behind an in-flight table flag (0.886 ns),
+then the timing checker behind the scanned member (1.187 ns). The placement estimates were
+70.77 and 65.59 MHz. Seed 1's placement is in run31_placement.png.
+
+The summary gives "committed seed 2: not met; other seeds met: [1, 3]", and the pack step
+fails because the committed seed has no placement. The run therefore does not meet the
+release rule, although two of the other three seeds meet every clock. The fill is that of
+run 29, in which two of four seeds could not be legalised as well, before the four mends
+(known issue 27).
