@@ -42,3 +42,13 @@ the 20 worst endpoints touches the offset placement, and one seed cannot tell th
 from placement variation. Synthesis of issue_path alone gave 11,716 LUT4 before and
 11,777 with the slot length mend, and inflight_table alone 3,393 before and 3,396 with the
 claim flag.
+
+## Decision Depth
+
+The claim flag put retry control's requeue 14 LUT levels in front of the flag in the
+whole image, and run 30 missed clk_eng there. ff111fd keeps the rules of the table above
+and moves the decided attempt's queued flag into the last LUT of the queued flags, the
+claim and the write requeue register (runs/pnr/whole_image.md, run 31). The four tests pass
+at ff111fd in run 31's test step, and in the same run seeds 1 and 3 meet clk_eng at 97.80
+and 96.85 MHz. A copy of ff111fd without the queued flag's gate on a write group's set
+passed every in-flight and retry test that was run on it (README, known issue 28).
